@@ -1,0 +1,398 @@
+Interface specification
+=======================
+
+The receive queue manager forwards UDP event fragments from four RGMII ports to four RGMII ports. This note defines what is seen at the pins, in the registers and between the units, closely enough to verify the design from it. Sizes, rates and margins are derived in ``doc/specification.rst``. Pins, banks, clocks and resets are planned in ``doc/pins_clocks_resets.rst``. Field positions are also given in ``rtl/include/rqm_defs.vh``, which the RTL includes.
+
+Top-level ports
+---------------
+
+All ports of ``rqm_top`` are listed below. Pin numbers and I/O standards are in ``constraints/rqm.lpf``.
+
+============== ===== ====== ============ ==========================================================
+Port           Dir   Width  Standard     Function
+============== ===== ====== ============ ==========================================================
+clk_osc        in    1      LVCMOS33     25 MHz local oscillator, PLL input pin
+reset_n        in    1      LVCMOS33     board reset, asserted low, asynchronous
+rgmii_rxc      in    4      LVCMOS25     receive clock of port p, 125 MHz, clock pin
+rgmii_rx_ctl   in    4      LVCMOS25     RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+rgmii_rxd      in    16     LVCMOS25     port p on bits 4p+3 to 4p, low nibble on the rising edge
+rgmii_txc      out   4      LVCMOS25     transmit clock of port p, 125 MHz from sys_clk
+rgmii_tx_ctl   out   4      LVCMOS25     TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+rgmii_txd      out   16     LVCMOS25     port p on bits 4p+3 to 4p
+phy_mdc        out   1      LVCMOS25     management clock, 2.5 MHz
+phy_mdio       inout 1      LVCMOS25     management data, shared by the four PHYs
+phy_reset_n    out   1      LVCMOS25     PHY reset, asserted low while the sys_clk logic is in reset
+sram_addr      out   19     LVCMOS33     word address {cell, word}, shared by the three chips
+sram_dq        inout 108    LVCMOS33     chip k holds bits 36k+35 to 36k
+sram_clk       out   3      LVCMOS33     forwarded clock of chip k
+sram_ce_n      out   1      LVCMOS33     chip enable, shared
+sram_we_n      out   1      LVCMOS33     write enable, shared
+sram_adv_ld_n  out   1      LVCMOS33     address load, shared (held low, every cycle loads)
+bx_clk         in    1      LVDS         40.079 MHz bunch clock
+bx_cmd         in    1      LVDS         timing command line, sampled on both edges of bx_clk
+throttle       out   1      LVDS         throttle level, asserted high
+spi_sclk       in    1      LVCMOS33     SPI clock, 5 MHz at most
+spi_cs_n       in    1      LVCMOS33     SPI chip select, asserted low
+spi_mosi       in    1      LVCMOS33     SPI data in
+spi_miso       out   1      LVCMOS33     SPI data out, driven only while spi_cs_n is low
+============== ===== ====== ============ ==========================================================
+
+The RGMII timing assumes that the PHYs add the 2 ns clock delay in both directions (RGMII-ID mode, set through MDIO). This is an assumed board figure. The FPGA samples RXD and RX_CTL on both edges of RXC without an input delay, and launches TXD, TX_CTL and TXC edge aligned from ODDRX1F cells.
+
+Clock domains
+-------------
+
+============ ============== ===============================================================================
+Clock        Frequency      Logic
+============ ============== ===============================================================================
+rx_clk[p]    125 MHz        RGMII receive, MAC receive, receive FIFO write side, receive counters
+sys_clk      125 MHz        parsers, cell writers, SRAM controller, egress readers, framers, MAC transmit
+sram_rd_clk  125 MHz        SRAM read-data capture registers only
+qm_clk       90 MHz         queue manager, timing wheel, egress schedulers, time base, register bus, throttle
+bx_clk       40.079 MHz     timing receiver, trigger history write side
+============ ============== ===============================================================================
+
+Every transfer between two clocks goes through one of the crossings in the table. Each one is a unit of ``rtl/common``.
+
+=================== =========== ============================================= ===================================
+From                To          What                                          Crossing
+=================== =========== ============================================= ===================================
+rx_clk[p]           sys_clk     frame words                                   ``rqm_async_fifo``, 512 words
+rx_clk[p], sys_clk  qm_clk      event counters                                ``rqm_event_counter`` (gray)
+sys_clk             qm_clk      enqueue and discard requests, port p          ``rqm_async_fifo``, 64-bit entries
+sys_clk             qm_clk      free requests, output p                       ``rqm_async_fifo``, 40-bit entries
+sys_clk             qm_clk      frames done, output p                         ``rqm_gray_sync`` of a 4-bit count
+qm_clk              sys_clk     prefetched free cells, port p                 ``rqm_async_fifo``, 20-bit entries
+qm_clk              sys_clk     cell lists, output p                          ``rqm_async_fifo``, 22-bit entries
+qm_clk              sys_clk     time T                                        ``rqm_gray_sync``, 32 bits
+qm_clk              sys_clk     configuration                                 ``rqm_config_sync``
+bx_clk              qm_clk      bunch crossings, commands                     ``rqm_gray_sync``, ``rqm_async_fifo``
+bx_clk              sys_clk     trigger history                               dual-clock EBR in ``rqm_trigger_history``
+sram_rd_clk         sys_clk     SRAM read data                                one register stage, bounded in the routed report
+pins                qm_clk      SPI                                           two-flop synchronizers, triplicated
+=================== =========== ============================================= ===================================
+
+A gray-coded value only ever steps by one between two source cycles. Every crossing FIFO resets as one unit. A reset on either side clears both pointers through a two-way handshake, and the writer sees ``full`` until the reader has acknowledged. Neither side transfers while its own side or the other side is in reset. The pointers of a FIFO that carries cell numbers are triplicated, and its entries carry SEC-DED check bits written by the producer and decoded by the consumer.
+
+Stream convention
+-----------------
+
+Inside one clock domain, units exchange data over valid and ready. A transfer takes place in every cycle in which both are high. Valid must not depend combinationally on ready, and data is held while valid is high and ready is low. Nothing is transferred while the logic on either side is in reset.
+
+Frame words
+-----------
+
+A frame travels as 12-byte words from the MAC to the cell writer and from the egress reader to the MAC. Byte k of a word, in wire order, is in bits 8k+7 to 8k. Preamble, SFD and FCS are not part of the word stream.
+
+============= ====== =================================================================================
+Field         Width  Meaning
+============= ====== =================================================================================
+data          96     twelve bytes
+start         1      first word of a frame
+end           1      last word of a frame
+bytes         4      valid bytes in this word, 12 except on the last word, where it is 1 to 12
+error         1      with ``end`` only: the frame is bad (FCS, RGMII error, runt, oversize, overflow)
+============= ====== =================================================================================
+
+A frame whose receive side is reset before its end is closed with ``end`` and ``error`` by the FIFO's read side, so the parser and cell writer never wait for a frame that will not come.
+
+SRAM word and codes
+-------------------
+
+The buffer word is 108 bits. Bits 95 to 0 hold the data, bits 99 to 96 are spare and written as zero, and bits 107 to 100 hold the check bits of a (108,100) Hsiao code over bits 99 to 0. The word address is ``{cell[13:0], word[4:0]}``, so a cell is 32 consecutive words.
+
+Every SEC-DED code in the design is a Hsiao code built by one rule. For k data bits and r check bits, the column of data bit i is the i-th r-bit value of odd weight three or more, taken in order of increasing weight and, within one weight, of increasing value. The column of check bit j is ``1 << j``. Check bit j is the XOR of the data bits whose column has bit j set. The syndrome is the stored check bits XOR the recomputed ones.
+
+========================= =================================================================
+Syndrome                  Action
+========================= =================================================================
+zero                      no error
+equal to a column         flip that bit, count one corrected error
+any other value           leave the word, count one uncorrectable error
+========================= =================================================================
+
+====================================== ===== ===== ====================
+Use                                     k     r    Module
+====================================== ===== ===== ====================
+SRAM word                               100   8    ``rqm_secded #(100,8)``
+enqueue and discard request             57    7
+free request                            33    7
+prefetch entry, cell link               14    6
+cell-list entry                         16    6
+packet links, packet info, timer links  28    7
+trigger history entry                   26    6
+====================================== ===== ===== ====================
+
+``rqm_secded_encode #(K, R)`` and ``rqm_secded_decode #(K, R)`` in ``rtl/common`` implement the rule for every width.
+
+Descriptor word
+---------------
+
+Word 0 of a packet's head cell is its descriptor. The frame's bytes start in word 1, so an L-byte frame (FCS included) uses 1 + ceil((L - 4) / 12) words. The cell writer writes the descriptor after the frame's last word, once the frame is known to be good.
+
+============ ======== ==============================================================
+Field        Bits     Meaning
+============ ======== ==============================================================
+length       13:0     frame bytes without the FCS, 60 to 9,018
+cells        18:14    cells in the chain, 1 to 24
+input        20:19    input port
+output       22:21    output port
+class        24:23    traffic class, 0 or 1
+status       31:25    fragment status bits 6 to 0 as sent
+deadline     63:32    time T at which the last byte must have left
+arrival      95:64    time T when the frame's first word left the receive FIFO
+============ ======== ==============================================================
+
+Fragment header
+---------------
+
+The fragment header is the first 16 bytes of the UDP payload. Multi-byte fields are big-endian.
+
+====== ====== ====================================================================
+Bytes  Field  Meaning
+====== ====== ====================================================================
+0      version 1. Any other value is a parse error
+1      class  bits 1 and 0. A class above 1 is a parse error
+2      status set by the card, see below. The sender writes zero
+3      spare  forwarded unchanged
+4-7    event  event number, bits 23 to 0. Bits 31 to 24 are zero
+8-9    bunch  bunch number, bits 11 to 0
+10-11  spare  forwarded unchanged
+12-15  life   lifetime in bunch crossings (25 ns)
+====== ====== ====================================================================
+
+======= ===================== ==========================================================================
+Status  Name                  Set when
+======= ===================== ==========================================================================
+0       sync mismatch         the event or bunch number disagrees with the trigger history
+1       holdover              the frame arrived while the bunch clock was absent
+2       sync not done         the trigger history could not give a verdict (see the timing receiver)
+3       lifetime clamped      the lifetime lay outside the class bounds and was clamped
+======= ===================== ==========================================================================
+
+The card ORs its status bits into byte 2. When any bit changes and the UDP checksum is not zero, the checksum is patched incrementally as in RFC 1624, ``HC' = ~(~HC + ~m + m')``, over the 16-bit word that holds byte 2. A zero checksum is left alone. The deadline is ``arrival + clamp(life, class minimum, class maximum)`` modulo 2^32.
+
+A frame is accepted for queueing when all of the following hold. Any other frame is dropped and counted as a parse error, except a PAUSE frame.
+
+- EtherType 0x0800, or 0x8100 followed by 0x0800.
+- IPv4 version 4, header length 5, total length consistent with the frame, header checksum correct, no fragmentation (MF clear, offset zero), protocol 17.
+- UDP length consistent with the IPv4 total length and at least 24.
+- A valid fragment header and a valid routing entry.
+
+A PAUSE frame (destination 01-80-C2-00-00-01, EtherType 0x8808, opcode 1) with a good FCS sets the pause time of the transmit side of the same port to its quanta value and is not queued. A quantum is 512 bit times, which is 64 sys_clk cycles.
+
+Routing
+-------
+
+The output is chosen by bits 3 to 0 of the IPv4 destination address, which index a 16-entry routing table. An entry holds a valid bit and an output port. A frame that hits an invalid entry is dropped and counted as unrouted. The VOQ is ``{input[1:0], output[1:0], class[0]}``, in a 6-bit field so that a later release can widen the class.
+
+Timing command line
+-------------------
+
+The command line is sampled on both edges of the bunch clock. The bit sampled on the rising edge is the trigger accept, one per bunch crossing. The bits sampled on the falling edges form a serial broadcast channel that idles high. A command is a start bit (0), eight command bits sent MSB first, an odd parity bit over the eight, and a stop bit (1). A command with a parity or stop bit error is ignored and counted.
+
+========= ===================================================================================
+Command   Action
+========= ===================================================================================
+0x01      bunch counter reset. The next crossing is bunch 0
+0x02      event counter reset. The next accept is event 0
+0x03      both resets
+others    counted, no action
+========= ===================================================================================
+
+The bunch counter counts 0 to 3,563 and wraps. The event counter holds the number of the next accept, 24 bits. Each accept writes its event and bunch numbers into the trigger history.
+
+Unit interfaces
+---------------
+
+Each unit's module and its clock are listed below. A module's full port list is in its own source and in the unit's document where there is one. The names below are fixed.
+
+=========================== =========== ==============================================================
+Module                      Clock       Connects
+=========================== =========== ==============================================================
+``rqm_mac``                 rx_clk[p],  RGMII DDR bits (from the top's IDDRX1F and ODDRX1F cells),
+                            sys_clk     receive word stream out, transmit word stream in, pause, counters
+``rqm_parser``              sys_clk     receive word stream in, parsed word stream with end info out,
+                                        trigger-history check, pause out, configuration
+``rqm_cell_writer``         sys_clk     parsed word stream in, prefetch entries in, SRAM write port,
+                                        enqueue and discard requests out
+``rqm_sram_controller``     sys_clk,    eight requester ports, SRAM pins through the top's I/O cells
+                            sram_rd_clk
+``rqm_queue_manager``       qm_clk      request streams in, prefetch and cell-list streams out,
+                                        egress schedulers, timing wheel, used-cell count
+``rqm_egress_reader``       sys_clk     cell-list entries in, SRAM read port, transmit FIFO, free
+                                        requests out, frames done
+``rqm_framer``              sys_clk     transmit FIFO in, deadline check, transmit word stream to MAC
+``rqm_timing_receiver``     bx_clk      bx_clk, command line, bunch and event counters, history writes
+``rqm_time_base``           qm_clk      time T, wheel tick, holdover
+``rqm_trigger_history``     bx_clk,     history write from the timing receiver, sync check port per
+                            sys_clk     parser
+``rqm_registers``           qm_clk      SPI, register map, configuration, counters, upset log, MDIO
+``rqm_throttle``            qm_clk      used-cell count in, throttle level out
+=========================== =========== ==============================================================
+
+Parser end information
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the last word of each frame the parser gives the cell writer the outcome below. The data words the parser passes on are already patched.
+
+============= ====== ===========================================================
+Field         Width  Meaning
+============= ====== ===========================================================
+drop          1      return the frame's cells, queue nothing
+voq           6      ``{input, output, class}``
+deadline      32     time T
+arrival       32     time T
+status        7      status bits as written into the frame
+length        14     bytes without FCS
+============= ====== ===========================================================
+
+Sync check
+~~~~~~~~~~
+
+A parser presents ``check_valid``, ``check_event[23:0]`` and ``check_bunch[11:0]`` for one sys_clk cycle. Exactly three sys_clk cycles later ``rqm_trigger_history`` returns ``result_valid`` with ``result_mismatch`` and ``result_not_done``. At most one check per parser is in flight per cycle, and the four parsers have their own ports.
+
+SRAM requester ports
+~~~~~~~~~~~~~~~~~~~~
+
+Requesters 0 to 3 are the cell writers of ports 0 to 3, and requesters 4 to 7 the egress readers of outputs 0 to 3. A requester holds ``request``, ``write``, ``address[18:0]`` and ``write_data[95:0]`` until ``grant``. Read data returns in request order on ``read_valid``, ``read_data[95:0]``, ``read_corrected`` and ``read_uncorrectable``, a fixed number of sys_clk cycles after the grant that the controller's source states. Slots rotate in the fixed order 0 to 7, one word per slot, and a slot whose owner has no request passes to the next requester in the rotation that has one.
+
+Queue manager requests
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ============ ================================================================================
+Request         From         Fields (bit positions in ``rqm_defs.vh``)
+=============== ============ ================================================================================
+enqueue         cell writer  head, tail, cells, VOQ, deadline tick (T bits 21 to 6), discard = 0
+discard         cell writer  head, tail, cells, discard = 1. The chain is returned to the free list
+free            egress       head, tail, cells of a sent or dropped frame, after its last word was read
+prefetch entry  queue mgr.   one free cell for port p. Consecutive entries of one port form a linked chain
+cell-list entry queue mgr.   one cell of a dequeued packet for output p, with first and last marks
+=============== ============ ================================================================================
+
+The cell writer takes prefetched cells in order, so a frame's cells are consecutive in its port's chain and the queue manager needs no link writes to enqueue. The egress scheduler may start a dequeue for output p only while the output has a frame credit (four after reset, one returned per frame done) and its cell-list FIFO has room for 24 entries.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. Every counter named in the register map counts in its own domain in a triplicated register and reaches qm_clk through ``rqm_event_counter``.
+
+SPI protocol
+------------
+
+The bus is SPI mode 0 (data changes on the falling edge of ``spi_sclk`` and is sampled on the rising edge), MSB first. A transfer is 48 bits long while ``spi_cs_n`` is low.
+
+========= ============================================================================
+Bits      Content
+========= ============================================================================
+47        1 for a read, 0 for a write
+46-32     register word address
+31-0      write data from the master, or read data from the card
+========= ============================================================================
+
+The read value is sampled after the 16th rising edge and shifted out on ``spi_miso`` from the following falling edge. A write takes effect after the 48th rising edge. A transfer that ends early does nothing. ``spi_miso`` is high impedance while ``spi_cs_n`` is high. The SPI pins are oversampled in qm_clk, so ``spi_sclk`` must stay high and low for at least 100 ns each.
+
+Register map
+------------
+
+Addresses are word addresses. R is read-only, RW is read and write, RC clears the value when it is read. Reads of reserved addresses return zero, and writes to them are ignored. Counters are 32 bits, wrap, and clear only at the reset of the sys_clk and qm_clk logic.
+
+======== ========================= ==== ================= ==========================================================
+Address  Name                      Type Reset             Content
+======== ========================= ==== ================= ==========================================================
+0x0000   ID                        R    0x52514D31        constant
+0x0001   STATUS                    R                      bit 0 sys PLL lock, 1 qm PLL lock, 2 bunch clock present,
+                                                          3 holdover, 4 sync valid, 5 throttle, 11-8 link up per port
+0x0002   CONTROL                   RW   0x000000FF        bits 3-0 ingress enable per port, bits 7-4 egress enable per output
+0x0003   SCRATCH                   RW   0                 no function
+0x0010   THROTTLE_ON               RW   see spec.         throttle asserted while used cells > value
+0x0011   THROTTLE_OFF              RW   see spec.         throttle released when used cells <= value
+0x0012   USED_CELLS                R                      cells not on the free list, prefetched cells included
+0x0013   USED_CELLS_PEAK           RC                     highest USED_CELLS since last read
+0x0014   FREE_CELLS                R                      cells on the free list
+0x0020   CLASS0_LIFE_MIN           RW   1,002             bunch crossings. Held in 1,002 to 16,032
+0x0021   CLASS0_LIFE_MAX           RW   16,032            bunch crossings. Held in 1,002 to 16,032
+0x0022   CLASS1_LIFE_MIN           RW   16,032            bunch crossings. Held in 16,032 to 2,003,950
+0x0023   CLASS1_LIFE_MAX           RW   2,003,950         bunch crossings. Held in 16,032 to 2,003,950
+0x0030+i ROUTE[i], i = 0 to 15     RW   0                 bit 2 valid, bits 1-0 output port
+0x0040   EXPIRED                   R                      fragments dropped for their deadline, wheel and framer together
+0x0041   CORRECTED                 R                      corrected single errors, all codes and voters
+0x0042   UNCORRECTABLE             R                      uncorrectable errors, all codes
+0x0043   SYNC_MISMATCH             R                      fragments flagged with sync mismatch
+0x0044   SYNC_NOT_DONE             R                      fragments flagged with sync not done
+0x0045   HOLDOVER                  R                      fragments flagged with holdover
+0x0046   NO_CELL                   R                      frames dropped for lack of a free cell
+0x0047   COMMAND_ERRORS            R                      broadcast commands with parity or stop errors
+0x0048   WHEEL_EXPIRED             R                      packets unlinked by the expiry walk
+0x0049   FRAMER_EXPIRED            R                      frames discarded by the framers
+0x0050   UPSET_LOG_COUNT           R                      entries waiting in the upset log, 0 to 16
+0x0051   UPSET_LOG_ENTRY           RC                     oldest entry, removed by the read. Bit 31 valid,
+                                                          30 uncorrectable, 29-24 source, 23-0 address
+0x0052   UPSET_LOG_LOST            R                      entries lost while the log was full
+0x0060   MDIO_COMMAND              RW   0                 bit 31 start, 30 read, 25-21 PHY, 20-16 register, 15-0 data
+0x0061   MDIO_STATUS               R                      bit 31 busy, 15-0 read data
+0x0070   BUNCH_COUNT               R                      bunch counter, bits 11-0
+0x0071   EVENT_COUNT               R                      event counter, bits 23-0
+0x0072   TIME_T                    R                      time T
+0x0100+16p+n  PORT counters, p = 0 to 3, n below   R
+0x0200+v VOQ_COUNT[v], v = 0 to 31 R                      packets queued in VOQ v
+======== ========================= ==== ================= ==========================================================
+
+======= ======================================================
+n       Port counter
+======= ======================================================
+0       frames received with good FCS
+1       FCS errors
+2       runts (under 64 bytes)
+3       oversize (over 9,022 bytes)
+4       receive FIFO overflows
+5       parse errors
+6       unrouted frames
+7       PAUSE frames received
+8       frames queued
+9       frames transmitted
+10      link down events
+======= ======================================================
+
+Upset log sources are numbered as follows: 0 to 9 the queue manager tables (cell link, packet links, packet info, timer links, VOQ table, slot table, and reserved), 16 to 19 the prefetch FIFOs, 20 to 23 the enqueue FIFOs, 24 to 27 the free FIFOs, 28 to 31 the cell-list FIFOs, 32 the SRAM buffer, 33 to 36 the trigger histories, 40 voters. The address is the table address or, for the SRAM, the word address.
+
+Collisions
+----------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+================================================== =========================================================================
+Requests                                           Outcome
+================================================== =========================================================================
+two queue-manager operations on one packet         The operations run in order through one pipeline. The later one sees
+                                                   the earlier one's result through forwarding. ``doc/queue_manager.rst``
+                                                   lists the order of the request sources
+dequeue and expiry of the same packet              whichever enters the pipeline first wins. The other finds the packet
+                                                   gone and does nothing, so the cells are freed exactly once
+scrub write-back and pipeline write, one address   the pipeline write wins. The scrub write-back is dropped
+SRAM requests of eight requesters                  fixed rotation, one word per slot, as above
+SPI write and counter update, one register         counters are read-only, so the order is free
+SPI write and configuration load                   the write takes effect in qm_clk first. Destinations load the new value
+                                                   within 16 of their own cycles
+two SPI reads of UPSET_LOG_ENTRY and a new entry   a new entry is appended behind the one being read, never replacing it
+throttle threshold write and used-cell change      the order is free. The comparison uses the values of the same qm_clk cycle
+================================================== =========================================================================
+
+Resets
+------
+
+A reset of one clock domain alone behaves as follows. While a domain is in reset, no port of its logic accepts a transfer.
+
+=============== ================================================================================================
+Reset           Effect
+=============== ================================================================================================
+reset_n, PLLs   sys_clk and qm_clk logic reset together. All cells return to the free list, all queues empty,
+                counters clear, configuration returns to its reset values. Receive FIFOs are held in reset, and
+                the MACs drop frames until they are released
+rx_clk[p]       when the receive clock stops or the link drops. The port's receive FIFO resets as one unit and
+                closes a partial frame with an error, so the parser drops it and the cell writer returns its cells.
+                Queued frames of port p and every other port are unaffected
+bx_clk          the timing receiver clears its counters and the history is invalid. The time base enters holdover.
+                Sync checks report "not done" until both a bunch counter reset and an event counter reset have been
+                received and for events accepted before them
+=============== ================================================================================================
