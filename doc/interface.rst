@@ -302,7 +302,8 @@ Address  Name                      Type Reset             Content
 ======== ========================= ==== ================= ==========================================================
 0x0000   ID                        R    0x52514D31        constant
 0x0001   STATUS                    R                      bit 0 sys PLL lock, 1 qm PLL lock, 2 bunch clock present,
-                                                          3 holdover, 4 sync valid, 5 throttle, 11-8 link up per port
+                                                          3 holdover, 4 sync valid, 5 throttle, 6 buffer ready
+                                                          (free list built after reset), 11-8 link up per port
 0x0002   CONTROL                   RW   0x000000FF        bits 3-0 ingress enable per port, bits 7-4 egress enable per output
 0x0003   SCRATCH                   RW   0                 no function
 0x0010   THROTTLE_ON               RW   see spec.         throttle asserted while used cells > value
