@@ -1,0 +1,165 @@
+Receive queue manager specification
+===================================
+
+The card takes UDP event fragments from four gigabit ports and forwards them to four gigabit ports toward the farm. A fragment waits in a 6 MiB cell buffer held in three 18-Mbit x36 synchronous SRAMs, in one virtual output queue (VOQ) for each input, output and class. With two classes there are 32 VOQs. A fragment leaves in queue order unless its deadline passes first. It is then unlinked from the middle of its queue and its cells are freed. The design fits one LFE5U-85F-8 in the CABGA554 package.
+
+Every bit whose single upset could change an output, lose or double-free a cell, or outlast its frame is protected, either by triple modular redundancy (TMR) with voted feedback or by a SEC-DED code with correction on every read and scrubbing of RAMs that are not read often.
+
+Ports, registers, word formats and the outcomes of colliding requests are defined in ``doc/interface.rst``. Pins, banks, clocks and resets are planned in ``doc/pins_clocks_resets.rst``. Each unit has its own note: ``doc/mac.rst``, ``doc/ingress.rst``, ``doc/sram.rst``, ``doc/queue_manager.rst``, ``doc/egress.rst`` and ``doc/timing.rst``.
+
+Data path
+---------
+
+1. The MAC of each port turns the PHY's DDR nibbles into bytes in the port's receive clock, strips preamble and SFD, checks FCS and length, and writes 12-byte words with start, end and error marks into a receive FIFO that crosses to sys_clk.
+2. The parser checks Ethernet, IPv4 and UDP, reads the fragment header, picks the output from the routing table, stamps the arrival time, computes the deadline and runs the sync check against the trigger history. A status bit is ORed into the fragment header and a non-zero UDP checksum is patched incrementally.
+3. The cell writer takes free cells from its prefetch FIFO, writes the frame's words and then the descriptor into the SRAM, and sends an enqueue request to the queue manager. A bad frame sends a discard request instead, which returns its cells.
+4. The queue manager links the packet to the tail of its VOQ and files it in the timing wheel.
+5. The egress scheduler of each output picks a VOQ when the output has credit. The queue manager removes the head packet from its VOQ and from the wheel and sends its cells to the egress reader.
+6. The egress reader reads and corrects the descriptor and the words, fills the transmit FIFO, and returns the cells once the last word has been read.
+7. The framer checks the deadline just before the frame starts and again every cycle while the frame waits. A frame whose last byte would leave after its deadline is discarded and counted as expired. Otherwise the MAC sends preamble, data and a new FCS.
+8. At every wheel tick the expiry walk visits the level-0 slot that has come due and unlinks every packet in it whose deadline has passed.
+
+The deadline invariant is held by the framer check alone. The wheel only reclaims cells, so it may lag under load without breaking the invariant. The cells of an expired packet that the wheel has not reached yet still count as used.
+
+Buffer and cells
+----------------
+
+A cell is 32 words of 12 bytes, 384 bytes in all. The SRAM has 2^19 words of 108 bits, so it holds 16,384 cells and 6 MiB of data. A frame of L bytes (FCS included) needs one descriptor word and ceil((L - 4) / 12) data words, because the FCS is stripped on receive and regenerated on transmit. The longest frame, 9,022 bytes with one 802.1Q tag, needs 753 words, which is 24 cells. A minimum frame of 64 bytes needs six words and one cell.
+
+The customer's figure of about 12 ms of full ingress holds for large frames only. At 500 MB/s of ingress, 6 MiB lasts 12.6 ms. With minimum frames every frame takes a whole cell, and 16,384 cells last 2.75 ms at 5.95 million frames a second.
+
+SRAM bandwidth
+--------------
+
+An L-byte frame occupies L + 20 byte times on the wire (8 bytes of preamble and SFD, 12 of gap) at 125 MB/s. One stream therefore needs ``125e6 x (1 + ceil((L - 4) / 12)) / (L + 20)`` words a second. The bus runs at 125 MHz, one word a cycle. Eight streams share it (four written, four read).
+
+============ ===== ================ ================== ==========
+Frame bytes  Words Words/s, stream  Words/s, 8 streams Bus load
+============ ===== ================ ================== ==========
+64           6     8.93 M           71.4 M             57.1 %
+65           7     10.29 M          82.4 M             65.9 %
+128          12    10.14 M          81.1 M             64.9 %
+512          44    10.34 M          82.7 M             66.2 %
+1,518        128   10.40 M          83.2 M             66.6 %
+9,017        753   10.42 M          83.3 M             66.7 %
+9,022        753   10.41 M          83.3 M             66.6 %
+============ ===== ================ ================== ==========
+
+The worst case over every length from 64 to 9,022 bytes is 10.42 M words/s per stream at 9,017 bytes, so eight streams need 83.3 M words/s. That is 66.7 % of the bus and below the 87.5 M words/s that the customer's 70 % allows. The arbiter gives each of the eight requesters one slot in eight, 15.6 M words/s, against the 10.42 M that it needs, and passes idle slots on.
+
+Queue manager operations
+------------------------
+
+Minimum frames arrive at 125e6 / 84 = 1.488 M/s per port, 5.95 M/s on four ports. Each packet costs at most three pointer operations: the enqueue, a cascade from level 1 to level 0 when its deadline lies beyond the level-0 window, and one of dequeue or expiry. That makes 17.86 M operations a second. At 90 MHz this leaves 5.04 cycles per operation, so the pipeline starts one operation every four cycles, 22.5 M operations a second, a load of 79 %.
+
+The free list and the cell chains live in the cell link table alone. The work on that table rides in the same four-cycle slots as the operations above, on its own RAM ports.
+
+================================ ==================== ====================================
+Cell link work                   Worst case           Rate
+================================ ==================== ====================================
+pop for a prefetch FIFO          minimum frames       5.95 M/s, one per cell
+splice of a returned chain       minimum frames       5.95 M/s, one per packet
+walk of a dequeued chain         9,022-byte frames    1.33 M/s, 23 reads per packet
+walk of an expired chain         9,022-byte frames    1.33 M/s at most
+================================ ==================== ====================================
+
+Pops and splices together need 11.9 M cell-link accesses a second against 22.5 M slots, each with a read and a write port. The walks of long chains come only with long frames, whose packet rate is 55 k/s on four ports, so they never coincide with the minimum-frame peak. ``doc/queue_manager.rst`` gives the slot schedule.
+
+Time base and timing wheel
+--------------------------
+
+Time T counts bunch crossings in 32 bits. A bunch crossing at 40.079 MHz lasts 24.95 ns, so one wheel tick of 64 crossings lasts 1.597 us.
+
+====================== ============== ===================== =============
+Level                  Slots          Slot width            Span
+====================== ============== ===================== =============
+0                      512            1 tick                817.6 us
+1                      128            256 ticks             52.3 ms
+====================== ============== ===================== =============
+
+The deadline tick of a packet is T bits 21 to 6, 16 bits.
+
+- A packet whose deadline tick d is less than 512 ticks ahead is filed in level-0 slot ``d mod 512``. Otherwise it is filed in level-1 slot ``(d / 256) mod 128``.
+- Level-1 slot j holds ticks 256j to 256j + 255 and is cascaded during the revolution that starts at tick 256(j - 1). A cascaded entry is then between 1 and 511 ticks ahead, so it lands in level 0 without aliasing.
+- The expiry walk visits every level-0 slot in order, never skipping one, and unlinks only entries whose stored deadline tick has passed. An entry that is not due stays where it is, so a walk that lags, even by more than a revolution, is slow but never early.
+- The longest lifetime, 50 ms, is 2,003,950 crossings or 31,312 ticks. An entry filed in level 1 must not wrap onto a slot whose earlier cascade is still to come, which holds while it is less than 128 x 256 - 512 = 32,256 ticks ahead. The margin is 944 ticks, 1.5 ms.
+
+The class lifetime bounds are registers (``doc/interface.rst``). Their ranges follow from the customer's classes: class 0 from 25 us to 400 us (1,002 to 16,032 crossings) and class 1 from 400 us to 50 ms (16,032 to 2,003,950 crossings).
+
+A burst of class-1 packets fills one level-1 slot at most with 256 ticks of arrivals, 409 us, which is 2,433 minimum frames. Its cascade has the whole 409 us revolution to run in, and each cascade operation is already counted in the 17.86 M operations a second above.
+
+While the bunch clock is present T follows it. When it stops, T is stepped from a phase accumulator set to 40.079 MHz plus the oscillator's tolerance, so local time can only run fast and a fragment can only expire early. Loss is declared at the first missing edge and the crossings missed during detection are made up one per qm_clk cycle. T never jumps and never steps back. ``doc/timing.rst`` derives the detection time and the accumulator setting.
+
+Trigger history and sync check
+------------------------------
+
+Each trigger accept writes its event and bunch numbers into the trigger history at index ``event[9:0]``. A parser compares the fragment's event and bunch numbers with the entry and flags a mismatch in the way that the event synchronization of "Contribution to the development of the acquisition electronics for the LHCb experiment", sections 3.2.1 and 4.1, raises its exception status flag in the event header. The frame goes on. An entry stores event bits 23 to 10 and the bunch number, 26 data bits and 6 check bits.
+
+The history has two banks, switched at each event counter reset, and a fragment matches in either bank until 1,024 accepts have followed the reset. A fragment of event 2,048 that is still in flight when the counter is reset therefore finds its entry, although event 0 has been written at the same index of the other bank. After a loss of the bunch clock or a reset of the bx_clk domain the counters cannot be trusted. The check then reports "not done" until both a bunch counter reset and an event counter reset have arrived, and for every event accepted before them, so a correct fragment is never flagged as mismatched.
+
+Throttle
+--------
+
+The throttle is a level driven from qm_clk, so it keeps working without the bunch clock. It is asserted while the used-cell count, prefetched cells included, is above THROTTLE_ON and released once it falls to THROTTLE_OFF. The threshold is derived as in "Contribution to the development of the acquisition electronics for the LHCb experiment", section 3.6.1, by adding up everything that still arrives after the throttle is asserted. ``doc/timing.rst`` carries the sum and its assumed figures. The pin must follow the count within 16 bunch crossings, 399 ns.
+
+Protected state
+---------------
+
+The rule is by effect. A bit is protected when its single upset could change an output, lose or double-free a cell, or outlast the frame in flight.
+
+====================================================== ==========================================
+State                                                  Protection
+====================================================== ==========================================
+queue manager tables (cell link, packet links, packet  SEC-DED per word, one bit per EBR, scrubbed
+info, timer links, VOQ and slot tables)
+queue manager, wheel and scheduler control             TMR with voted feedback, three placed regions
+free-list registers, per-port chain registers          TMR
+time base, timing receiver counters                    TMR
+trigger history                                        SEC-DED, scrubbed
+configuration and its copies in every domain           TMR, reloaded after the destination's reset
+routing table                                          TMR
+counters                                               TMR
+prefetch, enqueue, free and cell-list FIFO entries     SEC-DED on each entry
+crossing FIFO pointers that carry cell numbers         TMR
+cell writer and egress reader state, cell numbers,     TMR
+cell counts and word counters
+receive FIFO frame marks                               ``doc/mac.rst``
+reset synchronizers                                    three synchronizers and a vote
+throttle level                                         TMR
+SRAM buffer contents                                   (108,100) SEC-DED, corrected on every read
+====================================================== ==========================================
+
+Frame data registers and data FIFOs in the MACs, parsers, cell writers and framers are not protected. An upset there can spoil at most the frame in flight, whose FCS or checksum then fails at the farm. Corrected and uncorrectable errors are counted and logged with their source and address.
+
+The masking is shown by fault injection on the synthesized netlist. Each run flips one protected bit at a random cycle, and the four transmit streams, the throttle, and the expired and uncorrectable counts are compared cycle by cycle with a fault-free run. Each run ends with the buffer drained and all 16,384 cells free.
+
+Resources
+---------
+
+The LUT figures are the customer's estimates. The EBR figures are ours. The queue manager and wheel keep every 16K-entry table one bit per block with its code bits, so that a cluster upset inside one block hits at most one bit of a codeword and no read multiplexer is needed.
+
+===================================== ===== ============ ========
+Unit                                  Count LUTs (est.)  EBRs
+===================================== ===== ============ ========
+Gigabit MAC, FIFOs, counters          4     9,200        16
+Header parser, deadline, sync check   4     6,000        16
+SRAM controller, ECC, cell arbiter    1     6,000        12
+Queue manager, triplicated control    1     13,000       92
+Timing wheel and expiry unlink        1     7,000        36
+Egress scheduler and framer           4     5,600        4
+Scrubbers, register bus, upset log    1     3,000        2
+Timing receiver and throttle          1     1,400        0
+Total                                       51,200       178
+===================================== ===== ============ ========
+
+The device has 83,640 LUTs and 208 EBRs. The trigger history's second bank adds 8 EBRs to the parsers' line. The customer's estimate of 130 EBRs is exceeded because the one-bit-per-block tables need 128 EBRs where the estimate gives 88. The table keeps them.
+
+A later release adds a third class. The VOQ field is 6 bits wide everywhere, and the VOQ table lives in RAM, so the 48 VOQs cost RAM words rather than logic.
+
+Where the customer's figures disagree
+-------------------------------------
+
+- The board note puts the SRAMs on the bottom and right sides. Those sides have fewer general-purpose pins than the 133 that the SRAMs need (``doc/pins_clocks_resets.rst`` counts them from the device database). The package's figure wins, so the SRAMs also take left bank 6.
+- The customer expects about 215 pins. The port list needs 196.
+- A bunch crossing lasts 24.95 ns, not 25 ns. Every time in crossings is computed with 40.079 MHz.
+- The customer's 130 EBRs against the 178 above, as explained under Resources.
