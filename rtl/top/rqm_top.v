@@ -1,0 +1,219 @@
+// Top level of the receive queue manager: pins, I/O cells, clocks and units.
+module rqm_top (
+    input  wire         clk_osc,
+    input  wire         reset_n,
+
+    input  wire [3:0]   rgmii_rxc,
+    input  wire [3:0]   rgmii_rx_ctl,
+    input  wire [15:0]  rgmii_rxd,
+    output wire [3:0]   rgmii_txc,
+    output wire [3:0]   rgmii_tx_ctl,
+    output wire [15:0]  rgmii_txd,
+    output wire         phy_mdc,
+    inout  wire         phy_mdio,
+    output wire         phy_reset_n,
+
+    output wire [18:0]  sram_addr,
+    inout  wire [107:0] sram_dq,
+    output wire [2:0]   sram_clk,
+    output wire         sram_ce_n,
+    output wire         sram_we_n,
+    output wire         sram_adv_ld_n,
+
+    input  wire         bx_clk,
+    input  wire         bx_cmd,
+    output wire         throttle,
+
+    input  wire         spi_sclk,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso
+);
+
+    // CLOCKS AND RESETS
+    wire       sys_clk;
+    wire       sram_rd_clk;
+    wire       qm_clk;
+    wire       sys_reset;
+    wire       qm_reset;
+    wire [3:0] rx_reset;
+    wire       bx_reset;
+    wire [3:0] rx_present;
+    wire       bx_present;
+    wire [1:0] locked_qm;
+    wire [3:0] rx_link_up = 4'b1111;    // until the MAC reports link status
+
+    rqm_clocks clocks (
+        .clk_osc(clk_osc),
+        .reset_n(reset_n),
+        .rx_clk(rgmii_rxc),
+        .rx_link_up(rx_link_up),
+        .bx_clk(bx_clk),
+        .sys_clk(sys_clk),
+        .sram_rd_clk(sram_rd_clk),
+        .qm_clk(qm_clk),
+        .sys_reset(sys_reset),
+        .qm_reset(qm_reset),
+        .rx_reset(rx_reset),
+        .bx_reset(bx_reset),
+        .rx_present(rx_present),
+        .bx_present(bx_present),
+        .locked_qm(locked_qm)
+    );
+
+    // RGMII RECEIVE CELLS
+    wire [3:0]  rx_ctl_rise;
+    wire [3:0]  rx_ctl_fall;
+    wire [15:0] rxd_rise;
+    wire [15:0] rxd_fall;
+
+    genvar port, bit_index;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : rgmii_receive
+            IDDRX1F ctl_cell (
+                .D(rgmii_rx_ctl[port]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
+                .Q0(rx_ctl_rise[port]), .Q1(rx_ctl_fall[port])
+            );
+            for (bit_index = 4 * port; bit_index < 4 * port + 4; bit_index = bit_index + 1) begin : data
+                IDDRX1F data_cell (
+                    .D(rgmii_rxd[bit_index]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
+                    .Q0(rxd_rise[bit_index]), .Q1(rxd_fall[bit_index])
+                );
+            end
+        end
+    endgenerate
+
+    // RGMII TRANSMIT CELLS
+    // Idle until the MAC drives them: TX_EN low, clock running.
+    wire [3:0]  tx_ctl_rise = 4'b0000;
+    wire [3:0]  tx_ctl_fall = 4'b0000;
+    wire [15:0] txd_rise = 16'h0000;
+    wire [15:0] txd_fall = 16'h0000;
+
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : rgmii_transmit
+            ODDRX1F clock_cell (
+                .D0(1'b1), .D1(1'b0), .SCLK(sys_clk), .RST(1'b0), .Q(rgmii_txc[port])
+            );
+            ODDRX1F ctl_cell (
+                .D0(tx_ctl_rise[port]), .D1(tx_ctl_fall[port]), .SCLK(sys_clk), .RST(1'b0),
+                .Q(rgmii_tx_ctl[port])
+            );
+            for (bit_index = 4 * port; bit_index < 4 * port + 4; bit_index = bit_index + 1) begin : data
+                ODDRX1F data_cell (
+                    .D0(txd_rise[bit_index]), .D1(txd_fall[bit_index]), .SCLK(sys_clk), .RST(1'b0),
+                    .Q(rgmii_txd[bit_index])
+                );
+            end
+        end
+    endgenerate
+
+    // PHY MANAGEMENT
+    wire mdc = 1'b0;
+    wire mdio_out = 1'b1;
+    wire mdio_drive = 1'b0;
+    wire mdio_in = phy_mdio;
+
+    assign phy_mdc = mdc;
+    assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
+    assign phy_reset_n = ~sys_reset;
+
+    // SRAM CONTROLLER SIDE, sys_clk
+    // Idle until the controller drives them: deselected, bus released.
+    wire [18:0]  sram_address = 19'd0;
+    wire         sram_select = 1'b0;
+    wire         sram_write = 1'b0;
+    wire [107:0] sram_write_word = 108'd0;
+    wire         sram_drive = 1'b0;
+    reg  [107:0] sram_read_word = 108'd0;
+
+    // SRAM ADDRESS AND CONTROL REGISTERS
+    generate
+        for (bit_index = 0; bit_index < 19; bit_index = bit_index + 1) begin : address
+            OFS1P3DX out_cell (
+                .D(sram_address[bit_index]), .SP(1'b1), .SCLK(sys_clk), .CD(1'b0),
+                .Q(sram_addr[bit_index])
+            );
+        end
+    endgenerate
+
+    OFS1P3BX select_cell (.D(~sram_select), .SP(1'b1), .SCLK(sys_clk), .PD(1'b0), .Q(sram_ce_n));
+    OFS1P3BX write_cell  (.D(~sram_write),  .SP(1'b1), .SCLK(sys_clk), .PD(1'b0), .Q(sram_we_n));
+    OFS1P3DX load_cell   (.D(1'b0),         .SP(1'b1), .SCLK(sys_clk), .CD(1'b0), .Q(sram_adv_ld_n));
+
+    // SRAM FORWARDED CLOCKS
+    // The clock rises mid-cycle, so address and data launched on the sys_clk edge are centred on it.
+    generate
+        for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1) begin : forwarded
+            ODDRX1F clock_cell (
+                .D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sram_clk[bit_index])
+            );
+        end
+    endgenerate
+
+    // SRAM DATA PINS
+    // An I/O cell has one clock, so the output and tristate registers of a data pin share
+    // sram_rd_clk with its capture register. Write data passes a falling-edge sys_clk stage
+    // first, which leaves half a cycle for the sys_clk to sram_rd_clk crossing.
+    reg  [107:0] write_word_fall = 108'd0;
+    reg  [107:0] release_fall = {108{1'b1}};
+    wire [107:0] pad_out;
+    wire [107:0] pad_release;
+    wire [107:0] pad_in;
+    wire [107:0] captured;
+
+    always @(negedge sys_clk) begin
+        write_word_fall <= sram_write_word;
+        release_fall <= {108{~sram_drive}};
+    end
+
+    generate
+        for (bit_index = 0; bit_index < 108; bit_index = bit_index + 1) begin : data_pin
+            BB pad (.I(pad_out[bit_index]), .T(pad_release[bit_index]), .O(pad_in[bit_index]),
+                    .B(sram_dq[bit_index]));
+            OFS1P3DX out_cell (
+                .D(write_word_fall[bit_index]), .SP(1'b1), .SCLK(sram_rd_clk), .CD(1'b0),
+                .Q(pad_out[bit_index])
+            );
+            OFS1P3BX release_cell (
+                .D(release_fall[bit_index]), .SP(1'b1), .SCLK(sram_rd_clk), .PD(1'b0),
+                .Q(pad_release[bit_index])
+            );
+            IFS1P3DX capture_cell (
+                .D(pad_in[bit_index]), .SP(1'b1), .SCLK(sram_rd_clk), .CD(1'b0),
+                .Q(captured[bit_index])
+            );
+        end
+    endgenerate
+
+    // READ DATA RETIMING
+    // One register stage, no logic, bounded by scripts/check_crossings.py.
+    always @(posedge sys_clk)
+        sram_read_word <= captured;
+
+    // TIMING PAIRS
+    wire bx_accept;
+    wire bx_broadcast;
+    wire throttle_level = 1'b1;         // asserted until the throttle unit drives it
+
+    IDDRX1F command_cell (
+        .D(bx_cmd), .SCLK(bx_clk), .RST(1'b0), .Q0(bx_accept), .Q1(bx_broadcast)
+    );
+
+    assign throttle = throttle_level;
+
+    // SPI
+    wire miso_value = 1'b0;
+    wire miso_drive = 1'b0;
+
+    assign spi_miso = miso_drive ? miso_value : 1'bz;
+
+    // NOT YET CONSUMED
+    // These signals wait for the units that take them, and are gathered here for lint only.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, rx_ctl_rise, rx_ctl_fall, rxd_rise, rxd_fall, rx_reset, rx_present,
+                    mdio_in, sram_read_word, bx_accept, bx_broadcast, bx_reset, bx_present,
+                    locked_qm, qm_clk, qm_reset, spi_sclk, spi_cs_n, spi_mosi};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
