@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Check an LPF against the ports of rqm_top and the Trellis database of the LFE5U-85F."""
 import argparse
 import json
 import re
@@ -80,8 +79,10 @@ def main():
     parser.add_argument("--module", default="rqm_top")
     parser.add_argument("--database", default=DATABASE)
     parser.add_argument("--pll-input", action="append", default=[], help="port that must sit on a PLL input")
-    parser.add_argument("--clock-port", action="append", default=[], help="port that needs a FREQUENCY line")
-    parser.add_argument("--clock-net", action="append", default=[], help="net that needs a FREQUENCY line")
+    parser.add_argument("--clock-port", action="append", default=[], metavar="PORT=MHZ",
+                        help="port that needs this FREQUENCY line")
+    parser.add_argument("--clock-net", action="append", default=[], metavar="NET=MHZ",
+                        help="net that needs this FREQUENCY line")
     parser.add_argument("--expect-fail", metavar="RULE",
                         help="pass only if the LPF is rejected, and by this rule")
     args = parser.parse_args()
@@ -171,12 +172,15 @@ def main():
                 failures.add("clock", f"{port} on {pin} ({function or 'general'}) is not a PLL input")
         elif not function.startswith("PCLKT"):
             failures.add("clock", f"{port} on {pin} ({function or 'general'}) is not a PCLK true pin")
-    for port in args.clock_port:
-        if port not in frequency_port:
-            failures.add("frequency", f"clock port {port} has no FREQUENCY line")
-    for net in args.clock_net:
-        if net not in frequency_net:
-            failures.add("frequency", f"clock net {net} has no FREQUENCY line")
+    for kind, table, wanted in (("port", frequency_port, args.clock_port),
+                                ("net", frequency_net, args.clock_net)):
+        for item in wanted:
+            name, _, value = item.rpartition("=")
+            if name not in table:
+                failures.add("frequency", f"clock {kind} {name} has no FREQUENCY line")
+            elif abs(table[name] - float(value)) > 1e-6 * float(value):
+                failures.add("frequency", f"clock {kind} {name} is constrained to {table[name]} MHz, "
+                             f"not {value} MHz")
 
     for rule, text in failures.items:
         print(f"pincheck: {rule}: {text}")

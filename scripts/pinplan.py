@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write constraints/rqm.lpf from the pin choices below and the Trellis package database."""
 import argparse
 import json
 import os

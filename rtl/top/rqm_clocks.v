@@ -86,8 +86,8 @@ module rqm_clocks (
     // Both domains own cells, so they reset together from the pin and both locks.
     wire core_request = ~reset_n | ~sys_locked | ~qm_locked;
 
-    rqm_reset_sync sys_sync (.clk(sys_clk), .request(core_request), .reset(sys_reset));
-    rqm_reset_sync qm_sync  (.clk(qm_clk),  .request(core_request), .reset(qm_reset));
+    rqm_reset_sync sys_sync (.clk(sys_clk), .async_reset(core_request), .reset(sys_reset));
+    rqm_reset_sync qm_sync  (.clk(qm_clk),  .async_reset(core_request), .reset(qm_reset));
 
     reg [1:0] locked_meta = 2'b00;
 
@@ -109,7 +109,7 @@ module rqm_clocks (
 
             rqm_reset_sync sync (
                 .clk(rx_clk[port]),
-                .request(~rx_present[port] | ~rx_link_up[port]),
+                .async_reset(~rx_present[port] | ~rx_link_up[port]),
                 .reset(rx_reset[port])
             );
         end
@@ -123,6 +123,6 @@ module rqm_clocks (
         .present(bx_present)
     );
 
-    rqm_reset_sync bx_sync (.clk(bx_clk), .request(~bx_present), .reset(bx_reset));
+    rqm_reset_sync bx_sync (.clk(bx_clk), .async_reset(~bx_present), .reset(bx_reset));
 
 endmodule

@@ -1,0 +1,120 @@
+# Build and check flow of the receive queue manager. Outputs are keyed by the content of their inputs.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+BUILD := build/flow
+SEED ?= 1
+COMMITTED_SEED := 1
+OTHER_SEEDS := 2 3 4
+THREADS ?= 2
+
+RTL := $(sort $(shell find rtl -name '*.v' -not -path '*/sim/*'))
+INCLUDES := $(sort $(wildcard rtl/include/*.vh))
+MODELS := rtl/top/sim/ecp5_models.v
+LPF := constraints/rqm.lpf
+
+hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
+
+# LINT
+LINT_FLAGS := --lint-only -Wall --timing --no-sched-zero-delay --timescale 1ns/1ps \
+	-Irtl/include --top-module rqm_top scripts/lint.vlt
+
+# SYNTHESIS
+SYNTH_COMMANDS := hierarchy -check -top rqm_top; synth_ecp5 -nowidelut -top rqm_top; stat
+SYNTH_KEY := $(shell (printf '%s\n' '$(SYNTH_COMMANDS)' $(RTL); cat $(RTL) $(INCLUDES)) | sha256sum | cut -c1-16)
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
+NETLIST := $(SYNTH_DIR)/rqm_top.json
+
+# PACKING AND PLACE AND ROUTE
+DEVICE := --85k --package CABGA554 --speed 8
+PACK_KEY := $(shell (echo $(SYNTH_KEY) '$(DEVICE)'; cat $(LPF)) | sha256sum | cut -c1-16)
+PACK_DIR := $(BUILD)/pack/$(PACK_KEY)
+PNR_KEY = $(shell (echo $(PACK_KEY) $(1); cat scripts/pnr_summary.py scripts/check_crossings.py) | sha256sum | cut -c1-16)
+
+# PIN CHECK
+PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_osc \
+	--clock-port clk_osc=25 --clock-port bx_clk=40.079 \
+	--clock-port 'rgmii_rxc[0]=125.0125' --clock-port 'rgmii_rxc[1]=125.0125' \
+	--clock-port 'rgmii_rxc[2]=125.0125' --clock-port 'rgmii_rxc[3]=125.0125' \
+	--clock-net sys_clk=125 --clock-net sram_rd_clk=125 --clock-net qm_clk=90
+BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
+	complement:twice pll:clock
+
+.PHONY: lint sim synth pack pincheck mutation check pnr pnr-seeds bit model release lpf
+
+lint:
+	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
+
+sim:
+	$(MAKE) -C tb short
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(INCLUDES)
+	mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/synth.log \
+		-p 'read_verilog -Irtl/include $(RTL); $(SYNTH_COMMANDS); write_json $@.partial'
+	mv $@.partial $@
+
+pack: $(PACK_DIR)/pack.ok
+
+$(PACK_DIR)/pack.ok: $(NETLIST) $(LPF)
+	mkdir -p $(PACK_DIR)
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only --threads $(THREADS) \
+		--log $(PACK_DIR)/pack.log > /dev/null
+	touch $@
+
+pincheck:
+	$(PINCHECK) $(LPF)
+	for case in $(BAD_PINS); do \
+		$(PINCHECK) tests/cases/bad_pins_$${case%%:*}.lpf --expect-fail $${case##*:} || exit 1; \
+	done
+
+lpf:
+	python3 scripts/pinplan.py --output $(LPF)
+
+mutation:
+	python3 scripts/mutate.py run --table tests/mutation/table.csv --work $(BUILD)/mutation
+
+check:
+	bash scripts/check.sh lint sim pincheck synth pack mutation
+
+# FULL-SIZE RUNS
+PNR_DIR = $(BUILD)/pnr/seed_$(SEED)
+
+pnr: $(NETLIST)
+	@key=$(call PNR_KEY,$(SEED)); \
+	if [ -f $(PNR_DIR)/done.$$key ]; then echo "seed $(SEED) is up to date in $(PNR_DIR)"; exit 0; fi; \
+	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --placer static --seed $(SEED) \
+		--threads $(THREADS) --report $(PNR_DIR)/report.json --detailed-timing-report \
+		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
+		--log $(PNR_DIR)/pnr.log > /dev/null && \
+	python3 scripts/pnr_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt && \
+	python3 scripts/check_crossings.py $(PNR_DIR)/report.json | tee $(PNR_DIR)/crossings.txt && \
+	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png && \
+	touch $(PNR_DIR)/done.$$key
+
+pnr-seeds:
+	status=0; for seed in $(COMMITTED_SEED) $(OTHER_SEEDS); do \
+		$(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed-$$seed.out 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for seed in $(COMMITTED_SEED) $(OTHER_SEEDS); do \
+		echo "== seed $$seed"; tail -n 40 $(BUILD)/pnr-seed-$$seed.out; \
+	done; \
+	exit $$status
+
+bit: pnr
+	ecppack --compress $(PNR_DIR)/rqm.config $(PNR_DIR)/rqm.bit
+
+model:
+	$(MAKE) -C model
+
+release:
+	git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal -- rtl constraints scripts tb model tests Makefile)"
+	$(MAKE) check
+	$(MAKE) model
+	$(MAKE) pnr-seeds
+	$(MAKE) bit SEED=$(COMMITTED_SEED)
