@@ -21,7 +21,7 @@ LINT_FLAGS := --lint-only -Wall --timing --no-sched-zero-delay --timescale 1ns/1
 	-Irtl/include --top-module rqm_top scripts/lint.vlt
 
 # SYNTHESIS
-SYNTH_COMMANDS := hierarchy -check -top rqm_top; synth_ecp5 -nowidelut -top rqm_top; stat
+SYNTH_COMMANDS := synth_ecp5 -nowidelut -top rqm_top; stat
 SYNTH_KEY := $(shell (printf '%s\n' '$(SYNTH_COMMANDS)' $(RTL); cat $(RTL) $(INCLUDES)) | sha256sum | cut -c1-16)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/rqm_top.json

@@ -103,8 +103,13 @@ def read_table(path):
 
 
 def design_files(root):
-    listing = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=root,
-                             capture_output=True, text=True, check=True).stdout.split()
+    if os.path.exists(os.path.join(root, ".git")):
+        listing = subprocess.run(["git", "ls-files", "--cached"], cwd=root,
+                                 capture_output=True, text=True, check=True).stdout.split()
+    else:
+        listing = []
+        for folder, _, names in os.walk(root, followlinks=False):
+            listing += [os.path.relpath(os.path.join(folder, name), root) for name in names]
     return [name for name in listing if not name.startswith("build") and os.path.isfile(os.path.join(root, name))]
 
 
@@ -212,7 +217,7 @@ def run(args):
     baseline = os.path.join(args.work, "baseline")
     make_copy(root, baseline, cache)
     with open(os.path.join(args.work, "baseline.log"), "w") as log:
-        for stage in STAGES:
+        for stage in args.stages:
             if run_stage(baseline, stage, log) != "pass":
                 print(f"mutate: the unchanged copy fails make {stage}, see {args.work}/baseline.log")
                 return 1
@@ -236,7 +241,7 @@ def run(args):
             continue
         outcome = None
         with open(os.path.join(args.work, f"row_{row['id']}.log"), "w") as log:
-            for stage in STAGES:
+            for stage in args.stages:
                 result = run_stage(copy, stage, log)
                 if result == "timeout":
                     outcome = f"ERROR make {stage} timed out"
@@ -271,6 +276,7 @@ def main():
     run_parser.add_argument("--table", required=True)
     run_parser.add_argument("--work", required=True)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--stages", nargs="*", default=STAGES, help="make targets, cheapest first")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
