@@ -1,0 +1,83 @@
+#!/bin/sh
+# Lints the common modules and runs their unit tests. Exits non-zero on any miss.
+set -u
+
+sim_dir=$(cd "$(dirname "$0")" && pwd)
+common_dir=${COMMON_DIR:-$(cd "$sim_dir/.." && pwd)}
+work_dir=${WORK_DIR:-/tmp/rqm_common_sim.$$}
+mkdir -p "$work_dir"
+
+failures=0
+
+fail() {
+    echo "FAIL: $1"
+    failures=$((failures + 1))
+}
+
+for tool in verilator iverilog vvp python3 yosys; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+
+# one PASS line and no FAIL line
+judge() {
+    name=$1
+    log=$2
+    if grep -q "FAIL" "$log"; then
+        grep "FAIL" "$log" | head -5
+        fail "$name"
+    elif [ "$(grep -c '^PASS' "$log")" -ne 1 ]; then
+        fail "$name, no verdict in $log"
+    else
+        grep '^PASS' "$log"
+    fi
+}
+
+# LINT
+for module in rqm_secded_encode rqm_secded_decode rqm_secded_correct rqm_vote rqm_tmr_reg \
+              rqm_reset_sync rqm_gray_sync rqm_event_counter rqm_config_sync rqm_async_fifo; do
+    verilator --lint-only -Wall --top-module $module "$common_dir"/*.v > "$work_dir/lint_$module.log" 2>&1 \
+        && echo "pass: lint $module" || { cat "$work_dir/lint_$module.log"; fail "lint $module"; }
+done
+verilator --lint-only -Wall -GK=100 -GR=8 --top-module rqm_secded_decode "$common_dir"/*.v \
+    > "$work_dir/lint_decode_100.log" 2>&1 && echo "pass: lint rqm_secded_decode (100,8)" \
+    || { cat "$work_dir/lint_decode_100.log"; fail "lint rqm_secded_decode (100,8)"; }
+
+# SEC-DED, every code of the design
+for code in "100 8" "57 7" "33 7" "14 6" "16 6" "28 7" "26 6"; do
+    set -- $code
+    vectors="$work_dir/secded_$1_$2.hex"
+    python3 "$sim_dir/secded_vectors.py" $1 $2 16 "$vectors" || fail "vectors $1 $2"
+    iverilog -g2005 -o "$work_dir/secded_$1" -P tb_secded.K=$1 -P tb_secded.R=$2 \
+        -P tb_secded.VECTORS=\"$vectors\" "$sim_dir/tb_secded.v" \
+        "$common_dir/rqm_secded_encode.v" "$common_dir/rqm_secded_decode.v" "$common_dir/rqm_secded_correct.v" \
+        && vvp -n "$work_dir/secded_$1" > "$work_dir/secded_$1.log" 2>&1
+    judge "secded $1 $2" "$work_dir/secded_$1.log"
+done
+
+# ASYNC FIFO: depth, triplication, write and read periods
+fifo_sources="$common_dir/rqm_async_fifo.v $common_dir/rqm_tmr_reg.v $common_dir/rqm_vote.v $common_dir/rqm_gray_sync.v"
+index=0
+for setup in "5 1 8.0 11.1" "9 1 8.0 11.1" "4 0 11.1 8.0" "9 0 8.0 25.0" "5 1 25.0 8.0" "2 1 8.0 8.3"; do
+    set -- $setup
+    index=$((index + 1))
+    iverilog -g2005 -o "$work_dir/fifo_$index" -P tb_async_fifo.DEPTH_LOG2=$1 -P tb_async_fifo.TRIPLE=$2 \
+        -P tb_async_fifo.WRITE_PERIOD=$3 -P tb_async_fifo.READ_PERIOD=$4 \
+        "$sim_dir/tb_async_fifo.v" $fifo_sources \
+        && vvp -n "$work_dir/fifo_$index" > "$work_dir/fifo_$index.log" 2>&1
+    judge "async_fifo $setup" "$work_dir/fifo_$index.log"
+done
+
+# TMR, RESET, COUNTER, CONFIGURATION
+iverilog -g2005 -o "$work_dir/tmr" "$sim_dir/tb_tmr.v" "$common_dir/rqm_tmr_reg.v" "$common_dir/rqm_vote.v" \
+    "$common_dir/rqm_gray_sync.v" "$common_dir/rqm_reset_sync.v" "$common_dir/rqm_event_counter.v" \
+    "$common_dir/rqm_config_sync.v" && vvp -n "$work_dir/tmr" > "$work_dir/tmr.log" 2>&1
+judge "tmr" "$work_dir/tmr.log"
+
+# SYNTHESIS OF THE COPIES
+COMMON_DIR="$common_dir" WORK_DIR="$work_dir/synth" "$sim_dir/check_tmr_synth.sh" || fail "triplicated registers in synthesis"
+
+if [ "$failures" -ne 0 ]; then
+    echo "FAIL: $failures common checks"
+    exit 1
+fi
+echo "PASS: common modules"

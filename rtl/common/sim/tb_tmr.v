@@ -1,0 +1,165 @@
+// Self-checking test of voter repair, the reset synchronizer, the event counter and the configuration copy.
+`timescale 1ns / 1ps
+module tb_tmr;
+
+    reg clk = 1'b0;
+    reg slow_clk = 1'b0;
+    always #4.0  clk = ~clk;
+    always #5.55 slow_clk = ~slow_clk;
+
+    integer errors = 0;
+    integer seed = 7;
+    integer i;
+
+    // DEVICES
+    reg        reset = 1'b1;
+    reg        enable = 1'b0;
+    reg  [7:0] d = 8'h00;
+    wire [7:0] q;
+    wire       mismatch;
+
+    rqm_tmr_reg #(.WIDTH(8), .INIT(8'hA5)) register (
+        .clk      (clk),
+        .reset    (reset),
+        .enable   (enable),
+        .d        (d),
+        .q        (q),
+        .mismatch (mismatch)
+    );
+
+    reg  async_reset = 1'b1;
+    wire synced_reset;
+
+    rqm_reset_sync reset_sync (
+        .clk         (clk),
+        .async_reset (async_reset),
+        .reset       (synced_reset)
+    );
+
+    reg         source_reset = 1'b1;
+    reg         dest_reset = 1'b1;
+    reg         increment = 1'b0;
+    wire [15:0] count;
+
+    rqm_event_counter #(.WIDTH(16)) counter (
+        .source_clk   (clk),
+        .source_reset (source_reset),
+        .increment    (increment),
+        .dest_clk     (slow_clk),
+        .dest_reset   (dest_reset),
+        .count        (count)
+    );
+
+    reg  [31:0] config_value = 32'h1234_5678;
+    reg         config_dest_reset = 1'b1;
+    wire [31:0] config_copy;
+
+    rqm_config_sync #(.WIDTH(32)) config_sync (
+        .source_clk   (slow_clk),
+        .source_reset (dest_reset),
+        .source_value (config_value),
+        .dest_clk     (clk),
+        .dest_reset   (config_dest_reset),
+        .dest_value   (config_copy)
+    );
+
+    task expect;
+        input condition;
+        input [8*64-1:0] message;
+        begin
+            if (condition !== 1'b1) begin
+                $display("FAIL: %0t %0s", $time, message);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // EVENT SOURCE
+    integer events = 0;
+
+    always @(posedge clk) begin
+        if (source_reset)
+            events <= 0;
+        else if (increment)
+            events <= events + 1;
+        increment <= ({$random(seed)} % 3) == 0;
+    end
+
+    integer cycles;
+
+    initial begin
+        // TMR REGISTER
+        repeat (3) @(posedge clk);
+        #1 expect(q == 8'hA5 && mismatch == 1'b0, "tmr_reg reset value");
+        reset = 1'b0;
+        enable = 1'b1;
+        d = 8'h3C;
+        @(posedge clk);
+        #1 enable = 1'b0;
+        expect(q == 8'h3C, "tmr_reg load");
+        register.copy_b = 8'hFF;
+        #1 expect(q == 8'h3C && mismatch == 1'b1, "tmr_reg masks one upset copy");
+        @(posedge clk);
+        #1 expect(q == 8'h3C && mismatch == 1'b0 && register.copy_b == 8'h3C, "tmr_reg repairs the copy");
+        register.copy_a = 8'h00;
+        register.copy_c = 8'h01;
+        #1 expect(mismatch == 1'b1, "tmr_reg flags two upset copies");
+        @(posedge clk);
+
+        // RESET SYNCHRONIZER
+        #1 expect(synced_reset == 1'b1, "reset_sync asserted");
+        @(negedge clk) async_reset = 1'b0;
+        @(posedge clk);
+        #1 expect(synced_reset == 1'b1, "reset_sync held after the first edge");
+        reset_sync.stage_a = 3'b000;
+        #1 expect(synced_reset == 1'b1, "reset_sync masks an upset stage");
+        @(posedge clk);
+        #1 expect(synced_reset == 1'b1, "reset_sync held after the second edge");
+        @(posedge clk);
+        #1 expect(synced_reset == 1'b0, "reset_sync released on the third edge");
+        @(negedge clk) async_reset = 1'b1;
+        #0.5 expect(synced_reset == 1'b1, "reset_sync asserts without a clock");
+        @(negedge clk) async_reset = 1'b0;
+        reset_sync.stage_b = 3'b111;
+        repeat (3) @(posedge clk);
+        #1 expect(synced_reset == 1'b0, "reset_sync released despite an upset copy");
+
+        // EVENT COUNTER
+        #1 expect(count == 16'd0, "event_counter zero in reset");
+        @(negedge clk) source_reset = 1'b0;
+        @(negedge slow_clk) dest_reset = 1'b0;
+        for (cycles = 0; cycles < 2000; cycles = cycles + 1) begin
+            @(posedge slow_clk);
+            if (cycles == 500)
+                counter.counter.copy_c = ~counter.counter.copy_c;
+            if (cycles == 900)
+                counter.crossing.copy[0].meta = 16'h5555;
+            #0.1 expect(count <= events && events - count <= 4, "event_counter follows the source");
+        end
+
+        // CONFIGURATION COPY
+        @(negedge clk) config_dest_reset = 1'b0;
+        repeat (16) @(posedge clk);
+        #0.1 expect(config_copy == 32'h1234_5678, "config_sync first load");
+        for (i = 0; i < 20; i = i + 1) begin
+            @(negedge slow_clk) config_value = $random(seed);
+            if (i == 5)
+                config_sync.held_b = ~config_sync.held_b;
+            repeat (16) @(posedge clk);
+            #0.1 expect(config_copy == config_value, "config_sync loads within 16 destination cycles");
+        end
+        @(negedge clk) config_dest_reset = 1'b1;
+        repeat (3) @(posedge clk);
+        #0.1 expect(config_copy == 32'h0, "config_sync cleared in reset");
+        @(negedge clk) config_dest_reset = 1'b0;
+        repeat (20) @(posedge clk);
+        #0.1 expect(config_copy == config_value, "config_sync reloads after a destination reset");
+
+        if (errors == 0)
+            $display("PASS: tmr_reg, reset_sync, event_counter, config_sync");
+        else
+            $display("FAIL: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
