@@ -84,7 +84,7 @@ check:
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)
 
 pnr: $(NETLIST)
-	@key=$(call PNR_KEY,$(SEED)); \
+	@set -o pipefail; key=$(call PNR_KEY,$(SEED)); \
 	if [ -f $(PNR_DIR)/done.$$key ]; then echo "seed $(SEED) is up to date in $(PNR_DIR)"; exit 0; fi; \
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --placer static --seed $(SEED) \

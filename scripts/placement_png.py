@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import struct
+import sys
+import zlib
+
+SCALE = 4
+PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48),
+           (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
+           (0, 128, 128), (170, 110, 40), (128, 0, 0), (170, 255, 195), (128, 128, 0)]
+BACKGROUND = (24, 24, 24)
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", help="netlist written by nextpnr --write")
+    parser.add_argument("png")
+    args = parser.parse_args()
+    with open(args.routed) as handle:
+        design = json.load(handle)
+    modules = [module for module in design["modules"].values()
+               if module.get("attributes", {}).get("top")]
+    if len(modules) != 1:
+        print("placement_png: no single top module in the routed netlist")
+        return 1
+
+    # TILES BY UNIT
+    tiles = {}
+    units = {}
+    for name, cell in modules[0]["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            continue
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if not match:
+            print(f"placement_png: cannot read bel {bel} of {name}")
+            return 1
+        unit = re.sub(r"\[\d+\]", "", name.split(".")[0]) if "." in name else "top"
+        units.setdefault(unit, len(units))
+        tiles[(int(match.group(1)), int(match.group(2)))] = units[unit]
+    if not tiles:
+        print("placement_png: no placed cell in the routed netlist")
+        return 1
+
+    # IMAGE
+    columns = max(x for x, _ in tiles) + 1
+    rows = max(y for _, y in tiles) + 1
+    pixels = [[BACKGROUND] * (columns * SCALE) for _ in range(rows * SCALE)]
+    for (x, y), unit in tiles.items():
+        colour = PALETTE[unit % len(PALETTE)]
+        for dy in range(SCALE - 1):
+            for dx in range(SCALE - 1):
+                pixels[y * SCALE + dy][x * SCALE + dx] = colour
+    write_png(args.png, columns * SCALE, rows * SCALE, pixels)
+    for unit, index in sorted(units.items(), key=lambda item: item[1]):
+        print(f"placement_png: {unit} drawn in RGB {PALETTE[index % len(PALETTE)]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
