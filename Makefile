@@ -62,7 +62,8 @@ pack: $(PACK_DIR)/pack.ok
 $(PACK_DIR)/pack.ok: $(NETLIST) $(LPF)
 	mkdir -p $(PACK_DIR)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only --threads $(THREADS) \
-		--log $(PACK_DIR)/pack.log > /dev/null
+		--log $(PACK_DIR)/pack.log > /dev/null 2>&1 || { grep -E "ERROR|Warning" $(PACK_DIR)/pack.log; exit 1; }
+	grep -A30 "Device utilisation" $(PACK_DIR)/pack.log | grep -E "TRELLIS_(IO|FF|COMB)|DP16KD|EHXPLLL"
 	touch $@
 
 pincheck:
@@ -90,7 +91,7 @@ pnr: $(NETLIST)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --placer static --seed $(SEED) \
 		--threads $(THREADS) --report $(PNR_DIR)/report.json --detailed-timing-report \
 		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
-		--log $(PNR_DIR)/pnr.log > /dev/null && \
+		--log $(PNR_DIR)/pnr.log > /dev/null 2>&1 && \
 	python3 scripts/pnr_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt && \
 	python3 scripts/check_crossings.py $(PNR_DIR)/report.json | tee $(PNR_DIR)/crossings.txt && \
 	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png && \

@@ -78,6 +78,8 @@ SRAM interface budget
 
 An ECP5 I/O cell has one clock for its input, output and tristate registers (nextpnr rejects a cell with two). The capture register of a data pin must run on sram_rd_clk, so the output and tristate registers of the 108 data pins run on sram_rd_clk as well. Address and control registers and the three ODDRX1F forwarded clocks run on sys_clk. The forwarded clock is inverted (D0 = 0, D1 = 1), so the SRAM samples in the middle of the sys_clk cycle.
 
+Write data and the drive enable reach the data pins through two sys_clk stages. A per-pin copy on the rising edge carries the fan-out across the die in a full cycle. A per-pin register on the falling edge, next to the pad, then leaves half a cycle for the step to sram_rd_clk. The per-pin drive copies carry the keep attribute, because synthesis would otherwise merge them into one flop whose net spans three sides of the die.
+
 The figures below are assumed. Those of the SRAM are typical of an 18-Mbit pipelined part and must be replaced by the chosen part's data sheet. Those of the FPGA are estimates for an LVCMOS33 8 mA fast output and a registered input, because the tools give no I/O timing for the ECP5.
 
 =========================================================== ======= ======= =========
@@ -105,7 +107,7 @@ The SRAM controller sees the pins through these fixed latencies, counted in sys_
 Signal                                           Latency
 ================================================ ==================================================
 address, chip enable, write enable to the pins   1 edge (I/O register)
-write data and drive enable to the pins          1 edge plus phi (falling-edge stage, then I/O register)
+write data and drive enable to the pins          2 edges plus phi (per-pin copy, falling-edge stage, I/O register)
 read data of an address, at ``sram_read_word``   5 edges (SRAM pipeline, capture at edge 4 plus phi, retiming)
 ================================================ ==================================================
 
@@ -121,7 +123,7 @@ From                    To                      What                           H
 ======================= ======================= ============================== ==========================================
 sram_rd_clk             sys_clk                 SRAM read data, 108 bits       one register stage, bounded below
 sys_clk, falling edge   sram_rd_clk             SRAM write data, drive enable  one register stage, bounded below
-sys_clk                 sys_clk, falling edge   SRAM write data, drive enable  half-cycle path inside sys_clk, timed
+sys_clk                 sys_clk, falling edge   SRAM write data, drive enable  pin-local half-cycle path, timed
 rx_clk[p]               sys_clk                 divider bit of the clock-stop  three copies of a three-flop synchronizer
                                                 detector
 bx_clk                  qm_clk                  divider bit of the clock-stop  three copies of a three-flop synchronizer

@@ -27,15 +27,20 @@ def main():
         return 1
 
     found = {pair: [] for pair in LIMITS}
+    unlisted = set()
     for net in report["detailed_net_timings"]:
         source = event_name(net["event"])
         for endpoint in net["endpoints"]:
             pair = (source, event_name(endpoint["event"]))
+            if pair[0] != pair[1] and any("sram_rd_clk" in event for event in pair) and pair not in LIMITS:
+                unlisted.add(pair)
             if pair in found:
                 low, high = endpoint["delay"]
                 found[pair].append((low, high, net["net"], endpoint["cell"], endpoint["port"]))
 
-    failures = 0
+    failures = len(unlisted)
+    for pair in sorted(unlisted):
+        print(f"check_crossings: {pair[0]} -> {pair[1]} is not a planned crossing")
     for pair, (minimum, maximum) in LIMITS.items():
         paths = found[pair]
         if not paths:

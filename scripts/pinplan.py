@@ -69,7 +69,7 @@ def main():
         2: ("D13", "D14", ["C13", "C14", "B13", "B14"], "A14", "A15", ["D16", "E16", "B16", "C16"]),
         3: ("E13", "E14", ["A16", "A17", "B17", "C17"], "D17", "E17", ["C18", "D18", "E19", "D19"]),
     }
-    output_25 = " DRIVE=8 SLEWRATE=FAST"
+    output_25 = " SLEWRATE=FAST"
     for port, (rxc, rx_ctl, rxd, txc, tx_ctl, txd) in rgmii.items():
         group(f"RGMII PORT {port}")
         place(f"rgmii_rxc[{port}]", rxc, "LVCMOS25")

@@ -155,28 +155,41 @@ module rqm_top (
     // An I/O cell has one clock, so the output and tristate registers of a data pin share
     // sram_rd_clk with its capture register. Write data passes a falling-edge sys_clk stage
     // first, which leaves half a cycle for the sys_clk to sram_rd_clk crossing.
-    reg  [107:0] write_word_fall = 108'd0;
-    reg  [107:0] release_fall = {108{1'b1}};
     wire [107:0] pad_out;
     wire [107:0] pad_release;
     wire [107:0] pad_in;
     wire [107:0] captured;
 
-    always @(negedge sys_clk) begin
-        write_word_fall <= sram_write_word;
-        release_fall <= {108{~sram_drive}};
-    end
-
     generate
         for (bit_index = 0; bit_index < 108; bit_index = bit_index + 1) begin : data_pin
+            reg write_rise = 1'b0;
+            reg write_fall = 1'b0;
+            reg release_rise = 1'b1;
+            reg release_fall = 1'b1;
+
+            // The drive enable fans out to three sides of the die in a full cycle, and only the
+            // pin-local step to the falling edge takes half a cycle. Keep stops synthesis from
+            // merging the per-pin copies back into one.
+            always @(posedge sys_clk)
+                write_rise <= sram_write_word[bit_index];
+
+            (* keep *) always @(posedge sys_clk)
+                release_rise <= ~sram_drive;
+
+            always @(negedge sys_clk)
+                write_fall <= write_rise;
+
+            (* keep *) always @(negedge sys_clk)
+                release_fall <= release_rise;
+
             BB pad (.I(pad_out[bit_index]), .T(pad_release[bit_index]), .O(pad_in[bit_index]),
                     .B(sram_dq[bit_index]));
             OFS1P3DX out_cell (
-                .D(write_word_fall[bit_index]), .SP(1'b1), .SCLK(sram_rd_clk), .CD(1'b0),
+                .D(write_fall), .SP(1'b1), .SCLK(sram_rd_clk), .CD(1'b0),
                 .Q(pad_out[bit_index])
             );
             OFS1P3BX release_cell (
-                .D(release_fall[bit_index]), .SP(1'b1), .SCLK(sram_rd_clk), .PD(1'b0),
+                .D(release_fall), .SP(1'b1), .SCLK(sram_rd_clk), .PD(1'b0),
                 .Q(pad_release[bit_index])
             );
             IFS1P3DX capture_cell (
