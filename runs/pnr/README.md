@@ -45,13 +45,13 @@ check_crossings: setup limit broken by release_fall[0] -> data_pin[69].pad$IOL.T
 
 Synthesis had merged the 108 identical falling-edge release flops into one, whose net reached pads on three sides of the die within half a cycle. A keep attribute on the vector was not enough. The fix gives every data pin its own rising-edge and falling-edge registers for write data and drive enable, each in its own process with keep. The fan-out now crosses the die in a full cycle, and only the pin-local step takes half a cycle.
 
-| Crossing | Limit | Merged release flop | Per-pin registers |
-|---|---|---|---|
-| sram_rd_clk to sys_clk, routing | 0.3 to 7.0 ns | 0.857 to 1.677 ns | 0.857 to 1.376 ns |
-| sys_clk falling edge to sram_rd_clk, routing | 0.0 to 3.6 ns (3.0 ns routing) | 0.842 to 5.159 ns | 0.463 to 2.315 ns |
-| sys_clk Fmax | 125 MHz | 69.10 MHz (second attempt, before the rising-edge stage) | 128.85 MHz |
+| Figure | Limit | Merged release flop | Per-pin falling-edge flop only | Per-pin rising and falling |
+|---|---|---|---|---|
+| sram_rd_clk to sys_clk, routing | 0.3 to 7.0 ns | 0.857 to 1.677 ns | not checked | 0.857 to 1.376 ns |
+| sys_clk falling edge to sram_rd_clk, routing | 0.0 to 3.0 ns | 0.842 to 5.159 ns | worst path 3.41 ns with clock to output | 0.463 to 2.315 ns |
+| sys_clk Fmax | 125 MHz | met | 69.10 MHz | 128.85 MHz |
 
-With per-pin registers the crossing check passed (`check_crossings: 0 problems`). sys_clk then closed at 128.85 MHz with 3 % margin, and its critical path was the temporary drive flop reaching pin 69 from the opposite side of the die (7.19 ns of routing). The real SRAM controller should drive the enable from one flop per chip side to avoid that path.
+The middle attempt kept the falling-edge flops apart but left one rising-edge drive flop feeding all 108 in half a cycle, so sys_clk failed and nextpnr stopped before the crossing check. With per-pin registers the crossing check passed (`check_crossings: 0 problems`). sys_clk then closed at 128.85 MHz with 3 % margin, and its critical path was the temporary drive flop reaching pin 69 from the opposite side of the die (7.19 ns of routing). The real SRAM controller should drive the enable from one flop per chip side to avoid that path.
 
 ## What failed or went unchecked
 
