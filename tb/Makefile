@@ -1,0 +1,129 @@
+# Top-level testbench, reference model and their runs.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+ROOT := ..
+BUILD := $(ROOT)/build/tb
+CASES := $(ROOT)/tests/cases
+ECP5 := $(shell yosys-config --datdir)/ecp5
+JOBS ?= 2
+
+RTL_DIRS := $(sort $(dir $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/sim/*')))
+RTL := $(sort $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/sim/*'))
+MODELS := models/EHXPLLL.v models/ecp5_ddr.v models/tb_phy_rx.v models/tb_phy_tx.v \
+	models/tb_sram.v models/tb_timing_source.v
+TB := tb_rqm.v $(MODELS)
+MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
+
+SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
+	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr
+FULL_CASES := full_rate r6_throttle
+
+# RTL modules are found by file name, so a unit that has not landed only
+# fails the build when rqm_top instantiates it.
+VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
+	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
+	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
+
+.PHONY: all model sim selftest short full fourstate netlist coverage clean
+
+all: short
+
+# REFERENCE MODEL
+model: $(BUILD)/rqm_model
+
+$(BUILD)/rqm_model: $(MODEL_SOURCES)
+	mkdir -p $(BUILD)
+	g++ -O2 -std=c++17 -Wall -Wextra -o $@ $(filter %.cpp,$^)
+
+# VERILATOR TESTBENCH
+sim: $(BUILD)/verilator/tb_rqm
+
+$(BUILD)/verilator/tb_rqm: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+	mkdir -p $(BUILD)/verilator
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator -o tb_rqm > $(BUILD)/verilator/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(BUILD)/verilator/build.log | head -40; exit 1; }
+
+# CHECKER SELF-TEST
+SELFTEST := mkdir -p $(BUILD)/selftest && \
+	$(BUILD)/rqm_model gen $(CASES)/checker_selftest.scn $(BUILD)/selftest > /dev/null && \
+	$(BUILD)/rqm_model selftest $(CASES)/checker_selftest.scn $(BUILD)/selftest > $(BUILD)/selftest.txt 2>&1; \
+	grep -v '^    ' $(BUILD)/selftest.txt
+
+selftest: model
+	@$(SELFTEST); grep -q '^PASS selftest' $(BUILD)/selftest.txt
+
+# RUNS
+# Each case prints PASS or FAIL; the summary line counts them.
+define run_cases
+	@mkdir -p $(BUILD)/runs; rm -f $(BUILD)/runs/$(1).summary $(BUILD)/selftest.txt; \
+	$(SELFTEST); \
+	for case in $(2); do \
+		echo "== $$case"; \
+		MODEL=$(BUILD)/rqm_model ./run_case.sh "$(3)" $(CASES)/$$case.scn $(BUILD)/runs/$$case $(4) \
+			| tee -a $(BUILD)/runs/$(1).summary | grep -v '^  note' ; \
+	done; \
+	grep -q '^PASS selftest' $(BUILD)/selftest.txt 2>/dev/null && echo "PASS selftest" >> $(BUILD)/runs/$(1).summary \
+		|| echo "FAIL selftest" >> $(BUILD)/runs/$(1).summary; \
+	passed=$$(grep -c '^PASS ' $(BUILD)/runs/$(1).summary); \
+	failed=$$(grep -c '^FAIL ' $(BUILD)/runs/$(1).summary); \
+	grep '^FAIL ' $(BUILD)/runs/$(1).summary | sed 's/^/  /'; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+short: model sim
+	$(call run_cases,short,$(SHORT_CASES),$(BUILD)/verilator/tb_rqm,1200)
+
+full: model sim
+	$(call run_cases,full,$(FULL_CASES),$(BUILD)/verilator/tb_rqm,14400)
+
+# FOUR-STATE RUN
+# Icarus with the SRAM output window modelled; any unknown control output
+# after reset fails the case.
+ICARUS_FLAGS := -g2012 -DTB_SRAM_TIMING -I$(ROOT)/rtl/include -I$(ECP5) \
+	$(addprefix -y ,$(RTL_DIRS)) -Y .v -s tb_rqm
+
+$(BUILD)/icarus/tb_rqm.vvp: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+	mkdir -p $(BUILD)/icarus
+	iverilog $(ICARUS_FLAGS) -o $@ $(ECP5)/cells_sim.v $(TB) $(ROOT)/rtl/top/rqm_top.v
+
+fourstate: model $(BUILD)/icarus/tb_rqm.vvp
+	$(call run_cases,fourstate,fourstate,vvp -n $(BUILD)/icarus/tb_rqm.vvp,3600)
+
+# SYNTHESIZED NETLIST
+NETLIST_JSON = $(shell ls -t $(ROOT)/build/flow/synth/*/rqm_top.json 2>/dev/null | head -1)
+
+$(BUILD)/netlist/rqm_top_netlist.v: FORCE
+	$(MAKE) -C $(ROOT) synth
+	mkdir -p $(BUILD)/netlist
+	test -n "$(NETLIST_JSON)"
+	yosys -q -p 'read_json $(NETLIST_JSON); write_verilog -noattr $@.partial'
+	mv $@.partial $@
+
+$(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB)
+	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ $(ECP5)/cells_sim.v $(TB) $<
+
+netlist: model $(BUILD)/netlist/tb_rqm.vvp
+	$(call run_cases,netlist,fourstate,vvp -n $(BUILD)/netlist/tb_rqm.vvp,7200)
+
+FORCE:
+
+# LINE COVERAGE
+# Short and directed cases on a coverage build; lines of rtl/ only count.
+$(BUILD)/coverage/tb_rqm: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+	mkdir -p $(BUILD)/coverage
+	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/coverage -o tb_rqm > $(BUILD)/coverage/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(BUILD)/coverage/build.log | head -40; exit 1; }
+
+coverage: model $(BUILD)/coverage/tb_rqm
+	rm -f $(BUILD)/coverage/*.dat
+	-$(call run_cases,coverage,$(SHORT_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/$$case.dat,2400)
+	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat
+	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-min 1 $(BUILD)/coverage/merged.dat > /dev/null
+	python3 coverage_summary.py $(BUILD)/coverage/annotated $(ROOT)/rtl 90
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,931 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <sstream>
+
+#include "rqm_model.h"
+
+namespace rqm {
+
+namespace {
+
+// LOGS
+struct SentFrame {
+    int state = 0;             // 0 never sent, 1 sent whole, 2 cut by a clock stop, 3 skipped
+    double start_ns = 0.0;
+    double end_ns = 0.0;
+};
+
+struct OutFrame {
+    int port = 0;
+    double start_ns = 0.0;
+    double end_ns = 0.0;
+    bool error = false;
+    std::vector<uint8_t> bytes;  // preamble and SFD included
+};
+
+struct Read {
+    double time_ns;
+    int address;
+    uint32_t value;
+};
+
+struct Logs {
+    std::map<int, SentFrame> sent;
+    std::vector<OutFrame> out;
+    std::vector<Read> reads;
+    std::vector<std::pair<double, int>> control_writes;  // CONTROL values
+    std::vector<std::pair<double, bool>> resets;       // time, asserted
+    std::vector<std::pair<double, int>> throttle;
+    std::vector<std::pair<int, double>> rx_stops[4];   // 'D' or 'U' events
+    std::vector<double> go_times;
+    double quiet_ns = -1.0;
+    std::string end_reason;
+    std::vector<std::string> problems;
+    std::vector<std::string> notes;
+    // bunch clock
+    int64_t anchor = -1;
+    struct BxEvent { char kind; int64_t crossing; double time_ns; int value; };
+    std::vector<BxEvent> bx;
+    bool rx_finished[4] = {false, false, false, false};
+};
+
+bool read_lines(const std::string &path, std::vector<std::string> &lines, Logs &logs) {
+    std::ifstream file(path);
+    if (!file) {
+        logs.problems.push_back("missing log " + path);
+        return false;
+    }
+    std::string line;
+    while (std::getline(file, line))
+        lines.push_back(line);
+    return true;
+}
+
+void parse_logs(const std::string &dir, Logs &logs) {
+    for (int port = 0; port < 4; port++) {
+        std::vector<std::string> lines;
+        read_lines(dir + "/rx" + std::to_string(port) + ".log", lines, logs);
+        for (auto &line : lines) {
+            std::istringstream in(line);
+            char kind;
+            if (!(in >> kind))
+                continue;
+            if (kind == 'S' || kind == 'C') {
+                int id;
+                double start, end;
+                in >> id >> start >> end;
+                SentFrame &frame = logs.sent[id];
+                frame.state = kind == 'S' ? 1 : 2;
+                frame.start_ns = start / 1000.0;
+                frame.end_ns = end / 1000.0;
+            } else if (kind == 'K') {
+                int id;
+                in >> id;
+                logs.sent[id].state = 3;
+            } else if (kind == 'D' || kind == 'U') {
+                double t;
+                in >> t;
+                logs.rx_stops[port].push_back({kind, t / 1000.0});
+            } else if (kind == 'Z') {
+                logs.rx_finished[port] = true;
+            } else if (kind == 'W') {
+                continue;
+            } else if (kind == 'E') {
+                logs.problems.push_back("rx" + std::to_string(port) + ": " + line);
+            } else {
+                logs.problems.push_back("rx" + std::to_string(port) + ": unparsed line '" + line + "'");
+            }
+        }
+    }
+
+    for (int port = 0; port < 4; port++) {
+        std::string path = dir + "/tx" + std::to_string(port) + ".log";
+        std::ifstream file(path);
+        if (!file) {
+            logs.problems.push_back("missing log " + path);
+            continue;
+        }
+        std::string token;
+        OutFrame frame;
+        bool open = false;
+        while (file >> token) {
+            if (token == "B") {
+                double t;
+                file >> t;
+                frame = OutFrame();
+                frame.port = port;
+                frame.start_ns = t / 1000.0;
+                open = true;
+            } else if (token == "F") {
+                double end, start;
+                int count, error;
+                file >> end >> start >> count >> error;
+                frame.end_ns = end / 1000.0;
+                frame.error = error != 0;
+                if (!open || count != static_cast<int>(frame.bytes.size()))
+                    logs.problems.push_back("tx" + std::to_string(port) + ": frame record does not add up");
+                logs.out.push_back(frame);
+                open = false;
+            } else if (token == "X") {
+                double t;
+                std::string name;
+                file >> t >> name;
+                logs.problems.push_back("unknown value on " + name + " at " + std::to_string(t / 1.0e6) + " us");
+            } else if (token.size() == 2 && open && std::isxdigit(token[0]) && std::isxdigit(token[1])) {
+                frame.bytes.push_back(static_cast<uint8_t>(std::stoul(token, nullptr, 16)));
+            } else {
+                logs.problems.push_back("tx" + std::to_string(port) + ": unparsed token '" + token + "'");
+                break;
+            }
+        }
+        if (open)
+            logs.problems.push_back("tx" + std::to_string(port) + ": frame still open at the end of the run");
+    }
+
+    {
+        std::vector<std::string> lines;
+        read_lines(dir + "/bx.log", lines, logs);
+        for (auto &line : lines) {
+            std::istringstream in(line);
+            char kind;
+            if (!(in >> kind))
+                continue;
+            Logs::BxEvent event{kind, 0, 0.0, 0};
+            double t = 0.0;
+            if (kind == 'G') {
+                in >> event.crossing >> t;
+                logs.anchor = event.crossing;
+            } else if (kind == 'A') {
+                in >> event.crossing >> t;
+            } else if (kind == 'C') {
+                in >> event.crossing >> event.value >> t;
+            } else if (kind == 'S') {
+                in >> event.crossing >> t >> event.value;
+            } else if (kind == 'R') {
+                in >> event.crossing >> t;
+            } else {
+                logs.problems.push_back("bx: " + line);
+                continue;
+            }
+            event.time_ns = t / 1000.0;
+            logs.bx.push_back(event);
+        }
+    }
+
+    std::vector<std::string> lines;
+    read_lines(dir + "/ctl.log", lines, logs);
+    for (auto &line : lines) {
+        std::istringstream in(line);
+        std::string kind;
+        if (!(in >> kind))
+            continue;
+        double t = 0.0;
+        if (kind == "T") {
+            std::string level;
+            in >> t >> level;
+            logs.throttle.push_back({t / 1000.0, level == "1" ? 1 : level == "0" ? 0 : -1});
+        } else if (kind == "N") {
+            int asserted;
+            in >> t >> asserted;
+            logs.resets.push_back({t / 1000.0, asserted != 0});
+        } else if (kind == "R" || kind == "W") {
+            std::string address, value;
+            in >> t >> address >> value;
+            bool known = value.find_first_not_of("0123456789abcdefABCDEF") == std::string::npos;
+            if (!known) {
+                logs.problems.push_back("register " + address + " read as " + value);
+                continue;
+            }
+            int a = static_cast<int>(std::stoul(address, nullptr, 16));
+            uint32_t v = static_cast<uint32_t>(std::stoul(value, nullptr, 16));
+            if (kind == "R")
+                logs.reads.push_back({t / 1000.0, a, v});
+            else if (a == kControl)
+                logs.control_writes.push_back({t / 1000.0, static_cast<int>(v)});
+        } else if (kind == "G") {
+            int level;
+            in >> level >> t;
+            logs.go_times.push_back(t / 1000.0);
+        } else if (kind == "B") {
+            continue;
+        } else if (kind == "Q") {
+            in >> t;
+            logs.quiet_ns = t / 1000.0;
+        } else if (kind == "END") {
+            in >> t >> logs.end_reason;
+        } else if (kind == "U") {
+            logs.notes.push_back("SRAM model: " + line);
+        } else if (kind == "E" || kind == "X") {
+            logs.problems.push_back("ctl: " + line);
+        } else {
+            logs.problems.push_back("ctl: unparsed line '" + line + "'");
+        }
+    }
+}
+
+// SYNC VERDICT
+// Possible outcomes of the card's sync check, as a set of status patterns.
+constexpr int kMatch = 1, kMismatch = 2, kNotDone = 4;
+
+struct HistoryEntry {
+    double time_ns;
+    uint32_t event;
+    uint32_t bunch;
+    int bank;           // bank count at the time of the write
+    bool trusted;       // written after both counter resets since the last loss
+};
+
+struct SyncModel {
+    std::vector<HistoryEntry> entries;
+    struct Period { double start_ns, end_ns; };   // bunch clock absent
+    std::vector<Period> absent;
+    struct Reset { double time_ns; int bank; };    // event counter resets, by time of effect
+    std::vector<Reset> event_resets;
+    std::vector<double> trust_times;               // both resets seen after a loss
+    std::vector<double> loss_times;
+    std::vector<double> board_resets;              // reset_n releases
+
+    void build(const Logs &logs) {
+        std::vector<Logs::BxEvent> events = logs.bx;
+        std::stable_sort(events.begin(), events.end(),
+                         [](const Logs::BxEvent &a, const Logs::BxEvent &b) { return a.crossing < b.crossing; });
+        // Commands take effect at crossing c + 11
+        struct Pending { int64_t crossing; int code; double time_ns; };
+        std::vector<Pending> pending;
+        for (auto &e : events)
+            if (e.kind == 'C')
+                pending.push_back({e.crossing + 11, e.value, e.time_ns + 11 * kCrossingNs});
+        int64_t bunch_zero = 0;
+        uint32_t event_counter = 0;
+        int bank = 0;
+        bool bunch_reset_seen = false, event_reset_seen = false;
+        size_t next = 0;
+        double stop_time = -1.0;
+        for (auto &e : events) {
+            while (next < pending.size() && pending[next].crossing <= e.crossing) {
+                if (pending[next].code & 1) {
+                    bunch_zero = pending[next].crossing;
+                    bunch_reset_seen = true;
+                }
+                if (pending[next].code & 2) {
+                    event_counter = 0;
+                    bank++;
+                    event_reset_seen = true;
+                    event_resets.push_back({pending[next].time_ns, bank});
+                }
+                if (bunch_reset_seen && event_reset_seen && (pending[next].code & 3))
+                    trust_times.push_back(pending[next].time_ns);
+                next++;
+            }
+            if (e.kind == 'S') {
+                stop_time = e.time_ns;
+                loss_times.push_back(e.time_ns);
+                bunch_reset_seen = event_reset_seen = false;
+                event_counter = 0;
+                bunch_zero = e.crossing + 1;
+            } else if (e.kind == 'R') {
+                absent.push_back({stop_time, e.time_ns});
+            } else if (e.kind == 'A') {
+                uint32_t bunch = static_cast<uint32_t>(((e.crossing - bunch_zero) % kBunchesPerOrbit + kBunchesPerOrbit) % kBunchesPerOrbit);
+                entries.push_back({e.time_ns, event_counter & 0xFFFFFF, bunch, bank,
+                                   bunch_reset_seen && event_reset_seen});
+                event_counter++;
+            }
+        }
+        for (auto &reset : logs.resets)
+            if (!reset.second)
+                board_resets.push_back(reset.first);
+    }
+
+    bool bunch_absent(double t, double window) const {
+        for (auto &p : absent)
+            if (t >= p.start_ns && t <= p.end_ns + window)
+                return true;
+        return false;
+    }
+
+    // Outcome for a check made at time t, with entries written by t - lag.
+    int verdict_at(uint32_t event, uint32_t bunch, double t, double lag) const {
+        for (auto &p : absent)
+            if (t >= p.start_ns && t <= p.end_ns)
+                return kNotDone;
+        double last_loss = -1.0;
+        for (double l : loss_times)
+            if (l <= t)
+                last_loss = std::max(last_loss, l);
+        double trusted_since = -1.0;
+        for (double trust : trust_times)
+            if (trust <= t && trust > last_loss)
+                trusted_since = std::max(trusted_since, trust);
+        if (last_loss >= 0.0 && trusted_since < 0.0)
+            return kNotDone;
+
+        // Banks: the current one, and the previous one for 1,024 accepts
+        int current_bank = 0;
+        double bank_start = -1.0;
+        for (auto &reset : event_resets)
+            if (reset.time_ns <= t) {
+                current_bank = reset.bank;
+                bank_start = reset.time_ns;
+            }
+        int accepts_since_reset = 0;
+        for (auto &entry : entries)
+            if (entry.time_ns <= t - lag && entry.time_ns >= bank_start)
+                accepts_since_reset++;
+
+        const HistoryEntry *found[2] = {nullptr, nullptr};
+        for (auto &entry : entries) {
+            if (entry.time_ns > t - lag)
+                break;
+            if ((entry.event & 0x3FF) != (event & 0x3FF))
+                continue;
+            if (entry.bank == current_bank)
+                found[0] = &entry;
+            else if (entry.bank == current_bank - 1 && accepts_since_reset < kHistoryDepth)
+                found[1] = &entry;
+        }
+        bool board_reset_since = false;
+        for (double r : board_resets)
+            if (r > 2000.0 && r <= t && (found[0] == nullptr || found[0]->time_ns < r))
+                board_reset_since = true;
+        int result = 0;
+        for (auto *entry : found) {
+            if (!entry)
+                continue;
+            bool same = entry->event == event && entry->bunch == bunch;
+            if (!entry->trusted)
+                result |= same ? kNotDone : (kNotDone | kMismatch);
+            else if (same)
+                return kMatch;
+        }
+        if (result)
+            return result | (board_reset_since ? kMatch : 0);
+        if (found[0] || found[1])
+            return kMismatch | (board_reset_since ? (kMatch | kNotDone) : 0);
+        return kMismatch | kNotDone;
+    }
+
+    int verdict(uint32_t event, uint32_t bunch, double first_ns, double last_ns) const {
+        return verdict_at(event, bunch, first_ns, 0.0) | verdict_at(event, bunch, first_ns, 1000.0) |
+               verdict_at(event, bunch, last_ns, 0.0) | verdict_at(event, bunch, last_ns, 1000.0);
+    }
+};
+
+uint32_t clamp_life(const Scenario &s, const Frame &frame, bool &clamped) {
+    uint32_t low = s.config.life_min[frame.klass & 1];
+    uint32_t high = s.config.life_max[frame.klass & 1];
+    clamped = frame.life < low || frame.life > high;
+    return std::min(std::max(frame.life, low), high);
+}
+
+// Frames and how they may leave
+struct Expected {
+    const Frame *frame = nullptr;
+    int allowed_sync = kMatch;     // set of sync outcomes
+    bool holdover_known = true;
+    bool holdover = false;
+    bool clamped = false;
+    uint32_t life = 0;
+    double deadline_ns = 0.0;      // from the first byte at the pin
+    bool must_deliver = false;
+    bool must_expire = false;
+    bool delivered = false;
+    bool counted = false;          // sent whole in the last segment
+};
+
+struct BlockWindow {
+    double start_ns, end_ns;
+};
+
+std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int output,
+                                       const std::map<int, const Frame *> &by_id) {
+    std::vector<BlockWindow> windows;
+    // PAUSE frames received on the same port
+    for (auto &entry : logs.sent) {
+        auto it = by_id.find(entry.first);
+        if (it == by_id.end() || entry.second.state != 1)
+            continue;
+        const Frame *frame = it->second;
+        if (frame->kind == kPause && frame->port == output)
+            windows.push_back({entry.second.end_ns, entry.second.end_ns + frame->pause_quanta * 512.0 + 1000.0});
+    }
+    // Egress disabled through CONTROL
+    double disabled_since = -1.0;
+    uint32_t control = s.config.control;
+    if (!((control >> (4 + output)) & 1))
+        disabled_since = 0.0;
+    for (auto &write : logs.control_writes) {
+        bool enabled = (write.second >> (4 + output)) & 1;
+        if (!enabled && disabled_since < 0.0)
+            disabled_since = write.first;
+        if (enabled && disabled_since >= 0.0) {
+            windows.push_back({disabled_since, write.first + 12000.0});
+            disabled_since = -1.0;
+        }
+    }
+    if (disabled_since >= 0.0)
+        windows.push_back({disabled_since, 1.0e15});
+    for (size_t i = 0; i < logs.resets.size(); i++)
+        if (logs.resets[i].second)
+            windows.push_back({logs.resets[i].first, i + 1 < logs.resets.size() ? logs.resets[i + 1].first + 1.0e6 : 1.0e15});
+    std::sort(windows.begin(), windows.end(), [](const BlockWindow &a, const BlockWindow &b) { return a.start_ns < b.start_ns; });
+    return windows;
+}
+
+double push_past(double t, double duration, const std::vector<BlockWindow> &windows) {
+    bool moved = true;
+    while (moved) {
+        moved = false;
+        for (auto &w : windows)
+            if (t < w.end_ns && t + duration > w.start_ns) {
+                t = w.end_ns;
+                moved = true;
+            }
+    }
+    return t;
+}
+
+std::string describe(const Frame &frame) {
+    char text[128];
+    std::snprintf(text, sizeof text, "frame %d (port %d, %s, %zu bytes, class %d)", frame.id, frame.port,
+                  kind_name(frame.kind), frame.bytes.size(), frame.klass);
+    return text;
+}
+
+}  // namespace
+
+std::map<int, uint8_t> ideal_status(const Scenario &s, const std::string &dir) {
+    Logs logs;
+    parse_logs(dir, logs);
+    SyncModel sync;
+    sync.build(logs);
+    std::map<int, uint8_t> status;
+    for (auto &frame : s.frames) {
+        if (frame.item != 0 || !logs.sent.count(frame.id))
+            continue;
+        const SentFrame &at = logs.sent[frame.id];
+        bool clamped;
+        clamp_life(s, frame, clamped);
+        int allowed = sync.verdict(frame.event, frame.bunch, at.start_ns + 100.0, at.end_ns + 5000.0);
+        uint8_t value = clamped ? (1 << kClampBit) : 0;
+        if (!(allowed & kMatch))
+            value |= (allowed & kMismatch) ? (1 << kSyncMismatchBit) : (1 << kSyncNotDoneBit);
+        if (sync.bunch_absent(at.start_ns + 100.0, 0.0))
+            value |= 1 << kHoldoverBit;
+        status[frame.id] = value;
+    }
+    return status;
+}
+
+CheckResult check_run(const Scenario &s, const std::string &dir) {
+    CheckResult result;
+    auto fail = [&](const std::string &text) { result.failures.push_back(text); };
+    Logs logs;
+    parse_logs(dir, logs);
+    for (auto &problem : logs.problems)
+        fail(problem);
+    if (logs.end_reason != "done")
+        fail("run did not finish: " + (logs.end_reason.empty() ? std::string("no END line") : logs.end_reason));
+    for (int port = 0; port < 4; port++)
+        if (!logs.rx_finished[port])
+            fail("rx" + std::to_string(port) + " did not reach the end of its stimulus");
+    result.notes.insert(result.notes.end(), logs.notes.begin(), logs.notes.end());
+
+    std::map<int, const Frame *> by_id;
+    for (auto &frame : s.frames)
+        if (frame.item == 0)
+            by_id[frame.id] = &frame;
+
+    SyncModel sync;
+    sync.build(logs);
+
+    // Reset windows: from assertion to release plus the time to rebuild
+    std::vector<BlockWindow> reset_windows;
+    for (size_t i = 0; i < logs.resets.size(); i++) {
+        if (logs.resets[i].second) {
+            double release = i + 1 < logs.resets.size() ? logs.resets[i + 1].first : 1.0e15;
+            reset_windows.push_back({logs.resets[i].first, release});
+        }
+    }
+    int last_segment = s.segments;
+    auto in_reset_edge = [&](double t) {
+        for (auto &w : reset_windows)
+            if (t >= w.start_ns - 100.0 && t <= w.start_ns + 2000.0)
+                return true;
+        return false;
+    };
+
+    // EXPECTED OUTCOME OF EVERY FRAME
+    std::map<int, Expected> expected;
+    for (auto &frame : s.frames) {
+        if (frame.item != 0)
+            continue;
+        Expected &e = expected[frame.id];
+        e.frame = &frame;
+        auto sent = logs.sent.find(frame.id);
+        if (sent == logs.sent.end() || sent->second.state == 0) {
+            fail(describe(frame) + " was never sent by the testbench");
+            continue;
+        }
+        const SentFrame &at = sent->second;
+        e.counted = at.state == 1 && frame.segment == last_segment;
+        e.life = clamp_life(s, frame, e.clamped);
+        e.deadline_ns = at.start_ns + e.life * kCrossingNs;
+        double first = at.start_ns + 100.0;
+        double last = at.end_ns + 5000.0;
+        e.allowed_sync = sync.verdict(frame.event, frame.bunch, first, last);
+        bool absent_first = sync.bunch_absent(first, s.holdover_window_ns);
+        bool absent_last = sync.bunch_absent(last, s.holdover_window_ns);
+        bool absent_strict_first = sync.bunch_absent(first, 0.0);
+        bool absent_strict_last = sync.bunch_absent(last, 0.0);
+        e.holdover_known = absent_first == absent_last && absent_strict_first == absent_first &&
+                           absent_strict_last == absent_last;
+        e.holdover = absent_first;
+    }
+
+    // DELIVERY BOUNDS
+    // A work-conserving output finishes a frame by the end of the busy period
+    // that holds its arrival, counted with every blocking window.
+    int must_expire_count = 0;
+    int must_deliver_count = 0;
+    for (int output = 0; output < 4; output++) {
+        std::vector<BlockWindow> windows = block_windows(s, logs, output, by_id);
+        std::vector<Expected *> queue;
+        for (auto &entry : expected) {
+            Expected &e = entry.second;
+            if (!e.frame || e.frame->kind != kGood || e.frame->output != output)
+                continue;
+            auto sent = logs.sent.find(e.frame->id);
+            if (sent == logs.sent.end() || sent->second.state != 1)
+                continue;
+            queue.push_back(&e);
+        }
+        std::sort(queue.begin(), queue.end(), [&](Expected *a, Expected *b) {
+            return logs.sent[a->frame->id].end_ns < logs.sent[b->frame->id].end_ns;
+        });
+        std::vector<double> finish(queue.size());
+        double server = 0.0;
+        for (size_t i = 0; i < queue.size(); i++) {
+            const SentFrame &at = logs.sent[queue[i]->frame->id];
+            double duration = (queue[i]->frame->bytes.size() + 20) * 8.0 * 1.01 + 200.0;
+            double start = push_past(std::max(server, at.end_ns + 3000.0), duration, windows);
+            server = start + duration;
+            finish[i] = server;
+        }
+        // Busy-period end for each frame
+        std::vector<double> busy_end(queue.size());
+        for (size_t i = queue.size(); i-- > 0;) {
+            busy_end[i] = finish[i];
+            if (i + 1 < queue.size()) {
+                const SentFrame &next = logs.sent[queue[i + 1]->frame->id];
+                if (next.end_ns + 3000.0 <= finish[i] + 1.0)
+                    busy_end[i] = busy_end[i + 1];
+            }
+        }
+        for (size_t i = 0; i < queue.size(); i++) {
+            Expected &e = *queue[i];
+            const SentFrame &at = logs.sent[e.frame->id];
+            double hold = 0.0;
+            for (auto &p : sync.absent)
+                if (p.start_ns < e.deadline_ns)
+                    hold += 0.0005 * (p.end_ns - p.start_ns) + 200.0;
+            bool in_last = e.frame->segment == last_segment;
+            e.must_deliver = in_last && s.exact_delivery && busy_end[i] + 5000.0 < e.deadline_ns - hold;
+            double duration = (e.frame->bytes.size() + 20) * 8.0;
+            double alone = push_past(at.end_ns + 500.0, duration, windows) + duration;
+            e.must_expire = in_last && alone > e.deadline_ns + s.arrival_allowance_ns + 2000.0;
+            must_deliver_count += e.must_deliver;
+            must_expire_count += e.must_expire;
+        }
+    }
+
+    // FRAMES OUT
+    std::set<int> seen;
+    int delivered[4] = {0, 0, 0, 0};
+    int flagged[3] = {0, 0, 0};   // mismatch, not done, holdover
+    int sync_unchecked = 0;
+    std::map<int, std::vector<std::pair<double, int>>> voq_order;
+    for (auto &out : logs.out) {
+        std::string where = "tx" + std::to_string(out.port) + " frame ending at " + std::to_string(out.end_ns / 1000.0) + " us";
+        bool at_reset = in_reset_edge(out.end_ns) || in_reset_edge(out.start_ns);
+        if (out.bytes.size() < 8 || !std::all_of(out.bytes.begin(), out.bytes.begin() + 7, [](uint8_t b) { return b == 0x55; }) ||
+            out.bytes[7] != 0xD5) {
+            if (!at_reset)
+                fail(where + ": bad preamble or SFD");
+            continue;
+        }
+        std::vector<uint8_t> bytes(out.bytes.begin() + 8, out.bytes.end());
+        if (out.error || !fcs_ok(bytes) || bytes.size() < 64) {
+            if (!at_reset)
+                fail(where + ": " + (out.error ? "TX_ER asserted" : bytes.size() < 64 ? "shorter than 64 bytes" : "bad FCS"));
+            continue;
+        }
+        for (auto &w : reset_windows)
+            if (out.start_ns > w.start_ns + 2000.0 && out.start_ns < w.end_ns)
+                fail(where + ": sent while the card was in reset");
+        uint32_t id = frame_id(bytes);
+        auto it = expected.find(static_cast<int>(id));
+        if (it == expected.end()) {
+            fail(where + ": unknown frame id " + std::to_string(id));
+            continue;
+        }
+        Expected &e = it->second;
+        const Frame &frame = *e.frame;
+        const SentFrame &at = logs.sent[frame.id];
+        if (seen.count(frame.id)) {
+            fail(where + ": " + describe(frame) + " sent twice");
+            continue;
+        }
+        seen.insert(frame.id);
+        e.delivered = true;
+        if (frame.segment == last_segment)
+            delivered[out.port]++;
+        if (at.state != 1)
+            fail(where + ": " + describe(frame) + " was cut at the input and must not leave");
+        if (frame.kind != kGood)
+            fail(where + ": " + describe(frame) + " must be dropped");
+        if (frame.output != out.port)
+            fail(where + ": " + describe(frame) + " belongs on output " + std::to_string(frame.output));
+        for (auto &w : reset_windows)
+            if (at.end_ns < w.start_ns && out.end_ns > w.start_ns + 2000.0)
+                fail(where + ": " + describe(frame) + " received before a reset and sent after it");
+
+        // Content with the observed status, which must be one that is allowed
+        uint8_t status = status_byte(bytes);
+        std::vector<uint8_t> want = patch_status(frame.bytes, status);
+        if (want != bytes) {
+            size_t first = 0;
+            while (first < want.size() && first < bytes.size() && want[first] == bytes[first])
+                first++;
+            char text[160];
+            std::snprintf(text, sizeof text, ": %s differs from its expected content at byte %zu (%zu bytes, %zu expected)",
+                          describe(frame).c_str(), first, bytes.size(), want.size());
+            fail(where + text);
+        }
+        if (!ipv4_checksum_ok(bytes))
+            fail(where + ": " + describe(frame) + " IPv4 header checksum wrong");
+        if (!udp_checksum_ok(bytes))
+            fail(where + ": " + describe(frame) + " UDP checksum wrong");
+
+        int sync_outcome = (status & (1 << kSyncMismatchBit)) ? kMismatch : (status & (1 << kSyncNotDoneBit)) ? kNotDone : kMatch;
+        if ((status & 0x05) == 0x05)
+            fail(where + ": " + describe(frame) + " flagged both mismatch and not done");
+        if (!(e.allowed_sync & sync_outcome)) {
+            char text[200];
+            std::snprintf(text, sizeof text, ": %s status %02x, sync outcome %s not allowed (allowed mask %d, event %u bunch %u)",
+                          describe(frame).c_str(), status,
+                          sync_outcome == kMatch ? "match" : sync_outcome == kMismatch ? "mismatch" : "not done",
+                          e.allowed_sync, frame.event, frame.bunch);
+            fail(where + text);
+        }
+        if (e.allowed_sync != kMatch && e.allowed_sync != kMismatch && e.allowed_sync != kNotDone)
+            sync_unchecked++;
+        bool holdover = status & (1 << kHoldoverBit);
+        if (e.holdover_known && holdover != e.holdover)
+            fail(where + ": " + describe(frame) + (holdover ? " flagged holdover" : " not flagged holdover"));
+        bool clamped = status & (1 << kClampBit);
+        if (clamped != e.clamped)
+            fail(where + ": " + describe(frame) + (clamped ? " flagged clamped" : " not flagged clamped"));
+        if (status & 0xF0)
+            fail(where + ": " + describe(frame) + " has undefined status bits set");
+        if (frame.segment == last_segment) {
+            flagged[0] += (status >> kSyncMismatchBit) & 1;
+            flagged[1] += (status >> kSyncNotDoneBit) & 1;
+            flagged[2] += holdover;
+        }
+
+        // Deadline: the last byte must leave by the deadline
+        double limit = e.deadline_ns + s.arrival_allowance_ns;
+        if (out.end_ns > limit) {
+            char text[160];
+            std::snprintf(text, sizeof text, ": %s left %.3f us after its deadline", describe(frame).c_str(),
+                          (out.end_ns - e.deadline_ns) / 1000.0);
+            fail(where + text);
+        }
+        int voq = (frame.port << 3) | (frame.output << 1) | (frame.klass & 1);
+        voq_order[voq].push_back({at.start_ns, frame.id});
+    }
+
+    // ORDER PER VOQ
+    for (auto &entry : voq_order) {
+        auto &list = entry.second;
+        for (size_t i = 1; i < list.size(); i++)
+            if (list[i].first < list[i - 1].first) {
+                char text[128];
+                std::snprintf(text, sizeof text, "VOQ %d: frame %d left after frame %d although it arrived first",
+                              entry.first, list[i].second, list[i - 1].second);
+                fail(text);
+            }
+    }
+
+    // MISSING FRAMES
+    int counted_good = 0;
+    int expected_kind[4][8] = {};
+    int rx_cut[4] = {0, 0, 0, 0};
+    for (auto &entry : expected) {
+        Expected &e = entry.second;
+        if (!e.frame)
+            continue;
+        const SentFrame &at = logs.sent[e.frame->id];
+        if (e.frame->segment == last_segment && at.state == 2)
+            rx_cut[e.frame->port]++;
+        if (!e.counted)
+            continue;
+        expected_kind[e.frame->port][e.frame->kind]++;
+        if (e.frame->kind == kGood)
+            counted_good++;
+        if (e.must_deliver && !e.delivered)
+            fail(describe(*e.frame) + " was never sent although its deadline allowed it");
+    }
+
+    // REGISTERS
+    std::map<int, uint32_t> final_value;
+    std::map<int, uint32_t> baseline;
+    double last_go = logs.go_times.empty() ? 0.0 : logs.go_times.back();
+    for (auto &read : logs.reads) {
+        if (logs.quiet_ns >= 0.0 && read.time_ns >= logs.quiet_ns)
+            final_value[read.address] = read.value;
+        else if (read.time_ns <= last_go)
+            baseline[read.address] = read.value;
+        if (read.address == kId && read.value != 0x52514D31u) {
+            char text[64];
+            std::snprintf(text, sizeof text, "ID read as %08x", read.value);
+            fail(text);
+        }
+    }
+    auto value = [&](int address, bool &ok) -> int64_t {
+        auto it = final_value.find(address);
+        if (it == final_value.end()) {
+            char text[64];
+            std::snprintf(text, sizeof text, "register %04x was not read at the end", address);
+            fail(text);
+            ok = false;
+            return 0;
+        }
+        return it->second;
+    };
+    auto compare = [&](const std::string &name, int64_t got, int64_t want) {
+        if (got != want)
+            fail(name + " is " + std::to_string(got) + ", expected " + std::to_string(want));
+    };
+
+    bool ok = true;
+    if (logs.quiet_ns >= 0.0) {
+        int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0;
+        for (int port = 0; port < 4; port++) {
+            auto reg = [&](int n) { return value(kPortBase + 16 * port + n, ok); };
+            std::string p = "port " + std::to_string(port) + " ";
+            int64_t errors_seen = 0, errors_expected = 0;
+            int slack = expected_kind[port][kReceiveError] + rx_cut[port];
+            for (int n : {kRxFcs, kRxRunt, kRxOversize, kRxParse}) {
+                int kind = n == kRxFcs ? kBadFcs : n == kRxRunt ? kRunt : n == kRxOversize ? kOversize : kParseError;
+                int64_t got = reg(n);
+                errors_seen += got;
+                errors_expected += expected_kind[port][kind];
+                if (got < expected_kind[port][kind] || got > expected_kind[port][kind] + slack)
+                    fail(p + "counter " + std::to_string(n) + " is " + std::to_string(got) + ", expected " +
+                         std::to_string(expected_kind[port][kind]) + (slack ? " plus at most " + std::to_string(slack) : ""));
+            }
+            errors_seen += reg(kRxOverflow);
+            if (errors_seen > errors_expected + slack)
+                fail(p + "error counters add up to more frames than were bad");
+            if (slack && errors_seen < errors_expected + expected_kind[port][kReceiveError])
+                fail(p + "receive-error frames were not counted as bad frames");
+            compare(p + "overflow count", reg(kRxOverflow), 0);
+            compare(p + "unrouted count", reg(kRxUnrouted), expected_kind[port][kUnrouted]);
+            compare(p + "PAUSE count", reg(kRxPause), expected_kind[port][kPause]);
+            int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
+                            expected_kind[port][kUnrouted] + expected_kind[port][kPause];
+            int64_t good = reg(kRxGood);
+            if (good != legal && good != legal + expected_kind[port][kRunt] + expected_kind[port][kOversize])
+                fail(p + "good-FCS count is " + std::to_string(good) + ", expected " + std::to_string(legal));
+            queued_sum += reg(kQueued);
+            good_routed += expected_kind[port][kGood];
+            int64_t transmitted = reg(kTransmitted);
+            transmitted_sum += transmitted;
+            compare(p + "transmitted count", transmitted, delivered[port]);
+            int stops = 0;
+            for (auto &f : s.frames)
+                if (f.port == port && f.segment == last_segment && (f.item == 1 || f.cut_at >= 0))
+                    stops++;
+            compare(p + "link-down count", reg(kLinkDown), stops);
+        }
+        int64_t expired = value(kExpired, ok);
+        int64_t no_cell = value(kNoCell, ok);
+        compare("EXPIRED", expired, value(kWheelExpired, ok) + value(kFramerExpired, ok));
+        compare("queued frames", queued_sum + no_cell, good_routed);
+        compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
+        if (expired < must_expire_count)
+            fail("EXPIRED is " + std::to_string(expired) + " but " + std::to_string(must_expire_count) +
+                 " frames could not meet their deadline");
+        if (no_cell > s.no_cell_allowed)
+            fail("NO_CELL is " + std::to_string(no_cell));
+        compare("UNCORRECTABLE", value(kUncorrectable, ok), 0);
+        compare("CORRECTED", value(kCorrected, ok), 0);
+        int64_t extra = expired + no_cell + sync_unchecked;
+        int64_t mismatch = value(kSyncMismatch, ok), not_done = value(kSyncNotDone, ok), held = value(kHoldover, ok);
+        if (mismatch < flagged[0] || mismatch > flagged[0] + extra)
+            fail("SYNC_MISMATCH is " + std::to_string(mismatch) + ", " + std::to_string(flagged[0]) + " frames left flagged");
+        if (not_done < flagged[1] || not_done > flagged[1] + extra)
+            fail("SYNC_NOT_DONE is " + std::to_string(not_done) + ", " + std::to_string(flagged[1]) + " frames left flagged");
+        if (held < flagged[2] || held > flagged[2] + extra)
+            fail("HOLDOVER is " + std::to_string(held) + ", " + std::to_string(flagged[2]) + " frames left flagged");
+
+        // Cells
+        int64_t free_cells = value(kFreeCells, ok), used_cells = value(kUsedCells, ok);
+        compare("FREE_CELLS + USED_CELLS", free_cells + used_cells, kCells);
+        if (baseline.count(kFreeCells))
+            compare("FREE_CELLS after the run", free_cells, baseline[kFreeCells]);
+        if (baseline.count(kUsedCells))
+            compare("USED_CELLS after the run", used_cells, baseline[kUsedCells]);
+        if (s.read_voq_counts)
+            for (int v = 0; v < 32; v++)
+                compare("VOQ_COUNT " + std::to_string(v), value(kVoqCount + v, ok), 0);
+        int64_t status = value(kStatus, ok);
+        if (!(status & 0x40))
+            fail("STATUS shows the buffer not ready at the end");
+
+        // Named expectations
+        static const std::map<std::string, int> names = {
+            {"EXPIRED", kExpired}, {"WHEEL_EXPIRED", kWheelExpired}, {"FRAMER_EXPIRED", kFramerExpired},
+            {"NO_CELL", kNoCell}, {"SYNC_MISMATCH", kSyncMismatch}, {"SYNC_NOT_DONE", kSyncNotDone},
+            {"HOLDOVER", kHoldover}, {"COMMAND_ERRORS", kCommandErrors}, {"FREE_CELLS", kFreeCells}};
+        for (auto &want : s.expect) {
+            int64_t got;
+            if (want.what == "DELIVERED") {
+                got = static_cast<int64_t>(seen.size());
+            } else {
+                auto it = names.find(want.what);
+                if (it == names.end()) {
+                    fail("unknown expectation " + want.what);
+                    continue;
+                }
+                got = value(it->second, ok);
+            }
+            bool met = want.op == "==" ? got == want.value : want.op == ">=" ? got >= want.value
+                     : want.op == "<=" ? got <= want.value : want.op == ">" ? got > want.value : false;
+            if (!met)
+                fail(want.what + " is " + std::to_string(got) + ", expected " + want.op + " " + std::to_string(want.value));
+        }
+    } else if (logs.end_reason == "done") {
+        fail("no quiet point in the control log");
+    }
+
+    // THROTTLE
+    if (s.throttle_check) {
+        auto threshold = baseline.find(kThrottleOn);
+        auto used = baseline.find(kUsedCells);
+        if (threshold == baseline.end() || used == baseline.end()) {
+            fail("throttle check needs THROTTLE_ON and USED_CELLS read before traffic");
+        } else {
+            // Cell k of a frame is taken as its first data word arrives
+            std::vector<double> takes;
+            for (auto &entry : expected) {
+                const Frame *frame = entry.second.frame;
+                const SentFrame &at = logs.sent[frame->id];
+                if (at.state != 1 || frame->segment != last_segment)
+                    continue;
+                int words = 1 + static_cast<int>((frame->bytes.size() - 4 + 11) / 12);
+                int cells = (words + 31) / 32;
+                for (int k = 0; k < cells; k++) {
+                    int byte = k == 0 ? 0 : 12 * (32 * k - 1);
+                    takes.push_back(at.start_ns + (8 + byte) * 8.0);
+                }
+            }
+            std::sort(takes.begin(), takes.end());
+            int64_t needed = static_cast<int64_t>(threshold->second) - static_cast<int64_t>(used->second) + 1;
+            double rise = -1.0;
+            for (auto &change : logs.throttle)
+                if (change.second == 1 && change.first > last_go) {
+                    rise = change.first;
+                    break;
+                }
+            if (needed <= 0 || needed > static_cast<int64_t>(takes.size())) {
+                fail("throttle check: the traffic never passes the threshold");
+            } else if (rise < 0.0) {
+                fail("throttle never asserted after the threshold was passed");
+            } else {
+                double crossing = takes[needed - 1];
+                double delay = rise - crossing;
+                char text[160];
+                std::snprintf(text, sizeof text, "throttle asserted %.0f ns after the %lld-th cell reached the pin",
+                              delay, static_cast<long long>(needed));
+                result.notes.push_back(text);
+                if (delay < 0.0)
+                    fail(std::string("throttle asserted before the threshold was passed: ") + text);
+                if (delay > 16 * kCrossingNs + 600.0)
+                    fail(std::string("throttle later than 16 crossings plus the 600 ns receive path: ") + text);
+            }
+        }
+    }
+
+    char text[200];
+    std::snprintf(text, sizeof text, "%zu frames out, %d must deliver, %d must expire, %d with an open sync verdict",
+                  seen.size(), must_deliver_count, must_expire_count, sync_unchecked);
+    result.notes.push_back(text);
+    return result;
+}
+
+}  // namespace rqm
