@@ -47,7 +47,7 @@ Clock        Frequency      Logic
 ============ ============== ===============================================================================
 rx_clk[p]    125 MHz        RGMII receive, MAC receive, receive FIFO write side, receive counters
 sys_clk      125 MHz        parsers, cell writers, SRAM controller, egress readers, framers, MAC transmit
-sram_rd_clk  125 MHz        SRAM read-data capture registers only
+sram_rd_clk  125 MHz        I/O registers of the 108 SRAM data pins (output, tristate and capture)
 qm_clk       90 MHz         queue manager, timing wheel, egress schedulers, time base, register bus, throttle
 bx_clk       40.079 MHz     timing receiver, trigger history write side
 ============ ============== ===============================================================================
@@ -216,8 +216,8 @@ Module                      Clock       Connects
                                         trigger-history check, pause out, configuration
 ``rqm_cell_writer``         sys_clk     parsed word stream in, prefetch entries in, SRAM write port,
                                         enqueue and discard requests out
-``rqm_sram_controller``     sys_clk,    eight requester ports, SRAM pins through the top's I/O cells
-                            sram_rd_clk
+``rqm_sram_controller``     sys_clk     eight requester ports, SRAM pins through the top's I/O registers
+                                       
 ``rqm_queue_manager``       qm_clk      request streams in, prefetch and cell-list streams out,
                                         egress schedulers, timing wheel, used-cell count
 ``rqm_egress_reader``       sys_clk     cell-list entries in, SRAM read port, transmit FIFO, free
@@ -256,6 +256,19 @@ SRAM requester ports
 ~~~~~~~~~~~~~~~~~~~~
 
 Requesters 0 to 3 are the cell writers of ports 0 to 3, and requesters 4 to 7 the egress readers of outputs 0 to 3. A requester holds ``request``, ``write``, ``address[18:0]`` and ``write_data[95:0]`` until ``grant``. Read data returns in request order on ``read_valid``, ``read_data[95:0]``, ``read_corrected`` and ``read_uncorrectable``, a fixed number of sys_clk cycles after the grant that the controller's source states. Slots rotate in the fixed order 0 to 7, one word per slot, and a slot whose owner has no request passes to the next requester in the rotation that has one.
+
+SRAM pins
+~~~~~~~~~
+
+``rqm_top`` holds every SRAM I/O register, so the controller works in sys_clk alone. It drives ``sram_address[18:0]``, ``sram_select``, ``sram_write``, ``sram_write_word[107:0]`` (data and check bits, already encoded) and ``sram_drive``, and receives ``sram_read_word[107:0]``. Counted in sys_clk edges from the edge at which the controller registers a value, the latencies are as follows. ``doc/pins_clocks_resets.rst`` derives them.
+
+================================================ ===========================================
+Signal                                           Latency
+================================================ ===========================================
+address, select and write to the pins            1 edge
+write data and drive enable to the pins          2 edges plus the sram_rd_clk phase
+read data of an address, at ``sram_read_word``   5 edges
+================================================ ===========================================
 
 Queue manager requests
 ~~~~~~~~~~~~~~~~~~~~~~
