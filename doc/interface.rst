@@ -217,7 +217,6 @@ Module                      Clock       Connects
 ``rqm_cell_writer``         sys_clk     parsed word stream in, prefetch entries in, SRAM write port,
                                         enqueue and discard requests out
 ``rqm_sram_controller``     sys_clk     eight requester ports, SRAM pins through the top's I/O registers
-                                       
 ``rqm_queue_manager``       qm_clk      request streams in, prefetch and cell-list streams out,
                                         egress schedulers, timing wheel, used-cell count
 ``rqm_egress_reader``       sys_clk     cell-list entries in, SRAM read port, transmit FIFO, free

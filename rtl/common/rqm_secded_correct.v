@@ -45,9 +45,23 @@ module rqm_secded_correct #(
     assign corrected = data ^ flip;
 
     // ERROR CLASS
-    wire check_bit_error = (syndrome != 0) && ((syndrome & (syndrome - 1'b1)) == 0);
+    // A table over all syndromes keeps the flags a function of R inputs rather
+    // than an OR over K comparators, which is shorter after mapping.
+    function [(1<<R)-1:0] correctable_table;
+        input integer columns;
+        integer n, j;
+        begin
+            correctable_table = 0;
+            for (n = 0; n < columns; n = n + 1)
+                correctable_table[COLUMNS[n*R +: R]] = 1'b1;
+            for (j = 0; j < R; j = j + 1)
+                correctable_table[1 << j] = 1'b1;
+        end
+    endfunction
 
-    assign error_corrected     = (|flip) | check_bit_error;
-    assign error_uncorrectable = (syndrome != 0) & ~error_corrected;
+    localparam [(1<<R)-1:0] CORRECTABLE = correctable_table(K);
+
+    assign error_corrected     = CORRECTABLE[syndrome];
+    assign error_uncorrectable = (syndrome != 0) & ~CORRECTABLE[syndrome];
 
 endmodule

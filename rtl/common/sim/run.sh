@@ -54,6 +54,23 @@ for code in "100 8" "57 7" "33 7" "14 6" "16 6" "28 7" "26 6"; do
     judge "secded $1 $2" "$work_dir/secded_$1.log"
 done
 
+# SEC-DED after Yosys, to check its reading of the constant functions
+for code in "100 8" "14 6"; do
+    set -- $code
+    netlist="$work_dir/secded_netlist_$1.v"
+    TMPDIR=/tmp yosys -q -p "read_verilog $common_dir/rqm_secded_encode.v $common_dir/rqm_secded_correct.v \
+        $common_dir/rqm_secded_decode.v; chparam -set K $1 -set R $2 rqm_secded_encode rqm_secded_decode rqm_secded_correct; \
+        synth -flatten -top rqm_secded_decode; rename rqm_secded_decode decode_netlist; write_verilog -noattr $netlist" \
+        > "$work_dir/secded_netlist_$1.log" 2>&1 || fail "yosys on secded $1 $2"
+    sed -e 's/rqm_secded_decode #(.K(K), .R(R)) decode/decode_netlist decode/' "$sim_dir/tb_secded.v" \
+        > "$work_dir/tb_secded_netlist.v"
+    iverilog -g2005 -o "$work_dir/secded_netlist_$1" -P tb_secded.K=$1 -P tb_secded.R=$2 \
+        -P tb_secded.VECTORS=\"$work_dir/secded_$1_$2.hex\" "$work_dir/tb_secded_netlist.v" "$netlist" \
+        "$common_dir/rqm_secded_encode.v" \
+        && vvp -n "$work_dir/secded_netlist_$1" > "$work_dir/secded_netlist_$1.run" 2>&1
+    judge "secded $1 $2 netlist" "$work_dir/secded_netlist_$1.run"
+done
+
 # ASYNC FIFO: depth, triplication, write and read periods
 fifo_sources="$common_dir/rqm_async_fifo.v $common_dir/rqm_tmr_reg.v $common_dir/rqm_vote.v $common_dir/rqm_gray_sync.v"
 index=0
