@@ -1,0 +1,50 @@
+#!/bin/sh
+# Lints rqm_sram_controller and runs its unit test in both pad arrangements. Exits non-zero on any miss.
+set -u
+
+sim_dir=$(cd "$(dirname "$0")" && pwd)
+sram_dir=${SRAM_DIR:-$(cd "$sim_dir/.." && pwd)}
+common_dir=$(cd "$sim_dir/../../common" && pwd)
+work_dir=${WORK_DIR:-/tmp/rqm_sram_sim.$$}
+cycles=${CYCLES:-20000}
+mkdir -p "$work_dir"
+
+failures=0
+
+fail() {
+    echo "FAIL: $1"
+    failures=$((failures + 1))
+}
+
+for tool in verilator iverilog vvp; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+
+sources="$sram_dir/rqm_sram_controller.v $common_dir/rqm_tmr_reg.v $common_dir/rqm_vote.v \
+$common_dir/rqm_secded_encode.v $common_dir/rqm_secded_correct.v"
+
+for io_registers in 0 1; do
+    verilator --lint-only -Wall -GIO_REGISTERS=$io_registers --top-module rqm_sram_controller $sources \
+        > "$work_dir/lint_$io_registers.log" 2>&1 \
+        && echo "pass: lint IO_REGISTERS=$io_registers" \
+        || { cat "$work_dir/lint_$io_registers.log"; fail "lint IO_REGISTERS=$io_registers"; }
+
+    log="$work_dir/sram_$io_registers.log"
+    iverilog -g2005 -o "$work_dir/sram_$io_registers" -P tb_sram_controller.IO_REGISTERS=$io_registers \
+        -P tb_sram_controller.CYCLES=$cycles "$sim_dir/tb_sram_controller.v" "$sim_dir/sram_model.v" $sources \
+        && vvp -n "$work_dir/sram_$io_registers" > "$log" 2>&1
+    if grep -q "FAIL" "$log"; then
+        grep "FAIL" "$log" | head -10
+        fail "sram_controller IO_REGISTERS=$io_registers"
+    elif [ "$(grep -c '^PASS' "$log")" -ne 1 ]; then
+        fail "sram_controller IO_REGISTERS=$io_registers, no verdict in $log"
+    else
+        grep '^PASS' "$log"
+    fi
+done
+
+if [ "$failures" -ne 0 ]; then
+    echo "FAIL: $failures SRAM controller checks"
+    exit 1
+fi
+echo "PASS: SRAM controller"
