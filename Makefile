@@ -41,7 +41,7 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth pack pincheck mutation check pnr pnr-seeds bit model release lpf
+.PHONY: lint sim synth pack pincheck docs mutation check pnr pnr-seeds bit model release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
@@ -72,6 +72,10 @@ pincheck:
 		$(PINCHECK) tests/cases/bad_pins_$${case%%:*}.lpf --expect-fail $${case##*:} || exit 1; \
 	done
 
+docs:
+	python3 scripts/check_docs.py doc/*.rst
+	python3 scripts/check_docs.py --expect-fail tests/cases/bad_table.rst
+
 lpf:
 	python3 scripts/pinplan.py --output $(LPF)
 
@@ -79,7 +83,7 @@ mutation:
 	python3 scripts/mutate.py run --table tests/mutation/table.csv --work $(BUILD)/mutation
 
 check:
-	bash scripts/check.sh lint sim pincheck synth pack mutation
+	bash scripts/check.sh lint docs sim pincheck synth pack mutation
 
 # FULL-SIZE RUNS
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)

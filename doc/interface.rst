@@ -148,18 +148,18 @@ Fragment header
 
 The fragment header is the first 16 bytes of the UDP payload. Multi-byte fields are big-endian.
 
-====== ====== ====================================================================
-Bytes  Field  Meaning
-====== ====== ====================================================================
+====== ======= ====================================================================
+Bytes  Field   Meaning
+====== ======= ====================================================================
 0      version 1. Any other value is a parse error
-1      class  bits 1 and 0. A class above 1 is a parse error
-2      status set by the card, see below. The sender writes zero
-3      spare  forwarded unchanged
-4-7    event  event number, bits 23 to 0. Bits 31 to 24 are zero
-8-9    bunch  bunch number, bits 11 to 0
-10-11  spare  forwarded unchanged
-12-15  life   lifetime in bunch crossings (25 ns)
-====== ====== ====================================================================
+1      class   bits 1 and 0. A class above 1 is a parse error
+2      status  set by the card, see below. The sender writes zero
+3      spare   forwarded unchanged
+4-7    event   event number, bits 23 to 0. Bits 31 to 24 are zero
+8-9    bunch   bunch number, bits 11 to 0
+10-11  spare   forwarded unchanged
+12-15  life    lifetime in bunch crossings (25 ns)
+====== ======= ====================================================================
 
 ======= ===================== ==========================================================================
 Status  Name                  Set when
@@ -347,7 +347,8 @@ Address  Name                      Type Reset             Content
 0x0070   BUNCH_COUNT               R                      bunch counter, bits 11-0
 0x0071   EVENT_COUNT               R                      event counter, bits 23-0
 0x0072   TIME_T                    R                      time T
-0x0100+16p+n  PORT counters, p = 0 to 3, n below   R
+0x0100+  PORT[p][n]                R                      port counter n of port p at 0x0100 + 16p + n,
+                                                          p = 0 to 3, n in the table below
 0x0200+v VOQ_COUNT[v], v = 0 to 31 R                      packets queued in VOQ v
 ======== ========================= ==== ================= ==========================================================
 

@@ -55,7 +55,7 @@ Clocks
 ============ ================ ============================ =========================================
 Clock        Frequency        Source                       Network
 ============ ================ ============================ =========================================
-rx_clk[p]    125 MHz +-100 ppm rgmii_rxc[p], PCLK pin      global, constrained at 125.0125 MHz
+rx_clk[p]    125 MHz          rgmii_rxc[p], PCLK pin       global, 100 ppm,, constrained at 125.0125 MHz
 sys_clk      125 MHz          PLL A, CLKOP                 global, also the PLL A feedback
 sram_rd_clk  125 MHz          PLL A, CLKOS, 0.2 ns late    global
 qm_clk       90 MHz           PLL B, CLKOP                 global, also the PLL B feedback
