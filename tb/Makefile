@@ -14,6 +14,7 @@ RTL := $(sort $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/sim/*'))
 MODELS := models/EHXPLLL.v models/ecp5_ddr.v models/tb_phy_rx.v models/tb_phy_tx.v \
 	models/tb_sram.v models/tb_timing_source.v
 TB := tb_rqm.v $(MODELS)
+TB_DEPENDS := $(TB) models/ecp5_cells.sv models/trellis_io_2state.v
 MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
@@ -41,7 +42,7 @@ $(BUILD)/rqm_model: $(MODEL_SOURCES)
 # VERILATOR TESTBENCH
 sim: $(BUILD)/verilator/tb_rqm
 
-$(BUILD)/verilator/tb_rqm: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+$(BUILD)/verilator/tb_rqm: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 	mkdir -p $(BUILD)/verilator
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator -o tb_rqm > $(BUILD)/verilator/build.log 2>&1 \
 		|| { grep -A4 '%Error' $(BUILD)/verilator/build.log | head -40; exit 1; }
@@ -86,9 +87,9 @@ full: model sim
 ICARUS_FLAGS := -g2012 -DTB_SRAM_TIMING -I$(ROOT)/rtl/include -I$(ECP5) \
 	$(addprefix -y ,$(RTL_DIRS)) -Y .v -s tb_rqm
 
-$(BUILD)/icarus/tb_rqm.vvp: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+$(BUILD)/icarus/tb_rqm.vvp: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 	mkdir -p $(BUILD)/icarus
-	iverilog $(ICARUS_FLAGS) -o $@ $(ECP5)/cells_sim.v $(TB) $(ROOT)/rtl/top/rqm_top.v
+	iverilog $(ICARUS_FLAGS) -o $@ models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
 fourstate: model $(BUILD)/icarus/tb_rqm.vvp
 	$(call run_cases,fourstate,fourstate,vvp -n $(BUILD)/icarus/tb_rqm.vvp,3600)
@@ -103,8 +104,8 @@ $(BUILD)/netlist/rqm_top_netlist.v: FORCE
 	yosys -q -p 'read_json $(NETLIST_JSON); write_verilog -noattr $@.partial'
 	mv $@.partial $@
 
-$(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB)
-	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ $(ECP5)/cells_sim.v $(TB) $<
+$(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB_DEPENDS)
+	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ models/ecp5_cells.sv $(TB) $<
 
 netlist: model $(BUILD)/netlist/tb_rqm.vvp
 	$(call run_cases,netlist,fourstate,vvp -n $(BUILD)/netlist/tb_rqm.vvp,7200)
@@ -113,7 +114,7 @@ FORCE:
 
 # LINE COVERAGE
 # Short and directed cases on a coverage build; lines of rtl/ only count.
-$(BUILD)/coverage/tb_rqm: $(TB) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
+$(BUILD)/coverage/tb_rqm: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 	mkdir -p $(BUILD)/coverage
 	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/coverage -o tb_rqm > $(BUILD)/coverage/build.log 2>&1 \
 		|| { grep -A4 '%Error' $(BUILD)/coverage/build.log | head -40; exit 1; }

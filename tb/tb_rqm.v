@@ -268,11 +268,11 @@ module tb_rqm;
                 status = $fscanf(stim, "%d", timeout_ns);
                 start_wait = $realtime;
                 spi_read_data = 32'd0;
-                while ((spi_read_data & 32'h43) != 32'h43 && $realtime < start_wait + timeout_ns) begin
+                while ((spi_read_data & 32'h43) !== 32'h43 && $realtime < start_wait + timeout_ns) begin
                     #2000.0;
                     spi_transfer(1'b1, 15'h0001, 32'd0);
                 end
-                if ((spi_read_data & 32'h43) != 32'h43) begin
+                if ((spi_read_data & 32'h43) !== 32'h43) begin
                     $fwrite(control_log, "E %0.0f buffer not ready, STATUS %h\n", $realtime * 1000.0,
                             spi_read_data);
                     finish_run("timeout");

@@ -519,6 +519,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
 
     // EXPECTED OUTCOME OF EVERY FRAME
     std::map<int, Expected> expected;
+    std::vector<int> unsent;
     for (auto &frame : s.frames) {
         if (frame.item != 0)
             continue;
@@ -526,7 +527,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         e.frame = &frame;
         auto sent = logs.sent.find(frame.id);
         if (sent == logs.sent.end() || sent->second.state == 0) {
-            fail(describe(frame) + " was never sent by the testbench");
+            unsent.push_back(frame.id);
             continue;
         }
         const SentFrame &at = sent->second;
@@ -543,6 +544,14 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         e.holdover_known = absent_first == absent_last && absent_strict_first == absent_first &&
                            absent_strict_last == absent_last;
         e.holdover = absent_first;
+    }
+
+    if (!unsent.empty()) {
+        std::string list;
+        for (size_t i = 0; i < unsent.size() && i < 8; i++)
+            list += " " + std::to_string(unsent[i]);
+        fail(std::to_string(unsent.size()) + " frames of the stimulus were never sent by the testbench:" + list +
+             (unsent.size() > 8 ? " ..." : ""));
     }
 
     // DELIVERY BOUNDS
@@ -774,7 +783,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
     bool ok = true;
     if (logs.quiet_ns >= 0.0) {
         int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0;
-        for (int port = 0; port < 4; port++) {
+        for (int port = 0; port < 4 && s.read_port_counters; port++) {
             auto reg = [&](int n) { return value(kPortBase + 16 * port + n, ok); };
             std::string p = "port " + std::to_string(port) + " ";
             int64_t errors_seen = 0, errors_expected = 0;
@@ -815,8 +824,10 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         int64_t expired = value(kExpired, ok);
         int64_t no_cell = value(kNoCell, ok);
         compare("EXPIRED", expired, value(kWheelExpired, ok) + value(kFramerExpired, ok));
-        compare("queued frames", queued_sum + no_cell, good_routed);
-        compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
+        if (s.read_port_counters) {
+            compare("queued frames", queued_sum + no_cell, good_routed);
+            compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
+        }
         if (expired < must_expire_count)
             fail("EXPIRED is " + std::to_string(expired) + " but " + std::to_string(must_expire_count) +
                  " frames could not meet their deadline");

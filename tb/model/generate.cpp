@@ -344,6 +344,7 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
     } else if (keyword == "checks") {
         s.throttle_check = o.integer("throttle", 0) != 0;
         s.read_voq_counts = o.integer("voq", 0) != 0;
+        s.read_port_counters = o.integer("port_counters", 1) != 0;
         s.no_cell_allowed = static_cast<int>(o.integer("no_cell", 0));
         s.arrival_allowance_ns = o.number("arrival_ns", 2000.0);
         s.holdover_window_ns = o.number("holdover_ns", 5000.0);
@@ -669,7 +670,7 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
     for (auto &frame : scenario.frames)
         scenario.segments = std::max(scenario.segments, frame.segment);
     if (scenario.final_reads.empty()) {
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < 4 && scenario.read_port_counters; port++)
             for (int n = 0; n <= kLinkDown; n++)
                 scenario.final_reads.push_back(kPortBase + 16 * port + n);
         for (int r = kExpired; r <= kFramerExpired; r++)

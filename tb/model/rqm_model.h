@@ -159,6 +159,7 @@ struct Scenario {
     bool exact_delivery = true;
     bool throttle_check = false;
     bool read_voq_counts = false;
+    bool read_port_counters = true;
     int no_cell_allowed = 0;
     std::vector<Expectation> expect;
     std::vector<std::string> notes;

@@ -142,6 +142,12 @@ bool write_ideal_logs(const Scenario &s, const std::string &dir, std::string &er
     }
     int flagged[3] = {0, 0, 0};
     for (auto &entry : status) {
+        bool good = false;
+        for (auto &frame : s.frames)
+            if (frame.id == entry.first && frame.item == 0)
+                good = frame.kind == kGood && frame.output >= 0;
+        if (!good)
+            continue;
         flagged[0] += entry.second & 1;
         flagged[1] += (entry.second >> 2) & 1;
         flagged[2] += (entry.second >> 1) & 1;

@@ -1,0 +1,196 @@
+Verification
+============
+
+The card is checked at its pins. A Verilog testbench (``tb/tb_rqm.v``) wraps ``rqm_top`` with models of everything on the board, and a C++ reference model (``tb/model``) writes the stimulus for each scenario and judges what the simulation recorded. Every check looks only at pins and registers, so the same run works on the RTL and on the synthesized netlist.
+
+Testbench
+---------
+
+The testbench runs in Verilator (``--timing``) and in Icarus. Clocks are made from delays with real-valued edge times, so no clock drifts by rounding.
+
+=================== ============================================================================================
+Model               Behaviour
+=================== ============================================================================================
+oscillator          25 MHz, optional error through ``+osc_ppm``
+PHY receive, x4     RGMII-ID: data changes 2 ns ahead of each RXC edge. Each RXC runs at 125 MHz with an error
+                    that swings sinusoidally between +100 and -100 ppm (port 3 in opposite phase), periods of
+                    180 to 300 us. In-band status 0xD (link up, 1000, full duplex) between frames. Can stop RXC
+                    mid-frame, then send link down with the clock running, then link up
+PHY transmit, x4    samples TXD and TX_CTL 2 ns after each TXC edge, logs every frame with the time of the
+                    end of its last byte
+SRAM, x3            pipelined x36, no bus turnaround, 512K words. A read addressed at edge n is driven from
+                    edge n+1 until edge n+2 (from T_CO = 3.0 ns to T_DOH = 1.3 ns past them in four-state runs,
+                    unknown in between). Write data is taken at edge n+2. Flags unknown chip enable, unknown
+                    address or control while selected, unknown write data, and read data that differs from
+                    what the chip drives (a drive conflict)
+timing system       40.079 MHz bunch clock that can stop and restart. Accept on the rising-edge sample,
+                    broadcast commands (start, 8 bits MSB first, odd parity, stop) on the falling-edge samples
+SPI master          mode 0 with 100 ns high and low times, 48-bit transfers
+EHXPLLL             from the primitive's parameters: output frequency CLKI / CLKI_DIV x CLKFB_DIV x
+                    (divider of the feedback output) / CLKx_DIV, phase (CPHASE - DIV + 1 + FPHASE / 8) VCO
+                    periods, LOCK after 64 stable input cycles, lost when the input stops
+IDDRX1F, ODDRX1F    from the documented DDR behaviour (the yosys library has them only as black boxes)
+other ECP5 cells    the installed yosys library (``cells_sim.v``), read through ``tb/models/ecp5_cells.sv``
+=================== ============================================================================================
+
+Two simulator details are worth knowing:
+
+- The yosys ``TRELLIS_IO`` compares its tristate control with z, which Verilator cannot build. ``tb/models/trellis_io_2state.v`` is read ahead of the library in Verilator runs only.
+- In two-state runs the SRAM model switches the bus on clock edges only. A delayed write to the data bus makes Verilator re-evaluate all 108 pads at every timed event, which made the run ten times slower.
+
+The unknown-value checks are armed once STATUS shows both PLLs locked and the buffer ready, and they are disarmed while ``reset_n`` is low. They watch ``rgmii_tx*``, ``throttle``, the SRAM address, clocks and controls, ``phy_mdc``, ``phy_reset_n``, ``phy_mdio`` and ``spi_miso`` while ``spi_cs_n`` is low. They only find anything in four-state runs.
+
+Flow of a run
+-------------
+
+A scenario file in ``tests/cases`` is turned by ``rqm_model gen`` into five stimulus files: one frame stream per receive port, the bunch-clock stream and the control stream (SPI accesses, board resets, waits). Every stream waits for a go level that the control stream raises after the configuration is written, so stimulus times count from the end of configuration. Bunch-clock operations count crossings from the first crossing after go, which is where the generator puts the first bunch and event counter reset.
+
+The simulation writes one log per stream: what each receive port really sent and when, every frame on every output with the time of its last byte, every crossing with an accept or a command, every stop and restart of the bunch clock, every register access, every throttle change and every model complaint. ``rqm_model check`` then judges the logs against the scenario. Where the outcome depends on exact timing, the expected result is computed from the logged times, not from the generator's estimates.
+
+A run fails when the simulation does not reach its last control line (timeout, simulator error, a wait that never ends), when a log is missing or holds a line that does not parse, when any stimulus frame was not sent, or on any of the checks below.
+
+Checks
+------
+
+Every frame that leaves must:
+
+- carry a preamble of seven 0x55 and an SFD, no TX_ER, at least 64 bytes and a correct FCS;
+- be a good, routed frame of the stimulus that was received whole, leave on its routed output and leave once;
+- equal the frame that was sent in, with the card's status bits ORed into fragment byte 2 and the UDP checksum patched as RFC 1624 gives it (a zero checksum left alone);
+- have correct IPv4 header and UDP checksums;
+- carry a status that is allowed (below);
+- end its last byte no later than its deadline, taken as the start of the frame at the input pin plus its clamped lifetime in crossings of 24.95 ns, plus 2 us for the arrival stamp.
+
+A frame received before a board reset must not leave after it, and nothing may leave while the card is in reset. A frame cut by a reset may leave only as a broken frame within 2 us of the reset edge.
+
+Frames of one VOQ (input, output, class) must leave in the order in which they arrived.
+
+Status bits are judged per frame. The clamp bit must be set exactly when the lifetime lay outside the class bounds. The holdover bit must be set exactly when the frame arrived while the bunch clock was absent, except within 5 us after a restart. The sync verdict is worked out from the logged accepts and commands: bunch 0 is the crossing 11 after the start bit of a bunch counter reset, an event counter reset switches history banks, the previous bank matches for 1,024 more accepts, and after a bunch-clock stop the check reports "not done" until both resets have arrived and for every event accepted before them. The verdict is taken at the start of the frame and 5 us after its end, with and without the accepts of the last microsecond. When these differ, either outcome is accepted and the frame is counted as an open verdict in the report.
+
+Delivery is bounded per output by a work-conserving server: a frame must be delivered if the busy period that holds its arrival, counted with every PAUSE window, every egress-disabled window and a 1 % rate margin, ends 5 us before its deadline. A frame must expire if, sent alone the moment its window opens, it would still end after its deadline.
+
+At the end the control stream waits until every stream is done and no output has moved for the scenario's quiet time, then reads the registers. These must hold:
+
+- per port: FCS errors, runts, oversize, parse errors, unrouted and PAUSE counts equal the frames of each kind that were sent. Frames with RX_ER and frames cut by a clock stop must each be counted once among the error counters. No overflow. The good-FCS count equals the good, parse-error, unrouted and PAUSE frames, with runts and oversize frames also accepted in it. Frames transmitted equal the frames seen on the output. One link-down event per clock stop;
+- frames queued plus NO_CELL equal the good routed frames, and frames queued less frames transmitted equal EXPIRED;
+- EXPIRED equals WHEEL_EXPIRED plus FRAMER_EXPIRED and is at least the number of frames that must expire;
+- NO_CELL, CORRECTED and UNCORRECTABLE are zero;
+- SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER are at least the flagged frames seen, and at most that plus the expired, no-cell and open-verdict frames;
+- FREE_CELLS plus USED_CELLS equals 16,384, and both equal their values read after configuration, before traffic. Prefetched cells count as used, so FREE_CELLS is not 16,384 while the prefetch FIFOs hold cells;
+- every VOQ_COUNT is zero where a case reads them, STATUS shows the buffer ready, and ID reads 0x52514D31.
+
+The throttle check counts the cells that the frames take (cell k of a frame is taken when its first data word reaches the pin) from USED_CELLS before traffic. The throttle must rise after the count passes THROTTLE_ON, and no later than 16 crossings plus 600 ns for the receive path after it.
+
+Self-test of the checker
+------------------------
+
+``make -C tb selftest`` runs ``tests/cases/checker_selftest.scn`` through an ideal card written by the model itself, which forwards every good frame first come, first served. The checker must pass that run and fail each of eleven copies with one planted fault: a wrong byte, a missing frame, a frame sent twice, a late frame, two frames of one VOQ swapped, a wrong status bit with a consistent checksum, a counter off by one, a leaked cell, a run cut short, an unparsed line and a missing log. ``make -C tb short`` runs it first and counts it as one test.
+
+Tests
+-----
+
+========================= ======================================================== ===============================================
+Case                      Covers                                                   Pass criterion beyond the checks above
+========================= ======================================================== ===============================================
+``short_mixed``           four ports at 60 % load, 64 to 1,518 bytes and jumbo     every frame delivered whose deadline allows it
+                          frames, both classes, drifting RXC, three PAUSE stalls
+                          of output 2, bad FCS, runts, oversize, unrouted, parse
+                          errors, RX_ER, VLAN tags, zero checksums, clamped
+                          lifetimes, sync mismatches
+``reset_rx``              RXC of port 1 stopped mid-jumbo, then link down, and a   cut frame never leaves, its cells come back,
+                          frame at link up; port 3 stopped between frames          the other ports are untouched
+``reset_bx``              bunch clock stopped for 20 us in mid-traffic, an accept  holdover and not-done flags as computed,
+                          on the first crossing back                               nothing late
+``reset_board``           reset_n in mid-traffic, a SCRATCH write on the first     no stale or duplicate frame, counters restart,
+                          SPI cycle after release, traffic again                   cells back
+``r1_unlink``             expiry of the only packet, the head, the middle and the  expired frames counted, the others delivered,
+                          tail of a VOQ, a whole slot list expiring, dequeue of    VOQ counts zero, cells back
+                          the head, middle and tail of a slot list and of the
+                          only packet
+``r2_wheel``              deadlines 511 and 512 ticks ahead held until 50 us       every held frame delivered (an early expiry
+                          before they fall due, with class-1 traffic filed in      shows as a missing frame)
+                          level 1 so that enqueues meet cascades
+``r5_holdover``           bunch clock dropped for 60 us while fragments wait near  frames that can make it are delivered, none
+                          their deadlines, relock                                  late, cells back
+``r6_throttle`` (full)    buffer filled with all egress off until the throttle,    NO_CELL zero, throttle timing, every frame
+                          then 1 us of line rate and 17 jumbo frames per port      delivered after egress is enabled
+``r7_wrapped``            accepts every 100 ns so the history wraps, fragments of  verdicts as computed
+                          events above 1,024, stale and wrong-bunch fragments
+``r8_checksum``           flagged fragments with and without checksum, VLAN       checksums of every frame
+``s3_bx_lost``            bunch clock lost for 100 us with accepts missed, both    SYNC_MISMATCH zero
+                          resets 40 us after relock
+``s4_dropouts``           seven dropouts of 0.3 to 1 us while frames wait under    none late
+                          PAUSE close to their deadlines
+``s5_long_pause``         a PAUSE of 65,535 quanta holds eight class-0 frames for  EXPIRED at least 8, none sent late, later
+                          six lifetimes, then a zero-quanta PAUSE releases it      frames delivered
+``s6_ecr``                event counter reset with fragments of event 2,048        SYNC_MISMATCH zero
+                          arriving just before and after it
+``full_rate`` (full)      64-byte frames at line rate on all ports for 2 ms,       rates recorded in ``runs/tb/README.md``
+                          output 3 stalled for 1.2 ms so whole slots expire
+``fourstate`` (four-state short traffic with bad FCS in Icarus, with the SRAM      no unknown control output after reset
+and netlist)              output window modelled
+========================= ======================================================== ===============================================
+
+The 60 s PAUSE of the review case is scaled to six lifetimes of a 50 us fragment. What it checks, a frame that waits far beyond its deadline being discarded and counted, does not depend on the length. The wrap of T after 53.7 s is not reached.
+
+Review findings
+---------------
+
+======== ============================================================== ==========================================
+Finding  Test                                                           Note
+======== ============================================================== ==========================================
+R1       ``r1_unlink``
+R2       ``r2_wheel``, ``full_rate``; the checker's must-deliver bound  early expiry shows as a missing frame
+R3       not at top level                                               fault-injection campaign
+R4       ``reset_rx``, ``reset_bx``, ``reset_board``
+R5       ``r5_holdover``, ``s4_dropouts``                               the holdover rate is a unit test
+R6       ``r6_throttle``
+R7       ``r7_wrapped``                                                 history bits are in the injection list
+R8       every case; ``r8_checksum`` has the most flagged frames
+S3       ``s3_bx_lost``
+S4       ``s4_dropouts``
+S5       ``s5_long_pause``
+S6       ``s6_ecr``
+======== ============================================================== ==========================================
+
+The cases that the queue-manager models find go into ``tests/cases`` as they are listed in ``doc/queue_manager.rst``.
+
+Targets
+-------
+
+========================== ==================================================================================
+Target                     Run
+========================== ==================================================================================
+``make -C tb selftest``    checker self-test
+``make -C tb short``       self-test and the thirteen short cases in Verilator, ends with ``N passed, N failed``
+``make -C tb full``        ``full_rate`` and ``r6_throttle``
+``make -C tb fourstate``   ``fourstate`` in Icarus
+``make -C tb netlist``     ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
+``make -C tb coverage``    short cases on a line-coverage build, percentage of RTL lines, target 90 %
+========================== ==================================================================================
+
+Assumptions and open points
+---------------------------
+
+- The arrival stamp is taken when the first word leaves the receive FIFO. The checker allows 2 us from the first byte at the pin to that point. The specification does not bound it.
+- "The next crossing is bunch 0" is read as the crossing after the one that carries the stop bit of the command, crossing c + 11 for a start bit at crossing c.
+- A fragment whose history entry is empty in both banks may be reported either as a mismatch or as not done.
+- Frames with RX_ER and frames cut by a clock stop are accepted in any error counter. The good-FCS count is accepted with or without runts and oversize frames.
+- A board reset is not taken to reset the timing receiver. Until the next pair of counter resets after a board reset, a verdict of "match" or "not done" is accepted.
+- The SCRATCH value written on the first SPI cycle after a board reset is read back and logged but not judged.
+
+Results
+-------
+
+The runs so far were made against ``rqm_top`` before the units were connected in it. They check the testbench and the flow rather than the design.
+
+============================ ========================================================================================
+Run                          Result
+============================ ========================================================================================
+``make -C tb selftest``      pass, 12 of 12 planted cases judged right
+``make -C tb short``         every case fails: STATUS never shows the buffer ready (the top's outputs are idle)
+``make -C tb fourstate``     builds; not passed for the same reason
+``make -C tb netlist``       not run
+``make -C tb coverage``      not run
+``make -C tb full``          not run
+============================ ========================================================================================
