@@ -116,7 +116,7 @@ Case                      Covers                                                
                           then 1 us of line rate and 17 jumbo frames per port      delivered after egress is enabled
 ``r7_wrapped``            accepts every 100 ns so the history wraps, fragments of  verdicts as computed
                           events above 1,024, stale and wrong-bunch fragments
-``r8_checksum``           flagged fragments with and without checksum, VLAN       checksums of every frame
+``r8_checksum``           flagged fragments with and without checksum, VLAN        checksums of every frame
 ``s3_bx_lost``            bunch clock lost for 100 us with accepts missed, both    SYNC_MISMATCH zero
                           resets 40 us after relock
 ``s4_dropouts``           seven dropouts of 0.3 to 1 us while frames wait under    none late
