@@ -19,13 +19,15 @@ PHY receive, x4     RGMII-ID: data changes 2 ns ahead of each RXC edge. Each RXC
 PHY transmit, x4    samples TXD and TX_CTL 2 ns after each TXC edge, logs every frame with the time of the
                     end of its last byte
 SRAM, x3            pipelined x36, no bus turnaround, 512K words. A read addressed at edge n is driven from
-                    edge n+1 until edge n+2 (from T_CO = 3.0 ns to T_DOH = 1.3 ns past them in four-state runs,
+                    edge n+1 until edge n+2 (from T_CO = 3.4 ns to T_DOH = 1.3 ns past them in four-state runs,
                     unknown in between). Write data is taken at edge n+2. Flags unknown chip enable, unknown
                     address or control while selected, unknown write data, and read data that differs from
                     what the chip drives (a drive conflict)
 timing system       40.079 MHz bunch clock that can stop and restart. Accept on the rising-edge sample,
                     broadcast commands (start, 8 bits MSB first, odd parity, stop) on the falling-edge samples
 SPI master          mode 0 with 100 ns high and low times, 48-bit transfers
+MDIO PHYs           clause-22 frames after 32 preamble ones. PHY addresses 0 to 3 answer, register r of
+                    PHY p reads 0x1000 p + r until written
 EHXPLLL             from the primitive's parameters: output frequency CLKI / CLKI_DIV x CLKFB_DIV x
                     (divider of the feedback output) / CLKx_DIV, phase (CPHASE - DIV + 1 + FPHASE / 8) VCO
                     periods, LOCK after 64 stable input cycles, lost when the input stops
@@ -77,7 +79,9 @@ At the end the control stream waits until every stream is done and no output has
 - NO_CELL, CORRECTED and UNCORRECTABLE are zero;
 - SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER are at least the flagged frames seen, and at most that plus the expired, no-cell and open-verdict frames;
 - FREE_CELLS plus USED_CELLS equals 16,384, and both equal their values read after configuration, before traffic. Prefetched cells count as used, so FREE_CELLS is not 16,384 while the prefetch FIFOs hold cells;
-- every VOQ_COUNT is zero where a case reads them, STATUS shows the buffer ready, and ID reads 0x52514D31.
+- every VOQ_COUNT is zero where a case reads them, STATUS shows the buffer ready, and ID reads 0x52514D31;
+- the class bounds read back as written, and SCRATCH reads either zero or a value that was written to it;
+- a case may name a register address with the value that its last read must return.
 
 The throttle check counts the cells that the frames take (cell k of a frame is taken when its first data word reaches the pin) from USED_CELLS before traffic. The throttle must rise after the count passes THROTTLE_ON, and no later than 16 crossings plus 600 ns for the receive path after it.
 
@@ -127,6 +131,8 @@ Case                      Covers                                                
                           arriving just before and after it
 ``full_rate`` (full)      64-byte frames at line rate on all ports for 2 ms,       rates recorded in ``runs/tb/README.md``
                           output 3 stalled for 1.2 ms so whole slots expire
+``registers``             SCRATCH write and read, an MDIO write to PHY 1 and its    SCRATCH and MDIO_STATUS read back as written
+                          read-back through MDIO_COMMAND and MDIO_STATUS
 ``fourstate`` (four-state short traffic with bad FCS in Icarus, with the SRAM      no unknown control output after reset
 and netlist)              output window modelled
 ========================= ======================================================== ===============================================
@@ -162,7 +168,7 @@ Targets
 Target                     Run
 ========================== ==================================================================================
 ``make -C tb selftest``    checker self-test
-``make -C tb short``       self-test and the thirteen short cases in Verilator, ends with ``N passed, N failed``
+``make -C tb short``       self-test and the fourteen short cases in Verilator, ends with ``N passed, N failed``
 ``make -C tb full``        ``full_rate`` and ``r6_throttle``
 ``make -C tb fourstate``   ``fourstate`` in Icarus
 ``make -C tb netlist``     ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
@@ -177,7 +183,7 @@ Assumptions and open points
 - A fragment whose history entry is empty in both banks may be reported either as a mismatch or as not done.
 - Frames with RX_ER and frames cut by a clock stop are accepted in any error counter. The good-FCS count is accepted with or without runts and oversize frames.
 - A board reset is not taken to reset the timing receiver. Until the next pair of counter resets after a board reset, a verdict of "match" or "not done" is accepted.
-- The SCRATCH value written on the first SPI cycle after a board reset is read back and logged but not judged.
+- A SCRATCH write on the first SPI cycle after a board reset may take effect or not. Either value passes.
 
 Results
 -------

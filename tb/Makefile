@@ -12,13 +12,13 @@ JOBS ?= 2
 RTL_DIRS := $(sort $(dir $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/sim/*')))
 RTL := $(sort $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/sim/*'))
 MODELS := models/EHXPLLL.v models/ecp5_ddr.v models/tb_phy_rx.v models/tb_phy_tx.v \
-	models/tb_sram.v models/tb_timing_source.v
+	models/tb_sram.v models/tb_timing_source.v models/tb_mdio_phy.v
 TB := tb_rqm.v $(MODELS)
 TB_DEPENDS := $(TB) models/ecp5_cells.sv models/trellis_io_2state.v
 MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
-	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr
+	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr registers
 FULL_CASES := full_rate r6_throttle
 
 # RTL modules are found by file name, so a unit that has not landed only

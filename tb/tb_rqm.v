@@ -143,6 +143,13 @@ module tb_rqm;
         end
     endgenerate
 
+    // PHY MANAGEMENT
+    tb_mdio_phy management (
+        .mdc(phy_mdc),
+        .mdio(phy_mdio),
+        .log_handle(control_log)
+    );
+
     // TIMING SYSTEM
     wire bx_done;
 

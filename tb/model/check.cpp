@@ -764,6 +764,39 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             fail(text);
         }
     }
+    // Register read-back: configuration as written, SCRATCH as reset or as written
+    std::set<uint32_t> scratch_values = {0};
+    {
+        std::vector<std::string> lines;
+        Logs ignored;
+        read_lines(dir + "/ctl.log", lines, ignored);
+        for (auto &line : lines) {
+            std::istringstream in(line);
+            std::string kind, address, data;
+            double t;
+            if (in >> kind >> t >> address >> data && kind == "W" && address == "0003")
+                scratch_values.insert(static_cast<uint32_t>(std::stoul(data, nullptr, 16)));
+        }
+    }
+    for (auto &read : logs.reads)
+        if (read.address == kScratch && !scratch_values.count(read.value)) {
+            char text[80];
+            std::snprintf(text, sizeof text, "SCRATCH read as %08x, never written", read.value);
+            fail(text);
+        }
+    const std::pair<int, uint32_t> written[] = {
+        {kClass0LifeMin, s.config.life_min[0]}, {kClass0LifeMax, s.config.life_max[0]},
+        {kClass1LifeMin, s.config.life_min[1]}, {kClass1LifeMax, s.config.life_max[1]}};
+    for (auto &entry : written)
+        if (baseline.count(entry.first) && baseline[entry.first] != entry.second) {
+            char text[96];
+            std::snprintf(text, sizeof text, "register %04x reads %u after configuration, %u expected", entry.first,
+                          baseline[entry.first], entry.second);
+            fail(text);
+        }
+    if (s.config.throttle_on >= 0 && baseline.count(kThrottleOn) && baseline[kThrottleOn] != s.config.throttle_on)
+        fail("THROTTLE_ON does not read back as written");
+
     auto value = [&](int address, bool &ok) -> int64_t {
         auto it = final_value.find(address);
         if (it == final_value.end()) {
@@ -865,7 +898,21 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             {"HOLDOVER", kHoldover}, {"COMMAND_ERRORS", kCommandErrors}, {"FREE_CELLS", kFreeCells}};
         for (auto &want : s.expect) {
             int64_t got;
-            if (want.what == "DELIVERED") {
+            if (want.what.rfind("0x", 0) == 0) {
+                // Last read of a register anywhere in the run
+                int address = static_cast<int>(std::stoul(want.what, nullptr, 16));
+                bool found = false;
+                got = 0;
+                for (auto &read : logs.reads)
+                    if (read.address == address) {
+                        got = read.value;
+                        found = true;
+                    }
+                if (!found) {
+                    fail("register " + want.what + " was never read");
+                    continue;
+                }
+            } else if (want.what == "DELIVERED") {
                 got = static_cast<int64_t>(seen.size());
             } else {
                 auto it = names.find(want.what);

@@ -298,10 +298,12 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
     }
     if (keyword == "expect") {
         Expectation e;
-        if (!(in >> e.what >> e.op >> e.value)) {
+        std::string number;
+        if (!(in >> e.what >> e.op >> number)) {
             error = "expect needs a name, an operator and a value";
             return false;
         }
+        e.value = std::stoll(number, nullptr, 0);
         s.expect.push_back(e);
         return true;
     }

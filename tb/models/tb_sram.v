@@ -4,7 +4,7 @@
 
 module tb_sram #(
     parameter CHIP = 0,
-    parameter real T_CO = 3.0,          // clock to valid read data
+    parameter real T_CO = 3.4,          // clock to valid read data
     parameter real T_DOH = 1.3          // read data hold after the next edge
 ) (
     input             clk,
