@@ -95,13 +95,13 @@ fourstate: model $(BUILD)/icarus/tb_rqm.vvp
 	$(call run_cases,fourstate,fourstate,vvp -n $(BUILD)/icarus/tb_rqm.vvp,3600)
 
 # SYNTHESIZED NETLIST
-NETLIST_JSON = $(shell ls -t $(ROOT)/build/flow/synth/*/rqm_top.json 2>/dev/null | head -1)
-
+# The flow names its netlist by a key of the RTL; make -p gives the current one.
 $(BUILD)/netlist/rqm_top_netlist.v: FORCE
 	$(MAKE) -C $(ROOT) synth
 	mkdir -p $(BUILD)/netlist
-	test -n "$(NETLIST_JSON)"
-	yosys -q -p 'read_json $(NETLIST_JSON); write_verilog -noattr $@.partial'
+	json=$$($(MAKE) -s --no-print-directory -C $(ROOT) -pn synth 2>/dev/null | sed -n 's/^NETLIST := //p' | head -1); \
+	test -n "$$json" && test -f "$(ROOT)/$$json" && \
+	yosys -q -p "read_json $(ROOT)/$$json; write_verilog -noattr $@.partial"
 	mv $@.partial $@
 
 $(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB_DEPENDS)
