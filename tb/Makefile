@@ -123,8 +123,7 @@ coverage: model $(BUILD)/coverage/tb_rqm
 	rm -f $(BUILD)/coverage/*.dat
 	-$(call run_cases,coverage,$(SHORT_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/$$case.dat,2400)
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat
-	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-min 1 $(BUILD)/coverage/merged.dat > /dev/null
-	python3 coverage_summary.py $(BUILD)/coverage/annotated $(ROOT)/rtl 90
+	python3 coverage_summary.py $(BUILD)/coverage/merged.dat $(ROOT)/rtl 90
 
 clean:
 	rm -rf $(BUILD)

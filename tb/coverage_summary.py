@@ -1,46 +1,52 @@
 import os
+import re
 import sys
 
-# Usage: coverage_summary.py ANNOTATED_DIR RTL_DIR TARGET_PERCENT
-annotated, rtl, target = sys.argv[1], os.path.realpath(sys.argv[2]), float(sys.argv[3])
+# Usage: coverage_summary.py COVERAGE_DAT RTL_DIR TARGET_PERCENT
+data, rtl, target = sys.argv[1], os.path.realpath(sys.argv[2]), float(sys.argv[3])
 
-rtl_files = {}
+rtl_files = set()
 for folder, _, names in os.walk(rtl):
     if "/sim" in folder[len(rtl):]:
         continue
-    for name in names:
-        if name.endswith(".v"):
-            rtl_files[name] = os.path.join(folder, name)
+    rtl_files.update(os.path.join(folder, name) for name in names if name.endswith(".v"))
 
-covered = total = 0
-rows = []
-for name in sorted(os.listdir(annotated)):
-    if name not in rtl_files:
-        continue
-    hit = lines = 0
-    with open(os.path.join(annotated, name)) as handle:
-        for line in handle:
-            # verilator_coverage marks each counted line with its count, and
-            # lines below --annotate-min with a leading '%'
-            marker = line[:7]
-            if marker.strip() and marker.strip().lstrip("%").isdigit():
-                lines += 1
-                if not marker.startswith("%"):
-                    hit += 1
-    if lines:
-        rows.append((name, hit, lines))
-        covered += hit
-        total += lines
+# A line counts as covered when any of its coverage points was hit
+lines = {}
+point = re.compile(r"^C '(.*)' (\d+)$")
+with open(data, errors="replace") as handle:
+    for text in handle:
+        match = point.match(text.rstrip("\n"))
+        if not match:
+            continue
+        fields = dict(item.split("\x02", 1) for item in match.group(1).split("\x01") if "\x02" in item)
+        if "f" not in fields or "l" not in fields:
+            continue
+        path = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), fields["f"]))
+        if path not in rtl_files:
+            continue
+        key = (path, int(fields["l"]))
+        lines[key] = lines.get(key, False) or int(match.group(2)) > 0
 
-if total == 0:
-    print("FAIL coverage: no RTL lines found in the annotated output")
+if not lines:
+    print("FAIL coverage: no RTL lines in " + data)
     sys.exit(1)
 
-for name, hit, lines in rows:
-    print("  %-32s %5d of %5d lines  %5.1f %%" % (name, hit, lines, 100.0 * hit / lines))
-missing = sorted(set(rtl_files) - {row[0] for row in rows})
-for name in missing:
-    print("  %-32s not elaborated" % name)
+covered = total = 0
+for path in sorted(rtl_files):
+    hits = [hit for (name, _), hit in lines.items() if name == path]
+    name = os.path.relpath(path, os.path.dirname(rtl))
+    if not hits:
+        print("  %-40s not elaborated" % name)
+        continue
+    print("  %-40s %5d of %5d lines  %5.1f %%" % (name, sum(hits), len(hits), 100.0 * sum(hits) / len(hits)))
+    covered += sum(hits)
+    total += len(hits)
+
+missing = [path for path in rtl_files if not any(name == path for name, _ in lines)]
 percent = 100.0 * covered / total
-print("%s coverage: %.1f %% of %d RTL lines, target %.0f %%" % ("PASS" if percent >= target else "FAIL", percent, total, target))
-sys.exit(0 if percent >= target else 1)
+passed = percent >= target and not missing
+print("%s coverage: %.1f %% of %d lines in %d elaborated RTL files, target %.0f %%%s" % (
+    "PASS" if passed else "FAIL", percent, total, len(rtl_files) - len(missing), target,
+    ", %d RTL files not elaborated" % len(missing) if missing else ""))
+sys.exit(0 if passed else 1)
