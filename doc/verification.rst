@@ -73,7 +73,8 @@ Delivery is bounded per output by a work-conserving server: a frame must be deli
 
 At the end the control stream waits until every stream is done and no output has moved for the scenario's quiet time, then reads the registers. These must hold:
 
-- per port: FCS errors, runts, oversize, parse errors, unrouted and PAUSE counts equal the frames of each kind that were sent. Frames with RX_ER and frames cut by a clock stop must each be counted once among the error counters. No overflow. The good-FCS count equals the good, parse-error, unrouted and PAUSE frames, with runts and oversize frames also accepted in it. Frames transmitted equal the frames seen on the output. One link-down event per clock stop;
+- per port, in the cases that read every port counter (``short_mixed``, the reset cases, ``r8_checksum`` and ``registers``): FCS errors, runts, oversize, parse errors, unrouted and PAUSE counts equal the frames of each kind that were sent. Frames with RX_ER and frames cut by a clock stop must each be counted once among the error counters. No overflow. The good-FCS count equals the good, parse-error, unrouted and PAUSE frames, with runts and oversize frames also accepted in it. Frames transmitted equal the frames seen on the output. One link-down event per clock stop;
+- the other directed cases read only frames queued and frames transmitted per port, because each SPI read takes 10 us of simulated time;
 - frames queued plus NO_CELL equal the good routed frames, and frames queued less frames transmitted equal EXPIRED;
 - EXPIRED equals WHEEL_EXPIRED plus FRAMER_EXPIRED and is at least the number of frames that must expire;
 - NO_CELL, CORRECTED and UNCORRECTABLE are zero;

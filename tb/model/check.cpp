@@ -819,6 +819,14 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         for (int port = 0; port < 4 && s.read_port_counters; port++) {
             auto reg = [&](int n) { return value(kPortBase + 16 * port + n, ok); };
             std::string p = "port " + std::to_string(port) + " ";
+            if (s.read_port_counters == 2) {
+                queued_sum += reg(kQueued);
+                good_routed += expected_kind[port][kGood];
+                int64_t transmitted = reg(kTransmitted);
+                transmitted_sum += transmitted;
+                compare(p + "transmitted count", transmitted, delivered[port]);
+                continue;
+            }
             int64_t errors_seen = 0, errors_expected = 0;
             int slack = expected_kind[port][kReceiveError] + rx_cut[port];
             for (int n : {kRxFcs, kRxRunt, kRxOversize, kRxParse}) {

@@ -346,7 +346,7 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
     } else if (keyword == "checks") {
         s.throttle_check = o.integer("throttle", 0) != 0;
         s.read_voq_counts = o.integer("voq", 0) != 0;
-        s.read_port_counters = o.integer("port_counters", 1) != 0;
+        s.read_port_counters = static_cast<int>(o.integer("port_counters", 1));
         s.no_cell_allowed = static_cast<int>(o.integer("no_cell", 0));
         s.arrival_allowance_ns = o.number("arrival_ns", 2000.0);
         s.holdover_window_ns = o.number("holdover_ns", 5000.0);
@@ -674,7 +674,8 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
     if (scenario.final_reads.empty()) {
         for (int port = 0; port < 4 && scenario.read_port_counters; port++)
             for (int n = 0; n <= kLinkDown; n++)
-                scenario.final_reads.push_back(kPortBase + 16 * port + n);
+                if (scenario.read_port_counters == 1 || n == kQueued || n == kTransmitted)
+                    scenario.final_reads.push_back(kPortBase + 16 * port + n);
         for (int r = kExpired; r <= kFramerExpired; r++)
             scenario.final_reads.push_back(r);
         scenario.final_reads.push_back(kUsedCells);

@@ -159,7 +159,7 @@ struct Scenario {
     bool exact_delivery = true;
     bool throttle_check = false;
     bool read_voq_counts = false;
-    bool read_port_counters = true;
+    int read_port_counters = 1;  // 0 none, 1 all, 2 queued and transmitted only
     int no_cell_allowed = 0;
     std::vector<Expectation> expect;
     std::vector<std::string> notes;
