@@ -35,13 +35,15 @@ module rqm_top (
     wire       sram_rd_clk;
     wire       qm_clk;
     wire       sys_reset;
-    wire       qm_reset;
+    /* verilator lint_off SYNCASYNCNET */
+    wire       qm_reset;                // also releases the MACs' counter resets in rx_clk
+    /* verilator lint_on SYNCASYNCNET */
     wire [3:0] rx_reset;
     wire       bx_reset;
     wire [3:0] rx_present;
     wire       bx_present;
     wire [1:0] locked_qm;
-    wire [3:0] rx_link_up = 4'b1111;    // until the MAC reports link status
+    wire [3:0] rx_link_up;
 
     rqm_clocks clocks (
         .clk_osc(clk_osc),
@@ -84,11 +86,10 @@ module rqm_top (
     endgenerate
 
     // RGMII TRANSMIT CELLS
-    // Idle until the MAC drives them: TX_EN low, clock running.
-    wire [3:0]  tx_ctl_rise = 4'b0000;
-    wire [3:0]  tx_ctl_fall = 4'b0000;
-    wire [15:0] txd_rise = 16'h0000;
-    wire [15:0] txd_fall = 16'h0000;
+    wire [3:0]  tx_ctl_rise;
+    wire [3:0]  tx_ctl_fall;
+    wire [15:0] txd_rise;
+    wire [15:0] txd_fall;
 
     generate
         for (port = 0; port < 4; port = port + 1) begin : rgmii_transmit
@@ -109,9 +110,9 @@ module rqm_top (
     endgenerate
 
     // PHY MANAGEMENT
-    wire mdc = 1'b0;
-    wire mdio_out = 1'b1;
-    wire mdio_drive = 1'b0;
+    wire mdc;
+    wire mdio_out;
+    wire mdio_drive;
     wire mdio_in = phy_mdio;
 
     assign phy_mdc = mdc;
@@ -119,12 +120,11 @@ module rqm_top (
     assign phy_reset_n = ~sys_reset;
 
     // SRAM CONTROLLER SIDE, sys_clk
-    // Idle until the controller drives them: deselected, bus released.
-    wire [18:0]  sram_address = 19'd0;
-    wire         sram_select = 1'b0;
-    wire         sram_write = 1'b0;
-    wire [107:0] sram_write_word = 108'd0;
-    wire         sram_drive = 1'b0;
+    wire [18:0]  sram_address;
+    wire         sram_select;
+    wire         sram_write;
+    wire [107:0] sram_write_word;
+    wire [2:0]   sram_drive;            // one per chip
     reg  [107:0] sram_read_word = 108'd0;
 
     // SRAM ADDRESS AND CONTROL REGISTERS
@@ -174,7 +174,7 @@ module rqm_top (
                 write_rise <= sram_write_word[bit_index];
 
             (* keep *) always @(posedge sys_clk)
-                release_rise <= ~sram_drive;
+                release_rise <= ~sram_drive[bit_index / 36];
 
             always @(negedge sys_clk)
                 write_fall <= write_rise;
@@ -207,7 +207,7 @@ module rqm_top (
     // TIMING PAIRS
     wire bx_accept;
     wire bx_broadcast;
-    wire throttle_level = 1'b1;         // asserted until the throttle unit drives it
+    wire throttle_level;
 
     IDDRX1F command_cell (
         .D(bx_cmd), .SCLK(bx_clk), .RST(1'b0), .Q0(bx_accept), .Q1(bx_broadcast)
@@ -216,17 +216,52 @@ module rqm_top (
     assign throttle = throttle_level;
 
     // SPI
-    wire miso_value = 1'b0;
-    wire miso_drive = 1'b0;
+    wire miso_value;
+    wire miso_drive;
 
     assign spi_miso = miso_drive ? miso_value : 1'bz;
 
-    // NOT YET CONSUMED
-    // These signals wait for the units that take them, and are gathered here for lint only.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, rx_ctl_rise, rx_ctl_fall, rxd_rise, rxd_fall, rx_reset, rx_present,
-                    mdio_in, sram_read_word, bx_accept, bx_broadcast, bx_reset, bx_present,
-                    locked_qm, qm_clk, qm_reset, spi_sclk, spi_cs_n, spi_mosi};
-    /* verilator lint_on UNUSEDSIGNAL */
+    // UNITS
+    rqm_core core (
+        .sys_clk         (sys_clk),
+        .sram_rd_clk     (sram_rd_clk),
+        .qm_clk          (qm_clk),
+        .rx_clk          (rgmii_rxc),
+        .bx_clk          (bx_clk),
+        .sys_reset       (sys_reset),
+        .qm_reset        (qm_reset),
+        .rx_reset        (rx_reset),
+        .bx_reset        (bx_reset),
+        .rx_present      (rx_present),
+        .bx_present      (bx_present),
+        .locked_qm       (locked_qm),
+        .rx_link_up      (rx_link_up),
+        .rxd_rise        (rxd_rise),
+        .rxd_fall        (rxd_fall),
+        .rx_ctl_rise     (rx_ctl_rise),
+        .rx_ctl_fall     (rx_ctl_fall),
+        .txd_rise        (txd_rise),
+        .txd_fall        (txd_fall),
+        .tx_ctl_rise     (tx_ctl_rise),
+        .tx_ctl_fall     (tx_ctl_fall),
+        .mdc             (mdc),
+        .mdio_out        (mdio_out),
+        .mdio_drive      (mdio_drive),
+        .mdio_in         (mdio_in),
+        .sram_address    (sram_address),
+        .sram_select     (sram_select),
+        .sram_write      (sram_write),
+        .sram_write_word (sram_write_word),
+        .sram_drive      (sram_drive),
+        .sram_read_word  (sram_read_word),
+        .bx_accept       (bx_accept),
+        .bx_broadcast    (bx_broadcast),
+        .throttle_level  (throttle_level),
+        .spi_sclk        (spi_sclk),
+        .spi_cs_n        (spi_cs_n),
+        .spi_mosi        (spi_mosi),
+        .miso_value      (miso_value),
+        .miso_drive      (miso_drive)
+    );
 
 endmodule
