@@ -23,4 +23,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
     --json "$out/rqm_sram_controller.json" --report "$out/report.json" \
     --log "$out/pnr.log" > /dev/null 2>&1 || { echo "FAIL: nextpnr-ecp5, see $out/pnr.log"; exit 1; }
 
-grep -E "Max frequency for clock|Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/pnr.log" | tail -12
+echo "seed $seed, IO_REGISTERS $io_registers"
+grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)" "$out/synth.stat"
+grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD):" "$out/pnr.log"
+grep -E "Max frequency for clock" "$out/pnr.log" | tail -1
+grep -E "Max delay posedge sram_rd_clk" "$out/pnr.log" | tail -1

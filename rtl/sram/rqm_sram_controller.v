@@ -43,7 +43,7 @@ module rqm_sram_controller #(
     // SLOT ROTATION
     wire [7:0] slot;
     wire [7:0] granted;
-    wire [7:0] mismatch;
+    wire [8:0] mismatch;
 
     rqm_tmr_reg #(.WIDTH(8), .INIT(8'b0000_0001)) slot_reg (
         .clk      (sys_clk),
@@ -57,7 +57,9 @@ module rqm_sram_controller #(
     // A requester still shows its request in its grant cycle, so it is left out
     // of that cycle's pick. The first eligible requester at or after the slot
     // owner wins, found with one subtraction on the doubled request vector.
-    wire [7:0]  eligible = request & ~granted & {8{~reset}};
+    // Reset is left out here, where it would cost a logic level, and acts on
+    // the grant register instead.
+    wire [7:0]  eligible = request & ~granted;
     wire [15:0] doubled  = {eligible, eligible};
     wire [15:0] first    = doubled & ~(doubled - {8'b0, slot});
     wire [7:0]  pick     = first[7:0] | first[15:8];
@@ -73,6 +75,19 @@ module rqm_sram_controller #(
 
     assign grant = granted & {8{~reset}};
 
+    // The command select has its own copy of the grant register, which keeps the
+    // select fan-out off the arbiter's feedback loop.
+    wire [7:0] select;
+
+    rqm_tmr_reg #(.WIDTH(8)) select_reg (
+        .clk      (sys_clk),
+        .reset    (reset),
+        .enable   (1'b1),
+        .d        (pick),
+        .q        (select),
+        .mismatch (mismatch[8])
+    );
+
     // COMMAND SELECT
     reg  [18:0] selected_address;
     reg  [95:0] selected_data;
@@ -84,9 +99,9 @@ module rqm_sram_controller #(
         selected_data    = 96'd0;
         selected_write   = 1'b0;
         for (i = 0; i < 8; i = i + 1) begin
-            selected_address = selected_address | ({19{granted[i]}} & address[19*i +: 19]);
-            selected_data    = selected_data    | ({96{granted[i]}} & write_data[96*i +: 96]);
-            selected_write   = selected_write   | (granted[i] & write[i]);
+            selected_address = selected_address | ({19{select[i]}} & address[19*i +: 19]);
+            selected_data    = selected_data    | ({96{select[i]}} & write_data[96*i +: 96]);
+            selected_write   = selected_write   | (select[i] & write[i]);
         end
     end
 
@@ -101,7 +116,7 @@ module rqm_sram_controller #(
         .clk      (sys_clk),
         .reset    (reset),
         .enable   (1'b1),
-        .d        ({|granted, selected_write, selected_address, granted & ~write}),
+        .d        ({|select, selected_write, selected_address, select & ~write}),
         .q        ({command_valid, command_write, command_address, command_tag}),
         .mismatch (mismatch[2])
     );
@@ -115,24 +130,23 @@ module rqm_sram_controller #(
     assign sram_adv_ld_n_out = 1'b0;
 
     // WRITE DATA
+    // The data for a write leaves two cycles after its address. The top's pad
+    // path for data is one register longer than for the address, so with pad
+    // registers the data leaves this module one cycle earlier.
     wire [7:0]   write_check;
     reg  [107:0] encoded_word;
-    reg  [107:0] drive_word;
     wire         encoded_write;
-    wire [2:0]   drive_enable;
 
     rqm_secded_encode #(.K(100), .R(8)) encode (
         .data  ({4'b0000, command_data}),
         .check (write_check)
     );
 
-    always @(posedge sys_clk) begin
+    always @(posedge sys_clk)
         encoded_word <= {write_check, 4'b0000, command_data};
-        drive_word   <= encoded_word;
-    end
 
     // The write pipeline is not reset, so a write issued just before a reset
-    // still gets its data on the bus two cycles later.
+    // still gets its data on the bus.
     rqm_tmr_reg #(.WIDTH(1)) encoded_write_reg (
         .clk      (sys_clk),
         .reset    (1'b0),
@@ -142,17 +156,31 @@ module rqm_sram_controller #(
         .mismatch (mismatch[3])
     );
 
-    rqm_tmr_reg #(.WIDTH(3)) drive_reg (
-        .clk      (sys_clk),
-        .reset    (1'b0),
-        .enable   (1'b1),
-        .d        ({3{encoded_write}}),
-        .q        (drive_enable),
-        .mismatch (mismatch[4])
-    );
+    generate
+        if (IO_REGISTERS == 0) begin : drive_stage
+            reg [107:0] drive_word;
+            wire [2:0]  drive_enable;
 
-    assign sram_dq_out = drive_word;
-    assign sram_dq_oe  = drive_enable;
+            always @(posedge sys_clk)
+                drive_word <= encoded_word;
+
+            rqm_tmr_reg #(.WIDTH(3)) drive_reg (
+                .clk      (sys_clk),
+                .reset    (1'b0),
+                .enable   (1'b1),
+                .d        ({3{encoded_write}}),
+                .q        (drive_enable),
+                .mismatch (mismatch[4])
+            );
+
+            assign sram_dq_out = drive_word;
+            assign sram_dq_oe  = drive_enable;
+        end else begin : pad_drive
+            assign sram_dq_out = encoded_word;
+            assign sram_dq_oe  = {3{encoded_write}};
+            assign mismatch[4] = 1'b0;
+        end
+    endgenerate
 
     // READ TAGS AND ADDRESSES
     wire [8*TAG_STAGES+7:0]  tag;

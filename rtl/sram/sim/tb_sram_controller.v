@@ -63,8 +63,9 @@ module tb_sram_controller;
 
     // PADS
     // With IO_REGISTERS the pad registers of the top are modelled as it builds
-    // them: address and control in sys_clk, write data through a falling-edge
-    // stage into sram_rd_clk, read data captured in sram_rd_clk and retimed.
+    // them: address and control in sys_clk, write data through a rising and a
+    // falling sys_clk stage into sram_rd_clk, read data captured in sram_rd_clk
+    // and retimed.
     wire [18:0]  pin_addr;
     wire         pin_ce_n;
     wire         pin_we_n;
@@ -79,6 +80,8 @@ module tb_sram_controller;
             reg [18:0]  addr_cell;
             reg         ce_n_cell = 1'b1;
             reg         we_n_cell = 1'b1;
+            reg [107:0] data_rise;
+            reg [2:0]   drive_rise = 3'b000;
             reg [107:0] data_fall;
             reg [2:0]   drive_fall = 3'b000;
             reg [107:0] data_cell;
@@ -87,14 +90,16 @@ module tb_sram_controller;
             reg [107:0] retime;
 
             always @(posedge sys_clk) begin
-                addr_cell <= addr_out;
-                ce_n_cell <= ce_n_out;
-                we_n_cell <= we_n_out;
-                retime    <= capture_cell;
+                addr_cell  <= addr_out;
+                ce_n_cell  <= ce_n_out;
+                we_n_cell  <= we_n_out;
+                data_rise  <= dq_out;
+                drive_rise <= dq_oe;
+                retime     <= capture_cell;
             end
             always @(negedge sys_clk) begin
-                data_fall  <= dq_out;
-                drive_fall <= dq_oe;
+                data_fall  <= data_rise;
+                drive_fall <= drive_rise;
             end
             always @(posedge sram_rd_clk) begin
                 data_cell    <= data_fall;
@@ -359,7 +364,7 @@ module tb_sram_controller;
         @(negedge sys_clk);
         dut.read_stage[2].tag_reg.copy_a = ~dut.read_stage[2].tag_reg.copy_a;
         @(negedge sys_clk);
-        dut.drive_reg.copy_b = ~dut.drive_reg.copy_b;
+        dut.encoded_write_reg.copy_b = ~dut.encoded_write_reg.copy_b;
         repeat (CYCLES / 4) @(posedge sys_clk);
 
         // reset in mid-traffic, requests in the first cycle after it

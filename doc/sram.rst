@@ -1,0 +1,150 @@
+SRAM controller
+===============
+
+``rqm_sram_controller`` gives the four cell writers and the four egress readers one word of the buffer per slot. It runs in sys_clk, except for the read capture register, which runs in sram_rd_clk. The buffer is three 18-Mbit x36 pipelined synchronous SRAMs with no bus turnaround, which share one address and control bus and act as one device of 2^19 words of 108 bits. Every word is written with its (108,100) Hsiao check bits and corrected on every read.
+
+The controller needs about 1,530 LUTs, 1,130 flip-flops (1,410 with its own pad registers) and no block RAM, and it meets 167 MHz out of context (``runs/sram/README.md``).
+
+Ports
+-----
+
+Requester i uses bit i of each one-bit port, bits 19i+18 to 19i of ``address`` and bits 96i+95 to 96i of ``write_data``. Requesters 0 to 3 are the cell writers of ports 0 to 3 and requesters 4 to 7 the egress readers of outputs 0 to 3. Any requester may read or write.
+
+====================== ===== ====== =====================================================================
+Port                   Dir   Width  Function
+====================== ===== ====== =====================================================================
+sys_clk                in    1      125 MHz
+sram_rd_clk            in    1      125 MHz, same PLL, phase from the budget. Unused with pad registers
+reset                  in    1      sys_clk logic reset, synchronous
+request                in    8      held with ``write``, ``address`` and ``write_data`` until ``grant``
+write                  in    8      1 for a write, 0 for a read
+address                in    152    word address ``{cell, word}``
+write_data             in    768    96 data bits
+grant                  out   8      the request is taken in this cycle, one-hot or zero
+read_valid             out   8      read data for this requester, one-hot or zero
+read_data              out   96     corrected data, shared by all requesters
+read_corrected         out   1      with ``read_valid``: one bit was corrected
+read_uncorrectable     out   1      with ``read_valid``: two or more bits are wrong, the data is not usable
+upset_corrected        out   1      pulse for the upset log and the CORRECTED counter
+upset_uncorrectable    out   1      pulse for the upset log and the UNCORRECTABLE counter
+upset_address          out   19     word address of the read that raised the pulse (log source 32)
+voter_mismatch         out   1      one copy of a triplicated register differs from the other two
+sram_addr_out          out   19     address, shared by the three chips
+sram_ce_n_out          out   1      chip enable, asserted low
+sram_we_n_out          out   1      write enable, asserted low
+sram_adv_ld_n_out      out   1      held low, every command loads an address
+sram_dq_out            out   108    write word, chip k on bits 36k+35 to 36k
+sram_dq_oe             out   3      chip k's data pins are driven while bit k is high
+sram_dq_in             in    108    read word from the pads, or from the top's retiming register
+====================== ===== ====== =====================================================================
+
+The parameter ``IO_REGISTERS`` says where the pad registers are. With 0 the controller holds them in the fabric, and its pad ports connect to the pad buffers with nothing in between. With 1 the top registers every pad in its I/O cells as planned in ``doc/pins_clocks_resets.rst`` (section "SRAM interface budget"), and the controller drops its capture and retiming registers. The top level uses 1.
+
+Arbiter
+-------
+
+Slots rotate in the fixed order 0 to 7, one per sys_clk cycle, starting with requester 0 in the first cycle after reset. In each cycle the arbiter picks the slot owner if it is eligible, otherwise the next eligible requester in rotation order. A requester is eligible when its request is high and it does not have a grant in that cycle. The grant is registered, so it appears in the cycle after the pick. A requester sees its grant while still holding its request, and the request is stale for that one cycle, which is why it is not eligible then.
+
+- Every requester that keeps its request up is granted within 8 cycles of raising it, so it gets at least one word in eight cycles (15.6 M words/s). Each stream needs at most 10.42 M words/s.
+- A requester alone on the bus is granted every other cycle, because it is not eligible in its grant cycle.
+- No cycle with an eligible request passes without a grant. The bus therefore carries up to 125 M words/s while requests last.
+- Nothing is granted while ``reset`` is high, and a request raised in the first cycle after reset can be granted in the second.
+
+Pipeline and latencies
+----------------------
+
+Cycles are counted from the grant cycle G, in which ``grant`` is high.
+
+======= =========================================== ===========================================
+Cycle   IO_REGISTERS = 0                            IO_REGISTERS = 1
+======= =========================================== ===========================================
+G       requester fields selected by the grant      same
+G+1     command at ``sram_addr_out``, ``ce_n``,     command at the ports, at the pins in G+2
+        ``we_n``, also at the pins
+G+2     write word encoded                          write word and drive enable at the ports
+G+3     write word and drive enable at the pins     write word at the pins from G+4 plus phi
+G+4     read word captured at the sram_rd_clk       read word captured in the top's I/O cell at
+        edge that starts this cycle                 the sram_rd_clk edge that starts G+5
+G+5     read word retimed into sys_clk              read word retimed in the top, at ``sram_dq_in`` in G+6
+G+6     syndrome registered                         syndrome registered in G+7
+G+7     flip mask and error class registered        flip mask and error class in G+8
+G+8     ``read_valid`` and corrected data           ``read_valid`` and corrected data in G+9
+======= =========================================== ===========================================
+
+The read latency from the grant cycle to the ``read_valid`` cycle is therefore 8 cycles with ``IO_REGISTERS`` = 0 and 9 cycles with 1. Reads return in grant order and every read returns exactly once, unless ``reset`` rises before it returns. Writes and reads take effect in grant order, so a read granted after a write to the same word returns the new data.
+
+The flip mask and the error class have their own pipeline stage. The vote of the syndrome, its comparison with the 108 columns and the class logic did not fit one cycle at 167 MHz.
+
+ECC
+---
+
+A write stores ``{check[7:0], 4'b0000, data[95:0]}``, with the check bits over bits 99 to 0 as ``doc/interface.rst`` defines the code. A read recomputes the check bits, flips the one bit named by a single-error syndrome and reports the class with ``read_valid``:
+
+- ``read_corrected`` and ``upset_corrected`` for a syndrome equal to one of the 108 columns, check bits included.
+- ``read_uncorrectable`` and ``upset_uncorrectable`` for any other non-zero syndrome. The data is passed on unchanged and must not be used.
+
+The spare bits are dropped after correction, so a spare bit that reads back as one is corrected and counted but never seen. The controller does not count errors itself. The pulses are one sys_clk cycle long and come with ``upset_address``, and the upset log and the counters are fed from them.
+
+SRAM model
+----------
+
+The three chips are modelled as one device with a 108-bit bus. The model has its own clock. In a testbench without pad delays this is sys_clk, and sram_rd_clk is sys_clk as well. With pad delays it is the forwarded clock at the chips.
+
+- At each rising edge n the model registers ``ce_n``, ``we_n``, ``adv_ld_n`` and the address as they are at the pins. ``adv_ld_n`` is always low. A command with ``ce_n`` high is a deselect.
+- For a write registered at edge n, the model takes the data from all 108 pins at edge n+2. The FPGA drives them in the cycle between edges n+1 and n+2 and in no other cycle for this write.
+- For a read registered at edge n, the model drives the word in the cycle between edges n+1 and n+2. Its output changes 1 ns after edge n+1 and is released 1 ns after edge n+2, so a register clocked on edge n+2 sees this word.
+- A read registered at edge n returns the data of a write registered at edge n-1, although that data only arrives at edge n+1. The write is applied at its data edge before the read word is driven.
+- The model stops with an error if the FPGA drives any data pin during the bus cycle of a read, or does not drive all 108 pins during the bus cycle of a write.
+
+In pin cycles this means that the address of a command is at the pins in cycle P, write data is at the pins in cycle P+2, and read data is at the pins in cycle P+2 and captured at the sram_rd_clk edge that ends it. Every command uses the bus in exactly its cycle P+2, so back-to-back reads and writes never overlap on the bus. The controller's own ports relate to P as follows:
+
+================== ==================================== ====================================
+Signal             IO_REGISTERS = 0                     IO_REGISTERS = 1
+================== ==================================== ====================================
+address, controls  at the port in P                     at the port in P-1
+write word, enable at the port in P+2                   at the port in P
+read word          sampled from the pads at P+3 + phi   at ``sram_dq_in`` in P+4
+================== ==================================== ====================================
+
+A unit testbench may use any memory content at power-up. Zero is a valid codeword, so a model that starts at zero reads back without errors.
+
+Read capture and I/O budget
+---------------------------
+
+Every controller output comes straight from a register, through the voter of its triplicated copies for the address, the controls and the drive enables. With ``IO_REGISTERS`` = 1 these outputs only feed the top's I/O registers in the same clock, so the whole cycle is fabric routing and the pad timing is that of the I/O cells.
+
+The read capture register takes ``sram_dq_in`` with no logic in front. Its clock edge for a command at the pins in cycle P is the sram_rd_clk edge at P+3 + phi, where phi is the lag of sram_rd_clk behind sys_clk. The retiming register takes the capture register with no logic in between, so the crossing is one register stage of T - phi less routing. In the out-of-context runs this path is 1.4 to 1.6 ns of clock to output and routing, well inside T - phi. With ``IO_REGISTERS`` = 1 both registers are in the top and the limits of ``doc/pins_clocks_resets.rst`` apply.
+
+With ``IO_REGISTERS`` = 0 the capture and output registers sit in the fabric, and the pad to register routing adds a delay that nextpnr does not report for the ECP5. We have no budget for that arrangement, so it is suitable for unit tests and out-of-context timing only.
+
+The controller never drives the bus in the bus cycle of a read and drives all three chips in the bus cycle of a write. The overlap at a boundary between the FPGA releasing the pins and the SRAM driving them depends on the chips' output enable and high-impedance times and is not covered here.
+
+Protected state
+---------------
+
+Every control bit is in a ``rqm_tmr_reg``: the slot, the grant, the command (valid, write, address, reader tag), the write flag and drive enables, the reader tags of every read stage, the syndrome, and the valid and error flags of the last two stages. An upset in one of them is outvoted and repaired by the next load and raises ``voter_mismatch`` for one cycle.
+
+The data registers are not triplicated.
+
+- The command's write data is ahead of the encoder. An upset there is stored with a matching code, so it spoils one word of the frame being written.
+- The encoded word, the capture and retiming registers and the syndrome stage's data are covered by the code, so an upset there is corrected on the read.
+- The flip mask and the corrected data are frame data and spoil one word of the frame being read.
+- The upset address pipeline only matters when an ECC error arrives in the same cycle, so an upset there needs a second fault to show.
+
+Reset
+-----
+
+``reset`` clears the slot, the grant, the command and the read tags, and holds ``grant``, ``read_valid`` and the error outputs low while it is high. A read in flight is dropped. A write that reached the pins before the reset still gets its data on the bus two cycles later, because the write pipeline is not reset and never leaves the SRAM with a write that has no data.
+
+Verification
+------------
+
+``rtl/sram/sim/run.sh`` lints the controller with both values of ``IO_REGISTERS`` and runs ``tb_sram_controller`` on each. The testbench drives the eight requesters with random loads over a pool of 64 words and uses the model above, behind a copy of the top's pad registers when ``IO_REGISTERS`` is 1. It checks:
+
+- every grant against a reference of the rotation, and that no grant is given without a request or in reset;
+- that every read returns once, to its requester, in grant order, with the latency above and the data of the last write granted before it;
+- single and double errors injected by the model, with the flags, the pulses and ``upset_address``;
+- the bus cycle of every command in the model, and that each requester gets at least 99 grants in 800 cycles with all eight requesting;
+- a reset in mid-traffic with requests in the first cycle after it, and upsets in one copy of the slot, grant, command, read tag and write flag registers.
+
+The testbench does not model pad delays, the chips' output enable times or the top's I/O cells beyond their cycle behaviour.
