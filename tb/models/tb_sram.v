@@ -28,6 +28,8 @@ module tb_sram #(
     reg        read_due;
     reg [18:0] read_addr;
     reg        checking_read;
+    reg        forward;
+    reg [35:0] read_word;
     reg [35:0] expected_read;
     integer    errors, index;
 
@@ -75,8 +77,12 @@ module tb_sram #(
             written[stage2_addr] <= 1'b1;
         end
 
+        // A read right behind a write to the same word returns the word that
+        // arrives at this edge.
         read_due = stage1_valid && !stage1_write;
         read_addr = stage1_addr;
+        forward = stage2_valid && stage2_write && stage2_addr == stage1_addr;
+        read_word = forward ? dq : memory[read_addr];
         stage2_valid <= stage1_valid;
         stage2_write <= stage1_write;
         stage2_addr <= stage1_addr;
@@ -94,7 +100,7 @@ module tb_sram #(
             drive_value = 36'bx;
             #(T_CO - T_DOH);
             if (read_due)
-                drive_value = memory[read_addr];
+                drive_value = read_word;
         end
 `else
         // Two-state runs switch the bus on the clock edge only. A delayed
@@ -102,12 +108,12 @@ module tb_sram #(
         // whole pad ring at every timed event.
         drive <= read_due;
         if (read_due)
-            drive_value <= memory[read_addr];
+            drive_value <= read_word;
 `endif
         if (read_due) begin
-            expected_read = memory[read_addr];
+            expected_read = read_word;
             checking_read = 1'b1;
-            if (!written[read_addr] && check_armed && errors < 16)
+            if (!written[read_addr] && !forward && check_armed && errors < 16)
                 $fwrite(log_handle, "U %0.0f sram%0d read of unwritten word %h\n", $realtime * 1000.0, CHIP,
                         read_addr);
         end
