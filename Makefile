@@ -41,7 +41,7 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth pack pincheck docs mutation check pnr pnr-seeds bit model release lpf
+.PHONY: lint sim synth tmr units pack pincheck docs mutation check pnr pnr-seeds bit model release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
@@ -56,6 +56,13 @@ $(NETLIST): $(RTL) $(INCLUDES)
 	yosys -q -l $(SYNTH_DIR)/synth.log \
 		-p 'read_verilog -Irtl/include $(RTL); $(SYNTH_COMMANDS); write_json $@.partial'
 	mv $@.partial $@
+
+# NETLIST CHECKS
+tmr: $(NETLIST)
+	python3 scripts/check_tmr.py $(NETLIST)
+
+units: $(NETLIST)
+	python3 scripts/unit_utilization.py $(NETLIST)
 
 pack: $(PACK_DIR)/pack.ok
 
@@ -83,7 +90,7 @@ mutation:
 	python3 scripts/mutate.py run --table tests/mutation/table.csv --work $(BUILD)/mutation
 
 check:
-	bash scripts/check.sh lint docs sim pincheck synth pack mutation
+	bash scripts/check.sh lint docs sim pincheck synth tmr pack mutation
 
 # FULL-SIZE RUNS
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import re
+import sys
+
+# Names of triplicated flops: rqm_tmr_reg and instance copies (copy_a, copy_b, copy_c anywhere in
+# the path), the held and bus copies of rqm_config_sync, and the copies of rqm_gray_sync.
+PATTERNS = [
+    re.compile(r"(^|\.)copy_([abc])(?=\.|$|\[)"),
+    re.compile(r"(^|\.)(?:held|bus)_([abc])$"),
+    re.compile(r"(^|\.)copy\[([012])\](?=\.)"),
+]
+LETTERS = {"a": 0, "b": 1, "c": 2, "0": 0, "1": 1, "2": 2}
+
+# Names that the autoname pass derives from a cell port are not register names.
+DERIVED = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PFUMX|L6MUX21)_")
+
+
+def copy_key(name):
+    if DERIVED.search(name):
+        return None
+    for pattern in PATTERNS:
+        match = pattern.search(name)
+        if match:
+            start, end = match.span(2)
+            return name[:start] + "*" + name[end:], LETTERS[match.group(2)]
+    return None
+
+
+def unit_of(name, depth):
+    parts = re.sub(r"\[\d+\]", "[]", name).split(".")
+    return ".".join(parts[:depth])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="rqm_top")
+    parser.add_argument("--depth", type=int, default=3, help="path components that name a unit")
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        netlist = json.load(handle)
+    module = netlist["modules"].get(args.top)
+    if module is None:
+        print(f"check_tmr: no module {args.top} in {args.netlist}")
+        return 1
+
+    names_of_bit = collections.defaultdict(list)
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                names_of_bit[bit].append((name, index))
+
+    # For every copied register bit, the flops that hold each copy
+    groups = collections.defaultdict(lambda: ([set(), set(), set()]))
+    flops = 0
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        flops += 1
+        for name, index in names_of_bit[cell["connections"]["Q"][0]]:
+            key = copy_key(name)
+            if key:
+                groups[(key[0], index)][key[1]].add(cell_name)
+
+    if flops == 0 or not groups:
+        print(f"check_tmr: {flops} flops and no triplicated register in {args.netlist}")
+        return 1
+
+    failures = []
+    per_unit = collections.Counter()
+    for (name, index), copies in sorted(groups.items()):
+        cells = set().union(*copies)
+        if any(not copy for copy in copies) or len(cells) < 3:
+            failures.append(f"{name}[{index}]: {len(cells)} distinct flops for {sum(1 for c in copies if c)} copies")
+        else:
+            per_unit[unit_of(name, args.depth)] += 1
+
+    for unit, count in sorted(per_unit.items()):
+        print(f"{unit:60s} {count:7d} triplicated bits")
+    print(f"total {sum(per_unit.values())} triplicated bits in {3 * sum(per_unit.values())} of {flops} flops")
+    for failure in failures[:20]:
+        print(f"check_tmr: copies merged or lost: {failure}")
+    if failures:
+        print(f"check_tmr: {len(failures)} register bits lost a copy")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
