@@ -253,6 +253,11 @@ struct Generator {
             return;
         }
         frame.bytes = build_fragment(frame, length, destination, parse_fault);
+        if (frame.kind == kRunt && length < kMinFrame) {
+            // Cut to length with a good FCS
+            frame.bytes.resize(length - 4);
+            append_fcs(frame.bytes);
+        }
         if (frame.kind == kBadFcs)
             frame.bytes.back() ^= 0x5A;
     }
