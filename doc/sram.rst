@@ -147,4 +147,6 @@ Verification
 - the bus cycle of every command in the model, and that each requester gets at least 99 grants in 800 cycles with all eight requesting;
 - a reset in mid-traffic with requests in the first cycle after it, and upsets in one copy of the slot, grant, command, read tag and write flag registers.
 
+The script also synthesizes the controller with ``synth_ecp5`` in both arrangements and checks that each of its 13 triplicated registers keeps three equal sets of flip-flops. The three bits of a copy of the drive enable carry the same value and are merged into one flip-flop per copy, which keeps the three copies.
+
 The testbench does not model pad delays, the chips' output enable times or the top's I/O cells beyond their cycle behaviour.

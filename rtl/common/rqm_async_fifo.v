@@ -69,6 +69,8 @@ module rqm_async_fifo #(
     wire [PW-1:0] write_pointer;
     wire [PW-1:0] write_used = write_pointer - read_pointer_seen;
 
+    // A read reset holds this side once it has crossed, which takes two read
+    // cycles and up to three write cycles. Words taken meanwhile are cleared.
     assign write_held  = write_reset | (state != IDLE) | read_request_seen;
     assign write_ready = ~write_held & ~write_used[DEPTH_LOG2];
     assign write_free  = write_held ? {PW{1'b0}} : DEPTH[PW-1:0] - write_used;
@@ -81,6 +83,8 @@ module rqm_async_fifo #(
     wire acknowledge;
     wire read_request;
 
+    // The acknowledge drops only once the cleared write pointer has crossed, so
+    // a pointer bit that settles a cycle late cannot show stale words.
     wire acknowledge_next = write_request_seen |
                             (acknowledge & (read_reset | write_pointer_seen != 0));
     wire read_request_next = read_reset | (read_request & ~write_request_seen);
@@ -98,6 +102,7 @@ module rqm_async_fifo #(
     wire [PW-1:0] read_pointer;
     wire [PW-1:0] read_used = write_pointer_seen - read_pointer;
 
+    // A write reset holds this side after two write and up to three read cycles.
     assign read_held  = read_reset | acknowledge | read_request | write_request_seen;
     assign read_valid = ~read_held & (read_used != 0);
     assign read_count = read_held ? {PW{1'b0}} : read_used;

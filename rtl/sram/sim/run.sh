@@ -16,7 +16,7 @@ fail() {
     failures=$((failures + 1))
 }
 
-for tool in verilator iverilog vvp; do
+for tool in verilator iverilog vvp python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 
@@ -41,6 +41,16 @@ for io_registers in 0 1; do
     else
         grep '^PASS' "$log"
     fi
+done
+
+# TRIPLICATED REGISTERS AFTER SYNTHESIS
+command -v yosys > /dev/null || fail "yosys not found"
+for io_registers in 0 1; do
+    netlist="$work_dir/netlist_$io_registers.json"
+    TMPDIR=/tmp yosys -q -p "read_verilog $sources; chparam -set IO_REGISTERS $io_registers rqm_sram_controller; \
+        synth_ecp5 -nowidelut -top rqm_sram_controller; write_json $netlist" > "$work_dir/synth_$io_registers.log" 2>&1 \
+        || fail "yosys IO_REGISTERS=$io_registers, see $work_dir/synth_$io_registers.log"
+    python3 "$sim_dir/check_copies.py" "$netlist" rqm_sram_controller 13 || fail "copies IO_REGISTERS=$io_registers"
 done
 
 if [ "$failures" -ne 0 ]; then
