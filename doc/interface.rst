@@ -72,7 +72,7 @@ sram_rd_clk         sys_clk     SRAM read data                                on
 pins                qm_clk      SPI                                           two-flop synchronizers, triplicated
 =================== =========== ============================================= ===================================
 
-A gray-coded value only ever steps by one between two source cycles. Every crossing FIFO resets as one unit. A reset on either side clears both pointers through a two-way handshake, and the writer sees ``full`` until the reader has acknowledged. Neither side transfers while its own side or the other side is in reset. The pointers of a FIFO that carries cell numbers are triplicated, and its entries carry SEC-DED check bits written by the producer and decoded by the consumer.
+A gray-coded value only ever steps by one between two source cycles. Every crossing FIFO resets as one unit. A reset on either side clears both pointers through a two-way handshake, and the writer sees ``full`` until the reader has acknowledged. A side stops transferring in the cycle its own reset is asserted. It is held from at most two cycles of the resetting side plus three of its own later, and any word that passed in that window is cleared with the pointers. Neither side transfers again until both have left reset. The pointers of a FIFO that carries cell numbers are triplicated, and its entries carry SEC-DED check bits written by the producer and decoded by the consumer.
 
 Stream convention
 -----------------
@@ -94,7 +94,7 @@ bytes         4      valid bytes in this word, 12 except on the last word, where
 error         1      with ``end`` only: the frame is bad (FCS, RGMII error, runt, oversize, overflow)
 ============= ====== =================================================================================
 
-A frame whose receive side is reset before its end is closed with ``end`` and ``error`` by the FIFO's read side, so the parser and cell writer never wait for a frame that will not come.
+A frame whose receive side is reset before its end is closed with ``end`` and ``error`` by the MAC's logic on the read side of its receive FIFO, so the parser and cell writer never wait for a frame that will not come.
 
 SRAM word and codes
 -------------------
@@ -114,7 +114,7 @@ any other value           leave the word, count one uncorrectable error
 ====================================== ===== ===== ====================
 Use                                     k     r    Module
 ====================================== ===== ===== ====================
-SRAM word                               100   8    ``rqm_secded #(100,8)``
+SRAM word                               100   8
 enqueue and discard request             57    7
 free request                            33    7
 prefetch entry, cell link               14    6
@@ -287,7 +287,7 @@ The cell writer takes prefetched cells in order, so a frame's cells are consecut
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. Every counter named in the register map counts in its own domain in a triplicated register and reaches qm_clk through ``rqm_event_counter``.
+Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. Every counter named in the register map counts in its own domain in a triplicated register and reaches qm_clk through ``rqm_event_counter``. A counter in an rx_clk domain is reset by the sys_clk and qm_clk reset carried into rx_clk, never by the rx_clk reset alone, so a link drop does not clear it.
 
 SPI protocol
 ------------
