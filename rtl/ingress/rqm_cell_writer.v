@@ -1,0 +1,341 @@
+// Cell writer of one receive port.
+`include "rqm_defs.vh"
+
+module rqm_cell_writer (
+    input             clk,
+    input             reset,
+    input             port_abort,
+
+    input             frame_valid,
+    output            frame_ready,
+    input      [95:0] frame_data,
+    input             frame_start,
+    input             frame_end,
+    input             end_drop,
+    input      [5:0]  end_voq,
+    input      [31:0] end_deadline,
+    input      [31:0] end_arrival,
+    input      [6:0]  end_status,
+    input      [13:0] end_length,
+
+    input             prefetch_valid,
+    output            prefetch_ready,
+    input      [19:0] prefetch_data,
+
+    output            sram_request,
+    output            sram_write,
+    output     [18:0] sram_address,
+    output     [95:0] sram_write_data,
+    input             sram_grant,
+
+    output            enqueue_valid,
+    input             enqueue_ready,
+    output     [63:0] enqueue_data,
+
+    output reg        no_cell,
+    output reg        frame_queued,
+    output reg        prefetch_corrected,
+    output reg        prefetch_uncorrectable,
+    output reg        voter_mismatch
+);
+
+    localparam IDLE  = 3'd0;
+    localparam WRITE = 3'd1;
+    localparam DROP  = 3'd2;
+    localparam WAIT  = 3'd3;
+    localparam SEND  = 3'd4;
+
+    localparam DEPTH_LOG2 = 4;
+
+    // The info word has the descriptor layout, with the drop flag and the
+    // reserved VOQ bit parked in the cell-count field until the count is known.
+    localparam DROP_BIT = 14;
+    localparam VOQ_HIGH_BIT = 15;
+
+    // INPUT BUFFER
+    wire [DEPTH_LOG2:0] buffer_count;
+    wire                info_pending;
+    reg  [95:0]         info_word;
+
+    assign frame_ready = !reset && !port_abort && !info_pending && buffer_count < (1 << DEPTH_LOG2) - 1;
+
+    wire accept = frame_valid && frame_ready;
+
+    always @(posedge clk) begin
+        if (accept && frame_end)
+            info_word <= {end_arrival, end_deadline, end_status, 1'b0, end_voq[`VOQ_CLASS], end_voq[`VOQ_OUTPUT],
+                          end_voq[`VOQ_INPUT], 3'd0, end_voq[5], end_drop, end_length};
+    end
+
+    wire [95:0] entry_data;
+    wire        entry_start;
+    wire        entry_info;
+    wire        entry_pop;
+    wire        buffer_mismatch;
+
+    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(DEPTH_LOG2)) buffer (
+        .clk(clk), .clear(reset | port_abort),
+        .write(accept | info_pending),
+        .write_data(info_pending ? info_word : frame_data),
+        .write_marks(info_pending ? 2'b10 : {1'b0, frame_start}),
+        .read(entry_pop), .read_data(entry_data), .read_marks({entry_info, entry_start}),
+        .count(buffer_count), .mismatch(buffer_mismatch));
+
+    wire entry_valid = buffer_count != 0 && !port_abort;
+
+    // CELL STATE
+    wire [2:0]  state;
+    wire [13:0] head;
+    wire [13:0] current_cell;
+    wire [4:0]  cells;
+    wire [4:0]  word;
+    wire [13:0] spare_cell;
+    wire        spare_valid;
+    wire        chain_broken;
+    wire        request;
+    wire        describe;
+
+    reg  [2:0]  state_d;
+    reg  [13:0] head_d;
+    reg  [13:0] cell_d;
+    reg  [4:0]  cells_d;
+    reg  [4:0]  word_d;
+    reg         request_d;
+    reg         describe_d;
+    reg         take_spare;
+    reg         take_head;
+    reg         pop_entry;
+    reg         load_write;
+    reg         load_descriptor;
+    reg         load_request;
+    reg         request_discard;
+    reg         no_cell_d;
+
+    assign entry_pop = pop_entry;
+
+    // PREFETCHED CELLS
+    // One decoded cell waits in a triplicated register. An uncorrectable
+    // entry is skipped, and the skipped cell stays out of the free list
+    // until the next reset. Because the skipped cell sits inside the port's
+    // chain, a frame that would continue past it is dropped.
+    wire [13:0] prefetch_cell;
+    wire        prefetch_fixed;
+    wire        prefetch_bad;
+
+    rqm_secded_decode #(.K(`PREFETCH_DATA_BITS), .R(`PREFETCH_CHECK_BITS)) prefetch_decode (
+        .data(prefetch_data[13:0]), .check(prefetch_data[19:14]),
+        .corrected(prefetch_cell), .error_corrected(prefetch_fixed), .error_uncorrectable(prefetch_bad));
+
+    assign prefetch_ready = !reset && (!spare_valid || take_spare);
+
+    wire prefetch_pop = prefetch_valid && prefetch_ready;
+
+    wire [13:0] spare_cell_d = (prefetch_pop && !prefetch_bad) ? prefetch_cell : spare_cell;
+    wire        spare_valid_d = prefetch_pop ? !prefetch_bad : (spare_valid && !take_spare);
+    wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !take_head);
+
+    // FRAME SEQUENCE
+    wire request_free = !request || sram_grant;
+
+    always @* begin
+        state_d         = state;
+        head_d          = head;
+        cell_d          = current_cell;
+        cells_d         = cells;
+        word_d          = word;
+        request_d       = request && !sram_grant;
+        describe_d      = describe;
+        take_spare      = 1'b0;
+        take_head       = 1'b0;
+        pop_entry       = 1'b0;
+        load_write      = 1'b0;
+        load_descriptor = 1'b0;
+        load_request    = 1'b0;
+        request_discard = 1'b1;
+        no_cell_d       = 1'b0;
+
+        case (state)
+            IDLE: begin
+                if (entry_valid) begin
+                    if (entry_start && !entry_info) begin
+                        if (spare_valid) begin
+                            if (request_free) begin
+                                take_spare = 1'b1;
+                                take_head  = 1'b1;
+                                head_d     = spare_cell;
+                                cell_d     = spare_cell;
+                                cells_d    = 5'd1;
+                                word_d     = 5'd1;
+                                load_write = 1'b1;
+                                pop_entry  = 1'b1;
+                                state_d    = WRITE;
+                            end
+                        end else if (!prefetch_valid) begin
+                            no_cell_d = 1'b1;
+                            pop_entry = 1'b1;
+                            cells_d   = 5'd0;
+                            state_d   = DROP;
+                        end
+                    end else begin
+                        pop_entry = 1'b1;
+                    end
+                end
+            end
+
+            WRITE: begin
+                if (port_abort) begin
+                    load_request = 1'b1;
+                    state_d      = WAIT;
+                end else if (entry_valid) begin
+                    if (entry_info) begin
+                        if (entry_data[DROP_BIT]) begin
+                            load_request = 1'b1;
+                            pop_entry    = 1'b1;
+                            state_d      = WAIT;
+                        end else if (request_free) begin
+                            load_descriptor = 1'b1;
+                            load_request    = 1'b1;
+                            request_discard = 1'b0;
+                            describe_d      = 1'b1;
+                            pop_entry       = 1'b1;
+                            state_d         = WAIT;
+                        end
+                    end else if (entry_start) begin
+                        // Frame without its end: return its cells, keep the new start
+                        load_request = 1'b1;
+                        state_d      = WAIT;
+                    end else if (word == 5'd31) begin
+                        if (cells == `RQM_MAX_CELLS || chain_broken) begin
+                            pop_entry = 1'b1;
+                            state_d   = DROP;
+                        end else if (spare_valid) begin
+                            if (request_free) begin
+                                take_spare = 1'b1;
+                                cell_d     = spare_cell;
+                                cells_d    = cells + 5'd1;
+                                word_d     = 5'd0;
+                                load_write = 1'b1;
+                                pop_entry  = 1'b1;
+                            end
+                        end else if (!prefetch_valid) begin
+                            no_cell_d = 1'b1;
+                            pop_entry = 1'b1;
+                            state_d   = DROP;
+                        end
+                    end else if (request_free) begin
+                        word_d     = word + 5'd1;
+                        load_write = 1'b1;
+                        pop_entry  = 1'b1;
+                    end
+                end
+            end
+
+            DROP: begin
+                if (port_abort || (entry_valid && (entry_info || entry_start))) begin
+                    pop_entry = entry_valid && entry_info;
+                    if (cells != 5'd0) begin
+                        load_request = 1'b1;
+                        state_d      = WAIT;
+                    end else begin
+                        state_d = IDLE;
+                    end
+                end else if (entry_valid) begin
+                    pop_entry = 1'b1;
+                end
+            end
+
+            WAIT: begin
+                if (request_free)
+                    state_d = SEND;
+            end
+
+            SEND: begin
+                if (enqueue_ready) begin
+                    state_d    = IDLE;
+                    cells_d    = 5'd0;
+                    describe_d = 1'b0;
+                end
+            end
+
+            default: state_d = IDLE;
+        endcase
+
+        if (load_write || load_descriptor)
+            request_d = 1'b1;
+    end
+
+    // SRAM PORT
+    reg [95:0] write_data;
+
+    always @(posedge clk) begin
+        if (load_write)
+            write_data <= entry_data;
+        else if (load_descriptor)
+            write_data <= {entry_data[95:19], cells, entry_data[13:0]};
+    end
+
+    assign sram_request    = request && !reset;
+    assign sram_write      = 1'b1;
+    assign sram_address    = describe ? {head, 5'd0} : {current_cell, word};
+    assign sram_write_data = write_data;
+
+    // QUEUE MANAGER REQUEST
+    // The request word carries its own check bits from here on, so the
+    // register that holds it needs no triplication.
+    wire [`ENQ_DATA_BITS-1:0]  request_word;
+    wire [`ENQ_CHECK_BITS-1:0] request_check;
+    reg  [63:0]                enqueue_word;
+
+    assign request_word[`ENQ_HEAD]          = head;
+    assign request_word[`ENQ_TAIL]          = current_cell;
+    assign request_word[`ENQ_CELLS]         = cells;
+    assign request_word[`ENQ_VOQ]           = request_discard ? 6'd0
+                                            : {entry_data[VOQ_HIGH_BIT], entry_data[20:19], entry_data[22:21], entry_data[23]};
+    assign request_word[`ENQ_DEADLINE_TICK] = request_discard ? 16'd0 : entry_data[32+21:32+6];
+    assign request_word[`ENQ_DISCARD]       = request_discard;
+    assign request_word[`ENQ_SPARE]         = 1'b0;
+
+    rqm_secded_encode #(.K(`ENQ_DATA_BITS), .R(`ENQ_CHECK_BITS)) request_encode (
+        .data(request_word), .check(request_check));
+
+    always @(posedge clk) begin
+        if (load_request)
+            enqueue_word <= {request_check, request_word};
+    end
+
+    assign enqueue_valid = state == SEND && !reset;
+    assign enqueue_data  = enqueue_word;
+
+    // EVENTS
+    wire [4:0] register_mismatch;
+
+    always @(posedge clk) begin
+        no_cell                <= no_cell_d && !reset;
+        frame_queued           <= enqueue_valid && enqueue_ready && !enqueue_word[`ENQ_DISCARD];
+        prefetch_corrected     <= prefetch_pop && prefetch_fixed;
+        prefetch_uncorrectable <= prefetch_pop && prefetch_bad;
+        voter_mismatch         <= (|register_mismatch) | buffer_mismatch;
+    end
+
+    // TRIPLICATED REGISTERS
+    rqm_tmr_reg #(.WIDTH(3)) state_reg (
+        .clk(clk), .reset(reset), .enable(1'b1), .d(state_d), .q(state), .mismatch(register_mismatch[0]));
+
+    rqm_tmr_reg #(.WIDTH(14 + 14 + 5 + 5)) chain_reg (
+        .clk(clk), .reset(reset), .enable(1'b1), .d({head_d, cell_d, cells_d, word_d}),
+        .q({head, current_cell, cells, word}), .mismatch(register_mismatch[1]));
+
+    rqm_tmr_reg #(.WIDTH(15)) spare_reg (
+        .clk(clk), .reset(reset), .enable(1'b1), .d({spare_valid_d, spare_cell_d}),
+        .q({spare_valid, spare_cell}), .mismatch(register_mismatch[2]));
+
+    rqm_tmr_reg #(.WIDTH(3)) flags_reg (
+        .clk(clk), .reset(reset), .enable(1'b1), .d({chain_broken_d, request_d, describe_d}),
+        .q({chain_broken, request, describe}), .mismatch(register_mismatch[3]));
+
+    rqm_tmr_reg #(.WIDTH(1)) info_reg (
+        .clk(clk), .reset(reset | port_abort), .enable(1'b1), .d(accept && frame_end), .q(info_pending),
+        .mismatch(register_mismatch[4]));
+
+
+endmodule

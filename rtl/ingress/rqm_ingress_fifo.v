@@ -1,0 +1,61 @@
+// Small word buffer in distributed RAM with triplicated pointers and frame marks.
+module rqm_ingress_fifo #(
+    parameter WIDTH      = 96,
+    parameter MARKS      = 2,
+    parameter DEPTH_LOG2 = 4
+) (
+    input                   clk,
+    input                   clear,
+    input                   write,
+    input  [WIDTH-1:0]      write_data,
+    input  [MARKS-1:0]      write_marks,
+    input                   read,
+    output [WIDTH-1:0]      read_data,
+    output [MARKS-1:0]      read_marks,
+    output [DEPTH_LOG2:0]   count,
+    output                  mismatch
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+
+    // POINTERS
+    wire [DEPTH_LOG2:0] write_pointer;
+    wire [DEPTH_LOG2:0] read_pointer;
+    wire                write_pointer_mismatch;
+    wire                read_pointer_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_reg (
+        .clk(clk), .reset(clear), .enable(write), .d(write_pointer + 1'b1),
+        .q(write_pointer), .mismatch(write_pointer_mismatch));
+
+    rqm_tmr_reg #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_reg (
+        .clk(clk), .reset(clear), .enable(read), .d(read_pointer + 1'b1),
+        .q(read_pointer), .mismatch(read_pointer_mismatch));
+
+    assign count = write_pointer - read_pointer;
+
+    // STORAGE
+    // The marks are written three times and voted on the way out, because a
+    // flipped end mark would shift every later frame against its end record.
+    reg [WIDTH-1:0]   data_ram [0:DEPTH-1];
+    reg [3*MARKS-1:0] mark_ram [0:DEPTH-1];
+
+    always @(posedge clk) begin
+        if (write) begin
+            data_ram[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+            mark_ram[write_pointer[DEPTH_LOG2-1:0]] <= {write_marks, write_marks, write_marks};
+        end
+    end
+
+    wire [3*MARKS-1:0] mark_copies = mark_ram[read_pointer[DEPTH_LOG2-1:0]];
+    wire               mark_mismatch;
+
+    assign read_data = data_ram[read_pointer[DEPTH_LOG2-1:0]];
+
+    rqm_vote #(.WIDTH(MARKS)) mark_vote (
+        .a(mark_copies[MARKS-1:0]), .b(mark_copies[2*MARKS-1:MARKS]), .c(mark_copies[3*MARKS-1:2*MARKS]),
+        .y(read_marks), .mismatch(mark_mismatch));
+
+    assign mismatch = write_pointer_mismatch | read_pointer_mismatch | (mark_mismatch & (count != 0));
+
+endmodule

@@ -1,0 +1,546 @@
+// Header parser of one receive port.
+`include "rqm_defs.vh"
+
+module rqm_parser #(
+    parameter [1:0] PORT = 2'd0
+) (
+    input             clk,
+    input             reset,
+    input             port_abort,
+
+    input             rx_valid,
+    output            rx_ready,
+    input      [95:0] rx_data,
+    input             rx_start,
+    input             rx_end,
+    input      [3:0]  rx_bytes,
+    input             rx_error,
+
+    output            frame_valid,
+    input             frame_ready,
+    output     [95:0] frame_data,
+    output            frame_start,
+    output            frame_end,
+    output            end_drop,
+    output     [5:0]  end_voq,
+    output     [31:0] end_deadline,
+    output     [31:0] end_arrival,
+    output     [6:0]  end_status,
+    output     [13:0] end_length,
+
+    output reg        check_valid,
+    output     [23:0] check_event,
+    output     [11:0] check_bunch,
+    input             result_valid,
+    input             result_mismatch,
+    input             result_not_done,
+
+    output            pause_valid,
+    output     [15:0] pause_quanta,
+
+    input      [31:0] time_t,
+    input             holdover,
+    input             port_enable,
+    input      [47:0] route_table,
+    input      [31:0] class0_life_min,
+    input      [31:0] class0_life_max,
+    input      [31:0] class1_life_min,
+    input      [31:0] class1_life_max,
+
+    output reg        parse_error,
+    output reg        unrouted,
+    output reg        pause_received,
+    output reg        sync_mismatch,
+    output reg        sync_not_done,
+    output reg        holdover_flagged,
+    output reg        voter_mismatch
+);
+
+    localparam HEADER_WAIT  = 2'd0;
+    localparam HEADER_COUNT = 2'd1;
+    localparam HEADER_DONE  = 2'd2;
+
+    // Cycles from the last header word to the release of the frame: check
+    // issue, three cycles of history latency, capture, patch.
+    localparam [2:0] HEADER_CYCLES = 3'd7;
+
+    localparam [47:0] PAUSE_ADDRESS = 48'h0180C2000001;
+
+    wire clear = reset | port_abort;
+
+    // BYTE ACCESS
+    function [7:0] octet;
+        input [95:0]  word;
+        input integer k;
+        octet = word[8*k +: 8];
+    endfunction
+
+    function [15:0] pair;
+        input [95:0]  word;
+        input integer k;
+        pair = {word[8*k +: 8], word[8*k+8 +: 8]};
+    endfunction
+
+    function [15:0] ones_add;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [16:0] sum;
+        begin
+            sum      = a + b;
+            ones_add = sum[15:0] + sum[16];
+        end
+    endfunction
+
+    function fragment_bad;
+        input [15:0] flags_offset;
+        fragment_bad = (flags_offset & 16'h3FFF) != 16'd0;
+    endfunction
+
+    // CONTROL STATE
+    wire       busy;
+    wire       open;
+    wire       r_valid;
+    wire       r_start;
+    wire       r_end;
+    wire [2:0] word;
+    wire [1:0] header_state;
+    wire [2:0] header_count;
+    wire       pause_address;
+    wire       pause_frame;
+    wire       out_valid;
+    wire       out_start;
+    wire       out_end;
+
+    reg        busy_d;
+    reg        open_d;
+    reg  [2:0] word_d;
+    reg  [1:0] header_state_d;
+    reg  [2:0] header_count_d;
+    reg        pause_address_d;
+    reg        pause_frame_d;
+    reg        out_valid_d;
+    wire       pause_valid_d;
+
+    wire [6:0] control_mismatch;
+    wire       hold_mismatch;
+
+    // INPUT
+    wire [4:0] hold_count;
+    wire       hold_room = !hold_count[4];
+    wire       take = !clear && hold_room && (!busy || open);
+
+    // A start word inside an open frame closes that frame first with an
+    // injected error word, so the hold buffer never holds two frames.
+    wire       inject = rx_valid && rx_start && open;
+    assign     rx_ready = take && !inject;
+
+    wire       accept = rx_valid && take;
+    wire       frame_word = accept && (busy || rx_start);
+    wire       word_start = !busy;
+    wire       word_end = inject || rx_end;
+
+    reg [95:0] r_data;
+    reg [3:0]  r_bytes;
+    reg        r_error;
+    reg [31:0] arrival;
+    reg        holdover_bit;
+    reg        enabled;
+
+    always @(posedge clk) begin
+        if (frame_word) begin
+            r_data  <= rx_data;
+            r_bytes <= inject ? 4'd12 : rx_bytes;
+            r_error <= inject | rx_error;
+        end
+        if (frame_word && word_start) begin
+            arrival      <= time_t;
+            holdover_bit <= holdover;
+            enabled      <= port_enable;
+        end
+    end
+
+    // FIELD EXTRACTION
+    wire [2:0] index = r_start ? 3'd0 : word;
+    wire       tag_here = pair(r_data, 0) == 16'h8100;
+    reg        vlan;
+    wire       tag = (index == 3'd1) ? tag_here : vlan;
+    wire       last_header = r_valid && (tag ? index == 3'd5 : index == 3'd4);
+
+    reg [15:0] total_length;
+    reg [16:0] expected_length;
+    reg [13:0] length;
+    reg [15:0] udp_sum;
+    reg [7:0]  status_in;
+    reg [7:0]  spare_in;
+    reg        class_bit;
+    reg [7:0]  event_high;
+    reg [23:0] event_number;
+    reg [11:0] bunch;
+    reg [15:0] life_high;
+    reg [31:0] life;
+    reg [15:0] quanta;
+    reg        route_valid;
+    reg [1:0]  route_output;
+    reg        fail;
+    reg        header_complete;
+    reg        error_seen;
+    reg        armed;
+
+    wire [14:0] length_next = (r_start ? 15'd0 : {1'b0, length}) + {11'd0, r_bytes};
+    wire [15:0] udp_length = tag ? pair(r_data, 6) : pair(r_data, 2);
+    wire        udp_length_bad = (udp_length != total_length - 16'd20) || (udp_length < 16'd24);
+    wire [3:0]  route_index = tag ? r_data[8*1 +: 4] : r_data[8*9 +: 4];
+    wire [2:0]  route_entry = route_table[3*route_index +: 3];
+
+    reg fail_now;
+    always @* begin
+        fail_now = 1'b0;
+        case (index)
+            3'd1: begin
+                if (tag_here)
+                    fail_now = pair(r_data, 4) != 16'h0800 || octet(r_data, 6) != 8'h45;
+                else
+                    fail_now = pair(r_data, 0) != 16'h0800 || octet(r_data, 2) != 8'h45
+                            || fragment_bad(pair(r_data, 8)) || octet(r_data, 11) != 8'd17;
+            end
+            3'd2: begin
+                if (tag)
+                    fail_now = fragment_bad(pair(r_data, 0)) || octet(r_data, 3) != 8'd17;
+            end
+            3'd3: begin
+                if (tag)
+                    fail_now = octet(r_data, 10) != 8'd1 || octet(r_data, 11) > 8'd1 || udp_length_bad;
+                else
+                    fail_now = octet(r_data, 6) != 8'd1 || octet(r_data, 7) > 8'd1 || udp_length_bad;
+            end
+            default: fail_now = 1'b0;
+        endcase
+        if (r_end && ({2'b00, length_next} != expected_length || !(header_complete || last_header)))
+            fail_now = 1'b1;
+        if (length_next[14])
+            fail_now = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (r_valid) begin
+            length <= length_next[13:0];
+            fail   <= (r_start ? 1'b0 : fail) | fail_now;
+            if (r_start) begin
+                header_complete <= 1'b0;
+                route_valid     <= 1'b0;
+                error_seen      <= 1'b0;
+            end
+            if (last_header)
+                header_complete <= 1'b1;
+            if (r_end)
+                error_seen <= r_error;
+
+            case (index)
+                3'd1: begin
+                    vlan       <= tag_here;
+                    total_length <= tag_here ? pair(r_data, 8) : pair(r_data, 4);
+                    quanta       <= pair(r_data, 4);
+                end
+                3'd2: begin
+                    expected_length <= ({1'b0, total_length} + (vlan ? 17'd18 : 17'd14) < 17'd60) ? 17'd60
+                                     : {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
+                end
+                3'd3: begin
+                    if (tag) begin
+                        udp_sum   <= pair(r_data, 8);
+                        class_bit <= r_data[8*11];
+                    end else begin
+                        udp_sum    <= pair(r_data, 4);
+                        status_in  <= octet(r_data, 8);
+                        spare_in   <= octet(r_data, 9);
+                        class_bit  <= r_data[8*7];
+                        event_high <= octet(r_data, 11);
+                    end
+                end
+                3'd4: begin
+                    if (tag) begin
+                        status_in    <= octet(r_data, 0);
+                        spare_in     <= octet(r_data, 1);
+                        event_number <= {octet(r_data, 3), pair(r_data, 4)};
+                        bunch        <= {r_data[8*6 +: 4], octet(r_data, 7)};
+                        life_high    <= pair(r_data, 10);
+                    end else begin
+                        event_number <= {event_high, pair(r_data, 0)};
+                        bunch        <= {r_data[8*2 +: 4], octet(r_data, 3)};
+                        life         <= {pair(r_data, 6), pair(r_data, 8)};
+                    end
+                end
+                3'd5: begin
+                    if (tag)
+                        life <= {life_high, pair(r_data, 0)};
+                end
+                default: ;
+            endcase
+
+            if ((index == 3'd2 && !tag) || (index == 3'd3 && tag)) begin
+                route_valid  <= route_entry[2];
+                route_output <= route_entry[1:0];
+            end
+        end
+    end
+
+    // IPV4 HEADER CHECKSUM
+    // Three register stages keep the six-term sum off the critical path.
+    reg  [16:0] ip_pair_a;
+    reg  [16:0] ip_pair_b;
+    reg  [16:0] ip_pair_c;
+    reg  [18:0] ip_trio;
+    reg  [19:0] ip_total;
+    reg         ip_ok;
+    wire [16:0] ip_fold = {1'b0, ip_total[15:0]} + {13'd0, ip_total[19:16]};
+
+    function ip_half;
+        input [2:0]   at;
+        input         tagged_frame;
+        input integer h;
+        begin
+            if (tagged_frame)
+                ip_half = (at == 3'd1 && h >= 3) || at == 3'd2 || (at == 3'd3 && h == 0);
+            else
+                ip_half = (at == 3'd1 && h >= 1) || (at == 3'd2 && h <= 4);
+        end
+    endfunction
+
+    wire [15:0] ip_term [0:5];
+    genvar h;
+    generate
+        for (h = 0; h < 6; h = h + 1) begin : ip_terms
+            assign ip_term[h] = (r_valid && ip_half(index, tag, h)) ? pair(r_data, 2*h) : 16'd0;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        ip_pair_a  <= {1'b0, ip_term[0]} + {1'b0, ip_term[1]};
+        ip_pair_b  <= {1'b0, ip_term[2]} + {1'b0, ip_term[3]};
+        ip_pair_c  <= {1'b0, ip_term[4]} + {1'b0, ip_term[5]};
+        ip_trio    <= {2'b00, ip_pair_a} + {2'b00, ip_pair_b} + {2'b00, ip_pair_c};
+        ip_total   <= (r_valid && r_start) ? 20'd0 : ip_total + ip_trio;
+        ip_ok      <= (ip_fold[15:0] + ip_fold[16]) == 16'hFFFF;
+    end
+
+    // HEADER RESOLUTION
+    always @* begin
+        header_state_d = header_state;
+        header_count_d = header_count;
+        if (frame_word && word_start) begin
+            header_state_d = HEADER_WAIT;
+        end else begin
+            case (header_state)
+                HEADER_WAIT: begin
+                    if (last_header && !(r_start ? 1'b0 : fail) && !fail_now) begin
+                        header_state_d = HEADER_COUNT;
+                        header_count_d = HEADER_CYCLES;
+                    end else if ((!r_start && fail) || (r_valid && (fail_now || r_end))) begin
+                        header_state_d = HEADER_DONE;
+                    end
+                end
+                HEADER_COUNT: begin
+                    header_count_d = header_count - 3'd1;
+                    if (header_count == 3'd1)
+                        header_state_d = HEADER_DONE;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // SYNC CHECK, CLAMP, DEADLINE, PATCH
+    wire        counting = header_state == HEADER_COUNT;
+    wire [31:0] life_min = class_bit ? class1_life_min : class0_life_min;
+    wire [31:0] life_max = class_bit ? class1_life_max : class0_life_max;
+
+    reg  [31:0] life_clamped;
+    reg         clamped;
+    reg  [31:0] deadline;
+    reg         got_mismatch;
+    reg         got_not_done;
+    reg  [15:0] partial_sum;
+    reg  [15:0] checksum_new;
+    reg         patch_checksum;
+
+    wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
+    wire [7:0]  status_out = armed ? (status_in | {4'd0, card_status}) : status_in;
+    wire [15:0] checksum_sum = ~ones_add(partial_sum, {status_out, spare_in});
+
+    assign check_event = event_number;
+    assign check_bunch = bunch;
+
+    always @(posedge clk) begin
+        check_valid <= !clear && counting && header_count == 3'd7;
+
+        if (frame_word && word_start)
+            armed <= 1'b0;
+        else if (header_state == HEADER_WAIT && header_state_d == HEADER_COUNT)
+            armed <= 1'b1;
+
+        if (counting && header_count == 3'd7) begin
+            clamped      <= life < life_min || life > life_max;
+            life_clamped <= life < life_min ? life_min : (life > life_max ? life_max : life);
+            partial_sum  <= ones_add(~udp_sum, ~{status_in, spare_in});
+        end
+
+        if (counting && header_count == 3'd6)
+            deadline <= arrival + life_clamped;
+
+        // A history that does not answer on time counts as a check not done.
+        if (counting && header_count == 3'd3) begin
+            got_mismatch <= result_valid & result_mismatch;
+            got_not_done <= !result_valid | result_not_done;
+        end
+
+        // A sum of zero goes out as 0xFFFF, since zero means no checksum in UDP.
+        if (counting && header_count == 3'd2) begin
+            checksum_new   <= (checksum_sum == 16'd0) ? 16'hFFFF : checksum_sum;
+            patch_checksum <= udp_sum != 16'd0 && status_out != status_in;
+        end
+    end
+
+    // PAUSE DETECTION
+    always @* begin
+        pause_address_d = pause_address;
+        pause_frame_d   = pause_frame;
+        if (frame_word && word_start) begin
+            pause_address_d = 1'b0;
+            pause_frame_d   = 1'b0;
+        end else if (r_valid && index == 3'd0) begin
+            pause_address_d = r_data[47:0] == {PAUSE_ADDRESS[7:0], PAUSE_ADDRESS[15:8], PAUSE_ADDRESS[23:16],
+                                               PAUSE_ADDRESS[31:24], PAUSE_ADDRESS[39:32], PAUSE_ADDRESS[47:40]};
+        end else if (r_valid && index == 3'd1) begin
+            pause_frame_d = pause_address && pair(r_data, 0) == 16'h8808 && pair(r_data, 2) == 16'h0001;
+        end
+    end
+
+    assign pause_quanta = quanta;
+
+    // HOLD BUFFER
+    wire [95:0] hold_data;
+    wire        hold_start;
+    wire        hold_end;
+    wire        hold_valid = hold_count != 5'd0;
+    wire        header_done = header_state == HEADER_DONE;
+    wire        end_known = !open && !r_valid;
+    wire        out_free = !out_valid || frame_ready;
+    wire        pop = hold_valid && header_done && (!hold_end || end_known) && (pause_frame || out_free);
+    wire        load = pop && !pause_frame;
+
+    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(4)) hold (
+        .clk(clk), .clear(clear),
+        .write(frame_word), .write_data(rx_data), .write_marks({word_end, word_start}),
+        .read(pop), .read_data(hold_data), .read_marks({hold_end, hold_start}),
+        .count(hold_count), .mismatch(hold_mismatch));
+
+    // OUTPUT AND PATCH
+    reg  [2:0]  out_word;
+    wire [2:0]  hold_word = hold_start ? 3'd0 : out_word;
+    reg  [95:0] patched;
+    reg  [95:0] out_data;
+
+    always @* begin
+        patched = hold_data;
+        if (armed && hold_word == 3'd3) begin
+            if (vlan) begin
+                if (patch_checksum)
+                    patched[8*8 +: 16] = {checksum_new[7:0], checksum_new[15:8]};
+            end else begin
+                if (patch_checksum)
+                    patched[8*4 +: 16] = {checksum_new[7:0], checksum_new[15:8]};
+                patched[8*8 +: 8] = status_out;
+            end
+        end
+        if (armed && vlan && hold_word == 3'd4)
+            patched[7:0] = status_out;
+    end
+
+    always @(posedge clk) begin
+        if (load)
+            out_data <= patched;
+        if (pop)
+            out_word <= hold_end ? 3'd0 : (hold_word == 3'd7 ? 3'd7 : hold_word + 3'd1);
+    end
+
+    always @* begin
+        out_valid_d = out_valid;
+        if (load)
+            out_valid_d = 1'b1;
+        else if (frame_ready)
+            out_valid_d = 1'b0;
+    end
+
+    assign frame_valid = out_valid && !clear;
+    assign frame_data  = out_data;
+    assign frame_start = out_start;
+    assign frame_end   = out_end;
+
+    wire finish = (pop && pause_frame && hold_end) || (frame_valid && frame_ready && out_end);
+
+    // END INFORMATION
+    wire parse_failed = fail | !ip_ok;
+
+    assign end_drop     = error_seen | parse_failed | !route_valid | !enabled;
+    assign end_voq      = {1'b0, PORT, route_output, class_bit};
+    assign end_deadline = deadline;
+    assign end_arrival  = arrival;
+    assign end_status   = status_out[6:0];
+    assign end_length   = length;
+
+    always @(posedge clk) begin
+        parse_error      <= finish && !error_seen && !pause_frame && parse_failed;
+        unrouted         <= finish && !error_seen && !pause_frame && !parse_failed && !route_valid;
+        pause_received   <= finish && pause_frame && !error_seen;
+        sync_mismatch    <= finish && !end_drop && armed && got_mismatch;
+        sync_not_done    <= finish && !end_drop && armed && got_not_done;
+        holdover_flagged <= finish && !end_drop && armed && holdover_bit;
+        voter_mismatch   <= (|control_mismatch) | hold_mismatch;
+    end
+
+    // FRAME TRACKING
+    always @* begin
+        busy_d = busy;
+        if (frame_word && word_start)
+            busy_d = 1'b1;
+        else if (finish)
+            busy_d = 1'b0;
+        open_d = frame_word ? !word_end : open;
+        word_d = word;
+        if (r_valid)
+            word_d = r_end ? 3'd0 : (index == 3'd7 ? 3'd7 : index + 3'd1);
+    end
+
+    assign pause_valid_d = finish && pause_frame && !error_seen;
+
+    // TRIPLICATED REGISTERS
+    rqm_tmr_reg #(.WIDTH(2)) frame_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d({busy_d, open_d}), .q({busy, open}),
+        .mismatch(control_mismatch[0]));
+
+    rqm_tmr_reg #(.WIDTH(6)) stage_reg (
+        .clk(clk), .reset(clear), .enable(1'b1),
+        .d({frame_word, frame_word & word_start, frame_word & word_end, word_d}),
+        .q({r_valid, r_start, r_end, word}), .mismatch(control_mismatch[1]));
+
+    rqm_tmr_reg #(.WIDTH(5)) header_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d({header_state_d, header_count_d}),
+        .q({header_state, header_count}), .mismatch(control_mismatch[2]));
+
+    rqm_tmr_reg #(.WIDTH(2)) pause_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d({pause_address_d, pause_frame_d}),
+        .q({pause_address, pause_frame}), .mismatch(control_mismatch[3]));
+
+    rqm_tmr_reg #(.WIDTH(1)) pause_out_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d(pause_valid_d), .q(pause_valid),
+        .mismatch(control_mismatch[4]));
+
+    rqm_tmr_reg #(.WIDTH(1)) out_valid_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d(out_valid_d), .q(out_valid),
+        .mismatch(control_mismatch[5]));
+
+    rqm_tmr_reg #(.WIDTH(2)) out_marks_reg (
+        .clk(clk), .reset(clear), .enable(load), .d({hold_end, hold_start}), .q({out_end, out_start}),
+        .mismatch(control_mismatch[6]));
+
+endmodule

@@ -1,0 +1,14 @@
+#!/bin/sh
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+common=${COMMON_DIR:-$root/rtl/common}
+out=${BUILD_DIR:-$root/build/ingress/sim}
+mkdir -p "$out"
+
+verilator --cc --exe --build -j 2 -O2 -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT \
+    -I"$root/rtl/include" --top-module tb_ingress --Mdir "$out/obj" -o test_ingress \
+    "$here/tb_ingress.v" "$here/../rqm_parser.v" "$here/../rqm_cell_writer.v" "$here/../rqm_ingress_fifo.v" \
+    $(ls "$common"/*.v) "$here/test_ingress.cpp" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
+"$out/obj/test_ingress" | tee "$out/test.log"
