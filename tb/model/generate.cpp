@@ -695,7 +695,7 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
 
 // STIMULUS FILES
 static void write_config(FILE *control, const Scenario &s) {
-    std::fprintf(control, "B 3000000\nR 0 %04x\n", kId);
+    std::fprintf(control, "B 1500000\nR 0 %04x\n", kId);
     for (int i = 0; i < 16; i++)
         std::fprintf(control, "W 0 %04x %08x\n", kRoute + i,
                      s.config.route[i].valid ? (4u | static_cast<unsigned>(s.config.route[i].port)) : 0u);
