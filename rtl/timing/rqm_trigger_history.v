@@ -1,0 +1,379 @@
+// Trigger history with one sync check port per parser.
+module rqm_trigger_history #(
+    parameter PARSERS = 4
+) (
+    input                     bx_clk,
+    input                     bx_reset,
+    input                     write_valid,
+    input  [23:0]             write_event,
+    input  [11:0]             write_bunch,
+    input                     bunch_counter_reset,
+    input                     event_counter_reset,
+    output                    voter_mismatch_bx,
+
+    input                     sys_clk,
+    input                     sys_reset,
+    input                     holdover,
+    input  [PARSERS-1:0]      check_valid,
+    input  [24*PARSERS-1:0]   check_event,
+    input  [12*PARSERS-1:0]   check_bunch,
+    output [PARSERS-1:0]      result_valid,
+    output [PARSERS-1:0]      result_mismatch,
+    output [PARSERS-1:0]      result_not_done,
+    output                    sync_valid,
+    output                    voter_mismatch_sys,
+
+    input                     qm_clk,
+    input                     qm_reset,
+    output                    upset_valid,
+    output [30:0]             upset_entry,     // {uncorrectable, source, address}
+    output                    voter_mismatch_qm
+);
+
+    localparam K = 27;                         // event bits 23:10, bunch, trusted
+    localparam R = 7;
+    localparam W = K + R;
+    localparam TRUSTED = 26;
+    localparam [5:0] FIRST_SOURCE = 6'd33;
+
+    // ------------------------------------------------------------------
+    // BX_CLK SIDE
+    // ------------------------------------------------------------------
+
+    // holdover seen in bx_clk
+    wire holdover_bx;
+
+    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) holdover_sync (
+        .source_clk(sys_clk), .source_reset(sys_reset), .source_value(holdover),
+        .dest_clk(bx_clk), .dest_reset(bx_reset), .dest_value(holdover_bx));
+
+    // write side state
+    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 13 + 1 + 3 + 1;
+    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 3'd0, 1'b0, 13'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
+
+    wire [BX_BITS-1:0] bx_state;
+    wire        bank        = bx_state[0];
+    wire [10:0] accepts     = bx_state[11:1];    // since the last event counter reset, saturating
+    wire        seen_bunch_reset = bx_state[12];
+    wire        seen_event_reset = bx_state[13];
+    wire        clearing    = bx_state[14];
+    wire [12:0] walk        = bx_state[27:15];   // {copy, bank, index}
+    wire        walk_read   = bx_state[28];      // scrub data is on the read port
+    wire [2:0]  last_sent   = bx_state[31:29];
+    wire        sent_valid  = bx_state[32];
+
+    wire [1:0]  walk_copy   = walk[12:11];
+    wire        walk_bank   = walk[10];
+    wire [9:0]  walk_index  = walk[9:0];
+
+    wire trusted_now = seen_bunch_reset && seen_event_reset && !clearing && !holdover_bx;
+    wire window_open = !accepts[10];
+
+    // entry for an accept
+    wire [K-1:0] accept_data = {trusted_now, write_bunch, write_event[23:10]};
+    wire [R-1:0] accept_check;
+
+    rqm_secded_encode #(.K(K), .R(R)) accept_encode (.data(accept_data), .check(accept_check));
+
+    // scrub read data of the walked copy and bank
+    wire [W-1:0] scrub_word [0:2*PARSERS-1];
+    wire [W-1:0] walked_word = scrub_word[{walk_copy, walk_bank}];
+    wire [K-1:0] walked_corrected;
+    wire         walked_fixed;
+    wire         walked_broken;
+
+    rqm_secded_decode #(.K(K), .R(R)) scrub_decode (
+        .data(walked_word[K-1:0]), .check(walked_word[W-1:K]),
+        .corrected(walked_corrected), .error_corrected(walked_fixed),
+        .error_uncorrectable(walked_broken));
+
+    // an uncorrectable entry is rewritten as an untrusted one, so checks on it
+    // report not done rather than a mismatch
+    wire [K-1:0] rewrite_data = walked_broken ? {1'b0, walked_word[25:0]} : walked_corrected;
+    wire [R-1:0] rewrite_check;
+
+    rqm_secded_encode #(.K(K), .R(R)) scrub_encode (.data(rewrite_data), .check(rewrite_check));
+
+    // upset reports, held until the crossing takes them
+    wire report_ready;
+    wire report_needed = walked_fixed || walked_broken;
+
+    // walker: clear pass after a loss or reset, scrub passes otherwise
+    reg          port_write;
+    reg          port_bank;
+    reg  [1:0]   port_copy;
+    reg          port_all_copies;
+    reg  [9:0]   port_address;
+    reg  [W-1:0] port_data;
+    reg          report;
+    reg  [12:0]  walk_next;
+    reg          walk_read_next;
+    reg          clearing_next;
+
+    always @* begin
+        port_write      = 1'b0;
+        port_bank       = walk_bank;
+        port_copy       = walk_copy;
+        port_all_copies = 1'b1;
+        port_address    = walk_index;
+        port_data       = {W{1'b0}};
+        report          = 1'b0;
+        walk_next       = walk;
+        walk_read_next  = 1'b0;
+        clearing_next   = clearing;
+
+        if (write_valid) begin
+            // accepts own the port. A walker step that meets one starts again.
+            port_write   = 1'b1;
+            port_bank    = bank;
+            port_address = write_event[9:0];
+            port_data    = {accept_check, accept_data};
+        end else if (clearing) begin
+            port_write = 1'b1;
+            walk_next  = {2'b00, walk[10:0] + 11'd1};
+            if (walk[10:0] == 11'h7ff)
+                clearing_next = 1'b0;
+        end else if (!walk_read) begin
+            walk_read_next = 1'b1;
+        end else if (!report_needed) begin
+            walk_next = walk + 13'd1;
+        end else if (report_ready) begin
+            port_write      = 1'b1;
+            port_all_copies = 1'b0;
+            port_data       = {rewrite_check, rewrite_data};
+            report          = 1'b1;
+            walk_next       = walk + 13'd1;
+        end
+
+        if (holdover_bx) begin
+            clearing_next  = 1'b1;
+            walk_next      = 13'd0;
+            walk_read_next = 1'b0;
+        end
+    end
+
+    // numbering state
+    reg         bank_next;
+    reg  [10:0] accepts_next;
+    reg         seen_bunch_next;
+    reg         seen_event_next;
+
+    always @* begin
+        bank_next       = bank;
+        accepts_next    = accepts;
+        seen_bunch_next = seen_bunch_reset;
+        seen_event_next = seen_event_reset;
+
+        if (event_counter_reset) begin
+            bank_next    = !bank;
+            accepts_next = 11'd0;
+        end else if (write_valid && window_open) begin
+            accepts_next = accepts + 11'd1;
+        end
+
+        if (holdover_bx) begin
+            seen_bunch_next = 1'b0;
+            seen_event_next = 1'b0;
+        end else begin
+            if (bunch_counter_reset) seen_bunch_next = 1'b1;
+            if (event_counter_reset) seen_event_next = 1'b1;
+        end
+    end
+
+    // state messages to sys_clk
+    wire [2:0] message = {window_open, bank, trusted_now};
+    wire       message_ready;
+    wire       message_held;
+    wire       send = (!sent_valid || message != last_sent) && message_ready;
+
+    wire [2:0] last_sent_next  = send ? message : last_sent;
+    wire       sent_valid_next = message_held ? 1'b0 : (sent_valid || send);
+
+    wire bx_state_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(BX_BITS), .INIT(BX_INIT)) bx_state_register (
+        .clk(bx_clk), .reset(bx_reset), .enable(1'b1),
+        .d({sent_valid_next, last_sent_next, walk_read_next, walk_next, clearing_next,
+            seen_event_next, seen_bunch_next, accepts_next, bank_next}),
+        .q(bx_state), .mismatch(bx_state_mismatch));
+
+    assign voter_mismatch_bx = bx_state_mismatch;
+
+    // the message carries three copies, voted on arrival
+    wire       message_valid;
+    wire       message_read_held;
+    wire [8:0] message_copies;
+    wire [2:0] message_voted;
+    wire       message_vote_mismatch;
+    wire [2:0] message_free;
+    wire [2:0] message_count;
+
+    rqm_async_fifo #(.WIDTH(9), .DEPTH_LOG2(2), .TRIPLE(1)) message_fifo (
+        .write_clk(bx_clk), .write_reset(bx_reset), .write_valid(send), .write_ready(message_ready),
+        .write_data({message, message, message}), .write_free(message_free), .write_held(message_held),
+        .read_clk(sys_clk), .read_reset(sys_reset), .read_valid(message_valid), .read_ready(1'b1),
+        .read_data(message_copies), .read_count(message_count), .read_held(message_read_held));
+
+    rqm_vote #(.WIDTH(3)) message_vote (
+        .a(message_copies[2:0]), .b(message_copies[5:3]), .c(message_copies[8:6]),
+        .y(message_voted), .mismatch(message_vote_mismatch));
+
+    // upset reports to qm_clk, three copies
+    wire [1:0]  report_copy = walk_copy;
+    wire [30:0] report_entry = {walked_broken, FIRST_SOURCE + {4'd0, report_copy}, 13'd0, walk_bank, walk_index};
+    wire        report_valid_qm;
+    wire [92:0] report_copies;
+    wire        report_vote_mismatch;
+    wire [2:0]  report_free;
+    wire [2:0]  report_count;
+    wire        report_held;
+    wire        report_read_held;
+
+    rqm_async_fifo #(.WIDTH(93), .DEPTH_LOG2(2), .TRIPLE(1)) report_fifo (
+        .write_clk(bx_clk), .write_reset(bx_reset), .write_valid(report), .write_ready(report_ready),
+        .write_data({report_entry, report_entry, report_entry}), .write_free(report_free),
+        .write_held(report_held), .read_clk(qm_clk), .read_reset(qm_reset), .read_valid(report_valid_qm),
+        .read_ready(1'b1), .read_data(report_copies), .read_count(report_count),
+        .read_held(report_read_held));
+
+    rqm_vote #(.WIDTH(31)) report_vote (
+        .a(report_copies[30:0]), .b(report_copies[61:31]), .c(report_copies[92:62]),
+        .y(upset_entry), .mismatch(report_vote_mismatch));
+
+    assign upset_valid       = report_valid_qm;
+    assign voter_mismatch_qm = report_valid_qm && report_vote_mismatch;
+
+    // unused crossing status
+    wire unused = &{1'b0, message_free, message_count, report_free, report_count, report_held,
+                    report_read_held};
+
+    // ------------------------------------------------------------------
+    // SYS_CLK SIDE
+    // ------------------------------------------------------------------
+
+    // copy of the write side state. After a holdover the copy must first show
+    // the loss before a new synchronized state is believed.
+    wire [3:0] sys_state;
+    wire       copy_trusted = sys_state[0];
+    wire       copy_bank    = sys_state[1];
+    wire       copy_window  = sys_state[2];
+    wire       waiting      = sys_state[3];
+
+    reg  [2:0] copy_next;
+    always @* begin
+        copy_next = sys_state[2:0];
+        if (message_read_held)
+            copy_next = 3'd0;
+        else if (message_valid)
+            copy_next = message_voted;
+    end
+
+    wire waiting_next = holdover ? 1'b1 : (waiting && copy_trusted);
+    wire sys_state_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(4)) sys_state_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({waiting_next, copy_next}), .q(sys_state), .mismatch(sys_state_mismatch));
+
+    wire blocked = holdover || waiting || !copy_trusted;
+
+    assign sync_valid         = !blocked;
+    assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch);
+
+    // ------------------------------------------------------------------
+    // COPIES PER PARSER
+    // ------------------------------------------------------------------
+
+    genvar p, b;
+    generate
+        for (p = 0; p < PARSERS; p = p + 1) begin : parser
+
+            wire [23:0] event_number = check_event[24*p +: 24];
+            wire [11:0] bunch_number = check_bunch[12*p +: 12];
+
+            // expected codeword of a trusted entry
+            wire [K-1:0] expected_data = {1'b1, bunch_number, event_number[23:10]};
+            wire [R-1:0] expected_check;
+
+            rqm_secded_encode #(.K(K), .R(R)) expected_encode (
+                .data(expected_data), .check(expected_check));
+
+            reg         stage1_valid;
+            reg [W-1:0] stage1_expected;
+            reg         stage2_valid;
+            reg [W-1:0] stage2_difference [0:1];
+            reg         stage3_valid;
+            reg         stage3_mismatch;
+            reg         stage3_not_done;
+
+            wire [W-1:0] read_word [0:1];
+            wire [1:0]   close_match;
+            wire [1:0]   doubt;
+
+            for (b = 0; b < 2; b = b + 1) begin : bank_ram
+                wire write_here = port_write && (port_bank == b) &&
+                                  (port_all_copies || port_copy == p);
+
+                rqm_history_ram ram (
+                    .write_clk(bx_clk), .write_enable(write_here), .write_address(port_address),
+                    .write_data(port_data), .scrub_data(scrub_word[2*p+b]),
+                    .read_clk(sys_clk), .read_address(event_number[9:0]), .read_data(read_word[b]));
+
+                // The difference to the expected codeword has the stored word's
+                // syndrome, so one decoder gives both the trusted bit and the verdict.
+                wire [K-1:0] difference_corrected;
+                wire         difference_broken;
+                wire         unused_fixed;
+
+                rqm_secded_decode #(.K(K), .R(R)) difference_decode (
+                    .data(stage2_difference[b][K-1:0]), .check(stage2_difference[b][W-1:K]),
+                    .corrected(difference_corrected), .error_corrected(unused_fixed),
+                    .error_uncorrectable(difference_broken));
+
+                // at most one bit differs
+                reg seen, several;
+                integer i;
+                always @* begin
+                    seen = 1'b0;
+                    several = 1'b0;
+                    for (i = 0; i < W; i = i + 1) begin
+                        several = several | (seen & stage2_difference[b][i]);
+                        seen    = seen | stage2_difference[b][i];
+                    end
+                end
+
+                assign close_match[b] = !several;
+                // untrusted or unreadable entry
+                assign doubt[b] = difference_broken || difference_corrected[TRUSTED];
+            end
+
+            // verdict
+            wire current  = copy_bank;
+            wire hit      = close_match[current] || (copy_window && close_match[!current]);
+            wire unsure   = doubt[current] || (copy_window && doubt[!current]);
+            wire not_done = blocked || (!hit && unsure);
+
+            always @(posedge sys_clk) begin
+                if (sys_reset) begin
+                    stage1_valid <= 1'b0;
+                    stage2_valid <= 1'b0;
+                    stage3_valid <= 1'b0;
+                end else begin
+                    stage1_valid <= check_valid[p];
+                    stage2_valid <= stage1_valid;
+                    stage3_valid <= stage2_valid;
+                end
+                stage1_expected      <= {expected_check, expected_data};
+                stage2_difference[0] <= read_word[0] ^ stage1_expected;
+                stage2_difference[1] <= read_word[1] ^ stage1_expected;
+                stage3_mismatch      <= stage2_valid && !not_done && !hit;
+                stage3_not_done      <= stage2_valid && not_done;
+            end
+
+            assign result_valid[p]    = stage3_valid;
+            assign result_mismatch[p] = stage3_mismatch;
+            assign result_not_done[p] = stage3_not_done;
+        end
+    endgenerate
+
+endmodule
