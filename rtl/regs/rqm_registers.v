@@ -1,0 +1,529 @@
+// SPI register bus, configuration, counters, upset log and MDIO master.
+module rqm_registers #(
+    parameter        UPSET_SOURCES = 4,
+    parameter        VOQS          = 32,
+    parameter [14:0] THROTTLE_ON_RESET  = 15'd14560,
+    parameter [14:0] THROTTLE_OFF_RESET = 15'd13024
+) (
+    input                          qm_clk,
+    input                          qm_reset,
+
+    // SPI pins, asynchronous
+    input                          spi_sclk,
+    input                          spi_cs_n,
+    input                          spi_mosi,
+    output                         spi_miso,
+    output                         spi_miso_drive,
+
+    // MDIO pins
+    output                         mdc,
+    output                         mdio_out,
+    output                         mdio_drive,
+    input                          mdio_in,
+
+    // configuration
+    output [7:0]                   control,
+    output [14:0]                  throttle_on,
+    output [14:0]                  throttle_off,
+    output [31:0]                  class0_life_min,
+    output [31:0]                  class0_life_max,
+    output [31:0]                  class1_life_min,
+    output [31:0]                  class1_life_max,
+    output [47:0]                  route_table,
+
+    // status
+    input  [1:0]                   pll_locked,      // bit 0 sys PLL, bit 1 qm PLL
+    input                          bunch_clock_present,
+    input                          holdover,
+    input                          sync_valid,
+    input                          throttle,
+    input                          buffer_ready,
+    input  [3:0]                   link_up,
+    input  [14:0]                  used_cells,
+    input  [14:0]                  free_cells,
+    input  [11:0]                  bunch_count,
+    input  [23:0]                  event_count,
+    input  [31:0]                  time_value,
+
+    // counters
+    input  [31:0]                  expired_count,
+    input  [31:0]                  corrected_count,
+    input  [31:0]                  uncorrectable_count,
+    input  [31:0]                  sync_mismatch_count,
+    input  [31:0]                  sync_not_done_count,
+    input  [31:0]                  holdover_count,
+    input  [31:0]                  no_cell_count,
+    input  [31:0]                  command_error_count,
+    input  [31:0]                  wheel_expired_count,
+    input  [31:0]                  framer_expired_count,
+    input  [4*11*32-1:0]           port_counters,   // port p, counter n at 32 * (11p + n)
+
+    // VOQ packet counts, one cycle after the address
+    output [5:0]                   voq_address,
+    input  [14:0]                  voq_count,
+
+    // upset reports {uncorrectable, source, address}
+    input  [UPSET_SOURCES-1:0]     upset_valid,
+    input  [31*UPSET_SOURCES-1:0]  upset_entry,
+
+    output                         voter_mismatch
+);
+
+    // ------------------------------------------------------------------
+    // PIN SYNCHRONIZERS
+    // ------------------------------------------------------------------
+
+    // three copies of two flops for sclk, cs_n, mosi and mdio
+    wire [3:0] pins_synced [0:2];
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : pin_copy
+            reg [3:0] meta;
+            reg [3:0] stable;
+
+            (* keep, async_reg *) always @(posedge qm_clk) begin
+                meta   <= {mdio_in, spi_mosi, spi_cs_n, spi_sclk};
+                stable <= meta;
+            end
+
+            assign pins_synced[k] = stable;
+        end
+    endgenerate
+
+    wire [3:0] pins;
+    wire       pins_mismatch;
+
+    rqm_vote #(.WIDTH(4)) pin_vote (
+        .a(pins_synced[0]), .b(pins_synced[1]), .c(pins_synced[2]), .y(pins), .mismatch(pins_mismatch));
+
+    wire sclk = pins[0];
+    wire cs_n = pins[1];
+    wire mosi = pins[2];
+    wire mdio = pins[3];
+
+    // ------------------------------------------------------------------
+    // SPI SLAVE
+    // ------------------------------------------------------------------
+
+    localparam SPI_BITS = 1 + 6 + 47 + 1 + 15 + 2 + 32 + 1;
+
+    wire [SPI_BITS-1:0] spi_state;
+    wire        sclk_last  = spi_state[0];
+    wire [5:0]  bit_count  = spi_state[6:1];       // rising edges in this transfer
+    wire [46:0] shift_in   = spi_state[53:7];
+    wire        is_read    = spi_state[54];
+    wire [14:0] address    = spi_state[69:55];
+    wire [1:0]  read_stage = spi_state[71:70];
+    wire [31:0] shift_out  = spi_state[103:72];
+    wire        miso       = spi_state[104];
+
+    wire rise = !cs_n && sclk && !sclk_last;
+    wire fall = !cs_n && !sclk && sclk_last;
+
+    wire [15:0] header       = {shift_in[14:0], mosi};
+    wire        header_done  = rise && bit_count == 6'd15;
+    wire        transfer_end = rise && bit_count == 6'd47;
+    wire [31:0] write_data   = {shift_in[30:0], mosi};
+    wire        write_strobe = transfer_end && !is_read;
+    wire        read_done    = transfer_end && is_read;
+
+    reg  [31:0] read_value;
+
+    reg  [5:0]  bit_count_next;
+    reg  [46:0] shift_in_next;
+    reg         is_read_next;
+    reg  [14:0] address_next;
+    reg  [1:0]  read_stage_next;
+    reg  [31:0] shift_out_next;
+    reg         miso_next;
+
+    always @* begin
+        bit_count_next  = bit_count;
+        shift_in_next   = shift_in;
+        is_read_next    = is_read;
+        address_next    = address;
+        read_stage_next = 2'd0;
+        shift_out_next  = shift_out;
+        miso_next       = miso;
+
+        if (rise && bit_count != 6'd48) begin
+            bit_count_next = bit_count + 6'd1;
+            shift_in_next  = {shift_in[45:0], mosi};
+        end
+
+        if (header_done) begin
+            is_read_next    = header[15];
+            address_next    = header[14:0];
+            read_stage_next = {1'b0, header[15]};
+        end
+
+        // the VOQ address is out for one cycle before the value is taken
+        if (read_stage == 2'd1)
+            read_stage_next = 2'd2;
+        if (read_stage == 2'd2)
+            shift_out_next = read_value;
+
+        if (fall && bit_count >= 6'd16) begin
+            miso_next      = shift_out[31];
+            shift_out_next = {shift_out[30:0], 1'b0};
+        end
+
+        if (cs_n) begin
+            bit_count_next  = 6'd0;
+            is_read_next    = 1'b0;
+            read_stage_next = 2'd0;
+            miso_next       = 1'b0;
+        end
+    end
+
+    wire spi_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(SPI_BITS)) spi_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d({miso_next, shift_out_next, read_stage_next, address_next, is_read_next, shift_in_next,
+            bit_count_next, sclk}),
+        .q(spi_state), .mismatch(spi_mismatch));
+
+    assign spi_miso       = miso;
+    assign spi_miso_drive = !cs_n;
+
+    // ------------------------------------------------------------------
+    // CONFIGURATION REGISTERS
+    // ------------------------------------------------------------------
+
+    function [20:0] clamp;
+        input [31:0] value;
+        input [20:0] low;
+        input [20:0] high;
+        begin
+            if (value < {11'd0, low})
+                clamp = low;
+            else if (value > {11'd0, high})
+                clamp = high;
+            else
+                clamp = value[20:0];
+        end
+    endfunction
+
+    localparam [20:0] CLASS0_LOW  = 21'd1002;
+    localparam [20:0] CLASS0_HIGH = 21'd16032;
+    localparam [20:0] CLASS1_LOW  = 21'd16032;
+    localparam [20:0] CLASS1_HIGH = 21'd2003950;
+
+    wire [20:0] class0_clamped = clamp(write_data, CLASS0_LOW, CLASS0_HIGH);
+    wire [20:0] class1_clamped = clamp(write_data, CLASS1_LOW, CLASS1_HIGH);
+
+    wire write_control      = write_strobe && address == 15'h0002;
+    wire write_scratch      = write_strobe && address == 15'h0003;
+    wire write_throttle_on  = write_strobe && address == 15'h0010;
+    wire write_throttle_off = write_strobe && address == 15'h0011;
+    wire write_class0_min   = write_strobe && address == 15'h0020;
+    wire write_class0_max   = write_strobe && address == 15'h0021;
+    wire write_class1_min   = write_strobe && address == 15'h0022;
+    wire write_class1_max   = write_strobe && address == 15'h0023;
+    wire write_route        = write_strobe && address[14:4] == 11'h003;
+    wire write_mdio         = write_strobe && address == 15'h0060;
+
+    wire [31:0] scratch;
+    wire [20:0] class0_min_value;
+    wire [20:0] class0_max_value;
+    wire [20:0] class1_min_value;
+    wire [20:0] class1_max_value;
+    wire [31:0] mdio_command;
+    wire [9:0]  config_mismatch;
+    wire        mdio_busy;
+
+    rqm_tmr_reg #(.WIDTH(8), .INIT(8'hFF)) control_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_control),
+        .d(write_data[7:0]), .q(control), .mismatch(config_mismatch[0]));
+
+    rqm_tmr_reg #(.WIDTH(32)) scratch_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_scratch),
+        .d(write_data), .q(scratch), .mismatch(config_mismatch[1]));
+
+    rqm_tmr_reg #(.WIDTH(15), .INIT(THROTTLE_ON_RESET)) throttle_on_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_throttle_on),
+        .d(write_data[14:0]), .q(throttle_on), .mismatch(config_mismatch[2]));
+
+    rqm_tmr_reg #(.WIDTH(15), .INIT(THROTTLE_OFF_RESET)) throttle_off_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_throttle_off),
+        .d(write_data[14:0]), .q(throttle_off), .mismatch(config_mismatch[3]));
+
+    rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS0_LOW)) class0_min_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_class0_min),
+        .d(class0_clamped), .q(class0_min_value), .mismatch(config_mismatch[4]));
+
+    rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS0_HIGH)) class0_max_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_class0_max),
+        .d(class0_clamped), .q(class0_max_value), .mismatch(config_mismatch[5]));
+
+    rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS1_LOW)) class1_min_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_class1_min),
+        .d(class1_clamped), .q(class1_min_value), .mismatch(config_mismatch[6]));
+
+    rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS1_HIGH)) class1_max_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_class1_max),
+        .d(class1_clamped), .q(class1_max_value), .mismatch(config_mismatch[7]));
+
+    // one entry of the routing table changes per write
+    reg [47:0] route_next;
+    always @* begin
+        route_next = route_table;
+        route_next[3*address[3:0] +: 3] = write_data[2:0];
+    end
+
+    rqm_tmr_reg #(.WIDTH(48)) route_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_route),
+        .d(route_next), .q(route_table), .mismatch(config_mismatch[8]));
+
+    // a command written while a transaction runs is ignored
+    rqm_tmr_reg #(.WIDTH(32)) mdio_command_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(write_mdio && !mdio_busy),
+        .d(write_data), .q(mdio_command), .mismatch(config_mismatch[9]));
+
+    assign class0_life_min = {11'd0, class0_min_value};
+    assign class0_life_max = {11'd0, class0_max_value};
+    assign class1_life_min = {11'd0, class1_min_value};
+    assign class1_life_max = {11'd0, class1_max_value};
+
+    // ------------------------------------------------------------------
+    // PEAK OF USED CELLS
+    // ------------------------------------------------------------------
+
+    // The peak restarts when the read is sampled, but a transfer that ends
+    // early leaves it as if the read had not happened.
+    wire        peak_sampled  = read_stage == 2'd2 && address == 15'h0013;
+    wire        peak_read     = read_done && address == 15'h0013;
+    wire [29:0] peak_state;
+    wire [14:0] peak          = peak_state[14:0];
+    wire [14:0] peak_fresh    = peak_state[29:15];
+    wire [14:0] peak_tracked  = (used_cells > peak) ? used_cells : peak;
+    wire [14:0] fresh_tracked = (used_cells > peak_fresh) ? used_cells : peak_fresh;
+    wire [14:0] peak_next     = peak_read ? fresh_tracked : peak_tracked;
+    wire [14:0] fresh_next    = peak_sampled ? used_cells : fresh_tracked;
+    wire        peak_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(30)) peak_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d({fresh_next, peak_next}), .q(peak_state), .mismatch(peak_mismatch));
+
+    // ------------------------------------------------------------------
+    // UPSET LOG
+    // ------------------------------------------------------------------
+
+    // One waiting entry per source, then 16 entries with SEC-DED in
+    // distributed RAM. Sources drain in fixed priority, lowest first.
+    localparam LOG_BITS = 31;
+    localparam LOG_CHECK = 7;
+    localparam PENDING_BITS = UPSET_SOURCES * (LOG_BITS + 1);
+    localparam LOG_STATE_BITS = 4 + 4 + 5 + 32 + 1;
+
+    wire [PENDING_BITS-1:0]   pending;
+    wire [LOG_STATE_BITS-1:0] log_state;
+    wire [3:0]  log_head  = log_state[3:0];
+    wire [3:0]  log_tail  = log_state[7:4];
+    wire [4:0]  log_count = log_state[12:8];
+    wire [31:0] log_lost  = log_state[44:13];
+    wire        pop_armed = log_state[45];
+
+    reg  [PENDING_BITS-1:0] pending_next;
+    reg                     drain;
+    reg  [LOG_BITS-1:0]     drain_entry;
+    reg  [2:0]              lost_now;
+    integer s;
+
+    always @* begin
+        pending_next = pending;
+        drain        = 1'b0;
+        drain_entry  = {LOG_BITS{1'b0}};
+        lost_now     = 3'd0;
+
+        for (s = 0; s < UPSET_SOURCES; s = s + 1)
+            if (!drain && pending[s*(LOG_BITS+1) + LOG_BITS]) begin
+                drain       = 1'b1;
+                drain_entry = pending[s*(LOG_BITS+1) +: LOG_BITS];
+                pending_next[s*(LOG_BITS+1) + LOG_BITS] = 1'b0;
+            end
+
+        // the drained slot takes a new report in the same cycle
+        for (s = 0; s < UPSET_SOURCES; s = s + 1)
+            if (upset_valid[s]) begin
+                if (pending_next[s*(LOG_BITS+1) + LOG_BITS])
+                    lost_now = lost_now + 3'd1;
+                else
+                    pending_next[s*(LOG_BITS+1) +: LOG_BITS+1] = {1'b1, upset_entry[s*LOG_BITS +: LOG_BITS]};
+            end
+    end
+
+    wire log_full  = log_count == 5'd16;
+    wire log_push  = drain && !log_full;
+    wire log_pop   = read_done && address == 15'h0051 && pop_armed;
+    wire [3:0] lost_total = {1'b0, lost_now} + {3'd0, drain && log_full};
+
+    wire [3:0]  log_head_next  = log_pop ? log_head + 4'd1 : log_head;
+    wire [3:0]  log_tail_next  = log_push ? log_tail + 4'd1 : log_tail;
+    wire [4:0]  log_count_next = log_count + {4'd0, log_push} - {4'd0, log_pop};
+    wire [31:0] log_lost_next  = log_lost + {28'd0, lost_total};
+    wire        pop_armed_next = (read_stage == 2'd2 && address == 15'h0051) ? (log_count != 5'd0) :
+                                 (cs_n ? 1'b0 : pop_armed);
+
+    wire pending_mismatch;
+    wire log_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(PENDING_BITS)) pending_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d(pending_next), .q(pending), .mismatch(pending_mismatch));
+
+    rqm_tmr_reg #(.WIDTH(LOG_STATE_BITS)) log_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d({pop_armed_next, log_lost_next, log_count_next, log_tail_next, log_head_next}),
+        .q(log_state), .mismatch(log_mismatch));
+
+    wire [LOG_CHECK-1:0] drain_check;
+
+    rqm_secded_encode #(.K(LOG_BITS), .R(LOG_CHECK)) log_encode (.data(drain_entry), .check(drain_check));
+
+    reg [LOG_BITS+LOG_CHECK-1:0] log_memory [0:15];
+
+    always @(posedge qm_clk)
+        if (log_push)
+            log_memory[log_tail] <= {drain_check, drain_entry};
+
+    wire [LOG_BITS+LOG_CHECK-1:0] head_word = log_memory[log_head];
+    wire [LOG_BITS-1:0]           head_entry;
+    wire                          head_fixed;
+    wire                          head_broken;
+
+    rqm_secded_decode #(.K(LOG_BITS), .R(LOG_CHECK)) log_decode (
+        .data(head_word[LOG_BITS-1:0]), .check(head_word[LOG_BITS+LOG_CHECK-1:LOG_BITS]),
+        .corrected(head_entry), .error_corrected(head_fixed), .error_uncorrectable(head_broken));
+
+    // ------------------------------------------------------------------
+    // MDIO MASTER
+    // ------------------------------------------------------------------
+
+    // 2.5 MHz from 90 MHz: 18 cycles low, then 18 high. A bit starts on the
+    // falling edge and is sampled at the rising edge.
+    localparam MDIO_BITS = 1 + 6 + 6 + 16;
+
+    wire [MDIO_BITS-1:0] mdio_state;
+    wire        busy       = mdio_state[0];
+    wire [5:0]  divider    = mdio_state[6:1];
+    wire [5:0]  mdio_index = mdio_state[12:7];
+    wire [15:0] mdio_data  = mdio_state[28:13];
+
+    wire        mdio_read  = mdio_command[30];
+    wire        mdio_start = write_mdio && !busy && write_data[31];
+    wire        rising     = busy && divider == 6'd17;
+    wire        bit_end    = busy && divider == 6'd35;
+
+    reg mdio_bit;
+    always @* begin
+        if (mdio_index < 6'd32)
+            mdio_bit = 1'b1;
+        else case (mdio_index)
+            6'd32:   mdio_bit = 1'b0;
+            6'd33:   mdio_bit = 1'b1;
+            6'd34:   mdio_bit = mdio_read;
+            6'd35:   mdio_bit = !mdio_read;
+            6'd36:   mdio_bit = mdio_command[25];
+            6'd37:   mdio_bit = mdio_command[24];
+            6'd38:   mdio_bit = mdio_command[23];
+            6'd39:   mdio_bit = mdio_command[22];
+            6'd40:   mdio_bit = mdio_command[21];
+            6'd41:   mdio_bit = mdio_command[20];
+            6'd42:   mdio_bit = mdio_command[19];
+            6'd43:   mdio_bit = mdio_command[18];
+            6'd44:   mdio_bit = mdio_command[17];
+            6'd45:   mdio_bit = mdio_command[16];
+            6'd46:   mdio_bit = 1'b1;
+            6'd47:   mdio_bit = 1'b0;
+            default: mdio_bit = mdio_command[{1'b0, 4'd15 - mdio_index[3:0]}];
+        endcase
+    end
+
+    wire        busy_next    = mdio_start || (busy && !(bit_end && mdio_index == 6'd63));
+    wire [5:0]  divider_next = (!busy || bit_end) ? 6'd0 : divider + 6'd1;
+    wire [5:0]  index_next   = mdio_start ? 6'd0 : (bit_end ? mdio_index + 6'd1 : mdio_index);
+    wire [15:0] data_next    = (rising && mdio_read && mdio_index >= 6'd48) ? {mdio_data[14:0], mdio} :
+                               mdio_data;
+    wire        mdio_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(MDIO_BITS)) mdio_register (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d({data_next, index_next, divider_next, busy_next}), .q(mdio_state), .mismatch(mdio_mismatch));
+
+    assign mdio_busy  = busy;
+    assign mdc        = busy && divider >= 6'd18;
+    assign mdio_out   = busy ? mdio_bit : 1'b1;
+    assign mdio_drive = busy && !(mdio_read && mdio_index >= 6'd46);
+
+    // ------------------------------------------------------------------
+    // READ MULTIPLEXER
+    // ------------------------------------------------------------------
+
+    wire [1:0] port_select    = address[5:4];
+    wire [3:0] counter_select = address[3:0];
+    wire [5:0] counter_index  = {4'd0, port_select} * 6'd11 + {2'd0, counter_select};
+    wire [5:0] voq_select     = address[5:0];
+
+    assign voq_address = voq_select;
+
+    always @* begin
+        read_value = 32'd0;
+        case (address)
+            15'h0000: read_value = 32'h52514D31;
+            15'h0001: read_value = {20'd0, link_up, 1'b0, buffer_ready, throttle, sync_valid, holdover,
+                                    bunch_clock_present, pll_locked[1], pll_locked[0]};
+            15'h0002: read_value = {24'd0, control};
+            15'h0003: read_value = scratch;
+            15'h0010: read_value = {17'd0, throttle_on};
+            15'h0011: read_value = {17'd0, throttle_off};
+            15'h0012: read_value = {17'd0, used_cells};
+            15'h0013: read_value = {17'd0, peak_tracked};
+            15'h0014: read_value = {17'd0, free_cells};
+            15'h0020: read_value = class0_life_min;
+            15'h0021: read_value = class0_life_max;
+            15'h0022: read_value = class1_life_min;
+            15'h0023: read_value = class1_life_max;
+            15'h0040: read_value = expired_count;
+            15'h0041: read_value = corrected_count;
+            15'h0042: read_value = uncorrectable_count;
+            15'h0043: read_value = sync_mismatch_count;
+            15'h0044: read_value = sync_not_done_count;
+            15'h0045: read_value = holdover_count;
+            15'h0046: read_value = no_cell_count;
+            15'h0047: read_value = command_error_count;
+            15'h0048: read_value = wheel_expired_count;
+            15'h0049: read_value = framer_expired_count;
+            15'h0050: read_value = {27'd0, log_count};
+            15'h0051: read_value = (log_count != 5'd0) ? {1'b1, head_entry} : 32'd0;
+            15'h0052: read_value = log_lost;
+            15'h0060: read_value = mdio_command;
+            15'h0061: read_value = {busy, 15'd0, mdio_data};
+            15'h0070: read_value = {20'd0, bunch_count};
+            15'h0071: read_value = {8'd0, event_count};
+            15'h0072: read_value = time_value;
+            default: begin
+                if (address[14:4] == 11'h003)
+                    read_value = {29'd0, route_table[3*address[3:0] +: 3]};
+                if (address[14:6] == 9'h004 && counter_select < 4'd11)
+                    read_value = port_counters[32*counter_index +: 32];
+                if (address[14:6] == 9'h008 && voq_select < VOQS)
+                    read_value = {17'd0, voq_count};
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // UPSETS OF THIS UNIT
+    // ------------------------------------------------------------------
+
+    assign voter_mismatch = pins_mismatch || spi_mismatch || (|config_mismatch[9:0]) || peak_mismatch ||
+                            pending_mismatch || log_mismatch || mdio_mismatch ||
+                            (log_count != 5'd0 && head_fixed);
+
+    wire unused_broken = head_broken;
+
+endmodule

@@ -1,0 +1,237 @@
+// Unit test of rqm_registers through its SPI pins.
+`timescale 1ns/1ps
+module tb_registers;
+
+    reg qm_clk = 0;
+    always #5.555 qm_clk = !qm_clk;
+
+    reg qm_reset = 1;
+    reg spi_sclk = 0, spi_cs_n = 1, spi_mosi = 0;
+    wire spi_miso, spi_miso_drive, mdc, mdio_out, mdio_drive;
+    wire mdio_line;
+    integer errors = 0;
+
+    // STATUS AND COUNTER INPUTS
+    reg  [1:0]    pll_locked = 2'b11;
+    reg           bunch_clock_present = 1, holdover = 0, sync_valid = 1, throttle = 0, buffer_ready = 1;
+    reg  [3:0]    link_up = 4'b1010;
+    reg  [14:0]   used_cells = 100, free_cells = 16284;
+    reg  [11:0]   bunch_count = 12'd1234;
+    reg  [23:0]   event_count = 24'hABCDEF;
+    reg  [31:0]   time_value = 32'h12345678;
+    reg  [319:0]  counters;
+    reg  [1407:0] port_counters;
+    wire [5:0]    voq_address;
+    reg  [14:0]   voq_count = 0;
+    reg  [3:0]    upset_valid = 0;
+    reg  [123:0]  upset_entry = 0;
+
+    wire [7:0]  control;
+    wire [14:0] throttle_on, throttle_off;
+    wire [31:0] class0_life_min, class0_life_max, class1_life_min, class1_life_max;
+    wire [47:0] route_table;
+    wire        mismatch;
+
+    rqm_registers dut (
+        .qm_clk(qm_clk), .qm_reset(qm_reset),
+        .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+        .spi_miso_drive(spi_miso_drive),
+        .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_line),
+        .control(control), .throttle_on(throttle_on), .throttle_off(throttle_off),
+        .class0_life_min(class0_life_min), .class0_life_max(class0_life_max),
+        .class1_life_min(class1_life_min), .class1_life_max(class1_life_max), .route_table(route_table),
+        .pll_locked(pll_locked), .bunch_clock_present(bunch_clock_present), .holdover(holdover),
+        .sync_valid(sync_valid), .throttle(throttle), .buffer_ready(buffer_ready), .link_up(link_up),
+        .used_cells(used_cells), .free_cells(free_cells), .bunch_count(bunch_count),
+        .event_count(event_count), .time_value(time_value),
+        .expired_count(counters[31:0]), .corrected_count(counters[63:32]),
+        .uncorrectable_count(counters[95:64]), .sync_mismatch_count(counters[127:96]),
+        .sync_not_done_count(counters[159:128]), .holdover_count(counters[191:160]),
+        .no_cell_count(counters[223:192]), .command_error_count(counters[255:224]),
+        .wheel_expired_count(counters[287:256]), .framer_expired_count(counters[319:288]),
+        .port_counters(port_counters), .voq_address(voq_address), .voq_count(voq_count),
+        .upset_valid(upset_valid), .upset_entry(upset_entry), .voter_mismatch(mismatch));
+
+    // MDIO LINE AND PHY
+    pullup (mdio_line);
+    assign mdio_line = mdio_drive ? mdio_out : 1'bz;
+    tb_mdio_phy phy (.mdc(mdc), .mdio(mdio_line), .log_handle(32'd0));
+
+    // queue manager answers one cycle after the address
+    always @(posedge qm_clk) voq_count <= {9'd0, voq_address} * 15'd101 + 15'd7;
+
+    // SPI MASTER
+    reg [31:0] read_data;
+
+    task transfer(input read, input [14:0] address, input [31:0] data, input integer bits);
+        reg [47:0] word;
+        integer index;
+        begin
+            word = {read, address, data};
+            read_data = 0;
+            spi_cs_n = 0;
+            for (index = 47; index >= 48 - bits; index = index - 1) begin
+                spi_mosi = word[index];
+                #100;
+                spi_sclk = 1;
+                if (index < 32) read_data = {read_data[30:0], spi_miso};
+                #100;
+                spi_sclk = 0;
+            end
+            #100;
+            spi_cs_n = 1;
+            #200;
+        end
+    endtask
+
+    task write_register(input [14:0] address, input [31:0] data);
+        transfer(0, address, data, 48);
+    endtask
+
+    task expect_register(input [14:0] address, input [31:0] expected);
+        begin
+            transfer(1, address, 0, 48);
+            if (read_data !== expected) begin
+                errors = errors + 1;
+                $display("FAIL read 0x%h gave 0x%h, expected 0x%h", address, read_data, expected);
+            end
+        end
+    endtask
+
+    task pulse_upset(input [3:0] sources, input [30:0] base);
+        integer n;
+        begin
+            @(posedge qm_clk);
+            upset_valid <= sources;
+            for (n = 0; n < 4; n = n + 1) upset_entry[31*n +: 31] <= base + n;
+            @(posedge qm_clk);
+            upset_valid <= 0;
+        end
+    endtask
+
+    integer k, p, n;
+    reg [30:0] expected_entry;
+
+    initial begin
+        for (k = 0; k < 10; k = k + 1) counters[32*k +: 32] = 32'h40000000 + k * 32'h01010101;
+        for (k = 0; k < 44; k = k + 1) port_counters[32*k +: 32] = 32'h01000000 * k + k;
+        repeat (4) @(posedge qm_clk);
+        qm_reset <= 0;
+        repeat (4) @(posedge qm_clk);
+
+        // identity, reset values and the read-only status
+        expect_register(15'h0000, 32'h52514D31);
+        expect_register(15'h0001, 32'h00000A57);
+        expect_register(15'h0002, 32'h000000FF);
+        expect_register(15'h0010, 14560);
+        expect_register(15'h0011, 13024);
+        expect_register(15'h0020, 1002);
+        expect_register(15'h0023, 2003950);
+        if (spi_miso_drive) begin errors = errors + 1; $display("FAIL miso driven while deselected"); end
+
+        // configuration writes and their outputs
+        write_register(15'h0002, 32'hFFFFFF5A);
+        expect_register(15'h0002, 32'h5A);
+        write_register(15'h0003, 32'hDEADBEEF);
+        expect_register(15'h0003, 32'hDEADBEEF);
+        write_register(15'h0010, 15000);
+        write_register(15'h0011, 12000);
+        if (control !== 8'h5A || throttle_on !== 15000 || throttle_off !== 12000) begin
+            errors = errors + 1; $display("FAIL configuration outputs");
+        end
+        write_register(15'h0020, 5);
+        write_register(15'h0021, 99999);
+        write_register(15'h0022, 20000);
+        write_register(15'h0023, 32'hFFFFFFFF);
+        expect_register(15'h0020, 1002);
+        expect_register(15'h0021, 16032);
+        expect_register(15'h0022, 20000);
+        expect_register(15'h0023, 2003950);
+        if (class1_life_min !== 20000) begin errors = errors + 1; $display("FAIL class output"); end
+        for (k = 0; k < 16; k = k + 1) write_register(15'h0030 + k, (k * 5 + 3) & 7);
+        for (k = 0; k < 16; k = k + 1) begin
+            expect_register(15'h0030 + k, (k * 5 + 3) & 7);
+            if (route_table[3*k +: 3] !== ((k * 5 + 3) & 7)) begin
+                errors = errors + 1; $display("FAIL route entry %0d", k);
+            end
+        end
+
+        // a transfer that ends early does nothing
+        transfer(0, 15'h0003, 32'h11111111, 40);
+        expect_register(15'h0003, 32'hDEADBEEF);
+
+        // counters, port counters, VOQ counts, reserved addresses
+        for (k = 0; k < 10; k = k + 1) expect_register(15'h0040 + k, counters[32*k +: 32]);
+        for (p = 0; p < 4; p = p + 1)
+            for (n = 0; n < 11; n = n + 1)
+                expect_register(15'h0100 + 16 * p + n, port_counters[32*(11*p + n) +: 32]);
+        expect_register(15'h010B, 0);
+        for (k = 0; k < 32; k = k + 1) expect_register(15'h0200 + k, k * 101 + 7);
+        expect_register(15'h0220, 0);
+        expect_register(15'h0004, 0);
+        expect_register(15'h7FFF, 0);
+        expect_register(15'h0070, 1234);
+        expect_register(15'h0071, 32'h00ABCDEF);
+        expect_register(15'h0072, 32'h12345678);
+
+        // peak of used cells, cleared by its read
+        used_cells = 9000;
+        repeat (3) @(posedge qm_clk);
+        used_cells = 300;
+        expect_register(15'h0013, 9000);
+        expect_register(15'h0013, 300);
+        transfer(1, 15'h0013, 0, 20);
+        used_cells = 200;
+        expect_register(15'h0013, 300);
+
+        // upset log order, count, loss when full. Reports that wait together
+        // are logged lowest source first.
+        pulse_upset(4'b1011, 31'h40000100);
+        pulse_upset(4'b0100, 31'h00000200);
+        expect_register(15'h0050, 4);
+        expect_register(15'h0051, 32'hC0000100);
+        expect_register(15'h0051, 32'hC0000101);
+        expect_register(15'h0051, 32'h80000202);
+        expect_register(15'h0051, 32'hC0000103);
+        expect_register(15'h0051, 0);
+        for (k = 0; k < 5; k = k + 1) begin
+            pulse_upset(4'b1111, 31'h00001000 + 16 * k);
+            repeat (4) @(posedge qm_clk);
+        end
+        pulse_upset(4'b0001, 31'h00002000);
+        pulse_upset(4'b0001, 31'h00002001);
+        expect_register(15'h0050, 16);
+        expect_register(15'h0052, 6);
+        transfer(1, 15'h0051, 0, 24);
+        expect_register(15'h0050, 16);
+        for (k = 0; k < 16; k = k + 1) begin
+            expected_entry = 31'h00001000 + 16 * (k / 4) + (k % 4);
+            expect_register(15'h0051, {1'b1, expected_entry});
+        end
+        expect_register(15'h0050, 0);
+
+        // MDIO write, then read back through the PHY model
+        write_register(15'h0060, {1'b1, 1'b0, 4'd0, 5'd1, 5'd5, 16'hBEEF});
+        expect_register(15'h0061, 32'h80000000);
+        #30000;
+        expect_register(15'h0061, 32'h00000000);
+        write_register(15'h0060, {1'b1, 1'b1, 4'd0, 5'd1, 5'd5, 16'h0000});
+        #30000;
+        expect_register(15'h0061, 32'h0000BEEF);
+        write_register(15'h0060, {1'b1, 1'b1, 4'd0, 5'd2, 5'd3, 16'h0000});
+        #30000;
+        expect_register(15'h0061, 32'h00002003);
+
+        if (mismatch) begin errors = errors + 1; $display("FAIL voter mismatch"); end
+        if (errors == 0) $display("PASS tb_registers");
+        else $display("FAIL tb_registers: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #20000000;
+        $display("FAIL tb_registers: watchdog");
+        $finish;
+    end
+
+endmodule
