@@ -1,0 +1,262 @@
+Queue manager
+=============
+
+The queue manager keeps the 16,384 buffer cells, the 32 virtual output queues and the timing wheel. A packet is named by its head cell, and every per-packet table is indexed by that cell. All pointer state lives in block RAM with SEC-DED, and all control state is triplicated with voted feedback. One pointer operation starts every four qm_clk cycles (a slot), so the pipeline carries 22.5 million operations a second against the 17.85 million that minimum frames on four ports need.
+
+The unit is ``rqm_queue_manager`` in ``rtl/qm``. It contains the pointer pipeline, the timing wheel with its expiry walk and cascade, the free-list engine, the cell-chain walker, the scrubber and the four egress schedulers.
+
+Tables
+------
+
+Every 16K-entry table is built from DP16KD blocks in 16384 x 1 mode, one block per codeword bit, so an upset cluster inside one block hits at most one bit of a codeword. The upset source number is the one reported on the upset-log output.
+
+============== ============== ================================================== ======== ====== ======
+Table          Index          Content                                            Code     EBRs   Source
+============== ============== ================================================== ======== ====== ======
+cell link      cell           next cell of the chain or the free list (14)       14 + 6   20     0
+packet links   head cell      previous and next packet of the VOQ (14 + 14)      28 + 7   35     1
+packet info    head cell      VOQ (6), deadline tick (16), level (1), cells (5)  28 + 7   35     2
+timer links    head cell      previous and next packet of the slot (14 + 14)     28 + 7   35     3
+VOQ table      VOQ            head, tail (14 + 14), packet count (15)            43 + 7   LUTs   4
+slot table     slot           valid, head, tail, tail's previous (1 + 3 x 14)    43 + 7   3      5
+============== ============== ================================================== ======== ====== ======
+
+The slot table has 640 entries, the 512 level-0 slots first and then the 128 level-1 slots, in three 1024 x 18 blocks side by side. The VOQ table has 64 entries in distributed RAM, of which 48 can be used. In all, 128 EBRs are used.
+
+A field that the lists never read is left as it is: the previous link of a list head, the next link of a list tail, and the tail's previous link of a slot with one entry. The slot table keeps the previous link of its tail so that an append writes the old tail's timer links without reading them first.
+
+Cell chains and the free list
+-----------------------------
+
+The free list is linked through the cell link table, with its head cell and free-cell count in registers. The used-cell count is 16,384 minus the free-cell count, so prefetched cells count as used.
+
+- A pop for input port p takes the free head c, sets the free head to ``link[c]`` and, if port p has a last cell l, writes ``link[l] = c``. Cell c becomes port p's last cell. Each port's prefetch stream therefore delivers one chain in link order, and an enqueue request needs no link write.
+- A splice of a returned chain (head h, tail t, n cells) writes ``link[t]`` = free head and sets the free head to h. If t is the last cell of any port, that port's last cell is cleared, so its next pop writes no link.
+
+The last rule comes from the message model. Without it, a frame that is discarded, or sent and freed, before the port's next pop gets its tail link overwritten by that pop while the tail is already on the free list, and the free list loses its remainder.
+
+The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve discard requests, free requests and expired chains in rotation.
+
+The chain walker takes one job at a time from a two-entry queue. A dequeue job sends the packet's cells to the output's cell-list stream, following ``count - 1`` links from the head, with the first mark on the head and the last mark on the tail. An expiry job follows the same links to find the tail and then hands the chain to the splice queue. The walker reads one link every two cycles.
+
+Operations
+----------
+
+The pointer pipeline runs the operations below. A slot carries one of them or none.
+
+=================== =========================== ====================================== ==========================================
+Operation           Started by                  Reads                                  Writes
+=================== =========================== ====================================== ==========================================
+enqueue             enqueue request, discard 0  VOQ, packet links of the VOQ tail,     VOQ, packet links of old tail and packet,
+                                                slot                                   packet info, timer links of old slot tail
+                                                                                       and packet, slot
+dequeue             egress scheduler            VOQ, packet's links, info and timer    VOQ, timer links of the slot neighbours,
+                                                links, slot, timer links of the slot   slot, walker job
+                                                neighbours
+expiry              expiry walk cursor          packet's links, info and timer links,  if due: as dequeue, plus packet links of
+                                                VOQ, packet links of the VOQ           the VOQ neighbours and a walker job
+                                                neighbours, slot, timer links of the
+                                                slot neighbours
+cascade             cascade cursor              packet info and timer links, level-1   packet info (level 0), level-1 slot, timer
+                                                slot, level-0 target slot              links of old level-0 tail and packet,
+                                                                                       level-0 slot
+walk load           expiry walk                 level-0 slot                           walk cursor
+cascade load        cascade                     level-1 slot                           cascade cursor
+=================== =========================== ====================================== ==========================================
+
+Discard requests, free requests, pops and splices touch only the cell link table and the free-list registers, so they use the free-list engine and never a pipeline slot.
+
+Pipeline
+--------
+
+An operation takes seven cycles, t0 to t6, and a new one starts at every t4, so two operations overlap. RAM reads return their data in the next cycle, where each control copy decodes them. Every write takes the voted address and data from registers loaded in the cycle before.
+
+===== ===================================================================================================
+Cycle Action
+===== ===================================================================================================
+t0    enqueue and dequeue read the VOQ table. An enqueue raises or cuts its deadline
+t1    the VOQ entry is forwarded (F1). A dequeue takes the VOQ head as its packet, an expiry or cascade takes
+      its cursor. The packet's packet links, packet info and timer links are read on port A. An enqueue
+      chooses its level
+t2    the entries are forwarded (F2) and decoded. A dequeue, expiry or cascade whose packet turns out to be
+      missing (empty VOQ, ended cursor) becomes a bubble
+t3    second reads on both ports: VOQ table (expiry), packet links of the VOQ neighbours or VOQ tail,
+      timer links of the slot neighbours, slot table. An expiry decides whether its packet is due, and a
+      cascade raises a passed deadline to the current tick
+t4    the second reads are decoded. The new VOQ entry is computed, a cursor moves to the packet's timer
+      next link, and a load fills its cursor
+t5    the VOQ entry is written. A cursor whose packet was its slot's tail ends. The RAM writes are computed
+      and registered
+t6    packet links, packet info, timer links and slot table are written, on both ports
+===== ===================================================================================================
+
+Within a slot the RAM ports are used as follows, so no port is asked twice in one cycle.
+
+======= ============================================== ============================================
+Phase   Pointer tables                                 Cell link table
+======= ============================================== ============================================
+0       scrub read or write-back on port B             walker read on port A, scrub read or
+                                                       write-back on port B
+1       stage-one read on port A, VOQ write            pop read on port B
+2       writes of the operation ahead, both ports      walker read on port A
+3       second reads, both ports, VOQ scrub write      splice write on port A, pop link write on
+                                                       port B
+======= ============================================== ============================================
+
+Forwarding and stalls
+~~~~~~~~~~~~~~~~~~~~~
+
+These are the only hazard paths. The pipeline model checks that they are sufficient.
+
+- F1: an operation writes its VOQ entry at t5, which is t1 of the next operation. That operation read the VOQ table at its t0, so at t1 it takes the registered write instead when the VOQ numbers match.
+- F2: an operation writes its entries at t6, which is t2 of the next operation. That operation read its packet's entries at t1, so at t2 it takes the registered write data for each table whose write address equals its packet (two addresses for packet links and timer links, one for packet info).
+- A cursor's packet is updated at t4 and used as an address at t1 of the next operation, one cycle later. Its end is decided at t5 and checked at t2 of the next operation, also one cycle later. Neither needs forwarding.
+- The second reads at t3 follow the writes of the operation ahead at its t6, and the expiry VOQ read at t3 follows the VOQ write of the operation ahead at its t5.
+
+There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
+
+Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next.
+
+Timing wheel
+------------
+
+The wheel follows ``tick_count``, time T bits 21 to 6, and needs no separate tick pulse. Ticks and stored deadlines are 16 bits wide and compared modulo 2^16.
+
+At enqueue the lead a = d - tick of deadline tick d is worked out as a signed 16-bit value.
+
+- A lead below zero is raised to zero, so the packet is filed in the slot of the current tick.
+- A lead above 32,511 is cut to 32,511. With 128 level-1 slots of 256 ticks, 32,511 is the largest lead that cannot reach the level-1 slot that is being cascaded.
+- A packet with a lead below 512 goes into level-0 slot d mod 512. Otherwise it goes into level-1 slot (d / 256) mod 128.
+- The stored deadline tick is the raised or cut value, and it also gives the slot when the packet leaves.
+
+The cascade keeps a level-1 boundary C, a multiple of 256. Level-1 slot (C / 256) mod 128 may be cascaded once tick - (C - 256) is not negative. A cascade load reads the slot head into the cascade cursor, and each cascade operation moves the cursor packet, which is always the slot head, to the tail of level-0 slot d mod 512. A deadline that has already passed is raised to the current tick first. When the cursor leaves the slot tail, C grows by 256.
+
+The expiry walk keeps a walk tick W. Level-0 slot W mod 512 is walked once tick - W is at least one. A walk load puts the slot head in the walk cursor, and each expiry operation visits the cursor packet and moves the cursor to its timer next link. A packet is due when tick - d is at least one. A packet that is not due stays in its slot. When the cursor leaves the slot tail, W grows by one. The walk therefore never skips a slot and never expires a packet early. After reset W is the current tick and C is the next multiple of 256 above it.
+
+A packet appended to a slot after the walk has passed its tail is left for the next revolution. It cannot be due before then, because its deadline is at least the tick at which it was filed.
+
+Egress schedulers
+-----------------
+
+Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that found its VOQ empty. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t5, so a flag can be one operation old and a dequeue can find its VOQ empty.
+
+Scrubbing and upsets
+--------------------
+
+Each control copy decodes every RAM read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber.
+
+The scrubber reads one address of each pointer table in phase 0 of one slot and writes the corrected word back in phase 0 of the next slot if the read found a single-bit error. The write-back is dropped when the pipeline or the free-list engine has written the same address in between, since the new word is newer than the corrected one. The VOQ entry is read at phase 0 and written back at phase 3 of the same slot. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
+
+A corrected or uncorrectable scrub read raises ``upset_corrected`` or ``upset_uncorrectable`` for one cycle, with the table's source number and the address on ``upset_source`` and ``upset_address``. When several tables report in one cycle, the lowest source number is shown and the pulse still counts one event. A request whose check bits show an error is reported the same way, with source 20 + p for an enqueue or discard request of input p and 24 + p for a free request of output p, and address zero. Reads by the pipeline, the free-list engine and the walker correct silently, so an upset that a pipeline write overwrites before the scrubber reaches it is not counted.
+
+Triplication
+~~~~~~~~~~~~
+
+The control state sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy, and each register is marked keep. Each copy computes its next state from the voted state and its own decode of the RAM read data. The voted state drives the RAM address, data and write enable with no register in between, and feeds back into the three copies, so an upset copy is repaired on the next cycle. A disagreement among the copies raises ``voter_mismatch`` for one cycle.
+
+Collisions
+----------
+
+=================================================== ===========================================================================
+Requests                                            Outcome
+=================================================== ===========================================================================
+dequeue and expiry of the same packet               the one issued first wins. A later dequeue takes the next packet or finds
+                                                    the VOQ empty and returns the credit. A later expiry never sees the packet,
+                                                    because the dequeue moved the walk cursor off it at t4
+dequeue of the packet under a cursor                the cursor moves to the packet's timer next link, or the slot ends
+enqueue then dequeue of one VOQ, back to back       the dequeue sees the enqueue through F1 and can take that packet
+two operations on neighbouring packets              the later one sees the earlier one's links through F2
+scrub write-back and a write to the same address    the write wins and the write-back is dropped
+pop and splice in one slot                          the pop takes the old free head, then the splice is linked in front
+splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link
+tick during an operation                            an enqueue files by the tick at its t0 and t1, an expiry and a cascade
+                                                    compare at their t3
+request sources in one slot                         rotation over enqueue, dequeue, cascade and expiry walk
+=================================================== ===========================================================================
+
+Reset
+-----
+
+After reset the unit writes the cell link table with the chain 0, 1, ..., 16,383, clears the slot and VOQ table entries, and sets the free head to 0 and the free-cell count to 16,384. This takes 8,192 cycles, during which no request is accepted and no prefetch entry is sent. The other tables are written before they are read, so they are not cleared.
+
+Ports
+-----
+
+All ports are in qm_clk. A stream is a valid and ready pair, and an entry moves in the cycle in which both are high. Port p occupies the p-th slice of each vector. Entries carry their check bits above their data, as in ``rqm_defs.vh``.
+
+======================== ===== ====== ================================================================
+Port                     Dir   Width  Meaning
+======================== ===== ====== ================================================================
+clk                      in    1      qm_clk
+reset                    in    1      synchronous, active high
+enable                   in    1      the schedulers issue dequeues only while high
+enqueue_valid            in    4      enqueue or discard request of input p
+enqueue_ready            out   4
+enqueue_data             in    4 x 64 {check[6:0], data[56:0]} with the ENQ fields
+free_valid               in    4      free request of output p
+free_ready               out   4
+free_request             in    4 x 40 {check[6:0], cells, tail, head}
+prefetch_valid           out   4      one free cell for input p
+prefetch_ready           in    4
+prefetch_data            out   4 x 20 {check[5:0], cell[13:0]}
+list_valid               out   4      one cell of a dequeued packet for output p
+list_ready               in    4
+list_entry               out   4 x 22 {check[5:0], last, first, cell[13:0]}
+list_room                in    4      the cell-list FIFO of output p has room for 24 entries
+egress_frame_done        in    4      one pulse per frame finished by output p
+tick_count               in    16     current tick, T bits 21 to 6
+used_cells               out   15     cells off the free list
+free_cells               out   15     cells on the free list
+expired                  out   1      one pulse per expired packet
+upset_corrected          out   1      pulse, a single-bit error was corrected
+upset_uncorrectable      out   1      pulse, an uncorrectable word was found
+upset_source             out   6      source number of the reported event
+upset_address            out   14     address of the reported event
+voter_mismatch           out   1      pulse, the three control copies disagreed
+voq_count_address        in    6      VOQ whose packet count is read
+voq_count                out   15     packet count of that VOQ, one cycle after the address
+======================== ===== ====== ================================================================
+
+Protocol models
+---------------
+
+Two Murphi models in ``model`` were checked with rumur before the RTL was written. ``make -C model`` runs both, and ``make -C model mutants`` runs copies with one rule switched off, each of which must fail.
+
+- ``qm_protocol.m`` runs the message protocol one table operation at a time: pops with chain linking, the cell writers, enqueue and discard requests, dequeue with credits and cell lists, the egress reader and its free requests, splices, the expiry walk, the cascade, ticks, and the scrubber on the cell link table. It checks at every state that each cell is free, prefetched, in a writer or a request, queued in exactly one packet, listed or at the egress, that the VOQ lists follow a reference queue, and that every queued packet is in exactly one slot list. The egress reader checks the marks, chain order and cell contents of every frame. A liveness property requires that the buffer can always drain.
+- ``qm_pipeline.m`` runs the pointer pipeline cycle by cycle within each slot, with the packet links, packet info, timer links, VOQ and slot tables, the two cursors and only the F1 and F2 forwarding paths. Every state with an empty pipeline must agree with the reference queues and hold well-formed VOQ and slot lists, including the tail's previous link.
+
+Both models are cut down from the sizes first planned, because four cells ran past five minutes.
+
+- The message model has 3 cells, 2 ports with one VOQ each, frames of 1 or 2 cells, one prefetch entry per port, one credit per output, 2 level-0 slots and 3 level-1 slots of one tick. The egress reader handles a frame in one step.
+- The pipeline model has 3 single-cell packets, so it leaves out the cell link table, the free-list engine, the walker and the scrubber, which the message model covers at operation level. It has no liveness property. Instead a tick waits for the walk, and a packet left three ticks past its deadline makes the model fail. Ticks fall between slots, and the pipeline model decides an expiry and a cursor end one cycle earlier than the RTL (t2 and t4 against t3 and t5), which keeps the same order against the next operation.
+- Neither model has upsets, resets or more than one VOQ per output.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each rule below was found necessary by a counterexample. The mutant runs switch each one off and must find the trace again.
+
+- Port chain after a free (``LAST_INVALIDATE``). Port 0 pops cells a and b, and the writer discards the frame {a, b}. The splice links b to the old free head and makes a the free head. The next pop for port 0 takes a and writes ``link[b] = a`` although b is on the free list, so the free list loses its remainder. We decided that a splice clears every port's last cell that equals the chain tail.
+- Stale scrub write-back (``SCRUB_DROP``). The scrubber reads the link of free cell a, port 0 pops a and later the next cell, which writes ``link[a]``, and the write-back restores the old link, so the frame is no longer linked. The write-back is dropped when the address was written since the read.
+- Walk cursor on a dequeued packet (``CURSOR_FIXUP``). The walk loads a slot whose head is packet P, and P is dequeued before the walk visits it. The walk then reads the freed cell's packet info. A dequeue moves any cursor that points at its packet, at t4.
+- VOQ entry written after it is read (``FORWARD_VOQ``). Two enqueues to one VOQ in consecutive slots: the second reads the VOQ table at its t0 before the first writes it at t5, and the count comes out one short. F1 was added.
+- Packet links written after they are read (``FORWARD_ENTRY``). An enqueue of P and a dequeue of the same VOQ in the next slot: the dequeue reads P's entries at t1 before the enqueue writes them at t6 and finds no packet info. F2 was added.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+============================= ================================================================================================= ========================================================================================
+Case                          Stimulus                                                                                          Expected outcome
+============================= ================================================================================================= ========================================================================================
+discard_last_cell             input 0 takes two cells, discards the frame, then takes two more cells and sends a frame          free-cell count returns to 16,384 less the prefetched cells, and the frame leaves intact
+free_last_cell                a single-cell frame of input 0 is sent and freed before the next pop for input 0                  the next frame of input 0 is intact and no cell is lost
+scrub_after_pop               upset a free cell's link, then pop it and the next cell while the scrubber covers that address    the frame is linked correctly and one corrected error is counted
+dequeue_under_walk            a packet heads a level-0 slot that comes due, and its output dequeues it while the walk is loaded the packet is sent once and not expired, and the rest of the slot is still walked
+enqueue_dequeue_back_to_back  enqueue to an empty VOQ and dequeue it in the next slot                                           the packet is sent and the VOQ count returns to zero
+enqueue_enqueue_same_voq      two enqueues to one VOQ in consecutive slots                                                      the VOQ count is two and both are sent in order
+expire_middle_of_voq          three packets in one VOQ, the middle one expires                                                  the other two are sent in order and the middle one's cells are freed
+expire_only_packet            a VOQ with one paused packet that expires                                                         the VOQ is empty and the free-cell count is restored
+dequeue_head_and_tail_of_slot dequeue packets that head and end their slot lists                                                slot lists stay well formed and later expiries still happen
+deadline_511_and_512_ticks    file deadlines 511 and 512 ticks ahead, and one during a cascade                                  none expires before its deadline tick has passed
+full_slot_with_stalled_egress fill one slot with minimum frames while one output is stalled                                     every expired packet is freed and the rest are sent
+============================= ================================================================================================= ========================================================================================
