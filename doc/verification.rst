@@ -160,7 +160,26 @@ S5       ``s5_long_pause``
 S6       ``s6_ecr``
 ======== ============================================================== ==========================================
 
-The cases that the queue-manager models find go into ``tests/cases`` as they are listed in ``doc/queue_manager.rst``.
+The testbench cases that ``doc/queue_manager.rst`` lists are covered as follows.
+
+============================== ============================== =================================================
+Queue-manager case             Test                           Note
+============================== ============================== =================================================
+discard_last_cell              ``qm_chains``                  two-cell frames with a bad FCS and a parse error,
+                                                              each followed by a good two-cell frame
+free_last_cell                 ``qm_chains``                  one-cell frames 15 us apart on one port
+scrub_after_pop                not at top level               needs an upset in a free cell's link, which only
+                                                              the fault-injection campaign can plant
+dequeue_under_walk             ``qm_walk``                    30 packets come due as their output is enabled
+enqueue_dequeue_back_to_back   ``qm_chains``, every case      one-frame VOQs on idle outputs
+enqueue_enqueue_same_voq       ``qm_chains``                  40 minimum frames at line rate into one VOQ
+expire_middle_of_voq           ``r1_unlink``
+expire_only_packet             ``r1_unlink``
+dequeue_head_and_tail_of_slot  ``r1_unlink``
+deadline_511_and_512_ticks     ``r2_wheel``
+full_slot_with_stalled_egress  ``qm_full_slot``               100 us of line rate from four inputs into one
+                                                              stalled output, and 1.2 ms in ``full_rate``
+============================== ============================== =================================================
 
 Targets
 -------
@@ -169,7 +188,7 @@ Targets
 Target                     Run
 ========================== ==================================================================================
 ``make -C tb selftest``    checker self-test
-``make -C tb short``       self-test and the fourteen short cases in Verilator, ends with ``N passed, N failed``
+``make -C tb short``       self-test and the seventeen short cases in Verilator, ends with ``N passed, N failed``
 ``make -C tb full``        ``full_rate`` and ``r6_throttle``
 ``make -C tb fourstate``   ``fourstate`` in Icarus
 ``make -C tb netlist``     ``fourstate`` in Icarus on the synthesized netlist, written out by yosys

@@ -18,7 +18,8 @@ TB_DEPENDS := $(TB) models/ecp5_cells.sv models/trellis_io_2state.v
 MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
-	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr registers
+	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr registers \
+	qm_chains qm_walk qm_full_slot
 FULL_CASES := full_rate r6_throttle
 
 # RTL modules are found by file name, so a unit that has not landed only
