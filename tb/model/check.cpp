@@ -987,6 +987,49 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         }
     }
 
+    // RATES
+    // Pointer operations: an enqueue per queued frame, a dequeue per frame
+    // sent or discarded by a framer, an expiry per wheel unlink, and a cascade
+    // per frame filed 512 ticks or more ahead.
+    {
+        double first_in = 1e18, last_in = 0.0, first_out = 1e18, last_out = 0.0;
+        int frames_in = 0, cascades = 0;
+        for (auto &entry : logs.sent) {
+            if (entry.second.state != 1)
+                continue;
+            frames_in++;
+            first_in = std::min(first_in, entry.second.start_ns);
+            last_in = std::max(last_in, entry.second.end_ns);
+            auto it = by_id.find(entry.first);
+            if (it != by_id.end() && it->second->kind == kGood) {
+                bool clamped;
+                if (clamp_life(s, *it->second, clamped) >= 512u * 64u)
+                    cascades++;
+            }
+        }
+        for (auto &out : logs.out) {
+            first_out = std::min(first_out, out.start_ns);
+            last_out = std::max(last_out, out.end_ns);
+        }
+        if (frames_in > 1 && logs.out.size() > 1) {
+            char rates[240];
+            std::snprintf(rates, sizeof rates, "rates: %d frames in over %.1f us (%.3f M/s), %zu out over %.1f us (%.3f M/s)",
+                          frames_in, (last_in - first_in) / 1000.0, frames_in * 1000.0 / (last_in - first_in),
+                          logs.out.size(), (last_out - first_out) / 1000.0, logs.out.size() * 1000.0 / (last_out - first_out));
+            result.notes.push_back(rates);
+            auto found = [&](int address) { return final_value.count(address) ? static_cast<int64_t>(final_value[address]) : -1; };
+            int64_t queued = 0;
+            for (int port = 0; port < 4; port++)
+                queued += std::max<int64_t>(0, found(kPortBase + 16 * port + kQueued));
+            int64_t operations = queued + static_cast<int64_t>(logs.out.size()) + std::max<int64_t>(0, found(kFramerExpired)) +
+                                 std::max<int64_t>(0, found(kWheelExpired)) + cascades;
+            double span = std::max(last_in, last_out) - first_in;
+            std::snprintf(rates, sizeof rates, "queue manager: about %lld pointer operations, %.2f M/s over the run, %.0f %% of the 22.5 M/s schedule",
+                          static_cast<long long>(operations), operations * 1000.0 / span, operations * 1000.0 / span / 22.5 * 100.0);
+            result.notes.push_back(rates);
+        }
+    }
+
     char text[200];
     std::snprintf(text, sizeof text, "%zu frames out, %d must deliver, %d must expire, %d with an open sync verdict",
                   seen.size(), must_deliver_count, must_expire_count, sync_unchecked);
