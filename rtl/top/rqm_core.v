@@ -53,13 +53,167 @@ module rqm_core (
     output wire         miso_drive
 );
 
+    genvar port;
+
+    // CONFIGURATION, qm_clk
+    wire [7:0]   control_qm;
+    wire [14:0]  throttle_on_qm;
+    wire [14:0]  throttle_off_qm;
+    wire [47:0]  route_table_qm;
+    wire [31:0]  class0_life_min_qm;
+    wire [31:0]  class0_life_max_qm;
+    wire [31:0]  class1_life_min_qm;
+    wire [31:0]  class1_life_max_qm;
+
+    // CONFIGURATION, sys_clk
+    localparam CONFIG_BITS = 8 + 48 + 4 * 32;
+
+    wire [CONFIG_BITS-1:0] config_sys;
+
+    rqm_config_sync #(.WIDTH(CONFIG_BITS)) config_crossing (
+        .source_clk   (qm_clk),
+        .source_reset (qm_reset),
+        .source_value ({control_qm, route_table_qm, class0_life_min_qm, class0_life_max_qm,
+                        class1_life_min_qm, class1_life_max_qm}),
+        .dest_clk     (sys_clk),
+        .dest_reset   (sys_reset),
+        .dest_value   (config_sys)
+    );
+
+    wire [7:0]  control_sys         = config_sys[183:176];
+    wire [47:0] route_table_sys     = config_sys[175:128];
+    wire [31:0] class0_life_min_sys = config_sys[127:96];
+    wire [31:0] class0_life_max_sys = config_sys[95:64];
+    wire [31:0] class1_life_min_sys = config_sys[63:32];
+    wire [31:0] class1_life_max_sys = config_sys[31:0];
+
+    // TIME BASE
+    wire [31:0] time_qm;
+    wire        tick_qm;
+    wire [15:0] tick_value_qm;
+    wire        holdover_qm;
+    wire        bunch_clock_present_qm;
+    wire        time_base_mismatch_qm;
+    wire        time_base_mismatch_bx;
+
+    rqm_time_base time_base (
+        .bx_clk              (bx_clk),
+        .bx_reset            (bx_reset),
+        .qm_clk              (qm_clk),
+        .qm_reset            (qm_reset),
+        .time_value          (time_qm),
+        .tick                (tick_qm),
+        .tick_value          (tick_value_qm),
+        .holdover            (holdover_qm),
+        .bunch_clock_present (bunch_clock_present_qm),
+        .voter_mismatch      (time_base_mismatch_qm),
+        .voter_mismatch_bx   (time_base_mismatch_bx)
+    );
+
+    // T steps by one at most per qm_clk cycle, so its gray code crosses cleanly.
+    wire [31:0] time_sys;
+    wire        holdover_sys;
+
+    rqm_gray_sync #(.WIDTH(32), .TRIPLE(1)) time_crossing (
+        .source_clk   (qm_clk),
+        .source_reset (qm_reset),
+        .source_value (time_qm),
+        .dest_clk     (sys_clk),
+        .dest_reset   (sys_reset),
+        .dest_value   (time_sys)
+    );
+
+    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) holdover_crossing (
+        .source_clk   (qm_clk),
+        .source_reset (qm_reset),
+        .source_value (holdover_qm),
+        .dest_clk     (sys_clk),
+        .dest_reset   (sys_reset),
+        .dest_value   (holdover_sys)
+    );
+
+    // TIMING RECEIVER
+    wire        accept_valid;
+    wire [23:0] accept_event;
+    wire [11:0] accept_bunch;
+    wire        bunch_counter_reset;
+    wire        event_counter_reset;
+    wire        command_error;
+    wire [11:0] bunch_count_bx;
+    wire [23:0] event_count_bx;
+    wire        receiver_mismatch_bx;
+    wire [11:0] bunch_count_qm;
+    wire [23:0] event_count_qm;
+    wire [31:0] command_errors_qm;
+
+    rqm_timing_receiver timing_receiver (
+        .bx_clk              (bx_clk),
+        .bx_reset            (bx_reset),
+        .command_accept      (bx_accept),
+        .command_broadcast   (bx_broadcast),
+        .accept_valid        (accept_valid),
+        .accept_event        (accept_event),
+        .accept_bunch        (accept_bunch),
+        .bunch_counter_reset (bunch_counter_reset),
+        .event_counter_reset (event_counter_reset),
+        .command_error       (command_error),
+        .bunch_count         (bunch_count_bx),
+        .event_count         (event_count_bx),
+        .voter_mismatch      (receiver_mismatch_bx),
+        .qm_clk              (qm_clk),
+        .qm_reset            (qm_reset),
+        .bunch_count_qm      (bunch_count_qm),
+        .event_count_qm      (event_count_qm),
+        .command_errors_qm   (command_errors_qm)
+    );
+
+    // TRIGGER HISTORY
+    wire [3:0]  check_valid;
+    wire [95:0] check_event;
+    wire [47:0] check_bunch;
+    wire [3:0]  result_valid;
+    wire [3:0]  result_mismatch;
+    wire [3:0]  result_not_done;
+    wire        sync_valid_sys;
+    wire        history_mismatch_bx;
+    wire        history_mismatch_sys;
+    wire        history_mismatch_qm;
+    wire        history_upset_valid;
+    wire [30:0] history_upset_entry;
+
+    rqm_trigger_history #(.PARSERS(4)) trigger_history (
+        .bx_clk              (bx_clk),
+        .bx_reset            (bx_reset),
+        .write_valid         (accept_valid),
+        .write_event         (accept_event),
+        .write_bunch         (accept_bunch),
+        .bunch_counter_reset (bunch_counter_reset),
+        .event_counter_reset (event_counter_reset),
+        .voter_mismatch_bx   (history_mismatch_bx),
+        .sys_clk             (sys_clk),
+        .sys_reset           (sys_reset),
+        .holdover            (holdover_sys),
+        .check_valid         (check_valid),
+        .check_event         (check_event),
+        .check_bunch         (check_bunch),
+        .result_valid        (result_valid),
+        .result_mismatch     (result_mismatch),
+        .result_not_done     (result_not_done),
+        .sync_valid          (sync_valid_sys),
+        .voter_mismatch_sys  (history_mismatch_sys),
+        .qm_clk              (qm_clk),
+        .qm_reset            (qm_reset),
+        .upset_valid         (history_upset_valid),
+        .upset_entry         (history_upset_entry),
+        .voter_mismatch_qm   (history_mismatch_qm)
+    );
+
     // SRAM REQUESTERS
-    // Requesters 0 to 3 are the cell writers, 4 to 7 the egress readers. They
-    // stay idle until the ingress and egress units land.
-    wire [7:0]   sram_request = 8'd0;
-    wire [7:0]   sram_request_write = 8'd0;
-    wire [151:0] sram_request_address = 152'd0;
-    wire [767:0] sram_request_data = 768'd0;
+    // Requesters 0 to 3 are the cell writers, 4 to 7 the egress readers.
+    wire [7:0]   sram_request;
+    wire [7:0]   sram_request_write;
+    wire [151:0] sram_request_address;
+    wire [767:0] sram_request_data;
     wire [7:0]   sram_grant;
     wire [7:0]   sram_read_valid;
     wire [95:0]  sram_read_data;
@@ -102,33 +256,712 @@ module rqm_core (
     assign sram_select = ~sram_select_n;
     assign sram_write  = ~sram_write_n;
 
-    // RECEIVE AND TRANSMIT
-    // Idle until the MACs land: TX_EN low, link reported up.
-    assign rx_link_up  = 4'b1111;
-    assign txd_rise    = 16'h0000;
-    assign txd_fall    = 16'h0000;
-    assign tx_ctl_rise = 4'b0000;
-    assign tx_ctl_fall = 4'b0000;
+    // QUEUE MANAGER SIDE, qm_clk
+    // Idle until the queue manager lands: no prefetched cells, no cell lists,
+    // requests left waiting in their FIFOs.
+    wire [3:0]  enqueue_valid_qm;
+    wire [3:0]  enqueue_ready_qm = 4'b0000;
+    wire [255:0] enqueue_data_qm;
+    wire [3:0]  free_valid_qm;
+    wire [3:0]  free_ready_qm = 4'b0000;
+    wire [159:0] free_data_qm;
+    wire [3:0]  prefetch_valid_qm = 4'b0000;
+    wire [3:0]  prefetch_ready_qm;
+    wire [79:0] prefetch_data_qm = 80'd0;
+    wire [3:0]  list_valid_qm = 4'b0000;
+    wire [3:0]  list_ready_qm;
+    wire [87:0] list_data_qm = 88'd0;
+    wire [3:0]  list_room_qm;
+    wire [3:0]  frame_done_qm;
+
+    // PORTS
+    wire [3:0] parser_mismatch;
+    wire [3:0] writer_mismatch;
+    wire [3:0] egress_mismatch;
+    wire [3:0] mac_corrected_rx;
+    wire [3:0] mac_corrected_sys;
+    wire [3:0] mac_uncorrectable_sys;
+    wire [3:0] prefetch_corrected;
+    wire [3:0] prefetch_uncorrectable;
+    wire [3:0] list_corrected;
+    wire [3:0] list_uncorrectable;
+    wire [3:0] parse_error;
+    wire [3:0] unrouted;
+    wire [3:0] pause_received;
+    wire [3:0] sync_mismatch;
+    wire [3:0] sync_not_done;
+    wire [3:0] holdover_flagged;
+    wire [3:0] no_cell;
+    wire [3:0] frame_queued;
+    wire [3:0] frame_sent;
+    wire [3:0] frame_expired;
+    wire [3:0] frame_uncorrectable;
+    wire [895:0] mac_counts;                // seven per port, qm_clk
+    wire [3:0] done_mismatch_sys;
+    wire [3:0] done_mismatch_qm;
+    wire [511:0] lane_counts;              // four per port, qm_clk
+    wire [127:0] rx_corrected_counts;      // qm_clk
+    wire [3:0]   rx_count_reset;
+    wire         bx_count_reset;
+
+    // Status outputs of the crossing FIFOs that no unit reads are left open.
+    /* verilator lint_off PINCONNECTEMPTY */
+    /* verilator lint_off UNUSEDSIGNAL */
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : lane
+
+            // A stopped receive clock cannot finish the FIFO's reset handshake,
+            // so the parser and cell writer drop the frame in flight on the
+            // monitor's verdict instead.
+            wire port_abort = ~rx_present[port];
+
+            // MAC
+            wire        rx_valid;
+            wire        rx_ready;
+            wire [95:0] rx_data;
+            wire        rx_start;
+            wire        rx_end;
+            wire [3:0]  rx_bytes;
+            wire        rx_error;
+            wire        tx_valid;
+            wire        tx_ready;
+            wire [95:0] tx_data;
+            wire        tx_start;
+            wire        tx_end;
+            wire [3:0]  tx_bytes;
+            wire        tx_error;
+            wire        tx_start_ready;
+            wire        tx_paused;
+            wire        pause_valid;
+            wire [15:0] pause_quanta;
+
+            // The MAC is idle until it lands: no frames, link reported up.
+            assign rx_link_up[port]            = 1'b1;
+            assign mac_corrected_rx[port]      = 1'b0;
+            assign rx_valid                    = 1'b0;
+            assign rx_data                     = 96'd0;
+            assign rx_start                    = 1'b0;
+            assign rx_end                      = 1'b0;
+            assign rx_bytes                    = 4'd0;
+            assign rx_error                    = 1'b0;
+            assign tx_ready                    = 1'b0;
+            assign tx_start_ready              = 1'b0;
+            assign tx_paused                   = 1'b0;
+            assign txd_rise[4*port +: 4]       = 4'd0;
+            assign txd_fall[4*port +: 4]       = 4'd0;
+            assign tx_ctl_rise[port]           = 1'b0;
+            assign tx_ctl_fall[port]           = 1'b0;
+            assign mac_corrected_sys[port]     = 1'b0;
+            assign mac_uncorrectable_sys[port] = 1'b0;
+            assign mac_counts[224*port +: 224] = 224'd0;
+
+            // PARSER
+            wire        frame_valid;
+            wire        frame_ready;
+            wire [95:0] frame_data;
+            wire        frame_start;
+            wire        frame_end;
+            wire        end_drop;
+            wire [5:0]  end_voq;
+            wire [31:0] end_deadline;
+            wire [31:0] end_arrival;
+            wire [6:0]  end_status;
+            wire [13:0] end_length;
+            wire        parser_check_valid;
+
+            rqm_parser #(.PORT(port)) parser (
+                .clk              (sys_clk),
+                .reset            (sys_reset),
+                .port_abort       (port_abort),
+                .rx_valid         (rx_valid),
+                .rx_ready         (rx_ready),
+                .rx_data          (rx_data),
+                .rx_start         (rx_start),
+                .rx_end           (rx_end),
+                .rx_bytes         (rx_bytes),
+                .rx_error         (rx_error),
+                .frame_valid      (frame_valid),
+                .frame_ready      (frame_ready),
+                .frame_data       (frame_data),
+                .frame_start      (frame_start),
+                .frame_end        (frame_end),
+                .end_drop         (end_drop),
+                .end_voq          (end_voq),
+                .end_deadline     (end_deadline),
+                .end_arrival      (end_arrival),
+                .end_status       (end_status),
+                .end_length       (end_length),
+                .check_valid      (parser_check_valid),
+                .check_event      (check_event[24*port +: 24]),
+                .check_bunch      (check_bunch[12*port +: 12]),
+                .result_valid     (result_valid[port]),
+                .result_mismatch  (result_mismatch[port]),
+                .result_not_done  (result_not_done[port]),
+                .pause_valid      (pause_valid),
+                .pause_quanta     (pause_quanta),
+                .time_t           (time_sys),
+                .holdover         (holdover_sys),
+                .port_enable      (control_sys[port]),
+                .route_table      (route_table_sys),
+                .class0_life_min  (class0_life_min_sys),
+                .class0_life_max  (class0_life_max_sys),
+                .class1_life_min  (class1_life_min_sys),
+                .class1_life_max  (class1_life_max_sys),
+                .parse_error      (parse_error[port]),
+                .unrouted         (unrouted[port]),
+                .pause_received   (pause_received[port]),
+                .sync_mismatch    (sync_mismatch[port]),
+                .sync_not_done    (sync_not_done[port]),
+                .holdover_flagged (holdover_flagged[port]),
+                .voter_mismatch   (parser_mismatch[port])
+            );
+
+            assign check_valid[port] = parser_check_valid;
+
+            // PREFETCH CROSSING
+            wire        prefetch_valid;
+            wire        prefetch_ready;
+            wire [19:0] prefetch_data;
+
+            rqm_async_fifo #(.WIDTH(20), .DEPTH_LOG2(5), .TRIPLE(1)) prefetch_fifo (
+                .write_clk   (qm_clk),
+                .write_reset (qm_reset),
+                .write_valid (prefetch_valid_qm[port]),
+                .write_ready (prefetch_ready_qm[port]),
+                .write_data  (prefetch_data_qm[20*port +: 20]),
+                .write_free  (),
+                .write_held  (),
+                .read_clk    (sys_clk),
+                .read_reset  (sys_reset),
+                .read_valid  (prefetch_valid),
+                .read_ready  (prefetch_ready),
+                .read_data   (prefetch_data),
+                .read_count  (),
+                .read_held   ()
+            );
+
+            // CELL WRITER
+            wire        enqueue_valid;
+            wire        enqueue_ready;
+            wire [63:0] enqueue_data;
+
+            rqm_cell_writer cell_writer (
+                .clk                    (sys_clk),
+                .reset                  (sys_reset),
+                .port_abort             (port_abort),
+                .frame_valid            (frame_valid),
+                .frame_ready            (frame_ready),
+                .frame_data             (frame_data),
+                .frame_start            (frame_start),
+                .frame_end              (frame_end),
+                .end_drop               (end_drop),
+                .end_voq                (end_voq),
+                .end_deadline           (end_deadline),
+                .end_arrival            (end_arrival),
+                .end_status             (end_status),
+                .end_length             (end_length),
+                .prefetch_valid         (prefetch_valid),
+                .prefetch_ready         (prefetch_ready),
+                .prefetch_data          (prefetch_data),
+                .sram_request           (sram_request[port]),
+                .sram_write             (sram_request_write[port]),
+                .sram_address           (sram_request_address[19*port +: 19]),
+                .sram_write_data        (sram_request_data[96*port +: 96]),
+                .sram_grant             (sram_grant[port]),
+                .enqueue_valid          (enqueue_valid),
+                .enqueue_ready          (enqueue_ready),
+                .enqueue_data           (enqueue_data),
+                .no_cell                (no_cell[port]),
+                .frame_queued           (frame_queued[port]),
+                .prefetch_corrected     (prefetch_corrected[port]),
+                .prefetch_uncorrectable (prefetch_uncorrectable[port]),
+                .voter_mismatch         (writer_mismatch[port])
+            );
+
+            // ENQUEUE CROSSING
+            rqm_async_fifo #(.WIDTH(64), .DEPTH_LOG2(4), .TRIPLE(1)) enqueue_fifo (
+                .write_clk   (sys_clk),
+                .write_reset (sys_reset),
+                .write_valid (enqueue_valid),
+                .write_ready (enqueue_ready),
+                .write_data  (enqueue_data),
+                .write_free  (),
+                .write_held  (),
+                .read_clk    (qm_clk),
+                .read_reset  (qm_reset),
+                .read_valid  (enqueue_valid_qm[port]),
+                .read_ready  (enqueue_ready_qm[port]),
+                .read_data   (enqueue_data_qm[64*port +: 64]),
+                .read_count  (),
+                .read_held   ()
+            );
+
+            // CELL-LIST CROSSING
+            // The scheduler starts a dequeue only while 24 entries fit, the
+            // longest chain.
+            wire        list_valid;
+            wire        list_ready;
+            wire [21:0] list_entry;
+            wire [6:0]  list_free;
+
+            rqm_async_fifo #(.WIDTH(22), .DEPTH_LOG2(6), .TRIPLE(1)) list_fifo (
+                .write_clk   (qm_clk),
+                .write_reset (qm_reset),
+                .write_valid (list_valid_qm[port]),
+                .write_ready (list_ready_qm[port]),
+                .write_data  (list_data_qm[22*port +: 22]),
+                .write_free  (list_free),
+                .write_held  (),
+                .read_clk    (sys_clk),
+                .read_reset  (sys_reset),
+                .read_valid  (list_valid),
+                .read_ready  (list_ready),
+                .read_data   (list_entry),
+                .read_count  (),
+                .read_held   ()
+            );
+
+            assign list_room_qm[port] = list_free >= 7'd`RQM_MAX_CELLS;
+
+            // EGRESS
+            wire        free_valid;
+            wire        free_ready;
+            wire [39:0] free_request;
+            wire        frame_done;
+
+            // The egress unit is idle until it lands.
+            assign list_ready                                = 1'b0;
+            assign list_corrected[port]                      = 1'b0;
+            assign list_uncorrectable[port]                  = 1'b0;
+            assign sram_request[4 + port]                    = 1'b0;
+            assign sram_request_write[4 + port]              = 1'b0;
+            assign sram_request_address[19*(4 + port) +: 19] = 19'd0;
+            assign sram_request_data[96*(4 + port) +: 96]    = 96'd0;
+            assign free_valid                                = 1'b0;
+            assign free_request                              = 40'd0;
+            assign frame_done                                = 1'b0;
+            assign tx_valid                                  = 1'b0;
+            assign tx_data                                   = 96'd0;
+            assign tx_start                                  = 1'b0;
+            assign tx_end                                    = 1'b0;
+            assign tx_bytes                                  = 4'd0;
+            assign tx_error                                  = 1'b0;
+            assign frame_sent[port]                          = 1'b0;
+            assign frame_expired[port]                       = 1'b0;
+            assign frame_uncorrectable[port]                 = 1'b0;
+            assign egress_mismatch[port]                     = 1'b0;
+
+            // FREE CROSSING
+            rqm_async_fifo #(.WIDTH(40), .DEPTH_LOG2(4), .TRIPLE(1)) free_fifo (
+                .write_clk   (sys_clk),
+                .write_reset (sys_reset),
+                .write_valid (free_valid),
+                .write_ready (free_ready),
+                .write_data  (free_request),
+                .write_free  (),
+                .write_held  (),
+                .read_clk    (qm_clk),
+                .read_reset  (qm_reset),
+                .read_valid  (free_valid_qm[port]),
+                .read_ready  (free_ready_qm[port]),
+                .read_data   (free_data_qm[40*port +: 40]),
+                .read_count  (),
+                .read_held   ()
+            );
+
+            // FRAMES DONE CROSSING
+            // The count can step twice between two qm_clk edges, so the queue
+            // manager side keeps its own count and gives one credit per cycle
+            // until the two agree.
+            wire [3:0] done_count;
+            wire [3:0] done_seen;
+            wire [3:0] done_returned;
+            wire       done_step = (done_seen != done_returned) & ~qm_reset;
+            wire [1:0] done_mismatch;
+
+            rqm_tmr_reg #(.WIDTH(4)) done_count_reg (
+                .clk      (sys_clk),
+                .reset    (sys_reset),
+                .enable   (frame_done),
+                .d        (done_count + 4'd1),
+                .q        (done_count),
+                .mismatch (done_mismatch[0])
+            );
+
+            rqm_gray_sync #(.WIDTH(4), .TRIPLE(1)) done_crossing (
+                .source_clk   (sys_clk),
+                .source_reset (sys_reset),
+                .source_value (done_count),
+                .dest_clk     (qm_clk),
+                .dest_reset   (qm_reset),
+                .dest_value   (done_seen)
+            );
+
+            rqm_tmr_reg #(.WIDTH(4)) done_returned_reg (
+                .clk      (qm_clk),
+                .reset    (qm_reset),
+                .enable   (done_step),
+                .d        (done_returned + 4'd1),
+                .q        (done_returned),
+                .mismatch (done_mismatch[1])
+            );
+
+            assign frame_done_qm[port] = done_step;
+            assign done_mismatch_sys[port] = done_mismatch[0];
+            assign done_mismatch_qm[port]  = done_mismatch[1];
+        end
+    endgenerate
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // COUNTER CROSSINGS, sys_clk
+    // Per-port events cross one counter each. Summed events of the four ports
+    // and the upset flags of many sources can meet in one cycle, so they wait
+    // in a triplicated pending count that releases one increment per cycle.
+    localparam SUMMED = 7;
+
+    wire [32*SUMMED-1:0] summed_events;
+    wire [32*SUMMED-1:0] summed_counts;     // qm_clk
+    wire [SUMMED-1:0]    pending_mismatch;
+
+    assign summed_events = {
+        {28'd0, frame_expired},
+        {28'd0, no_cell},
+        {28'd0, holdover_flagged},
+        {28'd0, sync_not_done},
+        {28'd0, sync_mismatch},
+        {19'd0, sram_read_uncorrectable, mac_uncorrectable_sys, prefetch_uncorrectable,
+         list_uncorrectable},
+        {|pending_mismatch, sram_read_corrected, sram_mismatch, history_mismatch_sys, done_mismatch_sys,
+         parser_mismatch, writer_mismatch, egress_mismatch, mac_corrected_sys, prefetch_corrected,
+         list_corrected}
+    };
+
+    genvar kind;
+    generate
+        for (kind = 0; kind < SUMMED; kind = kind + 1) begin : summed
+            wire [31:0] events = summed_events[32*kind +: 32];
+            wire [5:0]  pending;
+            reg  [5:0]  arrivals;
+            integer     i;
+
+            always @* begin
+                arrivals = 6'd0;
+                for (i = 0; i < 32; i = i + 1)
+                    arrivals = arrivals + {5'd0, events[i]};
+            end
+
+            wire       release_one = pending != 6'd0;
+            wire [6:0] total = {1'b0, pending} + {1'b0, arrivals} - {6'd0, release_one};
+
+            rqm_tmr_reg #(.WIDTH(6)) pending_reg (
+                .clk      (sys_clk),
+                .reset    (sys_reset),
+                .enable   (1'b1),
+                .d        (total[6] ? 6'h3F : total[5:0]),
+                .q        (pending),
+                .mismatch (pending_mismatch[kind])
+            );
+
+            rqm_event_counter #(.WIDTH(32)) counter (
+                .source_clk   (sys_clk),
+                .source_reset (sys_reset),
+                .increment    (release_one),
+                .dest_clk     (qm_clk),
+                .dest_reset   (qm_reset),
+                .count        (summed_counts[32*kind +: 32])
+            );
+        end
+
+        for (port = 0; port < 4; port = port + 1) begin : port_counter
+            wire [3:0] events = {frame_queued[port], pause_received[port], unrouted[port],
+                                 parse_error[port]};
+
+            for (kind = 0; kind < 4; kind = kind + 1) begin : sys_event
+                rqm_event_counter #(.WIDTH(32)) counter (
+                    .source_clk   (sys_clk),
+                    .source_reset (sys_reset),
+                    .increment    (events[kind]),
+                    .dest_clk     (qm_clk),
+                    .dest_reset   (qm_reset),
+                    .count        (lane_counts[128*port + 32*kind +: 32])
+                );
+            end
+
+            // The MACs' counter resets follow qm_reset, which is the reset of
+            // this counter too.
+            rqm_event_counter #(.WIDTH(32)) corrected_counter (
+                .source_clk   (rx_clk[port]),
+                .source_reset (rx_count_reset[port]),
+                .increment    (mac_corrected_rx[port]),
+                .dest_clk     (qm_clk),
+                .dest_reset   (qm_reset),
+                .count        (rx_corrected_counts[32*port +: 32])
+            );
+
+            rqm_reset_sync count_reset_sync (
+                .clk         (rx_clk[port]),
+                .async_reset (qm_reset),
+                .reset       (rx_count_reset[port])
+            );
+        end
+    endgenerate
+
+    // COUNTER CROSSINGS, bx_clk
+    wire [31:0] bx_corrected_count;
+
+    rqm_event_counter #(.WIDTH(32)) bx_corrected_counter (
+        .source_clk   (bx_clk),
+        .source_reset (bx_count_reset),
+        .increment    (|{receiver_mismatch_bx, history_mismatch_bx, time_base_mismatch_bx}),
+        .dest_clk     (qm_clk),
+        .dest_reset   (qm_reset),
+        .count        (bx_corrected_count)
+    );
+
+    rqm_reset_sync bx_count_reset_sync (.clk(bx_clk), .async_reset(qm_reset), .reset(bx_count_reset));
+
+    // UPSET LOG, sys_clk
+    // One entry a cycle crosses to the log, the SRAM first. Entries that meet
+    // another in the same cycle or find the crossing full are dropped, and
+    // only the counters above see them.
+    reg  [30:0] upset_entry_sys;
+    reg         upset_valid_sys;
+    integer     source;
+
+    always @* begin
+        upset_valid_sys = 1'b0;
+        upset_entry_sys = 31'd0;
+        for (source = 3; source >= 0; source = source - 1) begin
+            if (list_corrected[source] | list_uncorrectable[source]) begin
+                upset_valid_sys = 1'b1;
+                upset_entry_sys = {list_uncorrectable[source], 6'd28 + source[5:0], 24'd0};
+            end
+        end
+        for (source = 3; source >= 0; source = source - 1) begin
+            if (prefetch_corrected[source] | prefetch_uncorrectable[source]) begin
+                upset_valid_sys = 1'b1;
+                upset_entry_sys = {prefetch_uncorrectable[source], 6'd16 + source[5:0], 24'd0};
+            end
+        end
+        if (sram_upset_corrected | sram_upset_uncorrectable) begin
+            upset_valid_sys = 1'b1;
+            upset_entry_sys = {sram_upset_uncorrectable, 6'd32, 5'd0, sram_upset_address};
+        end
+    end
+
+    wire        upset_valid_qm;
+    wire        upset_ready_qm = 1'b1;
+    wire [30:0] upset_entry_qm;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rqm_async_fifo #(.WIDTH(31), .DEPTH_LOG2(4), .TRIPLE(1)) upset_fifo (
+        .write_clk   (sys_clk),
+        .write_reset (sys_reset),
+        .write_valid (upset_valid_sys),
+        .write_ready (),
+        .write_data  (upset_entry_sys),
+        .write_free  (),
+        .write_held  (),
+        .read_clk    (qm_clk),
+        .read_reset  (qm_reset),
+        .read_valid  (upset_valid_qm),
+        .read_ready  (upset_ready_qm),
+        .read_data   (upset_entry_qm),
+        .read_count  (),
+        .read_held   ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // QUEUE MANAGER
+    // Idle until the queue manager lands. With no free list every cell counts
+    // as used, so the throttle stays asserted.
+    wire [14:0] used_cells_qm = 15'd16384;
+    wire [14:0] free_cells_qm = 15'd0;
+    wire        buffer_ready_qm = 1'b0;
+    wire        wheel_expired_qm = 1'b0;
+    wire        queue_upset_valid = 1'b0;
+    wire [30:0] queue_upset_entry = 31'd0;
+    wire        queue_corrected = 1'b0;
+    wire        queue_uncorrectable = 1'b0;
+    wire        queue_mismatch = 1'b0;
+    wire [5:0]  voq_address;
+    wire [14:0] voq_count = 15'd0;
 
     // THROTTLE
-    // Asserted until the throttle unit drives it.
-    assign throttle_level = 1'b1;
+    wire throttle_mismatch;
+
+    rqm_throttle throttle_driver (
+        .qm_clk         (qm_clk),
+        .qm_reset       (qm_reset),
+        .used_cells     (used_cells_qm),
+        .throttle_on    (throttle_on_qm),
+        .throttle_off   (throttle_off_qm),
+        .throttle       (throttle_level),
+        .voter_mismatch (throttle_mismatch)
+    );
+
+    // STATUS CROSSINGS
+    wire       sync_valid_qm;
+    wire [3:0] link_up_qm;
+
+    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) sync_valid_crossing (
+        .source_clk   (sys_clk),
+        .source_reset (sys_reset),
+        .source_value (sync_valid_sys),
+        .dest_clk     (qm_clk),
+        .dest_reset   (qm_reset),
+        .dest_value   (sync_valid_qm)
+    );
+
+    // The link flag must not follow the receive reset that it requests, so its
+    // crossing has no source reset.
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : link
+            rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) crossing (
+                .source_clk   (rx_clk[port]),
+                .source_reset (1'b0),
+                .source_value (rx_link_up[port]),
+                .dest_clk     (qm_clk),
+                .dest_reset   (qm_reset),
+                .dest_value   (link_up_qm[port])
+            );
+        end
+    endgenerate
+
+    // COUNTERS, qm_clk
+    wire [31:0] corrected_qm;
+    wire [31:0] uncorrectable_qm;
+    wire [31:0] wheel_expired_count;
+    wire [2:0]  counter_mismatch;
+    wire        registers_mismatch;
+    wire [3:0]  corrected_events_qm = {1'b0, queue_corrected,
+                                       history_upset_valid & ~history_upset_entry[30], 1'b0} +
+                                      {1'b0, queue_mismatch, history_mismatch_qm, time_base_mismatch_qm} +
+                                      {1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm} +
+                                      {3'd0, |counter_mismatch};
+    wire [1:0]  uncorrectable_events_qm = {1'b0, queue_uncorrectable} +
+                                          {1'b0, history_upset_valid & history_upset_entry[30]};
+
+    rqm_tmr_reg #(.WIDTH(32)) corrected_reg (
+        .clk      (qm_clk),
+        .reset    (qm_reset),
+        .enable   (1'b1),
+        .d        (corrected_qm + {28'd0, corrected_events_qm}),
+        .q        (corrected_qm),
+        .mismatch (counter_mismatch[0])
+    );
+
+    rqm_tmr_reg #(.WIDTH(32)) uncorrectable_reg (
+        .clk      (qm_clk),
+        .reset    (qm_reset),
+        .enable   (1'b1),
+        .d        (uncorrectable_qm + {30'd0, uncorrectable_events_qm}),
+        .q        (uncorrectable_qm),
+        .mismatch (counter_mismatch[1])
+    );
+
+    rqm_tmr_reg #(.WIDTH(32)) wheel_expired_reg (
+        .clk      (qm_clk),
+        .reset    (qm_reset),
+        .enable   (wheel_expired_qm),
+        .d        (wheel_expired_count + 32'd1),
+        .q        (wheel_expired_count),
+        .mismatch (counter_mismatch[2])
+    );
+
+    // Totals are sums of protected counts, so they are registered once and
+    // rebuilt in every cycle.
+    reg [31:0] corrected_total;
+    reg [31:0] uncorrectable_total;
+    reg [31:0] expired_total;
+
+    always @(posedge qm_clk) begin
+        corrected_total     <= corrected_qm + summed_counts[31:0] + bx_corrected_count +
+                               rx_corrected_counts[31:0] + rx_corrected_counts[63:32] +
+                               rx_corrected_counts[95:64] + rx_corrected_counts[127:96];
+        uncorrectable_total <= uncorrectable_qm + summed_counts[63:32];
+        expired_total       <= wheel_expired_count + summed_counts[223:192];
+    end
+
+    // Port counter n of port p sits at bit 32 * (11p + n).
+    wire [1407:0] port_counters;
+
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : port_map
+            wire [223:0] receive = mac_counts[224*port +: 224];
+            wire [127:0] ingress = lane_counts[128*port +: 128];
+
+            assign port_counters[352*port +: 352] = {receive[191:160], receive[223:192], ingress,
+                                                     receive[159:0]};
+        end
+    endgenerate
 
     // REGISTER BUS
-    // Idle until the register unit lands.
-    assign mdc        = 1'b0;
-    assign mdio_out   = 1'b1;
-    assign mdio_drive = 1'b0;
-    assign miso_value = 1'b0;
-    assign miso_drive = 1'b0;
+    wire [92:0] upset_entries = {queue_upset_entry, history_upset_entry, upset_entry_qm};
+    wire [2:0]  upset_valids  = {queue_upset_valid, history_upset_valid, upset_valid_qm};
 
-    // NOT YET CONSUMED
+    rqm_registers #(.UPSET_SOURCES(3), .VOQS(32)) registers (
+        .qm_clk               (qm_clk),
+        .qm_reset             (qm_reset),
+        .spi_sclk             (spi_sclk),
+        .spi_cs_n             (spi_cs_n),
+        .spi_mosi             (spi_mosi),
+        .spi_miso             (miso_value),
+        .spi_miso_drive       (miso_drive),
+        .mdc                  (mdc),
+        .mdio_out             (mdio_out),
+        .mdio_drive           (mdio_drive),
+        .mdio_in              (mdio_in),
+        .control              (control_qm),
+        .throttle_on          (throttle_on_qm),
+        .throttle_off         (throttle_off_qm),
+        .class0_life_min      (class0_life_min_qm),
+        .class0_life_max      (class0_life_max_qm),
+        .class1_life_min      (class1_life_min_qm),
+        .class1_life_max      (class1_life_max_qm),
+        .route_table          (route_table_qm),
+        .pll_locked           (locked_qm),
+        .bunch_clock_present  (bunch_clock_present_qm),
+        .holdover             (holdover_qm),
+        .sync_valid           (sync_valid_qm),
+        .throttle             (throttle_level),
+        .buffer_ready         (buffer_ready_qm),
+        .link_up              (link_up_qm),
+        .used_cells           (used_cells_qm),
+        .free_cells           (free_cells_qm),
+        .bunch_count          (bunch_count_qm),
+        .event_count          (event_count_qm),
+        .time_value           (time_qm),
+        .expired_count        (expired_total),
+        .corrected_count      (corrected_total),
+        .uncorrectable_count  (uncorrectable_total),
+        .sync_mismatch_count  (summed_counts[95:64]),
+        .sync_not_done_count  (summed_counts[127:96]),
+        .holdover_count       (summed_counts[159:128]),
+        .no_cell_count        (summed_counts[191:160]),
+        .command_error_count  (command_errors_qm),
+        .wheel_expired_count  (wheel_expired_count),
+        .framer_expired_count (summed_counts[223:192]),
+        .port_counters        (port_counters),
+        .voq_address          (voq_address),
+        .voq_count            (voq_count),
+        .upset_valid          (upset_valids),
+        .upset_entry          (upset_entries),
+        .voter_mismatch       (registers_mismatch)
+    );
+
+    // UNUSED OUTPUTS
+    // The time base has its own loss detector, the bx_clk copies of the counters
+    // are read through their qm_clk copies, the MACs count transmitted frames,
+    // and cell writers never read. The queue manager side waits for that unit.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, qm_clk, rx_clk, bx_clk, qm_reset, rx_reset, bx_reset, rx_present, bx_present,
-                    locked_qm, rxd_rise, rxd_fall, rx_ctl_rise, rx_ctl_fall, mdio_in, bx_accept,
-                    bx_broadcast, spi_sclk, spi_cs_n, spi_mosi, sram_load_n, sram_grant,
-                    sram_read_valid, sram_read_data, sram_read_corrected, sram_read_uncorrectable,
-                    sram_upset_corrected, sram_upset_uncorrectable, sram_upset_address, sram_mismatch};
+    wire unused = &{1'b0, rx_reset, rxd_rise, rxd_fall, rx_ctl_rise, rx_ctl_fall, control_sys[7:4], sram_grant[7:4],
+                    sram_read_valid[7:4], sram_read_data, sram_read_uncorrectable, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
+                    sram_read_valid[3:0], frame_sent, frame_uncorrectable,
+                    tick_qm, tick_value_qm, enqueue_valid_qm, enqueue_data_qm, free_valid_qm,
+                    free_data_qm, prefetch_ready_qm, list_ready_qm, list_room_qm, frame_done_qm,
+                    voq_address};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
