@@ -32,10 +32,10 @@ module rqm_cell_writer (
     input             enqueue_ready,
     output     [63:0] enqueue_data,
 
-    output reg        no_cell,
-    output reg        frame_queued,
-    output reg        prefetch_corrected,
-    output reg        prefetch_uncorrectable,
+    output            no_cell,
+    output            frame_queued,
+    output            prefetch_corrected,
+    output            prefetch_uncorrectable,
     output reg        voter_mismatch
 );
 
@@ -53,11 +53,12 @@ module rqm_cell_writer (
     localparam VOQ_HIGH_BIT = 15;
 
     // INPUT BUFFER
-    wire [DEPTH_LOG2:0] buffer_count;
+    wire                buffer_empty;
+    wire                buffer_full;
     wire                info_pending;
     reg  [95:0]         info_word;
 
-    assign frame_ready = !reset && !port_abort && !info_pending && buffer_count < (1 << DEPTH_LOG2) - 1;
+    assign frame_ready = !reset && !port_abort && !info_pending && !buffer_full;
 
     wire accept = frame_valid && frame_ready;
 
@@ -75,13 +76,13 @@ module rqm_cell_writer (
 
     rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(DEPTH_LOG2)) buffer (
         .clk(clk), .clear(reset | port_abort),
-        .write(accept | info_pending),
+        .write(accept | (info_pending && !buffer_full)),
         .write_data(info_pending ? info_word : frame_data),
         .write_marks(info_pending ? 2'b10 : {1'b0, frame_start}),
         .read(entry_pop), .read_data(entry_data), .read_marks({entry_info, entry_start}),
-        .count(buffer_count), .mismatch(buffer_mismatch));
+        .empty(buffer_empty), .full(buffer_full), .mismatch(buffer_mismatch));
 
-    wire entry_valid = buffer_count != 0 && !port_abort;
+    wire entry_valid = !buffer_empty && !port_abort;
 
     // CELL STATE
     wire [2:0]  state;
@@ -94,16 +95,17 @@ module rqm_cell_writer (
     wire        chain_broken;
     wire        request;
     wire        describe;
+    wire        word_last;
+    wire        cells_full;
 
     reg  [2:0]  state_d;
-    reg  [13:0] head_d;
-    reg  [13:0] cell_d;
-    reg  [4:0]  cells_d;
-    reg  [4:0]  word_d;
+    reg         start_frame;
+    reg         next_cell;
+    reg         next_word;
+    reg         clear_cells;
     reg         request_d;
     reg         describe_d;
     reg         take_spare;
-    reg         take_head;
     reg         pop_entry;
     reg         load_write;
     reg         load_descriptor;
@@ -126,27 +128,28 @@ module rqm_cell_writer (
         .data(prefetch_data[13:0]), .check(prefetch_data[19:14]),
         .corrected(prefetch_cell), .error_corrected(prefetch_fixed), .error_uncorrectable(prefetch_bad));
 
-    assign prefetch_ready = !reset && (!spare_valid || take_spare);
+    // The spare is refilled the cycle after it is taken, which keeps the
+    // sequencer off the prefetch handshake.
+    assign prefetch_ready = !reset && !spare_valid;
 
     wire prefetch_pop = prefetch_valid && prefetch_ready;
 
     wire [13:0] spare_cell_d = (prefetch_pop && !prefetch_bad) ? prefetch_cell : spare_cell;
     wire        spare_valid_d = prefetch_pop ? !prefetch_bad : (spare_valid && !take_spare);
-    wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !take_head);
+    wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !start_frame);
 
     // FRAME SEQUENCE
     wire request_free = !request || sram_grant;
 
     always @* begin
         state_d         = state;
-        head_d          = head;
-        cell_d          = current_cell;
-        cells_d         = cells;
-        word_d          = word;
+        start_frame     = 1'b0;
+        next_cell       = 1'b0;
+        next_word       = 1'b0;
+        clear_cells     = 1'b0;
         request_d       = request && !sram_grant;
         describe_d      = describe;
         take_spare      = 1'b0;
-        take_head       = 1'b0;
         pop_entry       = 1'b0;
         load_write      = 1'b0;
         load_descriptor = 1'b0;
@@ -160,20 +163,15 @@ module rqm_cell_writer (
                     if (entry_start && !entry_info) begin
                         if (spare_valid) begin
                             if (request_free) begin
-                                take_spare = 1'b1;
-                                take_head  = 1'b1;
-                                head_d     = spare_cell;
-                                cell_d     = spare_cell;
-                                cells_d    = 5'd1;
-                                word_d     = 5'd1;
-                                load_write = 1'b1;
-                                pop_entry  = 1'b1;
-                                state_d    = WRITE;
+                                take_spare  = 1'b1;
+                                start_frame = 1'b1;
+                                load_write  = 1'b1;
+                                pop_entry   = 1'b1;
+                                state_d     = WRITE;
                             end
                         end else if (!prefetch_valid) begin
                             no_cell_d = 1'b1;
                             pop_entry = 1'b1;
-                            cells_d   = 5'd0;
                             state_d   = DROP;
                         end
                     end else begin
@@ -204,16 +202,14 @@ module rqm_cell_writer (
                         // Frame without its end: return its cells, keep the new start
                         load_request = 1'b1;
                         state_d      = WAIT;
-                    end else if (word == 5'd31) begin
-                        if (cells == `RQM_MAX_CELLS || chain_broken) begin
+                    end else if (word_last) begin
+                        if (cells_full || chain_broken) begin
                             pop_entry = 1'b1;
                             state_d   = DROP;
                         end else if (spare_valid) begin
                             if (request_free) begin
                                 take_spare = 1'b1;
-                                cell_d     = spare_cell;
-                                cells_d    = cells + 5'd1;
-                                word_d     = 5'd0;
+                                next_cell  = 1'b1;
                                 load_write = 1'b1;
                                 pop_entry  = 1'b1;
                             end
@@ -223,7 +219,7 @@ module rqm_cell_writer (
                             state_d   = DROP;
                         end
                     end else if (request_free) begin
-                        word_d     = word + 5'd1;
+                        next_word  = 1'b1;
                         load_write = 1'b1;
                         pop_entry  = 1'b1;
                     end
@@ -251,9 +247,9 @@ module rqm_cell_writer (
 
             SEND: begin
                 if (enqueue_ready) begin
-                    state_d    = IDLE;
-                    cells_d    = 5'd0;
-                    describe_d = 1'b0;
+                    state_d     = IDLE;
+                    clear_cells = 1'b1;
+                    describe_d  = 1'b0;
                 end
             end
 
@@ -263,6 +259,14 @@ module rqm_cell_writer (
         if (load_write || load_descriptor)
             request_d = 1'b1;
     end
+
+    // CHAIN UPDATE
+    wire [13:0] head_d  = start_frame ? spare_cell : head;
+    wire [13:0] cell_d  = (start_frame || next_cell) ? spare_cell : current_cell;
+    wire [4:0]  cells_d = start_frame ? 5'd1 : (next_cell ? cells + 5'd1 : (clear_cells ? 5'd0 : cells));
+    wire [4:0]  word_d  = start_frame ? 5'd1 : (next_cell ? 5'd0 : (next_word ? word + 5'd1 : word));
+    wire        word_last_d  = next_word ? word == 5'd30 : (!(start_frame || next_cell) && word_last);
+    wire        cells_full_d = next_cell ? cells == `RQM_MAX_CELLS - 1 : (!(start_frame || clear_cells) && cells_full);
 
     // SRAM PORT
     reg [95:0] write_data;
@@ -307,15 +311,17 @@ module rqm_cell_writer (
     assign enqueue_data  = enqueue_word;
 
     // EVENTS
-    wire [4:0] register_mismatch;
+    wire [5:0] register_mismatch;
 
-    always @(posedge clk) begin
-        no_cell                <= no_cell_d && !reset;
-        frame_queued           <= enqueue_valid && enqueue_ready && !enqueue_word[`ENQ_DISCARD];
-        prefetch_corrected     <= prefetch_pop && prefetch_fixed;
-        prefetch_uncorrectable <= prefetch_pop && prefetch_bad;
-        voter_mismatch         <= (|register_mismatch) | buffer_mismatch;
-    end
+    always @(posedge clk)
+        voter_mismatch <= (|register_mismatch) | buffer_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(4)) event_reg (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({no_cell_d, enqueue_valid && enqueue_ready && !enqueue_word[`ENQ_DISCARD],
+            prefetch_pop && prefetch_fixed, prefetch_pop && prefetch_bad}),
+        .q({no_cell, frame_queued, prefetch_corrected, prefetch_uncorrectable}),
+        .mismatch(register_mismatch[5]));
 
     // TRIPLICATED REGISTERS
     rqm_tmr_reg #(.WIDTH(3)) state_reg (
@@ -329,12 +335,16 @@ module rqm_cell_writer (
         .clk(clk), .reset(reset), .enable(1'b1), .d({spare_valid_d, spare_cell_d}),
         .q({spare_valid, spare_cell}), .mismatch(register_mismatch[2]));
 
-    rqm_tmr_reg #(.WIDTH(3)) flags_reg (
-        .clk(clk), .reset(reset), .enable(1'b1), .d({chain_broken_d, request_d, describe_d}),
-        .q({chain_broken, request, describe}), .mismatch(register_mismatch[3]));
+    // Two decoded copies of the word and cell counts keep their compares off
+    // the sequencer's path.
+    rqm_tmr_reg #(.WIDTH(5)) flags_reg (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({chain_broken_d, request_d, describe_d, word_last_d, cells_full_d}),
+        .q({chain_broken, request, describe, word_last, cells_full}), .mismatch(register_mismatch[3]));
 
     rqm_tmr_reg #(.WIDTH(1)) info_reg (
-        .clk(clk), .reset(reset | port_abort), .enable(1'b1), .d(accept && frame_end), .q(info_pending),
+        .clk(clk), .reset(reset | port_abort), .enable(1'b1),
+        .d((accept && frame_end) || (info_pending && buffer_full)), .q(info_pending),
         .mismatch(register_mismatch[4]));
 
 

@@ -12,7 +12,8 @@ module rqm_ingress_fifo #(
     input                   read,
     output [WIDTH-1:0]      read_data,
     output [MARKS-1:0]      read_marks,
-    output [DEPTH_LOG2:0]   count,
+    output                  empty,
+    output                  full,
     output                  mismatch
 );
 
@@ -23,16 +24,20 @@ module rqm_ingress_fifo #(
     wire [DEPTH_LOG2:0] read_pointer;
     wire                write_pointer_mismatch;
     wire                read_pointer_mismatch;
+    wire                ram_empty = write_pointer == read_pointer;
+    wire                head_valid;
+    wire                load = !ram_empty && (!head_valid || read);
 
     rqm_tmr_reg #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_reg (
         .clk(clk), .reset(clear), .enable(write), .d(write_pointer + 1'b1),
         .q(write_pointer), .mismatch(write_pointer_mismatch));
 
     rqm_tmr_reg #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_reg (
-        .clk(clk), .reset(clear), .enable(read), .d(read_pointer + 1'b1),
+        .clk(clk), .reset(clear), .enable(load), .d(read_pointer + 1'b1),
         .q(read_pointer), .mismatch(read_pointer_mismatch));
 
-    assign count = write_pointer - read_pointer;
+    // Compares rather than a subtraction keep the flags one level deep.
+    assign full = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
 
     // STORAGE
     // The marks are written three times and voted on the way out, because a
@@ -48,14 +53,30 @@ module rqm_ingress_fifo #(
     end
 
     wire [3*MARKS-1:0] mark_copies = mark_ram[read_pointer[DEPTH_LOG2-1:0]];
+    wire [MARKS-1:0]   ram_marks;
     wire               mark_mismatch;
-
-    assign read_data = data_ram[read_pointer[DEPTH_LOG2-1:0]];
 
     rqm_vote #(.WIDTH(MARKS)) mark_vote (
         .a(mark_copies[MARKS-1:0]), .b(mark_copies[2*MARKS-1:MARKS]), .c(mark_copies[3*MARKS-1:2*MARKS]),
-        .y(read_marks), .mismatch(mark_mismatch));
+        .y(ram_marks), .mismatch(mark_mismatch));
 
-    assign mismatch = write_pointer_mismatch | read_pointer_mismatch | (mark_mismatch & (count != 0));
+    // HEAD REGISTER
+    // The oldest entry waits in registers, so a reader's decisions start from
+    // flops instead of the RAM read and the mark vote.
+    reg  [WIDTH-1:0] head_data;
+    wire             head_mismatch;
+
+    always @(posedge clk) begin
+        if (load)
+            head_data <= data_ram[read_pointer[DEPTH_LOG2-1:0]];
+    end
+
+    rqm_tmr_reg #(.WIDTH(MARKS + 1)) head_reg (
+        .clk(clk), .reset(clear), .enable(load || read), .d({load, ram_marks}),
+        .q({head_valid, read_marks}), .mismatch(head_mismatch));
+
+    assign read_data = head_data;
+    assign empty     = !head_valid;
+    assign mismatch  = write_pointer_mismatch | read_pointer_mismatch | head_mismatch | (mark_mismatch & load);
 
 endmodule

@@ -47,12 +47,12 @@ module rqm_parser #(
     input      [31:0] class1_life_min,
     input      [31:0] class1_life_max,
 
-    output reg        parse_error,
-    output reg        unrouted,
-    output reg        pause_received,
-    output reg        sync_mismatch,
-    output reg        sync_not_done,
-    output reg        holdover_flagged,
+    output            parse_error,
+    output            unrouted,
+    output            pause_received,
+    output            sync_mismatch,
+    output            sync_not_done,
+    output            holdover_flagged,
     output reg        voter_mismatch
 );
 
@@ -125,9 +125,9 @@ module rqm_parser #(
     wire       hold_mismatch;
 
     // INPUT
-    wire [4:0] hold_count;
-    wire       hold_room = !hold_count[4];
-    wire       take = !clear && hold_room && (!busy || open);
+    wire       hold_empty;
+    wire       hold_full;
+    wire       take = !clear && !hold_full && (!busy || open);
 
     // A start word inside an open frame closes that frame first with an
     // injected error word, so the hold buffer never holds two frames.
@@ -147,7 +147,9 @@ module rqm_parser #(
     reg        enabled;
 
     always @(posedge clk) begin
+        field_valid <= frame_word && !clear;
         if (frame_word) begin
+            field_index <= word_start ? 3'd0 : word_d;
             r_data  <= rx_data;
             r_bytes <= inject ? 4'd12 : rx_bytes;
             r_error <= inject | rx_error;
@@ -160,11 +162,16 @@ module rqm_parser #(
     end
 
     // FIELD EXTRACTION
+    // The field decode runs from plain copies of the stage valid and word
+    // index, loaded with every word, so no voter sits in front of the wide
+    // multiplexers. A flip in a copy can spoil only the frame in flight.
     wire [2:0] index = r_start ? 3'd0 : word;
+    reg        field_valid;
+    reg  [2:0] field_index;
     wire       tag_here = pair(r_data, 0) == 16'h8100;
     reg        vlan;
-    wire       tag = (index == 3'd1) ? tag_here : vlan;
-    wire       last_header = r_valid && (tag ? index == 3'd5 : index == 3'd4);
+    wire       tag = (field_index == 3'd1) ? tag_here : vlan;
+    wire       last_header = r_valid && (vlan ? index == 3'd5 : index == 3'd4);
 
     reg [15:0] total_length;
     reg [16:0] expected_length;
@@ -186,16 +193,16 @@ module rqm_parser #(
     reg        error_seen;
     reg        armed;
 
-    wire [14:0] length_next = (r_start ? 15'd0 : {1'b0, length}) + {11'd0, r_bytes};
+    wire [14:0] length_next = (field_index == 3'd0 ? 15'd0 : {1'b0, length}) + {11'd0, r_bytes};
     wire [15:0] udp_length = tag ? pair(r_data, 6) : pair(r_data, 2);
-    wire        udp_length_bad = (udp_length != total_length - 16'd20) || (udp_length < 16'd24);
+    reg  [15:0] udp_expected;
     wire [3:0]  route_index = tag ? r_data[8*1 +: 4] : r_data[8*9 +: 4];
     wire [2:0]  route_entry = route_table[3*route_index +: 3];
 
     reg fail_now;
     always @* begin
         fail_now = 1'b0;
-        case (index)
+        case (field_index)
             3'd1: begin
                 if (tag_here)
                     fail_now = pair(r_data, 4) != 16'h0800 || octet(r_data, 6) != 8'h45;
@@ -207,25 +214,35 @@ module rqm_parser #(
                 if (tag)
                     fail_now = fragment_bad(pair(r_data, 0)) || octet(r_data, 3) != 8'd17;
             end
-            3'd3: begin
-                if (tag)
-                    fail_now = octet(r_data, 10) != 8'd1 || octet(r_data, 11) > 8'd1 || udp_length_bad;
-                else
-                    fail_now = octet(r_data, 6) != 8'd1 || octet(r_data, 7) > 8'd1 || udp_length_bad;
-            end
             default: fail_now = 1'b0;
         endcase
-        if (r_end && ({2'b00, length_next} != expected_length || !(header_complete || last_header)))
-            fail_now = 1'b1;
         if (length_next[14])
             fail_now = 1'b1;
     end
 
+    // The UDP and fragment-header checks run a cycle after their word, from
+    // registered fields, to keep the word decode and the compares apart.
+    reg        late_check;
+    reg [15:0] late_length;
+    reg [15:0] late_header;
+    reg        late_end;
+    wire       fail_late = (late_check && (late_length != udp_expected || late_length < 16'd24
+                                           || late_header[15:8] != 8'd1 || late_header[7:0] > 8'd1))
+                        || (late_end && ({3'b000, length} != expected_length || !header_complete));
+
     always @(posedge clk) begin
-        if (r_valid) begin
+        late_check  <= field_valid && field_index == 3'd3;
+        late_end    <= r_valid && r_end && !clear;
+        late_length <= udp_length;
+        late_header <= tag ? pair(r_data, 10) : pair(r_data, 6);
+        if (field_valid || late_check || late_end)
+            fail <= ((field_valid && field_index == 3'd0) ? 1'b0 : fail) | (field_valid && fail_now) | fail_late;
+    end
+
+    always @(posedge clk) begin
+        if (field_valid) begin
             length <= length_next[13:0];
-            fail   <= (r_start ? 1'b0 : fail) | fail_now;
-            if (r_start) begin
+            if (field_index == 3'd0) begin
                 header_complete <= 1'b0;
                 route_valid     <= 1'b0;
                 error_seen      <= 1'b0;
@@ -235,13 +252,14 @@ module rqm_parser #(
             if (r_end)
                 error_seen <= r_error;
 
-            case (index)
+            case (field_index)
                 3'd1: begin
                     vlan       <= tag_here;
                     total_length <= tag_here ? pair(r_data, 8) : pair(r_data, 4);
                     quanta       <= pair(r_data, 4);
                 end
                 3'd2: begin
+                    udp_expected    <= total_length - 16'd20;
                     expected_length <= ({1'b0, total_length} + (vlan ? 17'd18 : 17'd14) < 17'd60) ? 17'd60
                                      : {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
                 end
@@ -277,7 +295,7 @@ module rqm_parser #(
                 default: ;
             endcase
 
-            if ((index == 3'd2 && !tag) || (index == 3'd3 && tag)) begin
+            if ((field_index == 3'd2 && !tag) || (field_index == 3'd3 && tag)) begin
                 route_valid  <= route_entry[2];
                 route_output <= route_entry[1:0];
             end
@@ -310,7 +328,7 @@ module rqm_parser #(
     genvar h;
     generate
         for (h = 0; h < 6; h = h + 1) begin : ip_terms
-            assign ip_term[h] = (r_valid && ip_half(index, tag, h)) ? pair(r_data, 2*h) : 16'd0;
+            assign ip_term[h] = (field_valid && ip_half(field_index, tag, h)) ? pair(r_data, 2*h) : 16'd0;
         end
     endgenerate
 
@@ -319,7 +337,7 @@ module rqm_parser #(
         ip_pair_b  <= {1'b0, ip_term[2]} + {1'b0, ip_term[3]};
         ip_pair_c  <= {1'b0, ip_term[4]} + {1'b0, ip_term[5]};
         ip_trio    <= {2'b00, ip_pair_a} + {2'b00, ip_pair_b} + {2'b00, ip_pair_c};
-        ip_total   <= (r_valid && r_start) ? 20'd0 : ip_total + ip_trio;
+        ip_total   <= (field_valid && field_index == 3'd0) ? 20'd0 : ip_total + ip_trio;
         ip_ok      <= (ip_fold[15:0] + ip_fold[16]) == 16'hFFFF;
     end
 
@@ -331,11 +349,15 @@ module rqm_parser #(
             header_state_d = HEADER_WAIT;
         end else begin
             case (header_state)
+                // Checks of the word in the stage register reach this decision
+                // one word later through the fail flag, which keeps the field
+                // compares off this path. A frame that fails after it started
+                // counting is patched for nothing and dropped.
                 HEADER_WAIT: begin
-                    if (last_header && !(r_start ? 1'b0 : fail) && !fail_now) begin
+                    if (last_header && !(r_start ? 1'b0 : fail)) begin
                         header_state_d = HEADER_COUNT;
                         header_count_d = HEADER_CYCLES;
-                    end else if ((!r_start && fail) || (r_valid && (fail_now || r_end))) begin
+                    end else if ((!r_start && fail) || (r_valid && r_end)) begin
                         header_state_d = HEADER_DONE;
                     end
                 end
@@ -360,6 +382,7 @@ module rqm_parser #(
     reg         got_mismatch;
     reg         got_not_done;
     reg  [15:0] partial_sum;
+    reg  [15:0] checksum_raw;
     reg  [15:0] checksum_new;
     reg         patch_checksum;
 
@@ -393,11 +416,14 @@ module rqm_parser #(
             got_not_done <= !result_valid | result_not_done;
         end
 
-        // A sum of zero goes out as 0xFFFF, since zero means no checksum in UDP.
         if (counting && header_count == 3'd2) begin
-            checksum_new   <= (checksum_sum == 16'd0) ? 16'hFFFF : checksum_sum;
+            checksum_raw   <= checksum_sum;
             patch_checksum <= udp_sum != 16'd0 && status_out != status_in;
         end
+
+        // A sum of zero goes out as 0xFFFF, since zero means no checksum in UDP.
+        if (counting && header_count == 3'd1)
+            checksum_new <= (checksum_raw == 16'd0) ? 16'hFFFF : checksum_raw;
     end
 
     // PAUSE DETECTION
@@ -421,9 +447,9 @@ module rqm_parser #(
     wire [95:0] hold_data;
     wire        hold_start;
     wire        hold_end;
-    wire        hold_valid = hold_count != 5'd0;
+    wire        hold_valid = !hold_empty;
     wire        header_done = header_state == HEADER_DONE;
-    wire        end_known = !open && !r_valid;
+    wire        end_known = !open && !r_valid && !late_end;
     wire        out_free = !out_valid || frame_ready;
     wire        pop = hold_valid && header_done && (!hold_end || end_known) && (pause_frame || out_free);
     wire        load = pop && !pause_frame;
@@ -432,7 +458,7 @@ module rqm_parser #(
         .clk(clk), .clear(clear),
         .write(frame_word), .write_data(rx_data), .write_marks({word_end, word_start}),
         .read(pop), .read_data(hold_data), .read_marks({hold_end, hold_start}),
-        .count(hold_count), .mismatch(hold_mismatch));
+        .empty(hold_empty), .full(hold_full), .mismatch(hold_mismatch));
 
     // OUTPUT AND PATCH
     reg  [2:0]  out_word;
@@ -478,6 +504,12 @@ module rqm_parser #(
 
     wire finish = (pop && pause_frame && hold_end) || (frame_valid && frame_ready && out_end);
 
+    // The frame's flags stay put for a cycle after it finishes, because the
+    // next start word reaches the field registers one cycle after it is taken,
+    // so the events are counted a cycle late and off the output handshake path.
+    wire finished;
+    wire [5:0] events_d;
+
     // END INFORMATION
     wire parse_failed = fail | !ip_ok;
 
@@ -488,15 +520,15 @@ module rqm_parser #(
     assign end_status   = status_out[6:0];
     assign end_length   = length;
 
-    always @(posedge clk) begin
-        parse_error      <= finish && !error_seen && !pause_frame && parse_failed;
-        unrouted         <= finish && !error_seen && !pause_frame && !parse_failed && !route_valid;
-        pause_received   <= finish && pause_frame && !error_seen;
-        sync_mismatch    <= finish && !end_drop && armed && got_mismatch;
-        sync_not_done    <= finish && !end_drop && armed && got_not_done;
-        holdover_flagged <= finish && !end_drop && armed && holdover_bit;
-        voter_mismatch   <= (|control_mismatch) | hold_mismatch;
-    end
+    assign events_d[0] = finished && !error_seen && !pause_frame && parse_failed;
+    assign events_d[1] = finished && !error_seen && !pause_frame && !parse_failed && !route_valid;
+    assign events_d[2] = finished && pause_frame && !error_seen;
+    assign events_d[3] = finished && !end_drop && armed && got_mismatch;
+    assign events_d[4] = finished && !end_drop && armed && got_not_done;
+    assign events_d[5] = finished && !end_drop && armed && holdover_bit;
+
+    always @(posedge clk)
+        voter_mismatch <= (|control_mismatch) | hold_mismatch;
 
     // FRAME TRACKING
     always @* begin
@@ -511,7 +543,7 @@ module rqm_parser #(
             word_d = r_end ? 3'd0 : (index == 3'd7 ? 3'd7 : index + 3'd1);
     end
 
-    assign pause_valid_d = finish && pause_frame && !error_seen;
+    assign pause_valid_d = events_d[2];
 
     // TRIPLICATED REGISTERS
     rqm_tmr_reg #(.WIDTH(2)) frame_reg (
@@ -531,8 +563,10 @@ module rqm_parser #(
         .clk(clk), .reset(clear), .enable(1'b1), .d({pause_address_d, pause_frame_d}),
         .q({pause_address, pause_frame}), .mismatch(control_mismatch[3]));
 
-    rqm_tmr_reg #(.WIDTH(1)) pause_out_reg (
-        .clk(clk), .reset(clear), .enable(1'b1), .d(pause_valid_d), .q(pause_valid),
+    rqm_tmr_reg #(.WIDTH(8)) event_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d({finish, pause_valid_d, events_d}),
+        .q({finished, pause_valid, holdover_flagged, sync_not_done, sync_mismatch, pause_received, unrouted,
+            parse_error}),
         .mismatch(control_mismatch[4]));
 
     rqm_tmr_reg #(.WIDTH(1)) out_valid_reg (

@@ -464,7 +464,8 @@ struct Bench {
             uint32_t length = desc[0] & 0x3FFF;
             // match against the next frame expected to queue
             while (matched < sent.size() && sent[matched].e.drop) matched++;
-            while (matched < sent.size() && !sent[matched].e.drop && length != sent[matched].in.bytes.size() && skip_allowed) {
+            while (matched < sent.size() && !sent[matched].e.drop && skip_allowed &&
+                   (length != sent[matched].in.bytes.size() || desc[2] != sent[matched].arrival)) {
                 matched++;
                 while (matched < sent.size() && sent[matched].e.drop) matched++;
             }
