@@ -40,7 +40,7 @@ Two simulator details are worth knowing:
 - The yosys ``TRELLIS_IO`` compares its tristate control with z, which Verilator cannot build. ``tb/models/trellis_io_2state.v`` is read ahead of the library in Verilator runs only.
 - In two-state runs the SRAM model switches the bus on clock edges only. A delayed write to the data bus makes Verilator re-evaluate all 108 pads at every timed event, which made the run ten times slower.
 
-The control stream polls STATUS every 2 us after reset and fails the run if both PLLs are not locked and the buffer is not ready within 1.5 ms, which allows eight qm_clk cycles per cell to build the free list. The unknown-value checks are armed once STATUS shows both, and they are disarmed while ``reset_n`` is low. They watch ``rgmii_tx*``, ``throttle``, the SRAM address, clocks and controls, ``phy_mdc``, ``phy_reset_n``, ``phy_mdio`` and ``spi_miso`` while ``spi_cs_n`` is low. They only find anything in four-state runs.
+The control stream polls STATUS every 2 us after reset and fails the run if both PLLs are not locked and the buffer is not ready within 1.5 ms, which allows eight qm_clk cycles per cell to build the free list. The unknown-value checks are armed at that point, and they are disarmed while ``reset_n`` is low. They watch ``rgmii_tx*``, ``throttle``, the SRAM address, clocks and controls, ``phy_mdc``, ``phy_reset_n``, ``phy_mdio`` and ``spi_miso`` while ``spi_cs_n`` is low. They only find anything in four-state runs.
 
 Flow of a run
 -------------
