@@ -170,9 +170,10 @@ module rqm_cell_writer (
                                 state_d     = WRITE;
                             end
                         end else if (!prefetch_valid) begin
-                            no_cell_d = 1'b1;
-                            pop_entry = 1'b1;
-                            state_d   = DROP;
+                            no_cell_d   = 1'b1;
+                            pop_entry   = 1'b1;
+                            clear_cells = 1'b1;
+                            state_d     = DROP;
                         end
                     end else begin
                         pop_entry = 1'b1;
@@ -247,9 +248,8 @@ module rqm_cell_writer (
 
             SEND: begin
                 if (enqueue_ready) begin
-                    state_d     = IDLE;
-                    clear_cells = 1'b1;
-                    describe_d  = 1'b0;
+                    state_d    = IDLE;
+                    describe_d = 1'b0;
                 end
             end
 
@@ -271,11 +271,11 @@ module rqm_cell_writer (
     // SRAM PORT
     reg [95:0] write_data;
 
+    // The data register follows the buffer head whenever no request waits,
+    // which keeps the sequencer's decision off its clock enables.
     always @(posedge clk) begin
-        if (load_write)
-            write_data <= entry_data;
-        else if (load_descriptor)
-            write_data <= {entry_data[95:19], cells, entry_data[13:0]};
+        if (request_free)
+            write_data <= entry_info ? {entry_data[95:19], cells, entry_data[13:0]} : entry_data;
     end
 
     assign sram_request    = request && !reset;

@@ -26,7 +26,7 @@ module rqm_ingress_fifo #(
     wire                read_pointer_mismatch;
     wire                ram_empty = write_pointer == read_pointer;
     wire                head_valid;
-    wire                load = !ram_empty && (!head_valid || read);
+    wire                load;
 
     rqm_tmr_reg #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_reg (
         .clk(clk), .reset(clear), .enable(write), .d(write_pointer + 1'b1),
@@ -36,8 +36,14 @@ module rqm_ingress_fifo #(
         .clk(clk), .reset(clear), .enable(load), .d(read_pointer + 1'b1),
         .q(read_pointer), .mismatch(read_pointer_mismatch));
 
-    // Compares rather than a subtraction keep the flags one level deep.
-    assign full = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+    // Full is registered from the previous cycle's fill, so it is asserted
+    // with one entry still free, enough for the write that may be under way.
+    wire [DEPTH_LOG2:0] fill = write_pointer - read_pointer;
+    wire                full_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(1)) full_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d(fill >= DEPTH - 1), .q(full),
+        .mismatch(full_mismatch));
 
     // STORAGE
     // The marks are written three times and voted on the way out, because a
@@ -62,9 +68,13 @@ module rqm_ingress_fifo #(
 
     // HEAD REGISTER
     // The oldest entry waits in registers, so a reader's decisions start from
-    // flops instead of the RAM read and the mark vote.
+    // flops instead of the RAM read and the mark vote. The head is refilled
+    // only once it is empty, which keeps the reader's pop out of the pointer
+    // and head logic and limits the buffer to a word every second cycle.
     reg  [WIDTH-1:0] head_data;
     wire             head_mismatch;
+
+    assign load = !ram_empty && !head_valid;
 
     always @(posedge clk) begin
         if (load)
@@ -77,6 +87,7 @@ module rqm_ingress_fifo #(
 
     assign read_data = head_data;
     assign empty     = !head_valid;
-    assign mismatch  = write_pointer_mismatch | read_pointer_mismatch | head_mismatch | (mark_mismatch & load);
+    assign mismatch  = write_pointer_mismatch | read_pointer_mismatch | full_mismatch | head_mismatch
+                     | (mark_mismatch & load);
 
 endmodule

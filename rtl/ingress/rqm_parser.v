@@ -110,6 +110,7 @@ module rqm_parser #(
     wire       out_valid;
     wire       out_start;
     wire       out_end;
+    wire       finished;
 
     reg        busy_d;
     reg        open_d;
@@ -142,6 +143,9 @@ module rqm_parser #(
     reg [95:0] r_data;
     reg [3:0]  r_bytes;
     reg        r_error;
+    reg        field_valid;
+    reg [2:0]  field_index;
+    reg        tag_here;
     reg [31:0] arrival;
     reg        holdover_bit;
     reg        enabled;
@@ -150,9 +154,10 @@ module rqm_parser #(
         field_valid <= frame_word && !clear;
         if (frame_word) begin
             field_index <= word_start ? 3'd0 : word_d;
-            r_data  <= rx_data;
-            r_bytes <= inject ? 4'd12 : rx_bytes;
-            r_error <= inject | rx_error;
+            tag_here    <= pair(rx_data, 0) == 16'h8100;
+            r_data      <= rx_data;
+            r_bytes     <= inject ? 4'd12 : rx_bytes;
+            r_error     <= inject | rx_error;
         end
         if (frame_word && word_start) begin
             arrival      <= time_t;
@@ -166,9 +171,6 @@ module rqm_parser #(
     // index, loaded with every word, so no voter sits in front of the wide
     // multiplexers. A flip in a copy can spoil only the frame in flight.
     wire [2:0] index = r_start ? 3'd0 : word;
-    reg        field_valid;
-    reg  [2:0] field_index;
-    wire       tag_here = pair(r_data, 0) == 16'h8100;
     reg        vlan;
     wire       tag = (field_index == 3'd1) ? tag_here : vlan;
     wire       last_header = r_valid && (vlan ? index == 3'd5 : index == 3'd4);
@@ -186,8 +188,6 @@ module rqm_parser #(
     reg [15:0] life_high;
     reg [31:0] life;
     reg [15:0] quanta;
-    reg        route_valid;
-    reg [1:0]  route_output;
     reg        fail;
     reg        header_complete;
     reg        error_seen;
@@ -196,8 +196,13 @@ module rqm_parser #(
     wire [14:0] length_next = (field_index == 3'd0 ? 15'd0 : {1'b0, length}) + {11'd0, r_bytes};
     wire [15:0] udp_length = tag ? pair(r_data, 6) : pair(r_data, 2);
     reg  [15:0] udp_expected;
-    wire [3:0]  route_index = tag ? r_data[8*1 +: 4] : r_data[8*9 +: 4];
+    // The routing entry is looked up from the stored address nibble, a word
+    // or more before the end of the frame needs it.
+    reg  [3:0]  route_index;
+    reg         route_seen;
     wire [2:0]  route_entry = route_table[3*route_index +: 3];
+    wire        route_valid = route_seen && route_entry[2];
+    wire [1:0]  route_output = route_entry[1:0];
 
     reg fail_now;
     always @* begin
@@ -235,7 +240,9 @@ module rqm_parser #(
         late_end    <= r_valid && r_end && !clear;
         late_length <= udp_length;
         late_header <= tag ? pair(r_data, 10) : pair(r_data, 6);
-        if (field_valid || late_check || late_end)
+        if (finished)
+            fail <= 1'b0;
+        else if (field_valid || late_check || late_end)
             fail <= ((field_valid && field_index == 3'd0) ? 1'b0 : fail) | (field_valid && fail_now) | fail_late;
     end
 
@@ -244,7 +251,7 @@ module rqm_parser #(
             length <= length_next[13:0];
             if (field_index == 3'd0) begin
                 header_complete <= 1'b0;
-                route_valid     <= 1'b0;
+                route_seen      <= 1'b0;
                 error_seen      <= 1'b0;
             end
             if (last_header)
@@ -296,8 +303,8 @@ module rqm_parser #(
             endcase
 
             if ((field_index == 3'd2 && !tag) || (field_index == 3'd3 && tag)) begin
-                route_valid  <= route_entry[2];
-                route_output <= route_entry[1:0];
+                route_seen  <= 1'b1;
+                route_index <= tag ? r_data[8*1 +: 4] : r_data[8*9 +: 4];
             end
         end
     end
@@ -324,11 +331,18 @@ module rqm_parser #(
         end
     endfunction
 
+    // The halfword mask is decoded as the word is taken, from the index and
+    // VLAN flag that the word will have in the stage register.
+    wire [2:0]  next_index = word_start ? 3'd0 : word_d;
+    wire        next_tag = (next_index == 3'd1) ? pair(rx_data, 0) == 16'h8100 : (field_valid ? tag : vlan);
+    reg  [5:0]  ip_mask;
     wire [15:0] ip_term [0:5];
     genvar h;
     generate
         for (h = 0; h < 6; h = h + 1) begin : ip_terms
-            assign ip_term[h] = (field_valid && ip_half(field_index, tag, h)) ? pair(r_data, 2*h) : 16'd0;
+            always @(posedge clk)
+                ip_mask[h] <= frame_word && ip_half(next_index, next_tag, h);
+            assign ip_term[h] = ip_mask[h] ? pair(r_data, 2*h) : 16'd0;
         end
     endgenerate
 
@@ -342,10 +356,13 @@ module rqm_parser #(
     end
 
     // HEADER RESOLUTION
+    // The state returns to waiting a cycle after the frame finishes, when the
+    // fail flag is cleared too. The next start word cannot reach the buffer
+    // head before then.
     always @* begin
         header_state_d = header_state;
         header_count_d = header_count;
-        if (frame_word && word_start) begin
+        if (finished) begin
             header_state_d = HEADER_WAIT;
         end else begin
             case (header_state)
@@ -376,19 +393,24 @@ module rqm_parser #(
     wire [31:0] life_min = class_bit ? class1_life_min : class0_life_min;
     wire [31:0] life_max = class_bit ? class1_life_max : class0_life_max;
 
+    reg         life_short;
+    reg         life_long;
+    reg  [31:0] bound_short;
+    reg  [31:0] bound_long;
     reg  [31:0] life_clamped;
     reg         clamped;
     reg  [31:0] deadline;
     reg         got_mismatch;
     reg         got_not_done;
     reg  [15:0] partial_sum;
-    reg  [15:0] checksum_raw;
+    reg  [16:0] checksum_raw_sum;
     reg  [15:0] checksum_new;
     reg         patch_checksum;
 
     wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
     wire [7:0]  status_out = armed ? (status_in | {4'd0, card_status}) : status_in;
-    wire [15:0] checksum_sum = ~ones_add(partial_sum, {status_out, spare_in});
+    wire [16:0] checksum_carry = {1'b0, partial_sum} + {1'b0, status_out, spare_in};
+    wire [15:0] checksum_sum = ~(checksum_raw_sum[15:0] + {15'd0, checksum_raw_sum[16]});
 
     assign check_event = event_number;
     assign check_bunch = bunch;
@@ -396,18 +418,25 @@ module rqm_parser #(
     always @(posedge clk) begin
         check_valid <= !clear && counting && header_count == 3'd7;
 
-        if (frame_word && word_start)
+        if (finished)
             armed <= 1'b0;
-        else if (header_state == HEADER_WAIT && header_state_d == HEADER_COUNT)
+        else if (counting && header_count == 3'd7)
             armed <= 1'b1;
 
         if (counting && header_count == 3'd7) begin
-            clamped      <= life < life_min || life > life_max;
-            life_clamped <= life < life_min ? life_min : (life > life_max ? life_max : life);
-            partial_sum  <= ones_add(~udp_sum, ~{status_in, spare_in});
+            life_short  <= life < life_min;
+            life_long   <= life > life_max;
+            bound_short <= life_min;
+            bound_long  <= life_max;
+            partial_sum <= ones_add(~udp_sum, ~{status_in, spare_in});
         end
 
-        if (counting && header_count == 3'd6)
+        if (counting && header_count == 3'd6) begin
+            clamped      <= life_short | life_long;
+            life_clamped <= life_short ? bound_short : (life_long ? bound_long : life);
+        end
+
+        if (counting && header_count == 3'd5)
             deadline <= arrival + life_clamped;
 
         // A history that does not answer on time counts as a check not done.
@@ -416,21 +445,22 @@ module rqm_parser #(
             got_not_done <= !result_valid | result_not_done;
         end
 
+        // The end-around carry is added in the second cycle. A sum of zero
+        // goes out as 0xFFFF, since zero means no checksum in UDP.
         if (counting && header_count == 3'd2) begin
-            checksum_raw   <= checksum_sum;
-            patch_checksum <= udp_sum != 16'd0 && status_out != status_in;
+            checksum_raw_sum <= checksum_carry;
+            patch_checksum   <= udp_sum != 16'd0 && status_out != status_in;
         end
 
-        // A sum of zero goes out as 0xFFFF, since zero means no checksum in UDP.
         if (counting && header_count == 3'd1)
-            checksum_new <= (checksum_raw == 16'd0) ? 16'hFFFF : checksum_raw;
+            checksum_new <= (checksum_sum == 16'd0) ? 16'hFFFF : checksum_sum;
     end
 
     // PAUSE DETECTION
     always @* begin
         pause_address_d = pause_address;
         pause_frame_d   = pause_frame;
-        if (frame_word && word_start) begin
+        if (finished) begin
             pause_address_d = 1'b0;
             pause_frame_d   = 1'b0;
         end else if (r_valid && index == 3'd0) begin
@@ -507,7 +537,6 @@ module rqm_parser #(
     // The frame's flags stay put for a cycle after it finishes, because the
     // next start word reaches the field registers one cycle after it is taken,
     // so the events are counted a cycle late and off the output handshake path.
-    wire finished;
     wire [5:0] events_d;
 
     // END INFORMATION

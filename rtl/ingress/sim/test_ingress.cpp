@@ -480,7 +480,8 @@ struct Bench {
                 size_t ip = (s.in.bytes[12] == 0x81) ? 18 : 14;
                 CHECK(((desc[0] >> 25) & 0x7F) == (s.e.out[ip + 30] & 0x7F), "descriptor status %x, expected %x",
                       (desc[0] >> 25) & 0x7F, s.e.out[ip + 30]);
-                CHECK(desc[1] == s.e.deadline, "deadline %u, expected %u", desc[1], s.e.deadline);
+                CHECK(desc[1] == s.e.deadline, "deadline %u, expected %u (life %u, class %d, vlan %d, length %zu)",
+                      desc[1], s.e.deadline, be32(s.in.bytes, ip + 40), s.e.cls, ip == 18, s.in.bytes.size());
                 CHECK(desc[2] == s.arrival, "arrival %u, expected %u", desc[2], s.arrival);
                 CHECK(voq == (uint32_t)((kPort << 3) | (s.e.output << 1) | s.e.cls), "request voq %u", voq);
                 CHECK(tick == ((s.e.deadline >> 6) & 0xFFFF), "request deadline tick");
