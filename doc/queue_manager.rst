@@ -168,7 +168,9 @@ enqueue then dequeue of one VOQ, back to back       the dequeue sees the enqueue
 two operations on neighbouring packets              the later one sees the earlier one's links through F2
 scrub write-back and a write to the same address    the write wins and the write-back is dropped
 pop and splice in one slot                          the pop takes the old free head, then the splice is linked in front
-splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link
+splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link. In the slot of the
+                                                    splice itself the pop's link write to that tail is dropped
+scrub write-back of a link the walker reads         the write-back is dropped, so no address is read and written in one cycle
 tick during an operation                            an enqueue files by the tick at its t0 and t1, an expiry and a cascade
                                                     compare at their t3
 request sources in one slot                         rotation over enqueue, dequeue, cascade and expiry walk

@@ -1,0 +1,1498 @@
+// One of three copies of the queue manager control, with its own ECC decoders.
+module rqm_qm_control #(
+    parameter STATE_BITS = 1722,
+    parameter PORT_BITS  = 819
+) (
+    input                   clk,
+    input                   reset,
+
+    input  [STATE_BITS-1:0] voted,
+    output [STATE_BITS-1:0] state,
+    output [PORT_BITS-1:0]  ports,
+
+    input                   enable,
+    input  [3:0]            enqueue_valid,
+    input  [255:0]          enqueue_data,
+    input  [3:0]            free_valid,
+    input  [159:0]          free_request,
+    input  [3:0]            prefetch_ready,
+    input  [3:0]            list_ready,
+    input  [3:0]            list_room,
+    input  [3:0]            egress_frame_done,
+    input  [15:0]           tick_count,
+    input  [5:0]            voq_count_address,
+
+    input  [19:0]           link_q_a,
+    input  [19:0]           link_q_b,
+    input  [34:0]           packet_links_q_a,
+    input  [34:0]           packet_links_q_b,
+    input  [34:0]           packet_info_q_a,
+    input  [34:0]           packet_info_q_b,
+    input  [34:0]           timer_links_q_a,
+    input  [34:0]           timer_links_q_b,
+    input  [49:0]           slot_q_a,
+    input  [49:0]           slot_q_b,
+    input  [49:0]           voq_q_0,
+    input  [49:0]           voq_q_1,
+    input  [49:0]           voq_q_2
+);
+
+    // OPERATION KINDS
+    localparam K_IDLE  = 3'd0;
+    localparam K_ENQ   = 3'd1;
+    localparam K_DEQ   = 3'd2;
+    localparam K_EXP   = 3'd3;
+    localparam K_CAS   = 3'd4;
+    localparam K_WLOAD = 3'd5;
+    localparam K_CLOAD = 3'd6;
+
+    // SOURCE NUMBERS
+    localparam SRC_LINK    = 6'd0;
+    localparam SRC_PLINKS  = 6'd1;
+    localparam SRC_INFO    = 6'd2;
+    localparam SRC_TLINKS  = 6'd3;
+    localparam SRC_VOQ     = 6'd4;
+    localparam SRC_SLOT    = 6'd5;
+    localparam SRC_ENQUEUE = 6'd20;
+    localparam SRC_FREE    = 6'd24;
+
+    // OWN REGISTERS
+    (* keep *) reg [1:0]   phase;
+    (* keep *) reg         init_busy;
+    (* keep *) reg [12:0]  init_address;
+    (* keep *) reg [13:0]  free_head;
+    (* keep *) reg [14:0]  free_count;
+    (* keep *) reg [55:0]  last_cell;
+    (* keep *) reg [3:0]   last_valid;
+    (* keep *) reg [3:0]   prefetch_full;
+    (* keep *) reg [55:0]  prefetch_cell;
+    (* keep *) reg         pop_valid;
+    (* keep *) reg [1:0]   pop_port;
+    (* keep *) reg [13:0]  pop_cell;
+    (* keep *) reg [13:0]  pop_next;
+    (* keep *) reg [1:0]   rr_pop;
+    (* keep *) reg         splice_valid;
+    (* keep *) reg [13:0]  splice_head;
+    (* keep *) reg [13:0]  splice_tail;
+    (* keep *) reg [4:0]   splice_cells;
+    (* keep *) reg [3:0]   rr_splice;
+    (* keep *) reg         expire_valid;
+    (* keep *) reg [13:0]  expire_head;
+    (* keep *) reg [13:0]  expire_tail;
+    (* keep *) reg [4:0]   expire_cells;
+    (* keep *) reg [1:0]   job_count;
+    (* keep *) reg [43:0]  job_data;
+    (* keep *) reg [1:0]   reserved;
+    (* keep *) reg         walker_busy;
+    (* keep *) reg         walker_wait;
+    (* keep *) reg [13:0]  walker_cell;
+    (* keep *) reg [4:0]   walker_left;
+    (* keep *) reg         walker_first;
+    (* keep *) reg [1:0]   walker_output;
+    (* keep *) reg         walker_expire;
+    (* keep *) reg [13:0]  walker_head;
+    (* keep *) reg [4:0]   walker_cells;
+    (* keep *) reg [3:0]   list_full;
+    (* keep *) reg [63:0]  list_data;
+    (* keep *) reg [11:0]  credit;
+    (* keep *) reg [7:0]   rr_input;
+    (* keep *) reg [3:0]   dequeue_busy;
+    (* keep *) reg [31:0]  voq_nonempty;
+    (* keep *) reg [1:0]   rr_kind;
+    (* keep *) reg [1:0]   rr_enqueue;
+    (* keep *) reg [1:0]   rr_dequeue;
+    (* keep *) reg [2:0]   y_kind;
+    (* keep *) reg         y_live;
+    (* keep *) reg [5:0]   y_v;
+    (* keep *) reg [13:0]  y_p;
+    (* keep *) reg [15:0]  y_dl;
+    (* keep *) reg         y_level;
+    (* keep *) reg [4:0]   y_cells;
+    (* keep *) reg [1:0]   y_output;
+    (* keep *) reg [42:0]  y_vq;
+    (* keep *) reg [27:0]  y_pl;
+    (* keep *) reg [27:0]  y_pi;
+    (* keep *) reg [27:0]  y_tl;
+    (* keep *) reg [2:0]   o_kind;
+    (* keep *) reg         o_live;
+    (* keep *) reg [5:0]   o_v;
+    (* keep *) reg [13:0]  o_p;
+    (* keep *) reg [15:0]  o_dl;
+    (* keep *) reg         o_level;
+    (* keep *) reg [4:0]   o_cells;
+    (* keep *) reg [1:0]   o_output;
+    (* keep *) reg [42:0]  o_vq;
+    (* keep *) reg [27:0]  o_pl;
+    (* keep *) reg [27:0]  o_pi;
+    (* keep *) reg [27:0]  o_tl;
+    (* keep *) reg         o_due;
+    (* keep *) reg [42:0]  o_sa;
+    (* keep *) reg [42:0]  o_sb;
+    (* keep *) reg [27:0]  o_ta;
+    (* keep *) reg [27:0]  o_tb;
+    (* keep *) reg [27:0]  o_pa;
+    (* keep *) reg [27:0]  o_pb;
+    (* keep *) reg         o_fix_walk;
+    (* keep *) reg         o_fix_cascade;
+    (* keep *) reg         w_vt_en;
+    (* keep *) reg [5:0]   w_vt_address;
+    (* keep *) reg [42:0]  w_vt_data;
+    (* keep *) reg [1:0]   w_pl_en;
+    (* keep *) reg [27:0]  w_pl_address;
+    (* keep *) reg [55:0]  w_pl_data;
+    (* keep *) reg [1:0]   w_tl_en;
+    (* keep *) reg [27:0]  w_tl_address;
+    (* keep *) reg [55:0]  w_tl_data;
+    (* keep *) reg         w_pi_en;
+    (* keep *) reg [13:0]  w_pi_address;
+    (* keep *) reg [27:0]  w_pi_data;
+    (* keep *) reg [1:0]   w_st_en;
+    (* keep *) reg [19:0]  w_st_address;
+    (* keep *) reg [85:0]  w_st_data;
+    (* keep *) reg         walk_loaded;
+    (* keep *) reg [13:0]  walk_entry;
+    (* keep *) reg [15:0]  walk_tick;
+    (* keep *) reg         cascade_loaded;
+    (* keep *) reg [13:0]  cascade_entry;
+    (* keep *) reg [15:0]  cascade_base;
+    (* keep *) reg         wheel_started;
+    (* keep *) reg [13:0]  scrub_address;
+    (* keep *) reg         scrub_step;
+    (* keep *) reg [5:0]   scrub_fix;
+    (* keep *) reg [13:0]  scrub_l;
+    (* keep *) reg [27:0]  scrub_pl;
+    (* keep *) reg [27:0]  scrub_pi;
+    (* keep *) reg [27:0]  scrub_tl;
+    (* keep *) reg [42:0]  scrub_st;
+    (* keep *) reg [42:0]  scrub_vt;
+    (* keep *) reg         upset_corrected_q;
+    (* keep *) reg         upset_uncorrectable_q;
+    (* keep *) reg [5:0]   upset_source_q;
+    (* keep *) reg [13:0]  upset_address_q;
+    (* keep *) reg         expired_q;
+    (* keep *) reg [14:0]  voq_count_q;
+
+    // VOTED VIEW
+    wire [1:0]   v_phase;
+    wire         v_init_busy;
+    wire [12:0]  v_init_address;
+    wire [13:0]  v_free_head;
+    wire [14:0]  v_free_count;
+    wire [55:0]  v_last_cell;
+    wire [3:0]   v_last_valid;
+    wire [3:0]   v_prefetch_full;
+    wire [55:0]  v_prefetch_cell;
+    wire         v_pop_valid;
+    wire [1:0]   v_pop_port;
+    wire [13:0]  v_pop_cell;
+    wire [13:0]  v_pop_next;
+    wire [1:0]   v_rr_pop;
+    wire         v_splice_valid;
+    wire [13:0]  v_splice_head;
+    wire [13:0]  v_splice_tail;
+    wire [4:0]   v_splice_cells;
+    wire [3:0]   v_rr_splice;
+    wire         v_expire_valid;
+    wire [13:0]  v_expire_head;
+    wire [13:0]  v_expire_tail;
+    wire [4:0]   v_expire_cells;
+    wire [1:0]   v_job_count;
+    wire [43:0]  v_job_data;
+    wire [1:0]   v_reserved;
+    wire         v_walker_busy;
+    wire         v_walker_wait;
+    wire [13:0]  v_walker_cell;
+    wire [4:0]   v_walker_left;
+    wire         v_walker_first;
+    wire [1:0]   v_walker_output;
+    wire         v_walker_expire;
+    wire [13:0]  v_walker_head;
+    wire [4:0]   v_walker_cells;
+    wire [3:0]   v_list_full;
+    wire [63:0]  v_list_data;
+    wire [11:0]  v_credit;
+    wire [7:0]   v_rr_input;
+    wire [3:0]   v_dequeue_busy;
+    wire [31:0]  v_voq_nonempty;
+    wire [1:0]   v_rr_kind;
+    wire [1:0]   v_rr_enqueue;
+    wire [1:0]   v_rr_dequeue;
+    wire [2:0]   v_y_kind;
+    wire         v_y_live;
+    wire [5:0]   v_y_v;
+    wire [13:0]  v_y_p;
+    wire [15:0]  v_y_dl;
+    wire         v_y_level;
+    wire [4:0]   v_y_cells;
+    wire [1:0]   v_y_output;
+    wire [42:0]  v_y_vq;
+    wire [27:0]  v_y_pl;
+    wire [27:0]  v_y_pi;
+    wire [27:0]  v_y_tl;
+    wire [2:0]   v_o_kind;
+    wire         v_o_live;
+    wire [5:0]   v_o_v;
+    wire [13:0]  v_o_p;
+    wire [15:0]  v_o_dl;
+    wire         v_o_level;
+    wire [4:0]   v_o_cells;
+    wire [1:0]   v_o_output;
+    wire [42:0]  v_o_vq;
+    wire [27:0]  v_o_pl;
+    wire [27:0]  v_o_pi;
+    wire [27:0]  v_o_tl;
+    wire         v_o_due;
+    wire [42:0]  v_o_sa;
+    wire [42:0]  v_o_sb;
+    wire [27:0]  v_o_ta;
+    wire [27:0]  v_o_tb;
+    wire [27:0]  v_o_pa;
+    wire [27:0]  v_o_pb;
+    wire         v_o_fix_walk;
+    wire         v_o_fix_cascade;
+    wire         v_w_vt_en;
+    wire [5:0]   v_w_vt_address;
+    wire [42:0]  v_w_vt_data;
+    wire [1:0]   v_w_pl_en;
+    wire [27:0]  v_w_pl_address;
+    wire [55:0]  v_w_pl_data;
+    wire [1:0]   v_w_tl_en;
+    wire [27:0]  v_w_tl_address;
+    wire [55:0]  v_w_tl_data;
+    wire         v_w_pi_en;
+    wire [13:0]  v_w_pi_address;
+    wire [27:0]  v_w_pi_data;
+    wire [1:0]   v_w_st_en;
+    wire [19:0]  v_w_st_address;
+    wire [85:0]  v_w_st_data;
+    wire         v_walk_loaded;
+    wire [13:0]  v_walk_entry;
+    wire [15:0]  v_walk_tick;
+    wire         v_cascade_loaded;
+    wire [13:0]  v_cascade_entry;
+    wire [15:0]  v_cascade_base;
+    wire         v_wheel_started;
+    wire [13:0]  v_scrub_address;
+    wire         v_scrub_step;
+    wire [5:0]   v_scrub_fix;
+    wire [13:0]  v_scrub_l;
+    wire [27:0]  v_scrub_pl;
+    wire [27:0]  v_scrub_pi;
+    wire [27:0]  v_scrub_tl;
+    wire [42:0]  v_scrub_st;
+    wire [42:0]  v_scrub_vt;
+    wire         v_upset_corrected_q;
+    wire         v_upset_uncorrectable_q;
+    wire [5:0]   v_upset_source_q;
+    wire [13:0]  v_upset_address_q;
+    wire         v_expired_q;
+    wire [14:0]  v_voq_count_q;
+    assign {
+    v_phase, v_init_busy, v_init_address, v_free_head, v_free_count, v_last_cell, v_last_valid,
+        v_prefetch_full, v_prefetch_cell, v_pop_valid, v_pop_port, v_pop_cell, v_pop_next,
+        v_rr_pop, v_splice_valid, v_splice_head, v_splice_tail, v_splice_cells, v_rr_splice,
+        v_expire_valid, v_expire_head, v_expire_tail, v_expire_cells, v_job_count, v_job_data,
+        v_reserved, v_walker_busy, v_walker_wait, v_walker_cell, v_walker_left, v_walker_first,
+        v_walker_output, v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data,
+        v_credit, v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_enqueue,
+        v_rr_dequeue, v_y_kind, v_y_live, v_y_v, v_y_p, v_y_dl, v_y_level, v_y_cells, v_y_output,
+        v_y_vq, v_y_pl, v_y_pi, v_y_tl, v_o_kind, v_o_live, v_o_v, v_o_p, v_o_dl, v_o_level,
+        v_o_cells, v_o_output, v_o_vq, v_o_pl, v_o_pi, v_o_tl, v_o_due, v_o_sa, v_o_sb, v_o_ta,
+        v_o_tb, v_o_pa, v_o_pb, v_o_fix_walk, v_o_fix_cascade, v_w_vt_en, v_w_vt_address,
+        v_w_vt_data, v_w_pl_en, v_w_pl_address, v_w_pl_data, v_w_tl_en, v_w_tl_address,
+        v_w_tl_data, v_w_pi_en, v_w_pi_address, v_w_pi_data, v_w_st_en, v_w_st_address,
+        v_w_st_data, v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
+        v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step, v_scrub_fix, v_scrub_l,
+        v_scrub_pl, v_scrub_pi, v_scrub_tl, v_scrub_st, v_scrub_vt, v_upset_corrected_q,
+        v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q, v_expired_q, v_voq_count_q
+    } = voted;
+
+    assign state = {
+    phase, init_busy, init_address, free_head, free_count, last_cell, last_valid, prefetch_full,
+        prefetch_cell, pop_valid, pop_port, pop_cell, pop_next, rr_pop, splice_valid, splice_head,
+        splice_tail, splice_cells, rr_splice, expire_valid, expire_head, expire_tail, expire_cells,
+        job_count, job_data, reserved, walker_busy, walker_wait, walker_cell, walker_left,
+        walker_first, walker_output, walker_expire, walker_head, walker_cells, list_full,
+        list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_enqueue, rr_dequeue,
+        y_kind, y_live, y_v, y_p, y_dl, y_level, y_cells, y_output, y_vq, y_pl, y_pi, y_tl, o_kind,
+        o_live, o_v, o_p, o_dl, o_level, o_cells, o_output, o_vq, o_pl, o_pi, o_tl, o_due, o_sa,
+        o_sb, o_ta, o_tb, o_pa, o_pb, o_fix_walk, o_fix_cascade, w_vt_en, w_vt_address, w_vt_data,
+        w_pl_en, w_pl_address, w_pl_data, w_tl_en, w_tl_address, w_tl_data, w_pi_en, w_pi_address,
+        w_pi_data, w_st_en, w_st_address, w_st_data, walk_loaded, walk_entry, walk_tick,
+        cascade_loaded, cascade_entry, cascade_base, wheel_started, scrub_address, scrub_step,
+        scrub_fix, scrub_l, scrub_pl, scrub_pi, scrub_tl, scrub_st, scrub_vt, upset_corrected_q,
+        upset_uncorrectable_q, upset_source_q, upset_address_q, expired_q, voq_count_q
+    };
+
+    // FIELD ACCESS
+    // Links: prev 13:0, next 27:14. Info: voq 5:0, deadline 21:6, level 22, cells 27:23.
+    // VOQ entry: head 13:0, tail 27:14, count 42:28.
+    // Slot entry: valid 0, head 14:1, tail 28:15, tail's previous 42:29.
+`define QM_PREV(x)  x[13:0]
+`define QM_NEXT(x)  x[27:14]
+`define QM_VOQ(x)   x[5:0]
+`define QM_DL(x)    x[21:6]
+`define QM_LEVEL(x) x[22]
+`define QM_CELLS(x) x[27:23]
+`define QM_HEAD(x)  x[13:0]
+`define QM_TAIL(x)  x[27:14]
+`define QM_COUNT(x) x[42:28]
+`define QM_VALID(x) x[0]
+`define QM_SHEAD(x) x[14:1]
+`define QM_STAIL(x) x[28:15]
+`define QM_SPREV(x) x[42:29]
+
+    function [9:0] slot_address;
+        input [14:0] deadline;
+        input        level;
+        slot_address = level ? {3'b100, deadline[14:8]} : {1'b0, deadline[8:0]};
+    endfunction
+
+    // READ DECODERS
+    wire [13:0] link_a, link_b;
+    wire [27:0] plinks_a, plinks_b, info_a, info_b, tlinks_a, tlinks_b;
+    wire [42:0] slot_a, slot_b, voq_0, voq_1, voq_2;
+    wire [12:0] corrected, uncorrectable;
+
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_a (link_q_a[13:0], link_q_a[19:14], link_a, corrected[0], uncorrectable[0]);
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_b (link_q_b[13:0], link_q_b[19:14], link_b, corrected[1], uncorrectable[1]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_a (packet_links_q_a[27:0], packet_links_q_a[34:28], plinks_a, corrected[2], uncorrectable[2]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_b (packet_links_q_b[27:0], packet_links_q_b[34:28], plinks_b, corrected[3], uncorrectable[3]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_info_a (packet_info_q_a[27:0], packet_info_q_a[34:28], info_a, corrected[4], uncorrectable[4]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_info_b (packet_info_q_b[27:0], packet_info_q_b[34:28], info_b, corrected[5], uncorrectable[5]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_a (timer_links_q_a[27:0], timer_links_q_a[34:28], tlinks_a, corrected[6], uncorrectable[6]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_b (timer_links_q_b[27:0], timer_links_q_b[34:28], tlinks_b, corrected[7], uncorrectable[7]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_a (slot_q_a[42:0], slot_q_a[49:43], slot_a, corrected[8], uncorrectable[8]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_b (slot_q_b[42:0], slot_q_b[49:43], slot_b, corrected[9], uncorrectable[9]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_0 (voq_q_0[42:0], voq_q_0[49:43], voq_0, corrected[10], uncorrectable[10]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_1 (voq_q_1[42:0], voq_q_1[49:43], voq_1, corrected[11], uncorrectable[11]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_2 (voq_q_2[42:0], voq_q_2[49:43], voq_2, corrected[12], uncorrectable[12]);
+
+    // REQUEST DECODERS
+    wire [227:0] enqueue;                  // 4 x 57
+    wire [131:0] freed;                    // 4 x 33
+    wire [3:0]   enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : request
+            rqm_secded_decode #(.K(57), .R(7)) decode_enqueue (
+                enqueue_data[64*g +: 57], enqueue_data[64*g+57 +: 7], enqueue[57*g +: 57],
+                enqueue_corrected[g], enqueue_uncorrectable[g]);
+            rqm_secded_decode #(.K(33), .R(7)) decode_free (
+                free_request[40*g +: 33], free_request[40*g+33 +: 7], freed[33*g +: 33],
+                free_corrected[g], free_uncorrectable[g]);
+        end
+    endgenerate
+
+    wire [3:0] is_discard;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : discard
+            assign is_discard[g] = enqueue[57*g + 55];
+        end
+    endgenerate
+
+    // PHASES
+    wire ph0 = v_phase == 2'd0;
+    wire ph1 = v_phase == 2'd1;
+    wire ph2 = v_phase == 2'd2;
+    wire ph3 = v_phase == 2'd3;
+    wire running = !v_init_busy;
+
+    // WHEEL ELIGIBILITY
+    wire [15:0] walk_lead    = tick_count - v_walk_tick;
+    wire [15:0] cascade_lead = tick_count - (v_cascade_base - 16'd256);
+    wire walk_due    = !walk_lead[15] && walk_lead != 16'd0;
+    wire cascade_due = !cascade_lead[15];
+    wire walker_room = ({1'b0, v_job_count} + {1'b0, v_reserved}) < 3'd2;
+
+    // EGRESS SCHEDULERS
+    // Class 0 before class 1, inputs in rotation from rr_input within a class.
+    reg  [3:0]  sched_ready;
+    reg  [23:0] sched_voq;                 // 4 x 6
+    reg  [7:0]  sched_input;               // 4 x 2
+    integer o, c, k;
+    reg found;
+    reg [1:0] in;
+    always @(*) begin
+        sched_ready = 4'd0;
+        sched_voq   = 24'd0;
+        sched_input = 8'd0;
+        for (o = 0; o < 4; o = o + 1) begin
+            found = 1'b0;
+            for (c = 0; c < 2; c = c + 1)
+                for (k = 0; k < 4; k = k + 1) begin
+                    in = v_rr_input[2*o +: 2] + k[1:0];
+                    if (!found && v_voq_nonempty[{in, o[1:0], c[0]}]) begin
+                        found = 1'b1;
+                        sched_voq[6*o +: 6]   = {1'b0, in, o[1:0], c[0]};
+                        sched_input[2*o +: 2] = in;
+                    end
+                end
+            sched_ready[o] = found && enable && v_credit[3*o +: 3] != 3'd0 && list_room[o]
+                             && !v_dequeue_busy[o];
+        end
+    end
+
+    // ISSUE CHOICE
+    reg        enq_found, deq_found;
+    reg [1:0]  enq_port, deq_port, enq_try, deq_try;
+    integer    a;
+    always @(*) begin
+        enq_found = 1'b0;
+        enq_port  = 2'd0;
+        deq_found = 1'b0;
+        deq_port  = 2'd0;
+        for (a = 0; a < 4; a = a + 1) begin
+            enq_try = v_rr_enqueue + a[1:0];
+            if (!enq_found && enqueue_valid[enq_try] && !is_discard[enq_try]) begin
+                enq_found = 1'b1;
+                enq_port  = enq_try;
+            end
+            deq_try = v_rr_dequeue + a[1:0];
+            if (!deq_found && sched_ready[deq_try]) begin
+                deq_found = 1'b1;
+                deq_port  = deq_try;
+            end
+        end
+    end
+
+    wire want_enq = enq_found;
+    wire want_deq = deq_found && walker_room;
+    wire want_cas = v_wheel_started && (v_cascade_loaded || cascade_due);
+    wire want_exp = v_wheel_started && (v_walk_loaded ? walker_room : walk_due);
+
+    reg [2:0] issue_kind;
+    reg [1:0] issue_turn;
+    reg [1:0] turn;
+    integer   b;
+    always @(*) begin
+        issue_kind = K_IDLE;
+        issue_turn = v_rr_kind;
+        for (b = 3; b >= 0; b = b - 1) begin
+            turn = v_rr_kind + b[1:0];
+            case (turn)
+                2'd0: if (want_enq) begin issue_kind = K_ENQ; issue_turn = turn; end
+                2'd1: if (want_deq) begin issue_kind = K_DEQ; issue_turn = turn; end
+                2'd2: if (want_cas) begin issue_kind = v_cascade_loaded ? K_CAS : K_CLOAD; issue_turn = turn; end
+                default: if (want_exp) begin issue_kind = v_walk_loaded ? K_EXP : K_WLOAD; issue_turn = turn; end
+            endcase
+        end
+        if (!running || !ph3)
+            issue_kind = K_IDLE;
+    end
+
+    // YOUNG STAGE, COMBINATIONAL PART
+    wire        vt_hit  = v_w_vt_en && v_w_vt_address == v_y_v;
+    wire [42:0] vq_fwd  = vt_hit ? v_w_vt_data : v_y_vq;
+
+    reg [13:0] y_packet;
+    always @(*) begin
+        case (v_y_kind)
+            K_DEQ:   y_packet = `QM_HEAD(vq_fwd);
+            K_EXP:   y_packet = v_walk_entry;
+            K_CAS:   y_packet = v_cascade_entry;
+            default: y_packet = v_y_p;
+        endcase
+    end
+
+    // Entries written at t6 by the op ahead reach this op's t2 reads.
+    reg [27:0] plinks_fwd, info_fwd, tlinks_fwd;
+    always @(*) begin
+        plinks_fwd = plinks_a;
+        info_fwd   = info_a;
+        tlinks_fwd = tlinks_a;
+        if (v_w_pl_en[0] && v_w_pl_address[13:0] == v_y_p)   plinks_fwd = v_w_pl_data[27:0];
+        if (v_w_pl_en[1] && v_w_pl_address[27:14] == v_y_p)  plinks_fwd = v_w_pl_data[55:28];
+        if (v_w_tl_en[0] && v_w_tl_address[13:0] == v_y_p)   tlinks_fwd = v_w_tl_data[27:0];
+        if (v_w_tl_en[1] && v_w_tl_address[27:14] == v_y_p)  tlinks_fwd = v_w_tl_data[55:28];
+        if (v_w_pi_en && v_w_pi_address == v_y_p)            info_fwd   = v_w_pi_data;
+    end
+
+    wire [15:0] lead_raw   = v_y_dl - tick_count;
+    wire [15:0] enq_dl     = lead_raw[15] ? tick_count :
+                             (lead_raw > 16'd32511) ? tick_count + 16'd32511 : v_y_dl;
+    wire [15:0] enq_lead   = v_y_dl - tick_count;
+    wire [15:0] exp_age    = tick_count - `QM_DL(v_y_pi);
+    wire        exp_due    = !exp_age[15] && exp_age != 16'd0;
+    wire [15:0] cas_dl     = exp_age[15] ? `QM_DL(v_y_pi) : tick_count;
+    wire [9:0]  y_slot     = (v_y_kind == K_ENQ) ? slot_address(v_y_dl[14:0], v_y_level) :
+                             slot_address(v_y_pi[20:6], `QM_LEVEL(v_y_pi));
+    wire        wload_live = !v_walk_loaded && walk_due;
+    wire        cload_live = !v_cascade_loaded && cascade_due;
+
+    // OLD STAGE, COMBINATIONAL PART
+    // Slot edits for a removal of o_p (dequeue, expiry) and an append (enqueue, cascade).
+    reg [42:0] slot_removed;
+    reg [1:0]  remove_tl_en;
+    reg [27:0] remove_tl_address;
+    reg [55:0] remove_tl_data;
+    always @(*) begin
+        slot_removed      = v_o_sa;
+        remove_tl_en      = 2'd0;
+        remove_tl_address = {`QM_NEXT(v_o_tl), `QM_PREV(v_o_tl)};
+        remove_tl_data    = {`QM_NEXT(v_o_tb), `QM_PREV(v_o_tl), `QM_NEXT(v_o_tl), `QM_PREV(v_o_ta)};
+        if (`QM_SHEAD(v_o_sa) == v_o_p && `QM_STAIL(v_o_sa) == v_o_p)
+            slot_removed = 43'd0;
+        else if (`QM_SHEAD(v_o_sa) == v_o_p)
+            slot_removed[14:1] = `QM_NEXT(v_o_tl);
+        else if (`QM_STAIL(v_o_sa) == v_o_p) begin
+            slot_removed[28:15] = `QM_PREV(v_o_tl);
+            slot_removed[42:29] = `QM_PREV(v_o_ta);
+        end else begin
+            remove_tl_en = 2'b11;
+            if (`QM_SPREV(v_o_sa) == v_o_p)
+                slot_removed[42:29] = `QM_PREV(v_o_tl);
+        end
+    end
+
+    reg [42:0] cascade_source;
+    always @(*) begin
+        cascade_source = v_o_sa;
+        if (`QM_STAIL(v_o_sa) == v_o_p)
+            cascade_source = 43'd0;
+        else
+            cascade_source[14:1] = `QM_NEXT(v_o_tl);
+    end
+
+    wire [42:0] append_target = (v_o_kind == K_CAS) ? v_o_sb : v_o_sa;
+    wire [42:0] slot_appended = `QM_VALID(append_target) ?
+                                {`QM_STAIL(append_target), v_o_p, `QM_SHEAD(append_target), 1'b1} :
+                                {14'd0, v_o_p, v_o_p, 1'b1};
+
+    // CELL LINK ENGINE, COMBINATIONAL PART
+    reg        pop_found;
+    reg [1:0]  pop_choice, pop_try;
+    integer    d;
+    always @(*) begin
+        pop_found  = 1'b0;
+        pop_choice = 2'd0;
+        for (d = 0; d < 4; d = d + 1) begin
+            pop_try = v_rr_pop + d[1:0];
+            if (!pop_found && !v_prefetch_full[pop_try]) begin
+                pop_found  = 1'b1;
+                pop_choice = pop_try;
+            end
+        end
+    end
+
+    reg        splice_found;
+    reg [3:0]  splice_choice;
+    reg [4:0]  turn_splice;
+    integer    e;
+    always @(*) begin
+        splice_found  = 1'b0;
+        splice_choice = 4'd0;
+        for (e = 0; e < 9; e = e + 1) begin
+            turn_splice = ({1'b0, v_rr_splice} + e[4:0]) % 5'd9;
+            if (!splice_found &&
+                ((turn_splice < 4 && enqueue_valid[turn_splice[1:0]] && is_discard[turn_splice[1:0]]) ||
+                 (turn_splice >= 4 && turn_splice < 8 && free_valid[turn_splice[1:0]]) ||
+                 (turn_splice == 8 && v_expire_valid))) begin
+                splice_found  = 1'b1;
+                splice_choice = turn_splice[3:0];
+            end
+        end
+    end
+
+    wire splice_load = running && !v_splice_valid && !ph3 && splice_found;
+
+    // Pops and splices both commit at phase 3, the pop first.
+    wire        pop_commit    = ph3 && v_pop_valid;
+    wire        splice_commit = ph3 && v_splice_valid;
+    wire [13:0] head_after_pop = v_pop_valid ? v_pop_next : v_free_head;
+
+    wire        walker_step = v_walker_busy && !v_walker_wait && !v_phase[0];
+    wire        walker_emit = walker_step && !v_walker_expire && !v_list_full[v_walker_output];
+
+    // RAM CONTROLS
+    reg [13:0] link_address_a, link_address_b, link_data_a, link_data_b;
+    reg        link_write_a, link_write_b;
+    reg [13:0] table_address_a, table_address_b;
+    reg [13:0] pi_address_a, pi_address_b;
+    reg [27:0] pl_data_a, pl_data_b, pi_data_a, pi_data_b, tl_data_a, tl_data_b;
+    reg        pl_write_a, pl_write_b, pi_write_a, pi_write_b, tl_write_a, tl_write_b;
+    reg [13:0] tl_address_a, tl_address_b;
+    reg [9:0]  slot_address_a, slot_address_b;
+    reg [42:0] slot_data_a, slot_data_b;
+    reg        slot_write_a, slot_write_b;
+    reg [5:0]  voq_read_address, voq_write_address;
+    reg [42:0] voq_data;
+    reg        voq_write;
+
+    // A pop that would link the tail of a chain spliced in the same slot writes
+    // nothing, and a scrub write-back to the link the walker reads is dropped, so no
+    // address is written and read or written twice in one cycle.
+    always @(*) begin
+        link_address_a  = v_walker_cell;
+        link_address_b  = v_free_head;
+        link_data_a     = 14'd0;
+        link_data_b     = 14'd0;
+        link_write_a    = 1'b0;
+        link_write_b    = 1'b0;
+        table_address_a = y_packet;
+        table_address_b = v_scrub_address;
+        tl_address_a    = y_packet;
+        tl_address_b    = v_scrub_address;
+        pi_address_a    = y_packet;
+        pi_address_b    = v_scrub_address;
+        pl_data_a       = v_w_pl_data[27:0];
+        pl_data_b       = v_w_pl_data[55:28];
+        tl_data_a       = v_w_tl_data[27:0];
+        tl_data_b       = v_w_tl_data[55:28];
+        pi_data_a       = v_w_pi_data;
+        pi_data_b       = v_scrub_pi;
+        pl_write_a      = 1'b0;
+        pl_write_b      = 1'b0;
+        tl_write_a      = 1'b0;
+        tl_write_b      = 1'b0;
+        pi_write_a      = 1'b0;
+        pi_write_b      = 1'b0;
+        slot_address_a  = y_slot;
+        slot_address_b  = v_scrub_address[9:0];
+        slot_data_a     = v_w_st_data[42:0];
+        slot_data_b     = v_w_st_data[85:43];
+        slot_write_a    = 1'b0;
+        slot_write_b    = 1'b0;
+        voq_read_address  = v_y_v;
+        voq_write_address = v_w_vt_address;
+        voq_data          = v_w_vt_data;
+        voq_write         = 1'b0;
+
+        if (!running) begin
+            link_address_a = {v_init_address, 1'b0};
+            link_data_a    = {v_init_address, 1'b1};
+            link_write_a   = 1'b1;
+            link_address_b = {v_init_address, 1'b1};
+            link_data_b    = {v_init_address, 1'b1} + 14'd1;
+            link_write_b   = 1'b1;
+            slot_address_a = v_init_address[9:0];
+            slot_data_a    = 43'd0;
+            slot_write_a   = v_init_address < 13'd1024;
+            voq_write_address = v_init_address[5:0];
+            voq_data          = 43'd0;
+            voq_write         = v_init_address < 13'd64;
+        end else begin
+            case (v_phase)
+                2'd0: begin
+                    if (v_scrub_step) begin
+                        link_address_b = v_scrub_address;
+                        link_data_b    = v_scrub_l;
+                        link_write_b   = v_scrub_fix[0] && !(v_walker_busy && v_walker_cell == v_scrub_address);
+                        pl_data_b      = v_scrub_pl;
+                        pl_write_b     = v_scrub_fix[1];
+                        pi_write_b     = v_scrub_fix[2];
+                        tl_data_b      = v_scrub_tl;
+                        tl_write_b     = v_scrub_fix[3];
+                        slot_data_b    = v_scrub_st;
+                        slot_write_b   = v_scrub_fix[5];
+                    end else
+                        link_address_b = v_scrub_address;
+                end
+                2'd1: begin
+                    voq_write = v_w_vt_en;
+                end
+                2'd2: begin
+                    table_address_a = v_w_pl_address[13:0];
+                    table_address_b = v_w_pl_address[27:14];
+                    pl_write_a      = v_w_pl_en[0];
+                    pl_write_b      = v_w_pl_en[1];
+                    tl_address_a    = v_w_tl_address[13:0];
+                    tl_address_b    = v_w_tl_address[27:14];
+                    tl_write_a      = v_w_tl_en[0];
+                    tl_write_b      = v_w_tl_en[1];
+                    pi_address_a    = v_w_pi_address;
+                    pi_write_a      = v_w_pi_en;
+                    slot_address_a  = v_w_st_address[9:0];
+                    slot_address_b  = v_w_st_address[19:10];
+                    slot_write_a    = v_w_st_en[0];
+                    slot_write_b    = v_w_st_en[1];
+                end
+                default: begin
+                    link_address_a = v_splice_tail;
+                    link_data_a    = head_after_pop;
+                    link_write_a   = v_splice_valid;
+                    link_address_b = v_last_cell[14*v_pop_port +: 14];
+                    link_data_b    = v_pop_cell;
+                    link_write_b   = v_pop_valid && v_last_valid[v_pop_port] &&
+                                     !(v_splice_valid && v_splice_tail == v_last_cell[14*v_pop_port +: 14]);
+                    case (v_y_kind)
+                        K_ENQ: table_address_a = `QM_TAIL(v_y_vq);
+                        K_EXP: begin
+                            table_address_a = `QM_PREV(v_y_pl);
+                            table_address_b = `QM_NEXT(v_y_pl);
+                        end
+                        default: ;
+                    endcase
+                    tl_address_a   = `QM_PREV(v_y_tl);
+                    tl_address_b   = `QM_NEXT(v_y_tl);
+                    case (v_y_kind)
+                        K_CAS:   slot_address_a = {3'b100, v_y_pi[20:14]};
+                        K_WLOAD: slot_address_a = {1'b0, v_walk_tick[8:0]};
+                        K_CLOAD: slot_address_a = {3'b100, v_cascade_base[14:8]};
+                        default: ;
+                    endcase
+                    slot_address_b = {1'b0, cas_dl[8:0]};
+                    voq_read_address = `QM_VOQ(v_y_pi);
+                    if (v_scrub_fix[4]) begin
+                        voq_write_address = v_scrub_address[5:0];
+                        voq_data          = v_scrub_vt;
+                        voq_write         = 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // CODEWORDS TO THE RAMS AND STREAMS
+    wire [5:0]  link_check_a, link_check_b;
+    wire [6:0]  pl_check_a, pl_check_b, pi_check_a, pi_check_b, tl_check_a, tl_check_b;
+    wire [6:0]  slot_check_a, slot_check_b, voq_check;
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_a (link_data_a, link_check_a);
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_b (link_data_b, link_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_a (pl_data_a, pl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_b (pl_data_b, pl_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_a (pi_data_a, pi_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_b (pi_data_b, pi_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_a (tl_data_a, tl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_b (tl_data_b, tl_check_b);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_a (slot_data_a, slot_check_a);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_b (slot_data_b, slot_check_b);
+    rqm_secded_encode #(.K(43), .R(7)) encode_voq (voq_data, voq_check);
+
+    wire [23:0] prefetch_check, list_check;
+    wire [87:0] list_entry;
+    wire [79:0] prefetch_data;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : stream
+            rqm_secded_encode #(.K(14), .R(6)) encode_prefetch (v_prefetch_cell[14*g +: 14], prefetch_check[6*g +: 6]);
+            rqm_secded_encode #(.K(16), .R(6)) encode_list (v_list_data[16*g +: 16], list_check[6*g +: 6]);
+            assign prefetch_data[20*g +: 20] = {prefetch_check[6*g +: 6], v_prefetch_cell[14*g +: 14]};
+            assign list_entry[22*g +: 22]    = {list_check[6*g +: 6], v_list_data[16*g +: 16]};
+        end
+    endgenerate
+
+    // Request acceptance
+    wire [3:0] enqueue_take = (issue_kind == K_ENQ ? (4'd1 << enq_port) : 4'd0) |
+                              (splice_load && splice_choice < 4'd4 ? (4'd1 << splice_choice[1:0]) : 4'd0);
+    wire [3:0] free_take    = (splice_load && splice_choice >= 4'd4 && splice_choice < 4'd8) ?
+                              (4'd1 << splice_choice[1:0]) : 4'd0;
+    wire [3:0] prefetch_take = v_prefetch_full & prefetch_ready;
+    wire [3:0] list_take     = v_list_full & list_ready;
+
+    assign ports = {
+        // streams
+        enqueue_take, free_take, v_prefetch_full, prefetch_data, v_list_full, list_entry,
+        // counts and events
+        15'd16384 - v_free_count, v_free_count, v_expired_q,
+        v_upset_corrected_q, v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q,
+        v_voq_count_q,
+        // RAM ports
+        link_address_a, link_write_a, link_check_a, link_data_a,
+        link_address_b, link_write_b, link_check_b, link_data_b,
+        table_address_a, pl_write_a, pl_check_a, pl_data_a,
+        table_address_b, pl_write_b, pl_check_b, pl_data_b,
+        pi_address_a, pi_write_a, pi_check_a, pi_data_a,
+        pi_address_b, pi_write_b, pi_check_b, pi_data_b,
+        tl_address_a, tl_write_a, tl_check_a, tl_data_a,
+        tl_address_b, tl_write_b, tl_check_b, tl_data_b,
+        slot_address_a, slot_write_a, slot_check_a, slot_data_a,
+        slot_address_b, slot_write_b, slot_check_b, slot_data_b,
+        voq_read_address, voq_write_address, voq_write, voq_check, voq_data,
+        voq_count_address, v_scrub_address[5:0]
+    };
+
+    // NEXT STATE
+    // Counts, credits and scrub flags of the next cycle
+    wire [14:0] count_next = v_free_count - {14'd0, pop_commit} +
+                             (splice_commit ? {10'd0, v_splice_cells} : 15'd0);
+
+    reg [11:0] credit_next;
+    reg [2:0]  credit_one;
+    integer    f;
+    always @(*) begin
+        for (f = 0; f < 4; f = f + 1) begin
+            credit_one = v_credit[3*f +: 3];
+            if (issue_kind == K_DEQ && deq_port == f[1:0])                        credit_one = credit_one - 3'd1;
+            if (ph0 && v_o_kind == K_DEQ && !v_o_live && v_o_output == f[1:0])    credit_one = credit_one + 3'd1;
+            if (egress_frame_done[f])                                              credit_one = credit_one + 3'd1;
+            credit_next[3*f +: 3] = credit_one;
+        end
+    end
+
+    // Read at phase 0 of one slot, write back at phase 0 of the next. A write to the
+    // same address in between cancels the write-back.
+    reg [5:0] fix_next;
+    always @(*) begin
+        fix_next = v_scrub_fix;
+        if (ph0 && !v_scrub_step)
+            fix_next[4] = corrected[12];
+        if (ph1 && !v_scrub_step) begin
+            fix_next[3:0] = {corrected[7], corrected[5], corrected[3], corrected[1]};
+            fix_next[5]   = corrected[9];
+        end
+        if (ph1 && v_w_vt_en && v_w_vt_address == v_scrub_address[5:0])
+            fix_next[4] = 1'b0;
+        if (ph2) begin
+            if ((v_w_pl_en[0] && v_w_pl_address[13:0] == v_scrub_address) ||
+                (v_w_pl_en[1] && v_w_pl_address[27:14] == v_scrub_address)) fix_next[1] = 1'b0;
+            if ((v_w_tl_en[0] && v_w_tl_address[13:0] == v_scrub_address) ||
+                (v_w_tl_en[1] && v_w_tl_address[27:14] == v_scrub_address)) fix_next[3] = 1'b0;
+            if (v_w_pi_en && v_w_pi_address == v_scrub_address) fix_next[2] = 1'b0;
+            if ((v_w_st_en[0] && v_w_st_address[9:0] == v_scrub_address[9:0]) ||
+                (v_w_st_en[1] && v_w_st_address[19:10] == v_scrub_address[9:0])) fix_next[5] = 1'b0;
+        end
+        if (ph3 && ((v_splice_valid && v_splice_tail == v_scrub_address) ||
+                    (v_pop_valid && v_last_valid[v_pop_port] &&
+                     v_last_cell[14*v_pop_port +: 14] == v_scrub_address)))
+            fix_next[0] = 1'b0;
+        if (ph3 && v_scrub_fix[4])
+            fix_next[4] = 1'b0;
+        if (ph0 && v_scrub_step)
+            fix_next = 6'd0;
+    end
+
+    // Walker queue
+    wire        job_push = ph0 && v_o_live && (v_o_kind == K_DEQ || (v_o_kind == K_EXP && v_o_due));
+    wire [21:0] job_new  = {v_o_kind == K_EXP, v_o_output, v_o_cells, v_o_p};
+    wire        job_take = !v_walker_busy && v_job_count != 2'd0;
+
+    integer i;
+    always @(posedge clk) begin
+        phase <= v_phase;
+        init_busy <= v_init_busy;
+        init_address <= v_init_address;
+        free_head <= v_free_head;
+        free_count <= v_free_count;
+        last_cell <= v_last_cell;
+        last_valid <= v_last_valid;
+        prefetch_full <= v_prefetch_full;
+        prefetch_cell <= v_prefetch_cell;
+        pop_valid <= v_pop_valid;
+        pop_port <= v_pop_port;
+        pop_cell <= v_pop_cell;
+        pop_next <= v_pop_next;
+        rr_pop <= v_rr_pop;
+        splice_valid <= v_splice_valid;
+        splice_head <= v_splice_head;
+        splice_tail <= v_splice_tail;
+        splice_cells <= v_splice_cells;
+        rr_splice <= v_rr_splice;
+        expire_valid <= v_expire_valid;
+        expire_head <= v_expire_head;
+        expire_tail <= v_expire_tail;
+        expire_cells <= v_expire_cells;
+        job_count <= v_job_count;
+        job_data <= v_job_data;
+        reserved <= v_reserved;
+        walker_busy <= v_walker_busy;
+        walker_wait <= v_walker_wait;
+        walker_cell <= v_walker_cell;
+        walker_left <= v_walker_left;
+        walker_first <= v_walker_first;
+        walker_output <= v_walker_output;
+        walker_expire <= v_walker_expire;
+        walker_head <= v_walker_head;
+        walker_cells <= v_walker_cells;
+        list_full <= v_list_full;
+        list_data <= v_list_data;
+        credit <= v_credit;
+        rr_input <= v_rr_input;
+        dequeue_busy <= v_dequeue_busy;
+        voq_nonempty <= v_voq_nonempty;
+        rr_kind <= v_rr_kind;
+        rr_enqueue <= v_rr_enqueue;
+        rr_dequeue <= v_rr_dequeue;
+        y_kind <= v_y_kind;
+        y_live <= v_y_live;
+        y_v <= v_y_v;
+        y_p <= v_y_p;
+        y_dl <= v_y_dl;
+        y_level <= v_y_level;
+        y_cells <= v_y_cells;
+        y_output <= v_y_output;
+        y_vq <= v_y_vq;
+        y_pl <= v_y_pl;
+        y_pi <= v_y_pi;
+        y_tl <= v_y_tl;
+        o_kind <= v_o_kind;
+        o_live <= v_o_live;
+        o_v <= v_o_v;
+        o_p <= v_o_p;
+        o_dl <= v_o_dl;
+        o_level <= v_o_level;
+        o_cells <= v_o_cells;
+        o_output <= v_o_output;
+        o_vq <= v_o_vq;
+        o_pl <= v_o_pl;
+        o_pi <= v_o_pi;
+        o_tl <= v_o_tl;
+        o_due <= v_o_due;
+        o_sa <= v_o_sa;
+        o_sb <= v_o_sb;
+        o_ta <= v_o_ta;
+        o_tb <= v_o_tb;
+        o_pa <= v_o_pa;
+        o_pb <= v_o_pb;
+        o_fix_walk <= v_o_fix_walk;
+        o_fix_cascade <= v_o_fix_cascade;
+        w_vt_en <= v_w_vt_en;
+        w_vt_address <= v_w_vt_address;
+        w_vt_data <= v_w_vt_data;
+        w_pl_en <= v_w_pl_en;
+        w_pl_address <= v_w_pl_address;
+        w_pl_data <= v_w_pl_data;
+        w_tl_en <= v_w_tl_en;
+        w_tl_address <= v_w_tl_address;
+        w_tl_data <= v_w_tl_data;
+        w_pi_en <= v_w_pi_en;
+        w_pi_address <= v_w_pi_address;
+        w_pi_data <= v_w_pi_data;
+        w_st_en <= v_w_st_en;
+        w_st_address <= v_w_st_address;
+        w_st_data <= v_w_st_data;
+        walk_loaded <= v_walk_loaded;
+        walk_entry <= v_walk_entry;
+        walk_tick <= v_walk_tick;
+        cascade_loaded <= v_cascade_loaded;
+        cascade_entry <= v_cascade_entry;
+        cascade_base <= v_cascade_base;
+        wheel_started <= v_wheel_started;
+        scrub_address <= v_scrub_address;
+        scrub_step <= v_scrub_step;
+        scrub_fix <= v_scrub_fix;
+        scrub_l <= v_scrub_l;
+        scrub_pl <= v_scrub_pl;
+        scrub_pi <= v_scrub_pi;
+        scrub_tl <= v_scrub_tl;
+        scrub_st <= v_scrub_st;
+        scrub_vt <= v_scrub_vt;
+        upset_corrected_q <= v_upset_corrected_q;
+        upset_uncorrectable_q <= v_upset_uncorrectable_q;
+        upset_source_q <= v_upset_source_q;
+        upset_address_q <= v_upset_address_q;
+        expired_q <= v_expired_q;
+        voq_count_q <= v_voq_count_q;
+
+        // Pulses
+        expired_q             <= 1'b0;
+        upset_corrected_q     <= 1'b0;
+        upset_uncorrectable_q <= 1'b0;
+
+        phase <= v_phase + 2'd1;
+
+        // RESET FILL
+        if (!running) begin
+            init_address <= v_init_address + 13'd1;
+            if (v_init_address == 13'd8191) begin
+                init_busy      <= 1'b0;
+                phase          <= 2'd0;
+                wheel_started  <= 1'b1;
+                walk_tick      <= tick_count;
+                cascade_base   <= {tick_count[15:8] + 8'd1, 8'd0};
+            end
+        end else begin
+
+            // ISSUE
+            if (ph3) begin
+                y_kind <= issue_kind;
+                y_live <= issue_kind != K_IDLE;
+                if (issue_kind != K_IDLE)
+                    rr_kind <= issue_turn + 2'd1;
+            end
+            if (issue_kind == K_ENQ) begin
+                rr_enqueue <= enq_port + 2'd1;
+                y_p     <= enqueue[57*enq_port +: 14];
+                y_cells <= enqueue[57*enq_port + 28 +: 5];
+                y_v     <= enqueue[57*enq_port + 33 +: 6];
+                y_dl    <= enqueue[57*enq_port + 39 +: 16];
+            end
+            if (issue_kind == K_DEQ) begin
+                rr_dequeue <= deq_port + 2'd1;
+                y_v        <= sched_voq[6*deq_port +: 6];
+                y_output   <= deq_port;
+                rr_input[2*deq_port +: 2] <= sched_input[2*deq_port +: 2] + 2'd1;
+                dequeue_busy[deq_port]    <= 1'b1;
+            end
+
+            // YOUNG STAGE
+            case (v_phase)
+                2'd0: begin
+                    y_vq <= voq_0;
+                    if (v_y_kind == K_ENQ) y_dl <= enq_dl;
+                end
+                2'd1: begin
+                    y_vq <= vq_fwd;
+                    y_p  <= y_packet;
+                    if (v_y_kind == K_ENQ) y_level <= enq_lead >= 16'd512;
+                    if (v_y_kind == K_DEQ) y_live  <= `QM_COUNT(vq_fwd) != 15'd0;
+                end
+                2'd2: begin
+                    y_pl <= plinks_fwd;
+                    y_pi <= info_fwd;
+                    y_tl <= tlinks_fwd;
+                    if (v_y_kind == K_EXP) y_live <= v_walk_loaded;
+                    if (v_y_kind == K_CAS) y_live <= v_cascade_loaded;
+                    if (v_y_kind == K_DEQ || v_y_kind == K_EXP || v_y_kind == K_CAS) begin
+                        y_v     <= `QM_VOQ(info_fwd);
+                        y_cells <= `QM_CELLS(info_fwd);
+                        y_level <= `QM_LEVEL(info_fwd);
+                        y_dl    <= `QM_DL(info_fwd);
+                    end
+                end
+                default: begin
+                    // hand the young op to the old stage
+                    o_kind   <= v_y_kind;
+                    o_live   <= v_y_live;
+                    o_v      <= v_y_v;
+                    o_p      <= v_y_p;
+                    o_dl     <= v_y_kind == K_CAS ? cas_dl : v_y_dl;
+                    o_level  <= v_y_level;
+                    o_cells  <= v_y_cells;
+                    o_output <= v_y_output;
+                    o_vq     <= v_y_kind == K_EXP ? voq_0 : v_y_vq;
+                    o_pl     <= v_y_pl;
+                    o_pi     <= v_y_pi;
+                    o_tl     <= v_y_tl;
+                    o_due    <= exp_due;
+                    if (v_y_kind == K_WLOAD) o_live <= v_y_live && wload_live;
+                    if (v_y_kind == K_CLOAD) o_live <= v_y_live && cload_live;
+                    o_fix_walk    <= 1'b0;
+                    o_fix_cascade <= 1'b0;
+                    w_vt_en <= 1'b0;
+                    w_pl_en <= 2'd0;
+                    w_tl_en <= 2'd0;
+                    w_pi_en <= 1'b0;
+                    w_st_en <= 2'd0;
+                end
+            endcase
+            if (ph3 && (issue_kind == K_DEQ || issue_kind == K_EXP))
+                reserved <= v_reserved + 2'd1;
+
+            // OLD STAGE
+            case (v_phase)
+                2'd0: begin
+                    o_sa <= slot_a;
+                    o_sb <= slot_b;
+                    o_pa <= plinks_a;
+                    o_pb <= plinks_b;
+                    o_ta <= tlinks_a;
+                    o_tb <= tlinks_b;
+                    if (v_o_kind == K_DEQ || v_o_kind == K_EXP)
+                        reserved <= v_reserved - 2'd1;
+
+                    if (v_o_live) case (v_o_kind)
+                        K_ENQ: begin
+                            w_vt_en      <= 1'b1;
+                            w_vt_address <= v_o_v;
+                            w_vt_data    <= {`QM_COUNT(v_o_vq) + 15'd1, v_o_p,
+                                             `QM_COUNT(v_o_vq) == 15'd0 ? v_o_p : `QM_HEAD(v_o_vq)};
+                        end
+                        K_DEQ, K_EXP: begin
+                            if (v_o_kind == K_DEQ || v_o_due) begin
+                                w_vt_en      <= 1'b1;
+                                w_vt_address <= v_o_v;
+                                w_vt_data    <= {`QM_COUNT(v_o_vq) - 15'd1,
+                                                 `QM_TAIL(v_o_vq) == v_o_p ? `QM_PREV(v_o_pl) : `QM_TAIL(v_o_vq),
+                                                 `QM_HEAD(v_o_vq) == v_o_p ? `QM_NEXT(v_o_pl) : `QM_HEAD(v_o_vq)};
+                            end
+                            if (v_o_kind == K_EXP)
+                                walk_entry <= `QM_NEXT(v_o_tl);
+                            else begin
+                                if (!v_o_level && v_walk_loaded && v_walk_entry == v_o_p) begin
+                                    walk_entry <= `QM_NEXT(v_o_tl);
+                                    o_fix_walk <= 1'b1;
+                                end
+                                if (v_o_level && v_cascade_loaded && v_cascade_entry == v_o_p) begin
+                                    cascade_entry <= `QM_NEXT(v_o_tl);
+                                    o_fix_cascade <= 1'b1;
+                                end
+                            end
+                            expired_q <= v_o_kind == K_EXP && v_o_due;
+                        end
+                        K_CAS:
+                            cascade_entry <= `QM_NEXT(v_o_tl);
+                        K_WLOAD: begin
+                            walk_loaded <= `QM_VALID(slot_a);
+                            walk_entry  <= `QM_SHEAD(slot_a);
+                            if (!`QM_VALID(slot_a)) walk_tick <= v_walk_tick + 16'd1;
+                        end
+                        K_CLOAD: begin
+                            cascade_loaded <= `QM_VALID(slot_a);
+                            cascade_entry  <= `QM_SHEAD(slot_a);
+                            if (!`QM_VALID(slot_a)) cascade_base <= v_cascade_base + 16'd256;
+                        end
+                        default: ;
+                    endcase
+
+                    if (v_o_kind == K_DEQ && !v_o_live)
+                        dequeue_busy[v_o_output] <= 1'b0;
+                end
+
+                2'd1: begin
+                    if (v_w_vt_en)
+                        voq_nonempty[v_w_vt_address[4:0]] <= `QM_COUNT(v_w_vt_data) != 15'd0;
+
+                    if (v_o_live) case (v_o_kind)
+                        K_ENQ: begin
+                            w_pl_en      <= {1'b1, `QM_COUNT(v_o_vq) != 15'd0};
+                            w_pl_address <= {v_o_p, `QM_TAIL(v_o_vq)};
+                            w_pl_data    <= {14'd0, `QM_TAIL(v_o_vq), v_o_p, `QM_PREV(v_o_pa)};
+                            w_pi_en      <= 1'b1;
+                            w_pi_address <= v_o_p;
+                            w_pi_data    <= {v_o_cells, v_o_level, v_o_dl, v_o_v};
+                            w_tl_en      <= {1'b1, `QM_VALID(v_o_sa)};
+                            w_tl_address <= {v_o_p, `QM_STAIL(v_o_sa)};
+                            w_tl_data    <= {14'd0, `QM_STAIL(v_o_sa), v_o_p, `QM_SPREV(v_o_sa)};
+                            w_st_en      <= 2'b01;
+                            w_st_address <= {10'd0, slot_address(v_o_dl[14:0], v_o_level)};
+                            w_st_data    <= {43'd0, slot_appended};
+                        end
+                        K_DEQ, K_EXP: if (v_o_kind == K_DEQ || v_o_due) begin
+                            if (v_o_kind == K_EXP && `QM_COUNT(v_o_vq) != 15'd1 &&
+                                `QM_HEAD(v_o_vq) != v_o_p && `QM_TAIL(v_o_vq) != v_o_p) begin
+                                w_pl_en      <= 2'b11;
+                                w_pl_address <= {`QM_NEXT(v_o_pl), `QM_PREV(v_o_pl)};
+                                w_pl_data    <= {`QM_NEXT(v_o_pb), `QM_PREV(v_o_pl), `QM_NEXT(v_o_pl), `QM_PREV(v_o_pa)};
+                            end
+                            w_tl_en      <= remove_tl_en;
+                            w_tl_address <= remove_tl_address;
+                            w_tl_data    <= remove_tl_data;
+                            w_st_en      <= 2'b01;
+                            w_st_address <= {10'd0, slot_address(v_o_dl[14:0], v_o_level)};
+                            w_st_data    <= {43'd0, slot_removed};
+                        end
+                        K_CAS: begin
+                            w_tl_en      <= {1'b1, `QM_VALID(v_o_sb)};
+                            w_tl_address <= {v_o_p, `QM_STAIL(v_o_sb)};
+                            w_tl_data    <= {14'd0, `QM_STAIL(v_o_sb), v_o_p, `QM_SPREV(v_o_sb)};
+                            w_pi_en      <= 1'b1;
+                            w_pi_address <= v_o_p;
+                            w_pi_data    <= {v_o_cells, 1'b0, v_o_dl, v_o_v};
+                            w_st_en      <= 2'b11;
+                            w_st_address <= {1'b0, v_o_dl[8:0], 3'b100, v_o_pi[20:14]};
+                            w_st_data    <= {slot_appended, cascade_source};
+                        end
+                        default: ;
+                    endcase
+
+                    // walk ends
+                    if (v_o_live && ((v_o_kind == K_EXP) || v_o_fix_walk) && `QM_STAIL(v_o_sa) == v_o_p) begin
+                        walk_loaded <= 1'b0;
+                        walk_tick   <= v_walk_tick + 16'd1;
+                    end
+                    if (v_o_live && ((v_o_kind == K_CAS) || v_o_fix_cascade) && `QM_STAIL(v_o_sa) == v_o_p) begin
+                        cascade_loaded <= 1'b0;
+                        cascade_base   <= v_cascade_base + 16'd256;
+                    end
+                end
+                default: ;
+            endcase
+
+            // WALKER JOBS
+            // The old op pushes its job at t4, the walker takes one when idle.
+            begin
+                if (job_take) begin
+                    walker_busy   <= 1'b1;
+                    walker_wait   <= 1'b0;
+                    walker_head   <= v_job_data[13:0];
+                    walker_cell   <= v_job_data[13:0];
+                    walker_left   <= v_job_data[18:14];
+                    walker_cells  <= v_job_data[18:14];
+                    walker_output <= v_job_data[20:19];
+                    walker_expire <= v_job_data[21];
+                    walker_first  <= 1'b1;
+                end
+                case ({job_push, job_take})
+                    2'b10: begin
+                        job_count <= v_job_count + 2'd1;
+                        if (v_job_count == 2'd0) job_data[21:0]  <= job_new;
+                        else                     job_data[43:22] <= job_new;
+                    end
+                    2'b01: begin
+                        job_count       <= v_job_count - 2'd1;
+                        job_data[21:0]  <= v_job_data[43:22];
+                    end
+                    2'b11: begin
+                        if (v_job_count == 2'd1) job_data[21:0]  <= job_new;
+                        else begin
+                            job_data[21:0]  <= v_job_data[43:22];
+                            job_data[43:22] <= job_new;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+
+            // WALKER
+            if (v_walker_busy) begin
+                if (v_walker_wait) begin
+                    walker_cell  <= link_a;
+                    walker_left  <= v_walker_left - 5'd1;
+                    walker_first <= 1'b0;
+                    walker_wait  <= 1'b0;
+                end else if (walker_emit || (walker_step && v_walker_expire)) begin
+                    if (walker_emit)
+                        list_data[16*v_walker_output +: 16] <= {v_walker_left == 5'd1, v_walker_first, v_walker_cell};
+                    if (v_walker_left != 5'd1)
+                        walker_wait <= 1'b1;
+                    else if (!v_walker_expire) begin
+                        walker_busy <= 1'b0;
+                        dequeue_busy[v_walker_output] <= 1'b0;
+                    end else if (!v_expire_valid) begin
+                        walker_busy  <= 1'b0;
+                        expire_valid <= 1'b1;
+                        expire_head  <= v_walker_head;
+                        expire_tail  <= v_walker_cell;
+                        expire_cells <= v_walker_cells;
+                    end
+                end
+            end
+
+            // STREAM HANDSHAKES
+            prefetch_full <= v_prefetch_full & ~prefetch_take;
+            list_full <= (v_list_full & ~list_take) | (walker_emit ? 4'd1 << v_walker_output : 4'd0);
+
+            // FREE LIST
+            if (ph1 && pop_found && v_free_count != 15'd0) begin
+                pop_valid <= 1'b1;
+                pop_port  <= pop_choice;
+                pop_cell  <= v_free_head;
+                rr_pop    <= pop_choice + 2'd1;
+            end
+            if (ph2)
+                pop_next <= link_b;
+            if (splice_load) begin
+                splice_valid <= 1'b1;
+                rr_splice    <= (splice_choice == 4'd8) ? 4'd0 : splice_choice + 4'd1;
+                if (splice_choice < 4'd4) begin
+                    splice_head  <= enqueue[57*splice_choice[1:0] +: 14];
+                    splice_tail  <= enqueue[57*splice_choice[1:0] + 14 +: 14];
+                    splice_cells <= enqueue[57*splice_choice[1:0] + 28 +: 5];
+                end else if (splice_choice < 4'd8) begin
+                    splice_head  <= freed[33*splice_choice[1:0] +: 14];
+                    splice_tail  <= freed[33*splice_choice[1:0] + 14 +: 14];
+                    splice_cells <= freed[33*splice_choice[1:0] + 28 +: 5];
+                end else begin
+                    splice_head  <= v_expire_head;
+                    splice_tail  <= v_expire_tail;
+                    splice_cells <= v_expire_cells;
+                    expire_valid <= 1'b0;
+                end
+            end
+            if (pop_commit) begin
+                free_head  <= v_pop_next;
+                pop_valid  <= 1'b0;
+                last_cell[14*v_pop_port +: 14] <= v_pop_cell;
+                last_valid[v_pop_port]         <= 1'b1;
+                prefetch_full[v_pop_port]      <= 1'b1;
+                prefetch_cell[14*v_pop_port +: 14] <= v_pop_cell;
+            end
+            if (splice_commit) begin
+                free_head    <= v_splice_head;
+                splice_valid <= 1'b0;
+                for (i = 0; i < 4; i = i + 1)
+                    if (v_last_valid[i] && v_last_cell[14*i +: 14] == v_splice_tail)
+                        last_valid[i] <= 1'b0;
+            end
+            free_count <= count_next;
+
+            credit <= credit_next;
+
+            // SCRUBBER
+            if (ph0 && !v_scrub_step)
+                scrub_vt <= voq_2;
+            if (ph1 && !v_scrub_step) begin
+                scrub_l  <= link_b;
+                scrub_pl <= plinks_b;
+                scrub_pi <= info_b;
+                scrub_tl <= tlinks_b;
+                scrub_st <= slot_b;
+            end
+            scrub_fix <= fix_next;
+            if (ph3) begin
+                scrub_step <= !v_scrub_step;
+                if (v_scrub_step) scrub_address <= v_scrub_address + 14'd1;
+            end
+
+            // UPSET REPORT
+            // Scrub reads are reported with their address, the lowest source first.
+            if (ph1 && !v_scrub_step) begin
+                if (corrected[1] || uncorrectable[1]) begin
+                    upset_corrected_q <= corrected[1]; upset_uncorrectable_q <= uncorrectable[1];
+                    upset_source_q <= SRC_LINK; upset_address_q <= v_scrub_address;
+                end else if (corrected[3] || uncorrectable[3]) begin
+                    upset_corrected_q <= corrected[3]; upset_uncorrectable_q <= uncorrectable[3];
+                    upset_source_q <= SRC_PLINKS; upset_address_q <= v_scrub_address;
+                end else if (corrected[5] || uncorrectable[5]) begin
+                    upset_corrected_q <= corrected[5]; upset_uncorrectable_q <= uncorrectable[5];
+                    upset_source_q <= SRC_INFO; upset_address_q <= v_scrub_address;
+                end else if (corrected[7] || uncorrectable[7]) begin
+                    upset_corrected_q <= corrected[7]; upset_uncorrectable_q <= uncorrectable[7];
+                    upset_source_q <= SRC_TLINKS; upset_address_q <= v_scrub_address;
+                end else if (v_scrub_fix[4] || corrected[9] || uncorrectable[9]) begin
+                    upset_corrected_q     <= v_scrub_fix[4] || corrected[9];
+                    upset_uncorrectable_q <= !v_scrub_fix[4] && uncorrectable[9];
+                    upset_source_q  <= v_scrub_fix[4] ? SRC_VOQ : SRC_SLOT;
+                    upset_address_q <= v_scrub_fix[4] ? {8'd0, v_scrub_address[5:0]} : {4'd0, v_scrub_address[9:0]};
+                end
+            end else begin
+                for (i = 3; i >= 0; i = i - 1) begin
+                    if (enqueue_take[i] && (enqueue_corrected[i] || enqueue_uncorrectable[i])) begin
+                        upset_corrected_q <= enqueue_corrected[i]; upset_uncorrectable_q <= enqueue_uncorrectable[i];
+                        upset_source_q <= SRC_ENQUEUE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
+                    end
+                    if (free_take[i] && (free_corrected[i] || free_uncorrectable[i])) begin
+                        upset_corrected_q <= free_corrected[i]; upset_uncorrectable_q <= free_uncorrectable[i];
+                        upset_source_q <= SRC_FREE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
+                    end
+                end
+            end
+
+            // REGISTER BUS
+            voq_count_q <= `QM_COUNT(voq_1);
+        end
+
+        if (reset) begin
+            phase <= 2'd0;
+            init_busy <= 1'b1;
+            init_address <= 13'd0;
+            free_head <= 14'd0;
+            free_count <= 15'd16384;
+            last_cell <= 56'd0;
+            last_valid <= 4'd0;
+            prefetch_full <= 4'd0;
+            prefetch_cell <= 56'd0;
+            pop_valid <= 1'b0;
+            pop_port <= 2'd0;
+            pop_cell <= 14'd0;
+            pop_next <= 14'd0;
+            rr_pop <= 2'd0;
+            splice_valid <= 1'b0;
+            splice_head <= 14'd0;
+            splice_tail <= 14'd0;
+            splice_cells <= 5'd0;
+            rr_splice <= 4'd0;
+            expire_valid <= 1'b0;
+            expire_head <= 14'd0;
+            expire_tail <= 14'd0;
+            expire_cells <= 5'd0;
+            job_count <= 2'd0;
+            job_data <= 44'd0;
+            reserved <= 2'd0;
+            walker_busy <= 1'b0;
+            walker_wait <= 1'b0;
+            walker_cell <= 14'd0;
+            walker_left <= 5'd0;
+            walker_first <= 1'b0;
+            walker_output <= 2'd0;
+            walker_expire <= 1'b0;
+            walker_head <= 14'd0;
+            walker_cells <= 5'd0;
+            list_full <= 4'd0;
+            list_data <= 64'd0;
+            credit <= {4{3'd4}};
+            rr_input <= 8'd0;
+            dequeue_busy <= 4'd0;
+            voq_nonempty <= 32'd0;
+            rr_kind <= 2'd0;
+            rr_enqueue <= 2'd0;
+            rr_dequeue <= 2'd0;
+            y_kind <= 3'd0;
+            y_live <= 1'b0;
+            y_v <= 6'd0;
+            y_p <= 14'd0;
+            y_dl <= 16'd0;
+            y_level <= 1'b0;
+            y_cells <= 5'd0;
+            y_output <= 2'd0;
+            y_vq <= 43'd0;
+            y_pl <= 28'd0;
+            y_pi <= 28'd0;
+            y_tl <= 28'd0;
+            o_kind <= 3'd0;
+            o_live <= 1'b0;
+            o_v <= 6'd0;
+            o_p <= 14'd0;
+            o_dl <= 16'd0;
+            o_level <= 1'b0;
+            o_cells <= 5'd0;
+            o_output <= 2'd0;
+            o_vq <= 43'd0;
+            o_pl <= 28'd0;
+            o_pi <= 28'd0;
+            o_tl <= 28'd0;
+            o_due <= 1'b0;
+            o_sa <= 43'd0;
+            o_sb <= 43'd0;
+            o_ta <= 28'd0;
+            o_tb <= 28'd0;
+            o_pa <= 28'd0;
+            o_pb <= 28'd0;
+            o_fix_walk <= 1'b0;
+            o_fix_cascade <= 1'b0;
+            w_vt_en <= 1'b0;
+            w_vt_address <= 6'd0;
+            w_vt_data <= 43'd0;
+            w_pl_en <= 2'd0;
+            w_pl_address <= 28'd0;
+            w_pl_data <= 56'd0;
+            w_tl_en <= 2'd0;
+            w_tl_address <= 28'd0;
+            w_tl_data <= 56'd0;
+            w_pi_en <= 1'b0;
+            w_pi_address <= 14'd0;
+            w_pi_data <= 28'd0;
+            w_st_en <= 2'd0;
+            w_st_address <= 20'd0;
+            w_st_data <= 86'd0;
+            walk_loaded <= 1'b0;
+            walk_entry <= 14'd0;
+            walk_tick <= 16'd0;
+            cascade_loaded <= 1'b0;
+            cascade_entry <= 14'd0;
+            cascade_base <= 16'd0;
+            wheel_started <= 1'b0;
+            scrub_address <= 14'd0;
+            scrub_step <= 1'b0;
+            scrub_fix <= 6'd0;
+            scrub_l <= 14'd0;
+            scrub_pl <= 28'd0;
+            scrub_pi <= 28'd0;
+            scrub_tl <= 28'd0;
+            scrub_st <= 43'd0;
+            scrub_vt <= 43'd0;
+            upset_corrected_q <= 1'b0;
+            upset_uncorrectable_q <= 1'b0;
+            upset_source_q <= 6'd0;
+            upset_address_q <= 14'd0;
+            expired_q <= 1'b0;
+            voq_count_q <= 15'd0;
+        end
+    end
+
+    // Bits that only the scrubber or nothing reads
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, corrected[11:10], corrected[8], corrected[6], corrected[4], corrected[2],
+                    corrected[0], uncorrectable[12:10], uncorrectable[8], uncorrectable[6],
+                    uncorrectable[4], uncorrectable[2], uncorrectable[0], cascade_lead[14:0],
+                    v_o_pi[27:21], v_o_pi[13:0], v_o_dl[15], v_y_dl[15], v_y_pi[21],
+                    v_o_ta[27:14], v_o_tb[13:0], v_o_pa[27:14], v_o_pb[13:0], voq_1[27:0],
+                    append_target[42:29]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+`undef QM_PREV
+`undef QM_NEXT
+`undef QM_VOQ
+`undef QM_DL
+`undef QM_LEVEL
+`undef QM_CELLS
+`undef QM_HEAD
+`undef QM_TAIL
+`undef QM_COUNT
+`undef QM_VALID
+`undef QM_SHEAD
+`undef QM_STAIL
+`undef QM_SPREV
+
+endmodule

@@ -1,0 +1,31 @@
+// Slot table of the timing wheel, 1024 x 50 with two read-write ports.
+module rqm_qm_slot_ram (
+    input             clk,
+
+    input      [9:0]  address_a,
+    input             write_a,
+    input      [49:0] data_a,
+    output reg [49:0] q_a,
+
+    input      [9:0]  address_b,
+    input             write_b,
+    input      [49:0] data_b,
+    output reg [49:0] q_b
+);
+
+    (* no_rw_check *)
+    reg [49:0] memory [0:1023];
+
+    always @(posedge clk) begin
+        if (write_a)
+            memory[address_a] <= data_a;
+        q_a <= memory[address_a];
+    end
+
+    always @(posedge clk) begin
+        if (write_b)
+            memory[address_b] <= data_b;
+        q_b <= memory[address_b];
+    end
+
+endmodule

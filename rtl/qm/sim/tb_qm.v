@@ -1,0 +1,282 @@
+// Self-checking traffic test of the queue manager with simple writer and egress models.
+`timescale 1ns/1ps
+module tb_qm;
+
+    reg clk = 1'b0;
+    always #5.5 clk = !clk;
+
+    reg         reset = 1'b1;
+    reg         enable = 1'b1;
+    reg  [3:0]  enqueue_valid = 4'd0;
+    wire [3:0]  enqueue_ready;
+    reg  [227:0] enqueue_plain = 228'd0;
+    wire [255:0] enqueue_data;
+    reg  [3:0]  free_valid = 4'd0;
+    wire [3:0]  free_ready;
+    reg  [131:0] free_plain = 132'd0;
+    wire [159:0] free_request;
+    wire [3:0]  prefetch_valid;
+    reg  [3:0]  prefetch_ready = 4'd0;
+    wire [79:0] prefetch_data;
+    wire [3:0]  list_valid;
+    reg  [3:0]  list_ready = 4'd0;
+    wire [87:0] list_entry;
+    reg  [3:0]  list_room = 4'hf;
+    reg  [3:0]  egress_frame_done = 4'd0;
+    reg  [15:0] tick_count = 16'd100;
+    wire [14:0] used_cells, free_cells, voq_count;
+    wire        expired, upset_corrected, upset_uncorrectable, voter_mismatch;
+    wire [5:0]  upset_source;
+    wire [13:0] upset_address;
+    reg  [5:0]  voq_count_address = 6'd0;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : code
+            wire [6:0] enqueue_check, free_check;
+            rqm_secded_encode #(.K(57), .R(7)) encode_enqueue (enqueue_plain[57*g +: 57], enqueue_check);
+            rqm_secded_encode #(.K(33), .R(7)) encode_free (free_plain[33*g +: 33], free_check);
+            assign enqueue_data[64*g +: 64] = {enqueue_check, enqueue_plain[57*g +: 57]};
+            assign free_request[40*g +: 40] = {free_check, free_plain[33*g +: 33]};
+        end
+    endgenerate
+
+    rqm_queue_manager dut (
+        .clk (clk), .reset (reset), .enable (enable),
+        .enqueue_valid (enqueue_valid), .enqueue_ready (enqueue_ready), .enqueue_data (enqueue_data),
+        .free_valid (free_valid), .free_ready (free_ready), .free_request (free_request),
+        .prefetch_valid (prefetch_valid), .prefetch_ready (prefetch_ready), .prefetch_data (prefetch_data),
+        .list_valid (list_valid), .list_ready (list_ready), .list_entry (list_entry),
+        .list_room (list_room), .egress_frame_done (egress_frame_done),
+        .tick_count (tick_count),
+        .used_cells (used_cells), .free_cells (free_cells), .expired (expired),
+        .upset_corrected (upset_corrected), .upset_uncorrectable (upset_uncorrectable),
+        .upset_source (upset_source), .upset_address (upset_address), .voter_mismatch (voter_mismatch),
+        .voq_count_address (voq_count_address), .voq_count (voq_count)
+    );
+
+    integer i;
+
+    // REFERENCE
+    // Frames by head frame_head: VOQ, cells in chain order, state (0 none, 1 queued, 2 sent).
+    reg [5:0]  frame_voq   [0:16383];
+    reg [4:0]  frame_cells [0:16383];
+    reg [13:0] frame_cell  [0:16383][0:3];
+    reg [1:0]  frame_state [0:16383];
+    reg [31:0] frame_order [0:16383];
+    reg [31:0] voq_sent    [0:63];          // order number of the last frame sent per VOQ
+    reg [31:0] order_next;
+
+    integer errors = 0, enqueued = 0, sent = 0, discarded = 0, expired_count = 0, seed = 1;
+    integer held [0:3];                     // prefetched cells held by each writer
+    reg [13:0] cells_held [0:3][0:63];
+
+    task fail(input [8*64-1:0] what);
+        begin
+            errors = errors + 1;
+            if (errors < 10) $display("%t ERROR %0s", $time, what);
+        end
+    endtask
+
+    // TIME
+    integer traffic = 1;
+    integer inject = 0, corrected_count = 0, mismatch_count = 0;
+    reg [13:0] upset_at;
+    integer short_share = 30;
+    always @(posedge clk) begin
+        if ($time % 400 < 11) tick_count <= tick_count + 16'd1;
+        if (expired) expired_count = expired_count + 1;
+        if (upset_uncorrectable) fail("uncorrectable upset reported");
+        if (upset_corrected) begin
+            corrected_count = corrected_count + 1;
+            $display("%t corrected upset, source %0d address %0d", $time, upset_source, upset_address);
+        end
+        if (voter_mismatch) begin
+            mismatch_count = mismatch_count + 1;
+            if (!inject) fail("voter mismatch");
+        end
+    end
+
+    // WRITERS
+    integer p, k, n, o;
+    reg [13:0] frame_head;
+    reg [5:0]  voq;
+    reg [15:0] deadline;
+    reg        discard;
+    reg        class_bit;
+    always @(posedge clk) begin
+        for (p = 0; p < 4; p = p + 1) begin
+            if (prefetch_valid[p] && prefetch_ready[p]) begin
+                cells_held[p][held[p]] = prefetch_data[20*p +: 14];
+                held[p] = held[p] + 1;
+            end
+            prefetch_ready[p] <= held[p] < 40;
+
+            if (enqueue_valid[p] && enqueue_ready[p])
+                enqueue_valid[p] <= 1'b0;
+            else if (!enqueue_valid[p] && traffic && held[p] >= 3 && ($random(seed) & 3) == 0) begin
+                n = 1 + (($random(seed) & 32'h7fff) % 3);
+                o = ($random(seed) & 3);
+                class_bit = $random(seed);
+                voq = {1'b0, p[1:0], o[1:0], class_bit};
+                discard = (($random(seed) & 15) == 0);
+                deadline = tick_count + ((($random(seed) & 127) < short_share) ? 16'd4 + ($random(seed) & 7)
+                                                                              : 16'd300 + ($random(seed) & 511));
+                frame_head = cells_held[p][0];
+                if (discard)
+                    discarded = discarded + 1;
+                else begin
+                    frame_state[frame_head] = 2'd1;
+                    frame_voq[frame_head]   = voq;
+                    frame_cells[frame_head] = n[4:0];
+                    frame_order[frame_head] = order_next;
+                    order_next = order_next + 1;
+                    for (k = 0; k < 3; k = k + 1)
+                        if (k < n) frame_cell[frame_head][k] = cells_held[p][k];
+                    enqueued = enqueued + 1;
+                end
+                enqueue_plain[57*p +: 57] <= {1'b0, discard, deadline, voq, n[4:0],
+                                              cells_held[p][n-1], cells_held[p][0]};
+                enqueue_valid[p] <= 1'b1;
+                for (k = 0; k < 60; k = k + 1)
+                    cells_held[p][k] = cells_held[p][k + n];
+                held[p] = held[p] - n;
+            end
+        end
+    end
+
+    // EGRESS
+    reg [13:0] egress_head [0:3];
+    integer    egress_count [0:3];
+    integer    free_pending [0:3];
+    integer    done_delay   [0:3];
+    reg [5:0]  fv;
+    reg [15:0] entry;
+    integer stall_output = -1;
+    always @(posedge clk) begin
+        for (o = 0; o < 4; o = o + 1) begin
+            egress_frame_done[o] <= 1'b0;
+            list_ready[o] <= (o != stall_output) && (($random(seed) & 3) != 0) && !free_valid[o];
+            list_room[o]  <= (o != stall_output);
+            if (free_valid[o] && free_ready[o]) free_valid[o] <= 1'b0;
+            if (done_delay[o] > 0) begin
+                done_delay[o] = done_delay[o] - 1;
+                if (done_delay[o] == 0) egress_frame_done[o] <= 1'b1;
+            end
+            if (list_valid[o] && list_ready[o]) begin
+                entry = list_entry[22*o +: 16];
+                if (entry[14]) begin
+                    if (egress_count[o] != 0) fail("first mark inside a frame");
+                    egress_head[o] = entry[13:0];
+                    egress_count[o] = 0;
+                    frame_head = entry[13:0];
+                    if (frame_state[frame_head] != 2'd1) fail("dequeued frame is not queued");
+                    if (frame_voq[frame_head][2:1] != o[1:0]) fail("frame on the wrong output");
+                    fv = frame_voq[frame_head];
+                    if (voq_sent[fv] != 32'hffffffff && frame_order[frame_head] < voq_sent[fv]) fail("VOQ order broken");
+                    voq_sent[fv] = frame_order[frame_head];
+                end
+                frame_head = egress_head[o];
+                if (frame_cell[frame_head][egress_count[o]] != entry[13:0]) fail("frame_head list differs from the frame");
+                egress_count[o] = egress_count[o] + 1;
+                if (entry[15]) begin
+                    if (egress_count[o] != frame_cells[frame_head]) fail("frame length differs");
+                    frame_state[frame_head] = 2'd2;
+                    sent = sent + 1;
+                    if (free_valid[o]) fail("free request overrun");
+                    free_plain[33*o +: 33] <= {frame_cells[frame_head], entry[13:0], frame_head};
+                    free_valid[o] <= 1'b1;
+                    done_delay[o] = 3;
+                    egress_count[o] = 0;
+                end
+            end
+        end
+    end
+
+    // COVERAGE
+    // Operations of copy a that reached t4 alive, by kind, and dequeues that found an empty VOQ.
+    integer ops [0:7];
+    integer deq_empty = 0, exp_kept = 0;
+    initial for (i = 0; i < 8; i = i + 1) ops[i] = 0;
+    always @(posedge clk)
+        if (dut.copy_a.v_phase == 2'd0) begin
+            if (dut.copy_a.v_o_live) ops[dut.copy_a.v_o_kind] = ops[dut.copy_a.v_o_kind] + 1;
+            if (dut.copy_a.v_o_kind == 3'd2 && !dut.copy_a.v_o_live) deq_empty = deq_empty + 1;
+            if (dut.copy_a.v_o_kind == 3'd3 && dut.copy_a.v_o_live && !dut.copy_a.v_o_due) exp_kept = exp_kept + 1;
+        end
+
+    // RUN
+    integer v, total, step;
+    initial begin
+        order_next = 0;
+        for (i = 0; i < 16384; i = i + 1) frame_state[i] = 2'd0;
+        for (i = 0; i < 64; i = i + 1) voq_sent[i] = 32'hffffffff;
+        for (i = 0; i < 4; i = i + 1) begin
+            held[i] = 0; egress_count[i] = 0; free_pending[i] = 0; done_delay[i] = 0;
+        end
+        if ($test$plusargs("inject")) inject = 1;
+        repeat (5) @(posedge clk);
+        reset <= 1'b0;
+        wait (prefetch_valid != 4'd0);
+        @(posedge clk);
+        $display("%t reset fill done, free %0d", $time, free_cells);
+
+        // normal traffic, some short deadlines
+        repeat (8000) @(posedge clk);
+        $display("%t enqueued %0d sent %0d discarded %0d expired %0d used %0d",
+                 $time, enqueued, sent, discarded, expired_count, used_cells);
+
+        // one upset in each of three control copies and in two tables
+        if (inject) begin
+            @(negedge clk) dut.copy_b.free_head[5] = !dut.copy_b.free_head[5];
+            repeat (1001) @(negedge clk);
+            dut.copy_c.y_vq[30] = !dut.copy_c.y_vq[30];
+            repeat (1002) @(negedge clk);
+            dut.copy_a.walk_tick[2] = !dut.copy_a.walk_tick[2];
+            repeat (1003) @(negedge clk);
+            upset_at = dut.copy_a.v_scrub_address + 14'd64;
+            dut.packet_links.bit_block[10].block.memory[upset_at] = !dut.packet_links.bit_block[10].block.memory[upset_at];
+            dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16] = !dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16];
+            $display("%t upsets in copies b, c, a and at table addresses %0d and %0d", $time, upset_at, upset_at + 14'd16);
+        end
+
+        // output 3 stalls so its packets expire
+        stall_output = 3;
+        short_share = 100;
+        repeat (6000) @(posedge clk);
+        $display("%t stalled: enqueued %0d sent %0d expired %0d", $time, enqueued, sent, expired_count);
+        // output 2 stalls with long deadlines, so its packets pass the cascade
+        stall_output = 2;
+        short_share = 0;
+        repeat (6000) @(posedge clk);
+        $display("%t stalled long: enqueued %0d sent %0d expired %0d", $time, enqueued, sent, expired_count);
+
+        // drain, output 2 still stalled until its packets have expired
+        traffic = 0;
+        repeat (36000) @(posedge clk);
+        stall_output = -1;
+        repeat (4000) @(posedge clk);
+        total = 0;
+        for (v = 0; v < 32; v = v + 1) begin
+            @(negedge clk) voq_count_address = v[5:0];
+            @(posedge clk); @(negedge clk);
+            total = total + voq_count;
+        end
+        step = held[0] + held[1] + held[2] + held[3];
+        $display("%t drained: enqueued %0d sent %0d expired %0d queued %0d free %0d held %0d",
+                 $time, enqueued, sent, expired_count, total, free_cells, step);
+        if (total != 0) fail("VOQs not empty after the drain");
+        if (sent + expired_count != enqueued) fail("sent and expired do not add up");
+        if (free_cells + step + prefetch_valid[0] + prefetch_valid[1] + prefetch_valid[2] + prefetch_valid[3] != 16384)
+            fail("cells lost");
+        if (expired_count == 0) fail("nothing expired");
+        $display("operations: enqueue %0d dequeue %0d (empty %0d) expiry visits %0d (kept %0d) cascade %0d walk loads %0d cascade loads %0d",
+                 ops[1], ops[2], deq_empty, ops[3], exp_kept, ops[4], ops[5], ops[6]);
+        if (inject && mismatch_count < 3) fail("an upset copy was not seen by the voters");
+        if (inject && corrected_count < 2) fail("a table upset was not corrected by the scrubber");
+        if (errors == 0) $display("PASS");
+        else $display("FAIL %0d errors", errors);
+        $finish;
+    end
+
+endmodule
