@@ -1,0 +1,239 @@
+Egress reader and framer
+========================
+
+Each output has its own egress path in sys_clk. The reader takes the cell list of a dequeued packet, reads the descriptor and the frame's words from the cell buffer through its SRAM requester port, writes the words into the transmit FIFO and returns the cells to the queue manager once the last word has been read. The framer takes the frame from the FIFO, checks its deadline just before the start and hands the words to the MAC. ``rqm_egress`` connects the reader (``rqm_egress_reader``), the FIFO (``rqm_transmit_fifo``) and the framer (``rqm_framer``) of one output, and the top level instantiates it four times.
+
+Reader
+------
+
+The reader works on one frame at a time and keeps its requests and the returning read data apart.
+
+- The head entry of a cell list starts a frame. The reader requests the descriptor (word 0 of the head cell) and waits for it.
+- The descriptor gives the length L (without FCS) and the deadline. The reader then requests the ceil(L / 12) data words in order, from word 1 of the head cell on and through all 32 words of each later cell, taking the next cell-list entry at each cell boundary.
+- Once the last word has been requested, the reader takes any remaining entries up to the one marked last and offers the free request {head, tail, cells}. It pulses ``frame_done`` when the free request is taken.
+- Read data returns in request order. A return is the descriptor exactly when the descriptor is the only read outstanding, because the next descriptor is requested only after the previous frame's last word.
+- Each returned data word is written into the FIFO as three lanes of four bytes in the three following cycles, with an error mark on every lane of a word read as uncorrectable.
+
+A request is held until its grant and the next one waits two cycles after it, so read data never arrives faster than its lanes are written. At most eight reads are in flight, and a data read is requested only while the FIFO has at least 32 free lanes. These 32 cover eight words in flight and a held word, so the FIFO never overflows. A request rises the cycle after the reader enters the state that needs it, which keeps the next-state logic out of the request flop.
+
+The frame information (latest start time, length, bad flag) stays in the reader's registers and is offered to the framer when the frame's last word has returned, or once 128 of its words have returned (``START_WORDS``). The framer takes it when it starts or discards the frame. Only then does the reader start the next frame. One whole frame can therefore wait in the FIFO while the one before it is on the wire.
+
+Three cycles after the descriptor arrives, the reader has turned the deadline into the latest start time given in the deadline rule below. The product 41 L is formed in two steps of one adder each.
+
+Transmit FIFO
+-------------
+
+The FIFO holds 512 lanes of 33 bits (four bytes and an error mark) in one DP16KD used as a 512 x 36 pseudo dual-port RAM. That is 170 words or 2,040 bytes. The EBR output register holds the entry at the head, so the FIFO shows its first entry without an extra register stage. The FIFO keeps its count of stored lanes and two flags derived from it (not empty, at least 32 lanes free) in registers, so that neither side's handshake passes through a carry chain.
+
+We chose one EBR per output for these reasons:
+
+- The customer's resource table gives the egress 4 EBRs for the four outputs. A 96-bit-wide FIFO would need 3 DP16KD per output, 12 in all.
+- Lanes of 36 bits keep the whole FIFO in one block. Writing a word takes three cycles, against one word in eight cycles guaranteed by the SRAM rotation, and reading it takes three cycles, against one word in twelve cycles on the wire.
+- 170 words hold a whole standard frame (1,518 bytes without FCS is 127 words) with room to spare, so the damage status of every frame up to 1,536 bytes is known before it starts.
+
+The sizes behind the line rate are the following.
+
+============================================== =============================
+Figure                                         Value
+============================================== =============================
+wire rate, one 12-byte word per                12 cycles
+SRAM slot guaranteed, one word per             8 cycles (one in 3 at most)
+lanes written per word                         3, in 3 cycles
+FIFO                                           512 lanes, 170 words
+frames longer than this start cut through      128 words (1,536 bytes)
+words in the FIFO when a long frame starts     at least 128
+minimum frame on the wire, 64 bytes + 20       84 cycles
+reader time for a minimum frame                descriptor, latency, 5 words
+============================================== =============================
+
+A long frame starts with at least 128 words in the FIFO and is refilled at one word in eight cycles or faster while it drains at one in twelve, so it cannot run dry as long as the queue manager delivers the cell-list entries. The queue manager sends a packet's whole list at the dequeue, so this holds.
+
+For minimum frames the reader needs the descriptor's round trip and five data words within the 84 cycles that the frame before takes on the wire. The unit testbench starts minimum frames every 84 cycles with every foreign slot busy (one grant in eight cycles) up to a read latency of 15 cycles. At 16 cycles the frames start every 88 cycles.
+
+Framer
+------
+
+The framer loads the length of the frame on offer and assembles its first word from the FIFO. The word waits in the output register, and the framer decides each cycle:
+
+- A frame whose bad flag is set is discarded and counted as uncorrectable.
+- A frame that is no longer in time is discarded and counted as expired. The check runs every cycle, also while the MAC is paused or busy or the output is disabled, so a held frame is dropped as soon as it is late and never waits long enough for the time comparison to wrap.
+- Otherwise the start word is offered while the MAC shows ``tx_start_ready`` and not ``tx_paused`` and ``egress_enable`` is set. ``rqm_mac`` shows ``tx_ready`` whenever it shows ``tx_start_ready``, so an offered start word is always taken in the same cycle and never left waiting while the frame expires.
+
+A discarded frame is drained from the FIFO at one lane a cycle. After the start, the words follow as the MAC takes them.
+
+Deadline rule
+~~~~~~~~~~~~~
+
+The reader computes, for a frame of L bytes without FCS and with deadline D::
+
+    latest_start = D - MARGIN - floor(41 * L / 128)
+    MARGIN       = ceil((TX_LATENCY + TIME_LAG + 1) * 8 / 25) + 6
+
+The frame may start in a cycle only if ``latest_start - time_now``, taken as a signed 32-bit number, was zero or more in the cycle before. Otherwise it is discarded as expired. With ``TX_LATENCY`` = 3 and ``TIME_LAG`` = 5, MARGIN is 9 crossings.
+
+The rule is safe for these reasons:
+
+- A frame of L bytes takes (L + 12) x 8 ns on the wire with preamble, SFD and FCS, which is 0.32 L + 3.84 crossings. 41/128 is just above 0.32, so floor(41 L / 128) + 1 is never shorter than 0.32 L, and 4 more crossings cover the 12 bytes. The sixth crossing of the margin is the one already under way when T is read. The rule is at most 4 crossings too cautious for a 9,018-byte frame. L is at least 60, so the MAC never pads.
+- ``TX_LATENCY`` is the number of sys_clk cycles from the start word's transfer to its first preamble byte at the pin. ``rqm_mac_tx`` has 3 (state register, output register and ODDRX1F).
+- ``TIME_LAG`` bounds how far ``time_now`` trails T in qm_clk. The gray-coded copy has one source register and two destination flops, under 5 sys_clk cycles. The check itself is one cycle older, and T may be up to one crossing into its next step.
+
+Damaged frames
+~~~~~~~~~~~~~~
+
+A frame is bad when its descriptor is read as uncorrectable, its length lies outside 60 to 9,018 bytes, its head entry is uncorrectable or lacks the first mark, a later cell-list entry is uncorrectable, a data word is read as uncorrectable, or the chain ends before the length says. A bad descriptor gives the frame no words at all. Past the end of a short chain the reader reads the tail cell again, which is still the frame's own, so the FIFO gets every word that it expects. The cells are freed in every case.
+
+- If the damage is known before the start, the frame is discarded and counted as uncorrectable.
+- If a damaged word comes after the start (only frames longer than 128 words can start before they are complete), that word is sent as the last one with ``tx_error`` set. ``rqm_mac_tx`` then sends the FCS inverted and asserts TX_ER, so the receiver drops the frame. The rest of the frame is drained, and the frame counts as uncorrectable, not as sent.
+
+Every frame gives exactly one of ``frame_sent``, ``frame_expired`` and ``frame_uncorrectable``. A discard waits while an error end is still in the output register, so that two uncorrectable counts never fall into one cycle.
+
+Protected state
+---------------
+
+============================================ ===== ====================================================
+State                                        Bits  Protection
+============================================ ===== ====================================================
+reader control: state, head, current cell,   149   ``rqm_tmr_reg``, voted feedback
+cell count, word, byte counts, requests,
+frame information, lanes, pulses
+FIFO pointers, lane count, flags             31    ``rqm_tmr_reg``
+framer control: state, remaining bytes,      40    ``rqm_tmr_reg``
+lane, word and output marks, pulses
+cell-list entries                            16+6  Hsiao SEC-DED, decoded on entry
+free requests                                33+7  Hsiao SEC-DED, encoded on exit
+held word, FIFO lanes, assembled and output  --    none, frame data
+words and their error mark
+============================================ ===== ====================================================
+
+The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 220 triplicated flops, checked by ``rtl/egress/ooc.sh``.
+
+A double error in a cell-list entry is counted and makes the frame bad, but the cell number that it carries is not known. The free request then carries the decoded number, as every other SEC-DED-protected cell number in the design would.
+
+Ports
+-----
+
+rqm_egress_reader
+~~~~~~~~~~~~~~~~~
+
+========================== ===== ====== ===================================================================
+Port                       Dir   Width  Function
+========================== ===== ====== ===================================================================
+clk                        in    1      sys_clk
+reset                      in    1      synchronous, active high
+list_valid                 in    1      cell-list entry from the crossing FIFO
+list_ready                 out   1
+list_entry                 in    22     {check[5:0], last, first, cell[13:0]}, Hsiao (22,16)
+list_corrected             out   1      pulse, one entry corrected
+list_uncorrectable         out   1      pulse, one entry uncorrectable
+sram_request               out   1      requester port, held until the grant
+sram_write                 out   1      always 0
+sram_address               out   19     {cell, word}
+sram_write_data            out   96     always 0
+sram_grant                 in    1
+sram_read_valid            in    1      read data in request order
+sram_read_data             in    96     corrected word
+sram_read_uncorrectable    in    1      with sram_read_valid
+fifo_write                 out   1      one lane
+fifo_write_entry           out   33     {error, bytes 4k+3 to 4k of the word}
+fifo_space                 in    1      at least 32 lanes free
+info_valid                 out   1      frame information on offer
+info_ready                 in    1      the framer starts or discards the frame
+info_latest_start          out   32     time T, see the deadline rule
+info_length                out   14     bytes without FCS, 0 for a bad descriptor
+info_bad                   out   1      frame damaged so far
+free_valid                 out   1      free request to the crossing FIFO
+free_ready                 in    1
+free_request               out   40     {check[6:0], cells, tail, head}, Hsiao (40,33)
+frame_done                 out   1      pulse when the free request is taken
+voter_mismatch             out   1      pulse, a voter corrected a copy
+========================== ===== ====== ===================================================================
+
+rqm_transmit_fifo
+~~~~~~~~~~~~~~~~~
+
+========================== ===== ====== ===================================================================
+Port                       Dir   Width  Function
+========================== ===== ====== ===================================================================
+clk                        in    1      sys_clk
+reset                      in    1      synchronous, active high, empties the FIFO
+write                      in    1      one lane
+write_entry                in    33
+space                      out   1      at least 32 lanes free
+read_valid                 out   1      first-word fall-through
+read_ready                 in    1
+read_entry                 out   33
+voter_mismatch             out   1
+========================== ===== ====== ===================================================================
+
+rqm_framer
+~~~~~~~~~~
+
+========================== ===== ====== ===================================================================
+Port                       Dir   Width  Function
+========================== ===== ====== ===================================================================
+clk                        in    1      sys_clk
+reset                      in    1      synchronous, active high
+egress_enable              in    1      configuration copy, frames wait while low
+time_now                   in    32     T in sys_clk, bunch crossings
+info_valid                 in    1      from the reader
+info_ready                 out   1
+info_latest_start          in    32
+info_length                in    14
+info_bad                   in    1
+data_valid                 in    1      from the FIFO
+data_ready                 out   1      registered
+data_entry                 in    33
+tx_valid                   out   1      transmit word stream to ``rqm_mac``
+tx_ready                   in    1
+tx_data                    out   96
+tx_start                   out   1
+tx_end                     out   1
+tx_bytes                   out   4      12, or 1 to 12 on the last word
+tx_error                   out   1      with tx_end, send a bad FCS
+tx_start_ready             in    1      from ``rqm_mac``
+tx_paused                  in    1      from ``rqm_mac``
+frame_sent                 out   1      pulse
+frame_expired              out   1      pulse
+frame_uncorrectable        out   1      pulse
+voter_mismatch             out   1
+========================== ===== ====== ===================================================================
+
+rqm_egress
+~~~~~~~~~~
+
+``rqm_egress`` has the reader's list, SRAM and free ports, the framer's clock, reset, enable, time, MAC and counter ports, and one ``voter_mismatch`` for the three units.
+
+============== ======= ===================================================================
+Parameter      Default Meaning
+============== ======= ===================================================================
+START_WORDS    128     words of a long frame in the FIFO before it may start
+TX_LATENCY     3       sys_clk cycles from the start word's transfer to the pin
+TIME_LAG       5       sys_clk cycles by which ``time_now`` may trail T
+============== ======= ===================================================================
+
+Assumptions on the neighbours
+-----------------------------
+
+- The cell-list and free-request crossing FIFOs carry {check, data} with the data in the low bits, as the SRAM word does. ``doc/interface.rst`` does not fix the order.
+- The SRAM controller's read latency is at most 64 cycles, which eight reads in flight cover at the guaranteed rate. Line rate on minimum frames needs at most 15.
+- ``rqm_mac`` takes a start word in every cycle in which it shows ``tx_start_ready``, ends a frame with a bad FCS when its last word carries ``tx_error``, and has a fixed latency of ``TX_LATENCY`` cycles.
+
+Verification
+------------
+
+``rtl/egress/sim/run.sh`` runs the unit testbench ``rqm_egress_tb`` in Icarus over six scenarios, two seeds and read latencies from 7 to 15 cycles. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
+
+========= ==========================================================================================
+Scenario  Traffic
+========= ==========================================================================================
+0         mixed lengths from 60 to 9,018 bytes, far deadlines, every frame sent
+1         minimum frames back to back, no cycle in which the MAC waits for a frame
+2         deadlines within a frame's duration of now, some expired
+3         uncorrectable descriptors and words, short and long chains, single and double errors
+          in cell-list entries
+4         a long pause and a disabled output with frames waiting, T wrapping past 2^32
+5         a single upset in a copy of every triplicated register in turn, with no change in
+          any checked result
+========= ==========================================================================================
+
+``rtl/egress/ooc.sh`` synthesizes each unit with ``synth_ecp5 -nowidelut``, checks the count of triplicated flops and places and routes it out of context at 167 MHz. Its figures are kept in ``runs/egress/README.md``.

@@ -1,0 +1,381 @@
+// Egress reader, moves each dequeued frame from the cell buffer into the transmit FIFO.
+`include "rqm_defs.vh"
+
+module rqm_egress_reader #(
+    parameter START_WORDS = 128,         // words of a long frame written before the framer may start it
+    parameter TX_LATENCY  = 3,           // sys_clk cycles from a start word's transfer to its first preamble byte at the pin
+    parameter TIME_LAG    = 5            // sys_clk cycles by which time_now trails T in qm_clk
+) (
+    input         clk,
+    input         reset,
+
+    input         list_valid,
+    output        list_ready,
+    input  [21:0] list_entry,            // {check[5:0], last, first, cell[13:0]}
+    output        list_corrected,
+    output        list_uncorrectable,
+
+    output        sram_request,
+    output        sram_write,
+    output [18:0] sram_address,
+    output [95:0] sram_write_data,
+    input         sram_grant,
+    input         sram_read_valid,
+    input  [95:0] sram_read_data,
+    input         sram_read_uncorrectable,
+
+    output        fifo_write,
+    output [32:0] fifo_write_entry,      // {error, four bytes}
+    input         fifo_space,            // at least 32 lanes free
+
+    output        info_valid,
+    input         info_ready,
+    output [31:0] info_latest_start,
+    output [13:0] info_length,
+    output        info_bad,
+
+    output        free_valid,
+    input         free_ready,
+    output [39:0] free_request,          // {check[6:0], cells, tail, head}
+    output        frame_done,
+
+    output        voter_mismatch
+);
+
+    localparam [2:0] IDLE            = 3'd0;
+    localparam [2:0] DESCRIPTOR      = 3'd1;
+    localparam [2:0] DESCRIPTOR_WAIT = 3'd2;
+    localparam [2:0] DATA            = 3'd3;
+    localparam [2:0] NEXT_CELL       = 3'd4;
+    localparam [2:0] FLUSH           = 3'd5;
+    localparam [2:0] FREE            = 3'd6;
+
+    localparam [1:0] FILLING = 2'd1;     // frame information, 0 after reset
+    localparam [1:0] OFFERED = 2'd2;
+    localparam [1:0] TAKEN   = 2'd3;
+
+    localparam [13:0] MIN_LENGTH = `RQM_MIN_FRAME - 4;
+    localparam [13:0] MAX_LENGTH = `RQM_MAX_FRAME - 4;
+    localparam [7:0]  START_MARK = START_WORDS;
+
+    // Crossings from the time check to the first preamble byte, with the check's own
+    // cycle, plus one for the crossing under way and five for the 12 bytes of preamble
+    // and FCS and the rounding of 41 L / 128.
+    localparam [31:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
+
+    // CONTROL STATE
+    wire [2:0]  state;
+    wire [13:0] head;
+    wire [13:0] current_cell;            // the tail once the chain has ended
+    wire [4:0]  cells;
+    wire        chain_end;
+    wire [4:0]  word;
+    wire [13:0] issue_bytes;             // frame bytes not yet requested, wraps after the last
+    wire        last_issue;              // issue_bytes is 12 or less
+    wire        request;
+    wire [1:0]  holdoff;
+    wire [3:0]  outstanding;             // reads granted, data not yet returned
+    wire        descriptor_pending;      // one of them is a descriptor
+    wire        expect_return;           // outstanding is not zero
+    wire        expect_descriptor;       // the next return is the descriptor
+    wire        expect_last;             // one data read of the frame outstanding
+    wire        frame_open;              // started, information not yet taken by the framer
+    wire        head_bad;
+    wire [1:0]  info_state;
+    wire [31:0] latest_start;
+    wire [15:0] duration;
+    wire [1:0]  calculation;
+    wire [13:0] length;
+    wire        frame_bad;
+    wire [7:0]  words_in;
+    wire [1:0]  lanes;                   // lanes of the held word still to write
+    wire        done_pulse;
+    wire        corrected_pulse;
+    wire        uncorrectable_pulse;
+
+    reg  [2:0]  state_next;
+    reg  [13:0] head_next;
+    reg  [13:0] current_cell_next;
+    reg  [4:0]  cells_next;
+    reg         chain_end_next;
+    reg  [4:0]  word_next;
+    reg  [13:0] issue_bytes_next;
+    reg         last_issue_next;
+    reg         request_next;
+    reg  [1:0]  holdoff_next;
+    reg  [3:0]  outstanding_next;
+    reg         descriptor_pending_next;
+    wire [3:0]  data_outstanding_next = outstanding_next - {3'd0, descriptor_pending_next};
+    reg         frame_open_next;
+    reg         head_bad_next;
+    reg  [1:0]  info_state_next;
+    reg  [31:0] latest_start_next;
+    reg  [15:0] duration_next;
+    reg  [1:0]  calculation_next;
+    reg  [13:0] length_next;
+    reg         frame_bad_next;
+    reg  [7:0]  words_in_next;
+    reg  [1:0]  lanes_next;
+    reg         done_next;
+    reg         corrected_next;
+    reg         uncorrectable_next;
+
+    rqm_tmr_reg #(.WIDTH(150)) control_register (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next,
+            issue_bytes_next, last_issue_next, request_next, holdoff_next, outstanding_next, descriptor_pending_next,
+            outstanding_next != 4'd0, descriptor_pending_next && outstanding_next == 4'd1,
+            data_outstanding_next == 4'd1, frame_open_next,
+            head_bad_next, info_state_next, latest_start_next, duration_next, calculation_next,
+            length_next, frame_bad_next, words_in_next, lanes_next, done_next, corrected_next,
+            uncorrectable_next}),
+        .q({state, head, current_cell, cells, chain_end, word,
+            issue_bytes, last_issue, request, holdoff, outstanding, descriptor_pending,
+            expect_return, expect_descriptor,
+            expect_last, frame_open,
+            head_bad, info_state, latest_start, duration, calculation,
+            length, frame_bad, words_in, lanes, done_pulse, corrected_pulse,
+            uncorrectable_pulse}),
+        .mismatch(voter_mismatch)
+    );
+
+    // CELL LIST ENTRY
+    wire [15:0] list_data;
+    wire        list_error_corrected;
+    wire        list_error_uncorrectable;
+
+    rqm_secded_decode #(.K(`LIST_DATA_BITS), .R(`LIST_CHECK_BITS)) list_decode (
+        .data(list_entry[15:0]), .check(list_entry[21:16]), .corrected(list_data),
+        .error_corrected(list_error_corrected), .error_uncorrectable(list_error_uncorrectable)
+    );
+
+    wire [13:0] list_cell  = list_data[`LIST_CELL];
+    wire        list_first = list_data[`LIST_FIRST];
+    wire        list_last  = list_data[`LIST_LAST];
+
+    // SRAM REQUESTS
+    // The three lanes of a returned word go into the FIFO in the next three cycles, so a
+    // request waits two cycles after each grant and read data never comes faster than that.
+    // At most eight reads are in flight, and 32 free entries cover them and a held word.
+    // A request rises the cycle after its state is entered, which keeps the next-state
+    // logic out of the request flop.
+    wire room = fifo_space && !outstanding[3];
+
+    assign sram_request    = !reset && request;
+    assign sram_address    = {current_cell, word};
+    assign sram_write      = 1'b0;
+    assign sram_write_data = 96'd0;
+
+    // Data returns in request order and the descriptor is the last read before its
+    // frame's data, so a return is the descriptor exactly when it is the only read left.
+    wire grant             = sram_request && sram_grant;
+    wire read_return       = !reset && sram_read_valid && expect_return;
+    wire descriptor_return = read_return && expect_descriptor;
+    wire data_return       = read_return && !expect_descriptor;
+    wire issuing           = state == DATA || state == NEXT_CELL;
+    wire last_return       = data_return && !issuing && expect_last;
+
+    // DESCRIPTOR
+    wire [13:0] descriptor_length = sram_read_data[`DESC_LENGTH];
+    wire        descriptor_bad    = sram_read_uncorrectable || head_bad ||
+                                    descriptor_length < MIN_LENGTH || descriptor_length > MAX_LENGTH;
+    wire [13:0] frame_length      = descriptor_bad ? 14'd0 : descriptor_length;
+
+    // ISSUE SIDE
+    // The last word is known a request ahead, from a bit test that stays out of a carry chain.
+    wire issue_within_24 = issue_bytes[13:5] == 9'd0 && (issue_bytes[4:3] != 2'b11 || issue_bytes[2:0] == 3'b000);
+
+    reg list_take;
+    reg chain_error;                     // the chain ended before the frame's words
+
+    always @(*) begin
+        state_next        = state;
+        head_next         = head;
+        current_cell_next = current_cell;
+        cells_next        = cells;
+        chain_end_next    = chain_end;
+        word_next         = word;
+        issue_bytes_next  = issue_bytes;
+        last_issue_next   = last_issue;
+        head_bad_next     = head_bad;
+        done_next         = 1'b0;
+        list_take         = 1'b0;
+        chain_error       = 1'b0;
+
+        case (state)
+            IDLE:
+                if (list_valid && !frame_open) begin
+                    list_take         = 1'b1;
+                    head_next         = list_cell;
+                    current_cell_next = list_cell;
+                    cells_next        = 5'd1;
+                    chain_end_next    = list_last;
+                    word_next         = 5'd0;
+                    head_bad_next     = list_error_uncorrectable || !list_first;
+                    state_next        = DESCRIPTOR;
+                end
+            DESCRIPTOR:
+                if (grant)
+                    state_next = DESCRIPTOR_WAIT;
+            DESCRIPTOR_WAIT:
+                if (descriptor_return) begin
+                    issue_bytes_next = frame_length;
+                    last_issue_next  = 1'b0;
+                    word_next        = 5'd1;
+                    if (frame_length != 14'd0)
+                        state_next = DATA;
+                    else
+                        state_next = chain_end ? FREE : FLUSH;
+                end
+            DATA:
+                if (grant) begin
+                    word_next        = word + 5'd1;
+                    issue_bytes_next = issue_bytes - 14'd12;
+                    last_issue_next  = issue_within_24;
+                    if (last_issue)
+                        state_next = chain_end ? FREE : FLUSH;
+                    else if (word == 5'd31)
+                        state_next = NEXT_CELL;
+                end
+            NEXT_CELL:
+                // Past the end of the chain the tail cell is read again, which is harmless
+                // because the frame is still ours, so the FIFO gets every word it expects.
+                if (chain_end) begin
+                    chain_error = 1'b1;
+                    word_next   = 5'd0;
+                    state_next  = DATA;
+                end else if (list_valid) begin
+                    list_take         = 1'b1;
+                    current_cell_next = list_cell;
+                    cells_next        = cells + 5'd1;
+                    chain_end_next    = list_last;
+                    word_next         = 5'd0;
+                    state_next        = DATA;
+                end
+            FLUSH:
+                if (list_valid) begin
+                    list_take         = 1'b1;
+                    current_cell_next = list_cell;
+                    cells_next        = cells + 5'd1;
+                    chain_end_next    = list_last;
+                    if (list_last)
+                        state_next = FREE;
+                end
+            FREE:
+                if (free_ready) begin
+                    done_next  = 1'b1;
+                    state_next = IDLE;
+                end
+            default:
+                state_next = IDLE;
+        endcase
+    end
+
+    wire cell_error = list_take && state == NEXT_CELL && list_error_uncorrectable;
+
+    // RETURN SIDE
+    // The latest start is the deadline less the margin and 41 L / 128 crossings, which is
+    // just above the 8 L / 25 that L bytes take on the wire. The product is formed in two
+    // steps of one adder each.
+    wire [15:0] five_length = {length, 2'd0} + {2'd0, length};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [18:0] product     = {duration, 3'd0} + {5'd0, length};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire word_error = sram_read_uncorrectable || frame_bad || chain_error || cell_error;
+    wire info_take  = info_valid && info_ready;
+
+    always @(*) begin
+        info_state_next   = info_state;
+        latest_start_next = latest_start;
+        duration_next     = duration;
+        calculation_next  = calculation;
+        length_next       = length;
+        frame_bad_next    = frame_bad || chain_error || cell_error;
+        words_in_next     = words_in;
+
+        if (descriptor_return) begin
+            info_state_next   = frame_length == 14'd0 ? OFFERED : FILLING;
+            latest_start_next = sram_read_data[`DESC_DEADLINE] - MARGIN;
+            calculation_next  = 2'd1;
+            length_next       = frame_length;
+            frame_bad_next    = descriptor_bad;
+            words_in_next     = 8'd0;
+        end else if (data_return) begin
+            frame_bad_next = word_error;
+            if (words_in != START_MARK)
+                words_in_next = words_in + 8'd1;
+            if (info_state == FILLING && (last_return || words_in + 8'd1 == START_MARK))
+                info_state_next = OFFERED;
+        end
+
+        if (info_take)
+            info_state_next = TAKEN;
+
+        case (calculation)
+            2'd1: begin
+                duration_next    = five_length;
+                calculation_next = 2'd2;
+            end
+            2'd2: begin
+                duration_next    = {4'd0, product[18:7]};
+                calculation_next = 2'd3;
+            end
+            2'd3: begin
+                latest_start_next = latest_start - {16'd0, duration};
+                calculation_next  = 2'd0;
+            end
+            default: ;
+        endcase
+    end
+
+    // COUNTS
+    always @(*) begin
+        holdoff_next            = grant ? 2'd2 : holdoff == 2'd0 ? 2'd0 : holdoff - 2'd1;
+        request_next            = request ? !grant :
+                                  holdoff_next == 2'd0 && (state == DESCRIPTOR || (state == DATA && room));
+        outstanding_next        = outstanding + {3'd0, grant} - {3'd0, read_return};
+        descriptor_pending_next = (descriptor_pending && !descriptor_return) || (grant && state == DESCRIPTOR);
+        frame_open_next         = (frame_open && !info_take) || (list_take && state == IDLE);
+        lanes_next              = data_return ? 2'd3 : lanes == 2'd0 ? 2'd0 : lanes - 2'd1;
+        corrected_next          = list_take && list_error_corrected;
+        uncorrectable_next      = list_take && list_error_uncorrectable;
+    end
+
+    assign list_ready         = !reset && list_take;
+    assign list_corrected     = corrected_pulse;
+    assign list_uncorrectable = uncorrectable_pulse;
+
+    // FIFO LANES
+    reg [95:0] held_data;
+    reg        held_error;
+
+    always @(posedge clk)
+        if (data_return) begin
+            held_data  <= sram_read_data;
+            held_error <= word_error;
+        end
+
+    assign fifo_write       = !reset && lanes != 2'd0;
+    assign fifo_write_entry = {held_error, lanes == 2'd3 ? held_data[31:0] :
+                                           lanes == 2'd2 ? held_data[63:32] : held_data[95:64]};
+
+    // FRAME INFORMATION
+    assign info_valid        = !reset && info_state == OFFERED;
+    assign info_latest_start = latest_start;
+    assign info_length       = length;
+    assign info_bad          = frame_bad;
+
+    // FREE REQUEST
+    wire [32:0] free_data = {cells, current_cell, head};
+    wire [6:0]  free_check;
+
+    rqm_secded_encode #(.K(`FREE_DATA_BITS), .R(`FREE_CHECK_BITS)) free_encode (
+        .data(free_data), .check(free_check)
+    );
+
+    assign free_valid   = !reset && state == FREE;
+    assign free_request = {free_check, free_data};
+    assign frame_done   = done_pulse;
+
+endmodule

@@ -1,0 +1,700 @@
+// Self-checking unit testbench of one egress output against models of its neighbours.
+`timescale 1ns / 1ps
+`include "rqm_defs.vh"
+
+module rqm_egress_tb;
+
+    parameter SCENARIO    = 0;           // see the case statement in STIMULUS
+    parameter SEED        = 1;
+    parameter LATENCY     = 7;           // SRAM read latency in cycles
+    parameter PASS_CHANCE = 50;          // percent of foreign slots passed to us
+    parameter [31:0] T0   = 32'h0000_1000;
+
+    localparam PACKETS     = 160;
+    localparam STRIDE      = 32;         // cell slots per packet in the tables
+    localparam TX_LATENCY  = 3;
+    localparam TIME_LAG    = 5;
+    localparam START_WORDS = 128;
+    localparam MARGIN      = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
+
+    localparam SENT      = 1;
+    localparam EXPIRED   = 2;
+    localparam DROPPED   = 3;
+    localparam ERROR_END = 4;
+
+    integer seed;
+    integer errors;
+    integer list_flip;                           // check bits to flip in the next packet's list entries
+
+    function integer random_below;
+        input integer limit;
+        begin
+            random_below = $unsigned($random(seed)) % limit;
+        end
+    endfunction
+    integer cycle;
+
+    reg clk = 1'b0;
+    always #4 clk = ~clk;
+
+    // TIME
+    // T advances one crossing every 25 ns, exactly 8 in 25 cycles of 8 ns.
+    function [31:0] time_at;
+        input integer at_cycle;
+        begin
+            time_at = T0 + (at_cycle * 8) / 25;
+        end
+    endfunction
+
+    reg [31:0] time_now;
+    always @(posedge clk)
+        time_now <= time_at(cycle - TIME_LAG + 1);
+
+    // DUT
+    reg         reset;
+    reg         egress_enable;
+    reg         list_valid;
+    wire        list_ready;
+    reg  [21:0] list_entry;
+    wire        list_corrected;
+    wire        list_uncorrectable;
+    wire        sram_request;
+    wire        sram_write;
+    wire [18:0] sram_address;
+    wire [95:0] sram_write_data;
+    wire        sram_grant;
+    reg         sram_read_valid;
+    reg  [95:0] sram_read_data;
+    reg         sram_read_uncorrectable;
+    wire        free_valid;
+    reg         free_ready;
+    wire [39:0] free_request;
+    wire        frame_done;
+    wire        tx_valid;
+    wire        tx_ready;
+    wire [95:0] tx_data;
+    wire        tx_start;
+    wire        tx_end;
+    wire [3:0]  tx_bytes;
+    wire        tx_error;
+    wire        tx_start_ready;
+    reg         tx_paused;
+    wire        frame_sent;
+    wire        frame_expired;
+    wire        frame_uncorrectable;
+    wire        voter_mismatch;
+
+    rqm_egress #(.START_WORDS(START_WORDS), .TX_LATENCY(TX_LATENCY), .TIME_LAG(TIME_LAG)) dut (
+        .clk(clk), .reset(reset), .egress_enable(egress_enable), .time_now(time_now),
+        .list_valid(list_valid), .list_ready(list_ready), .list_entry(list_entry),
+        .list_corrected(list_corrected), .list_uncorrectable(list_uncorrectable),
+        .sram_request(sram_request), .sram_write(sram_write), .sram_address(sram_address),
+        .sram_write_data(sram_write_data), .sram_grant(sram_grant), .sram_read_valid(sram_read_valid),
+        .sram_read_data(sram_read_data), .sram_read_uncorrectable(sram_read_uncorrectable),
+        .free_valid(free_valid), .free_ready(free_ready), .free_request(free_request),
+        .frame_done(frame_done),
+        .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_start(tx_start),
+        .tx_end(tx_end), .tx_bytes(tx_bytes), .tx_error(tx_error),
+        .tx_start_ready(tx_start_ready), .tx_paused(tx_paused),
+        .frame_sent(frame_sent), .frame_expired(frame_expired),
+        .frame_uncorrectable(frame_uncorrectable), .voter_mismatch(voter_mismatch)
+    );
+
+    // PACKETS
+    integer     packet_length   [0:PACKETS-1];
+    reg  [31:0] packet_deadline [0:PACKETS-1];
+    integer     packet_chain    [0:PACKETS-1];   // cells in the cell list
+    integer     packet_bad_word [0:PACKETS-1];   // data word read as uncorrectable, -1 for none
+    reg         packet_bad_head [0:PACKETS-1];   // descriptor read as uncorrectable
+    integer     packet_expect   [0:PACKETS-1];   // 0: any outcome allowed by the checks
+    integer     packet_outcome  [0:PACKETS-1];
+    integer     packet_flip     [0:PACKETS-1];   // check bits flipped in every list entry
+    integer     packet_cell     [0:PACKETS*STRIDE-1];
+    integer     packets;                         // defined so far
+    integer     next_cell;
+
+    function [7:0] frame_byte;
+        input integer packet;
+        input integer index;
+        begin
+            frame_byte = (packet * 37 + index * 11 + (index >> 7)) & 255;
+        end
+    endfunction
+
+    function integer data_words;
+        input integer length;
+        begin
+            data_words = (length + 11) / 12;
+        end
+    endfunction
+
+    // SRAM MODEL
+    reg [95:0] memory [0:524287];
+    reg        memory_bad [0:524287];
+
+    task write_packet;
+        input integer packet;
+        input integer length;
+        input [31:0] deadline;
+        input integer chain;
+        input integer bad_word;
+        input        bad_head;
+        input integer expect;
+        integer i, d, b, position;
+        reg [95:0] word;
+        begin
+            packet_length[packet]   = length;
+            packet_deadline[packet] = deadline;
+            packet_chain[packet]    = chain;
+            packet_bad_word[packet] = bad_word;
+            packet_bad_head[packet] = bad_head;
+            packet_expect[packet]   = expect;
+            packet_outcome[packet]  = 0;
+            packet_flip[packet]     = list_flip;
+            for (i = 0; i < STRIDE; i = i + 1) begin
+                packet_cell[packet * STRIDE + i] = (next_cell * 7919) % 16384;
+                next_cell = next_cell + 1;
+            end
+            word = 96'd0;
+            word[`DESC_LENGTH]   = length;
+            word[`DESC_CELLS]    = chain;
+            word[`DESC_DEADLINE] = deadline;
+            memory[{packet_cell[packet * STRIDE][13:0], 5'd0}]     = word;
+            memory_bad[{packet_cell[packet * STRIDE][13:0], 5'd0}] = bad_head;
+            for (d = 0; d < data_words(length) + 40; d = d + 1) begin
+                for (b = 0; b < 12; b = b + 1)
+                    word[8*b +: 8] = frame_byte(packet, 12 * d + b);
+                position = d + 1;
+                if (position / 32 < STRIDE) begin
+                    memory[{packet_cell[packet * STRIDE + position / 32][13:0], position[4:0]}]     = word;
+                    memory_bad[{packet_cell[packet * STRIDE + position / 32][13:0], position[4:0]}] = d == bad_word;
+                end
+            end
+        end
+    endtask
+
+    // Slots rotate over eight requesters and the egress reader of output 0 owns slot 4.
+    // A foreign slot whose owner is idle passes to us with the chance given.
+    reg [2:0]  slot;
+    reg        pass;
+    reg        held_request;
+    reg [18:0] held_address;
+    reg [LATENCY-1:0] pipe_valid;
+    reg [18:0] pipe_address [0:LATENCY-1];
+    integer    k;
+
+    assign sram_grant = sram_request && (slot == 3'd4 || pass);
+
+    always @(posedge clk) begin
+        slot <= reset ? 3'd0 : slot + 3'd1;
+        pass <= random_below(100) < PASS_CHANCE;
+        if (held_request && !reset && !(sram_request && sram_address == held_address))
+            report_error("request dropped or changed before its grant");
+        if (sram_request && sram_write)
+            report_error("write request from the reader");
+        held_request <= sram_request && !sram_grant;
+        held_address <= sram_address;
+
+        pipe_valid[0]   <= sram_grant;
+        pipe_address[0] <= sram_address;
+        for (k = 1; k < LATENCY; k = k + 1) begin
+            pipe_valid[k]   <= pipe_valid[k-1];
+            pipe_address[k] <= pipe_address[k-1];
+        end
+
+        // read in a clocked block, so the simulator does not watch the whole array
+        sram_read_valid         <= pipe_valid[LATENCY-2];
+        sram_read_data          <= memory[pipe_address[LATENCY-2]];
+        sram_read_uncorrectable <= memory_bad[pipe_address[LATENCY-2]] === 1'b1;
+    end
+
+    // CELL LIST SOURCE
+    // At most four frames in flight, one returned per frame_done, as the scheduler does.
+    reg [15:0] list_data;
+    reg [5:0]  list_check;
+    wire [5:0] list_check_good;
+    integer    credits;
+    integer    list_gap;
+
+    rqm_secded_encode #(.K(16), .R(6)) list_encode (.data(list_data), .check(list_check_good));
+
+    task push_packet;
+        input integer packet;
+        integer i;
+        begin
+            while (credits == 0)
+                @(posedge clk);
+            credits = credits - 1;
+            for (i = 0; i < packet_chain[packet]; i = i + 1) begin
+                while (random_below(100) < list_gap)
+                    @(posedge clk);
+                list_data = {i == packet_chain[packet] - 1, i == 0, packet_cell[packet * STRIDE + i][13:0]};
+                #1;
+                list_entry = {list_check_good, list_data};
+                if (packet_flip[packet] == 1)
+                    list_entry[19] = !list_entry[19];
+                else if (packet_flip[packet] == 2) begin
+                    list_entry[17] = !list_entry[17];
+                    list_entry[20] = !list_entry[20];
+                end
+                list_valid = 1'b1;
+                @(posedge clk);
+                while (!list_ready)
+                    @(posedge clk);
+                #1;
+                list_valid = 1'b0;
+            end
+        end
+    endtask
+
+    always @(posedge clk)
+        if (frame_done)
+            credits = credits + 1;
+
+    // FREE REQUEST CHECK
+    integer    freed;
+    wire [32:0] free_data;
+    wire        free_corrected;
+    wire        free_uncorrectable;
+
+    rqm_secded_decode #(.K(33), .R(7)) free_decode (
+        .data(free_request[32:0]), .check(free_request[39:33]), .corrected(free_data),
+        .error_corrected(free_corrected), .error_uncorrectable(free_uncorrectable)
+    );
+
+    always @(posedge clk) begin
+        free_ready <= random_below(4) != 0;
+        if (free_valid && free_ready) begin
+            if (free_corrected || free_uncorrectable)
+                report_error("free request with a code error");
+            if (free_data[`FREE_HEAD] != packet_cell[freed * STRIDE] ||
+                free_data[`FREE_TAIL] != packet_cell[freed * STRIDE + packet_chain[freed] - 1] ||
+                free_data[`FREE_CELLS] != packet_chain[freed])
+                report_error("free request does not match the packet's chain");
+            freed = freed + 1;
+        end
+    end
+
+    // MAC MODEL
+    // Byte-timed like the transmitter: after a start word, 8 preamble cycles, one byte a
+    // cycle with one word buffered, padding to 60 bytes, 4 FCS bytes and a 12-byte gap,
+    // so minimum frames start every 84 cycles. Running out of words inside a frame fails.
+    reg        in_frame;
+    reg        buffer_full;
+    reg  [3:0] buffer_bytes;
+    reg        buffer_end;
+    integer    phase;                            // 0 preamble, 1 data, 2 FCS and gap
+    integer    phase_left;
+    integer    shift_left;
+    reg        shift_end;
+    reg        end_seen;
+    reg        end_error;
+    integer    frame_start_cycle;
+    integer    received;                         // bytes of the current frame
+    integer    resolved;                         // packets with an outcome
+    integer    taken;                            // frames taken by the framer, in packet order
+    integer    mac_frame;                        // packet on the wire
+    integer    discard_frame;                    // packet discarded last
+    reg        data_mismatch;
+    integer    mac_frames;
+    reg        error_end_pending;
+
+    assign tx_start_ready = !reset && !in_frame && !tx_paused;
+    assign tx_ready       = tx_start_ready || (in_frame && !buffer_full && !end_seen);
+
+    integer b, finish, wire_end;
+
+    always @(posedge clk) begin
+        if (dut.info_valid && dut.info_ready) begin
+            if (tx_valid && tx_ready && tx_start)
+                mac_frame = taken;
+            else
+                discard_frame = taken;
+            taken = taken + 1;
+        end
+        if (reset) begin
+            in_frame    = 1'b0;
+            buffer_full = 1'b0;
+            end_seen    = 1'b0;
+        end else begin
+            if (tx_valid && tx_ready) begin
+                if (!in_frame) begin
+                    if (!tx_start)
+                        report_error("first word without start");
+                    if (!egress_enable)
+                        report_error("frame started while the output is disabled");
+                    in_frame          = 1'b1;
+                    phase             = 0;
+                    phase_left        = 9;
+                    shift_left        = 0;
+                    shift_end         = 1'b0;
+                    frame_start_cycle = cycle;
+                    received          = 0;
+                    data_mismatch     = 1'b0;
+                    end_seen          = 1'b0;
+                end else if (tx_start)
+                    report_error("start inside a frame");
+                if (tx_bytes == 0 || tx_bytes > 12 || (!tx_end && tx_bytes != 12))
+                    report_error("bad byte count");
+                for (b = 0; b < tx_bytes; b = b + 1) begin
+                    if (tx_data[8*b +: 8] !== frame_byte(mac_frame, received + b))
+                        data_mismatch = 1'b1;
+                end
+                received     = received + tx_bytes;
+                buffer_full  = 1'b1;
+                buffer_bytes = tx_bytes;
+                buffer_end   = tx_end;
+                if (tx_end) begin
+                    end_seen  = 1'b1;
+                    end_error = tx_error;
+                    resolve_transmitted;
+                end
+            end
+
+            if (in_frame)
+                case (phase)
+                    0: begin
+                        phase_left = phase_left - 1;
+                        if (phase_left == 0)
+                            phase = 1;
+                    end
+                    1: begin
+                        if (shift_left == 0) begin
+                            if (buffer_full) begin
+                                shift_left  = buffer_bytes;
+                                shift_end   = buffer_end;
+                                buffer_full = 1'b0;
+                            end else if (shift_end) begin
+                                phase      = 2;
+                                phase_left = 4 + 10 + (received < 60 ? 60 - received : 0);
+                            end else
+                                report_error("transmit underrun");
+                        end
+                        if (shift_left > 0)
+                            shift_left = shift_left - 1;
+                    end
+                    default: begin
+                        phase_left = phase_left - 1;
+                        if (phase_left == 0) begin
+                            in_frame = 1'b0;
+                            end_seen = 1'b0;
+                        end
+                    end
+                endcase
+        end
+    end
+
+    task resolve_transmitted;
+        begin
+            mac_frames = mac_frames + 1;
+            finish   = frame_start_cycle + TX_LATENCY + 8 + (received < 60 ? 60 : received) + 4;
+            wire_end = $signed(packet_deadline[mac_frame] - time_at(finish));
+            if (end_error) begin
+                packet_outcome[mac_frame] = ERROR_END;
+                error_end_pending = 1'b1;
+                if (packet_bad_word[mac_frame] < START_WORDS && !(packet_chain[mac_frame] * 32 - 1 < data_words(packet_length[mac_frame])))
+                    report_error("frame ended with error although its damage was known before the start");
+            end else begin
+                packet_outcome[mac_frame] = SENT;
+                if (received != packet_length[mac_frame])
+                    report_error("sent frame has the wrong length");
+                if (data_mismatch)
+                    report_error("sent frame has the wrong data");
+                if (packet_bad_word[mac_frame] >= 0 || packet_bad_head[mac_frame] || packet_flip[mac_frame] == 2 ||
+                    packet_chain[mac_frame] * 32 - 1 < data_words(packet_length[mac_frame]))
+                    report_error("damaged frame sent with a good end");
+                if (wire_end < 0)
+                    report_error("frame left after its deadline");
+            end
+            resolved = resolved + 1;
+        end
+    endtask
+
+    // COUNTER PULSES
+    integer sent_count, expired_count, uncorrectable_count, corrected_list, uncorrectable_list, mismatches;
+    integer settle_cycle;
+    integer duration;
+
+`ifdef TRACE
+    always @(posedge clk) begin
+        if (dut.info_valid && dut.info_ready)
+            $display("%0d take info length %0d bad %0d latest %0d now %0d", cycle, dut.info_length, dut.info_bad, dut.info_latest_start, time_now);
+        if (frame_expired || frame_uncorrectable || frame_sent)
+            $display("%0d pulse sent %0d expired %0d uncorrectable %0d resolved %0d", cycle, frame_sent, frame_expired, frame_uncorrectable, resolved);
+        if (tx_valid && tx_ready && tx_start)
+            $display("%0d start", cycle);
+        if (dut.reader.descriptor_return)
+            $display("%0d descriptor length %0d", cycle, dut.reader.descriptor_length);
+    end
+`endif
+
+    always @(posedge clk) begin
+        if (dut.framer.state == 3'd1)
+            settle_cycle = cycle;
+        if (frame_sent)
+            sent_count = sent_count + 1;
+        if (list_corrected)
+            corrected_list = corrected_list + 1;
+        if (list_uncorrectable)
+            uncorrectable_list = uncorrectable_list + 1;
+        if (voter_mismatch)
+            mismatches = mismatches + 1;
+        if (frame_expired) begin
+            expired_count = expired_count + 1;
+            // late when checked, and in time one check earlier unless it had only just arrived
+            duration = MARGIN + (41 * packet_length[discard_frame]) / 128;
+            if ($signed(packet_deadline[discard_frame] - time_at(cycle - 2 - TIME_LAG) - duration) >= 0)
+                report_error("frame expired while still in time");
+            if ($signed(packet_deadline[discard_frame] - time_at(cycle - 3 - TIME_LAG) - duration) < 0 &&
+                cycle - settle_cycle > 6)
+                report_error("expired frame was not dropped as soon as it was late");
+            packet_outcome[discard_frame] = EXPIRED;
+            resolved = resolved + 1;
+        end
+        if (frame_uncorrectable) begin
+            uncorrectable_count = uncorrectable_count + 1;
+            if (error_end_pending)
+                error_end_pending = 1'b0;
+            else begin
+                packet_outcome[discard_frame] = DROPPED;
+                if (packet_bad_word[discard_frame] < 0 && !packet_bad_head[discard_frame] &&
+                    packet_chain[discard_frame] * 32 - 1 >= data_words(packet_length[discard_frame]) && packet_flip[discard_frame] != 2)
+                    report_error("undamaged frame dropped as uncorrectable");
+                resolved = resolved + 1;
+            end
+        end
+    end
+
+    // LINE RATE
+    // Cycles in which the MAC could start a frame, frames are queued and none is offered.
+    integer starved;
+    always @(posedge clk)
+        if (!reset && mac_frames > 0 && taken < packets && tx_start_ready && !tx_valid)
+            starved = starved + 1;
+
+    // RESET CHECK
+    always @(posedge clk)
+        if (reset && (tx_valid || sram_request || list_ready || free_valid))
+            report_error("transfer offered during reset");
+
+    task report_error;
+        input [8*64-1:0] message;
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("ERROR cycle %0d: %0s", cycle, message);
+        end
+    endtask
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // STIMULUS
+    integer p, length, slack, bad_word, chain, expect, i, injected;
+    integer reset_at;
+
+    task make_packet;
+        input integer length_in;
+        input integer slack_in;
+        input integer chain_in;
+        input integer bad_word_in;
+        input         bad_head_in;
+        input integer expect_in;
+        begin
+            write_packet(packets, length_in, time_at(cycle) + slack_in, chain_in, bad_word_in, bad_head_in, expect_in);
+            packets = packets + 1;
+        end
+    endtask
+
+    function integer cells_for;
+        input integer length_in;
+        begin
+            cells_for = (data_words(length_in) + 1 + 31) / 32;
+        end
+    endfunction
+
+    function integer random_length;
+        input integer dummy;
+        integer r;
+        begin
+            r = random_below(10);
+            if (r < 5)
+                random_length = 60;
+            else if (r < 8)
+                random_length = 60 + random_below(1460);
+            else
+                random_length = 1500 + random_below(7519);
+        end
+    endfunction
+
+    initial begin
+        seed = SEED;
+        errors = 0;
+        cycle = 0;
+        packets = 0;
+        next_cell = 1;
+        credits = 4;
+        list_gap = 20;
+        list_flip = 0;
+        freed = 0;
+        resolved = 0;
+        taken = 0;
+        mac_frame = 0;
+        discard_frame = 0;
+        mac_frames = 0;
+        sent_count = 0;
+        expired_count = 0;
+        uncorrectable_count = 0;
+        corrected_list = 0;
+        uncorrectable_list = 0;
+        mismatches = 0;
+        injected = 0;
+        starved = 0;
+        settle_cycle = 0;
+        error_end_pending = 1'b0;
+        end_error = 1'b0;
+        pipe_valid = 0;
+        sram_read_valid = 1'b0;
+        held_request = 1'b0;
+        list_valid = 1'b0;
+        list_entry = 22'd0;
+        list_data = 16'd0;
+        tx_paused = 1'b0;
+        egress_enable = 1'b1;
+        reset = 1'b1;
+        for (i = 0; i < 524288; i = i + 1)
+            memory_bad[i] = 1'b0;
+        repeat (5) @(posedge clk);
+        #1 reset = 1'b0;
+
+        case (SCENARIO)
+            // mixed lengths, deadlines far away: every frame is sent
+            0: for (p = 0; p < 120; p = p + 1) begin
+                length = random_length(0);
+                make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
+            // minimum frames back to back at line rate
+            1: for (p = 0; p < 150; p = p + 1) begin
+                list_gap = 0;
+                make_packet(60, 1000000, 1, -1, 1'b0, SENT);
+                push_packet(p);
+            end
+            // tight deadlines around the frame's own duration
+            2: for (p = 0; p < 150; p = p + 1) begin
+                length = random_length(0);
+                slack = random_below(8 * length / 25 + 600) - 100;
+                make_packet(length, slack, cells_for(length), -1, 1'b0, 0);
+                push_packet(p);
+            end
+            // damaged descriptors, words, chains and list entries
+            3: for (p = 0; p < 120; p = p + 1) begin
+                length = random_length(0);
+                chain = cells_for(length);
+                bad_word = -1;
+                i = random_below(8);
+                list_flip = 0;
+                expect = SENT;
+                if (i == 0) begin
+                    bad_word = random_below(data_words(length));
+                    expect = bad_word < START_WORDS ? DROPPED : 0;
+                end else if (i == 1)
+                    expect = DROPPED;
+                else if (i == 2 && chain < 24) begin
+                    chain = chain + 1 + random_below(24 - chain);
+                end else if (i == 3 && chain > 1) begin
+                    chain = chain - 1;
+                    expect = 0;
+                end else if (i == 4)
+                    list_flip = 1;
+                else if (i == 5) begin
+                    list_flip = 2;
+                    expect = DROPPED;
+                end
+                make_packet(length, 1000000, chain, bad_word, i == 1, expect);
+                push_packet(p);
+            end
+            // a long pause and a disabled output: waiting frames expire, later ones go
+            4: for (p = 0; p < 100; p = p + 1) begin
+                length = random_length(0);
+                slack = 200 + random_below(20000);
+                make_packet(length, slack, cells_for(length), -1, 1'b0, 0);
+                push_packet(p);
+                if (p == 10) tx_paused = 1'b1;
+                if (p == 40) tx_paused = 1'b0;
+                if (p == 60) egress_enable = 1'b0;
+                if (p == 80) egress_enable = 1'b1;
+            end
+            // single upsets in every triplicated register while traffic runs
+            5: for (p = 0; p < 120; p = p + 1) begin
+                length = random_length(0);
+                make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
+        endcase
+
+        // drain
+        i = 0;
+        while ((resolved < packets || freed < packets) && i < 400000) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        repeat (50) @(posedge clk);
+
+        for (p = 0; p < packets; p = p + 1) begin
+            if (packet_outcome[p] == 0)
+                report_error("packet never resolved");
+            else if (packet_expect[p] != 0 && packet_outcome[p] != packet_expect[p]) begin
+                $display("  packet %0d length %0d outcome %0d expected %0d", p, packet_length[p], packet_outcome[p], packet_expect[p]);
+                report_error("unexpected outcome");
+            end
+        end
+        if (freed != packets)
+            report_error("not every packet was freed");
+        if (sent_count + expired_count + uncorrectable_count != packets)
+            report_error("counter pulses do not add up to the packets");
+        if (SCENARIO == 5 && mismatches < injected)
+            report_error("voter mismatch not reported for every upset");
+        if (SCENARIO == 1 && starved > 0)
+            report_error("transmitter starved between minimum frames");
+
+        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d mismatches, %0d starved, %0d cycles",
+                 SCENARIO, SEED, LATENCY, packets, sent_count, expired_count, uncorrectable_count,
+                 corrected_list, uncorrectable_list, injected, mismatches, starved, cycle);
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL: %0d errors", errors);
+        $finish;
+    end
+
+    // UPSETS
+    // One bit of one copy flipped at a time, never two within 40 cycles.
+    integer target, bit_index;
+    initial begin
+        if (SCENARIO == 5) begin
+            repeat (200) @(posedge clk);
+            while (resolved < 110) begin
+                repeat (40 + random_below(200)) @(posedge clk);
+                #2;
+                target = random_below(3);
+                injected = injected + 1;
+                case (target)
+                    0: begin
+                        bit_index = random_below(150);
+                        dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
+                    end
+                    1: begin
+                        bit_index = random_below(31);
+                        dut.fifo.control_register.copy_b[bit_index] = !dut.fifo.control_register.copy_b[bit_index];
+                    end
+                    default: begin
+                        bit_index = random_below(40);
+                        dut.framer.control_register.copy_c[bit_index] = !dut.framer.control_register.copy_c[bit_index];
+                    end
+                endcase
+            end
+        end
+    end
+
+endmodule
