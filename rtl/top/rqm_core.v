@@ -335,25 +335,51 @@ module rqm_core (
             wire        pause_valid;
             wire [15:0] pause_quanta;
 
-            // The MAC is idle until it lands: no frames, link reported up.
-            assign rx_link_up[port]            = 1'b1;
-            assign mac_corrected_rx[port]      = 1'b0;
-            assign rx_valid                    = 1'b0;
-            assign rx_data                     = 96'd0;
-            assign rx_start                    = 1'b0;
-            assign rx_end                      = 1'b0;
-            assign rx_bytes                    = 4'd0;
-            assign rx_error                    = 1'b0;
-            assign tx_ready                    = 1'b0;
-            assign tx_start_ready              = 1'b0;
-            assign tx_paused                   = 1'b0;
-            assign txd_rise[4*port +: 4]       = 4'd0;
-            assign txd_fall[4*port +: 4]       = 4'd0;
-            assign tx_ctl_rise[port]           = 1'b0;
-            assign tx_ctl_fall[port]           = 1'b0;
-            assign mac_corrected_sys[port]     = 1'b0;
-            assign mac_uncorrectable_sys[port] = 1'b0;
-            assign mac_counts[224*port +: 224] = 224'd0;
+            rqm_mac mac (
+                .rx_clk            (rx_clk[port]),
+                .rx_reset          (rx_reset[port]),
+                .rxd_rise          (rxd_rise[4*port +: 4]),
+                .rxd_fall          (rxd_fall[4*port +: 4]),
+                .rx_ctl_rise       (rx_ctl_rise[port]),
+                .rx_ctl_fall       (rx_ctl_fall[port]),
+                .link_up           (rx_link_up[port]),
+                .rx_corrected      (mac_corrected_rx[port]),
+                .sys_clk           (sys_clk),
+                .sys_reset         (sys_reset),
+                .rx_valid          (rx_valid),
+                .rx_ready          (rx_ready),
+                .rx_data           (rx_data),
+                .rx_start          (rx_start),
+                .rx_end            (rx_end),
+                .rx_bytes          (rx_bytes),
+                .rx_error          (rx_error),
+                .tx_valid          (tx_valid),
+                .tx_ready          (tx_ready),
+                .tx_data           (tx_data),
+                .tx_start          (tx_start),
+                .tx_end            (tx_end),
+                .tx_bytes          (tx_bytes),
+                .tx_error          (tx_error),
+                .pause_valid       (pause_valid),
+                .pause_quanta      (pause_quanta),
+                .tx_start_ready    (tx_start_ready),
+                .tx_paused         (tx_paused),
+                .txd_rise          (txd_rise[4*port +: 4]),
+                .txd_fall          (txd_fall[4*port +: 4]),
+                .tx_ctl_rise       (tx_ctl_rise[port]),
+                .tx_ctl_fall       (tx_ctl_fall[port]),
+                .sys_corrected     (mac_corrected_sys[port]),
+                .sys_uncorrectable (mac_uncorrectable_sys[port]),
+                .qm_clk            (qm_clk),
+                .qm_reset          (qm_reset),
+                .count_good        (mac_counts[224*port + 0 +: 32]),
+                .count_fcs_error   (mac_counts[224*port + 32 +: 32]),
+                .count_runt        (mac_counts[224*port + 64 +: 32]),
+                .count_oversize    (mac_counts[224*port + 96 +: 32]),
+                .count_overflow    (mac_counts[224*port + 128 +: 32]),
+                .count_link_down   (mac_counts[224*port + 160 +: 32]),
+                .count_transmitted (mac_counts[224*port + 192 +: 32])
+            );
 
             // PARSER
             wire        frame_valid;
@@ -956,8 +982,8 @@ module rqm_core (
     // are read through their qm_clk copies, the MACs count transmitted frames,
     // and cell writers never read. The queue manager side waits for that unit.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, rx_reset, rxd_rise, rxd_fall, rx_ctl_rise, rx_ctl_fall, control_sys[7:4], sram_grant[7:4],
-                    sram_read_valid[7:4], sram_read_data, sram_read_uncorrectable, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
+    wire unused = &{1'b0, control_sys[7:4], sram_grant[7:4], sram_read_valid[7:4], sram_read_data,
+                    sram_read_uncorrectable, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
                     sram_read_valid[3:0], frame_sent, frame_uncorrectable,
                     tick_qm, tick_value_qm, enqueue_valid_qm, enqueue_data_qm, free_valid_qm,
                     free_data_qm, prefetch_ready_qm, list_ready_qm, list_room_qm, frame_done_qm,
