@@ -78,7 +78,7 @@ module rqm_registers #(
 
     genvar k;
     generate
-        for (k = 0; k < 3; k = k + 1) begin : pin_copy
+        for (k = 0; k < 3; k = k + 1) begin : copy
             reg [3:0] meta;
             reg [3:0] stable;
 

@@ -103,7 +103,9 @@ module rqm_time_base #(
         end
     end
 
-    wire [31:0] now_next  = now + {31'd0, step};
+    // the increment does not wait for the step decision
+    wire [31:0] now_plus_one = now + 32'd1;
+    wire [31:0] now_next     = step ? now_plus_one : now;
     wire        tick_next = step && (now[5:0] == 6'd63);
 
     rqm_tmr_reg #(.WIDTH(STATE_BITS), .INIT(STATE_INIT)) state_register (

@@ -30,10 +30,11 @@ module rqm_trigger_history #(
     output                    voter_mismatch_qm
 );
 
-    localparam K = 27;                         // event bits 23:10, bunch, trusted
+    // An entry holds event bits 23:10, the bunch number and three copies of
+    // the trusted flag, so the check port can vote the flag without a decoder.
+    localparam K = 29;
     localparam R = 7;
     localparam W = K + R;
-    localparam TRUSTED = 26;
     localparam [5:0] FIRST_SOURCE = 6'd33;
 
     // ------------------------------------------------------------------
@@ -70,7 +71,7 @@ module rqm_trigger_history #(
     wire window_open = !accepts[10];
 
     // entry for an accept
-    wire [K-1:0] accept_data = {trusted_now, write_bunch, write_event[23:10]};
+    wire [K-1:0] accept_data = {{3{trusted_now}}, write_bunch, write_event[23:10]};
     wire [R-1:0] accept_check;
 
     rqm_secded_encode #(.K(K), .R(R)) accept_encode (.data(accept_data), .check(accept_check));
@@ -89,7 +90,7 @@ module rqm_trigger_history #(
 
     // an uncorrectable entry is rewritten as an untrusted one, so checks on it
     // report not done rather than a mismatch
-    wire [K-1:0] rewrite_data = walked_broken ? {1'b0, walked_word[25:0]} : walked_corrected;
+    wire [K-1:0] rewrite_data = walked_broken ? {3'b000, walked_word[25:0]} : walked_corrected;
     wire [R-1:0] rewrite_check;
 
     rqm_secded_encode #(.K(K), .R(R)) scrub_encode (.data(rewrite_data), .check(rewrite_check));
@@ -292,7 +293,7 @@ module rqm_trigger_history #(
             wire [11:0] bunch_number = check_bunch[12*p +: 12];
 
             // expected codeword of a trusted entry
-            wire [K-1:0] expected_data = {1'b1, bunch_number, event_number[23:10]};
+            wire [K-1:0] expected_data = {3'b111, bunch_number, event_number[23:10]};
             wire [R-1:0] expected_check;
 
             rqm_secded_encode #(.K(K), .R(R)) expected_encode (
@@ -301,57 +302,67 @@ module rqm_trigger_history #(
             reg         stage1_valid;
             reg [W-1:0] stage1_expected;
             reg         stage2_valid;
-            reg [W-1:0] stage2_difference [0:1];
             reg         stage3_valid;
             reg         stage3_mismatch;
-            reg         stage3_not_done;
 
-            wire [W-1:0] read_word [0:1];
             wire [1:0]   close_match;
             wire [1:0]   doubt;
 
             for (b = 0; b < 2; b = b + 1) begin : bank_ram
-                wire write_here = port_write && (port_bank == b) &&
-                                  (port_all_copies || port_copy == p);
+                wire         write_here = port_write && (port_bank == b) &&
+                                          (port_all_copies || port_copy == p);
+                wire [W-1:0] read_word;
 
                 rqm_history_ram ram (
                     .write_clk(bx_clk), .write_enable(write_here), .write_address(port_address),
                     .write_data(port_data), .scrub_data(scrub_word[2*p+b]),
-                    .read_clk(sys_clk), .read_address(event_number[9:0]), .read_data(read_word[b]));
+                    .read_clk(sys_clk), .read_address(event_number[9:0]), .read_data(read_word));
 
-                // The difference to the expected codeword has the stored word's
-                // syndrome, so one decoder gives both the trusted bit and the verdict.
-                wire [K-1:0] difference_corrected;
-                wire         difference_broken;
-                wire         unused_fixed;
-
-                rqm_secded_decode #(.K(K), .R(R)) difference_decode (
-                    .data(stage2_difference[b][K-1:0]), .check(stage2_difference[b][W-1:K]),
-                    .corrected(difference_corrected), .error_corrected(unused_fixed),
-                    .error_uncorrectable(difference_broken));
-
-                // at most one bit differs
-                reg seen, several;
-                integer i;
-                always @* begin
-                    seen = 1'b0;
-                    several = 1'b0;
-                    for (i = 0; i < W; i = i + 1) begin
-                        several = several | (seen & stage2_difference[b][i]);
-                        seen    = seen | stage2_difference[b][i];
+                // Only one LUT level fits behind the RAM output. It compares bit
+                // pairs with the expected codeword and votes the trusted flags.
+                reg  [W/2-1:0] pair_zero;
+                reg  [W/2-1:0] pair_close;
+                reg            untrusted;
+                integer j;
+                always @(posedge sys_clk) begin
+                    for (j = 0; j < W / 2; j = j + 1) begin
+                        pair_zero[j]  <= (read_word[2*j] == stage1_expected[2*j]) &&
+                                         (read_word[2*j+1] == stage1_expected[2*j+1]);
+                        pair_close[j] <= (read_word[2*j] == stage1_expected[2*j]) ||
+                                         (read_word[2*j+1] == stage1_expected[2*j+1]);
                     end
+                    untrusted <= !((read_word[26] & read_word[27]) | (read_word[26] & read_word[28]) |
+                                   (read_word[27] & read_word[28]));
                 end
 
-                assign close_match[b] = !several;
-                // untrusted or unreadable entry
-                assign doubt[b] = difference_broken || difference_corrected[TRUSTED];
+                // Within one bit of the expected codeword: the stored entry is
+                // the expected trusted one, with at most a single upset.
+                rqm_history_close #(.PAIRS(W/2)) distance (
+                    .pair_zero(pair_zero), .pair_close(pair_close), .close(close_match[b]));
+
+                assign doubt[b] = untrusted;
             end
 
-            // verdict
-            wire current  = copy_bank;
-            wire hit      = close_match[current] || (copy_window && close_match[!current]);
-            wire unsure   = doubt[current] || (copy_window && doubt[!current]);
-            wire not_done = blocked || (!hit && unsure);
+            // VERDICT
+            // Everything but the two distance results is known a level early,
+            // so match and mismatch are one LUT behind the trees. Not done is
+            // what is left of a valid result.
+            wire use_bank0 = !copy_bank || copy_window;
+            wire use_bank1 = copy_bank || copy_window;
+            wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]);
+            wire judged    = stage2_valid && !blocked;
+            wire sure      = judged && !unsure;
+
+            (* keep *) wire match_bank0    = judged && use_bank0;
+            (* keep *) wire match_bank1    = judged && use_bank1;
+            (* keep *) wire mismatch_bank0 = sure && use_bank0;
+            (* keep *) wire mismatch_bank1 = sure && use_bank1;
+
+            wire match_next    = (match_bank0 && close_match[0]) || (match_bank1 && close_match[1]);
+            wire mismatch_next = (mismatch_bank0 || mismatch_bank1) && !(mismatch_bank0 && close_match[0]) &&
+                                 !(mismatch_bank1 && close_match[1]);
+
+            reg stage3_match;
 
             always @(posedge sys_clk) begin
                 if (sys_reset) begin
@@ -363,16 +374,14 @@ module rqm_trigger_history #(
                     stage2_valid <= stage1_valid;
                     stage3_valid <= stage2_valid;
                 end
-                stage1_expected      <= {expected_check, expected_data};
-                stage2_difference[0] <= read_word[0] ^ stage1_expected;
-                stage2_difference[1] <= read_word[1] ^ stage1_expected;
-                stage3_mismatch      <= stage2_valid && !not_done && !hit;
-                stage3_not_done      <= stage2_valid && not_done;
+                stage1_expected <= {expected_check, expected_data};
+                stage3_match    <= match_next;
+                stage3_mismatch <= mismatch_next;
             end
 
             assign result_valid[p]    = stage3_valid;
             assign result_mismatch[p] = stage3_mismatch;
-            assign result_not_done[p] = stage3_not_done;
+            assign result_not_done[p] = stage3_valid && !stage3_match && !stage3_mismatch;
         end
     endgenerate
 

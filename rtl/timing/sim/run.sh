@@ -64,14 +64,14 @@ vvp -n "$work_dir/time_base_slow" > "$work_dir/time_base_slow.log" 2>&1
 expect_miss "holdover at 40.000 MHz" "$work_dir/time_base_slow.log"
 
 # RECEIVER AND HISTORY
-history_files="$timing/rqm_timing_receiver.v $timing/rqm_history_ram.v"
+history_files="$timing/rqm_timing_receiver.v $timing/rqm_history_ram.v $timing/rqm_history_close.v $timing/rqm_history_close_node.v"
 iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/history" "$sim_dir/tb_history.v" \
     "$timing/rqm_trigger_history.v" $history_files $common_files || fail "compile tb_history"
 vvp -n "$work_dir/history" > "$work_dir/history.log" 2>&1
 judge tb_history "$work_dir/history.log"
 
 # a history that forgets the previous bank must be caught
-sed 's/(copy_window \&\& close_match/(1'"'"'b0 \&\& close_match/' "$timing/rqm_trigger_history.v" \
+sed 's/wire use_bank0 = !copy_bank || copy_window;/wire use_bank0 = !copy_bank;/; s/wire use_bank1 = copy_bank || copy_window;/wire use_bank1 = copy_bank;/' "$timing/rqm_trigger_history.v" \
     > "$work_dir/history_one_bank.v"
 if cmp -s "$timing/rqm_trigger_history.v" "$work_dir/history_one_bank.v"; then
     fail "planted fault did not apply"

@@ -184,7 +184,7 @@ module tb_history;
     // SCENARIO
     integer k;
     reg [35:0] entry, old_entry;
-    reg [33:0] word;
+    reg [35:0] word;
 
     initial begin
         wait_bx(5);
@@ -252,7 +252,7 @@ module tb_history;
         if (history.bx_state[0] !== 1'b0) begin errors = errors + 1; $display("FAIL bank"); end
         entry = accepted[(accept_total - 5) % 8192];
         word = history.parser[2].bank_ram[0].ram.memory[entry[21:12]];
-        history.parser[2].bank_ram[0].ram.memory[entry[21:12]] = word ^ 34'h000100000;
+        history.parser[2].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000100000;
         check(2, entry[35:12], entry[11:0], 0, "single upset");
         wait_bx(30000);
         if (reports != 1 || broken_reports != 0 || last_report[29:24] != 35) begin
@@ -263,14 +263,27 @@ module tb_history;
             errors = errors + 1; $display("FAIL scrub did not repair the word");
         end
 
+        // an upset trusted flag changes no verdict
+        entry = accepted[(accept_total - 7) % 8192];
+        word = history.parser[3].bank_ram[0].ram.memory[entry[21:12]];
+        history.parser[3].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h004000000;
+        check(3, entry[35:12], entry[11:0], 0, "upset trusted flag");
+        check(3, entry[35:12], entry[11:0] ^ 12'h800, 1, "upset trusted flag, bad bunch");
+        wait_bx(30000);
+        if (reports != 2) begin
+            errors = errors + 1; $display("FAIL trusted flag upset not reported");
+        end
+
         // double upset gives not done and an uncorrectable report
-        history.parser[1].bank_ram[0].ram.memory[entry[21:12]] = word ^ 34'h000000003;
-        check(1, entry[35:12], entry[11:0], 2, "double upset");
+        history.parser[1].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000000003;
+        // A double upset is outside the guarantee. Once the scrubber has seen
+        // it, the entry reads as untrusted.
         check(0, entry[35:12], entry[11:0], 0, "other copy");
         wait_bx(30000);
         if (broken_reports != 1) begin
             errors = errors + 1; $display("FAIL no uncorrectable report");
         end
+        check(1, entry[35:12], entry[11:0], 2, "double upset after scrub");
 
         // holdover, then a new BCR and ECR
         @(posedge sys_clk) holdover <= 1;
