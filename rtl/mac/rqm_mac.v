@@ -62,12 +62,12 @@ module rqm_mac (
     rqm_reset_sync rx_count_reset_sync (.clk(rx_clk), .async_reset(qm_reset), .reset(rx_count_reset));
 
     wire         write_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire         write_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [107:0] write_data;
     wire [9:0]   write_free;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire         write_held;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire         event_good;
     wire         event_fcs_error;
     wire         event_runt;
@@ -78,7 +78,7 @@ module rqm_mac (
     rqm_mac_rx receiver (
         .clk(rx_clk), .reset(rx_reset), .count_reset(rx_count_reset),
         .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .rx_ctl_rise(rx_ctl_rise), .rx_ctl_fall(rx_ctl_fall),
-        .fifo_valid(write_valid), .fifo_ready(write_ready), .fifo_free(write_free), .fifo_data(write_data),
+        .fifo_valid(write_valid), .fifo_held(write_held), .fifo_free(write_free), .fifo_data(write_data),
         .link_up(link_up),
         .event_good(event_good), .event_fcs_error(event_fcs_error), .event_runt(event_runt),
         .event_oversize(event_oversize), .event_overflow(event_overflow), .event_link_down(event_link_down),

@@ -12,7 +12,7 @@ module rqm_mac_rx (
     input          rx_ctl_fall,
 
     output         fifo_valid,
-    input          fifo_ready,
+    input          fifo_held,
     input  [9:0]   fifo_free,
     output [107:0] fifo_data,
 
@@ -26,11 +26,6 @@ module rqm_mac_rx (
     output         corrected
 );
 
-    localparam SKIP     = 2'd0;
-    localparam IDLE     = 2'd1;
-    localparam PREAMBLE = 2'd2;
-    localparam DATA     = 2'd3;
-
     localparam [7:0]  PREAMBLE_BYTE = 8'h55;
     localparam [7:0]  SFD_BYTE      = 8'hD5;
     localparam [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
@@ -39,6 +34,8 @@ module rqm_mac_rx (
     reg [7:0] rx_byte;
     reg       rx_dv;
     reg       rx_er;
+    reg       is_preamble;
+    reg       is_sfd;
     reg       status_valid;
     reg       status_up;
 
@@ -46,6 +43,8 @@ module rqm_mac_rx (
         rx_byte      <= {rxd_fall, rxd_rise};
         rx_dv        <= rx_ctl_rise;
         rx_er        <= rx_ctl_rise ^ rx_ctl_fall;
+        is_preamble  <= {rxd_fall, rxd_rise} == PREAMBLE_BYTE;
+        is_sfd       <= {rxd_fall, rxd_rise} == SFD_BYTE;
         status_valid <= !rx_ctl_rise && !rx_ctl_fall && rxd_rise == rxd_fall;
         status_up    <= rxd_rise[0] && rxd_rise[2:1] == 2'b10 && rxd_rise[3];
     end
@@ -67,126 +66,122 @@ module rqm_mac_rx (
             event_link_down <= status_valid && link_up && !status_up;
 
     // FRAME STATE
-    wire [1:0] state;
-    wire       first;                    // no word of this frame written yet
-    reg  [1:0] state_next;
-    reg        first_next;
-    wire       control_mismatch;
+    // One-hot, so each state bit is a single vote away from the logic it gates.
+    wire skip;                           // wait for the line to go idle
+    wire idle;
+    wire preamble;
+    wire data;
+    wire close;                          // first idle byte after a frame, last word written
+    wire first;                          // no word of this frame written yet
+    reg  skip_next;
+    reg  idle_next;
+    reg  preamble_next;
+    reg  data_next;
+    reg  close_next;
+    reg  first_next;
+    wire control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(3), .INIT({SKIP, 1'b1})) control_register (
-        .clk(clk), .reset(reset), .enable(1'b1), .d({state_next, first_next}),
-        .q({state, first}), .mismatch(control_mismatch)
+    rqm_tmr_reg #(.WIDTH(6), .INIT(6'b100001)) control_register (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({skip_next, idle_next, preamble_next, data_next, close_next, first_next}),
+        .q({skip, idle, preamble, data, close, first}), .mismatch(control_mismatch)
     );
 
     // FRAME DATA
     reg [13:0] count;                    // bytes after the SFD, FCS included
+    reg        past_fcs;                 // count is 4 or more
+    reg        at_limit;                 // count is the largest allowed frame
     reg [31:0] crc;
     reg [31:0] delay;                    // last four bytes, held back until known not to be FCS
     reg [95:0] word;
     reg [3:0]  lane;                     // bytes in word, 12 means full
+    reg        full;
     reg        error_seen;
 
     wire [31:0] crc_next;
 
     rqm_mac_crc crc_update (.crc(crc), .data(rx_byte), .next(crc_next));
 
-    wire sfd_now    = rx_dv && rx_byte == SFD_BYTE && (state == IDLE || state == PREAMBLE);
-    wire in_data    = state == DATA && rx_dv;
-    wire frame_end  = state == DATA && !rx_dv;
-    wire push       = in_data && count >= 14'd4;
-    wire full       = lane == 4'd12;
-    wire oversize   = in_data && count == `RQM_MAX_FRAME;
-    wire runt       = count < `RQM_MIN_FRAME;
-    wire fcs_bad    = crc != CRC_RESIDUE;
-    wire room       = fifo_free >= 10'd2;
+    wire sfd_now    = rx_dv && is_sfd && (idle || preamble);
+    wire in_data    = data && rx_dv;
+    wire push       = in_data && past_fcs;
+    wire oversize   = in_data && at_limit;
 
     // FIFO WRITE
-    // A word is never held back, because the line does not wait. A word that the FIFO does
-    // not take is an overflow. The last free entry is kept for the word that closes the frame.
-    reg       write;
-    reg       write_end;
-    reg       write_error;
-    reg [3:0] write_bytes;
+    // A word is never held back, because the line does not wait, and a word that the
+    // FIFO does not take is an overflow. The last free entry is kept for the word that
+    // closes the frame. The free count is registered one entry below the need, since at
+    // most one word is written per cycle, so the FIFO can refuse a word only while held.
+    reg room;                            // two entries free
+    reg space;                           // one entry free
 
-    always @(*) begin
-        write       = 1'b0;
-        write_end   = 1'b0;
-        write_error = 1'b0;
-        write_bytes = lane;
-
-        if (oversize) begin
-            write       = 1'b1;
-            write_end   = 1'b1;
-            write_error = 1'b1;
-        end else if (frame_end) begin
-            write       = lane != 4'd0;
-            write_end   = 1'b1;
-            write_error = runt || fcs_bad || error_seen;
-        end else if (push && full) begin
-            write       = 1'b1;
-            write_end   = !room;
-            write_error = !room;
-        end
+    always @(posedge clk) begin
+        room  <= |fifo_free[9:2] || fifo_free[1:0] == 2'd3;
+        space <= |fifo_free[9:1];
     end
 
-    wire [6:0] marks = {write_error, write_end, first, write_bytes};
+    // The verdict of a frame is registered in its first idle cycle and written with the
+    // last word one cycle later, which keeps the 32-bit compare off the FIFO write path.
+    reg runt;
+    reg bad;
+
+    always @(posedge clk) begin
+        runt <= count < `RQM_MIN_FRAME;
+        bad  <= error_seen || crc != CRC_RESIDUE;
+    end
+
+    // A full word implies four bytes past the SFD, so push is not needed here.
+    wire normal      = in_data && full;
+    wire cut         = in_data && (at_limit || (full && !room));
+    wire write       = normal || oversize || (close && lane != 4'd0);
+    wire write_end   = cut || close;
+    wire write_error = cut || (close && (runt || bad));
+
+    wire [6:0] marks = {write_error, write_end, first, lane};
     wire [4:0] check;
 
     rqm_secded_encode #(.K(7), .R(5)) mark_code (.data(marks), .check(check));
 
-    assign fifo_valid = write;
+    assign fifo_valid = write && space;
     assign fifo_data  = {check, marks, word};
 
-    wire lost = write && !fifo_ready;
+    wire lost = write && (!space || fifo_held);
 
     // STATE UPDATE
+    wire stop = cut || (normal && fifo_held);
+
     always @(*) begin
-        state_next = state;
-        first_next = first;
-
-        case (state)
-            SKIP:
-                if (!rx_dv)
-                    state_next = IDLE;
-            IDLE:
-                if (rx_dv)
-                    state_next = rx_byte == SFD_BYTE ? DATA :
-                                 rx_byte == PREAMBLE_BYTE ? PREAMBLE : SKIP;
-            PREAMBLE:
-                if (!rx_dv)
-                    state_next = IDLE;
-                else if (rx_byte == SFD_BYTE)
-                    state_next = DATA;
-                else if (rx_byte != PREAMBLE_BYTE)
-                    state_next = SKIP;
-            default:
-                if (frame_end)
-                    state_next = IDLE;
-                else if (oversize || (write && (write_end || lost)))
-                    state_next = SKIP;
-        endcase
-
-        if (sfd_now)
-            first_next = 1'b1;
-        else if (write && fifo_ready)
-            first_next = 1'b0;
+        skip_next     = rx_dv && (skip || ((idle || preamble) && !is_sfd && !is_preamble) ||
+                                  (close && !is_preamble) || (data && stop));
+        idle_next     = !rx_dv && !data;
+        preamble_next = rx_dv && is_preamble && (idle || preamble || close);
+        data_next     = rx_dv && ((is_sfd && (idle || preamble)) || (data && !stop));
+        close_next    = data && !rx_dv;
+        first_next    = sfd_now || (first && !(write && !lost));
     end
 
     // DATA PATH
     always @(posedge clk) begin
         if (sfd_now) begin
-            count <= 14'd0;
-            crc   <= 32'hFFFFFFFF;
-            lane  <= 4'd0;
+            count    <= 14'd0;
+            past_fcs <= 1'b0;
+            at_limit <= 1'b0;
+            crc      <= 32'hFFFFFFFF;
+            lane     <= 4'd0;
+            full     <= 1'b0;
         end else if (in_data) begin
-            count <= count + 14'd1;
-            crc   <= crc_next;
-            delay <= {rx_byte, delay[31:8]};
-            if (push)
+            count    <= count + 14'd1;
+            past_fcs <= past_fcs || count == 14'd3;
+            at_limit <= count == `RQM_MAX_FRAME - 1;
+            crc      <= crc_next;
+            delay    <= {rx_byte, delay[31:8]};
+            if (push) begin
                 lane <= full ? 4'd1 : lane + 4'd1;
+                full <= !full && lane == 4'd11;
+            end
         end
 
-        if (state == IDLE)
+        if (idle || close)
             error_seen <= rx_dv && rx_er;
         else if (rx_dv && rx_er)
             error_seen <= 1'b1;
@@ -202,7 +197,20 @@ module rqm_mac_rx (
     endgenerate
 
     // EVENTS
+    // The frame's outcome is registered first and sorted into one counter a cycle later.
+    reg closed;
+    reg closed_runt;
+    reg closed_bad;
+    reg overflowed;
+    reg too_long;
+
     always @(posedge clk) begin
+        closed      <= close && !lost;
+        closed_runt <= runt;
+        closed_bad  <= bad;
+        overflowed  <= !oversize && (lost || (normal && !room));
+        too_long    <= oversize;
+
         if (count_reset) begin
             event_good      <= 1'b0;
             event_fcs_error <= 1'b0;
@@ -210,11 +218,11 @@ module rqm_mac_rx (
             event_oversize  <= 1'b0;
             event_overflow  <= 1'b0;
         end else begin
-            event_good      <= frame_end && !lost && !runt && !fcs_bad && !error_seen;
-            event_fcs_error <= frame_end && !lost && !runt && (fcs_bad || error_seen);
-            event_runt      <= frame_end && !lost && runt;
-            event_oversize  <= oversize;
-            event_overflow  <= !oversize && (lost || (push && full && !room));
+            event_good      <= closed && !closed_runt && !closed_bad;
+            event_fcs_error <= closed && !closed_runt && closed_bad;
+            event_runt      <= closed && closed_runt;
+            event_oversize  <= too_long;
+            event_overflow  <= overflowed;
         end
     end
 

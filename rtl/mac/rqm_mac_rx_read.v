@@ -1,24 +1,48 @@
 // Receive FIFO read side in sys_clk, keeping every frame on the word stream whole.
 module rqm_mac_rx_read (
-    input          clk,
-    input          reset,
+    input             clk,
+    input             reset,
 
-    input          fifo_valid,
-    output         fifo_ready,
-    input  [107:0] fifo_data,
-    input          fifo_held,
+    input             fifo_valid,
+    output            fifo_ready,
+    input     [107:0] fifo_data,
+    input             fifo_held,
 
-    output         out_valid,
-    input          out_ready,
+    output            out_valid,
+    input             out_ready,
     output reg [95:0] out_data,
-    output         out_start,
-    output         out_end,
+    output            out_start,
+    output            out_end,
     output reg [3:0]  out_bytes,
-    output         out_error,
+    output            out_error,
 
-    output         corrected,
-    output         uncorrectable
+    output            corrected,
+    output reg        uncorrectable
 );
+
+    // Every stage below is loaded only when empty, so a word moves every second cycle.
+    // That is six times the receive rate, and no ready reaches back past one register.
+
+    // ENTRY REGISTER
+    // The FIFO's read address follows read_ready in the same cycle, so ready comes
+    // straight from this register. Its marks are still coded here.
+    reg         entry_valid;
+    reg [107:0] entry_data;
+    wire        entry_taken;
+
+    assign fifo_ready = !reset && !entry_valid;
+
+    always @(posedge clk) begin
+        if (reset)
+            entry_valid <= 1'b0;
+        else if (fifo_valid && fifo_ready)
+            entry_valid <= 1'b1;
+        else if (entry_taken)
+            entry_valid <= 1'b0;
+
+        if (fifo_valid && fifo_ready)
+            entry_data <= fifo_data;
+    end
 
     // MARK DECODE
     wire [6:0] marks;
@@ -26,14 +50,38 @@ module rqm_mac_rx_read (
     wire       marks_uncorrectable;
 
     rqm_secded_decode #(.K(7), .R(5)) mark_code (
-        .data(fifo_data[102:96]), .check(fifo_data[107:103]), .corrected(marks),
+        .data(entry_data[102:96]), .check(entry_data[107:103]), .corrected(marks),
         .error_corrected(marks_corrected), .error_uncorrectable(marks_uncorrectable)
     );
 
-    wire [3:0] entry_bytes = marks[3:0];
-    wire       entry_start = marks[4];
-    wire       entry_end   = marks[5];
-    wire       entry_error = marks[6];
+    // DECODED REGISTER
+    // The decoded marks are triplicated, as they no longer carry their code.
+    wire       word_valid;
+    wire       word_start;
+    wire       word_end;
+    wire       word_error;
+    wire       word_bad;
+    wire       word_taken;
+    wire       decoded_mismatch;
+    reg [95:0] word_data;
+    reg [3:0]  word_bytes;
+    reg        mark_corrected;
+
+    assign entry_taken = entry_valid && !word_valid;
+
+    rqm_tmr_reg #(.WIDTH(5)) decoded_register (
+        .clk(clk), .reset(reset), .enable(entry_taken || word_taken),
+        .d({entry_taken, marks[4], marks[5], marks[6], marks_uncorrectable}),
+        .q({word_valid, word_start, word_end, word_error, word_bad}), .mismatch(decoded_mismatch)
+    );
+
+    always @(posedge clk) begin
+        if (entry_taken) begin
+            word_data  <= entry_data[95:0];
+            word_bytes <= marks[3:0];
+        end
+        mark_corrected <= entry_taken && marks_corrected;
+    end
 
     // OUTPUT STATE
     wire       in_frame;                 // a start has left without its end
@@ -55,17 +103,15 @@ module rqm_mac_rx_read (
     );
 
     // SELECTION
-    // The output register is loaded only when empty, so a word takes two cycles. That is
-    // six times the receive rate and keeps out_ready away from the FIFO read port.
-    wire slot    = !reset && !valid_q;
-    wire entry   = slot && !fifo_held && fifo_valid;
-    wire bad     = entry && marks_uncorrectable;
-    wire early   = entry && !bad && entry_start && in_frame;     // previous frame lost its end
-    wire orphan  = entry && !bad && !entry_start && !in_frame;
-    wire pass    = entry && !bad && !early && !orphan;
-    wire close   = slot && in_frame && (fifo_held || bad || early);
+    wire slot   = !reset && !valid_q;
+    wire entry  = slot && word_valid;
+    wire bad    = entry && word_bad;
+    wire early  = entry && !word_bad && word_start && in_frame;   // previous frame lost its end
+    wire orphan = entry && !word_bad && !word_start && !in_frame;
+    wire pass   = entry && !word_bad && !early && !orphan;
+    wire close  = slot && in_frame && (fifo_held || bad || early);
 
-    assign fifo_ready = entry && !early;
+    assign word_taken = entry && !early;
 
     always @(*) begin
         in_frame_next = in_frame;
@@ -81,27 +127,28 @@ module rqm_mac_rx_read (
             end_next      = 1'b1;
             error_next    = 1'b1;
         end else if (pass) begin
-            in_frame_next = !entry_end;
+            in_frame_next = !word_end;
             valid_next    = 1'b1;
-            start_next    = entry_start;
-            end_next      = entry_end;
-            error_next    = entry_end && entry_error;
+            start_next    = word_start;
+            end_next      = word_end;
+            error_next    = word_end && word_error;
         end
     end
 
-    always @(posedge clk)
-        if (close) begin
-            out_bytes <= 4'd1;
-        end else if (pass) begin
-            out_data  <= fifo_data[95:0];
-            out_bytes <= entry_bytes;
+    // The data register follows the decoded word whenever the output is empty, whether
+    // or not the word passes, to keep the pass decision off its enable.
+    always @(posedge clk) begin
+        if (!valid_q) begin
+            out_data  <= word_data;
+            out_bytes <= close ? 4'd1 : word_bytes;
         end
+        uncorrectable <= bad;
+    end
 
-    assign out_valid     = valid_q;
-    assign out_start     = start_q;
-    assign out_end       = end_q;
-    assign out_error     = error_q;
-    assign corrected     = control_mismatch || (fifo_ready && marks_corrected);
-    assign uncorrectable = bad;
+    assign out_valid = valid_q;
+    assign out_start = start_q;
+    assign out_end   = end_q;
+    assign out_error = error_q;
+    assign corrected = control_mismatch || decoded_mismatch || mark_corrected;
 
 endmodule

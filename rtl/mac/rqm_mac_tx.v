@@ -25,58 +25,67 @@ module rqm_mac_tx (
     output            corrected
 );
 
-    localparam IDLE     = 3'd0;
-    localparam PREAMBLE = 3'd1;
-    localparam DATA     = 3'd2;
-    localparam PAD      = 3'd3;
-    localparam FCS      = 3'd4;
-    localparam GAP      = 3'd5;
-
-    localparam [5:0] MIN_DATA  = 6'd60;
+    localparam [5:0] MIN_DATA = 6'd60;
     // The gap state lasts one cycle less than the 12-byte gap because the cycle in IDLE
     // that takes the next start word is idle on the wire as well.
-    localparam [3:0] GAP_LAST  = 4'd10;
+    localparam [3:0] GAP_LAST = 4'd10;
 
     // CONTROL STATE
-    wire [2:0] state;
+    // One-hot, so that ready and the next state are a few LUTs from the voters.
+    wire       idle;
+    wire       preamble;
+    wire       data;
+    wire       pad;
+    wire       fcs;
+    wire       gap;
     wire [3:0] step;                     // byte within preamble, FCS or gap
     wire       wanted;                   // words of the current frame still to come
     wire       buffered;
-    reg  [2:0] state_next;
+    wire       ready;
+    reg        idle_next;
+    reg        preamble_next;
+    reg        data_next;
+    reg        pad_next;
+    reg        fcs_next;
+    reg        gap_next;
     reg  [3:0] step_next;
     reg        wanted_next;
     reg        buffered_next;
+    reg        ready_next;
     wire       control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(9)) control_register (
+    rqm_tmr_reg #(.WIDTH(13), .INIT(13'b100000_0000_000)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
-        .d({state_next, step_next, wanted_next, buffered_next}),
-        .q({state, step, wanted, buffered}), .mismatch(control_mismatch)
+        .d({idle_next, preamble_next, data_next, pad_next, fcs_next, gap_next, step_next,
+            wanted_next, buffered_next, ready_next}),
+        .q({idle, preamble, data, pad, fcs, gap, step, wanted, buffered, ready}), .mismatch(control_mismatch)
     );
 
     // PAUSE TIMER
+    // The paused flag is kept beside the count, so start_ready does not wait for a
+    // 22-bit zero test. It is set exactly when the next count is not zero.
     wire [21:0] pause_time;
     wire        pause_mismatch;
     wire [21:0] pause_next = pause_valid ? {pause_quanta, 6'd0} :
                              paused ? pause_time - 22'd1 : 22'd0;
+    wire        paused_next = pause_valid ? pause_quanta != 16'd0 : |pause_time[21:1];
 
-    rqm_tmr_reg #(.WIDTH(22)) pause_register (
-        .clk(clk), .reset(reset), .enable(1'b1), .d(pause_next),
-        .q(pause_time), .mismatch(pause_mismatch)
+    rqm_tmr_reg #(.WIDTH(23)) pause_register (
+        .clk(clk), .reset(reset), .enable(1'b1), .d({paused_next, pause_next}),
+        .q({paused, pause_time}), .mismatch(pause_mismatch)
     );
 
-    assign paused = pause_time != 22'd0;
-
     // INPUT
-    assign start_ready = !reset && state == IDLE && !wanted && !paused;
+    // Ready is registered and worked out for the next cycle from this cycle's state, so it
+    // can only be late. A cycle that takes a word is followed by one that does not, a word
+    // waits a cycle after the buffer drains, and a start waits one cycle after a pause ends.
+    // None of this costs rate, as the buffer is refilled ten cycles before it is due.
+    assign in_ready    = !reset && ready;
+    assign start_ready = !reset && ready && idle && !wanted;
 
-    assign in_ready = !reset && (state == IDLE     ? wanted || start_ready :
-                                 state == PREAMBLE ? wanted && !buffered :
-                                 state == DATA     ? wanted && !buffered : wanted);
-
-    wire take  = in_valid && in_ready;
-    wire begin_frame = take && state == IDLE && !wanted && in_start;
-    wire store = take && (state == PREAMBLE || state == DATA);
+    wire take        = in_valid && in_ready;
+    wire begin_frame = take && idle && !wanted && in_start;
+    wire store       = take && (preamble || data);
 
     // FRAME DATA
     reg [95:0] buffer_data;
@@ -87,116 +96,50 @@ module rqm_mac_tx (
     reg [31:0] crc;
     reg        frame_error;
 
-    wire word_done = remaining <= 4'd1;
-    wire bypass    = store && state == DATA && word_done;         // straight into the shift register
-    wire underrun  = state == DATA && word_done && !buffered && !store && wanted;
+    wire       last_byte   = data && remaining <= 4'd1;
+    wire       drain       = (preamble && step == 4'd7) || (last_byte && buffered);
+    wire       finish      = last_byte && !buffered;
     wire [5:0] length_next = length == MIN_DATA ? MIN_DATA : length + 6'd1;
+    wire       padded      = length_next == MIN_DATA;
 
     // BYTE SELECTION
-    reg  [7:0] tx_byte;
-    reg        tx_en;
-    reg        tx_er;
-
-    always @(*) begin
-        tx_byte = 8'h00;
-        tx_en   = 1'b0;
-        tx_er   = 1'b0;
-        case (state)
-            PREAMBLE: begin
-                tx_byte = step == 4'd7 ? 8'hD5 : 8'h55;
-                tx_en   = 1'b1;
-            end
-            DATA: begin
-                tx_byte = shift[7:0];
-                tx_en   = 1'b1;
-            end
-            PAD:
-                tx_en   = 1'b1;
-            FCS: begin
-                tx_byte = frame_error ? crc[7:0] : ~crc[7:0];
-                tx_en   = 1'b1;
-                tx_er   = frame_error;
-            end
-            default: ;
-        endcase
-    end
-
     wire [31:0] crc_next;
+    wire [7:0]  tx_byte = preamble ? (step == 4'd7 ? 8'hD5 : 8'h55) :
+                          data     ? shift[7:0] :
+                          fcs      ? (frame_error ? crc[7:0] : ~crc[7:0]) : 8'h00;
+    wire        tx_en   = preamble || data || pad || fcs;
+    wire        tx_er   = fcs && frame_error;
 
-    rqm_mac_crc crc_update (.crc(crc), .data(tx_byte), .next(crc_next));
+    rqm_mac_crc crc_update (.crc(crc), .data(shift[7:0] & {8{data}}), .next(crc_next));
 
     // STATE UPDATE
+    // A word that comes too late for its byte ends the frame as an underrun. The frame
+    // then leaves with a bad FCS and its remaining words are taken and dropped.
     always @(*) begin
-        state_next    = state;
-        step_next     = step;
-        wanted_next   = wanted;
-        buffered_next = buffered;
-
-        if (take)
-            wanted_next = begin_frame ? !in_end : wanted && !in_end;
-
-        case (state)
-            IDLE:
-                if (begin_frame) begin
-                    state_next    = PREAMBLE;
-                    step_next     = 4'd0;
-                    buffered_next = 1'b1;
-                end
-            PREAMBLE: begin
-                step_next = step + 4'd1;
-                if (step == 4'd7) begin
-                    state_next    = DATA;
-                    buffered_next = 1'b0;
-                end
-            end
-            DATA:
-                if (word_done) begin
-                    if (buffered)
-                        buffered_next = 1'b0;
-                    else if (!bypass) begin
-                        state_next = wanted || length_next == MIN_DATA ? FCS : PAD;
-                        step_next  = 4'd0;
-                    end
-                end else if (store)
-                    buffered_next = 1'b1;
-            PAD:
-                if (length_next == MIN_DATA) begin
-                    state_next = FCS;
-                    step_next  = 4'd0;
-                end
-            FCS: begin
-                step_next = step + 4'd1;
-                if (step == 4'd3) begin
-                    state_next = GAP;
-                    step_next  = 4'd0;
-                end
-            end
-            GAP: begin
-                step_next = step + 4'd1;
-                if (step == GAP_LAST)
-                    state_next = IDLE;
-            end
-            default:
-                state_next = IDLE;
-        endcase
+        idle_next     = (idle && !begin_frame) || (gap && step == GAP_LAST);
+        preamble_next = begin_frame || (preamble && step != 4'd7);
+        data_next     = (preamble && step == 4'd7) || (data && !finish);
+        pad_next      = (finish && !wanted && !padded) || (pad && !padded);
+        fcs_next      = (finish && (wanted || padded)) || (pad && padded) || (fcs && step != 4'd3);
+        gap_next      = (fcs && step == 4'd3) || (gap && step != GAP_LAST);
+        step_next     = (idle || data || pad || (fcs && step == 4'd3)) ? 4'd0 : step + 4'd1;
+        wanted_next   = take ? (begin_frame || wanted) && !in_end : wanted;
+        buffered_next = begin_frame || store || (buffered && !drain);
+        ready_next    = !take && ((wanted && (idle || pad || fcs || gap || ((preamble || data) && !buffered))) ||
+                                  ((idle || (gap && step == GAP_LAST)) && !paused && !pause_valid));
     end
 
     // DATA PATH
     always @(posedge clk) begin
-        if (begin_frame || (store && !bypass)) begin
+        if (begin_frame || store) begin
             buffer_data  <= in_data;
             buffer_bytes <= in_bytes;
         end
 
-        if (state == PREAMBLE || (state == DATA && word_done)) begin
-            if (buffered) begin
-                shift     <= buffer_data;
-                remaining <= buffer_bytes;
-            end else if (bypass) begin
-                shift     <= in_data;
-                remaining <= in_bytes;
-            end
-        end else if (state == DATA) begin
+        if (drain) begin
+            shift     <= buffer_data;
+            remaining <= buffer_bytes;
+        end else if (data) begin
             shift     <= shift >> 8;
             remaining <= remaining - 4'd1;
         end
@@ -206,15 +149,13 @@ module rqm_mac_tx (
             crc         <= 32'hFFFFFFFF;
             frame_error <= in_end && in_error;
         end else begin
-            if (state == DATA || state == PAD) begin
+            if (data || pad) begin
                 length <= length_next;
                 crc    <= crc_next;
-            end else if (state == FCS)
+            end else if (fcs)
                 crc <= crc >> 8;
 
-            if (store && (in_start || (in_end && in_error)))
-                frame_error <= 1'b1;
-            else if (underrun)
+            if ((store && (in_start || (in_end && in_error))) || (finish && wanted))
                 frame_error <= 1'b1;
         end
     end
@@ -230,7 +171,7 @@ module rqm_mac_tx (
         end else begin
             tx_ctl_rise       <= tx_en;
             tx_ctl_fall       <= tx_en ^ tx_er;
-            event_transmitted <= state == FCS && step == 4'd3 && !frame_error;
+            event_transmitted <= fcs && step == 4'd3 && !frame_error;
         end
     end
 
