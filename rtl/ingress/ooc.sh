@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 mkdir -p "$out"
 status=0
 
-for unit in rqm_parser rqm_cell_writer; do
+for unit in ${UNITS:-rqm_parser rqm_cell_writer}; do
     yosys -q -l "$out/$unit.synth.log" -p "
 read_verilog -I$repo/rtl/include $repo/rtl/common/rqm_vote.v $repo/rtl/common/rqm_tmr_reg.v
 read_verilog $repo/rtl/common/rqm_secded_encode.v $repo/rtl/common/rqm_secded_decode.v $repo/rtl/common/rqm_secded_correct.v

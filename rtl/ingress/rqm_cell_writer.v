@@ -39,11 +39,12 @@ module rqm_cell_writer (
     output reg        voter_mismatch
 );
 
-    localparam IDLE  = 3'd0;
-    localparam WRITE = 3'd1;
-    localparam DROP  = 3'd2;
-    localparam WAIT  = 3'd3;
-    localparam SEND  = 3'd4;
+    // One-hot sequencer states, so that every decision starts from one voted bit
+    localparam IDLE  = 0;
+    localparam WRITE = 1;
+    localparam DROP  = 2;
+    localparam WAIT  = 3;
+    localparam SEND  = 4;
 
     localparam DEPTH_LOG2 = 4;
 
@@ -85,7 +86,7 @@ module rqm_cell_writer (
     wire entry_valid = !buffer_empty && !port_abort;
 
     // CELL STATE
-    wire [2:0]  state;
+    wire [4:0]  state;
     wire [13:0] head;
     wire [13:0] current_cell;
     wire [4:0]  cells;
@@ -98,7 +99,7 @@ module rqm_cell_writer (
     wire        word_last;
     wire        cells_full;
 
-    reg  [2:0]  state_d;
+    reg  [4:0]  state_d;
     reg         start_frame;
     reg         next_cell;
     reg         next_word;
@@ -109,8 +110,6 @@ module rqm_cell_writer (
     reg         pop_entry;
     reg         load_write;
     reg         load_descriptor;
-    reg         load_request;
-    reg         request_discard;
     reg         no_cell_d;
 
     assign entry_pop = pop_entry;
@@ -139,7 +138,10 @@ module rqm_cell_writer (
     wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !start_frame);
 
     // FRAME SEQUENCE
-    wire request_free = !request || sram_grant;
+    // A new word is requested the cycle after the previous grant, which keeps
+    // the grant out of the sequencer. The arbiter grants a lone requester
+    // every other cycle, so this costs nothing against the slot rotation.
+    wire request_free = !request;
 
     always @* begin
         state_d         = state;
@@ -153,12 +155,10 @@ module rqm_cell_writer (
         pop_entry       = 1'b0;
         load_write      = 1'b0;
         load_descriptor = 1'b0;
-        load_request    = 1'b0;
-        request_discard = 1'b1;
         no_cell_d       = 1'b0;
 
-        case (state)
-            IDLE: begin
+        case (1'b1)
+            state[IDLE]: begin
                 if (entry_valid) begin
                     if (entry_start && !entry_info) begin
                         if (spare_valid) begin
@@ -167,13 +167,13 @@ module rqm_cell_writer (
                                 start_frame = 1'b1;
                                 load_write  = 1'b1;
                                 pop_entry   = 1'b1;
-                                state_d     = WRITE;
+                                state_d     = 5'd1 << WRITE;
                             end
                         end else if (!prefetch_valid) begin
                             no_cell_d   = 1'b1;
                             pop_entry   = 1'b1;
                             clear_cells = 1'b1;
-                            state_d     = DROP;
+                            state_d     = 5'd1 << DROP;
                         end
                     end else begin
                         pop_entry = 1'b1;
@@ -181,32 +181,27 @@ module rqm_cell_writer (
                 end
             end
 
-            WRITE: begin
+            state[WRITE]: begin
                 if (port_abort) begin
-                    load_request = 1'b1;
-                    state_d      = WAIT;
+                    state_d = 5'd1 << WAIT;
                 end else if (entry_valid) begin
                     if (entry_info) begin
                         if (entry_data[DROP_BIT]) begin
-                            load_request = 1'b1;
-                            pop_entry    = 1'b1;
-                            state_d      = WAIT;
+                            pop_entry = 1'b1;
+                            state_d   = 5'd1 << WAIT;
                         end else if (request_free) begin
                             load_descriptor = 1'b1;
-                            load_request    = 1'b1;
-                            request_discard = 1'b0;
                             describe_d      = 1'b1;
                             pop_entry       = 1'b1;
-                            state_d         = WAIT;
+                            state_d         = 5'd1 << WAIT;
                         end
                     end else if (entry_start) begin
                         // Frame without its end: return its cells, keep the new start
-                        load_request = 1'b1;
-                        state_d      = WAIT;
+                        state_d = 5'd1 << WAIT;
                     end else if (word_last) begin
                         if (cells_full || chain_broken) begin
                             pop_entry = 1'b1;
-                            state_d   = DROP;
+                            state_d   = 5'd1 << DROP;
                         end else if (spare_valid) begin
                             if (request_free) begin
                                 take_spare = 1'b1;
@@ -217,7 +212,7 @@ module rqm_cell_writer (
                         end else if (!prefetch_valid) begin
                             no_cell_d = 1'b1;
                             pop_entry = 1'b1;
-                            state_d   = DROP;
+                            state_d   = 5'd1 << DROP;
                         end
                     end else if (request_free) begin
                         next_word  = 1'b1;
@@ -227,33 +222,31 @@ module rqm_cell_writer (
                 end
             end
 
-            DROP: begin
+            state[DROP]: begin
                 if (port_abort || (entry_valid && (entry_info || entry_start))) begin
                     pop_entry = entry_valid && entry_info;
-                    if (cells != 5'd0) begin
-                        load_request = 1'b1;
-                        state_d      = WAIT;
-                    end else begin
-                        state_d = IDLE;
-                    end
+                    if (cells != 5'd0)
+                        state_d = 5'd1 << WAIT;
+                    else
+                        state_d = 5'd1 << IDLE;
                 end else if (entry_valid) begin
                     pop_entry = 1'b1;
                 end
             end
 
-            WAIT: begin
+            state[WAIT]: begin
                 if (request_free)
-                    state_d = SEND;
+                    state_d = 5'd1 << SEND;
             end
 
-            SEND: begin
+            state[SEND]: begin
                 if (enqueue_ready) begin
-                    state_d    = IDLE;
+                    state_d    = 5'd1 << IDLE;
                     describe_d = 1'b0;
                 end
             end
 
-            default: state_d = IDLE;
+            default: state_d = 5'd1 << IDLE;
         endcase
 
         if (load_write || load_descriptor)
@@ -286,6 +279,10 @@ module rqm_cell_writer (
     // QUEUE MANAGER REQUEST
     // The request word carries its own check bits from here on, so the
     // register that holds it needs no triplication.
+    // Only a good frame's info entry in mid-write builds an enqueue request.
+    // Every other request that is loaded is a discard.
+    wire request_discard = !(state[WRITE] && !port_abort && entry_info && !entry_data[DROP_BIT]);
+
     wire [`ENQ_DATA_BITS-1:0]  request_word;
     wire [`ENQ_CHECK_BITS-1:0] request_check;
     reg  [63:0]                enqueue_word;
@@ -302,19 +299,25 @@ module rqm_cell_writer (
     rqm_secded_encode #(.K(`ENQ_DATA_BITS), .R(`ENQ_CHECK_BITS)) request_encode (
         .data(request_word), .check(request_check));
 
+    // The register follows the request being built until a request waits.
     always @(posedge clk) begin
-        if (load_request)
+        if (!(state[WAIT] || state[SEND]))
             enqueue_word <= {request_check, request_word};
     end
 
-    assign enqueue_valid = state == SEND && !reset;
+    assign enqueue_valid = state[SEND] && !reset;
     assign enqueue_data  = enqueue_word;
 
     // EVENTS
     wire [5:0] register_mismatch;
 
-    always @(posedge clk)
-        voter_mismatch <= (|register_mismatch) | buffer_mismatch;
+    // The disagreement flags are registered once before they are combined.
+    reg [6:0] mismatch_seen;
+
+    always @(posedge clk) begin
+        mismatch_seen  <= {register_mismatch, buffer_mismatch};
+        voter_mismatch <= |mismatch_seen;
+    end
 
     rqm_tmr_reg #(.WIDTH(4)) event_reg (
         .clk(clk), .reset(reset), .enable(1'b1),
@@ -324,7 +327,7 @@ module rqm_cell_writer (
         .mismatch(register_mismatch[5]));
 
     // TRIPLICATED REGISTERS
-    rqm_tmr_reg #(.WIDTH(3)) state_reg (
+    rqm_tmr_reg #(.WIDTH(5), .INIT(5'd1 << IDLE)) state_reg (
         .clk(clk), .reset(reset), .enable(1'b1), .d(state_d), .q(state), .mismatch(register_mismatch[0]));
 
     rqm_tmr_reg #(.WIDTH(14 + 14 + 5 + 5)) chain_reg (

@@ -24,7 +24,7 @@ module rqm_ingress_fifo #(
     wire [DEPTH_LOG2:0] read_pointer;
     wire                write_pointer_mismatch;
     wire                read_pointer_mismatch;
-    wire                ram_empty = write_pointer == read_pointer;
+    wire                ram_ready;
     wire                head_valid;
     wire                load;
 
@@ -36,14 +36,16 @@ module rqm_ingress_fifo #(
         .clk(clk), .reset(clear), .enable(load), .d(read_pointer + 1'b1),
         .q(read_pointer), .mismatch(read_pointer_mismatch));
 
-    // Full is registered from the previous cycle's fill, so it is asserted
-    // with one entry still free, enough for the write that may be under way.
+    // Both flags are registered from the previous cycle's fill. Full is
+    // asserted with one entry still free, enough for the write that may be
+    // under way. Ready can lag a write by a cycle but never a read, since the
+    // head is loaded at most every second cycle.
     wire [DEPTH_LOG2:0] fill = write_pointer - read_pointer;
-    wire                full_mismatch;
+    wire                flags_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(1)) full_reg (
-        .clk(clk), .reset(clear), .enable(1'b1), .d(fill >= DEPTH - 1), .q(full),
-        .mismatch(full_mismatch));
+    rqm_tmr_reg #(.WIDTH(2)) flags_reg (
+        .clk(clk), .reset(clear), .enable(1'b1), .d({fill >= DEPTH - 1, fill != 0 && !load}),
+        .q({full, ram_ready}), .mismatch(flags_mismatch));
 
     // STORAGE
     // The marks are written three times and voted on the way out, because a
@@ -74,7 +76,7 @@ module rqm_ingress_fifo #(
     reg  [WIDTH-1:0] head_data;
     wire             head_mismatch;
 
-    assign load = !ram_empty && !head_valid;
+    assign load = ram_ready && !head_valid;
 
     always @(posedge clk) begin
         if (load)
@@ -87,7 +89,7 @@ module rqm_ingress_fifo #(
 
     assign read_data = head_data;
     assign empty     = !head_valid;
-    assign mismatch  = write_pointer_mismatch | read_pointer_mismatch | full_mismatch | head_mismatch
+    assign mismatch  = write_pointer_mismatch | read_pointer_mismatch | flags_mismatch | head_mismatch
                      | (mark_mismatch & load);
 
 endmodule

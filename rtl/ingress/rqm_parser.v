@@ -120,7 +120,6 @@ module rqm_parser #(
     reg        pause_address_d;
     reg        pause_frame_d;
     reg        out_valid_d;
-    wire       pause_valid_d;
 
     wire [6:0] control_mismatch;
     wire       hold_mismatch;
@@ -176,6 +175,7 @@ module rqm_parser #(
     wire       last_header = r_valid && (vlan ? index == 3'd5 : index == 3'd4);
 
     reg [15:0] total_length;
+    reg [16:0] frame_total;
     reg [16:0] expected_length;
     reg [13:0] length;
     reg [15:0] udp_sum;
@@ -196,6 +196,7 @@ module rqm_parser #(
     wire [14:0] length_next = (field_index == 3'd0 ? 15'd0 : {1'b0, length}) + {11'd0, r_bytes};
     wire [15:0] udp_length = tag ? pair(r_data, 6) : pair(r_data, 2);
     reg  [15:0] udp_expected;
+
     // The routing entry is looked up from the stored address nibble, a word
     // or more before the end of the frame needs it.
     reg  [3:0]  route_index;
@@ -205,6 +206,7 @@ module rqm_parser #(
     wire [1:0]  route_output = route_entry[1:0];
 
     reg fail_now;
+
     always @* begin
         fail_now = 1'b0;
         case (field_index)
@@ -261,16 +263,16 @@ module rqm_parser #(
 
             case (field_index)
                 3'd1: begin
-                    vlan       <= tag_here;
+                    vlan         <= tag_here;
                     total_length <= tag_here ? pair(r_data, 8) : pair(r_data, 4);
                     quanta       <= pair(r_data, 4);
                 end
                 3'd2: begin
-                    udp_expected    <= total_length - 16'd20;
-                    expected_length <= ({1'b0, total_length} + (vlan ? 17'd18 : 17'd14) < 17'd60) ? 17'd60
-                                     : {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
+                    udp_expected <= total_length - 16'd20;
+                    frame_total  <= {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
                 end
                 3'd3: begin
+                    expected_length <= (frame_total < 17'd60) ? 17'd60 : frame_total;
                     if (tag) begin
                         udp_sum   <= pair(r_data, 8);
                         class_bit <= r_data[8*11];
@@ -403,14 +405,14 @@ module rqm_parser #(
     reg         got_mismatch;
     reg         got_not_done;
     reg  [15:0] partial_sum;
-    reg  [16:0] checksum_raw_sum;
+    reg  [16:0] patch_sum;
     reg  [15:0] checksum_new;
     reg         patch_checksum;
 
     wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
     wire [7:0]  status_out = armed ? (status_in | {4'd0, card_status}) : status_in;
-    wire [16:0] checksum_carry = {1'b0, partial_sum} + {1'b0, status_out, spare_in};
-    wire [15:0] checksum_sum = ~(checksum_raw_sum[15:0] + {15'd0, checksum_raw_sum[16]});
+    wire [16:0] patch_sum_wide = {1'b0, partial_sum} + {1'b0, status_out, spare_in};
+    wire [15:0] patch_result = ~(patch_sum[15:0] + {15'd0, patch_sum[16]});
 
     assign check_event = event_number;
     assign check_bunch = bunch;
@@ -448,12 +450,12 @@ module rqm_parser #(
         // The end-around carry is added in the second cycle. A sum of zero
         // goes out as 0xFFFF, since zero means no checksum in UDP.
         if (counting && header_count == 3'd2) begin
-            checksum_raw_sum <= checksum_carry;
+            patch_sum <= patch_sum_wide;
             patch_checksum   <= udp_sum != 16'd0 && status_out != status_in;
         end
 
         if (counting && header_count == 3'd1)
-            checksum_new <= (checksum_sum == 16'd0) ? 16'hFFFF : checksum_sum;
+            checksum_new <= (patch_result == 16'd0) ? 16'hFFFF : patch_result;
     end
 
     // PAUSE DETECTION
@@ -534,11 +536,6 @@ module rqm_parser #(
 
     wire finish = (pop && pause_frame && hold_end) || (frame_valid && frame_ready && out_end);
 
-    // The frame's flags stay put for a cycle after it finishes, because the
-    // next start word reaches the field registers one cycle after it is taken,
-    // so the events are counted a cycle late and off the output handshake path.
-    wire [5:0] events_d;
-
     // END INFORMATION
     wire parse_failed = fail | !ip_ok;
 
@@ -549,6 +546,12 @@ module rqm_parser #(
     assign end_status   = status_out[6:0];
     assign end_length   = length;
 
+    // EVENTS
+    // The frame's flags stay put for a cycle after it finishes, because the
+    // next start word reaches the field registers one cycle after it is taken,
+    // so the events are counted a cycle late and off the output handshake path.
+    wire [5:0] events_d;
+
     assign events_d[0] = finished && !error_seen && !pause_frame && parse_failed;
     assign events_d[1] = finished && !error_seen && !pause_frame && !parse_failed && !route_valid;
     assign events_d[2] = finished && pause_frame && !error_seen;
@@ -556,8 +559,13 @@ module rqm_parser #(
     assign events_d[4] = finished && !end_drop && armed && got_not_done;
     assign events_d[5] = finished && !end_drop && armed && holdover_bit;
 
-    always @(posedge clk)
-        voter_mismatch <= (|control_mismatch) | hold_mismatch;
+    // The disagreement flags are registered once before they are combined.
+    reg [7:0] mismatch_seen;
+
+    always @(posedge clk) begin
+        mismatch_seen  <= {control_mismatch, hold_mismatch};
+        voter_mismatch <= |mismatch_seen;
+    end
 
     // FRAME TRACKING
     always @* begin
@@ -571,8 +579,6 @@ module rqm_parser #(
         if (r_valid)
             word_d = r_end ? 3'd0 : (index == 3'd7 ? 3'd7 : index + 3'd1);
     end
-
-    assign pause_valid_d = events_d[2];
 
     // TRIPLICATED REGISTERS
     rqm_tmr_reg #(.WIDTH(2)) frame_reg (
@@ -593,7 +599,7 @@ module rqm_parser #(
         .q({pause_address, pause_frame}), .mismatch(control_mismatch[3]));
 
     rqm_tmr_reg #(.WIDTH(8)) event_reg (
-        .clk(clk), .reset(clear), .enable(1'b1), .d({finish, pause_valid_d, events_d}),
+        .clk(clk), .reset(clear), .enable(1'b1), .d({finish, events_d[2], events_d}),
         .q({finished, pause_valid, holdover_flagged, sync_not_done, sync_mismatch, pause_received, unrouted,
             parse_error}),
         .mismatch(control_mismatch[4]));

@@ -1,0 +1,46 @@
+#!/bin/sh
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=${BUILD_DIR:-$root/build/ingress/mutants}
+survived=0
+
+# Each row: file, sed expression, what the fault does
+while IFS='#' read -r file expression fault; do
+    [ -z "$file" ] && continue
+    work="$out/$(echo "$fault" | tr ' ' '_')"
+    mkdir -p "$work/rtl"
+    cp "$here"/../*.v "$work/rtl/"
+    sed -i "$expression" "$work/rtl/$file"
+    if cmp -s "$here/../$file" "$work/rtl/$file"; then
+        echo "BROKEN ROW: $fault leaves $file unchanged"
+        survived=1
+        continue
+    fi
+    if RTL_DIR="$work/rtl" BUILD_DIR="$work" "$here/run_tests.sh" > "$work/result.txt" 2>&1; then
+        echo "SURVIVED: $fault"
+        survived=1
+    elif ! grep -q '^FAILED' "$work/result.txt"; then
+        echo "BROKEN ROW: $fault does not build or run"
+        survived=1
+    else
+        echo "killed: $fault ($(grep -c '^FAIL ' "$work/result.txt") failed checks)"
+    fi
+done <<'ROWS'
+rqm_parser.v#s/? 16'hFFFF : patch_result/? 16'h0000 : patch_result/#zero checksum sent as zero
+rqm_parser.v#s/patched\[8\*4 +: 16\] = {checksum_new\[7:0\], checksum_new\[15:8\]}/patched[8*4 +: 16] = checksum_new/#checksum bytes swapped without VLAN
+rqm_parser.v#s/clamped      <= life_short | life_long;/clamped      <= life_short;/#long lifetime not flagged
+rqm_parser.v#s/got_not_done <= !result_valid | result_not_done;/got_not_done <= result_not_done;/#silent history not flagged
+rqm_parser.v#s/check_valid <= !clear \&\& counting \&\& header_count == 3'd7;/check_valid <= !clear \&\& counting \&\& header_count == 3'd6;/#check one cycle late
+rqm_parser.v#s/|| late_length < 16'd24//#short UDP length accepted
+rqm_parser.v#s/assign end_drop     = error_seen | /assign end_drop     = /#FCS error ignored
+rqm_parser.v#s/events_d\[2\] = finished \&\& pause_frame \&\& !error_seen/events_d[2] = finished \&\& pause_frame/#PAUSE with bad FCS honoured
+rqm_parser.v#s/            fail <= 1'b0;/            fail <= fail;/#fail flag kept across frames
+rqm_cell_writer.v#s/if (cells_full || chain_broken) begin/if (chain_broken) begin/#oversize frame not dropped
+rqm_cell_writer.v#s/(chain_broken \&\& !start_frame)/chain_broken/#chain flag never cleared
+rqm_cell_writer.v#s/{entry_data\[95:19\], cells, entry_data\[13:0\]}/entry_data/#descriptor without cell count
+rqm_cell_writer.v#s/            WAIT: begin/            WAIT: begin state_d = SEND; end 3'd7: begin/#enqueue before the descriptor is granted
+rqm_cell_writer.v#s/                if (port_abort) begin/                if (1'b0) begin/#abort in mid-frame keeps the cells
+rqm_ingress_fifo.v#s/.d(fill >= DEPTH - 1)/.d(fill >= DEPTH)/#buffer full one entry late
+ROWS
+exit $survived
