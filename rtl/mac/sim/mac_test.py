@@ -111,12 +111,13 @@ class Framer:
 
 # RUN
 
-def compile_bench(common, work):
+def compile_bench(common, mac_dir, work):
     sources = sorted(os.path.join(common, name) for name in os.listdir(common) if name.endswith(".v"))
     if not sources:
         raise Failure("no common modules in %s" % common)
-    mac = sorted(os.path.join(ROOT, "rtl", "mac", name)
-                 for name in os.listdir(os.path.join(ROOT, "rtl", "mac")) if name.endswith(".v"))
+    mac = sorted(os.path.join(mac_dir, name) for name in os.listdir(mac_dir) if name.endswith(".v"))
+    if not mac:
+        raise Failure("no MAC sources in %s" % mac_dir)
     binary = os.path.join(work, "tb_mac.vvp")
     command = ["iverilog", "-g2005", "-Wall", "-Wno-timescale", "-I", os.path.join(ROOT, "rtl", "include"),
                "-s", "tb_mac", "-o", binary, os.path.join(HERE, "tb_mac.v")] + mac + sources
@@ -148,7 +149,7 @@ def run(binary, work, wire, framer, events, end, ready=100, rx_half=4000, seed=1
 
 
 def parse(path):
-    log = dict(R=[], T=[], A=[], P=[], L=[], U=[], V=[], X=[], E=[], C=None, D=None)
+    log = dict(R=[], T=[], A=[], P=[], L=[], U=[], V=[], X=[], E=[], K=[], C=None, D=None)
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -159,9 +160,10 @@ def parse(path):
                 raise Failure("unparsed log line: " + line.strip())
             if tag == "R":
                 cycle, start, end, count, error = (int(x) for x in fields[1:6])
-                value = int(fields[6], 16)
+                text = fields[6].rjust(24, "0")
+                octets = [text[22 - 2 * k:24 - 2 * k] for k in range(12)]
                 log["R"].append((cycle, start, end, count, error,
-                                 [(value >> (8 * k)) & 0xFF for k in range(12)]))
+                                 [-1 if "x" in octet or "z" in octet else int(octet, 16) for octet in octets]))
             elif tag == "T":
                 log["T"].append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16)))
             elif tag in ("C", "D"):
@@ -201,6 +203,8 @@ def received_frames(log):
             current["last"] = cycle
             frames.append(current)
             current = None
+    if current is not None:
+        raise Failure("frame started at cycle %d is never closed" % current["first"])
     return frames
 
 
@@ -333,6 +337,10 @@ def check_pause(log):
 
 
 def common_checks(log):
+    if log["K"]:
+        raise Failure("tx_start_ready without tx_ready or while paused at cycle %d" % log["K"][0][0])
+    if log["D"][2] == 0:
+        raise Failure("tx_start_ready never shown")
     if log["X"]:
         raise Failure("unknown control output at cycles %s" % [x[0] for x in log["X"][:5]])
     uncorrectable = [u for u in log["U"] if u[2]]
@@ -465,6 +473,9 @@ def scenario_receive_reset(binary, work):
     closed = sum(1 for want, frame in pairs if frame["error"] and want["kind"] == "good")
     if closed == 0:
         raise Failure("no partial frame was closed with an error")
+    for cut, _ in resets:
+        if not any(frame["error"] and cut <= frame["last"] <= cut + 100 for frame in got):
+            raise Failure("no frame closed within 100 cycles of the reset at cycle %d" % cut)
     after = [want for want in wire.frames if not want["must"] and want["length"] != 1200]
     arrived = sum(1 for want, frame in pairs if want in after and not frame["error"])
     return "%d resets, %d partial frames closed with error, %d of %d first frames after a reset delivered" % (
@@ -541,9 +552,31 @@ def scenario_pause(binary, work):
     return "%d frames, %d pauses, gaps %d to %d bytes" % (len(frames), len(events), min(gaps), max(gaps))
 
 
+def scenario_runt_flood(binary, work):
+    wire = Wire()
+    wire.idle(100)
+    for _ in range(700):
+        wire.frame(12, must=False)
+        wire.idle(12)
+    for _ in range(10):
+        wire.frame(random.randrange(64, 200))
+        wire.idle(12)
+    end = len(wire.cycles) + 4000
+    log = run(binary, work, wire, Framer(), [(200, 3, 20000)], end, ready=100)
+    common_checks(log)
+    got = received_frames(log)
+    match_receive(wire.frames, got)
+    good, fcs_errors, runts, oversize, overflow, _, _ = log["C"]
+    delivered_runts = sum(1 for frame in got if frame["error"] and len(frame["data"]) == 8)
+    if runts != delivered_runts or runts + overflow != 700 or overflow == 0 or good != 10:
+        raise Failure("counters %s, %d runts delivered" % (log["C"], delivered_runts))
+    return "700 runts sent while stalled, %d delivered, %d overflows" % (delivered_runts, overflow)
+
+
 SCENARIOS = [
     ("basic", scenario_basic),
     ("overflow", scenario_overflow),
+    ("runt_flood", scenario_runt_flood),
     ("receive_reset", scenario_receive_reset),
     ("system_reset", scenario_system_reset),
     ("transmit_errors", scenario_transmit_errors),
@@ -554,6 +587,7 @@ SCENARIOS = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--common", default=os.path.join(ROOT, "rtl", "common"))
+    parser.add_argument("--mac", default=os.path.join(ROOT, "rtl", "mac"), help="MAC sources, for planted faults")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "mac", "sim"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("only", nargs="*")
@@ -562,9 +596,13 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     failures = 0
     try:
-        binary = compile_bench(args.common, args.work)
-    except Failure as error:
+        binary = compile_bench(args.common, args.mac, args.work)
+    except (Failure, OSError) as error:
         print("FAIL compile: %s" % error)
+        return 1
+    unknown = set(args.only) - {name for name, _ in SCENARIOS}
+    if unknown:
+        print("FAIL: no scenario %s" % ", ".join(sorted(unknown)))
         return 1
     for name, function in SCENARIOS:
         if args.only and name not in args.only:
@@ -572,7 +610,7 @@ def main():
         random.seed("%s-%d" % (name, args.seed))
         try:
             print("PASS %s: %s" % (name, function(binary, args.work)), flush=True)
-        except (Failure, subprocess.TimeoutExpired, ValueError, IndexError, KeyError) as error:
+        except (Failure, OSError, subprocess.TimeoutExpired, ValueError, IndexError, KeyError) as error:
             print("FAIL %s: %s" % (name, error), flush=True)
             failures += 1
     return 1 if failures else 0

@@ -153,6 +153,7 @@ module tb_mac;
     integer qm_reset_left = 20;
     integer stall_left = 0;
     reg     in_reset_log = 1'b1;
+    integer start_ready_cycles = 0;
 
     always @(posedge sys_clk) begin
         cycle <= cycle + 1;
@@ -200,6 +201,10 @@ module tb_mac;
         if (!sys_reset && ^{rx_valid, rx_start, rx_end, rx_error, tx_ready, tx_start_ready, tx_paused,
                             tx_ctl_rise, tx_ctl_fall} === 1'bx)
             $fdisplay(log_file, "X %0d", cycle);
+        if (tx_start_ready && (!tx_ready || tx_paused))
+            $fdisplay(log_file, "K %0d", cycle);
+        if (tx_start_ready)
+            start_ready_cycles = start_ready_cycles + 1;
     end
 
     always @(posedge rx_clk)
@@ -242,7 +247,7 @@ module tb_mac;
         if (cycle == end_cycle) begin
             $fdisplay(log_file, "C %0d %0d %0d %0d %0d %0d %0d", count_good, count_fcs_error, count_runt,
                       count_oversize, count_overflow, count_link_down, count_transmitted);
-            $fdisplay(log_file, "D %0d %0d", tx_index, rx_cycle);
+            $fdisplay(log_file, "D %0d %0d %0d", tx_index, rx_cycle, start_ready_cycles);
             $fclose(log_file);
             $finish;
         end
