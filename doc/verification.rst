@@ -78,7 +78,7 @@ At the end the control stream waits until every stream is done and no output has
 - frames queued plus NO_CELL equal the good routed frames, and frames queued less frames transmitted equal EXPIRED;
 - EXPIRED equals WHEEL_EXPIRED plus FRAMER_EXPIRED and is at least the number of frames that must expire;
 - NO_CELL, CORRECTED and UNCORRECTABLE are zero;
-- SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER are at least the flagged frames seen, and at most that plus the expired, no-cell and open-verdict frames;
+- SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER are at least the flagged frames seen, and at most that plus the expired, no-cell and open-verdict frames and the frames dropped after their header was checked (bad FCS, RX_ER, oversize, cut by a clock stop);
 - FREE_CELLS plus USED_CELLS equals 16,384, and both equal their values read after configuration, before traffic. Prefetched cells count as used, so FREE_CELLS is not 16,384 while the prefetch FIFOs hold cells;
 - every VOQ_COUNT is zero where a case reads them, STATUS shows the buffer ready, and ID reads 0x52514D31;
 - the class bounds read back as written, and SCRATCH reads either zero or a value that was written to it;

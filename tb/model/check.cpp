@@ -876,7 +876,13 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             fail("NO_CELL is " + std::to_string(no_cell));
         compare("UNCORRECTABLE", value(kUncorrectable, ok), 0);
         compare("CORRECTED", value(kCorrected, ok), 0);
-        int64_t extra = expired + no_cell + sync_unchecked;
+        // A fragment dropped after its header was checked (bad FCS, RX_ER,
+        // oversize) may or may not be counted by the sync counters.
+        int64_t dropped_late = 0;
+        for (int port = 0; port < 4; port++)
+            dropped_late += expected_kind[port][kBadFcs] + expected_kind[port][kReceiveError] +
+                            expected_kind[port][kOversize] + rx_cut[port];
+        int64_t extra = expired + no_cell + sync_unchecked + dropped_late;
         int64_t mismatch = value(kSyncMismatch, ok), not_done = value(kSyncNotDone, ok), held = value(kHoldover, ok);
         if (mismatch < flagged[0] || mismatch > flagged[0] + extra)
             fail("SYNC_MISMATCH is " + std::to_string(mismatch) + ", " + std::to_string(flagged[0]) + " frames left flagged");
