@@ -54,7 +54,7 @@ module rqm_mac_tx (
     reg        ready_next;
     wire       control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(13), .INIT(13'b100000_0000_000)) control_register (
+    rqm_tmr_reg #(.WIDTH(13), .INIT(13'b100000_0000_001)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
         .d({idle_next, preamble_next, data_next, pad_next, fcs_next, gap_next, step_next,
             wanted_next, buffered_next, ready_next}),

@@ -515,6 +515,8 @@ def scenario_system_reset(binary, work):
     if not good_after <= good <= good_after + 2:
         raise Failure("good counter %d after the reset, %d good frames delivered after it" % (good, good_after))
     frames, gaps = check_transmit(log, framer, exact_gap=False)
+    if not any(cycle == release[1] for cycle, _, _ in log["A"]):
+        raise Failure("no transmit word taken in the first cycle after the reset (cycle %d)" % release[1])
     return "%d frames received, %d on the wire, good counter %d after reset" % (len(got), len(frames), good)
 
 
