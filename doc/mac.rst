@@ -204,7 +204,7 @@ A synthesis of ``rqm_mac`` keeps 1,042 triplicated bits in 3,126 of its 3,907 fl
 Verification
 ------------
 
-The unit test is ``python3 rtl/mac/sim/mac_test.py``. It writes stimulus for ``rtl/mac/sim/tb_mac.v``, runs Icarus Verilog and checks the log against a Python model of the frames. It uses the modules of ``rtl/common`` and takes under a minute. ``rx_clk`` and ``sys_clk`` have the same period in these runs, so drifting clocks are left to the top-level testbench.
+The unit test is ``python3 rtl/mac/sim/mac_test.py``. It writes stimulus for ``rtl/mac/sim/tb_mac.v``, runs Icarus Verilog and checks the log against a Python model of the frames. It uses the modules of ``rtl/common`` and takes about a minute and a half. ``rx_clk`` and ``sys_clk`` have the same period except in the two drift scenarios.
 
 ================= =========================================================================================
 Scenario          Checks
@@ -212,6 +212,8 @@ Scenario          Checks
 basic             frames from 1 to 9,100 bytes, bad FCS, RX_ER, bad and missing preamble, a long preamble,
                   carrier extension, a link drop, every receive counter, transmit frames from 1 to 9,018
                   data bytes with padding and FCS, exactly 12-byte gaps, an errored transmit frame
+basic_fast_rx     basic with ``rx_clk`` 1,000 ppm faster than ``sys_clk``
+basic_slow_rx     basic with ``rx_clk`` 1,000 ppm slower than ``sys_clk``
 overflow          a reader stalled for 40,000 cycles, good frames delivered unchanged and in order,
                   good + overflow equal to the frames sent
 runt_flood        700 runts against a stalled reader, every counted runt delivered

@@ -352,7 +352,7 @@ def common_checks(log):
 
 # SCENARIOS
 
-def scenario_basic(binary, work):
+def scenario_basic(binary, work, rx_half=4000):
     wire = Wire()
     wire.idle(40, STATUS_DOWN)
     wire.idle(40)
@@ -395,7 +395,7 @@ def scenario_basic(binary, work):
     framer.frame([random.randrange(256) for _ in range(100)])
 
     end = len(wire.cycles) + 4000
-    log = run(binary, work, wire, framer, [], end, ready=60)
+    log = run(binary, work, wire, framer, [], end, ready=60, rx_half=rx_half)
     common_checks(log)
 
     got = received_frames(log)
@@ -577,6 +577,9 @@ def scenario_runt_flood(binary, work):
 
 SCENARIOS = [
     ("basic", scenario_basic),
+    # rx_clk 1,000 ppm fast and slow against sys_clk, ten times the PHY tolerance
+    ("basic_fast_rx", lambda binary, work: scenario_basic(binary, work, rx_half=3996)),
+    ("basic_slow_rx", lambda binary, work: scenario_basic(binary, work, rx_half=4004)),
     ("overflow", scenario_overflow),
     ("runt_flood", scenario_runt_flood),
     ("receive_reset", scenario_receive_reset),

@@ -25,7 +25,7 @@ rx_clk:  receive_fifo.read_pointer_crossing.copy[2].stable -> ... -> receive_fif
 
 On the read side the crossed write pointer is voted, turned from gray to binary, subtracted from the read pointer and tested for zero to give `read_valid`. The pop then increments the read pointer, and the incremented value addresses the RAM, all in one cycle. The write side has the same chain into `write_ready` and the write pointer. The fix belongs in the FIFO, for example a registered binary copy of each crossed pointer, and is outside this unit.
 
-A synthesis that keeps the hierarchy puts about 1,600 of the 2,350 LUTs (LUT4 plus two per CCU2C) into the seven 32-bit event counters, about 110 into the FIFO and about 650 into the MAC logic. Each counter is a triplicated count with a triplicated gray crossing. The budget is met only because the unused mismatch outputs of the voters are removed.
+A synthesis that keeps the hierarchy puts about 1,600 of the 2,350 LUTs (LUT4 plus two per CCU2C) into the seven 32-bit event counters, about 110 into the FIFO and about 650 into the MAC logic. Each counter is a triplicated count with a triplicated gray crossing.
 
 ## MAC logic behind a registered FIFO
 
