@@ -242,9 +242,7 @@ module rqm_parser #(
         late_end    <= r_valid && r_end && !clear;
         late_length <= udp_length;
         late_header <= tag ? pair(r_data, 10) : pair(r_data, 6);
-        if (finished)
-            fail <= 1'b0;
-        else if (field_valid || late_check || late_end)
+        if (field_valid || late_check || late_end)
             fail <= ((field_valid && field_index == 3'd0) ? 1'b0 : fail) | (field_valid && fail_now) | fail_late;
     end
 
@@ -358,9 +356,10 @@ module rqm_parser #(
     end
 
     // HEADER RESOLUTION
-    // The state returns to waiting a cycle after the frame finishes, when the
-    // fail flag is cleared too. The next start word cannot reach the buffer
-    // head before then.
+    // The state returns to waiting a cycle after the frame finishes. The next
+    // start word cannot reach the buffer head before then. The fail flag
+    // counts only once the start word has passed the stage register, because
+    // until then it still holds the previous frame's verdict.
     always @* begin
         header_state_d = header_state;
         header_count_d = header_count;
@@ -376,7 +375,7 @@ module rqm_parser #(
                     if (last_header && !(r_start ? 1'b0 : fail)) begin
                         header_state_d = HEADER_COUNT;
                         header_count_d = HEADER_CYCLES;
-                    end else if ((!r_start && fail) || (r_valid && r_end)) begin
+                    end else if ((busy && !r_start && fail) || (r_valid && r_end)) begin
                         header_state_d = HEADER_DONE;
                     end
                 end

@@ -17,14 +17,14 @@ while IFS='#' read -r file expression fault; do
         survived=1
         continue
     fi
-    if RTL_DIR="$work/rtl" BUILD_DIR="$work" "$here/run_tests.sh" > "$work/result.txt" 2>&1; then
+    if RTL_DIR="$work/rtl" BUILD_DIR="$work" "$here/run_tests.sh" < /dev/null > "$work/result.txt" 2>&1; then
         echo "SURVIVED: $fault"
         survived=1
-    elif ! grep -q '^FAILED' "$work/result.txt"; then
-        echo "BROKEN ROW: $fault does not build or run"
+    elif [ ! -x "$work/obj/test_ingress" ]; then
+        echo "BROKEN ROW: $fault does not build"
         survived=1
     else
-        echo "killed: $fault ($(grep -c '^FAIL ' "$work/result.txt") failed checks)"
+        echo "killed: $fault ($(grep -c '^FAIL ' "$work/result.txt") failed checks, $(tail -1 "$work/result.txt"))"
     fi
 done <<'ROWS'
 rqm_parser.v#s/? 16'hFFFF : patch_result/? 16'h0000 : patch_result/#zero checksum sent as zero
@@ -35,12 +35,12 @@ rqm_parser.v#s/check_valid <= !clear \&\& counting \&\& header_count == 3'd7;/ch
 rqm_parser.v#s/|| late_length < 16'd24//#short UDP length accepted
 rqm_parser.v#s/assign end_drop     = error_seen | /assign end_drop     = /#FCS error ignored
 rqm_parser.v#s/events_d\[2\] = finished \&\& pause_frame \&\& !error_seen/events_d[2] = finished \&\& pause_frame/#PAUSE with bad FCS honoured
-rqm_parser.v#s/            fail <= 1'b0;/            fail <= fail;/#fail flag kept across frames
+rqm_parser.v#s/(busy \&\& !r_start \&\& fail)/(!r_start \&\& fail)/#verdict of the previous frame releases the next
 rqm_cell_writer.v#s/if (cells_full || chain_broken) begin/if (chain_broken) begin/#oversize frame not dropped
 rqm_cell_writer.v#s/(chain_broken \&\& !start_frame)/chain_broken/#chain flag never cleared
 rqm_cell_writer.v#s/{entry_data\[95:19\], cells, entry_data\[13:0\]}/entry_data/#descriptor without cell count
-rqm_cell_writer.v#s/            WAIT: begin/            WAIT: begin state_d = SEND; end 3'd7: begin/#enqueue before the descriptor is granted
+rqm_cell_writer.v#/state\[WAIT\]: begin/{n;s/if (request_free)/if (1'b1)/}#enqueue before the descriptor is granted
 rqm_cell_writer.v#s/                if (port_abort) begin/                if (1'b0) begin/#abort in mid-frame keeps the cells
-rqm_ingress_fifo.v#s/.d(fill >= DEPTH - 1)/.d(fill >= DEPTH)/#buffer full one entry late
+rqm_ingress_fifo.v#s/{fill >= DEPTH - 1,/{fill >= DEPTH,/#buffer full one entry late
 ROWS
 exit $survived

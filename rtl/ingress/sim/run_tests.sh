@@ -12,4 +12,7 @@ verilator --cc --exe --build -j 2 -O2 -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT \
     "$here/tb_ingress.v" "$rtl/rqm_parser.v" "$rtl/rqm_cell_writer.v" "$rtl/rqm_ingress_fifo.v" \
     $(ls "$common"/*.v) "$here/test_ingress.cpp" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-"$out/obj/test_ingress" | tee "$out/test.log"
+status=0
+"$out/obj/test_ingress" > "$out/test.log" 2>&1 || status=$?
+cat "$out/test.log"
+exit $status

@@ -76,7 +76,7 @@ static uint16_t udp_checksum(const std::vector<uint8_t>& b, size_t ip, size_t ud
 
 enum Fault {
     kGood, kIpChecksum, kVersion, kFragmented, kProtocol, kUdpLength, kFragmentVersion, kClass,
-    kTotalLength, kEtherType, kTruncatedHeader, kFaultCount
+    kTotalLength, kEtherType, kTruncatedHeader, kShortUdp, kFaultCount
 };
 
 struct Spec {
@@ -90,14 +90,16 @@ struct Spec {
     uint8_t status = 0;
     uint8_t spare = 0;
     bool udp_sum = true;
+    uint16_t force_sum = 0;
     Fault fault = kGood;
 };
 
 static std::vector<uint8_t> make_fragment(const Spec& s) {
     size_t ip = s.vlan ? 18 : 14;
-    size_t udp_length = 8 + 16 + s.payload;
+    // a UDP length of 20 cuts the fragment header, and the padding hides it
+    size_t udp_length = s.fault == kShortUdp ? 20 : 8 + 16 + s.payload;
     size_t total = 20 + udp_length;
-    std::vector<uint8_t> b(ip + total, 0);
+    std::vector<uint8_t> b(ip + (total < 44 ? 44 : total), 0);
     for (int i = 0; i < 6; i++) b[i] = 0x02 + i;
     for (int i = 6; i < 12; i++) b[i] = 0x10 + i;
     if (s.vlan) { put16(b, 12, 0x8100); put16(b, 14, 0x0123); put16(b, 16, 0x0800); }
@@ -112,7 +114,7 @@ static std::vector<uint8_t> make_fragment(const Spec& s) {
     b[frag] = 1; b[frag + 1] = s.cls; b[frag + 2] = s.status; b[frag + 3] = s.spare;
     put32(b, frag + 4, s.event & 0xFFFFFF); put16(b, frag + 8, s.bunch & 0xFFF); put16(b, frag + 10, rnd() & 0xFFFF);
     put32(b, frag + 12, s.life);
-    for (int i = 0; i < s.payload; i++) b[frag + 16 + i] = rnd() & 0xFF;
+    for (size_t i = frag + 16; i < b.size(); i++) b[i] = rnd() & 0xFF;
 
     switch (s.fault) {
         case kVersion: b[ip] = 0x46; break;
@@ -128,7 +130,18 @@ static std::vector<uint8_t> make_fragment(const Spec& s) {
     put16(b, ip + 10, 0);
     put16(b, ip + 10, ~ones_sum(b, ip, 20) & 0xFFFF);
     if (s.fault == kIpChecksum) b[ip + 10] ^= 0x10;
+    if (s.force_sum) {
+        // steer the checksum through the spare word of the fragment header
+        put16(b, frag + 10, 0);
+        uint32_t sum = (uint16_t)~s.force_sum + (uint16_t)~udp_checksum(b, ip, udp_length, true);
+        put16(b, frag + 10, (sum & 0xFFFF) + (sum >> 16));
+    }
     if (s.udp_sum) put16(b, udp + 6, udp_checksum(b, ip, udp_length, false));
+    if (s.fault == kShortUdp) b.resize(ip + total);
+    if (s.force_sum && be16(b, udp + 6) != s.force_sum) {
+        std::printf("FAIL: could not build a frame with UDP checksum %04x\n", s.force_sum);
+        failures++;
+    }
     if (b.size() < 60) b.resize(60, 0);
     if (s.fault == kTruncatedHeader) b.resize(s.vlan ? 50 : 46);
     return b;
@@ -227,6 +240,8 @@ static Expected reference(const std::vector<uint8_t>& b, bool error, bool enable
         }
     }
     e.drop = error || fail || e.unrouted || !enable;
+    // the cell writer drops a frame that would need more than 24 cells
+    if (((n + 11) / 12) / 32 + 1 > 24) e.drop = true;
     return e;
 }
 
@@ -237,6 +252,7 @@ struct Input {
     bool enable = true;
     bool holdover = false;
     bool no_end = false;
+    bool check_idle = false;
     bool orphan = false;
     int abort_after = -1;
     uint64_t ready_at = 0;
@@ -300,7 +316,11 @@ struct Bench {
         for (int i = 0; i < 3; i++) top->rx_data[i] = rnd();
         if (queue.empty() || abort_cycles > 0) return;
         Input& in = queue.front();
-        if (in.abort_after >= 0 && word_index == 0 && quiet < 200) return;
+        if ((in.abort_after >= 0 || in.check_idle) && word_index == 0 && quiet < 200) return;
+        if (in.check_idle && word_index == 0) {
+            CHECK(owned.size() <= 1, "%zu cells held while the port is idle", owned.size());
+            in.check_idle = false;
+        }
         if (line_rate && cycle < in.ready_at + 12 * (word_index + 1)) return;
         if (line_rate) {
             int backlog = (int)((cycle - in.ready_at) / 12) - (int)word_index;
@@ -451,7 +471,8 @@ struct Bench {
             CHECK(!handed[p + i].bad, "chain of head %u crosses an uncorrectable entry", head);
             chain.push_back(handed[p + i].cell);
         }
-        CHECK(chain.size() == cells && chain.back() == tail, "tail %u does not end the chain of %u", tail, head);
+        CHECK(chain.size() == cells && !chain.empty() && chain.back() == tail, "tail %u does not end the chain of %u",
+              tail, head);
         for (uint32_t c : chain) {
             CHECK(owned.count(c), "cell %u returned but not owned", c);
             owned.erase(c);
@@ -486,6 +507,10 @@ struct Bench {
                 CHECK(voq == (uint32_t)((kPort << 3) | (s.e.output << 1) | s.e.cls), "request voq %u", voq);
                 CHECK(tick == ((s.e.deadline >> 6) & 0xFFFF), "request deadline tick");
                 CHECK(cells == ((length + 11) / 12) / 32 + 1, "cell count %u for length %u", cells, length);
+                if (length != s.in.bytes.size() || chain.size() != ((length + 11) / 12) / 32 + 1) {
+                    CHECK(false, "frame bytes not compared, descriptor and chain disagree");
+                    return;
+                }
                 std::vector<uint8_t> got = read_frame(chain, length);
                 CHECK(got == s.e.out, "frame bytes differ, length %u", length);
                 uint16_t sum = be16(got, ip + 26);
@@ -576,6 +601,20 @@ int main(int argc, char** argv) {
     bench.run_until_idle();
     bench.report();
 
+    // directed: a patch whose result is zero goes out as 0xFFFF. Event 5 with
+    // bunch 0 gives a mismatch only, which changes the 16-bit word by 0x0100.
+    std::printf("phase checksum corner\n");
+    for (int vlan = 0; vlan < 2; vlan++) {
+        Spec s;
+        s.vlan = vlan;
+        s.event = 5;
+        s.bunch = 0;
+        s.force_sum = 0x0100;
+        bench.queue.push_back(fragment_input(s));
+    }
+    bench.run_until_idle();
+    bench.report();
+
     // directed: every fault kind, pause frames, errors
     std::printf("phase faults\n");
     for (int f = 1; f < kFaultCount; f++)
@@ -593,6 +632,13 @@ int main(int argc, char** argv) {
         Input e = fragment_input(Spec()); e.error = true; bench.queue.push_back(e);
         Input d = fragment_input(Spec()); d.enable = false; bench.queue.push_back(d);
         Input h = fragment_input(Spec()); h.holdover = true; bench.queue.push_back(h);
+        for (int vlan = 0; vlan < 2; vlan++) {
+            Spec big; big.vlan = vlan; big.payload = 9300; bench.queue.push_back(fragment_input(big));
+        }
+        // a good frame after a failed one and an idle gap must still be checked
+        Spec bad; bad.fault = kVersion; bench.queue.push_back(fragment_input(bad));
+        Spec late; late.life = 10; late.event = 5; late.bunch = 0;
+        Input after = fragment_input(late); after.check_idle = true; bench.queue.push_back(after);
     }
     bench.run_until_idle();
     bench.report();
@@ -629,6 +675,7 @@ int main(int argc, char** argv) {
         }
         size_t words = (in.bytes.size() + 11) / 12;
         if (r == 2 && words > 1) in.abort_after = 1 + rnd() % (words - 1);
+        if (!bench.queue.empty() && bench.queue.back().abort_after >= 0) in.check_idle = true;
         bench.queue.push_back(in);
     }
     bench.queue.push_back(fragment_input(random_spec(false)));
