@@ -90,22 +90,18 @@ Every frame gives exactly one of ``frame_sent``, ``frame_expired`` and ``frame_u
 Protected state
 ---------------
 
-============================================ ===== ====================================================
-State                                        Bits  Protection
-============================================ ===== ====================================================
-reader control: state, head, current cell,   149   ``rqm_tmr_reg``, voted feedback
-cell count, word, byte counts, requests,
-frame information, lanes, pulses
-FIFO pointers, lane count, flags             31    ``rqm_tmr_reg``
-framer control: state, remaining bytes,      40    ``rqm_tmr_reg``
-lane, word and output marks, pulses
-cell-list entries                            16+6  Hsiao SEC-DED, decoded on entry
-free requests                                33+7  Hsiao SEC-DED, encoded on exit
-held word, FIFO lanes, assembled and output  --    none, frame data
-words and their error mark
-============================================ ===== ====================================================
+==================================================================== ====== ===================================
+State                                                                Bits   Protection
+==================================================================== ====== ===================================
+reader control (state, cells, counts, requests, frame information)   150    ``rqm_tmr_reg``, voted feedback
+FIFO pointers, lane count and flags                                  31     ``rqm_tmr_reg``
+framer control (state, remaining bytes, lane, word and output flags) 40     ``rqm_tmr_reg``
+cell-list entries                                                    16+6   Hsiao SEC-DED, decoded on entry
+free requests                                                        33+7   Hsiao SEC-DED, encoded on exit
+held word, FIFO lanes, assembled and output words, error mark        none   frame data
+==================================================================== ====== ===================================
 
-The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 220 triplicated flops, checked by ``rtl/egress/ooc.sh``.
+The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 221 triplicated flops, checked by ``rtl/egress/ooc.sh``.
 
 A double error in a cell-list entry is counted and makes the frame bad, but the cell number that it carries is not known. The free request then carries the decoded number, as every other SEC-DED-protected cell number in the design would.
 
@@ -215,13 +211,13 @@ Assumptions on the neighbours
 -----------------------------
 
 - The cell-list and free-request crossing FIFOs carry {check, data} with the data in the low bits, as the SRAM word does. ``doc/interface.rst`` does not fix the order.
-- The SRAM controller's read latency is at most 64 cycles, which eight reads in flight cover at the guaranteed rate. Line rate on minimum frames needs at most 15.
+- The SRAM controller's read latency is at most 64 cycles, which eight reads in flight cover at the guaranteed rate. Line rate on minimum frames needs at most 15. ``rqm_sram_controller`` states 8 cycles, or 9 with pad registers.
 - ``rqm_mac`` takes a start word in every cycle in which it shows ``tx_start_ready``, ends a frame with a bad FCS when its last word carries ``tx_error``, and has a fixed latency of ``TX_LATENCY`` cycles.
 
 Verification
 ------------
 
-``rtl/egress/sim/run.sh`` runs the unit testbench ``rqm_egress_tb`` in Icarus over six scenarios, two seeds and read latencies from 7 to 15 cycles. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
+``rtl/egress/sim/run.sh`` runs the unit testbench ``rqm_egress_tb`` in Icarus over eight scenarios, two seeds and read latencies from 7 to 15 cycles. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame starts unless it is in time by the rule, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
 
 ========= ==========================================================================================
 Scenario  Traffic
@@ -234,6 +230,10 @@ Scenario  Traffic
 4         a long pause and a disabled output with frames waiting, T wrapping past 2^32
 5         a single upset in a copy of every triplicated register in turn, with no change in
           any checked result
+6         the MAC can start a frame only in the cycle in which the waiting frame goes out of time,
+          so every frame must expire
+7         a reset in mid-traffic with nothing offered during it, a cell-list entry taken in the
+          first cycle after it, and every later frame checked as in scenario 0
 ========= ==========================================================================================
 
 ``rtl/egress/ooc.sh`` synthesizes each unit with ``synth_ecp5 -nowidelut``, checks the count of triplicated flops and places and routes it out of context at 167 MHz. Its figures are kept in ``runs/egress/README.md``.

@@ -78,7 +78,8 @@ module rqm_egress_tb;
     wire [3:0]  tx_bytes;
     wire        tx_error;
     wire        tx_start_ready;
-    reg         tx_paused;
+    reg         pause_level;
+    wire        tx_paused;
     wire        frame_sent;
     wire        frame_expired;
     wire        frame_uncorrectable;
@@ -195,7 +196,7 @@ module rqm_egress_tb;
         held_request <= sram_request && !sram_grant;
         held_address <= sram_address;
 
-        pipe_valid[0]   <= sram_grant;
+        pipe_valid[0]   <= sram_grant && !reset;
         pipe_address[0] <= sram_address;
         for (k = 1; k < LATENCY; k = k + 1) begin
             pipe_valid[k]   <= pipe_valid[k-1];
@@ -203,7 +204,7 @@ module rqm_egress_tb;
         end
 
         // read in a clocked block, so the simulator does not watch the whole array
-        sram_read_valid         <= pipe_valid[LATENCY-2];
+        sram_read_valid         <= pipe_valid[LATENCY-2] && !reset;
         sram_read_data          <= memory[pipe_address[LATENCY-2]];
         sram_read_uncorrectable <= memory_bad[pipe_address[LATENCY-2]] === 1'b1;
     end
@@ -211,21 +212,24 @@ module rqm_egress_tb;
     // CELL LIST SOURCE
     // At most four frames in flight, one returned per frame_done, as the scheduler does.
     reg [15:0] list_data;
-    reg [5:0]  list_check;
     wire [5:0] list_check_good;
     integer    credits;
     integer    list_gap;
+    integer    epoch;                            // resets so far, a push is dropped by the next one
+    integer    base;                             // first packet after the last reset
 
     rqm_secded_encode #(.K(16), .R(6)) list_encode (.data(list_data), .check(list_check_good));
 
     task push_packet;
         input integer packet;
-        integer i;
+        integer i, own_epoch;
         begin
-            while (credits == 0)
+            own_epoch = epoch;
+            while (credits == 0 && epoch == own_epoch)
                 @(posedge clk);
-            credits = credits - 1;
-            for (i = 0; i < packet_chain[packet]; i = i + 1) begin
+            if (epoch == own_epoch)
+                credits = credits - 1;
+            for (i = 0; i < packet_chain[packet] && epoch == own_epoch; i = i + 1) begin
                 while (random_below(100) < list_gap)
                     @(posedge clk);
                 list_data = {i == packet_chain[packet] - 1, i == 0, packet_cell[packet * STRIDE + i][13:0]};
@@ -239,7 +243,7 @@ module rqm_egress_tb;
                 end
                 list_valid = 1'b1;
                 @(posedge clk);
-                while (!list_ready)
+                while (!list_ready && epoch == own_epoch)
                     @(posedge clk);
                 #1;
                 list_valid = 1'b0;
@@ -299,10 +303,15 @@ module rqm_egress_tb;
     integer    mac_frames;
     reg        error_end_pending;
 
+    // Scenario 6 lets the MAC take a start only in cycles in which the waiting frame has
+    // just gone out of time, the one moment at which starting it would be wrong.
+    assign tx_paused      = SCENARIO == 6 ? dut.framer.state != 3'd2 || dut.framer.in_time : pause_level;
     assign tx_start_ready = !reset && !in_frame && !tx_paused;
     assign tx_ready       = tx_start_ready || (in_frame && !buffer_full && !end_seen);
 
-    integer b, finish, wire_end;
+    // Time differences are kept in 32 bits and judged by their top bit, as in the design.
+    integer    b, finish;
+    reg [31:0] time_left;
 
     always @(posedge clk) begin
         if (dut.info_valid && dut.info_ready) begin
@@ -323,6 +332,10 @@ module rqm_egress_tb;
                         report_error("first word without start");
                     if (!egress_enable)
                         report_error("frame started while the output is disabled");
+                    time_left = packet_deadline[mac_frame] - time_at(cycle - 1 - TIME_LAG) - MARGIN -
+                            (41 * packet_length[mac_frame]) / 128;
+                    if (time_left[31])
+                        report_error("frame started although late by the rule");
                     in_frame          = 1'b1;
                     phase             = 0;
                     phase_left        = 9;
@@ -388,7 +401,7 @@ module rqm_egress_tb;
         begin
             mac_frames = mac_frames + 1;
             finish   = frame_start_cycle + TX_LATENCY + 8 + (received < 60 ? 60 : received) + 4;
-            wire_end = $signed(packet_deadline[mac_frame] - time_at(finish));
+            time_left = packet_deadline[mac_frame] - time_at(finish);
             if (end_error) begin
                 packet_outcome[mac_frame] = ERROR_END;
                 error_end_pending = 1'b1;
@@ -403,7 +416,7 @@ module rqm_egress_tb;
                 if (packet_bad_word[mac_frame] >= 0 || packet_bad_head[mac_frame] || packet_flip[mac_frame] == 2 ||
                     packet_chain[mac_frame] * 32 - 1 < data_words(packet_length[mac_frame]))
                     report_error("damaged frame sent with a good end");
-                if (wire_end < 0)
+                if (time_left[31])
                     report_error("frame left after its deadline");
             end
             resolved = resolved + 1;
@@ -413,6 +426,7 @@ module rqm_egress_tb;
     // COUNTER PULSES
     integer sent_count, expired_count, uncorrectable_count, corrected_list, uncorrectable_list, mismatches;
     integer settle_cycle;
+    integer resets;
     integer duration;
 
 `ifdef TRACE
@@ -443,10 +457,11 @@ module rqm_egress_tb;
             expired_count = expired_count + 1;
             // late when checked, and in time one check earlier unless it had only just arrived
             duration = MARGIN + (41 * packet_length[discard_frame]) / 128;
-            if ($signed(packet_deadline[discard_frame] - time_at(cycle - 2 - TIME_LAG) - duration) >= 0)
+            time_left = packet_deadline[discard_frame] - time_at(cycle - 2 - TIME_LAG) - duration;
+            if (!time_left[31])
                 report_error("frame expired while still in time");
-            if ($signed(packet_deadline[discard_frame] - time_at(cycle - 3 - TIME_LAG) - duration) < 0 &&
-                cycle - settle_cycle > 6)
+            time_left = packet_deadline[discard_frame] - time_at(cycle - 3 - TIME_LAG) - duration;
+            if (time_left[31] && cycle - settle_cycle > 6)
                 report_error("expired frame was not dropped as soon as it was late");
             packet_outcome[discard_frame] = EXPIRED;
             resolved = resolved + 1;
@@ -473,9 +488,14 @@ module rqm_egress_tb;
             starved = starved + 1;
 
     // RESET CHECK
-    always @(posedge clk)
+    reg reset_before;
+    always @(posedge clk) begin
         if (reset && (tx_valid || sram_request || list_ready || free_valid))
             report_error("transfer offered during reset");
+        if (SCENARIO == 7 && reset_before && !reset && !(list_valid && list_ready))
+            report_error("no cell-list entry taken in the first cycle after the reset");
+        reset_before <= reset;
+    end
 
     task report_error;
         input [8*64-1:0] message;
@@ -549,6 +569,9 @@ module rqm_egress_tb;
         uncorrectable_list = 0;
         mismatches = 0;
         injected = 0;
+        epoch = 0;
+        base = 0;
+        resets = 0;
         starved = 0;
         settle_cycle = 0;
         error_end_pending = 1'b0;
@@ -559,7 +582,7 @@ module rqm_egress_tb;
         list_valid = 1'b0;
         list_entry = 22'd0;
         list_data = 16'd0;
-        tx_paused = 1'b0;
+        pause_level = 1'b0;
         egress_enable = 1'b1;
         reset = 1'b1;
         for (i = 0; i < 524288; i = i + 1)
@@ -620,8 +643,8 @@ module rqm_egress_tb;
                 slack = 200 + random_below(20000);
                 make_packet(length, slack, cells_for(length), -1, 1'b0, 0);
                 push_packet(p);
-                if (p == 10) tx_paused = 1'b1;
-                if (p == 40) tx_paused = 1'b0;
+                if (p == 10) pause_level = 1'b1;
+                if (p == 40) pause_level = 1'b0;
                 if (p == 60) egress_enable = 1'b0;
                 if (p == 80) egress_enable = 1'b1;
             end
@@ -629,6 +652,20 @@ module rqm_egress_tb;
             5: for (p = 0; p < 120; p = p + 1) begin
                 length = random_length(0);
                 make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
+            // a reset in mid-traffic, then traffic from the first cycle after it
+            7: for (p = 0; p < 80; p = p + 1) begin
+                list_gap = 0;
+                wait (!reset);
+                length = random_length(0);
+                make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(packets - 1);
+            end
+            // frames wait at the head until they go out of time
+            6: for (p = 0; p < 60; p = p + 1) begin
+                length = 60 + random_below(1460);
+                make_packet(length, 300 + random_below(600), cells_for(length), -1, 1'b0, EXPIRED);
                 push_packet(p);
             end
         endcase
@@ -641,7 +678,7 @@ module rqm_egress_tb;
         end
         repeat (50) @(posedge clk);
 
-        for (p = 0; p < packets; p = p + 1) begin
+        for (p = base; p < packets; p = p + 1) begin
             if (packet_outcome[p] == 0)
                 report_error("packet never resolved");
             else if (packet_expect[p] != 0 && packet_outcome[p] != packet_expect[p]) begin
@@ -651,10 +688,12 @@ module rqm_egress_tb;
         end
         if (freed != packets)
             report_error("not every packet was freed");
-        if (sent_count + expired_count + uncorrectable_count != packets)
+        if (sent_count + expired_count + uncorrectable_count != packets - base)
             report_error("counter pulses do not add up to the packets");
         if (SCENARIO == 5 && mismatches < injected)
             report_error("voter mismatch not reported for every upset");
+        if (SCENARIO == 7 && resets != 1)
+            report_error("the reset was not applied");
         if (SCENARIO == 1 && starved > 0)
             report_error("transmitter starved between minimum frames");
 
@@ -666,6 +705,53 @@ module rqm_egress_tb;
         else
             $display("FAIL: %0d errors", errors);
         $finish;
+    end
+
+    // WATCHDOG
+    // A run in which no frame is resolved or freed for 400,000 cycles has hung.
+    integer progress_cycle;
+    integer progress_mark;
+    initial begin
+        progress_cycle = 0;
+        progress_mark  = 0;
+        forever begin
+            @(posedge clk);
+            if (resolved + freed != progress_mark) begin
+                progress_mark  = resolved + freed;
+                progress_cycle = cycle;
+            end else if (cycle - progress_cycle > 400000) begin
+                $display("ERROR cycle %0d: no progress, %0d of %0d packets resolved", cycle, resolved, packets);
+                $display("FAIL: stopped by the watchdog");
+                $finish;
+            end
+        end
+    end
+
+    // RESET IN MID-TRAFFIC
+    // Frames in flight are lost with the reset, as are their cells, which the reset of
+    // the queue manager returns. Checking starts again with the first packet after it.
+    initial begin
+        if (SCENARIO == 7) begin
+            wait (taken >= 12);
+            repeat (random_below(400)) @(posedge clk);
+            #2;
+            reset = 1'b1;
+            epoch = epoch + 1;
+            list_valid = 1'b0;
+            repeat (4) @(posedge clk);
+            #1;
+            base                = packets;
+            credits             = 4;
+            freed               = packets;
+            taken               = packets;
+            resolved            = packets;
+            sent_count          = 0;
+            expired_count       = 0;
+            uncorrectable_count = 0;
+            error_end_pending   = 1'b0;
+            resets              = resets + 1;
+            reset               = 1'b0;
+        end
     end
 
     // UPSETS

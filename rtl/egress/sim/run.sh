@@ -27,7 +27,7 @@ run() {
         failures=$((failures + 1))
         return
     fi
-    vvp -n "$work/$name.vvp" > "$work/$name.log" 2>&1
+    timeout 1800 vvp -n "$work/$name.vvp" > "$work/$name.log" 2>&1
     summary=$(grep "^scenario" "$work/$name.log")
     if grep -q "^PASS" "$work/$name.log"; then
         echo "pass: $summary"
@@ -38,13 +38,14 @@ run() {
     fi
 }
 
-for scenario in 0 1 2 3 4 5; do
+for scenario in 0 1 2 3 4 5 6 7; do
     run $scenario 1 7 50 4096
     run $scenario 2 12 0 4096
 done
 run 2 3 7 50 4294963200
 run 4 4 9 20 4294950000
 run 1 5 15 0 4096
+run 6 3 9 50 4294966000
 
 if [ "$failures" -ne 0 ]; then
     echo "FAIL: $failures of $runs runs"
