@@ -204,7 +204,7 @@ A synthesis of ``rqm_mac`` keeps 1,042 triplicated bits in 3,126 of its 3,907 fl
 Verification
 ------------
 
-The unit test is ``python3 rtl/mac/sim/mac_test.py``. It writes stimulus for ``rtl/mac/sim/tb_mac.v``, runs Icarus Verilog and checks the log against a Python model of the frames. It uses the modules of ``rtl/common`` and takes about a minute and a half. ``rx_clk`` and ``sys_clk`` have the same period except in the two drift scenarios.
+The unit test is ``python3 rtl/mac/sim/mac_test.py``. It writes stimulus for ``rtl/mac/sim/tb_mac.v``, runs Icarus Verilog and checks the log against a Python model of the frames. It uses the modules of ``rtl/common`` and takes about two minutes. ``rx_clk`` and ``sys_clk`` have the same period except in the two drift scenarios.
 
 ================= =========================================================================================
 Scenario          Checks
@@ -222,8 +222,11 @@ receive_reset     six receive resets in mid-frame, each partial frame closed wit
 system_reset      ``sys_reset`` and ``qm_reset`` in mid-traffic, counters restart, no stale or repeated frame
 transmit_errors   underrun, ``tx_error``, an orphan word, ``count_transmitted``
 pause             eight PAUSE pulses with replacement, release and the largest quanta, no start while paused
+upsets            basic traffic run twice, the second time with 24 flips in copies of the six triplicated
+                  registers and four flips of a mark bit in every FIFO entry, with identical words, pins
+                  and counters and every flip reported
 ================= =========================================================================================
 
-Every scenario also checks that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Eight faults planted in copies of the sources were each caught by one scenario.
+Every scenario also checks that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario.
 
 The out-of-context run is ``rtl/mac/ooc.sh``. Its figures are in ``runs/mac/README.md``.

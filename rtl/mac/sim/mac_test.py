@@ -149,7 +149,7 @@ def run(binary, work, wire, framer, events, end, ready=100, rx_half=4000, seed=1
 
 
 def parse(path):
-    log = dict(R=[], T=[], A=[], P=[], L=[], U=[], V=[], X=[], E=[], K=[], C=None, D=None)
+    log = dict(R=[], T=[], A=[], P=[], L=[], U=[], V=[], X=[], E=[], K=[], I=[], C=None, D=None)
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -336,7 +336,7 @@ def check_pause(log):
     return starts
 
 
-def common_checks(log):
+def common_checks(log, upsets=False):
     if log["K"]:
         raise Failure("tx_start_ready without tx_ready or while paused at cycle %d" % log["K"][0][0])
     if log["D"][2] == 0:
@@ -346,13 +346,13 @@ def common_checks(log):
     uncorrectable = [u for u in log["U"] if u[2]]
     if uncorrectable:
         raise Failure("uncorrectable marks at cycle %d" % uncorrectable[0][0])
-    if log["U"] or log["V"]:
+    if (log["U"] or log["V"]) and not upsets:
         raise Failure("corrections reported without an upset")
 
 
 # SCENARIOS
 
-def scenario_basic(binary, work, rx_half=4000):
+def scenario_basic(binary, work, rx_half=4000, upsets=()):
     wire = Wire()
     wire.idle(40, STATUS_DOWN)
     wire.idle(40)
@@ -395,8 +395,8 @@ def scenario_basic(binary, work, rx_half=4000):
     framer.frame([random.randrange(256) for _ in range(100)])
 
     end = len(wire.cycles) + 4000
-    log = run(binary, work, wire, framer, [], end, ready=60, rx_half=rx_half)
-    common_checks(log)
+    log = run(binary, work, wire, framer, list(upsets), end, ready=60, rx_half=rx_half)
+    common_checks(log, upsets=bool(upsets))
 
     got = received_frames(log)
     match_receive(wire.frames, got)
@@ -410,6 +410,8 @@ def scenario_basic(binary, work, rx_half=4000):
         raise Failure("link_up went %s, expected [1, 0, 1]" % links)
 
     frames, gaps = check_transmit(log, framer)
+    if upsets:
+        return log
     return "%d frames received, %d sent, gaps %d to %d bytes" % (len(got), len(frames), min(gaps), max(gaps))
 
 
@@ -575,6 +577,40 @@ def scenario_runt_flood(binary, work):
     return "700 runts sent while stalled, %d delivered, %d overflows" % (delivered_runts, overflow)
 
 
+def scenario_upsets(binary, work):
+    """Basic traffic with and without single upsets. The outputs must not differ."""
+    # The FIFO marks are flipped while the reader is stalled, so flipped entries are read.
+    targets = [(0, 6), (1, 1), (2, 5), (3, 5), (4, 13), (5, 23), (6, 7)]
+    stalls = []
+    upsets = []
+    cycle = 3000
+    for round_index in range(4):
+        for target, width in targets:
+            if target == 6:
+                stalls.append((cycle - 150, 3, 300))
+            upsets.append((cycle, 5, target << 8 | random.randrange(width)))
+            cycle += random.randrange(500, 1500)
+    state = random.getstate()
+    clean = scenario_basic(binary, work, upsets=stalls)
+    random.setstate(state)
+    hit = scenario_basic(binary, work, upsets=stalls + upsets)
+    if len(hit["I"]) != len(upsets):
+        raise Failure("%d upsets placed, %d expected" % (len(hit["I"]), len(upsets)))
+    for tag in ("R", "T", "A", "L", "C"):
+        if hit[tag] != clean[tag]:
+            first = next((i for i, (a, b) in enumerate(zip(hit[tag], clean[tag])) if a != b), None)
+            raise Failure("upsets changed the %s lines, first at %s" % (tag, first))
+    if clean["U"] or clean["V"]:
+        raise Failure("corrections reported without an upset")
+    registers = sum(1 for upset in upsets if upset[2] >> 8 != 6)
+    marks = sum(1 for u in hit["U"] if u[1])
+    if len(hit["V"]) + marks < registers + 4 or any(u[2] for u in hit["U"]):
+        raise Failure("%d rx and %d sys corrections reported for %d register upsets and 4 mark upsets"
+                      % (len(hit["V"]), marks, registers))
+    return "%d upsets in 6 registers and the FIFO marks, outputs unchanged, %d corrections reported" % (
+        len(upsets), len(hit["V"]) + marks)
+
+
 SCENARIOS = [
     ("basic", scenario_basic),
     # rx_clk 1,000 ppm fast and slow against sys_clk, ten times the PHY tolerance
@@ -586,6 +622,7 @@ SCENARIOS = [
     ("system_reset", scenario_system_reset),
     ("transmit_errors", scenario_transmit_errors),
     ("pause", scenario_pause),
+    ("upsets", scenario_upsets),
 ]
 
 

@@ -147,6 +147,10 @@ module tb_mac;
     end
 
     // SYSTEM EVENTS
+    reg       upset_pending = 1'b0;
+    reg [7:0] upset_target = 8'd0;
+    reg [7:0] upset_bit = 8'd0;
+    integer entry;
     integer cycle = 0;
     integer event_index = 0;
     integer sys_reset_left = 20;
@@ -172,6 +176,11 @@ module tb_mac;
                     sys_reset_left = events[event_index][15:0];
                     qm_reset_left  = events[event_index][15:0];
                 end
+                4'd5: begin
+                    upset_target  <= events[event_index][15:8];
+                    upset_bit     <= events[event_index][7:0];
+                    upset_pending <= 1'b1;
+                end
                 default: ;
             endcase
             event_index <= event_index + 1;
@@ -185,6 +194,27 @@ module tb_mac;
         rx_ready <= #1 stall_left == 0 && ($urandom % 100) < ready_percent;
         if (stall_left > 0) stall_left = stall_left - 1;
     end
+
+    // UPSETS
+    // One copy of a triplicated register, or one mark bit of every receive FIFO entry, is
+    // flipped between clock edges, so the flip stands until the next edge rewrites it.
+
+    always @(negedge sys_clk)
+        if (upset_pending) begin
+            case (upset_target)
+                8'd0: dut.receiver.control_register.copy_a[upset_bit] = !dut.receiver.control_register.copy_a[upset_bit];
+                8'd1: dut.receiver.link_register.copy_b[0] = !dut.receiver.link_register.copy_b[0];
+                8'd2: dut.reader.decoded_register.copy_c[upset_bit] = !dut.reader.decoded_register.copy_c[upset_bit];
+                8'd3: dut.reader.control_register.copy_a[upset_bit] = !dut.reader.control_register.copy_a[upset_bit];
+                8'd4: dut.transmitter.control_register.copy_b[upset_bit] = !dut.transmitter.control_register.copy_b[upset_bit];
+                8'd5: dut.transmitter.pause_register.copy_c[upset_bit] = !dut.transmitter.pause_register.copy_c[upset_bit];
+                default:
+                    for (entry = 0; entry < 512; entry = entry + 1)
+                        dut.receive_fifo.memory[entry][96 + upset_bit] = !dut.receive_fifo.memory[entry][96 + upset_bit];
+            endcase
+            $fdisplay(log_file, "I %0d %0d %0d", cycle, upset_target, upset_bit);
+            upset_pending <= 1'b0;
+        end
 
     // RECEIVE WORDS AND UPSET FLAGS
     always @(posedge sys_clk) begin
