@@ -110,7 +110,7 @@ The marks and the byte count are coded rather than triplicated, because three co
 
 The receiver never holds a word back, since the line does not wait. It raises ``write_valid`` only when its registered copy of ``write_free`` guarantees one free entry, so the FIFO can refuse a word only while it is held by its reset handshake. An inner word needs two free entries. If only one is left, the word is written with ``end`` and ``error`` instead and the rest of the frame is dropped. A frame that cannot be written whole is therefore always closed with an error, or, if the FIFO is held, discarded with the FIFO's contents. Either case counts one overflow.
 
-The FIFO drains at up to 62.5 M words/s against the 10.4 M words/s of a port at line rate with minimum frames. Its 512 entries hold 6,144 bytes, which covers 49 us of stalls on the read side at line rate.
+The FIFO drains at up to 62.5 M words/s, against at most 10.4 M words/s that a port writes at line rate. Its 512 entries hold 6,144 bytes, which covers 49 us of stalls on the read side at line rate.
 
 Read side
 ---------
