@@ -70,7 +70,11 @@ $(PACK_DIR)/pack.ok: $(NETLIST) $(LPF)
 	mkdir -p $(PACK_DIR)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only --threads $(THREADS) \
 		--log $(PACK_DIR)/pack.log > /dev/null 2>&1 || { grep -E "ERROR|Warning" $(PACK_DIR)/pack.log; exit 1; }
-	grep -A30 "Device utilisation" $(PACK_DIR)/pack.log | grep -E "TRELLIS_(IO|FF|COMB)|DP16KD|EHXPLLL"
+	grep -A30 "Device utilisation" $(PACK_DIR)/pack.log | grep -E "TRELLIS_(IO|FF|COMB)|DP16KD|EHXPLLL" \
+		| tee $(PACK_DIR)/utilisation.txt
+	awk '$$3 + 0 > $$4 + 0 { print "pack: " $$2 " needs " $$3 + 0 " of " $$4 + 0; full = 1 } \
+		END { if (NR != 5) { print "pack: " NR " of 5 utilisation lines in the log"; full = 1 }; exit full }' \
+		$(PACK_DIR)/utilisation.txt
 	touch $@
 
 pincheck:

@@ -34,6 +34,10 @@ def unit_of(name, depth):
     return ".".join(parts[:depth])
 
 
+def is_kept(module):
+    return bool(module and module.get("cells") and not module.get("attributes", {}).get("blackbox"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -66,7 +70,19 @@ def main():
             if key:
                 groups[(key[0], index)][key[1]].add(cell_name)
 
-    if flops == 0 or not groups:
+    # Copies kept as hierarchy must all be there, as instances of one module with flops
+    instances = collections.defaultdict(dict)
+    for cell_name, cell in module["cells"].items():
+        submodule = netlist["modules"].get(cell["type"])
+        if not is_kept(submodule) or cell["type"] == args.top:
+            continue
+        key = copy_key(cell_name)
+        if key:
+            kept = sum(1 for inner in submodule["cells"].values() if inner["type"] == "TRELLIS_FF")
+            instances[key[0]][key[1]] = (cell["type"], kept)
+            flops += kept
+
+    if flops == 0 or not (groups or instances):
         print(f"check_tmr: {flops} flops and no triplicated register in {args.netlist}")
         return 1
 
@@ -82,6 +98,13 @@ def main():
     for unit, count in sorted(per_unit.items()):
         print(f"{unit:60s} {count:7d} triplicated bits")
     print(f"total {sum(per_unit.values())} triplicated bits in {3 * sum(per_unit.values())} of {flops} flops")
+    for name, copies in sorted(instances.items()):
+        kinds = {copy[0] for copy in copies.values()}
+        kept = {copy[1] for copy in copies.values()}
+        if len(copies) != 3 or len(kinds) != 1 or len(kept) != 1 or 0 in kept:
+            failures.append(f"{name}: instances {sorted(copies)} of {sorted(kinds)} with {sorted(kept)} flops")
+        else:
+            print(f"{name:60s} {len(copies)} instances of {kinds.pop()}, {kept.pop()} flops each")
     for failure in failures[:20]:
         print(f"check_tmr: copies merged or lost: {failure}")
     if failures:

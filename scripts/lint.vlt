@@ -5,3 +5,7 @@ lint_off -rule PROCASSINIT
 
 // Primitive models follow the vendor names and are not part of the design
 lint_off -file "*rtl/top/sim/*"
+
+// The qm_clk reset is also the asynchronous input of the synchronizers that
+// carry it into rx_clk and bx_clk for the counters
+lint_off -rule SYNCASYNCNET -file "*" -match "*qm_reset*"

@@ -27,6 +27,25 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+# Units of rqm_core drawn in their own colour; its other cells are crossings and counters.
+UNITS = {"mac", "parser", "cell_writer", "egress", "sram_controller", "queue_manager", "registers",
+         "timing_receiver", "time_base", "trigger_history", "throttle_driver"}
+
+
+def unit_of(name):
+    parts = re.sub(r"\[\d+\]", "", name).split(".")
+    if len(parts) == 1:
+        return "top"
+    if parts[0] != "core" or len(parts) < 3:
+        return parts[0]
+    unit = parts[2] if parts[1] == "lane" and len(parts) > 3 else parts[1]
+    if unit not in UNITS:
+        return "crossings"
+    if unit == "queue_manager" and parts[2].startswith("copy_") and len(parts) > 3:
+        return "queue_manager." + parts[2]
+    return unit
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="netlist written by nextpnr --write")
@@ -51,7 +70,7 @@ def main():
         if not match:
             print(f"placement_png: cannot read bel {bel} of {name}")
             return 1
-        unit = re.sub(r"\[\d+\]", "", name.split(".")[0]) if "." in name else "top"
+        unit = unit_of(name)
         units.setdefault(unit, len(units))
         tiles[(int(match.group(1)), int(match.group(2)))] = units[unit]
     if not tiles:

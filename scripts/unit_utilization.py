@@ -24,6 +24,10 @@ ROWS = [
 LUT_COST = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 
+def is_kept(module):
+    return bool(module and module.get("cells") and not module.get("attributes", {}).get("blackbox"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -41,8 +45,17 @@ def main():
     luts = collections.Counter()
     flops = collections.Counter()
     rams = collections.Counter()
+    # Instances kept as hierarchy count under their own name
+    cells = []
     for cell_name, cell in module["cells"].items():
-        kind = cell["type"]
+        submodule = netlist["modules"].get(cell["type"])
+        if is_kept(submodule) and cell["type"] != args.top:
+            cells += [(cell_name + "." + inner_name, inner["type"])
+                      for inner_name, inner in submodule["cells"].items()]
+        else:
+            cells.append((cell_name, cell["type"]))
+
+    for cell_name, kind in cells:
         if kind not in LUT_COST and kind not in ("TRELLIS_FF", "DP16KD"):
             continue
         row = next(name for name, prefixes in patterns if any(p.match(cell_name) for p in prefixes))

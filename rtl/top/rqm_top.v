@@ -35,9 +35,7 @@ module rqm_top (
     wire       sram_rd_clk;
     wire       qm_clk;
     wire       sys_reset;
-    /* verilator lint_off SYNCASYNCNET */
-    wire       qm_reset;                // also releases the MACs' counter resets in rx_clk
-    /* verilator lint_on SYNCASYNCNET */
+    wire       qm_reset;
     wire [3:0] rx_reset;
     wire       bx_reset;
     wire [3:0] rx_present;
