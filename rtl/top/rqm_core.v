@@ -306,7 +306,6 @@ module rqm_core (
 
     // Status outputs of the crossing FIFOs that no unit reads are left open.
     /* verilator lint_off PINCONNECTEMPTY */
-    /* verilator lint_off UNUSEDSIGNAL */
     generate
         for (port = 0; port < 4; port = port + 1) begin : lane
 
@@ -555,27 +554,42 @@ module rqm_core (
             wire [39:0] free_request;
             wire        frame_done;
 
-            // The egress unit is idle until it lands.
-            assign list_ready                                = 1'b0;
-            assign list_corrected[port]                      = 1'b0;
-            assign list_uncorrectable[port]                  = 1'b0;
-            assign sram_request[4 + port]                    = 1'b0;
-            assign sram_request_write[4 + port]              = 1'b0;
-            assign sram_request_address[19*(4 + port) +: 19] = 19'd0;
-            assign sram_request_data[96*(4 + port) +: 96]    = 96'd0;
-            assign free_valid                                = 1'b0;
-            assign free_request                              = 40'd0;
-            assign frame_done                                = 1'b0;
-            assign tx_valid                                  = 1'b0;
-            assign tx_data                                   = 96'd0;
-            assign tx_start                                  = 1'b0;
-            assign tx_end                                    = 1'b0;
-            assign tx_bytes                                  = 4'd0;
-            assign tx_error                                  = 1'b0;
-            assign frame_sent[port]                          = 1'b0;
-            assign frame_expired[port]                       = 1'b0;
-            assign frame_uncorrectable[port]                 = 1'b0;
-            assign egress_mismatch[port]                     = 1'b0;
+            rqm_egress egress (
+                .clk                     (sys_clk),
+                .reset                   (sys_reset),
+                .egress_enable           (control_sys[4 + port]),
+                .time_now                (time_sys),
+                .list_valid              (list_valid),
+                .list_ready              (list_ready),
+                .list_entry              (list_entry),
+                .list_corrected          (list_corrected[port]),
+                .list_uncorrectable      (list_uncorrectable[port]),
+                .sram_request            (sram_request[4 + port]),
+                .sram_write              (sram_request_write[4 + port]),
+                .sram_address            (sram_request_address[19*(4 + port) +: 19]),
+                .sram_write_data         (sram_request_data[96*(4 + port) +: 96]),
+                .sram_grant              (sram_grant[4 + port]),
+                .sram_read_valid         (sram_read_valid[4 + port]),
+                .sram_read_data          (sram_read_data),
+                .sram_read_uncorrectable (sram_read_uncorrectable),
+                .free_valid              (free_valid),
+                .free_ready              (free_ready),
+                .free_request            (free_request),
+                .frame_done              (frame_done),
+                .tx_valid                (tx_valid),
+                .tx_ready                (tx_ready),
+                .tx_data                 (tx_data),
+                .tx_start                (tx_start),
+                .tx_end                  (tx_end),
+                .tx_bytes                (tx_bytes),
+                .tx_error                (tx_error),
+                .tx_start_ready          (tx_start_ready),
+                .tx_paused               (tx_paused),
+                .frame_sent              (frame_sent[port]),
+                .frame_expired           (frame_expired[port]),
+                .frame_uncorrectable     (frame_uncorrectable[port]),
+                .voter_mismatch          (egress_mismatch[port])
+            );
 
             // FREE CROSSING
             rqm_async_fifo #(.WIDTH(40), .DEPTH_LOG2(4), .TRIPLE(1)) free_fifo (
@@ -637,7 +651,6 @@ module rqm_core (
             assign done_mismatch_qm[port]  = done_mismatch[1];
         end
     endgenerate
-    /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_on PINCONNECTEMPTY */
 
     // COUNTER CROSSINGS, sys_clk
@@ -982,8 +995,7 @@ module rqm_core (
     // are read through their qm_clk copies, the MACs count transmitted frames,
     // and cell writers never read. The queue manager side waits for that unit.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, control_sys[7:4], sram_grant[7:4], sram_read_valid[7:4], sram_read_data,
-                    sram_read_uncorrectable, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
+    wire unused = &{1'b0, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
                     sram_read_valid[3:0], frame_sent, frame_uncorrectable,
                     tick_qm, tick_value_qm, enqueue_valid_qm, enqueue_data_qm, free_valid_qm,
                     free_data_qm, prefetch_ready_qm, list_ready_qm, list_room_qm, frame_done_qm,
