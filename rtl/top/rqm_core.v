@@ -257,20 +257,18 @@ module rqm_core (
     assign sram_write  = ~sram_write_n;
 
     // QUEUE MANAGER SIDE, qm_clk
-    // Idle until the queue manager lands: no prefetched cells, no cell lists,
-    // requests left waiting in their FIFOs.
     wire [3:0]  enqueue_valid_qm;
-    wire [3:0]  enqueue_ready_qm = 4'b0000;
+    wire [3:0]  enqueue_ready_qm;
     wire [255:0] enqueue_data_qm;
     wire [3:0]  free_valid_qm;
-    wire [3:0]  free_ready_qm = 4'b0000;
+    wire [3:0]  free_ready_qm;
     wire [159:0] free_data_qm;
-    wire [3:0]  prefetch_valid_qm = 4'b0000;
+    wire [3:0]  prefetch_valid_qm;
     wire [3:0]  prefetch_ready_qm;
-    wire [79:0] prefetch_data_qm = 80'd0;
-    wire [3:0]  list_valid_qm = 4'b0000;
+    wire [79:0] prefetch_data_qm;
+    wire [3:0]  list_valid_qm;
     wire [3:0]  list_ready_qm;
-    wire [87:0] list_data_qm = 88'd0;
+    wire [87:0] list_data_qm;
     wire [3:0]  list_room_qm;
     wire [3:0]  frame_done_qm;
 
@@ -813,19 +811,66 @@ module rqm_core (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // QUEUE MANAGER
-    // Idle until the queue manager lands. With no free list every cell counts
-    // as used, so the throttle stays asserted.
-    wire [14:0] used_cells_qm = 15'd16384;
-    wire [14:0] free_cells_qm = 15'd0;
-    wire        buffer_ready_qm = 1'b0;
-    wire        wheel_expired_qm = 1'b0;
-    wire        queue_upset_valid = 1'b0;
-    wire [30:0] queue_upset_entry = 31'd0;
-    wire        queue_corrected = 1'b0;
-    wire        queue_uncorrectable = 1'b0;
-    wire        queue_mismatch = 1'b0;
+    wire [14:0] used_cells_qm;
+    wire [14:0] free_cells_qm;
+    wire        wheel_expired_qm;
+    wire        queue_corrected;
+    wire        queue_uncorrectable;
+    wire [5:0]  queue_upset_source;
+    wire [13:0] queue_upset_address;
+    wire        queue_mismatch;
     wire [5:0]  voq_address;
-    wire [14:0] voq_count = 15'd0;
+    wire [14:0] voq_count;
+
+    rqm_queue_manager queue_manager (
+        .clk                 (qm_clk),
+        .reset               (qm_reset),
+        .enable              (1'b1),
+        .enqueue_valid       (enqueue_valid_qm),
+        .enqueue_ready       (enqueue_ready_qm),
+        .enqueue_data        (enqueue_data_qm),
+        .free_valid          (free_valid_qm),
+        .free_ready          (free_ready_qm),
+        .free_request        (free_data_qm),
+        .prefetch_valid      (prefetch_valid_qm),
+        .prefetch_ready      (prefetch_ready_qm),
+        .prefetch_data       (prefetch_data_qm),
+        .list_valid          (list_valid_qm),
+        .list_ready          (list_ready_qm),
+        .list_entry          (list_data_qm),
+        .list_room           (list_room_qm),
+        .egress_frame_done   (frame_done_qm),
+        .tick_count          (tick_value_qm),
+        .used_cells          (used_cells_qm),
+        .free_cells          (free_cells_qm),
+        .expired             (wheel_expired_qm),
+        .upset_corrected     (queue_corrected),
+        .upset_uncorrectable (queue_uncorrectable),
+        .upset_source        (queue_upset_source),
+        .upset_address       (queue_upset_address),
+        .voter_mismatch      (queue_mismatch),
+        .voq_count_address   (voq_address),
+        .voq_count           (voq_count)
+    );
+
+    wire        queue_upset_valid = queue_corrected | queue_uncorrectable;
+    wire [30:0] queue_upset_entry = {queue_uncorrectable, queue_upset_source, 10'd0, queue_upset_address};
+
+    // The queue manager builds its free list in the first 8,192 cycles after
+    // reset and shows no flag for it, so the buffer counts as ready once a
+    // timer has passed that time.
+    wire [13:0] ready_timer;
+    wire        buffer_ready_qm = ready_timer[13];
+    wire        ready_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(14)) ready_timer_reg (
+        .clk      (qm_clk),
+        .reset    (qm_reset),
+        .enable   (~buffer_ready_qm),
+        .d        (ready_timer + 14'd1),
+        .q        (ready_timer),
+        .mismatch (ready_mismatch)
+    );
 
     // THROTTLE
     wire throttle_mismatch;
@@ -877,7 +922,7 @@ module rqm_core (
     wire [3:0]  corrected_events_qm = {1'b0, queue_corrected,
                                        history_upset_valid & ~history_upset_entry[30], 1'b0} +
                                       {1'b0, queue_mismatch, history_mismatch_qm, time_base_mismatch_qm} +
-                                      {1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm} +
+                                      {1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm | ready_mismatch} +
                                       {3'd0, |counter_mismatch};
     wire [1:0]  uncorrectable_events_qm = {1'b0, queue_uncorrectable} +
                                           {1'b0, history_upset_valid & history_upset_entry[30]};
@@ -993,13 +1038,10 @@ module rqm_core (
     // UNUSED OUTPUTS
     // The time base has its own loss detector, the bx_clk copies of the counters
     // are read through their qm_clk copies, the MACs count transmitted frames,
-    // and cell writers never read. The queue manager side waits for that unit.
+    // and cell writers never read.
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, bx_present, command_error, bunch_count_bx, event_count_bx, sram_load_n,
-                    sram_read_valid[3:0], frame_sent, frame_uncorrectable,
-                    tick_qm, tick_value_qm, enqueue_valid_qm, enqueue_data_qm, free_valid_qm,
-                    free_data_qm, prefetch_ready_qm, list_ready_qm, list_room_qm, frame_done_qm,
-                    voq_address};
+                    sram_read_valid[3:0], frame_sent, frame_uncorrectable, tick_qm};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
