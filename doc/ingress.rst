@@ -3,7 +3,7 @@ Header parser and cell writer
 
 Each receive port has its own ingress path in sys_clk. The parser (``rqm_parser``) takes the word stream from the MAC's receive FIFO, checks the headers, runs the sync check, patches the fragment status and the UDP checksum, and passes the words on with the frame's end information. The cell writer (``rqm_cell_writer``) takes free cells from the port's prefetch FIFO, writes the words and the descriptor into the cell buffer through its SRAM requester port, and sends an enqueue or a discard request to the queue manager. Both keep a small word buffer in distributed RAM (``rqm_ingress_fifo``) and use no block RAM.
 
-Out of context, a parser takes about 1,550 LUT cells and 790 flip-flops and a cell writer about 900 LUT cells and 490 flip-flops. ``runs/ingress/README.md`` has the figures and the timing at 167 MHz.
+Out of context, a parser takes 1,589 LUT cells and 1,009 flip-flops and meets 167 MHz. A cell writer takes 865 LUT cells and 604 flip-flops and reaches 157.5 to 161.2 MHz, short of the 167 MHz target (``runs/ingress/README.md``).
 
 Parser
 ------

@@ -1,0 +1,73 @@
+# Parser and cell writer, out of context
+
+`rtl/ingress/ooc.sh` synthesizes `rqm_parser` and `rqm_cell_writer` each alone with `synth_ecp5 -nowidelut`, checks the netlist with `scripts/check_tmr.py`, and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 167`. The target of 167 MHz is a third above the 125 MHz of sys_clk. The budgets are about 1,500 LUTs per parser and a few hundred LUTs plus the triplicated registers per cell writer, with no block RAM in either.
+
+## Result
+
+The parser meets 167 MHz on seeds 1, 2 and 3. The cell writer does not. It reaches 157.5 to 161.2 MHz, which is 26% above sys_clk but 3.5 to 5.7% short of the target.
+
+| Unit | Seed | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|
+| rqm_parser | 1 | 175.93 MHz | 1,589 | 1,009 | 26 | 0 |
+| rqm_parser | 2 | 177.75 MHz | 1,589 | 1,009 | 26 | 0 |
+| rqm_parser | 3 | 178.28 MHz | 1,589 | 1,009 | 26 | 0 |
+| rqm_cell_writer | 1 | 161.21 MHz | 865 | 604 | 26 | 0 |
+| rqm_cell_writer | 2 | 157.51 MHz | 865 | 604 | 26 | 0 |
+| rqm_cell_writer | 3 | 158.98 MHz | 865 | 604 | 26 | 0 |
+
+Yosys gives 965 LUT4, 187 CCU2C and 26 TRELLIS_DPR16X4 for the parser, and 649 LUT4, 17 CCU2C and 26 TRELLIS_DPR16X4 for the cell writer. The parser's 1,589 LUT cells are about 6% over its budget. Of the cell writer's 865, about 330 are the voters and next-state multiplexers of its 83 triplicated bits.
+
+From the seed 1 logs:
+
+```
+Info: 	        TRELLIS_COMB:    1589/  83640     1%
+Info: Max frequency for clock 'clk': 175.93 MHz (PASS at 167.00 MHz)
+Info: 	        TRELLIS_COMB:     865/  83640     1%
+ERROR: Max frequency for clock 'clk': 161.21 MHz (FAIL at 167.00 MHz)
+```
+
+`check_tmr.py` finds every triplicated bit in three separate flops: 41 bits in 123 flops in the parser and 83 bits in 249 flops in the cell writer. The three copies of the frame marks in each buffer RAM also survive, as two of the 26 TRELLIS_DPR16X4 cells. With the `(* keep *)` attributes taken out of a copy of `rqm_tmr_reg`, the same check reports `83 register bits lost a copy` for the cell writer and fails.
+
+## How we got there
+
+The first version reached 109.90 MHz for the parser, and the script stopped before the cell writer. Almost every critical path ran from the voter of a triplicated register through several levels of decision logic into another triplicated register, whose next-state multiplexer adds a level of its own. Routing was two thirds of each path. We took logic out of those loops step by step, all on seed 1.
+
+| Change | Parser | Cell writer |
+|---|---|---|
+| first version | 109.90 MHz | not reached |
+| buffer flags by comparison, event pulses a cycle later | 102.25 MHz | not reached |
+| header checks reach the header state only through the registered fail flag | 124.73 MHz | 124.97 MHz |
+| checksum patch in two cycles, prefetch register refilled after it is taken | 126.41 MHz | 140.37 MHz |
+| registered buffer heads, UDP and fragment checks a cycle late | 147.30 MHz | 134.32 MHz |
+| end-length check a cycle late, decoded last-word and full-chain flags | 142.07 MHz | 145.18 MHz |
+| field decode from plain copies of the word index | 153.52 MHz | 147.28 MHz |
+| head refilled only when empty (half rate) | 140.21 MHz | 154.06 MHz |
+| registered full flag | 153.94 MHz | 165.95 MHz |
+| VLAN flag decoded as the word is taken | 158.76 MHz | 165.95 MHz |
+| header state and flags cleared when a frame finishes | 162.34 MHz | 165.95 MHz |
+| route lookup from the stored nibble, write data following the buffer head | 154.63 MHz | 170.42 MHz |
+| halfword mask decoded as the word is taken | 159.74 MHz | 170.42 MHz |
+| end-around carry in its own cycle, armed flag set when counting starts | 152.28 MHz | 170.42 MHz |
+| clamp in two stages | 173.73 MHz | 170.42 MHz |
+| registered ready flag in the buffers | 169.69 MHz | 159.92 MHz |
+| one-hot sequencer | not run | 163.32 MHz |
+| enqueue register following the request, voter flags registered | 168.83 MHz | 155.62 MHz |
+| request the cycle after its grant, frame total a word early | 174.34 MHz | 161.21 MHz |
+| header state gated by the busy flag (final) | 175.93 MHz | 161.21 MHz |
+
+Single-seed figures move by up to 8% from one netlist to the next, so the table shows trends. The cell writer's 170.42 MHz on seed 1 did not hold on seeds 2 and 3 (162.50 and 159.31 MHz). The later changes moved its critical path but did not raise its three-seed minimum above 157.51 MHz. Its path now runs from a flag copy through its voter and five levels of the sequencer into the chain register, 1.65 ns of logic and 4.69 ns of routing (seed 2):
+
+```
+clk-to-q 0.40 0.40 Source flags_reg.copy_c_TRELLIS_FF_Q_3.Q
+logic 0.18 5.05 Source chain_reg.next_LUT4_Z_5_D_LUT4_Z.F
+setup 0.00 6.35 Source flags_reg.copy_b_TRELLIS_FF_Q_1.M
+```
+
+Three of the steps above cost nothing in rate. The buffer heads refill every second cycle, which leaves half a word per cycle against one in twelve on the wire. The cell writer asks for its next word the cycle after a grant, which the rotation's one grant in two cycles for a lone requester already implies. The counter pulses come one cycle later. The step that cleared the header state at the end of a frame instead of at the next start word first released a frame unarmed after a failed one. The unit test caught it, and the final version gates the fail flag with the busy flag.
+
+## Open and not covered
+
+- The cell writer misses 167 MHz on all three seeds, best 161.21 MHz. The next step would be a sequencer that decides one cycle ahead from registered conditions. It has not been tried.
+- The parser is about 6% over its LUT budget.
+- Out of context the ports are not timed. In the design `frame_ready` of the cell writer feeds the parser's output logic combinationally. It comes from four voted flags through one gate.
+- Only seeds 1 to 3 were run.
