@@ -103,35 +103,31 @@ module rqm_mac_rx_read (
     );
 
     // SELECTION
+    // The outcome for the decoded word is worked out whether or not the output register is
+    // free, and the free flag only picks it at the end, which keeps the vote of the output
+    // valid flag one LUT from the register.
+    wire bad    = word_valid && word_bad;
+    wire early  = word_valid && !word_bad && word_start && in_frame;   // previous frame lost its end
+    wire orphan = word_valid && !word_bad && !word_start && !in_frame;
+    wire pass   = word_valid && !word_bad && !early && !orphan;
+    wire close  = in_frame && (fifo_held || bad || early);
     wire slot   = !reset && !valid_q;
-    wire entry  = slot && word_valid;
-    wire bad    = entry && word_bad;
-    wire early  = entry && !word_bad && word_start && in_frame;   // previous frame lost its end
-    wire orphan = entry && !word_bad && !word_start && !in_frame;
-    wire pass   = entry && !word_bad && !early && !orphan;
-    wire close  = slot && in_frame && (fifo_held || bad || early);
 
-    assign word_taken = entry && !early;
+    assign word_taken = slot && word_valid && !early;
 
     always @(*) begin
-        in_frame_next = in_frame;
-        valid_next    = valid_q && !out_ready;
-        start_next    = start_q;
-        end_next      = end_q;
-        error_next    = error_q;
-
-        if (close) begin
-            in_frame_next = 1'b0;
-            valid_next    = 1'b1;
-            start_next    = 1'b0;
-            end_next      = 1'b1;
-            error_next    = 1'b1;
-        end else if (pass) begin
-            in_frame_next = !word_end;
-            valid_next    = 1'b1;
-            start_next    = word_start;
-            end_next      = word_end;
-            error_next    = word_end && word_error;
+        if (valid_q || reset) begin
+            in_frame_next = in_frame;
+            valid_next    = valid_q && !out_ready;
+            start_next    = start_q;
+            end_next      = end_q;
+            error_next    = error_q;
+        end else begin
+            in_frame_next = close ? 1'b0 : pass ? !word_end : in_frame;
+            valid_next    = close || pass;
+            start_next    = !close && word_start;
+            end_next      = close || word_end;
+            error_next    = close || (word_end && word_error);
         end
     end
 
@@ -142,7 +138,7 @@ module rqm_mac_rx_read (
             out_data  <= word_data;
             out_bytes <= close ? 4'd1 : word_bytes;
         end
-        uncorrectable <= bad;
+        uncorrectable <= slot && bad;
     end
 
     assign out_valid = valid_q;
