@@ -83,7 +83,7 @@ Framing faults
 
 - A word without ``rx_start`` while no frame is open is taken and discarded.
 - A start word inside an open frame is held back. The parser first closes the open frame with an injected end word marked as an error, and then takes the start word.
-- While ``port_abort`` is high the parser takes nothing and clears its buffer, its output register and every frame flag. A frame in progress is lost, and the cell writer returns whatever cells it had taken. Frames that had reached the parser whole but not yet left are lost with it, as they are in the receive FIFO, which resets as one unit.
+- While ``port_abort`` is high the parser takes nothing and clears its buffer, its output register and its triplicated control state. A frame in progress is lost, and the cell writer returns whatever cells it had taken. Frames that had reached the parser whole but not yet left are lost with it, as they are in the receive FIFO, which resets as one unit.
 
 Parser ports
 ~~~~~~~~~~~~
