@@ -6,21 +6,21 @@
 
 | | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | rx_clk | sys_clk | qm_clk |
 |---|---|---|---|---|---|---|---|---|---|
-| rqm_mac | 2,028 | 162 | 2,418 | 3,907 | 3,126 (3 x 1,042) | 3 | 101.29 MHz | 98.80 MHz | 1,041 MHz |
+| rqm_mac | 2,028 | 162 | 2,418 | 3,907 | 3,126 (3 x 1,042) | 3 | 119.66 MHz | 104.53 MHz | 1,041 MHz |
 | budget | about 2,300 LUTs | | | | | 4 | 167 MHz | 167 MHz | |
 
 ```
-ERROR: Max frequency for clock 'sys_clk': 98.80 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock 'sys_clk': 104.53 MHz (FAIL at 167.00 MHz)
 Info: Max frequency for clock  'qm_clk': 1041.67 MHz (PASS at 167.00 MHz)
-ERROR: Max frequency for clock  'rx_clk': 101.29 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock  'rx_clk': 119.66 MHz (FAIL at 167.00 MHz)
 total 1042 triplicated bits in 3126 of 3907 flops
 ```
 
-The target is not met, and neither is the 125 MHz of both clocks. Both worst paths lie entirely inside `rqm_async_fifo`:
+The target is not met, and sys_clk misses its own 125 MHz as well. Both worst paths lie entirely inside `rqm_async_fifo`:
 
 ```
-sys_clk: receive_fifo.write_pointer_crossing.copy[0].stable -> ... -> receive_fifo.memory.0.1.ADB10   10.12 ns, 6.77 ns routing
-rx_clk:  receive_fifo.read_pointer_crossing.copy[2].stable -> ... -> receive_fifo.triple.write_pointer_reg.copy_a   9.87 ns, 6.35 ns routing
+sys_clk: receive_fifo.write_pointer_crossing.copy[1].stable -> ... -> receive_fifo.memory.0.1.ADB10   9.57 ns, 6.27 ns routing
+rx_clk:  receive_fifo.read_pointer_crossing.copy[0].stable -> ... -> receive_fifo.triple.write_pointer_reg.copy_a   8.36 ns, 4.89 ns routing
 ```
 
 On the read side the crossed write pointer is voted, turned from gray to binary, subtracted from the read pointer and tested for zero to give `read_valid`. The pop then increments the read pointer, and the incremented value addresses the RAM, all in one cycle. The write side has the same chain into `write_ready` and the write pointer. The fix belongs in the FIFO, for example a registered binary copy of each crossed pointer, and is outside this unit.
@@ -29,14 +29,13 @@ A synthesis that keeps the hierarchy puts about 1,600 of the 2,350 LUTs (LUT4 pl
 
 ## MAC logic behind a registered FIFO
 
-To time the MAC's own logic, `rqm_async_fifo` was replaced in a throwaway run by a stand-in with the same ports and every output registered. The stand-in is not part of the repository. The last runs of the committed RTL gave:
+To time the MAC's own logic, `rqm_async_fifo` was replaced in a throwaway run by a stand-in with the same ports and every output registered. The stand-in is not part of the repository. The committed RTL gave:
 
-| Run | rx_clk | sys_clk |
-|---|---|---|
-| committed RTL, seed 1 | 183.59 MHz | 162.31 MHz |
-| one change earlier (data enable of the output register), seed 1 | 167.64 MHz | 164.85 MHz |
-
-The worst sys_clk path goes from the voted valid flag of the read side's output register through the word classification (bad, early, orphan, pass, close) into the next state of that register. It has eight LUT levels, two of them the vote and the reset multiplexer of `rqm_tmr_reg`. sys_clk stays 3% short of 167 MHz.
+```
+Info: Max frequency for clock 'sys_clk': 173.07 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'qm_clk': 801.92 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'rx_clk': 175.50 MHz (PASS at 167.00 MHz)
+```
 
 ## How it got there
 
@@ -50,7 +49,9 @@ The first version kept a binary-coded receive and transmit state, decoded the FI
 | one-hot receive state, full flag | not run | not run | 160.67 MHz | 113.24 MHz |
 | one-hot transmit state without the word bypass | not run | not run | 176.77 MHz | 152.74 MHz |
 | registered transmit ready, CRC fed only from the shift register, events one cycle later | 104.17 MHz | 93.95 MHz | 203.87 MHz | 164.64 MHz |
-| committed | 101.29 MHz | 98.80 MHz | 183.59 MHz | 162.31 MHz |
+| output register's data enable from its free flag alone | not run | not run | 167.64 MHz | 164.85 MHz |
+| transmit ready set in reset | 101.29 MHz | 98.80 MHz | 183.59 MHz | 162.31 MHz |
+| read side outcome worked out before the free flag picks it (committed) | 119.66 MHz | 104.53 MHz | 175.50 MHz | 173.07 MHz |
 
 Placement noise moves a figure by several MHz from run to run.
 
