@@ -16,7 +16,7 @@ ERROR: Max frequency for clock  'rx_clk': 119.66 MHz (FAIL at 167.00 MHz)
 total 1042 triplicated bits in 3126 of 3907 flops
 ```
 
-The target is not met, and sys_clk misses its own 125 MHz as well. Both worst paths lie entirely inside `rqm_async_fifo`:
+The target is not met, and neither clock reaches its own 125 MHz. Both worst paths lie entirely inside `rqm_async_fifo`:
 
 ```
 sys_clk: receive_fifo.write_pointer_crossing.copy[1].stable -> ... -> receive_fifo.memory.0.1.ADB10   9.57 ns, 6.27 ns routing
