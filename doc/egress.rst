@@ -10,7 +10,7 @@ The reader works on one frame at a time and keeps its requests and the returning
 
 - The head entry of a cell list starts a frame. The reader requests the descriptor (word 0 of the head cell) and waits for it.
 - The descriptor gives the length L (without FCS) and the deadline. The reader then requests the ceil(L / 12) data words in order, from word 1 of the head cell on and through all 32 words of each later cell, taking the next cell-list entry at each cell boundary.
-- Once the last word has been requested, the reader takes any remaining entries up to the one marked last and offers the free request {head, tail, cells}. It pulses ``frame_done`` when the free request is taken.
+- Once the last word has been requested, the reader takes any remaining entries up to the one marked last and offers the free request {head, tail, cells}. It pulses ``frame_done`` when the free request is taken. The last read is then already on its way to the SRAM, because the controller serves slots in order, and a write to a freed cell can only come later through the queue manager, a prefetch FIFO and a cell writer.
 - Read data returns in request order. A return is the descriptor exactly when the descriptor is the only read outstanding, because the next descriptor is requested only after the previous frame's last word.
 - Each returned data word is written into the FIFO as three lanes of four bytes in the three following cycles, with an error mark on every lane of a word read as uncorrectable.
 

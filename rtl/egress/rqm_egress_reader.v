@@ -194,9 +194,6 @@ module rqm_egress_reader #(
         current_cell_next = current_cell;
         cells_next        = cells;
         chain_end_next    = chain_end;
-        word_next         = word;
-        issue_bytes_next  = issue_bytes;
-        last_issue_next   = last_issue;
         head_bad_next     = head_bad;
         done_next         = 1'b0;
         list_take         = 1'b0;
@@ -210,7 +207,6 @@ module rqm_egress_reader #(
                     current_cell_next = list_cell;
                     cells_next        = 5'd1;
                     chain_end_next    = list_last;
-                    word_next         = 5'd0;
                     head_bad_next     = list_error_uncorrectable || !list_first;
                     state_next        = DESCRIPTOR;
                 end
@@ -219,9 +215,6 @@ module rqm_egress_reader #(
                     state_next = DESCRIPTOR_WAIT;
             DESCRIPTOR_WAIT:
                 if (descriptor_return) begin
-                    issue_bytes_next = frame_length;
-                    last_issue_next  = 1'b0;
-                    word_next        = 5'd1;
                     if (frame_length != 14'd0)
                         state_next = DATA;
                     else
@@ -229,9 +222,6 @@ module rqm_egress_reader #(
                 end
             DATA:
                 if (grant) begin
-                    word_next        = word + 5'd1;
-                    issue_bytes_next = issue_bytes - 14'd12;
-                    last_issue_next  = issue_within_24;
                     if (last_issue)
                         state_next = chain_end ? FREE : FLUSH;
                     else if (word == 5'd31)
@@ -242,14 +232,12 @@ module rqm_egress_reader #(
                 // because the frame is still ours, so the FIFO gets every word it expects.
                 if (chain_end) begin
                     chain_error = 1'b1;
-                    word_next   = 5'd0;
                     state_next  = DATA;
                 end else if (list_valid) begin
                     list_take         = 1'b1;
                     current_cell_next = list_cell;
                     cells_next        = cells + 5'd1;
                     chain_end_next    = list_last;
-                    word_next         = 5'd0;
                     state_next        = DATA;
                 end
             FLUSH:
@@ -272,6 +260,31 @@ module rqm_egress_reader #(
     end
 
     wire cell_error = list_take && state == NEXT_CELL && list_error_uncorrectable;
+
+    // Word and byte counts follow their events without regard to the state, which keeps
+    // the state decode out of their paths. The descriptor's own grant steps them as well,
+    // which is harmless because its return loads them again.
+    always @(*) begin
+        if (state == IDLE || state == NEXT_CELL)
+            word_next = 5'd0;
+        else if (descriptor_return)
+            word_next = 5'd1;
+        else if (grant)
+            word_next = word + 5'd1;
+        else
+            word_next = word;
+
+        if (descriptor_return) begin
+            issue_bytes_next = frame_length;
+            last_issue_next  = 1'b0;
+        end else if (grant) begin
+            issue_bytes_next = issue_bytes - 14'd12;
+            last_issue_next  = issue_within_24;
+        end else begin
+            issue_bytes_next = issue_bytes;
+            last_issue_next  = last_issue;
+        end
+    end
 
     // RETURN SIDE
     // The latest start is the deadline less the margin and 41 L / 128 crossings, which is

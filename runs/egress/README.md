@@ -6,17 +6,17 @@
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | Fmax |
 |---|---|---|---|---|---|---|---|
-| rqm_egress_reader | 870 | 75 | 1,062 | 547 | 450 (3 x 150) | 0 | 167.87 MHz |
+| rqm_egress_reader | 861 | 75 | 1,053 | 547 | 450 (3 x 150) | 0 | 172.53 MHz |
 | rqm_transmit_fifo | 188 | 25 | 260 | 170 | 93 (3 x 31) | 1 | 201.69 MHz |
 | rqm_framer | 227 | 22 | 281 | 313 | 120 (3 x 40) | 0 | 186.19 MHz |
-| rqm_egress, one output | 1,273 | 122 | 1,587 | 1,030 | 663 (3 x 221) | 1 | 158.53 MHz |
+| rqm_egress, one output | 1,252 | 122 | 1,566 | 1,030 | 663 (3 x 221) | 1 | 170.50 MHz |
 
 ```
-rqm_egress: LUT4 1273, CCU2C 122, TRELLIS_COMB 1587, TRELLIS_FF 1030 (663 triplicated), DP16KD 1, Fmax 158.53 MHz
-FAIL: rqm_egress below 167 MHz
+rqm_egress: LUT4 1252, CCU2C 122, TRELLIS_COMB 1566, TRELLIS_FF 1030 (663 triplicated), DP16KD 1, Fmax 170.50 MHz
+PASS: egress units keep every triplicated flop and meet 167 MHz alone
 ```
 
-The whole output placed with seeds 2 and 3 gave 166.36 MHz and 156.79 MHz. Every run is above the 125 MHz of sys_clk.
+The whole output placed from the same netlist with seeds 2, 3 and 4 gave 167.08, 165.07 and 168.27 MHz, so seed 3 misses 167 MHz by 1.2 %. Every run is well above the 125 MHz of sys_clk.
 
 Every copy of every triplicated register survives synthesis. The synthesized netlist has exactly three times the bits of the voted bundles as flops whose names carry `copy_a`, `copy_b` or `copy_c`.
 
@@ -31,9 +31,10 @@ The first version kept the frame information in a two-entry voted FIFO between r
 | lane count and its flags kept in the FIFO, request from the present state | 176.6 MHz | 193.5 MHz | 177.2 MHz | 135.2 MHz |
 | sums only selected by the enables, error mark kept with the frame data, bit tests for the last word, 41 L in two one-adder steps | 160.1 MHz | 201.7 MHz | 180.3 MHz | 167.4 MHz |
 | last word known a request ahead | 177.8 MHz | 201.7 MHz | 180.3 MHz | 163.1 MHz |
-| error mark in one LUT, byte counter without its zero branch (committed) | 167.9 MHz | 201.7 MHz | 186.2 MHz | 158.5 MHz, 1,587 COMB |
+| error mark in one LUT, byte counter without its zero branch | 167.9 MHz | 201.7 MHz | 186.2 MHz | 158.5 MHz, 1,587 COMB |
+| word and byte counts stepped by their events, not by the state | 172.5 MHz | 201.7 MHz | 186.2 MHz | 170.5 MHz, 1,566 COMB |
 
-The last two rows have shorter paths than the one before them but worse placements of the whole output, so the figure moves by several MHz from run to run. The worst path of the committed run goes from the reader's state through the descriptor-return and grant decode into the byte counter. It has seven LUT levels, of which two are the vote and the reset multiplexer of `rqm_tmr_reg`.
+Rows five and six have shorter paths than row four but worse placements of the whole output, so the figure moves by several MHz from run to run. Their worst path went from the reader's state through the descriptor-return and grant decode into the byte counter, seven LUT levels of which two are the vote and the reset multiplexer of `rqm_tmr_reg`. The last row takes the state decode out of that path.
 
 ## Unit testbench
 
@@ -69,7 +70,7 @@ Two faults of the testbench itself were found and fixed on the way. Icarus worke
 
 ## Checks seen to fail
 
-Each check was shown to fail on a copy of the design with one planted fault, run by a scratch script outside the repository. The first two faults passed scenario 2, whose deadlines seldom fall within a few crossings of a start. Scenario 6 and the start check by the rule were added for them.
+Each check was shown to fail on a copy of the design with one planted fault, run by a scratch script outside the repository on the design before its last timing step. The first two faults passed scenario 2, whose deadlines seldom fall within a few crossings of a start. Scenario 6 and the start check by the rule were added for them.
 
 | Planted fault | Scenario | First error |
 |---|---|---|
@@ -89,6 +90,6 @@ With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the
 
 ## Open
 
-- The whole output misses 167 MHz on seeds 1 and 3 by up to 6 %. It meets sys_clk.
-- One output takes 1,587 LUT-equivalent cells against the customer's 1,400 for scheduler and framer together. The 221 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, 550 cells in all.
+- The whole output misses 167 MHz on seed 3 by 1.2 %. The three units alone meet it, and everything meets sys_clk.
+- One output takes 1,566 LUT-equivalent cells against the customer's 1,400 for scheduler and framer together, 12 % over with the scheduler still to add. The 221 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 550 cells in all.
 - The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`, and nothing here was placed in the top level.
