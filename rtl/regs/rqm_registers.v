@@ -106,7 +106,7 @@ module rqm_registers #(
     // SPI SLAVE
     // ------------------------------------------------------------------
 
-    localparam SPI_BITS = 1 + 6 + 47 + 1 + 15 + 2 + 32 + 1;
+    localparam SPI_BITS = 1 + 6 + 47 + 1 + 15 + 2 + 2;
 
     wire [SPI_BITS-1:0] spi_state;
     wire        sclk_last  = spi_state[0];
@@ -115,8 +115,8 @@ module rqm_registers #(
     wire        is_read    = spi_state[54];
     wire [14:0] address    = spi_state[69:55];
     wire [1:0]  read_stage = spi_state[71:70];
-    wire [31:0] shift_out  = spi_state[103:72];
-    wire        miso       = spi_state[104];
+    wire        peak_addressed = spi_state[72];  // decoded with the header, off the critical path
+    wire        log_addressed  = spi_state[73];
 
     wire rise = !cs_n && sclk && !sclk_last;
     wire fall = !cs_n && !sclk && sclk_last;
@@ -130,11 +130,19 @@ module rqm_registers #(
 
     reg  [31:0] read_value;
 
+    // READ DATA IN FLIGHT
+    // The read value and its shift register are not triplicated. Like a frame
+    // in flight, an upset there spoils only the one read that carries it.
+    reg  [31:0] shift_out;
+    reg         miso;
+
     reg  [5:0]  bit_count_next;
     reg  [46:0] shift_in_next;
     reg         is_read_next;
     reg  [14:0] address_next;
     reg  [1:0]  read_stage_next;
+    reg         peak_addressed_next;
+    reg         log_addressed_next;
     reg  [31:0] shift_out_next;
     reg         miso_next;
 
@@ -144,6 +152,8 @@ module rqm_registers #(
         is_read_next    = is_read;
         address_next    = address;
         read_stage_next = 2'd0;
+        peak_addressed_next = peak_addressed;
+        log_addressed_next  = log_addressed;
         shift_out_next  = shift_out;
         miso_next       = miso;
 
@@ -156,12 +166,15 @@ module rqm_registers #(
             is_read_next    = header[15];
             address_next    = header[14:0];
             read_stage_next = {1'b0, header[15]};
+            peak_addressed_next = header == 16'h8013;
+            log_addressed_next  = header == 16'h8051;
         end
 
-        // the VOQ address is out for one cycle before the value is taken
-        if (read_stage == 2'd1)
-            read_stage_next = 2'd2;
-        if (read_stage == 2'd2)
+        // address copy, selection, then the load. The VOQ count arrives in
+        // the third cycle, one after its address.
+        if (read_stage != 2'd0)
+            read_stage_next = read_stage + 2'd1;
+        if (read_stage == 2'd3)
             shift_out_next = read_value;
 
         if (fall && bit_count >= 6'd16) begin
@@ -173,6 +186,8 @@ module rqm_registers #(
             bit_count_next  = 6'd0;
             is_read_next    = 1'b0;
             read_stage_next = 2'd0;
+            peak_addressed_next = 1'b0;
+            log_addressed_next  = 1'b0;
             miso_next       = 1'b0;
         end
     end
@@ -181,9 +196,14 @@ module rqm_registers #(
 
     rqm_tmr_reg #(.WIDTH(SPI_BITS)) spi_register (
         .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
-        .d({miso_next, shift_out_next, read_stage_next, address_next, is_read_next, shift_in_next,
+        .d({log_addressed_next, peak_addressed_next, read_stage_next, address_next, is_read_next, shift_in_next,
             bit_count_next, sclk}),
         .q(spi_state), .mismatch(spi_mismatch));
+
+    always @(posedge qm_clk) begin
+        shift_out <= shift_out_next;
+        miso      <= qm_reset ? 1'b0 : miso_next;
+    end
 
     assign spi_miso       = miso;
     assign spi_miso_drive = !cs_n;
@@ -193,16 +213,16 @@ module rqm_registers #(
     // ------------------------------------------------------------------
 
     function [20:0] clamp;
-        input [31:0] value;
+        input [20:0] value;
         input [20:0] low;
         input [20:0] high;
         begin
-            if (value < {11'd0, low})
+            if (value < low)
                 clamp = low;
-            else if (value > {11'd0, high})
+            else if (value > high)
                 clamp = high;
             else
-                clamp = value[20:0];
+                clamp = value;
         end
     endfunction
 
@@ -211,8 +231,10 @@ module rqm_registers #(
     localparam [20:0] CLASS1_LOW  = 21'd16032;
     localparam [20:0] CLASS1_HIGH = 21'd2003950;
 
-    wire [20:0] class0_clamped = clamp(write_data, CLASS0_LOW, CLASS0_HIGH);
-    wire [20:0] class1_clamped = clamp(write_data, CLASS1_LOW, CLASS1_HIGH);
+    // The bounds are stored as written, saturated to 21 bits, and clamped on the
+    // way out. Clamping the write itself put two 32-bit compares behind the
+    // SPI shift register in one cycle.
+    wire [20:0] bound_written = (|write_data[31:21]) ? 21'h1FFFFF : write_data[20:0];
 
     wire write_control      = write_strobe && address == 15'h0002;
     wire write_scratch      = write_strobe && address == 15'h0003;
@@ -252,25 +274,28 @@ module rqm_registers #(
 
     rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS0_LOW)) class0_min_register (
         .clk(qm_clk), .reset(qm_reset), .enable(write_class0_min),
-        .d(class0_clamped), .q(class0_min_value), .mismatch(config_mismatch[4]));
+        .d(bound_written), .q(class0_min_value), .mismatch(config_mismatch[4]));
 
     rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS0_HIGH)) class0_max_register (
         .clk(qm_clk), .reset(qm_reset), .enable(write_class0_max),
-        .d(class0_clamped), .q(class0_max_value), .mismatch(config_mismatch[5]));
+        .d(bound_written), .q(class0_max_value), .mismatch(config_mismatch[5]));
 
     rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS1_LOW)) class1_min_register (
         .clk(qm_clk), .reset(qm_reset), .enable(write_class1_min),
-        .d(class1_clamped), .q(class1_min_value), .mismatch(config_mismatch[6]));
+        .d(bound_written), .q(class1_min_value), .mismatch(config_mismatch[6]));
 
     rqm_tmr_reg #(.WIDTH(21), .INIT(CLASS1_HIGH)) class1_max_register (
         .clk(qm_clk), .reset(qm_reset), .enable(write_class1_max),
-        .d(class1_clamped), .q(class1_max_value), .mismatch(config_mismatch[7]));
+        .d(bound_written), .q(class1_max_value), .mismatch(config_mismatch[7]));
 
     // one entry of the routing table changes per write
     reg [47:0] route_next;
+    integer r;
     always @* begin
         route_next = route_table;
-        route_next[3*address[3:0] +: 3] = write_data[2:0];
+        for (r = 0; r < 16; r = r + 1)
+            if (address[3:0] == r[3:0])
+                route_next[3*r +: 3] = write_data[2:0];
     end
 
     rqm_tmr_reg #(.WIDTH(48)) route_register (
@@ -282,10 +307,10 @@ module rqm_registers #(
         .clk(qm_clk), .reset(qm_reset), .enable(write_mdio && !mdio_busy),
         .d(write_data), .q(mdio_command), .mismatch(config_mismatch[9]));
 
-    assign class0_life_min = {11'd0, class0_min_value};
-    assign class0_life_max = {11'd0, class0_max_value};
-    assign class1_life_min = {11'd0, class1_min_value};
-    assign class1_life_max = {11'd0, class1_max_value};
+    assign class0_life_min = {11'd0, clamp(class0_min_value, CLASS0_LOW, CLASS0_HIGH)};
+    assign class0_life_max = {11'd0, clamp(class0_max_value, CLASS0_LOW, CLASS0_HIGH)};
+    assign class1_life_min = {11'd0, clamp(class1_min_value, CLASS1_LOW, CLASS1_HIGH)};
+    assign class1_life_max = {11'd0, clamp(class1_max_value, CLASS1_LOW, CLASS1_HIGH)};
 
     // ------------------------------------------------------------------
     // PEAK OF USED CELLS
@@ -293,8 +318,8 @@ module rqm_registers #(
 
     // The peak restarts when the read is sampled, but a transfer that ends
     // early leaves it as if the read had not happened.
-    wire        peak_sampled  = read_stage == 2'd2 && address == 15'h0013;
-    wire        peak_read     = read_done && address == 15'h0013;
+    wire        peak_sampled  = read_stage == 2'd2 && peak_addressed;
+    wire        peak_read     = read_done && peak_addressed;
     wire [29:0] peak_state;
     wire [14:0] peak          = peak_state[14:0];
     wire [14:0] peak_fresh    = peak_state[29:15];
@@ -327,6 +352,11 @@ module rqm_registers #(
     wire [31:0] log_lost  = log_state[44:13];
     wire        pop_armed = log_state[45];
 
+    // decoded head of the log, copied every cycle
+    reg [LOG_BITS-1:0] head_entry;
+    reg                head_valid;
+    reg                head_fixed;
+
     reg  [PENDING_BITS-1:0] pending_next;
     reg                     drain;
     reg  [LOG_BITS-1:0]     drain_entry;
@@ -358,14 +388,14 @@ module rqm_registers #(
 
     wire log_full  = log_count == 5'd16;
     wire log_push  = drain && !log_full;
-    wire log_pop   = read_done && address == 15'h0051 && pop_armed;
+    wire log_pop   = read_done && log_addressed && pop_armed;
     wire [3:0] lost_total = {1'b0, lost_now} + {3'd0, drain && log_full};
 
     wire [3:0]  log_head_next  = log_pop ? log_head + 4'd1 : log_head;
     wire [3:0]  log_tail_next  = log_push ? log_tail + 4'd1 : log_tail;
     wire [4:0]  log_count_next = log_count + {4'd0, log_push} - {4'd0, log_pop};
     wire [31:0] log_lost_next  = log_lost + {28'd0, lost_total};
-    wire        pop_armed_next = (read_stage == 2'd2 && address == 15'h0051) ? (log_count != 5'd0) :
+    wire        pop_armed_next = (read_stage == 2'd2 && log_addressed) ? head_valid :
                                  (cs_n ? 1'b0 : pop_armed);
 
     wire pending_mismatch;
@@ -391,13 +421,21 @@ module rqm_registers #(
             log_memory[log_tail] <= {drain_check, drain_entry};
 
     wire [LOG_BITS+LOG_CHECK-1:0] head_word = log_memory[log_head];
-    wire [LOG_BITS-1:0]           head_entry;
-    wire                          head_fixed;
     wire                          head_broken;
+
+    wire [LOG_BITS-1:0]           head_decoded;
+    wire                          head_decoded_fixed;
 
     rqm_secded_decode #(.K(LOG_BITS), .R(LOG_CHECK)) log_decode (
         .data(head_word[LOG_BITS-1:0]), .check(head_word[LOG_BITS+LOG_CHECK-1:LOG_BITS]),
-        .corrected(head_entry), .error_corrected(head_fixed), .error_uncorrectable(head_broken));
+        .corrected(head_decoded), .error_corrected(head_decoded_fixed), .error_uncorrectable(head_broken));
+
+    // An upset in the copy lasts one cycle.
+    always @(posedge qm_clk) begin
+        head_entry <= head_decoded;
+        head_valid <= !qm_reset && log_count != 5'd0;
+        head_fixed <= head_decoded_fixed && log_count != 5'd0;
+    end
 
     // ------------------------------------------------------------------
     // MDIO MASTER
@@ -463,58 +501,95 @@ module rqm_registers #(
     // READ MULTIPLEXER
     // ------------------------------------------------------------------
 
-    wire [1:0] port_select    = address[5:4];
-    wire [3:0] counter_select = address[3:0];
-    wire [5:0] counter_index  = {4'd0, port_select} * 6'd11 + {2'd0, counter_select};
-    wire [5:0] voq_select     = address[5:0];
+    // The value is chosen in the cycle after the header and held in a
+    // triplicated register. The VOQ count arrives a cycle later and bypasses it.
+    reg [14:0] select_address;
+
+    always @(posedge qm_clk)
+        if (read_stage == 2'd1)
+            select_address <= address;
+
+    wire [1:0] port_select    = select_address[5:4];
+    wire [3:0] counter_select = select_address[3:0];
+    wire [5:0] voq_select     = select_address[5:0];
+    wire       voq_region     = select_address[14:6] == 9'h008 && voq_select < VOQS;
 
     assign voq_address = voq_select;
 
+    reg [31:0] port_value;
+    reg [2:0]  route_value;
+    integer    i, n;
+
     always @* begin
-        read_value = 32'd0;
-        case (address)
-            15'h0000: read_value = 32'h52514D31;
-            15'h0001: read_value = {20'd0, link_up, 1'b0, buffer_ready, throttle, sync_valid, holdover,
-                                    bunch_clock_present, pll_locked[1], pll_locked[0]};
-            15'h0002: read_value = {24'd0, control};
-            15'h0003: read_value = scratch;
-            15'h0010: read_value = {17'd0, throttle_on};
-            15'h0011: read_value = {17'd0, throttle_off};
-            15'h0012: read_value = {17'd0, used_cells};
-            15'h0013: read_value = {17'd0, peak_tracked};
-            15'h0014: read_value = {17'd0, free_cells};
-            15'h0020: read_value = class0_life_min;
-            15'h0021: read_value = class0_life_max;
-            15'h0022: read_value = class1_life_min;
-            15'h0023: read_value = class1_life_max;
-            15'h0040: read_value = expired_count;
-            15'h0041: read_value = corrected_count;
-            15'h0042: read_value = uncorrectable_count;
-            15'h0043: read_value = sync_mismatch_count;
-            15'h0044: read_value = sync_not_done_count;
-            15'h0045: read_value = holdover_count;
-            15'h0046: read_value = no_cell_count;
-            15'h0047: read_value = command_error_count;
-            15'h0048: read_value = wheel_expired_count;
-            15'h0049: read_value = framer_expired_count;
-            15'h0050: read_value = {27'd0, log_count};
-            15'h0051: read_value = (log_count != 5'd0) ? {1'b1, head_entry} : 32'd0;
-            15'h0052: read_value = log_lost;
-            15'h0060: read_value = mdio_command;
-            15'h0061: read_value = {busy, 15'd0, mdio_data};
-            15'h0070: read_value = {20'd0, bunch_count};
-            15'h0071: read_value = {8'd0, event_count};
-            15'h0072: read_value = time_value;
+        port_value = 32'd0;
+        for (i = 0; i < 4; i = i + 1)
+            for (n = 0; n < 11; n = n + 1)
+                if (port_select == i[1:0] && counter_select == n[3:0])
+                    port_value = port_counters[32*(11*i + n) +: 32];
+
+        route_value = 3'd0;
+        for (i = 0; i < 16; i = i + 1)
+            if (select_address[3:0] == i[3:0])
+                route_value = route_table[3*i +: 3];
+    end
+
+    reg [31:0] selected;
+
+    always @* begin
+        selected = 32'd0;
+        case (select_address)
+            15'h0000: selected = 32'h52514D31;
+            15'h0001: selected = {20'd0, link_up, 1'b0, buffer_ready, throttle, sync_valid, holdover,
+                                  bunch_clock_present, pll_locked[1], pll_locked[0]};
+            15'h0002: selected = {24'd0, control};
+            15'h0003: selected = scratch;
+            15'h0010: selected = {17'd0, throttle_on};
+            15'h0011: selected = {17'd0, throttle_off};
+            15'h0012: selected = {17'd0, used_cells};
+            15'h0013: selected = {17'd0, peak_tracked};
+            15'h0014: selected = {17'd0, free_cells};
+            15'h0020: selected = class0_life_min;
+            15'h0021: selected = class0_life_max;
+            15'h0022: selected = class1_life_min;
+            15'h0023: selected = class1_life_max;
+            15'h0040: selected = expired_count;
+            15'h0041: selected = corrected_count;
+            15'h0042: selected = uncorrectable_count;
+            15'h0043: selected = sync_mismatch_count;
+            15'h0044: selected = sync_not_done_count;
+            15'h0045: selected = holdover_count;
+            15'h0046: selected = no_cell_count;
+            15'h0047: selected = command_error_count;
+            15'h0048: selected = wheel_expired_count;
+            15'h0049: selected = framer_expired_count;
+            15'h0050: selected = {27'd0, log_count};
+            15'h0051: selected = head_valid ? {1'b1, head_entry} : 32'd0;
+            15'h0052: selected = log_lost;
+            15'h0060: selected = mdio_command;
+            15'h0061: selected = {busy, 15'd0, mdio_data};
+            15'h0070: selected = {20'd0, bunch_count};
+            15'h0071: selected = {8'd0, event_count};
+            15'h0072: selected = time_value;
             default: begin
-                if (address[14:4] == 11'h003)
-                    read_value = {29'd0, route_table[3*address[3:0] +: 3]};
-                if (address[14:6] == 9'h004 && counter_select < 4'd11)
-                    read_value = port_counters[32*counter_index +: 32];
-                if (address[14:6] == 9'h008 && voq_select < VOQS)
-                    read_value = {17'd0, voq_count};
+                if (select_address[14:4] == 11'h003)
+                    selected = {29'd0, route_value};
             end
         endcase
     end
+
+    reg [31:0] port_word;
+    reg [31:0] other_word;
+    reg        port_region;
+
+    always @(posedge qm_clk)
+        if (read_stage == 2'd2) begin
+            port_word   <= port_value;
+            other_word  <= selected;
+            port_region <= select_address[14:6] == 9'h004 && counter_select < 4'd11;
+        end
+
+    always @*
+        read_value = voq_region ? {17'd0, voq_count} : (port_region ? port_word : other_word);
 
     // ------------------------------------------------------------------
     // UPSETS OF THIS UNIT
@@ -522,7 +597,7 @@ module rqm_registers #(
 
     assign voter_mismatch = pins_mismatch || spi_mismatch || (|config_mismatch[9:0]) || peak_mismatch ||
                             pending_mismatch || log_mismatch || mdio_mismatch ||
-                            (log_count != 5'd0 && head_fixed);
+                            head_fixed;
 
     wire unused_broken = head_broken;
 

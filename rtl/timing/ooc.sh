@@ -43,8 +43,15 @@ write_json $out/$unit.json"
     grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)" "$out/$unit.stat" || true
     tail -1 "$out/$unit.tmr"
     grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" "$out/$unit.pnr.log" || true
-    grep -E "Max frequency for clock" "$out/$unit.pnr.log" | tail -3 || true
-    if grep -q "FAIL at" "$out/$unit.pnr.log"; then
+    # the last report of each clock is the routed one
+    routed=$(grep -E "Max frequency for clock" "$out/$unit.pnr.log" | sed 's/^[A-Za-z]*: *//' |
+        awk '{ last[$5] = $0 } END { for (c in last) print last[c] }')
+    if [ -z "$routed" ]; then
+        echo "FAIL: no routed frequency report for $unit"
+        status=1
+    fi
+    echo "$routed"
+    if echo "$routed" | grep -q "FAIL at"; then
         echo "FAIL: $unit misses a clock target"
         status=1
     fi

@@ -29,8 +29,10 @@ verilator --lint-only -Wall -I"$root/rtl/include" -y "$root/rtl/common" --top-mo
 
 # UNIT TEST
 run_test() {
+    rm -f "$work_dir/$1" "$work_dir/$1.log"
     iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/$1" "$sim_dir/tb_registers.v" "$2" "$phy" \
         $common_files || fail "compile $1"
+    rm -f "$work_dir/$1.log"
     vvp -n "$work_dir/$1" > "$work_dir/$1.log" 2>&1
 }
 

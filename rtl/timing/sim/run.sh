@@ -52,12 +52,14 @@ for module in rqm_timing_receiver rqm_time_base rqm_trigger_history rqm_throttle
 done
 
 # TIME BASE
+rm -f "$work_dir/time_base" "$work_dir/time_base.log"
 iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/time_base" "$sim_dir/tb_time_base.v" \
     "$timing/rqm_time_base.v" $common_files || fail "compile tb_time_base"
 vvp -n "$work_dir/time_base" > "$work_dir/time_base.log" 2>&1
 judge tb_time_base "$work_dir/time_base.log"
 
 # the holdover rate of the review's case (40.000 MHz) must be caught
+rm -f "$work_dir/time_base_slow" "$work_dir/time_base_slow.log"
 iverilog -g2005 -I"$root/rtl/include" -P tb_time_base.STEP=1908874354 -o "$work_dir/time_base_slow" \
     "$sim_dir/tb_time_base.v" "$timing/rqm_time_base.v" $common_files || fail "compile slow time base"
 vvp -n "$work_dir/time_base_slow" > "$work_dir/time_base_slow.log" 2>&1
@@ -65,6 +67,7 @@ expect_miss "holdover at 40.000 MHz" "$work_dir/time_base_slow.log"
 
 # RECEIVER AND HISTORY
 history_files="$timing/rqm_timing_receiver.v $timing/rqm_history_ram.v $timing/rqm_history_close.v $timing/rqm_history_close_node.v"
+rm -f "$work_dir/history" "$work_dir/history.log"
 iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/history" "$sim_dir/tb_history.v" \
     "$timing/rqm_trigger_history.v" $history_files $common_files || fail "compile tb_history"
 vvp -n "$work_dir/history" > "$work_dir/history.log" 2>&1
@@ -76,12 +79,14 @@ sed 's/wire use_bank0 = !copy_bank || copy_window;/wire use_bank0 = !copy_bank;/
 if cmp -s "$timing/rqm_trigger_history.v" "$work_dir/history_one_bank.v"; then
     fail "planted fault did not apply"
 fi
+rm -f "$work_dir/history_one_bank" "$work_dir/history_one_bank.log"
 iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/history_one_bank" "$sim_dir/tb_history.v" \
     "$work_dir/history_one_bank.v" $history_files $common_files || fail "compile one-bank history"
 vvp -n "$work_dir/history_one_bank" > "$work_dir/history_one_bank.log" 2>&1
 expect_miss "history without the previous bank" "$work_dir/history_one_bank.log"
 
 # THROTTLE
+rm -f "$work_dir/throttle" "$work_dir/throttle.log"
 iverilog -g2005 -o "$work_dir/throttle" "$sim_dir/tb_throttle.v" "$timing/rqm_throttle.v" $common_files \
     || fail "compile tb_throttle"
 vvp -n "$work_dir/throttle" > "$work_dir/throttle.log" 2>&1
@@ -89,6 +94,7 @@ judge tb_throttle "$work_dir/throttle.log"
 
 # asserting at the threshold instead of above it must be caught
 sed 's/used_cells > throttle_on/used_cells >= throttle_on/' "$timing/rqm_throttle.v" > "$work_dir/throttle_early.v"
+rm -f "$work_dir/throttle_early" "$work_dir/throttle_early.log"
 iverilog -g2005 -o "$work_dir/throttle_early" "$sim_dir/tb_throttle.v" "$work_dir/throttle_early.v" \
     $common_files || fail "compile early throttle"
 vvp -n "$work_dir/throttle_early" > "$work_dir/throttle_early.log" 2>&1
