@@ -43,7 +43,7 @@ FIFO                                           512 lanes, 170 words
 frames longer than this start cut through      128 words (1,536 bytes)
 words in the FIFO when a long frame starts     at least 128
 minimum frame on the wire, 64 bytes + 20       84 cycles
-read latency for line rate on 64-byte frames  15 cycles at most
+read latency for line rate on 64-byte frames   15 cycles at most
 ============================================== =============================
 
 A long frame starts with at least 128 words in the FIFO and is refilled at one word in eight cycles or faster while it drains at one in twelve, so it cannot run dry as long as the queue manager delivers the cell-list entries. The queue manager sends a packet's whole list at the dequeue, so this holds.
