@@ -222,6 +222,8 @@ Module                      Clock       Connects
 ``rqm_egress_reader``       sys_clk     cell-list entries in, SRAM read port, transmit FIFO, free
                                         requests out, frames done
 ``rqm_framer``              sys_clk     transmit FIFO in, deadline check, transmit word stream to MAC
+``rqm_transmit_fifo``       sys_clk     frame words between egress reader and framer, one EBR per output
+``rqm_egress``              sys_clk     one output's reader, transmit FIFO and framer
 ``rqm_timing_receiver``     bx_clk      bx_clk, command line, bunch and event counters, history writes
 ``rqm_time_base``           qm_clk      time T, wheel tick, holdover
 ``rqm_trigger_history``     bx_clk,     history write from the timing receiver, sync check port per
@@ -282,7 +284,7 @@ prefetch entry  queue mgr.   one free cell for port p. Consecutive entries of on
 cell-list entry queue mgr.   one cell of a dequeued packet for output p, with first and last marks
 =============== ============ ================================================================================
 
-The cell writer takes prefetched cells in order, so a frame's cells are consecutive in its port's chain and the queue manager needs no link writes to enqueue. The egress scheduler may start a dequeue for output p only while the output has a frame credit (four after reset, one returned per frame done) and its cell-list FIFO has room for 24 entries.
+Every entry of a crossing FIFO is ``{check, data}`` with the data in the low bits, as in the SRAM word. The cell writer takes prefetched cells in order, so a frame's cells are consecutive in its port's chain and the queue manager needs no link writes to enqueue. The egress scheduler may start a dequeue for output p only while the output has a frame credit (four after reset, one returned per frame done) and its cell-list FIFO has room for 24 entries.
 
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

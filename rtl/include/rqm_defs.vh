@@ -43,6 +43,8 @@
 `define VOQ_OUTPUT         2:1
 `define VOQ_INPUT          4:3
 
+// CROSSING FIFO ENTRIES are {check, data}, data in the low bits
+
 // ENQUEUE REQUEST, cell writer to queue manager (57 data bits, Hsiao 64,57)
 `define ENQ_DATA_BITS      57
 `define ENQ_CHECK_BITS     7
@@ -53,6 +55,7 @@
 `define ENQ_DEADLINE_TICK  54:39   // deadline T bits 21:6
 `define ENQ_DISCARD        55      // 1: return the chain to the free list
 `define ENQ_SPARE          56
+`define ENQ_CHECK          63:57
 
 // FREE REQUEST, egress reader to queue manager (33 data bits, Hsiao 40,33)
 `define FREE_DATA_BITS     33
@@ -60,10 +63,13 @@
 `define FREE_HEAD          13:0
 `define FREE_TAIL          27:14
 `define FREE_CELLS         32:28
+`define FREE_CHECK         39:33
 
 // PREFETCH ENTRY, queue manager to cell writer (14 data bits, Hsiao 20,14)
 `define PREFETCH_DATA_BITS 14
 `define PREFETCH_CHECK_BITS 6
+`define PREFETCH_CELL      13:0
+`define PREFETCH_CHECK     19:14
 
 // CELL LIST ENTRY, queue manager to egress reader (16 data bits, Hsiao 22,16)
 `define LIST_DATA_BITS     16
@@ -71,6 +77,7 @@
 `define LIST_CELL          13:0
 `define LIST_FIRST         14
 `define LIST_LAST          15
+`define LIST_CHECK         21:16
 
 // TIME BASE
 `define TIME_BITS          32      // T counts bunch crossings
