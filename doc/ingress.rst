@@ -67,6 +67,7 @@ Hold buffer
 The hold buffer holds 16 words in distributed RAM plus one in its head register. We size it as follows.
 
 - At line rate a word arrives every 12 cycles. The header of a tagged frame is resolved 8 cycles after word 5 reaches the stage register, before word 6 arrives, so at most 7 words of a frame wait in the buffer.
+- The header cannot resolve before the last header word has been taken, so the buffer must hold at least the six words up to it. A shorter buffer stops the parser for good (a 4-word buffer does so in the unit test).
 - When the receive FIFO has a backlog, words arrive every cycle. Word 5 is then taken in cycle 5 of the frame and the header resolves in cycle 14, with 15 words taken. The buffer holds them, and the input is held only while it is full.
 - The buffer's head is refilled every second cycle, so frames leave at up to half a word per cycle. That is six times the line rate.
 - Between two frames the parser waits until the end word has left, about six cycles after it was taken. At line rate the next frame's first word comes 36 cycles after the previous end word (4 bytes of FCS, 12 of gap, 8 of preamble and 12 of data).
@@ -247,6 +248,6 @@ Verification
 - an empty prefetch FIFO
 - 500 minimum frames at line rate on the slowest SRAM slot, with the receive backlog measured
 
-``rtl/ingress/sim/mutants.sh`` plants 15 faults in copies of the RTL and fails unless the test fails on each. ``rtl/ingress/ooc.sh`` synthesizes and places each unit alone and runs the TMR check on its netlist.
+``rtl/ingress/sim/mutants.sh`` plants 17 faults in copies of the RTL and fails unless the test fails on each. ``rtl/ingress/ooc.sh`` synthesizes and places each unit alone and runs the TMR check on its netlist.
 
 Not covered by the unit test are TMR repair after an injected upset (left to the fault-injection campaign), back-pressure from the real SRAM controller and enqueue FIFO, and configuration changes during a frame.

@@ -168,6 +168,7 @@ struct Expected {
     bool fail = false;
     bool unrouted = false;
     bool drop = false;
+    bool parser_drop = false;
     uint8_t card = 0;
     std::vector<uint8_t> out;
     uint32_t deadline = 0;
@@ -240,6 +241,7 @@ static Expected reference(const std::vector<uint8_t>& b, bool error, bool enable
         }
     }
     e.drop = error || fail || e.unrouted || !enable;
+    e.parser_drop = e.drop;
     // the cell writer drops a frame that would need more than 24 cells
     if (((n + 11) / 12) / 32 + 1 > 24) e.drop = true;
     return e;
@@ -528,10 +530,14 @@ struct Bench {
     bool skip_allowed = false;
 
     void report() {
-        int parse = 0;
-        for (const Sent& s : sent)
-            if (!s.e.pause && !(s.aborted && s.in.abort_after >= 0) && !(s.in.error || s.aborted) && s.e.fail) parse++;
-        std::printf("  parse errors so far %d, expected %d\n", counts[0], parse);
+        int parse = 0, mismatch = 0;
+        for (const Sent& s : sent) {
+            if (s.e.pause || (s.aborted && s.in.abort_after >= 0)) continue;
+            if (!(s.in.error || s.aborted) && s.e.fail) parse++;
+            if (!s.e.parser_drop && (s.e.card & 1)) mismatch++;
+        }
+        std::printf("  parse errors so far %d, expected %d, sync mismatches %d, expected %d\n", counts[0], parse,
+                    counts[3], mismatch);
     }
 
     void run_until_idle(int limit = 200000) {
@@ -738,8 +744,8 @@ int main(int argc, char** argv) {
         if (s.aborted && s.in.abort_after >= 0) continue;
         if (!error && s.e.fail) expect_parse++;
         if (!error && !s.e.fail && s.e.unrouted) expect_unrouted++;
-        if (!s.e.drop) {
-            expect_queued++;
+        if (!s.e.drop) expect_queued++;
+        if (!s.e.parser_drop) {
             if (s.e.card & 1) expect_mismatch++;
             if (s.e.card & 4) expect_not_done++;
             if (s.e.card & 2) expect_holdover++;
@@ -762,11 +768,9 @@ int main(int argc, char** argv) {
     CHECK(c[8] > 0 && c[9] > 0, "prefetch upsets not seen");
     CHECK(c[10] == 0 && c[11] == 0, "voter mismatch without an injected upset");
     CHECK(bench.owned.size() <= 1, "%zu cells held after the run", bench.owned.size());
-    if (skipped == 0) {
-        CHECK(c[3] == expect_mismatch, "sync mismatch count");
-        CHECK(c[4] == expect_not_done, "sync not done count");
-        CHECK(c[5] == expect_holdover, "holdover count");
-    }
+    CHECK(c[3] == expect_mismatch, "sync mismatch count");
+    CHECK(c[4] == expect_not_done, "sync not done count");
+    CHECK(c[5] == expect_holdover, "holdover count");
     std::printf("%s: %d failures\n", failures ? "FAILED" : "PASSED", failures);
     delete top;
     return failures ? 1 : 0;

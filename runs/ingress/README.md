@@ -65,6 +65,15 @@ setup 0.00 6.35 Source flags_reg.copy_b_TRELLIS_FF_Q_1.M
 
 Three of the steps above cost nothing in rate. The buffer heads refill every second cycle, which leaves half a word per cycle against one in twelve on the wire. The cell writer asks for its next word the cycle after a grant, which the rotation's one grant in two cycles for a lone requester already implies. The counter pulses come one cycle later. The step that cleared the header state at the end of a frame instead of at the next start word first released a frame unarmed after a failed one. The unit test caught it, and the final version gates the fail flag with the busy flag.
 
+## Unit test and planted faults
+
+`rtl/ingress/sim/run_tests.sh` passes on the final RTL. Of 2,138 frames sent, 1,449 are queued. The reference model expects 1,479, and the 30 others were dropped in the phases where the test allows it, for lack of a cell (10 `no_cell` pulses) or behind an uncorrectable prefetch entry (43). Every counter equals the reference model's, and the receive backlog at line rate stays at one word. Two of its runs decided something.
+
+- After the header state was cleared at the end of a frame, four checks failed in the random phase with the slow SRAM slot (`descriptor status 0, expected 8`, `deadline 1041995, expected 1042121`). A failed frame's verdict had released the next frame before its header was checked. Clearing the fail flag there fixed that case, and the busy gate replaced it later, after a planted fault showed that an idle gap still let the old verdict through.
+- The first run of `rtl/ingress/sim/mutants.sh` reported every planted fault as surviving, although each test log ended in `FAILED`. `run_tests.sh` piped the test through `tee`, so it always exited 0. It now returns the test's status. The same run showed that a patch result of zero, a UDP length of 20 hidden by padding, an oversize frame and a port left idle after an abort were not exercised, and the test gained a directed case for each.
+
+With these changes the test catches all 17 planted faults, including a 4-word hold buffer (the parser stops, `input not drained`) and a cell writer that takes a word only when idle (`receive backlog reached 2 words at line rate`).
+
 ## Open and not covered
 
 - The cell writer misses 167 MHz on all three seeds, best 161.21 MHz. The next step would be a sequencer that decides one cycle ahead from registered conditions. It has not been tried.
