@@ -20,27 +20,50 @@ module rqm_async_fifo #(
     output                  read_held
 );
 
-    localparam DEPTH = 1 << DEPTH_LOG2;
-    localparam PW    = DEPTH_LOG2 + 1;
+    localparam DEPTH  = 1 << DEPTH_LOG2;
+    localparam PW     = DEPTH_LOG2 + 1;
+    localparam SW     = 3 * PW + 1;    // pointer, crossed pointer, level, level flag
+    localparam COPIES = TRIPLE ? 3 : 1;
 
     localparam [1:0] IDLE    = 2'd0;
     localparam [1:0] REQUEST = 2'd1;   // clear requested, waiting for the reader
     localparam [1:0] RELEASE = 2'd2;   // pointers clear, waiting for the reader to let go
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0] mismatch;               // repaired by the voted feedback
-    /* verilator lint_on UNUSEDSIGNAL */
+    localparam [PW-1:0] ONE         = 1;
+    localparam [SW-1:0] WRITE_START = {{2 * PW{1'b0}}, DEPTH[PW-1:0], 1'b1};
+    localparam [SW-1:0] READ_START  = {SW{1'b0}};
 
-    // CROSSING VALUES
-    wire [PW-1:0] read_pointer_seen;   // write side
+    function [PW-1:0] pointer_vote;
+        input [PW-1:0] a, b, c;
+        pointer_vote = (a & b) | (a & c) | (b & c);
+    endfunction
+
+    function [SW-1:0] status_vote;
+        input [SW-1:0] a, b, c;
+        status_vote = (a & b) | (a & c) | (b & c);
+    endfunction
+
+    function [PW-1:0] gray_to_binary;
+        input [PW-1:0] gray;
+        integer i;
+        begin
+            gray_to_binary[PW-1] = gray[PW-1];
+            for (i = PW - 2; i >= 0; i = i - 1)
+                gray_to_binary[i] = gray_to_binary[i+1] ^ gray[i];
+        end
+    endfunction
+
+    // CROSSED VALUES
+    wire          read_request_seen;   // write side
     wire          acknowledge_seen;
-    wire          read_request_seen;
-    wire [PW-1:0] write_pointer_seen;  // read side
-    wire          write_request_seen;
+    wire [PW-1:0] read_pointer_crossed;
+    wire          write_request_seen;  // read side
+    wire [PW-1:0] write_pointer_crossed;
 
     // WRITE HANDSHAKE
-    wire [1:0] state;
-    reg  [1:0] state_next;
+    wire [1:0]    state;
+    reg  [1:0]    state_next;
+    wire [PW-1:0] read_pointer_seen;
 
     always @* begin
         case (state)
@@ -54,34 +77,38 @@ module rqm_async_fifo #(
     // A reset in RELEASE waits for IDLE before it asks again. Going back to
     // REQUEST there could take a stale acknowledge as fresh and let the reader
     // see a request after the writer has started writing.
-    rqm_tmr_reg #(.WIDTH(2)) state_reg (
-        .clk      (write_clk),
-        .reset    (1'b0),
-        .enable   (1'b1),
-        .d        (state_next),
-        .q        (state),
-        .mismatch (mismatch[0])
-    );
-
     wire write_request = (state == REQUEST);
+    wire write_clear   = write_request & acknowledge_seen;
 
-    // WRITE POINTER
+    // WRITE LEVEL
     wire [PW-1:0] write_pointer;
-    wire [PW-1:0] write_used = write_pointer - read_pointer_seen;
+    wire [PW-1:0] free;
+    wire          room;
 
     // A read reset holds this side once it has crossed, which takes two read
     // cycles and up to three write cycles. Words taken meanwhile are cleared.
     assign write_held  = write_reset | (state != IDLE) | read_request_seen;
-    assign write_ready = ~write_held & ~write_used[DEPTH_LOG2];
-    assign write_free  = write_held ? {PW{1'b0}} : DEPTH[PW-1:0] - write_used;
+    assign write_ready = room & ~write_held;
+    assign write_free  = write_held ? {PW{1'b0}} : free;
 
-    wire          push               = write_valid & write_ready;
-    wire          write_clear        = write_request & acknowledge_seen;
-    wire [PW-1:0] write_pointer_next = write_clear ? {PW{1'b0}} : write_pointer + push;
+    wire push = write_valid & write_ready;
+
+    // The free count for the next cycle comes from registered pointers, so it
+    // lags the reader by one more cycle and can only under-report. It is right
+    // again on leaving RELEASE, since both pointers are zero then. The count
+    // after a push has its own adder, which leaves the push for the last LUT.
+    wire [PW-1:0] free_now           = (read_pointer_seen - write_pointer) ^ DEPTH[PW-1:0];
+    wire [PW-1:0] free_pushed        = (read_pointer_seen + ~write_pointer) ^ DEPTH[PW-1:0];
+    wire [PW-1:0] free_next          = push ? free_pushed : free_now;
+    wire          room_next          = push ? |free_pushed : |free_now;
+    wire [PW-1:0] write_pointer_next = write_clear ? {PW{1'b0}} : (push ? write_pointer + ONE : write_pointer);
+
+    wire [SW-1:0] write_status_next  = {write_pointer_next, read_pointer_crossed, free_next, room_next};
 
     // READ HANDSHAKE
-    wire acknowledge;
-    wire read_request;
+    wire          acknowledge;
+    wire          read_request;
+    wire [PW-1:0] write_pointer_seen;
 
     // The acknowledge drops only once the cleared write pointer has crossed, so
     // a pointer bit that settles a cycle late cannot show stale words.
@@ -89,123 +116,205 @@ module rqm_async_fifo #(
                             (acknowledge & (read_reset | write_pointer_seen != 0));
     wire read_request_next = read_reset | (read_request & ~write_request_seen);
 
-    rqm_tmr_reg #(.WIDTH(2)) read_state_reg (
-        .clk      (read_clk),
-        .reset    (1'b0),
-        .enable   (1'b1),
-        .d        ({acknowledge_next, read_request_next}),
-        .q        ({acknowledge, read_request}),
-        .mismatch (mismatch[1])
-    );
-
-    // READ POINTER
+    // READ LEVEL
     wire [PW-1:0] read_pointer;
-    wire [PW-1:0] read_used = write_pointer_seen - read_pointer;
+    wire [PW-1:0] count;
+    wire          filled;
 
     // A write reset holds this side after two write and up to three read cycles.
     assign read_held  = read_reset | acknowledge | read_request | write_request_seen;
-    assign read_valid = ~read_held & (read_used != 0);
-    assign read_count = read_held ? {PW{1'b0}} : read_used;
+    assign read_valid = filled & ~read_held;
+    assign read_count = read_held ? {PW{1'b0}} : count;
 
-    wire          pop               = read_valid & read_ready;
-    wire          read_clear        = read_reset | write_request_seen;
-    wire [PW-1:0] read_pointer_next = read_clear ? {PW{1'b0}} : read_pointer + pop;
+    // The read pointer is cleared only on the writer's request, so it never
+    // jumps while the writer still trusts its crossed copy.
+    wire pop        = read_valid & read_ready;
+    wire read_clear = write_request_seen;
 
-    // POINTER REGISTERS
+    wire [PW-1:0] count_now         = write_pointer_seen - read_pointer;
+    wire [PW-1:0] count_popped      = write_pointer_seen + ~read_pointer;
+    wire [PW-1:0] count_next        = pop ? count_popped : count_now;
+    wire          filled_next       = pop ? |count_popped : |count_now;
+    wire [PW-1:0] read_pointer_step = read_pointer + ONE;
+    wire [PW-1:0] read_pointer_next = read_clear ? {PW{1'b0}} : (pop ? read_pointer_step : read_pointer);
+
+    wire [SW-1:0] read_status_next  = {read_pointer_next, write_pointer_crossed, count_next, filled_next};
+
+    // REGISTER COPIES
+    // Every register starts as an idle, empty FIFO, so a four-state simulation
+    // needs no long reset. The ECP5 flops load the same values at configuration.
+    wire [3*2-1:0]       state_copies;
+    wire [3*2-1:0]       read_control_copies;     // acknowledge, read request
+    wire [3-1:0]         write_request_copies;    // read side
+    wire [3*2-1:0]       read_control_crossed;    // write side
+    wire [COPIES*SW-1:0] write_status_copies;
+    wire [COPIES*SW-1:0] read_status_copies;
+    wire [COPIES*PW-1:0] write_gray_copies;       // read side
+    wire [COPIES*PW-1:0] read_gray_copies;        // write side
+
+    genvar k;
     generate
-        if (TRIPLE) begin : triple
-            rqm_tmr_reg #(.WIDTH(PW)) write_pointer_reg (
-                .clk      (write_clk),
-                .reset    (1'b0),
-                .enable   (1'b1),
-                .d        (write_pointer_next),
-                .q        (write_pointer),
-                .mismatch (mismatch[2])
-            );
+        for (k = 0; k < 3; k = k + 1) begin : copy
+            reg [1:0] state_value;
+            reg [1:0] read_control;
+            reg       write_request_source;
+            reg       write_request_meta;
+            reg       write_request_stable;
+            reg [1:0] read_control_source;
+            reg [1:0] read_control_meta;
+            reg [1:0] read_control_stable;
 
-            rqm_tmr_reg #(.WIDTH(PW)) read_pointer_reg (
-                .clk      (read_clk),
-                .reset    (1'b0),
-                .enable   (1'b1),
-                .d        (read_pointer_next),
-                .q        (read_pointer),
-                .mismatch (mismatch[3])
-            );
-        end else begin : single
-            reg [PW-1:0] write_pointer_single;
-            reg [PW-1:0] read_pointer_single;
+            initial begin
+                state_value          = IDLE;
+                read_control         = 2'b00;
+                write_request_source = 1'b0;
+                write_request_meta   = 1'b0;
+                write_request_stable = 1'b0;
+                read_control_source  = 2'b00;
+                read_control_meta    = 2'b00;
+                read_control_stable  = 2'b00;
+            end
 
-            always @(posedge write_clk)
-                write_pointer_single <= write_pointer_next;
+            // handshake, always three copies
+            (* keep *) always @(posedge write_clk) begin
+                state_value          <= state_next;
+                write_request_source <= write_request;
+            end
 
-            always @(posedge read_clk)
-                read_pointer_single <= read_pointer_next;
+            (* keep *) always @(posedge read_clk) begin
+                read_control        <= {acknowledge_next, read_request_next};
+                read_control_source <= {acknowledge, read_request};
+            end
 
-            assign write_pointer = write_pointer_single;
-            assign read_pointer  = read_pointer_single;
+            (* keep, async_reg *) always @(posedge read_clk) begin
+                write_request_meta   <= write_request_source;
+                write_request_stable <= write_request_meta;
+            end
+
+            (* keep, async_reg *) always @(posedge write_clk) begin
+                read_control_meta   <= read_control_source;
+                read_control_stable <= read_control_meta;
+            end
+
+            assign state_copies[2*k +: 2]         = state_value;
+            assign read_control_copies[2*k +: 2]  = read_control;
+            assign write_request_copies[k]        = write_request_stable;
+            assign read_control_crossed[2*k +: 2] = read_control_stable;
+
+            // pointers and levels, three copies when TRIPLE
+            if (k < COPIES) begin : pointers
+                reg [SW-1:0] write_status;
+                reg [PW-1:0] write_gray;
+                reg [PW-1:0] write_gray_meta;
+                reg [PW-1:0] write_gray_stable;
+                reg [SW-1:0] read_status;
+                reg [PW-1:0] read_gray;
+                reg [PW-1:0] read_gray_meta;
+                reg [PW-1:0] read_gray_stable;
+
+                initial begin
+                    write_status      = WRITE_START;
+                    write_gray        = {PW{1'b0}};
+                    write_gray_meta   = {PW{1'b0}};
+                    write_gray_stable = {PW{1'b0}};
+                    read_status       = READ_START;
+                    read_gray         = {PW{1'b0}};
+                    read_gray_meta    = {PW{1'b0}};
+                    read_gray_stable  = {PW{1'b0}};
+                end
+
+                (* keep *) always @(posedge write_clk) begin
+                    write_status <= write_status_next;
+                    write_gray   <= write_pointer_next ^ (write_pointer_next >> 1);
+                end
+
+                (* keep *) always @(posedge read_clk) begin
+                    read_status <= read_status_next;
+                    read_gray   <= read_pointer_next ^ (read_pointer_next >> 1);
+                end
+
+                (* keep, async_reg *) always @(posedge read_clk) begin
+                    write_gray_meta   <= write_gray;
+                    write_gray_stable <= write_gray_meta;
+                end
+
+                (* keep, async_reg *) always @(posedge write_clk) begin
+                    read_gray_meta   <= read_gray;
+                    read_gray_stable <= read_gray_meta;
+                end
+
+                assign write_status_copies[SW*k +: SW] = write_status;
+                assign read_status_copies[SW*k +: SW]  = read_status;
+                assign write_gray_copies[PW*k +: PW]   = write_gray_stable;
+                assign read_gray_copies[PW*k +: PW]    = read_gray_stable;
+            end
         end
     endgenerate
 
+    // VOTES
+    assign state = (state_copies[1:0] & state_copies[3:2]) | (state_copies[1:0] & state_copies[5:4]) |
+                   (state_copies[3:2] & state_copies[5:4]);
+
+    assign {acknowledge, read_request} =
+        (read_control_copies[1:0] & read_control_copies[3:2]) | (read_control_copies[1:0] & read_control_copies[5:4]) |
+        (read_control_copies[3:2] & read_control_copies[5:4]);
+
+    assign write_request_seen = (write_request_copies[0] & write_request_copies[1]) |
+                                (write_request_copies[0] & write_request_copies[2]) |
+                                (write_request_copies[1] & write_request_copies[2]);
+
+    assign {acknowledge_seen, read_request_seen} =
+        (read_control_crossed[1:0] & read_control_crossed[3:2]) | (read_control_crossed[1:0] & read_control_crossed[5:4]) |
+        (read_control_crossed[3:2] & read_control_crossed[5:4]);
+
+    wire [SW-1:0] write_status;
+    wire [SW-1:0] read_status;
+    wire [PW-1:0] write_gray_seen;
+    wire [PW-1:0] read_gray_seen;
+
+    generate
+        if (TRIPLE) begin : vote
+            assign write_status    = status_vote(write_status_copies[0 +: SW], write_status_copies[SW +: SW],
+                                                 write_status_copies[2*SW +: SW]);
+            assign read_status     = status_vote(read_status_copies[0 +: SW], read_status_copies[SW +: SW],
+                                                 read_status_copies[2*SW +: SW]);
+            assign write_gray_seen = pointer_vote(write_gray_copies[0 +: PW], write_gray_copies[PW +: PW],
+                                                  write_gray_copies[2*PW +: PW]);
+            assign read_gray_seen  = pointer_vote(read_gray_copies[0 +: PW], read_gray_copies[PW +: PW],
+                                                  read_gray_copies[2*PW +: PW]);
+        end else begin : single
+            assign write_status    = write_status_copies;
+            assign read_status     = read_status_copies;
+            assign write_gray_seen = write_gray_copies;
+            assign read_gray_seen  = read_gray_copies;
+        end
+    endgenerate
+
+    // The crossed pointers are decoded here and registered in the status
+    // words, which keeps the decoder out of the level arithmetic.
+    assign write_pointer_crossed = gray_to_binary(write_gray_seen);
+    assign read_pointer_crossed  = gray_to_binary(read_gray_seen);
+
+    assign {write_pointer, read_pointer_seen, free, room}  = write_status;
+    assign {read_pointer, write_pointer_seen, count, filled} = read_status;
+
     // ENTRIES
     // The RAM is read every cycle at the address after this cycle's pop, so its
-    // registered read port serves as the prefetch register. An entry is exposed
-    // only after its pointer has crossed, long after the write.
+    // registered read port serves as the prefetch register. The pop only picks
+    // between the pointer and its increment, both ready early. An entry is
+    // exposed only after its pointer has crossed, long after the write.
     reg [WIDTH-1:0] memory [0:DEPTH-1];
     reg [WIDTH-1:0] read_word;
+
+    wire [DEPTH_LOG2-1:0] read_address = pop ? read_pointer_step[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
 
     always @(posedge write_clk)
         if (push)
             memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
 
     always @(posedge read_clk)
-        read_word <= memory[read_pointer_next[DEPTH_LOG2-1:0]];
+        read_word <= memory[read_address];
 
     assign read_data = read_word;
-
-    // CROSSINGS
-    rqm_gray_sync #(.WIDTH(PW), .TRIPLE(TRIPLE)) write_pointer_crossing (
-        .source_clk   (write_clk),
-        .source_reset (1'b0),
-        .source_value (write_pointer),
-        .dest_clk     (read_clk),
-        .dest_reset   (1'b0),
-        .dest_value   (write_pointer_seen)
-    );
-
-    rqm_gray_sync #(.WIDTH(PW), .TRIPLE(TRIPLE)) read_pointer_crossing (
-        .source_clk   (read_clk),
-        .source_reset (1'b0),
-        .source_value (read_pointer),
-        .dest_clk     (write_clk),
-        .dest_reset   (1'b0),
-        .dest_value   (read_pointer_seen)
-    );
-
-    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) write_request_crossing (
-        .source_clk   (write_clk),
-        .source_reset (1'b0),
-        .source_value (write_request),
-        .dest_clk     (read_clk),
-        .dest_reset   (1'b0),
-        .dest_value   (write_request_seen)
-    );
-
-    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) acknowledge_crossing (
-        .source_clk   (read_clk),
-        .source_reset (1'b0),
-        .source_value (acknowledge),
-        .dest_clk     (write_clk),
-        .dest_reset   (1'b0),
-        .dest_value   (acknowledge_seen)
-    );
-
-    rqm_gray_sync #(.WIDTH(1), .TRIPLE(1)) read_request_crossing (
-        .source_clk   (read_clk),
-        .source_reset (1'b0),
-        .source_value (read_request),
-        .dest_clk     (write_clk),
-        .dest_reset   (1'b0),
-        .dest_value   (read_request_seen)
-    );
 
 endmodule

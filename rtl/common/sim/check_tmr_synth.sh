@@ -44,8 +44,8 @@ check rqm_gray_sync "-set WIDTH 8 -set TRIPLE 1" 72
 check rqm_gray_sync "-set WIDTH 8 -set TRIPLE 0" 24
 check rqm_event_counter "-set WIDTH 8" 96
 check rqm_config_sync "-set WIDTH 8" 111
-# pointers 2 x 3 x 6, handshake 2 x 3 x 2, crossings 2 x 54 + 3 x 9, read register 20
-check rqm_async_fifo "-set WIDTH 20 -set DEPTH_LOG2 5 -set TRIPLE 1" 203
+# status words 2 x 3 x 19, pointer crossings 2 x 3 x 18, handshake 3 x 13, read register 20
+check rqm_async_fifo "-set WIDTH 20 -set DEPTH_LOG2 5 -set TRIPLE 1" 281
 
 if [ "$failures" -ne 0 ]; then
     echo "FAIL: $failures synthesis checks"

@@ -71,14 +71,16 @@ for code in "100 8" "14 6"; do
     judge "secded $1 $2 netlist" "$work_dir/secded_netlist_$1.run"
 done
 
-# ASYNC FIFO: depth, triplication, write and read periods
-fifo_sources="$common_dir/rqm_async_fifo.v $common_dir/rqm_tmr_reg.v $common_dir/rqm_vote.v $common_dir/rqm_gray_sync.v"
+# ASYNC FIFO: depth, triplication, write and read periods, read periods of the first resets
+# The runs with 0 start with one-cycle resets and fail on any unknown handshake output after them.
+fifo_sources="$common_dir/rqm_async_fifo.v"
 index=0
-for setup in "5 1 8.0 11.1" "9 1 8.0 11.1" "4 0 11.1 8.0" "9 0 8.0 25.0" "5 1 25.0 8.0" "2 1 8.0 8.3"; do
+for setup in "5 1 8.0 11.1 20" "9 1 8.0 11.1 20" "4 0 11.1 8.0 20" "9 0 8.0 25.0 20" "5 1 25.0 8.0 20" "2 1 8.0 8.3 20" \
+             "5 1 8.0 11.1 0" "9 1 11.1 8.0 0" "4 0 8.0 25.0 0" "2 1 25.0 8.0 0" "5 0 8.0 8.3 3"; do
     set -- $setup
     index=$((index + 1))
     iverilog -g2005 -o "$work_dir/fifo_$index" -P tb_async_fifo.DEPTH_LOG2=$1 -P tb_async_fifo.TRIPLE=$2 \
-        -P tb_async_fifo.WRITE_PERIOD=$3 -P tb_async_fifo.READ_PERIOD=$4 \
+        -P tb_async_fifo.WRITE_PERIOD=$3 -P tb_async_fifo.READ_PERIOD=$4 -P tb_async_fifo.START_CYCLES=$5 \
         "$sim_dir/tb_async_fifo.v" $fifo_sources \
         && vvp -n "$work_dir/fifo_$index" > "$work_dir/fifo_$index.log" 2>&1
     judge "async_fifo $setup" "$work_dir/fifo_$index.log"

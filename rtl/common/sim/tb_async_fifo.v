@@ -7,6 +7,7 @@ module tb_async_fifo;
     parameter WRITE_PERIOD = 8.0;
     parameter READ_PERIOD  = 11.1;
     parameter SEED         = 1;
+    parameter START_CYCLES = 20;   // read periods of both resets at start, 0 for one cycle each
 
     localparam WIDTH = 32;
     localparam DEPTH = 1 << DEPTH_LOG2;
@@ -61,11 +62,33 @@ module tb_async_fifo;
     localparam real READ_RESET_SEEN  = 2 * READ_PERIOD + 3 * WRITE_PERIOD;
     localparam real WRITE_RESET_SEEN = 2 * WRITE_PERIOD + 3 * READ_PERIOD;
 
+    // Both sides must show known handshake outputs from the end of their first
+    // reset, whatever its length.
+    reg write_started = 1'b0;
+    reg read_started  = 1'b0;
+    reg [DEPTH_LOG2:0] write_free_before = 0;
+
     integer seed = SEED;
     integer write_load = 80;       // percent
     integer read_load = 80;
 
     always @(posedge write_clk) begin
+        if (write_started && (^{write_ready, write_held, write_free} === 1'bx)) begin
+            $display("FAIL: %0t write side unknown, ready %b held %b free %b", $time, write_ready, write_held, write_free);
+            errors = errors + 1;
+        end
+        if (!write_held && write_free + (tail - head) > DEPTH) begin
+            $display("FAIL: %0t write_free %0d with %0d words stored", $time, write_free, tail - head);
+            errors = errors + 1;
+        end
+        if (write_free_before >= 2 && !write_held && write_ready !== 1'b1) begin
+            $display("FAIL: %0t write_ready low with %0d free a cycle before", $time, write_free_before);
+            errors = errors + 1;
+        end
+        write_free_before = write_held ? 0 : write_free;
+        if (!write_reset)
+            write_started = 1'b1;
+
         if (write_valid && write_ready) begin
             expected[tail] = write_data;
             tail = tail + 1;
@@ -94,6 +117,17 @@ module tb_async_fifo;
             $display("FAIL: %0t read_valid unknown", $time);
             errors = errors + 1;
         end
+        if (read_started && (^{read_valid, read_held, read_count} === 1'bx)) begin
+            $display("FAIL: %0t read side unknown, valid %b held %b count %b", $time, read_valid, read_held, read_count);
+            errors = errors + 1;
+        end
+        if (!read_held && read_count > tail - head) begin
+            $display("FAIL: %0t read_count %0d with %0d words stored", $time, read_count, tail - head);
+            errors = errors + 1;
+        end
+        if (!read_reset)
+            read_started = 1'b1;
+
         if (read_valid && read_ready) begin
             pops = pops + 1;
             if (head == tail) begin
@@ -134,15 +168,21 @@ module tb_async_fifo;
         begin
             if (TRIPLE) begin
                 @(negedge write_clk);
-                dut.triple.write_pointer_reg.copy_b = ~dut.triple.write_pointer_reg.copy_b;
+                dut.copy[1].pointers.write_status = ~dut.copy[1].pointers.write_status;
                 @(negedge read_clk);
-                dut.triple.read_pointer_reg.copy_c = ~dut.triple.read_pointer_reg.copy_c;
+                dut.copy[2].pointers.read_status = ~dut.copy[2].pointers.read_status;
                 @(negedge read_clk);
-                dut.write_pointer_crossing.copy[1].stable = ~dut.write_pointer_crossing.copy[1].stable;
+                dut.copy[1].pointers.write_gray_stable = ~dut.copy[1].pointers.write_gray_stable;
                 @(negedge write_clk);
-                dut.state_reg.copy_a = ~dut.state_reg.copy_a;
+                dut.copy[0].pointers.read_gray_stable = ~dut.copy[0].pointers.read_gray_stable;
+                @(negedge write_clk);
+                dut.copy[0].state_value = ~dut.copy[0].state_value;
                 @(negedge read_clk);
-                dut.read_state_reg.copy_a = ~dut.read_state_reg.copy_a;
+                dut.copy[0].read_control = ~dut.copy[0].read_control;
+                @(negedge read_clk);
+                dut.copy[2].write_request_stable = ~dut.copy[2].write_request_stable;
+                @(negedge write_clk);
+                dut.copy[1].read_control_stable = ~dut.copy[1].read_control_stable;
             end
         end
     endtask
@@ -151,7 +191,7 @@ module tb_async_fifo;
     integer step, pops_before, pushes_before;
 
     initial begin
-        #(20 * READ_PERIOD);
+        #(START_CYCLES * READ_PERIOD);
         @(negedge write_clk) write_reset = 1'b0;
         @(negedge read_clk) read_reset = 1'b0;
         #(200 * READ_PERIOD);
@@ -221,8 +261,8 @@ module tb_async_fifo;
         end
 
         if (errors == 0)
-            $display("PASS: async_fifo DEPTH_LOG2=%0d TRIPLE=%0d periods %0.1f/%0.1f, %0d pushes, %0d pops, %0d flushes",
-                     DEPTH_LOG2, TRIPLE, WRITE_PERIOD, READ_PERIOD, pushes, pops, flushes);
+            $display("PASS: async_fifo DEPTH_LOG2=%0d TRIPLE=%0d periods %0.1f/%0.1f, start %0d, %0d pushes, %0d pops, %0d flushes",
+                     DEPTH_LOG2, TRIPLE, WRITE_PERIOD, READ_PERIOD, START_CYCLES, pushes, pops, flushes);
         else
             $display("FAIL: async_fifo DEPTH_LOG2=%0d TRIPLE=%0d, %0d errors", DEPTH_LOG2, TRIPLE, errors);
         $finish;
