@@ -71,7 +71,22 @@ receive read_clk:         memory.0.1.DOA16 -> read_data (wrapper register)      
 
 The one-cycle reset runs of the testbench fail on the previous FIFO (`write side unknown, ready x held x free xxxxxx`, 15 failures), while its 20-period run passes. The timing check failed on the previous FIFO in all three shapes, as the table shows.
 
+## Inside the MAC
+
+`rtl/mac/ooc.sh` was run once with the new FIFO, its outputs sent to `build/common/mac_ooc/`. The MAC rises from 119.66 to 132.28 MHz on rx_clk and from 104.53 to 136.11 MHz on sys_clk, which is still short of 167 MHz. Both worst paths stay inside the FIFO's status words, now with about 5 ns of routing each:
+
+```
+ERROR: Max frequency for clock 'sys_clk': 136.11 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock  'rx_clk': 132.28 MHz (FAIL at 167.00 MHz)
+rx_clk:  receive_fifo.copy[0].pointers.write_status -> receive_fifo.copy[1].pointers.write_status   7.56 ns, 5.17 ns routing
+sys_clk: receive_fifo.copy[2].pointers.read_status -> receive_fifo.copy[0].pointers.read_status     7.35 ns, 5.01 ns routing
+```
+
+The voted status word fans out to three copies, the adders and the gray register, and in the placed MAC these cells lie far apart.
+
 ## Open points
+
+- In the MAC the FIFO still limits both clocks to about 135 MHz (see above). A next step would keep a vote per copy in front of each copy's adders, so the copies stay apart without one shared voter net.
 
 - The FIFO costs more logic. Each shape gains 60 to 90 LUT4 and 40 to 130 flops, mostly the voters and copies of the wider status words. The whole design already exceeds the device's LUTs, and the FIFO is placed many times in it.
 - The RAM output is read without the EBR output register, so the receive FIFO's `read_data` arrives about 4.1 ns after the clock. Logic behind it in the reader has under 2 ns at 167 MHz.
