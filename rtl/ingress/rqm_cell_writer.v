@@ -138,10 +138,14 @@ module rqm_cell_writer (
     wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !start_frame);
 
     // FRAME SEQUENCE
-    // A new word is requested the cycle after the previous grant, which keeps
-    // the grant out of the sequencer. The arbiter grants a lone requester
-    // every other cycle, so this costs nothing against the slot rotation.
-    wire request_free = !request;
+    // The sequencer's cell and word steps are registered as a command and
+    // applied to the chain registers a cycle later, and the request rises
+    // with them. The sequencer waits out that cycle, so it always sees the
+    // chain as it is. A word then takes at least three cycles, against one
+    // in eight that the rotation guarantees.
+    wire       request_free = !request;
+    wire [3:0] command;
+    wire       pending = |command;
 
     always @* begin
         state_d         = state;
@@ -157,109 +161,117 @@ module rqm_cell_writer (
         load_descriptor = 1'b0;
         no_cell_d       = 1'b0;
 
-        case (1'b1)
-            state[IDLE]: begin
-                if (entry_valid) begin
-                    if (entry_start && !entry_info) begin
-                        if (spare_valid) begin
-                            if (request_free) begin
-                                take_spare  = 1'b1;
-                                start_frame = 1'b1;
-                                load_write  = 1'b1;
+        if (!pending) begin
+            case (1'b1)
+                state[IDLE]: begin
+                    if (entry_valid) begin
+                        if (entry_start && !entry_info) begin
+                            if (spare_valid) begin
+                                if (request_free) begin
+                                    take_spare  = 1'b1;
+                                    start_frame = 1'b1;
+                                    load_write  = 1'b1;
+                                    pop_entry   = 1'b1;
+                                    state_d     = 5'd1 << WRITE;
+                                end
+                            end else if (!prefetch_valid) begin
+                                no_cell_d   = 1'b1;
                                 pop_entry   = 1'b1;
-                                state_d     = 5'd1 << WRITE;
+                                clear_cells = 1'b1;
+                                state_d     = 5'd1 << DROP;
                             end
-                        end else if (!prefetch_valid) begin
-                            no_cell_d   = 1'b1;
-                            pop_entry   = 1'b1;
-                            clear_cells = 1'b1;
-                            state_d     = 5'd1 << DROP;
+                        end else begin
+                            pop_entry = 1'b1;
                         end
-                    end else begin
+                    end
+                end
+
+                state[WRITE]: begin
+                    if (port_abort) begin
+                        state_d = 5'd1 << WAIT;
+                    end else if (entry_valid) begin
+                        if (entry_info) begin
+                            if (entry_data[DROP_BIT]) begin
+                                pop_entry = 1'b1;
+                                state_d   = 5'd1 << WAIT;
+                            end else if (request_free) begin
+                                load_descriptor = 1'b1;
+                                describe_d      = 1'b1;
+                                pop_entry       = 1'b1;
+                                state_d         = 5'd1 << WAIT;
+                            end
+                        end else if (entry_start) begin
+                            // Frame without its end: return its cells, keep the new start
+                            state_d = 5'd1 << WAIT;
+                        end else if (word_last) begin
+                            if (cells_full || chain_broken) begin
+                                pop_entry = 1'b1;
+                                state_d   = 5'd1 << DROP;
+                            end else if (spare_valid) begin
+                                if (request_free) begin
+                                    take_spare = 1'b1;
+                                    next_cell  = 1'b1;
+                                    load_write = 1'b1;
+                                    pop_entry  = 1'b1;
+                                end
+                            end else if (!prefetch_valid) begin
+                                no_cell_d = 1'b1;
+                                pop_entry = 1'b1;
+                                state_d   = 5'd1 << DROP;
+                            end
+                        end else if (request_free) begin
+                            next_word  = 1'b1;
+                            load_write = 1'b1;
+                            pop_entry  = 1'b1;
+                        end
+                    end
+                end
+
+                state[DROP]: begin
+                    if (port_abort || (entry_valid && (entry_info || entry_start))) begin
+                        pop_entry = entry_valid && entry_info;
+                        if (cells != 5'd0)
+                            state_d = 5'd1 << WAIT;
+                        else
+                            state_d = 5'd1 << IDLE;
+                    end else if (entry_valid) begin
                         pop_entry = 1'b1;
                     end
                 end
-            end
 
-            state[WRITE]: begin
-                if (port_abort) begin
-                    state_d = 5'd1 << WAIT;
-                end else if (entry_valid) begin
-                    if (entry_info) begin
-                        if (entry_data[DROP_BIT]) begin
-                            pop_entry = 1'b1;
-                            state_d   = 5'd1 << WAIT;
-                        end else if (request_free) begin
-                            load_descriptor = 1'b1;
-                            describe_d      = 1'b1;
-                            pop_entry       = 1'b1;
-                            state_d         = 5'd1 << WAIT;
-                        end
-                    end else if (entry_start) begin
-                        // Frame without its end: return its cells, keep the new start
-                        state_d = 5'd1 << WAIT;
-                    end else if (word_last) begin
-                        if (cells_full || chain_broken) begin
-                            pop_entry = 1'b1;
-                            state_d   = 5'd1 << DROP;
-                        end else if (spare_valid) begin
-                            if (request_free) begin
-                                take_spare = 1'b1;
-                                next_cell  = 1'b1;
-                                load_write = 1'b1;
-                                pop_entry  = 1'b1;
-                            end
-                        end else if (!prefetch_valid) begin
-                            no_cell_d = 1'b1;
-                            pop_entry = 1'b1;
-                            state_d   = 5'd1 << DROP;
-                        end
-                    end else if (request_free) begin
-                        next_word  = 1'b1;
-                        load_write = 1'b1;
-                        pop_entry  = 1'b1;
+                state[WAIT]: begin
+                    if (request_free)
+                        state_d = 5'd1 << SEND;
+                end
+
+                state[SEND]: begin
+                    if (enqueue_ready) begin
+                        state_d    = 5'd1 << IDLE;
+                        describe_d = 1'b0;
                     end
                 end
-            end
 
-            state[DROP]: begin
-                if (port_abort || (entry_valid && (entry_info || entry_start))) begin
-                    pop_entry = entry_valid && entry_info;
-                    if (cells != 5'd0)
-                        state_d = 5'd1 << WAIT;
-                    else
-                        state_d = 5'd1 << IDLE;
-                end else if (entry_valid) begin
-                    pop_entry = 1'b1;
-                end
-            end
+                default: state_d = 5'd1 << IDLE;
+            endcase
+        end
 
-            state[WAIT]: begin
-                if (request_free)
-                    state_d = 5'd1 << SEND;
-            end
-
-            state[SEND]: begin
-                if (enqueue_ready) begin
-                    state_d    = 5'd1 << IDLE;
-                    describe_d = 1'b0;
-                end
-            end
-
-            default: state_d = 5'd1 << IDLE;
-        endcase
-
-        if (load_write || load_descriptor)
+        if (command[0])
             request_d = 1'b1;
     end
 
     // CHAIN UPDATE
-    wire [13:0] head_d  = start_frame ? spare_cell : head;
-    wire [13:0] cell_d  = (start_frame || next_cell) ? spare_cell : current_cell;
-    wire [4:0]  cells_d = start_frame ? 5'd1 : (next_cell ? cells + 5'd1 : (clear_cells ? 5'd0 : cells));
-    wire [4:0]  word_d  = start_frame ? 5'd1 : (next_cell ? 5'd0 : (next_word ? word + 5'd1 : word));
-    wire        word_last_d  = next_word ? word == 5'd30 : (!(start_frame || next_cell) && word_last);
-    wire        cells_full_d = next_cell ? cells == `RQM_MAX_CELLS - 1 : (!(start_frame || clear_cells) && cells_full);
+    // The spare register still holds the taken cell in the cycle after the
+    // command, since it is refilled at the end of that cycle.
+    wire        started = command[3];
+    wire        stepped_cell = command[2];
+    wire        stepped_word = command[1];
+    wire [13:0] head_d  = started ? spare_cell : head;
+    wire [13:0] cell_d  = (started || stepped_cell) ? spare_cell : current_cell;
+    wire [4:0]  cells_d = started ? 5'd1 : (stepped_cell ? cells + 5'd1 : (clear_cells ? 5'd0 : cells));
+    wire [4:0]  word_d  = started ? 5'd1 : (stepped_cell ? 5'd0 : (stepped_word ? word + 5'd1 : word));
+    wire        word_last_d  = stepped_word ? word == 5'd30 : (!(started || stepped_cell) && word_last);
+    wire        cells_full_d = stepped_cell ? cells == `RQM_MAX_CELLS - 1
+                                            : (!(started || clear_cells) && cells_full);
 
     // SRAM PORT
     reg [95:0] write_data;
@@ -267,7 +279,7 @@ module rqm_cell_writer (
     // The data register follows the buffer head whenever no request waits,
     // which keeps the sequencer's decision off its clock enables.
     always @(posedge clk) begin
-        if (request_free)
+        if (request_free && !pending)
             write_data <= entry_info ? {entry_data[95:19], cells, entry_data[13:0]} : entry_data;
     end
 
@@ -309,10 +321,10 @@ module rqm_cell_writer (
     assign enqueue_data  = enqueue_word;
 
     // EVENTS
-    wire [5:0] register_mismatch;
+    wire [6:0] register_mismatch;
 
     // The disagreement flags are registered once before they are combined.
-    reg [6:0] mismatch_seen;
+    reg [7:0] mismatch_seen;
 
     always @(posedge clk) begin
         mismatch_seen  <= {register_mismatch, buffer_mismatch};
@@ -350,5 +362,9 @@ module rqm_cell_writer (
         .d((accept && frame_end) || (info_pending && buffer_full)), .q(info_pending),
         .mismatch(register_mismatch[4]));
 
+    rqm_tmr_reg #(.WIDTH(4)) command_reg (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({start_frame, next_cell, next_word, load_write || load_descriptor}), .q(command),
+        .mismatch(register_mismatch[6]));
 
 endmodule
