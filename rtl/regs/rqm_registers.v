@@ -533,63 +533,87 @@ module rqm_registers #(
                 route_value = route_table[3*i +: 3];
     end
 
-    reg [31:0] selected;
+    // The map is split in two halves at 0x0040, each selected on its own, so
+    // the last choice moves into the load cycle.
+    reg [31:0] selected_low;
+    reg [31:0] selected_high;
 
     always @* begin
-        selected = 32'd0;
-        case (select_address)
-            15'h0000: selected = 32'h52514D31;
-            15'h0001: selected = {20'd0, link_up, 1'b0, buffer_ready, throttle, sync_valid, holdover,
-                                  bunch_clock_present, pll_locked[1], pll_locked[0]};
-            15'h0002: selected = {24'd0, control};
-            15'h0003: selected = scratch;
-            15'h0010: selected = {17'd0, throttle_on};
-            15'h0011: selected = {17'd0, throttle_off};
-            15'h0012: selected = {17'd0, used_cells};
-            15'h0013: selected = {17'd0, peak_tracked};
-            15'h0014: selected = {17'd0, free_cells};
-            15'h0020: selected = class0_life_min;
-            15'h0021: selected = class0_life_max;
-            15'h0022: selected = class1_life_min;
-            15'h0023: selected = class1_life_max;
-            15'h0040: selected = expired_count;
-            15'h0041: selected = corrected_count;
-            15'h0042: selected = uncorrectable_count;
-            15'h0043: selected = sync_mismatch_count;
-            15'h0044: selected = sync_not_done_count;
-            15'h0045: selected = holdover_count;
-            15'h0046: selected = no_cell_count;
-            15'h0047: selected = command_error_count;
-            15'h0048: selected = wheel_expired_count;
-            15'h0049: selected = framer_expired_count;
-            15'h0050: selected = {27'd0, log_count};
-            15'h0051: selected = head_valid ? {1'b1, head_entry} : 32'd0;
-            15'h0052: selected = log_lost;
-            15'h0060: selected = mdio_command;
-            15'h0061: selected = {busy, 15'd0, mdio_data};
-            15'h0070: selected = {20'd0, bunch_count};
-            15'h0071: selected = {8'd0, event_count};
-            15'h0072: selected = time_value;
-            default: begin
-                if (select_address[14:4] == 11'h003)
-                    selected = {29'd0, route_value};
-            end
+        selected_low = 32'd0;
+        case (select_address[5:0])
+            6'h00: selected_low = 32'h52514D31;
+            6'h01: selected_low = {20'd0, link_up, 1'b0, buffer_ready, throttle, sync_valid, holdover,
+                                   bunch_clock_present, pll_locked[1], pll_locked[0]};
+            6'h02: selected_low = {24'd0, control};
+            6'h03: selected_low = scratch;
+            6'h10: selected_low = {17'd0, throttle_on};
+            6'h11: selected_low = {17'd0, throttle_off};
+            6'h12: selected_low = {17'd0, used_cells};
+            6'h13: selected_low = {17'd0, peak_tracked};
+            6'h14: selected_low = {17'd0, free_cells};
+            6'h20: selected_low = class0_life_min;
+            6'h21: selected_low = class0_life_max;
+            6'h22: selected_low = class1_life_min;
+            6'h23: selected_low = class1_life_max;
+            default:
+                if (select_address[5:4] == 2'b11)
+                    selected_low = {29'd0, route_value};
+        endcase
+
+        selected_high = 32'd0;
+        case (select_address[5:0])
+            6'h00: selected_high = expired_count;
+            6'h01: selected_high = corrected_count;
+            6'h02: selected_high = uncorrectable_count;
+            6'h03: selected_high = sync_mismatch_count;
+            6'h04: selected_high = sync_not_done_count;
+            6'h05: selected_high = holdover_count;
+            6'h06: selected_high = no_cell_count;
+            6'h07: selected_high = command_error_count;
+            6'h08: selected_high = wheel_expired_count;
+            6'h09: selected_high = framer_expired_count;
+            6'h10: selected_high = {27'd0, log_count};
+            6'h11: selected_high = head_valid ? {1'b1, head_entry} : 32'd0;
+            6'h12: selected_high = log_lost;
+            6'h20: selected_high = mdio_command;
+            6'h21: selected_high = {busy, 15'd0, mdio_data};
+            6'h30: selected_high = {20'd0, bunch_count};
+            6'h31: selected_high = {8'd0, event_count};
+            6'h32: selected_high = time_value;
+            default: selected_high = 32'd0;
         endcase
     end
 
     reg [31:0] port_word;
-    reg [31:0] other_word;
-    reg        port_region;
+    reg [31:0] low_word;
+    reg [31:0] high_word;
+    reg [1:0]  region;                  // 0 none, 1 low half, 2 high half, 3 port counters
 
     always @(posedge qm_clk)
         if (read_stage == 2'd2) begin
-            port_word   <= port_value;
-            other_word  <= selected;
-            port_region <= select_address[14:6] == 9'h004 && counter_select < 4'd11;
+            port_word <= port_value;
+            low_word  <= selected_low;
+            high_word <= selected_high;
+            if (select_address[14:6] == 9'h004 && counter_select < 4'd11)
+                region <= 2'd3;
+            else if (select_address[14:6] == 9'h000)
+                region <= 2'd1;
+            else if (select_address[14:6] == 9'h001)
+                region <= 2'd2;
+            else
+                region <= 2'd0;
         end
 
-    always @*
-        read_value = voq_region ? {17'd0, voq_count} : (port_region ? port_word : other_word);
+    always @* begin
+        case (region)
+            2'd1:    read_value = low_word;
+            2'd2:    read_value = high_word;
+            2'd3:    read_value = port_word;
+            default: read_value = 32'd0;
+        endcase
+        if (voq_region)
+            read_value = {17'd0, voq_count};
+    end
 
     // ------------------------------------------------------------------
     // UPSETS OF THIS UNIT
