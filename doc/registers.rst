@@ -11,8 +11,8 @@ The three SPI pins and ``mdio_in`` pass through three copies of a two-flop synch
 A transfer counts rising edges while ``spi_cs_n`` is low. After the 16th edge the header is decoded, and the read value is taken in three cycles:
 
 - cycle 1: the address is copied and goes out on ``voq_address``,
-- cycle 2: the value is selected, with the queue manager's VOQ count arriving in this cycle,
-- cycle 3: the value is loaded into the output shift register.
+- cycle 2: each half of the map (below and above 0x0040) and the port counters are selected separately,
+- cycle 3: the half is chosen, or the queue manager's VOQ count, which arrives in this cycle, and the value is loaded into the output shift register.
 
 The first falling edge comes at least 100 ns (nine cycles) after the 16th rising edge, so the value is ready in time. Each falling edge from then on shifts one bit out, MSB first. ``spi_miso_drive`` follows the synchronized chip select. A write takes effect at the 48th rising edge. Edges after the 48th are ignored, and a transfer that ends earlier does nothing.
 

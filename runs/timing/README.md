@@ -1,0 +1,71 @@
+# Timing and register units, out of context
+
+`rtl/timing/ooc.sh` synthesizes each unit alone with `synth_ecp5 -nowidelut`, checks with `scripts/check_tmr.py` that every triplicated register kept three separate flops, and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static`. A pre-pack script sets the targets, a third above the running clocks: qm_clk 120 MHz, sys_clk 167 MHz, and bx_clk 55 MHz for the 40.079 MHz bunch clock. The script fails when a routed clock misses its target.
+
+## Result, seed 1
+
+| Unit | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | qm_clk | bx_clk | sys_clk |
+|---|---|---|---|---|---|---|---|---|
+| rqm_timing_receiver | 782 | 34 | 1,023 | 0 | 0 | 248.14 MHz | 129.25 MHz | |
+| rqm_time_base | 350 | 36 | 297 | 0 | 0 | 147.25 MHz | 315.76 MHz | |
+| rqm_throttle | 36 | 14 | 3 | 0 | 0 | 399.36 MHz | | |
+| rqm_trigger_history | 1,800 | 13 | 892 | 16 | 27 | 158.88 MHz | 60.76 MHz | **150.60 MHz, target 167** |
+| rqm_registers | 4,636 | 118 | 1,827 | 0 | 10 | 123.73 MHz | | |
+
+Every triplicated register survives synthesis. The check counts 338 triplicated bits in the receiver (1,014 of 1,023 flops), 96 in the time base, 1 in the throttle, 114 in the history and 549 in the register bus (1,647 of 1,827 flops), with three flops each. The other flops are the check pipeline and RAM output pairs of the history, the read path of the register bus and the synchronizer stages of the common crossings.
+
+From the logs:
+
+```
+rqm_trigger_history: Max frequency for clock 'sys_clk': 150.60 MHz (FAIL at 167.00 MHz)
+rqm_registers:       Max frequency for clock 'qm_clk': 123.73 MHz (PASS at 120.00 MHz)
+rqm_time_base:       Max frequency for clock 'qm_clk': 147.25 MHz (PASS at 120.00 MHz)
+```
+
+The receiver, time base and throttle come to 1,168 LUT4 and 84 CCU2C against the 1,400 LUTs of their budget. The register bus alone uses 4,636 LUT4, well above its share of the 3,000 LUTs for the scrubbers, register bus and upset log.
+
+## Runs that failed
+
+**Time base, 113.07 MHz.** The step decision waited for the carry out of the 32-bit phase adder, and the 32-bit increment of T then waited for the step, two carry chains in series. We compute T + 1 in parallel and let the step only select it. 147.25 MHz.
+
+**History check port, 100.08 MHz at sys_clk.** The verdict decoded both banks' words with a full SEC-DED decoder for the trusted bit and then compared all 34 bits in a chain, 16 LUT levels after the RAM output register. The RAM's clock-to-output is 4.1 ns, so the cycle after the read has room for one LUT level and no more. We keep three copies of the trusted flag in the entry (29 + 7 bits, still two blocks a bank) and vote them without a decoder, compare bit pairs in that one level, and reduce the pairs with a tree of kept two-level nodes, because the mapper otherwise folded the tree into a chain. The verdict is a single LUT behind the trees, with everything else prepared a level earlier.
+
+| Change | sys_clk |
+|---|---|
+| decoder per bank, chained compare | 100.08 MHz |
+| trusted flag in three copies, no decoder | 127.28 MHz |
+| pair compare behind the RAM | 146.31 MHz |
+| kept tree of nodes | 142.19 MHz |
+| one-level verdict from kept terms | 150.60 MHz |
+
+The remaining path is the RAM-to-pair register in the first cycle and five tree levels with 0.6 to 1.4 ns of routing each in the second. The 125 MHz of sys_clk is met with 20% to spare, but the out-of-context target of 167 MHz is not.
+
+**Register bus, 72.16 MHz.** The port counter read used `port_counters[32*(11*p + n) +: 32]`, which yosys built from a DSP multiplier and a 1,408-bit shifter. The read value was also selected in the cycle the SPI header completed, from the voted address. We select the port counters with constant indices, copy the address to a plain register first and select in the next cycle, decode the RC addresses with the header, copy the decoded log head every cycle, and store the class bounds as written, clamping them on the way out rather than behind the SPI shift register.
+
+| Change | qm_clk |
+|---|---|
+| multiplier and shifter | 72.16 MHz |
+| constant indices | 89.90 MHz |
+| read path not triplicated | 108.40 MHz |
+| RC addresses decoded with the header | 109.89 MHz |
+| decoded log head copied | 117.38 MHz |
+| three-stage read | 119.10 MHz |
+| bounds clamped on the way out | 121.88 MHz |
+| each half of the map selected on its own | 123.73 MHz |
+
+The seed 2 run of the second-to-last version reached only 118.91 MHz, which is why the last change was made.
+
+## Not met or not checked
+
+- The history's sys_clk misses 167 MHz (150.60 MHz).
+- The register bus is over its LUT share. In a test synthesis the 44 port counters' read multiplexer took about 1,570 LUT4 and the mismatch outputs of its triplicated registers about 950.
+- The register bus meets 120 MHz by 3 to 6%, so a denser neighbourhood in the full design may still miss it.
+- Only seed 1 was run for all five units. Seed 2 was run for three of them:
+
+| Unit | qm_clk | bx_clk | sys_clk |
+|---|---|---|---|
+| rqm_time_base | 153.40 MHz | 309.89 MHz | |
+| rqm_trigger_history | 166.11 MHz | 63.24 MHz | 155.45 MHz, target 167 |
+| rqm_registers | 127.34 MHz | | |
+
+- No hold check is reported out of context, and the crossings' routed delays are left to the full design.
