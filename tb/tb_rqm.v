@@ -244,6 +244,7 @@ module tb_rqm;
         begin
             if (!finished) begin
                 finished = 1'b1;
+                $fwrite(control_log, "M %0d %0d\n", sram[0].device.writes, sram[0].device.reads);
                 $fwrite(control_log, "END %0.0f %0s\n", $realtime * 1000.0, reason);
                 $fflush(control_log);
                 $finish;

@@ -215,6 +215,10 @@ void parse_logs(const std::string &dir, Logs &logs) {
             logs.quiet_ns = t / 1000.0;
         } else if (kind == "END") {
             in >> t >> logs.end_reason;
+        } else if (kind == "M") {
+            long long writes = 0, reads = 0;
+            in >> writes >> reads;
+            logs.notes.push_back("SRAM words written " + std::to_string(writes) + ", read " + std::to_string(reads));
         } else if (kind == "U") {
             logs.notes.push_back("SRAM model: " + line);
         } else if (kind == "E" || kind == "X") {

@@ -5,7 +5,9 @@
 module tb_sram #(
     parameter CHIP = 0,
     parameter real T_CO = 3.4,          // clock to valid read data
-    parameter real T_DOH = 1.3          // read data hold after the next edge
+    parameter real T_DOH = 1.3,         // read data hold after the next edge
+    parameter real T_OUT = 3.75,        // FPGA output and board, FPGA to SRAM
+    parameter real T_IN = 2.6           // board and FPGA input, SRAM to FPGA
 ) (
     input             clk,
     input      [18:0] addr,
@@ -27,11 +29,10 @@ module tb_sram #(
     reg [18:0] stage2_addr;
     reg        read_due;
     reg [18:0] read_addr;
-    reg        checking_read;
     reg        forward;
     reg [35:0] read_word;
-    reg [35:0] expected_read;
     integer    errors, index;
+    integer    reads, writes;
 
     assign dq = drive ? drive_value : 36'bz;
 
@@ -44,8 +45,9 @@ module tb_sram #(
         stage2_write = 1'b0;
         stage1_addr = 19'd0;
         stage2_addr = 19'd0;
-        checking_read = 1'b0;
         errors = 0;
+        reads = 0;
+        writes = 0;
         for (index = 0; index < 524288; index = index + 1)
             written[index] = 1'b0;
     end
@@ -58,16 +60,52 @@ module tb_sram #(
         end
     endtask
 
+    // BOARD DELAYS
+    // Clock, address, controls and write data reach the chip T_OUT after they
+    // leave the FPGA; read data reaches the FPGA T_IN after it leaves the chip.
+    // Address and data leave on sys_clk edges and stay for a whole cycle, so
+    // only the clock needs its delay to sample them as the chip would.
+    reg chip_clk;
+    reg return_clk;
+
+    initial begin
+        chip_clk = 1'b0;
+        return_clk = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        #(T_OUT);
+        chip_clk = 1'b1;
+    end
+
+    always @(negedge clk) begin
+        #(T_OUT);
+        chip_clk = 1'b0;
+    end
+
+    // Two-state runs switch the read word at one instant per cycle, T_DOH + T_IN
+    // after the chip's edge, where the hold of the old word ends at the FPGA.
+    always @(posedge chip_clk) begin
+        #(T_DOH + T_IN);
+        return_clk = 1'b1;
+    end
+
+    always @(negedge chip_clk) begin
+        #(T_DOH + T_IN);
+        return_clk = 1'b0;
+    end
+
     // A read addressed at edge n is driven from T_CO after edge n+1 until T_DOH
     // after edge n+2. Write data is taken at edge n+2.
-    always @(posedge clk) begin
+    reg        return_due;
+    reg [35:0] return_word;
+
+    always @(posedge chip_clk) begin
         if (check_armed) begin
             if (^ce_n === 1'bx)
                 report("unknown chip enable");
             else if (ce_n == 1'b0 && (^{addr, we_n, adv_ld_n} === 1'bx))
                 report("unknown address or control");
-            if (checking_read && dq !== expected_read)
-                report("drive conflict on read data");
         end
 
         if (stage2_valid && stage2_write) begin
@@ -75,12 +113,15 @@ module tb_sram #(
                 report("unknown write data");
             memory[stage2_addr] <= dq;
             written[stage2_addr] <= 1'b1;
+            writes = writes + 1;
         end
 
         // A read right behind a write to the same word returns the word that
         // arrives at this edge.
         read_due = stage1_valid && !stage1_write;
         read_addr = stage1_addr;
+        if (read_due)
+            reads = reads + 1;
         forward = stage2_valid && stage2_write && stage2_addr == stage1_addr;
         read_word = forward ? dq : memory[read_addr];
         stage2_valid <= stage1_valid;
@@ -89,33 +130,46 @@ module tb_sram #(
         stage1_valid <= (ce_n === 1'b0) && (adv_ld_n === 1'b0);
         stage1_write <= (we_n === 1'b0);
         stage1_addr <= addr;
-        checking_read = 1'b0;
 
+        return_due = read_due;
+        if (read_due)
+            return_word = read_word;
 `ifdef TB_SRAM_TIMING
         // Four-state runs model the output window, with unknown data between
         // the hold time of one read and the valid time of the next.
         if (read_due || drive) begin
-            #(T_DOH);
+            #(T_DOH + T_IN);
             drive = read_due;
             drive_value = 36'bx;
             #(T_CO - T_DOH);
             if (read_due)
                 drive_value = read_word;
         end
-`else
-        // Two-state runs switch the bus on the clock edge only. A delayed
-        // write to a driven net makes a two-state simulator re-evaluate the
-        // whole pad ring at every timed event.
-        drive <= read_due;
-        if (read_due)
-            drive_value <= read_word;
 `endif
         if (read_due) begin
-            expected_read = read_word;
-            checking_read = 1'b1;
             if (!written[read_addr] && !forward && check_armed && errors < 16)
                 $fwrite(log_handle, "U %0.0f sram%0d read of unwritten word %h\n", $realtime * 1000.0, CHIP,
                         read_addr);
         end
+    end
+`ifndef TB_SRAM_TIMING
+    // A delayed write to a driven net makes a two-state simulator re-evaluate
+    // the whole pad ring at every timed event, so the bus only changes on
+    // this clock edge.
+    always @(posedge return_clk) begin
+        drive <= return_due;
+        if (return_due)
+            drive_value <= return_word;
+    end
+`endif
+
+    // The read word is seen here at the FPGA's side, shifted by T_IN, so the
+    // FPGA's next write cycle may overlap its end without a conflict at the
+    // chip. The check is made 0.05 ns before the FPGA's write cycle starts,
+    // where only the chip may drive.
+    always @(posedge return_clk) begin
+        #(4.3);
+        if (check_armed && drive && dq !== drive_value)
+            report("drive conflict on read data");
     end
 endmodule
