@@ -35,7 +35,7 @@ The free list is linked through the cell link table, with its head cell and free
 
 The last rule comes from the message model. Without it, a frame that is discarded, or sent and freed, before the port's next pop gets its tail link overwritten by that pop while the tail is already on the free list, and the free list loses its remainder.
 
-The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve discard requests, free requests and expired chains in rotation.
+The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve nine sources in rotation, the discard requests of inputs 0 to 3, the free requests of outputs 0 to 3 and the expired chains, taking the first request at or after the source that follows the last one served.
 
 The chain walker takes one job at a time from a two-entry queue. A dequeue job sends the packet's cells to the output's cell-list stream, following ``count - 1`` links from the head, with the first mark on the head and the last mark on the tail. An expiry job follows the same links to find the tail and then hands the chain to the splice queue. The walker reads one link every two cycles.
 
@@ -115,7 +115,7 @@ These are the only hazard paths. The pipeline model checks that they are suffici
 
 There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
 
-Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next.
+Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next. The choice is made and registered in phase 2 of a slot, and the operation issues in phase 3, so t0 follows in the next cycle. A request stream holds its entry until it is taken, and a credit, a walker entry or a busy flag can only change in the operation's favour in between, so the registered choice stays valid.
 
 Timing wheel
 ------------
@@ -140,10 +140,12 @@ Egress schedulers
 
 Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that found its VOQ empty. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t5, so a flag can be one operation old and a dequeue can find its VOQ empty.
 
+The walker serves one job at a time, so ``list_room[p]`` must mean that output p takes the next 24 entries without holding ``list_ready[p]`` low for long. A cell-list stream that stops while its room was shown stops the walker, and with it the dequeues of every output and the expiry walk.
+
 Scrubbing and upsets
 --------------------
 
-Each control copy decodes every RAM read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber.
+Each control copy decodes every RAM read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber. Enqueue, discard and free requests are decoded once, ahead of the copies, because the decoders hold no state.
 
 The scrubber reads one address of each pointer table in phase 0 of one slot and writes the corrected word back in phase 0 of the next slot if the read found a single-bit error. The write-back is dropped when the pipeline or the free-list engine has written the same address in between, since the new word is newer than the corrected one. The VOQ entry is read at phase 0 and written back at phase 3 of the same slot. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
 
@@ -169,7 +171,8 @@ two operations on neighbouring packets              the later one sees the earli
 scrub write-back and a write to the same address    the write wins and the write-back is dropped
 pop and splice in one slot                          the pop takes the old free head, then the splice is linked in front
 splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link. In the slot of the
-                                                    splice itself the pop's link write to that tail is dropped
+                                                    splice itself the pop's link write to that tail is dropped, and the cell
+                                                    that this pop hands out becomes the port's new last cell
 scrub write-back of a link the walker reads         the write-back is dropped, so no address is read and written in one cycle
 tick during an operation                            an enqueue files by the tick at its t0 and t1, an expiry and a cascade
                                                     compare at their t3
@@ -244,6 +247,11 @@ Each rule below was found necessary by a counterexample. The mutant runs switch 
 - VOQ entry written after it is read (``FORWARD_VOQ``). Two enqueues to one VOQ in consecutive slots: the second reads the VOQ table at its t0 before the first writes it at t5, and the count comes out one short. F1 was added.
 - Packet links written after they are read (``FORWARD_ENTRY``). An enqueue of P and a dequeue of the same VOQ in the next slot: the dequeue reads P's entries at t1 before the enqueue writes them at t6 and finds no packet info. F2 was added.
 
+Two more were found by the RTL self-test in ``rtl/qm/sim``, below the level of the models.
+
+- Pop and splice in one slot. Port 3's last cell 8 was the tail of a chain spliced in the same slot as a pop for port 3. The pop correctly wrote no link to cell 8, but the splice then also cleared the last cell that the pop had just set, so the next pop for port 3 wrote no link either and the frame's chain ran into the free list. The splice now leaves the last cell of a port popped in its own slot alone.
+- A stopped cell-list stream. The testbench held ``list_ready`` low for an output right after showing room, and the walker, which serves one job at a time, stopped dequeues and the expiry walk for every output. We kept the single walker and made the room rule part of the port definition (see the egress schedulers).
+
 Testbench cases
 ~~~~~~~~~~~~~~~
 
@@ -261,4 +269,6 @@ expire_only_packet            a VOQ with one paused packet that expires         
 dequeue_head_and_tail_of_slot dequeue packets that head and end their slot lists                                                slot lists stay well formed and later expiries still happen
 deadline_511_and_512_ticks    file deadlines 511 and 512 ticks ahead, and one during a cascade                                  none expires before its deadline tick has passed
 full_slot_with_stalled_egress fill one slot with minimum frames while one output is stalled                                     every expired packet is freed and the rest are sent
+pop_and_splice_same_slot      discard a frame whose tail is its port's last cell while that port's next pop is due              the port's next frame is linked correctly and no cell is lost
+list_stream_stops             stop one output's cell-list stream after it has taken 24 entries and its room is low              the other outputs keep sending and expiries go on
 ============================= ================================================================================================= ========================================================================================

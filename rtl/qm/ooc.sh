@@ -6,6 +6,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$repo/build/qm/ooc}
 seed=${SEED:-1}
 freq=${FREQ:-120}
+threads=${THREADS:-2}
 export TMPDIR=/tmp
 mkdir -p "$out"
 
@@ -19,7 +20,7 @@ tee -o $out/synth.stat stat
 write_json $out/rqm_queue_manager.json"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-    --freq "$freq" --seed "$seed" --threads 2 \
+    --freq "$freq" --seed "$seed" --threads "$threads" \
     --json "$out/rqm_queue_manager.json" --report "$out/report.json" \
     --log "$out/pnr.log" > /dev/null 2>&1 || { echo "FAIL: nextpnr-ecp5, see $out/pnr.log"; exit 1; }
 

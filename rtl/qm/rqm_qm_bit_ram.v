@@ -16,6 +16,13 @@ module rqm_qm_bit_ram (
     (* no_rw_check *)
     reg memory [0:16383];
 
+    // An all-zero word is a valid codeword. The blocks come up that way after configuration,
+    // and only the simulation needs telling.
+`ifndef SYNTHESIS
+    integer i;
+    initial for (i = 0; i < 16384; i = i + 1) memory[i] = 1'b0;
+`endif
+
     always @(posedge clk) begin
         if (write_a)
             memory[address_a] <= data_a;

@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own ECC decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 1722,
+    parameter STATE_BITS = 1739,
     parameter PORT_BITS  = 819
 ) (
     input                   clk,
@@ -12,9 +12,13 @@ module rqm_qm_control #(
 
     input                   enable,
     input  [3:0]            enqueue_valid,
-    input  [255:0]          enqueue_data,
+    input  [227:0]          enqueue,                  // 4 x 57, corrected
+    input  [3:0]            enqueue_corrected,
+    input  [3:0]            enqueue_uncorrectable,
     input  [3:0]            free_valid,
-    input  [159:0]          free_request,
+    input  [131:0]          freed,                    // 4 x 33, corrected
+    input  [3:0]            free_corrected,
+    input  [3:0]            free_uncorrectable,
     input  [3:0]            prefetch_ready,
     input  [3:0]            list_ready,
     input  [3:0]            list_room,
@@ -99,6 +103,12 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]   dequeue_busy;
     (* keep *) reg [31:0]  voq_nonempty;
     (* keep *) reg [1:0]   rr_kind;
+    (* keep *) reg [2:0]   issue_kind_q;
+    (* keep *) reg [1:0]   issue_turn_q;
+    (* keep *) reg [1:0]   enq_port_q;
+    (* keep *) reg [1:0]   deq_port_q;
+    (* keep *) reg [5:0]   deq_voq_q;
+    (* keep *) reg [1:0]   deq_input_q;
     (* keep *) reg [1:0]   rr_enqueue;
     (* keep *) reg [1:0]   rr_dequeue;
     (* keep *) reg [2:0]   y_kind;
@@ -215,6 +225,12 @@ module rqm_qm_control #(
     wire [3:0]   v_dequeue_busy;
     wire [31:0]  v_voq_nonempty;
     wire [1:0]   v_rr_kind;
+    wire [2:0]   v_issue_kind_q;
+    wire [1:0]   v_issue_turn_q;
+    wire [1:0]   v_enq_port_q;
+    wire [1:0]   v_deq_port_q;
+    wire [5:0]   v_deq_voq_q;
+    wire [1:0]   v_deq_input_q;
     wire [1:0]   v_rr_enqueue;
     wire [1:0]   v_rr_dequeue;
     wire [2:0]   v_y_kind;
@@ -294,7 +310,8 @@ module rqm_qm_control #(
         v_expire_valid, v_expire_head, v_expire_tail, v_expire_cells, v_job_count, v_job_data,
         v_reserved, v_walker_busy, v_walker_wait, v_walker_cell, v_walker_left, v_walker_first,
         v_walker_output, v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data,
-        v_credit, v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_enqueue,
+        v_credit, v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_issue_kind_q,
+        v_issue_turn_q, v_enq_port_q, v_deq_port_q, v_deq_voq_q, v_deq_input_q, v_rr_enqueue,
         v_rr_dequeue, v_y_kind, v_y_live, v_y_v, v_y_p, v_y_dl, v_y_level, v_y_cells, v_y_output,
         v_y_vq, v_y_pl, v_y_pi, v_y_tl, v_o_kind, v_o_live, v_o_v, v_o_p, v_o_dl, v_o_level,
         v_o_cells, v_o_output, v_o_vq, v_o_pl, v_o_pi, v_o_tl, v_o_due, v_o_sa, v_o_sb, v_o_ta,
@@ -313,7 +330,8 @@ module rqm_qm_control #(
         splice_tail, splice_cells, rr_splice, expire_valid, expire_head, expire_tail, expire_cells,
         job_count, job_data, reserved, walker_busy, walker_wait, walker_cell, walker_left,
         walker_first, walker_output, walker_expire, walker_head, walker_cells, list_full,
-        list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_enqueue, rr_dequeue,
+        list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, issue_kind_q,
+        issue_turn_q, enq_port_q, deq_port_q, deq_voq_q, deq_input_q, rr_enqueue, rr_dequeue,
         y_kind, y_live, y_v, y_p, y_dl, y_level, y_cells, y_output, y_vq, y_pl, y_pi, y_tl, o_kind,
         o_live, o_v, o_p, o_dl, o_level, o_cells, o_output, o_vq, o_pl, o_pi, o_tl, o_due, o_sa,
         o_sb, o_ta, o_tb, o_pa, o_pb, o_fix_walk, o_fix_cascade, w_vt_en, w_vt_address, w_vt_data,
@@ -368,22 +386,7 @@ module rqm_qm_control #(
     rqm_secded_decode #(.K(43), .R(7)) decode_voq_1 (voq_q_1[42:0], voq_q_1[49:43], voq_1, corrected[11], uncorrectable[11]);
     rqm_secded_decode #(.K(43), .R(7)) decode_voq_2 (voq_q_2[42:0], voq_q_2[49:43], voq_2, corrected[12], uncorrectable[12]);
 
-    // REQUEST DECODERS
-    wire [227:0] enqueue;                  // 4 x 57
-    wire [131:0] freed;                    // 4 x 33
-    wire [3:0]   enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
-
     genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : request
-            rqm_secded_decode #(.K(57), .R(7)) decode_enqueue (
-                enqueue_data[64*g +: 57], enqueue_data[64*g+57 +: 7], enqueue[57*g +: 57],
-                enqueue_corrected[g], enqueue_uncorrectable[g]);
-            rqm_secded_decode #(.K(33), .R(7)) decode_free (
-                free_request[40*g +: 33], free_request[40*g+33 +: 7], freed[33*g +: 33],
-                free_corrected[g], free_uncorrectable[g]);
-        end
-    endgenerate
 
     wire [3:0] is_discard;
     generate
@@ -478,9 +481,13 @@ module rqm_qm_control #(
                 default: if (want_exp) begin issue_kind = v_walk_loaded ? K_EXP : K_WLOAD; issue_turn = turn; end
             endcase
         end
-        if (!running || !ph3)
+        if (!running)
             issue_kind = K_IDLE;
     end
+
+    // The choice is made at phase 2 and registered, and the op issues at phase 3. Every
+    // input to it only changes in the op's favour or holds in between.
+    wire [2:0] issued = ph3 ? v_issue_kind_q : K_IDLE;
 
     // YOUNG STAGE, COMBINATIONAL PART
     wire        vt_hit  = v_w_vt_en && v_w_vt_address == v_y_v;
@@ -576,23 +583,17 @@ module rqm_qm_control #(
         end
     end
 
-    reg        splice_found;
-    reg [3:0]  splice_choice;
-    reg [4:0]  turn_splice;
+    // Splice sources in rotation: the lowest request at or above the pointer, else the lowest
+    wire [8:0] splice_requests = {v_expire_valid, free_valid, enqueue_valid & is_discard};
+    wire [8:0] splice_masked   = splice_requests & ~((9'd1 << v_rr_splice) - 9'd1);
+    wire [8:0] splice_pick     = (splice_masked != 9'd0) ? splice_masked : splice_requests;
+    wire       splice_found    = splice_requests != 9'd0;
+    reg  [3:0] splice_choice;
     integer    e;
     always @(*) begin
-        splice_found  = 1'b0;
         splice_choice = 4'd0;
-        for (e = 0; e < 9; e = e + 1) begin
-            turn_splice = ({1'b0, v_rr_splice} + e[4:0]) % 5'd9;
-            if (!splice_found &&
-                ((turn_splice < 4 && enqueue_valid[turn_splice[1:0]] && is_discard[turn_splice[1:0]]) ||
-                 (turn_splice >= 4 && turn_splice < 8 && free_valid[turn_splice[1:0]]) ||
-                 (turn_splice == 8 && v_expire_valid))) begin
-                splice_found  = 1'b1;
-                splice_choice = turn_splice[3:0];
-            end
-        end
+        for (e = 8; e >= 0; e = e - 1)
+            if (splice_pick[e]) splice_choice = e[3:0];
     end
 
     wire splice_load = running && !v_splice_valid && !ph3 && splice_found;
@@ -604,6 +605,40 @@ module rqm_qm_control #(
 
     wire        walker_step = v_walker_busy && !v_walker_wait && !v_phase[0];
     wire        walker_emit = walker_step && !v_walker_expire && !v_list_full[v_walker_output];
+
+    // Selections by port number, written as multiplexers
+    reg [56:0] discard_request;
+    reg [32:0] free_selected;
+    reg [13:0] pop_last;
+    reg [5:0]  deq_voq;
+    reg [1:0]  deq_input;
+    reg [56:0] enq_issued;
+    always @(*) begin
+        case (splice_choice[1:0])
+            2'd0:    begin discard_request = enqueue[56:0];    free_selected = freed[32:0];   end
+            2'd1:    begin discard_request = enqueue[113:57];  free_selected = freed[65:33];  end
+            2'd2:    begin discard_request = enqueue[170:114]; free_selected = freed[98:66];  end
+            default: begin discard_request = enqueue[227:171]; free_selected = freed[131:99]; end
+        endcase
+        case (v_pop_port)
+            2'd0:    pop_last = v_last_cell[13:0];
+            2'd1:    pop_last = v_last_cell[27:14];
+            2'd2:    pop_last = v_last_cell[41:28];
+            default: pop_last = v_last_cell[55:42];
+        endcase
+        case (deq_port)
+            2'd0:    begin deq_voq = sched_voq[5:0];   deq_input = sched_input[1:0]; end
+            2'd1:    begin deq_voq = sched_voq[11:6];  deq_input = sched_input[3:2]; end
+            2'd2:    begin deq_voq = sched_voq[17:12]; deq_input = sched_input[5:4]; end
+            default: begin deq_voq = sched_voq[23:18]; deq_input = sched_input[7:6]; end
+        endcase
+        case (v_enq_port_q)
+            2'd0:    enq_issued = enqueue[56:0];
+            2'd1:    enq_issued = enqueue[113:57];
+            2'd2:    enq_issued = enqueue[170:114];
+            default: enq_issued = enqueue[227:171];
+        endcase
+    end
 
     // RAM CONTROLS
     reg [13:0] link_address_a, link_address_b, link_data_a, link_data_b;
@@ -712,10 +747,10 @@ module rqm_qm_control #(
                     link_address_a = v_splice_tail;
                     link_data_a    = head_after_pop;
                     link_write_a   = v_splice_valid;
-                    link_address_b = v_last_cell[14*v_pop_port +: 14];
+                    link_address_b = pop_last;
                     link_data_b    = v_pop_cell;
                     link_write_b   = v_pop_valid && v_last_valid[v_pop_port] &&
-                                     !(v_splice_valid && v_splice_tail == v_last_cell[14*v_pop_port +: 14]);
+                                     !(v_splice_valid && v_splice_tail == pop_last);
                     case (v_y_kind)
                         K_ENQ: table_address_a = `QM_TAIL(v_y_vq);
                         K_EXP: begin
@@ -773,7 +808,7 @@ module rqm_qm_control #(
     endgenerate
 
     // Request acceptance
-    wire [3:0] enqueue_take = (issue_kind == K_ENQ ? (4'd1 << enq_port) : 4'd0) |
+    wire [3:0] enqueue_take = (issued == K_ENQ ? (4'd1 << v_enq_port_q) : 4'd0) |
                               (splice_load && splice_choice < 4'd4 ? (4'd1 << splice_choice[1:0]) : 4'd0);
     wire [3:0] free_take    = (splice_load && splice_choice >= 4'd4 && splice_choice < 4'd8) ?
                               (4'd1 << splice_choice[1:0]) : 4'd0;
@@ -813,7 +848,7 @@ module rqm_qm_control #(
     always @(*) begin
         for (f = 0; f < 4; f = f + 1) begin
             credit_one = v_credit[3*f +: 3];
-            if (issue_kind == K_DEQ && deq_port == f[1:0])                        credit_one = credit_one - 3'd1;
+            if (issued == K_DEQ && v_deq_port_q == f[1:0])                        credit_one = credit_one - 3'd1;
             if (ph0 && v_o_kind == K_DEQ && !v_o_live && v_o_output == f[1:0])    credit_one = credit_one + 3'd1;
             if (egress_frame_done[f])                                              credit_one = credit_one + 3'd1;
             credit_next[3*f +: 3] = credit_one;
@@ -844,7 +879,7 @@ module rqm_qm_control #(
         end
         if (ph3 && ((v_splice_valid && v_splice_tail == v_scrub_address) ||
                     (v_pop_valid && v_last_valid[v_pop_port] &&
-                     v_last_cell[14*v_pop_port +: 14] == v_scrub_address)))
+                     pop_last == v_scrub_address)))
             fix_next[0] = 1'b0;
         if (ph3 && v_scrub_fix[4])
             fix_next[4] = 1'b0;
@@ -901,6 +936,12 @@ module rqm_qm_control #(
         dequeue_busy <= v_dequeue_busy;
         voq_nonempty <= v_voq_nonempty;
         rr_kind <= v_rr_kind;
+        issue_kind_q <= v_issue_kind_q;
+        issue_turn_q <= v_issue_turn_q;
+        enq_port_q <= v_enq_port_q;
+        deq_port_q <= v_deq_port_q;
+        deq_voq_q <= v_deq_voq_q;
+        deq_input_q <= v_deq_input_q;
         rr_enqueue <= v_rr_enqueue;
         rr_dequeue <= v_rr_dequeue;
         y_kind <= v_y_kind;
@@ -994,25 +1035,38 @@ module rqm_qm_control #(
         end else begin
 
             // ISSUE
+            if (ph2) begin
+                issue_kind_q <= issue_kind;
+                issue_turn_q <= issue_turn;
+                enq_port_q   <= enq_port;
+                deq_port_q   <= deq_port;
+                deq_voq_q    <= deq_voq;
+                deq_input_q  <= deq_input;
+            end
             if (ph3) begin
-                y_kind <= issue_kind;
-                y_live <= issue_kind != K_IDLE;
-                if (issue_kind != K_IDLE)
-                    rr_kind <= issue_turn + 2'd1;
+                y_kind <= issued;
+                y_live <= issued != K_IDLE;
+                if (issued != K_IDLE)
+                    rr_kind <= v_issue_turn_q + 2'd1;
             end
-            if (issue_kind == K_ENQ) begin
-                rr_enqueue <= enq_port + 2'd1;
-                y_p     <= enqueue[57*enq_port +: 14];
-                y_cells <= enqueue[57*enq_port + 28 +: 5];
-                y_v     <= enqueue[57*enq_port + 33 +: 6];
-                y_dl    <= enqueue[57*enq_port + 39 +: 16];
+            if (issued == K_ENQ) begin
+                rr_enqueue <= v_enq_port_q + 2'd1;
+                y_p     <= enq_issued[13:0];
+                y_cells <= enq_issued[32:28];
+                y_v     <= enq_issued[38:33];
+                y_dl    <= enq_issued[54:39];
             end
-            if (issue_kind == K_DEQ) begin
-                rr_dequeue <= deq_port + 2'd1;
-                y_v        <= sched_voq[6*deq_port +: 6];
-                y_output   <= deq_port;
-                rr_input[2*deq_port +: 2] <= sched_input[2*deq_port +: 2] + 2'd1;
-                dequeue_busy[deq_port]    <= 1'b1;
+            if (issued == K_DEQ) begin
+                rr_dequeue <= v_deq_port_q + 2'd1;
+                y_v        <= v_deq_voq_q;
+                y_output   <= v_deq_port_q;
+                case (v_deq_port_q)
+                    2'd0:    rr_input[1:0] <= v_deq_input_q + 2'd1;
+                    2'd1:    rr_input[3:2] <= v_deq_input_q + 2'd1;
+                    2'd2:    rr_input[5:4] <= v_deq_input_q + 2'd1;
+                    default: rr_input[7:6] <= v_deq_input_q + 2'd1;
+                endcase
+                dequeue_busy[v_deq_port_q] <= 1'b1;
             end
 
             // YOUNG STAGE
@@ -1066,7 +1120,7 @@ module rqm_qm_control #(
                     w_st_en <= 2'd0;
                 end
             endcase
-            if (ph3 && (issue_kind == K_DEQ || issue_kind == K_EXP))
+            if (issued == K_DEQ || issued == K_EXP)
                 reserved <= v_reserved + 2'd1;
 
             // OLD STAGE
@@ -1266,13 +1320,13 @@ module rqm_qm_control #(
                 splice_valid <= 1'b1;
                 rr_splice    <= (splice_choice == 4'd8) ? 4'd0 : splice_choice + 4'd1;
                 if (splice_choice < 4'd4) begin
-                    splice_head  <= enqueue[57*splice_choice[1:0] +: 14];
-                    splice_tail  <= enqueue[57*splice_choice[1:0] + 14 +: 14];
-                    splice_cells <= enqueue[57*splice_choice[1:0] + 28 +: 5];
+                    splice_head  <= discard_request[13:0];
+                    splice_tail  <= discard_request[27:14];
+                    splice_cells <= discard_request[32:28];
                 end else if (splice_choice < 4'd8) begin
-                    splice_head  <= freed[33*splice_choice[1:0] +: 14];
-                    splice_tail  <= freed[33*splice_choice[1:0] + 14 +: 14];
-                    splice_cells <= freed[33*splice_choice[1:0] + 28 +: 5];
+                    splice_head  <= free_selected[13:0];
+                    splice_tail  <= free_selected[27:14];
+                    splice_cells <= free_selected[32:28];
                 end else begin
                     splice_head  <= v_expire_head;
                     splice_tail  <= v_expire_tail;
@@ -1283,16 +1337,28 @@ module rqm_qm_control #(
             if (pop_commit) begin
                 free_head  <= v_pop_next;
                 pop_valid  <= 1'b0;
-                last_cell[14*v_pop_port +: 14] <= v_pop_cell;
+                case (v_pop_port)
+                    2'd0:    last_cell[13:0]  <= v_pop_cell;
+                    2'd1:    last_cell[27:14] <= v_pop_cell;
+                    2'd2:    last_cell[41:28] <= v_pop_cell;
+                    default: last_cell[55:42] <= v_pop_cell;
+                endcase
                 last_valid[v_pop_port]         <= 1'b1;
                 prefetch_full[v_pop_port]      <= 1'b1;
-                prefetch_cell[14*v_pop_port +: 14] <= v_pop_cell;
+                case (v_pop_port)
+                    2'd0:    prefetch_cell[13:0]  <= v_pop_cell;
+                    2'd1:    prefetch_cell[27:14] <= v_pop_cell;
+                    2'd2:    prefetch_cell[41:28] <= v_pop_cell;
+                    default: prefetch_cell[55:42] <= v_pop_cell;
+                endcase
             end
             if (splice_commit) begin
                 free_head    <= v_splice_head;
                 splice_valid <= 1'b0;
+                // A port popped in this slot has a new last cell, which the splice leaves alone.
                 for (i = 0; i < 4; i = i + 1)
-                    if (v_last_valid[i] && v_last_cell[14*i +: 14] == v_splice_tail)
+                    if (v_last_valid[i] && v_last_cell[14*i +: 14] == v_splice_tail &&
+                        !(pop_commit && v_pop_port == i[1:0]))
                         last_valid[i] <= 1'b0;
             end
             free_count <= count_next;
@@ -1396,6 +1462,12 @@ module rqm_qm_control #(
             dequeue_busy <= 4'd0;
             voq_nonempty <= 32'd0;
             rr_kind <= 2'd0;
+            issue_kind_q <= 3'd0;
+            issue_turn_q <= 2'd0;
+            enq_port_q <= 2'd0;
+            deq_port_q <= 2'd0;
+            deq_voq_q <= 6'd0;
+            deq_input_q <= 2'd0;
             rr_enqueue <= 2'd0;
             rr_dequeue <= 2'd0;
             y_kind <= 3'd0;
@@ -1478,7 +1550,8 @@ module rqm_qm_control #(
                     uncorrectable[4], uncorrectable[2], uncorrectable[0], cascade_lead[14:0],
                     v_o_pi[27:21], v_o_pi[13:0], v_o_dl[15], v_y_dl[15], v_y_pi[21],
                     v_o_ta[27:14], v_o_tb[13:0], v_o_pa[27:14], v_o_pb[13:0], voq_1[27:0],
-                    append_target[42:29]};
+                    append_target[42:29], enq_issued[56:55], enq_issued[27:14],
+                    discard_request[56:33]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 `undef QM_PREV

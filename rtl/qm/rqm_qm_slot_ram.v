@@ -16,6 +16,13 @@ module rqm_qm_slot_ram (
     (* no_rw_check *)
     reg [49:0] memory [0:1023];
 
+    // An all-zero word is a valid codeword. The blocks come up that way after configuration,
+    // and only the simulation needs telling.
+`ifndef SYNTHESIS
+    integer i;
+    initial for (i = 0; i < 1024; i = i + 1) memory[i] = 50'd0;
+`endif
+
     always @(posedge clk) begin
         if (write_a)
             memory[address_a] <= data_a;

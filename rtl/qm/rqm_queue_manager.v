@@ -37,13 +37,31 @@ module rqm_queue_manager (
     output [14:0]  voq_count
 );
 
-    localparam STATE_BITS = 1722;
+    localparam STATE_BITS = 1739;
     localparam PORT_BITS  = 819;
+
+    // REQUEST DECODERS
+    // Requests are decoded once, ahead of the copies, since they hold no state.
+    wire [227:0] enqueue;
+    wire [131:0] freed;
+    wire [3:0]   enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : request
+            rqm_secded_decode #(.K(57), .R(7)) decode_enqueue (
+                enqueue_data[64*g +: 57], enqueue_data[64*g+57 +: 7], enqueue[57*g +: 57],
+                enqueue_corrected[g], enqueue_uncorrectable[g]);
+            rqm_secded_decode #(.K(33), .R(7)) decode_free (
+                free_request[40*g +: 33], free_request[40*g+33 +: 7], freed[33*g +: 33],
+                free_corrected[g], free_uncorrectable[g]);
+        end
+    endgenerate
 
     // CONTROL COPIES
     wire [STATE_BITS-1:0] state_a, state_b, state_c, state_voted;
     wire [PORT_BITS-1:0]  ports_a, ports_b, ports_c, ports_voted;
-    wire                  state_mismatch, ports_mismatch;
+    wire                  state_mismatch;
 
     wire [19:0] link_q_a, link_q_b;
     wire [34:0] packet_links_q_a, packet_links_q_b, packet_info_q_a, packet_info_q_b;
@@ -53,8 +71,10 @@ module rqm_queue_manager (
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_a (
         .clk (clk), .reset (reset), .voted (state_voted), .state (state_a), .ports (ports_a),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue_data (enqueue_data),
-        .free_valid (free_valid), .free_request (free_request), .prefetch_ready (prefetch_ready),
+        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
+        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
+        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
+        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count), .voq_count_address (voq_count_address),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -68,8 +88,10 @@ module rqm_queue_manager (
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_b (
         .clk (clk), .reset (reset), .voted (state_voted), .state (state_b), .ports (ports_b),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue_data (enqueue_data),
-        .free_valid (free_valid), .free_request (free_request), .prefetch_ready (prefetch_ready),
+        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
+        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
+        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
+        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count), .voq_count_address (voq_count_address),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -83,8 +105,10 @@ module rqm_queue_manager (
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_c (
         .clk (clk), .reset (reset), .voted (state_voted), .state (state_c), .ports (ports_c),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue_data (enqueue_data),
-        .free_valid (free_valid), .free_request (free_request), .prefetch_ready (prefetch_ready),
+        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
+        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
+        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
+        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count), .voq_count_address (voq_count_address),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -98,11 +122,14 @@ module rqm_queue_manager (
     // VOTERS
     rqm_vote #(.WIDTH(STATE_BITS)) vote_state (
         .a (state_a), .b (state_b), .c (state_c), .y (state_voted), .mismatch (state_mismatch));
+    /* verilator lint_off PINCONNECTEMPTY */
     rqm_vote #(.WIDTH(PORT_BITS)) vote_ports (
-        .a (ports_a), .b (ports_b), .c (ports_c), .y (ports_voted), .mismatch (ports_mismatch));
+        .a (ports_a), .b (ports_b), .c (ports_c), .y (ports_voted), .mismatch ());
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    // Ports are a function of the voted state, so a difference there follows one in the state.
     always @(posedge clk)
-        voter_mismatch <= !reset && (state_mismatch || ports_mismatch);
+        voter_mismatch <= !reset && state_mismatch;
 
     // VOTED PORTS
     wire [13:0] link_address_a, link_address_b, link_data_a, link_data_b;

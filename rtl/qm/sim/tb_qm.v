@@ -82,6 +82,7 @@ module tb_qm;
     integer traffic = 1;
     integer inject = 0, corrected_count = 0, mismatch_count = 0;
     reg [13:0] upset_at;
+    reg        upset_bit;
     integer short_share = 30;
     always @(posedge clk) begin
         if ($time % 400 < 11) tick_count <= tick_count + 16'd1;
@@ -150,14 +151,18 @@ module tb_qm;
     integer    egress_count [0:3];
     integer    free_pending [0:3];
     integer    done_delay   [0:3];
+    integer    fifo_level   [0:3];
     reg [5:0]  fv;
     reg [15:0] entry;
     integer stall_output = -1;
     always @(posedge clk) begin
         for (o = 0; o < 4; o = o + 1) begin
             egress_frame_done[o] <= 1'b0;
-            list_ready[o] <= (o != stall_output) && (($random(seed) & 3) != 0) && !free_valid[o];
-            list_room[o]  <= (o != stall_output);
+            // The cell-list FIFO holds 64 entries and drains only while its output runs.
+            if (list_valid[o] && list_ready[o]) fifo_level[o] = fifo_level[o] + 1;
+            if (o != stall_output && fifo_level[o] > 0 && ($random(seed) & 1)) fifo_level[o] = fifo_level[o] - 1;
+            list_ready[o] <= fifo_level[o] < 63 && (($random(seed) & 3) != 0) && !free_valid[o];
+            list_room[o]  <= fifo_level[o] <= 38;
             if (free_valid[o] && free_ready[o]) free_valid[o] <= 1'b0;
             if (done_delay[o] > 0) begin
                 done_delay[o] = done_delay[o] - 1;
@@ -212,7 +217,7 @@ module tb_qm;
         for (i = 0; i < 16384; i = i + 1) frame_state[i] = 2'd0;
         for (i = 0; i < 64; i = i + 1) voq_sent[i] = 32'hffffffff;
         for (i = 0; i < 4; i = i + 1) begin
-            held[i] = 0; egress_count[i] = 0; free_pending[i] = 0; done_delay[i] = 0;
+            held[i] = 0; egress_count[i] = 0; free_pending[i] = 0; done_delay[i] = 0; fifo_level[i] = 0;
         end
         if ($test$plusargs("inject")) inject = 1;
         repeat (5) @(posedge clk);
@@ -220,6 +225,27 @@ module tb_qm;
         wait (prefetch_valid != 4'd0);
         @(posedge clk);
         $display("%t reset fill done, free %0d", $time, free_cells);
+
+        // scrubber alone, traffic off
+        if ($test$plusargs("scrub")) begin
+            traffic = 0;
+            upset_at = dut.copy_a.v_scrub_address + 14'd64;
+            dut.packet_links.bit_block[10].block.memory[upset_at] = !dut.packet_links.bit_block[10].block.memory[upset_at];
+            dut.packet_info.bit_block[3].block.memory[upset_at + 14'd4] = !dut.packet_info.bit_block[3].block.memory[upset_at + 14'd4];
+            dut.timer_links.bit_block[33].block.memory[upset_at + 14'd8] = !dut.timer_links.bit_block[33].block.memory[upset_at + 14'd8];
+            upset_bit = dut.cell_link.bit_block[1].block.memory[upset_at + 14'd300];
+            dut.cell_link.bit_block[1].block.memory[upset_at + 14'd300] = !upset_bit;
+            repeat (4000) @(posedge clk);
+            if (corrected_count != 4) fail("not every table upset was corrected");
+            if (dut.packet_links.bit_block[10].block.memory[upset_at] !== 1'b0 ||
+                dut.packet_info.bit_block[3].block.memory[upset_at + 14'd4] !== 1'b0 ||
+                dut.timer_links.bit_block[33].block.memory[upset_at + 14'd8] !== 1'b0 ||
+                dut.cell_link.bit_block[1].block.memory[upset_at + 14'd300] !== upset_bit)
+                fail("a corrected word was not written back");
+            if (errors == 0) $display("PASS");
+            else $display("FAIL %0d errors", errors);
+            $finish;
+        end
 
         // normal traffic, some short deadlines
         repeat (8000) @(posedge clk);
