@@ -231,76 +231,111 @@ void parse_logs(const std::string &dir, Logs &logs) {
 
 // SYNC VERDICT
 // Possible outcomes of the card's sync check, as a set of status patterns.
+// The history follows the timing note: two banks switched at each event
+// counter reset, both cleared to untrusted entries after every loss of the
+// bunch clock or reset, and trusted entries only once both counter resets
+// have arrived and the clear has ended.
 constexpr int kMatch = 1, kMismatch = 2, kNotDone = 4;
+constexpr double kClearNs = 2048 * kCrossingNs;       // one write per bx_clk cycle
+constexpr double kRelockNs = 16 * kCrossingNs + 500.0; // 16 crossings and the crossings to sys_clk
 
 struct HistoryEntry {
     double time_ns;
     uint32_t event;
     uint32_t bunch;
-    int bank;           // bank count at the time of the write
-    bool trusted;       // written after both counter resets since the last loss
+    int bank;           // bank count at the time of the write; banks alternate by parity
+    int trusted;        // 0 no, 1 yes, 2 either (written while the clear may still run)
 };
 
 struct SyncModel {
     std::vector<HistoryEntry> entries;
     struct Period { double start_ns, end_ns; };   // bunch clock absent
     std::vector<Period> absent;
-    struct Reset { double time_ns; int bank; };    // event counter resets, by time of effect
+    struct Reset { double time_ns; int bank; };   // event counter resets, by time of effect
     std::vector<Reset> event_resets;
-    std::vector<double> trust_times;               // both resets seen after a loss
-    std::vector<double> loss_times;
-    std::vector<double> board_resets;              // reset_n releases
+    struct Loss { double time_ns, clear_end_ns; };   // loss or reset, and when its clear ends
+    std::vector<Loss> losses;
+    std::vector<double> synchronized_at;          // both resets seen and clear ended
 
     void build(const Logs &logs) {
         std::vector<Logs::BxEvent> events = logs.bx;
         std::stable_sort(events.begin(), events.end(),
                          [](const Logs::BxEvent &a, const Logs::BxEvent &b) { return a.crossing < b.crossing; });
-        // Commands take effect at crossing c + 11
+
+        // Losses: every stop of the bunch clock, and every board reset, after
+        // which the time base starts in holdover.
+        for (auto &e : events)
+            if (e.kind == 'R') {
+                double stop = 0.0;
+                for (auto &f : events)
+                    if (f.kind == 'S' && f.crossing == e.crossing - 1)
+                        stop = f.time_ns;
+                absent.push_back({stop, e.time_ns});
+                losses.push_back({stop, e.time_ns + kRelockNs + kClearNs});
+            }
+        for (size_t i = 0; i < logs.resets.size(); i++)
+            if (!logs.resets[i].second) {
+                double release = logs.resets[i].first;
+                double start = i > 0 ? logs.resets[i - 1].first : 0.0;
+                losses.push_back({start, release + kRelockNs + kClearNs});
+            }
+        std::sort(losses.begin(), losses.end(), [](const Loss &a, const Loss &b) { return a.time_ns < b.time_ns; });
+
         struct Pending { int64_t crossing; int code; double time_ns; };
         std::vector<Pending> pending;
         for (auto &e : events)
             if (e.kind == 'C')
                 pending.push_back({e.crossing + 11, e.value, e.time_ns + 11 * kCrossingNs});
+
         int64_t bunch_zero = 0;
         uint32_t event_counter = 0;
         int bank = 0;
-        bool bunch_reset_seen = false, event_reset_seen = false;
         size_t next = 0;
-        double stop_time = -1.0;
+        // Walk the accepts and commands in crossing order
+        bool bunch_seen = false, event_seen = false;
+        double last_loss = -1.0;
+        auto catch_up_losses = [&](double t) {
+            for (auto &loss : losses)
+                if (loss.time_ns <= t && loss.time_ns > last_loss) {
+                    last_loss = loss.time_ns;
+                    bunch_seen = event_seen = false;
+                }
+        };
         for (auto &e : events) {
+            catch_up_losses(e.time_ns);
             while (next < pending.size() && pending[next].crossing <= e.crossing) {
+                catch_up_losses(pending[next].time_ns);
                 if (pending[next].code & 1) {
                     bunch_zero = pending[next].crossing;
-                    bunch_reset_seen = true;
+                    bunch_seen = true;
                 }
                 if (pending[next].code & 2) {
                     event_counter = 0;
                     bank++;
-                    event_reset_seen = true;
+                    event_seen = true;
                     event_resets.push_back({pending[next].time_ns, bank});
                 }
-                if (bunch_reset_seen && event_reset_seen && (pending[next].code & 3))
-                    trust_times.push_back(pending[next].time_ns);
+                if (bunch_seen && event_seen)
+                    synchronized_at.push_back(pending[next].time_ns);
                 next++;
             }
             if (e.kind == 'S') {
-                stop_time = e.time_ns;
-                loss_times.push_back(e.time_ns);
-                bunch_reset_seen = event_reset_seen = false;
                 event_counter = 0;
                 bunch_zero = e.crossing + 1;
-            } else if (e.kind == 'R') {
-                absent.push_back({stop_time, e.time_ns});
             } else if (e.kind == 'A') {
                 uint32_t bunch = static_cast<uint32_t>(((e.crossing - bunch_zero) % kBunchesPerOrbit + kBunchesPerOrbit) % kBunchesPerOrbit);
-                entries.push_back({e.time_ns, event_counter & 0xFFFFFF, bunch, bank,
-                                   bunch_reset_seen && event_reset_seen});
+                int trusted = 0;
+                if (bunch_seen && event_seen) {
+                    double clear_end = 0.0;
+                    for (auto &loss : losses)
+                        if (loss.time_ns <= e.time_ns)
+                            clear_end = std::max(clear_end, loss.clear_end_ns);
+                    trusted = e.time_ns > clear_end + 2000.0 ? 1 : e.time_ns > clear_end - 2000.0 ? 2 : 0;
+                }
+                entries.push_back({e.time_ns, event_counter & 0xFFFFFF, bunch, bank, trusted});
                 event_counter++;
             }
         }
-        for (auto &reset : logs.resets)
-            if (!reset.second)
-                board_resets.push_back(reset.first);
     }
 
     bool bunch_absent(double t, double window) const {
@@ -311,22 +346,24 @@ struct SyncModel {
     }
 
     // Outcome for a check made at time t, with entries written by t - lag.
-    int verdict_at(uint32_t event, uint32_t bunch, double t, double lag) const {
+    // Trusted flags that are still open are tried both ways.
+    int verdict_at(uint32_t event, uint32_t bunch, double t, double lag, int assume) const {
         for (auto &p : absent)
-            if (t >= p.start_ns && t <= p.end_ns)
+            if (t >= p.start_ns && t <= p.end_ns + kRelockNs)
                 return kNotDone;
-        double last_loss = -1.0;
-        for (double l : loss_times)
-            if (l <= t)
-                last_loss = std::max(last_loss, l);
-        double trusted_since = -1.0;
-        for (double trust : trust_times)
-            if (trust <= t && trust > last_loss)
-                trusted_since = std::max(trusted_since, trust);
-        if (last_loss >= 0.0 && trusted_since < 0.0)
+        double last_loss = -1.0, clear_end = 0.0;
+        for (auto &loss : losses)
+            if (loss.time_ns <= t) {
+                last_loss = std::max(last_loss, loss.time_ns);
+                clear_end = std::max(clear_end, loss.clear_end_ns);
+            }
+        bool synchronized = false;
+        for (double at : synchronized_at)
+            if (at <= t && at > last_loss)
+                synchronized = true;
+        if (!synchronized || t < clear_end)
             return kNotDone;
 
-        // Banks: the current one, and the previous one for 1,024 accepts
         int current_bank = 0;
         double bank_start = -1.0;
         for (auto &reset : event_resets)
@@ -339,41 +376,40 @@ struct SyncModel {
             if (entry.time_ns <= t - lag && entry.time_ns >= bank_start)
                 accepts_since_reset++;
 
+        // Latest entry at the index in each used bank, since the last clear
         const HistoryEntry *found[2] = {nullptr, nullptr};
+        bool used[2] = {true, accepts_since_reset < kHistoryDepth};
         for (auto &entry : entries) {
             if (entry.time_ns > t - lag)
                 break;
-            if ((entry.event & 0x3FF) != (event & 0x3FF))
+            if ((entry.event & 0x3FF) != (event & 0x3FF) || entry.time_ns < last_loss)
                 continue;
-            if (entry.bank == current_bank)
+            if ((entry.bank & 1) == (current_bank & 1))
                 found[0] = &entry;
-            else if (entry.bank == current_bank - 1 && accepts_since_reset < kHistoryDepth)
+            else
                 found[1] = &entry;
         }
-        bool board_reset_since = false;
-        for (double r : board_resets)
-            if (r > 2000.0 && r <= t && (found[0] == nullptr || found[0]->time_ns < r))
-                board_reset_since = true;
-        int result = 0;
-        for (auto *entry : found) {
-            if (!entry)
+        bool untrusted = false;
+        for (int b = 0; b < 2; b++) {
+            if (!used[b])
                 continue;
-            bool same = entry->event == event && entry->bunch == bunch;
-            if (!entry->trusted)
-                result |= same ? kNotDone : (kNotDone | kMismatch);
-            else if (same)
+            const HistoryEntry *entry = found[b];
+            int trusted = entry ? (entry->trusted == 2 ? assume : entry->trusted) : 0;
+            if (entry && trusted && entry->event == event && entry->bunch == bunch)
                 return kMatch;
+            if (!trusted)
+                untrusted = true;
         }
-        if (result)
-            return result | (board_reset_since ? kMatch : 0);
-        if (found[0] || found[1])
-            return kMismatch | (board_reset_since ? (kMatch | kNotDone) : 0);
-        return kMismatch | kNotDone;
+        return untrusted ? kNotDone : kMismatch;
     }
 
     int verdict(uint32_t event, uint32_t bunch, double first_ns, double last_ns) const {
-        return verdict_at(event, bunch, first_ns, 0.0) | verdict_at(event, bunch, first_ns, 1000.0) |
-               verdict_at(event, bunch, last_ns, 0.0) | verdict_at(event, bunch, last_ns, 1000.0);
+        int result = 0;
+        for (int assume = 0; assume < 2; assume++)
+            for (double t : {first_ns, last_ns})
+                for (double lag : {0.0, 1000.0})
+                    result |= verdict_at(event, bunch, t, lag, assume);
+        return result;
     }
 };
 
@@ -524,6 +560,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
     // EXPECTED OUTCOME OF EVERY FRAME
     std::map<int, Expected> expected;
     std::vector<int> unsent;
+    int link_up_edge[4] = {0, 0, 0, 0};
     for (auto &frame : s.frames) {
         if (frame.item != 0)
             continue;
@@ -536,6 +573,13 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         }
         const SentFrame &at = sent->second;
         e.counted = at.state == 1 && frame.segment == last_segment;
+        // A frame that starts within 1 us of link up may meet the port still
+        // in reset, which takes no transfer; it may be lost without a count.
+        for (auto &event : logs.rx_stops[frame.port])
+            if (event.first == 'U' && at.start_ns >= event.second && at.start_ns < event.second + 1000.0 && e.counted) {
+                e.counted = false;
+                link_up_edge[frame.port]++;
+            }
         e.life = clamp_life(s, frame, e.clamped);
         e.deadline_ns = at.start_ns + e.life * kCrossingNs;
         double first = at.start_ns + 100.0;
@@ -819,7 +863,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
 
     bool ok = true;
     if (logs.quiet_ns >= 0.0) {
-        int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0;
+        int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0, edge_total = 0;
         for (int port = 0; port < 4 && s.read_port_counters; port++) {
             auto reg = [&](int n) { return value(kPortBase + 16 * port + n, ok); };
             std::string p = "port " + std::to_string(port) + " ";
@@ -853,10 +897,14 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
                             expected_kind[port][kUnrouted] + expected_kind[port][kPause];
             int64_t good = reg(kRxGood);
-            if (good != legal && good != legal + expected_kind[port][kRunt] + expected_kind[port][kOversize])
+            int64_t with_runts = legal + expected_kind[port][kRunt] + expected_kind[port][kOversize];
+            bool good_ok = (good >= legal && good <= legal + link_up_edge[port]) ||
+                           (good >= with_runts && good <= with_runts + link_up_edge[port]);
+            if (!good_ok)
                 fail(p + "good-FCS count is " + std::to_string(good) + ", expected " + std::to_string(legal));
             queued_sum += reg(kQueued);
             good_routed += expected_kind[port][kGood];
+            edge_total += link_up_edge[port];
             int64_t transmitted = reg(kTransmitted);
             transmitted_sum += transmitted;
             compare(p + "transmitted count", transmitted, delivered[port]);
@@ -870,7 +918,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         int64_t no_cell = value(kNoCell, ok);
         compare("EXPIRED", expired, value(kWheelExpired, ok) + value(kFramerExpired, ok));
         if (s.read_port_counters) {
-            compare("queued frames", queued_sum + no_cell, good_routed);
+            if (queued_sum + no_cell < good_routed || queued_sum + no_cell > good_routed + edge_total)
+                compare("queued frames", queued_sum + no_cell, good_routed);
             compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
         }
         if (expired < must_expire_count)
