@@ -469,7 +469,7 @@ std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int 
         windows.push_back({disabled_since, 1.0e15});
     for (size_t i = 0; i < logs.resets.size(); i++)
         if (logs.resets[i].second)
-            windows.push_back({logs.resets[i].first, i + 1 < logs.resets.size() ? logs.resets[i + 1].first + 1.0e6 : 1.0e15});
+            windows.push_back({logs.resets[i].first, i + 1 < logs.resets.size() ? logs.resets[i + 1].first : 1.0e15});
     std::sort(windows.begin(), windows.end(), [](const BlockWindow &a, const BlockWindow &b) { return a.start_ns < b.start_ns; });
     return windows;
 }
@@ -561,6 +561,13 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
     std::map<int, Expected> expected;
     std::vector<int> unsent;
     int link_up_edge[4] = {0, 0, 0, 0};
+    // Frames of an earlier segment still arriving after the last board reset
+    // meet a card without routes or cells and may be counted in any way.
+    int late_old[4] = {0, 0, 0, 0};
+    double last_release = 0.0;
+    for (auto &reset : logs.resets)
+        if (!reset.second)
+            last_release = reset.first;
     for (auto &frame : s.frames) {
         if (frame.item != 0)
             continue;
@@ -573,6 +580,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         }
         const SentFrame &at = sent->second;
         e.counted = at.state == 1 && frame.segment == last_segment;
+        if (frame.segment < last_segment && at.state != 3 && at.end_ns > last_release && last_release > 2000.0)
+            late_old[frame.port]++;
         // A frame that starts within 1 us of link up may meet the port still
         // in reset, which takes no transfer; it may be lost without a count.
         for (auto &event : logs.rx_stops[frame.port])
@@ -876,7 +885,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                 continue;
             }
             int64_t errors_seen = 0, errors_expected = 0;
-            int slack = expected_kind[port][kReceiveError] + rx_cut[port];
+            int slack = expected_kind[port][kReceiveError] + rx_cut[port] + late_old[port];
             for (int n : {kRxFcs, kRxRunt, kRxOversize, kRxParse}) {
                 int kind = n == kRxFcs ? kBadFcs : n == kRxRunt ? kRunt : n == kRxOversize ? kOversize : kParseError;
                 int64_t got = reg(n);
@@ -892,19 +901,22 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             if (slack && errors_seen < errors_expected + expected_kind[port][kReceiveError])
                 fail(p + "receive-error frames were not counted as bad frames");
             compare(p + "overflow count", reg(kRxOverflow), 0);
-            compare(p + "unrouted count", reg(kRxUnrouted), expected_kind[port][kUnrouted]);
+            int64_t unrouted = reg(kRxUnrouted);
+            if (unrouted < expected_kind[port][kUnrouted] || unrouted > expected_kind[port][kUnrouted] + late_old[port])
+                compare(p + "unrouted count", unrouted, expected_kind[port][kUnrouted]);
             compare(p + "PAUSE count", reg(kRxPause), expected_kind[port][kPause]);
             int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
                             expected_kind[port][kUnrouted] + expected_kind[port][kPause];
             int64_t good = reg(kRxGood);
             int64_t with_runts = legal + expected_kind[port][kRunt] + expected_kind[port][kOversize];
-            bool good_ok = (good >= legal && good <= legal + link_up_edge[port]) ||
-                           (good >= with_runts && good <= with_runts + link_up_edge[port]);
+            int loose = link_up_edge[port] + late_old[port];
+            bool good_ok = (good >= legal && good <= legal + loose) ||
+                           (good >= with_runts && good <= with_runts + loose);
             if (!good_ok)
                 fail(p + "good-FCS count is " + std::to_string(good) + ", expected " + std::to_string(legal));
             queued_sum += reg(kQueued);
             good_routed += expected_kind[port][kGood];
-            edge_total += link_up_edge[port];
+            edge_total += link_up_edge[port] + late_old[port];
             int64_t transmitted = reg(kTransmitted);
             transmitted_sum += transmitted;
             compare(p + "transmitted count", transmitted, delivered[port]);
@@ -925,7 +937,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         if (expired < must_expire_count)
             fail("EXPIRED is " + std::to_string(expired) + " but " + std::to_string(must_expire_count) +
                  " frames could not meet their deadline");
-        if (no_cell > s.no_cell_allowed)
+        int late_total = late_old[0] + late_old[1] + late_old[2] + late_old[3];
+        if (no_cell > s.no_cell_allowed + late_total)
             fail("NO_CELL is " + std::to_string(no_cell));
         compare("UNCORRECTABLE", value(kUncorrectable, ok), 0);
         compare("CORRECTED", value(kCorrected, ok), 0);
