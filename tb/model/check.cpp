@@ -442,14 +442,22 @@ struct BlockWindow {
 std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int output,
                                        const std::map<int, const Frame *> &by_id) {
     std::vector<BlockWindow> windows;
-    // PAUSE frames received on the same port
+    // PAUSE frames received on the same port; a later one replaces the pause time
+    std::vector<std::pair<double, double>> pauses;
     for (auto &entry : logs.sent) {
         auto it = by_id.find(entry.first);
         if (it == by_id.end() || entry.second.state != 1)
             continue;
         const Frame *frame = it->second;
         if (frame->kind == kPause && frame->port == output)
-            windows.push_back({entry.second.end_ns, entry.second.end_ns + frame->pause_quanta * 512.0 + 1000.0});
+            pauses.push_back({entry.second.end_ns, frame->pause_quanta * 512.0});
+    }
+    std::sort(pauses.begin(), pauses.end());
+    for (size_t i = 0; i < pauses.size(); i++) {
+        double end = pauses[i].first + pauses[i].second + 1000.0;
+        if (i + 1 < pauses.size())
+            end = std::min(end, pauses[i + 1].first + 1000.0);
+        windows.push_back({pauses[i].first, end});
     }
     // Egress disabled through CONTROL
     double disabled_since = -1.0;
