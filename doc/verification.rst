@@ -18,11 +18,16 @@ PHY receive, x4     RGMII-ID: data changes 2 ns ahead of each RXC edge. Each RXC
                     mid-frame, then send link down with the clock running, then link up
 PHY transmit, x4    samples TXD and TX_CTL 2 ns after each TXC edge, logs every frame with the time of the
                     end of its last byte
-SRAM, x3            pipelined x36, no bus turnaround, 512K words. A read addressed at edge n is driven from
-                    edge n+1 until edge n+2 (from T_CO = 3.4 ns to T_DOH = 1.3 ns past them in four-state runs,
-                    unknown in between). Write data is taken at edge n+2. Flags unknown chip enable, unknown
-                    address or control while selected, unknown write data, and read data that differs from
-                    what the chip drives (a drive conflict)
+SRAM, x3            pipelined x36, no bus turnaround, 512K words. The chip sees clock, address, controls
+                    and write data 3.75 ns after they leave the FPGA, and its read word reaches the FPGA
+                    2.6 ns after it leaves the chip (assumed output, board and input delays within the
+                    pin plan's budget). A read addressed at edge n is driven from edge n+1 until edge
+                    n+2, from T_CO = 3.4 ns to T_DOH = 1.3 ns past them, unknown in between, in four-state
+                    runs. Two-state runs switch the word once, T_DOH after the edge. Write data is taken
+                    at edge n+2, and a read right behind a write to the same word returns the arriving
+                    word. Flags unknown chip enable, unknown address or control while selected, unknown
+                    write data, and a read word that differs from what the chip drives just before the
+                    FPGA's next write cycle (a drive conflict)
 timing system       40.079 MHz bunch clock that can stop and restart. Accept on the rising-edge sample,
                     broadcast commands (start, 8 bits MSB first, odd parity, stop) on the falling-edge samples
 SPI master          mode 0 with 100 ns high and low times, 48-bit transfers
@@ -67,7 +72,14 @@ A frame received before a board reset must not leave after it, and nothing may l
 
 Frames of one VOQ (input, output, class) must leave in the order in which they arrived.
 
-Status bits are judged per frame. The clamp bit must be set exactly when the lifetime lay outside the class bounds. The holdover bit must be set exactly when the frame arrived while the bunch clock was absent, except within 5 us after a restart. The sync verdict is worked out from the logged accepts and commands: bunch 0 is the crossing 11 after the start bit of a bunch counter reset, an event counter reset switches history banks, the previous bank matches for 1,024 more accepts, and after a bunch-clock stop the check reports "not done" until both resets have arrived and for every event accepted before them. The verdict is taken at the start of the frame and 5 us after its end, with and without the accepts of the last microsecond. When these differ, either outcome is accepted and the frame is counted as an open verdict in the report.
+Status bits are judged per frame. The clamp bit must be set exactly when the lifetime lay outside the class bounds. The holdover bit must be set exactly when the frame arrived while the bunch clock was absent, except within 5 us after a restart. The sync verdict is worked out from the logged accepts, commands, stops and board resets by the rules of the trigger history in ``doc/timing.rst``:
+
+- bunch 0 is the crossing 11 after the start bit of a bunch counter reset, and an event counter reset switches between two banks;
+- a loss of the bunch clock or a board reset clears both banks to untrusted entries, and the clear ends 2,048 crossings after the relock (16 crossings);
+- an accept is trusted once both counter resets have arrived since the last loss and the clear has ended;
+- the check reports "not done" in holdover or before synchronization, "match" when a used bank holds the expected trusted entry, "not done" when a used bank holds an untrusted entry at the index, and "mismatch" otherwise. The previous bank is used until 1,024 accepts have followed the last event counter reset.
+
+The verdict is taken at the start of the frame and 5 us after its end, with and without the accepts of the last microsecond, and with an accept within 2 us of the end of a clear taken both as trusted and as untrusted. When these differ, either outcome is accepted and the frame is counted as an open verdict in the report.
 
 Delivery is bounded per output by a work-conserving server: a frame must be delivered if the busy period that holds its arrival, counted with every PAUSE window, every egress-disabled window and a 1 % rate margin, ends 5 us before its deadline. A frame must expire if, sent alone the moment its window opens, it would still end after its deadline.
 
@@ -200,23 +212,41 @@ Assumptions and open points
 
 - The arrival stamp is taken when the first word leaves the receive FIFO. The checker allows 2 us from the first byte at the pin to that point. The specification does not bound it.
 - "The next crossing is bunch 0" is read as the crossing after the one that carries the stop bit of the command, crossing c + 11 for a start bit at crossing c.
-- A fragment whose history entry is empty in both banks may be reported either as a mismatch or as not done.
 - Frames with RX_ER and frames cut by a clock stop are accepted in any error counter. The good-FCS count is accepted with or without runts and oversize frames.
-- A board reset is not taken to reset the timing receiver. Until the next pair of counter resets after a board reset, a verdict of "match" or "not done" is accepted.
+- A frame that starts within 1 us after the PHY shows link up may meet the port still in reset and be lost without a count.
+- Frames of an earlier segment that still arrive after a board reset meet a card without routes, so they may be counted as unrouted, as no-cell drops or as received.
 - A SCRATCH write on the first SPI cycle after a board reset may take effect or not. Either value passes.
+- The SRAM and board delays of the testbench (3.75 ns out, 2.6 ns back) are assumed figures inside the pin plan's budget. The drive-conflict check looks at the FPGA side of the bus, 0.05 ns before the FPGA's next write cycle, so a conflict that only lasts part of a cycle at the chip is not seen.
+- The upper bounds of the sync counters include frames dropped after their header was checked, because the register map does not say whether those count.
 
 Results
 -------
 
-The runs so far were made against ``rqm_top`` before the units were connected in it. They check the testbench and the flow rather than the design.
+Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The logs of one ``make -C tb short`` were judged again by the final checker; ``registers`` and ``qm_walk`` were simulated again after their stimulus was corrected. Each short case simulates 0.9 to 2 ms and takes 13 to 27 s of wall time at 52 to 77 us of simulated time a second, after a build of about 6 minutes.
 
-============================ ========================================================================================
-Run                          Result
-============================ ========================================================================================
-``make -C tb selftest``      pass, 12 of 12 planted cases judged right
-``make -C tb short``         every case fails: STATUS never shows the buffer ready (the top's outputs are idle)
-``make -C tb fourstate``     builds; not passed for the same reason
-``make -C tb netlist``       not run
-``make -C tb coverage``      not run
-``make -C tb full``          not run
-============================ ========================================================================================
+============================ ===================== ===================================================================
+Case                         Result                Figures from the run
+============================ ===================== ===================================================================
+checker self-test            pass                  12 of 12 planted cases judged right
+``short_mixed``              pass                  65 frames out, 63 had to be delivered
+``reset_rx``                 pass                  60 out, the cut jumbo frame dropped, the frame at link up lost
+``reset_bx``                 pass                  62 out, 6 open sync verdicts near the end of the clear
+``reset_board``              pass                  79 out, 50 had to be delivered, stale frames none
+``r1_unlink``                pass                  10 out, 8 expired as predicted, VOQ counts zero, cells back
+``r2_wheel``                 pass                  68 out, all held frames delivered before their deadline
+``r5_holdover``              pass                  56 out, 1 had to expire
+``r7_wrapped``               pass                  67 out
+``r8_checksum``              pass                  43 out, IPv4 and UDP checksums correct on all
+``s3_bx_lost``               pass                  96 out, no mismatch
+``s4_dropouts``              pass                  55 out, 1 expired, no frame late across seven dropouts
+``s5_long_pause``            pass                  8 expired under the long PAUSE, 3 delivered after it
+``s6_ecr``                   pass                  no mismatch across the event counter reset
+``registers``                pass                  SCRATCH and the MDIO read-back as written
+``qm_chains``                pass                  88 out of 88
+``qm_walk``                  pass                  30 out and 10 discarded by the framers as they came due
+``qm_full_slot``             pass                  81 out, 591 expired, 38 % of the pointer-operation schedule
+============================ ===================== ===================================================================
+
+The first run against the integrated design failed on every frame's read: the SRAM model clocked at the forwarded clock with no board delay, so its read word was gone before the capture edge. The model now carries the budget's delays. The next run flagged three fragments with a wrong bunch number as "not done" instead of "mismatch", and every fragment after a bunch-clock loss as "not done" for 51 us. Both are what ``doc/timing.rst`` specifies (an untrusted previous bank, and the clear after a loss), and the checker now follows it.
+
+Not yet run or not passed: ``make -C tb full`` (``full_rate`` and ``r6_throttle``), ``make -C tb fourstate``, ``make -C tb netlist`` (packing fails because the design needs more LUTs than the device has, and the netlist simulation was not tried on the full design) and ``make -C tb coverage``.
