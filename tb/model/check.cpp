@@ -439,8 +439,11 @@ struct BlockWindow {
     double start_ns, end_ns;
 };
 
+// Windows in which an output cannot send. The late set ends each window as
+// late as it can end, for frames that must be delivered; the early set ends
+// them as early as they can, for frames that must expire.
 std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int output,
-                                       const std::map<int, const Frame *> &by_id) {
+                                       const std::map<int, const Frame *> &by_id, bool late) {
     std::vector<BlockWindow> windows;
     // PAUSE frames received on the same port; a later one replaces the pause time
     std::vector<std::pair<double, double>> pauses;
@@ -454,9 +457,10 @@ std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int 
     }
     std::sort(pauses.begin(), pauses.end());
     for (size_t i = 0; i < pauses.size(); i++) {
-        double end = pauses[i].first + pauses[i].second + 1000.0;
+        double slack = late ? 1000.0 : 0.0;
+        double end = pauses[i].first + pauses[i].second + slack;
         if (i + 1 < pauses.size())
-            end = std::min(end, pauses[i + 1].first + 1000.0);
+            end = std::min(end, pauses[i + 1].first + slack);
         windows.push_back({pauses[i].first, end});
     }
     // Egress disabled through CONTROL
@@ -469,7 +473,7 @@ std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int 
         if (!enabled && disabled_since < 0.0)
             disabled_since = write.first;
         if (enabled && disabled_since >= 0.0) {
-            windows.push_back({disabled_since, write.first + 12000.0});
+            windows.push_back({disabled_since, write.first + (late ? 12000.0 : -1000.0)});
             disabled_since = -1.0;
         }
     }
@@ -625,7 +629,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
     int must_expire_count = 0;
     int must_deliver_count = 0;
     for (int output = 0; output < 4; output++) {
-        std::vector<BlockWindow> windows = block_windows(s, logs, output, by_id);
+        std::vector<BlockWindow> windows = block_windows(s, logs, output, by_id, true);
+        std::vector<BlockWindow> early_windows = block_windows(s, logs, output, by_id, false);
         std::vector<Expected *> queue;
         for (auto &entry : expected) {
             Expected &e = entry.second;
@@ -668,7 +673,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             bool in_last = e.frame->segment == last_segment;
             e.must_deliver = in_last && s.exact_delivery && busy_end[i] + 5000.0 < e.deadline_ns - hold;
             double duration = (e.frame->bytes.size() + 20) * 8.0;
-            double alone = push_past(at.end_ns + 500.0, duration, windows) + duration;
+            double alone = push_past(at.end_ns + 500.0, duration, early_windows) + duration;
             e.must_expire = in_last && alone > e.deadline_ns + s.arrival_allowance_ns + 2000.0;
             must_deliver_count += e.must_deliver;
             must_expire_count += e.must_expire;
