@@ -1,10 +1,8 @@
 # Place and route of the top level
 
-No unit has landed in the top level yet, so these runs place the I/O cells, the two PLLs, the clock-stop detectors and the reset synchronizers of `rqm_top` with the real LPF. They show that the pin plan, the I/O cells and the clock networks are legal on the LFE5U-85F-8 in CABGA554. They say nothing yet about closure of the full design, which is the open item below.
+Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Run 4 is the whole design less the queue manager, and it misses every clock but bx_clk.
 
-Both runs used nextpnr-ecp5 0.11.1 with `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`).
-
-## Run 1: committed top level
+## Run 1: I/O cells and clocks only
 
 | Figure | Value |
 |---|---|
@@ -53,9 +51,100 @@ Synthesis had merged the 108 identical falling-edge release flops into one, whos
 
 The middle attempt kept the falling-edge flops apart but left one rising-edge drive flop feeding all 108 in half a cycle, so sys_clk failed and nextpnr stopped before the crossing check. With per-pin registers the crossing check passed (`check_crossings: 0 problems`). sys_clk then closed at 128.85 MHz with 3 % margin, and its critical path was the temporary drive flop reaching pin 69 from the opposite side of the die (7.19 ns of routing). The real SRAM controller should drive the enable from one flop per chip side to avoid that path.
 
+## Run 3: whole design
+
+The whole design (commit 38d8949, with the unit sources of commit 485a6d7) synthesizes in 22 minutes to 77,520 LUT4, 3,518 carry cells, 553 distributed RAMs, 53,213 flip-flops, 164 DP16KD and 7 MULT18X18D. The packer then needs more logic cells than the device has.
+
+```
+Info:           TRELLIS_FF:   52867/  83640    63%
+Info:         TRELLIS_COMB:   89962/  83640   107%
+pack: TRELLIS_COMB: needs 89962 of 83640
+```
+
+Global placement ran for four minutes with the cell overlap still above 95 %, and we stopped it, since no legal placement exists. Until this run `make pack` passed on a netlist larger than the device, because it only printed the utilisation. It now fails when any resource exceeds the device or when the log lacks one of the five utilisation lines, and this netlist is the case that showed it failing.
+
+The queue manager is the cause. Each of its three control copies (`rqm_qm_control`, kept as hierarchy) maps to 11,316 LUT4, 180 carry cells, 1,722 flip-flops and 2 multipliers, so the unit needs about 43,700 LUTs against 20,000 in the specification's budget for the queue manager and the timing wheel together. The per-unit figures are below.
+
+## Per-unit utilization
+
+`make units` (`scripts/unit_utilization.py`) sorts the cells of the synthesized netlist by instance path. Cells are named after the nets they drive, so a LUT on a unit boundary can land in the neighbouring unit. A carry cell counts as two LUTs and a distributed RAM as four. The budget is the resource table of the specification, where the queue manager row joins its two lines (13,000 + 7,000 LUTs, 92 + 36 EBRs). The figures are from the Run 3 netlist.
+
+| Unit | Count | LUTs | Budget LUTs | FFs | EBRs | Budget EBRs |
+|---|---|---|---|---|---|---|
+| Gigabit MAC, FIFOs, counters | 4 | 11,568 | 9,200 | 25,507 | 12 | 16 |
+| Header parser, deadline, sync check | 4 | 12,211 | 6,000 | 7,137 | 16 | 16 |
+| SRAM controller, ECC, cell arbiter | 1 | 1,117 | 6,000 | 1,018 | 0 | 12 |
+| Queue manager and timing wheel | 1 | 43,713 | 20,000 | 5,167 | 128 | 128 |
+| Egress scheduler and framer | 4 | 4,303 | 5,600 | 4,120 | 4 | 4 |
+| Register bus, upset log | 1 | 6,907 | 3,000 | 1,834 | 0 | 2 |
+| Timing receiver and throttle | 1 | 893 | 1,400 | 1,320 | 0 | 0 |
+| Crossings and counters in `rqm_core` | | 5,580 | | 6,034 | 4 | |
+| I/O cells, clocks and resets | | 476 | | 1,076 | 0 | |
+| Total | | 86,768 | 51,200 | 53,213 | 164 | 178 |
+
+- The queue manager is more than twice its budget, and it alone would fill half the device.
+- The parser and register lines are twice their budgets. The register bus used a multiplier for its port counter select in this netlist, which its owner has since replaced.
+- The counters weigh more than the table expects. Every counter of the register map is a triplicated 32-bit register with a triplicated gray crossing, about 400 flip-flops each, and the MACs hold 28 of them and `rqm_core` another 28. They make up most of the 25,507 flip-flops of the MAC line.
+- The SRAM controller uses no EBR, so its 12 planned blocks are free.
+
+## Run 4: whole design less the queue manager
+
+To see the timing of everything else, we placed and routed commit 0e324bf, in which `rqm_core` leaves the queue manager idle, with the unit sources of commit 8b2f78d (the parser has changed since). The prefetch and cell-list FIFOs then carry nothing, so some ingress and egress logic is trimmed, but all units are placed. Placement took 10 minutes and routing 7.
+
+| Figure | Value |
+|---|---|
+| LUT4 and carry cells | 42,083 of 83,640 (50.3 %) |
+| flip-flops | 48,117 of 83,640 (57.5 %) |
+| block RAMs | 32 of 208 |
+| I/O pins | 193 of 365 |
+| I/O logic | 120 of 224 left and right, 58 of 141 top and bottom |
+| PLLs | 2 of 4 |
+
+| Clock | Fmax | Target | Critical path |
+|---|---|---|---|
+| sys_clk | 54.76 MHz | 125 MHz | cell-list FIFO of output 1 in `rqm_core` through the egress reader's ready and back to the FIFO's read pointer, 22 logic cells, 13.94 of 18.26 ns in routing |
+| qm_clk | 53.31 MHz | 90 MHz | register bus SPI shift register, 13 logic cells including a 3.07 ns multiplier, 12.99 of 18.76 ns in routing |
+| rgmii_rxc[0..3] | 81.74 to 90.73 MHz | 125.0125 MHz | MAC receive FIFO write side, 28 to 32 logic cells |
+| bx_clk | 58.84 MHz | 40.079 MHz | met, trigger history RAM read through the report FIFO state |
+| sram_rd_clk | no paths inside the clock | 125 MHz | |
+
+```
+ERROR: Max frequency for clock                    '$glbnet$sys_clk': 54.76 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                     '$glbnet$qm_clk': 53.31 MHz (FAIL at 90.00 MHz)
+ERROR: Max frequency for clock '$glbnet$rgmii_rxc[3]$TRELLIS_IO_IN': 81.74 MHz (FAIL at 125.02 MHz)
+Info: Max frequency for clock       '$glbnet$bx_clk$TRELLIS_IO_IN': 58.84 MHz (PASS at 40.08 MHz)
+```
+
+The receive clocks and sys_clk fail in `rqm_async_fifo`. On its write side the synchronized gray read pointer is decoded, subtracted from the write pointer, compared for full and fed to the pointer increment in one cycle, which is 28 to 32 logic levels in the MACs' 512-word receive FIFOs. On the read side of the cell-list FIFO the same decode and compare feed `read_valid`, and the egress reader's `list_ready` closes the loop into the read pointer. The common library has since registered the decoded pointers and worked the flags out a cycle ahead (commit b2ec568), which its out-of-context run puts at 173 MHz. The qm_clk path is the register bus's port counter select, mapped to a multiplier, which its owner has since replaced (commit 6e3988f). In all three paths routing is two thirds of the delay, because the design spreads over the whole die.
+
+The SRAM crossings pass `scripts/check_crossings.py`.
+
+```
+posedge sram_rd_clk -> posedge sys_clk: 108 routed endpoints, routing 0.906 to 1.581 ns, limits 0.3 to 7.0 ns
+negedge sys_clk -> posedge sram_rd_clk: 212 routed endpoints, routing 0.463 to 1.726 ns, limits 0.0 to 3.6 ns
+check_crossings: 0 problems
+```
+
+`make pnr` stops at `scripts/pnr_summary.py`, which fails on the missed clocks, so we ran the crossing check and the placement picture by hand on the same report. `seed_1_placement_without_queue_manager.png` is drawn from this run's routed netlist by `scripts/placement_png.py`, which now gives every unit inside `rqm_core` its own colour: MACs magenta, parsers yellow, cell writers orange, egress purple, register bus cyan, crossings and counters blue, trigger history pink.
+
+## Triplication after synthesis
+
+`make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
+
+```
+core.queue_manager.copy_*            3 instances of $paramod$f02c...\rqm_qm_control, 1722 flops each
+total 12155 triplicated bits in 36465 of 53213 flops
+```
+
+The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attributes removed gives one flop for three copies (`copy_*[0]: 1 distinct flops for 3 copies`), and the Run 3 netlist with the `copy_c` instance deleted gives `instances [0, 1] ... with [1722] flops`. The check proves that the copies survive synthesis, not that the placer keeps them in separate regions, which no script does yet.
+
 ## What failed or went unchecked
 
-- The full design was not placed and routed, since no unit has landed in the top level. Utilization, Fmax and the 15 to 30 minute run time of the full design are still to be measured, on the committed seed and three others (`make pnr-seeds`).
-- Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is a violation, so the log cannot show that hold was analysed. The SRAM read crossing's minimum delay is checked by `scripts/check_crossings.py` from the routed net delays.
+- The whole design does not fit the device (Run 3), so no run has placed it. The queue manager must shrink by about 6,300 LUT cells before it can be placed at all, and by far more to leave room for closure.
+- Every clock but bx_clk misses in Run 4. The fixes since then in the async FIFO and the register bus have not been placed and routed.
+- Seeds 2 to 4 were not run. With misses of 40 to 60 %, a seed cannot decide anything.
+- Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is one. The SRAM read crossing's minimum delay is checked from the routed net delays.
+- Only the two SRAM crossings are bounded from the routed delays. The gray-coded buses and FIFO pointers between rx_clk, sys_clk, qm_clk and bx_clk are reported by `scripts/pnr_summary.py` but not checked against one destination period.
+- The three queue manager copies are not placed in separate regions, since there is no pre-place script yet.
 - The SRAM pin timing rests on assumed figures, because nextpnr does not time paths to and from pins.
-- Run 2 used a temporary load and is not reproducible from the repository. It decided the per-pin write registers.
+- Run 2 used a temporary load and is not reproducible from the repository.
