@@ -55,4 +55,4 @@ The copies are instances `copy_a`, `copy_b` and `copy_c` of `rqm_qm_control` wit
 
 ## Self-test
 
-`rtl/qm/sim/run.sh` runs the Icarus testbench three times: the scrubber alone with one upset in each 16K table (all four corrected, reported with source and address and written back), plain traffic (2,296 frames enqueued, 2,017 sent, 279 expired, 99 cascades, every cell back at the end), and the same traffic with one upset in each control copy and two table upsets. A copy of the control with the packet-links write-back switched off fails the scrubber run with "a corrected word was not written back".
+`rtl/qm/sim/run.sh` runs the Icarus testbench three times: the scrubber alone with one upset in each 16K table (all four corrected, reported with source and address and written back), plain traffic (2,296 frames enqueued, 2,017 sent, 279 expired, 99 cascades, every cell back at the end), and the same traffic with one upset in each control copy and two table upsets (2,630 frames, 2,341 sent, 289 expired, the copies repaired, both table upsets corrected and reported, every cell back). A copy of the control with the packet-links write-back switched off fails the scrubber run with "a corrected word was not written back".
