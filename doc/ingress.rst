@@ -3,7 +3,7 @@ Header parser and cell writer
 
 Each receive port has its own ingress path in sys_clk. The parser (``rqm_parser``) takes the word stream from the MAC's receive FIFO, checks the headers, runs the sync check, patches the fragment status and the UDP checksum, and passes the words on with the frame's end information. The cell writer (``rqm_cell_writer``) takes free cells from the port's prefetch FIFO, writes the words and the descriptor into the cell buffer through its SRAM requester port, and sends an enqueue or a discard request to the queue manager. Both keep a small word buffer in distributed RAM (``rqm_ingress_fifo``) and use no block RAM.
 
-Out of context, a parser takes 1,589 LUT cells and 1,009 flip-flops and meets 167 MHz. A cell writer takes 865 LUT cells and 604 flip-flops and reaches 157.5 to 161.2 MHz, short of the 167 MHz target (``runs/ingress/README.md``).
+Out of context, a parser takes 1,589 LUT cells and 1,009 flip-flops and a cell writer 880 LUT cells and 617 flip-flops. Both meet 167 MHz (``runs/ingress/README.md``).
 
 Parser
 ------
@@ -152,9 +152,9 @@ The cell writer takes the parser's words into a 16-word buffer. With the end wor
 - Once the last write has been granted, the request goes to the enqueue FIFO. It is {head, tail, cells, VOQ, deadline bits 21 to 6, discard = 0} with its 7 check bits.
 - A frame with ``end_drop`` = 1 writes no descriptor and sends a discard request {head, tail, cells, discard = 1} instead. A frame that took no cell sends nothing.
 
-One word request is outstanding at a time. The request, address and data are registered and held until ``grant``, and the next request is loaded in the cycle after the grant, which keeps the grant out of the sequencer. A word therefore takes at least three cycles, against one in eight that the rotation guarantees. The writer never reads and never writes cell links, because the prefetched cells of a port already form a chain in the queue manager's cell link table.
+One word request is outstanding at a time. The request, address and data are registered and held until ``grant``. The sequencer registers each step (new head, next cell, next word) as a command, which the chain registers and the request take a cycle later, and it acts again only after the grant. A word therefore takes at least three cycles, against one in eight that the rotation guarantees. The writer never reads and never writes cell links, because the prefetched cells of a port already form a chain in the queue manager's cell link table.
 
-The SRAM rotation grants a waiting requester within eight cycles, one word in eight at the worst. A minimum frame needs six words (five of data and the descriptor) in 84 cycles, and the worst frame length 10.42 M words/s, one word in 12 cycles. The parser can release up to seven words at once after a header hold, and these drain in 56 cycles while about five more arrive, so the 16-word buffer holds the parser back only when the queue manager or the SRAM fall behind for longer.
+The SRAM rotation grants a waiting requester within eight cycles, one word in eight at the worst. A minimum frame needs six words (five of data and the descriptor) in 84 cycles, and a stream of the worst frame length needs 10.42 M words/s, one word in 12 cycles. The parser can release up to seven words at once after a header hold, and these drain in 56 cycles while about five more arrive, so the 16-word buffer holds the parser back only when the queue manager or the SRAM fall behind for longer.
 
 Prefetched cells
 ~~~~~~~~~~~~~~~~
@@ -224,9 +224,9 @@ Unit                Triplicated
 =================== ====================================================================================
 parser              frame busy and open, stage valid, start and end, word index, header state and count,
                     PAUSE flags, output valid, start and end, the event pulses and ``pause_valid``
-cell writer         sequencer state, head cell, current cell, cell count, word counter, their decoded
-                    last-word and full-chain flags, prefetched cell and its valid bit, chain-broken flag,
-                    request, descriptor flag, pending info entry, the event pulses
+cell writer         sequencer state and command, head cell, current cell, cell count, word counter, their
+                    decoded last-word and full-chain flags, prefetched cell and its valid bit, chain-broken
+                    flag, request, descriptor flag, pending info entry, the event pulses
 both buffers        write and read pointers, full and ready flags, head valid and marks, the marks in RAM
 =================== ====================================================================================
 

@@ -43,6 +43,6 @@ rqm_cell_writer.v#/state\[WAIT\]: begin/{n;s/if (request_free)/if (1'b1)/}#enque
 rqm_cell_writer.v#s/                if (port_abort) begin/                if (1'b0) begin/#abort in mid-frame keeps the cells
 rqm_ingress_fifo.v#s/{fill >= DEPTH - 1,/{fill >= DEPTH,/#buffer full one entry late
 rqm_parser.v#s/.DEPTH_LOG2(4)) hold (/.DEPTH_LOG2(2)) hold (/#hold buffer shorter than the header
-rqm_cell_writer.v#s/!info_pending \&\& !buffer_full;/!info_pending \&\& buffer_empty \&\& !request;/#writer takes a word only when idle
+rqm_cell_writer.v#s/!info_pending \&\& !buffer_full;/!info_pending \&\& buffer_empty \&\& !request \&\& !pending;/#writer takes a word only when idle
 ROWS
 exit $survived

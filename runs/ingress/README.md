@@ -4,29 +4,29 @@
 
 ## Result
 
-The parser meets 167 MHz on seeds 1, 2 and 3. The cell writer does not. It reaches 157.5 to 161.2 MHz, which is 26% above sys_clk but 3.5 to 5.7% short of the target.
+Both units meet 167 MHz on seeds 1, 2 and 3, the parser with at least 5% to spare and the cell writer with at least 1.5%.
 
 | Unit | Seed | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|---|---|---|
 | rqm_parser | 1 | 175.93 MHz | 1,589 | 1,009 | 26 | 0 |
 | rqm_parser | 2 | 177.75 MHz | 1,589 | 1,009 | 26 | 0 |
 | rqm_parser | 3 | 178.28 MHz | 1,589 | 1,009 | 26 | 0 |
-| rqm_cell_writer | 1 | 161.21 MHz | 865 | 604 | 26 | 0 |
-| rqm_cell_writer | 2 | 157.51 MHz | 865 | 604 | 26 | 0 |
-| rqm_cell_writer | 3 | 158.98 MHz | 865 | 604 | 26 | 0 |
+| rqm_cell_writer | 1 | 169.55 MHz | 880 | 617 | 26 | 0 |
+| rqm_cell_writer | 2 | 173.97 MHz | 880 | 617 | 26 | 0 |
+| rqm_cell_writer | 3 | 178.44 MHz | 880 | 617 | 26 | 0 |
 
-Yosys gives 965 LUT4, 187 CCU2C and 26 TRELLIS_DPR16X4 for the parser, and 649 LUT4, 17 CCU2C and 26 TRELLIS_DPR16X4 for the cell writer. The parser's 1,589 LUT cells are about 6% over its budget. Of the cell writer's 865, about 330 are the voters and next-state multiplexers of its 83 triplicated bits.
+Yosys gives 965 LUT4, 187 CCU2C and 26 TRELLIS_DPR16X4 for the parser, and 664 LUT4, 17 CCU2C and 26 TRELLIS_DPR16X4 for the cell writer. The parser's 1,589 LUT cells are about 6% over its budget. Of the cell writer's 880, about 350 are the voters and next-state multiplexers of its 87 triplicated bits.
 
 From the seed 1 logs:
 
 ```
 Info: 	        TRELLIS_COMB:    1589/  83640     1%
 Info: Max frequency for clock 'clk': 175.93 MHz (PASS at 167.00 MHz)
-Info: 	        TRELLIS_COMB:     865/  83640     1%
-ERROR: Max frequency for clock 'clk': 161.21 MHz (FAIL at 167.00 MHz)
+Info: 	        TRELLIS_COMB:     880/  83640     1%
+Info: Max frequency for clock 'clk': 169.55 MHz (PASS at 167.00 MHz)
 ```
 
-`check_tmr.py` finds every triplicated bit in three separate flops: 41 bits in 123 flops in the parser and 83 bits in 249 flops in the cell writer. The three copies of the frame marks in each buffer RAM also survive, as two of the 26 TRELLIS_DPR16X4 cells. With the `(* keep *)` attributes taken out of a copy of `rqm_tmr_reg`, the same check reports `83 register bits lost a copy` for the cell writer and fails.
+`check_tmr.py` finds every triplicated bit in three separate flops: 41 bits in 123 flops in the parser and 87 bits in 261 flops in the cell writer. The three copies of the frame marks in each buffer RAM also survive, as two of the 26 TRELLIS_DPR16X4 cells. With the `(* keep *)` attributes taken out of a copy of `rqm_tmr_reg`, the same check reports `83 register bits lost a copy` for the cell writer of the previous version and fails.
 
 ## How we got there
 
@@ -53,9 +53,10 @@ The first version reached 109.90 MHz for the parser, and the script stopped befo
 | one-hot sequencer | not run | 163.32 MHz |
 | enqueue register following the request, voter flags registered | 168.83 MHz | 155.62 MHz |
 | request the cycle after its grant, frame total a word early | 174.34 MHz | 161.21 MHz |
-| header state gated by the busy flag (final) | 175.93 MHz | 161.21 MHz |
+| header state gated by the busy flag | 175.93 MHz | 161.21 MHz |
+| cell and word steps registered as a command (final) | 175.93 MHz | 169.55 MHz |
 
-Single-seed figures move by up to 8% from one netlist to the next, so the table shows trends. The cell writer's 170.42 MHz on seed 1 did not hold on seeds 2 and 3 (162.50 and 159.31 MHz). The later changes moved its critical path but did not raise its three-seed minimum above 157.51 MHz. Its path now runs from a flag copy through its voter and five levels of the sequencer into the chain register, 1.65 ns of logic and 4.69 ns of routing (seed 2):
+Single-seed figures move by up to 8% from one netlist to the next, so the table shows trends. The cell writer's 170.42 MHz on seed 1 did not hold on seeds 2 and 3 (162.50 and 159.31 MHz), and the next four changes left its three-seed minimum at 157.51 MHz. Its path then ran from a flag copy through its voter and five levels of the sequencer into the chain register, 1.65 ns of logic and 4.69 ns of routing (seed 2):
 
 ```
 clk-to-q 0.40 0.40 Source flags_reg.copy_c_TRELLIS_FF_Q_3.Q
@@ -63,11 +64,13 @@ logic 0.18 5.05 Source chain_reg.next_LUT4_Z_5_D_LUT4_Z.F
 setup 0.00 6.35 Source flags_reg.copy_b_TRELLIS_FF_Q_1.M
 ```
 
-Three of the steps above cost nothing in rate. The buffer heads refill every second cycle, which leaves half a word per cycle against one in twelve on the wire. The cell writer asks for its next word the cycle after a grant, which the rotation's one grant in two cycles for a lone requester already implies. The counter pulses come one cycle later. The step that cleared the header state at the end of a frame instead of at the next start word first released a frame unarmed after a failed one. The unit test caught it, and the final version gates the fail flag with the busy flag.
+The sequencer now registers its decision (new head, next cell, next word, raise the request) as a triplicated command, and the chain registers and the request take it a cycle later. The sequencer waits out that cycle, so it never acts on a chain that is about to change, and the request rises together with its new address. That cut the path in two and gave 169.55, 173.97 and 178.44 MHz. The critical path of seed 1 now runs from the buffer head through the request's check-bit encoder into the enqueue register, 1.48 ns of logic and 4.42 ns of routing.
+
+Four of the steps above cost nothing in rate. The buffer heads refill every second cycle, which leaves half a word per cycle against one in twelve on the wire. The cell writer asks for its next word the cycle after a grant and a cycle after its decision, so a word takes at least three cycles against the rotation's guarantee of one in eight. The counter pulses come one cycle later. The step that cleared the header state at the end of a frame instead of at the next start word first released a frame unarmed after a failed one. The unit test caught it, and the final version gates the fail flag with the busy flag.
 
 ## Unit test and planted faults
 
-`rtl/ingress/sim/run_tests.sh` passes on the final RTL. Of 2,138 frames sent, 1,449 are queued. The reference model expects 1,479, and the 30 others were dropped in the phases where the test allows it, for lack of a cell (10 `no_cell` pulses) or behind an uncorrectable prefetch entry (43). Every counter equals the reference model's, and the receive backlog at line rate stays at one word. Two of its runs decided something.
+`rtl/ingress/sim/run_tests.sh` passes on the final RTL. Of 2,138 frames sent, 1,454 are queued. The reference model expects 1,484, and the 30 others were dropped in the phases where the test allows it, for lack of a cell (8 `no_cell` pulses) or behind an uncorrectable prefetch entry (34). Every counter equals the reference model's, and the receive backlog at line rate stays at one word. Two of its runs decided something.
 
 - After the header state was cleared at the end of a frame, four checks failed in the random phase with the slow SRAM slot (`descriptor status 0, expected 8`, `deadline 1041995, expected 1042121`). A failed frame's verdict had released the next frame before its header was checked. Clearing the fail flag there fixed that case, and the busy gate replaced it later, after a planted fault showed that an idle gap still let the old verdict through.
 - The first run of `rtl/ingress/sim/mutants.sh` reported every planted fault as surviving, although each test log ended in `FAILED`. `run_tests.sh` piped the test through `tee`, so it always exited 0. It now returns the test's status. The same run showed that a patch result of zero, a UDP length of 20 hidden by padding, an oversize frame and a port left idle after an abort were not exercised, and the test gained a directed case for each.
@@ -76,7 +79,6 @@ With these changes the test catches all 17 planted faults, including a 4-word ho
 
 ## Open and not covered
 
-- The cell writer misses 167 MHz on all three seeds, best 161.21 MHz. The next step would be a sequencer that decides one cycle ahead from registered conditions. It has not been tried.
 - The parser is about 6% over its LUT budget.
 - Out of context the ports are not timed. In the design `frame_ready` of the cell writer feeds the parser's output logic combinationally. It comes from four voted flags through one gate.
 - Only seeds 1 to 3 were run.
