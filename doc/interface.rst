@@ -67,6 +67,12 @@ qm_clk              sys_clk     cell lists, output p                          ``
 qm_clk              sys_clk     time T                                        ``rqm_gray_sync``, 32 bits
 qm_clk              sys_clk     configuration                                 ``rqm_config_sync``
 bx_clk              qm_clk      bunch crossings, commands                     ``rqm_gray_sync``, ``rqm_async_fifo``
+bx_clk              qm_clk      bunch and event counts                        ``rqm_config_sync``
+bx_clk              qm_clk      command errors                                ``rqm_event_counter``
+bx_clk              qm_clk      history upset reports                         ``rqm_async_fifo``
+bx_clk              sys_clk     history bank state                            ``rqm_async_fifo``
+sys_clk             bx_clk      holdover                                      ``rqm_gray_sync``
+sys_clk             qm_clk      sync valid                                    ``rqm_gray_sync``
 bx_clk              sys_clk     trigger history                               dual-clock EBR in ``rqm_trigger_history``
 sram_rd_clk         sys_clk     SRAM read data                                one register stage, bounded in the routed report
 pins                qm_clk      SPI                                           two-flop synchronizers, triplicated
@@ -120,7 +126,7 @@ free request                            33    7
 prefetch entry, cell link               14    6
 cell-list entry                         16    6
 packet links, packet info, timer links  28    7
-trigger history entry                   26    6
+trigger history entry                   29    7
 ====================================== ===== ===== ====================
 
 ``rqm_secded_encode #(K, R)`` and ``rqm_secded_decode #(K, R)`` in ``rtl/common`` implement the rule for every width.
@@ -224,7 +230,8 @@ Module                      Clock       Connects
 ``rqm_framer``              sys_clk     transmit FIFO in, deadline check, transmit word stream to MAC
 ``rqm_transmit_fifo``       sys_clk     frame words between egress reader and framer, one EBR per output
 ``rqm_egress``              sys_clk     one output's reader, transmit FIFO and framer
-``rqm_timing_receiver``     bx_clk      bx_clk, command line, bunch and event counters, history writes
+``rqm_timing_receiver``     bx_clk,     bx_clk, command line, bunch and event counters, history writes
+                            qm_clk
 ``rqm_time_base``           qm_clk      time T, wheel tick, holdover
 ``rqm_trigger_history``     bx_clk,     history write from the timing receiver, sync check port per
                             sys_clk     parser
@@ -320,8 +327,8 @@ Address  Name                      Type Reset             Content
                                                           (free list built after reset), 11-8 link up per port
 0x0002   CONTROL                   RW   0x000000FF        bits 3-0 ingress enable per port, bits 7-4 egress enable per output
 0x0003   SCRATCH                   RW   0                 no function
-0x0010   THROTTLE_ON               RW   see spec.         throttle asserted while used cells > value
-0x0011   THROTTLE_OFF              RW   see spec.         throttle released when used cells <= value
+0x0010   THROTTLE_ON               RW   14,560            throttle asserted while used cells > value
+0x0011   THROTTLE_OFF              RW   13,024            throttle released when used cells <= value
 0x0012   USED_CELLS                R                      cells not on the free list, prefetched cells included
 0x0013   USED_CELLS_PEAK           RC                     highest USED_CELLS since last read
 0x0014   FREE_CELLS                R                      cells on the free list

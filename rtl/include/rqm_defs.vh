@@ -87,8 +87,9 @@
 `define L1_SLOTS           128
 `define L1_SLOT_TICKS      256
 
-// TRIGGER HISTORY ENTRY (26 data bits, Hsiao 32,26)
+// TRIGGER HISTORY ENTRY (29 data bits, Hsiao 36,29)
 `define HISTORY_EVENT_HIGH 13:0    // event number bits 23:10
 `define HISTORY_BUNCH      25:14
+`define HISTORY_TRUSTED    28:26   // trusted flag, stored three times
 
 `endif
