@@ -222,7 +222,7 @@ Assumptions and open points
 Results
 -------
 
-Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The logs of one ``make -C tb short`` were judged again by the final checker; ``registers`` and ``qm_walk`` were simulated again after their stimulus was corrected. Each short case simulates 0.9 to 2 ms and takes 13 to 27 s of wall time at 52 to 77 us of simulated time a second, after a build of about 6 minutes.
+Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The table comes from ``make -C tb short`` on the committed testbench, which ends with ``18 passed, 0 failed``. Each short case simulates 0.9 to 2 ms and takes 13 to 27 s of wall time at 52 to 77 us of simulated time a second, after a build of about 6 minutes.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
@@ -249,4 +249,20 @@ checker self-test            pass                  12 of 12 planted cases judged
 
 The first run against the integrated design failed on every frame's read: the SRAM model clocked at the forwarded clock with no board delay, so its read word was gone before the capture edge. The model now carries the budget's delays. The next run flagged three fragments with a wrong bunch number as "not done" instead of "mismatch", and every fragment after a bunch-clock loss as "not done" for 51 us. Both are what ``doc/timing.rst`` specifies (an untrusted previous bank, and the clear after a loss), and the checker now follows it.
 
-Not yet run or not passed: ``make -C tb full`` (``full_rate`` and ``r6_throttle``), ``make -C tb fourstate``, ``make -C tb netlist`` (packing fails because the design needs more LUTs than the device has, and the netlist simulation was not tried on the full design) and ``make -C tb coverage``.
+``make -C tb full`` gives the following. ``runs/tb/README.md`` keeps the figures.
+
+============================ ===================== ===================================================================
+Case                         Result                Figures from the run
+============================ ===================== ===================================================================
+``full_rate``                pass (judged again)   11,876 in at 5.95 M/s, 11,034 out, 842 expired, about 50 % of the
+                                                   pointer-operation schedule
+``r6_throttle``              fail                  NO_CELL 0 and every frame delivered, but the throttle rose 4.2 us
+                                                   after the threshold cell reached its input pin
+============================ ===================== ===================================================================
+
+``make -C tb fourstate`` ran ``fourstate`` in Icarus on the design as it stood once the queue manager was wired in, 0.6 ms of simulated time in about 15 minutes. It fails, and both findings are in the design or its four-state start-up, not in the checker:
+
+- every one of the 28 frames was dropped for lack of a cell (NO_CELL 28), although the same stimulus passes in Verilator, so some state on the free-cell path starts unknown and stays so in a four-state simulation;
+- CORRECTED reads as all unknown bits, and ``spi_miso`` carries unknown values while it is shifted out.
+
+Not run: ``make -C tb netlist`` on the integrated design (packing fails because the design needs more LUT cells than the device has, and the gate-level Icarus run of the earlier netlist showed it would take hours) and ``make -C tb coverage``.

@@ -19,6 +19,20 @@ The pointer operations are counted from the registers and the logs, not from the
 
 Every frame out was checked for content, checksums, routing, VOQ order and deadline, and the counters add up: 11,876 queued = 11,034 sent + 842 expired. Free and used cells returned to their values before the traffic (16,248 and 136, the 136 being prefetched).
 
+## Throttle run
+
+`r6_throttle` filled the buffer with all outputs disabled: 64-byte class-1 frames at line rate on all four ports, each port stopping 1 us after the throttle rose (the assumed response), then 17 frames of 9,022 bytes per port (16 in the derandomizers and one in flight), then the outputs enabled 1.5 ms later. It simulated 8.7 ms in 146 s.
+
+| Figure | Value |
+|---|---|
+| THROTTLE_ON, THROTTLE_OFF (reset values) | 14,560, 13,024 |
+| used cells before traffic | 136 |
+| frames in, frames out | 14,524, 14,524 |
+| NO_CELL | 0 |
+| throttle rise after the 14,425th cell reached its input pin | 4,194 ns |
+
+No frame was dropped for lack of a cell, and every frame left once the outputs were enabled. The throttle check fails. The limit is 16 crossings (399 ns) after the used-cell count passes the threshold, and the check allows 600 ns more for the receive path, counting each cell from the moment its first data word reaches the pin. The pin rose 4.2 us after that. The count itself cannot be seen at the pins, so the run cannot tell whether the throttle path is slow or the frames waited about 3.6 us in the receive path at line rate of minimum frames. A register snapshot of USED_CELLS at the rising edge, or a test hook, would decide it.
+
 ## Causes and fixes
 
 The first runs against the integrated design sent no frame. The SRAM model clocked on the forwarded clock with no board delay, so the read word had left the bus before the capture edge, and every packet's descriptor read came back wrong. The model now carries the budget's delays (3.75 ns from the FPGA to the chips, 2.6 ns back), and reads land at the capture edge.
@@ -27,11 +41,12 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 
 | Run | Before | After |
 |---|---|---|
-| `make -C tb short` (17 cases and the self-test) | 1 passed, 17 failed (no frame out) | 18 passed, 0 failed, judged by the final checker |
+| `make -C tb short` (17 cases and the self-test) | 1 passed, 17 failed (no frame out) | 18 passed, 0 failed |
 | `full_rate` | fail, 845 predicted expiries against 842 | pass |
+| `r6_throttle` | | fail, throttle 4.2 us after the threshold cell reached the pin |
 
 ## Not run or not passed
 
-- `r6_throttle` (`make -C tb full`) was still running when this record was written.
-- `make -C tb fourstate` and `make -C tb netlist` have not finished on the integrated design. The Icarus runs take about a microsecond of simulated time a second.
+- `make -C tb fourstate` fails on the integrated design: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
+- `make -C tb netlist` was not run on the integrated design, whose packing fails on LUT cells.
 - `make -C tb coverage` has not been run on the integrated design.
