@@ -265,4 +265,6 @@ Case                         Result                Figures from the run
 - every one of the 28 frames was dropped for lack of a cell (NO_CELL 28), although the same stimulus passes in Verilator, so some state on the free-cell path starts unknown and stays so in a four-state simulation;
 - CORRECTED reads as all unknown bits, and ``spi_miso`` carries unknown values while it is shifted out.
 
-Not run: ``make -C tb netlist`` on the integrated design (packing fails because the design needs more LUT cells than the device has, and the gate-level Icarus run of the earlier netlist showed it would take hours) and ``make -C tb coverage``.
+``make -C tb coverage`` ran the short cases on a line-coverage build (18 passed, 0 failed) and reached 95.3 % of the 769 Verilator line-coverage points in 35 RTL files, against the 90 % target. The target fails all the same, because six files carry no coverage point at all (``rqm_secded_decode``, ``rqm_vote``, ``rqm_egress``, ``rqm_mac``, ``rqm_qm_table``, ``rqm_history_close_node``). Most of them only instantiate or hold continuous assignments, which Verilator does not count as lines, so the script's rule that every RTL file must show up is stricter than the target and should be narrowed to files with procedural code. The lowest files are ``rqm_secded_correct`` (0 of 8) and ``rqm_secded_encode`` (2 of 7), whose error paths need the fault-injection campaign.
+
+Not run: ``make -C tb netlist`` on the integrated design (packing fails because the design needs more LUT cells than the device has, and the gate-level Icarus run of the earlier netlist showed it would take hours).

@@ -49,4 +49,4 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 
 - `make -C tb fourstate` fails on the integrated design: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
 - `make -C tb netlist` was not run on the integrated design, whose packing fails on LUT cells.
-- `make -C tb coverage` has not been run on the integrated design.
+- `make -C tb coverage`: 95.3 % of 769 line-coverage points in 35 RTL files, above the 90 % target, but the target script fails because six files have no coverage point (wrappers and continuous assignments that Verilator does not count).
