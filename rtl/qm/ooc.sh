@@ -19,12 +19,20 @@ synth_ecp5 -nowidelut -top rqm_queue_manager
 tee -o $out/synth.stat stat
 write_json $out/rqm_queue_manager.json"
 
+# A timing failure makes nextpnr exit non-zero. The figures are printed either way, and
+# the script exits with nextpnr's status.
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
     --freq "$freq" --seed "$seed" --threads "$threads" \
     --json "$out/rqm_queue_manager.json" --report "$out/report.json" \
-    --log "$out/pnr.log" > /dev/null 2>&1 || { echo "FAIL: nextpnr-ecp5, see $out/pnr.log"; exit 1; }
+    --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
 
-echo "seed $seed, $freq MHz"
-grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)" "$out/synth.stat"
+grep -q "Max frequency for clock" "$out/pnr.log" || { echo "FAIL: no timing in $out/pnr.log"; exit 1; }
+echo "seed $seed, $freq MHz, nextpnr exit $status"
+tail -n 12 "$out/synth.stat" | grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)"
 grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" "$out/pnr.log"
 grep -E "Max frequency for clock" "$out/pnr.log" | tail -1
+awk '/Critical path report for clock/ { on = 1 }
+     on && /Source/ && !first { first = $NF }
+     on && /setup/ { print "critical path: " first " -> " $NF ", " $(NF-2) " ns"; exit }' "$out/pnr.log"
+exit $status

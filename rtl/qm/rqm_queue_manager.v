@@ -37,7 +37,7 @@ module rqm_queue_manager (
     output [14:0]  voq_count
 );
 
-    localparam STATE_BITS = 1739;
+    localparam STATE_BITS = 1863;
     localparam PORT_BITS  = 819;
 
     // REQUEST DECODERS
@@ -61,7 +61,8 @@ module rqm_queue_manager (
     // CONTROL COPIES
     wire [STATE_BITS-1:0] state_a, state_b, state_c, state_voted;
     wire [PORT_BITS-1:0]  ports_a, ports_b, ports_c, ports_voted;
-    wire                  state_mismatch;
+    wire [105:0]          watch_a, watch_b, watch_c;
+    wire                  watch_mismatch;
 
     wire [19:0] link_q_a, link_q_b;
     wire [34:0] packet_links_q_a, packet_links_q_b, packet_info_q_a, packet_info_q_b;
@@ -70,7 +71,7 @@ module rqm_queue_manager (
 
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_a (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_a), .ports (ports_a),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_a), .ports (ports_a), .watch (watch_a),
         .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
         .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
         .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
@@ -87,7 +88,7 @@ module rqm_queue_manager (
 
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_b (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_b), .ports (ports_b),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_b), .ports (ports_b), .watch (watch_b),
         .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
         .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
         .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
@@ -104,7 +105,7 @@ module rqm_queue_manager (
 
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_c (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_c), .ports (ports_c),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_c), .ports (ports_c), .watch (watch_c),
         .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
         .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
         .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
@@ -120,16 +121,22 @@ module rqm_queue_manager (
     );
 
     // VOTERS
-    rqm_vote #(.WIDTH(STATE_BITS)) vote_state (
-        .a (state_a), .b (state_b), .c (state_c), .y (state_voted), .mismatch (state_mismatch));
     /* verilator lint_off PINCONNECTEMPTY */
+    rqm_vote #(.WIDTH(STATE_BITS)) vote_state (
+        .a (state_a), .b (state_b), .c (state_c), .y (state_voted), .mismatch ());
     rqm_vote #(.WIDTH(PORT_BITS)) vote_ports (
         .a (ports_a), .b (ports_b), .c (ports_c), .y (ports_voted), .mismatch ());
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Ports are a function of the voted state, so a difference there follows one in the state.
+    // The mismatch flag compares only the long-lived registers. A full compare of every
+    // state bit took about 2,500 LUTs, and pipeline registers are repaired within a slot.
+    /* verilator lint_off PINCONNECTEMPTY */
+    rqm_vote #(.WIDTH(106)) vote_watch (
+        .a (watch_a), .b (watch_b), .c (watch_c), .y (), .mismatch (watch_mismatch));
+    /* verilator lint_on PINCONNECTEMPTY */
+
     always @(posedge clk)
-        voter_mismatch <= !reset && state_mismatch;
+        voter_mismatch <= !reset && watch_mismatch;
 
     // VOTED PORTS
     wire [13:0] link_address_a, link_address_b, link_data_a, link_data_b;

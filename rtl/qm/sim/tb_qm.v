@@ -199,12 +199,12 @@ module tb_qm;
     end
 
     // COVERAGE
-    // Operations of copy a that reached t4 alive, by kind, and dequeues that found an empty VOQ.
+    // Operations of copy a that reached t8 alive, by kind, and dequeues that found an empty VOQ.
     integer ops [0:7];
     integer deq_empty = 0, exp_kept = 0;
     initial for (i = 0; i < 8; i = i + 1) ops[i] = 0;
     always @(posedge clk)
-        if (dut.copy_a.v_phase == 2'd0) begin
+        if (dut.copy_a.v_phase[0]) begin
             if (dut.copy_a.v_o_live) ops[dut.copy_a.v_o_kind] = ops[dut.copy_a.v_o_kind] + 1;
             if (dut.copy_a.v_o_kind == 3'd2 && !dut.copy_a.v_o_live) deq_empty = deq_empty + 1;
             if (dut.copy_a.v_o_kind == 3'd3 && dut.copy_a.v_o_live && !dut.copy_a.v_o_due) exp_kept = exp_kept + 1;
@@ -255,11 +255,17 @@ module tb_qm;
         // one upset in each of three control copies and in two tables
         if (inject) begin
             @(negedge clk) dut.copy_b.free_head[5] = !dut.copy_b.free_head[5];
-            repeat (1001) @(negedge clk);
+            repeat (2) @(negedge clk);
+            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy b not repaired");
+            repeat (999) @(negedge clk);
             dut.copy_c.y_vq[30] = !dut.copy_c.y_vq[30];
-            repeat (1002) @(negedge clk);
+            repeat (2) @(negedge clk);
+            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy c not repaired");
+            repeat (1000) @(negedge clk);
             dut.copy_a.walk_tick[2] = !dut.copy_a.walk_tick[2];
-            repeat (1003) @(negedge clk);
+            repeat (2) @(negedge clk);
+            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy a not repaired");
+            repeat (1001) @(negedge clk);
             upset_at = dut.copy_a.v_scrub_address + 14'd64;
             dut.packet_links.bit_block[10].block.memory[upset_at] = !dut.packet_links.bit_block[10].block.memory[upset_at];
             dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16] = !dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16];
@@ -298,7 +304,8 @@ module tb_qm;
         if (expired_count == 0) fail("nothing expired");
         $display("operations: enqueue %0d dequeue %0d (empty %0d) expiry visits %0d (kept %0d) cascade %0d walk loads %0d cascade loads %0d",
                  ops[1], ops[2], deq_empty, ops[3], exp_kept, ops[4], ops[5], ops[6]);
-        if (inject && mismatch_count < 3) fail("an upset copy was not seen by the voters");
+        // The mismatch flag watches free_head and walk_tick but not the pipeline registers.
+        if (inject && mismatch_count < 2) fail("an upset copy was not flagged");
         if (inject && corrected_count < 2) fail("a table upset was not corrected by the scrubber");
         if (errors == 0) $display("PASS");
         else $display("FAIL %0d errors", errors);
