@@ -660,6 +660,7 @@ module rqm_core (
     wire [32*SUMMED-1:0] summed_events;
     wire [32*SUMMED-1:0] summed_counts;     // qm_clk
     wire [SUMMED-1:0]    pending_mismatch;
+    wire [SUMMED-1:0]    events_mismatch;
 
     assign summed_events = {
         {28'd0, frame_expired},
@@ -669,7 +670,7 @@ module rqm_core (
         {28'd0, sync_mismatch},
         {19'd0, sram_read_uncorrectable, mac_uncorrectable_sys, prefetch_uncorrectable,
          list_uncorrectable},
-        {|pending_mismatch, sram_read_corrected, sram_mismatch, history_mismatch_sys, done_mismatch_sys,
+        {|{pending_mismatch, events_mismatch}, sram_read_corrected, sram_mismatch, history_mismatch_sys, done_mismatch_sys,
          parser_mismatch, writer_mismatch, egress_mismatch, mac_corrected_sys, prefetch_corrected,
          list_corrected}
     };
@@ -677,10 +678,22 @@ module rqm_core (
     genvar kind;
     generate
         for (kind = 0; kind < SUMMED; kind = kind + 1) begin : summed
-            wire [31:0] events = summed_events[32*kind +: 32];
+            wire [31:0] events;
             wire [5:0]  pending;
             reg  [5:0]  arrivals;
             integer     i;
+
+            // The flags come from every corner of the die, so they are
+            // registered before they are counted to keep the long routes
+            // away from the count's logic.
+            rqm_tmr_reg #(.WIDTH(32)) events_reg (
+                .clk      (sys_clk),
+                .reset    (sys_reset),
+                .enable   (1'b1),
+                .d        (summed_events[32*kind +: 32]),
+                .q        (events),
+                .mismatch (events_mismatch[kind])
+            );
 
             always @* begin
                 arrivals = 6'd0;

@@ -1,6 +1,6 @@
 # Place and route of the top level
 
-Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Run 4 is the whole design less the queue manager, and it misses every clock but bx_clk.
+Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Runs 4 and 5 are the whole design less the queue manager, before and after fixes in the async FIFO and the register bus. Run 5 meets rgmii_rxc[0] and bx_clk and misses the rest.
 
 ## Run 1: I/O cells and clocks only
 
@@ -63,26 +63,26 @@ pack: TRELLIS_COMB: needs 89962 of 83640
 
 Global placement ran for four minutes with the cell overlap still above 95 %, and we stopped it, since no legal placement exists. Until this run `make pack` passed on a netlist larger than the device, because it only printed the utilisation. It now fails when any resource exceeds the device or when the log lacks one of the five utilisation lines, and this netlist is the case that showed it failing.
 
-The queue manager is the cause. Each of its three control copies (`rqm_qm_control`, kept as hierarchy) maps to 11,316 LUT4, 180 carry cells, 1,722 flip-flops and 2 multipliers, so the unit needs about 43,700 LUTs against 20,000 in the specification's budget for the queue manager and the timing wheel together. The per-unit figures are below.
+The queue manager was the cause. After its requests were decoded once ahead of the three copies (commit 4f9051e), the whole design with the unit sources of commit 00cdf6c and the `rqm_core` of this commit synthesizes in 18 minutes to 56,703 flip-flops and packs into 76,894 of 83,640 logic cells (91 %), so it can now be placed. That netlist has not been placed and routed yet. The figures below are from the first netlist. There, each of its three control copies (`rqm_qm_control`, kept as hierarchy) maps to 11,316 LUT4, 180 carry cells, 1,722 flip-flops and 2 multipliers, so the unit needs about 43,700 LUTs against 20,000 in the specification's budget for the queue manager and the timing wheel together. The per-unit figures are below.
 
 ## Per-unit utilization
 
-`make units` (`scripts/unit_utilization.py`) sorts the cells of the synthesized netlist by instance path. Cells are named after the nets they drive, so a LUT on a unit boundary can land in the neighbouring unit. A carry cell counts as two LUTs and a distributed RAM as four. The budget is the resource table of the specification, where the queue manager row joins its two lines (13,000 + 7,000 LUTs, 92 + 36 EBRs). The figures are from the Run 3 netlist.
+`make units` (`scripts/unit_utilization.py`) sorts the cells of the synthesized netlist by instance path. Cells are named after the nets they drive, so a LUT on a unit boundary can land in the neighbouring unit. A carry cell counts as two LUTs and a distributed RAM as four. The budget is the resource table of the specification, where the queue manager row joins its two lines (13,000 + 7,000 LUTs, 92 + 36 EBRs). The figures are from the Run 3 netlist, with the LUTs of the later netlist beside them.
 
-| Unit | Count | LUTs | Budget LUTs | FFs | EBRs | Budget EBRs |
-|---|---|---|---|---|---|---|
-| Gigabit MAC, FIFOs, counters | 4 | 11,568 | 9,200 | 25,507 | 12 | 16 |
-| Header parser, deadline, sync check | 4 | 12,211 | 6,000 | 7,137 | 16 | 16 |
-| SRAM controller, ECC, cell arbiter | 1 | 1,117 | 6,000 | 1,018 | 0 | 12 |
-| Queue manager and timing wheel | 1 | 43,713 | 20,000 | 5,167 | 128 | 128 |
-| Egress scheduler and framer | 4 | 4,303 | 5,600 | 4,120 | 4 | 4 |
-| Register bus, upset log | 1 | 6,907 | 3,000 | 1,834 | 0 | 2 |
-| Timing receiver and throttle | 1 | 893 | 1,400 | 1,320 | 0 | 0 |
-| Crossings and counters in `rqm_core` | | 5,580 | | 6,034 | 4 | |
-| I/O cells, clocks and resets | | 476 | | 1,076 | 0 | |
-| Total | | 86,768 | 51,200 | 53,213 | 164 | 178 |
+| Unit | Count | LUTs | LUTs at 00cdf6c | Budget LUTs | FFs | EBRs | Budget EBRs |
+|---|---|---|---|---|---|---|---|
+| Gigabit MAC, FIFOs, counters | 4 | 11,568 | 13,602 | 9,200 | 25,507 | 12 | 16 |
+| Header parser, deadline, sync check | 4 | 12,211 | 10,751 | 6,000 | 7,137 | 16 | 16 |
+| SRAM controller, ECC, cell arbiter | 1 | 1,117 | 1,137 | 6,000 | 1,018 | 0 | 12 |
+| Queue manager and timing wheel | 1 | 43,713 | 29,161 | 20,000 | 5,167 | 128 | 128 |
+| Egress scheduler and framer | 4 | 4,303 | 4,293 | 5,600 | 4,120 | 4 | 4 |
+| Register bus, upset log | 1 | 6,907 | 7,482 | 3,000 | 1,834 | 0 | 2 |
+| Timing receiver and throttle | 1 | 893 | 922 | 1,400 | 1,320 | 0 | 0 |
+| Crossings and counters in `rqm_core` | | 5,580 | 6,104 | | 6,034 | 4 | |
+| I/O cells, clocks and resets | | 476 | 332 | | 1,076 | 0 | |
+| Total | | 86,768 | 73,784 | 51,200 | 53,213 | 164 | 178 |
 
-- The queue manager is more than twice its budget, and it alone would fill half the device.
+- The queue manager was more than twice its budget in the first netlist and is still 46 % over it in the later one.
 - The parser and register lines are twice their budgets. The register bus used a multiplier for its port counter select in this netlist, which its owner has since replaced.
 - The counters weigh more than the table expects. Every counter of the register map is a triplicated 32-bit register with a triplicated gray crossing, about 400 flip-flops each, and the MACs hold 28 of them and `rqm_core` another 28. They make up most of the 25,507 flip-flops of the MAC line.
 - The SRAM controller uses no EBR, so its 12 planned blocks are free.
@@ -127,6 +127,41 @@ check_crossings: 0 problems
 
 `make pnr` stops at `scripts/pnr_summary.py`, which fails on the missed clocks, so we ran the crossing check and the placement picture by hand on the same report. `seed_1_placement_without_queue_manager.png` is drawn from this run's routed netlist by `scripts/placement_png.py`, which now gives every unit inside `rqm_core` its own colour: MACs magenta, parsers yellow, cell writers orange, egress purple, register bus cyan, crossings and counters blue, trigger history pink.
 
+## Run 5: the same after the async FIFO and register bus fixes
+
+We repeated Run 4 with the unit sources of commit 0ba1ac3, which register the decoded pointers of `rqm_async_fifo` and drop the register bus multiplier, again with the `rqm_core` of commit 0e324bf. This run used one thread, and placement took 7.5 minutes and routing 5.5.
+
+| Figure | Run 4 | Run 5 |
+|---|---|---|
+| LUT4 and carry cells | 42,083 | 43,460 (52.0 %) |
+| flip-flops | 48,117 | 50,024 (59.8 %) |
+| block RAMs | 32 | 32 |
+
+| Clock | Target | Run 4 | Run 5 |
+|---|---|---|---|
+| sys_clk | 125 MHz | 54.76 MHz | 54.13 MHz |
+| qm_clk | 90 MHz | 53.31 MHz | 58.93 MHz |
+| rgmii_rxc[0] | 125.0125 MHz | 82.39 MHz | 135.15 MHz |
+| rgmii_rxc[1] | 125.0125 MHz | 85.31 MHz | 121.11 MHz |
+| rgmii_rxc[2] | 125.0125 MHz | 90.73 MHz | 110.01 MHz |
+| rgmii_rxc[3] | 125.0125 MHz | 81.74 MHz | 121.71 MHz |
+| bx_clk | 40.079 MHz | 58.84 MHz | 52.63 MHz |
+
+```
+ERROR: Max frequency for clock                    '$glbnet$sys_clk': 54.13 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                     '$glbnet$qm_clk': 58.93 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 135.15 MHz (PASS at 125.02 MHz)
+ERROR: Max frequency for clock '$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN': 110.01 MHz (FAIL at 125.02 MHz)
+```
+
+The receive FIFO paths shrank from about 30 logic cells to 7 to 12, and three receive clocks now miss by 3 to 12 %, in the FIFO's pointer and status logic with 5.7 to 7.4 ns of routing. The worst paths elsewhere are now these.
+
+- sys_clk, in `rqm_core`. The summed count of corrected events takes 32 upset and voter flags from every unit, with the sys_clk reset, into one popcount and its pending register (`summed[0].pending_reg`). The path has 15 logic cells, and 15.04 of its 18.48 ns are routing across the die. The flags are now registered in a triplicated register before they are counted, which has not been placed and routed yet.
+- qm_clk, in the register bus. The port counter select runs from the MACs' counter crossings to `port_word`, 19 logic cells with 13.15 of 16.97 ns in routing. Its first stage gathers 44 counters from the four MACs and needs another register stage or counters registered next to the bus.
+- bx_clk still meets its target, on the trigger history RAM through the report FIFO.
+
+The SRAM crossings pass again (`routing 0.906 to 1.442 ns` and `0.463 to 1.792 ns`, `check_crossings: 0 problems`).
+
 ## Triplication after synthesis
 
 `make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
@@ -140,11 +175,11 @@ The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attrib
 
 ## What failed or went unchecked
 
-- The whole design does not fit the device (Run 3), so no run has placed it. The queue manager must shrink by about 6,300 LUT cells before it can be placed at all, and by far more to leave room for closure.
-- Every clock but bx_clk misses in Run 4. The fixes since then in the async FIFO and the register bus have not been placed and routed.
-- Seeds 2 to 4 were not run. With misses of 40 to 60 %, a seed cannot decide anything.
+- No run has placed the whole design. The first netlist did not fit (Run 3), and the one that fits at 91 % of the logic cells has not been run. At 91 % there is little room for closure.
+- sys_clk, qm_clk and three receive clocks miss in Run 5. The registered event flags in `rqm_core` have not been placed and routed.
+- Seeds 2 to 4 were not run. `make pnr-seeds` runs four nextpnr processes with two threads each, more cores than this machine gives one run, and with misses of up to 57 % a seed cannot decide anything.
 - Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is one. The SRAM read crossing's minimum delay is checked from the routed net delays.
 - Only the two SRAM crossings are bounded from the routed delays. The gray-coded buses and FIFO pointers between rx_clk, sys_clk, qm_clk and bx_clk are reported by `scripts/pnr_summary.py` but not checked against one destination period.
 - The three queue manager copies are not placed in separate regions, since there is no pre-place script yet.
 - The SRAM pin timing rests on assumed figures, because nextpnr does not time paths to and from pins.
-- Run 2 used a temporary load and is not reproducible from the repository.
+- Run 2 used a temporary load and is not reproducible from the repository. Runs 4 and 5 pair the `rqm_core` of one commit with the units of another, which `git checkout 0e324bf -- rtl/top/rqm_core.v` on the named commit reproduces.
