@@ -63,7 +63,7 @@ pack: TRELLIS_COMB: needs 89962 of 83640
 
 Global placement ran for four minutes with the cell overlap still above 95 %, and we stopped it, since no legal placement exists. Until this run `make pack` passed on a netlist larger than the device, because it only printed the utilisation. It now fails when any resource exceeds the device or when the log lacks one of the five utilisation lines, and this netlist is the case that showed it failing.
 
-The queue manager was the cause. After its requests were decoded once ahead of the three copies (commit 4f9051e), the whole design with the unit sources of commit 00cdf6c and the `rqm_core` of this commit synthesizes in 18 minutes to 56,703 flip-flops and packs into 76,894 of 83,640 logic cells (91 %), so it can now be placed. That netlist has not been placed and routed yet. The figures below are from the first netlist. There, each of its three control copies (`rqm_qm_control`, kept as hierarchy) maps to 11,316 LUT4, 180 carry cells, 1,722 flip-flops and 2 multipliers, so the unit needs about 43,700 LUTs against 20,000 in the specification's budget for the queue manager and the timing wheel together. The per-unit figures are below.
+The queue manager was the cause. After its requests were decoded once ahead of the three copies (commit 4f9051e), the whole design with the unit sources of commit 00cdf6c and the `rqm_core` of commit 78f5e3c synthesizes in 18 minutes to 56,703 flip-flops and packs into 76,894 of 83,640 logic cells (91 %), so it can now be placed. That netlist has not been placed and routed yet. The figures below are from the first netlist. There, each of its three control copies (`rqm_qm_control`, kept as hierarchy) maps to 11,316 LUT4, 180 carry cells, 1,722 flip-flops and 2 multipliers, so the unit needs about 43,700 LUTs against 20,000 in the specification's budget for the queue manager and the timing wheel together. The per-unit figures are below.
 
 ## Per-unit utilization
 
