@@ -1,4 +1,4 @@
-// One 16384 x 1 pointer-table block with two read-write ports and registered outputs.
+// One 16384 x 1 pointer-table block with two read-write ports.
 module rqm_qm_bit_ram (
     input         clk,
 
@@ -15,7 +15,6 @@ module rqm_qm_bit_ram (
 
     (* no_rw_check *)
     reg memory [0:16383];
-    reg ram_q_a, ram_q_b;
 
     // An all-zero word is a valid codeword. The blocks come up that way after configuration,
     // and only the simulation needs telling.
@@ -27,15 +26,13 @@ module rqm_qm_bit_ram (
     always @(posedge clk) begin
         if (write_a)
             memory[address_a] <= data_a;
-        ram_q_a <= memory[address_a];
-        q_a     <= ram_q_a;
+        q_a <= memory[address_a];
     end
 
     always @(posedge clk) begin
         if (write_b)
             memory[address_b] <= data_b;
-        ram_q_b <= memory[address_b];
-        q_b     <= ram_q_b;
+        q_b <= memory[address_b];
     end
 
 endmodule

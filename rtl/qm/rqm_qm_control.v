@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own ECC decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 1863,
+    parameter STATE_BITS = 1891,
     parameter PORT_BITS  = 819
 ) (
     input                   clk,
@@ -27,7 +27,7 @@ module rqm_qm_control #(
     input  [15:0]           tick_count,
     input  [5:0]            voq_count_address,
 
-    input  [19:0]           link_q_a,                 // registered behind the RAM
+    input  [19:0]           link_q_a,
     input  [19:0]           link_q_b,
     input  [34:0]           packet_links_q_a,
     input  [34:0]           packet_links_q_b,
@@ -37,9 +37,9 @@ module rqm_qm_control #(
     input  [34:0]           timer_links_q_b,
     input  [49:0]           slot_q_a,
     input  [49:0]           slot_q_b,
-    input  [49:0]           voq_q_0,
+    input  [49:0]           voq_q_0,                  // asynchronous
     input  [49:0]           voq_q_1,                  // asynchronous, register bus
-    input  [49:0]           voq_q_2
+    input  [49:0]           voq_q_2                   // asynchronous
 );
 
     // OPERATION KINDS
@@ -52,12 +52,8 @@ module rqm_qm_control #(
     localparam K_CLOAD = 3'd6;
 
     // SOURCE NUMBERS
-    localparam SRC_LINK    = 6'd0;
-    localparam SRC_PLINKS  = 6'd1;
-    localparam SRC_INFO    = 6'd2;
-    localparam SRC_TLINKS  = 6'd3;
-    localparam SRC_VOQ     = 6'd4;
-    localparam SRC_SLOT    = 6'd5;
+    // Tables report by bit position: cell link 0, packet links 1, packet info 2,
+    // timer links 3, VOQ 4, slot 5.
     localparam SRC_ENQUEUE = 6'd20;
     localparam SRC_FREE    = 6'd24;
 
@@ -210,6 +206,10 @@ module rqm_qm_control #(
     (* keep *) reg          upset_uncorrectable_q;
     (* keep *) reg [5:0]    upset_source_q;
     (* keep *) reg [13:0]   upset_address_q;
+    (* keep *) reg [5:0]    report_scrub_c;
+    (* keep *) reg [5:0]    report_scrub_u;
+    (* keep *) reg [7:0]    report_request_c;
+    (* keep *) reg [7:0]    report_request_u;
     (* keep *) reg          expired_q;
     (* keep *) reg [14:0]   voq_count_q;
 
@@ -362,6 +362,10 @@ module rqm_qm_control #(
     wire          v_upset_uncorrectable_q;
     wire [5:0]    v_upset_source_q;
     wire [13:0]   v_upset_address_q;
+    wire [5:0]    v_report_scrub_c;
+    wire [5:0]    v_report_scrub_u;
+    wire [7:0]    v_report_request_c;
+    wire [7:0]    v_report_request_u;
     wire          v_expired_q;
     wire [14:0]   v_voq_count_q;
     assign {
@@ -386,7 +390,8 @@ module rqm_qm_control #(
         v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry, v_cascade_base,
         v_wheel_started, v_scrub_address, v_scrub_step, v_scrub_fix, v_scrub_block, v_scrub_l,
         v_scrub_pl, v_scrub_pi, v_scrub_tl, v_scrub_st, v_scrub_vt, v_upset_corrected_q,
-        v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q, v_expired_q, v_voq_count_q
+        v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q, v_report_scrub_c,
+        v_report_scrub_u, v_report_request_c, v_report_request_u, v_expired_q, v_voq_count_q
     } = voted;
 
     assign state = {
@@ -408,7 +413,8 @@ module rqm_qm_control #(
         w_st_data, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry, cascade_base,
         wheel_started, scrub_address, scrub_step, scrub_fix, scrub_block, scrub_l, scrub_pl,
         scrub_pi, scrub_tl, scrub_st, scrub_vt, upset_corrected_q, upset_uncorrectable_q,
-        upset_source_q, upset_address_q, expired_q, voq_count_q
+        upset_source_q, upset_address_q, report_scrub_c, report_scrub_u, report_request_c,
+        report_request_u, expired_q, voq_count_q
     };
 
     assign watch = {
@@ -441,25 +447,47 @@ module rqm_qm_control #(
         slot_address = level ? {3'b100, deadline[14:8]} : {1'b0, deadline[8:0]};
     endfunction
 
+    // RAM OUTPUT REGISTERS
+    // Each copy registers the read data beside its own decoders, so the route from a
+    // block RAM has a cycle to itself. These registers are rewritten every cycle and
+    // need no voting.
+    reg [19:0] link_r_a, link_r_b;
+    reg [34:0] plinks_r_a, plinks_r_b, info_r_a, info_r_b, tlinks_r_a, tlinks_r_b;
+    reg [49:0] slot_r_a, slot_r_b, voq_r_0, voq_r_2;
+    always @(posedge clk) begin
+        link_r_a   <= link_q_a;
+        link_r_b   <= link_q_b;
+        plinks_r_a <= packet_links_q_a;
+        plinks_r_b <= packet_links_q_b;
+        info_r_a   <= packet_info_q_a;
+        info_r_b   <= packet_info_q_b;
+        tlinks_r_a <= timer_links_q_a;
+        tlinks_r_b <= timer_links_q_b;
+        slot_r_a   <= slot_q_a;
+        slot_r_b   <= slot_q_b;
+        voq_r_0    <= voq_q_0;
+        voq_r_2    <= voq_q_2;
+    end
+
     // READ DECODERS
     wire [13:0] link_a, link_b;
     wire [27:0] plinks_a, plinks_b, info_a, info_b, tlinks_a, tlinks_b;
     wire [42:0] slot_a, slot_b, voq_0, voq_1, voq_2;
     wire [12:0] corrected, uncorrectable;
 
-    rqm_secded_decode #(.K(14), .R(6)) decode_link_a (link_q_a[13:0], link_q_a[19:14], link_a, corrected[0], uncorrectable[0]);
-    rqm_secded_decode #(.K(14), .R(6)) decode_link_b (link_q_b[13:0], link_q_b[19:14], link_b, corrected[1], uncorrectable[1]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_a (packet_links_q_a[27:0], packet_links_q_a[34:28], plinks_a, corrected[2], uncorrectable[2]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_b (packet_links_q_b[27:0], packet_links_q_b[34:28], plinks_b, corrected[3], uncorrectable[3]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_info_a (packet_info_q_a[27:0], packet_info_q_a[34:28], info_a, corrected[4], uncorrectable[4]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_info_b (packet_info_q_b[27:0], packet_info_q_b[34:28], info_b, corrected[5], uncorrectable[5]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_a (timer_links_q_a[27:0], timer_links_q_a[34:28], tlinks_a, corrected[6], uncorrectable[6]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_b (timer_links_q_b[27:0], timer_links_q_b[34:28], tlinks_b, corrected[7], uncorrectable[7]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_slot_a (slot_q_a[42:0], slot_q_a[49:43], slot_a, corrected[8], uncorrectable[8]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_slot_b (slot_q_b[42:0], slot_q_b[49:43], slot_b, corrected[9], uncorrectable[9]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_voq_0 (voq_q_0[42:0], voq_q_0[49:43], voq_0, corrected[10], uncorrectable[10]);
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_a (link_r_a[13:0], link_r_a[19:14], link_a, corrected[0], uncorrectable[0]);
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_b (link_r_b[13:0], link_r_b[19:14], link_b, corrected[1], uncorrectable[1]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_a (plinks_r_a[27:0], plinks_r_a[34:28], plinks_a, corrected[2], uncorrectable[2]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_b (plinks_r_b[27:0], plinks_r_b[34:28], plinks_b, corrected[3], uncorrectable[3]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_info_a (info_r_a[27:0], info_r_a[34:28], info_a, corrected[4], uncorrectable[4]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_info_b (info_r_b[27:0], info_r_b[34:28], info_b, corrected[5], uncorrectable[5]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_a (tlinks_r_a[27:0], tlinks_r_a[34:28], tlinks_a, corrected[6], uncorrectable[6]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_b (tlinks_r_b[27:0], tlinks_r_b[34:28], tlinks_b, corrected[7], uncorrectable[7]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_a (slot_r_a[42:0], slot_r_a[49:43], slot_a, corrected[8], uncorrectable[8]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_b (slot_r_b[42:0], slot_r_b[49:43], slot_b, corrected[9], uncorrectable[9]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_0 (voq_r_0[42:0], voq_r_0[49:43], voq_0, corrected[10], uncorrectable[10]);
     rqm_secded_decode #(.K(43), .R(7)) decode_voq_1 (voq_q_1[42:0], voq_q_1[49:43], voq_1, corrected[11], uncorrectable[11]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_voq_2 (voq_q_2[42:0], voq_q_2[49:43], voq_2, corrected[12], uncorrectable[12]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_2 (voq_r_2[42:0], voq_r_2[49:43], voq_2, corrected[12], uncorrectable[12]);
 
     genvar g;
 
@@ -1233,6 +1261,10 @@ module rqm_qm_control #(
         upset_uncorrectable_q <= v_upset_uncorrectable_q;
         upset_source_q <= v_upset_source_q;
         upset_address_q <= v_upset_address_q;
+        report_scrub_c <= v_report_scrub_c;
+        report_scrub_u <= v_report_scrub_u;
+        report_request_c <= v_report_request_c;
+        report_request_u <= v_report_request_u;
         expired_q <= v_expired_q;
         voq_count_q <= v_voq_count_q;
 
@@ -1291,11 +1323,10 @@ module rqm_qm_control #(
                     y_level <= enq_level;
                 end
             end
-            if (ph1) begin
+            if (ph1)
                 y_vq <= vq_fwd;
-                if (v_y_kind == K_DEQ) y_live <= v_y_live && `QM_COUNT(vq_fwd) != 15'd0;
-            end
             if (ph2) begin
+                if (v_y_kind == K_DEQ) y_live <= v_y_live && `QM_COUNT(v_y_vq) != 15'd0;
                 y_p        <= y_packet;
                 y_head_hit <= `QM_HEAD(v_y_vq) == v_m_p;
             end
@@ -1618,33 +1649,52 @@ module rqm_qm_control #(
                 scrub_step <= !v_scrub_step;
 
             // UPSET REPORT
-            // Scrub reads are reported with their address, the lowest source first.
-            if (ph2 && !v_scrub_step && (corrected[12] || uncorrectable[12])) begin
-                upset_corrected_q <= corrected[12]; upset_uncorrectable_q <= uncorrectable[12];
-                upset_source_q <= SRC_VOQ; upset_address_q <= {8'd0, v_scrub_address[5:0]};
-            end else if (ph3 && !v_scrub_step && (corrected[1] || uncorrectable[1])) begin
-                upset_corrected_q <= corrected[1]; upset_uncorrectable_q <= uncorrectable[1];
-                upset_source_q <= SRC_LINK; upset_address_q <= v_scrub_address;
-            end else if (ph0 && v_scrub_step && (corrected[3] || uncorrectable[3])) begin
-                upset_corrected_q <= corrected[3]; upset_uncorrectable_q <= uncorrectable[3];
-                upset_source_q <= SRC_PLINKS; upset_address_q <= v_scrub_address;
-            end else if (ph0 && v_scrub_step && (corrected[5] || uncorrectable[5])) begin
-                upset_corrected_q <= corrected[5]; upset_uncorrectable_q <= uncorrectable[5];
-                upset_source_q <= SRC_INFO; upset_address_q <= v_scrub_address;
-            end else if (ph0 && v_scrub_step && (corrected[7] || uncorrectable[7])) begin
-                upset_corrected_q <= corrected[7]; upset_uncorrectable_q <= uncorrectable[7];
-                upset_source_q <= SRC_TLINKS; upset_address_q <= v_scrub_address;
-            end else if (ph0 && v_scrub_step && (corrected[9] || uncorrectable[9])) begin
-                upset_corrected_q <= corrected[9]; upset_uncorrectable_q <= uncorrectable[9];
-                upset_source_q <= SRC_SLOT; upset_address_q <= {4'd0, v_scrub_address[9:0]};
+            // Events are collected in one cycle and reported in the next, the scrub reads
+            // first and among them the lowest source.
+            report_scrub_c <= 6'd0;
+            report_scrub_u <= 6'd0;
+            if (ph2 && !v_scrub_step) begin
+                report_scrub_c[4] <= corrected[12];
+                report_scrub_u[4] <= uncorrectable[12];
+            end
+            if (ph3 && !v_scrub_step) begin
+                report_scrub_c[0] <= corrected[1];
+                report_scrub_u[0] <= uncorrectable[1];
+            end
+            if (ph0 && v_scrub_step) begin
+                report_scrub_c[1] <= corrected[3];
+                report_scrub_u[1] <= uncorrectable[3];
+                report_scrub_c[2]   <= corrected[5];
+                report_scrub_u[2]   <= uncorrectable[5];
+                report_scrub_c[3] <= corrected[7];
+                report_scrub_u[3] <= uncorrectable[7];
+                report_scrub_c[5]   <= corrected[9];
+                report_scrub_u[5]   <= uncorrectable[9];
+            end
+            report_request_c <= {free_take & free_corrected, enqueue_take & enqueue_corrected};
+            report_request_u <= {free_take & free_uncorrectable, enqueue_take & enqueue_uncorrectable};
+
+            if ((v_report_scrub_c | v_report_scrub_u) != 6'd0) begin
+                for (i = 5; i >= 0; i = i - 1)
+                    if (v_report_scrub_c[i] || v_report_scrub_u[i]) begin
+                        upset_corrected_q     <= v_report_scrub_c[i];
+                        upset_uncorrectable_q <= v_report_scrub_u[i];
+                        upset_source_q        <= i[5:0];
+                    end
+                if (v_report_scrub_c[4] || v_report_scrub_u[4])
+                    upset_address_q <= {8'd0, v_scrub_address[5:0]};
+                else if (v_report_scrub_c[5] || v_report_scrub_u[5])
+                    upset_address_q <= {4'd0, v_scrub_address[9:0]};
+                else
+                    upset_address_q <= v_scrub_address;
             end else begin
                 for (i = 3; i >= 0; i = i - 1) begin
-                    if (enqueue_take[i] && (enqueue_corrected[i] || enqueue_uncorrectable[i])) begin
-                        upset_corrected_q <= enqueue_corrected[i]; upset_uncorrectable_q <= enqueue_uncorrectable[i];
+                    if (v_report_request_c[i] || v_report_request_u[i]) begin
+                        upset_corrected_q <= v_report_request_c[i]; upset_uncorrectable_q <= v_report_request_u[i];
                         upset_source_q <= SRC_ENQUEUE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
                     end
-                    if (free_take[i] && (free_corrected[i] || free_uncorrectable[i])) begin
-                        upset_corrected_q <= free_corrected[i]; upset_uncorrectable_q <= free_uncorrectable[i];
+                    if (v_report_request_c[4 + i] || v_report_request_u[4 + i]) begin
+                        upset_corrected_q <= v_report_request_c[4 + i]; upset_uncorrectable_q <= v_report_request_u[4 + i];
                         upset_source_q <= SRC_FREE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
                     end
                 end
@@ -1803,6 +1853,10 @@ module rqm_qm_control #(
             upset_uncorrectable_q <= 1'd0;
             upset_source_q <= 6'd0;
             upset_address_q <= 14'd0;
+            report_scrub_c <= 6'd0;
+            report_scrub_u <= 6'd0;
+            report_request_c <= 8'd0;
+            report_request_u <= 8'd0;
             expired_q <= 1'd0;
             voq_count_q <= 15'd0;
         end

@@ -1,4 +1,4 @@
-// Slot table of the timing wheel, 1024 x 50 with two read-write ports and registered outputs.
+// Slot table of the timing wheel, 1024 x 50 with two read-write ports.
 module rqm_qm_slot_ram (
     input             clk,
 
@@ -15,7 +15,6 @@ module rqm_qm_slot_ram (
 
     (* no_rw_check *)
     reg [49:0] memory [0:1023];
-    reg [49:0] ram_q_a, ram_q_b;
 
     // An all-zero word is a valid codeword. The blocks come up that way after configuration,
     // and only the simulation needs telling.
@@ -27,15 +26,13 @@ module rqm_qm_slot_ram (
     always @(posedge clk) begin
         if (write_a)
             memory[address_a] <= data_a;
-        ram_q_a <= memory[address_a];
-        q_a     <= ram_q_a;
+        q_a <= memory[address_a];
     end
 
     always @(posedge clk) begin
         if (write_b)
             memory[address_b] <= data_b;
-        ram_q_b <= memory[address_b];
-        q_b     <= ram_q_b;
+        q_b <= memory[address_b];
     end
 
 endmodule
