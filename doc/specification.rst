@@ -93,7 +93,7 @@ While the bunch clock is present T follows it. When it stops, T is stepped from 
 Trigger history and sync check
 ------------------------------
 
-Each trigger accept writes its event and bunch numbers into the trigger history at index ``event[9:0]``. A parser compares the fragment's event and bunch numbers with the entry and flags a mismatch in the way that the event synchronization of "Contribution to the development of the acquisition electronics for the LHCb experiment", sections 3.2.1 and 4.1, raises its exception status flag in the event header. The frame goes on. An entry stores event bits 23 to 10 and the bunch number, 26 data bits and 6 check bits.
+Each trigger accept writes its event and bunch numbers into the trigger history at index ``event[9:0]``. A parser compares the fragment's event and bunch numbers with the entry and flags a mismatch in the way that the event synchronization of "Contribution to the development of the acquisition electronics for the LHCb experiment", sections 3.2.1 and 4.1, raises its exception status flag in the event header. The frame goes on. An entry stores event bits 23 to 10, the bunch number and a trusted flag held three times, 29 data bits and 7 check bits, which still fit two EBRs per bank.
 
 The history has two banks, switched at each event counter reset, and a fragment matches in either bank until 1,024 accepts have followed the reset. A fragment of event 2,048 that is still in flight when the counter is reset therefore finds its entry, although event 0 has been written at the same index of the other bank. After a loss of the bunch clock or a reset of the bx_clk domain the counters cannot be trusted. The check then reports "not done" until both a bunch counter reset and an event counter reset have arrived, and for every event accepted before them, so a correct fragment is never flagged as mismatched.
 
