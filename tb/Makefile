@@ -24,12 +24,14 @@ FULL_CASES := full_rate r6_throttle
 
 # RTL modules are found by file name, so a unit that has not landed only
 # fails the build when rqm_top instantiates it.
+CXX_OPT ?= -O1
 VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
+	-MAKEFLAGS 'OPT_FAST=$(CXX_OPT) OPT_SLOW=-O0 OPT_GLOBAL=$(CXX_OPT)' \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest short full fourstate netlist coverage clean
+.PHONY: all model sim selftest short full fourstate netlist netlist-verilator coverage coverage-rule clean
 
 all: short
 
@@ -58,29 +60,18 @@ selftest: model
 	@$(SELFTEST); grep -q '^PASS selftest' $(BUILD)/selftest.txt
 
 # RUNS
-# Each case prints PASS or FAIL; the summary line counts them.
-define run_cases
-	@mkdir -p $(BUILD)/runs; rm -f $(BUILD)/runs/$(1).summary $(BUILD)/selftest.txt; \
-	$(SELFTEST); \
-	for case in $(2); do \
-		echo "== $$case"; \
-		MODEL=$(BUILD)/rqm_model ./run_case.sh "$(3)" $(CASES)/$$case.scn $(BUILD)/runs/$$case $(4) \
-			| tee -a $(BUILD)/runs/$(1).summary | grep -v '^  note' ; \
-	done; \
-	grep -q '^PASS selftest' $(BUILD)/selftest.txt 2>/dev/null && echo "PASS selftest" >> $(BUILD)/runs/$(1).summary \
-		|| echo "FAIL selftest" >> $(BUILD)/runs/$(1).summary; \
-	passed=$$(grep -c '^PASS ' $(BUILD)/runs/$(1).summary); \
-	failed=$$(grep -c '^FAIL ' $(BUILD)/runs/$(1).summary); \
-	grep '^FAIL ' $(BUILD)/runs/$(1).summary | sed 's/^/  /'; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
+# Cases run in up to PARALLEL processes. A failure listed in KNOWN_FAILURES
+# is reported apart and does not fail the run, a listed case that passes does.
+PARALLEL ?= 4
+KNOWN_FAILURES := $(ROOT)/tests/known_failures.txt
+run_cases = MODEL=$(BUILD)/rqm_model BUILD=$(BUILD) CASES=$(CASES) KNOWN_FAILURES=$(KNOWN_FAILURES) \
+	PARALLEL=$(PARALLEL) ./run_cases.sh $(1) "$(3)" $(4) $(2)
 
 short: model sim
-	$(call run_cases,short,$(SHORT_CASES),$(BUILD)/verilator/tb_rqm,1200)
+	@$(call run_cases,short,$(SHORT_CASES),$(BUILD)/verilator/tb_rqm,1200)
 
 full: model sim
-	$(call run_cases,full,$(FULL_CASES),$(BUILD)/verilator/tb_rqm,14400)
+	@$(call run_cases,full,$(FULL_CASES),$(BUILD)/verilator/tb_rqm,14400)
 
 # FOUR-STATE RUN
 # Icarus with the SRAM output window modelled; any unknown control output
@@ -93,7 +84,7 @@ $(BUILD)/icarus/tb_rqm.vvp: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 	iverilog $(ICARUS_FLAGS) -o $@ models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
 fourstate: model $(BUILD)/icarus/tb_rqm.vvp
-	$(call run_cases,fourstate,fourstate,vvp -n $(BUILD)/icarus/tb_rqm.vvp,3600)
+	@$(call run_cases,fourstate,fourstate,vvp -n $(BUILD)/icarus/tb_rqm.vvp,3600)
 
 # SYNTHESIZED NETLIST
 # The flow names its netlist by a key of the RTL; make -p gives the current one.
@@ -109,9 +100,33 @@ $(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB_DEPENDS)
 	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ models/ecp5_cells.sv $(TB) $<
 
 netlist: model $(BUILD)/netlist/tb_rqm.vvp
-	$(call run_cases,netlist,fourstate,vvp -n $(BUILD)/netlist/tb_rqm.vvp,7200)
+	@$(call run_cases,netlist,fourstate,vvp -n $(BUILD)/netlist/tb_rqm.vvp,7200)
 
 FORCE:
+
+# NETLIST IN VERILATOR
+# A given synthesized netlist (NETLIST_JSON, the flow's current one by
+# default) on the yosys cell library. The C++ is compiled at -O1 because the
+# gate-level model is large and runs only once.
+NETLIST_JSON ?= $(ROOT)/$(shell $(MAKE) -s --no-print-directory -C $(ROOT) -pn synth 2>/dev/null | sed -n 's/^NETLIST := //p' | head -1)
+NETLIST_FLAGS := --binary --timing -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
+	-DTB_NETLIST -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+	--top-module tb_rqm -I$(ECP5) -v $(shell yosys-config --datdir)/simcells.v \
+	models/trellis_io_2state.v models/ecp5_cells.sv $(TB)
+
+$(BUILD)/netlist_verilator/rqm_top_netlist.v: FORCE
+	@test -f "$(NETLIST_JSON)" || { echo "FAIL netlist_smoke: no netlist at '$(NETLIST_JSON)'"; exit 1; }
+	mkdir -p $(@D)
+	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@.partial"
+	cmp -s $@.partial $@ && rm $@.partial || mv $@.partial $@
+
+$(BUILD)/netlist_verilator/tb_rqm: $(BUILD)/netlist_verilator/rqm_top_netlist.v $(TB_DEPENDS)
+	verilator $(NETLIST_FLAGS) $< -Mdir $(BUILD)/netlist_verilator -o tb_rqm > $(BUILD)/netlist_verilator/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(BUILD)/netlist_verilator/build.log | head -40; exit 1; }
+
+netlist-verilator: model $(BUILD)/netlist_verilator/tb_rqm
+	@$(call run_cases,netlist_verilator,netlist_smoke,$(BUILD)/netlist_verilator/tb_rqm,1800)
 
 # LINE COVERAGE
 # Short and directed cases on a coverage build; lines of rtl/ only count.
@@ -122,9 +137,22 @@ $(BUILD)/coverage/tb_rqm: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 
 coverage: model $(BUILD)/coverage/tb_rqm
 	rm -f $(BUILD)/coverage/*.dat
-	-$(call run_cases,coverage,$(SHORT_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/$$case.dat,2400)
+	-@$(call run_cases,coverage,$(SHORT_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/@CASE@.dat,2400)
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat
-	python3 coverage_summary.py $(BUILD)/coverage/merged.dat $(ROOT)/rtl 90
+	@$(MAKE) --no-print-directory coverage-rule
+	python3 coverage_summary.py $(BUILD)/coverage/merged.dat $(ROOT)/rtl 90 $(BUILD)/coverage/Vtb_rqm__ver.d
+
+# The summary must fail on a build that lacks an RTL file and on a file with
+# counted code whose coverage points are gone.
+coverage-rule:
+	sed 's| [^ ]*/rqm_vote\.v||' $(BUILD)/coverage/Vtb_rqm__ver.d > $(BUILD)/coverage/without_vote.d
+	! python3 coverage_summary.py $(BUILD)/coverage/merged.dat $(ROOT)/rtl 90 $(BUILD)/coverage/without_vote.d \
+		> $(BUILD)/coverage/without_vote.txt
+	grep -q 'rqm_vote.v not in the build' $(BUILD)/coverage/without_vote.txt
+	grep -v 'rqm_throttle\.v' $(BUILD)/coverage/merged.dat > $(BUILD)/coverage/without_throttle.dat
+	! python3 coverage_summary.py $(BUILD)/coverage/without_throttle.dat $(ROOT)/rtl 90 $(BUILD)/coverage/Vtb_rqm__ver.d \
+		> $(BUILD)/coverage/without_throttle.txt
+	grep -q 'rqm_throttle.v has counted code but no coverage points' $(BUILD)/coverage/without_throttle.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -2,8 +2,11 @@ import os
 import re
 import sys
 
-# Usage: coverage_summary.py COVERAGE_DAT RTL_DIR TARGET_PERCENT
-data, rtl, target = sys.argv[1], os.path.realpath(sys.argv[2]), float(sys.argv[3])
+# Usage: coverage_summary.py COVERAGE_DAT RTL_DIR TARGET_PERCENT DEPENDENCY_FILE
+# DEPENDENCY_FILE is the Verilator build's Vtb_rqm__ver.d, which lists every
+# source file the build read.
+data, rtl, target, depends = sys.argv[1], os.path.realpath(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+here = os.path.dirname(os.path.abspath(__file__))
 
 rtl_files = set()
 for folder, _, names in os.walk(rtl):
@@ -11,7 +14,37 @@ for folder, _, names in os.walk(rtl):
         continue
     rtl_files.update(os.path.join(folder, name) for name in names if name.endswith(".v"))
 
-# A line counts as covered when any of its coverage points was hit
+# FILES IN THE BUILD
+# Verilator loads a library file only when the hierarchy needs its module.
+built = set()
+with open(depends) as handle:
+    text = handle.read().replace("\\\n", " ")
+for line in text.splitlines():
+    if ":" not in line:
+        continue
+    for word in line.split(":", 1)[1].split():
+        built.add(os.path.realpath(os.path.join(here, word)))
+if not built:
+    print("FAIL coverage: no source files in " + depends)
+    sys.exit(1)
+
+# COUNTED CODE
+# Verilator puts line points in always and initial blocks, functions and
+# tasks, and on both arms of every conditional operator. A file with none of
+# them carries no points and counts as covered once it is built.
+comment = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+procedural = re.compile(r"\b(always|initial|function|task)\b")
+parameter = re.compile(r"^\s*(localparam|parameter)\b.*$", re.M)
+
+
+def has_counted_code(path):
+    with open(path, errors="replace") as handle:
+        text = comment.sub("", handle.read())
+    return bool(procedural.search(text)) or "?" in parameter.sub("", text)
+
+
+# COVERAGE POINTS
+# A line counts as covered when any of its coverage points was hit.
 lines = {}
 point = re.compile(r"^C '(.*)' (\d+)$")
 with open(data, errors="replace") as handle:
@@ -22,7 +55,7 @@ with open(data, errors="replace") as handle:
         fields = dict(item.split("\x02", 1) for item in match.group(1).split("\x01") if "\x02" in item)
         if "f" not in fields or "l" not in fields:
             continue
-        path = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), fields["f"]))
+        path = os.path.realpath(os.path.join(here, fields["f"]))
         if path not in rtl_files:
             continue
         key = (path, int(fields["l"]))
@@ -32,21 +65,29 @@ if not lines:
     print("FAIL coverage: no RTL lines in " + data)
     sys.exit(1)
 
+# SUMMARY
 covered = total = 0
+problems = []
 for path in sorted(rtl_files):
     hits = [hit for (name, _), hit in lines.items() if name == path]
     name = os.path.relpath(path, os.path.dirname(rtl))
-    if not hits:
-        print("  %-40s not elaborated" % name)
-        continue
-    print("  %-40s %5d of %5d lines  %5.1f %%" % (name, sum(hits), len(hits), 100.0 * sum(hits) / len(hits)))
-    covered += sum(hits)
-    total += len(hits)
+    if path not in built:
+        print("  %-40s not in the build" % name)
+        problems.append(name + " not in the build")
+    elif hits:
+        print("  %-40s %5d of %5d lines  %5.1f %%" % (name, sum(hits), len(hits), 100.0 * sum(hits) / len(hits)))
+        covered += sum(hits)
+        total += len(hits)
+    elif has_counted_code(path):
+        print("  %-40s counted code without coverage points" % name)
+        problems.append(name + " has counted code but no coverage points")
+    else:
+        print("  %-40s built, no counted code" % name)
 
-missing = [path for path in rtl_files if not any(name == path for name, _ in lines)]
 percent = 100.0 * covered / total
-passed = percent >= target and not missing
-print("%s coverage: %.1f %% of %d lines in %d elaborated RTL files, target %.0f %%%s" % (
-    "PASS" if passed else "FAIL", percent, total, len(rtl_files) - len(missing), target,
-    ", %d RTL files not elaborated" % len(missing) if missing else ""))
-sys.exit(0 if passed else 1)
+if percent < target:
+    problems.append("%.1f %% is below the target" % percent)
+print("%s coverage: %.1f %% of %d lines in %d RTL files, target %.0f %%%s" % (
+    "FAIL" if problems else "PASS", percent, total, len(rtl_files), target,
+    "".join(", " + problem for problem in problems)))
+sys.exit(1 if problems else 0)

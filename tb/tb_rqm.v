@@ -164,6 +164,51 @@ module tb_rqm;
     always @(throttle)
         $fwrite(control_log, "T %0.0f %b\n", $realtime * 1000.0, throttle);
 
+`ifndef TB_NETLIST
+    // USED-CELL PROBE
+    // Test hook into the RTL hierarchy: the used-cell count is not at any pin,
+    // so every change of "count above THROTTLE_ON" is logged with the count.
+    // Netlist runs define TB_NETLIST, because the hierarchy is gone there.
+    wire [14:0] probe_used = dut.core.used_cells_qm;
+    wire [14:0] probe_threshold = dut.core.throttle_on_qm;
+    wire        probe_above = probe_used > probe_threshold;
+
+    always @(probe_above)
+        $fwrite(control_log, "P %0.0f %0d %b\n", $realtime * 1000.0, probe_used, probe_above);
+
+    // PREFETCH TRACE
+    // With +probe_trace, probe.log gets every count change (C), every refill
+    // of a prefetch FIFO in qm_clk (F) and every cell the cell writer takes
+    // from it in sys_clk (K). The checker does not read it.
+    integer probe_trace;
+    reg [8*300-1:0] probe_path;
+
+    initial begin
+        probe_trace = 0;
+        if ($test$plusargs("probe_trace")) begin
+            #1;
+            $sformat(probe_path, "%0s/probe.log", dir);
+            probe_trace = $fopen(probe_path, "w");
+        end
+    end
+
+    always @(probe_used)
+        if (probe_trace != 0)
+            $fwrite(probe_trace, "C %0.0f %0d\n", $realtime * 1000.0, probe_used);
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : prefetch_trace
+            always @(posedge dut.core.qm_clk)
+                if (probe_trace != 0 && dut.core.prefetch_valid_qm[lane] && dut.core.prefetch_ready_qm[lane])
+                    $fwrite(probe_trace, "F %0.0f %0d\n", $realtime * 1000.0, lane);
+            always @(posedge dut.core.sys_clk)
+                if (probe_trace != 0 && dut.core.lane[lane].prefetch_valid && dut.core.lane[lane].prefetch_ready)
+                    $fwrite(probe_trace, "K %0.0f %0d\n", $realtime * 1000.0, lane);
+        end
+    endgenerate
+`endif
+
     // UNKNOWN OUTPUTS
     // Checked on every change once armed; each report is kept to a few lines.
     integer unknown_reports;

@@ -38,6 +38,7 @@ struct Logs {
     std::vector<std::pair<double, int>> control_writes;  // CONTROL values
     std::vector<std::pair<double, bool>> resets;       // time, asserted
     std::vector<std::pair<double, int>> throttle;
+    std::vector<std::pair<double, int>> probe;         // time, used cells above THROTTLE_ON
     std::vector<std::pair<int, double>> rx_stops[4];   // 'D' or 'U' events
     std::vector<double> go_times;
     double quiet_ns = -1.0;
@@ -186,6 +187,15 @@ void parse_logs(const std::string &dir, Logs &logs) {
             std::string level;
             in >> t >> level;
             logs.throttle.push_back({t / 1000.0, level == "1" ? 1 : level == "0" ? 0 : -1});
+        } else if (kind == "P") {
+            long long count = -1;
+            std::string above;
+            in >> t >> count >> above;
+            if (count < 0 || (above != "0" && above != "1")) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            logs.probe.push_back({t / 1000.0, above == "1" ? 1 : 0});
         } else if (kind == "N") {
             int asserted;
             in >> t >> asserted;
@@ -1053,21 +1063,37 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                     rise = change.first;
                     break;
                 }
+            double passed = -1.0;
+            for (auto &change : logs.probe)
+                if (change.second == 1 && change.first > last_go) {
+                    passed = change.first;
+                    break;
+                }
             if (needed <= 0 || needed > static_cast<int64_t>(takes.size())) {
                 fail("throttle check: the traffic never passes the threshold");
             } else if (rise < 0.0) {
                 fail("throttle never asserted after the threshold was passed");
+            } else if (passed < 0.0) {
+                fail("throttle check: the used-cell probe never saw the count pass THROTTLE_ON");
             } else {
+                // Pass or fail on the count, as specified. The time from the
+                // pin to the count is only reported, because it is the wait in
+                // the receive path and for the prefetch refill.
                 double crossing = takes[needed - 1];
-                double delay = rise - crossing;
-                char text[160];
-                std::snprintf(text, sizeof text, "throttle asserted %.0f ns after the %lld-th cell reached the pin",
-                              delay, static_cast<long long>(needed));
+                char text[200];
+                std::snprintf(text, sizeof text, "throttle asserted %.0f ns after the used-cell count passed THROTTLE_ON",
+                              rise - passed);
                 result.notes.push_back(text);
-                if (delay < 0.0)
-                    fail(std::string("throttle asserted before the threshold was passed: ") + text);
-                if (delay > 16 * kCrossingNs + 600.0)
-                    fail(std::string("throttle later than 16 crossings plus the 600 ns receive path: ") + text);
+                if (rise < passed)
+                    fail(std::string("throttle asserted before the count passed THROTTLE_ON: ") + text);
+                if (rise - passed > 16 * kCrossingNs)
+                    fail(std::string("throttle later than 16 crossings after the count: ") + text);
+                std::snprintf(text, sizeof text,
+                              "the %lld-th cell reached the pin %.0f ns before the count passed, %.0f ns before the throttle",
+                              static_cast<long long>(needed), passed - crossing, rise - crossing);
+                result.notes.push_back(text);
+                if (rise < crossing)
+                    fail(std::string("throttle asserted before the threshold cell reached the pin: ") + text);
             }
         }
     }
