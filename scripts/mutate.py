@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
+import hashlib
 import os
 import random
 import re
@@ -8,9 +10,9 @@ import shutil
 import subprocess
 import sys
 
-FIELDS = ["id", "file", "anchor", "operator", "fault", "status"]
+FIELDS = ["id", "file", "anchor", "operator", "fault", "checks", "status"]
 DELETED = "(line deleted)"
-STAGES = ["lint", "pincheck", "sim", "pack"]
+CHECKS = ["lint", "pincheck", "pack", "sim"]
 STAGE_TIMEOUT = 3600
 
 
@@ -139,18 +141,19 @@ def draw(args):
     for name in files:
         lines = [line.strip() for line in stripped_lines(name)]
         for text in lines:
-            if not text or lines.count(text) != 1 or (name, text) in known:
+            if not text or text.startswith(("//", "#")) or lines.count(text) != 1 or (name, text) in known:
                 continue
             for operator in operators:
                 fault = OPERATORS[operator](text)
                 if fault is not None and fault != text:
                     candidates.append((name, text, operator, fault))
+    checks = parse_checks(args.checks)
     if len(candidates) < args.count:
         raise SystemExit(f"mutate: only {len(candidates)} candidate lines for {args.count} rows")
     next_id = 1 + max((int(row["id"]) for row in rows), default=0)
     for name, text, operator, fault in generator.sample(candidates, args.count):
         rows.append({"id": str(next_id), "file": name, "anchor": text, "operator": operator,
-                     "fault": fault, "status": ""})
+                     "fault": fault, "checks": " ".join(checks), "status": ""})
         print(f"mutate: row {next_id}: {name}: {operator}: {text}")
         next_id += 1
     with open(args.table, "w", newline="") as handle:
@@ -160,16 +163,71 @@ def draw(args):
     return 0
 
 
+# CHECKS
+# A check is a make target of the flow, or sim:CASE,CASE for named short cases.
+def parse_checks(text):
+    checks = (text or "").split()
+    if not checks:
+        raise SystemExit("mutate: every row needs at least one check")
+    for check in checks:
+        stage, _, cases = check.partition(":")
+        if stage not in CHECKS or (stage == "sim") != bool(cases):
+            raise SystemExit(f"mutate: unknown check '{check}'")
+    return checks
+
+
+def row_kind(row):
+    return "rtl" if row["file"].startswith("rtl/") else "flow"
+
+
+def tree_key(root):
+    digest = hashlib.sha256()
+    for name in sorted(design_files(root)):
+        digest.update(name.encode() + b"\0")
+        with open(os.path.join(root, name), "rb") as handle:
+            digest.update(handle.read())
+    return digest.hexdigest()[:16]
+
+
+def passed_cases(summary):
+    if not os.path.exists(summary):
+        return set()
+    passed, failed = set(), set()
+    with open(summary) as handle:
+        for line in handle:
+            match = re.match(r"(PASS|FAIL|KNOWN FAILURE) (\S+?):?(\s|$)", line)
+            if match:
+                (passed if match.group(1) == "PASS" else failed).add(match.group(2))
+    return passed - failed
+
+
+# A stage that passed in the main run on the same sources stands for the baseline.
+def reused(check, status, key):
+    stage, _, cases = check.partition(":")
+    if not status:
+        return False
+    path = os.path.join(status, stage)
+    if not os.path.exists(path):
+        return False
+    with open(path) as handle:
+        if handle.read().split() != ["pass", key]:
+            return False
+    if cases:
+        return set(cases.split(",")) <= passed_cases(os.path.join("build", "tb", "runs", "short.summary"))
+    return True
+
+
 # RUN
-def make_copy(root, target, cache):
+def make_copy(root, target, flow_cache):
     if os.path.exists(target):
         shutil.rmtree(target)
     for name in design_files(root):
         destination = os.path.join(target, name)
         os.makedirs(os.path.dirname(destination), exist_ok=True)
         shutil.copy2(os.path.join(root, name), destination)
-    os.makedirs(cache, exist_ok=True)
-    os.symlink(os.path.abspath(cache), os.path.join(target, "build"))
+    os.makedirs(os.path.join(target, "build"))
+    os.makedirs(flow_cache, exist_ok=True)
+    os.symlink(flow_cache, os.path.join(target, "build", "flow"))
 
 
 def plant(copy, row):
@@ -195,72 +253,96 @@ def plant(copy, row):
     raise RuntimeError(f"anchor of row {row['id']} not found in any source: {row['anchor']}")
 
 
-def run_stage(copy, stage, log):
+def run_check(copy, check, log, cached_netlist=False):
+    stage, _, cases = check.partition(":")
+    command = ["make", "--no-print-directory", "-C", copy, stage]
+    if cases:
+        command.append("CASES=" + cases.replace(",", " "))
+    if cached_netlist:
+        command.append("CACHED_NETLIST=1")
+    log.write(f"=== {' '.join(command)}\n")
+    log.flush()
     try:
-        result = subprocess.run(["make", "--no-print-directory", "-C", copy, stage], stdout=log,
-                                stderr=subprocess.STDOUT, timeout=STAGE_TIMEOUT)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=STAGE_TIMEOUT)
     except subprocess.TimeoutExpired:
         return "timeout"
     return "pass" if result.returncode == 0 else "fail"
 
 
+def run_row(root, row, args, flow_cache):
+    label = f"row {row['id']} ({row['operator']} in {row['file']})"
+    copy = os.path.join(args.work, f"row_{row['id']}")
+    make_copy(root, copy, flow_cache)
+    try:
+        planted = plant(copy, row)
+    except RuntimeError as error:
+        return "error", f"{label}: ERROR {error}"
+    with open(os.path.join(args.work, f"row_{row['id']}.log"), "w") as log:
+        for check in parse_checks(row["checks"]):
+            result = run_check(copy, check, log, cached_netlist=row_kind(row) == "flow")
+            if result == "timeout":
+                return "error", f"{label}: ERROR {check} timed out"
+            if result == "fail":
+                # A fault that stops the testbench build is no catch: such a row leaves the table.
+                if check.startswith("sim:") and not os.path.exists(
+                        os.path.join(copy, "build", "tb", "verilator", "tb_rqm")):
+                    return "error", f"{label}: ERROR the testbench does not build with this fault"
+                shutil.rmtree(copy)
+                return "caught", f"{label}: caught by {check}"
+    return "escaped", f"{label}: ESCAPED {row['checks']}, planted in {planted}"
+
+
 def run(args):
-    rows = read_table(args.table)
-    if len(rows) < 3:
-        print(f"mutate: the table holds {len(rows)} rows, at least 3 are needed")
+    table = read_table(args.table)
+    if len(table) < 3 or all(row_kind(row) == "rtl" for row in table):
+        print(f"mutate: the table holds {len(table)} rows, at least 3 are needed with one in constraints or flow")
+        return 1
+    rows = [row for row in table if args.kind == "all" or row_kind(row) == args.kind]
+    if args.only:
+        rows = [row for row in rows if row["id"] in args.only]
+    if not rows:
+        print(f"mutate: no {args.kind} rows to run")
         return 1
     root = os.getcwd()
-    cache = os.path.join(args.work, "cache")
+    key = tree_key(root)
+    flow_cache = os.path.realpath(os.path.join(root, "build", "flow"))
     os.makedirs(args.work, exist_ok=True)
 
     # BASELINE
-    baseline = os.path.join(args.work, "baseline")
-    make_copy(root, baseline, cache)
-    with open(os.path.join(args.work, "baseline.log"), "w") as log:
-        for stage in args.stages:
-            if run_stage(baseline, stage, log) != "pass":
-                print(f"mutate: the unchanged copy fails make {stage}, see {args.work}/baseline.log")
-                return 1
-
-    caught = escaped = errors = equivalent = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        label = f"row {row['id']} ({row['operator']} in {row['file']})"
-        if row["status"].startswith("equivalent"):
-            print(f"mutate: {label}: listed as {row['status']}, not run")
-            equivalent += 1
-            continue
-        copy = os.path.join(args.work, f"row_{row['id']}")
-        make_copy(root, copy, cache)
-        try:
-            planted = plant(copy, row)
-        except RuntimeError as error:
-            print(f"mutate: {label}: ERROR {error}")
-            errors += 1
-            continue
-        outcome = None
-        with open(os.path.join(args.work, f"row_{row['id']}.log"), "w") as log:
-            for stage in args.stages:
-                result = run_stage(copy, stage, log)
-                if result == "timeout":
-                    outcome = f"ERROR make {stage} timed out"
-                    break
-                if result == "fail":
-                    outcome = f"caught by make {stage}"
-                    break
-        if outcome is None:
-            print(f"mutate: {label}: ESCAPED every check, planted in {planted}")
-            escaped += 1
-        elif outcome.startswith("ERROR"):
-            print(f"mutate: {label}: {outcome}")
-            errors += 1
+    equivalent = [row for row in rows if row["status"].startswith("equivalent")]
+    active = [row for row in rows if row not in equivalent]
+    checks = []
+    for row in active:
+        checks += [check for check in parse_checks(row["checks"]) if check not in checks]
+    pending = []
+    for check in checks:
+        if reused(check, args.status, key):
+            print(f"mutate: baseline {check}: passed in the main run on the same sources ({key})")
         else:
-            print(f"mutate: {label}: {outcome}")
-            caught += 1
-            shutil.rmtree(copy)
-    print(f"mutate: {caught} caught, {escaped} escaped, {errors} errors, {equivalent} listed as equivalent")
-    return 0 if escaped == 0 and errors == 0 and caught > 0 else 1
+            pending.append(check)
+    if pending:
+        baseline = os.path.join(args.work, f"baseline_{args.kind}")
+        make_copy(root, baseline, flow_cache)
+        with open(os.path.join(args.work, f"baseline_{args.kind}.log"), "w") as log:
+            for check in pending:
+                if run_check(baseline, check, log) != "pass":
+                    print(f"mutate: the unchanged copy fails {check}, see {args.work}/baseline_{args.kind}.log")
+                    return 1
+                print(f"mutate: baseline {check}: passed in an unchanged copy")
+
+    # ROWS
+    for row in equivalent:
+        print(f"mutate: row {row['id']} ({row['operator']} in {row['file']}): listed as {row['status']}, not run")
+    counts = {"caught": 0, "escaped": 0, "error": 0}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_row, root, row, args, flow_cache) for row in active]
+        for future in futures:
+            outcome, message = future.result()
+            counts[outcome] += 1
+            print(f"mutate: {message}")
+    print(f"mutate: {counts['caught']} caught, {counts['escaped']} escaped, {counts['error']} errors, "
+          f"{len(equivalent)} listed as equivalent")
+    return 0 if counts["escaped"] == 0 and counts["error"] == 0 and counts["caught"] > 0 else 1
 
 
 def main():
@@ -270,14 +352,21 @@ def main():
     draw_parser.add_argument("--table", required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("--checks", required=True, help="checks that must catch the rows, cheapest first")
     draw_parser.add_argument("--files", nargs="*")
     draw_parser.add_argument("--operators")
-    run_parser = commands.add_parser("run", help="plant every row and run the checks")
+    run_parser = commands.add_parser("run", help="plant every row and run its checks")
     run_parser.add_argument("--table", required=True)
     run_parser.add_argument("--work", required=True)
+    run_parser.add_argument("--kind", choices=["rtl", "flow", "all"], default="all")
+    run_parser.add_argument("--status", help="stage records of the main run")
+    run_parser.add_argument("--jobs", type=int, default=2)
     run_parser.add_argument("--only", nargs="*")
-    run_parser.add_argument("--stages", nargs="*", default=STAGES, help="make targets, cheapest first")
+    commands.add_parser("key", help="print the content key of the design files")
     args = parser.parse_args()
+    if args.command == "key":
+        print(tree_key("."))
+        return 0
     return draw(args) if args.command == "draw" else run(args)
 
 
