@@ -245,11 +245,16 @@ module rqm_sram_controller #(
         .check (expected_check)
     );
 
+    // Only words that were read keep their syndrome. Between reads the bus
+    // floats, and in a four-state run its unknown syndrome would make the
+    // voter's mismatch flag unknown and reach CORRECTED.
+    wire [7:0] read_syndrome = (|tag[8*TAG_STAGES +: 8]) ? retimed[107:100] ^ expected_check : 8'd0;
+
     rqm_tmr_reg #(.WIDTH(16)) syndrome_reg (
         .clk      (sys_clk),
         .reset    (reset),
         .enable   (1'b1),
-        .d        ({retimed[107:100] ^ expected_check, tag[8*TAG_STAGES +: 8]}),
+        .d        ({read_syndrome, tag[8*TAG_STAGES +: 8]}),
         .q        ({syndrome, syndrome_tag}),
         .mismatch (mismatch[5])
     );
