@@ -41,21 +41,27 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth tmr units pack pincheck docs mutation check pnr pnr-seeds bit model release lpf
+.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds bit model release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
 
+# CASES picks short cases by name, for planted-bug rows.
 sim:
-	$(MAKE) -C tb short
+	$(MAKE) -C tb short $(if $(CASES),SHORT_CASES='$(CASES)')
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(INCLUDES)
+# The key covers every input, so an existing netlist is current whatever the file times
+# say. Runs that share the cache take turns on its lock. CACHED_NETLIST=1 makes a missing
+# netlist an error, for stages that must not start a synthesis of their own.
+$(NETLIST):
+	@if [ -n "$(CACHED_NETLIST)" ]; then echo "synth: no cached netlist $@"; exit 1; fi
 	mkdir -p $(SYNTH_DIR)
-	yosys -q -l $(SYNTH_DIR)/synth.log \
-		-p 'read_verilog -Irtl/include $(RTL); $(SYNTH_COMMANDS); write_json $@.partial'
-	mv $@.partial $@
+	flock $(SYNTH_DIR)/.lock bash -c 'test -f $@ || { \
+		yosys -q -l $(SYNTH_DIR)/synth.log \
+			-p "read_verilog -Irtl/include $(RTL); $(SYNTH_COMMANDS); write_json $@.partial" \
+		&& mv $@.partial $@; }'
 
 # NETLIST CHECKS
 tmr: $(NETLIST)
@@ -66,7 +72,7 @@ units: $(NETLIST)
 
 pack: $(PACK_DIR)/pack.ok
 
-$(PACK_DIR)/pack.ok: $(NETLIST) $(LPF)
+$(PACK_DIR)/pack.ok: | $(NETLIST)
 	mkdir -p $(PACK_DIR)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only --threads $(THREADS) \
 		--log $(PACK_DIR)/pack.log > /dev/null 2>&1 || { grep -E "ERROR|Warning" $(PACK_DIR)/pack.log; exit 1; }
@@ -90,11 +96,21 @@ docs:
 lpf:
 	python3 scripts/pinplan.py --output $(LPF)
 
-mutation:
-	python3 scripts/mutate.py run --table tests/mutation/table.csv --work $(BUILD)/mutation
+# PLANTED BUGS
+# RTL rows need no netlist, so CI runs them while synthesis is still going.
+MUTATE := python3 scripts/mutate.py run --table tests/mutation/table.csv --work build/ci/mutation \
+	--status build/ci/status
+
+mutation: mutation-rtl mutation-flow
+
+mutation-rtl:
+	$(MUTATE) --kind rtl
+
+mutation-flow:
+	$(MUTATE) --kind flow
 
 check:
-	bash scripts/check.sh lint docs sim pincheck synth tmr pack mutation
+	bash scripts/check.sh
 
 # FULL-SIZE RUNS
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)
