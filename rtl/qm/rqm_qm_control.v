@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own ECC decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 1891,
+    parameter STATE_BITS = 1942,
     parameter PORT_BITS  = 819
 ) (
     input                   clk,
@@ -76,7 +76,8 @@ module rqm_qm_control #(
     (* keep *) reg [13:0]   splice_head;
     (* keep *) reg [13:0]   splice_tail;
     (* keep *) reg [4:0]    splice_cells;
-    (* keep *) reg [3:0]    rr_splice;
+    (* keep *) reg [8:0]    rr_splice;
+    (* keep *) reg [8:0]    splice_choice_q;
     (* keep *) reg          expire_valid;
     (* keep *) reg [13:0]   expire_head;
     (* keep *) reg [13:0]   expire_tail;
@@ -108,6 +109,9 @@ module rqm_qm_control #(
     (* keep *) reg [1:0]    deq_input_q;
     (* keep *) reg [1:0]    rr_enqueue;
     (* keep *) reg [1:0]    rr_dequeue;
+    (* keep *) reg [3:0]    sched_ready_q;
+    (* keep *) reg [23:0]   sched_voq_q;
+    (* keep *) reg [7:0]    sched_input_q;
     (* keep *) reg          walk_due_q;
     (* keep *) reg          cascade_due_q;
     (* keep *) reg [2:0]    y_kind;
@@ -170,6 +174,7 @@ module rqm_qm_control #(
     (* keep *) reg [13:0]   o_pb;
     (* keep *) reg          o_fix_walk;
     (* keep *) reg          o_fix_cascade;
+    (* keep *) reg          o_middle;
     (* keep *) reg          w_vt_en;
     (* keep *) reg [5:0]    w_vt_address;
     (* keep *) reg [42:0]   w_vt_data;
@@ -232,7 +237,8 @@ module rqm_qm_control #(
     wire [13:0]   v_splice_head;
     wire [13:0]   v_splice_tail;
     wire [4:0]    v_splice_cells;
-    wire [3:0]    v_rr_splice;
+    wire [8:0]    v_rr_splice;
+    wire [8:0]    v_splice_choice_q;
     wire          v_expire_valid;
     wire [13:0]   v_expire_head;
     wire [13:0]   v_expire_tail;
@@ -264,6 +270,9 @@ module rqm_qm_control #(
     wire [1:0]    v_deq_input_q;
     wire [1:0]    v_rr_enqueue;
     wire [1:0]    v_rr_dequeue;
+    wire [3:0]    v_sched_ready_q;
+    wire [23:0]   v_sched_voq_q;
+    wire [7:0]    v_sched_input_q;
     wire          v_walk_due_q;
     wire          v_cascade_due_q;
     wire [2:0]    v_y_kind;
@@ -326,6 +335,7 @@ module rqm_qm_control #(
     wire [13:0]   v_o_pb;
     wire          v_o_fix_walk;
     wire          v_o_fix_cascade;
+    wire          v_o_middle;
     wire          v_w_vt_en;
     wire [5:0]    v_w_vt_address;
     wire [42:0]   v_w_vt_data;
@@ -372,24 +382,25 @@ module rqm_qm_control #(
         v_phase, v_init_busy, v_init_address, v_free_head, v_free_count, v_last_cell, v_last_valid,
         v_prefetch_full, v_prefetch_cell, v_pop_valid, v_pop_port, v_pop_cell, v_pop_next,
         v_rr_pop, v_splice_valid, v_splice_head, v_splice_tail, v_splice_cells, v_rr_splice,
-        v_expire_valid, v_expire_head, v_expire_tail, v_expire_cells, v_job_count, v_job_data,
-        v_reserved, v_walker_busy, v_walker_wait, v_walker_cell, v_walker_left, v_walker_first,
-        v_walker_output, v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data,
-        v_credit, v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_issue_kind_q,
-        v_issue_turn_q, v_enq_port_q, v_deq_port_q, v_deq_voq_q, v_deq_input_q, v_rr_enqueue,
-        v_rr_dequeue, v_walk_due_q, v_cascade_due_q, v_y_kind, v_y_live, v_y_v, v_y_p, v_y_dl,
+        v_splice_choice_q, v_expire_valid, v_expire_head, v_expire_tail, v_expire_cells,
+        v_job_count, v_job_data, v_reserved, v_walker_busy, v_walker_wait, v_walker_cell,
+        v_walker_left, v_walker_first, v_walker_output, v_walker_expire, v_walker_head,
+        v_walker_cells, v_list_full, v_list_data, v_credit, v_rr_input, v_dequeue_busy,
+        v_voq_nonempty, v_rr_kind, v_issue_kind_q, v_issue_turn_q, v_enq_port_q, v_deq_port_q,
+        v_deq_voq_q, v_deq_input_q, v_rr_enqueue, v_rr_dequeue, v_sched_ready_q, v_sched_voq_q,
+        v_sched_input_q, v_walk_due_q, v_cascade_due_q, v_y_kind, v_y_live, v_y_v, v_y_p, v_y_dl,
         v_y_level, v_y_cells, v_y_output, v_y_vq, v_y_vq_hit, v_y_head_hit, v_m_kind, v_m_live,
         v_m_v, v_m_p, v_m_dl, v_m_level, v_m_cells, v_m_output, v_m_vq, v_m_pl, v_m_pi, v_m_tl,
         v_m_due, v_m_fix_walk, v_m_fix_cascade, v_m_hit_vq, v_m_hit_pl, v_m_hit_pi, v_m_hit_tl,
         v_m_read_pl, v_m_read_tl, v_m_read_st, v_m_hit_pa, v_m_hit_pb, v_m_hit_ta, v_m_hit_tb,
         v_m_hit_sa, v_m_hit_sb, v_o_kind, v_o_live, v_o_v, v_o_p, v_o_dl, v_o_level, v_o_cells,
         v_o_output, v_o_l1, v_o_vq, v_o_pl, v_o_tl, v_o_due, v_o_sa, v_o_sb, v_o_ta, v_o_tb,
-        v_o_pa, v_o_pb, v_o_fix_walk, v_o_fix_cascade, v_w_vt_en, v_w_vt_address, v_w_vt_data,
-        v_w_pl_en, v_w_pl_address, v_w_pl_data, v_w_tl_en, v_w_tl_address, v_w_tl_data, v_w_pi_en,
-        v_w_pi_address, v_w_pi_data, v_w_st_en, v_w_st_address, v_w_st_data, v_walk_loaded,
-        v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry, v_cascade_base,
-        v_wheel_started, v_scrub_address, v_scrub_step, v_scrub_fix, v_scrub_block, v_scrub_l,
-        v_scrub_pl, v_scrub_pi, v_scrub_tl, v_scrub_st, v_scrub_vt, v_upset_corrected_q,
+        v_o_pa, v_o_pb, v_o_fix_walk, v_o_fix_cascade, v_o_middle, v_w_vt_en, v_w_vt_address,
+        v_w_vt_data, v_w_pl_en, v_w_pl_address, v_w_pl_data, v_w_tl_en, v_w_tl_address,
+        v_w_tl_data, v_w_pi_en, v_w_pi_address, v_w_pi_data, v_w_st_en, v_w_st_address,
+        v_w_st_data, v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
+        v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step, v_scrub_fix, v_scrub_block,
+        v_scrub_l, v_scrub_pl, v_scrub_pi, v_scrub_tl, v_scrub_st, v_scrub_vt, v_upset_corrected_q,
         v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q, v_report_scrub_c,
         v_report_scrub_u, v_report_request_c, v_report_request_u, v_expired_q, v_voq_count_q
     } = voted;
@@ -397,24 +408,25 @@ module rqm_qm_control #(
     assign state = {
         phase, init_busy, init_address, free_head, free_count, last_cell, last_valid,
         prefetch_full, prefetch_cell, pop_valid, pop_port, pop_cell, pop_next, rr_pop,
-        splice_valid, splice_head, splice_tail, splice_cells, rr_splice, expire_valid, expire_head,
-        expire_tail, expire_cells, job_count, job_data, reserved, walker_busy, walker_wait,
-        walker_cell, walker_left, walker_first, walker_output, walker_expire, walker_head,
-        walker_cells, list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind,
-        issue_kind_q, issue_turn_q, enq_port_q, deq_port_q, deq_voq_q, deq_input_q, rr_enqueue,
-        rr_dequeue, walk_due_q, cascade_due_q, y_kind, y_live, y_v, y_p, y_dl, y_level, y_cells,
-        y_output, y_vq, y_vq_hit, y_head_hit, m_kind, m_live, m_v, m_p, m_dl, m_level, m_cells,
-        m_output, m_vq, m_pl, m_pi, m_tl, m_due, m_fix_walk, m_fix_cascade, m_hit_vq, m_hit_pl,
-        m_hit_pi, m_hit_tl, m_read_pl, m_read_tl, m_read_st, m_hit_pa, m_hit_pb, m_hit_ta,
-        m_hit_tb, m_hit_sa, m_hit_sb, o_kind, o_live, o_v, o_p, o_dl, o_level, o_cells, o_output,
-        o_l1, o_vq, o_pl, o_tl, o_due, o_sa, o_sb, o_ta, o_tb, o_pa, o_pb, o_fix_walk,
-        o_fix_cascade, w_vt_en, w_vt_address, w_vt_data, w_pl_en, w_pl_address, w_pl_data, w_tl_en,
-        w_tl_address, w_tl_data, w_pi_en, w_pi_address, w_pi_data, w_st_en, w_st_address,
-        w_st_data, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry, cascade_base,
-        wheel_started, scrub_address, scrub_step, scrub_fix, scrub_block, scrub_l, scrub_pl,
-        scrub_pi, scrub_tl, scrub_st, scrub_vt, upset_corrected_q, upset_uncorrectable_q,
-        upset_source_q, upset_address_q, report_scrub_c, report_scrub_u, report_request_c,
-        report_request_u, expired_q, voq_count_q
+        splice_valid, splice_head, splice_tail, splice_cells, rr_splice, splice_choice_q,
+        expire_valid, expire_head, expire_tail, expire_cells, job_count, job_data, reserved,
+        walker_busy, walker_wait, walker_cell, walker_left, walker_first, walker_output,
+        walker_expire, walker_head, walker_cells, list_full, list_data, credit, rr_input,
+        dequeue_busy, voq_nonempty, rr_kind, issue_kind_q, issue_turn_q, enq_port_q, deq_port_q,
+        deq_voq_q, deq_input_q, rr_enqueue, rr_dequeue, sched_ready_q, sched_voq_q, sched_input_q,
+        walk_due_q, cascade_due_q, y_kind, y_live, y_v, y_p, y_dl, y_level, y_cells, y_output,
+        y_vq, y_vq_hit, y_head_hit, m_kind, m_live, m_v, m_p, m_dl, m_level, m_cells, m_output,
+        m_vq, m_pl, m_pi, m_tl, m_due, m_fix_walk, m_fix_cascade, m_hit_vq, m_hit_pl, m_hit_pi,
+        m_hit_tl, m_read_pl, m_read_tl, m_read_st, m_hit_pa, m_hit_pb, m_hit_ta, m_hit_tb,
+        m_hit_sa, m_hit_sb, o_kind, o_live, o_v, o_p, o_dl, o_level, o_cells, o_output, o_l1, o_vq,
+        o_pl, o_tl, o_due, o_sa, o_sb, o_ta, o_tb, o_pa, o_pb, o_fix_walk, o_fix_cascade, o_middle,
+        w_vt_en, w_vt_address, w_vt_data, w_pl_en, w_pl_address, w_pl_data, w_tl_en, w_tl_address,
+        w_tl_data, w_pi_en, w_pi_address, w_pi_data, w_st_en, w_st_address, w_st_data, walk_loaded,
+        walk_entry, walk_tick, cascade_loaded, cascade_entry, cascade_base, wheel_started,
+        scrub_address, scrub_step, scrub_fix, scrub_block, scrub_l, scrub_pl, scrub_pi, scrub_tl,
+        scrub_st, scrub_vt, upset_corrected_q, upset_uncorrectable_q, upset_source_q,
+        upset_address_q, report_scrub_c, report_scrub_u, report_request_c, report_request_u,
+        expired_q, voq_count_q
     };
 
     assign watch = {
@@ -516,7 +528,8 @@ module rqm_qm_control #(
     wire walker_room = ({1'b0, v_job_count} + {1'b0, v_reserved}) < 3'd2;
 
     // EGRESS SCHEDULERS
-    // Class 0 before class 1, inputs in rotation from rr_input within a class.
+    // Class 0 before class 1, inputs in rotation from rr_input within a class. The result
+    // is registered every cycle, so the issue choice sees it one cycle late.
     reg  [3:0]  sched_ready;
     reg  [23:0] sched_voq;                 // 4 x 6
     reg  [7:0]  sched_input;               // 4 x 2
@@ -559,7 +572,7 @@ module rqm_qm_control #(
                 enq_port  = enq_try;
             end
             deq_try = v_rr_dequeue + a[1:0];
-            if (!deq_found && sched_ready[deq_try]) begin
+            if (!deq_found && v_sched_ready_q[deq_try]) begin
                 deq_found = 1'b1;
                 deq_port  = deq_try;
             end
@@ -781,8 +794,7 @@ module rqm_qm_control #(
                 wp_st_data    = {43'd0, slot_appended};
             end
             K_DEQ, K_EXP: if (v_o_kind == K_DEQ || v_o_due) begin
-                if (v_o_kind == K_EXP && `QM_COUNT(v_o_vq) != 15'd1 &&
-                    `QM_HEAD(v_o_vq) != v_o_p && `QM_TAIL(v_o_vq) != v_o_p)
+                if (v_o_kind == K_EXP && v_o_middle)
                     wp_pl_en = 2'b11;
                 wp_tl_en = remove_tl_en;
                 wp_st_en = 2'b01;
@@ -816,20 +828,16 @@ module rqm_qm_control #(
         end
     end
 
-    // Splice sources in rotation: the lowest request at or above the pointer, else the lowest
+    // Splice sources in rotation: the lowest request at or above the pointer, else the lowest.
+    // The choice is registered one-hot a cycle ahead of the load. A request is held until it
+    // is taken, and the choice is made again in every cycle without a load.
     wire [8:0] splice_requests = {v_expire_valid, free_valid, enqueue_valid & is_discard};
-    wire [8:0] splice_masked   = splice_requests & ~((9'd1 << v_rr_splice) - 9'd1);
+    wire [8:0] splice_masked   = splice_requests & v_rr_splice;
     wire [8:0] splice_pick     = (splice_masked != 9'd0) ? splice_masked : splice_requests;
-    wire       splice_found    = splice_requests != 9'd0;
-    reg  [3:0] splice_choice;
-    integer    e;
-    always @(*) begin
-        splice_choice = 4'd0;
-        for (e = 8; e >= 0; e = e - 1)
-            if (splice_pick[e]) splice_choice = e[3:0];
-    end
+    wire [8:0] splice_first    = splice_pick & (~splice_pick + 9'd1);
+    wire [8:0] splice_chosen   = v_splice_choice_q & splice_requests;
 
-    wire splice_load = running && !v_splice_valid && !ph3 && splice_found;
+    wire splice_load = running && !v_splice_valid && !ph3 && splice_chosen != 9'd0;
 
     // Pops and splices both commit at phase 3, the pop first.
     wire        pop_commit     = ph3 && v_pop_valid;
@@ -846,6 +854,7 @@ module rqm_qm_control #(
     wire walker_emit     = walker_step && !v_walker_expire;
 
     // Selections by port number, written as multiplexers
+    integer    e;
     reg [56:0] discard_request;
     reg [32:0] free_selected;
     reg [13:0] pop_last;
@@ -853,12 +862,12 @@ module rqm_qm_control #(
     reg [1:0]  deq_input;
     reg [56:0] enq_issued;
     always @(*) begin
-        case (splice_choice[1:0])
-            2'd0:    begin discard_request = enqueue[56:0];    free_selected = freed[32:0];   end
-            2'd1:    begin discard_request = enqueue[113:57];  free_selected = freed[65:33];  end
-            2'd2:    begin discard_request = enqueue[170:114]; free_selected = freed[98:66];  end
-            default: begin discard_request = enqueue[227:171]; free_selected = freed[131:99]; end
-        endcase
+        discard_request = 57'd0;
+        free_selected   = 33'd0;
+        for (e = 0; e < 4; e = e + 1) begin
+            if (splice_chosen[e])     discard_request = discard_request | enqueue[57*e +: 57];
+            if (splice_chosen[4 + e]) free_selected   = free_selected | freed[33*e +: 33];
+        end
         case (v_pop_port)
             2'd0:    pop_last = v_last_cell[13:0];
             2'd1:    pop_last = v_last_cell[27:14];
@@ -866,10 +875,10 @@ module rqm_qm_control #(
             default: pop_last = v_last_cell[55:42];
         endcase
         case (deq_port)
-            2'd0:    begin deq_voq = sched_voq[5:0];   deq_input = sched_input[1:0]; end
-            2'd1:    begin deq_voq = sched_voq[11:6];  deq_input = sched_input[3:2]; end
-            2'd2:    begin deq_voq = sched_voq[17:12]; deq_input = sched_input[5:4]; end
-            default: begin deq_voq = sched_voq[23:18]; deq_input = sched_input[7:6]; end
+            2'd0:    begin deq_voq = v_sched_voq_q[5:0];   deq_input = v_sched_input_q[1:0]; end
+            2'd1:    begin deq_voq = v_sched_voq_q[11:6];  deq_input = v_sched_input_q[3:2]; end
+            2'd2:    begin deq_voq = v_sched_voq_q[17:12]; deq_input = v_sched_input_q[5:4]; end
+            default: begin deq_voq = v_sched_voq_q[23:18]; deq_input = v_sched_input_q[7:6]; end
         endcase
         case (v_enq_port_q)
             2'd0:    enq_issued = enqueue[56:0];
@@ -1019,9 +1028,8 @@ module rqm_qm_control #(
 
     // Request acceptance
     wire [3:0] enqueue_take = (issued == K_ENQ ? (4'd1 << v_enq_port_q) : 4'd0) |
-                              (splice_load && splice_choice < 4'd4 ? (4'd1 << splice_choice[1:0]) : 4'd0);
-    wire [3:0] free_take    = (splice_load && splice_choice >= 4'd4 && splice_choice < 4'd8) ?
-                              (4'd1 << splice_choice[1:0]) : 4'd0;
+                              (splice_load ? splice_chosen[3:0] : 4'd0);
+    wire [3:0] free_take    = splice_load ? splice_chosen[7:4] : 4'd0;
     wire [3:0] prefetch_take = v_prefetch_full & prefetch_ready;
     wire [3:0] list_take     = v_list_full & list_ready;
 
@@ -1132,6 +1140,7 @@ module rqm_qm_control #(
         splice_tail <= v_splice_tail;
         splice_cells <= v_splice_cells;
         rr_splice <= v_rr_splice;
+        splice_choice_q <= v_splice_choice_q;
         expire_valid <= v_expire_valid;
         expire_head <= v_expire_head;
         expire_tail <= v_expire_tail;
@@ -1163,6 +1172,9 @@ module rqm_qm_control #(
         deq_input_q <= v_deq_input_q;
         rr_enqueue <= v_rr_enqueue;
         rr_dequeue <= v_rr_dequeue;
+        sched_ready_q <= v_sched_ready_q;
+        sched_voq_q <= v_sched_voq_q;
+        sched_input_q <= v_sched_input_q;
         walk_due_q <= v_walk_due_q;
         cascade_due_q <= v_cascade_due_q;
         y_kind <= v_y_kind;
@@ -1225,6 +1237,7 @@ module rqm_qm_control #(
         o_pb <= v_o_pb;
         o_fix_walk <= v_o_fix_walk;
         o_fix_cascade <= v_o_fix_cascade;
+        o_middle <= v_o_middle;
         w_vt_en <= v_w_vt_en;
         w_vt_address <= v_w_vt_address;
         w_vt_data <= v_w_vt_data;
@@ -1290,6 +1303,9 @@ module rqm_qm_control #(
         end else begin
 
             // ISSUE
+            sched_ready_q <= sched_ready;
+            sched_voq_q   <= sched_voq;
+            sched_input_q <= sched_input;
             if (ph2) begin
                 issue_kind_q <= issue_kind;
                 issue_turn_q <= issue_turn;
@@ -1425,6 +1441,8 @@ module rqm_qm_control #(
                 o_pb     <= pb_f3;
                 o_fix_walk    <= v_m_fix_walk;
                 o_fix_cascade <= v_m_fix_cascade;
+                o_middle      <= `QM_COUNT(v_m_vq) != 15'd1 && `QM_HEAD(v_m_vq) != v_m_p &&
+                                 `QM_TAIL(v_m_vq) != v_m_p;
 
                 m_kind   <= v_y_kind;
                 m_live   <= v_y_live && !y_cancel;
@@ -1580,23 +1598,15 @@ module rqm_qm_control #(
             end
             if (ph2)
                 pop_next <= link_b;
+            splice_choice_q <= splice_first;
             if (splice_load) begin
                 splice_valid <= 1'b1;
-                rr_splice    <= (splice_choice == 4'd8) ? 4'd0 : splice_choice + 4'd1;
-                if (splice_choice < 4'd4) begin
-                    splice_head  <= discard_request[13:0];
-                    splice_tail  <= discard_request[27:14];
-                    splice_cells <= discard_request[32:28];
-                end else if (splice_choice < 4'd8) begin
-                    splice_head  <= free_selected[13:0];
-                    splice_tail  <= free_selected[27:14];
-                    splice_cells <= free_selected[32:28];
-                end else begin
-                    splice_head  <= v_expire_head;
-                    splice_tail  <= v_expire_tail;
-                    splice_cells <= v_expire_cells;
+                rr_splice    <= ~(splice_chosen | (splice_chosen - 9'd1));
+                splice_head  <= discard_request[13:0] | free_selected[13:0] | (splice_chosen[8] ? v_expire_head : 14'd0);
+                splice_tail  <= discard_request[27:14] | free_selected[27:14] | (splice_chosen[8] ? v_expire_tail : 14'd0);
+                splice_cells <= discard_request[32:28] | free_selected[32:28] | (splice_chosen[8] ? v_expire_cells : 5'd0);
+                if (splice_chosen[8])
                     expire_valid <= 1'b0;
-                end
             end
             if (pop_commit) begin
                 free_head  <= v_pop_next;
@@ -1723,7 +1733,8 @@ module rqm_qm_control #(
             splice_head <= 14'd0;
             splice_tail <= 14'd0;
             splice_cells <= 5'd0;
-            rr_splice <= 4'd0;
+            rr_splice <= {9{1'b1}};
+            splice_choice_q <= 9'd0;
             expire_valid <= 1'd0;
             expire_head <= 14'd0;
             expire_tail <= 14'd0;
@@ -1755,6 +1766,9 @@ module rqm_qm_control #(
             deq_input_q <= 2'd0;
             rr_enqueue <= 2'd0;
             rr_dequeue <= 2'd0;
+            sched_ready_q <= 4'd0;
+            sched_voq_q <= 24'd0;
+            sched_input_q <= 8'd0;
             walk_due_q <= 1'd0;
             cascade_due_q <= 1'd0;
             y_kind <= 3'd0;
@@ -1817,6 +1831,7 @@ module rqm_qm_control #(
             o_pb <= 14'd0;
             o_fix_walk <= 1'd0;
             o_fix_cascade <= 1'd0;
+            o_middle <= 1'd0;
             w_vt_en <= 1'd0;
             w_vt_address <= 6'd0;
             w_vt_data <= 43'd0;

@@ -37,7 +37,7 @@ module rqm_queue_manager (
     output [14:0]  voq_count
 );
 
-    localparam STATE_BITS = 1891;
+    localparam STATE_BITS = 1942;
     localparam PORT_BITS  = 819;
 
     // REQUEST DECODERS
