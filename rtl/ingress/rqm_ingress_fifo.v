@@ -83,8 +83,13 @@ module rqm_ingress_fifo #(
             head_data <= data_ram[read_pointer[DEPTH_LOG2-1:0]];
     end
 
+    // A pop that leaves the head empty clears its marks. Taking them from the
+    // entry behind it would copy marks that may never have been written, which
+    // are unknown in a four-state run and make the copies' mismatch unknown.
+    wire [MARKS-1:0] head_marks = load ? ram_marks : {MARKS{1'b0}};
+
     rqm_tmr_reg #(.WIDTH(MARKS + 1)) head_reg (
-        .clk(clk), .reset(clear), .enable(load || read), .d({load, ram_marks}),
+        .clk(clk), .reset(clear), .enable(load || read), .d({load, head_marks}),
         .q({head_valid, read_marks}), .mismatch(head_mismatch));
 
     assign read_data = head_data;
