@@ -46,9 +46,8 @@ BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:lo
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
 
-# CASES picks short cases by name, for planted-bug rows.
 sim:
-	$(MAKE) -C tb short $(if $(CASES),SHORT_CASES='$(CASES)')
+	$(MAKE) -C tb short
 
 synth: $(NETLIST)
 

@@ -189,32 +189,15 @@ def tree_key(root):
     return digest.hexdigest()[:16]
 
 
-def passed_cases(summary):
-    if not os.path.exists(summary):
-        return set()
-    passed, failed = set(), set()
-    with open(summary) as handle:
-        for line in handle:
-            match = re.match(r"(PASS|FAIL|KNOWN FAILURE) (\S+?):?(\s|$)", line)
-            if match:
-                (passed if match.group(1) == "PASS" else failed).add(match.group(2))
-    return passed - failed
-
-
 # A stage that passed in the main run on the same sources stands for the baseline.
-def reused(check, status, key):
-    stage, _, cases = check.partition(":")
+def reused(stage, status, key):
     if not status:
         return False
     path = os.path.join(status, stage)
     if not os.path.exists(path):
         return False
     with open(path) as handle:
-        if handle.read().split() != ["pass", key]:
-            return False
-    if cases:
-        return set(cases.split(",")) <= passed_cases(os.path.join("build", "tb", "runs", "short.summary"))
-    return True
+        return handle.read().split() == ["pass", key]
 
 
 # RUN
@@ -257,7 +240,7 @@ def run_check(copy, check, log, cached_netlist=False):
     stage, _, cases = check.partition(":")
     command = ["make", "--no-print-directory", "-C", copy, stage]
     if cases:
-        command.append("CASES=" + cases.replace(",", " "))
+        command.append("SHORT_CASES=" + cases.replace(",", " "))
     if cached_netlist:
         command.append("CACHED_NETLIST=1")
     log.write(f"=== {' '.join(command)}\n")
@@ -314,15 +297,22 @@ def run(args):
     checks = []
     for row in active:
         checks += [check for check in parse_checks(row["checks"]) if check not in checks]
+    # Selected cases run in the unchanged copy as well, so that a row fails for its fault
+    # and not for the way its cases are called. The copy borrows the testbench build of
+    # the main run when that run passed on the same sources.
     pending = []
     for check in checks:
-        if reused(check, args.status, key):
+        if not check.startswith("sim:") and reused(check, args.status, key):
             print(f"mutate: baseline {check}: passed in the main run on the same sources ({key})")
         else:
             pending.append(check)
     if pending:
         baseline = os.path.join(args.work, f"baseline_{args.kind}")
         make_copy(root, baseline, flow_cache)
+        testbench = os.path.realpath(os.path.join(root, "build", "tb", "verilator", "tb_rqm"))
+        if reused("sim", args.status, key) and os.path.exists(testbench):
+            os.makedirs(os.path.join(baseline, "build", "tb"))
+            os.symlink(os.path.dirname(testbench), os.path.join(baseline, "build", "tb", "verilator"))
         with open(os.path.join(args.work, f"baseline_{args.kind}.log"), "w") as log:
             for check in pending:
                 if run_check(baseline, check, log) != "pass":
