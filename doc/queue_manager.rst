@@ -35,9 +35,9 @@ The free list is linked through the cell link table, with its head cell and free
 
 The last rule comes from the message model. Without it, a frame that is discarded, or sent and freed, before the port's next pop gets its tail link overwritten by that pop while the tail is already on the free list, and the free list loses its remainder.
 
-The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve nine sources in rotation, the discard requests of inputs 0 to 3, the free requests of outputs 0 to 3 and the expired chains, taking the first request at or after the source that follows the last one served.
+The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve nine sources in rotation, the discard requests of inputs 0 to 3, the free requests of outputs 0 to 3 and the expired chains, taking the first request at or after the source that follows the last one served. The choice is registered one-hot a cycle before the splice is loaded, and is made again in every cycle without a load.
 
-The chain walker takes one job at a time from a two-entry queue. A dequeue job sends the packet's cells to the output's cell-list stream, following ``count - 1`` links from the head, with the first mark on the head and the last mark on the tail. An expiry job follows the same links to find the tail and then hands the chain to the splice queue. The walker reads one link every two cycles.
+The chain walker takes one job at a time from a two-entry queue. A dequeue job sends the packet's cells to the output's cell-list stream, following ``count - 1`` links from the head, with the first mark on the head and the last mark on the tail. An expiry job follows the same links to find the tail and then hands the chain to the splice queue. The walker reads one link every three cycles, because the link reaches it through the register behind the RAM. It reads on port A in phases 0 to 2 only.
 
 Operations
 ----------
@@ -69,25 +69,30 @@ Discard requests, free requests, pops and splices touch only the cell link table
 Pipeline
 --------
 
-An operation takes seven cycles, t0 to t6, and a new one starts at every t4, so two operations overlap. RAM reads return their data in the next cycle, where each control copy decodes them. Every write takes the voted address and data from registers loaded in the cycle before.
+An operation takes twelve cycles, t0 to t11, and a new one starts every four cycles, so three operations are in flight: the young one at t0 to t3, the middle one at t4 to t7 and the old one at t8 to t11. The phase of a slot is one-hot, and every stage runs at t(4k + phase).
+
+Each RAM read takes two cycles to reach its decoder. The block RAM registers the address, and each control copy registers the read word again beside its own decoders, so the long route from a block takes a cycle of its own. The decoded word, after forwarding, is registered before it is used, and a RAM address is a choice among registers in front of the port voter. A dependent read therefore comes three cycles after the read it depends on.
 
 ===== ===================================================================================================
 Cycle Action
 ===== ===================================================================================================
-t0    enqueue and dequeue read the VOQ table. An enqueue raises or cuts its deadline
-t1    the VOQ entry is forwarded (F1). A dequeue takes the VOQ head as its packet, an expiry or cascade takes
-      its cursor. The packet's packet links, packet info and timer links are read on port A. An enqueue
-      chooses its level
-t2    the entries are forwarded (F2) and decoded. A dequeue, expiry or cascade whose packet turns out to be
-      missing (empty VOQ, ended cursor) becomes a bubble
-t3    second reads on both ports: VOQ table (expiry), packet links of the VOQ neighbours or VOQ tail,
-      timer links of the slot neighbours, slot table. An expiry decides whether its packet is due, and a
-      cascade raises a passed deadline to the current tick
-t4    the second reads are decoded. The new VOQ entry is computed, a cursor moves to the packet's timer
-      next link, and a load fills its cursor
-t5    the VOQ entry is written. A cursor whose packet was its slot's tail ends. The RAM writes are computed
-      and registered
-t6    packet links, packet info, timer links and slot table are written, on both ports
+t0    enqueue and dequeue read the VOQ table. An enqueue raises or cuts its deadline and chooses its
+      level from the same lead
+t1    the VOQ entry is decoded and forwarded (F1a)
+t2    a dequeue takes the VOQ head as its packet, an expiry or cascade its cursor. The packet's packet
+      links, packet info and timer links are read on port A. A dequeue of an empty VOQ becomes a bubble
+t3    a dequeue whose head the expiry ahead has just taken becomes a bubble
+t4    the entries are decoded and forwarded (F2a)
+t5    the entries are forwarded again (F2b) and the VOQ entry of an enqueue or dequeue too (F1b). Second
+      reads on both ports: packet links of the VOQ tail or neighbours, timer links of the slot
+      neighbours, slot table, and the VOQ table for an expiry. An expiry decides whether its packet is
+      due, a cascade raises a passed deadline to the current tick, an expiry or cascade whose cursor has
+      ended becomes a bubble, and a cursor moves to the packet's timer next link
+t6    the expiry's VOQ entry is decoded
+t7    the second reads are decoded and forwarded (F3). The new VOQ entry is computed
+t8    the VOQ entry is written. A cursor whose packet was its slot's tail ends, a load fills its cursor,
+      the walker job is queued, and the table writes are computed and registered
+t11   packet links, packet info, timer links and slot table are written, on both ports
 ===== ===================================================================================================
 
 Within a slot the RAM ports are used as follows, so no port is asked twice in one cycle.
@@ -95,25 +100,28 @@ Within a slot the RAM ports are used as follows, so no port is asked twice in on
 ======= ============================================== ============================================
 Phase   Pointer tables                                 Cell link table
 ======= ============================================== ============================================
-0       scrub read or write-back on port B             walker read on port A, scrub read or
-                                                       write-back on port B
-1       stage-one read on port A, VOQ write            pop read on port B
-2       writes of the operation ahead, both ports      walker read on port A
-3       second reads, both ports, VOQ scrub write      splice write on port A, pop link write on
-                                                       port B
+0       scrub write-back on B, VOQ read and write      walker read on A, pop read on B
+1       second reads on both ports, VOQ reads          walker read on A, scrub read on B
+2       first read on A, scrub read on B               walker read on A, scrub write-back on B
+3       writes on both ports, VOQ scrub write-back     splice write on A, pop link write on B
 ======= ============================================== ============================================
+
+The VOQ table is read at t0 of the young operation and at t5 of the middle one, in phases 0 and 1, and written at t8 of the old one in phase 0. A read in the cycle of a write returns the old entry. The scrubber reads it on a port of its own.
 
 Forwarding and stalls
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the only hazard paths. The pipeline model checks that they are sufficient.
+The write registers of an operation are loaded at its t8 and held until the next operation's t8. Table writes take place at t11 and the VOQ write at t8. Every forwarding path below compares the registered write addresses with a registered read address, and the compare is made one cycle ahead where it would lengthen the critical cycle. These are the only hazard paths, and the pipeline model checks that they are sufficient.
 
-- F1: an operation writes its VOQ entry at t5, which is t1 of the next operation. That operation read the VOQ table at its t0, so at t1 it takes the registered write instead when the VOQ numbers match.
-- F2: an operation writes its entries at t6, which is t2 of the next operation. That operation read its packet's entries at t1, so at t2 it takes the registered write data for each table whose write address equals its packet (two addresses for packet links and timer links, one for packet info).
-- A cursor's packet is updated at t4 and used as an address at t1 of the next operation, one cycle later. Its end is decided at t5 and checked at t2 of the next operation, also one cycle later. Neither needs forwarding.
-- The second reads at t3 follow the writes of the operation ahead at its t6, and the expiry VOQ read at t3 follows the VOQ write of the operation ahead at its t5.
+- F1a: the VOQ write of the operation two ahead takes place in the cycle of the t0 read. At t1 the registered VOQ write replaces the entry when the VOQ numbers match.
+- F1b: the VOQ write of the operation ahead is loaded at its t7, which is t3 of this one. At t5 it replaces the entry of an enqueue or dequeue. A dequeue has already chosen its packet at t2 from the older entry, which is safe because the operation ahead cannot move the head: a dequeue ahead drains another output, an enqueue ahead changes the head of an empty VOQ only, and this dequeue then became a bubble at t2, and an expiry ahead that takes the head leads to the bubble at t3.
+- F2a: the table writes of the operation two ahead take place at t3, after the t2 read. At t4 the write data replaces each entry whose write address equals the packet.
+- F2b: the table writes of the operation ahead are computed at t4 of this operation. At t5 they replace the entries again, and the second read addresses are taken from the result.
+- F3: the table writes of the operation ahead take place at t7, after the t5 second reads. At t7 they replace the words read at their addresses, for each of the two write ports.
+- A cursor moves at t5 and is used at t2 of the next operation. Its end is decided at t8 and checked at t5 of the next operation, so the next operation may read the entries of a stale cursor and then becomes a bubble. A load fills its cursor at t8, before the next operation's t5. Neither needs forwarding.
+- The expiry's VOQ read at t5 follows the VOQ write of the operation ahead at its t8.
 
-There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
+There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, a dequeue whose head the expiry ahead takes, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
 
 Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next. The choice is made and registered in phase 2 of a slot, and the operation issues in phase 3, so t0 follows in the next cycle. A request stream holds its entry until it is taken, and a credit, a walker entry or a busy flag can only change in the operation's favour in between, so the registered choice stays valid.
 
@@ -138,7 +146,7 @@ A packet appended to a slot after the walk has passed its tail is left for the n
 Egress schedulers
 -----------------
 
-Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that found its VOQ empty. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t5, so a flag can be one operation old and a dequeue can find its VOQ empty.
+Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The schedulers' results are registered every cycle, and the issue choice at phase 2 uses the registered ones, so ``list_room[p]`` is sampled up to three cycles before the dequeue issues. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
 
 The walker serves one job at a time, so ``list_room[p]`` must mean that output p takes the next 24 entries without holding ``list_ready[p]`` low for long. A cell-list stream that stops while its room was shown stops the walker, and with it the dequeues of every output and the expiry walk.
 
@@ -147,14 +155,16 @@ Scrubbing and upsets
 
 Each control copy decodes every RAM read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber. Enqueue, discard and free requests are decoded once, ahead of the copies, because the decoders hold no state.
 
-The scrubber reads one address of each pointer table in phase 0 of one slot and writes the corrected word back in phase 0 of the next slot if the read found a single-bit error. The write-back is dropped when the pipeline or the free-list engine has written the same address in between, since the new word is newer than the corrected one. The VOQ entry is read at phase 0 and written back at phase 3 of the same slot. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
+The scrubber works in steps of two slots. In the first slot of a step it reads the VOQ entry in phase 1 and writes it back in phase 3, and reads the cell link in phase 1 and the pointer tables in phase 2. The cell link is written back in phase 2 of the second slot, and the pointer tables in phase 0 of the next step. A write-back is made only if the read found a single-bit error, and it is dropped when the pipeline or the free-list engine has written the same address after the read, since the new word is newer than the corrected one. The walker does not read while the cell link write-back is due. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
 
-A corrected or uncorrectable scrub read raises ``upset_corrected`` or ``upset_uncorrectable`` for one cycle, with the table's source number and the address on ``upset_source`` and ``upset_address``. When several tables report in one cycle, the lowest source number is shown and the pulse still counts one event. A request whose check bits show an error is reported the same way, with source 20 + p for an enqueue or discard request of input p and 24 + p for a free request of output p, and address zero. Reads by the pipeline, the free-list engine and the walker correct silently, so an upset that a pipeline write overwrites before the scrubber reaches it is not counted.
+A corrected or uncorrectable scrub read raises ``upset_corrected`` or ``upset_uncorrectable`` for one cycle, two cycles after the decode, with the table's source number and the address on ``upset_source`` and ``upset_address``. When several tables report in one cycle, the lowest source number is shown and the pulse still counts one event. A request whose check bits show an error is reported the same way, with source 20 + p for an enqueue or discard request of input p and 24 + p for a free request of output p, and address zero. A request event that falls in the same cycle as a scrub event is not reported. Reads by the pipeline, the free-list engine and the walker correct silently, so an upset that a pipeline write overwrites before the scrubber reaches it is not counted.
 
 Triplication
 ~~~~~~~~~~~~
 
-The control state sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy, and each register is marked keep. Each copy computes its next state from the voted state and its own decode of the RAM read data. The voted state drives the RAM address, data and write enable with no register in between, and feeds back into the three copies, so an upset copy is repaired on the next cycle. A disagreement among the copies raises ``voter_mismatch`` for one cycle.
+The control state sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy, and each register is marked keep. Each copy registers the RAM read data beside its own decoders and computes its next state from the voted state and its own decode. These read registers are rewritten every cycle and are not voted. The voted state drives the RAM address, data and write enable through the port voter with no register in between, and feeds back into the three copies, so an upset copy is repaired on the next cycle.
+
+A disagreement in 106 long-lived registers (phase, free head and count, port chain flags, cursor flags, walk tick, cascade boundary, scrub address, credits, walker queue and busy flags) raises ``voter_mismatch`` for one cycle. The pipeline and write registers are left out, because a compare of every state bit took about 2,500 LUTs. An upset there is repaired by the voter within a cycle and is not counted. Table upsets are counted through the decoders of the scrubber.
 
 Collisions
 ----------
@@ -162,20 +172,22 @@ Collisions
 =================================================== ===========================================================================
 Requests                                            Outcome
 =================================================== ===========================================================================
-dequeue and expiry of the same packet               the one issued first wins. A later dequeue takes the next packet or finds
-                                                    the VOQ empty and returns the credit. A later expiry never sees the packet,
-                                                    because the dequeue moved the walk cursor off it at t4
+dequeue and expiry of the same packet               the one issued first wins. A dequeue right behind the expiry becomes a
+                                                    bubble and returns the credit, a later one takes the next packet or finds
+                                                    the VOQ empty. A later expiry never sees the packet, because the dequeue
+                                                    moved the walk cursor off it at t5
 dequeue of the packet under a cursor                the cursor moves to the packet's timer next link, or the slot ends
-enqueue then dequeue of one VOQ, back to back       the dequeue sees the enqueue through F1 and can take that packet
-two operations on neighbouring packets              the later one sees the earlier one's links through F2
+enqueue then dequeue of one VOQ, back to back       the dequeue takes the head it read at t0. If the VOQ was empty it becomes
+                                                    a bubble and returns the credit
+two operations on neighbouring packets              the later one sees the earlier one's links through F2a, F2b and F3
 scrub write-back and a write to the same address    the write wins and the write-back is dropped
 pop and splice in one slot                          the pop takes the old free head, then the splice is linked in front
 splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link. In the slot of the
                                                     splice itself the pop's link write to that tail is dropped, and the cell
                                                     that this pop hands out becomes the port's new last cell
 scrub write-back of a link the walker reads         the write-back is dropped, so no address is read and written in one cycle
-tick during an operation                            an enqueue files by the tick at its t0 and t1, an expiry and a cascade
-                                                    compare at their t3
+tick during an operation                            an enqueue files by the tick at its t0, an expiry and a cascade compare
+                                                    at their t5
 request sources in one slot                         rotation over enqueue, dequeue, cascade and expiry walk
 =================================================== ===========================================================================
 
@@ -217,7 +229,7 @@ upset_corrected          out   1      pulse, a single-bit error was corrected
 upset_uncorrectable      out   1      pulse, an uncorrectable word was found
 upset_source             out   6      source number of the reported event
 upset_address            out   14     address of the reported event
-voter_mismatch           out   1      pulse, the three control copies disagreed
+voter_mismatch           out   1      pulse, the copies disagreed in a long-lived register
 voq_count_address        in    6      VOQ whose packet count is read
 voq_count                out   15     packet count of that VOQ, one cycle after the address
 ======================== ===== ====== ================================================================
@@ -225,15 +237,15 @@ voq_count                out   15     packet count of that VOQ, one cycle after 
 Protocol models
 ---------------
 
-Two Murphi models in ``model`` were checked with rumur before the RTL was written. ``make -C model`` runs both, and ``make -C model mutants`` runs copies with one rule switched off, each of which must fail.
+Two Murphi models in ``model`` were checked with rumur before the RTL was written, and the pipeline model was written again for the twelve-cycle schedule. ``make -C model`` runs both, and ``make -C model mutants`` runs copies with one rule switched off, each of which must fail.
 
 - ``qm_protocol.m`` runs the message protocol one table operation at a time: pops with chain linking, the cell writers, enqueue and discard requests, dequeue with credits and cell lists, the egress reader and its free requests, splices, the expiry walk, the cascade, ticks, and the scrubber on the cell link table. It checks at every state that each cell is free, prefetched, in a writer or a request, queued in exactly one packet, listed or at the egress, that the VOQ lists follow a reference queue, and that every queued packet is in exactly one slot list. The egress reader checks the marks, chain order and cell contents of every frame. A liveness property requires that the buffer can always drain.
-- ``qm_pipeline.m`` runs the pointer pipeline cycle by cycle within each slot, with the packet links, packet info, timer links, VOQ and slot tables, the two cursors and only the F1 and F2 forwarding paths. Every state with an empty pipeline must agree with the reference queues and hold well-formed VOQ and slot lists, including the tail's previous link.
+- ``qm_pipeline.m`` runs the pointer pipeline cycle by cycle within each slot, with three operations in flight, the packet links, packet info, timer links, VOQ and slot tables, the two cursors, the write registers held from t8 to the next t8, and only the forwarding paths F1a, F1b, F2a, F2b and F3 and the dequeue bubble at t3. Every state with an empty pipeline must agree with the reference queues and hold well-formed VOQ and slot lists, including the tail's previous link.
 
 Both models are cut down from the sizes first planned, because four cells ran past five minutes.
 
 - The message model has 3 cells, 2 ports with one VOQ each, frames of 1 or 2 cells, one prefetch entry per port, one credit per output, 2 level-0 slots and 3 level-1 slots of one tick. The egress reader handles a frame in one step.
-- The pipeline model has 3 single-cell packets, so it leaves out the cell link table, the free-list engine, the walker and the scrubber, which the message model covers at operation level. It has no liveness property. Instead a tick waits for the walk, and a packet left three ticks past its deadline makes the model fail. Ticks fall between slots, and the pipeline model decides an expiry and a cursor end one cycle earlier than the RTL (t2 and t4 against t3 and t5), which keeps the same order against the next operation.
+- The pipeline model has 3 single-cell packets and enqueue leads of 0 and 2 ticks only, one for each level. Being single-cell, it leaves out the cell link table, the free-list engine, the walker and the scrubber, which the message model covers at operation level. It has no liveness property. Instead a tick waits for the walk, and a packet left three ticks past its deadline makes the model fail. Ticks fall between slots. The forwarding compares are made at the cycle of use rather than a cycle ahead as in the RTL, which gives the same result because neither side of a compare changes in between. Fields that no later stage reads are dropped at the end of t3 and t7 to keep the state count down.
 - Neither model has upsets, resets or more than one VOQ per output.
 
 Counterexamples
@@ -243,9 +255,16 @@ Each rule below was found necessary by a counterexample. The mutant runs switch 
 
 - Port chain after a free (``LAST_INVALIDATE``). Port 0 pops cells a and b, and the writer discards the frame {a, b}. The splice links b to the old free head and makes a the free head. The next pop for port 0 takes a and writes ``link[b] = a`` although b is on the free list, so the free list loses its remainder. We decided that a splice clears every port's last cell that equals the chain tail.
 - Stale scrub write-back (``SCRUB_DROP``). The scrubber reads the link of free cell a, port 0 pops a and later the next cell, which writes ``link[a]``, and the write-back restores the old link, so the frame is no longer linked. The write-back is dropped when the address was written since the read.
-- Walk cursor on a dequeued packet (``CURSOR_FIXUP``). The walk loads a slot whose head is packet P, and P is dequeued before the walk visits it. The walk then reads the freed cell's packet info. A dequeue moves any cursor that points at its packet, at t4.
-- VOQ entry written after it is read (``FORWARD_VOQ``). Two enqueues to one VOQ in consecutive slots: the second reads the VOQ table at its t0 before the first writes it at t5, and the count comes out one short. F1 was added.
-- Packet links written after they are read (``FORWARD_ENTRY``). An enqueue of P and a dequeue of the same VOQ in the next slot: the dequeue reads P's entries at t1 before the enqueue writes them at t6 and finds no packet info. F2 was added.
+- Walk cursor on a dequeued packet (``CURSOR_FIXUP``). The walk loads a slot whose head is packet P, and P is dequeued before the walk visits it. The walk then visits a packet that has left its queue. A dequeue moves any cursor that points at its packet, at t5.
+
+The twelve-cycle pipeline needed the paths below, each found again by its mutant.
+
+- VOQ write two ahead (``FORWARD_VOQ_T1``). Enqueues to VOQ 1, VOQ 0 and VOQ 1 in consecutive slots. The third reads VOQ 1 at t0, the cycle in which the first writes it, and the count comes out one short. F1a was added.
+- VOQ write of the operation ahead (``FORWARD_VOQ_T5``). Two enqueues to one VOQ in consecutive slots. The second reads the VOQ table four cycles before the first writes it, and the count comes out one short. F1b was added.
+- Table writes two ahead (``FORWARD_ENTRY_T4``). Enqueues of P and Q to one VOQ, then a dequeue of it. The dequeue reads P's entries at t2, one cycle before the enqueue of P writes them, and finds no packet info. F2a was added.
+- Table writes of the operation ahead (``FORWARD_ENTRY_T5``). The same sequence. The enqueue of Q writes P's next link at the dequeue's t7, so without F2b the dequeue leaves the VOQ head undefined.
+- Second reads (``FORWARD_SECOND``). Two enqueues to one slot in consecutive slots. The second reads the slot table at t5, two cycles before the first writes it, and its append drops the first packet from the wheel. F3 was added.
+- Dequeue behind an expiry (``CANCEL_DEQUEUE``). The walk expires the head P of a VOQ and a dequeue of that VOQ issues in the next slot. The dequeue takes the head that it read at t0, which is P again, and leaves the VOQ out of order. The dequeue becomes a bubble at t3.
 
 Two more were found by the RTL self-test in ``rtl/qm/sim``, below the level of the models.
 

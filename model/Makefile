@@ -12,7 +12,9 @@ MODELS = qm_protocol qm_pipeline
 # MUTANTS
 # Each one switches off a rule that the models showed to be needed, and must fail.
 MUTANTS = qm_protocol.LAST_INVALIDATE qm_protocol.SCRUB_DROP qm_protocol.CURSOR_FIXUP \
-          qm_pipeline.FORWARD_VOQ qm_pipeline.FORWARD_ENTRY qm_pipeline.CURSOR_FIXUP
+          qm_pipeline.FORWARD_VOQ_T1 qm_pipeline.FORWARD_VOQ_T5 qm_pipeline.FORWARD_ENTRY_T4 \
+          qm_pipeline.FORWARD_ENTRY_T5 qm_pipeline.FORWARD_SECOND qm_pipeline.CANCEL_DEQUEUE \
+          qm_pipeline.CURSOR_FIXUP
 
 .PHONY: all mutants clean $(MODELS) $(MUTANTS)
 

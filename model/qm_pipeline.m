@@ -10,8 +10,12 @@ const
   MAX_LAG: 1;               -- ticks that the expiry walk may fall behind
 
 -- RULES SWITCHED OFF BY THE MUTANT RUNS
-  FORWARD_VOQ: true;       -- VOQ entry written at t5 reaches the next op at t1
-  FORWARD_ENTRY: true;     -- entries written at t6 reach the next op at t2
+  FORWARD_VOQ_T1: true;    -- VOQ write of the op two ahead reaches t1 (F1a)
+  FORWARD_VOQ_T5: true;    -- VOQ write of the op ahead reaches t5 (F1b)
+  FORWARD_ENTRY_T4: true;  -- table writes of the op two ahead reach t4 (F2a)
+  FORWARD_ENTRY_T5: true;  -- table writes of the op ahead reach t5 (F2b)
+  FORWARD_SECOND: true;    -- table writes of the op ahead reach the second reads at t7 (F3)
+  CANCEL_DEQUEUE: true;    -- a dequeue of the head that the expiry ahead takes is a bubble
   CURSOR_FIXUP: true;
 
 type
@@ -38,29 +42,37 @@ type
   info_write_t: record en: boolean; a: cell_t; d: info_t; end;
   voq_write_t: record en: boolean; a: port_t; d: voq_t; end;
   slot_write_t: record en: boolean; a: slotnum_t; d: slot_t; end;
+  links_pair_t: array[0..1] of links_write_t;
+
+  -- Write registers of the old op, loaded at its t8 and held until the next op's t8.
+  writes_t: record
+    pl: links_pair_t;
+    tl: links_pair_t;
+    pi: info_write_t;
+    st0: slot_write_t;
+    st1: slot_write_t;
+  end;
 
   op_t: record
     kind: kind_t;
     live: boolean;
+    read: boolean;                             -- t2 read a packet's entries
     v: port_t;
     p: cell_t;
     dl: tick_t;
+    dl1: tick_t;                               -- deadline before a cascade raised it
     level: level_t;
-    slot: slotnum_t;
     due: boolean;
-    vq: voq_t;                                 -- VOQ entry, t0 read or t3 read
-    raw_pl: links_t; raw_pi: info_t; raw_tl: links_t;
-    e_pl: links_t; e_pi: info_t; e_tl: links_t;
-    sa: slot_t;                                -- slot read at t3
-    sb: slot_t;                                -- level-0 target slot of a cascade
-    ta: links_t; tb: links_t;                  -- timer links of the slot neighbours
-    pa: links_t; pb: links_t;                  -- packet links of the VOQ neighbours
-    w_vt: voq_write_t;
-    w_pl: array[0..1] of links_write_t;
-    w_tl: array[0..1] of links_write_t;
-    w_pi: info_write_t;
-    w_st0: slot_write_t;
-    w_st1: slot_write_t;
+    headhit: boolean;
+    fixwalk: boolean;
+    fixcas: boolean;
+    vq: voq_t;
+    pl: links_t; pi: info_t; tl: links_t;      -- raw at t2, forwarded at t4 and t5
+    sa: slot_t; sb: slot_t;                    -- second reads, raw at t5, forwarded at t7
+    ta: links_t; tb: links_t;
+    pa: links_t; pb: links_t;
+    sa_a: slotnum_t; sb_a: slotnum_t;          -- second read addresses
+    ta_a: cell_t; tb_a: cell_t; pa_a: cell_t; pb_a: cell_t;
   end;
 
 var
@@ -72,7 +84,10 @@ var
   st1: array[s1_t] of slot_t;
   walk: cursor_t;
   cascade: cursor_t;
-  old: op_t;               -- op in its second slot, t4 to t7
+  mid: op_t;               -- op at t4 to t7
+  old: op_t;               -- op at t8 to t11
+  w: writes_t;
+  wvt: voq_write_t;        -- VOQ write, loaded at t7 and done at t8
   owner: array[cell_t] of owner_t;
   ghost: array[port_t] of ghost_t;
 
@@ -81,7 +96,7 @@ var
 -- tables rotate when it advances.
 function slot_of(dl: tick_t; level: level_t): slotnum_t;
 begin
-  if level = 0 then return (dl + 6) % L0_SLOTS; else return (dl + 6) % L1_SLOTS; endif;
+  if level = 0 then return (dl + 8) % L0_SLOTS; else return (dl + 9) % L1_SLOTS; endif;
 end;
 
 -- Copies that keep a don't-care field undefined, as the RAM keeps whatever it held.
@@ -95,14 +110,21 @@ begin
   undefine o;
   o.kind := K_IDLE;
   o.live := false;
-  o.w_vt.en := false;
-  o.w_pl[0].en := false;
-  o.w_pl[1].en := false;
-  o.w_tl[0].en := false;
-  o.w_tl[1].en := false;
-  o.w_pi.en := false;
-  o.w_st0.en := false;
-  o.w_st1.en := false;
+  o.read := false;
+  o.fixwalk := false;
+  o.fixcas := false;
+end;
+
+procedure clear_writes();
+begin
+  undefine w;
+  w.pl[0].en := false;
+  w.pl[1].en := false;
+  w.tl[0].en := false;
+  w.tl[1].en := false;
+  w.pi.en := false;
+  w.st0.en := false;
+  w.st1.en := false;
 end;
 
 -- GHOST QUEUES
@@ -124,9 +146,40 @@ begin
   ghost[v].n := ghost[v].n - 1;
 end;
 
+-- FORWARDING
+procedure forward_entries(var o: op_t);
+begin
+  for i := 0 to 1 do
+    if w.pl[i].en & w.pl[i].a = o.p then o.pl := w.pl[i].d; endif;
+    if w.tl[i].en & w.tl[i].a = o.p then o.tl := w.tl[i].d; endif;
+  end;
+  if w.pi.en & w.pi.a = o.p then o.pi := w.pi.d; endif;
+end;
+
+procedure forward_links(var d: links_t; a: cell_t; var ws: links_pair_t);
+begin
+  for i := 0 to 1 do
+    if ws[i].en & ws[i].a = a then d := ws[i].d; endif;
+  end;
+end;
+
+procedure forward_slot(var d: slot_t; a: slotnum_t; level: level_t);
+begin
+  if level = 0 then
+    if w.st0.en & w.st0.a = a then d := w.st0.d; endif;
+  else
+    if w.st1.en & w.st1.a = a then d := w.st1.d; endif;
+  endif;
+end;
+
+function read_slot(a: slotnum_t; level: level_t): slot_t;
+begin
+  if level = 0 then return st0[a % L0_SLOTS]; else return st1[a]; endif;
+end;
+
 -- SLOT LIST EDITS
--- Removal of p from slot s, whose timer links are e, with ta and tb the links of
--- its neighbours. Writes go to o.w_tl and the new slot value is returned.
+-- Removal of p from slot s, whose timer links are o.tl, with ta and tb the links of
+-- its neighbours. Writes go to w.tl and the new slot value is returned.
 procedure slot_remove(var o: op_t; var s: slot_t);
 var p: cell_t;
 begin
@@ -135,42 +188,42 @@ begin
     undefine s;
     s.valid := false;
   elsif s.head = p then
-    s.head := o.e_tl.next;
+    s.head := o.tl.next;
     if s.tail = s.head then undefine s.tailprev; endif;
   elsif s.tail = p then
-    s.tail := o.e_tl.prev;
+    s.tail := o.tl.prev;
     if s.tail = s.head then undefine s.tailprev; else copy_cell(s.tailprev, o.ta.prev); endif;
   else
-    o.w_tl[0].en := true;
-    o.w_tl[0].a := o.e_tl.prev;
-    copy_cell(o.w_tl[0].d.prev, o.ta.prev);
-    o.w_tl[0].d.next := o.e_tl.next;
-    o.w_tl[1].en := true;
-    o.w_tl[1].a := o.e_tl.next;
-    o.w_tl[1].d.prev := o.e_tl.prev;
-    copy_cell(o.w_tl[1].d.next, o.tb.next);
-    if s.tailprev = p then s.tailprev := o.e_tl.prev; endif;
+    w.tl[0].en := true;
+    w.tl[0].a := o.tl.prev;
+    copy_cell(w.tl[0].d.prev, o.ta.prev);
+    w.tl[0].d.next := o.tl.next;
+    w.tl[1].en := true;
+    w.tl[1].a := o.tl.next;
+    w.tl[1].d.prev := o.tl.prev;
+    copy_cell(w.tl[1].d.next, o.tb.next);
+    if s.tailprev = p then s.tailprev := o.tl.prev; endif;
   endif;
 end;
 
 -- Append p at the tail of slot s without reading the old tail's links.
-procedure slot_append(var o: op_t; var s: slot_t; p: cell_t);
+procedure slot_append(var s: slot_t; p: cell_t);
 begin
   if s.valid then
-    o.w_tl[0].en := true;
-    o.w_tl[0].a := s.tail;
-    copy_cell(o.w_tl[0].d.prev, s.tailprev);
-    o.w_tl[0].d.next := p;
-    o.w_tl[1].en := true;
-    o.w_tl[1].a := p;
-    o.w_tl[1].d.prev := s.tail;
-    undefine o.w_tl[1].d.next;
+    w.tl[0].en := true;
+    w.tl[0].a := s.tail;
+    copy_cell(w.tl[0].d.prev, s.tailprev);
+    w.tl[0].d.next := p;
+    w.tl[1].en := true;
+    w.tl[1].a := p;
+    w.tl[1].d.prev := s.tail;
+    undefine w.tl[1].d.next;
     s.tailprev := s.tail;
     s.tail := p;
   else
-    o.w_tl[1].en := true;
-    o.w_tl[1].a := p;
-    undefine o.w_tl[1].d;
+    w.tl[1].en := true;
+    w.tl[1].a := p;
+    undefine w.tl[1].d;
     s.valid := true;
     s.head := p;
     s.tail := p;
@@ -178,74 +231,100 @@ begin
   endif;
 end;
 
-procedure cursor_step(var k: cursor_t; var o: op_t);
+-- A cursor ends at t8 when its packet was the slot tail.
+procedure cursor_end(var k: cursor_t; var o: op_t);
 begin
   if o.sa.tail = o.p then
     k.loaded := false;
     undefine k.cell;
     k.mark := k.mark + 1;
-  else
-    k.cell := o.e_tl.next;
   endif;
 end;
 
--- STAGE ACTIONS
--- t0: ENQ and DEQ read the VOQ table.
+-- YOUNG OP, t0 TO t3
 procedure t0(var o: op_t);
 begin
   if o.kind = K_ENQ | o.kind = K_DEQ then o.vq := vt[o.v]; endif;
   if o.kind = K_ENQ then
     if o.dl < L0_SLOTS then o.level := 0; else o.level := 1; endif;
-    o.slot := slot_of(o.dl, o.level);
   endif;
 end;
 
--- t1: forward the VOQ entry, pick the packet and read its entries.
-procedure t1(var o: op_t; w: voq_write_t);
+procedure t1(var o: op_t);
 begin
-  if (o.kind = K_ENQ | o.kind = K_DEQ) & FORWARD_VOQ & w.en & w.a = o.v then o.vq := w.d; endif;
+  if o.kind = K_ENQ | o.kind = K_DEQ then
+    if FORWARD_VOQ_T1 & wvt.en & wvt.a = o.v then o.vq := wvt.d; endif;
+  endif;
+  if o.kind = K_DEQ & o.vq.count = 0 then o.live := false; endif;
+end;
+
+procedure t2(var o: op_t);
+begin
+  if !o.live then return; endif;
   if o.kind = K_DEQ then
-    if o.vq.count = 0 then
-      o.live := false;
-    else
-      o.p := o.vq.head;
-      assert ghost[o.v].n > 0 & ghost[o.v].head[0] = o.p "dequeue out of VOQ order";
-      ghost_remove(o.v, o.p);
-      owner[o.p] := O_LEAVING;
-    endif;
+    o.p := o.vq.head;
+    o.read := true;
+    o.headhit := false;
+    if !isundefined(mid.p) then o.headhit := mid.p = o.p; endif;
   elsif o.kind = K_EXP then
-    if walk.loaded then o.p := walk.cell; else o.live := false; endif;
+    if walk.loaded & !isundefined(walk.cell) then o.p := walk.cell; o.read := true; endif;
   elsif o.kind = K_CAS then
-    if cascade.loaded then o.p := cascade.cell; else o.live := false; endif;
+    if cascade.loaded & !isundefined(cascade.cell) then o.p := cascade.cell; o.read := true; endif;
   endif;
-  if o.live & (o.kind = K_DEQ | o.kind = K_EXP | o.kind = K_CAS) then
-    o.raw_pl := pl[o.p];
-    o.raw_pi := pi[o.p];
-    o.raw_tl := tl[o.p];
+  if o.read then
+    o.pl := pl[o.p];
+    o.pi := pi[o.p];
+    o.tl := tl[o.p];
   endif;
 end;
 
--- t2: forward entries written by the op ahead, then decide.
-procedure t2(var o: op_t; w: op_t);
+procedure t3(var o: op_t);
 begin
-  if o.live & (o.kind = K_DEQ | o.kind = K_EXP | o.kind = K_CAS) then
-    o.e_pl := o.raw_pl;
-    o.e_pi := o.raw_pi;
-    o.e_tl := o.raw_tl;
-    if FORWARD_ENTRY then
-      for i := 0 to 1 do
-        if w.w_pl[i].en & w.w_pl[i].a = o.p then o.e_pl := w.w_pl[i].d; endif;
-        if w.w_tl[i].en & w.w_tl[i].a = o.p then o.e_tl := w.w_tl[i].d; endif;
-      end;
-      if w.w_pi.en & w.w_pi.a = o.p then o.e_pi := w.w_pi.d; endif;
-    endif;
-    undefine o.raw_pl;
-    undefine o.raw_pi;
-    undefine o.raw_tl;
-    assert !isundefined(o.e_pi.level) "packet info of a packet that is not queued";
-    o.level := o.e_pi.level;
-    o.dl := o.e_pi.dl;
-    o.v := o.e_pi.voq;
+  if CANCEL_DEQUEUE & o.kind = K_DEQ & o.live & o.headhit & mid.kind = K_EXP & mid.live & mid.due then
+    o.live := false;
+  endif;
+  undefine o.headhit;
+end;
+
+-- MIDDLE OP, t4 TO t7
+procedure t4(var o: op_t);
+begin
+  if o.read & FORWARD_ENTRY_T4 then forward_entries(o); endif;
+end;
+
+procedure t5(var o: op_t);
+begin
+  if o.read & FORWARD_ENTRY_T5 then forward_entries(o); endif;
+  if (o.kind = K_ENQ | o.kind = K_DEQ) & FORWARD_VOQ_T5 & wvt.en & wvt.a = o.v then o.vq := wvt.d; endif;
+  switch o.kind
+  case K_EXP:
+    if o.live & !walk.loaded then o.live := false; endif;
+    assert !o.live | o.read "walk cursor loaded after the first read";
+  case K_CAS:
+    if o.live & !cascade.loaded then o.live := false; endif;
+    assert !o.live | o.read "cascade cursor loaded after the first read";
+  case K_WLOAD:
+    if walk.loaded | walk.mark > -1 then o.live := false; endif;
+  case K_CLOAD:
+    if cascade.loaded | cascade.mark > 1 then o.live := false; endif;
+  endswitch;
+  if !o.live then
+    undefine o.pl; undefine o.pi; undefine o.tl; o.read := false;
+    return;
+  endif;
+  if o.read then
+    assert !isundefined(o.pi.level) "packet info of a packet that is not queued";
+    o.level := o.pi.level;
+    o.dl := o.pi.dl;
+    o.dl1 := o.pi.dl;
+    o.v := o.pi.voq;
+  endif;
+  switch o.kind
+  case K_ENQ:
+    if o.vq.count > 0 then o.pa_a := o.vq.tail; o.pa := pl[o.pa_a]; endif;
+    o.sa_a := slot_of(o.dl, o.level);
+    o.sa := read_slot(o.sa_a, o.level);
+  case K_DEQ, K_EXP:
     if o.kind = K_EXP then
       assert o.level = 0 & slot_of(o.dl, 0) = slot_of(walk.mark, 0) "walk cursor left its slot";
       o.due := o.dl <= -1;
@@ -253,85 +332,171 @@ begin
         ghost_remove(o.v, o.p);
         owner[o.p] := O_LEAVING;
       endif;
-    endif;
-    if o.kind = K_CAS then
-      assert o.level = 1 "cascade cursor on a level-0 packet";
-      if o.dl < 0 then o.dl := 0; endif;
-    endif;
-    o.slot := slot_of(o.e_pi.dl, o.level);
-  endif;
-end;
-
--- t3: second reads, addressed by what t2 found.
-procedure t3(var o: op_t);
-var s: slotnum_t;
-begin
-  if !o.live then return; endif;
-  switch o.kind
-  case K_ENQ:
-    if o.vq.count > 0 then o.pa := pl[o.vq.tail]; endif;
-    if o.level = 0 then o.sa := st0[o.slot]; else o.sa := st1[o.slot]; endif;
-  case K_DEQ, K_EXP:
-    if o.kind = K_EXP & o.due then
       o.vq := vt[o.v];
-      if !isundefined(o.e_pl.prev) then o.pa := pl[o.e_pl.prev]; endif;
-      if !isundefined(o.e_pl.next) then o.pb := pl[o.e_pl.next]; endif;
+      if !isundefined(o.pl.prev) then o.pa_a := o.pl.prev; o.pa := pl[o.pa_a]; endif;
+      if !isundefined(o.pl.next) then o.pb_a := o.pl.next; o.pb := pl[o.pb_a]; endif;
+    else
+      assert ghost[o.v].n > 0 & ghost[o.v].head[0] = o.p "dequeue out of VOQ order";
+      ghost_remove(o.v, o.p);
+      owner[o.p] := O_LEAVING;
     endif;
-    if !isundefined(o.e_tl.prev) then o.ta := tl[o.e_tl.prev]; endif;
-    if !isundefined(o.e_tl.next) then o.tb := tl[o.e_tl.next]; endif;
-    if o.level = 0 then o.sa := st0[o.slot]; else o.sa := st1[o.slot]; endif;
+    if !isundefined(o.tl.prev) then o.ta_a := o.tl.prev; o.ta := tl[o.ta_a]; endif;
+    if !isundefined(o.tl.next) then o.tb_a := o.tl.next; o.tb := tl[o.tb_a]; endif;
+    o.sa_a := slot_of(o.dl, o.level);
+    o.sa := read_slot(o.sa_a, o.level);
+    if o.kind = K_EXP then
+      copy_cell(walk.cell, o.tl.next);
+    elsif CURSOR_FIXUP then
+      if o.level = 0 & walk.loaded & walk.cell = o.p then copy_cell(walk.cell, o.tl.next); o.fixwalk := true; endif;
+      if o.level = 1 & cascade.loaded & cascade.cell = o.p then copy_cell(cascade.cell, o.tl.next); o.fixcas := true; endif;
+    endif;
   case K_CAS:
-    o.sa := st1[slot_of(cascade.mark, 1)];
-    o.sb := st0[slot_of(o.dl, 0)];
+    assert o.level = 1 "cascade cursor on a level-0 packet";
+    if o.dl < 0 then o.dl := 0; endif;
+    o.sa_a := slot_of(o.dl1, 1);
+    o.sa := st1[o.sa_a];
+    o.sb_a := slot_of(o.dl, 0);
+    o.sb := st0[o.sb_a];
+    copy_cell(cascade.cell, o.tl.next);
   case K_WLOAD:
-    if walk.loaded | walk.mark > -1 then
-      o.live := false;
-    else
-      o.sa := st0[slot_of(walk.mark, 0)];
-    endif;
+    o.sa_a := slot_of(walk.mark, 0);
+    o.sa := st0[o.sa_a];
   case K_CLOAD:
-    if cascade.loaded | cascade.mark > 1 then
-      o.live := false;
-    else
-      o.sa := st1[slot_of(cascade.mark, 1)];
-    endif;
+    o.sa_a := slot_of(cascade.mark, 1);
+    o.sa := st1[o.sa_a];
   endswitch;
 end;
 
--- t4: VOQ entry and walk cursors.
-procedure t4(var o: op_t);
+-- t7: second reads with the writes of the op ahead, then the VOQ write.
+procedure t7(var o: op_t);
 begin
+  wvt.en := false;
+  undefine wvt.a;
+  undefine wvt.d;
+  if !o.live then return; endif;
+  if FORWARD_SECOND then
+    if !isundefined(o.pa_a) then forward_links(o.pa, o.pa_a, w.pl); endif;
+    if !isundefined(o.pb_a) then forward_links(o.pb, o.pb_a, w.pl); endif;
+    if !isundefined(o.ta_a) then forward_links(o.ta, o.ta_a, w.tl); endif;
+    if !isundefined(o.tb_a) then forward_links(o.tb, o.tb_a, w.tl); endif;
+    if o.kind = K_CAS then
+      forward_slot(o.sa, o.sa_a, 1);
+      forward_slot(o.sb, o.sb_a, 0);
+    elsif o.kind = K_CLOAD | (o.kind = K_ENQ & o.level = 1) | (o.kind = K_DEQ & o.level = 1) then
+      forward_slot(o.sa, o.sa_a, 1);
+    else
+      forward_slot(o.sa, o.sa_a, 0);
+    endif;
+  endif;
+  undefine o.pa_a; undefine o.pb_a; undefine o.ta_a; undefine o.tb_a;
+  undefine o.pa.next; undefine o.pb.prev; undefine o.ta.next; undefine o.tb.prev;
+  switch o.kind
+  case K_ENQ:
+    wvt.en := true;
+    wvt.a := o.v;
+    if o.vq.count = 0 then wvt.d.head := o.p; else wvt.d.head := o.vq.head; endif;
+    wvt.d.tail := o.p;
+    wvt.d.count := o.vq.count + 1;
+  case K_DEQ, K_EXP:
+    if o.kind = K_DEQ | o.due then
+      wvt.en := true;
+      wvt.a := o.v;
+      wvt.d := o.vq;
+      if o.vq.count = 1 then
+        undefine wvt.d.head;
+        undefine wvt.d.tail;
+      else
+        if o.vq.head = o.p then wvt.d.head := o.pl.next; endif;
+        if o.vq.tail = o.p then wvt.d.tail := o.pl.prev; endif;
+      endif;
+      wvt.d.count := o.vq.count - 1;
+    endif;
+    if o.kind = K_DEQ then undefine o.vq; endif;
+  else
+  endswitch;
+end;
+
+-- OLD OP, t8 TO t11
+-- t8: VOQ write, cursor ends and loads, and the table writes are worked out.
+procedure t8(var o: op_t);
+var s: slot_t;
+begin
+  if wvt.en then vt[wvt.a] := wvt.d; endif;
+  clear_writes();
   if !o.live then return; endif;
   switch o.kind
   case K_ENQ:
-    o.w_vt.en := true;
-    o.w_vt.a := o.v;
-    if o.vq.count = 0 then o.w_vt.d.head := o.p; else o.w_vt.d.head := o.vq.head; endif;
-    o.w_vt.d.tail := o.p;
-    o.w_vt.d.count := o.vq.count + 1;
-  case K_DEQ, K_EXP:
-    if o.kind = K_DEQ | o.due then
-      o.w_vt.en := true;
-      o.w_vt.a := o.v;
-      o.w_vt.d := o.vq;
-      if o.vq.count = 1 then
-        undefine o.w_vt.d.head;
-        undefine o.w_vt.d.tail;
-      else
-        if o.vq.head = o.p then o.w_vt.d.head := o.e_pl.next; endif;
-        if o.vq.tail = o.p then o.w_vt.d.tail := o.e_pl.prev; endif;
-      endif;
-      o.w_vt.d.count := o.vq.count - 1;
+    if o.vq.count > 0 then
+      w.pl[0].en := true;
+      w.pl[0].a := o.vq.tail;
+      copy_cell(w.pl[0].d.prev, o.pa.prev);
+      w.pl[0].d.next := o.p;
+      w.pl[1].d.prev := o.vq.tail;
+    else
+      undefine w.pl[1].d.prev;
     endif;
-    if o.kind = K_EXP then
-      cursor_step(walk, o);
-    elsif CURSOR_FIXUP then
-      if o.level = 0 & walk.loaded & walk.cell = o.p then cursor_step(walk, o); endif;
-      if o.level = 1 & cascade.loaded & cascade.cell = o.p then cursor_step(cascade, o); endif;
+    w.pl[1].en := true;
+    w.pl[1].a := o.p;
+    undefine w.pl[1].d.next;
+    w.pi.en := true;
+    w.pi.a := o.p;
+    w.pi.d.voq := o.v;
+    w.pi.d.dl := o.dl;
+    w.pi.d.level := o.level;
+    s := o.sa;
+    slot_append(s, o.p);
+    if o.level = 0 then
+      w.st0.en := true; w.st0.a := slot_of(o.dl, 0); w.st0.d := s;
+    else
+      w.st1.en := true; w.st1.a := slot_of(o.dl, 1); w.st1.d := s;
+    endif;
+  case K_DEQ, K_EXP:
+    if o.kind = K_EXP then cursor_end(walk, o);
+    elsif o.fixwalk then cursor_end(walk, o);
+    elsif o.fixcas then cursor_end(cascade, o);
+    endif;
+    if o.kind = K_EXP & !o.due then return; endif;
+    if o.kind = K_EXP & o.vq.count > 1 & o.vq.head != o.p & o.vq.tail != o.p then
+      w.pl[0].en := true;
+      w.pl[0].a := o.pl.prev;
+      copy_cell(w.pl[0].d.prev, o.pa.prev);
+      w.pl[0].d.next := o.pl.next;
+      w.pl[1].en := true;
+      w.pl[1].a := o.pl.next;
+      w.pl[1].d.prev := o.pl.prev;
+      copy_cell(w.pl[1].d.next, o.pb.next);
+    endif;
+    s := o.sa;
+    slot_remove(o, s);
+    if o.level = 0 then
+      w.st0.en := true; w.st0.a := slot_of(o.dl, 0); w.st0.d := s;
+    else
+      w.st1.en := true; w.st1.a := slot_of(o.dl, 1); w.st1.d := s;
     endif;
   case K_CAS:
     assert o.sa.head = o.p "cascade cursor is not the slot head";
-    cursor_step(cascade, o);
+    cursor_end(cascade, o);
+    s := o.sa;
+    if s.tail = o.p then
+      undefine s;
+      s.valid := false;
+    else
+      s.head := o.tl.next;
+      if s.tail = s.head then undefine s.tailprev; endif;
+    endif;
+    w.st1.en := true;
+    w.st1.a := slot_of(o.dl1, 1);
+    w.st1.d := s;
+    s := o.sb;
+    slot_append(s, o.p);
+    w.st0.en := true;
+    w.st0.a := slot_of(o.dl, 0);
+    w.st0.d := s;
+    w.pi.en := true;
+    w.pi.a := o.p;
+    w.pi.d.voq := o.v;
+    w.pi.d.dl := o.dl;
+    w.pi.d.level := 0;
   case K_WLOAD:
     if o.sa.valid then
       walk.loaded := true;
@@ -349,93 +514,19 @@ begin
   endswitch;
 end;
 
--- t5: VOQ write, and the RAM writes are worked out.
-procedure t5(var o: op_t);
-var s: slot_t;
-begin
-  if o.w_vt.en then vt[o.w_vt.a] := o.w_vt.d; endif;
-  if !o.live then return; endif;
-  switch o.kind
-  case K_ENQ:
-    if o.vq.count > 0 then
-      o.w_pl[0].en := true;
-      o.w_pl[0].a := o.vq.tail;
-      copy_cell(o.w_pl[0].d.prev, o.pa.prev);
-      o.w_pl[0].d.next := o.p;
-      o.w_pl[1].d.prev := o.vq.tail;
-    else
-      undefine o.w_pl[1].d.prev;
-    endif;
-    o.w_pl[1].en := true;
-    o.w_pl[1].a := o.p;
-    undefine o.w_pl[1].d.next;
-    o.w_pi.en := true;
-    o.w_pi.a := o.p;
-    o.w_pi.d.voq := o.v;
-    o.w_pi.d.dl := o.dl;
-    o.w_pi.d.level := o.level;
-    s := o.sa;
-    slot_append(o, s, o.p);
-    if o.level = 0 then
-      o.w_st0.en := true; o.w_st0.a := o.slot; o.w_st0.d := s;
-    else
-      o.w_st1.en := true; o.w_st1.a := o.slot; o.w_st1.d := s;
-    endif;
-  case K_DEQ, K_EXP:
-    if o.kind = K_EXP & !o.due then return; endif;
-    if o.kind = K_EXP & o.vq.count > 1 & o.vq.head != o.p & o.vq.tail != o.p then
-      o.w_pl[0].en := true;
-      o.w_pl[0].a := o.e_pl.prev;
-      copy_cell(o.w_pl[0].d.prev, o.pa.prev);
-      o.w_pl[0].d.next := o.e_pl.next;
-      o.w_pl[1].en := true;
-      o.w_pl[1].a := o.e_pl.next;
-      o.w_pl[1].d.prev := o.e_pl.prev;
-      copy_cell(o.w_pl[1].d.next, o.pb.next);
-    endif;
-    s := o.sa;
-    slot_remove(o, s);
-    if o.level = 0 then
-      o.w_st0.en := true; o.w_st0.a := o.slot; o.w_st0.d := s;
-    else
-      o.w_st1.en := true; o.w_st1.a := o.slot; o.w_st1.d := s;
-    endif;
-  case K_CAS:
-    s := o.sa;
-    if s.tail = o.p then
-      undefine s;
-      s.valid := false;
-    else
-      s.head := o.e_tl.next;
-      if s.tail = s.head then undefine s.tailprev; endif;
-    endif;
-    o.w_st1.en := true;
-    o.w_st1.a := slot_of(o.e_pi.dl, 1);
-    o.w_st1.d := s;
-    s := o.sb;
-    slot_append(o, s, o.p);
-    o.w_st0.en := true;
-    o.w_st0.a := slot_of(o.dl, 0);
-    o.w_st0.d := s;
-    o.w_pi.en := true;
-    o.w_pi.a := o.p;
-    o.w_pi.d.voq := o.v;
-    o.w_pi.d.dl := o.dl;
-    o.w_pi.d.level := 0;
-  else
-  endswitch;
-end;
-
--- t6: RAM writes. A packet that left gives its cell back here.
-procedure t6(var o: op_t);
+-- t11: RAM writes. A packet that left gives its cell back here.
+procedure t11(var o: op_t);
 begin
   for i := 0 to 1 do
-    if o.w_pl[i].en then pl[o.w_pl[i].a] := o.w_pl[i].d; endif;
-    if o.w_tl[i].en then tl[o.w_tl[i].a] := o.w_tl[i].d; endif;
+    if w.pl[i].en then pl[w.pl[i].a] := w.pl[i].d; endif;
+    if w.tl[i].en then tl[w.tl[i].a] := w.tl[i].d; endif;
   end;
-  if o.w_pi.en then pi[o.w_pi.a] := o.w_pi.d; endif;
-  if o.w_st0.en then st0[o.w_st0.a] := o.w_st0.d; endif;
-  if o.w_st1.en then st1[o.w_st1.a] := o.w_st1.d; endif;
+  if w.pi.en then pi[w.pi.a] := w.pi.d; endif;
+  if w.st0.en then st0[w.st0.a] := w.st0.d; endif;
+  if w.st1.en then st1[w.st1.a] := w.st1.d; endif;
+  -- slot writes are forwarded within their own slot only
+  w.st0.en := false; undefine w.st0.a; undefine w.st0.d;
+  w.st1.en := false; undefine w.st1.a; undefine w.st1.d;
   if o.live & (o.kind = K_DEQ | o.kind = K_EXP & o.due) then
     undefine pl[o.p];
     undefine pi[o.p];
@@ -444,14 +535,45 @@ begin
   endif;
 end;
 
--- One slot: the new op runs t0 to t3 beside the old op's t4 to t7.
+-- Only what later stages read is kept.
+procedure trim_mid(var o: op_t);
+begin
+  if !o.live then clear_op(o); return; endif;
+  o.read := false;
+  undefine o.pi;
+  switch o.kind
+  case K_ENQ:
+    undefine o.pl; undefine o.tl; undefine o.pb; undefine o.ta; undefine o.tb;
+    undefine o.dl1; undefine o.due; undefine o.vq.head;
+  case K_DEQ:
+    undefine o.pl; undefine o.pa; undefine o.pb; undefine o.dl1; undefine o.due;
+  case K_EXP:
+    undefine o.dl1;
+    if !o.due then
+      undefine o.pl; undefine o.pa; undefine o.pb; undefine o.ta; undefine o.tb;
+      undefine o.vq; undefine o.v; undefine o.tl;
+    endif;
+  case K_CAS:
+    undefine o.pl; undefine o.pa; undefine o.pb; undefine o.ta; undefine o.tb; undefine o.vq;
+    undefine o.tl.prev; undefine o.due;
+  case K_WLOAD, K_CLOAD:
+    undefine o.pl; undefine o.pa; undefine o.pb; undefine o.ta; undefine o.tb; undefine o.vq;
+    undefine o.tl; undefine o.v; undefine o.p; undefine o.dl; undefine o.dl1; undefine o.level;
+    undefine o.due;
+  endswitch;
+end;
+
+-- One slot. Each phase runs the young op at t(phase), the middle op at t(4 + phase)
+-- and the old op at t(8 + phase), reads ahead of the writes of the same cycle.
 procedure run_slot(var young: op_t);
 begin
-  t4(old);  t0(young);
-  t5(old);  t1(young, old.w_vt);
-  t6(old);  t2(young, old);
-  t3(young);
-  old := young;
+  t0(young);  t4(mid);  t8(old);
+  t1(young);  t5(mid);
+  t2(young);
+  t3(young);  t7(mid);  t11(old);
+  trim_mid(mid);
+  old := mid;
+  mid := young;
 end;
 
 -- CONSISTENCY WHEN THE PIPELINE IS EMPTY
@@ -539,15 +661,27 @@ begin
   cascade.loaded := false;
   cascade.mark := 1;
   undefine cascade.cell;
+  clear_op(mid);
   clear_op(old);
+  clear_writes();
+  wvt.en := false;
+  undefine wvt.a;
+  undefine wvt.d;
 end;
 
 -- ISSUE
 -- Each rule is one slot. The enqueue takes a free cell, and the reference queue is
--- appended at issue because enqueues are never refused.
+-- appended at issue because enqueues are never refused. As in the RTL, one dequeue
+-- per output is in flight at a time.
+function deq_in_flight(v: port_t): boolean;
+begin
+  return (mid.kind = K_DEQ & mid.v = v) | (old.kind = K_DEQ & old.v = v);
+end;
+
+-- Leads of 0 and 2 ticks only, one for each level, to keep the run under five minutes.
 ruleset c: cell_t; v: port_t; lead: lead_t do
   rule "slot: enqueue"
-    owner[c] = O_FREE
+    owner[c] = O_FREE & lead != 1
   ==>
   var o: op_t;
   begin
@@ -566,7 +700,7 @@ end;
 
 ruleset v: port_t do
   rule "slot: dequeue"
-    true
+    !deq_in_flight(v)
   ==>
   var o: op_t;
   begin
@@ -580,7 +714,8 @@ end;
 
 ruleset k: kind_t do
   rule "slot: wheel op"
-    k = K_EXP | k = K_CAS | k = K_WLOAD | k = K_CLOAD
+    k = K_EXP & walk.loaded | k = K_WLOAD & !walk.loaded |
+    k = K_CAS & cascade.loaded | k = K_CLOAD & !cascade.loaded
   ==>
   var o: op_t;
   begin
@@ -601,7 +736,14 @@ begin
 end;
 
 -- The wheel keeps up with time, as in the message model. The tick falls between
--- slots, so the op in flight has its ticks moved too.
+-- slots, so the ops in flight have their ticks moved too.
+procedure tick_op(var o: op_t);
+begin
+  if !isundefined(o.dl) then o.dl := o.dl - 1; endif;
+  if !isundefined(o.dl1) then o.dl1 := o.dl1 - 1; endif;
+  if !isundefined(o.pi.dl) then o.pi.dl := o.pi.dl - 1; endif;
+end;
+
 rule "tick"
   walk.mark > -MAX_LAG & cascade.mark >= 2
 ==>
@@ -610,15 +752,9 @@ begin
   for c: cell_t do
     if !isundefined(pi[c].dl) then pi[c].dl := pi[c].dl - 1; endif;
   end;
-  if !isundefined(old.dl) then old.dl := old.dl - 1; endif;
-  if !isundefined(old.e_pi.dl) then old.e_pi.dl := old.e_pi.dl - 1; endif;
-  if !isundefined(old.slot) then
-    if old.kind = K_ENQ then
-      old.slot := slot_of(old.dl, old.level);
-    else
-      old.slot := slot_of(old.e_pi.dl, old.level);
-    endif;
-  endif;
+  tick_op(mid);
+  tick_op(old);
+  if !isundefined(w.pi.d.dl) then w.pi.d.dl := w.pi.d.dl - 1; endif;
   walk.mark := walk.mark - 1;
   cascade.mark := cascade.mark - 1;
   s0 := st0;
@@ -629,7 +765,7 @@ end;
 
 -- PROPERTIES
 invariant "tables agree with the reference when the pipeline is empty"
-  old.kind != K_IDLE | consistent();
+  mid.kind != K_IDLE | old.kind != K_IDLE | consistent();
 
 -- Progress is bounded rather than proved live: a tick waits for the walk, and a
 -- packet left three ticks past its deadline takes its tick out of range.

@@ -4,10 +4,13 @@ Both models were run with rumur v2025.02.02 (`make -C model`, two verifier threa
 
 | Model | Size | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| qm_protocol.m | 3 cells, 2 ports, frames of 1 or 2 cells, 2 + 3 slots | 1,293,409 | 7,493,827 | 94 s | no error, liveness proved |
-| qm_pipeline.m | 3 single-cell packets, 2 VOQs, 2 + 3 slots | 1,477,248 | 12,166,319 | 66 s | no error |
+| qm_protocol.m | 3 cells, 2 ports, frames of 1 or 2 cells, 2 + 3 slots | 1,293,409 | 7,493,827 | 94 s, 98 s again with the new pipeline model | no error, liveness proved |
+| qm_pipeline.m, four-cycle schedule of two ops | 3 single-cell packets, 2 VOQs, 2 + 3 slots | 1,477,248 | 12,166,319 | 66 s | no error |
+| qm_pipeline.m, twelve-cycle schedule of three ops | 3 single-cell packets, 2 VOQs, 2 + 3 slots, enqueue leads 0 and 2 | 4,433,131 | 22,350,421 | 158 s | no error |
 
 The message model at 4 cells passed 8.4 million states in 289 s with 1.8 million still queued and was stopped, so it was cut to 3 cells. Relative ticks and symmetric cells and ports brought the pipeline model from more than 6.8 million states to the figure above. Its liveness property was dropped because the proof ran past five minutes after the state search had ended.
+
+The pipeline model was written again for the twelve-cycle schedule, with three operations in flight and the write registers held between them. Its first runs were over the limit: 9,880,687 states in 330 s with enqueue leads of 0, 1 and 2 ticks and ticks down to -4, then 9,791,438 states in 301 s with ticks down to -3 and the idle fields of the two carried operations dropped. A third run with every field that no later stage reads dropped per kind was stopped at 6.85 million states after 225 s with 0.3 million still queued. The model was then cut to enqueue leads of 0 and 2 ticks, one for each level, which the table gives. A lead of 1 tick files a packet in the other level-0 slot, which the ticks also reach from a lead of 0.
 
 `make -C model mutants` switches off one rule at a time, and every copy must fail.
 
@@ -16,8 +19,14 @@ The message model at 4 cells passed 8.4 million states in 289 s with 1.8 million
 | qm_protocol LAST_INVALIDATE | 8 rules | free list holds a used cell |
 | qm_protocol SCRUB_DROP | 7 rules | frame cells not linked |
 | qm_protocol CURSOR_FIXUP | 10 rules | read of undefined packet info in the expiry walk |
-| qm_pipeline FORWARD_VOQ | 3 slots | VOQ count differs from the reference |
-| qm_pipeline FORWARD_ENTRY | 2 slots | packet info of a packet that is not queued |
-| qm_pipeline CURSOR_FIXUP | 6 slots and a tick | packet missing from its queue |
+| qm_pipeline FORWARD_VOQ_T1 | 5 slots | VOQ count differs from the reference |
+| qm_pipeline FORWARD_VOQ_T5 | 4 slots | VOQ count differs from the reference |
+| qm_pipeline FORWARD_ENTRY_T4 | 4 slots | packet info of a packet that is not queued |
+| qm_pipeline FORWARD_ENTRY_T5 | 4 slots | read of undefined value in the dequeue's next link |
+| qm_pipeline FORWARD_SECOND | 4 slots | wheel and VOQs hold different packets |
+| qm_pipeline CANCEL_DEQUEUE | 8 slots and a tick | dequeue out of VOQ order |
+| qm_pipeline CURSOR_FIXUP | 7 slots and a tick | packet missing from its queue |
+
+MUTANTNOTE
 
 With `LIMIT=1` the pass target fails on the time limit (exit 124), which is how a model that runs too long shows up.
