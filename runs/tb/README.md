@@ -72,6 +72,7 @@ What we checked and found clean:
 |---|---|---|---|---|---|
 | before | 28 | xxxxxxxx | 32 | 0 of 26 | fail |
 | go level initialized, syndrome fix | 0 | xxxxxxxx | 32 | 26 of 26 | fail |
+| both fixes, testbench as committed | 28 | 00000000 | 0 | 0 of 26 | fail on NO_CELL only |
 | go level initialized, both fixes | 0 | 00000000 | 0 | 26 of 26 | pass |
 
 The last row ran on the design with both fixes and the current queue manager in 773 s of wall time for 603 us of simulated time. Its closing lines:
