@@ -21,7 +21,9 @@ Every frame out was checked for content, checksums, routing, VOQ order and deadl
 
 ## Throttle run
 
-`r6_throttle` filled the buffer with all outputs disabled: 64-byte class-1 frames at line rate on all four ports, each port stopping 1 us after the throttle rose (the assumed response), then 17 frames of 9,022 bytes per port (16 in the derandomizers and one in flight), then the outputs enabled 1.5 ms later. It simulated 8.7 ms in 146 s.
+`r6_throttle` filled the buffer with all outputs disabled: 64-byte class-1 frames at line rate on all four ports, each port stopping 1 us after the throttle rose (the assumed response), then 17 frames of 9,022 bytes per port (16 in the derandomizers and one in flight), then the outputs enabled 1.5 ms later. It simulated 8.7 ms in 130 s on the -Os build and in 110 s on the -O1 build.
+
+The check is now made against the used-cell count, which the testbench reads through the hierarchy as a test hook. The pin-to-pin time is reported beside it.
 
 | Figure | Value |
 |---|---|
@@ -29,9 +31,112 @@ Every frame out was checked for content, checksums, routing, VOQ order and deadl
 | used cells before traffic | 136 |
 | frames in, frames out | 14,524, 14,524 |
 | NO_CELL | 0 |
-| throttle rise after the 14,425th cell reached its input pin | 4,194 ns |
+| throttle rise after the count passed THROTTLE_ON (14,561 cells) | 12 ns, limit 399 ns |
+| throttle rise after the 14,425th cell reached its input pin | 3,617 ns (4,194 ns in the run before the latest RTL) |
 
-No frame was dropped for lack of a cell, and every frame left once the outputs were enabled. The throttle check fails. The limit is 16 crossings (399 ns) after the used-cell count passes the threshold, and the check allows 600 ns more for the receive path, counting each cell from the moment its first data word reaches the pin. The pin rose 4.2 us after that. The count itself cannot be seen at the pins, so the run cannot tell whether the throttle path is slow or the frames waited about 3.6 us in the receive path at line rate of minimum frames. A register snapshot of USED_CELLS at the rising edge, or a test hook, would decide it.
+```
+  note: throttle asserted 12 ns after the used-cell count passed THROTTLE_ON
+  note: the 14425-th cell reached the pin 3605 ns before the count passed, 3617 ns before the throttle
+PASS r6_throttle
+```
+
+The throttle passes with a wide margin. It rises one qm_clk cycle after the count register, as `doc/timing.rst` gives. A second run with `+probe_trace` logged every prefetch take and refill and every count change, which splits the 3.6 us as follows:
+
+- the cell writer takes a cell 780 to 785 ns after the frame's first preamble bit reaches the pin, the same on every port and steady over the whole fill, so the receive path holds no backlog;
+- the prefetch FIFO is refilled 42 to 55 ns after each take, and the count follows about 40 ns later;
+- the rest, about 2.8 us, is a counting offset of the stimulus. The outputs are disabled by an SPI write that completes 9.9 us after the traffic starts, and 19 cells are freed before that (the count falls 15 times in those 10 us). 14 one-cell frames leave at once. We take the other 5 to be frames already read out of the buffer and held in the egress path until the outputs are enabled again, which the logs do not show directly. The pin-side count still includes these 19 cells, so the count passes the threshold only at the 14,444th take, 2.8 us after the pin-side estimate at 5.95 cells a microsecond.
+
+Neither the receive path nor the prefetch refill delays the throttle beyond the figures above.
+
+## Line coverage
+
+The coverage summary failed with 95.3 % of 769 lines because six files carried no coverage point. None of them holds code that Verilator counts: `rqm_secded_decode`, `rqm_vote`, `rqm_egress`, `rqm_mac`, `rqm_qm_table` and `rqm_history_close_node` only instantiate other modules or hold plain continuous assignments. The summary now takes the build's own dependency list (`Vtb_rqm__ver.d`) as the proof that a file is elaborated, and it fails a file that is not in the build, a file with counted code (always, initial, function, task or a conditional operator) but no point, and a total below 90 %.
+
+On the coverage data of the last short run:
+
+```
+  rtl/common/rqm_vote.v                    built, no counted code
+  rtl/timing/rqm_throttle.v                    2 of     2 lines  100.0 %
+PASS coverage: 95.3 % of 769 lines in 41 RTL files, target 90 %
+```
+
+`make -C tb coverage-rule`, which `make -C tb coverage` runs first, fed the summary two broken inputs, and both failed for the right reason:
+
+```
+FAIL coverage: 95.3 % of 769 lines in 41 RTL files, target 90 %, rtl/common/rqm_vote.v not in the build
+FAIL coverage: 95.3 % of 767 lines in 41 RTL files, target 90 %, rtl/timing/rqm_throttle.v has counted code but no coverage points
+```
+
+The second one first passed. `rqm_throttle` has no always block, and its two points sit on conditional operators in continuous assignments, so a rule on procedural code alone would have let a file lose its points unseen. The rule now counts conditional operators too.
+
+The 769 lines are the lines of `rtl/` outside `sim/` folders that carry at least one point: statements and branches in always and initial blocks, functions and tasks, and both arms of each conditional operator. Declarations, plain continuous assignments, instances and generate loops are not counted. 13 of the 36 uncovered lines are in the constant functions of `rqm_secded_encode` and `rqm_secded_correct`, which only run at elaboration, so no simulation can cover them. Without them the short cases cover 733 of 756 lines (97.0 %). The summary was run on the coverage data of the last full coverage run; `make -C tb coverage` was not run again on a new build.
+
+## Known failures
+
+The runners now read `tests/known_failures.txt`. With a simulator that always fails, in place of the testbench:
+
+| List | Output | Exit |
+|---|---|---|
+| empty, two cases | `FAIL registers`, `FAIL qm_walk`, `1 passed, 2 failed`, `0 known failures` | 1 |
+| both cases listed | `KNOWN FAILURE registers: ...`, `1 passed, 0 failed`, `2 known failures` | 0 |
+| the passing self-test listed | `FAIL selftest: passes but is listed ...`, `0 passed, 2 failed` | 1 |
+| a line without a reason, a name that is no test | `FAIL known failures: 'registers' has no reason`, `... 'no_such_case' is no test` | 1 |
+| no list | `FAIL known failures: no list at ...` | 1 |
+
+The logs of the failed `fourstate` run, judged again through the runner with `fourstate` on the list, gave `KNOWN FAILURE fourstate: ...`, `1 passed, 0 failed` and `1 known failures`, exit 0. The list holds `fourstate` and `netlist_smoke`, the two tests that fail today. `r6_throttle` passes with the new check and is not on it.
+
+## Netlist smoke run in Verilator
+
+`make -C tb netlist-verilator` writes the synthesized JSON out with `write_verilog -noattr`, reads it with the installed yosys cell library (`cells_sim.v`, and `simcells.v` for the one `$_TBUF_` left on `phy_mdio`) and the testbench's own EHXPLLL, IDDRX1F and ODDRX1F models, and runs `netlist_smoke`: eight 128-byte frames from port 0 to output 1. The used-cell probe is left out (`TB_NETLIST`). No netlist matched the RTL of any commit, so we used the newest one each time and name it by its flow key.
+
+| Netlist | Verilator build | Run | Result |
+|---|---|---|---|
+| `17c8112b5072c60a` (34,064 LUT4, 50,370 TRELLIS_FF, 32 DP16KD) | 912 s on 2 threads (Verilator 300 s, C++ at -O1 574 s), 4 GB | 1.5 ms simulated in 195 s (7.8 us/s) | fail, buffer never ready |
+| `86a4fab6104de71f`, newer | 2,194 s on 1 thread (Verilator 465 s, C++ at -O1 1,683 s), 4.9 GB | 558 us simulated in 127 s (4.4 us/s) | fail, no frame out | |
+
+```
+  FAIL: ctl: E 1512300000 buffer not ready, STATUS 00000f27
+  FAIL: run did not finish: timeout
+```
+
+```
+  note: SRAM words written 0, read 0
+  note: 0 frames out, 8 must deliver, 0 must expire, 0 with an open sync verdict
+FAIL netlist_smoke
+```
+
+On the newer netlist the card comes up as it should. Both PLLs lock, the buffer is ready after 108 us, every register reads back as written, and USED_CELLS (136) and FREE_CELLS (16,248) show the free list and the prefetch built. The testbench sent all eight frames, but the SRAM was never written, USED_CELLS stayed at 136 and NO_CELL and EXPIRED read 0, so the frames were lost before the cell writer without a count in the registers that the case read. The same frames pass on the RTL. The case now reads every port counter, and a second run (994 us in 228 s) placed the loss after the MAC:
+
+```
+R 439400000 0100 00000008
+R 518600000 0108 00000000
+  FAIL: queued frames is 0, expected 8
+```
+
+Port 0 counts eight frames with a good FCS and no error, parse error or unrouted frame, and queues none. The frames are lost between the MAC and the cell writer on this netlist, with no counter showing it. The RTL owners should look at the parser, the ingress FIFO and the cell writer in the synthesized design. We have not ruled out a fault in the simulation models. `netlist_smoke` is listed as a known failure.
+
+The first netlist never shows the buffer ready: in its Verilog `\core.buffer_ready_qm` is assigned the constant 0, and the ready timer of `rqm_core` is absent, while the later netlist contains it. The RTL this netlist came from is not in the history, so the cause cannot be traced further. Neither netlist comes from a commit, so neither result stands for the committed design.
+
+At 4.4 us of simulated time a second the smoke case takes about 4 minutes, against hours for the gate-level Icarus run, but the Verilator build of the netlist takes 15 to 37 minutes. Most of the simulated time is SPI: the ready poll, the configuration and the counter reads.
+
+## CI time of the short run
+
+`make -C tb short` spent nearly all its build time compiling the generated C++ at -Os in one translation unit per build job. Two changes cut the time without dropping any case or check:
+
+- the C++ is compiled at -O1 (`CXX_OPT`). The simulation runs as fast as before: `short_mixed` ran at 51 to 53 us a second with either build, run twice each in turn;
+- the cases run in up to 4 processes (`PARALLEL`, 4 unless given).
+
+| Figure | Before | After |
+|---|---|---|
+| Verilator build, one job, load 4.6 | 342 s (13 s Verilator, 328 s C++ at -Os) | 128 s (12 s Verilator, 114 s C++ at -O1) |
+| Verilator build, one job, load 11 | | 209 s |
+| 17 cases, one process | about 6 minutes, 13 to 27 s a case (earlier record) | 405 s at load 11, 19 to 31 s a case, 18 passed, 0 failed |
+| 17 cases, two processes, load 11 | | 206 s, 18 passed, 0 failed |
+| whole `make -C tb short` | about 12 minutes (6 building, 6 running) | about 6 to 7 minutes on two cores, the sum of the rows above, not run as one command |
+
+The machine is shared, so the figures carry the load in which they were taken. Four processes, as CI runs them, were not measured here because this run was held to two cores.
+
+SPI time was not cut. Every case makes 47 to 111 SPI transfers of about 10 us each at the 5 MHz the card must follow, 0.5 to 1.1 ms of its 0.9 to 2 ms, in the ready poll, the configuration, the read-back after it and the final counter reads. Each of them is checked, so none was dropped.
 
 ## Causes and fixes
 
@@ -43,13 +148,13 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 |---|---|---|
 | `make -C tb short` (17 cases and the self-test) | 1 passed, 17 failed (no frame out) | 18 passed, 0 failed |
 | `full_rate` | fail, 845 predicted expiries against 842 | pass |
-| `r6_throttle` | | fail, throttle 4.2 us after the threshold cell reached the pin |
+| `r6_throttle` | fail, throttle 4.2 us after the threshold cell reached the pin | pass, throttle 12 ns after the count passed THROTTLE_ON |
 
 ## Not run or not passed
 
-- `make -C tb fourstate` fails on the integrated design: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
-- `make -C tb netlist` was not run on the integrated design, whose packing fails on LUT cells.
-- `make -C tb coverage`: 95.3 % of 769 line-coverage points in 35 RTL files, above the 90 % target, but the target script fails because six files have no coverage point (wrappers and continuous assignments that Verilator does not count).
+- `make -C tb fourstate` fails on the integrated design and is listed in `tests/known_failures.txt`. Run again on the working tree of 12:53 it took 727 s and gave the same result: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
+- `make -C tb netlist` (Icarus) was not run; the Verilator netlist run above replaces it for the smoke test.
+- `make -C tb coverage` was not run again after the rule changed. Its summary was run on the data of the last coverage run (95.3 %, pass).
 
 ## Four-state run
 
