@@ -256,7 +256,7 @@ Assumptions and open points
 Results
 -------
 
-Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The table comes from ``make -C tb short`` on the committed testbench, which ends with ``18 passed, 0 failed``. Each short case simulates 0.9 to 2 ms and takes 13 to 27 s of wall time at 52 to 77 us of simulated time a second, after a build of about 6 minutes.
+Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The table comes from ``make -C tb short`` on the committed testbench, which ends with ``18 passed, 0 failed``. Each short case simulates 0.9 to 2 ms and takes 13 to 31 s of wall time at 43 to 77 us of simulated time a second, depending on the load of the machine. The C++ of the build is compiled at -O1, which takes 128 to 209 s on one job and simulates as fast as -Os, and the cases run in up to four processes, so the whole run takes about 6 minutes on two cores.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run

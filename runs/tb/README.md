@@ -153,6 +153,7 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 ## Not run or not passed
 
 - `make -C tb fourstate` fails on the integrated design and is listed in `tests/known_failures.txt`. Run again on the working tree of 12:53 it took 727 s and gave the same result: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
+- `netlist_smoke` fails on both netlists tried and is listed as a known failure. Neither netlist comes from a commit, and no netlist of the current RTL was synthesized for this run.
 - `make -C tb netlist` (Icarus) was not run; the Verilator netlist run above replaces it for the smoke test.
 - `make -C tb coverage` was not run again after the rule changed. Its summary was run on the data of the last coverage run (95.3 %, pass).
 
