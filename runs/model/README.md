@@ -17,16 +17,17 @@ The pipeline model was written again for the twelve-cycle schedule, with three o
 | Mutant | Trace length | First failure |
 |---|---|---|
 | qm_protocol LAST_INVALIDATE | 8 rules | free list holds a used cell |
-| qm_protocol SCRUB_DROP | 7 rules | frame cells not linked |
-| qm_protocol CURSOR_FIXUP | 10 rules | read of undefined packet info in the expiry walk |
+| qm_protocol SCRUB_DROP | 7 rules | free list holds a used cell |
+| qm_protocol CURSOR_FIXUP | 12 rules | read of undefined packet info in the expiry walk |
 | qm_pipeline FORWARD_VOQ_T1 | 5 slots | VOQ count differs from the reference |
 | qm_pipeline FORWARD_VOQ_T5 | 4 slots | VOQ count differs from the reference |
 | qm_pipeline FORWARD_ENTRY_T4 | 4 slots | packet info of a packet that is not queued |
-| qm_pipeline FORWARD_ENTRY_T5 | 4 slots | read of undefined value in the dequeue's next link |
-| qm_pipeline FORWARD_SECOND | 4 slots | wheel and VOQs hold different packets |
+| qm_pipeline FORWARD_ENTRY_T5 | 4 slots | read of an undefined next link in the dequeue's VOQ write |
+| qm_pipeline FORWARD_SECOND | 5 slots | read of an undefined packet link in the consistency check |
 | qm_pipeline CANCEL_DEQUEUE | 8 slots and a tick | dequeue out of VOQ order |
 | qm_pipeline CURSOR_FIXUP | 7 slots and a tick | packet missing from its queue |
 
-MUTANTNOTE
+The mutant runs above are those of the cut pipeline model, with two verifier threads. Before the cut, with leads of 0, 1 and 2 ticks and one thread, each pipeline mutant also failed, in 38 to 61 s. The protocol mutants give other first failures than in the first record, because two threads reach another trace first. Each failure is a broken list, count or order, or a read of a field that was never written, which the RTL would take as a wrong cell number.
+
 
 With `LIMIT=1` the pass target fails on the time limit (exit 124), which is how a model that runs too long shows up.
