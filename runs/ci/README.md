@@ -1,0 +1,114 @@
+# CI stage times
+
+`make check` runs `scripts/check.sh`, which starts every stage as soon as the stages it needs have passed. A stage whose prerequisite failed is counted as failed with the note "not run". Each stage leaves its status, tagged with a content key of the tracked files, in `build/ci/status`, its log and start and end times in `build/ci/logs`, and the closing table in `build/ci/times.txt`.
+
+| Stage | Starts after | Work |
+|---|---|---|
+| synth | | `synth_ecp5 -nowidelut` on the whole design, one Yosys process |
+| sim | | `make -C tb short`: reference model, Verilator build, checker self-test, 17 short cases |
+| lint, docs, pincheck | | as before |
+| tmr, pack | synth | the netlist of the synth stage (`CACHED_NETLIST=1`), never a synthesis of their own |
+| mutation-rtl | lint, sim | planted bugs in RTL |
+| mutation-flow | pincheck, pack | planted bugs in constraints and flow settings |
+
+Verilator builds get (cores − 3) / 2 jobs, which is 6 on the 15-core CI machine and 2 on two cores, and the short cases run as many at a time.
+
+## Planted bugs
+
+Every row of `tests/mutation/table.csv` names the checks that must catch it, cheapest first, and only those are run in its copy. The LPF rows run pincheck and then pack, the device row runs pack, and the RTL rows run lint and then the `short_mixed` case of the top-level testbench. Copies share `build/flow` with the main run, so a flow row packs the main netlist and never synthesizes.
+
+The unchanged copy is not rebuilt where the main run already shows it passing. A stage that passed in the main run under the same content key stands for it. The cases of an RTL row are still run in an unchanged copy, on the testbench build of the main run (about 40 s), so that a row is never counted as caught when only the way its cases are called is wrong.
+
+Rows 5 and 6 were drawn and committed before any run with
+
+```
+python3 scripts/mutate.py draw --table tests/mutation/table.csv --seed 5 --count 2 \
+    --checks "lint sim:short_mixed" --files rtl/mac/rqm_mac_rx.v rtl/mac/rqm_mac_tx.v \
+    --operators invert_condition,flip_equality,swap_logic,constant_by_one,flip_bit
+```
+
+| Row | Fault | Caught by | Evidence |
+|---|---|---|---|
+| 1 | LOCATE of `rgmii_txd[10]` deleted | pincheck | `locate: rgmii_txd[10] has no LOCATE` |
+| 2 | `rgmii_rxd[4]` at LVCMOS33 | pincheck | `vccio: bank 0 needs 2.5 V (rgmii_rx_ctl[0] and 22 more), 3.3 V (rgmii_rxd[4] and 0 more)` |
+| 3 | qm_clk at 91 MHz | pincheck | `frequency: clock net qm_clk is constrained to 91.0 MHz, not 90 MHz` |
+| 4 | package CABGA381 | pack | `IO pin 'data_pin[107].pad' constrained to pin 'K25', which does not exist for package 'CABGA381'` |
+| 5 | `full ? k != 0` in the receive word packer | short_mixed | `frame 2 (port 0, good, 1311 bytes, class 1) was never sent although its deadline allowed it` |
+| 6 | `in_ready = !reset \|\| ready` in the transmitter | short_mixed | `tx0 frame ending at 383.276000 us: unknown frame id 1073758225` |
+
+Lint passed both RTL faults, so each needed its case.
+
+The first clean-clone run reported rows 5 and 6 as caught, but both had failed on `cannot open short_mixed/short_mixed.scn`. The case list was passed as `CASES`, which the testbench makefile also uses for its case folder, and the command-line value reached it through the recursive make. The rows now pass `SHORT_CASES`, and the unchanged copy runs the same call, which would have failed at once on that fault.
+
+## Measured in a clean clone
+
+Both runs were `git clone /work/main /tmp/ciclone && cd /tmp/ciclone && HOME=$(mktemp -d) CI=true bash .ci/run`, pinned to two cores with `taskset` because the machine is shared. Times are in seconds from the start of `make check`.
+
+Run 1 is commit b6f6234 and run 2 is commit 667a4f1, which has the fix for the RTL rows above. Both passed every stage (`9 passed, 0 failed`).
+
+| Stage | Run 1 start | Run 1 end | Run 1 time | Run 2 start | Run 2 end | Run 2 time |
+|---|---|---|---|---|---|---|
+| synth | 0 | 1316 | 1316 | 0 | 1263 | 1263 |
+| sim | 0 | 527 | 527 | 0 | 527 | 527 |
+| lint | 0 | 21 | 21 | 0 | 18 | 18 |
+| docs | 0 | 5 | 5 | 0 | 6 | 6 |
+| pincheck | 0 | 7 | 7 | 0 | 5 | 5 |
+| tmr | 1317 | 1330 | 13 | 1265 | 1278 | 13 |
+| pack | 1317 | 1352 | 35 | 1265 | 1295 | 30 |
+| mutation-rtl | 528 | 878 | 350 | 528 | 946 | 418 |
+| mutation-flow | 1353 | 1370 | 17 | 1297 | 1313 | 16 |
+| wall time | | | 1370 | | | 1313 |
+
+Synthesis is the critical path. In run 2 it took 1,263 s of wall time for 811 s of user time, because for its first 950 s it shared the two cores with the Verilator builds of sim (148 s) and of the two RTL rows. Everything else ends before it, so CI time is synthesis plus pack plus the flow rows. The netlist of commit 667a4f1 packs at 77,545 of 83,640 logic cells (92 %).
+
+We did not run the old flow end to end. Its figures below are sums of the stage times above, with synthesis taken at the 822 s it needs alone and sim at its 527 s. The old flow ran the stages one after another, and its planted-bug baseline synthesized again in a cache of its own and ran the full short run. Every row then ran lint, pincheck, the full short run and pack, in that order.
+
+| Figure | Before, from stage times | After, run 2 |
+|---|---|---|
+| main stages | about 1,420 s in sequence | 1,295 s to the end of pack |
+| planted bugs, rows 1 to 4 | about 1,900 s | 16 s after pack |
+| planted bugs, rows 5 and 6 | not run, each would add a testbench build, 17 cases and a synthesis (about 1,300 s) | 418 s, under synthesis |
+| total on two cores | about 3,300 s | 1,313 s |
+
+On the 15 cores of CI the builds no longer share a core with synthesis. We expect about 822 + 30 + 16 s, so about 15 minutes, but we have not run it there.
+
+## Synthesis
+
+We ran the committed synthesis of commit e7c7208 once with `yosys -t -d`, alone on one core. It took 822 s (739 s user) and gave 64,689 LUT4, 3,449 CCU2C, 58,509 flip-flops and 164 DP16KD.
+
+| Pass | Time | Share |
+|---|---|---|
+| memory_libmap (179 memories, 134 to DP16KD) | 234 s | 28 % |
+| abc9 (abc9_exe 159 s of it) | 254 s | 31 % |
+| memory (memory_dff 43 s, memory_share 37 s) | 98 s | 12 % |
+| opt and opt_clean before abc9 | about 150 s | 18 % |
+| read, proc, flatten, fsm, techmap and the rest | about 85 s | 10 % |
+
+```
+   25%     1 calls  233.641 sec memory_libmap
+   17%     3 calls  158.530 sec abc9_exe
+   12%    41 calls  109.547 sec opt_clean
+```
+
+memory_libmap spends about 1.3 s on each memory of the flattened design. The two large passes are the memory mapping and the LUT mapping, and each sets what the pack check judges at 91 % of the logic cells.
+
+Yosys 0.69 runs `synth_ecp5` as a wrapper of `synth_lattice`, which always maps LUTs with abc9. It accepts `-noabc9` without a warning and still runs abc9 (our run with it was at the same pass at the same time when we stopped it), so that setting does not exist here.
+
+We keep the committed synthesis in CI. The release places and routes this netlist, and the pack check must judge the same netlist, which is at 91 to 92 % of the logic cells, where a mapping a few percent larger would fail or pass the wrong design. No setting cuts memory mapping without changing its result either, because `-nobram` and `-nolutram` change the memories and `-noflatten` changes what is optimized across unit boundaries. Synthesis time is hidden instead, since every other stage runs beside it.
+
+## What failed or went unchecked
+
+- No run used the 15 cores of CI. The 15-minute figure is an estimate.
+- The old flow was not run end to end, so its figures are sums of stage times.
+- The abc netlist was packed but not placed and routed, so its timing against abc9 is unknown.
+- A row whose fault stops the testbench build is reported as an error, not a catch, but no row has done so yet.
+- The content key is taken once when check.sh starts. In a work tree that is edited during a run, a stage may have read files newer than its key says. A CI clone is not edited.
+- The synthesis key does not contain the Yosys version, nor the pack key the nextpnr version. A cache kept across a tool update can give an old netlist. CI builds inside its clone and is not affected.
+- `make mutation` run alone, without the main run's records, runs its baseline in full, which is a synthesis if the shared cache has no netlist and a testbench build.
+
+## Seen to fail
+
+- check.sh on a clone with a broken `endmodule` in `rtl/mac/rqm_mac_crc.v` failed synth and lint, counted pack and tmr as failed with "not run, because synth failed", and closed with `1 passed, 4 failed` and exit code 1.
+- mutate.py on a table with a row that changes only a comment and lint as its check reported `ESCAPED lint` and exited 1.
+- A lint record with a wrong content key was not reused, and the baseline ran lint in the unchanged copy.
+- `make pack CACHED_NETLIST=1` in a fresh clone stopped with `synth: no cached netlist` and exit code 2.
