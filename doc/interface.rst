@@ -338,7 +338,9 @@ Address  Name                      Type Reset             Content
 0x0023   CLASS1_LIFE_MAX           RW   2,003,950         bunch crossings. Held in 16,032 to 2,003,950
 0x0030+i ROUTE[i], i = 0 to 15     RW   0                 bit 2 valid, bits 1-0 output port
 0x0040   EXPIRED                   R                      fragments dropped for their deadline, wheel and framer together
-0x0041   CORRECTED                 R                      corrected single errors, all codes and voters
+0x0041   CORRECTED                 R                      corrected single errors of every code, and voter repairs
+                                                          of long-lived registers (pipeline registers rewritten
+                                                          within a queue-manager slot are repaired uncounted)
 0x0042   UNCORRECTABLE             R                      uncorrectable errors, all codes
 0x0043   SYNC_MISMATCH             R                      fragments flagged with sync mismatch
 0x0044   SYNC_NOT_DONE             R                      fragments flagged with sync not done
