@@ -295,7 +295,7 @@ Case                         Result                Figures from the run
                                                    cell reached its input pin
 ============================ ===================== ===================================================================
 
-``make -C tb fourstate`` ran ``fourstate`` in Icarus on the design as it stood once the queue manager was wired in, 0.6 ms of simulated time in about 15 minutes. It fails, and it failed again in the same way on the current design (727 s), so it is listed in ``tests/known_failures.txt``. Both findings are in the design or its four-state start-up, not in the checker:
+``make -C tb fourstate`` ran ``fourstate`` in Icarus on the design as it stood once the queue manager was wired in, 0.6 ms of simulated time in about 15 minutes. It failed, and it passes now that the RTL fixes are in and the testbench sets ``go_level`` to zero at its declaration, ahead of the receive PHY models. Both findings are in the design or its four-state start-up, not in the checker:
 
 - every one of the 28 frames was dropped for lack of a cell (NO_CELL 28), although the same stimulus passes in Verilator, so some state on the free-cell path starts unknown and stays so in a four-state simulation;
 - CORRECTED reads as all unknown bits, and ``spi_miso`` carries unknown values while it is shifted out.

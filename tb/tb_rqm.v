@@ -63,7 +63,7 @@ module tb_rqm;
     reg [8*256-1:0] dir;
     reg [8*300-1:0] path;
     integer control_log;
-    reg [7:0] go_level;
+    reg [7:0] go_level = 8'd0;         // set at time zero, ahead of the PHY models
     reg check_armed;
     real barrier;
     real osc_ppm;

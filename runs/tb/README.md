@@ -83,7 +83,7 @@ The runners now read `tests/known_failures.txt`. With a simulator that always fa
 | a line without a reason, a name that is no test | `FAIL known failures: 'registers' has no reason`, `... 'no_such_case' is no test` | 1 |
 | no list | `FAIL known failures: no list at ...` | 1 |
 
-The logs of the failed `fourstate` run, judged again through the runner with `fourstate` on the list, gave `KNOWN FAILURE fourstate: ...`, `1 passed, 0 failed` and `1 known failures`, exit 0. The list holds `fourstate` and `netlist_smoke`, the two tests that fail today. `r6_throttle` passes with the new check and is not on it.
+The logs of the failed `fourstate` run, judged again through the runner with `fourstate` on the list, gave `KNOWN FAILURE fourstate: ...`, `1 passed, 0 failed` and `1 known failures`, exit 0. The list now holds `netlist_smoke` only, the one test that fails today. `r6_throttle` passes with the new check and is not on it.
 
 ## Netlist smoke run in Verilator
 
@@ -152,7 +152,7 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 
 ## Not run or not passed
 
-- `make -C tb fourstate` fails on the integrated design and is listed in `tests/known_failures.txt`. Run again on the working tree of 12:53 it took 727 s and gave the same result: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
+- `make -C tb fourstate` passes once `go_level` is declared with its zero value in `tb/tb_rqm.v` (902 s for the whole target, and the runner first reported `FAIL fourstate: passes but is listed`), so it has left `tests/known_failures.txt`. Before the RTL fixes and that line, a run on the working tree of 12:53 took 727 s and showed: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
 - `netlist_smoke` fails on both netlists tried and is listed as a known failure. Neither netlist comes from a commit, and no netlist of the current RTL was synthesized for this run.
 - `make -C tb netlist` (Icarus) was not run; the Verilator netlist run above replaces it for the smoke test.
 - `make -C tb coverage` was not run again after the rule changed. Its summary was run on the data of the last coverage run (95.3 %, pass).
