@@ -295,10 +295,11 @@ Case                         Result                Figures from the run
                                                    cell reached its input pin
 ============================ ===================== ===================================================================
 
-``make -C tb fourstate`` ran ``fourstate`` in Icarus on the design as it stood once the queue manager was wired in, 0.6 ms of simulated time in about 15 minutes. It failed, and it passes now that the RTL fixes are in and the testbench sets ``go_level`` to zero at its declaration, ahead of the receive PHY models. Both findings are in the design or its four-state start-up, not in the checker:
+``make -C tb fourstate`` runs ``fourstate`` in Icarus, about 0.6 ms of simulated time in 13 to 15 minutes. It passes (26 of 26 frames out, no unknown control output). It first failed on three causes, which ``runs/tb/README.md`` traces:
 
-- every one of the 28 frames was dropped for lack of a cell (NO_CELL 28), although the same stimulus passes in Verilator, so some state on the free-cell path starts unknown and stays so in a four-state simulation;
-- CORRECTED reads as all unknown bits, and ``spi_miso`` carries unknown values while it is shifted out.
+- every frame was dropped for lack of a cell (NO_CELL 28), because the receive PHY models could start before the testbench set ``go_level``, which now starts at zero in its declaration;
+- CORRECTED read as all unknown bits and ``spi_miso`` shifted out unknown values, because the SRAM controller kept the syndrome of the floating bus between reads;
+- the parser's and cell writer's voter flags went unknown from the first frame, because the ingress FIFO loaded its head marks from an unwritten entry.
 
 ``make -C tb coverage`` ran the short cases on a line-coverage build (18 passed, 0 failed) and reached 95.3 % of 769 lines in 41 RTL files, against the 90 % target. Six files (``rqm_secded_decode``, ``rqm_vote``, ``rqm_egress``, ``rqm_mac``, ``rqm_qm_table``, ``rqm_history_close_node``) are in the build without counted code. The lowest files are ``rqm_secded_correct`` (0 of 8) and ``rqm_secded_encode`` (2 of 7), and all 13 lines they miss are in constant functions.
 
