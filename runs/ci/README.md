@@ -94,13 +94,34 @@ memory_libmap spends about 1.3 s on each memory of the flattened design. The two
 
 Yosys 0.69 runs `synth_ecp5` as a wrapper of `synth_lattice`, which always maps LUTs with abc9. It accepts `-noabc9` without a warning and still runs abc9 (our run with it was at the same pass at the same time when we stopped it), so that setting does not exist here.
 
-We keep the committed synthesis in CI. The release places and routes this netlist, and the pack check must judge the same netlist, which is at 91 to 92 % of the logic cells, where a mapping a few percent larger would fail or pass the wrong design. No setting cuts memory mapping without changing its result either, because `-nobram` and `-nolutram` change the memories and `-noflatten` changes what is optimized across unit boundaries. Synthesis time is hidden instead, since every other stage runs beside it.
+The nearest setting is plain `abc -lut 4 -dress` in place of the abc9 step, as the older `-noabc9` did. We ran it on the same commit with the script below, on a loaded core.
+
+```
+synth_ecp5 -nowidelut -top rqm_top -run begin:map_luts
+check -latchonly -assert
+techmap -map +/lattice/latches_map.v
+abc -lut 4 -dress
+clean
+synth_ecp5 -nowidelut -top rqm_top -run map_cells:
+```
+
+| Figure | abc9, committed | abc -lut 4 |
+|---|---|---|
+| LUT mapping step | 254 s | 119 s |
+| whole run, wall and user | 822 s and 739 s, alone | 832 s and 758 s, on a loaded core |
+| LUT4 | 64,689 | 63,829 |
+| CCU2C | 3,449 | 3,564 |
+| logic cells after pack | 76,909 (91 %) | 76,299 (91 %) |
+
+The LUT mapping step is about 135 s shorter and the netlist 0.8 % smaller after pack. Timing was not compared, since neither netlist was placed and routed, and plain abc maps without the carry and RAM delays that abc9 sees.
+
+We keep the committed synthesis in CI. The saving is about 2 of the 14 minutes, and it would make CI pack a netlist that the release never places. At 91 to 92 % of the logic cells, a mapping a few percent larger or smaller can fail or pass the pack check on a design that the release would not see. No setting cuts memory mapping without changing its result either, because `-nobram` and `-nolutram` change the memories and `-noflatten` changes what is optimized across unit boundaries. Synthesis time is hidden instead, since every other stage runs beside it.
 
 ## What failed or went unchecked
 
 - No run used the 15 cores of CI. The 15-minute figure is an estimate.
 - The old flow was not run end to end, so its figures are sums of stage times.
-- The abc netlist was packed but not placed and routed, so its timing against abc9 is unknown.
+- The abc netlist was packed but not placed and routed, so its timing against abc9 is unknown. Its run shared a loaded core, so its whole-run time is not comparable to the 822 s.
 - A row whose fault stops the testbench build is reported as an error, not a catch, but no row has done so yet.
 - The content key is taken once when check.sh starts. In a work tree that is edited during a run, a stage may have read files newer than its key says. A CI clone is not edited.
 - The synthesis key does not contain the Yosys version, nor the pack key the nextpnr version. A cache kept across a tool update can give an old netlist. CI builds inside its clone and is not affected.
