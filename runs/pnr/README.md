@@ -1,6 +1,6 @@
 # Place and route of the top level
 
-Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Runs 4 and 5 are the whole design less the queue manager, before and after fixes in the async FIFO and the register bus. Run 5 meets rgmii_rxc[0] and bx_clk and misses the rest.
+Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Runs 4 and 5 are the whole design less the queue manager, before and after fixes in the async FIFO and the register bus. Run 5 meets rgmii_rxc[0] and bx_clk and misses the rest. Run 6 is the whole design, routed.
 
 ## Run 1: I/O cells and clocks only
 
@@ -162,6 +162,39 @@ The receive FIFO paths shrank from about 30 logic cells to 7 to 12, and three re
 
 The SRAM crossings pass again (`routing 0.906 to 1.442 ns` and `0.463 to 1.792 ns`, `check_crossings: 0 problems`).
 
+## Run 6: whole design, routed
+
+Commit e7c7208, synthesized and placed and routed from a clean worktree with `make synth` and `make pnr SEED=1` (and seed 2 beside it). Synthesis took about 17 minutes, placement about 30 and routing 2,596 s at two threads, because the router had to clear about 131,000 overused wires at 92 % of the logic cells. nextpnr ends with an error because four clocks miss, so `scripts/pnr_summary.py`, `scripts/check_crossings.py` and `scripts/placement_png.py` were run by hand on its report and routed netlist.
+
+| Figure | Value |
+|---|---|
+| LUT4 and carry cells | 76,909 of 83,640 (92.0 %) |
+| flip-flops | 58,163 of 83,640 (69.5 %) |
+| block RAMs | 164 of 208 |
+| I/O pins | 193 of 365 |
+| PLLs | 2 of 4 |
+
+| Clock | Fmax | Target | Critical path |
+|---|---|---|---|
+| sys_clk | 56.06 MHz | 125 MHz | framer of output 0 into the MAC transmitter and receiver control of port 0, 1.65 ns logic and 16.18 ns routing |
+| qm_clk | 44.94 MHz | 90 MHz | cell-list FIFO state of output 2 through `list_room` into the egress scheduler of control copy b, 3.10 ns logic and 19.16 ns routing |
+| rgmii_rxc[0..2] | 97.30, 111.12, 116.06 MHz | 125.0125 MHz | MAC receive side and its FIFO write |
+| rgmii_rxc[3] | 135.98 MHz | 125.0125 MHz | met |
+| bx_clk | 55.38 MHz | 40.079 MHz | met |
+
+Seed 2 of the same netlist, routed beside it (router 2,961 s), gives sys_clk 53.84 MHz, qm_clk 43.96 MHz, rgmii_rxc[0..3] 85.05, 116.82, 118.95 and 110.46 MHz and bx_clk 54.40 MHz, so no clock but bx_clk meets its target on either seed.
+
+```
+ERROR: Max frequency for clock                    '$glbnet$sys_clk': 56.06 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                     '$glbnet$qm_clk': 44.94 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock       '$glbnet$bx_clk$TRELLIS_IO_IN': 55.38 MHz (PASS at 40.08 MHz)
+posedge sram_rd_clk -> posedge sys_clk: 108 routed endpoints, routing 0.906 to 1.687 ns, limits 0.3 to 7.0 ns
+negedge sys_clk -> posedge sram_rd_clk: 212 routed endpoints, routing 0.843 to 1.794 ns, limits 0.0 to 3.6 ns
+check_crossings: 0 problems
+```
+
+Routing makes up 85 to 90 % of both worst paths. At 92 % of the logic cells the placer spreads every unit over the whole die (`run6_seed1_placement.png`, one colour per unit), so handshakes between neighbouring units cross it. The units alone reach 167 MHz (SRAM controller, ingress, egress) or miss for reasons of their own (queue manager 72.8 MHz at this commit, MAC 132 to 136 MHz). The causes are therefore the design's size against the device and the missing floorplan, ahead of any single path. The fixes that follow from this run are a smaller design (the counters and the queue manager's copies, see the README), a floorplan that keeps each unit and each control copy in its own region, and registered handshakes between units.
+
 ## Triplication after synthesis
 
 `make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
@@ -175,8 +208,7 @@ The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attrib
 
 ## What failed or went unchecked
 
-- No run has placed the whole design. The first netlist did not fit (Run 3), and the one that fits at 91 % of the logic cells has not been run. At 91 % there is little room for closure.
-- sys_clk, qm_clk and three receive clocks miss in Run 5. The registered event flags in `rqm_core` have not been placed and routed.
+- Run 6 routed the whole design on seeds 1 and 2 and misses sys_clk, qm_clk and three or four receive clocks on each. Seeds 3 and 4 were not run.
 - Seeds 2 to 4 were not run. `make pnr-seeds` runs four nextpnr processes with two threads each, more cores than this machine gives one run, and with misses of up to 57 % a seed cannot decide anything.
 - Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is one. The SRAM read crossing's minimum delay is checked from the routed net delays.
 - Only the two SRAM crossings are bounded from the routed delays. The gray-coded buses and FIFO pointers between rx_clk, sys_clk, qm_clk and bx_clk are reported by `scripts/pnr_summary.py` but not checked against one destination period.
