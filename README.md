@@ -53,7 +53,7 @@ Figures come from commit e7c7208 for place and route (runs/pnr/README.md, Run 6)
 
 Targets missed, tests that fail and parts not built come first, then the weaknesses found in the units.
 
-| Target |  Best figure | Cause |
+| Target | Best figure | Cause |
 |---|---|---|
 | sys_clk 125 MHz in the whole design | 56.06 MHz (Run 6, seed 1) | 85 to 90 % of the worst path is routing: at 92 % of the logic cells every unit spreads over the die, and there is no floorplan |
 | qm_clk 90 MHz in the whole design | 44.94 MHz (Run 6, seed 1) | the same, on the cell-list room signal into the egress scheduler |
