@@ -46,7 +46,7 @@ Figures come from commit e7c7208 for place and route (runs/pnr/README.md, Run 6)
 - Murphi models: message protocol 1,293,409 states in 98 s, pointer pipeline 4,433,131 states in 158 s, and each of the ten mutants fails (runs/model/README.md).
 - Pin plan: all 196 pins placed and checked against the device database; eight planted bad LPFs rejected. The SRAM read-data crossing stays within its routed limits on both seeds (0.906 to 1.846 ns against 0.3 to 7.0 ns).
 - Triplicated registers and the three control copies survive synthesis (`make tmr`).
-- CI (`make check`) passed in a clean clone in 1,313 s on two cores (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
+- CI (`make check`) passed in a clean clone of commit 29af31d in 987 s on 15 cores, under the twenty-minute aim (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
 - The whole design synthesizes, packs at 92 % of the logic cells and routes on the device (seeds 1 and 2).
 
 ### Known issues
@@ -62,7 +62,6 @@ Targets missed, tests that fail and parts not built come first, then the weaknes
 | Queue manager and wheel at 20,000 LUTs | 28,830 LUTs | each control copy is 7,989 LUT4, of which about 1,700 are its decoders and 2,000 the hold multiplexers of its voted registers |
 | Whole design at about 51,200 LUTs | 76,909 LUT and carry cells (Run 6) | the queue manager, the 56 triplicated 32-bit counters with triplicated crossings (about 22,000 flip-flops), the parser line (10.8k against 6k) and the register bus (7.5k against 3k) |
 | Netlist smoke test | fails | on the synthesized netlist the frames are lost between the MAC and the cell writer, while the RTL passes (listed in tests/known_failures.txt) |
-| CI in twenty minutes | 1,313 s on two cores | whole-design synthesis alone takes 14 to 21 minutes |
 | Fault injection, 5,000 runs | not built | |
 | Four seeds with every clock met | not met | seeds 1 and 2 run, seeds 3 and 4 not run |
 
@@ -70,7 +69,7 @@ Targets missed, tests that fail and parts not built come first, then the weaknes
 - The netlist smoke test fails (frames lost between the MAC and the cell writer on the synthesized netlist, 8 good frames received, none queued); the cause is not yet found and a fault in the simulation models is not ruled out.
 - The fault-injection campaign on the synthesized netlist (5,000 runs, one flipped protected bit each) is not built; the masking is shown only by the units' own upset tests.
 - The third traffic class is a later release and is not built.
-- CI takes about 22 minutes on two cores, above the twenty-minute aim, because whole-design synthesis alone takes 14 to 21 minutes.
+- CI's margin to the twenty-minute aim is small (987 s), because whole-design synthesis alone takes about 16 minutes; on two cores CI took 1,313 s.
 - The synthesis cache key does not include the Yosys version, nor the pack key the nextpnr version, so a cache kept across a tool update can serve an old netlist (CI builds in its own clone and is not affected).
 - The Verilator build of the netlist takes 15 to 37 minutes, so the netlist smoke test is not in CI.
 - SRAM arbiter: grant registered, so a lone requester gets at most every other cycle; one slot in eight holds on average, with up to 9 cycles between grants of a continuously requesting requester (doc/sram.rst).

@@ -133,3 +133,26 @@ We keep the committed synthesis in CI. The saving is about 2 of the 14 minutes, 
 - mutate.py on a table with a row that changes only a comment and lint as its check reported `ESCAPED lint` and exited 1.
 - A lint record with a wrong content key was not reused, and the baseline ran lint in the unchanged copy.
 - `make pack CACHED_NETLIST=1` in a fresh clone stopped with `synth: no cached netlist` and exit code 2.
+
+## Clean clone on 15 cores
+
+Commit 29af31d, `git clone /work/main /tmp/ciclone && cd /tmp/ciclone && HOME=$(mktemp -d) CI=true bash .ci/run` with the whole machine, passed every stage in 987 s.
+
+| Stage | Start | End | Time |
+|---|---|---|---|
+| synth | 0 | 945 | 945 |
+| sim | 0 | 152 | 152 |
+| lint | 0 | 13 | 13 |
+| docs | 0 | 2 | 2 |
+| pincheck | 0 | 3 | 3 |
+| tmr | 946 | 952 | 6 |
+| pack | 946 | 970 | 24 |
+| mutation-rtl | 154 | 334 | 180 |
+| mutation-flow | 972 | 987 | 15 |
+
+```
+wall time 987 s on 15 cores
+9 passed, 0 failed
+```
+
+Synthesis is the critical path. The short testbench ran its 17 cases and the checker self-test in 152 s, with cases in parallel.
