@@ -36,14 +36,43 @@ module rqm_egress #(
     output        tx_end,
     output [3:0]  tx_bytes,
     output        tx_error,
-    input         tx_start_ready,
-    input         tx_paused,
 
     output        frame_sent,
     output        frame_expired,
     output        frame_uncorrectable,
     output        voter_mismatch
 );
+
+    // CELL-LIST BUFFER
+    // Two entries between the crossing FIFO and the reader, so that list_ready comes from
+    // a register and the reader's take stays inside this unit. The spare entry catches the
+    // word that arrives while ready is still high. Entries keep their check bits.
+    wire        head_full;
+    wire        spare_full;
+    wire        buffer_mismatch;
+    wire        reader_valid = head_full;
+    wire        reader_take;
+    reg  [21:0] head_entry  = 22'd0;
+    reg  [21:0] spare_entry = 22'd0;
+
+    wire push = list_valid && list_ready;
+    wire pop  = head_full && reader_take;
+
+    rqm_tmr_reg #(.WIDTH(2)) buffer_register (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({spare_full || push || (head_full && !pop), head_full && !pop && (spare_full || push)}),
+        .q({head_full, spare_full}),
+        .mismatch(buffer_mismatch)
+    );
+
+    always @(posedge clk) begin
+        if (!head_full || pop)
+            head_entry <= spare_full ? spare_entry : list_entry;
+        if (push)
+            spare_entry <= list_entry;
+    end
+
+    assign list_ready = !reset && !spare_full;
 
     // CONNECTIONS
     wire        fifo_write;
@@ -63,7 +92,7 @@ module rqm_egress #(
 
     rqm_egress_reader #(.START_WORDS(START_WORDS), .TX_LATENCY(TX_LATENCY), .TIME_LAG(TIME_LAG)) reader (
         .clk(clk), .reset(reset),
-        .list_valid(list_valid), .list_ready(list_ready), .list_entry(list_entry),
+        .list_valid(reader_valid), .list_ready(reader_take), .list_entry(head_entry),
         .list_corrected(list_corrected), .list_uncorrectable(list_uncorrectable),
         .sram_request(sram_request), .sram_write(sram_write), .sram_address(sram_address),
         .sram_write_data(sram_write_data), .sram_grant(sram_grant), .sram_read_valid(sram_read_valid),
@@ -89,11 +118,10 @@ module rqm_egress #(
         .data_valid(fifo_valid), .data_ready(fifo_ready), .data_entry(fifo_entry),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_start(tx_start),
         .tx_end(tx_end), .tx_bytes(tx_bytes), .tx_error(tx_error),
-        .tx_start_ready(tx_start_ready), .tx_paused(tx_paused),
         .frame_sent(frame_sent), .frame_expired(frame_expired),
         .frame_uncorrectable(frame_uncorrectable), .voter_mismatch(framer_mismatch)
     );
 
-    assign voter_mismatch = reader_mismatch || fifo_mismatch || framer_mismatch;
+    assign voter_mismatch = buffer_mismatch || reader_mismatch || fifo_mismatch || framer_mismatch;
 
 endmodule

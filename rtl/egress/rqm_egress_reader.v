@@ -89,6 +89,7 @@ module rqm_egress_reader #(
     wire        frame_bad;
     wire [7:0]  words_in;
     wire [1:0]  lanes;                   // lanes of the held word still to write
+    wire        free_offer;              // free_request holds this frame's request
     wire        done_pulse;
     wire        corrected_pulse;
     wire        uncorrectable_pulse;
@@ -116,28 +117,31 @@ module rqm_egress_reader #(
     reg         frame_bad_next;
     reg  [7:0]  words_in_next;
     reg  [1:0]  lanes_next;
+    reg         free_offer_next;
     reg         done_next;
     reg         corrected_next;
     reg         uncorrectable_next;
 
-    rqm_tmr_reg #(.WIDTH(150)) control_register (
+    rqm_tmr_reg #(.WIDTH(151)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
         .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next,
             issue_bytes_next, last_issue_next, request_next, holdoff_next, outstanding_next, descriptor_pending_next,
             outstanding_next != 4'd0, descriptor_pending_next && outstanding_next == 4'd1,
             data_outstanding_next == 4'd1, frame_open_next,
             head_bad_next, info_state_next, latest_start_next, duration_next, calculation_next,
-            length_next, frame_bad_next, words_in_next, lanes_next, done_next, corrected_next,
+            length_next, frame_bad_next, words_in_next, lanes_next, free_offer_next, done_next, corrected_next,
             uncorrectable_next}),
         .q({state, head, current_cell, cells, chain_end, word,
             issue_bytes, last_issue, request, holdoff, outstanding, descriptor_pending,
             expect_return, expect_descriptor,
             expect_last, frame_open,
             head_bad, info_state, latest_start, duration, calculation,
-            length, frame_bad, words_in, lanes, done_pulse, corrected_pulse,
+            length, frame_bad, words_in, lanes, free_offer, done_pulse, corrected_pulse,
             uncorrectable_pulse}),
         .mismatch(voter_mismatch)
     );
+
+    wire free_taken = free_offer && free_ready;
 
     // CELL LIST ENTRY
     wire [15:0] list_data;
@@ -250,7 +254,7 @@ module rqm_egress_reader #(
                         state_next = FREE;
                 end
             FREE:
-                if (free_ready) begin
+                if (free_taken) begin
                     done_next  = 1'b1;
                     state_next = IDLE;
                 end
@@ -351,6 +355,7 @@ module rqm_egress_reader #(
         descriptor_pending_next = (descriptor_pending && !descriptor_return) || (grant && state == DESCRIPTOR);
         frame_open_next         = (frame_open && !info_take) || (list_take && state == IDLE);
         lanes_next              = data_return ? 2'd3 : lanes == 2'd0 ? 2'd0 : lanes - 2'd1;
+        free_offer_next         = state == FREE && !free_taken;
         corrected_next          = list_take && list_error_corrected;
         uncorrectable_next      = list_take && list_error_uncorrectable;
     end
@@ -380,15 +385,22 @@ module rqm_egress_reader #(
     assign info_bad          = frame_bad;
 
     // FREE REQUEST
+    // The request is encoded and registered every cycle. It is offered from the second
+    // cycle in FREE, once the register holds the final chain, so the crossing FIFO sees
+    // only flops. The code covers the plain register.
     wire [32:0] free_data = {cells, current_cell, head};
     wire [6:0]  free_check;
+    reg  [39:0] free_word = 40'd0;
 
     rqm_secded_encode #(.K(`FREE_DATA_BITS), .R(`FREE_CHECK_BITS)) free_encode (
         .data(free_data), .check(free_check)
     );
 
-    assign free_valid   = !reset && state == FREE;
-    assign free_request = {free_check, free_data};
+    always @(posedge clk)
+        free_word <= {free_check, free_data};
+
+    assign free_valid   = !reset && free_offer;
+    assign free_request = free_word;
     assign frame_done   = done_pulse;
 
 endmodule

@@ -22,8 +22,6 @@ module rqm_framer (
     output        tx_end,
     output [3:0]  tx_bytes,
     output        tx_error,
-    input         tx_start_ready,
-    input         tx_paused,
 
     output        frame_sent,
     output        frame_expired,
@@ -44,6 +42,7 @@ module rqm_framer (
     wire        pending;                 // remaining is not zero
     wire        ready;                   // an entry can be taken from the FIFO
     wire        in_time;
+    wire        enabled;                 // egress_enable, registered at the input
     wire [1:0]  lane;
     wire        word_full;
     wire        word_last;
@@ -78,13 +77,13 @@ module rqm_framer (
 
     wire late = $signed(info_latest_start - time_now) < 32'sd0;
 
-    rqm_tmr_reg #(.WIDTH(40)) control_register (
+    rqm_tmr_reg #(.WIDTH(41)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
-        .d({state_next, remaining_next, pending_next, ready_next, !late, lane_next, word_full_next, word_last_next,
+        .d({state_next, remaining_next, pending_next, ready_next, !late, egress_enable, lane_next, word_full_next, word_last_next,
             word_bytes_next, out_valid_next, out_start_next, out_end_next,
             out_bytes_next, out_error_next, start_pending_next, sent_next, expired_next,
             uncorrectable_next}),
-        .q({state, remaining, pending, ready, in_time, lane, word_full, word_last,
+        .q({state, remaining, pending, ready, in_time, enabled, lane, word_full, word_last,
             word_bytes, out_valid, out_start, out_end,
             out_bytes, out_error, start_pending, sent_pulse, expired_pulse,
             uncorrectable_pulse}),
@@ -108,10 +107,10 @@ module rqm_framer (
     wire last_word      = remaining[13:4] == 10'd0 && (remaining[3:2] != 2'b11 || remaining[1:0] == 2'b00);
 
     // MAC SIDE
-    // The start word is offered only while the MAC shows start_ready, in which cycle it
-    // also shows ready, so an offer is never left hanging while the frame expires.
-    wire start_offer = start_pending && state == WAIT && in_time && !info_bad && egress_enable &&
-                       tx_start_ready && !tx_paused;
+    // The start word is offered from registers alone and may wait for the MAC's ready. It is
+    // withdrawn in the cycle in which the frame is found late, so a start still follows an
+    // in-time check of the cycle before. The MAC holds ready low while paused.
+    wire start_offer = start_pending && state == WAIT && in_time && !info_bad && enabled;
     wire start       = start_offer && tx_ready;
     wire transfer    = (out_valid || start_offer) && tx_ready;
     wire move_first  = (state == SETTLE || state == WAIT) && word_full && !start_pending && !out_valid;

@@ -36,14 +36,15 @@ module rqm_sram_controller #(
 );
 
     // Read data for a command at the address port in cycle e is retimed into
-    // sys_clk at edge e+4, or at e+5 when the top adds its own pad registers.
-    // read_valid follows the grant cycle by 8 cycles, or by 9 with pad registers.
-    localparam TAG_STAGES = 4 + IO_REGISTERS;
+    // sys_clk at edge e+4, or at e+5 when the top adds its own pad registers, and
+    // passes the relay stage one edge later. read_valid follows the grant cycle
+    // by 10 cycles, or by 11 with pad registers.
+    localparam TAG_STAGES = 6 + IO_REGISTERS;
 
     // SLOT ROTATION
     wire [7:0] slot;
     wire [7:0] granted;
-    wire [8:0] mismatch;
+    wire [9:0] mismatch;
 
     rqm_tmr_reg #(.WIDTH(8), .INIT(8'b0000_0001)) slot_reg (
         .clk      (sys_clk),
@@ -124,9 +125,29 @@ module rqm_sram_controller #(
     always @(posedge sys_clk)
         command_data <= selected_data;
 
-    assign sram_addr_out     = command_address;
-    assign sram_ce_n_out     = ~command_valid;
-    assign sram_we_n_out     = ~(command_valid & command_write);
+    // RELAY STAGE
+    // Every path between the controller and the pad registers has one register
+    // stage with no logic around it. Chip 1 sits on left bank 6, about 100 tiles
+    // from the controller, so its relay registers are placed halfway across the
+    // die and each half of the route gets its own cycle. The command relay is not
+    // reset, like the write pipeline, so a command that was in the command
+    // register at a reset still leaves with its data.
+    wire        relay_valid;
+    wire        relay_write;
+    wire [18:0] relay_address;
+
+    rqm_tmr_reg #(.WIDTH(21)) relay_command (
+        .clk      (sys_clk),
+        .reset    (1'b0),
+        .enable   (1'b1),
+        .d        ({command_valid, command_valid & command_write, command_address}),
+        .q        ({relay_valid, relay_write, relay_address}),
+        .mismatch (mismatch[9])
+    );
+
+    assign sram_addr_out     = relay_address;
+    assign sram_ce_n_out     = ~relay_valid;
+    assign sram_we_n_out     = ~relay_write;
     assign sram_adv_ld_n_out = 1'b0;
 
     // WRITE DATA
@@ -156,19 +177,40 @@ module rqm_sram_controller #(
         .mismatch (mismatch[3])
     );
 
+    // Each chip has its own relay of the drive enable, so that it can be placed
+    // on the way to that chip's bank.
+    reg  [107:0] relay_word;
+    wire [2:0]   relay_drive;
+    wire [2:0]   drive_mismatch;
+
+    always @(posedge sys_clk)
+        relay_word <= encoded_word;
+
+    genvar chip;
     generate
+        for (chip = 0; chip < 3; chip = chip + 1) begin : relay_chip
+            rqm_tmr_reg #(.WIDTH(1)) relay_drive_reg (
+                .clk      (sys_clk),
+                .reset    (1'b0),
+                .enable   (1'b1),
+                .d        (encoded_write),
+                .q        (relay_drive[chip]),
+                .mismatch (drive_mismatch[chip])
+            );
+        end
+
         if (IO_REGISTERS == 0) begin : drive_stage
             reg [107:0] drive_word;
             wire [2:0]  drive_enable;
 
             always @(posedge sys_clk)
-                drive_word <= encoded_word;
+                drive_word <= relay_word;
 
             rqm_tmr_reg #(.WIDTH(3)) drive_reg (
                 .clk      (sys_clk),
                 .reset    (1'b0),
                 .enable   (1'b1),
-                .d        ({3{encoded_write}}),
+                .d        (relay_drive),
                 .q        (drive_enable),
                 .mismatch (mismatch[4])
             );
@@ -176,8 +218,8 @@ module rqm_sram_controller #(
             assign sram_dq_out = drive_word;
             assign sram_dq_oe  = drive_enable;
         end else begin : pad_drive
-            assign sram_dq_out = encoded_word;
-            assign sram_dq_oe  = {3{encoded_write}};
+            assign sram_dq_out = relay_word;
+            assign sram_dq_oe  = relay_drive;
             assign mismatch[4] = 1'b0;
         end
     endgenerate
@@ -214,7 +256,8 @@ module rqm_sram_controller #(
     // READ CAPTURE
     // The capture register takes the pad directly and the retime register takes
     // the capture register directly, so the crossing holds no logic.
-    wire [107:0] retimed;
+    wire [107:0] arrived;
+    reg  [107:0] relay_read;
 
     generate
         if (IO_REGISTERS == 0) begin : capture
@@ -227,11 +270,14 @@ module rqm_sram_controller #(
             always @(posedge sys_clk)
                 retime <= captured;
 
-            assign retimed = retime;
+            assign arrived = retime;
         end else begin : pads
-            assign retimed = sram_dq_in;
+            assign arrived = sram_dq_in;
         end
     endgenerate
+
+    always @(posedge sys_clk)
+        relay_read <= arrived;
 
     // SYNDROME
     wire [7:0]  expected_check;
@@ -241,14 +287,14 @@ module rqm_sram_controller #(
     reg  [18:0] syndrome_address;
 
     rqm_secded_encode #(.K(100), .R(8)) recompute (
-        .data  (retimed[99:0]),
+        .data  (relay_read[99:0]),
         .check (expected_check)
     );
 
     // Only words that were read keep their syndrome. Between reads the bus
     // floats, and in a four-state run its unknown syndrome would make the
     // voter's mismatch flag unknown and reach CORRECTED.
-    wire [7:0] read_syndrome = (|tag[8*TAG_STAGES +: 8]) ? retimed[107:100] ^ expected_check : 8'd0;
+    wire [7:0] read_syndrome = (|tag[8*TAG_STAGES +: 8]) ? relay_read[107:100] ^ expected_check : 8'd0;
 
     rqm_tmr_reg #(.WIDTH(16)) syndrome_reg (
         .clk      (sys_clk),
@@ -260,7 +306,7 @@ module rqm_sram_controller #(
     );
 
     always @(posedge sys_clk) begin
-        syndrome_data    <= retimed[95:0];
+        syndrome_data    <= relay_read[95:0];
         syndrome_address <= word_address[19*TAG_STAGES +: 19];
     end
 
@@ -333,6 +379,6 @@ module rqm_sram_controller #(
     assign upset_uncorrectable = output_uncorrectable & ~reset;
     assign upset_address       = output_address;
 
-    assign voter_mismatch = |{mismatch, tag_mismatch};
+    assign voter_mismatch = |{mismatch, drive_mismatch, tag_mismatch};
 
 endmodule

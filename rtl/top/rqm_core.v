@@ -327,8 +327,6 @@ module rqm_core (
             wire        tx_end;
             wire [3:0]  tx_bytes;
             wire        tx_error;
-            wire        tx_start_ready;
-            wire        tx_paused;
             wire        pause_valid;
             wire [15:0] pause_quanta;
 
@@ -359,8 +357,8 @@ module rqm_core (
                 .tx_error          (tx_error),
                 .pause_valid       (pause_valid),
                 .pause_quanta      (pause_quanta),
-                .tx_start_ready    (tx_start_ready),
-                .tx_paused         (tx_paused),
+                .tx_start_ready    (),
+                .tx_paused         (),
                 .txd_rise          (txd_rise[4*port +: 4]),
                 .txd_fall          (txd_fall[4*port +: 4]),
                 .tx_ctl_rise       (tx_ctl_rise[port]),
@@ -544,7 +542,18 @@ module rqm_core (
                 .read_held   ()
             );
 
-            assign list_room_qm[port] = list_free >= 7'd`RQM_MAX_CELLS;
+            // The room flag is registered beside the FIFO. It then misses the
+            // push of the cycle before, so it asks for one entry more.
+            wire room_mismatch;
+
+            rqm_tmr_reg #(.WIDTH(1)) list_room_reg (
+                .clk      (qm_clk),
+                .reset    (qm_reset),
+                .enable   (1'b1),
+                .d        (list_free >= 7'd`RQM_MAX_CELLS + 7'd1),
+                .q        (list_room_qm[port]),
+                .mismatch (room_mismatch)
+            );
 
             // EGRESS
             wire        free_valid;
@@ -581,8 +590,6 @@ module rqm_core (
                 .tx_end                  (tx_end),
                 .tx_bytes                (tx_bytes),
                 .tx_error                (tx_error),
-                .tx_start_ready          (tx_start_ready),
-                .tx_paused               (tx_paused),
                 .frame_sent              (frame_sent[port]),
                 .frame_expired           (frame_expired[port]),
                 .frame_uncorrectable     (frame_uncorrectable[port]),
@@ -646,7 +653,7 @@ module rqm_core (
 
             assign frame_done_qm[port] = done_step;
             assign done_mismatch_sys[port] = done_mismatch[0];
-            assign done_mismatch_qm[port]  = done_mismatch[1];
+            assign done_mismatch_qm[port]  = done_mismatch[1] | room_mismatch;
         end
     endgenerate
     /* verilator lint_on PINCONNECTEMPTY */

@@ -96,7 +96,6 @@ module rqm_egress_tb;
         .frame_done(frame_done),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_start(tx_start),
         .tx_end(tx_end), .tx_bytes(tx_bytes), .tx_error(tx_error),
-        .tx_start_ready(tx_start_ready), .tx_paused(tx_paused),
         .frame_sent(frame_sent), .frame_expired(frame_expired),
         .frame_uncorrectable(frame_uncorrectable), .voter_mismatch(voter_mismatch)
     );
@@ -198,8 +197,9 @@ module rqm_egress_tb;
 
         pipe_valid[0]   <= sram_grant && !reset;
         pipe_address[0] <= sram_address;
+        // reads in flight are dropped by a reset, as in the controller
         for (k = 1; k < LATENCY; k = k + 1) begin
-            pipe_valid[k]   <= pipe_valid[k-1];
+            pipe_valid[k]   <= pipe_valid[k-1] && !reset;
             pipe_address[k] <= pipe_address[k-1];
         end
 
@@ -310,8 +310,13 @@ module rqm_egress_tb;
     assign tx_ready       = tx_start_ready || (in_frame && !buffer_full && !end_seen);
 
     // Time differences are kept in 32 bits and judged by their top bit, as in the design.
+    // The framer registers the enable, so a start may follow the enable of the cycle before.
     integer    b, finish;
     reg [31:0] time_left;
+    reg        enable_before;
+
+    always @(posedge clk)
+        enable_before <= egress_enable;
 
     always @(posedge clk) begin
         if (dut.info_valid && dut.info_ready) begin
@@ -330,7 +335,7 @@ module rqm_egress_tb;
                 if (!in_frame) begin
                     if (!tx_start)
                         report_error("first word without start");
-                    if (!egress_enable)
+                    if (!enable_before)
                         report_error("frame started while the output is disabled");
                     time_left = packet_deadline[mac_frame] - time_at(cycle - 1 - TIME_LAG) - MARGIN -
                             (41 * packet_length[mac_frame]) / 128;
@@ -763,20 +768,24 @@ module rqm_egress_tb;
             while (resolved < 110) begin
                 repeat (40 + random_below(200)) @(posedge clk);
                 #2;
-                target = random_below(3);
+                target = random_below(4);
                 injected = injected + 1;
                 case (target)
                     0: begin
-                        bit_index = random_below(150);
+                        bit_index = random_below(151);
                         dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
                     end
                     1: begin
                         bit_index = random_below(31);
                         dut.fifo.control_register.copy_b[bit_index] = !dut.fifo.control_register.copy_b[bit_index];
                     end
-                    default: begin
-                        bit_index = random_below(40);
+                    2: begin
+                        bit_index = random_below(41);
                         dut.framer.control_register.copy_c[bit_index] = !dut.framer.control_register.copy_c[bit_index];
+                    end
+                    default: begin
+                        bit_index = random_below(2);
+                        dut.buffer_register.copy_a[bit_index] = !dut.buffer_register.copy_a[bit_index];
                     end
                 endcase
             end

@@ -6,7 +6,7 @@ module tb_sram_controller;
     parameter SEED         = 11;
     parameter CYCLES       = 40000;
 
-    localparam LATENCY = 8 + IO_REGISTERS;
+    localparam LATENCY = 10 + IO_REGISTERS;
     localparam POOL    = 64;
 
     reg sys_clk = 1'b0;
@@ -365,6 +365,10 @@ module tb_sram_controller;
         dut.read_stage[2].tag_reg.copy_a = ~dut.read_stage[2].tag_reg.copy_a;
         @(negedge sys_clk);
         dut.encoded_write_reg.copy_b = ~dut.encoded_write_reg.copy_b;
+        @(negedge sys_clk);
+        dut.relay_command.copy_c = ~dut.relay_command.copy_c;
+        @(negedge sys_clk);
+        dut.relay_chip[1].relay_drive_reg.copy_a = ~dut.relay_chip[1].relay_drive_reg.copy_a;
         repeat (CYCLES / 4) @(posedge sys_clk);
 
         // reset in mid-traffic, requests in the first cycle after it
