@@ -3,6 +3,13 @@ Egress reader and framer
 
 Each output has its own egress path in sys_clk. The reader takes the cell list of a dequeued packet, reads the descriptor and the frame's words from the cell buffer through its SRAM requester port, writes the words into the transmit FIFO and returns the cells to the queue manager once the last word has been read. The framer takes the frame from the FIFO, checks its deadline just before the start and hands the words to the MAC. ``rqm_egress`` connects the reader (``rqm_egress_reader``), the FIFO (``rqm_transmit_fifo``) and the framer (``rqm_framer``) of one output, and the top level instantiates it four times.
 
+Every signal that leaves the unit comes from a register: the framer's transmit word stream, the SRAM request, the free request and ``list_ready``. Between the crossing FIFO and the reader, ``rqm_egress`` holds two cell-list stages:
+
+- a plain register that takes the entry as it arrives, with its check bits, while ``list_ready`` is high, which is while this register is empty, and holds it until the reader takes it;
+- a voted register that takes the decoded entry (cell, marks and the two error flags) every cycle and is offered to the reader from the entry's second cycle in the first register.
+
+The FIFO's ready thus never waits for the reader, and the decode has a cycle of its own. One entry passes in three cycles. That is enough, because the reader takes one entry per cell of 32 words, and only a chain that is flushed after a bad descriptor is taken faster.
+
 Reader
 ------
 
@@ -10,7 +17,7 @@ The reader works on one frame at a time and keeps its requests and the returning
 
 - The head entry of a cell list starts a frame. The reader requests the descriptor (word 0 of the head cell) and waits for it.
 - The descriptor gives the length L (without FCS) and the deadline. The reader then requests the ceil(L / 12) data words in order, from word 1 of the head cell on and through all 32 words of each later cell, taking the next cell-list entry at each cell boundary.
-- Once the last word has been requested, the reader takes any remaining entries up to the one marked last and offers the free request {head, tail, cells}. It pulses ``frame_done`` when the free request is taken. The last read is then already on its way to the SRAM, because the controller serves slots in order, and a write to a freed cell can only come later through the queue manager, a prefetch FIFO and a cell writer.
+- Once the last word has been requested, the reader takes any remaining entries up to the one marked last and offers the free request {head, tail, cells}. The request is encoded into a plain register every cycle and offered from the second cycle of the FREE state, when that register holds the final chain, so the free FIFO sees only flops. The code covers the register. The reader pulses ``frame_done`` when the free request is taken. The last read is then already on its way to the SRAM, because the controller serves slots in order, and a write to a freed cell can only come later through the queue manager, a prefetch FIFO and a cell writer.
 - Read data returns in request order. A return is the descriptor exactly when the descriptor is the only read outstanding, because the next descriptor is requested only after the previous frame's last word.
 - Each returned data word is written into the FIFO as three lanes of four bytes in the three following cycles, with an error mark on every lane of a word read as uncorrectable.
 
@@ -18,12 +25,12 @@ A request is held until its grant and the next one waits two cycles after it, so
 
 The frame information (latest start time, length, bad flag) stays in the reader's registers and is offered to the framer when the frame's last word has returned, or once 128 of its words have returned (``START_WORDS``). The framer takes it when it starts or discards the frame. Only then does the reader start the next frame. One whole frame can therefore wait in the FIFO while the one before it is on the wire.
 
-Three cycles after the descriptor arrives, the reader has turned the deadline into the latest start time given in the deadline rule below. The product 41 L is formed in two steps of one adder each.
+Four cycles after the descriptor arrives, the reader has turned the deadline into the latest start time given in the deadline rule below. The deadline is taken from the read word with no arithmetic. The product 41 L is formed in two steps of one adder each, MARGIN is added to the quotient in the third, and the sum is subtracted in the fourth.
 
 Transmit FIFO
 -------------
 
-The FIFO holds 512 lanes of 33 bits (four bytes and an error mark) in one DP16KD used as a 512 x 36 pseudo dual-port RAM. That is 170 words or 2,040 bytes. The EBR output register holds the entry at the head, so the FIFO shows its first entry without an extra register stage. The FIFO keeps its count of stored lanes and two flags derived from it (not empty, at least 32 lanes free) in registers, so that neither side's handshake passes through a carry chain.
+The FIFO holds 512 lanes of 33 bits (four bytes and an error mark) in one DP16KD used as a 512 x 36 pseudo dual-port RAM. That is 170 words or 2,040 bytes. The EBR output register holds the entry at the head, so the FIFO shows its first entry without an extra register stage. The FIFO keeps its count of stored lanes and two flags derived from it (not empty, at least 32 lanes free) in registers, so that neither side's handshake passes through a carry chain. A lane is never read in the cycle in which it is written, because only stored lanes are read and at most 480 are stored. The RAM is therefore marked ``no_rw_check``, which keeps Yosys from adding bypass flops and a multiplexer behind the EBR's 4 ns clock to output, and the unit testbench asserts the rule.
 
 We chose one EBR per output for these reasons:
 
@@ -57,7 +64,7 @@ The framer loads the length of the frame on offer and assembles its first word f
 
 - A frame whose bad flag is set is discarded and counted as uncorrectable.
 - A frame that is no longer in time is discarded and counted as expired. The check runs every cycle, also while the MAC is paused or busy or the output is disabled, so a held frame is dropped as soon as it is late and never waits long enough for the time comparison to wrap.
-- Otherwise the start word is offered while the MAC shows ``tx_start_ready`` and not ``tx_paused`` and ``egress_enable`` is set. ``rqm_mac`` shows ``tx_ready`` whenever it shows ``tx_start_ready``, so an offered start word is always taken in the same cycle and never left waiting while the frame expires.
+- Otherwise the start word is offered. ``tx_valid`` comes from the framer's registers alone: a voted offer flag, set in the cycle after the start word reached the output register in WAIT with ``egress_enable`` set, and the in-time and bad flags. The word waits for ``tx_ready``, and ``rqm_mac`` holds ``tx_ready`` low while paused. The offer is withdrawn in the cycle in which the frame is found late or bad, so every start follows an in-time check of the cycle before, as the deadline rule requires. ``egress_enable`` acts one cycle late.
 
 A discarded frame is drained from the FIFO at one lane a cycle. After the start, the words follow as the MAC takes them.
 
@@ -93,15 +100,16 @@ Protected state
 ==================================================================== ====== ===================================
 State                                                                Bits   Protection
 ==================================================================== ====== ===================================
-reader control (state, cells, counts, requests, frame information)   150    ``rqm_tmr_reg``, voted feedback
+reader control (state, cells, counts, requests, frame information)   153    ``rqm_tmr_reg``, voted feedback
 FIFO pointers, lane count and flags                                  31     ``rqm_tmr_reg``
-framer control (state, remaining bytes, lane, word and output flags) 40     ``rqm_tmr_reg``
-cell-list entries                                                    16+6   Hsiao SEC-DED, decoded on entry
-free requests                                                        33+7   Hsiao SEC-DED, encoded on exit
+framer control (state, bytes, lane, word and output flags, offer)    43     ``rqm_tmr_reg``
+cell-list stage flags, decoded entry and its error flags              20     ``rqm_tmr_reg``
+cell-list entries, also in the first cell-list stage                 16+6   Hsiao SEC-DED, decoded before the second stage
+free requests, also in the free request register                     33+7   Hsiao SEC-DED, encoded on exit
 held word, FIFO lanes, assembled and output words, error mark        none   frame data
 ==================================================================== ====== ===================================
 
-The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 221 triplicated flops, checked by ``rtl/egress/ooc.sh``.
+The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 248 triplicated flops, checked by ``rtl/egress/ooc.sh``.
 
 A double error in a cell-list entry is counted and makes the frame bad, but the cell number that it carries is not known. The free request then carries the decoded number, as every other SEC-DED-protected cell number in the design would.
 
@@ -116,11 +124,13 @@ Port                       Dir   Width  Function
 ========================== ===== ====== ===================================================================
 clk                        in    1      sys_clk
 reset                      in    1      synchronous, active high
-list_valid                 in    1      cell-list entry from the crossing FIFO
-list_ready                 out   1
-list_entry                 in    22     {check[5:0], last, first, cell[13:0]}, Hsiao (22,16)
-list_corrected             out   1      pulse, one entry corrected
-list_uncorrectable         out   1      pulse, one entry uncorrectable
+list_valid                 in    1      decoded cell-list entry from the second cell-list stage
+list_ready                 out   1      the entry is taken in this cycle
+list_data                  in    16     {last, first, cell[13:0]}, corrected
+list_error_corrected       in    1      with list_valid, one bit of the entry was corrected
+list_error_uncorrectable   in    1      with list_valid, the entry is uncorrectable
+list_corrected             out   1      pulse, one entry corrected, at the take
+list_uncorrectable         out   1      pulse, one entry uncorrectable, at the take
 sram_request               out   1      requester port, held until the grant
 sram_write                 out   1      always 0
 sram_address               out   19     {cell, word}
@@ -136,6 +146,7 @@ info_valid                 out   1      frame information on offer
 info_ready                 in    1      the framer starts or discards the frame
 info_latest_start          out   32     time T, see the deadline rule
 info_length                out   14     bytes without FCS, 0 for a bad descriptor
+info_empty                 out   1      info_length is 0, from its own register
 info_bad                   out   1      frame damaged so far
 free_valid                 out   1      free request to the crossing FIFO
 free_ready                 in    1
@@ -175,6 +186,7 @@ info_valid                 in    1      from the reader
 info_ready                 out   1
 info_latest_start          in    32
 info_length                in    14
+info_empty                 in    1
 info_bad                   in    1
 data_valid                 in    1      from the FIFO
 data_ready                 out   1      registered
@@ -186,8 +198,6 @@ tx_start                   out   1
 tx_end                     out   1
 tx_bytes                   out   4      12, or 1 to 12 on the last word
 tx_error                   out   1      with tx_end, send a bad FCS
-tx_start_ready             in    1      from ``rqm_mac``
-tx_paused                  in    1      from ``rqm_mac``
 frame_sent                 out   1      pulse
 frame_expired              out   1      pulse
 frame_uncorrectable        out   1      pulse
@@ -197,7 +207,7 @@ voter_mismatch             out   1
 rqm_egress
 ~~~~~~~~~~
 
-``rqm_egress`` has the reader's list, SRAM and free ports, the framer's clock, reset, enable, time, MAC and counter ports, and one ``voter_mismatch`` for the three units.
+``rqm_egress`` has the reader's SRAM, free and counter ports, the cell-list ports ``list_valid``, ``list_ready`` and ``list_entry`` (22 bits, {check[5:0], last, first, cell[13:0]}, Hsiao (22,16)), the framer's clock, reset, enable, time, MAC and counter ports, and one ``voter_mismatch`` for the three units and the cell-list stages.
 
 ============== ======= ===================================================================
 Parameter      Default Meaning
@@ -211,8 +221,8 @@ Assumptions on the neighbours
 -----------------------------
 
 - The cell-list and free-request crossing FIFOs carry {check, data} with the data in the low bits, as the SRAM word does. ``doc/interface.rst`` does not fix the order.
-- The SRAM controller's read latency is at most 64 cycles, which eight reads in flight cover at the guaranteed rate. Line rate on minimum frames needs at most 15. ``rqm_sram_controller`` states 8 cycles, or 9 with pad registers.
-- ``rqm_mac`` takes a start word in every cycle in which it shows ``tx_start_ready``, ends a frame with a bad FCS when its last word carries ``tx_error``, and has a fixed latency of ``TX_LATENCY`` cycles.
+- The SRAM controller's read latency is at most 64 cycles, which eight reads in flight cover at the guaranteed rate. Line rate on minimum frames needs at most 15. ``rqm_sram_controller`` states 10 cycles, or 11 with pad registers.
+- ``rqm_mac`` shows ``tx_ready`` between frames only when a start word taken then begins a frame at once, holds it low while paused, ends a frame with a bad FCS when its last word carries ``tx_error``, and has a fixed latency of ``TX_LATENCY`` cycles. Its ``tx_start_ready`` and ``tx_paused`` are not used.
 
 Verification
 ------------

@@ -3,7 +3,7 @@ SRAM controller
 
 ``rqm_sram_controller`` gives the four cell writers and the four egress readers one word of the buffer per slot. It runs in sys_clk, except for the read capture register, which runs in sram_rd_clk. The buffer is three 18-Mbit x36 pipelined synchronous SRAMs with no bus turnaround, which share one address and control bus and act as one device of 2^19 words of 108 bits. Every word is written with its (108,100) Hsiao check bits and corrected on every read.
 
-The controller needs about 1,530 LUTs, 1,130 flip-flops (1,410 with its own pad registers) and no block RAM, and it meets 167 MHz out of context (``runs/sram/README.md``).
+The controller needs about 1,670 LUTs, 1,480 flip-flops (1,760 with its own pad registers) and no block RAM, and it meets 167 MHz out of context (``runs/sram/README.md``).
 
 Ports
 -----
@@ -59,21 +59,49 @@ Cycles are counted from the grant cycle G, in which ``grant`` is high.
 Cycle   IO_REGISTERS = 0                            IO_REGISTERS = 1
 ======= =========================================== ===========================================
 G       requester fields selected by the grant      same
-G+1     command at ``sram_addr_out``, ``ce_n``,     command at the ports, at the pins in G+2
-        ``we_n``, also at the pins
-G+2     write word encoded                          write word and drive enable at the ports
-G+3     write word and drive enable at the pins     write word at the pins from G+4 plus phi
-G+4     read word captured at the sram_rd_clk       read word captured in the top's I/O cell at
-        edge that starts this cycle                 the sram_rd_clk edge that starts G+5
-G+5     read word retimed into sys_clk              read word retimed in the top, at ``sram_dq_in`` in G+6
-G+6     syndrome registered                         syndrome registered in G+7
-G+7     flip mask and error class registered        flip mask and error class in G+8
-G+8     ``read_valid`` and corrected data           ``read_valid`` and corrected data in G+9
+G+1     command registered, write word encoded      same
+G+2     command relay at ``sram_addr_out``,         command relay at the ports, at the pins in G+3
+        ``ce_n``, ``we_n``, also at the pins
+G+3     write word and drive enable relays          write word and drive enable relays at the ports
+G+4     write word and drive enable at the pins     write word at the pins from G+5 plus phi
+G+5     read word captured at the sram_rd_clk       read word captured in the top's I/O cell at
+        edge that starts this cycle                 the sram_rd_clk edge that starts G+6
+G+6     read word retimed into sys_clk              read word retimed in the top, at ``sram_dq_in`` in G+7
+G+7     read word relay                             read word relay in G+8
+G+8     syndrome registered                         syndrome registered in G+9
+G+9     flip mask and error class registered        flip mask and error class in G+10
+G+10    ``read_valid`` and corrected data           ``read_valid`` and corrected data in G+11
 ======= =========================================== ===========================================
 
-The read latency from the grant cycle to the ``read_valid`` cycle is therefore 8 cycles with ``IO_REGISTERS`` = 0 and 9 cycles with 1. Reads return in grant order and every read returns exactly once, unless ``reset`` rises before it returns. Writes and reads take effect in grant order, so a read granted after a write to the same word returns the new data.
+The read latency from the grant cycle to the ``read_valid`` cycle is therefore 10 cycles with ``IO_REGISTERS`` = 0 and 11 cycles with 1. Reads return in grant order and every read returns exactly once, unless ``reset`` rises before it returns. Writes and reads take effect in grant order, so a read granted after a write to the same word returns the new data.
 
 The flip mask and the error class have their own pipeline stage. The vote of the syndrome, its comparison with the 108 columns and the class logic did not fit one cycle at 167 MHz.
+
+Relay stage
+~~~~~~~~~~~
+
+Every path between the controller's logic and the pad registers passes one relay register with no logic before or after it. Each chip's capture, retiming and output registers sit beside that chip's bank, and chip 1 is on left bank 6, about 100 tiles from the controller on the right. That distance takes about 7 ns at speed grade 8, which leaves nothing of an 8 ns cycle for clock to output and setup. The relays of chip 1 are therefore placed halfway, so that each half of the route has its own cycle. The relays cost two cycles of read latency, one on the command and one on the read word, and leave the pin latencies of ``doc/interface.rst`` (section "SRAM pins") unchanged, because they count from the relay registers.
+
+- ``relay_command`` holds the valid flag, the write flag and the address in three copies. It is not reset, like the write pipeline, so a command that was in the command register when ``reset`` rose still reaches the pins together with its data.
+- ``relay_word`` holds the encoded write word. It is covered by the code.
+- ``relay_chip[k].relay_drive_reg`` holds the drive enable of chip k in three copies, one register per chip so that each can be placed on the way to its own bank.
+- ``relay_read`` holds the read word before the syndrome. It is covered by the code.
+
+The floorplan places the following registers. With ``IO_REGISTERS`` = 1 the pad-side registers are in ``rqm_top`` and the relays in ``core.sram_controller``. Chip k uses data bits b = 36k to 36k+35.
+
+========================================================== ===================== =====================
+Registers                                                  Chip 1 (bank 6)       Chips 0, 2 (banks 2, 3)
+========================================================== ===================== =====================
+``sram_read_word[b]`` (retiming)                           beside bank 6         beside banks 2 and 3
+``data_pin[b].write_rise``, ``data_pin[b].release_rise``   beside bank 6         beside banks 2 and 3
+``data_pin[b].write_fall``, ``data_pin[b].release_fall``   next to pin b         next to pin b
+``core.sram_controller.relay_read[b]``                     halfway               beside the controller
+``core.sram_controller.relay_word[b]``                     halfway               beside the controller
+``core.sram_controller.relay_chip[k].relay_drive_reg``     halfway               beside the controller
+``core.sram_controller.relay_command``                     halfway               halfway
+========================================================== ===================== =====================
+
+Halfway means halfway between the controller and bank 6. The command relay is shared by the three chips and drives ``sram_we_n`` on bank 6 as well as the address and chip enable on banks 3 and 4, so it goes halfway too.
 
 ECC
 ---
@@ -122,19 +150,19 @@ The controller never drives the bus in the bus cycle of a read and drives all th
 Protected state
 ---------------
 
-Every control bit is in a ``rqm_tmr_reg``: the slot, the grant, the command (valid, write, address, reader tag), the write flag and drive enables, the reader tags of every read stage, the syndrome, and the valid and error flags of the last two stages. An upset in one of them is outvoted and repaired by the next load and raises ``voter_mismatch`` for one cycle.
+Every control bit is in a ``rqm_tmr_reg``: the slot, the grant, the command (valid, write, address, reader tag), the command relay, the write flag and drive enables with their relays, the reader tags of every read stage, the syndrome, and the valid and error flags of the last two stages. An upset in one of them is outvoted and repaired by the next load and raises ``voter_mismatch`` for one cycle.
 
 The data registers are not triplicated.
 
 - The command's write data is ahead of the encoder. An upset there is stored with a matching code, so it spoils one word of the frame being written.
-- The encoded word, the capture and retiming registers and the syndrome stage's data are covered by the code, so an upset there is corrected on the read.
+- The encoded word and its relay, the capture, retiming and read relay registers and the syndrome stage's data are covered by the code, so an upset there is corrected on the read.
 - The flip mask and the corrected data are frame data and spoil one word of the frame being read.
 - The upset address pipeline only matters when an ECC error arrives in the same cycle, so an upset there needs a second fault to show.
 
 Reset
 -----
 
-``reset`` clears the slot, the grant, the command and the read tags, and holds ``grant``, ``read_valid`` and the error outputs low while it is high. A read in flight is dropped. A write that reached the pins before the reset still gets its data on the bus two cycles later, because the write pipeline is not reset and never leaves the SRAM with a write that has no data.
+``reset`` clears the slot, the grant, the command and the read tags, and holds ``grant``, ``read_valid`` and the error outputs low while it is high. A read in flight is dropped. The command relay and the write pipeline are not reset, so the command that was in the command register when ``reset`` rose still leaves, and a write always gets its data on the bus two cycles after its address and never leaves the SRAM with a write that has no data.
 
 Verification
 ------------
@@ -145,8 +173,8 @@ Verification
 - that every read returns once, to its requester, in grant order, with the latency above and the data of the last write granted before it;
 - single and double errors injected by the model, with the flags, the pulses and ``upset_address``;
 - the bus cycle of every command in the model, and that each requester gets at least 99 grants in 800 cycles with all eight requesting;
-- a reset in mid-traffic with requests in the first cycle after it, and upsets in one copy of the slot, grant, command, read tag and write flag registers.
+- a reset in mid-traffic with requests in the first cycle after it, and upsets in one copy of the slot, grant, command, read tag, write flag, command relay and chip 1 drive relay registers.
 
-The script also synthesizes the controller with ``synth_ecp5`` in both arrangements and checks that each of its 13 triplicated registers keeps three equal sets of flip-flops. The three bits of a copy of the drive enable carry the same value and are merged into one flip-flop per copy, which keeps the three copies.
+The script also synthesizes the controller with ``synth_ecp5`` in both arrangements and checks that each of its 19 triplicated registers keeps three equal sets of flip-flops. The three drive relays stay apart, so each chip keeps its own.
 
 The testbench does not model pad delays, the chips' output enable times or the top's I/O cells beyond their cycle behaviour.

@@ -1,4 +1,6 @@
 // Egress path of one output: reader, transmit FIFO and framer.
+`include "rqm_defs.vh"
+
 module rqm_egress #(
     parameter START_WORDS = 128,
     parameter TX_LATENCY  = 3,
@@ -43,36 +45,52 @@ module rqm_egress #(
     output        voter_mismatch
 );
 
-    // CELL-LIST BUFFER
-    // Two entries between the crossing FIFO and the reader, so that list_ready comes from
-    // a register and the reader's take stays inside this unit. The spare entry catches the
-    // word that arrives while ready is still high. Entries keep their check bits.
-    wire        head_full;
-    wire        spare_full;
-    wire        buffer_mismatch;
-    wire        reader_valid = head_full;
+    // CELL-LIST REGISTERS
+    // The crossing FIFO's entry is registered as it arrives, with its check bits, and held
+    // until the reader takes it. A voted register takes its decoded form every cycle and is
+    // offered from the second cycle of the entry, so list_ready comes from a register and the
+    // decode has a cycle of its own. One entry passes in three cycles, and the reader takes
+    // one entry per cell of 32 words except while it flushes a chain.
+    wire        raw_full;
+    wire        entry_valid;
+    wire        list_mismatch;
+    wire        entry_mismatch;
     wire        reader_take;
-    reg  [21:0] head_entry  = 22'd0;
-    reg  [21:0] spare_entry = 22'd0;
+    reg  [21:0] raw_entry = 22'd0;
+    wire [15:0] raw_data;
+    wire        raw_corrected;
+    wire        raw_uncorrectable;
+    wire [15:0] entry_data;
+    wire        entry_corrected;
+    wire        entry_uncorrectable;
 
     wire push = list_valid && list_ready;
-    wire pop  = head_full && reader_take;
+    wire pop  = entry_valid && reader_take;
 
-    rqm_tmr_reg #(.WIDTH(2)) buffer_register (
-        .clk(clk), .reset(reset), .enable(1'b1),
-        .d({spare_full || push || (head_full && !pop), head_full && !pop && (spare_full || push)}),
-        .q({head_full, spare_full}),
-        .mismatch(buffer_mismatch)
+    rqm_secded_decode #(.K(`LIST_DATA_BITS), .R(`LIST_CHECK_BITS)) list_decode (
+        .data(raw_entry[15:0]), .check(raw_entry[21:16]), .corrected(raw_data),
+        .error_corrected(raw_corrected), .error_uncorrectable(raw_uncorrectable)
     );
 
-    always @(posedge clk) begin
-        if (!head_full || pop)
-            head_entry <= spare_full ? spare_entry : list_entry;
-        if (push)
-            spare_entry <= list_entry;
-    end
+    rqm_tmr_reg #(.WIDTH(2)) list_flags (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({push || (raw_full && !pop), raw_full && !pop}),
+        .q({raw_full, entry_valid}),
+        .mismatch(list_mismatch)
+    );
 
-    assign list_ready = !reset && !spare_full;
+    rqm_tmr_reg #(.WIDTH(18)) entry_register (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d({raw_uncorrectable, raw_corrected, raw_data}),
+        .q({entry_uncorrectable, entry_corrected, entry_data}),
+        .mismatch(entry_mismatch)
+    );
+
+    always @(posedge clk)
+        if (push)
+            raw_entry <= list_entry;
+
+    assign list_ready = !reset && !raw_full;
 
     // CONNECTIONS
     wire        fifo_write;
@@ -85,6 +103,7 @@ module rqm_egress #(
     wire        info_ready;
     wire [31:0] info_latest_start;
     wire [13:0] info_length;
+    wire        info_empty;
     wire        info_bad;
     wire        reader_mismatch;
     wire        fifo_mismatch;
@@ -92,14 +111,15 @@ module rqm_egress #(
 
     rqm_egress_reader #(.START_WORDS(START_WORDS), .TX_LATENCY(TX_LATENCY), .TIME_LAG(TIME_LAG)) reader (
         .clk(clk), .reset(reset),
-        .list_valid(reader_valid), .list_ready(reader_take), .list_entry(head_entry),
+        .list_valid(entry_valid), .list_ready(reader_take), .list_data(entry_data),
+        .list_error_corrected(entry_corrected), .list_error_uncorrectable(entry_uncorrectable),
         .list_corrected(list_corrected), .list_uncorrectable(list_uncorrectable),
         .sram_request(sram_request), .sram_write(sram_write), .sram_address(sram_address),
         .sram_write_data(sram_write_data), .sram_grant(sram_grant), .sram_read_valid(sram_read_valid),
         .sram_read_data(sram_read_data), .sram_read_uncorrectable(sram_read_uncorrectable),
         .fifo_write(fifo_write), .fifo_write_entry(fifo_write_entry), .fifo_space(fifo_space),
         .info_valid(info_valid), .info_ready(info_ready), .info_latest_start(info_latest_start),
-        .info_length(info_length), .info_bad(info_bad),
+        .info_length(info_length), .info_empty(info_empty), .info_bad(info_bad),
         .free_valid(free_valid), .free_ready(free_ready), .free_request(free_request),
         .frame_done(frame_done), .voter_mismatch(reader_mismatch)
     );
@@ -114,7 +134,7 @@ module rqm_egress #(
     rqm_framer framer (
         .clk(clk), .reset(reset), .egress_enable(egress_enable), .time_now(time_now),
         .info_valid(info_valid), .info_ready(info_ready), .info_latest_start(info_latest_start),
-        .info_length(info_length), .info_bad(info_bad),
+        .info_length(info_length), .info_empty(info_empty), .info_bad(info_bad),
         .data_valid(fifo_valid), .data_ready(fifo_ready), .data_entry(fifo_entry),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_start(tx_start),
         .tx_end(tx_end), .tx_bytes(tx_bytes), .tx_error(tx_error),
@@ -122,6 +142,6 @@ module rqm_egress #(
         .frame_uncorrectable(frame_uncorrectable), .voter_mismatch(framer_mismatch)
     );
 
-    assign voter_mismatch = buffer_mismatch || reader_mismatch || fifo_mismatch || framer_mismatch;
+    assign voter_mismatch = list_mismatch || entry_mismatch || reader_mismatch || fifo_mismatch || framer_mismatch;
 
 endmodule

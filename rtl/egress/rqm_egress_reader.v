@@ -11,7 +11,9 @@ module rqm_egress_reader #(
 
     input         list_valid,
     output        list_ready,
-    input  [21:0] list_entry,            // {check[5:0], last, first, cell[13:0]}
+    input  [15:0] list_data,             // {last, first, cell[13:0]}, decoded
+    input         list_error_corrected,
+    input         list_error_uncorrectable,
     output        list_corrected,
     output        list_uncorrectable,
 
@@ -32,6 +34,7 @@ module rqm_egress_reader #(
     input         info_ready,
     output [31:0] info_latest_start,
     output [13:0] info_length,
+    output        info_empty,            // info_length is zero, from its own register
     output        info_bad,
 
     output        free_valid,
@@ -57,11 +60,12 @@ module rqm_egress_reader #(
     localparam [13:0] MIN_LENGTH = `RQM_MIN_FRAME - 4;
     localparam [13:0] MAX_LENGTH = `RQM_MAX_FRAME - 4;
     localparam [7:0]  START_MARK = START_WORDS;
+    localparam [7:0]  START_LAST = START_WORDS - 1;
 
     // Crossings from the time check to the first preamble byte, with the check's own
     // cycle, plus one for the crossing under way and five for the 12 bytes of preamble
     // and FCS and the rounding of 41 L / 128.
-    localparam [31:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
+    localparam [15:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
 
     // CONTROL STATE
     wire [2:0]  state;
@@ -84,8 +88,9 @@ module rqm_egress_reader #(
     wire [1:0]  info_state;
     wire [31:0] latest_start;
     wire [15:0] duration;
-    wire [1:0]  calculation;
+    wire [2:0]  calculation;             // step of the latest start, 0 when done
     wire [13:0] length;
+    wire        length_zero;
     wire        frame_bad;
     wire [7:0]  words_in;
     wire [1:0]  lanes;                   // lanes of the held word still to write
@@ -112,8 +117,9 @@ module rqm_egress_reader #(
     reg  [1:0]  info_state_next;
     reg  [31:0] latest_start_next;
     reg  [15:0] duration_next;
-    reg  [1:0]  calculation_next;
+    reg  [2:0]  calculation_next;
     reg  [13:0] length_next;
+    reg         length_zero_next;
     reg         frame_bad_next;
     reg  [7:0]  words_in_next;
     reg  [1:0]  lanes_next;
@@ -122,37 +128,30 @@ module rqm_egress_reader #(
     reg         corrected_next;
     reg         uncorrectable_next;
 
-    rqm_tmr_reg #(.WIDTH(151)) control_register (
+    wire control_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(153)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
         .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next,
             issue_bytes_next, last_issue_next, request_next, holdoff_next, outstanding_next, descriptor_pending_next,
             outstanding_next != 4'd0, descriptor_pending_next && outstanding_next == 4'd1,
             data_outstanding_next == 4'd1, frame_open_next,
             head_bad_next, info_state_next, latest_start_next, duration_next, calculation_next,
-            length_next, frame_bad_next, words_in_next, lanes_next, free_offer_next, done_next, corrected_next,
+            length_next, length_zero_next, frame_bad_next, words_in_next, lanes_next, free_offer_next, done_next, corrected_next,
             uncorrectable_next}),
         .q({state, head, current_cell, cells, chain_end, word,
             issue_bytes, last_issue, request, holdoff, outstanding, descriptor_pending,
             expect_return, expect_descriptor,
             expect_last, frame_open,
             head_bad, info_state, latest_start, duration, calculation,
-            length, frame_bad, words_in, lanes, free_offer, done_pulse, corrected_pulse,
+            length, length_zero, frame_bad, words_in, lanes, free_offer, done_pulse, corrected_pulse,
             uncorrectable_pulse}),
-        .mismatch(voter_mismatch)
+        .mismatch(control_mismatch)
     );
 
     wire free_taken = free_offer && free_ready;
 
     // CELL LIST ENTRY
-    wire [15:0] list_data;
-    wire        list_error_corrected;
-    wire        list_error_uncorrectable;
-
-    rqm_secded_decode #(.K(`LIST_DATA_BITS), .R(`LIST_CHECK_BITS)) list_decode (
-        .data(list_entry[15:0]), .check(list_entry[21:16]), .corrected(list_data),
-        .error_corrected(list_error_corrected), .error_uncorrectable(list_error_uncorrectable)
-    );
-
     wire [13:0] list_cell  = list_data[`LIST_CELL];
     wire        list_first = list_data[`LIST_FIRST];
     wire        list_last  = list_data[`LIST_LAST];
@@ -189,8 +188,13 @@ module rqm_egress_reader #(
     // The last word is known a request ahead, from a bit test that stays out of a carry chain.
     wire issue_within_24 = issue_bytes[13:5] == 9'd0 && (issue_bytes[4:3] != 2'b11 || issue_bytes[2:0] == 3'b000);
 
-    reg list_take;
-    reg chain_error;                     // the chain ended before the frame's words
+    // The reader wants an entry in IDLE with no frame open, in NEXT_CELL before the chain
+    // has ended and in FLUSH. That is kept in its own register, worked out from the next
+    // state, so that a take is one gate behind the voters.
+    wire list_wanted;
+    wire wanted_mismatch;
+    wire list_take = list_valid && list_wanted;
+    reg  chain_error;                    // the chain ended before the frame's words
 
     always @(*) begin
         state_next        = state;
@@ -200,13 +204,11 @@ module rqm_egress_reader #(
         chain_end_next    = chain_end;
         head_bad_next     = head_bad;
         done_next         = 1'b0;
-        list_take         = 1'b0;
         chain_error       = 1'b0;
 
         case (state)
             IDLE:
-                if (list_valid && !frame_open) begin
-                    list_take         = 1'b1;
+                if (list_take) begin
                     head_next         = list_cell;
                     current_cell_next = list_cell;
                     cells_next        = 5'd1;
@@ -237,16 +239,14 @@ module rqm_egress_reader #(
                 if (chain_end) begin
                     chain_error = 1'b1;
                     state_next  = DATA;
-                end else if (list_valid) begin
-                    list_take         = 1'b1;
+                end else if (list_take) begin
                     current_cell_next = list_cell;
                     cells_next        = cells + 5'd1;
                     chain_end_next    = list_last;
                     state_next        = DATA;
                 end
             FLUSH:
-                if (list_valid) begin
-                    list_take         = 1'b1;
+                if (list_take) begin
                     current_cell_next = list_cell;
                     cells_next        = cells + 5'd1;
                     chain_end_next    = list_last;
@@ -292,8 +292,8 @@ module rqm_egress_reader #(
 
     // RETURN SIDE
     // The latest start is the deadline less the margin and 41 L / 128 crossings, which is
-    // just above the 8 L / 25 that L bytes take on the wire. The product is formed in two
-    // steps of one adder each.
+    // just above the 8 L / 25 that L bytes take on the wire. It takes four steps of one
+    // adder each, so that the deadline is taken from the read word with no arithmetic.
     wire [15:0] five_length = {length, 2'd0} + {2'd0, length};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [18:0] product     = {duration, 3'd0} + {5'd0, length};
@@ -308,21 +308,23 @@ module rqm_egress_reader #(
         duration_next     = duration;
         calculation_next  = calculation;
         length_next       = length;
+        length_zero_next  = length_zero;
         frame_bad_next    = frame_bad || chain_error || cell_error;
         words_in_next     = words_in;
 
         if (descriptor_return) begin
             info_state_next   = frame_length == 14'd0 ? OFFERED : FILLING;
-            latest_start_next = sram_read_data[`DESC_DEADLINE] - MARGIN;
-            calculation_next  = 2'd1;
+            latest_start_next = sram_read_data[`DESC_DEADLINE];
+            calculation_next  = 3'd1;
             length_next       = frame_length;
+            length_zero_next  = descriptor_bad;
             frame_bad_next    = descriptor_bad;
             words_in_next     = 8'd0;
         end else if (data_return) begin
             frame_bad_next = word_error;
             if (words_in != START_MARK)
                 words_in_next = words_in + 8'd1;
-            if (info_state == FILLING && (last_return || words_in + 8'd1 == START_MARK))
+            if (info_state == FILLING && (last_return || words_in == START_LAST))
                 info_state_next = OFFERED;
         end
 
@@ -330,17 +332,21 @@ module rqm_egress_reader #(
             info_state_next = TAKEN;
 
         case (calculation)
-            2'd1: begin
+            3'd1: begin
                 duration_next    = five_length;
-                calculation_next = 2'd2;
+                calculation_next = 3'd2;
             end
-            2'd2: begin
+            3'd2: begin
                 duration_next    = {4'd0, product[18:7]};
-                calculation_next = 2'd3;
+                calculation_next = 3'd3;
             end
-            2'd3: begin
+            3'd3: begin
+                duration_next    = duration + MARGIN;
+                calculation_next = 3'd4;
+            end
+            3'd4: begin
                 latest_start_next = latest_start - {16'd0, duration};
-                calculation_next  = 2'd0;
+                calculation_next  = 3'd0;
             end
             default: ;
         endcase
@@ -359,6 +365,25 @@ module rqm_egress_reader #(
         corrected_next          = list_take && list_error_corrected;
         uncorrectable_next      = list_take && list_error_uncorrectable;
     end
+
+    // The next state's want, written out per present state rather than through the next
+    // state, which is deeper.
+    wire open_stays  = frame_open && !info_take;
+    wire wanted_next = (state == IDLE && !list_take && !open_stays) ||
+                       (state == DESCRIPTOR_WAIT && descriptor_return && frame_length == 14'd0 && !chain_end) ||
+                       (state == DATA && grant && !chain_end && (last_issue || word == 5'd31)) ||
+                       (state == NEXT_CELL && !chain_end && !list_take) ||
+                       (state == FLUSH && !(list_take && list_last)) ||
+                       (state == FREE && free_taken && !open_stays);
+
+    rqm_tmr_reg #(.WIDTH(1), .INIT(1'b1)) wanted_register (
+        .clk(clk), .reset(reset), .enable(1'b1),
+        .d(wanted_next),
+        .q(list_wanted),
+        .mismatch(wanted_mismatch)
+    );
+
+    assign voter_mismatch = control_mismatch || wanted_mismatch;
 
     assign list_ready         = !reset && list_take;
     assign list_corrected     = corrected_pulse;
@@ -382,6 +407,7 @@ module rqm_egress_reader #(
     assign info_valid        = !reset && info_state == OFFERED;
     assign info_latest_start = latest_start;
     assign info_length       = length;
+    assign info_empty        = length_zero;
     assign info_bad          = frame_bad;
 
     // FREE REQUEST

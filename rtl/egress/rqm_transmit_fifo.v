@@ -45,8 +45,11 @@ module rqm_transmit_fifo (
 
     // STORAGE
     // The EBR output register loads only when its entry is taken, so it doubles as
-    // the first-word-fall-through stage.
-    reg [32:0] memory [0:511];
+    // the first-word-fall-through stage. A lane is never read in the cycle it is written,
+    // because only stored lanes are read and at most 480 are stored, so no_rw_check keeps
+    // Yosys from adding bypass flops and a multiplexer behind the EBR's 4 ns output. The
+    // unit testbench asserts this.
+    (* no_rw_check *) reg [32:0] memory [0:511];
     reg [32:0] read_data;
 
     always @(posedge clk) begin
@@ -57,7 +60,8 @@ module rqm_transmit_fifo (
     end
 
     assign space      = !reset && space_flag;
-    assign read_valid = !reset && read_full;
+    // Not gated by reset, because the FIFO's own load is, and the framer is reset with it.
+    assign read_valid = read_full;
     assign read_entry = read_data;
 
 endmodule

@@ -305,7 +305,7 @@ module rqm_egress_tb;
 
     // Scenario 6 lets the MAC take a start only in cycles in which the waiting frame has
     // just gone out of time, the one moment at which starting it would be wrong.
-    assign tx_paused      = SCENARIO == 6 ? dut.framer.state != 3'd2 || dut.framer.in_time : pause_level;
+    assign tx_paused      = SCENARIO == 6 ? !dut.framer.in_wait || dut.framer.in_time : pause_level;
     assign tx_start_ready = !reset && !in_frame && !tx_paused;
     assign tx_ready       = tx_start_ready || (in_frame && !buffer_full && !end_seen);
 
@@ -448,7 +448,7 @@ module rqm_egress_tb;
 `endif
 
     always @(posedge clk) begin
-        if (dut.framer.state == 3'd1)
+        if (dut.framer.in_settle)
             settle_cycle = cycle;
         if (frame_sent)
             sent_count = sent_count + 1;
@@ -491,6 +491,11 @@ module rqm_egress_tb;
     always @(posedge clk)
         if (!reset && mac_frames > 0 && taken < packets && tx_start_ready && !tx_valid)
             starved = starved + 1;
+
+    // The transmit FIFO's RAM has no read-during-write bypass.
+    always @(posedge clk)
+        if (dut.fifo.accept && dut.fifo.load && dut.fifo.write_pointer == dut.fifo.read_pointer)
+            report_error("transmit FIFO lane read in the cycle it is written");
 
     // RESET CHECK
     reg reset_before;
@@ -772,20 +777,31 @@ module rqm_egress_tb;
                 injected = injected + 1;
                 case (target)
                     0: begin
-                        bit_index = random_below(151);
-                        dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
+                        bit_index = random_below(154);
+                        if (bit_index < 153)
+                            dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
+                        else
+                            dut.reader.wanted_register.copy_b[0] = !dut.reader.wanted_register.copy_b[0];
                     end
                     1: begin
                         bit_index = random_below(31);
                         dut.fifo.control_register.copy_b[bit_index] = !dut.fifo.control_register.copy_b[bit_index];
                     end
                     2: begin
-                        bit_index = random_below(41);
-                        dut.framer.control_register.copy_c[bit_index] = !dut.framer.control_register.copy_c[bit_index];
+                        bit_index = random_below(43);
+                        if (bit_index < 38)
+                            dut.framer.control_register.copy_c[bit_index] = !dut.framer.control_register.copy_c[bit_index];
+                        else
+                            dut.framer.state_register.copy_b[bit_index - 38] = !dut.framer.state_register.copy_b[bit_index - 38];
                     end
                     default: begin
-                        bit_index = random_below(2);
-                        dut.buffer_register.copy_a[bit_index] = !dut.buffer_register.copy_a[bit_index];
+                        bit_index = random_below(3);
+                        if (bit_index < 2)
+                            dut.list_flags.copy_a[bit_index] = !dut.list_flags.copy_a[bit_index];
+                        else begin
+                            bit_index = random_below(18);
+                            dut.entry_register.copy_b[bit_index] = !dut.entry_register.copy_b[bit_index];
+                        end
                     end
                 endcase
             end
