@@ -4,25 +4,69 @@
 
 ## Final run, seed 1
 
+Commit ac69dee. The reader, the FIFO and the framer each meet 167 MHz alone. The whole output misses it by 1.2 % on seed 1.
+
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | Fmax |
 |---|---|---|---|---|---|---|---|
-| rqm_egress_reader | 861 | 75 | 1,053 | 547 | 450 (3 x 150) | 0 | 172.53 MHz |
-| rqm_transmit_fifo | 188 | 25 | 260 | 170 | 93 (3 x 31) | 1 | 201.69 MHz |
-| rqm_framer | 227 | 22 | 281 | 313 | 120 (3 x 40) | 0 | 186.19 MHz |
-| rqm_egress, one output | 1,252 | 122 | 1,566 | 1,030 | 663 (3 x 221) | 1 | 170.50 MHz |
+| rqm_egress_reader | 887 | 67 | 1,063 | 599 | 462 (3 x 154) | 0 | 172.65 MHz |
+| rqm_transmit_fifo | 123 | 25 | 195 | 93 | 93 (3 x 31) | 1 | 189.25 MHz |
+| rqm_framer | 241 | 22 | 295 | 322 | 129 (3 x 43) | 0 | 202.02 MHz |
+| rqm_egress, one output | 1,363 | 114 | 1,661 | 1,096 | 744 (3 x 248) | 1 | 164.99 MHz |
 
 ```
-rqm_egress: LUT4 1252, CCU2C 122, TRELLIS_COMB 1566, TRELLIS_FF 1030 (663 triplicated), DP16KD 1, Fmax 170.50 MHz
-PASS: egress units keep every triplicated flop and meet 167 MHz alone
+rqm_egress: LUT4 1363, CCU2C 114, TRELLIS_COMB 1661, TRELLIS_FF 1096 (744 triplicated), DP16KD 1, Fmax 164.99 MHz
+FAIL: rqm_egress below 167 MHz
 ```
 
-The whole output placed from the same netlist with seeds 2, 3 and 4 gave 167.08, 165.07 and 168.27 MHz, so seed 3 misses 167 MHz by 1.2 %. Every run is well above the 125 MHz of sys_clk.
+The same netlist placed with seeds 2 and 3 gave 157.90 and 165.45 MHz. Every run is well above the 125 MHz of sys_clk. The worst path of seed 1 runs from the reader's state through its take of a cell-list entry into its cell register, seven LUT levels with 4.41 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source reader.control_register.copy_b_TRELLIS_FF_Q_151.Q
+Info:    routing  1.11  4.99 Net reader.control_register.next_LUT4_Z_152_B[3] (53,64) -> (57,66)
+Info: 1.65 ns logic, 4.41 ns routing
+```
 
 Every copy of every triplicated register survives synthesis. The synthesized netlist has exactly three times the bits of the voted bundles as flops whose names carry `copy_a`, `copy_b` or `copy_c`.
 
-## How the units got there
+## Registered boundaries
 
-The first version kept the frame information in a two-entry voted FIFO between reader and framer. It took 1,883 LUT4 and 147 CCU2C for one output in synthesis and was not placed. Each later step removed a long path or a block of voted bits. Fmax is for seed 1.
+Every signal between the egress and its neighbours now leaves from a register, and the handshakes have the room that this needs.
+
+- The framer's `tx_valid` comes from its own registers. A voted offer flag is set in the cycle after the start word reaches the output register in WAIT with `egress_enable` set, and the word then waits for the MAC's `tx_ready`. `tx_start_ready` and `tx_paused` are no longer used, because `rqm_mac` shows `tx_ready` between frames only when a start can begin at once and holds it low while paused. The offer is dropped in the cycle the frame is found late, so a start still follows an in-time check of the cycle before, and minimum frames still start every 84 cycles.
+- The free request is encoded into a plain register every cycle and offered from the second cycle in FREE. The code covers the register.
+- `list_ready` comes from a plain register that takes the cell-list entry with its check bits. A voted register holds the decoded entry and is offered to the reader from the entry's second cycle. One entry passes in three cycles, against one per cell that the reader needs.
+- The cell-list room flag into the queue manager is a voted qm_clk register in `rtl/top/rqm_core.v`, set while 25 entries are free, one more than the longest chain, because the registered flag misses the push of the cycle before.
+
+Putting registers on these boundaries brought paths into view that the old ports hid from the out-of-context run, because input ports are not timed. The cell-list decode had run from the crossing FIFO's RAM through the reader's take into its cell registers, seven LUT levels. In the unit it showed up at 156.86 MHz (run 4 below), which is why the decode got a register stage of its own. The other fixes follow the worst path of each run:
+
+- The output word and the assembled word loaded on the move and take strobes, whose LUTs the placer put beside their 96 flops and away from the control logic. They now load whenever they hold nothing still wanted, which keeps those strobes local.
+- The framer's state is one-hot, so each state test is a voter.
+- The transmit FIFO's RAM had read-during-write bypass logic that Yosys adds by default: 77 flops and a multiplexer after the EBR's 4.26 ns clock to output, which made the EBR path 6.07 ns. A lane is never read in the cycle in which it is written, so the RAM is marked `no_rw_check`, and the unit testbench asserts the rule. This saved 55 LUT4 and 77 flops.
+- The framer's ready used the frame length's zero test when a frame is loaded. The reader now keeps that test in a voted flag (`info_empty`).
+- The reader's deadline arithmetic moved off the SRAM read data. The deadline is loaded as read and the margin is added to the quotient in a fourth one-adder step.
+- The reader keeps its want of a cell-list entry in a voted flag, worked out per present state, so that a take is one gate behind the voters.
+
+Seed 1 of the whole output, with the worst path of each run:
+
+| Run | Change | COMB | Fmax | Worst path |
+|---|---|---|---|---|
+| 1 | branch point 5a74c09 | 1,566 | 170.50 MHz | |
+| 2 | registered offer, free request and `list_ready`, two-entry skid | 1,638 | 152.86 MHz | framer state through `tx_ready` into the word flag, via the move strobe beside the output word |
+| 4 | one-entry list register, output word loads when free | 1,623 | 156.86 MHz | list entry through the decoder into the reader's cells |
+| 5 | decoded list stage of its own | 1,691 | 164.61 MHz | framer state through the start into `ready` |
+| 9 | ready without the next state, start-word mark without a carry chain, deadline loaded as read | 1,675 | 164.53 MHz | list flag through the reader's take into the entry enables |
+| 13 | one-hot framer, words load when free | 1,660 | 164.31 MHz | FIFO take into the byte count |
+| 15 | FIFO without read bypass, handshake not gated by reset | 1,626 | 166.20 MHz | reader's frame information into the framer's ready |
+| 16 | `info_empty` | 1,626 | 160.28 MHz | list decode into the entry register's enable |
+| 17 | entry register loads every cycle | 1,629 | 155.59 MHz | reader's take into the list flags |
+| 18 | want of a list entry in its own flag, from the next state | 1,642 | 164.45 MHz | the next state into that flag |
+| 19 | that flag written per present state, commit ac69dee | 1,661 | 164.99 MHz | reader's state through the take into its cell register |
+
+The figure moves by up to 10 MHz between runs whose paths differ by a LUT level or less, because every change places the whole output anew. Most worst paths have six or seven LUT levels and 4.4 to 4.8 ns of routing in hops of 0.3 to 1.1 ns.
+
+## Earlier steps
+
+These steps came before the registered boundaries. The first version kept the frame information in a two-entry voted FIFO between reader and framer. It took 1,883 LUT4 and 147 CCU2C for one output in synthesis and was not placed. Each later step removed a long path or a block of voted bits. Fmax is for seed 1.
 
 | Change | Reader | FIFO | Framer | Output |
 |---|---|---|---|---|
@@ -38,35 +82,39 @@ Rows five and six have shorter paths than row four but worse placements of the w
 
 ## Unit testbench
 
-`rtl/egress/sim/run.sh` runs 20 cases of `rqm_egress_tb` in Icarus Verilog 13: eight scenarios with two seeds each and four more with T wrapping past 2^32 or a read latency of 15 cycles. Scenario 5 flipped 1,147 and 1,199 single bits in copies of the voted registers, every flip was reported by `voter_mismatch`, and every frame, free request and count came out as without upsets. The starved count matters in scenario 1 only, where the source never holds back an entry.
+`rtl/egress/sim/run.sh` runs 20 cases of `rqm_egress_tb` in Icarus Verilog 13: eight scenarios with two seeds each and four more with T wrapping past 2^32 or a read latency of 15 cycles. On commit ac69dee all 20 pass. Scenario 5 flipped 1,002 and 1,063 single bits in copies of the voted registers, the cell-list stages included, every flip was reported by `voter_mismatch`, and every frame, free request and count came out as without upsets. Minimum frames still start every 84 cycles with every foreign slot busy up to a read latency of 15 cycles (scenario 1, no starved cycle). The starved count matters in scenario 1 only, where the source never holds back an entry.
 
 ```
-pass: scenario 0 seed 1 latency 7: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 9351 starved, 225903 cycles
-pass: scenario 0 seed 2 latency 12: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 26800 starved, 182878 cycles
-pass: scenario 1 seed 1 latency 7: 150 packets, 150 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 12660 cycles
+pass: scenario 0 seed 1 latency 7: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 8738 starved, 155359 cycles
+pass: scenario 0 seed 2 latency 12: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 23516 starved, 174259 cycles
+pass: scenario 1 seed 1 latency 7: 150 packets, 150 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 12666 cycles
 pass: scenario 1 seed 2 latency 12: 150 packets, 150 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 12688 cycles
-pass: scenario 2 seed 1 latency 7: 150 packets, 67 sent, 83 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 25491 starved, 82374 cycles
-pass: scenario 2 seed 2 latency 12: 150 packets, 54 sent, 96 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 58730 starved, 131612 cycles
-pass: scenario 3 seed 1 latency 7: 120 packets, 63 sent, 0 expired, 57 uncorrectable, 94 list corrected, 26 list uncorrectable, 0 upsets, 0 mismatches, 13636 starved, 120195 cycles
-pass: scenario 3 seed 2 latency 12: 120 packets, 78 sent, 0 expired, 42 uncorrectable, 88 list corrected, 41 list uncorrectable, 0 upsets, 0 mismatches, 27558 starved, 152336 cycles
-pass: scenario 4 seed 1 latency 7: 100 packets, 47 sent, 53 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 319180 starved, 921979 cycles
-pass: scenario 4 seed 2 latency 12: 100 packets, 44 sent, 56 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 410797 starved, 958118 cycles
-pass: scenario 5 seed 1 latency 7: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 1147 upsets, 1147 mismatches, 9421 starved, 184298 cycles
-pass: scenario 5 seed 2 latency 12: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 1199 upsets, 1199 mismatches, 25124 starved, 191110 cycles
-pass: scenario 6 seed 1 latency 7: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 47202 cycles
-pass: scenario 6 seed 2 latency 12: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 61916 cycles
-pass: scenario 7 seed 1 latency 7: 80 packets, 66 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 7163 starved, 113053 cycles
-pass: scenario 7 seed 2 latency 12: 80 packets, 66 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 17208 starved, 142868 cycles
-pass: scenario 2 seed 3 latency 7: 150 packets, 61 sent, 89 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 27756 starved, 97114 cycles
-pass: scenario 4 seed 4 latency 9: 100 packets, 48 sent, 52 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 452555 starved, 1086904 cycles
+pass: scenario 2 seed 1 latency 7: 150 packets, 62 sent, 88 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 34024 starved, 90106 cycles
+pass: scenario 2 seed 2 latency 12: 150 packets, 45 sent, 105 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 66233 starved, 150564 cycles
+pass: scenario 3 seed 1 latency 7: 120 packets, 66 sent, 0 expired, 54 uncorrectable, 79 list corrected, 122 list uncorrectable, 0 upsets, 0 mismatches, 12488 starved, 118279 cycles
+pass: scenario 3 seed 2 latency 12: 120 packets, 70 sent, 0 expired, 50 uncorrectable, 54 list corrected, 65 list uncorrectable, 0 upsets, 0 mismatches, 25413 starved, 131048 cycles
+pass: scenario 4 seed 1 latency 7: 100 packets, 49 sent, 51 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 365079 starved, 1087965 cycles
+pass: scenario 4 seed 2 latency 12: 100 packets, 45 sent, 55 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 346349 starved, 890967 cycles
+pass: scenario 5 seed 1 latency 7: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 1002 upsets, 1002 mismatches, 8604 starved, 158938 cycles
+pass: scenario 5 seed 2 latency 12: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 1063 upsets, 1063 mismatches, 25915 starved, 157067 cycles
+pass: scenario 6 seed 1 latency 7: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 43299 cycles
+pass: scenario 6 seed 2 latency 12: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 51371 cycles
+pass: scenario 7 seed 1 latency 7: 80 packets, 65 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 5251 starved, 103685 cycles
+pass: scenario 7 seed 2 latency 12: 80 packets, 66 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 11142 starved, 114180 cycles
+pass: scenario 2 seed 3 latency 7: 150 packets, 57 sent, 93 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 35230 starved, 113573 cycles
+pass: scenario 4 seed 4 latency 9: 100 packets, 47 sent, 53 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 296892 starved, 911933 cycles
 pass: scenario 1 seed 5 latency 15: 150 packets, 150 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 12699 cycles
-pass: scenario 6 seed 3 latency 9: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 47424 cycles
+pass: scenario 6 seed 3 latency 9: 60 packets, 0 sent, 60 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 0 starved, 38344 cycles
 PASS: 20 runs
 ```
 
-With every foreign slot busy, minimum frames start every 84 cycles up to a read latency of 15 cycles. At 16 cycles they start every 88.6 cycles and the run fails its line-rate check, which is why the list of runs stops at 15.
+The testbench changed with the design in three places:
 
-Two faults of the testbench itself were found and fixed on the way. Icarus worked out `$signed(deadline - time_at(cycle) - ...)` wider than 32 bits, so the deadline checks went wrong once T wrapped. Time differences are now held in 32-bit registers and judged by their top bit. The first version of the check for the first cycle after a reset also fired when the random gap of the cell-list source held the entry back, so scenario 7 runs without gaps.
+- Its MAC model no longer gives the framer `tx_start_ready` or `tx_paused`. Scenario 6 still lets the MAC take a start only in the cycle in which the waiting frame has just gone out of time.
+- The framer registers `egress_enable`, so a start may follow an enable that was set in the cycle before.
+- A new check fails if the transmit FIFO reads a lane in the cycle in which it is written, which the RAM's `no_rw_check` relies on.
+
+The SRAM model in the testbench also returned reads that had been granted before a reset. The controller drops them, and so does the model now. With the old model, scenario 7 with seed 2 failed on the first registered version, because a read granted before the reset came back after it and was taken as the new frame's descriptor.
 
 ## Checks seen to fail
 
@@ -85,11 +133,16 @@ Each check was shown to fail on a copy of the design with one planted fault, run
 | voted registers replaced by one copy | 5 | sent frame has the wrong data |
 | bad flag ignored by the framer | 3 | no progress for 400,000 cycles (watchdog) |
 | time check not repeated while waiting | 2 | frame started although late by the rule |
+| start offered without `egress_enable` (commit ac69dee) | 4 | frame started while the output is disabled |
+| free request offered in the first cycle of FREE (commit ac69dee) | 3 | free request does not match the packet's chain |
+| decoded cell-list entry offered in the raw entry's first cycle (commit ac69dee) | 0 | free request does not match the packet's chain |
+| FIFO space judged on 540 lanes instead of 479 (commit ac69dee) | 4 | transmit FIFO lane read in the cycle it is written |
 
 With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the framer's copies and left 27 flops named after a copy where the check of `rtl/egress/ooc.sh` expects 120, so that check fails. It also failed while its expected counts lagged behind the design, and its Fmax check failed on every unit of the first placed version.
 
 ## Open
 
-- The whole output misses 167 MHz on seed 3 by 1.2 %. The three units alone meet it, and everything meets sys_clk.
-- One output takes 1,566 LUT-equivalent cells against the customer's 1,400 for scheduler and framer together, 12 % over with the scheduler still to add. The 221 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 550 cells in all.
-- The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`, and nothing here was placed in the top level.
+- The whole output misses 167 MHz: 164.99, 157.90 and 165.45 MHz on seeds 1 to 3 of commit ac69dee. The reader, FIFO and framer meet it alone. The worst paths have six or seven LUT levels, of which the vote and the reset multiplexer of `rqm_tmr_reg` are two, and about 4.4 ns of routing. The branch point reached 170.50 MHz partly because its cell-list decode and free request encode sat on the unit's ports, which out-of-context timing does not see. The next step would be to take the state decode out of the reader's take (a one-hot reader state cost 71 cells and lost 6 MHz in run 12), or to give the take its own pipeline cycle.
+- One output takes 1,661 LUT-equivalent cells against about 1,400 for scheduler and framer together, 19 % over with the scheduler still to add, and 95 more than at the branch point. The registered boundaries and the path fixes added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
+- The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commit ac69dee with the egress in place, which covers the MAC handshake without `tx_start_ready`.
+- The cell-list room register in `rqm_core` was checked only by the short top-level run. No case fills an output's cell-list FIFO to its last 25 entries.

@@ -4,27 +4,31 @@
 
 ## Result
 
-Both pad arrangements meet 167 MHz on seeds 1 and 2. The controller uses a quarter of its LUT budget and no EBR.
+Commit 06491ff adds the relay stage: one register on every path between the controller's logic and the pad registers, so that SRAM chip 1 on left bank 6 can have its relays placed halfway across the die (`doc/sram.rst`, "Relay stage"). Both pad arrangements still meet 167 MHz on seed 1. The controller uses 28% of its 6,000-LUT line and no EBR.
 
-| IO_REGISTERS | Seed | Fmax sys_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD | sram_rd_clk to sys_clk |
-|---|---|---|---|---|---|---|
-| 0 | 1 | 182.72 MHz | 1,535 | 1,406 | 0 | 1.62 ns |
-| 0 | 2 | 186.08 MHz | 1,535 | 1,406 | 0 | 1.38 ns |
-| 1 | 1 | 210.30 MHz | 1,523 | 1,126 | 0 | in the top |
-| 1 | 2 | 198.77 MHz | 1,523 | 1,126 | 0 | in the top |
+| Commit | IO_REGISTERS | Seed | Fmax sys_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD | sram_rd_clk to sys_clk |
+|---|---|---|---|---|---|---|---|
+| 5a74c09, no relays | 1 | 1 | 198.65 MHz | 1,539 | 1,126 | 0 | in the top |
+| 06491ff, relays | 1 | 1 | 194.25 MHz | 1,671 | 1,477 | 0 | in the top |
+| 06491ff, relays | 0 | 1 | 183.08 MHz | 1,668 | 1,763 | 0 | 1.13 ns |
 
-From the seed 1 log with `IO_REGISTERS` = 0:
+The relays and the two read tag and address stages that follow them add 351 flip-flops and 132 logic cells, most of them the votes of the new triplicated registers. The read latency from grant to `read_valid` grows from 9 to 11 cycles in the top arrangement. The pin latencies of `doc/interface.rst` are unchanged.
+
+From the seed 1 log of commit 06491ff with `IO_REGISTERS` = 1:
 
 ```
-Info: 	          TRELLIS_FF:    1406/  83640     1%
-Info: 	        TRELLIS_COMB:    1535/  83640     1%
-Info: Max frequency for clock 'sys_clk': 182.72 MHz (PASS at 167.00 MHz)
-Info: Max delay posedge sram_rd_clk -> posedge sys_clk: 1.62 ns
+Info: 	          TRELLIS_FF:    1477/  83640     1%
+Info: 	        TRELLIS_COMB:    1671/  83640     1%
+Info: Max frequency for clock 'sys_clk': 194.25 MHz (PASS at 167.00 MHz)
 ```
+
+The worst path is unchanged in kind. It runs from a syndrome copy through the column compare into the error class register, six LUT levels with 3.67 ns of routing.
+
+The baseline row was run on the branch point. The figures of the earlier version (210.30 MHz and 1,523 cells with `IO_REGISTERS` = 1) came from an older commit of the common units and were not reproduced.
 
 ## Runs that failed
 
-The first version corrected the read word in one stage after the syndrome register. It reached 151.52 MHz. The critical path ran from a syndrome copy through the voter, the column compare and a deep OR of the 100 compares into the error flags, seven LUT levels and 4.95 ns of routing. We gave the flip mask and the error class their own register stage, which adds one cycle of read latency, and derived the flags from a table over the 256 syndromes instead of the OR. That version reached 194.10 MHz with `IO_REGISTERS` = 0.
+These runs predate the relay stage. The first version corrected the read word in one stage after the syndrome register. It reached 151.52 MHz. The critical path ran from a syndrome copy through the voter, the column compare and a deep OR of the 100 compares into the error flags, seven LUT levels and 4.95 ns of routing. We gave the flip mask and the error class their own register stage, which adds one cycle of read latency, and derived the flags from a table over the 256 syndromes instead of the OR. That version reached 194.10 MHz with `IO_REGISTERS` = 0.
 
 With `IO_REGISTERS` = 1 the same logic then failed at 166.83 MHz and, after a small change, at 157.26 MHz. The path was the arbiter's loop, from a grant copy through its voter and the request mask into the subtraction that finds the next requester. The voted grant also selected the 115 bits of the command multiplexer, and that fan-out stretched the placement. We took reset out of the mask (the grant register is reset anyway) and gave the multiplexer its own triplicated copy of the grant register. Both arrangements then met the target with 9 to 26% to spare.
 
@@ -41,4 +45,5 @@ With `IO_REGISTERS` = 1 the same logic then failed at 166.83 MHz and, after a sm
 
 - Out of context there are no pads, so the pad to capture register path of `IO_REGISTERS` = 0 and the top's I/O cells are not timed here. nextpnr gives no I/O timing for the ECP5.
 - The requester inputs come from top-level ports, which nextpnr does not time. In the design the request path starts in the requesters' registers and adds their logic in front of the arbiter.
-- Only seeds 1 and 2 were run.
+- Only seed 1 was run with the relay stage, and seeds 1 and 2 before it.
+- Out of context the controller is placed as one block, so the halfway placement of the chip 1 relays and the routes to bank 6 are not timed here. That needs the floorplan and a run of the whole design.
