@@ -100,7 +100,7 @@ Protected state
 ==================================================================== ====== ===================================
 State                                                                Bits   Protection
 ==================================================================== ====== ===================================
-reader control (state, cells, counts, requests, frame information)   153    ``rqm_tmr_reg``, voted feedback
+reader control (state, cells, counts, requests, frame information)   154    ``rqm_tmr_reg``, voted feedback
 FIFO pointers, lane count and flags                                  31     ``rqm_tmr_reg``
 framer control (state, bytes, lane, word and output flags, offer)    43     ``rqm_tmr_reg``
 cell-list stage flags, decoded entry and its error flags              20     ``rqm_tmr_reg``

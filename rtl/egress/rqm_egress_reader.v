@@ -209,12 +209,9 @@ module rqm_egress_reader #(
         case (state)
             IDLE:
                 if (list_take) begin
-                    head_next         = list_cell;
-                    current_cell_next = list_cell;
-                    cells_next        = 5'd1;
-                    chain_end_next    = list_last;
-                    head_bad_next     = list_error_uncorrectable || !list_first;
-                    state_next        = DESCRIPTOR;
+                    head_next     = list_cell;
+                    head_bad_next = list_error_uncorrectable || !list_first;
+                    state_next    = DESCRIPTOR;
                 end
             DESCRIPTOR:
                 if (grant)
@@ -239,20 +236,11 @@ module rqm_egress_reader #(
                 if (chain_end) begin
                     chain_error = 1'b1;
                     state_next  = DATA;
-                end else if (list_take) begin
-                    current_cell_next = list_cell;
-                    cells_next        = cells + 5'd1;
-                    chain_end_next    = list_last;
-                    state_next        = DATA;
-                end
+                end else if (list_take)
+                    state_next = DATA;
             FLUSH:
-                if (list_take) begin
-                    current_cell_next = list_cell;
-                    cells_next        = cells + 5'd1;
-                    chain_end_next    = list_last;
-                    if (list_last)
-                        state_next = FREE;
-                end
+                if (list_take && list_last)
+                    state_next = FREE;
             FREE:
                 if (free_taken) begin
                     done_next  = 1'b1;
@@ -261,6 +249,14 @@ module rqm_egress_reader #(
             default:
                 state_next = IDLE;
         endcase
+
+        // A take happens only in IDLE, NEXT_CELL and FLUSH, so the cell fields follow it
+        // without a state decode.
+        if (list_take) begin
+            current_cell_next = list_cell;
+            cells_next        = state == IDLE ? 5'd1 : cells + 5'd1;
+            chain_end_next    = list_last;
+        end
     end
 
     wire cell_error = list_take && state == NEXT_CELL && list_error_uncorrectable;
