@@ -4,26 +4,26 @@
 
 ## Final run, seed 1
 
-Commit ac69dee. The reader, the FIFO and the framer each meet 167 MHz alone. The whole output misses it by 1.2 % on seed 1.
+Commit 09855dd. The reader, the FIFO and the framer each meet 167 MHz alone. The whole output misses it by 0.13 % on seed 1.
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | Fmax |
 |---|---|---|---|---|---|---|---|
-| rqm_egress_reader | 887 | 67 | 1,063 | 599 | 462 (3 x 154) | 0 | 172.65 MHz |
+| rqm_egress_reader | 848 | 67 | 1,024 | 599 | 462 (3 x 154) | 0 | 184.91 MHz |
 | rqm_transmit_fifo | 123 | 25 | 195 | 93 | 93 (3 x 31) | 1 | 189.25 MHz |
 | rqm_framer | 241 | 22 | 295 | 322 | 129 (3 x 43) | 0 | 202.02 MHz |
-| rqm_egress, one output | 1,363 | 114 | 1,661 | 1,096 | 744 (3 x 248) | 1 | 164.99 MHz |
+| rqm_egress, one output | 1,300 | 114 | 1,598 | 1,096 | 744 (3 x 248) | 1 | 166.78 MHz |
 
 ```
-rqm_egress: LUT4 1363, CCU2C 114, TRELLIS_COMB 1661, TRELLIS_FF 1096 (744 triplicated), DP16KD 1, Fmax 164.99 MHz
+rqm_egress: LUT4 1300, CCU2C 114, TRELLIS_COMB 1598, TRELLIS_FF 1096 (744 triplicated), DP16KD 1, Fmax 166.78 MHz
 FAIL: rqm_egress below 167 MHz
 ```
 
-The same netlist placed with seeds 2 and 3 gave 157.90 and 165.45 MHz. Every run is well above the 125 MHz of sys_clk. The worst path of seed 1 runs from the reader's state through its take of a cell-list entry into its cell register, seven LUT levels with 4.41 ns of routing:
+The same netlist placed with seeds 2 and 3 gave 159.24 and 161.58 MHz. Every run is well above the 125 MHz of sys_clk. The worst path of seed 1 runs from the reader's frame-bad flag through the framer's start, back into the reader's take of the next frame and its want of a cell-list entry, seven LUT levels with 4.34 ns of routing:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source reader.control_register.copy_b_TRELLIS_FF_Q_151.Q
-Info:    routing  1.11  4.99 Net reader.control_register.next_LUT4_Z_152_B[3] (53,64) -> (57,66)
-Info: 1.65 ns logic, 4.41 ns routing
+Info:   clk-to-q  0.40  0.40 Source reader.control_register.copy_b_TRELLIS_FF_Q_14.Q
+Info:      logic  0.18  5.61 Source reader.wanted_register.next_LUT4_Z.F
+Info: 1.65 ns logic, 4.34 ns routing
 ```
 
 Every copy of every triplicated register survives synthesis. The synthesized netlist has exactly three times the bits of the voted bundles as flops whose names carry `copy_a`, `copy_b` or `copy_c`.
@@ -55,12 +55,15 @@ Seed 1 of the whole output, with the worst path of each run:
 | 4 | one-entry list register, output word loads when free | 1,623 | 156.86 MHz | list entry through the decoder into the reader's cells |
 | 5 | decoded list stage of its own | 1,691 | 164.61 MHz | framer state through the start into `ready` |
 | 9 | ready without the next state, start-word mark without a carry chain, deadline loaded as read | 1,675 | 164.53 MHz | list flag through the reader's take into the entry enables |
+| 12 | one-hot reader state as well (reverted) | 1,760 | 163.19 MHz | |
 | 13 | one-hot framer, words load when free | 1,660 | 164.31 MHz | FIFO take into the byte count |
 | 15 | FIFO without read bypass, handshake not gated by reset | 1,626 | 166.20 MHz | reader's frame information into the framer's ready |
 | 16 | `info_empty` | 1,626 | 160.28 MHz | list decode into the entry register's enable |
 | 17 | entry register loads every cycle | 1,629 | 155.59 MHz | reader's take into the list flags |
 | 18 | want of a list entry in its own flag, from the next state | 1,642 | 164.45 MHz | the next state into that flag |
 | 19 | that flag written per present state, commit ac69dee | 1,661 | 164.99 MHz | reader's state through the take into its cell register |
+| 20 | cell fields follow the take without a state decode, commit 09855dd | 1,598 | 166.78 MHz | reader's frame-bad flag through the framer's start into the want flag |
+| 21 | internal handshakes not gated by reset (reverted) | 1,636 | 151.26 MHz | |
 
 The figure moves by up to 10 MHz between runs whose paths differ by a LUT level or less, because every change places the whole output anew. Most worst paths have six or seven LUT levels and 4.4 to 4.8 ns of routing in hops of 0.3 to 1.1 ns.
 
@@ -82,7 +85,7 @@ Rows five and six have shorter paths than row four but worse placements of the w
 
 ## Unit testbench
 
-`rtl/egress/sim/run.sh` runs 20 cases of `rqm_egress_tb` in Icarus Verilog 13: eight scenarios with two seeds each and four more with T wrapping past 2^32 or a read latency of 15 cycles. On commit ac69dee all 20 pass. Scenario 5 flipped 1,002 and 1,063 single bits in copies of the voted registers, the cell-list stages included, every flip was reported by `voter_mismatch`, and every frame, free request and count came out as without upsets. Minimum frames still start every 84 cycles with every foreign slot busy up to a read latency of 15 cycles (scenario 1, no starved cycle). The starved count matters in scenario 1 only, where the source never holds back an entry.
+`rtl/egress/sim/run.sh` runs 20 cases of `rqm_egress_tb` in Icarus Verilog 13: eight scenarios with two seeds each and four more with T wrapping past 2^32 or a read latency of 15 cycles. On commit 09855dd all 20 pass. Scenario 5 flipped 1,002 and 1,063 single bits in copies of the voted registers, the cell-list stages included, every flip was reported by `voter_mismatch`, and every frame, free request and count came out as without upsets. Minimum frames still start every 84 cycles with every foreign slot busy up to a read latency of 15 cycles (scenario 1, no starved cycle). The starved count matters in scenario 1 only, where the source never holds back an entry.
 
 ```
 pass: scenario 0 seed 1 latency 7: 120 packets, 120 sent, 0 expired, 0 uncorrectable, 0 list corrected, 0 list uncorrectable, 0 upsets, 0 mismatches, 8738 starved, 155359 cycles
@@ -142,7 +145,7 @@ With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the
 
 ## Open
 
-- The whole output misses 167 MHz: 164.99, 157.90 and 165.45 MHz on seeds 1 to 3 of commit ac69dee. The reader, FIFO and framer meet it alone. The worst paths have six or seven LUT levels, of which the vote and the reset multiplexer of `rqm_tmr_reg` are two, and about 4.4 ns of routing. The branch point reached 170.50 MHz partly because its cell-list decode and free request encode sat on the unit's ports, which out-of-context timing does not see. The next step would be to take the state decode out of the reader's take (a one-hot reader state cost 71 cells and lost 6 MHz in run 12), or to give the take its own pipeline cycle.
-- One output takes 1,661 LUT-equivalent cells against about 1,400 for scheduler and framer together, 19 % over with the scheduler still to add, and 95 more than at the branch point. The registered boundaries and the path fixes added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
+- The whole output misses 167 MHz: 166.78 MHz on seed 1 of commit 09855dd, 159.24 MHz on seed 2 and 161.58 MHz on seed 3. The reader, FIFO and framer meet it alone. The worst paths have six or seven LUT levels, of which the vote and the reset multiplexer of `rqm_tmr_reg` are two, and about 4.4 ns of routing. The branch point reached 170.50 MHz partly because its cell-list decode and free request encode sat on the unit's ports, which out-of-context timing does not see. The path that remains runs from the reader through the framer's start back into the reader, and a next step would be to register the framer's take of the frame information (`info_ready`) at the cost of a cycle between frames, which scenario 1 shows there is no room for at a read latency of 15 cycles.
+- One output takes 1,598 LUT-equivalent cells against about 1,400 for scheduler and framer together, 14 % over with the scheduler still to add, and 32 more than at the branch point. The registered boundaries added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65 and the reader's take without a state decode 63. A one-hot reader state cost 71 cells and 6 MHz (run 12) and was not kept. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
 - The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commit ac69dee with the egress in place, which covers the MAC handshake without `tx_start_ready`.
 - The cell-list room register in `rqm_core` was checked only by the short top-level run. No case fills an output's cell-list FIFO to its last 25 entries.

@@ -24,6 +24,8 @@ rqm_time_base:       Max frequency for clock 'qm_clk': 147.25 MHz (PASS at 120.0
 
 The receiver, time base and throttle come to 1,168 LUT4 and 84 CCU2C against the 1,400 LUTs of their budget. The register bus alone uses 4,636 LUT4, well above its share of the 3,000 LUTs for the scrubbers, register bus and upset log.
 
+We ran `UNITS="rqm_timing_receiver rqm_time_base rqm_throttle" rtl/timing/ooc.sh` again on commit 09855dd, whose timing sources are those of the branch point 5a74c09. The three units gave the figures of the table: 864, 436 and 74 TRELLIS_COMB (1,374 in all against the 1,400 line), qm_clk at 248.14, 147.25 and 399.36 MHz against 120 MHz, and bx_clk at 129.25 and 315.76 MHz. The script's bx_clk target is 55 MHz, above the 53 MHz that a third over 40.079 MHz asks for. `rtl/timing/sim/run.sh` passes on the same sources, and its three planted faults are caught.
+
 ## Runs that failed
 
 **Time base, 113.07 MHz.** The step decision waited for the carry out of the 32-bit phase adder, and the 32-bit increment of T then waited for the step, two carry chains in series. We compute T + 1 in parallel and let the step only select it. 147.25 MHz.
