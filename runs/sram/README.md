@@ -4,12 +4,13 @@
 
 ## Result
 
-Commit 06491ff adds the relay stage: one register on every path between the controller's logic and the pad registers, so that SRAM chip 1 on left bank 6 can have its relays placed halfway across the die (`doc/sram.rst`, "Relay stage"). Both pad arrangements still meet 167 MHz on seed 1. The controller uses 28% of its 6,000-LUT line and no EBR.
+Commit 06491ff adds the relay stage: one register on every path between the controller's logic and the pad registers, so that SRAM chip 1 on left bank 6 can have its relays placed halfway across the die (`doc/sram.rst`, "Relay stage"). Both pad arrangements still meet 167 MHz on seed 1, and the top arrangement on seed 2 as well. The controller uses 28% of its 6,000-LUT line and no EBR.
 
 | Commit | IO_REGISTERS | Seed | Fmax sys_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD | sram_rd_clk to sys_clk |
 |---|---|---|---|---|---|---|---|
 | 5a74c09, no relays | 1 | 1 | 198.65 MHz | 1,539 | 1,126 | 0 | in the top |
 | 06491ff, relays | 1 | 1 | 194.25 MHz | 1,671 | 1,477 | 0 | in the top |
+| 06491ff, relays | 1 | 2 | 186.81 MHz | 1,671 | 1,477 | 0 | in the top |
 | 06491ff, relays | 0 | 1 | 183.08 MHz | 1,668 | 1,763 | 0 | 1.13 ns |
 
 The relays and the two read tag and address stages that follow them add 351 flip-flops and 132 logic cells, most of them the votes of the new triplicated registers. The read latency from grant to `read_valid` grows from 9 to 11 cycles in the top arrangement. The pin latencies of `doc/interface.rst` are unchanged.
@@ -45,5 +46,5 @@ With `IO_REGISTERS` = 1 the same logic then failed at 166.83 MHz and, after a sm
 
 - Out of context there are no pads, so the pad to capture register path of `IO_REGISTERS` = 0 and the top's I/O cells are not timed here. nextpnr gives no I/O timing for the ECP5.
 - The requester inputs come from top-level ports, which nextpnr does not time. In the design the request path starts in the requesters' registers and adds their logic in front of the arbiter.
-- Only seed 1 was run with the relay stage, and seeds 1 and 2 before it.
+- With the relay stage, seeds 1 and 2 were run with `IO_REGISTERS` = 1 and seed 1 with 0.
 - Out of context the controller is placed as one block, so the halfway placement of the chip 1 relays and the routes to bank 6 are not timed here. That needs the floorplan and a run of the whole design.
