@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again on a second reading of the plan (rows S1 to S6). Every finding below was shown with a concrete failing case. The test column names the test or run that covers the finding. Tests are specified in ``doc/verification.rst``. Scenario names refer to ``tests/cases``. A test that fails, and a part that is not built, is listed among the known issues in the README.
+The plan was reviewed against the requirements before design work started, again on a second reading of the plan (rows S1 to S6), and once more after the first whole-design routed run, when the counter bank, the voting rule for short-lived copy registers, the shared scrub decoder, the address rule, the density limit and the floorplan were added (rows C1 to C4). Every finding below was shown with a concrete failing case. The test column names the test or run that covers the finding. Tests are specified in ``doc/verification.rst``. Scenario names refer to ``tests/cases``. A test that fails, and a part that is not built, is listed among the known issues in the README.
 
 ==== ============================================ ======== ============================================ ============================================
 Item Failing case                                 Severity Fix                                          Covered by
@@ -54,5 +54,25 @@ S5   A frame held by a 60 s PAUSE reads as 47 s   serious  The framer re-checks 
 S6   An event counter reset overwrites the entry  serious  Two history banks switched at each event     s6_ecr, bank test in rtl/timing/sim
      that the late fragment of event 2,048 needs           counter reset, a match in either bank for
                                                            1,024 accepts
+C1   A sys_clk delta steps 2, 3, 4 at 0 and 8 ns. serious  Every gray bus, delta or FIFO pointer, is    scripts/check_crossings.py in make pnr, with
+     With 9.5 ns of skew between bit 0 and bit 2           bounded by the shorter of its two clock      the planted over-long bound of its self-test
+     a qm_clk edge reads 5, so the drain adds 3            periods (8 ns at any rx_clk or sys_clk end)
+     and then 255. FIFO pointers can point past            on the routed delays
+     an unwritten entry the same way
+C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim and
+     before the drain's next visit, which then             reset and only hold during it. At the end    the top-level reset cases, each with counts
+     adds (0 - 40) mod 256 = 216. Skipping the             of the sys_clk and qm_clk reset the bank     pending and an event in the first cycle
+     visit loses 2, and a resync at release loses          clears the totals and loads every last-seen  after release, compared with the reference
+     an event of the first cycle after it                  value from the synchronized delta            model
+C3   Run 6 packed 76,909 cells. The counter bank, serious  The parser line is brought toward its line   the per-unit table of each whole-design
+     the voting rule and the shared decoder                too, every unit is held to its line, the     synthesis (scripts/unit_utilization.py),
+     remove about 21,000, but none reaches the             total is tracked after each synthesis, and   runs/pnr/README.md
+     parsers, and with every unit on its line the          the 70 % limit is marked at risk
+     design packs about 67 %
+C4   The pipeline writes packet links 259 in the  serious  A pipeline write in the same cycle as the    the queue manager self-test case with the
+     cycle in which the scrubber reads 259, which          scrub read drops the write-back. A bank read scrub pointer on a write address holding one
+     holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, and the counter bank case
+     word back over the enqueue. An SPI read               is held or served from the write data        with an SPI read on a visit's write cycle
+     meeting a counter visit can see a mixed word
 ==== ============================================ ======== ============================================ ============================================
 

@@ -154,7 +154,26 @@ Total                                       51,200       178
 
 The device has 83,640 LUTs and 208 EBRs. The trigger history's second bank adds 8 EBRs to the parsers' line. The customer's estimate of 130 EBRs is exceeded because the one-bit-per-block tables need 128 EBRs where the estimate gives 88. The table keeps them.
 
-A later release adds a third class. The VOQ field is 6 bits wide everywhere, and the VOQ table lives in RAM, so the 48 VOQs cost RAM words rather than logic.
+A later release adds a third class. The VOQ field is 6 bits wide everywhere, and the VOQ table lives in RAM, so the 48 VOQs cost RAM words rather than logic. The class grows the queue manager and the schedulers by a tenth at most, about 2,600 LUTs.
+
+Density limit
+~~~~~~~~~~~~~
+
+The whole design must pack into no more than 70 % of the 83,640 logic cells, 58,548 cells, with the third class included. Above that the placer spreads every unit over the die and the handshakes between neighbouring units cross it. The first whole-design routed run (``runs/pnr/README.md``, Run 6, commit e7c7208) packed 76,909 cells (92 %), so about 18,400 had to go.
+
+====================================== ============ ========
+Budget                                 Cells        Share
+====================================== ============ ========
+every unit on its line                 51,200       61.2 %
+crossings, I/O cells, clocks, resets   about 2,600  3.1 %
+third class                            about 2,600  3.1 %
+total                                  about 56,400 67.4 %
+limit                                  58,548       70.0 %
+====================================== ============ ========
+
+The crossings figure is what ``rqm_core`` and ``rqm_top`` keep once the counters have moved to the counter bank (the per-unit table of the netlist of commit 00cdf6c in ``runs/pnr/README.md`` has 6,104 LUTs there with the counters, and 332 in the I/O cells, clocks and resets). Packing adds a few percent to the synthesized LUT count, because some LUTs cannot share a slice.
+
+The margin is about 2,100 cells, so the limit is at risk. Every unit is held to its line of the table above, and each whole-design synthesis is followed by the per-unit table of ``scripts/unit_utilization.py`` against the lines. A unit that misses its line is named in the README with the structure that costs it.
 
 Where the customer's figures disagree
 -------------------------------------
