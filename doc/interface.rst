@@ -58,7 +58,12 @@ Every transfer between two clocks goes through one of the crossings in the table
 From                To          What                                          Crossing
 =================== =========== ============================================= ===================================
 rx_clk[p]           sys_clk     frame words                                   ``rqm_async_fifo``, 512 words
-rx_clk[p], sys_clk  qm_clk      event counters                                ``rqm_event_counter`` (gray)
+rx_clk[p], sys_clk  qm_clk      event counts                                  ``rqm_delta_counter``, 8-bit gray delta
+                                                                                  in three voted synchronizer chains
+bx_clk              qm_clk      event counts                                  ``rqm_delta_counter``, as above
+qm_clk              rx_clk[p],  count hold (sys_clk and qm_clk reset)             ``rqm_reset_sync``
+                    bx_clk
+qm_clk              sys_clk     bank initialization hold                      ``rqm_reset_sync``
 sys_clk             qm_clk      enqueue and discard requests, port p          ``rqm_async_fifo``, 64-bit entries
 sys_clk             qm_clk      free requests, output p                       ``rqm_async_fifo``, 40-bit entries
 sys_clk             qm_clk      frames done, output p                         ``rqm_gray_sync`` of a 4-bit count
@@ -68,7 +73,6 @@ qm_clk              sys_clk     time T                                        ``
 qm_clk              sys_clk     configuration                                 ``rqm_config_sync``
 bx_clk              qm_clk      bunch crossings, commands                     ``rqm_gray_sync``, ``rqm_async_fifo``
 bx_clk              qm_clk      bunch and event counts                        ``rqm_config_sync``
-bx_clk              qm_clk      command errors                                ``rqm_event_counter``
 bx_clk              qm_clk      history upset reports                         ``rqm_async_fifo``
 bx_clk              sys_clk     history bank state                            ``rqm_async_fifo``
 sys_clk             bx_clk      holdover                                      ``rqm_gray_sync``
@@ -296,7 +300,17 @@ Every entry of a crossing FIFO is ``{check, data}`` with the data in the low bit
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. Every counter named in the register map counts in its own domain in a triplicated register and reaches qm_clk through ``rqm_event_counter``. A counter in an rx_clk domain is reset by the sys_clk and qm_clk reset carried into rx_clk, never by the rx_clk reset alone, so a link drop does not clear it.
+Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. The configuration outputs and the status, upset and counter inputs of the register bus are registered in qm_clk at both ends, so a configuration write reaches a qm_clk destination two cycles after it takes effect in ``rqm_registers``. None of these signals has back-pressure, so none needs credit or skid room.
+
+Every counter named in the register map is a 32-bit total in ``rqm_counter_bank`` (``doc/specification.rst``, Counter bank). Each event source has an 8-bit delta counter in its own domain, ``rqm_delta_counter``, which adds one for every source clock edge at which the source's event input is high and its count hold is low. The count hold is the sys_clk and qm_clk reset as seen in the source's domain (``sys_reset``, ``qm_reset``, or that reset carried into rx_clk[p] and bx_clk through ``rqm_reset_sync``, asserted at once and released on the third edge). A delta counter has no reset of its own and is never cleared. The bank adds each source's steps to its register's total at the next visit of the word.
+
+A count is exact in the following sense, which a testbench can check against a reference model that knows the event pulses at the source edges.
+
+- Normal operation. Every event pulse at a source edge outside the count hold is counted exactly once. A source that can raise several events in one cycle releases one per cycle from a pending count that saturates at 63. The total includes an event once its word has been visited after it, at most 0.9 us after the source edge, plus one sys_clk cycle for each event still pending ahead of it.
+- Reset of rx_clk[p] or bx_clk alone. The delta counters do not take part in it. Events counted before it stay counted, nothing is counted twice, and an event in the first cycle after release is counted. A domain in reset makes no new events, but a pulse registered in the cycle in which the reset starts is counted. The link-down event is such a pulse, because the link drop starts the port's reset. A stopped clock leaves the delta at its value.
+- Reset of sys_clk and qm_clk (``reset_n`` or a PLL lock). The count hold of every source is asserted at once, so no event is counted from the cycle in which the reset is asserted. When the reset ends, ``rqm_counter_bank`` leaves reset first and makes two passes of its rotation, 128 qm_clk cycles, in which it writes every total as zero and every last-seen value from the synchronized delta. The rest of the qm_clk logic leaves reset one cycle after these passes and the sys_clk logic on the third sys_clk edge after that. Each hold is released with its domain, so the events of the first cycle after release are counted in every domain. Every total reads zero when the register bus leaves reset.
+- Register-bus read. A read of a counter takes the bank's read port in the cycle after the request and delays the rotation by one cycle. If the visit in its write stage writes the same word in that cycle, the read waits one cycle and then returns the word as that visit wrote it. A read therefore returns the total of the latest visit whose write ended before its read cycle, never a word mixed from two visits. The read corrects a single error in the total it returns without counting it, and the next visit of the word counts and rewrites it. An uncorrectable total is returned as its stored data bits.
+- Upsets of the bank. A visit that finds an uncorrectable total writes back the stored data bits plus the difference, so the total stays wrong but is counted as uncorrectable once. A visit that finds an uncorrectable last-seen value stores the current delta and adds nothing, which loses the events since the previous visit of that word.
 
 SPI protocol
 ------------
@@ -311,7 +325,7 @@ Bits      Content
 31-0      write data from the master, or read data from the card
 ========= ============================================================================
 
-The read value is sampled after the 16th rising edge and shifted out on ``spi_miso`` from the following falling edge. A write takes effect after the 48th rising edge. A transfer that ends early does nothing. ``spi_miso`` is high impedance while ``spi_cs_n`` is high. The SPI pins are oversampled in qm_clk, so ``spi_sclk`` must stay high and low for at least 100 ns each.
+The read value is sampled after the 16th rising edge, six qm_clk cycles (67 ns) after the edge is seen, and shifted out on ``spi_miso`` from the following falling edge. A write takes effect after the 48th rising edge. A transfer that ends early does nothing. ``spi_miso`` is high impedance while ``spi_cs_n`` is high. The SPI pins are oversampled in qm_clk, so ``spi_sclk`` must stay high and low for at least 100 ns each.
 
 Register map
 ------------
@@ -379,7 +393,7 @@ n       Port counter
 10      link down events
 ======= ======================================================
 
-Upset log sources are numbered as follows: 0 to 9 the queue manager tables (cell link, packet links, packet info, timer links, VOQ table, slot table, and reserved), 16 to 19 the prefetch FIFOs, 20 to 23 the enqueue FIFOs, 24 to 27 the free FIFOs, 28 to 31 the cell-list FIFOs, 32 the SRAM buffer, 33 to 36 the trigger histories, 40 voters. The address is the table address or, for the SRAM, the word address.
+Upset log sources are numbered as follows: 0 to 9 the queue manager tables (cell link, packet links, packet info, timer links, VOQ table, slot table, and reserved), 16 to 19 the prefetch FIFOs, 20 to 23 the enqueue FIFOs, 24 to 27 the free FIFOs, 28 to 31 the cell-list FIFOs, 32 the SRAM buffer, 33 to 36 the trigger histories, 37 the counter bank, 40 voters. The address is the table address or, for the SRAM and the counter bank, the word address.
 
 Collisions
 ----------
@@ -396,11 +410,14 @@ dequeue and expiry of the same packet              whichever enters the pipeline
                                                    gone and does nothing, so the cells are freed exactly once
 scrub write-back and pipeline write, one address   the pipeline write wins. The scrub write-back is dropped
 SRAM requests of eight requesters                  fixed rotation, one word per slot, as above
-SPI write and counter update, one register         counters are read-only, so the order is free
-SPI write and configuration load                   the write takes effect in qm_clk first. Destinations load the new value
-                                                   within 16 of their own cycles
+SPI read of a counter and a visit's write of it    the read waits one cycle and returns the word as written by the visit
+                                                   (Configuration and counters)
+SPI write and configuration load                   the write takes effect in ``rqm_registers`` first. qm_clk destinations
+                                                   use the new value two cycles later, other destinations load it within
+                                                   16 of their own cycles
 two SPI reads of UPSET_LOG_ENTRY and a new entry   a new entry is appended behind the one being read, never replacing it
-throttle threshold write and used-cell change      the order is free. The comparison uses the values of the same qm_clk cycle
+throttle threshold write and used-cell change      the order is free. The comparison uses the threshold as written two qm_clk
+                                                   cycles earlier
 ================================================== =========================================================================
 
 Resets
@@ -413,11 +430,12 @@ Reset           Effect
 =============== ================================================================================================
 reset_n, PLLs   sys_clk and qm_clk logic reset together. All cells return to the free list, all queues empty,
                 counters clear, configuration returns to its reset values. Receive FIFOs are held in reset, and
-                the MACs drop frames until they are released
+                the MACs drop frames until they are released. The counter bank leaves reset 128 qm_clk cycles
+                before the rest of that logic (Configuration and counters)
 rx_clk[p]       when the receive clock stops or the link drops. The port's receive FIFO resets as one unit and
                 closes a partial frame with an error, so the parser drops it and the cell writer returns its cells.
-                Queued frames of port p and every other port are unaffected
+                Queued frames of port p and every other port are unaffected, and so are the counts
 bx_clk          the timing receiver clears its counters and the history is invalid. The time base enters holdover.
                 Sync checks report "not done" until both a bunch counter reset and an event counter reset have been
-                received and for events accepted before them
+                received and for events accepted before them. COMMAND_ERRORS and the other counts are unaffected
 =============== ================================================================================================

@@ -118,7 +118,8 @@ time base, timing receiver counters                    TMR
 trigger history                                        SEC-DED, scrubbed
 configuration and its copies in every domain           TMR, reloaded after the destination's reset
 routing table                                          TMR
-counters                                               TMR
+counter bank totals and last-seen values               SEC-DED per field, rewritten on every visit
+delta counters of the event sources                    TMR with voted feedback, three synchronizer chains
 prefetch, enqueue, free and cell-list FIFO entries     SEC-DED on each entry
 crossing FIFO pointers that carry cell numbers         TMR
 cell writer and egress reader state, cell numbers,     TMR
@@ -132,6 +133,68 @@ SRAM buffer contents                                   (108,100) SEC-DED, correc
 Frame data registers and data FIFOs in the MACs, parsers, cell writers and framers are not protected. An upset there can spoil at most the frame in flight, whose FCS or checksum then fails at the farm. Corrected and uncorrectable errors are counted and logged with their source and address.
 
 The masking is shown by fault injection on the synthesized netlist. Each run flips one protected bit at a random cycle, and the four transmit streams, the throttle, and the expired and uncorrectable counts are compared cycle by cycle with a fault-free run. Each run ends with the buffer drained and all 16,384 cells free.
+
+Counter bank
+------------
+
+Every counter of the register map is a 32-bit total in the counter bank, which runs in qm_clk. An event source keeps only a narrow delta counter in its own clock domain. The delta counter is triplicated with voted feedback, held in gray code, and steps by one at most in a source cycle. Each of its three copies crosses to qm_clk through its own two-flop synchronizer, and the three chains are voted there. A source that can raise several events in one cycle, such as the corrected errors of all sys_clk units, keeps a pending count ahead of its delta counter that releases one event per cycle.
+
+The bank visits its words in a fixed rotation, one word in every qm_clk cycle. A visit reads the word, takes the difference between the synchronized delta and the stored last-seen value modulo 2^W, adds it to the total, and writes the total and the new last-seen value back. A register that gathers several sources (CORRECTED, UNCORRECTABLE and EXPIRED) has one word, whose last-seen value follows the sum modulo 2^W of the deltas of all its sources.
+
+========== ======= =====================================================================================
+Domain     Sources Events
+========== ======= =====================================================================================
+rx_clk[p]  28      per port: good frames, FCS errors, runts, oversize, overflows, link down, voter repairs
+sys_clk    27      per port: parse errors, unrouted, PAUSE, queued, transmitted (20). Summed over the
+                   units: corrected, uncorrectable, sync mismatch, sync not done, holdover, no cell,
+                   framer expired (7)
+bx_clk     2       command errors, voter repairs
+qm_clk     4       wheel expired, corrected, uncorrectable, upset-log losses
+========== ======= =====================================================================================
+
+That makes 61 sources, of which 57 cross to qm_clk. The bank holds 55 words: the 44 port counters, the ten counters at 0x0040 to 0x0049 and ``UPSET_LOG_LOST``. CORRECTED sums seven sources (four rx_clk, sys_clk, bx_clk and qm_clk), UNCORRECTABLE two (sys_clk and qm_clk) and EXPIRED two (the wheel and framer sources, which also feed WHEEL_EXPIRED and FRAMER_EXPIRED).
+
+Rotation
+~~~~~~~~
+
+The rotation has 64 slots. Slot s visits CORRECTED when s mod 8 is 0, EXPIRED when s mod 32 is 4 and UNCORRECTABLE when s mod 32 is 20. Every other slot visits the next of the remaining 52 words in address order, so each of those is visited once in 64 cycles. A visit runs through five pipeline stages (read, register, decode, add, encode and write). No word comes round again within five slots, so a visit never reads a word that an earlier visit has still to write.
+
+Delta width
+~~~~~~~~~~~
+
+The fastest source steps once per 8 ns (125 MHz, one event per cycle). A rotation takes 64 cycles of qm_clk, 711 ns. A register-bus read takes the bank's read port for one cycle and delays the rotation by that cycle. An SPI transfer lasts at least 9.6 us, so at most one such cycle falls between two visits of a word, and the longest interval between two visits is 65 cycles, 722 ns.
+
+The value sampled at a visit lags the source by two to three qm_clk cycles plus the routed skew of the crossing, which is held below 8 ns. Between two samples of one word that lag changes by at most one cycle plus 8 ns, 19.1 ns. The window of source time between two samples is therefore 741 ns at most for a word visited once per rotation.
+
+================ ================= ================ =================================================
+Word             Visits / rotation Window           Steps at most
+================ ================= ================ =================================================
+single source    1                 741 ns           93
+CORRECTED        8                 119 ns           91 (4 x 15 rx_clk, 15 sys_clk, 11 qm_clk, 5 bx_clk)
+EXPIRED          2                 386 ns           84 (49 sys_clk, 35 qm_clk)
+UNCORRECTABLE    2                 386 ns           84 (49 sys_clk, 35 qm_clk)
+================ ================= ================ =================================================
+
+A W-bit delta tells apart at most 2^W - 1 steps between two samples. The worst window needs 93 steps, so W must be at least 7. We take W = 8. Then 2^8 x 8 ns = 2,048 ns against the 741 ns window, a margin of 2.7 times, and the multi-source words keep at least the same margin in steps (255 against 91).
+
+Each crossing source holds 72 flip-flops (24 in its own domain, 48 in the synchronizers), 4,104 for the 57 crossing sources. The triplicated 32-bit counters with triplicated gray crossings that the bank replaces held about 400 each.
+
+Bank memory
+~~~~~~~~~~~
+
+A 32-bit total with its 7 check bits is 39 bits wide, more than the 36 bits that a DP16KD gives in one access. The two blocks of the unit are therefore used side by side in their 512 x 36 pseudo-dual-port form as one 512 x 72 memory. The write port takes the visits' writes. The read port serves the visits and the register bus. Each field has its own code by the Hsiao rule of ``doc/interface.rst``.
+
+=========== ====== ======================================
+Bits        Width  Field
+=========== ====== ======================================
+31:0        32     total
+38:32       7      check bits of the total, (39,32)
+46:39       8      last-seen value
+51:47       5      check bits of the last-seen value, (13,8)
+71:52       20     not used, written as zero
+=========== ====== ======================================
+
+Every visit corrects both fields and writes them back, so a word is scrubbed once in every 64 cycles. Each corrected field counts as one CORRECTED event and each uncorrectable field as one UNCORRECTABLE event, through the bank's own qm_clk sources, and a visit that finds either logs one entry. ``doc/interface.rst`` defines what a count does across resets and when a read meets a visit.
 
 Resources
 ---------
