@@ -7,7 +7,7 @@ seed=${SEED:-1}
 export TMPDIR=/tmp
 mkdir -p "$out"
 
-common="rqm_vote rqm_tmr_reg rqm_reset_sync rqm_gray_sync rqm_event_counter rqm_async_fifo rqm_secded_encode rqm_secded_decode rqm_secded_correct"
+common="rqm_vote rqm_tmr_reg rqm_reset_sync rqm_gray_sync rqm_delta_counter rqm_async_fifo rqm_secded_encode rqm_secded_decode rqm_secded_correct"
 sources=""
 for name in $common; do sources="$sources $repo/rtl/common/$name.v"; done
 for name in rqm_mac_crc rqm_mac_rx rqm_mac_rx_read rqm_mac_tx rqm_mac; do sources="$sources $repo/rtl/mac/$name.v"; done

@@ -46,17 +46,17 @@ module rqm_mac (
     // QUEUE MANAGER CLOCK
     input         qm_clk,
     input         qm_reset,
-    output [31:0] count_good,
-    output [31:0] count_fcs_error,
-    output [31:0] count_runt,
-    output [31:0] count_oversize,
-    output [31:0] count_overflow,
-    output [31:0] count_link_down,
-    output [31:0] count_transmitted
+    output [7:0]  count_good,           // voted gray deltas for the counter bank
+    output [7:0]  count_fcs_error,
+    output [7:0]  count_runt,
+    output [7:0]  count_oversize,
+    output [7:0]  count_overflow,
+    output [7:0]  count_link_down,
+    output [7:0]  count_transmitted
 );
 
     // RECEIVE
-    // Counters and link status clear with the queue manager, not with the receive reset.
+    // Counters and link status follow the queue manager's reset, not the receive reset.
     wire rx_count_reset;
 
     rqm_reset_sync rx_count_reset_sync (.clk(rx_clk), .async_reset(qm_reset), .reset(rx_count_reset));
@@ -74,6 +74,8 @@ module rqm_mac (
     wire         event_oversize;
     wire         event_overflow;
     wire         event_link_down;
+    wire         receiver_corrected;
+    wire         counter_mismatch_rx;
 
     rqm_mac_rx receiver (
         .clk(rx_clk), .reset(rx_reset), .count_reset(rx_count_reset),
@@ -82,8 +84,10 @@ module rqm_mac (
         .link_up(link_up),
         .event_good(event_good), .event_fcs_error(event_fcs_error), .event_runt(event_runt),
         .event_oversize(event_oversize), .event_overflow(event_overflow), .event_link_down(event_link_down),
-        .corrected(rx_corrected)
+        .corrected(receiver_corrected)
     );
+
+    assign rx_corrected = receiver_corrected || counter_mismatch_rx;
 
     // RECEIVE FIFO
     wire         read_valid;
@@ -125,42 +129,41 @@ module rqm_mac (
         .event_transmitted(event_transmitted), .corrected(tx_corrected)
     );
 
-    assign sys_corrected = read_corrected || tx_corrected;
+    wire transmitted_mismatch;
+
+    assign sys_corrected = read_corrected || tx_corrected || transmitted_mismatch;
 
     // COUNTERS
-    rqm_event_counter #(.WIDTH(32)) good_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_good),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_good)
-    );
+    // The delta counters hold only during the queue manager's reset. The
+    // receive reset leaves them counting, because the link-down event that
+    // starts it is registered in its first cycle.
+    wire [5:0]  receive_events = {event_link_down, event_overflow, event_oversize, event_runt,
+                                  event_fcs_error, event_good};
+    wire [5:0]  receive_mismatch;
+    wire [47:0] receive_counts;
 
-    rqm_event_counter #(.WIDTH(32)) fcs_error_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_fcs_error),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_fcs_error)
-    );
+    genvar n;
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : receive_counter
+            rqm_delta_counter #(.WIDTH(8)) counter (
+                .source_clk(rx_clk), .hold(rx_count_reset), .increment(receive_events[n]),
+                .mismatch(receive_mismatch[n]), .dest_clk(qm_clk), .count_gray(receive_counts[8*n +: 8])
+            );
+        end
+    endgenerate
 
-    rqm_event_counter #(.WIDTH(32)) runt_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_runt),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_runt)
-    );
+    assign counter_mismatch_rx = |receive_mismatch;
 
-    rqm_event_counter #(.WIDTH(32)) oversize_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_oversize),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_oversize)
-    );
+    assign count_good      = receive_counts[7:0];
+    assign count_fcs_error = receive_counts[15:8];
+    assign count_runt      = receive_counts[23:16];
+    assign count_oversize  = receive_counts[31:24];
+    assign count_overflow  = receive_counts[39:32];
+    assign count_link_down = receive_counts[47:40];
 
-    rqm_event_counter #(.WIDTH(32)) overflow_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_overflow),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_overflow)
-    );
-
-    rqm_event_counter #(.WIDTH(32)) link_down_counter (
-        .source_clk(rx_clk), .source_reset(rx_count_reset), .increment(event_link_down),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_link_down)
-    );
-
-    rqm_event_counter #(.WIDTH(32)) transmitted_counter (
-        .source_clk(sys_clk), .source_reset(sys_reset), .increment(event_transmitted),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(count_transmitted)
+    rqm_delta_counter #(.WIDTH(8)) transmitted_counter (
+        .source_clk(sys_clk), .hold(sys_reset), .increment(event_transmitted),
+        .mismatch(transmitted_mismatch), .dest_clk(qm_clk), .count_gray(count_transmitted)
     );
 
 endmodule

@@ -1,4 +1,4 @@
-// SPI register bus, configuration, counters, upset log and MDIO master.
+// SPI register bus, configuration, upset log and MDIO master.
 module rqm_registers #(
     parameter        UPSET_SOURCES = 4,
     parameter        VOQS          = 32,
@@ -32,42 +32,76 @@ module rqm_registers #(
     output [47:0]                  route_table,
 
     // status
-    input  [1:0]                   pll_locked,      // bit 0 sys PLL, bit 1 qm PLL
-    input                          bunch_clock_present,
-    input                          holdover,
-    input                          sync_valid,
-    input                          throttle,
-    input                          buffer_ready,
-    input  [3:0]                   link_up,
-    input  [14:0]                  used_cells,
-    input  [14:0]                  free_cells,
-    input  [11:0]                  bunch_count,
-    input  [23:0]                  event_count,
-    input  [31:0]                  time_value,
+    input  [1:0]                   pll_locked_in,   // bit 0 sys PLL, bit 1 qm PLL
+    input                          bunch_clock_present_in,
+    input                          holdover_in,
+    input                          sync_valid_in,
+    input                          throttle_in,
+    input                          buffer_ready_in,
+    input  [3:0]                   link_up_in,
+    input  [14:0]                  used_cells_in,
+    input  [14:0]                  free_cells_in,
+    input  [11:0]                  bunch_count_in,
+    input  [23:0]                  event_count_in,
+    input  [31:0]                  time_value_in,
 
-    // counters
-    input  [31:0]                  expired_count,
-    input  [31:0]                  corrected_count,
-    input  [31:0]                  uncorrectable_count,
-    input  [31:0]                  sync_mismatch_count,
-    input  [31:0]                  sync_not_done_count,
-    input  [31:0]                  holdover_count,
-    input  [31:0]                  no_cell_count,
-    input  [31:0]                  command_error_count,
-    input  [31:0]                  wheel_expired_count,
-    input  [31:0]                  framer_expired_count,
-    input  [4*11*32-1:0]           port_counters,   // port p, counter n at 32 * (11p + n)
+    // counter bank reads
+    output reg                     bank_read_request,
+    output reg [6:0]               bank_read_word,
+    input  [31:0]                  bank_read_total,
 
-    // VOQ packet counts, one cycle after the address
+    // VOQ packet counts, three cycles after the address
     output [5:0]                   voq_address,
-    input  [14:0]                  voq_count,
+    input  [14:0]                  voq_count_in,
 
     // upset reports {uncorrectable, source, address}
-    input  [UPSET_SOURCES-1:0]     upset_valid,
-    input  [31*UPSET_SOURCES-1:0]  upset_entry,
+    input  [UPSET_SOURCES-1:0]     upset_valid_in,
+    input  [31*UPSET_SOURCES-1:0]  upset_entry_in,
+    output reg [2:0]               log_lost,        // entries lost in this cycle
 
-    output                         voter_mismatch
+    output reg                     voter_mismatch
 );
+
+    // ------------------------------------------------------------------
+    // INPUT REGISTERS
+    // ------------------------------------------------------------------
+
+    // Status values and upset reports are registered here as well as at their
+    // source. They are not triplicated, because a flip spoils one read or one
+    // log entry only.
+    reg  [1:0]                  pll_locked;
+    reg                         bunch_clock_present;
+    reg                         holdover;
+    reg                         sync_valid;
+    reg                         throttle;
+    reg                         buffer_ready;
+    reg  [3:0]                  link_up;
+    reg  [14:0]                 used_cells;
+    reg  [14:0]                 free_cells;
+    reg  [11:0]                 bunch_count;
+    reg  [23:0]                 event_count;
+    reg  [31:0]                 time_value;
+    reg  [14:0]                 voq_count;
+    reg  [UPSET_SOURCES-1:0]    upset_valid;
+    reg  [31*UPSET_SOURCES-1:0] upset_entry;
+
+    always @(posedge qm_clk) begin
+        pll_locked          <= pll_locked_in;
+        bunch_clock_present <= bunch_clock_present_in;
+        holdover            <= holdover_in;
+        sync_valid          <= sync_valid_in;
+        throttle            <= throttle_in;
+        buffer_ready        <= buffer_ready_in;
+        link_up             <= link_up_in;
+        used_cells          <= used_cells_in;
+        free_cells          <= free_cells_in;
+        bunch_count         <= bunch_count_in;
+        event_count         <= event_count_in;
+        time_value          <= time_value_in;
+        voq_count           <= voq_count_in;
+        upset_valid         <= qm_reset ? {UPSET_SOURCES{1'b0}} : upset_valid_in;
+        upset_entry         <= upset_entry_in;
+    end
 
     // ------------------------------------------------------------------
     // PIN SYNCHRONIZERS
@@ -106,17 +140,19 @@ module rqm_registers #(
     // SPI SLAVE
     // ------------------------------------------------------------------
 
-    localparam SPI_BITS = 1 + 6 + 47 + 1 + 15 + 2 + 2;
+    localparam SPI_BITS = 1 + 6 + 31 + 1 + 15 + 3 + 2;
 
+    // The shift register holds 31 bits. The header is taken from its low 15
+    // bits at the 16th edge, and the data from all 31 at the 48th.
     wire [SPI_BITS-1:0] spi_state;
     wire        sclk_last  = spi_state[0];
     wire [5:0]  bit_count  = spi_state[6:1];       // rising edges in this transfer
-    wire [46:0] shift_in   = spi_state[53:7];
-    wire        is_read    = spi_state[54];
-    wire [14:0] address    = spi_state[69:55];
-    wire [1:0]  read_stage = spi_state[71:70];
-    wire        peak_addressed = spi_state[72];  // decoded with the header, off the critical path
-    wire        log_addressed  = spi_state[73];
+    wire [30:0] shift_in   = spi_state[37:7];
+    wire        is_read    = spi_state[38];
+    wire [14:0] address    = spi_state[53:39];
+    wire [2:0]  read_stage = spi_state[56:54];
+    wire        peak_addressed = spi_state[57];  // decoded with the header, off the critical path
+    wire        log_addressed  = spi_state[58];
 
     wire rise = !cs_n && sclk && !sclk_last;
     wire fall = !cs_n && !sclk && sclk_last;
@@ -137,10 +173,10 @@ module rqm_registers #(
     reg         miso;
 
     reg  [5:0]  bit_count_next;
-    reg  [46:0] shift_in_next;
+    reg  [30:0] shift_in_next;
     reg         is_read_next;
     reg  [14:0] address_next;
-    reg  [1:0]  read_stage_next;
+    reg  [2:0]  read_stage_next;
     reg         peak_addressed_next;
     reg         log_addressed_next;
     reg  [31:0] shift_out_next;
@@ -151,7 +187,7 @@ module rqm_registers #(
         shift_in_next   = shift_in;
         is_read_next    = is_read;
         address_next    = address;
-        read_stage_next = 2'd0;
+        read_stage_next = 3'd0;
         peak_addressed_next = peak_addressed;
         log_addressed_next  = log_addressed;
         shift_out_next  = shift_out;
@@ -159,22 +195,22 @@ module rqm_registers #(
 
         if (rise && bit_count != 6'd48) begin
             bit_count_next = bit_count + 6'd1;
-            shift_in_next  = {shift_in[45:0], mosi};
+            shift_in_next  = {shift_in[29:0], mosi};
         end
 
         if (header_done) begin
             is_read_next    = header[15];
             address_next    = header[14:0];
-            read_stage_next = {1'b0, header[15]};
+            read_stage_next = {2'b00, header[15]};
             peak_addressed_next = header == 16'h8013;
             log_addressed_next  = header == 16'h8051;
         end
 
-        // address copy, selection, then the load. The VOQ count arrives in
-        // the third cycle, one after its address.
-        if (read_stage != 2'd0)
-            read_stage_next = read_stage + 2'd1;
-        if (read_stage == 2'd3)
+        // Address copy and bank request, selection, then the load in the sixth
+        // cycle, when a bank total held by a visit's write has arrived.
+        if (read_stage != 3'd0 && read_stage != 3'd6)
+            read_stage_next = read_stage + 3'd1;
+        if (read_stage == 3'd6)
             shift_out_next = read_value;
 
         if (fall && bit_count >= 6'd16) begin
@@ -185,7 +221,7 @@ module rqm_registers #(
         if (cs_n) begin
             bit_count_next  = 6'd0;
             is_read_next    = 1'b0;
-            read_stage_next = 2'd0;
+            read_stage_next = 3'd0;
             peak_addressed_next = 1'b0;
             log_addressed_next  = 1'b0;
             miso_next       = 1'b0;
@@ -318,7 +354,7 @@ module rqm_registers #(
 
     // The peak restarts when the read is sampled, but a transfer that ends
     // early leaves it as if the read had not happened.
-    wire        peak_sampled  = read_stage == 2'd2 && peak_addressed;
+    wire        peak_sampled  = read_stage == 3'd2 && peak_addressed;
     wire        peak_read     = read_done && peak_addressed;
     wire [29:0] peak_state;
     wire [14:0] peak          = peak_state[14:0];
@@ -338,19 +374,19 @@ module rqm_registers #(
     // ------------------------------------------------------------------
 
     // One waiting entry per source, then 16 entries with SEC-DED in
-    // distributed RAM. Sources drain in fixed priority, lowest first.
+    // distributed RAM. Sources drain in fixed priority, lowest first. The
+    // waiting entries are reports in flight and are kept once.
     localparam LOG_BITS = 31;
     localparam LOG_CHECK = 7;
     localparam PENDING_BITS = UPSET_SOURCES * (LOG_BITS + 1);
-    localparam LOG_STATE_BITS = 4 + 4 + 5 + 32 + 1;
+    localparam LOG_STATE_BITS = 4 + 4 + 5 + 1;
 
-    wire [PENDING_BITS-1:0]   pending;
+    reg  [PENDING_BITS-1:0]   pending;
     wire [LOG_STATE_BITS-1:0] log_state;
     wire [3:0]  log_head  = log_state[3:0];
     wire [3:0]  log_tail  = log_state[7:4];
     wire [4:0]  log_count = log_state[12:8];
-    wire [31:0] log_lost  = log_state[44:13];
-    wire        pop_armed = log_state[45];
+    wire        pop_armed = log_state[13];
 
     // decoded head of the log, copied every cycle
     reg [LOG_BITS-1:0] head_entry;
@@ -389,25 +425,24 @@ module rqm_registers #(
     wire log_full  = log_count == 5'd16;
     wire log_push  = drain && !log_full;
     wire log_pop   = read_done && log_addressed && pop_armed;
-    wire [3:0] lost_total = {1'b0, lost_now} + {3'd0, drain && log_full};
+    wire [2:0] lost_total = lost_now + {2'd0, drain && log_full};
 
     wire [3:0]  log_head_next  = log_pop ? log_head + 4'd1 : log_head;
     wire [3:0]  log_tail_next  = log_push ? log_tail + 4'd1 : log_tail;
     wire [4:0]  log_count_next = log_count + {4'd0, log_push} - {4'd0, log_pop};
-    wire [31:0] log_lost_next  = log_lost + {28'd0, lost_total};
-    wire        pop_armed_next = (read_stage == 2'd2 && log_addressed) ? head_valid :
+    wire        pop_armed_next = (read_stage == 3'd2 && log_addressed) ? head_valid :
                                  (cs_n ? 1'b0 : pop_armed);
 
-    wire pending_mismatch;
     wire log_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(PENDING_BITS)) pending_register (
-        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
-        .d(pending_next), .q(pending), .mismatch(pending_mismatch));
+    always @(posedge qm_clk) begin
+        pending  <= qm_reset ? {PENDING_BITS{1'b0}} : pending_next;
+        log_lost <= qm_reset ? 3'd0 : lost_total;
+    end
 
     rqm_tmr_reg #(.WIDTH(LOG_STATE_BITS)) log_register (
         .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
-        .d({pop_armed_next, log_lost_next, log_count_next, log_tail_next, log_head_next}),
+        .d({pop_armed_next, log_count_next, log_tail_next, log_head_next}),
         .q(log_state), .mismatch(log_mismatch));
 
     wire [LOG_CHECK-1:0] drain_check;
@@ -492,41 +527,45 @@ module rqm_registers #(
         .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
         .d({data_next, index_next, divider_next, busy_next}), .q(mdio_state), .mismatch(mdio_mismatch));
 
-    assign mdio_busy  = busy;
-    assign mdc        = busy && divider >= 6'd18;
-    assign mdio_out   = busy ? mdio_bit : 1'b1;
-    assign mdio_drive = busy && !(mdio_read && mdio_index >= 6'd46);
+    // The pins take registered copies, because the compare on the divider can
+    // glitch as several of its bits change. All three move one cycle later together.
+    assign mdio_busy = busy;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rqm_tmr_reg #(.WIDTH(3), .INIT(3'b010)) mdio_pins (
+        .clk(qm_clk), .reset(qm_reset), .enable(1'b1),
+        .d({busy && !(mdio_read && mdio_index >= 6'd46), busy ? mdio_bit : 1'b1, busy && divider >= 6'd18}),
+        .q({mdio_drive, mdio_out, mdc}), .mismatch());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------
     // READ MULTIPLEXER
     // ------------------------------------------------------------------
 
-    // The value is chosen in the cycle after the header and held in a
-    // triplicated register. The VOQ count arrives a cycle later and bypasses it.
+    // The address is copied in the first cycle, together with the request to
+    // the counter bank. The rest of the map is selected in the second cycle.
     reg [14:0] select_address;
 
-    always @(posedge qm_clk)
-        if (read_stage == 2'd1)
-            select_address <= address;
+    wire bank_global = address[14:6] == 9'h001 && (address[5:4] == 2'b00 && address[3:0] < 4'd10);
+    wire bank_lost   = address == 15'h0052;
+    wire bank_port   = address[14:6] == 9'h004 && address[3:0] < 4'd11;
 
-    wire [1:0] port_select    = select_address[5:4];
-    wire [3:0] counter_select = select_address[3:0];
-    wire [5:0] voq_select     = select_address[5:0];
-    wire       voq_region     = select_address[14:6] == 9'h008 && voq_select < VOQS;
+    always @(posedge qm_clk) begin
+        if (read_stage == 3'd1)
+            select_address <= address;
+        bank_read_request <= read_stage == 3'd1 && (bank_global || bank_lost || bank_port) && !qm_reset;
+        bank_read_word    <= bank_port ? {1'b1, address[5:0]} : (bank_lost ? 7'd10 : {3'd0, address[3:0]});
+    end
+
+    wire [5:0] voq_select = select_address[5:0];
+    wire       voq_region = select_address[14:6] == 9'h008 && voq_select < VOQS;
 
     assign voq_address = voq_select;
 
-    reg [31:0] port_value;
-    reg [2:0]  route_value;
-    integer    i, n;
+    reg [2:0] route_value;
+    integer   i;
 
     always @* begin
-        port_value = 32'd0;
-        for (i = 0; i < 4; i = i + 1)
-            for (n = 0; n < 11; n = n + 1)
-                if (port_select == i[1:0] && counter_select == n[3:0])
-                    port_value = port_counters[32*(11*i + n) +: 32];
-
         route_value = 3'd0;
         for (i = 0; i < 16; i = i + 1)
             if (select_address[3:0] == i[3:0])
@@ -562,19 +601,8 @@ module rqm_registers #(
 
         selected_high = 32'd0;
         case (select_address[5:0])
-            6'h00: selected_high = expired_count;
-            6'h01: selected_high = corrected_count;
-            6'h02: selected_high = uncorrectable_count;
-            6'h03: selected_high = sync_mismatch_count;
-            6'h04: selected_high = sync_not_done_count;
-            6'h05: selected_high = holdover_count;
-            6'h06: selected_high = no_cell_count;
-            6'h07: selected_high = command_error_count;
-            6'h08: selected_high = wheel_expired_count;
-            6'h09: selected_high = framer_expired_count;
             6'h10: selected_high = {27'd0, log_count};
             6'h11: selected_high = head_valid ? {1'b1, head_entry} : 32'd0;
-            6'h12: selected_high = log_lost;
             6'h20: selected_high = mdio_command;
             6'h21: selected_high = {busy, 15'd0, mdio_data};
             6'h30: selected_high = {20'd0, bunch_count};
@@ -584,17 +612,16 @@ module rqm_registers #(
         endcase
     end
 
-    reg [31:0] port_word;
     reg [31:0] low_word;
     reg [31:0] high_word;
-    reg [1:0]  region;                  // 0 none, 1 low half, 2 high half, 3 port counters
+    reg [1:0]  region;                  // 0 none, 1 low half, 2 high half, 3 counter bank
 
     always @(posedge qm_clk)
-        if (read_stage == 2'd2) begin
-            port_word <= port_value;
+        if (read_stage == 3'd2) begin
             low_word  <= selected_low;
             high_word <= selected_high;
-            if (select_address[14:6] == 9'h004 && counter_select < 4'd11)
+            if ((select_address[14:6] == 9'h001 && (select_address[5:0] < 6'h0A || select_address[5:0] == 6'h12)) ||
+                (select_address[14:6] == 9'h004 && select_address[3:0] < 4'd11))
                 region <= 2'd3;
             else if (select_address[14:6] == 9'h000)
                 region <= 2'd1;
@@ -608,7 +635,7 @@ module rqm_registers #(
         case (region)
             2'd1:    read_value = low_word;
             2'd2:    read_value = high_word;
-            2'd3:    read_value = port_word;
+            2'd3:    read_value = bank_read_total;
             default: read_value = 32'd0;
         endcase
         if (voq_region)
@@ -619,9 +646,9 @@ module rqm_registers #(
     // UPSETS OF THIS UNIT
     // ------------------------------------------------------------------
 
-    assign voter_mismatch = pins_mismatch || spi_mismatch || (|config_mismatch[9:0]) || peak_mismatch ||
-                            pending_mismatch || log_mismatch || mdio_mismatch ||
-                            head_fixed;
+    always @(posedge qm_clk)
+        voter_mismatch <= pins_mismatch || spi_mismatch || (|config_mismatch[9:0]) || peak_mismatch ||
+                          log_mismatch || mdio_mismatch || head_fixed;
 
     wire unused_broken = head_broken;
 

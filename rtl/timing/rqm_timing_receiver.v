@@ -18,7 +18,7 @@ module rqm_timing_receiver (
     input         qm_reset,
     output [11:0] bunch_count_qm,
     output [23:0] event_count_qm,
-    output [31:0] command_errors_qm
+    output [7:0]  command_errors_qm     // voted gray delta for the counter bank
 );
 
     localparam LAST_BUNCH = 12'd3563;
@@ -30,6 +30,8 @@ module rqm_timing_receiver (
 
     wire [STATE_BITS-1:0] state;
     wire [STATE_BITS-1:0] state_next;
+    wire                  state_mismatch;
+    wire                  counter_mismatch;
 
     wire [11:0] bunch       = state[11:0];
     wire [23:0] event_number = state[35:12];
@@ -97,7 +99,9 @@ module rqm_timing_receiver (
 
     rqm_tmr_reg #(.WIDTH(STATE_BITS)) state_register (
         .clk(bx_clk), .reset(bx_reset), .enable(1'b1),
-        .d(state_next), .q(state), .mismatch(voter_mismatch));
+        .d(state_next), .q(state), .mismatch(state_mismatch));
+
+    assign voter_mismatch = state_mismatch || counter_mismatch;
 
     // OUTPUTS
     assign accept_valid        = state[49];
@@ -110,14 +114,14 @@ module rqm_timing_receiver (
     assign event_count         = event_number;
 
     // QM_CLK COPIES
-    // The error count clears with the qm_clk logic, not with a bx_clk reset.
-    wire counter_reset;
+    // The error count holds during the qm_clk reset and ignores a bx_clk reset.
+    wire counter_hold;
 
-    rqm_reset_sync counter_reset_sync (.clk(bx_clk), .async_reset(qm_reset), .reset(counter_reset));
+    rqm_reset_sync counter_reset_sync (.clk(bx_clk), .async_reset(qm_reset), .reset(counter_hold));
 
-    rqm_event_counter #(.WIDTH(32)) command_error_counter (
-        .source_clk(bx_clk), .source_reset(counter_reset), .increment(command_error),
-        .dest_clk(qm_clk), .dest_reset(qm_reset), .count(command_errors_qm));
+    rqm_delta_counter #(.WIDTH(8)) command_error_counter (
+        .source_clk(bx_clk), .hold(counter_hold), .increment(command_error), .mismatch(counter_mismatch),
+        .dest_clk(qm_clk), .count_gray(command_errors_qm));
 
     rqm_config_sync #(.WIDTH(36)) count_copy (
         .source_clk(bx_clk), .source_reset(bx_reset), .source_value({event_number, bunch}),

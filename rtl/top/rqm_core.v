@@ -7,8 +7,8 @@ module rqm_core (
     input  wire         qm_clk,
     input  wire [3:0]   rx_clk,
     input  wire         bx_clk,
-    input  wire         sys_reset,
-    input  wire         qm_reset,
+    input  wire         sys_reset_in,
+    input  wire         qm_reset_in,
     input  wire [3:0]   rx_reset,
     input  wire         bx_reset,
     input  wire [3:0]   rx_present,         // sys_clk
@@ -54,6 +54,18 @@ module rqm_core (
 );
 
     genvar port;
+
+    // RESETS
+    // The counter bank and the register bus leave reset first. The bank's
+    // initialization passes run while every other sys_clk and qm_clk unit is
+    // still held, so the first events after release are counted.
+    wire qm_reset_early = qm_reset_in;
+    wire bank_busy;
+    wire sys_bank_hold;
+    wire qm_reset  = qm_reset_in | bank_busy;
+    wire sys_reset = sys_reset_in | sys_bank_hold;
+
+    rqm_reset_sync sys_bank_hold_sync (.clk(sys_clk), .async_reset(bank_busy), .reset(sys_bank_hold));
 
     // CONFIGURATION, qm_clk
     wire [7:0]   control_qm;
@@ -144,7 +156,7 @@ module rqm_core (
     wire        receiver_mismatch_bx;
     wire [11:0] bunch_count_qm;
     wire [23:0] event_count_qm;
-    wire [31:0] command_errors_qm;
+    wire [7:0]  command_errors_qm;
 
     rqm_timing_receiver timing_receiver (
         .bx_clk              (bx_clk),
@@ -294,13 +306,13 @@ module rqm_core (
     wire [3:0] frame_sent;
     wire [3:0] frame_expired;
     wire [3:0] frame_uncorrectable;
-    wire [895:0] mac_counts;                // seven per port, qm_clk
+    wire [223:0] mac_counts;                // seven gray deltas per port, qm_clk
     wire [3:0] done_mismatch_sys;
     wire [3:0] done_mismatch_qm;
-    wire [511:0] lane_counts;              // four per port, qm_clk
-    wire [127:0] rx_corrected_counts;      // qm_clk
-    wire [3:0]   rx_count_reset;
-    wire         bx_count_reset;
+    wire [127:0] lane_counts;              // four gray deltas per port, qm_clk
+    wire [31:0]  rx_corrected_counts;      // qm_clk
+    wire [3:0]   rx_count_hold;
+    wire         bx_count_hold;
 
     // Status outputs of the crossing FIFOs that no unit reads are left open.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -369,13 +381,13 @@ module rqm_core (
                 .sys_uncorrectable (mac_uncorrectable_sys[port]),
                 .qm_clk            (qm_clk),
                 .qm_reset          (qm_reset),
-                .count_good        (mac_counts[224*port + 0 +: 32]),
-                .count_fcs_error   (mac_counts[224*port + 32 +: 32]),
-                .count_runt        (mac_counts[224*port + 64 +: 32]),
-                .count_oversize    (mac_counts[224*port + 96 +: 32]),
-                .count_overflow    (mac_counts[224*port + 128 +: 32]),
-                .count_link_down   (mac_counts[224*port + 160 +: 32]),
-                .count_transmitted (mac_counts[224*port + 192 +: 32])
+                .count_good        (mac_counts[56*port + 0 +: 8]),
+                .count_fcs_error   (mac_counts[56*port + 8 +: 8]),
+                .count_runt        (mac_counts[56*port + 16 +: 8]),
+                .count_oversize    (mac_counts[56*port + 24 +: 8]),
+                .count_overflow    (mac_counts[56*port + 32 +: 8]),
+                .count_link_down   (mac_counts[56*port + 40 +: 8]),
+                .count_transmitted (mac_counts[56*port + 48 +: 8])
             );
 
             // PARSER
@@ -651,16 +663,18 @@ module rqm_core (
     endgenerate
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // COUNTER CROSSINGS, sys_clk
-    // Per-port events cross one counter each. Summed events of the four ports
-    // and the upset flags of many sources can meet in one cycle, so they wait
-    // in a triplicated pending count that releases one increment per cycle.
+    // COUNTER SOURCES, sys_clk
+    // Per-port events step one delta counter each. Summed events of the four
+    // ports and the upset flags of many sources can meet in one cycle, so they
+    // wait in a triplicated pending count that releases one event per cycle.
     localparam SUMMED = 7;
 
     wire [32*SUMMED-1:0] summed_events;
-    wire [32*SUMMED-1:0] summed_counts;     // qm_clk
+    wire [8*SUMMED-1:0]  summed_counts;     // gray deltas, qm_clk
     wire [SUMMED-1:0]    pending_mismatch;
     wire [SUMMED-1:0]    events_mismatch;
+    wire [SUMMED-1:0]    summed_delta_mismatch;
+    wire [15:0]          lane_delta_mismatch;
 
     assign summed_events = {
         {28'd0, frame_expired},
@@ -670,7 +684,8 @@ module rqm_core (
         {28'd0, sync_mismatch},
         {19'd0, sram_read_uncorrectable, mac_uncorrectable_sys, prefetch_uncorrectable,
          list_uncorrectable},
-        {|{pending_mismatch, events_mismatch}, sram_read_corrected, sram_mismatch, history_mismatch_sys, done_mismatch_sys,
+        {|{pending_mismatch, events_mismatch, summed_delta_mismatch, lane_delta_mismatch},
+         sram_read_corrected, sram_mismatch, history_mismatch_sys, done_mismatch_sys,
          parser_mismatch, writer_mismatch, egress_mismatch, mac_corrected_sys, prefetch_corrected,
          list_corrected}
     };
@@ -713,13 +728,13 @@ module rqm_core (
                 .mismatch (pending_mismatch[kind])
             );
 
-            rqm_event_counter #(.WIDTH(32)) counter (
-                .source_clk   (sys_clk),
-                .source_reset (sys_reset),
-                .increment    (release_one),
-                .dest_clk     (qm_clk),
-                .dest_reset   (qm_reset),
-                .count        (summed_counts[32*kind +: 32])
+            rqm_delta_counter #(.WIDTH(8)) counter (
+                .source_clk (sys_clk),
+                .hold       (sys_reset),
+                .increment  (release_one),
+                .mismatch   (summed_delta_mismatch[kind]),
+                .dest_clk   (qm_clk),
+                .count_gray (summed_counts[8*kind +: 8])
             );
         end
 
@@ -728,48 +743,51 @@ module rqm_core (
                                  parse_error[port]};
 
             for (kind = 0; kind < 4; kind = kind + 1) begin : sys_event
-                rqm_event_counter #(.WIDTH(32)) counter (
-                    .source_clk   (sys_clk),
-                    .source_reset (sys_reset),
-                    .increment    (events[kind]),
-                    .dest_clk     (qm_clk),
-                    .dest_reset   (qm_reset),
-                    .count        (lane_counts[128*port + 32*kind +: 32])
+                rqm_delta_counter #(.WIDTH(8)) counter (
+                    .source_clk (sys_clk),
+                    .hold       (sys_reset),
+                    .increment  (events[kind]),
+                    .mismatch   (lane_delta_mismatch[4*port + kind]),
+                    .dest_clk   (qm_clk),
+                    .count_gray (lane_counts[32*port + 8*kind +: 8])
                 );
             end
 
-            // The MACs' counter resets follow qm_reset, which is the reset of
-            // this counter too.
-            rqm_event_counter #(.WIDTH(32)) corrected_counter (
-                .source_clk   (rx_clk[port]),
-                .source_reset (rx_count_reset[port]),
-                .increment    (mac_corrected_rx[port]),
-                .dest_clk     (qm_clk),
-                .dest_reset   (qm_reset),
-                .count        (rx_corrected_counts[32*port +: 32])
+            // Voter repairs of the receive domain, this counter's own included.
+            // The count holds during the qm_clk reset as the MAC's counters do.
+            wire corrected_mismatch;
+
+            rqm_delta_counter #(.WIDTH(8)) corrected_counter (
+                .source_clk (rx_clk[port]),
+                .hold       (rx_count_hold[port]),
+                .increment  (mac_corrected_rx[port] | corrected_mismatch),
+                .mismatch   (corrected_mismatch),
+                .dest_clk   (qm_clk),
+                .count_gray (rx_corrected_counts[8*port +: 8])
             );
 
             rqm_reset_sync count_reset_sync (
                 .clk         (rx_clk[port]),
                 .async_reset (qm_reset),
-                .reset       (rx_count_reset[port])
+                .reset       (rx_count_hold[port])
             );
         end
     endgenerate
 
-    // COUNTER CROSSINGS, bx_clk
-    wire [31:0] bx_corrected_count;
+    // COUNTER SOURCES, bx_clk
+    wire [7:0] bx_corrected_count;
+    wire       bx_corrected_mismatch;
 
-    rqm_event_counter #(.WIDTH(32)) bx_corrected_counter (
-        .source_clk   (bx_clk),
-        .source_reset (bx_count_reset),
-        .increment    (|{receiver_mismatch_bx, history_mismatch_bx, time_base_mismatch_bx}),
-        .dest_clk     (qm_clk),
-        .dest_reset   (qm_reset),
-        .count        (bx_corrected_count)
+    rqm_delta_counter #(.WIDTH(8)) bx_corrected_counter (
+        .source_clk (bx_clk),
+        .hold       (bx_count_hold),
+        .increment  (|{receiver_mismatch_bx, history_mismatch_bx, time_base_mismatch_bx, bx_corrected_mismatch}),
+        .mismatch   (bx_corrected_mismatch),
+        .dest_clk   (qm_clk),
+        .count_gray (bx_corrected_count)
     );
 
-    rqm_reset_sync bx_count_reset_sync (.clk(bx_clk), .async_reset(qm_reset), .reset(bx_count_reset));
+    rqm_reset_sync bx_count_reset_sync (.clk(bx_clk), .async_reset(qm_reset), .reset(bx_count_hold));
 
     // UPSET LOG, sys_clk
     // One entry a cycle crosses to the log, the SRAM first. Entries that meet
@@ -862,7 +880,7 @@ module rqm_core (
         .upset_source        (queue_upset_source),
         .upset_address       (queue_upset_address),
         .voter_mismatch      (queue_mismatch),
-        .voq_count_address   (voq_address),
+        .voq_count_address   (voq_address_qm),
         .voq_count           (voq_count)
     );
 
@@ -926,127 +944,207 @@ module rqm_core (
         end
     endgenerate
 
-    // COUNTERS, qm_clk
-    wire [31:0] corrected_qm;
-    wire [31:0] uncorrectable_qm;
-    wire [31:0] wheel_expired_count;
-    wire [2:0]  counter_mismatch;
+    // COUNTER SOURCES, qm_clk
+    // Flags of the qm_clk units, the bank and the register bus are registered in
+    // three copies before they are counted. Corrected, uncorrectable and lost
+    // upsets can meet in one cycle and wait in pending counts.
     wire        registers_mismatch;
-    wire [3:0]  corrected_events_qm = {1'b0, queue_corrected,
-                                       history_upset_valid & ~history_upset_entry[30], 1'b0} +
-                                      {1'b0, queue_mismatch, history_mismatch_qm, time_base_mismatch_qm} +
-                                      {1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm | ready_mismatch} +
-                                      {3'd0, |counter_mismatch};
-    wire [1:0]  uncorrectable_events_qm = {1'b0, queue_uncorrectable} +
-                                          {1'b0, history_upset_valid & history_upset_entry[30]};
+    wire        bank_mismatch;
+    wire [1:0]  bank_corrected;
+    wire [1:0]  bank_uncorrectable;
+    wire [2:0]  log_lost_qm;
+    wire [2:0]  qm_pending_mismatch;
+    wire [3:0]  qm_delta_mismatch;
+    wire        qm_events_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(32)) corrected_reg (
+    wire [20:0] qm_events;
+    wire [20:0] qm_flags = {
+        wheel_expired_qm,
+        log_lost_qm,
+        bank_uncorrectable,
+        history_upset_valid & history_upset_entry[30],
+        queue_uncorrectable,
+        bank_corrected,
+        queue_corrected,
+        history_upset_valid & ~history_upset_entry[30],
+        queue_mismatch,
+        history_mismatch_qm,
+        time_base_mismatch_qm,
+        throttle_mismatch,
+        registers_mismatch,
+        |done_mismatch_qm | ready_mismatch,
+        bank_mismatch,
+        |{qm_pending_mismatch, qm_delta_mismatch, qm_events_mismatch},
+        1'b0
+    };
+
+    rqm_tmr_reg #(.WIDTH(21)) qm_events_reg (
         .clk      (qm_clk),
         .reset    (qm_reset),
         .enable   (1'b1),
-        .d        (corrected_qm + {28'd0, corrected_events_qm}),
-        .q        (corrected_qm),
-        .mismatch (counter_mismatch[0])
+        .d        (qm_flags),
+        .q        (qm_events),
+        .mismatch (qm_events_mismatch)
     );
 
-    rqm_tmr_reg #(.WIDTH(32)) uncorrectable_reg (
-        .clk      (qm_clk),
-        .reset    (qm_reset),
-        .enable   (1'b1),
-        .d        (uncorrectable_qm + {30'd0, uncorrectable_events_qm}),
-        .q        (uncorrectable_qm),
-        .mismatch (counter_mismatch[1])
-    );
+    reg [5:0] corrected_arrivals;
+    integer   flag;
 
-    rqm_tmr_reg #(.WIDTH(32)) wheel_expired_reg (
-        .clk      (qm_clk),
-        .reset    (qm_reset),
-        .enable   (wheel_expired_qm),
-        .d        (wheel_expired_count + 32'd1),
-        .q        (wheel_expired_count),
-        .mismatch (counter_mismatch[2])
-    );
-
-    // Totals are sums of protected counts, so they are registered once and
-    // rebuilt in every cycle.
-    reg [31:0] corrected_total;
-    reg [31:0] uncorrectable_total;
-    reg [31:0] expired_total;
-
-    always @(posedge qm_clk) begin
-        corrected_total     <= corrected_qm + summed_counts[31:0] + bx_corrected_count +
-                               rx_corrected_counts[31:0] + rx_corrected_counts[63:32] +
-                               rx_corrected_counts[95:64] + rx_corrected_counts[127:96];
-        uncorrectable_total <= uncorrectable_qm + summed_counts[63:32];
-        expired_total       <= wheel_expired_count + summed_counts[223:192];
+    always @* begin
+        corrected_arrivals = {4'd0, qm_events[12:11]};
+        for (flag = 0; flag < 11; flag = flag + 1)
+            corrected_arrivals = corrected_arrivals + {5'd0, qm_events[flag]};
     end
 
-    // Port counter n of port p sits at bit 32 * (11p + n).
-    wire [1407:0] port_counters;
+    wire [17:0] qm_arrivals = {
+        {3'd0, qm_events[19:17]},
+        {4'd0, qm_events[16:15]} + {5'd0, qm_events[14]} + {5'd0, qm_events[13]},
+        corrected_arrivals
+    };
+    wire [31:0] qm_counts;              // corrected, uncorrectable, log lost, wheel expired
 
     generate
-        for (port = 0; port < 4; port = port + 1) begin : port_map
-            wire [223:0] receive = mac_counts[224*port +: 224];
-            wire [127:0] ingress = lane_counts[128*port +: 128];
+        for (kind = 0; kind < 3; kind = kind + 1) begin : qm_summed
+            wire [5:0] pending;
+            wire       release_one = pending != 6'd0;
+            wire [6:0] total = {1'b0, pending} + {1'b0, qm_arrivals[6*kind +: 6]} - {6'd0, release_one};
 
-            assign port_counters[352*port +: 352] = {receive[191:160], receive[223:192], ingress,
-                                                     receive[159:0]};
+            rqm_tmr_reg #(.WIDTH(6)) pending_reg (
+                .clk      (qm_clk),
+                .reset    (qm_reset),
+                .enable   (1'b1),
+                .d        (total[6] ? 6'h3F : total[5:0]),
+                .q        (pending),
+                .mismatch (qm_pending_mismatch[kind])
+            );
+
+            rqm_delta_counter #(.WIDTH(8), .CROSS(0)) counter (
+                .source_clk (qm_clk),
+                .hold       (qm_reset),
+                .increment  (release_one),
+                .mismatch   (qm_delta_mismatch[kind]),
+                .dest_clk   (qm_clk),
+                .count_gray (qm_counts[8*kind +: 8])
+            );
         end
     endgenerate
 
-    // REGISTER BUS
-    wire [92:0] upset_entries = {queue_upset_entry, history_upset_entry, upset_entry_qm};
-    wire [2:0]  upset_valids  = {queue_upset_valid, history_upset_valid, upset_valid_qm};
-
-    rqm_registers #(.UPSET_SOURCES(3), .VOQS(32)) registers (
-        .qm_clk               (qm_clk),
-        .qm_reset             (qm_reset),
-        .spi_sclk             (spi_sclk),
-        .spi_cs_n             (spi_cs_n),
-        .spi_mosi             (spi_mosi),
-        .spi_miso             (miso_value),
-        .spi_miso_drive       (miso_drive),
-        .mdc                  (mdc),
-        .mdio_out             (mdio_out),
-        .mdio_drive           (mdio_drive),
-        .mdio_in              (mdio_in),
-        .control              (control_qm),
-        .throttle_on          (throttle_on_qm),
-        .throttle_off         (throttle_off_qm),
-        .class0_life_min      (class0_life_min_qm),
-        .class0_life_max      (class0_life_max_qm),
-        .class1_life_min      (class1_life_min_qm),
-        .class1_life_max      (class1_life_max_qm),
-        .route_table          (route_table_qm),
-        .pll_locked           (locked_qm),
-        .bunch_clock_present  (bunch_clock_present_qm),
-        .holdover             (holdover_qm),
-        .sync_valid           (sync_valid_qm),
-        .throttle             (throttle_level),
-        .buffer_ready         (buffer_ready_qm),
-        .link_up              (link_up_qm),
-        .used_cells           (used_cells_qm),
-        .free_cells           (free_cells_qm),
-        .bunch_count          (bunch_count_qm),
-        .event_count          (event_count_qm),
-        .time_value           (time_qm),
-        .expired_count        (expired_total),
-        .corrected_count      (corrected_total),
-        .uncorrectable_count  (uncorrectable_total),
-        .sync_mismatch_count  (summed_counts[95:64]),
-        .sync_not_done_count  (summed_counts[127:96]),
-        .holdover_count       (summed_counts[159:128]),
-        .no_cell_count        (summed_counts[191:160]),
-        .command_error_count  (command_errors_qm),
-        .wheel_expired_count  (wheel_expired_count),
-        .framer_expired_count (summed_counts[223:192]),
-        .port_counters        (port_counters),
-        .voq_address          (voq_address),
-        .voq_count            (voq_count),
-        .upset_valid          (upset_valids),
-        .upset_entry          (upset_entries),
-        .voter_mismatch       (registers_mismatch)
+    rqm_delta_counter #(.WIDTH(8), .CROSS(0)) wheel_expired_counter (
+        .source_clk (qm_clk),
+        .hold       (qm_reset),
+        .increment  (qm_events[20]),
+        .mismatch   (qm_delta_mismatch[3]),
+        .dest_clk   (qm_clk),
+        .count_gray (qm_counts[31:24])
     );
+
+    // COUNTER BANK
+    // Single-source words 3 to 10, then port p counter n at 8 + 11p + n.
+    wire [415:0] single_gray;
+
+    assign single_gray[63:0] = {qm_counts[23:16], summed_counts[55:48], qm_counts[31:24], command_errors_qm,
+                                summed_counts[47:40], summed_counts[39:32], summed_counts[31:24],
+                                summed_counts[23:16]};
+
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : bank_port
+            wire [55:0] receive = mac_counts[56*port +: 56];
+            wire [31:0] ingress = lane_counts[32*port +: 32];
+
+            assign single_gray[64 + 88*port +: 88] = {receive[47:40], receive[55:48], ingress, receive[39:0]};
+        end
+    endgenerate
+
+    wire        bank_read_request;
+    wire [6:0]  bank_read_word;
+    wire [31:0] bank_read_total;
+    wire        bank_upset_valid;
+    wire [30:0] bank_upset_entry;
+
+    rqm_counter_bank #(.WIDTH(8)) counter_bank (
+        .clk                (qm_clk),
+        .reset              (qm_reset_early),
+        .single_gray        (single_gray),
+        .corrected_gray     ({qm_counts[7:0], bx_corrected_count, summed_counts[7:0], rx_corrected_counts}),
+        .uncorrectable_gray ({qm_counts[15:8], summed_counts[15:8]}),
+        .busy               (bank_busy),
+        .read_request       (bank_read_request),
+        .read_word          (bank_read_word),
+        .read_total         (bank_read_total),
+        .corrected          (bank_corrected),
+        .uncorrectable      (bank_uncorrectable),
+        .upset_valid        (bank_upset_valid),
+        .upset_entry        (bank_upset_entry),
+        .voter_mismatch     (bank_mismatch)
+    );
+
+    // REGISTER BUS
+    // The register bus leaves reset with the bank, so that an SPI transfer
+    // started right after a board reset is not lost.
+    wire [123:0] upset_entries = {bank_upset_entry, queue_upset_entry, history_upset_entry, upset_entry_qm};
+    wire [3:0]   upset_valids  = {bank_upset_valid, queue_upset_valid, history_upset_valid, upset_valid_qm};
+    wire [14:0]  throttle_on_registers;
+    wire [14:0]  throttle_off_registers;
+    reg  [5:0]   voq_address_qm;
+
+    rqm_registers #(.UPSET_SOURCES(4), .VOQS(32)) registers (
+        .qm_clk                 (qm_clk),
+        .qm_reset               (qm_reset_early),
+        .spi_sclk               (spi_sclk),
+        .spi_cs_n               (spi_cs_n),
+        .spi_mosi               (spi_mosi),
+        .spi_miso               (miso_value),
+        .spi_miso_drive         (miso_drive),
+        .mdc                    (mdc),
+        .mdio_out               (mdio_out),
+        .mdio_drive             (mdio_drive),
+        .mdio_in                (mdio_in),
+        .control                (control_qm),
+        .throttle_on            (throttle_on_registers),
+        .throttle_off           (throttle_off_registers),
+        .class0_life_min        (class0_life_min_qm),
+        .class0_life_max        (class0_life_max_qm),
+        .class1_life_min        (class1_life_min_qm),
+        .class1_life_max        (class1_life_max_qm),
+        .route_table            (route_table_qm),
+        .pll_locked_in          (locked_qm),
+        .bunch_clock_present_in (bunch_clock_present_qm),
+        .holdover_in            (holdover_qm),
+        .sync_valid_in          (sync_valid_qm),
+        .throttle_in            (throttle_level),
+        .buffer_ready_in        (buffer_ready_qm),
+        .link_up_in             (link_up_qm),
+        .used_cells_in          (used_cells_qm),
+        .free_cells_in          (free_cells_qm),
+        .bunch_count_in         (bunch_count_qm),
+        .event_count_in         (event_count_qm),
+        .time_value_in          (time_qm),
+        .bank_read_request      (bank_read_request),
+        .bank_read_word         (bank_read_word),
+        .bank_read_total        (bank_read_total),
+        .voq_address            (voq_address),
+        .voq_count_in           (voq_count),
+        .upset_valid_in         (upset_valids),
+        .upset_entry_in         (upset_entries),
+        .log_lost               (log_lost_qm),
+        .voter_mismatch         (registers_mismatch)
+    );
+
+    // Far ends of the register-bus outputs. The thresholds are copied in three
+    // registers rewritten every cycle, so a repair there is not counted.
+    always @(posedge qm_clk)
+        voq_address_qm <= voq_address;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rqm_tmr_reg #(.WIDTH(30)) throttle_config (
+        .clk      (qm_clk),
+        .reset    (1'b0),
+        .enable   (1'b1),
+        .d        ({throttle_on_registers, throttle_off_registers}),
+        .q        ({throttle_on_qm, throttle_off_qm}),
+        .mismatch ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // UNUSED OUTPUTS
     // The time base has its own loss detector, the bx_clk copies of the counters

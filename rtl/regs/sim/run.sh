@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lints the register bus and runs its unit test. Exits non-zero on any miss.
+# Lints the register bus and the counter bank and runs their unit tests. Exits non-zero on any miss.
 set -u
 
 sim_dir=$(cd "$(dirname "$0")" && pwd)
@@ -19,6 +19,7 @@ for tool in verilator iverilog vvp; do
 done
 
 regs="$root/rtl/regs/rqm_registers.v"
+bank="$root/rtl/regs/rqm_counter_bank.v"
 phy="$root/tb/models/tb_mdio_phy.v"
 common_files=$(ls "$root"/rtl/common/*.v)
 [ -f "$phy" ] || fail "MDIO PHY model $phy missing"
@@ -26,6 +27,9 @@ common_files=$(ls "$root"/rtl/common/*.v)
 # LINT
 verilator --lint-only -Wall -I"$root/rtl/include" -y "$root/rtl/common" --top-module rqm_registers "$regs" \
     > "$work_dir/lint.log" 2>&1 && echo "pass: lint rqm_registers" || { cat "$work_dir/lint.log"; fail "lint"; }
+verilator --lint-only -Wall "$root/scripts/lint.vlt" -I"$root/rtl/include" -y "$root/rtl/common" \
+    --top-module rqm_counter_bank "$bank" > "$work_dir/lint_bank.log" 2>&1 \
+    && echo "pass: lint rqm_counter_bank" || { cat "$work_dir/lint_bank.log"; fail "lint bank"; }
 
 # UNIT TEST
 run_test() {
@@ -55,8 +59,47 @@ else
     fail "early write was not caught"
 fi
 
+# COUNTER BANK
+# The bank test passes only with its PASS line. A bank that stops on a read and
+# a write of one word in one cycle prints no PASS.
+run_bank() {
+    name=$1
+    shift
+    rm -f "$work_dir/$name" "$work_dir/$name.log"
+    iverilog -g2005 -I"$root/rtl/include" "$@" -o "$work_dir/$name" "$sim_dir/tb_counter_bank.v" \
+        $common_files || { fail "compile $name"; return; }
+    vvp -n "$work_dir/$name" > "$work_dir/$name.log" 2>&1
+}
+
+run_bank bank "$bank"
+if grep -q -e FAIL -e ERROR "$work_dir/bank.log" || [ "$(grep -c '^PASS' "$work_dir/bank.log")" -ne 1 ]; then
+    grep -e FAIL -e ERROR "$work_dir/bank.log" | head -5
+    fail tb_counter_bank
+else
+    echo "pass: tb_counter_bank"
+fi
+
+# 6-bit deltas are one bit short of the 7 that the fastest rate needs
+run_bank bank_narrow -DDELTA_BITS=6 "$bank"
+if grep -q FAIL "$work_dir/bank_narrow.log" && ! grep -q '^PASS' "$work_dir/bank_narrow.log"; then
+    echo "pass: 6-bit deltas are caught"
+else
+    fail "6-bit deltas were not caught"
+fi
+
+# a bank that issues a read on the cycle its word is written must be caught
+sed "s/wire read_blocked = write_enable \&\& write_word == pending_word;/wire read_blocked = 1'b0;/" "$bank" \
+    > "$work_dir/bank_no_hold.v"
+cmp -s "$bank" "$work_dir/bank_no_hold.v" && fail "planted read fault did not apply"
+run_bank bank_no_hold "$work_dir/bank_no_hold.v"
+if grep -q -e FAIL -e ERROR "$work_dir/bank_no_hold.log" && ! grep -q '^PASS' "$work_dir/bank_no_hold.log"; then
+    echo "pass: a read without the hold is caught"
+else
+    fail "a read without the hold was not caught"
+fi
+
 if [ $failures -ne 0 ]; then
     echo "$failures failure(s)"
     exit 1
 fi
-echo "all register unit tests pass"
+echo "all register and counter bank unit tests pass"

@@ -19,12 +19,15 @@ module tb_registers;
     reg  [11:0]   bunch_count = 12'd1234;
     reg  [23:0]   event_count = 24'hABCDEF;
     reg  [31:0]   time_value = 32'h12345678;
-    reg  [319:0]  counters;
-    reg  [1407:0] port_counters;
     wire [5:0]    voq_address;
+    reg  [5:0]    voq_address_qm = 0;
     reg  [14:0]   voq_count = 0;
     reg  [3:0]    upset_valid = 0;
     reg  [123:0]  upset_entry = 0;
+    wire [2:0]    log_lost;
+    wire          bank_read_request;
+    wire [6:0]    bank_read_word;
+    reg  [31:0]   bank_read_total = 0;
 
     wire [7:0]  control;
     wire [14:0] throttle_on, throttle_off;
@@ -40,25 +43,50 @@ module tb_registers;
         .control(control), .throttle_on(throttle_on), .throttle_off(throttle_off),
         .class0_life_min(class0_life_min), .class0_life_max(class0_life_max),
         .class1_life_min(class1_life_min), .class1_life_max(class1_life_max), .route_table(route_table),
-        .pll_locked(pll_locked), .bunch_clock_present(bunch_clock_present), .holdover(holdover),
-        .sync_valid(sync_valid), .throttle(throttle), .buffer_ready(buffer_ready), .link_up(link_up),
-        .used_cells(used_cells), .free_cells(free_cells), .bunch_count(bunch_count),
-        .event_count(event_count), .time_value(time_value),
-        .expired_count(counters[31:0]), .corrected_count(counters[63:32]),
-        .uncorrectable_count(counters[95:64]), .sync_mismatch_count(counters[127:96]),
-        .sync_not_done_count(counters[159:128]), .holdover_count(counters[191:160]),
-        .no_cell_count(counters[223:192]), .command_error_count(counters[255:224]),
-        .wheel_expired_count(counters[287:256]), .framer_expired_count(counters[319:288]),
-        .port_counters(port_counters), .voq_address(voq_address), .voq_count(voq_count),
-        .upset_valid(upset_valid), .upset_entry(upset_entry), .voter_mismatch(mismatch));
+        .pll_locked_in(pll_locked), .bunch_clock_present_in(bunch_clock_present), .holdover_in(holdover),
+        .sync_valid_in(sync_valid), .throttle_in(throttle), .buffer_ready_in(buffer_ready), .link_up_in(link_up),
+        .used_cells_in(used_cells), .free_cells_in(free_cells), .bunch_count_in(bunch_count),
+        .event_count_in(event_count), .time_value_in(time_value),
+        .bank_read_request(bank_read_request), .bank_read_word(bank_read_word), .bank_read_total(bank_read_total),
+        .voq_address(voq_address), .voq_count_in(voq_count),
+        .upset_valid_in(upset_valid), .upset_entry_in(upset_entry), .log_lost(log_lost),
+        .voter_mismatch(mismatch));
+
+    // COUNTER BANK STAND-IN
+    // The total of a word arrives with the longest latency of the bank, a read
+    // held by a visit's write, and reads as garbage until then.
+    function [31:0] bank_pattern;
+        input [6:0] word;
+        bank_pattern = 32'h40000000 + {25'd0, word} * 32'h01010101;
+    endfunction
+
+    reg [6:0] bank_word_delayed [0:3];
+    reg [3:0] bank_request_delayed = 0;
+    integer lost_total = 0;
+
+    always @(posedge qm_clk) begin
+        bank_request_delayed <= {bank_request_delayed[2:0], bank_read_request};
+        bank_word_delayed[0] <= bank_read_word;
+        bank_word_delayed[1] <= bank_word_delayed[0];
+        bank_word_delayed[2] <= bank_word_delayed[1];
+        bank_word_delayed[3] <= bank_word_delayed[2];
+        if (bank_read_request)
+            bank_read_total <= 32'hDEADDEAD;
+        else if (bank_request_delayed[2])
+            bank_read_total <= bank_pattern(bank_word_delayed[2]);
+        lost_total = lost_total + log_lost;
+    end
 
     // MDIO LINE AND PHY
     pullup (mdio_line);
     assign mdio_line = mdio_drive ? mdio_out : 1'bz;
     tb_mdio_phy phy (.mdc(mdc), .mdio(mdio_line), .log_handle(32'd0));
 
-    // queue manager answers one cycle after the address
-    always @(posedge qm_clk) voq_count <= {9'd0, voq_address} * 15'd101 + 15'd7;
+    // the address is registered at the queue manager, which answers one cycle later
+    always @(posedge qm_clk) begin
+        voq_address_qm <= voq_address;
+        voq_count      <= {9'd0, voq_address_qm} * 15'd101 + 15'd7;
+    end
 
     // SPI MASTER
     reg [31:0] read_data;
@@ -113,8 +141,6 @@ module tb_registers;
     reg [30:0] expected_entry;
 
     initial begin
-        for (k = 0; k < 10; k = k + 1) counters[32*k +: 32] = 32'h40000000 + k * 32'h01010101;
-        for (k = 0; k < 44; k = k + 1) port_counters[32*k +: 32] = 32'h01000000 * k + k;
         repeat (4) @(posedge qm_clk);
         qm_reset <= 0;
         repeat (4) @(posedge qm_clk);
@@ -161,10 +187,12 @@ module tb_registers;
         expect_register(15'h0003, 32'hDEADBEEF);
 
         // counters, port counters, VOQ counts, reserved addresses
-        for (k = 0; k < 10; k = k + 1) expect_register(15'h0040 + k, counters[32*k +: 32]);
+        for (k = 0; k < 10; k = k + 1) expect_register(15'h0040 + k, bank_pattern(k));
+        expect_register(15'h004A, 0);
+        expect_register(15'h0052, bank_pattern(10));
         for (p = 0; p < 4; p = p + 1)
             for (n = 0; n < 11; n = n + 1)
-                expect_register(15'h0100 + 16 * p + n, port_counters[32*(11*p + n) +: 32]);
+                expect_register(15'h0100 + 16 * p + n, bank_pattern(64 + 16 * p + n));
         expect_register(15'h010B, 0);
         for (k = 0; k < 32; k = k + 1) expect_register(15'h0200 + k, k * 101 + 7);
         expect_register(15'h0220, 0);
@@ -201,7 +229,7 @@ module tb_registers;
         pulse_upset(4'b0001, 31'h00002000);
         pulse_upset(4'b0001, 31'h00002001);
         expect_register(15'h0050, 16);
-        expect_register(15'h0052, 6);
+        if (lost_total != 6) begin errors = errors + 1; $display("FAIL %0d entries lost, expected 6", lost_total); end
         transfer(1, 15'h0051, 0, 24);
         expect_register(15'h0050, 16);
         for (k = 0; k < 16; k = k + 1) begin

@@ -1,0 +1,98 @@
+// Narrow triplicated gray event counter, crossed to qm_clk in three voted chains.
+module rqm_delta_counter #(
+    parameter WIDTH = 8,
+    parameter CROSS = 1
+) (
+    input              source_clk,
+    input              hold,
+    input              increment,
+    output             mismatch,        // source_clk
+    input              dest_clk,
+    output [WIDTH-1:0] count_gray       // dest_clk, voted
+);
+
+    // SOURCE COPIES
+    // The copies take no reset. They only hold while the count hold is asserted,
+    // so every change is a single gray step and a source reset neither clears
+    // nor moves the count. The initial value matches the flops after configuration.
+    reg [WIDTH-1:0] copy_a = {WIDTH{1'b0}};
+    reg [WIDTH-1:0] copy_b = {WIDTH{1'b0}};
+    reg [WIDTH-1:0] copy_c = {WIDTH{1'b0}};
+
+    wire [WIDTH-1:0] voted;
+
+    rqm_vote #(.WIDTH(WIDTH)) source_vote (
+        .a        (copy_a),
+        .b        (copy_b),
+        .c        (copy_c),
+        .y        (voted),
+        .mismatch (mismatch)
+    );
+
+    // GRAY INCREMENT
+    reg [WIDTH-1:0] binary;
+    integer i;
+
+    always @* begin
+        binary[WIDTH-1] = voted[WIDTH-1];
+        for (i = WIDTH - 2; i >= 0; i = i - 1)
+            binary[i] = binary[i+1] ^ voted[i];
+    end
+
+    wire [WIDTH-1:0] stepped = binary + 1'b1;
+    wire [WIDTH-1:0] next    = (increment && !hold) ? (stepped ^ (stepped >> 1)) : voted;
+
+    (* keep *) always @(posedge source_clk) copy_a <= next;
+    (* keep *) always @(posedge source_clk) copy_b <= next;
+    (* keep *) always @(posedge source_clk) copy_c <= next;
+
+    // CROSSING
+    wire [WIDTH-1:0] chain [0:2];
+
+    genvar k;
+    generate
+        if (CROSS) begin : crossing
+            wire [WIDTH-1:0] source_copy [0:2];
+
+            assign source_copy[0] = copy_a;
+            assign source_copy[1] = copy_b;
+            assign source_copy[2] = copy_c;
+
+            for (k = 0; k < 3; k = k + 1) begin : copy
+                reg [WIDTH-1:0] meta   = {WIDTH{1'b0}};
+                reg [WIDTH-1:0] stable = {WIDTH{1'b0}};
+
+                (* keep, async_reg *) always @(posedge dest_clk) begin
+                    meta   <= source_copy[k];
+                    stable <= meta;
+                end
+
+                assign chain[k] = stable;
+            end
+        end else begin : local_copies
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_clock = dest_clk;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign chain[0] = copy_a;
+            assign chain[1] = copy_b;
+            assign chain[2] = copy_c;
+        end
+    endgenerate
+
+    // DESTINATION VOTE
+    // Chains that sample a step on different edges differ in the one bit that
+    // steps, so the vote is always the old or the new value.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire dest_mismatch;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    rqm_vote #(.WIDTH(WIDTH)) dest_vote (
+        .a        (chain[0]),
+        .b        (chain[1]),
+        .c        (chain[2]),
+        .y        (count_gray),
+        .mismatch (dest_mismatch)
+    );
+
+endmodule
