@@ -300,7 +300,7 @@ Every entry of a crossing FIFO is ``{check, data}`` with the data in the low bit
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. The configuration outputs and the status, upset and counter inputs of the register bus are registered in qm_clk at both ends, so a configuration write reaches a qm_clk destination two cycles after it takes effect in ``rqm_registers``. None of these signals has back-pressure, so none needs credit or skid room.
+Configuration registers are triplicated in ``rqm_registers``. Each destination domain holds its own triplicated copy, loaded through ``rqm_config_sync`` and reloaded whenever the destination leaves reset. Signals between the register bus and the other units are registered in qm_clk at both ends. The configuration leaves from the triplicated registers of ``rqm_registers`` and is taken into a triplicated copy at each destination (``rqm_config_sync`` for sys_clk, a copy in ``rqm_core`` for the throttle thresholds), so a threshold write reaches ``rqm_throttle`` one cycle after it takes effect. Status values, VOQ counts and upset reports are registered on entry to ``rqm_registers``, and the VOQ address is registered again at the queue manager. Flags counted in qm_clk are registered in three copies before their pending counts. None of these signals has back-pressure, so none needs credit or skid room.
 
 Every counter named in the register map is a 32-bit total in ``rqm_counter_bank`` (``doc/specification.rst``, Counter bank). Each event source has an 8-bit delta counter in its own domain, ``rqm_delta_counter``, which adds one for every source clock edge at which the source's event input is high and its count hold is low. The count hold is the sys_clk and qm_clk reset as seen in the source's domain (``sys_reset``, ``qm_reset``, or that reset carried into rx_clk[p] and bx_clk through ``rqm_reset_sync``, asserted at once and released on the third edge). A delta counter has no reset of its own and is never cleared. The bank adds each source's steps to its register's total at the next visit of the word.
 
@@ -308,7 +308,7 @@ A count is exact in the following sense, which a testbench can check against a r
 
 - Normal operation. Every event pulse at a source edge outside the count hold is counted exactly once. A source that can raise several events in one cycle releases one per cycle from a pending count that saturates at 63. The total includes an event once its word has been visited after it, at most 0.9 us after the source edge, plus one sys_clk cycle for each event still pending ahead of it.
 - Reset of rx_clk[p] or bx_clk alone. The delta counters do not take part in it. Events counted before it stay counted, nothing is counted twice, and an event in the first cycle after release is counted. A domain in reset makes no new events, but a pulse registered in the cycle in which the reset starts is counted. The link-down event is such a pulse, because the link drop starts the port's reset. A stopped clock leaves the delta at its value.
-- Reset of sys_clk and qm_clk (``reset_n`` or a PLL lock). The count hold of every source is asserted at once, so no event is counted from the cycle in which the reset is asserted. When the reset ends, ``rqm_counter_bank`` leaves reset first and makes two passes of its rotation, 128 qm_clk cycles, in which it writes every total as zero and every last-seen value from the synchronized delta. The rest of the qm_clk logic leaves reset one cycle after these passes and the sys_clk logic on the third sys_clk edge after that. Each hold is released with its domain, so the events of the first cycle after release are counted in every domain. Every total reads zero when the register bus leaves reset.
+- Reset of sys_clk and qm_clk (``reset_n`` or a PLL lock). The count hold of every source is asserted at once, so no event is counted from the cycle in which the reset is asserted. When the reset ends, ``rqm_counter_bank`` and ``rqm_registers`` leave reset first. The bank makes two passes of its rotation (128 qm_clk cycles), in which it writes every total as zero and every last-seen value from the synchronized delta, and then eight ordinary visits. The rest of the qm_clk logic leaves reset 137 qm_clk cycles (1.5 us) after the bank, and the sys_clk logic on the third sys_clk edge after that. Each hold is released with its domain, so the events of the first cycle after release are counted in every domain. A counter read during the two passes returns zero.
 - Register-bus read. A read of a counter takes the bank's read port in the cycle after the request and delays the rotation by one cycle. If the visit in its write stage writes the same word in that cycle, the read waits one cycle and then returns the word as that visit wrote it. A read therefore returns the total of the latest visit whose write ended before its read cycle, never a word mixed from two visits. The read corrects a single error in the total it returns without counting it, and the next visit of the word counts and rewrites it. An uncorrectable total is returned as its stored data bits.
 - Upsets of the bank. A visit that finds an uncorrectable total writes back the stored data bits plus the difference, so the total stays wrong but is counted as uncorrectable once. A visit that finds an uncorrectable last-seen value stores the current delta and adds nothing, which loses the events since the previous visit of that word.
 
@@ -412,12 +412,12 @@ scrub write-back and pipeline write, one address   the pipeline write wins. The 
 SRAM requests of eight requesters                  fixed rotation, one word per slot, as above
 SPI read of a counter and a visit's write of it    the read waits one cycle and returns the word as written by the visit
                                                    (Configuration and counters)
-SPI write and configuration load                   the write takes effect in ``rqm_registers`` first. qm_clk destinations
-                                                   use the new value two cycles later, other destinations load it within
-                                                   16 of their own cycles
+SPI write and configuration load                   the write takes effect in ``rqm_registers`` first. The throttle uses a
+                                                   new threshold one cycle later, other destinations load the new value
+                                                   within 16 of their own cycles
 two SPI reads of UPSET_LOG_ENTRY and a new entry   a new entry is appended behind the one being read, never replacing it
-throttle threshold write and used-cell change      the order is free. The comparison uses the threshold as written two qm_clk
-                                                   cycles earlier
+throttle threshold write and used-cell change      the order is free. The comparison uses the threshold as written one qm_clk
+                                                   cycle earlier
 ================================================== =========================================================================
 
 Resets
@@ -430,8 +430,8 @@ Reset           Effect
 =============== ================================================================================================
 reset_n, PLLs   sys_clk and qm_clk logic reset together. All cells return to the free list, all queues empty,
                 counters clear, configuration returns to its reset values. Receive FIFOs are held in reset, and
-                the MACs drop frames until they are released. The counter bank leaves reset 128 qm_clk cycles
-                before the rest of that logic (Configuration and counters)
+                the MACs drop frames until they are released. The counter bank and the register bus leave reset
+                137 qm_clk cycles before the rest of that logic (Configuration and counters)
 rx_clk[p]       when the receive clock stops or the link drops. The port's receive FIFO resets as one unit and
                 closes a partial frame with an error, so the parser drops it and the cell writer returns its cells.
                 Queued frames of port p and every other port are unaffected, and so are the counts

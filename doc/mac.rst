@@ -53,14 +53,14 @@ tx_ctl_fall         out   1      sys_clk   TX_EN xor TX_ER, ODDRX1F D1
 sys_corrected       out   1      sys_clk   one-cycle pulse per voter mismatch or corrected FIFO mark
 sys_uncorrectable   out   1      sys_clk   one-cycle pulse per FIFO entry with uncorrectable marks
 qm_clk              in    1                90 MHz
-qm_reset            in    1      qm_clk    reset of the qm_clk logic, also clears the counters of both domains
-count_good          out   32     qm_clk    frames received with good FCS (register map port counter 0)
-count_fcs_error     out   32     qm_clk    FCS errors, counter 1
-count_runt          out   32     qm_clk    runts, counter 2
-count_oversize      out   32     qm_clk    oversize frames, counter 3
-count_overflow      out   32     qm_clk    receive FIFO overflows, counter 4
-count_link_down     out   32     qm_clk    link down events, counter 10
-count_transmitted   out   32     qm_clk    frames transmitted, counter 9
+qm_reset            in    1      qm_clk    reset of the qm_clk logic, also holds the counters of both domains
+count_good          out   8      qm_clk    frames received with good FCS (register map port counter 0), gray delta
+count_fcs_error     out   8      qm_clk    FCS errors, counter 1, gray delta
+count_runt          out   8      qm_clk    runts, counter 2, gray delta
+count_oversize      out   8      qm_clk    oversize frames, counter 3, gray delta
+count_overflow      out   8      qm_clk    receive FIFO overflows, counter 4, gray delta
+count_link_down     out   8      qm_clk    link down events, counter 10, gray delta
+count_transmitted   out   8      qm_clk    frames transmitted, counter 9, gray delta
 =================== ===== ====== ========= =====================================================================
 
 The RXD pair of one ``rx_clk`` cycle must hold the two nibbles of one byte: ``rxd_rise`` is sampled on a rising edge of RXC and ``rxd_fall`` on the falling edge that follows it. The IDDRX1F outputs give this pairing as Q0 and Q1. On the transmit side D0 of each ODDRX1F is sent first, after the rising edge of TXC.
@@ -171,8 +171,8 @@ rx_reset     The receiver drops the frame in flight and waits for RX_DV to fall 
              receive counters and ``link_up`` are kept
 sys_reset    The read side and the transmitter clear. ``rx_valid``, ``tx_ready`` and ``tx_start_ready`` are low, and
              TX_EN falls at once, which cuts a frame in flight. The FIFO is held, so the receiver counts arriving
-             frames as overflows until the handshake ends. The pause timer and ``count_transmitted`` clear
-qm_reset     All seven counters clear and ``link_up`` falls. The top level asserts it together with ``sys_reset``
+             frames as overflows until the handshake ends. The pause timer clears and ``count_transmitted`` holds
+qm_reset     All seven counters hold and ``link_up`` falls. The top level asserts it together with ``sys_reset``
 ============ ======================================================================================================
 
 No port takes a transfer while the logic behind it is in reset. A start word can be taken in the first cycle after ``sys_reset`` falls.
@@ -194,7 +194,7 @@ output valid, marks and ``in_frame``              ``rqm_tmr_reg``, 5 bits
 transmit state (one-hot), step, wanted, buffer
 and ready flags                                   ``rqm_tmr_reg``, 13 bits
 pause timer and paused flag                       ``rqm_tmr_reg``, 23 bits
-counters, counter reset synchronizer              ``rqm_event_counter``, ``rqm_reset_sync``
+counters, counter reset synchronizer              ``rqm_delta_counter``, ``rqm_reset_sync``
 ================================================= ====================================================
 
 The data path is not protected. This covers the packer, the delay line, the CRC registers, the byte and lane counts, the transmit buffer and shift register, and the registered free counts. An upset there spoils at most the frame in flight. The entry register on the read side also holds its valid flag unprotected, to keep a voter off the FIFO's read-address path. A flip of that flag repeats or loses one word. The read side's frame rules above turn this into at most one spoiled frame and one extra error frame.

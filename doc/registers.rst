@@ -1,22 +1,24 @@
 Register bus
 ============
 
-``rqm_registers`` runs in qm_clk. It holds the SPI slave, the register map of ``doc/interface.rst``, the configuration registers, the upset log and the MDIO master. This note gives what the register map leaves open and the unit's ports.
+``rqm_registers`` runs in qm_clk. It holds the SPI slave, the register map of ``doc/interface.rst``, the configuration registers, the upset log and the MDIO master. The counters of the map are read from ``rqm_counter_bank``, whose words and rotation are derived in ``doc/specification.rst`` (Counter bank). This note gives what the register map leaves open and the ports of both modules.
 
 SPI slave
 ---------
 
 The three SPI pins and ``mdio_in`` pass through three copies of a two-flop synchronizer and are voted. Edges of ``spi_sclk`` are found in qm_clk, so they are seen three to four cycles (33 to 44 ns) after the pin.
 
-A transfer counts rising edges while ``spi_cs_n`` is low. After the 16th edge the header is decoded, and the read value is taken in three cycles:
+A transfer counts rising edges while ``spi_cs_n`` is low. After the 16th edge the header is decoded, and the read value is loaded into the output shift register six cycles later:
 
-- cycle 1: the address is copied and goes out on ``voq_address``,
-- cycle 2: each half of the map (below and above 0x0040) and the port counters are selected separately,
-- cycle 3: the half is chosen, or the queue manager's VOQ count, which arrives in this cycle, and the value is loaded into the output shift register.
+- cycle 1: the address is copied and goes out on ``voq_address``, and a counter address is sent to the bank as a word number,
+- cycle 2: each half of the map (below and above 0x0040) is selected separately, and the bank reads the word unless a visit writes it in that cycle,
+- cycle 3: the bank reads a held word,
+- cycles 4 and 5: the bank's word is decoded and its total registered, and the VOQ count arrives from the queue manager,
+- cycle 6: the half, the bank total or the VOQ count is chosen and loaded.
 
-The first falling edge comes at least 100 ns (nine cycles) after the 16th rising edge, so the value is ready in time. Each falling edge from then on shifts one bit out, MSB first. ``spi_miso_drive`` follows the synchronized chip select. A write takes effect at the 48th rising edge. Edges after the 48th are ignored, and a transfer that ends earlier does nothing.
+Edges of ``spi_sclk`` are seen on the qm_clk grid, so the first falling edge after the 16th rising edge is seen at least 8 cycles later (100 ns less one cycle of sampling). The value loaded at cycle 6 is therefore ready in time. Each falling edge from then on shifts one bit out, MSB first. ``spi_miso_drive`` follows the synchronized chip select. A write takes effect at the 48th rising edge. Edges after the 48th are ignored, and a transfer that ends earlier does nothing.
 
-The read value and its shift register are not triplicated. Like a frame in flight, an upset there spoils only the read that carries it. The bit counter, the received bits, the address and the read stage are triplicated, because an upset there could turn into a write.
+The read value and its shift register are not triplicated. Like a frame in flight, an upset there spoils only the read that carries it. The bit counter, the received bits, the address and the read stage are triplicated, because an upset there could turn into a write. The received bits are held in 31 flops. The header is taken from the low 15 and the pin at the 16th edge, and the write data from all 31 and the pin at the 48th.
 
 Registers beyond the map
 ------------------------
@@ -31,23 +33,55 @@ Registers beyond the map
 Upset log
 ---------
 
-Each of ``UPSET_SOURCES`` inputs gives a one-cycle ``upset_valid`` with a 31-bit entry {uncorrectable, source[5:0], address[23:0]}. Each input has one waiting register. Waiting entries enter the log one per cycle, the lowest input first, so entries that arrive within a few cycles of each other are logged in input order rather than strictly by age. An entry that finds its input's waiting register full, or the log full, is lost and counted in ``UPSET_LOG_LOST``.
+Each of ``UPSET_SOURCES`` inputs gives a one-cycle ``upset_valid`` with a 31-bit entry {uncorrectable, source[5:0], address[23:0]}. Inputs are registered on entry. Each input has one waiting register. Waiting entries enter the log one per cycle, the lowest input first, so entries that arrive within a few cycles of each other are logged in input order rather than strictly by age. An entry that finds its input's waiting register full, or the log full, is lost. ``log_lost`` gives the number lost in each cycle, and the counter bank counts them in ``UPSET_LOG_LOST``.
+
+The input registers and the waiting registers are kept once. They hold reports in flight, so an upset there spoils, fakes or loses one log entry and nothing else.
 
 The log holds 16 entries in distributed RAM, each with the 7 check bits of the Hsiao rule over its 31 bits. The decoded head entry is copied to a register every cycle for the read path. The log is not scrubbed, because its entries leave through reads. A corrected error at the head is counted on ``voter_mismatch``.
 
 MDIO master
 -----------
 
-``mdc`` runs at 2.5 MHz (18 qm_clk cycles low, 18 high) during a transaction and is low otherwise. A write of ``MDIO_COMMAND`` with bit 31 set starts a clause-22 frame: 32 preamble ones, start 01, opcode (10 read, 01 write), PHY address, register address, turnaround and 16 data bits. Each bit is driven from the falling edge of ``mdc``. For a read, ``mdio_drive`` is released from the turnaround on, and the data bits are taken at the rising edges. ``MDIO_STATUS`` bits 15 to 0 hold the last read data.
+``mdc`` runs at 2.5 MHz (18 qm_clk cycles low, 18 high) during a transaction and is low otherwise. ``mdc``, ``mdio_out`` and ``mdio_drive`` leave from a triplicated register rewritten every cycle, one cycle after the state that makes them, because the compare on the divider could glitch ``mdc``. A write of ``MDIO_COMMAND`` with bit 31 set starts a clause-22 frame: 32 preamble ones, start 01, opcode (10 read, 01 write), PHY address, register address, turnaround and 16 data bits. Each bit is driven from the falling edge of ``mdc``. For a read, ``mdio_drive`` is released from the turnaround on, and the data bits are taken at the rising edges. ``MDIO_STATUS`` bits 15 to 0 hold the last read data.
+
+Counter bank
+------------
+
+``rqm_counter_bank`` runs in qm_clk from the register bus's reset. Its rotation state and its ``busy`` flag are triplicated with voted feedback. The stage registers that carry a word number, a sample or a decoded total are triplicated without feedback, because one flip there would be written back as a valid codeword. The read word is covered by its own code and the write word is an ordinary codeword, so both are kept once. A read issued on the cycle of a write to the same word would find no defined word in the block, and a simulation check stops the run if it ever happens.
+
+A visit issued in cycle t reads in t, registers the word in t + 1 while the delta is sampled, decodes in t + 2, adds and encodes in t + 3 and writes in t + 4. A word comes round again eight slots later at the soonest (CORRECTED), so a visit always reads what the previous visit of its word wrote.
+
+========================= ===== ============= ============================================================
+Port                      Dir   Width         Function
+========================= ===== ============= ============================================================
+clk                       in    1             qm_clk
+reset                     in    1             reset of the bank and the register bus
+single_gray               in    52 x 8        voted gray deltas of words 3 to 10, then of port counter n
+                                              of port p at 8 + 11p + n
+corrected_gray            in    7 x 8         deltas summed into CORRECTED
+uncorrectable_gray        in    2 x 8         deltas summed into UNCORRECTABLE
+busy                      out   1             initialization, holds the other sys_clk and qm_clk units
+read_request              in    1             one cycle per register-bus read
+read_word                 in    7             word of that read
+read_total                out   32            total, registered three cycles after the read is issued
+corrected                 out   2             fields corrected at a visit
+uncorrectable             out   2             fields found uncorrectable at a visit
+upset_valid, upset_entry  out   1, 31         upset-log entry of that visit, source 37
+voter_mismatch            out   1             the rotation or busy register was repaired
+========================= ===== ============= ============================================================
+
+The words of the registers at 0x0040 to 0x0049 are 0 to 9, ``UPSET_LOG_LOST`` is word 10 and port counter n of port p is word 64 + 16p + n.
 
 Ports
 -----
+
+Ports of ``rqm_registers``:
 
 ====================== ===== ============= ============================================================
 Port                   Dir   Width         Function
 ====================== ===== ============= ============================================================
 qm_clk                 in    1             queue manager clock
-qm_reset               in    1             reset of the qm_clk logic
+qm_reset               in    1             reset of the register bus and the counter bank
 spi_sclk               in    1             SPI pin, asynchronous
 spi_cs_n               in    1             SPI pin, asynchronous
 spi_mosi               in    1             SPI pin, asynchronous
@@ -65,39 +99,44 @@ class0_life_max        out   32            clamped ``CLASS0_LIFE_MAX``
 class1_life_min        out   32            clamped ``CLASS1_LIFE_MIN``
 class1_life_max        out   32            clamped ``CLASS1_LIFE_MAX``
 route_table            out   48            entry i in bits 3i+2 to 3i
-pll_locked             in    2             bit 0 sys PLL, bit 1 qm PLL
-bunch_clock_present    in    1             ``STATUS`` bit 2
-holdover               in    1             ``STATUS`` bit 3
-sync_valid             in    1             ``STATUS`` bit 4
-throttle               in    1             ``STATUS`` bit 5
-buffer_ready           in    1             ``STATUS`` bit 6
-link_up                in    4             ``STATUS`` bits 11 to 8
-used_cells             in    15            ``USED_CELLS``
-free_cells             in    15            ``FREE_CELLS``
-bunch_count            in    12            ``BUNCH_COUNT``
-event_count            in    24            ``EVENT_COUNT``
-time_value             in    32            ``TIME_T``
-expired_count          in    32            ``EXPIRED``
-corrected_count        in    32            ``CORRECTED``
-uncorrectable_count    in    32            ``UNCORRECTABLE``
-sync_mismatch_count    in    32            ``SYNC_MISMATCH``
-sync_not_done_count    in    32            ``SYNC_NOT_DONE``
-holdover_count         in    32            ``HOLDOVER``
-no_cell_count          in    32            ``NO_CELL``
-command_error_count    in    32            ``COMMAND_ERRORS``
-wheel_expired_count    in    32            ``WHEEL_EXPIRED``
-framer_expired_count   in    32            ``FRAMER_EXPIRED``
-port_counters          in    4 x 11 x 32   counter n of port p in bits 32(11p+n)+31 to 32(11p+n)
-voq_address            out   6             VOQ whose count is read
-voq_count              in    15            its packet count, one cycle after the address
-upset_valid            in    UPSET_SOURCES one cycle per report
-upset_entry            in    31 x sources  input s in bits 31s+30 to 31s
-voter_mismatch         out   1             a triplicated register or a log entry was repaired
+pll_locked_in          in    2             bit 0 sys PLL, bit 1 qm PLL
+bunch_clock_present_in in    1             ``STATUS`` bit 2
+holdover_in            in    1             ``STATUS`` bit 3
+sync_valid_in          in    1             ``STATUS`` bit 4
+throttle_in            in    1             ``STATUS`` bit 5
+buffer_ready_in        in    1             ``STATUS`` bit 6
+link_up_in             in    4             ``STATUS`` bits 11 to 8
+used_cells_in          in    15            ``USED_CELLS``
+free_cells_in          in    15            ``FREE_CELLS``
+bunch_count_in         in    12            ``BUNCH_COUNT``
+event_count_in         in    24            ``EVENT_COUNT``
+time_value_in          in    32            ``TIME_T``
+bank_read_request      out   1             counter read, registered, one cycle
+bank_read_word         out   7             bank word of that read
+bank_read_total        in    32            total from the bank, taken at read cycle 6
+voq_address            out   6             VOQ whose count is read, registered
+voq_count_in           in    15            its packet count, two cycles after the address
+upset_valid_in         in    UPSET_SOURCES one cycle per report
+upset_entry_in         in    31 x sources  input s in bits 31s+30 to 31s
+log_lost               out   3             upset-log entries lost in this cycle
+voter_mismatch         out   1             a triplicated register or a log entry was repaired, registered
 ====================== ===== ============= ============================================================
 
-Parameters: ``UPSET_SOURCES`` (4), ``VOQS`` (32), ``THROTTLE_ON_RESET`` (14,560) and ``THROTTLE_OFF_RESET`` (13,024), whose derivation is in ``doc/timing.rst``. Every input is a qm_clk value, and the integrator carries other domains' counters and flags to qm_clk.
+Parameters: ``UPSET_SOURCES`` (4), ``VOQS`` (32), ``THROTTLE_ON_RESET`` (14,560) and ``THROTTLE_OFF_RESET`` (13,024), whose derivation is in ``doc/timing.rst``. Every input is a qm_clk value, and the integrator carries other domains' flags to qm_clk. In ``rqm_core`` the four upset inputs are the SRAM and FIFO entries from sys_clk, the trigger history, the queue manager and the counter bank, lowest first.
 
 Unit test
 ---------
 
-``rtl/regs/sim/run.sh`` lints the unit and runs ``tb_registers`` with Icarus through the SPI pins, with 100 ns SPI clock phases and the project's MDIO PHY model. It checks the identity, status, reset values, writes and read-back with their outputs, clamping, the routing table, every counter, port counter and VOQ count, reserved addresses, an early-ended write and read, the peak, the upset log order, count and losses, and MDIO writes and reads. A planted fault that takes writes one edge early must make it fail, and does.
+``rtl/regs/sim/run.sh`` lints both modules and runs two Icarus tests.
+
+``tb_registers`` drives the SPI pins with 100 ns clock phases and uses the project's MDIO PHY model and a stand-in for the bank that answers with the bank's longest read latency and returns garbage before it. It checks the identity, status, reset values, writes and read-back with their outputs, clamping, the routing table, the word of every counter and port counter, every VOQ count, reserved addresses, an early-ended write and read, the peak, the upset log order, count and losses, and MDIO writes and reads. A planted fault that takes writes one edge early must make it fail, and does.
+
+``tb_counter_bank`` runs the bank with all 61 delta counters in their own clocks (receive clocks at 125 MHz +-100 ppm, sys_clk, bx_clk and qm_clk) and the resets wired as in ``rqm_core``. A reference counts every increment that a counter samples outside its hold, and every word is read through the bank's read port and compared exactly. The cases are:
+
+- every source stepping in every one of its cycles for 20 us, at least two wraps of every delta,
+- a receive clock and the bunch clock stopped for 2 us with counts pending, and counting again from their first edge back,
+- a board reset with every source stepping throughout, so the first cycle after each release has an event,
+- a read issued on the cycle in which a visit writes the same word, with random events, which must be held and return what the visit wrote,
+- one flip in each field of a word, which must be corrected, counted twice, logged and written back clean, with the totals still exact, and then two flips in one last-seen field, counted once as uncorrectable.
+
+The test must fail, and does, with 6-bit deltas (one bit short of the 7 that the fastest rate needs) and with a bank that reads a word on the cycle it is written. With 7-bit deltas it passes, as the derivation says it should.

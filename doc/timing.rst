@@ -16,7 +16,7 @@ The receiver counts crossings from 0 to 3,563 and accepts in a 24-bit event coun
 
 A stop bit of 0 or even parity counts one command error and does nothing else. The receiver goes back to idle after the stop bit in either case and waits for the next start bit (0).
 
-``COMMAND_ERRORS`` counts in bx_clk through ``rqm_event_counter``. Its bx_clk side is reset by the qm_clk reset carried into bx_clk, so it clears with the qm_clk and sys_clk logic and not with a bx_clk reset. ``BUNCH_COUNT`` and ``EVENT_COUNT`` reach qm_clk through ``rqm_config_sync``, which reloads whenever the counters change, so the register bus sees values a few cycles old.
+``COMMAND_ERRORS`` counts in bx_clk in an 8-bit ``rqm_delta_counter`` drained by the counter bank. The delta holds while the qm_clk reset carried into bx_clk is asserted and ignores a bx_clk reset, so the count clears with the qm_clk and sys_clk logic only. ``BUNCH_COUNT`` and ``EVENT_COUNT`` reach qm_clk through ``rqm_config_sync``, which reloads whenever the counters change, so the register bus sees values a few cycles old.
 
 =================== ===== ====== ======== ==============================================================
 Port                Dir   Width  Clock    Function
@@ -38,7 +38,7 @@ qm_clk              in    1               queue manager clock
 qm_reset            in    1      qm_clk   reset of the qm_clk logic
 bunch_count_qm      out   12     qm_clk   copy for ``BUNCH_COUNT``
 event_count_qm      out   24     qm_clk   copy for ``EVENT_COUNT``
-command_errors_qm   out   32     qm_clk   ``COMMAND_ERRORS``
+command_errors_qm   out   8      qm_clk   ``COMMAND_ERRORS`` gray delta
 =================== ===== ====== ======== ==============================================================
 
 The accept outputs come one bx_clk cycle after the inputs.

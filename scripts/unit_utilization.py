@@ -8,14 +8,15 @@ import sys
 # Rows of the resource table in doc/specification.rst and the instance paths that belong to
 # each. Cells are named after the nets they drive, so a path prefix gives the unit.
 ROWS = [
-    ("Gigabit MAC, FIFOs, counters", [r"core\.lane\[\d\]\.mac\.", r"core\.(port_counter|summed)\b",
-                                      r"core\.bx_corrected_counter\.", r"core\.bx_count_reset_sync\."]),
+    ("Gigabit MAC, FIFOs, counters", [r"core\.lane\[\d\]\.mac\.", r"core\.(port_counter|summed|qm_summed)\b",
+                                      r"core\.bx_corrected_counter\.", r"core\.bx_count_reset_sync\.",
+                                      r"core\.wheel_expired_counter\.", r"core\.qm_events_reg\."]),
     ("Header parser, deadline, sync check", [r"core\.lane\[\d\]\.parser\.", r"core\.lane\[\d\]\.cell_writer\.",
                                              r"core\.trigger_history\."]),
     ("SRAM controller, ECC, cell arbiter", [r"core\.sram_controller\."]),
     ("Queue manager and timing wheel", [r"core\.queue_manager\."]),
     ("Egress scheduler and framer", [r"core\.lane\[\d\]\.egress\."]),
-    ("Scrubbers, register bus, upset log", [r"core\.registers\.", r"core\.upset_"]),
+    ("Scrubbers, register bus, upset log", [r"core\.registers\.", r"core\.counter_bank\.", r"core\.upset_"]),
     ("Timing receiver and throttle", [r"core\.timing_receiver\.", r"core\.time_base\.", r"core\.throttle\."]),
     ("Crossings in rqm_core", [r"core\."]),
     ("I/O cells, clocks and resets", [r""]),

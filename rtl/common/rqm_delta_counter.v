@@ -30,17 +30,25 @@ module rqm_delta_counter #(
     );
 
     // GRAY INCREMENT
-    reg [WIDTH-1:0] binary;
+    // The step is found on the gray value itself. With even parity bit 0
+    // flips, otherwise the bit above the lowest one, and the top bit at the wrap.
+    reg [WIDTH-1:0] flip;
+    reg             lower_zero;
     integer i;
 
     always @* begin
-        binary[WIDTH-1] = voted[WIDTH-1];
-        for (i = WIDTH - 2; i >= 0; i = i - 1)
-            binary[i] = binary[i+1] ^ voted[i];
+        flip[0]    = ~^voted;
+        lower_zero = 1'b1;
+        for (i = 1; i < WIDTH; i = i + 1) begin
+            if (i == WIDTH - 1)
+                flip[i] = ^voted & (voted[i-1] | voted[i]) & lower_zero;
+            else
+                flip[i] = ^voted & voted[i-1] & lower_zero;
+            lower_zero = lower_zero & ~voted[i-1];
+        end
     end
 
-    wire [WIDTH-1:0] stepped = binary + 1'b1;
-    wire [WIDTH-1:0] next    = (increment && !hold) ? (stepped ^ (stepped >> 1)) : voted;
+    wire [WIDTH-1:0] next = (increment && !hold) ? voted ^ flip : voted;
 
     (* keep *) always @(posedge source_clk) copy_a <= next;
     (* keep *) always @(posedge source_clk) copy_b <= next;
