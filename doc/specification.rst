@@ -191,7 +191,7 @@ Bits        Width  Field
 38:32       7      check bits of the total, (39,32)
 46:39       8      last-seen value
 51:47       5      check bits of the last-seen value, (13,8)
-71:52       20     not used, written as zero
+71:52       20     not used
 =========== ====== ======================================
 
 Every visit corrects both fields and writes them back, so a word is scrubbed once in every 64 cycles. Each corrected field counts as one CORRECTED event and each uncorrectable field as one UNCORRECTABLE event, through the bank's own qm_clk sources, and a visit that finds either logs one entry. ``doc/interface.rst`` defines what a count does across resets and when a read meets a visit.

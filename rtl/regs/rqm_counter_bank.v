@@ -243,11 +243,11 @@ module rqm_counter_bank #(
     genvar word;
     generate
         for (word = 0; word < 128; word = word + 1) begin : word_source
-            if (word >= 3 && word <= 10) begin : global
+            if (word >= 3 && word <= 10) begin : global_word
                 assign word_gray[word] = single_gray[(word - 3)*WIDTH +: WIDTH];
-            end else if (word >= 64 && word % 16 < 11) begin : port
+            end else if (word >= 64 && word % 16 < 11) begin : port_word
                 assign word_gray[word] = single_gray[(8 + 11*((word - 64) / 16) + word % 16)*WIDTH +: WIDTH];
-            end else begin : unused
+            end else begin : unused_word
                 assign word_gray[word] = {WIDTH{1'b0}};
             end
         end

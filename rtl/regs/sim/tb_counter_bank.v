@@ -211,7 +211,7 @@ module tb_counter_bank;
         .corrected(word_last), .error_corrected(last_fixed), .error_uncorrectable(last_broken));
 
     // RUN
-    integer k, before, write_seen, held;
+    integer k, count_before, write_seen, held;
     reg [6:0] target;
     reg [31:0] written_total;
 
@@ -282,7 +282,7 @@ module tb_counter_bank;
         check_all("read on a write");
 
         // 5. One flip in each field of a word, then two in one field
-        before = corrected_seen;
+        count_before = corrected_seen;
         target = 7'd64 + 7'd16 + 7'd3;
         @(posedge qm_clk);
         while (!(dut.write_enable && dut.write_word == target)) @(posedge qm_clk);
@@ -292,9 +292,9 @@ module tb_counter_bank;
         settle;
         probe = dut.memory[target];
         #1;
-        if (corrected_seen - before != 2 || total_fixed || last_fixed || total_broken || last_broken) begin
+        if (corrected_seen - count_before != 2 || total_fixed || last_fixed || total_broken || last_broken) begin
             errors = errors + 1;
-            $display("FAIL flips: %0d corrected, word rewritten clean %0d", corrected_seen - before,
+            $display("FAIL flips: %0d corrected, word rewritten clean %0d", corrected_seen - count_before,
                      !(total_fixed || last_fixed || total_broken || last_broken));
         end
         if (last_upset !== {1'b0, 6'd37, 17'd0, target}) begin
@@ -302,16 +302,16 @@ module tb_counter_bank;
         end
         check_all("single flips");
         target = 7'd5;
-        before = uncorrectable_seen;
+        count_before = uncorrectable_seen;
         @(posedge qm_clk);
         while (!(dut.write_enable && dut.write_word == target)) @(posedge qm_clk);
         #1 dut.memory[target] = dut.memory[target] ^ (52'd3 << 40);
         #2000;
         probe = dut.memory[target];
         #1;
-        if (uncorrectable_seen - before != 1 || last_broken || last_fixed) begin
+        if (uncorrectable_seen - count_before != 1 || last_broken || last_fixed) begin
             errors = errors + 1;
-            $display("FAIL double flip: %0d uncorrectable, word clean %0d", uncorrectable_seen - before,
+            $display("FAIL double flip: %0d uncorrectable, word clean %0d", uncorrectable_seen - count_before,
                      !(last_broken || last_fixed));
         end
         if (uncorrectable_seen != 1 || mismatch) begin
