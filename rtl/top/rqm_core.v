@@ -851,6 +851,7 @@ module rqm_core (
     wire [13:0] queue_upset_address;
     wire        queue_mismatch;
     wire [5:0]  voq_address;
+    reg  [5:0]  voq_address_qm;             // registered at the queue manager's end
     wire [14:0] voq_count;
 
     rqm_queue_manager queue_manager (
@@ -1085,7 +1086,6 @@ module rqm_core (
     wire [3:0]   upset_valids  = {bank_upset_valid, queue_upset_valid, history_upset_valid, upset_valid_qm};
     wire [14:0]  throttle_on_registers;
     wire [14:0]  throttle_off_registers;
-    reg  [5:0]   voq_address_qm;
 
     rqm_registers #(.UPSET_SOURCES(4), .VOQS(32)) registers (
         .qm_clk                 (qm_clk),
