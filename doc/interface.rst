@@ -239,7 +239,9 @@ Module                      Clock       Connects
 ``rqm_time_base``           qm_clk      time T, wheel tick, holdover
 ``rqm_trigger_history``     bx_clk,     history write from the timing receiver, sync check port per
                             sys_clk     parser
-``rqm_registers``           qm_clk      SPI, register map, configuration, counters, upset log, MDIO
+``rqm_registers``           qm_clk      SPI, register map, configuration, counter reads, upset log, MDIO
+``rqm_counter_bank``        qm_clk      voted gray deltas of every counter source, totals to the register
+                                        bus, its own upsets to the upset log
 ``rqm_throttle``            qm_clk      used-cell count in, throttle level out
 =========================== =========== ==============================================================
 
