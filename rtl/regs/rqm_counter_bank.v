@@ -50,11 +50,12 @@ module rqm_counter_bank #(
     // ROTATION
     // ------------------------------------------------------------------
 
-    wire [15:0] rotation;
+    wire [21:0] rotation;
     wire [5:0]  slot  = rotation[5:0];
     wire [6:0]  other = rotation[12:6];         // next of the words visited once a rotation
     wire [1:0]  phase = rotation[14:13];
     wire        read_waiting = rotation[15];    // a register-bus read not yet issued
+    wire [5:0]  other_index = rotation[21:16];  // position of that word in single_gray
 
     wire initializing = phase == PHASE_FIRST || phase == PHASE_SECOND;
 
@@ -111,7 +112,9 @@ module rqm_counter_bank #(
     wire visit_issue  = !read_issue;
 
     wire [5:0] slot_next  = visit_issue ? slot + 6'd1 : slot;
-    wire [6:0] other_next = (visit_issue && kind == KIND_OTHER) ? next_other(other) : other;
+    wire       other_step = visit_issue && kind == KIND_OTHER;
+    wire [6:0] other_next = other_step ? next_other(other) : other;
+    wire [5:0] index_next = other_step ? (other_index == 6'd51 ? 6'd0 : other_index + 6'd1) : other_index;
 
     reg [1:0] phase_next;
 
@@ -129,9 +132,9 @@ module rqm_counter_bank #(
 
     wire [1:0] bank_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(16), .INIT({1'b0, PHASE_FIRST, WORD_FIRST_OTHER, 6'd0})) rotation_register (
+    rqm_tmr_reg #(.WIDTH(22), .INIT({6'd0, 1'b0, PHASE_FIRST, WORD_FIRST_OTHER, 6'd0})) rotation_register (
         .clk(clk), .reset(reset), .enable(1'b1),
-        .d({read_pending && read_blocked, phase_next, other_next, slot_next}),
+        .d({index_next, read_pending && read_blocked, phase_next, other_next, slot_next}),
         .q(rotation), .mismatch(bank_mismatch[0]));
 
     // The rest of the sys_clk and qm_clk logic leaves reset from this register,
@@ -236,24 +239,15 @@ module rqm_counter_bank #(
         .q(ctrl1), .mismatch());
 
     // STAGE 1: sample
-    // Words are laid out {port, counter} above 64, so the sample is a plain
-    // index into the words, with the unused ones tied to zero.
-    wire [WIDTH-1:0] word_gray [0:127];
+    // The sample is selected by the word's position in single_gray, which the
+    // rotation keeps beside the word number. A dense index makes a smaller
+    // multiplexer than the sparse word number.
+    wire [5:0] index1;
 
-    genvar word;
-    generate
-        for (word = 0; word < 128; word = word + 1) begin : word_source
-            if (word >= 3 && word <= 10) begin : global_word
-                assign word_gray[word] = single_gray[(word - 3)*WIDTH +: WIDTH];
-            end else if (word >= 64 && word % 16 < 11) begin : port_word
-                assign word_gray[word] = single_gray[(8 + 11*((word - 64) / 16) + word % 16)*WIDTH +: WIDTH];
-            end else begin : unused_word
-                assign word_gray[word] = {WIDTH{1'b0}};
-            end
-        end
-    endgenerate
+    rqm_tmr_reg #(.WIDTH(6)) index_register (
+        .clk(clk), .reset(reset), .enable(1'b1), .d(other_index), .q(index1), .mismatch());
 
-    wire [WIDTH-1:0] sample_gray = word_gray[ctrl1[11:5]];
+    wire [WIDTH-1:0] sample_gray = index1 < 6'd52 ? single_gray[index1*WIDTH +: WIDTH] : {WIDTH{1'b0}};
 
     wire [WIDTH-1:0] gray2;
 
