@@ -162,7 +162,7 @@ The rotation has 64 slots. Slot s visits CORRECTED when s mod 8 is 0, EXPIRED wh
 Delta width
 ~~~~~~~~~~~
 
-The fastest source steps once per 8 ns (125 MHz, one event per cycle). A rotation takes 64 cycles of qm_clk, 711 ns. A register-bus read takes the bank's read port for one cycle and delays the rotation by that cycle. An SPI transfer lasts at least 9.6 us, so at most one such cycle falls between two visits of a word, and the longest interval between two visits is 65 cycles, 722 ns.
+The fastest source steps once per 8 ns (125 MHz, one event per cycle). The 100 ppm of the receive clocks changes none of the figures below. A rotation takes 64 cycles of qm_clk, 711 ns. A register-bus read takes the bank's read port for one cycle and delays the rotation by that cycle. An SPI transfer lasts at least 9.6 us, so at most one such cycle falls between two visits of a word, and the longest interval between two visits is 65 cycles, 722 ns.
 
 The value sampled at a visit lags the source by two to three qm_clk cycles plus the routed skew of the crossing, which is held below 8 ns. Between two samples of one word that lag changes by at most one cycle plus 8 ns, 19.1 ns. The window of source time between two samples is therefore 741 ns at most for a word visited once per rotation.
 

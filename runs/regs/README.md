@@ -4,23 +4,29 @@
 
 ## Out of context
 
-All three units were run on commit 94e827c.
+The register bus and the delta counter were run on commit 94e827c, the bank on commit cb879bf.
 
 | Unit | Target | LUT4 + CCU2C | DPR16X4 | FFs | DP16KD | Fmax (seed 1) |
 |---|---|---|---|---|---|---|
 | `rqm_registers` with the upset log | 3,000 LUTs, 120 MHz | 2,621 + 104 | 10 | 1,671 | 0 | 126.20 MHz |
-| `rqm_counter_bank` | 2 EBRs, 120 MHz | 1,267 + 51 | 0 | 711 | 2 | 136.56 MHz |
+| `rqm_counter_bank` | 2 EBRs, 120 MHz | 1,131 + 54 | 0 | 747 | 2 | 149.50 MHz |
 | `rqm_delta_counter`, one source | 167 MHz | 51 + 0 | 0 | 72 | 0 | 252.97 MHz (source), 1,230 MHz (qm_clk side) |
+
+Seed 2 on the same commits gave 125.77 MHz for the register bus and 153.54 MHz for the bank.
 
 nextpnr packs the register bus into 2,959 logic cells, under the 3,000 of its line. Before this work `rqm_registers` alone synthesized to 4,474 LUT4 + 118 CCU2C and 1,731 FFs (same script settings, three upset sources, commit 5a74c09, not placed).
 
 ```
 rqm_registers:    Info: Max frequency for clock 'qm_clk': 126.20 MHz (PASS at 120.00 MHz)
-rqm_counter_bank: Info: Max frequency for clock 'clk': 136.56 MHz (PASS at 120.00 MHz)
+rqm_counter_bank: Info: Max frequency for clock 'clk': 149.50 MHz (PASS at 120.00 MHz)
 rqm_delta_counter: Info: Max frequency for clock 'source_clk': 252.97 MHz (PASS at 167.00 MHz)
 ```
 
-The register bus's worst path runs from the upset-log head pointer through the log's distributed RAM and decoder into the head copy (7.92 ns). The bank's worst path runs from the registered bank word through the (39,32) decoder into the triplicated stage-3 register (7.32 ns).
+The register bus's worst path runs from the upset-log head pointer through the log's distributed RAM and decoder into the head copy (7.92 ns). The bank's worst path runs from the sample index through the 52-way delta multiplexer into the triplicated stage-2 register (6.69 ns).
+
+## Counter bank
+
+At commit 94e827c the bank took 1,267 LUT4 + 51 CCU2C and reached 136.56 MHz. Of its LUTs, 521 were the multiplexer that picks a word's delta, measured by tying that multiplexer to one input. It was indexed by the sparse word number, 128 entries of which 52 are used. The rotation now keeps the word's dense position beside its number (six more triplicated bits in the rotation and six in stage 1), and the multiplexer has 52 entries. That gave 1,131 LUT4 + 54 CCU2C and 149.50 MHz. The sums of the multi-source words take about 200 LUTs, mostly gray decoders and the voters of their triplicated registers.
 
 ## What changed in the register bus
 
@@ -42,22 +48,25 @@ The step is now found on the gray value itself. With even parity bit 0 flips, ot
 
 ## Whole design
 
-`make synth units` on main (commit 5a74c09, before) and on this branch (commit e5d6939, after). LUTs count a CCU2C as two and a DPR16X4 as four, as `scripts/unit_utilization.py` does. The bank sits in the register-bus line, the delta counters in the lines of the units that hold them, and the qm_clk counter sources in the MAC and counters line.
+`make synth units` on main (commit 5a74c09, before) and on this branch (commit cb879bf, after). LUTs count a CCU2C as two and a DPR16X4 as four, as `scripts/unit_utilization.py` does. The bank sits in the register-bus line, the delta counters in the lines of the units that hold them, and the qm_clk counter sources in the MAC and counters line.
 
 | Unit | LUTs before | FFs before | LUTs after | FFs after | EBRs after | Budget LUTs |
 |---|---|---|---|---|---|---|
-| Gigabit MAC, FIFOs, counters | 13,613 | 27,262 | 9,060 | 9,997 | 12 | 9,200 |
-| Scrubbers, register bus, upset log | 7,466 | 1,987 | 4,382 | 2,573 | 2 | 3,000 |
-| Timing receiver and throttle | 916 | 1,320 | 747 | 1,011 | 0 | 1,400 |
-| Crossings in `rqm_core` | 6,197 | 7,234 | 4,499 | 6,955 | 4 | |
-| Other lines | 46,231 | 20,859 | 46,056 | 20,859 | 148 | |
-| Total | 74,423 | 58,662 | 64,744 | 41,395 | 166 | 51,200 |
+| Gigabit MAC, FIFOs, counters | 13,613 | 27,262 | 8,943 | 9,997 | 12 | 9,200 |
+| Scrubbers, register bus, upset log | 7,466 | 1,987 | 4,464 | 2,609 | 2 | 3,000 |
+| Timing receiver and throttle | 916 | 1,320 | 754 | 1,011 | 0 | 1,400 |
+| Crossings in `rqm_core` | 6,197 | 7,234 | 4,386 | 6,955 | 4 | |
+| Other lines | 46,231 | 20,859 | 46,213 | 20,859 | 148 | |
+| Total | 74,423 | 58,662 | 64,760 | 41,431 | 166 | 51,200 |
 
-The design lost 9,679 LUTs (13 %) and 17,267 flip-flops (29 %). The MAC line fell below its budget, and its flip-flops fell from 27,262 to 9,997. The triplication check (`scripts/check_tmr.py` on the after netlist) passes with 7,020 triplicated bits in 21,060 of 41,395 flip-flops.
+The design lost 9,663 LUTs (13 %) and 17,231 flip-flops (29 %). The MAC line fell below its budget, and its flip-flops fell from 27,262 to 9,997. The triplication check (`scripts/check_tmr.py` on the after netlist) passes with 7,032 triplicated bits in 21,096 of 41,431 flip-flops.
+
+The same run on commit e5d6939, before the bank's dense sample index, gave 64,744 LUTs and 4,382 for the register-bus line. The index saved 136 LUT4 in the bank alone but not in the flattened design, where the line came out 82 LUTs larger. We take that as the spread of the whole-design mapping and quote the later commit.
 
 ## Not met or not checked
 
 - The register-bus line holds the bank as well, since the bank takes the line's two EBRs. With it the line is over its 3,000 LUTs. The register bus and upset log alone are within it.
 - The delta counters' gray chains have no routed skew check against the 8 ns bound of the specification. Routed bounds exist only for the SRAM crossings.
 - The status values are registered on entry to the register bus. Their source ends were not all checked to be registers.
-- Only seed 1 was run for each unit.
+- Seeds 1 and 2 were run for the register bus and the bank, seed 1 only for the delta counter.
+- `make -C tb fourstate` passed on commit bde21ad before the dense sample index (2 passed, 794 s), and `make -C tb short` passed on cb879bf (18 passed). The four-state run was not repeated on cb879bf.
