@@ -61,6 +61,14 @@ The step is now found on the gray value itself. With even parity bit 0 flips, ot
 
 The design lost 9,663 LUTs (13 %) and 17,231 flip-flops (29 %). The MAC line fell below its budget, and its flip-flops fell from 27,262 to 9,997. The triplication check (`scripts/check_tmr.py` on the after netlist) passes with 7,032 triplicated bits in 21,096 of 41,431 flip-flops.
 
+`make pack` on the after netlist places 67,690 of the 83,640 logic cells (81 %) and 41,085 flip-flops, against the 70 % that the whole design must reach.
+
+```
+Info: 	          TRELLIS_FF:   41085/  83640    49%
+Info: 	        TRELLIS_COMB:   67690/  83640    80%
+Info: 	              DP16KD:     166/    208    79%
+```
+
 The same run on commit e5d6939, before the bank's dense sample index, gave 64,744 LUTs and 4,382 for the register-bus line. The index saved 136 LUT4 in the bank alone but not in the flattened design, where the line came out 82 LUTs larger. We take that as the spread of the whole-design mapping and quote the later commit.
 
 ## Not met or not checked
