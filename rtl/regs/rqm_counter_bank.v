@@ -18,8 +18,8 @@ module rqm_counter_bank #(
     output reg [31:0]     read_total,           // three cycles after the read is issued
 
     // upsets of the bank words
-    output reg [1:0]      corrected,
-    output reg [1:0]      uncorrectable,
+    output [1:0]          corrected,            // from the triplicated stage 3
+    output [1:0]          uncorrectable,
     output reg            upset_valid,
     output reg [30:0]     upset_entry,
     output                voter_mismatch
@@ -38,7 +38,7 @@ module rqm_counter_bank #(
     localparam [1:0] KIND_CORRECTED     = 2'd2;
     localparam [1:0] KIND_UNCORRECTABLE = 2'd3;
 
-    // Phases step through a gray sequence so that busy never glitches.
+    // initialization passes, then eight ordinary visits with the rest still held
     localparam [1:0] PHASE_FIRST   = 2'b00;
     localparam [1:0] PHASE_SECOND  = 2'b01;
     localparam [1:0] PHASE_SETTLE  = 2'b11;
@@ -156,13 +156,13 @@ module rqm_counter_bank #(
     (* ram_style = "block", no_rw_check *)
     reg  [WORD_BITS-1:0] memory [0:127];
     reg  [WORD_BITS-1:0] read_data;
-    reg  [WORD_BITS-1:0] read_word2;          // covered by its own code
+    reg  [WORD_BITS-1:0] stored_word;          // covered by its own code
 
     always @(posedge clk) begin
         if (write_enable)
             memory[write_word] <= write_data;
         read_data  <= memory[read_address];
-        read_word2 <= read_data;
+        stored_word <= read_data;
     end
 
 `ifndef SYNTHESIS
@@ -264,11 +264,11 @@ module rqm_counter_bank #(
     wire             last_broken;
 
     rqm_secded_decode #(.K(32), .R(7)) total_decode (
-        .data(read_word2[31:0]), .check(read_word2[38:32]),
+        .data(stored_word[31:0]), .check(stored_word[38:32]),
         .corrected(total_decoded), .error_corrected(total_fixed), .error_uncorrectable(total_broken));
 
     rqm_secded_decode #(.K(WIDTH), .R(5)) last_decode (
-        .data(read_word2[39 +: WIDTH]), .check(read_word2[39+WIDTH +: 5]),
+        .data(stored_word[39 +: WIDTH]), .check(stored_word[39+WIDTH +: 5]),
         .corrected(last_decoded), .error_corrected(last_fixed), .error_uncorrectable(last_broken));
 
     wire [1:0] kind2 = ctrl2[4:3];
@@ -340,11 +340,15 @@ module rqm_counter_bank #(
     wire [1:0] broken_count = {1'b0, errors3[2]} + {1'b0, errors3[3]};
     wire       counted      = visit3 && !init3;
 
+    // The counts are taken straight from the triplicated stage, because a
+    // flip in a register of their own would count an error that never happened.
+    // The log entry is a report in flight and is registered once.
+    assign corrected     = counted ? fixed_count : 2'd0;
+    assign uncorrectable = counted ? broken_count : 2'd0;
+
     always @(posedge clk) begin
-        corrected     <= counted ? fixed_count : 2'd0;
-        uncorrectable <= counted ? broken_count : 2'd0;
-        upset_valid   <= counted && |errors3;
-        upset_entry   <= {|errors3[3:2], 6'd37, 17'd0, ctrl3[11:5]};
+        upset_valid <= counted && |errors3;
+        upset_entry <= {|errors3[3:2], 6'd37, 17'd0, ctrl3[11:5]};
     end
 
     assign voter_mismatch = |bank_mismatch;
