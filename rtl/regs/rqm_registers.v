@@ -50,7 +50,7 @@ module rqm_registers #(
     output reg [6:0]               bank_read_word,
     input  [31:0]                  bank_read_total,
 
-    // VOQ packet counts, three cycles after the address
+    // VOQ packet counts, two cycles after the address
     output [5:0]                   voq_address,
     input  [14:0]                  voq_count_in,
 
@@ -66,9 +66,8 @@ module rqm_registers #(
     // INPUT REGISTERS
     // ------------------------------------------------------------------
 
-    // Status values and upset reports are registered here as well as at their
-    // source. They are not triplicated, because a flip spoils one read or one
-    // log entry only.
+    // Status values and upset reports are registered on entry. They are not
+    // triplicated, because a flip spoils one read or one log entry only.
     reg  [1:0]                  pll_locked;
     reg                         bunch_clock_present;
     reg                         holdover;
