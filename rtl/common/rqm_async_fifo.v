@@ -2,7 +2,8 @@
 module rqm_async_fifo #(
     parameter WIDTH      = 20,
     parameter DEPTH_LOG2 = 5,
-    parameter TRIPLE     = 1
+    parameter TRIPLE     = 1,
+    parameter READ_COUNT = 1           // 0 holds read_count at zero and drops its logic
 ) (
     input                   write_clk,
     input                   write_reset,
@@ -100,8 +101,12 @@ module rqm_async_fifo #(
     wire [PW-1:0] free_now           = (read_pointer_seen - write_pointer) ^ DEPTH[PW-1:0];
     wire [PW-1:0] free_pushed        = (read_pointer_seen + ~write_pointer) ^ DEPTH[PW-1:0];
     wire [PW-1:0] free_next          = push ? free_pushed : free_now;
-    wire          room_next          = push ? |free_pushed : |free_now;
-    wire [PW-1:0] write_pointer_next = write_clear ? {PW{1'b0}} : (push ? write_pointer + ONE : write_pointer);
+    // Room compares pointers rather than testing the free count for zero, which keeps
+    // the adder and a zero test off the flag's path.
+    wire [PW-1:0] write_pointer_step = write_pointer + ONE;
+    wire [PW-1:0] full_mark          = read_pointer_seen ^ DEPTH[PW-1:0];
+    wire          room_next          = push ? write_pointer_step != full_mark : write_pointer != full_mark;
+    wire [PW-1:0] write_pointer_next = write_clear ? {PW{1'b0}} : (push ? write_pointer_step : write_pointer);
 
     wire [SW-1:0] write_status_next  = {write_pointer_next, read_pointer_crossed, free_next, room_next};
 
@@ -134,11 +139,12 @@ module rqm_async_fifo #(
     wire [PW-1:0] count_now         = write_pointer_seen - read_pointer;
     wire [PW-1:0] count_popped      = write_pointer_seen + ~read_pointer;
     wire [PW-1:0] count_next        = pop ? count_popped : count_now;
-    wire          filled_next       = pop ? |count_popped : |count_now;
     wire [PW-1:0] read_pointer_step = read_pointer + ONE;
+    wire          filled_next       = pop ? write_pointer_seen != read_pointer_step : write_pointer_seen != read_pointer;
     wire [PW-1:0] read_pointer_next = read_clear ? {PW{1'b0}} : (pop ? read_pointer_step : read_pointer);
 
-    wire [SW-1:0] read_status_next  = {read_pointer_next, write_pointer_crossed, count_next, filled_next};
+    wire [SW-1:0] read_status_next  = {read_pointer_next, write_pointer_crossed,
+                                       READ_COUNT ? count_next : {PW{1'b0}}, filled_next};
 
     // REGISTER COPIES
     // Every register starts as an idle, empty FIFO, so a four-state simulation

@@ -51,11 +51,11 @@ plant() {
     fi
 }
 
-plant full_off_by_one 's/room_next          = push ? |free_pushed/room_next          = push ? |free_now/'
-plant room_late 's/room_next          = push ? |free_pushed/room_next          = push ? |free_pushed[PW-1:1]/'
+plant full_off_by_one 's/push ? write_pointer_step != full_mark/push ? write_pointer != full_mark/'
+plant room_late 's/push ? write_pointer_step != full_mark :/push ? write_pointer_step != full_mark \&\& write_pointer_step + ONE != full_mark :/'
 plant free_over 's/free_next          = push ? free_pushed : free_now/free_next          = free_now/'
 plant count_over 's/count_next        = pop ? count_popped : count_now/count_next        = count_now/'
-plant empty_off_by_one 's/filled_next       = pop ? |count_popped/filled_next       = pop ? |count_now/'
+plant empty_off_by_one 's/pop ? write_pointer_seen != read_pointer_step/pop ? write_pointer_seen != read_pointer/'
 plant read_ahead_stale 's/wire \[DEPTH_LOG2-1:0\] read_address = pop ?/wire [DEPTH_LOG2-1:0] read_address = 1'"'"'b0 ?/'
 plant no_start_state 's/state_value          = IDLE;/state_value          = 2'"'"'bxx;/'
 plant no_start_control 's/read_control_meta    = 2'"'"'b00;/read_control_meta    = 2'"'"'bxx;/'
