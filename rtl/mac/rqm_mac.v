@@ -94,7 +94,7 @@ module rqm_mac (
     /* verilator lint_on UNUSEDSIGNAL */
     wire         read_held;
 
-    rqm_async_fifo #(.WIDTH(108), .DEPTH_LOG2(9), .TRIPLE(1)) receive_fifo (
+    rqm_async_fifo #(.WIDTH(108), .DEPTH_LOG2(9), .TRIPLE(1), .READ_COUNT(0)) receive_fifo (
         .write_clk(rx_clk), .write_reset(rx_reset), .write_valid(write_valid), .write_ready(write_ready),
         .write_data(write_data), .write_free(write_free), .write_held(write_held),
         .read_clk(sys_clk), .read_reset(sys_reset), .read_valid(read_valid), .read_ready(read_ready),

@@ -23,7 +23,7 @@ module rqm_mac_rx (
     output reg     event_oversize,
     output reg     event_overflow,
     output reg     event_link_down,
-    output         corrected
+    output reg     corrected = 1'b0
 );
 
     localparam [7:0]  PREAMBLE_BYTE = 8'h55;
@@ -226,6 +226,7 @@ module rqm_mac_rx (
         end
     end
 
-    assign corrected = link_mismatch || control_mismatch;
+    always @(posedge clk)
+        corrected <= link_mismatch || control_mismatch;
 
 endmodule

@@ -16,7 +16,7 @@ module rqm_mac_rx_read (
     output reg [3:0]  out_bytes,
     output            out_error,
 
-    output            corrected,
+    output reg        corrected = 1'b0,
     output reg        uncorrectable
 );
 
@@ -145,6 +145,8 @@ module rqm_mac_rx_read (
     assign out_start = start_q;
     assign out_end   = end_q;
     assign out_error = error_q;
-    assign corrected = control_mismatch || decoded_mismatch || mark_corrected;
+
+    always @(posedge clk)
+        corrected <= control_mismatch || decoded_mismatch || mark_corrected;
 
 endmodule

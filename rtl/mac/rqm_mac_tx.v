@@ -22,7 +22,7 @@ module rqm_mac_tx (
     output reg        tx_ctl_fall,
 
     output reg        event_transmitted,
-    output            corrected
+    output reg        corrected = 1'b0
 );
 
     localparam [5:0] MIN_DATA = 6'd60;
@@ -42,6 +42,10 @@ module rqm_mac_tx (
     wire       wanted;                   // words of the current frame still to come
     wire       buffered;
     wire       ready;
+    wire       arrived;                  // a word was taken into the buffer last cycle
+    wire       word_start;
+    wire       word_end;
+    wire       pause_pending;
     reg        idle_next;
     reg        preamble_next;
     reg        data_next;
@@ -54,21 +58,30 @@ module rqm_mac_tx (
     reg        ready_next;
     wire       control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(13), .INIT(13'b100000_0000_001)) control_register (
+    wire take = in_valid && in_ready;
+
+    rqm_tmr_reg #(.WIDTH(17), .INIT(17'b100000_0000_001_0000)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
         .d({idle_next, preamble_next, data_next, pad_next, fcs_next, gap_next, step_next,
-            wanted_next, buffered_next, ready_next}),
-        .q({idle, preamble, data, pad, fcs, gap, step, wanted, buffered, ready}), .mismatch(control_mismatch)
+            wanted_next, buffered_next, ready_next, take, take ? in_start : word_start,
+            take ? in_end : word_end, pause_valid}),
+        .q({idle, preamble, data, pad, fcs, gap, step, wanted, buffered, ready, arrived, word_start,
+            word_end, pause_pending}),
+        .mismatch(control_mismatch)
     );
 
     // PAUSE TIMER
     // The paused flag is kept beside the count, so start_ready does not wait for a
     // 22-bit zero test. It is set exactly when the next count is not zero.
+    reg  [15:0] quanta;
     wire [21:0] pause_time;
     wire        pause_mismatch;
-    wire [21:0] pause_next = pause_valid ? {pause_quanta, 6'd0} :
+    wire [21:0] pause_next = pause_pending ? {quanta, 6'd0} :
                              paused ? pause_time - 22'd1 : 22'd0;
-    wire        paused_next = pause_valid ? pause_quanta != 16'd0 : |pause_time[21:1];
+    wire        paused_next = pause_pending ? quanta != 16'd0 : |pause_time[21:1];
+
+    always @(posedge clk)
+        quanta <= pause_quanta;
 
     rqm_tmr_reg #(.WIDTH(23)) pause_register (
         .clk(clk), .reset(reset), .enable(1'b1), .d({paused_next, pause_next}),
@@ -76,20 +89,21 @@ module rqm_mac_tx (
     );
 
     // INPUT
-    // Ready is registered and worked out for the next cycle from this cycle's state, so it
-    // can only be late. A cycle that takes a word is followed by one that does not, a word
-    // waits a cycle after the buffer drains, and a start waits one cycle after a pause ends.
-    // None of this costs rate, as the buffer is refilled ten cycles before it is due.
+    // The framer's word goes straight into the buffer, and the state machine sees it one
+    // cycle later through arrived, so no framer signal reaches past the input registers.
+    // Ready is registered and low for the two cycles after a take, which is the room the
+    // single buffer needs. A start word is sent from the cycle it arrives in, so the start
+    // keeps its latency to the pin.
     assign in_ready    = !reset && ready;
     assign start_ready = !reset && ready && idle && !wanted;
 
-    wire take        = in_valid && in_ready;
-    wire begin_frame = take && idle && !wanted && in_start;
-    wire store       = take && (preamble || data);
+    wire begin_frame = arrived && idle && !wanted && word_start;
+    wire store       = arrived && (preamble || data);
 
     // FRAME DATA
     reg [95:0] buffer_data;
     reg [3:0]  buffer_bytes;
+    reg        buffer_error;
     reg [95:0] shift;
     reg [3:0]  remaining;
     reg [5:0]  length;                   // saturates at the padded minimum
@@ -104,10 +118,11 @@ module rqm_mac_tx (
 
     // BYTE SELECTION
     wire [31:0] crc_next;
-    wire [7:0]  tx_byte = preamble ? (step == 4'd7 ? 8'hD5 : 8'h55) :
-                          data     ? shift[7:0] :
-                          fcs      ? (frame_error ? crc[7:0] : ~crc[7:0]) : 8'h00;
-    wire        tx_en   = preamble || data || pad || fcs;
+    wire [7:0]  tx_byte = preamble    ? (step == 4'd7 ? 8'hD5 : 8'h55) :
+                          begin_frame ? 8'h55 :
+                          data        ? shift[7:0] :
+                          fcs         ? (frame_error ? crc[7:0] : ~crc[7:0]) : 8'h00;
+    wire        tx_en   = begin_frame || preamble || data || pad || fcs;
     wire        tx_er   = fcs && frame_error;
 
     rqm_mac_crc crc_update (.crc(crc), .data(shift[7:0] & {8{data}}), .next(crc_next));
@@ -122,18 +137,20 @@ module rqm_mac_tx (
         pad_next      = (finish && !wanted && !padded) || (pad && !padded);
         fcs_next      = (finish && (wanted || padded)) || (pad && padded) || (fcs && step != 4'd3);
         gap_next      = (fcs && step == 4'd3) || (gap && step != GAP_LAST);
-        step_next     = (idle || data || pad || (fcs && step == 4'd3)) ? 4'd0 : step + 4'd1;
-        wanted_next   = take ? (begin_frame || wanted) && !in_end : wanted;
+        step_next     = (idle || data || pad || (fcs && step == 4'd3)) ? {3'd0, begin_frame} : step + 4'd1;
+        wanted_next   = arrived ? (begin_frame || wanted) && !word_end : wanted;
         buffered_next = begin_frame || store || (buffered && !drain);
-        ready_next    = !take && ((wanted && (idle || pad || fcs || gap || ((preamble || data) && !buffered))) ||
-                                  ((idle || (gap && step == GAP_LAST)) && !paused && !pause_valid));
+        ready_next    = !take && !arrived &&
+                        ((wanted && (idle || pad || fcs || gap || ((preamble || data) && !buffered))) ||
+                         ((idle || (gap && step == GAP_LAST)) && !paused && !pause_pending));
     end
 
     // DATA PATH
     always @(posedge clk) begin
-        if (begin_frame || store) begin
+        if (take) begin
             buffer_data  <= in_data;
             buffer_bytes <= in_bytes;
+            buffer_error <= in_error;
         end
 
         if (drain) begin
@@ -147,7 +164,7 @@ module rqm_mac_tx (
         if (begin_frame) begin
             length      <= 6'd0;
             crc         <= 32'hFFFFFFFF;
-            frame_error <= in_end && in_error;
+            frame_error <= word_end && buffer_error;
         end else begin
             if (data || pad) begin
                 length <= length_next;
@@ -155,7 +172,7 @@ module rqm_mac_tx (
             end else if (fcs)
                 crc <= crc >> 8;
 
-            if ((store && (in_start || (in_end && in_error))) || (finish && wanted))
+            if ((store && (word_start || (word_end && buffer_error))) || (finish && wanted))
                 frame_error <= 1'b1;
         end
     end
@@ -175,6 +192,7 @@ module rqm_mac_tx (
         end
     end
 
-    assign corrected = control_mismatch || pause_mismatch;
+    always @(posedge clk)
+        corrected <= control_mismatch || pause_mismatch;
 
 endmodule

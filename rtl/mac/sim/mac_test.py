@@ -15,6 +15,7 @@ STATUS_UP = 0xD          # link up, 1000 Mb/s, full duplex
 STATUS_DOWN = 0x4
 MIN_FRAME = 64
 MAX_FRAME = 9022
+START_LATENCY = 2        # start word transfer to TX_EN at txd_rise, in sys_clk cycles
 
 
 class Failure(Exception):
@@ -313,6 +314,14 @@ def check_transmit(log, framer, exact_gap=True):
     missing = [w for w in wanted[index:] if w["must"]]
     if missing:
         raise Failure("%d frames never sent" % len(missing))
+    # The egress deadline rule counts on a fixed start latency: TX_ENABLE leaves the
+    # output register two cycles after the start word's transfer, then the ODDRX1F adds one.
+    starts = [cycle for cycle, start, _ in log["A"] if start]
+    for frame in frames:
+        earlier = [cycle for cycle in starts if cycle < frame["first"]]
+        if not earlier or frame["first"] - earlier[-1] != START_LATENCY:
+            raise Failure("frame at cycle %d left %s cycles after its start word, not %d"
+                          % (frame["first"], frame["first"] - earlier[-1] if earlier else "no", START_LATENCY))
     gaps = [b["first"] - a["last"] - 1 for a, b in zip(frames, frames[1:])]
     if gaps and min(gaps) < 12:
         raise Failure("gap of %d bytes" % min(gaps))
@@ -325,7 +334,8 @@ def check_pause(log):
     starts = [cycle for cycle, start, _ in log["A"] if start]
     timer = {}
     value = 0
-    pauses = {cycle: quanta for cycle, quanta in log["P"]}
+    # The MAC registers the pulse before it loads the timer.
+    pauses = {cycle + 1: quanta for cycle, quanta in log["P"]}
     last = max(starts + [0]) + 1
     for cycle in range(0, last + 1):
         value = pauses[cycle] * 64 if cycle in pauses else max(value - 1, 0)
@@ -580,7 +590,7 @@ def scenario_runt_flood(binary, work):
 def scenario_upsets(binary, work):
     """Basic traffic with and without single upsets. The outputs must not differ."""
     # The FIFO marks are flipped while the reader is stalled, so flipped entries are read.
-    targets = [(0, 6), (1, 1), (2, 5), (3, 5), (4, 13), (5, 23), (6, 7)]
+    targets = [(0, 6), (1, 1), (2, 5), (3, 5), (4, 17), (5, 23), (6, 7)]
     stalls = []
     upsets = []
     cycle = 3000
