@@ -73,6 +73,53 @@ B (pll_qm)   5        18        5 MHz     DIV 7   630 MHz     off
 
 The fine phase of CLKOS steps by one eighth of a VCO period, 0.2 ns at 625 MHz. Both outputs of PLL A use a coarse phase of DIV - 1, so the difference of one fine step is the whole shift. 125 and 90 MHz have no common multiple inside the VCO range (their least common multiple is 2,250 MHz), so qm_clk comes from a second PLL and is asynchronous to sys_clk.
 
+RGMII interface budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both directions rely on the PHY's internal delays (RGMII-ID). On receive the PHY sends RXC already centred in the data, and on transmit the FPGA sends TXC edge-aligned with the data and the PHY delays it. No PLL phase and no board delay line is used, so the four ports need no extra clock network.
+
+==================== ============================ ============ ======================================================
+Signal               Cells                        Clock        Setting
+==================== ============================ ============ ======================================================
+RXD[3:0], RX_CTL     DELAYG, then IDDRX1F         RXC          ``DEL_MODE = "SCLK_CENTERED"``, ``DEL_VALUE`` not set
+RXC                  PCLK pin                                  primary clock, also rx_clk of the MAC
+TXD[3:0], TX_CTL     ODDRX1F                      sys_clk      D0 (low nibble, TX_EN) leaves first
+TXC                  ODDRX1F, D0 = 1, D1 = 0      sys_clk      edge-aligned with the data
+==================== ============================ ============ ======================================================
+
+SCLK_CENTERED selects a factory delay that offsets the insertion delay of a primary clock driven from a PCLK pin, so the window seen at the pins is the window seen by the IDDRX1F. nextpnr 0.11 packs the DELAYG into the input's I/O logic with 39 taps, about 1 ns at an assumed 25 ps per tap. A numeric ``DEL_VALUE`` on the instance would replace the 39 taps, which is why the RTL leaves it unset. ``rtl/mac/sim/rgmii_cells.sh`` synthesizes the cells of port 0, places them on the pins of ``constraints/rqm.lpf`` and fails unless all five delays are packed with 39 taps.
+
+The RGMII v2.0 figures below are those of the standard. The PHY, board and FPGA figures are assumed. The tools give no I/O timing for the ECP5, so the FPGA figures are estimates that the data sheet's external switching characteristics (GDDRX1_RX.SCLK.Centered, GDDRX1_TX.SCLK.Aligned) must replace, and the PHY figures must be checked against the chosen part.
+
+================================================================ ========= ========= ===========
+Figure                                                           Min       Max       Source
+================================================================ ========= ========= ===========
+clock period, 1000 Mb/s (Tcyc)                                   7.2 ns    8.8 ns    RGMII v2.0
+clock duty cycle, 1000 Mb/s                                      45 %      55 %      RGMII v2.0
+data to clock skew at a transmitter without delay (TskewT)       -0.5 ns   0.5 ns    RGMII v2.0
+setup and hold at a transmitter with delay (TsetupT, TholdT)     1.2 ns              RGMII v2.0
+setup and hold at a receiver, delayed clock (TsetupR, TholdR)    1.0 ns              RGMII v2.0
+PHY receive output meets TsetupT and TholdT in RGMII-ID mode     1.2 ns              assumed
+PHY transmit input delay, accepts TskewT at its pins             1.5 ns    2.5 ns    assumed
+board skew between a clock and its data lines                    -0.1 ns   0.1 ns    assumed
+FPGA setup and hold at the pins, DELAYG and IDDRX1F              0.6 ns              assumed
+FPGA skew of TXD and TX_CTL against TXC at the pins              -0.25 ns  0.25 ns   assumed
+================================================================ ========= ========= ===========
+
+Receive, times taken from the RXC edge at the FPGA pin:
+
+- The PHY holds each nibble from 1.2 ns before to 1.2 ns after its RXC edge. The board skew leaves 1.1 ns on each side at the FPGA pins, which meets TsetupR and TholdR of 1.0 ns.
+- The capture needs 0.6 ns on each side, so the margin is 0.5 ns for setup and 0.5 ns for hold.
+- The window scales with the PHY's clock, and the 1.2 ns figures already cover Tcyc and duty cycle at their limits.
+
+Transmit, times taken from the TXC edge:
+
+- TXC and the data leave from ODDRX1F cells of one bank on sys_clk, so only the output skew of the cells separates them. At the FPGA pins every data edge lies within 0.25 ns of its TXC edge, against TskewT of 0.5 ns, a margin of 0.25 ns.
+- At the PHY pins the board adds 0.1 ns, so the PHY sees 0.35 ns of skew. Its 1.5 to 2.5 ns delay then samples at least 1.15 ns after a data edge. With a 45 % duty cycle a nibble lasts at least 3.6 ns, so the sample is also at least 0.75 ns before the next data edge. Whether that meets the PHY's own setup and hold must be checked in its data sheet, because RGMII v2.0 leaves the input window of a delaying receiver to the part.
+- sys_clk is PLL A's CLKOP at 125 MHz from a 100 ppm oscillator, inside Tcyc.
+
+The top-level testbench drives the same relation. ``tb_phy_rx`` changes RXD 2 ns before each RXC edge, and ``tb_phy_tx`` samples TXD 2 ns after each TXC edge. The DELAYG model in ``tb/models/ecp5_delay.sv`` passes the data straight through in SCLK_CENTERED mode, since the testbench clock has no insertion delay to offset either, and stops the run for any other mode. It leaves out the delay itself, its spread over process, voltage and temperature, and the dynamic ports of DELAYF.
+
 SRAM interface budget
 ~~~~~~~~~~~~~~~~~~~~~
 

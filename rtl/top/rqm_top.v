@@ -62,6 +62,12 @@ module rqm_top (
     );
 
     // RGMII RECEIVE CELLS
+    // The PHY delays RXC into the middle of the data (RGMII-ID). SCLK_CENTERED delays each
+    // input by the factory value that offsets the insertion delay of RXC from its PCLK pin
+    // to the IDDRX1F. DEL_VALUE is left unset on purpose, because nextpnr lets a numeric
+    // DEL_VALUE replace the 39 taps of the mode.
+    wire [3:0]  rx_ctl_delayed;
+    wire [15:0] rxd_delayed;
     wire [3:0]  rx_ctl_rise;
     wire [3:0]  rx_ctl_fall;
     wire [15:0] rxd_rise;
@@ -70,13 +76,17 @@ module rqm_top (
     genvar port, bit_index;
     generate
         for (port = 0; port < 4; port = port + 1) begin : rgmii_receive
+            DELAYG #(.DEL_MODE("SCLK_CENTERED")) ctl_delay (.A(rgmii_rx_ctl[port]), .Z(rx_ctl_delayed[port]));
+
             IDDRX1F ctl_cell (
-                .D(rgmii_rx_ctl[port]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
+                .D(rx_ctl_delayed[port]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
                 .Q0(rx_ctl_rise[port]), .Q1(rx_ctl_fall[port])
             );
             for (bit_index = 4 * port; bit_index < 4 * port + 4; bit_index = bit_index + 1) begin : data
+                DELAYG #(.DEL_MODE("SCLK_CENTERED")) data_delay (.A(rgmii_rxd[bit_index]), .Z(rxd_delayed[bit_index]));
+
                 IDDRX1F data_cell (
-                    .D(rgmii_rxd[bit_index]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
+                    .D(rxd_delayed[bit_index]), .SCLK(rgmii_rxc[port]), .RST(1'b0),
                     .Q0(rxd_rise[bit_index]), .Q1(rxd_fall[bit_index])
                 );
             end
@@ -84,6 +94,8 @@ module rqm_top (
     endgenerate
 
     // RGMII TRANSMIT CELLS
+    // TXC leaves edge-aligned with TXD and TX_CTL from the same clock and cell type, and the
+    // PHY adds the clock delay (RGMII-ID).
     wire [3:0]  tx_ctl_rise;
     wire [3:0]  tx_ctl_fall;
     wire [15:0] txd_rise;

@@ -93,6 +93,17 @@ module IDDRX1F (
     wire unused = RST;
 endmodule
 
+// INPUT DELAY, the calibrated modes taken as zero like the clock insertion they offset
+module DELAYG #(
+    parameter DEL_MODE = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    output wire Z
+);
+    assign Z = A;
+endmodule
+
 // DDR OUTPUT, D0 in the high half and D1 in the low half of SCLK
 module ODDRX1F (
     input  wire D0,
