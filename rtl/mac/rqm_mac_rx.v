@@ -110,14 +110,16 @@ module rqm_mac_rx (
     // FIFO WRITE
     // A word is never held back, because the line does not wait, and a word that the
     // FIFO does not take is an overflow. The last free entry is kept for the word that
-    // closes the frame. The free count is registered one entry below the need, since at
-    // most one word is written per cycle, so the FIFO can refuse a word only while held.
-    reg room;                            // two entries free
-    reg space;                           // one entry free
+    // closes the frame. Words reach the FIFO through one register, and the free count is
+    // registered as well, so the count can miss the two words before the one decided on.
+    // Each threshold is therefore two entries above the need, and the FIFO can refuse a
+    // word only while held.
+    reg room;                            // two entries free when the word arrives
+    reg space;                           // one entry free when the word arrives
 
     always @(posedge clk) begin
-        room  <= |fifo_free[9:2] || fifo_free[1:0] == 2'd3;
-        space <= |fifo_free[9:1];
+        room  <= |fifo_free[9:2];
+        space <= |fifo_free[9:2] || fifo_free[1:0] == 2'd3;
     end
 
     // The verdict of a frame is registered in its first idle cycle and written with the
@@ -142,8 +144,16 @@ module rqm_mac_rx (
 
     rqm_secded_encode #(.K(7), .R(5)) mark_code (.data(marks), .check(check));
 
-    assign fifo_valid = write && space;
-    assign fifo_data  = {check, marks, word};
+    reg         write_valid = 1'b0;
+    reg [107:0] write_data;
+
+    always @(posedge clk) begin
+        write_valid <= write && space;
+        write_data  <= {check, marks, word};
+    end
+
+    assign fifo_valid = write_valid;
+    assign fifo_data  = write_data;
 
     wire lost = write && (!space || fifo_held);
 
