@@ -25,7 +25,7 @@ rxd_fall            in    4      rx_clk    RXD sampled on the following falling 
 rx_ctl_rise         in    1      rx_clk    RX_CTL on the rising edge (RX_DV)
 rx_ctl_fall         in    1      rx_clk    RX_CTL on the falling edge (RX_DV xor RX_ER)
 link_up             out   1      rx_clk    in-band status shows link up at 1000 Mb/s, full duplex
-rx_corrected        out   1      rx_clk    one-cycle pulse per voter mismatch in rx_clk
+rx_corrected        out   1      rx_clk    one-cycle pulse per voter mismatch in rx_clk, from a register
 sys_clk             in    1                125 MHz
 sys_reset           in    1      sys_clk   reset of the sys_clk logic
 rx_valid            out   1      sys_clk   receive word stream to the parser
@@ -50,7 +50,7 @@ txd_rise            out   4      sys_clk   TXD for the rising edge (low nibble),
 txd_fall            out   4      sys_clk   TXD for the falling edge (high nibble), ODDRX1F D1
 tx_ctl_rise         out   1      sys_clk   TX_EN, ODDRX1F D0
 tx_ctl_fall         out   1      sys_clk   TX_EN xor TX_ER, ODDRX1F D1
-sys_corrected       out   1      sys_clk   one-cycle pulse per voter mismatch or corrected FIFO mark
+sys_corrected       out   1      sys_clk   one-cycle pulse per voter mismatch or corrected FIFO mark, from registers
 sys_uncorrectable   out   1      sys_clk   one-cycle pulse per FIFO entry with uncorrectable marks
 qm_clk              in    1                90 MHz
 qm_reset            in    1      qm_clk    reset of the qm_clk logic, also clears the counters of both domains
@@ -64,6 +64,8 @@ count_transmitted   out   32     qm_clk    frames transmitted, counter 9
 =================== ===== ====== ========= =====================================================================
 
 The RXD pair of one ``rx_clk`` cycle must hold the two nibbles of one byte: ``rxd_rise`` is sampled on a rising edge of RXC and ``rxd_fall`` on the falling edge that follows it. The IDDRX1F outputs give this pairing as Q0 and Q1. On the transmit side D0 of each ODDRX1F is sent first, after the rising edge of TXC.
+
+Every output is driven from a register, or through a few gates from the voters of triplicated ones (``tx_ready``, ``tx_start_ready``). The receive FIFO is written from a register as well (see Receive FIFO). The receive inputs are registered once in ``rx_clk``, and the transmit stream and the pause inputs are registered as described under Transmit. ``rx_ready`` is the one input that is not registered. It reaches the output register's valid flag through a single LUT, because a registered ready would need a second output word and the stream convention allows a combinational ready.
 
 Receive
 -------
@@ -93,7 +95,7 @@ A frame dropped for a bad preamble is not counted. A frame with RX_ER is counted
 Receive FIFO
 ------------
 
-The FIFO is ``rqm_async_fifo`` with 512 entries of 108 bits and triplicated pointers. It fills three DP16KD blocks. An entry is laid out as follows.
+The FIFO is ``rqm_async_fifo`` with 512 entries of 108 bits and triplicated pointers. It fills three DP16KD blocks. ``READ_COUNT`` is 0, because the read side needs ``read_valid`` only, and the unused count would otherwise keep its registers and adders. An entry is laid out as follows.
 
 ========= ===========================================================
 Bits      Content
@@ -108,7 +110,9 @@ Bits      Content
 
 The marks and the byte count are coded rather than triplicated, because three copies of the three marks would need 109 bits. The code corrects one flipped mark bit and detects two.
 
-The receiver never holds a word back, since the line does not wait. It raises ``write_valid`` only when its registered copy of ``write_free`` guarantees one free entry, so the FIFO can refuse a word only while it is held by its reset handshake. An inner word needs two free entries. If only one is left, the word is written with ``end`` and ``error`` instead and the rest of the frame is dropped. A frame that cannot be written whole is therefore always closed with an error, or, if the FIFO is held, discarded with the FIFO's contents. Either case counts one overflow.
+The receiver never holds a word back, since the line does not wait. Each word passes one register on its way into the FIFO, which keeps the voted frame state off the FIFO's push logic. The receiver's registered copy of ``write_free`` can therefore miss the two words written just before the one being decided. A word is written only when that copy shows three free entries, so the FIFO can refuse a word only while it is held by its reset handshake. An inner word needs four, which keeps one entry for the word that closes the frame. If only three are shown, the word is written with ``end`` and ``error`` instead and the rest of the frame is dropped. A frame that cannot be written whole is therefore always closed with an error, or, if the FIFO is held, discarded with the FIFO's contents. Either case counts one overflow.
+
+Two words are never written in consecutive cycles, so one entry of each margin is never used, and a copy with both thresholds one lower passed the overflow and runt-flood scenarios. We keep the margin because it costs one entry of 512 and no check covers the spacing of writes.
 
 The FIFO drains at up to 62.5 M words/s, against at most 10.4 M words/s that a port writes at line rate. Its 512 entries hold 6,144 bytes, which covers 49 us of stalls on the read side at line rate.
 
@@ -138,18 +142,18 @@ A closing word carries ``bytes`` = 1 and data that must be ignored. The parser t
 Transmit
 --------
 
-The transmitter has a one-word buffer and a 12-byte shift register. Outside a frame ``tx_ready`` equals ``tx_start_ready``, and a start word taken then starts its frame at once.
+The transmitter has a one-word buffer and a 12-byte shift register. The framer's word is written straight into the buffer, and the state machine sees it one cycle later through a registered ``arrived`` flag with copies of ``start`` and ``end``. No framer signal therefore passes more than one LUT before a register. Outside a frame ``tx_ready`` equals ``tx_start_ready``, and a start word taken then starts its frame at once.
 
-- The first preamble byte reaches ``txd_rise`` and ``txd_fall`` two ``sys_clk`` cycles after the start word's transfer. The ODDRX1F in the top level adds one more.
+- The first preamble byte is chosen in the cycle the start word arrives and reaches ``txd_rise`` and ``txd_fall`` two ``sys_clk`` cycles after the start word's transfer. The ODDRX1F in the top level adds one more, which is the ``TX_LATENCY`` of 3 in ``doc/egress.rst``.
 - A frame occupies 8 + max(L, 60) + 4 bytes on the wire for L data bytes. Frames under 60 bytes are padded with zeros before the FCS.
 - The next frame starts exactly 12 idle bytes after the last FCS byte if its start word is offered in the first cycle that ``tx_start_ready`` is shown.
-- The buffer is free, and ``tx_ready`` rises, two cycles after the previous word moved into the shift register. The framer then has ten cycles to deliver the next word.
+- The buffer is free, and ``tx_ready`` rises, two cycles after the previous word moved into the shift register. The framer then has nine cycles to deliver the next word, one fewer than before the input was registered, because the word needs a cycle to arrive.
 
-``tx_ready`` is registered and computed from the current state, so it can only be late. A cycle that takes a word is followed by one that takes none. None of this costs rate, as a word is needed only every 12 cycles.
+``tx_ready`` is registered and computed from the current state, so it can only be late. It stays low in the two cycles after a transfer, while the word arrives and is booked, so the single buffer is all the room the handshake needs and no skid entry is kept. None of this costs rate, as a word is needed only every 12 cycles.
 
 A frame whose next word is missing when its last byte leaves is an underrun. It goes straight to the FCS, which is sent inverted with TX_ER asserted, and the rest of its words are taken and dropped. A frame whose last word carries ``tx_error`` is sent in the same way. A word with ``start`` inside a frame becomes part of it and spoils its FCS. A word without ``start`` outside a frame is dropped. ``count_transmitted`` counts frames sent with a good FCS.
 
-A ``pause_valid`` pulse loads the pause timer with ``pause_quanta`` x 64 cycles, replacing any value it held. A quanta of 0 releases the pause. The timer counts down every cycle, and ``tx_paused`` is shown while it is not zero. A frame in progress always completes. ``tx_start_ready`` stays low while paused and returns one cycle after the timer reaches zero.
+``pause_valid`` and ``pause_quanta`` are registered on input, and the registered pulse loads the pause timer with ``pause_quanta`` x 64 cycles, replacing any value it held. A quanta of 0 releases the pause. The timer counts down every cycle, and ``tx_paused`` is shown while it is not zero. A start word can still be taken in the cycle after the pulse, and ``tx_start_ready`` is low from the second cycle after it. A frame in progress always completes. ``tx_start_ready`` stays low while paused and returns one cycle after the timer reaches zero.
 
 Link status
 -----------
@@ -191,15 +195,15 @@ FIFO marks and byte count                         Hsiao (12, 7) in every entry
 FIFO pointers and handshake                       triplicated inside ``rqm_async_fifo``
 decoded marks and their valid flag                ``rqm_tmr_reg``, 5 bits
 output valid, marks and ``in_frame``              ``rqm_tmr_reg``, 5 bits
-transmit state (one-hot), step, wanted, buffer
-and ready flags                                   ``rqm_tmr_reg``, 13 bits
+transmit state (one-hot), step, wanted, buffer,
+ready, arrived, word start and end, pause pulse   ``rqm_tmr_reg``, 17 bits
 pause timer and paused flag                       ``rqm_tmr_reg``, 23 bits
 counters, counter reset synchronizer              ``rqm_event_counter``, ``rqm_reset_sync``
 ================================================= ====================================================
 
-The data path is not protected. This covers the packer, the delay line, the CRC registers, the byte and lane counts, the transmit buffer and shift register, and the registered free counts. An upset there spoils at most the frame in flight. The entry register on the read side also holds its valid flag unprotected, to keep a voter off the FIFO's read-address path. A flip of that flag repeats or loses one word. The read side's frame rules above turn this into at most one spoiled frame and one extra error frame.
+The data path is not protected. This covers the packer, the delay line, the CRC registers, the byte and lane counts, the transmit buffer with its byte count and error mark, the shift register, the registered pause quanta, the registered free counts and the FIFO write register with its valid flag. An upset there spoils at most the frame in flight. The entry register on the read side also holds its valid flag unprotected, to keep a voter off the FIFO's read-address path. A flip of that flag repeats or loses one word. The read side's frame rules above turn this into at most one spoiled frame and one extra error frame.
 
-A synthesis of ``rqm_mac`` keeps 1,042 triplicated bits in 3,126 of its 3,907 flops (``scripts/check_tmr.py``).
+A synthesis of ``rqm_mac`` keeps 1,078 triplicated bits in 3,234 of its 4,144 flops (``scripts/check_tmr.py``, run 3 of ``runs/mac/README.md``).
 
 Verification
 ------------
@@ -227,6 +231,8 @@ upsets            basic traffic run twice, the second time with 24 flips in copi
                   and counters and every flip reported
 ================= =========================================================================================
 
-Every scenario also checks that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario.
+Every scenario also checks that every frame leaves exactly two cycles after its start word's transfer, that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario.
 
-The out-of-context run is ``rtl/mac/ooc.sh``. Its figures are in ``runs/mac/README.md``.
+The out-of-context run is ``rtl/mac/ooc.sh``, and ``COUNTERS=stub`` runs it without the event counters. Its figures, and the LUTs of each part, are in ``runs/mac/README.md``. One port without counters takes about 944 LUTs there (run 3), of which the transmitter takes 409 and the receive FIFO 259.
+
+``rtl/mac/sim/rgmii_cells.sh`` checks that the RGMII I/O cells of one port pack on their pins (``doc/pins_clocks_resets.rst``).

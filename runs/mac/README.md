@@ -1,62 +1,90 @@
 # Gigabit MAC out of context
 
-`rtl/mac/ooc.sh` synthesizes one `rqm_mac` with Yosys 0.69 (`synth_ecp5 -nowidelut`), checks with `scripts/check_tmr.py` that every copy of every triplicated register survives, and places and routes it with nextpnr-ecp5 0.11 (`--out-of-context --85k --package CABGA554 --speed 8 --placer static --freq 167 --seed 1 --threads 2`). Every clock is timed at 167 MHz, qm_clk included. Outputs go to `build/mac/ooc/`.
+`rtl/mac/ooc.sh` synthesizes one `rqm_mac` with Yosys 0.69 (`synth_ecp5 -nowidelut`), checks with `scripts/check_tmr.py` that every copy of every triplicated register survives, and places and routes it with nextpnr-ecp5 0.11 (`--out-of-context --85k --package CABGA554 --speed 8 --placer static --freq 167 --threads 2`, seed from `SEED`). Every clock is timed at 167 MHz, qm_clk included. The script then synthesizes the receiver, read side, transmitter, receive FIFO and one event counter alone and prints their LUTs (LUT4 plus two per CCU2C). It fails if a clock misses 167 MHz after routing, or if the routed report lacks a clock. Outputs go to `build/mac/ooc/` unless `OUT` is set.
 
-## Final run, seed 1
+`COUNTERS=stub` replaces the seven 32-bit event counters by `rtl/mac/sim/ooc_counter_stub.v`, one toggle flop each, so that the event logic stays in the netlist. We time both versions, because the counters are being replaced by narrow delta counters and a counter bank, and the 3,000 flops of the present counters decide where the placer puts everything else.
 
-| | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | rx_clk | sys_clk | qm_clk |
-|---|---|---|---|---|---|---|---|---|---|
-| rqm_mac | 2,028 | 162 | 2,418 | 3,907 | 3,126 (3 x 1,042) | 3 | 119.66 MHz | 104.53 MHz | 1,041 MHz |
-| budget | about 2,300 LUTs | | | | | 4 | 167 MHz | 167 MHz | |
+## Results
+
+Figures after routing. LUTs are LUT4 plus two per CCU2C of the flat netlist.
+
+| Run | Commit | Counters | Seed | LUTs | Flops | sys_clk | rx_clk | Worst path |
+|---|---|---|---|---|---|---|---|---|
+| 0 | 5a74c09 | full | 1 | 2,422 | 4,033 | 136.11 MHz | 132.28 MHz | FIFO status words, both sides |
+| 0 | 5a74c09 | stub | 1 | 959 | 1,352 | 173.34 MHz | 162.15 MHz | rx: FIFO room flag |
+| 1 | fc0bfce, MAC of 5a74c09 | stub | 1 | 1,003 | 1,352 | 181.26 MHz | 176.27 MHz | |
+| 1 | fc0bfce, MAC of 5a74c09 | full | 1 | 2,466 | 4,062 | 125.90 MHz | 146.20 MHz | sys: FIFO read status to RAM address |
+| 2 | 90572b8 | stub | 1 | 952 | 1,354 | 166.42 MHz | 168.35 MHz | sys: FIFO handshake into the read gray register |
+| 2 | 90572b8 | stub | 2 | 952 | 1,354 | 177.09 MHz | 173.61 MHz | rx: receiver lane count into the FIFO push |
+| 2 | 90572b8 | full | 1 | 2,411 | 4,035 | 150.85 MHz | 144.76 MHz | FIFO crossed pointer, vote and gray decode |
+| 2 | 90572b8 | full | 2 | 2,411 | 4,035 | 138.33 MHz | 140.27 MHz | rx: receiver state into the FIFO push |
+| 3 | f87a724 | stub | 1 | 951 | 1,463 | 160.41 MHz | 181.23 MHz | sys: FIFO handshake into the read gray register |
+| 3 | f87a724 | stub | 2 | 951 | 1,463 | 172.83 MHz | 181.49 MHz | sys: FIFO handshake into the RAM address |
+| 3 | f87a724 | full | 1 | 2,409 | 4,144 | 150.92 MHz | 133.55 MHz | FIFO crossed pointer, vote and gray decode |
+| 3 | f87a724 | full | 2 | 2,409 | 4,144 | 149.61 MHz | 138.95 MHz | FIFO crossed pointer, vote and gray decode |
+
+qm_clk passes in every run with counters (884 MHz or more). The stub runs have no qm_clk logic.
+
+Without the counters the MAC meets 167 MHz on rx_clk in both seeds since run 3, and on sys_clk in one seed of two. With the present counters neither clock is met. Every worst path of runs 2 and 3 lies in `rqm_async_fifo` or ends at its push, with 3.6 to 5.3 ns of the 5.5 to 7.5 ns in routing.
+
+## Attempts
+
+### 1. FIFO flags from pointer compares (fc0bfce)
+
+Run 0 had both worst paths in the FIFO's level logic. The crossed pointer was voted, subtracted from the local pointer in a carry chain, XORed with the depth and tested for zero in two more LUT levels before the push or pop picked the flag:
 
 ```
-ERROR: Max frequency for clock 'sys_clk': 104.53 MHz (FAIL at 167.00 MHz)
-Info: Max frequency for clock  'qm_clk': 1041.67 MHz (PASS at 167.00 MHz)
-ERROR: Max frequency for clock  'rx_clk': 119.66 MHz (FAIL at 167.00 MHz)
-total 1042 triplicated bits in 3126 of 3907 flops
+rx_clk:  receive_fifo.copy[0].pointers.write_status -> receive_fifo.copy[1].pointers.write_status   7.56 ns, 5.17 ns routing
+sys_clk: receive_fifo.copy[2].pointers.read_status -> receive_fifo.copy[0].pointers.read_status     7.35 ns, 5.01 ns routing
 ```
 
-The target is not met, and neither clock reaches its own 125 MHz. Both worst paths lie entirely inside `rqm_async_fifo`:
+Room now compares the write pointer, or its increment, with the crossed read pointer with its top bit inverted, and the read side compares the pointers for equality. The flags are exactly those of the zero tests. The three planted faults of `rtl/common/sim/fifo_mutants.sh` on these lines were rewritten to plant the same faults on the new lines, and all eleven faults were still caught. `rtl/common/sim/run.sh` passed. The same commit adds `READ_COUNT`, which the MAC sets to 0: its read side never looks at `read_count`, and the count kept 48 LUTs and 30 flops alive through the keep attributes of the status copies.
+
+Without counters rx_clk went from 162.15 to 176.27 MHz. With the counters the worst sys_clk path moved to the RAM address and got worse (125.90 MHz), which we take as placement noise, because the path did not change.
+
+### 2. Registered transmit input (9beeaf2)
+
+The framer's `tx_valid` passed through the take, start and next-state logic into the transmit control register. The word now goes straight into the transmit buffer and a registered `arrived` flag, with triplicated copies of `start` and `end`, lets the state machine act a cycle later. The first preamble byte is sent in the arrival cycle, so the start latency stays at 3 cycles and the egress deadline margin is unchanged. The pause inputs and the three corrected pulses are registered too. This takes no path of the out-of-context run, which does not time paths from ports, but it removes the framer-to-MAC path of the whole design. With the dropped read count the MAC without counters fell from 1,003 to 952 LUTs.
+
+### 3. Registered FIFO write (f87a724)
+
+In run 2 the worst rx_clk path of one seed in each version ran from the receiver's voted state through the write decision into the FIFO's push and write pointer:
 
 ```
-sys_clk: receive_fifo.write_pointer_crossing.copy[1].stable -> ... -> receive_fifo.memory.0.1.ADB10   9.57 ns, 6.27 ns routing
-rx_clk:  receive_fifo.read_pointer_crossing.copy[0].stable -> ... -> receive_fifo.triple.write_pointer_reg.copy_a   8.36 ns, 4.89 ns routing
+rx_clk:  receiver.control_register.copy_c -> receive_fifo.copy[1].pointers.write_gray   7.13 ns, 5.29 ns routing
 ```
 
-On the read side the crossed write pointer is voted, turned from gray to binary, subtracted from the read pointer and tested for zero to give `read_valid`. The pop then increments the read pointer, and the incremented value addresses the RAM, all in one cycle. The write side has the same chain into `write_ready` and the write pointer. The fix belongs in the FIFO, for example a registered binary copy of each crossed pointer, and is outside this unit.
-
-A synthesis that keeps the hierarchy puts about 1,600 of the 2,350 LUTs (LUT4 plus two per CCU2C) into the seven 32-bit event counters, about 110 into the FIFO and about 650 into the MAC logic. Each counter is a triplicated count with a triplicated gray crossing.
-
-## MAC logic behind a registered FIFO
-
-To time the MAC's own logic, `rqm_async_fifo` was replaced in a throwaway run by a stand-in with the same ports and every output registered. The stand-in is not part of the repository. The committed RTL gave:
+The receiver now writes the FIFO from a register. Its free-count thresholds rose by one entry each (see `doc/mac.rst`). Without counters rx_clk is at 181 MHz in both seeds. The remaining sys_clk paths run from the crossed write request through the read pointer's clear into the gray register and the RAM address, all inside the FIFO:
 
 ```
-Info: Max frequency for clock 'sys_clk': 173.07 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock  'qm_clk': 801.92 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock  'rx_clk': 175.50 MHz (PASS at 167.00 MHz)
+sys_clk: receive_fifo.copy[2].write_request_stable -> receive_fifo.copy[1].pointers.read_gray   6.23 ns, 4.94 ns routing
 ```
 
-## How it got there
+With counters the worst paths of both clocks are now the crossed pointer's vote and gray decode into the status word (2.19 ns of logic, up to 5.29 ns of routing).
 
-The first version kept a binary-coded receive and transmit state, decoded the FIFO marks between the FIFO output and `read_ready`, and compared `write_free` against 2 on the way into the FIFO's write data.
+## Further figures
 
-| Change | rx_clk | sys_clk | Stand-in rx_clk | Stand-in sys_clk |
-|---|---|---|---|---|
-| first version (0e1d31a) | 90.03 MHz | 80.78 MHz | not run | not run |
-| entry register before the mark decoder, registered room and space flags, loss told by `write_held` | 98.07 MHz | 96.26 MHz | 130.09 MHz | 119.12 MHz |
-| frame verdict written in the first idle cycle, SFD and preamble compares in the input register, decoded-mark stage, paused flag beside the timer | not run | not run | 143.76 MHz | 128.16 MHz |
-| one-hot receive state, full flag | not run | not run | 160.67 MHz | 113.24 MHz |
-| one-hot transmit state without the word bypass | not run | not run | 176.77 MHz | 152.74 MHz |
-| registered transmit ready, CRC fed only from the shift register, events one cycle later | 104.17 MHz | 93.95 MHz | 203.87 MHz | 164.64 MHz |
-| output register's data enable from its free flag alone | not run | not run | 167.64 MHz | 164.85 MHz |
-| transmit ready set in reset | 101.29 MHz | 98.80 MHz | 183.59 MHz | 162.31 MHz |
-| read side outcome worked out before the free flag picks it (committed) | 119.66 MHz | 104.53 MHz | 175.50 MHz | 173.07 MHz |
+- A throwaway run with the FIFO decoding each synchronizer copy into its own register before the vote (one more cycle on each crossing) reached 164.50 and 162.42 MHz on seed 1 and 159.13 and 153.21 MHz on seed 2 with the present counters (sys_clk and rx_clk). It is not committed, because it changes every FIFO of the design and its crossing latencies.
+- A throwaway run with run 2's MAC and the delta counters of the counter bank in place of the present ones gave 168.83 MHz on sys_clk and 148.77 MHz on rx_clk, seed 1. Its worst rx_clk path lies inside a delta counter (`receive_counter[0].counter.copy_a -> copy_a`, 6.72 ns, 4.74 ns routing).
 
-Placement noise moves a figure by several MHz from run to run.
+## Size
+
+Each part synthesized alone at f87a724:
+
+| Part | LUTs |
+|---|---|
+| receiver, `rqm_mac_rx` | 184 |
+| read side, `rqm_mac_rx_read` | 91 |
+| transmitter, `rqm_mac_tx` | 409 |
+| receive FIFO, `rqm_async_fifo`, 108 x 512, `READ_COUNT` 0 | 259 |
+| one 32-bit event counter, `rqm_event_counter` (seven per port) | 212 |
+
+One port without counters takes 951 LUTs in the flat netlist, 7 of them in the stub counters, so about 944 LUTs, and four ports about 3,780. That is 41 % of the 9,200 LUTs of the MAC, FIFO and counter line, which leaves about 5,400 for the counters. The transmitter is the largest part. Its voters with their mismatch outputs take 91 LUTs and its 96-bit shift register 96. We found nothing in it that could go without losing a function or a protected bit.
+
+A synthesis at f87a724 with the present counters keeps 1,078 triplicated bits in 3,234 of 4,144 flops.
 
 ## Not run
 
-- Seeds other than 1.
-- Hold timing was not looked at in this out-of-context run.
-- The MAC has not been timed with the top level's IDDRX1F and ODDRX1F cells.
+- Hold timing was not looked at.
+- The MAC has not been timed with the top level's DELAYG, IDDRX1F and ODDRX1F cells, which the out-of-context run leaves out.
+- Seeds other than 1 and 2.
