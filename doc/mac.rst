@@ -110,7 +110,7 @@ Bits      Content
 
 The marks and the byte count are coded rather than triplicated, because three copies of the three marks would need 109 bits. The code corrects one flipped mark bit and detects two.
 
-The receiver never holds a word back, since the line does not wait. Each word passes one register on its way into the FIFO, which keeps the voted frame state off the FIFO's push logic. The receiver's registered copy of ``write_free`` can therefore miss the two words written just before the one being decided. A word is written only when that copy shows three free entries, so the FIFO can refuse a word only while it is held by its reset handshake. An inner word needs four, which keeps one entry for the word that closes the frame. If only three are shown, the word is written with ``end`` and ``error`` instead and the rest of the frame is dropped. A frame that cannot be written whole is therefore always closed with an error, or, if the FIFO is held, discarded with the FIFO's contents. Either case counts one overflow.
+The receiver never holds a word back, since the line does not wait. Each word passes one register on its way into the FIFO, which keeps the voted frame state off the FIFO's push logic. The receiver's registered copy of ``write_free`` can therefore miss the two words written just before the one being decided. A word is written only when that copy shows three free entries and the FIFO is not held, so the FIFO can refuse a word only when its reset handshake starts in the cycle the word arrives. An inner word needs four, which keeps one entry for the word that closes the frame. If only three are shown, the word is written with ``end`` and ``error`` instead and the rest of the frame is dropped. A frame that cannot be written whole is therefore always closed with an error, or, if the FIFO is held, discarded with the FIFO's contents. Either case counts one overflow.
 
 Two words are never written in consecutive cycles, so one entry of each margin is never used, and a copy with both thresholds one lower passed the overflow and runt-flood scenarios. We keep the margin because it costs one entry of 512 and no check covers the spacing of writes.
 
@@ -231,7 +231,7 @@ upsets            basic traffic run twice, the second time with 24 flips in copi
                   and counters and every flip reported
 ================= =========================================================================================
 
-Every scenario also checks that every frame leaves exactly two cycles after its start word's transfer, that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario.
+Every scenario also checks that every frame leaves exactly two cycles after its start word's transfer, that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario. That run predates the registered transmit input and FIFO write and was not repeated. Two faults were planted since: a frame start one cycle late fails basic and transmit_errors, and FIFO write thresholds one entry lower pass overflow and runt_flood (see Receive FIFO).
 
 The out-of-context run is ``rtl/mac/ooc.sh``, and ``COUNTERS=stub`` runs it without the event counters. Its figures, and the LUTs of each part, are in ``runs/mac/README.md``. One port without counters takes about 944 LUTs there (run 3), of which the transmitter takes 409 and the receive FIFO 259.
 

@@ -147,8 +147,10 @@ module rqm_mac_rx (
     reg         write_valid = 1'b0;
     reg [107:0] write_data;
 
+    // A word counted as lost because the FIFO is held must not slip in a cycle later,
+    // after the handshake has let go.
     always @(posedge clk) begin
-        write_valid <= write && space;
+        write_valid <= write && space && !fifo_held;
         write_data  <= {check, marks, word};
     end
 

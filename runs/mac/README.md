@@ -65,7 +65,7 @@ With counters the worst paths of both clocks are now the crossed pointer's vote 
 ## Further figures
 
 - A throwaway run with the FIFO decoding each synchronizer copy into its own register before the vote (one more cycle on each crossing) reached 164.50 and 162.42 MHz on seed 1 and 159.13 and 153.21 MHz on seed 2 with the present counters (sys_clk and rx_clk). It is not committed, because it changes every FIFO of the design and its crossing latencies.
-- A throwaway run with run 2's MAC and the delta counters of the counter bank in place of the present ones gave 168.83 MHz on sys_clk and 148.77 MHz on rx_clk, seed 1. Its worst rx_clk path lies inside a delta counter (`receive_counter[0].counter.copy_a -> copy_a`, 6.72 ns, 4.74 ns routing).
+- Throwaway runs with the delta counters of the counter bank (its `rqm_mac.v` COUNTERS block and `rqm_delta_counter.v` at 4e50771, with `READ_COUNT` set to 0) and run 3's MAC come closest to what will be merged. They gave 182.42 MHz on sys_clk and 176.55 MHz on rx_clk on seed 1, and 177.65 and 165.95 MHz on seed 2, which misses by 1 MHz in the FIFO's room flag (`write_status -> write_status`, 6.02 ns, 4.09 ns routing). The MAC then takes 1,290 LUTs and 1,960 flops. The same runs with run 2's MAC gave 168.83 and 148.77 MHz on seed 1, with the worst rx_clk path inside a delta counter.
 
 ## Size
 
@@ -82,6 +82,15 @@ Each part synthesized alone at f87a724:
 One port without counters takes 951 LUTs in the flat netlist, 7 of them in the stub counters, so about 944 LUTs, and four ports about 3,780. That is 41 % of the 9,200 LUTs of the MAC, FIFO and counter line, which leaves about 5,400 for the counters. The transmitter is the largest part. Its voters with their mismatch outputs take 91 LUTs and its 96-bit shift register 96. We found nothing in it that could go without losing a function or a protected bit.
 
 A synthesis at f87a724 with the present counters keeps 1,078 triplicated bits in 3,234 of 4,144 flops.
+
+## Checks
+
+- `python3 rtl/mac/sim/mac_test.py` passes all ten scenarios at f87a724. It now also fails any frame that does not leave exactly two cycles after its start word's transfer. A copy that sends one cycle late fails basic and transmit_errors with `frame at cycle 25 left 3 cycles after its start word, not 2`.
+- A copy with both FIFO write thresholds one entry lower passes overflow and runt_flood, because two words are never written in consecutive cycles. The margin is untested.
+- `make -C tb short` passes 18 of 18 at f87a724.
+- Planted-bug rows 5 and 6 (`scripts/mutate.py run --only 5 6`) are caught by `sim:short_mixed` at 426259e, with their anchored lines unchanged.
+- `rtl/common/sim/run.sh` and `rtl/common/sim/fifo_mutants.sh` pass at fc0bfce, with all eleven FIFO faults caught.
+- `rtl/mac/sim/rgmii_cells.sh` passes (39 taps on the five inputs of port 0, none on the six outputs) and fails on a copy of its top level with `DEL_VALUE(0)` written out, which nextpnr packs with 0 taps.
 
 ## Not run
 
