@@ -61,8 +61,8 @@ module rqm_parser #(
     localparam HEADER_DONE  = 2'd2;
 
     // Cycles from the last header word to the release of the frame: check
-    // issue, three cycles of history latency, capture, patch.
-    localparam [2:0] HEADER_CYCLES = 3'd7;
+    // issue, up to nine cycles of history latency, patch.
+    localparam [3:0] HEADER_CYCLES = 4'd15;
 
     localparam [47:0] PAUSE_ADDRESS = 48'h0180C2000001;
 
@@ -81,16 +81,6 @@ module rqm_parser #(
         pair = {word[8*k +: 8], word[8*k+8 +: 8]};
     endfunction
 
-    function [15:0] ones_add;
-        input [15:0] a;
-        input [15:0] b;
-        reg   [16:0] sum;
-        begin
-            sum      = a + b;
-            ones_add = sum[15:0] + sum[16];
-        end
-    endfunction
-
     function fragment_bad;
         input [15:0] flags_offset;
         fragment_bad = (flags_offset & 16'h3FFF) != 16'd0;
@@ -104,7 +94,7 @@ module rqm_parser #(
     wire       r_end;
     wire [2:0] word;
     wire [1:0] header_state;
-    wire [2:0] header_count;
+    wire [3:0] header_count;
     wire       pause_address;
     wire       pause_frame;
     wire       out_valid;
@@ -116,7 +106,7 @@ module rqm_parser #(
     reg        open_d;
     reg  [2:0] word_d;
     reg  [1:0] header_state_d;
-    reg  [2:0] header_count_d;
+    reg  [3:0] header_count_d;
     reg        pause_address_d;
     reg        pause_frame_d;
     reg        out_valid_d;
@@ -127,7 +117,8 @@ module rqm_parser #(
     // INPUT
     wire       hold_empty;
     wire       hold_full;
-    wire       take = !clear && !hold_full && (!busy || open);
+    wire       sum_hold;
+    wire       take = !clear && !hold_full && (!busy || open) && !sum_hold;
 
     // A start word inside an open frame closes that frame first with an
     // injected error word, so the hold buffer never holds two frames.
@@ -180,7 +171,6 @@ module rqm_parser #(
     reg [13:0] length;
     reg [15:0] udp_sum;
     reg [7:0]  status_in;
-    reg [7:0]  spare_in;
     reg        class_bit;
     reg [7:0]  event_high;
     reg [23:0] event_number;
@@ -277,7 +267,6 @@ module rqm_parser #(
                     end else begin
                         udp_sum    <= pair(r_data, 4);
                         status_in  <= octet(r_data, 8);
-                        spare_in   <= octet(r_data, 9);
                         class_bit  <= r_data[8*7];
                         event_high <= octet(r_data, 11);
                     end
@@ -285,7 +274,6 @@ module rqm_parser #(
                 3'd4: begin
                     if (tag) begin
                         status_in    <= octet(r_data, 0);
-                        spare_in     <= octet(r_data, 1);
                         event_number <= {octet(r_data, 3), pair(r_data, 4)};
                         bunch        <= {r_data[8*6 +: 4], octet(r_data, 7)};
                         life_high    <= pair(r_data, 10);
@@ -307,52 +295,6 @@ module rqm_parser #(
                 route_index <= tag ? r_data[8*1 +: 4] : r_data[8*9 +: 4];
             end
         end
-    end
-
-    // IPV4 HEADER CHECKSUM
-    // Three register stages keep the six-term sum off the critical path.
-    reg  [16:0] ip_pair_a;
-    reg  [16:0] ip_pair_b;
-    reg  [16:0] ip_pair_c;
-    reg  [18:0] ip_trio;
-    reg  [19:0] ip_total;
-    reg         ip_ok;
-    wire [16:0] ip_fold = {1'b0, ip_total[15:0]} + {13'd0, ip_total[19:16]};
-
-    function ip_half;
-        input [2:0]   at;
-        input         tagged_frame;
-        input integer h;
-        begin
-            if (tagged_frame)
-                ip_half = (at == 3'd1 && h >= 3) || at == 3'd2 || (at == 3'd3 && h == 0);
-            else
-                ip_half = (at == 3'd1 && h >= 1) || (at == 3'd2 && h <= 4);
-        end
-    endfunction
-
-    // The halfword mask is decoded as the word is taken, from the index and
-    // VLAN flag that the word will have in the stage register.
-    wire [2:0]  next_index = word_start ? 3'd0 : word_d;
-    wire        next_tag = (next_index == 3'd1) ? pair(rx_data, 0) == 16'h8100 : (field_valid ? tag : vlan);
-    reg  [5:0]  ip_mask;
-    wire [15:0] ip_term [0:5];
-    genvar h;
-    generate
-        for (h = 0; h < 6; h = h + 1) begin : ip_terms
-            always @(posedge clk)
-                ip_mask[h] <= frame_word && ip_half(next_index, next_tag, h);
-            assign ip_term[h] = ip_mask[h] ? pair(r_data, 2*h) : 16'd0;
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        ip_pair_a  <= {1'b0, ip_term[0]} + {1'b0, ip_term[1]};
-        ip_pair_b  <= {1'b0, ip_term[2]} + {1'b0, ip_term[3]};
-        ip_pair_c  <= {1'b0, ip_term[4]} + {1'b0, ip_term[5]};
-        ip_trio    <= {2'b00, ip_pair_a} + {2'b00, ip_pair_b} + {2'b00, ip_pair_c};
-        ip_total   <= (field_valid && field_index == 3'd0) ? 20'd0 : ip_total + ip_trio;
-        ip_ok      <= (ip_fold[15:0] + ip_fold[16]) == 16'hFFFF;
     end
 
     // HEADER RESOLUTION
@@ -380,8 +322,8 @@ module rqm_parser #(
                     end
                 end
                 HEADER_COUNT: begin
-                    header_count_d = header_count - 3'd1;
-                    if (header_count == 3'd1)
+                    header_count_d = header_count - 4'd1;
+                    if (header_count == 4'd1)
                         header_state_d = HEADER_DONE;
                 end
                 default: ;
@@ -403,58 +345,135 @@ module rqm_parser #(
     reg  [31:0] deadline;
     reg         got_mismatch;
     reg         got_not_done;
-    reg  [15:0] partial_sum;
-    reg  [16:0] patch_sum;
     reg  [15:0] checksum_new;
     reg         patch_checksum;
 
     wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
     wire [7:0]  status_out = armed ? (status_in | {4'd0, card_status}) : status_in;
-    wire [16:0] patch_sum_wide = {1'b0, partial_sum} + {1'b0, status_out, spare_in};
-    wire [15:0] patch_result = ~(patch_sum[15:0] + {15'd0, patch_sum[16]});
 
     assign check_event = event_number;
     assign check_bunch = bunch;
 
     always @(posedge clk) begin
-        check_valid <= !clear && counting && header_count == 3'd7;
+        check_valid <= !clear && counting && header_count == 4'd15;
 
         if (finished)
             armed <= 1'b0;
-        else if (counting && header_count == 3'd7)
+        else if (counting && header_count == 4'd15)
             armed <= 1'b1;
 
-        if (counting && header_count == 3'd7) begin
+        if (counting && header_count == 4'd15) begin
             life_short  <= life < life_min;
             life_long   <= life > life_max;
             bound_short <= life_min;
             bound_long  <= life_max;
-            partial_sum <= ones_add(~udp_sum, ~{status_in, spare_in});
         end
 
-        if (counting && header_count == 3'd6) begin
+        if (counting && header_count == 4'd14) begin
             clamped      <= life_short | life_long;
             life_clamped <= life_short ? bound_short : (life_long ? bound_long : life);
         end
 
-        if (counting && header_count == 3'd5)
+        if (counting && header_count == 4'd13)
             deadline <= arrival + life_clamped;
 
-        // A history that does not answer on time counts as a check not done.
-        if (counting && header_count == 3'd3) begin
-            got_mismatch <= result_valid & result_mismatch;
-            got_not_done <= !result_valid | result_not_done;
+        // A history that does not answer by count 5 leaves the check not done.
+        if (counting && header_count == 4'd15) begin
+            got_mismatch <= 1'b0;
+            got_not_done <= 1'b1;
+        end else if (counting && header_count <= 4'd13 && header_count >= 4'd5 && result_valid) begin
+            got_mismatch <= result_mismatch;
+            got_not_done <= result_not_done;
         end
 
-        // The end-around carry is added in the second cycle. A sum of zero
+        // Two idle cycles after the patch the sum is folded. A result of zero
         // goes out as 0xFFFF, since zero means no checksum in UDP.
-        if (counting && header_count == 3'd2) begin
-            patch_sum <= patch_sum_wide;
-            patch_checksum   <= udp_sum != 16'd0 && status_out != status_in;
+        if (counting && header_count == 4'd1) begin
+            checksum_new   <= (sum[15:0] == 16'd0) ? 16'hFFFF : sum[15:0];
+            patch_checksum <= udp_sum != 16'd0 && status_out != status_in;
         end
+    end
 
-        if (counting && header_count == 3'd1)
-            checksum_new <= (patch_result == 16'd0) ? 16'hFFFF : patch_result;
+    // CHECKSUM ADDER
+    // One ones'-complement adder serves the IPv4 header sum and the UDP
+    // checksum patch, a halfword a cycle. The end-around carry enters as the
+    // carry-in of the next addition, and an idle cycle folds it in.
+    function ip_half;
+        input [2:0]   at;
+        input         tagged_frame;
+        input integer h;
+        begin
+            if (tagged_frame)
+                ip_half = (at == 3'd1 && h >= 3) || at == 3'd2 || (at == 3'd3 && h == 0);
+            else
+                ip_half = (at == 3'd1 && h >= 1) || (at == 3'd2 && h <= 4);
+        end
+    endfunction
+
+    // The work of a header word is decoded as the word is taken: its IPv4
+    // halfwords and, for word 3, the close of the IPv4 sum and the UDP
+    // checksum. The input waits while work of the stage word is left over.
+    wire [2:0]  next_index = word_start ? 3'd0 : word_d;
+    wire        next_tag = (next_index == 3'd1) ? pair(rx_data, 0) == 16'h8100 : (field_valid ? tag : vlan);
+    wire [7:0]  word_items;
+    reg  [7:0]  items_left;
+    reg  [5:0]  sum_select;
+    reg         sum_close;
+    reg         sum_patch;
+    reg  [16:0] sum;
+    reg         ip_ok;
+
+    genvar h;
+    generate
+        for (h = 0; h < 6; h = h + 1) begin : ip_items
+            assign word_items[h] = ip_half(next_index, next_tag, h);
+        end
+    endgenerate
+    assign word_items[7:6] = {2{next_index == 3'd3}};
+
+    wire [7:0] items = frame_word ? word_items : items_left;
+    wire [7:0] item = items & (~items + 8'd1);
+
+    assign sum_hold = |items_left;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            items_left <= 8'd0;
+            sum_select <= 6'd0;
+            sum_close  <= 1'b0;
+        end else begin
+            items_left <= items & ~item;
+            sum_select <= item[7] ? (vlan ? 6'b010000 : 6'b000100) : item[5:0];
+            sum_close  <= item[6];
+        end
+        sum_patch <= counting && header_count == 4'd5;
+    end
+
+    // The patch adds ~(m' - m), where m' - m holds only the status bits that
+    // the card sets, and gives the same checksum as ~(~HC + ~m + m').
+    wire [3:0]  status_new = armed ? card_status & ~status_in[3:0] : 4'd0;
+    reg  [15:0] operand;
+    integer     k;
+
+    always @* begin
+        operand = sum_patch ? {4'hF, ~status_new, 8'hFF} : 16'd0;
+        for (k = 0; k < 6; k = k + 1)
+            if (sum_select[k])
+                operand = operand | pair(r_data, 2*k);
+    end
+
+    wire [17:0] sum_wide = {1'b0, sum[15:0], 1'b1} + {1'b0, operand, sum[16]};
+    wire        unused_sum = sum_wide[0];
+
+    always @(posedge clk) begin
+        if ((field_valid && field_index == 3'd0) || sum_close)
+            sum <= 17'd0;
+        else
+            sum <= sum_wide[17:1];
+        if (field_valid && field_index == 3'd0)
+            ip_ok <= 1'b0;
+        else if (sum_close)
+            ip_ok <= sum == 17'h0FFFF || sum == 17'h1FFFE;
     end
 
     // PAUSE DETECTION
@@ -589,7 +608,7 @@ module rqm_parser #(
         .d({frame_word, frame_word & word_start, frame_word & word_end, word_d}),
         .q({r_valid, r_start, r_end, word}), .mismatch(control_mismatch[1]));
 
-    rqm_tmr_reg #(.WIDTH(5)) header_reg (
+    rqm_tmr_reg #(.WIDTH(6)) header_reg (
         .clk(clk), .reset(clear), .enable(1'b1), .d({header_state_d, header_count_d}),
         .q({header_state, header_count}), .mismatch(control_mismatch[2]));
 

@@ -35,7 +35,7 @@ module rqm_trigger_history #(
     localparam K = 29;
     localparam R = 7;
     localparam W = K + R;
-    localparam [5:0] FIRST_SOURCE = 6'd33;
+    localparam [5:0] SOURCE = 6'd33;
 
     // ------------------------------------------------------------------
     // BX_CLK SIDE
@@ -49,8 +49,8 @@ module rqm_trigger_history #(
         .dest_clk(bx_clk), .dest_reset(bx_reset), .dest_value(holdover_bx));
 
     // write side state
-    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 13 + 1 + 3 + 1;
-    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 3'd0, 1'b0, 13'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
+    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 11 + 1 + 3 + 1;
+    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 3'd0, 1'b0, 11'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
 
     wire [BX_BITS-1:0] bx_state;
     wire        bank        = bx_state[0];
@@ -58,12 +58,11 @@ module rqm_trigger_history #(
     wire        seen_bunch_reset = bx_state[12];
     wire        seen_event_reset = bx_state[13];
     wire        clearing    = bx_state[14];
-    wire [12:0] walk        = bx_state[27:15];   // {copy, bank, index}
-    wire        walk_read   = bx_state[28];      // scrub data is on the read port
-    wire [2:0]  last_sent   = bx_state[31:29];
-    wire        sent_valid  = bx_state[32];
+    wire [10:0] walk        = bx_state[25:15];   // {bank, index}
+    wire        walk_read   = bx_state[26];      // scrub data is on the read port
+    wire [2:0]  last_sent   = bx_state[29:27];
+    wire        sent_valid  = bx_state[30];
 
-    wire [1:0]  walk_copy   = walk[12:11];
     wire        walk_bank   = walk[10];
     wire [9:0]  walk_index  = walk[9:0];
 
@@ -76,9 +75,9 @@ module rqm_trigger_history #(
 
     rqm_secded_encode #(.K(K), .R(R)) accept_encode (.data(accept_data), .check(accept_check));
 
-    // scrub read data of the walked copy and bank
-    wire [W-1:0] scrub_word [0:2*PARSERS-1];
-    wire [W-1:0] walked_word = scrub_word[{walk_copy, walk_bank}];
+    // scrub read data of the walked bank
+    wire [W-1:0] scrub_word [0:1];
+    wire [W-1:0] walked_word = scrub_word[walk_bank];
     wire [K-1:0] walked_corrected;
     wire         walked_fixed;
     wire         walked_broken;
@@ -102,20 +101,16 @@ module rqm_trigger_history #(
     // walker: clear pass after a loss or reset, scrub passes otherwise
     reg          port_write;
     reg          port_bank;
-    reg  [1:0]   port_copy;
-    reg          port_all_copies;
     reg  [9:0]   port_address;
     reg  [W-1:0] port_data;
     reg          report;
-    reg  [12:0]  walk_next;
+    reg  [10:0]  walk_next;
     reg          walk_read_next;
     reg          clearing_next;
 
     always @* begin
         port_write      = 1'b0;
         port_bank       = walk_bank;
-        port_copy       = walk_copy;
-        port_all_copies = 1'b1;
         port_address    = walk_index;
         port_data       = {W{1'b0}};
         report          = 1'b0;
@@ -131,24 +126,23 @@ module rqm_trigger_history #(
             port_data    = {accept_check, accept_data};
         end else if (clearing) begin
             port_write = 1'b1;
-            walk_next  = {2'b00, walk[10:0] + 11'd1};
-            if (walk[10:0] == 11'h7ff)
+            walk_next  = walk + 11'd1;
+            if (walk == 11'h7ff)
                 clearing_next = 1'b0;
         end else if (!walk_read) begin
             walk_read_next = 1'b1;
         end else if (!report_needed) begin
-            walk_next = walk + 13'd1;
+            walk_next = walk + 11'd1;
         end else if (report_ready) begin
-            port_write      = 1'b1;
-            port_all_copies = 1'b0;
-            port_data       = {rewrite_check, rewrite_data};
-            report          = 1'b1;
-            walk_next       = walk + 13'd1;
+            port_write = 1'b1;
+            port_data  = {rewrite_check, rewrite_data};
+            report     = 1'b1;
+            walk_next  = walk + 11'd1;
         end
 
         if (holdover_bx) begin
             clearing_next  = 1'b1;
-            walk_next      = 13'd0;
+            walk_next      = 11'd0;
             walk_read_next = 1'b0;
         end
     end
@@ -219,28 +213,30 @@ module rqm_trigger_history #(
         .a(message_copies[2:0]), .b(message_copies[5:3]), .c(message_copies[8:6]),
         .y(message_voted), .mismatch(message_vote_mismatch));
 
-    // upset reports to qm_clk, three copies
-    wire [1:0]  report_copy = walk_copy;
-    wire [30:0] report_entry = {walked_broken, FIRST_SOURCE + {4'd0, report_copy}, 13'd0, walk_bank, walk_index};
+    // upset reports to qm_clk, three copies. Only the fields that vary cross,
+    // the source number is added on arrival.
+    wire [11:0] report_entry = {walked_broken, walk_bank, walk_index};
     wire        report_valid_qm;
-    wire [92:0] report_copies;
+    wire [35:0] report_copies;
+    wire [11:0] report_voted;
     wire        report_vote_mismatch;
     wire [2:0]  report_free;
     wire [2:0]  report_count;
     wire        report_held;
     wire        report_read_held;
 
-    rqm_async_fifo #(.WIDTH(93), .DEPTH_LOG2(2), .TRIPLE(1)) report_fifo (
+    rqm_async_fifo #(.WIDTH(36), .DEPTH_LOG2(2), .TRIPLE(1)) report_fifo (
         .write_clk(bx_clk), .write_reset(bx_reset), .write_valid(report), .write_ready(report_ready),
         .write_data({report_entry, report_entry, report_entry}), .write_free(report_free),
         .write_held(report_held), .read_clk(qm_clk), .read_reset(qm_reset), .read_valid(report_valid_qm),
         .read_ready(1'b1), .read_data(report_copies), .read_count(report_count),
         .read_held(report_read_held));
 
-    rqm_vote #(.WIDTH(31)) report_vote (
-        .a(report_copies[30:0]), .b(report_copies[61:31]), .c(report_copies[92:62]),
-        .y(upset_entry), .mismatch(report_vote_mismatch));
+    rqm_vote #(.WIDTH(12)) report_vote (
+        .a(report_copies[11:0]), .b(report_copies[23:12]), .c(report_copies[35:24]),
+        .y(report_voted), .mismatch(report_vote_mismatch));
 
+    assign upset_entry       = {report_voted[11], SOURCE, 13'd0, report_voted[10:0]};
     assign upset_valid       = report_valid_qm;
     assign voter_mismatch_qm = report_valid_qm && report_vote_mismatch;
 
@@ -282,107 +278,177 @@ module rqm_trigger_history #(
     assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch);
 
     // ------------------------------------------------------------------
-    // COPIES PER PARSER
+    // CHECK ENGINE
     // ------------------------------------------------------------------
 
-    genvar p, b;
+    // The four parsers share one copy of the history. Each check waits in its
+    // own request register until the rotating slot reaches its parser, so the
+    // result comes 6 to 9 cycles after check_valid.
+    reg  [PARSERS-1:0] pending;
+    reg  [35:0]        request [0:PARSERS-1];     // {bunch, event}
+    reg  [1:0]         slot;
+    localparam integer LAST = PARSERS - 1;
+    localparam [1:0]   LAST_SLOT = LAST[1:0];
+
+    wire               issue = pending[slot];
+
+    integer q;
+    always @(posedge sys_clk) begin
+        for (q = 0; q < PARSERS; q = q + 1) begin
+            if (check_valid[q])
+                request[q] <= {check_bunch[12*q +: 12], check_event[24*q +: 24]};
+            if (sys_reset)
+                pending[q] <= 1'b0;
+            else if (check_valid[q])
+                pending[q] <= 1'b1;
+            else if (issue && slot == q[1:0])
+                pending[q] <= 1'b0;
+        end
+        slot <= (sys_reset || slot == LAST_SLOT) ? 2'd0 : slot + 2'd1;
+    end
+
+    wire [35:0] issued = request[slot];
+
+    // STAGE A: RAM address, request copied
+    reg         a_valid;
+    reg  [1:0]  a_port;
+    reg  [25:0] a_entry;
+
+    always @(posedge sys_clk) begin
+        a_valid <= !sys_reset && issue;
+        a_port  <= slot;
+        a_entry <= {issued[35:24], issued[23:10]};
+    end
+
+    // STAGE B: RAM data registered, expected codeword of a trusted entry
+    wire [K-1:0] expected_data = {3'b111, a_entry};
+    wire [R-1:0] expected_check;
+
+    rqm_secded_encode #(.K(K), .R(R)) expected_encode (.data(expected_data), .check(expected_check));
+
+    reg         b_valid;
+    reg  [1:0]  b_port;
+    reg [W-1:0] b_expected;
+
+    always @(posedge sys_clk) begin
+        b_valid    <= !sys_reset && a_valid;
+        b_port     <= a_port;
+        b_expected <= {expected_check, expected_data};
+    end
+
+    // STAGE C: bit pairs compared, trusted flags voted
+    // STAGE D: groups of four pairs reduced
+    // STAGE E: verdict
+    localparam PAIRS  = W / 2;
+    localparam GROUPS = (PAIRS + 3) / 4;
+
+    reg         c_valid;
+    reg  [1:0]  c_port;
+    reg         d_valid;
+    reg  [1:0]  d_port;
+
+    always @(posedge sys_clk) begin
+        c_valid <= !sys_reset && b_valid;
+        c_port  <= b_port;
+        d_valid <= !sys_reset && c_valid;
+        d_port  <= c_port;
+    end
+
+    wire [1:0] close_match;
+    wire [1:0] doubt;
+
+    genvar b, g;
     generate
-        for (p = 0; p < PARSERS; p = p + 1) begin : parser
+        for (b = 0; b < 2; b = b + 1) begin : bank_ram
+            wire         write_here = port_write && port_bank == b;
+            wire [W-1:0] read_word;
 
-            wire [23:0] event_number = check_event[24*p +: 24];
-            wire [11:0] bunch_number = check_bunch[12*p +: 12];
+            rqm_history_ram ram (
+                .write_clk(bx_clk), .write_enable(write_here), .write_address(port_address),
+                .write_data(port_data), .scrub_data(scrub_word[b]),
+                .read_clk(sys_clk), .read_address(issued[9:0]), .read_data(read_word));
 
-            // expected codeword of a trusted entry
-            wire [K-1:0] expected_data = {3'b111, bunch_number, event_number[23:10]};
-            wire [R-1:0] expected_check;
+            reg [W-1:0] b_word;
 
-            rqm_secded_encode #(.K(K), .R(R)) expected_encode (
-                .data(expected_data), .check(expected_check));
+            always @(posedge sys_clk)
+                b_word <= read_word;
 
-            reg         stage1_valid;
-            reg [W-1:0] stage1_expected;
-            reg         stage2_valid;
-            reg         stage3_valid;
-            reg         stage3_mismatch;
-
-            wire [1:0]   close_match;
-            wire [1:0]   doubt;
-
-            for (b = 0; b < 2; b = b + 1) begin : bank_ram
-                wire         write_here = port_write && (port_bank == b) &&
-                                          (port_all_copies || port_copy == p);
-                wire [W-1:0] read_word;
-
-                rqm_history_ram ram (
-                    .write_clk(bx_clk), .write_enable(write_here), .write_address(port_address),
-                    .write_data(port_data), .scrub_data(scrub_word[2*p+b]),
-                    .read_clk(sys_clk), .read_address(event_number[9:0]), .read_data(read_word));
-
-                // Only one LUT level fits behind the RAM output. It compares bit
-                // pairs with the expected codeword and votes the trusted flags.
-                reg  [W/2-1:0] pair_zero;
-                reg  [W/2-1:0] pair_close;
-                reg            untrusted;
-                integer j;
-                always @(posedge sys_clk) begin
-                    for (j = 0; j < W / 2; j = j + 1) begin
-                        pair_zero[j]  <= (read_word[2*j] == stage1_expected[2*j]) &&
-                                         (read_word[2*j+1] == stage1_expected[2*j+1]);
-                        pair_close[j] <= (read_word[2*j] == stage1_expected[2*j]) ||
-                                         (read_word[2*j+1] == stage1_expected[2*j+1]);
-                    end
-                    untrusted <= !((read_word[26] & read_word[27]) | (read_word[26] & read_word[28]) |
-                                   (read_word[27] & read_word[28]));
-                end
-
-                // Within one bit of the expected codeword: the stored entry is
-                // the expected trusted one, with at most a single upset.
-                rqm_history_close #(.PAIRS(W/2)) distance (
-                    .pair_zero(pair_zero), .pair_close(pair_close), .close(close_match[b]));
-
-                assign doubt[b] = untrusted;
-            end
-
-            // VERDICT
-            // Everything but the two distance results is known a level early,
-            // so match and mismatch are one LUT behind the trees. Not done is
-            // what is left of a valid result.
-            wire use_bank0 = !copy_bank || copy_window;
-            wire use_bank1 = copy_bank || copy_window;
-            wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]);
-            wire judged    = stage2_valid && !blocked;
-            wire sure      = judged && !unsure;
-
-            (* keep *) wire match_bank0    = judged && use_bank0;
-            (* keep *) wire match_bank1    = judged && use_bank1;
-            (* keep *) wire mismatch_bank0 = sure && use_bank0;
-            (* keep *) wire mismatch_bank1 = sure && use_bank1;
-
-            wire match_next    = (match_bank0 && close_match[0]) || (match_bank1 && close_match[1]);
-            wire mismatch_next = (mismatch_bank0 || mismatch_bank1) && !(mismatch_bank0 && close_match[0]) &&
-                                 !(mismatch_bank1 && close_match[1]);
-
-            reg stage3_match;
-
+            reg  [PAIRS-1:0] pair_zero;
+            reg  [PAIRS-1:0] pair_close;
+            reg              c_untrusted;
+            reg              d_untrusted;
+            integer j;
             always @(posedge sys_clk) begin
-                if (sys_reset) begin
-                    stage1_valid <= 1'b0;
-                    stage2_valid <= 1'b0;
-                    stage3_valid <= 1'b0;
-                end else begin
-                    stage1_valid <= check_valid[p];
-                    stage2_valid <= stage1_valid;
-                    stage3_valid <= stage2_valid;
+                for (j = 0; j < PAIRS; j = j + 1) begin
+                    pair_zero[j]  <= (b_word[2*j] == b_expected[2*j]) && (b_word[2*j+1] == b_expected[2*j+1]);
+                    pair_close[j] <= (b_word[2*j] == b_expected[2*j]) || (b_word[2*j+1] == b_expected[2*j+1]);
                 end
-                stage1_expected <= {expected_check, expected_data};
-                stage3_match    <= match_next;
-                stage3_mismatch <= mismatch_next;
+                c_untrusted <= !((b_word[26] & b_word[27]) | (b_word[26] & b_word[28]) | (b_word[27] & b_word[28]));
+                d_untrusted <= c_untrusted;
             end
 
-            assign result_valid[p]    = stage3_valid;
-            assign result_mismatch[p] = stage3_mismatch;
-            assign result_not_done[p] = stage3_valid && !stage3_match && !stage3_mismatch;
+            // Within one bit of the expected codeword: the stored entry is the
+            // expected trusted one, with at most a single upset.
+            reg  [GROUPS-1:0] group_zero;
+            reg  [GROUPS-1:0] group_close;
+
+            for (g = 0; g < GROUPS; g = g + 1) begin : group
+                localparam SIZE = (PAIRS - 4 * g < 4) ? PAIRS - 4 * g : 4;
+                wire zero;
+                wire close;
+
+                rqm_history_close #(.PAIRS(SIZE)) distance (
+                    .pair_zero(pair_zero[4*g +: SIZE]), .pair_close(pair_close[4*g +: SIZE]),
+                    .zero(zero), .close(close));
+
+                always @(posedge sys_clk) begin
+                    group_zero[g]  <= zero;
+                    group_close[g] <= close;
+                end
+            end
+
+            wire unused_zero;
+
+            rqm_history_close #(.PAIRS(GROUPS)) word_distance (
+                .pair_zero(group_zero), .pair_close(group_close), .zero(unused_zero), .close(close_match[b]));
+
+            assign doubt[b] = d_untrusted;
         end
     endgenerate
+
+    // Everything but the two distance results is known a level early, so
+    // match and mismatch are one LUT behind the trees. Not done is what is
+    // left of a valid result.
+    wire use_bank0 = !copy_bank || copy_window;
+    wire use_bank1 = copy_bank || copy_window;
+    wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]);
+    wire judged    = d_valid && !blocked;
+    wire sure      = judged && !unsure;
+
+    (* keep *) wire match_bank0    = judged && use_bank0;
+    (* keep *) wire match_bank1    = judged && use_bank1;
+    (* keep *) wire mismatch_bank0 = sure && use_bank0;
+    (* keep *) wire mismatch_bank1 = sure && use_bank1;
+
+    wire match_next    = (match_bank0 && close_match[0]) || (match_bank1 && close_match[1]);
+    wire mismatch_next = (mismatch_bank0 || mismatch_bank1) && !(mismatch_bank0 && close_match[0]) &&
+                         !(mismatch_bank1 && close_match[1]);
+
+    reg [PARSERS-1:0] e_valid;
+    reg [PARSERS-1:0] e_match;
+    reg [PARSERS-1:0] e_mismatch;
+
+    integer n;
+    always @(posedge sys_clk) begin
+        for (n = 0; n < PARSERS; n = n + 1) begin
+            e_valid[n]    <= !sys_reset && d_valid && d_port == n[1:0];
+            e_match[n]    <= match_next;
+            e_mismatch[n] <= mismatch_next;
+        end
+    end
+
+    assign result_valid    = e_valid;
+    assign result_mismatch = e_valid & e_mismatch;
+    assign result_not_done = e_valid & ~e_match & ~e_mismatch;
 
 endmodule

@@ -30,8 +30,8 @@ done <<'ROWS'
 rqm_parser.v#s/? 16'hFFFF : patch_result/? 16'h0000 : patch_result/#zero checksum sent as zero
 rqm_parser.v#s/patched\[8\*4 +: 16\] = {checksum_new\[7:0\], checksum_new\[15:8\]}/patched[8*4 +: 16] = checksum_new/#checksum bytes swapped without VLAN
 rqm_parser.v#s/clamped      <= life_short | life_long;/clamped      <= life_short;/#long lifetime not flagged
-rqm_parser.v#s/got_not_done <= !result_valid | result_not_done;/got_not_done <= result_not_done;/#silent history not flagged
-rqm_parser.v#s/check_valid <= !clear \&\& counting \&\& header_count == 3'd7;/check_valid <= !clear \&\& counting \&\& header_count == 3'd6;/#check one cycle late
+rqm_parser.v#s/got_not_done <= 1'b1;/got_not_done <= 1'b0;/#silent history not flagged
+rqm_parser.v#s/counting \&\& header_count >= 4'd3 \&\& result_valid/counting \&\& header_count >= 4'd6 \&\& result_valid/#result window closed three cycles early
 rqm_parser.v#s/|| late_length < 16'd24//#short UDP length accepted
 rqm_parser.v#s/assign end_drop     = error_seen | /assign end_drop     = /#FCS error ignored
 rqm_parser.v#s/events_d\[2\] = finished \&\& pause_frame \&\& !error_seen/events_d[2] = finished \&\& pause_frame/#PAUSE with bad FCS honoured

@@ -283,6 +283,7 @@ struct Bench {
 
     struct Check { uint64_t at; uint32_t event, bunch; };
     std::deque<Check> checks;
+    uint64_t last_check = 0;
 
     std::deque<uint32_t> free_cells;
     struct Handed { uint32_t cell; bool bad; };
@@ -385,13 +386,20 @@ struct Bench {
         top->port_abort = abort_cycles > 0;
         set_word();
         prefetch_drive();
-        bool respond = !checks.empty() && checks.front().at + 3 == cycle;
+        // The shared history answers 6 to 9 cycles after the check. While a
+        // check waits, only the result lines move; with none in flight a stray
+        // result_valid must be ignored.
+        bool respond = !checks.empty() && checks.front().at + 6 + (checks.front().event & 3) == cycle;
         if (respond) {
             Check c = checks.front();
             checks.pop_front();
             top->result_valid = history_valid(c.event);
             top->result_mismatch = history_mismatch(c.event, c.bunch);
             top->result_not_done = history_not_done(c.event);
+        } else if (!checks.empty() || cycle < last_check + 24) {
+            top->result_valid = 0;
+            top->result_mismatch = rnd() & 1;
+            top->result_not_done = rnd() & 1;
         } else {
             top->result_valid = rnd() & 1;
             top->result_mismatch = rnd() & 1;
@@ -410,7 +418,10 @@ struct Bench {
 
         // handshakes seen before the edge
         bool word_taken = top->rx_valid && top->rx_ready;
-        if (top->check_valid) checks.push_back({cycle, top->check_event, top->check_bunch});
+        if (top->check_valid) {
+            checks.push_back({cycle, top->check_event, top->check_bunch});
+            last_check = cycle;
+        }
         if (top->prefetch_valid && top->prefetch_ready) {
             uint32_t cell = free_cells.front();
             free_cells.pop_front();

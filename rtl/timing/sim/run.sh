@@ -85,6 +85,18 @@ iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/history_one_bank" "$sim_dir/
 vvp -n "$work_dir/history_one_bank" > "$work_dir/history_one_bank.log" 2>&1
 expect_miss "history without the previous bank" "$work_dir/history_one_bank.log"
 
+# a check engine that reads every parser's request from parser 0 must be caught
+sed 's/wire \[35:0\] issued = request\[slot\];/wire [35:0] issued = request[0];/' "$timing/rqm_trigger_history.v" \
+    > "$work_dir/history_one_request.v"
+if cmp -s "$timing/rqm_trigger_history.v" "$work_dir/history_one_request.v"; then
+    fail "one-request history left the source unchanged"
+fi
+rm -f "$work_dir/history_one_request" "$work_dir/history_one_request.log"
+iverilog -g2005 -I"$root/rtl/include" -o "$work_dir/history_one_request" "$sim_dir/tb_history.v" \
+    "$work_dir/history_one_request.v" $history_files $common_files || fail "compile one-request history"
+vvp -n "$work_dir/history_one_request" > "$work_dir/history_one_request.log" 2>&1
+expect_miss "history serving parser 0's request to every parser" "$work_dir/history_one_request.log"
+
 # THROTTLE
 rm -f "$work_dir/throttle" "$work_dir/throttle.log"
 iverilog -g2005 -o "$work_dir/throttle" "$sim_dir/tb_throttle.v" "$timing/rqm_throttle.v" $common_files \

@@ -121,20 +121,27 @@ module tb_history;
 
     // CHECKS
     // outcome codes: 0 match, 1 mismatch, 2 not done
+    localparam RESULT_LIMIT = 9;    // cycles from check_valid to the latest result
+
     task check(input integer parser, input [23:0] event_number, input [11:0] bunch_number,
                input integer expected, input [8*24-1:0] label);
-        integer outcome;
+        integer outcome, waited;
         begin
             @(posedge sys_clk);
             check_valid[parser] <= 1;
             check_event[24*parser +: 24] <= event_number;
             check_bunch[12*parser +: 12] <= bunch_number;
             @(posedge sys_clk) check_valid[parser] <= 0;
-            repeat (2) @(posedge sys_clk);
+            waited = 1;
             #1;
-            if (!result_valid[parser]) begin
+            while (!result_valid[parser] && waited < RESULT_LIMIT + 3) begin
+                @(posedge sys_clk);
+                waited = waited + 1;
+                #1;
+            end
+            if (!result_valid[parser] || waited > RESULT_LIMIT) begin
                 errors = errors + 1;
-                $display("FAIL %0s: no result three cycles after the check", label);
+                $display("FAIL %0s: no result within %0d cycles of the check", label, RESULT_LIMIT);
             end else begin
                 outcome = result_not_done[parser] ? 2 : result_mismatch[parser];
                 if (outcome != expected) begin
@@ -142,6 +149,42 @@ module tb_history;
                     $display("FAIL %0s: event %0d bunch %0d parser %0d gave %0d, expected %0d",
                              label, event_number, bunch_number, parser, outcome, expected);
                 end
+            end
+        end
+    endtask
+
+    // All four parsers check in the same cycle, parser p with entry back + p
+    // and expecting match when good is set, mismatch (bunch changed) otherwise.
+    task check_all(input integer back, input [3:0] good, input [8*24-1:0] label);
+        integer p, waited, outcome;
+        reg [35:0] entry;
+        reg [3:0]  seen;
+        begin
+            @(posedge sys_clk);
+            for (p = 0; p < 4; p = p + 1) begin
+                entry = accepted[(accept_total - 1 - back - p) % 8192];
+                check_valid[p] <= 1;
+                check_event[24*p +: 24] <= entry[35:12];
+                check_bunch[12*p +: 12] <= good[p] ? entry[11:0] : entry[11:0] ^ 12'h010;
+            end
+            @(posedge sys_clk) check_valid <= 0;
+            seen = 0;
+            for (waited = 1; waited <= RESULT_LIMIT + 2; waited = waited + 1) begin
+                #1;
+                for (p = 0; p < 4; p = p + 1)
+                    if (result_valid[p]) begin
+                        outcome = result_not_done[p] ? 2 : result_mismatch[p];
+                        if (seen[p] || waited > RESULT_LIMIT || outcome != (good[p] ? 0 : 1)) begin
+                            errors = errors + 1;
+                            $display("FAIL %0s: parser %0d gave %0d after %0d cycles", label, p, outcome, waited);
+                        end
+                        seen[p] = 1;
+                    end
+                @(posedge sys_clk);
+            end
+            if (seen != 4'hF) begin
+                errors = errors + 1;
+                $display("FAIL %0s: results seen %b", label, seen);
             end
         end
     endtask
@@ -209,6 +252,7 @@ module tb_history;
         wait_bx(10);
         if (!sync_valid) begin errors = errors + 1; $display("FAIL not synchronized"); end
         for (k = 0; k < 40; k = k + 1) check_recent(k, 0, "synchronized");
+        check_all(0, 4'b1111, "four at once");
         entry = accepted[(accept_total - 1) % 8192];
         // the previous bank holds untrusted entries until 1,024 accepts have followed
         check(2, entry[35:12], entry[11:0] ^ 12'h001, 2, "wrong bunch, early");
@@ -244,6 +288,7 @@ module tb_history;
         while (model_event != 1024) accept_burst(1, 0);
         check(3, old_entry[35:12], old_entry[11:0], 1, "late after 1024 accepts");
         check_recent(0, 0, "after window");
+        check_all(4, 4'b0110, "four at once, two bad");
         entry = accepted[(accept_total - 1) % 8192];
         check(2, entry[35:12], entry[11:0] ^ 12'h001, 1, "wrong bunch");
         check(3, entry[35:12] ^ 24'h000400, entry[11:0], 1, "wrong event high");
@@ -251,22 +296,22 @@ module tb_history;
         // single upset in a stored word is corrected, reported and scrubbed
         if (history.bx_state[0] !== 1'b0) begin errors = errors + 1; $display("FAIL bank"); end
         entry = accepted[(accept_total - 5) % 8192];
-        word = history.parser[2].bank_ram[0].ram.memory[entry[21:12]];
-        history.parser[2].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000100000;
+        word = history.bank_ram[0].ram.memory[entry[21:12]];
+        history.bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000100000;
         check(2, entry[35:12], entry[11:0], 0, "single upset");
         wait_bx(30000);
-        if (reports != 1 || broken_reports != 0 || last_report[29:24] != 35) begin
+        if (reports != 1 || broken_reports != 0 || last_report[29:24] != 33) begin
             errors = errors + 1;
             $display("FAIL single upset report count %0d source %0d", reports, last_report[29:24]);
         end
-        if (history.parser[2].bank_ram[0].ram.memory[entry[21:12]] !== word) begin
+        if (history.bank_ram[0].ram.memory[entry[21:12]] !== word) begin
             errors = errors + 1; $display("FAIL scrub did not repair the word");
         end
 
         // an upset trusted flag changes no verdict
         entry = accepted[(accept_total - 7) % 8192];
-        word = history.parser[3].bank_ram[0].ram.memory[entry[21:12]];
-        history.parser[3].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h004000000;
+        word = history.bank_ram[0].ram.memory[entry[21:12]];
+        history.bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h004000000;
         check(3, entry[35:12], entry[11:0], 0, "upset trusted flag");
         check(3, entry[35:12], entry[11:0] ^ 12'h800, 1, "upset trusted flag, bad bunch");
         wait_bx(30000);
@@ -275,10 +320,9 @@ module tb_history;
         end
 
         // double upset gives not done and an uncorrectable report
-        history.parser[1].bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000000003;
+        history.bank_ram[0].ram.memory[entry[21:12]] = word ^ 36'h000000003;
         // A double upset is outside the guarantee. Once the scrubber has seen
         // it, the entry reads as untrusted.
-        check(0, entry[35:12], entry[11:0], 0, "other copy");
         wait_bx(30000);
         if (broken_reports != 1) begin
             errors = errors + 1; $display("FAIL no uncorrectable report");
