@@ -54,12 +54,18 @@ module rqm_cell_writer (
     localparam VOQ_HIGH_BIT = 15;
 
     // INPUT BUFFER
+    // The buffer holds one frame's words at a time. From the end word until
+    // the sequencer has taken the frame's info entry, or for a good frame until
+    // its enqueue request has gone, the input is held. The sequencer can then
+    // read the end information from the info word itself, and the next frame
+    // waits in the parser's hold buffer.
     wire                buffer_empty;
     wire                buffer_full;
     wire                info_pending;
+    wire                info_open;
     reg  [95:0]         info_word;
 
-    assign frame_ready = !reset && !port_abort && !info_pending && !buffer_full;
+    assign frame_ready = !reset && !port_abort && !info_open && !describe && !buffer_full;
 
     wire accept = frame_valid && frame_ready;
 
@@ -75,7 +81,7 @@ module rqm_cell_writer (
     wire        entry_pop;
     wire        buffer_mismatch;
 
-    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(DEPTH_LOG2)) buffer (
+    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(DEPTH_LOG2), .BLOCK_RAM(1)) buffer (
         .clk(clk), .clear(reset | port_abort),
         .write(accept | (info_pending && !buffer_full)),
         .write_data(info_pending ? info_word : frame_data),
@@ -191,7 +197,7 @@ module rqm_cell_writer (
                         state_d = 5'd1 << WAIT;
                     end else if (entry_valid) begin
                         if (entry_info) begin
-                            if (entry_data[DROP_BIT]) begin
+                            if (info_word[DROP_BIT]) begin
                                 pop_entry = 1'b1;
                                 state_d   = 5'd1 << WAIT;
                             end else if (request_free) begin
@@ -291,9 +297,9 @@ module rqm_cell_writer (
     // QUEUE MANAGER REQUEST
     // The request word carries its own check bits from here on, so the
     // register that holds it needs no triplication.
-    // Only a good frame's info entry in mid-write builds an enqueue request.
-    // Every other request that is loaded is a discard.
-    wire request_discard = !(state[WRITE] && !port_abort && entry_info && !entry_data[DROP_BIT]);
+    // The request is built while the sequencer waits for its last write. Only
+    // a frame that wrote its descriptor is enqueued, every other is a discard.
+    wire request_discard = !describe;
 
     wire [`ENQ_DATA_BITS-1:0]  request_word;
     wire [`ENQ_CHECK_BITS-1:0] request_check;
@@ -303,17 +309,16 @@ module rqm_cell_writer (
     assign request_word[`ENQ_TAIL]          = current_cell;
     assign request_word[`ENQ_CELLS]         = cells;
     assign request_word[`ENQ_VOQ]           = request_discard ? 6'd0
-                                            : {entry_data[VOQ_HIGH_BIT], entry_data[20:19], entry_data[22:21], entry_data[23]};
-    assign request_word[`ENQ_DEADLINE_TICK] = request_discard ? 16'd0 : entry_data[32+21:32+6];
+                                            : {info_word[VOQ_HIGH_BIT], info_word[20:19], info_word[22:21], info_word[23]};
+    assign request_word[`ENQ_DEADLINE_TICK] = request_discard ? 16'd0 : info_word[32+21:32+6];
     assign request_word[`ENQ_DISCARD]       = request_discard;
     assign request_word[`ENQ_SPARE]         = 1'b0;
 
     rqm_secded_encode #(.K(`ENQ_DATA_BITS), .R(`ENQ_CHECK_BITS)) request_encode (
         .data(request_word), .check(request_check));
 
-    // The register follows the request being built until a request waits.
     always @(posedge clk) begin
-        if (!(state[WAIT] || state[SEND]))
+        if (state[WAIT])
             enqueue_word <= {request_check, request_word};
     end
 
@@ -357,10 +362,11 @@ module rqm_cell_writer (
         .d({chain_broken_d, request_d, describe_d, word_last_d, cells_full_d}),
         .q({chain_broken, request, describe, word_last, cells_full}), .mismatch(register_mismatch[3]));
 
-    rqm_tmr_reg #(.WIDTH(1)) info_reg (
+    rqm_tmr_reg #(.WIDTH(2)) info_reg (
         .clk(clk), .reset(reset | port_abort), .enable(1'b1),
-        .d((accept && frame_end) || (info_pending && buffer_full)), .q(info_pending),
-        .mismatch(register_mismatch[4]));
+        .d({(accept && frame_end) || (info_open && !(entry_pop && entry_info)),
+            (accept && frame_end) || (info_pending && buffer_full)}),
+        .q({info_open, info_pending}), .mismatch(register_mismatch[4]));
 
     rqm_tmr_reg #(.WIDTH(4)) command_reg (
         .clk(clk), .reset(reset), .enable(1'b1),

@@ -2,7 +2,8 @@
 module rqm_ingress_fifo #(
     parameter WIDTH      = 96,
     parameter MARKS      = 2,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter BLOCK_RAM  = 0       // words in block RAM, marks stay in distributed RAM
 ) (
     input                   clk,
     input                   clear,
@@ -50,14 +51,11 @@ module rqm_ingress_fifo #(
     // STORAGE
     // The marks are written three times and voted on the way out, because a
     // flipped end mark would shift every later frame against its end record.
-    reg [WIDTH-1:0]   data_ram [0:DEPTH-1];
     reg [3*MARKS-1:0] mark_ram [0:DEPTH-1];
 
     always @(posedge clk) begin
-        if (write) begin
-            data_ram[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+        if (write)
             mark_ram[write_pointer[DEPTH_LOG2-1:0]] <= {write_marks, write_marks, write_marks};
-        end
     end
 
     wire [3*MARKS-1:0] mark_copies = mark_ram[read_pointer[DEPTH_LOG2-1:0]];
@@ -78,10 +76,30 @@ module rqm_ingress_fifo #(
 
     assign load = ram_ready && !head_valid;
 
-    always @(posedge clk) begin
-        if (load)
-            head_data <= data_ram[read_pointer[DEPTH_LOG2-1:0]];
-    end
+    generate
+        if (BLOCK_RAM) begin : block
+            // A read never meets a write to the same entry, since the entry
+            // read was written at least a cycle earlier, so no collision logic
+            // is wanted around the block.
+            (* ram_style = "block", no_rw_check *) reg [WIDTH-1:0] data_ram [0:DEPTH-1];
+
+            always @(posedge clk) begin
+                if (write)
+                    data_ram[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+                if (load)
+                    head_data <= data_ram[read_pointer[DEPTH_LOG2-1:0]];
+            end
+        end else begin : distributed
+            reg [WIDTH-1:0] data_ram [0:DEPTH-1];
+
+            always @(posedge clk) begin
+                if (write)
+                    data_ram[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+                if (load)
+                    head_data <= data_ram[read_pointer[DEPTH_LOG2-1:0]];
+            end
+        end
+    endgenerate
 
     // A pop that leaves the head empty clears its marks. Taking them from the
     // entry behind it would copy marks that may never have been written, which

@@ -412,11 +412,15 @@ module rqm_parser #(
 
     // The work of a header word is decoded as the word is taken: its IPv4
     // halfwords and, for word 3, the close of the IPv4 sum and the UDP
-    // checksum. The input waits while work of the stage word is left over.
+    // checksum. One item starts a cycle and is added in the next, and the
+    // input waits while items of the stage word are left. The hold is also
+    // raised for one cycle after every word, which keeps the word decode off
+    // the ready path and still takes half a word a cycle.
     wire [2:0]  next_index = word_start ? 3'd0 : word_d;
     wire        next_tag = (next_index == 3'd1) ? pair(rx_data, 0) == 16'h8100 : (field_valid ? tag : vlan);
     wire [7:0]  word_items;
     reg  [7:0]  items_left;
+    reg  [7:0]  item;
     reg  [5:0]  sum_select;
     reg         sum_close;
     reg         sum_patch;
@@ -431,18 +435,28 @@ module rqm_parser #(
     endgenerate
     assign word_items[7:6] = {2{next_index == 3'd3}};
 
-    wire [7:0] items = frame_word ? word_items : items_left;
-    wire [7:0] item = items & (~items + 8'd1);
+    integer j;
+    always @* begin
+        item = 8'd0;
+        for (j = 7; j >= 0; j = j - 1)
+            if (items_left[j])
+                item = 8'd1 << j;
+    end
 
-    assign sum_hold = |items_left;
+    wire [7:0] items_next = frame_word ? word_items : items_left & ~item;
+    reg        items_held;
+
+    assign sum_hold = items_held;
 
     always @(posedge clk) begin
         if (clear) begin
             items_left <= 8'd0;
+            items_held <= 1'b0;
             sum_select <= 6'd0;
             sum_close  <= 1'b0;
         end else begin
-            items_left <= items & ~item;
+            items_left <= items_next;
+            items_held <= frame_word || |(items_left & ~item);
             sum_select <= item[7] ? (vlan ? 6'b010000 : 6'b000100) : item[5:0];
             sum_close  <= item[6];
         end
