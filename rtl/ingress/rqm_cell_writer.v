@@ -121,27 +121,45 @@ module rqm_cell_writer (
     assign entry_pop = pop_entry;
 
     // PREFETCHED CELLS
-    // One decoded cell waits in a triplicated register. An uncorrectable
-    // entry is skipped, and the skipped cell stays out of the free list
-    // until the next reset. Because the skipped cell sits inside the port's
-    // chain, a frame that would continue past it is dropped.
+    // An entry is taken from the FIFO into an input register with its check
+    // bits, then decoded into the spare register, where one cell waits in a
+    // triplicated register. An uncorrectable entry is skipped, and the
+    // skipped cell stays out of the free list until the next reset. Because
+    // the skipped cell sits inside the port's chain, a frame that would
+    // continue past it is dropped.
+    reg  [19:0] arrived;
+    wire        arrived_valid;
+    reg         prefetch_seen;
     wire [13:0] prefetch_cell;
     wire        prefetch_fixed;
     wire        prefetch_bad;
 
+    assign prefetch_ready = !reset && !arrived_valid;
+
+    wire prefetch_take = prefetch_valid && prefetch_ready;
+
+    always @(posedge clk) begin
+        if (prefetch_take)
+            arrived <= prefetch_data;
+        prefetch_seen <= prefetch_valid;
+    end
+
     rqm_secded_decode #(.K(`PREFETCH_DATA_BITS), .R(`PREFETCH_CHECK_BITS)) prefetch_decode (
-        .data(prefetch_data[13:0]), .check(prefetch_data[19:14]),
+        .data(arrived[13:0]), .check(arrived[19:14]),
         .corrected(prefetch_cell), .error_corrected(prefetch_fixed), .error_uncorrectable(prefetch_bad));
 
     // The spare is refilled the cycle after it is taken, which keeps the
     // sequencer off the prefetch handshake.
-    assign prefetch_ready = !reset && !spare_valid;
+    wire prefetch_pop = arrived_valid && !spare_valid;
 
-    wire prefetch_pop = prefetch_valid && prefetch_ready;
-
+    wire        arrived_valid_d = prefetch_take || (arrived_valid && spare_valid);
     wire [13:0] spare_cell_d = (prefetch_pop && !prefetch_bad) ? prefetch_cell : spare_cell;
     wire        spare_valid_d = prefetch_pop ? !prefetch_bad : (spare_valid && !take_spare);
     wire        chain_broken_d = (prefetch_pop && prefetch_bad) | (chain_broken && !start_frame);
+
+    // A cell is missing when neither register holds one and the FIFO was
+    // empty in the previous cycle.
+    wire cell_coming = arrived_valid || prefetch_seen;
 
     // FRAME SEQUENCE
     // The sequencer's cell and word steps are registered as a command and
@@ -180,7 +198,7 @@ module rqm_cell_writer (
                                     pop_entry   = 1'b1;
                                     state_d     = 5'd1 << WRITE;
                                 end
-                            end else if (!prefetch_valid) begin
+                            end else if (!cell_coming) begin
                                 no_cell_d   = 1'b1;
                                 pop_entry   = 1'b1;
                                 clear_cells = 1'b1;
@@ -220,7 +238,7 @@ module rqm_cell_writer (
                                     load_write = 1'b1;
                                     pop_entry  = 1'b1;
                                 end
-                            end else if (!prefetch_valid) begin
+                            end else if (!cell_coming) begin
                                 no_cell_d = 1'b1;
                                 pop_entry = 1'b1;
                                 state_d   = 5'd1 << DROP;
@@ -351,9 +369,9 @@ module rqm_cell_writer (
         .clk(clk), .reset(reset), .enable(1'b1), .d({head_d, cell_d, cells_d, word_d}),
         .q({head, current_cell, cells, word}), .mismatch(register_mismatch[1]));
 
-    rqm_tmr_reg #(.WIDTH(15)) spare_reg (
-        .clk(clk), .reset(reset), .enable(1'b1), .d({spare_valid_d, spare_cell_d}),
-        .q({spare_valid, spare_cell}), .mismatch(register_mismatch[2]));
+    rqm_tmr_reg #(.WIDTH(16)) spare_reg (
+        .clk(clk), .reset(reset), .enable(1'b1), .d({arrived_valid_d, spare_valid_d, spare_cell_d}),
+        .q({arrived_valid, spare_valid, spare_cell}), .mismatch(register_mismatch[2]));
 
     // Two decoded copies of the word and cell counts keep their compares off
     // the sequencer's path.

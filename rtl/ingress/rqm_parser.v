@@ -86,6 +86,28 @@ module rqm_parser #(
         fragment_bad = (flags_offset & 16'h3FFF) != 16'd0;
     endfunction
 
+    // CONFIGURATION AND TIME
+    // Copies reloaded every cycle, so an upset in one lasts a single cycle.
+    reg [31:0] time_in;
+    reg        holdover_in;
+    reg        enable_in;
+    reg [47:0] route_in;
+    reg [31:0] class0_min_in;
+    reg [31:0] class0_max_in;
+    reg [31:0] class1_min_in;
+    reg [31:0] class1_max_in;
+
+    always @(posedge clk) begin
+        time_in       <= time_t;
+        holdover_in   <= holdover;
+        enable_in     <= port_enable;
+        route_in      <= route_table;
+        class0_min_in <= class0_life_min;
+        class0_max_in <= class0_life_max;
+        class1_min_in <= class1_life_min;
+        class1_max_in <= class1_life_max;
+    end
+
     // CONTROL STATE
     wire       busy;
     wire       open;
@@ -150,9 +172,9 @@ module rqm_parser #(
             r_error     <= inject | rx_error;
         end
         if (frame_word && word_start) begin
-            arrival      <= time_t;
-            holdover_bit <= holdover;
-            enabled      <= port_enable;
+            arrival      <= time_in;
+            holdover_bit <= holdover_in;
+            enabled      <= enable_in;
         end
     end
 
@@ -191,7 +213,7 @@ module rqm_parser #(
     // or more before the end of the frame needs it.
     reg  [3:0]  route_index;
     reg         route_seen;
-    wire [2:0]  route_entry = route_table[3*route_index +: 3];
+    wire [2:0]  route_entry = route_in[3*route_index +: 3];
     wire        route_valid = route_seen && route_entry[2];
     wire [1:0]  route_output = route_entry[1:0];
 
@@ -333,8 +355,8 @@ module rqm_parser #(
 
     // SYNC CHECK, CLAMP, DEADLINE, PATCH
     wire        counting = header_state == HEADER_COUNT;
-    wire [31:0] life_min = class_bit ? class1_life_min : class0_life_min;
-    wire [31:0] life_max = class_bit ? class1_life_max : class0_life_max;
+    wire [31:0] life_min = class_bit ? class1_min_in : class0_min_in;
+    wire [31:0] life_max = class_bit ? class1_max_in : class0_max_in;
 
     reg         life_short;
     reg         life_long;
@@ -518,21 +540,33 @@ module rqm_parser #(
     wire        pop = hold_valid && header_done && (!hold_end || end_known) && (pause_frame || out_free);
     wire        load = pop && !pause_frame;
 
-    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(4)) hold (
+    rqm_ingress_fifo #(.WIDTH(96), .MARKS(2), .DEPTH_LOG2(4), .BLOCK_RAM(1)) hold (
         .clk(clk), .clear(clear),
         .write(frame_word), .write_data(rx_data), .write_marks({word_end, word_start}),
         .read(pop), .read_data(hold_data), .read_marks({hold_end, hold_start}),
         .empty(hold_empty), .full(hold_full), .mismatch(hold_mismatch));
 
     // OUTPUT AND PATCH
+    // The buffer head comes from block RAM late in the cycle, so it is
+    // registered unchanged and patched on the way out.
     reg  [2:0]  out_word;
     wire [2:0]  hold_word = hold_start ? 3'd0 : out_word;
-    reg  [95:0] patched;
     reg  [95:0] out_data;
+    reg  [2:0]  out_index;
+    reg  [95:0] patched;
+
+    always @(posedge clk) begin
+        if (load) begin
+            out_data  <= hold_data;
+            out_index <= hold_word;
+        end
+        if (pop)
+            out_word <= hold_end ? 3'd0 : (hold_word == 3'd7 ? 3'd7 : hold_word + 3'd1);
+    end
 
     always @* begin
-        patched = hold_data;
-        if (armed && hold_word == 3'd3) begin
+        patched = out_data;
+        if (armed && out_index == 3'd3) begin
             if (vlan) begin
                 if (patch_checksum)
                     patched[8*8 +: 16] = {checksum_new[7:0], checksum_new[15:8]};
@@ -542,15 +576,8 @@ module rqm_parser #(
                 patched[8*8 +: 8] = status_out;
             end
         end
-        if (armed && vlan && hold_word == 3'd4)
+        if (armed && vlan && out_index == 3'd4)
             patched[7:0] = status_out;
-    end
-
-    always @(posedge clk) begin
-        if (load)
-            out_data <= patched;
-        if (pop)
-            out_word <= hold_end ? 3'd0 : (hold_word == 3'd7 ? 3'd7 : hold_word + 3'd1);
     end
 
     always @* begin
@@ -562,7 +589,7 @@ module rqm_parser #(
     end
 
     assign frame_valid = out_valid && !clear;
-    assign frame_data  = out_data;
+    assign frame_data  = patched;
     assign frame_start = out_start;
     assign frame_end   = out_end;
 

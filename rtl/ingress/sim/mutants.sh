@@ -42,10 +42,12 @@ rqm_cell_writer.v#s/{entry_data\[95:19\], cells, entry_data\[13:0\]}/entry_data/
 rqm_cell_writer.v#/state\[WAIT\]: begin/{n;s/if (request_free)/if (1'b1)/}#enqueue before the descriptor is granted
 rqm_cell_writer.v#s/                if (port_abort) begin/                if (1'b0) begin/#abort in mid-frame keeps the cells
 rqm_ingress_fifo.v#s/{fill >= DEPTH - 1,/{fill >= DEPTH,/#buffer full one entry late
-rqm_parser.v#s/.DEPTH_LOG2(4)) hold (/.DEPTH_LOG2(2)) hold (/#hold buffer shorter than the header
+rqm_parser.v#s/.DEPTH_LOG2(4), .BLOCK_RAM(1)) hold (/.DEPTH_LOG2(2), .BLOCK_RAM(1)) hold (/#hold buffer shorter than the header
 rqm_cell_writer.v#s/!describe \&\& !buffer_full;/!describe \&\& buffer_empty \&\& !request \&\& !pending;/#writer takes a word only when idle
 rqm_cell_writer.v#s/ \&\& !info_open \&\& !describe \&\& / \&\& /#next frame enters before the end information is used
 rqm_parser.v#s/(vlan ? 6'b010000 : 6'b000100)/6'b000100/#tagged UDP checksum taken from the untagged position
 rqm_parser.v#s/ip_ok <= sum == 17'h0FFFF || sum == 17'h1FFFE;/ip_ok <= sum == 17'h0FFFF;/#IPv4 sum with a pending carry judged bad
+rqm_parser.v#s/arrival      <= time_in;/arrival      <= time_t;/#arrival stamped from the unregistered time
+rqm_cell_writer.v#s/prefetch_take || (arrived_valid \&\& spare_valid)/prefetch_take || arrived_valid/#prefetch input register never emptied
 ROWS
 exit $survived

@@ -278,6 +278,7 @@ struct Bench {
     size_t word_index = 0;
     bool in_frame = false;
     uint32_t frame_arrival = 0;
+    uint32_t time_before = 0;     // time T shown in the previous cycle
     std::vector<Sent> sent;
     int abort_cycles = 0;
 
@@ -319,9 +320,13 @@ struct Bench {
         for (int i = 0; i < 3; i++) top->rx_data[i] = rnd();
         if (queue.empty() || abort_cycles > 0) return;
         Input& in = queue.front();
+        // The parser registers these on arrival and samples them with the
+        // start word, so they are shown from the cycle before.
+        top->holdover = in.holdover;
+        top->port_enable = in.enable;
         if ((in.abort_after >= 0 || in.check_idle) && word_index == 0 && quiet < 200) return;
         if (in.check_idle && word_index == 0) {
-            CHECK(owned.size() <= 1, "%zu cells held while the port is idle", owned.size());
+            CHECK(owned.size() <= 2, "%zu cells held while the port is idle", owned.size());
             in.check_idle = false;
         }
         if (line_rate && cycle < in.ready_at + 12 * (word_index + 1)) return;
@@ -341,13 +346,11 @@ struct Bench {
         top->rx_end = last && !in.no_end;
         top->rx_bytes = last ? n - at : 12;
         top->rx_error = last && in.error;
-        top->holdover = in.holdover;
-        top->port_enable = in.enable;
     }
 
     void after_word_accepted() {
         Input& in = queue.front();
-        if (word_index == 0 && !in.orphan) frame_arrival = time_t;
+        if (word_index == 0 && !in.orphan) frame_arrival = time_before;
         size_t words = (in.bytes.size() + 11) / 12;
         word_index++;
         bool aborting = in.abort_after >= 0 && (int)word_index == in.abort_after;
@@ -382,6 +385,7 @@ struct Bench {
 
     void step() {
         // inputs
+        time_before = top->time_t;
         top->time_t = time_t;
         top->port_abort = abort_cycles > 0;
         set_word();
@@ -778,7 +782,8 @@ int main(int argc, char** argv) {
     CHECK(c[6] > 0, "no-cell phase produced no drop");
     CHECK(c[8] > 0 && c[9] > 0, "prefetch upsets not seen");
     CHECK(c[10] == 0 && c[11] == 0, "voter mismatch without an injected upset");
-    CHECK(bench.owned.size() <= 1, "%zu cells held after the run", bench.owned.size());
+    // The spare register and the prefetch input register may each hold a cell.
+    CHECK(bench.owned.size() <= 2, "%zu cells held after the run", bench.owned.size());
     CHECK(c[3] == expect_mismatch, "sync mismatch count");
     CHECK(c[4] == expect_not_done, "sync not done count");
     CHECK(c[5] == expect_holdover, "holdover count");
