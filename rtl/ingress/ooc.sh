@@ -21,7 +21,7 @@ write_json $out/$unit.json"
         { cat "$out/$unit.tmr"; echo "FAIL: $unit lost a triplicated copy"; exit 1; }
 
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-        --freq 167 --seed "$seed" --threads 2 \
+        --freq 167 --seed "$seed" --threads "${THREADS:-2}" \
         --json "$out/$unit.json" --report "$out/$unit.report.json" \
         --log "$out/$unit.pnr.log" > /dev/null 2>&1 || { echo "FAIL: nextpnr-ecp5 on $unit, see $out/$unit.pnr.log"; status=1; }
 

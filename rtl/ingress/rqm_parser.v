@@ -408,10 +408,11 @@ module rqm_parser #(
             got_not_done <= result_not_done;
         end
 
-        // Two idle cycles after the patch the sum is folded. A result of zero
-        // goes out as 0xFFFF, since zero means no checksum in UDP.
+        // Two idle cycles after the patch the sum is folded. It is never zero,
+        // the UDP value for no checksum, because ~(m' - m) is not zero and an
+        // end-around-carry sum is zero only when both terms are.
         if (counting && header_count == 4'd1) begin
-            checksum_new   <= (sum[15:0] == 16'd0) ? 16'hFFFF : sum[15:0];
+            checksum_new   <= sum[15:0];
             patch_checksum <= udp_sum != 16'd0 && status_out != status_in;
         end
     end

@@ -27,11 +27,11 @@ while IFS='#' read -r file expression fault; do
         echo "killed: $fault ($(grep -c '^FAIL ' "$work/result.txt") failed checks, $(tail -1 "$work/result.txt"))"
     fi
 done <<'ROWS'
-rqm_parser.v#s/? 16'hFFFF : patch_result/? 16'h0000 : patch_result/#zero checksum sent as zero
+rqm_parser.v#s/operand = sum_patch ? {4'hF, ~status_new, 8'hFF} : 16'd0;/operand = sum_patch ? {4'hF, status_new, 8'hFF} : 16'd0;/#patch adds the new status bits uninverted
 rqm_parser.v#s/patched\[8\*4 +: 16\] = {checksum_new\[7:0\], checksum_new\[15:8\]}/patched[8*4 +: 16] = checksum_new/#checksum bytes swapped without VLAN
 rqm_parser.v#s/clamped      <= life_short | life_long;/clamped      <= life_short;/#long lifetime not flagged
 rqm_parser.v#s/got_not_done <= 1'b1;/got_not_done <= 1'b0;/#silent history not flagged
-rqm_parser.v#s/counting \&\& header_count >= 4'd3 \&\& result_valid/counting \&\& header_count >= 4'd6 \&\& result_valid/#result window closed three cycles early
+rqm_parser.v#s/header_count >= 4'd5 \&\& result_valid/header_count >= 4'd8 \&\& result_valid/#result window closed three cycles early
 rqm_parser.v#s/|| late_length < 16'd24//#short UDP length accepted
 rqm_parser.v#s/assign end_drop     = error_seen | /assign end_drop     = /#FCS error ignored
 rqm_parser.v#s/events_d\[2\] = finished \&\& pause_frame \&\& !error_seen/events_d[2] = finished \&\& pause_frame/#PAUSE with bad FCS honoured
@@ -47,7 +47,7 @@ rqm_cell_writer.v#s/!describe \&\& !buffer_full;/!describe \&\& buffer_empty \&\
 rqm_cell_writer.v#s/ \&\& !info_open \&\& !describe \&\& / \&\& /#next frame enters before the end information is used
 rqm_parser.v#s/(vlan ? 6'b010000 : 6'b000100)/6'b000100/#tagged UDP checksum taken from the untagged position
 rqm_parser.v#s/ip_ok <= sum == 17'h0FFFF || sum == 17'h1FFFE;/ip_ok <= sum == 17'h0FFFF;/#IPv4 sum with a pending carry judged bad
-rqm_parser.v#s/arrival      <= time_in;/arrival      <= time_t;/#arrival stamped from the unregistered time
+rqm_parser.v#s/        time_in       <= time_t;/        if (holdover_in) time_in <= time_t;/#time copy not reloaded every cycle
 rqm_cell_writer.v#s/prefetch_take || (arrived_valid \&\& spare_valid)/prefetch_take || arrived_valid/#prefetch input register never emptied
 ROWS
 exit $survived

@@ -91,6 +91,7 @@ struct Spec {
     uint8_t spare = 0;
     bool udp_sum = true;
     uint16_t force_sum = 0;
+    uint16_t dest_low = 0;        // low half of the IPv4 destination, 0 for the default
     Fault fault = kGood;
 };
 
@@ -108,6 +109,7 @@ static std::vector<uint8_t> make_fragment(const Spec& s) {
     put16(b, ip + 2, total); put16(b, ip + 4, rnd() & 0xFFFF); put16(b, ip + 6, 0x4000);
     b[ip + 8] = 64; b[ip + 9] = 17;
     put32(b, ip + 12, 0x0A000001); put32(b, ip + 16, 0x0A000100 | (s.route & 0xF) | ((rnd() & 0xF) << 4));
+    if (s.dest_low) put16(b, ip + 18, s.dest_low);
     size_t udp = ip + 20;
     put16(b, udp, 5000); put16(b, udp + 2, 6000); put16(b, udp + 4, udp_length);
     size_t frag = udp + 8;
@@ -631,6 +633,15 @@ int main(int argc, char** argv) {
         s.event = 5;
         s.bunch = 0;
         s.force_sum = 0x0100;
+        bench.queue.push_back(fragment_input(s));
+    }
+    // A destination ending in 255.255 is the last IPv4 halfword of a tagged
+    // frame. Added to the other nine, which sum to 0xFFFF, it leaves the
+    // adder at 0x1FFFE with the carry pending when the sum is judged.
+    for (int vlan = 0; vlan < 2; vlan++) {
+        Spec s;
+        s.vlan = vlan;
+        s.dest_low = 0xFFFF;
         bench.queue.push_back(fragment_input(s));
     }
     bench.run_until_idle();
