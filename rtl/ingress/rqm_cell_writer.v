@@ -63,6 +63,7 @@ module rqm_cell_writer (
     wire                buffer_full;
     wire                info_pending;
     wire                info_open;
+    wire                describe;
     reg  [95:0]         info_word;
 
     assign frame_ready = !reset && !port_abort && !info_open && !describe && !buffer_full;
@@ -101,7 +102,6 @@ module rqm_cell_writer (
     wire        spare_valid;
     wire        chain_broken;
     wire        request;
-    wire        describe;
     wire        word_last;
     wire        cells_full;
 

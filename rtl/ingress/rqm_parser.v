@@ -368,6 +368,7 @@ module rqm_parser #(
     reg         got_mismatch;
     reg         got_not_done;
     reg  [15:0] checksum_new;
+    reg  [16:0] sum;
     reg         patch_checksum;
 
     wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
@@ -447,7 +448,6 @@ module rqm_parser #(
     reg  [5:0]  sum_select;
     reg         sum_close;
     reg         sum_patch;
-    reg  [16:0] sum;
     reg         ip_ok;
 
     genvar h;
