@@ -31,7 +31,7 @@ VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ex
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest short full fourstate netlist netlist-verilator coverage coverage-rule clean
+.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd coverage coverage-rule clean
 
 all: short
 
@@ -96,8 +96,8 @@ $(BUILD)/netlist/rqm_top_netlist.v: FORCE
 	yosys -q -p "read_json $(ROOT)/$$json; write_verilog -noattr $@.partial"
 	mv $@.partial $@
 
-$(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB_DEPENDS)
-	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ models/ecp5_cells.sv $(TB) $<
+$(BUILD)/netlist/tb_rqm.vvp: $(BUILD)/netlist/rqm_top_netlist.v $(TB_DEPENDS) models/ecp5_dp16kd.v
+	iverilog -g2012 -DTB_SRAM_TIMING -I$(ECP5) -s tb_rqm -o $@ models/ecp5_cells.sv models/ecp5_dp16kd.v $(TB) $<
 
 netlist: model $(BUILD)/netlist/tb_rqm.vvp
 	@$(call run_cases,netlist,fourstate,vvp -n $(BUILD)/netlist/tb_rqm.vvp,7200)
@@ -113,7 +113,7 @@ NETLIST_FLAGS := --binary --timing -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
 	-DTB_NETLIST -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
 	--top-module tb_rqm -I$(ECP5) -v $(shell yosys-config --datdir)/simcells.v \
-	models/trellis_io_2state.v models/ecp5_cells.sv $(TB)
+	models/trellis_io_2state.v models/ecp5_cells.sv models/ecp5_dp16kd.v $(TB)
 
 $(BUILD)/netlist_verilator/rqm_top_netlist.v: FORCE
 	@test -f "$(NETLIST_JSON)" || { echo "FAIL netlist_smoke: no netlist at '$(NETLIST_JSON)'"; exit 1; }
@@ -121,12 +121,42 @@ $(BUILD)/netlist_verilator/rqm_top_netlist.v: FORCE
 	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@.partial"
 	cmp -s $@.partial $@ && rm $@.partial || mv $@.partial $@
 
-$(BUILD)/netlist_verilator/tb_rqm: $(BUILD)/netlist_verilator/rqm_top_netlist.v $(TB_DEPENDS)
+$(BUILD)/netlist_verilator/tb_rqm: $(BUILD)/netlist_verilator/rqm_top_netlist.v $(TB_DEPENDS) models/ecp5_dp16kd.v
 	verilator $(NETLIST_FLAGS) $< -Mdir $(BUILD)/netlist_verilator -o tb_rqm > $(BUILD)/netlist_verilator/build.log 2>&1 \
 		|| { grep -A4 '%Error' $(BUILD)/netlist_verilator/build.log | head -40; exit 1; }
 
 netlist-verilator: model $(BUILD)/netlist_verilator/tb_rqm
 	@$(call run_cases,netlist_verilator,netlist_smoke,$(BUILD)/netlist_verilator/tb_rqm,1800)
+
+# DP16KD MODEL
+# The yosys library declares DP16KD as an empty black box, so netlist runs
+# read models/ecp5_dp16kd.v instead. Its test runs memories of each kind
+# the design uses as RTL and as a yosys netlist side by side. It must pass
+# on the model and fail on the library's black box.
+DP16KD := $(BUILD)/dp16kd
+DP16KD_RTL := $(ROOT)/rtl/qm/rqm_qm_bit_ram.v $(ROOT)/rtl/qm/rqm_qm_slot_ram.v $(ROOT)/rtl/timing/rqm_history_ram.v \
+	models/dp16kd_memories.v
+DP16KD_FLAGS := --binary --timing -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP -I$(ECP5) --top-module tb_dp16kd
+
+dp16kd: $(DP16KD_RTL) models/tb_dp16kd.v models/ecp5_dp16kd.v models/ecp5_cells.sv
+	mkdir -p $(DP16KD)
+	yosys -q -l $(DP16KD)/synth.log -p "read_verilog $(DP16KD_RTL); synth_ecp5 -nowidelut -top dp16kd_memories; \
+		rename dp16kd_memories dp16kd_memories_netlist; tee -q -o $(DP16KD)/stat.txt stat; write_verilog -noattr $(DP16KD)/netlist.v"
+	for width in 1 18 36; do grep -q "DATA_WIDTH_A(32'd$$width)" $(DP16KD)/netlist.v \
+		|| { echo "FAIL dp16kd: no $$width-bit DP16KD in the test netlist"; exit 1; }; done
+	echo '`include "cells_sim.v"' > $(DP16KD)/black_box.sv
+	verilator $(DP16KD_FLAGS) -Mdir $(DP16KD)/model -o tb_dp16kd models/ecp5_cells.sv models/ecp5_dp16kd.v \
+		$(DP16KD)/netlist.v models/tb_dp16kd.v $(DP16KD_RTL) > $(DP16KD)/model.log 2>&1
+	verilator $(DP16KD_FLAGS) -Mdir $(DP16KD)/black_box -o tb_dp16kd $(DP16KD)/black_box.sv \
+		$(DP16KD)/netlist.v models/tb_dp16kd.v $(DP16KD_RTL) > $(DP16KD)/black_box.log 2>&1
+	$(DP16KD)/model/tb_dp16kd | grep -v '^-' | tee $(DP16KD)/model.txt
+	$(DP16KD)/black_box/tb_dp16kd | grep -v '^-' | tail -2 | tee $(DP16KD)/black_box.txt
+	iverilog -g2012 -I$(ECP5) -s tb_dp16kd -o $(DP16KD)/icarus.vvp models/ecp5_cells.sv models/ecp5_dp16kd.v \
+		$(DP16KD)/netlist.v models/tb_dp16kd.v $(DP16KD_RTL)
+	vvp -n $(DP16KD)/icarus.vvp | grep -v finish | tee $(DP16KD)/icarus.txt
+	grep -q '^PASS dp16kd' $(DP16KD)/model.txt && grep -q '^PASS dp16kd' $(DP16KD)/icarus.txt
+	grep -q '^FAIL dp16kd' $(DP16KD)/black_box.txt
 
 # LINE COVERAGE
 # Short and directed cases on a coverage build; lines of rtl/ only count.

@@ -83,7 +83,7 @@ The runners now read `tests/known_failures.txt`. With a simulator that always fa
 | a line without a reason, a name that is no test | `FAIL known failures: 'registers' has no reason`, `... 'no_such_case' is no test` | 1 |
 | no list | `FAIL known failures: no list at ...` | 1 |
 
-The logs of the failed `fourstate` run, judged again through the runner with `fourstate` on the list, gave `KNOWN FAILURE fourstate: ...`, `1 passed, 0 failed` and `1 known failures`, exit 0. The list now holds `netlist_smoke` only, the one test that fails today. `r6_throttle` passes with the new check and is not on it.
+The logs of the failed `fourstate` run, judged again through the runner with `fourstate` on the list, gave `KNOWN FAILURE fourstate: ...`, `1 passed, 0 failed` and `1 known failures`, exit 0. The list then held `netlist_smoke` only, which has since left it (see the netlist smoke run below). `r6_throttle` passes with the new check and is not on it.
 
 ## Netlist smoke run in Verilator
 
@@ -113,7 +113,40 @@ R 518600000 0108 00000000
   FAIL: queued frames is 0, expected 8
 ```
 
-Port 0 counts eight frames with a good FCS and no error, parse error or unrouted frame, and queues none. The frames are lost between the MAC and the cell writer on this netlist, with no counter showing it. The RTL owners should look at the parser, the ingress FIFO and the cell writer in the synthesized design. We have not ruled out a fault in the simulation models. `netlist_smoke` is listed as a known failure.
+Port 0 counts eight frames with a good FCS and no error, parse error or unrouted frame, and queues none, so the frames were lost between the MAC and the cell writer with no counter showing it.
+
+### Cause: DP16KD has no simulation model
+
+The fault was in the simulation, not in the design. The installed yosys library declares `DP16KD` as an empty black box (`(* blackbox *)` in `cells_sim.v`), and Verilator builds it as a module whose outputs are never driven, so every block RAM of the netlist reads zero. The MAC receive FIFO (`rqm_async_fifo`, 512 x 108 in three 36-bit DP16KD per port) then hands the parser words without a start mark, and the parser ignores them without a count. The queue manager's tables, the slot table, the cell-list FIFOs, the transmit FIFOs and the trigger history read zero too, which the smoke case did not get far enough to show. The generated C++ of the failing build has no logic for `DP16KD` at all, only the reset of its port variables.
+
+We ruled out the other candidates first. Parser, ingress FIFO and cell writer synthesized alone (`synth_ecp5 -nowidelut` on `tb_ingress`, 12.8 s) and simulated with the yosys library pass their own unit test (`rtl/ingress/sim/test_ingress.cpp`, `PASSED: 0 failures`, 2,138 frames), so the RTL between the MAC and the cell writer elaborates the same in Yosys and Verilator. That netlist has no DP16KD, as its FIFOs sit in distributed RAM.
+
+`tb/models/ecp5_dp16kd.v` is now read in place of the black box by both netlist targets. It covers the configurations that yosys's memory mapping produces (widths 1, 2, 4, 9 and 18 on both ports, 36 bits as a write port A and read port B, byte enables on ADA[3:0], NORMAL, WRITETHROUGH and READBEFOREWRITE, synchronous and asynchronous output reset) and stops the simulation on output registers or mixed widths, which it does not model. `tb/models/ecp5_cells.sv` now reads the library's parts without its `cells_sim.v`, which holds the black box.
+
+`make -C tb dp16kd` is the model's own test. It synthesizes the design's `rqm_qm_bit_ram` (16384 x 1, two read-write ports), `rqm_qm_slot_ram` (1024 x 50) and `rqm_history_ram` (1024 x 36 on two clocks) and a 512 x 108 two-clock memory like the receive FIFO, which gives 1-, 18- and 36-bit DP16KD, and runs the netlist beside the RTL for 200 us on clocks of 8 and 11 ns with random reads and writes:
+
+| Build | Comparisons | Mismatches | Result |
+|---|---|---|---|
+| library black box, Verilator | 43,160 | 43,124 | FAIL, as it must |
+| `ecp5_dp16kd.v`, Verilator | 43,160 | 0 | PASS |
+| `ecp5_dp16kd.v`, Icarus | 43,160 | 0 | PASS |
+
+The model's first version failed this test with 1,805 mismatches on the 1-bit table alone: it wrote a whole 18-bit row for a one-bit write, so two ports writing different bits of one row on the same edge lost one of the writes. Each write now stores only its own lane.
+
+With the model, `netlist_smoke` passes on netlist `7a0f5d8079c66983`, which the flow synthesized from the RTL of commit 5a74c09 (the RTL is unchanged up to d13eae8):
+
+| Netlist | Verilator build | Run | Result |
+|---|---|---|---|
+| `86a4fab6104de71f`, library black box | 2,194 s on 1 thread | 994 us in 228 s | fail, 8 good frames received, 0 queued |
+| `7a0f5d8079c66983`, `ecp5_dp16kd.v` | 1,229 s on 2 threads (Verilator 426 s, C++ at -O1 772 s), 4.9 GB, load about 19 on 15 cores | 994 us in 266 s (3.8 us/s) | pass, 8 of 8 frames out |
+
+```
+  note: SRAM words written 96, read 96
+  note: 8 frames out, 8 must deliver, 0 must expire, 0 with an open sync verdict
+PASS netlist_smoke
+```
+
+Every port counter read as expected (eight frames received and queued on port 0, eight transmitted on output 1). `netlist_smoke` has left `tests/known_failures.txt`, which is now empty.
 
 The first netlist never shows the buffer ready: in its Verilog `\core.buffer_ready_qm` is assigned the constant 0, and the ready timer of `rqm_core` is absent, while the later netlist contains it. The RTL this netlist came from is not in the history, so the cause cannot be traced further. Neither netlist comes from a commit, so neither result stands for the committed design.
 
@@ -153,7 +186,7 @@ The checker first expected "mismatch" for fragments with a wrong bunch number an
 ## Not run or not passed
 
 - `make -C tb fourstate` passes once `go_level` is declared with its zero value in `tb/tb_rqm.v` (902 s for the whole target, and the runner first reported `FAIL fourstate: passes but is listed`), so it has left `tests/known_failures.txt`. Before the RTL fixes and that line, a run on the working tree of 12:53 took 727 s and showed: in four-state simulation every frame is dropped for lack of a cell (NO_CELL 28 of 28), CORRECTED reads as unknown and `spi_miso` shifts out unknown bits. The same stimulus passes in Verilator. The Icarus run takes about a microsecond of simulated time a second.
-- `netlist_smoke` fails on both netlists tried and is listed as a known failure. Neither netlist comes from a commit, and no netlist of the current RTL was synthesized for this run.
+- `netlist_smoke` failed on both netlists first tried, because the DP16KD black box reads zero. With the DP16KD model it passes on netlist `7a0f5d8079c66983` (commit 5a74c09).
 - `make -C tb netlist` (Icarus) was not run; the Verilator netlist run above replaces it for the smoke test.
 - `make -C tb coverage` was not run again after the rule changed. Its summary was run on the data of the last coverage run (95.3 %, pass).
 
