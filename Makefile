@@ -41,7 +41,7 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds bit model release lpf
+.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds bit model inject release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
@@ -142,6 +142,11 @@ bit: pnr
 
 model:
 	$(MAKE) -C model
+
+# One flipped bit of protected state per run on the synthesized netlist
+# (tb/Makefile: INJECT_RUNS, INJECT_SEED, INJECT_JOBS).
+inject: $(NETLIST)
+	$(MAKE) -C tb inject NETLIST_JSON=$(abspath $(NETLIST))
 
 release:
 	git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal -- rtl constraints scripts tb model tests Makefile)"

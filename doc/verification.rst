@@ -37,7 +37,11 @@ EHXPLLL             from the primitive's parameters: output frequency CLKI / CLK
                     (divider of the feedback output) / CLKx_DIV, phase (CPHASE - DIV + 1 + FPHASE / 8) VCO
                     periods, LOCK after 64 stable input cycles, lost when the input stops
 IDDRX1F, ODDRX1F    from the documented DDR behaviour (the yosys library has them only as black boxes)
-other ECP5 cells    the installed yosys library (``cells_sim.v``), read through ``tb/models/ecp5_cells.sv``
+DP16KD              ``tb/models/ecp5_dp16kd.v``, in netlist runs only, because the yosys library declares it as a
+                    black box. Widths 1 to 18 on both ports and 36 as write port A and read port B, byte enables,
+                    the three write modes and the output reset. Output registers and mixed widths stop the run
+other ECP5 cells    the installed yosys library (``common_sim.vh``, ``ccu2c_sim.vh``, ``cells_ff.vh``,
+                    ``cells_io.vh``), read through ``tb/models/ecp5_cells.sv``
 =================== ============================================================================================
 
 Two simulator details are worth knowing:
@@ -212,6 +216,9 @@ Target                             Run
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
 ``make -C tb netlist-verilator``   ``netlist_smoke`` in Verilator on a synthesized netlist (``NETLIST_JSON``, the flow's current one by default)
 ``make -C tb coverage``            short cases on a line-coverage build, percentage of RTL lines, target 90 %
+``make -C tb dp16kd``              the DP16KD model against RTL, and the library's black box, which must fail
+``make inject``                    the fault-injection campaign on the flow's current netlist
+``make -C tb inject-planted``      the campaign on a netlist copy without one voter, which must report misses
 ================================== ==================================================================================
 
 Every runner runs its cases in up to ``PARALLEL`` processes (4 unless given) and closes with ``N passed, N failed`` over the tests that are not known failures, then ``K known failures``.
@@ -240,6 +247,80 @@ A file with none of that code has no points, and it counts once it is part of th
 ``make -C tb coverage`` first runs the summary on two broken inputs, a dependency list without ``rqm_vote.v`` and a coverage file without the points of ``rqm_throttle.v``, and stops unless both fail for that reason.
 
 Note that constant functions count although simulation never calls them. The tables that ``rqm_secded_encode`` and ``rqm_secded_correct`` build for their parameters give 13 lines that can never be covered.
+
+Fault injection
+---------------
+
+The campaign flips one bit of protected state in each run of the synthesized netlist and compares the run with a fault-free run of the same stimulus. ``make inject`` runs it on the flow's current netlist. ``INJECT_RUNS`` (500), ``INJECT_SEED`` (1) and ``INJECT_JOBS`` (4) set the number of runs, the seed of the plan and the processes.
+
+We build the netlist testbench once per plan. ``scripts/inject_targets.py`` reads the netlist JSON, sorts every flip-flop and RAM block of protected state into a class and draws the plan: the classes take turns, and each run gets a random target of its class, a random bit and row, and a random time in a 20 us window (``INJECT_WINDOW_US``). Only the planned cells carry the upset hook. Planned flops and distributed RAMs become ``TRELLIS_FF_INJECT`` and ``TRELLIS_DPR16X4_INJECT`` (``tb/inject/inject_cells.sv``), which behave as the library cells, and a planned DP16KD gets ``INJECT_TARGET``. A queue-manager control copy that holds a planned cell is given its own module, because the three copies share one module in the netlist.
+
+The harness (``tb/inject/inject_main.cpp``) replaces Verilator's main. It simulates once to a warm state 10 us after the control stream raises the go level (``INJECT_FORK_US``), in mid-traffic, and forks one child per run from there. A child opens the logs again in its own folder, arms its target at the planned time and runs to the end of the stimulus. The flip happens as follows:
+
+- a flop inverts the value it loads at the first edge of its clock after the planned time, so the upset lasts until its next load;
+- a RAM bit is inverted at the first write-clock edge after the planned time that writes neither port into its row;
+- an SRAM word is inverted by the harness through VPI. It is the first word written after the planned time, 40 ns after its write was issued, so the flip falls between the write and the first read of the cell.
+
+``tests/cases/inject.scn`` sends minimum frames at line rate on all four inputs for 30 us to all four outputs. Output 3 stays disabled until 60 us, so its class-0 frames (lifetime 1,002 crossings) expire in whole wheel slots. The final reads of the control stream are cut to EXPIRED, CORRECTED, UNCORRECTABLE, NO_CELL, USED_CELLS, FREE_CELLS and UPSET_LOG_ENTRY, because each SPI read takes 10 us.
+
+Targets
+~~~~~~~
+
+A flop counts as protected when a net it drives carries a copy suffix (``copy_a``, ``copy_b``, ``copy_c`` of ``rqm_tmr_reg``, ``copy[n]`` of the triplicated crossings, ``bus_x`` and ``held_x`` of the configuration crossing), when it sits in a queue-manager control copy (``core.queue_manager.copy_x``), or when it is a stage of a reset synchronizer (an instance named ``sync`` or ``*_sync`` without copy suffixes). The first matching rule gives the class.
+
+=================== ======================================================= ===========================================
+Class               Rule on the cell path or net name                       Content
+=================== ======================================================= ===========================================
+``qm_control``      ``core.queue_manager.copy_x.``                          control copies: long-lived and pipeline
+                                                                            registers of the queue manager and wheel
+``reset_sync``      ``sync.`` or ``*_sync.`` without copy suffix            reset synchronizers
+``clock_monitor``   ``clocks.``                                             clock monitor timers
+``fifo_pointer``    ``*_fifo.copy[n]``, pointer, head and flag registers    crossing and ingress FIFO pointers
+                    of ``buffer`` and ``hold``
+``sync_chain``      ``*crossing.copy[n]``, ``*_sync.copy[n]``               synchronizer chains, counter crossings
+``counter``         ``*_counter.counter``, ``summed[]``,                    event counters and count registers
+                    ``port_counter[]``, the CORRECTED, UNCORRECTABLE and
+                    WHEEL_EXPIRED registers
+``config_routing``  ``config_crossing``, configuration registers            configuration and routing table
+``writer_state``    ``lane[p].cell_writer.``                                cell writer state, cell numbers, counts
+``reader_state``    ``lane[p].egress.reader.``                              egress reader state, cell numbers, counts
+``egress_control``  ``lane[p].egress.``                                     framer and transmit FIFO control
+``parser``          ``lane[p].parser.``                                     parser control
+``mac``             ``lane[p].mac.``                                        MAC control
+``time_base``       ``core.time_base.``                                     time base
+``timing_receiver`` ``core.timing_receiver.``                               timing receiver counters and control
+``history_control`` ``core.trigger_history.``                               trigger history control
+``sram_controller`` ``core.sram_controller.``                               SRAM controller control
+``register_bus``    ``core.registers.``                                     SPI, MDIO and upset-log registers
+``throttle``        ``core.throttle_driver.``                               throttle level
+``core_control``    ``core.ready_timer_reg``                                buffer-ready timer
+``qm_tables``       DP16KD of ``cell_link``, ``packet_links``,              16K pointer tables, sources 0 to 3
+                    ``packet_info``, ``timer_links``
+``qm_slot_voq``     ``queue_manager.voqs``, ``queue_manager.slots``         VOQ table (source 4), slot table (source 5)
+``fifo_entries``    memories of ``prefetch_fifo``, ``enqueue_fifo``,        FIFO entries with their code bits,
+                    ``free_fifo``, ``list_fifo``                            sources 16, 20, 24 and 28 plus the port
+``ingress_marks``   ``mark_ram`` of the ingress FIFOs                       triplicated frame marks
+``trigger_history`` DP16KD of ``trigger_history.parser[n].bank_ram``        history entries, sources 33 to 36
+``counter_bank``    DP16KD under ``core.counter_bank``                      counter bank, once the design has one
+``sram``            the three chips of the testbench                        buffer words, source 32
+=================== ======================================================= ===========================================
+
+The script fails when a class has no target or when a protected flop matches no rule. ``INJECT_ALLOW_MISSING`` names the classes that may be empty. It holds ``counter_bank``, because the design does not have its counter bank yet. The following state is not a target: frame data registers and data FIFOs (receive FIFO data, parser and cell writer word buffers, transmit FIFOs), which the specification leaves unprotected, the registered counter totals, the entries of the upset-log and history message FIFOs, and cells with generated names.
+
+Verdict
+~~~~~~~
+
+A run passes when all of the following hold, compared with run 0:
+
+- every frame on the four outputs has the same bytes and ends at the same time, and each receive PHY sent the same frames at the same times;
+- the throttle pin changes at the same times;
+- every register read returns the same value, apart from CORRECTED and UPSET_LOG_ENTRY, and FREE_CELLS plus USED_CELLS is 16,384, so the buffer has drained and every cell is back;
+- CORRECTED has risen by 0 or 1. After a rise of 1 the upset log holds an entry with the class's source (40 for a flop), and for the SRAM and the four 16K tables its address is the flipped word or table entry. After no rise the log is empty;
+- the target flipped once. A run whose target never flipped, that crashed, that ran past its time limit or that did not reach the end of its stimulus is a miss.
+
+A rise of 0 is allowed, because many upsets are repaired without a count: a RAM bit written over before any read or scrub reaches it, a pipeline register of the queue manager, or a synchronizer whose mismatch feeds no counter. The summary gives these per class as uncounted, beside the counted runs and the misses. Every miss is printed with its run, class, register, bit, row, the time of the flip and the first difference.
+
+``make -C tb inject-planted`` removes the voter of the throttle level register from a copy of the netlist (``tb/inject/plant_voter.py`` moves every reader of ``copy_b`` and ``copy_c`` to ``copy_a``) and runs four flips of ``copy_a``. The target passes only when the campaign reports them as output misses. Because it builds a second netlist simulation, it is not a row of ``tests/mutation/table.csv`` and stays outside CI.
 
 Assumptions and open points
 ---------------------------

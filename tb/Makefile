@@ -31,7 +31,7 @@ VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ex
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd coverage coverage-rule clean
+.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd inject inject-planted coverage coverage-rule clean
 
 all: short
 
@@ -157,6 +157,81 @@ dp16kd: $(DP16KD_RTL) models/tb_dp16kd.v models/ecp5_dp16kd.v models/ecp5_cells.
 	vvp -n $(DP16KD)/icarus.vvp | grep -v finish | tee $(DP16KD)/icarus.txt
 	grep -q '^PASS dp16kd' $(DP16KD)/model.txt && grep -q '^PASS dp16kd' $(DP16KD)/icarus.txt
 	grep -q '^FAIL dp16kd' $(DP16KD)/black_box.txt
+
+# FAULT INJECTION
+# The netlist testbench with an upset hook in the flip-flop, distributed RAM
+# and DP16KD models, under a harness that forks every run from one warm
+# state. The control stream's final reads are cut to the registers that
+# the comparison needs, because each SPI read takes 10 us.
+INJECT := $(BUILD)/inject
+INJECT_RUNS ?= 500
+INJECT_SEED ?= 1
+INJECT_JOBS ?= 4
+INJECT_FORK_US ?= 10
+INJECT_WINDOW_US ?= 20
+INJECT_CLASSES ?=
+INJECT_MATCH ?=
+INJECT_ALLOW_MISSING ?= counter_bank
+INJECT_READS := 0040 0041 0042 0046 0012 0014 0051
+INJECT_FLAGS := --cc --exe --build --timing --vpi -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
+	-DTB_NETLIST -DTB_INJECT -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+	--top-module tb_inject --prefix Vtb_inject_top -I$(ECP5) -v $(shell yosys-config --datdir)/simcells.v \
+	inject/inject.vlt inject/lut4_2state.v models/trellis_io_2state.v models/ecp5_cells.sv inject/inject_cells.sv \
+	$(INJECT)/ecp5_dp16kd.sv \
+	$(TB) inject/tb_inject.v
+INJECT_SOURCES := $(TB_DEPENDS) models/ecp5_dp16kd.v inject/inject.vlt inject/lut4_2state.v inject/inject_cells.sv \
+	inject/tb_inject.v \
+	inject/inject_main.cpp
+
+# The plan decides which cells carry the upset hook, so the build follows
+# the seed and the number of runs.
+$(INJECT)/rqm_top_netlist.v: FORCE
+	@test -f "$(NETLIST_JSON)" || { echo "FAIL inject: no netlist at '$(NETLIST_JSON)'"; exit 1; }
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/inject_targets.py $(NETLIST_JSON) --targets $(INJECT)/targets.txt \
+		--plan $(INJECT)/plan.txt --runs $(INJECT_RUNS) --seed $(INJECT_SEED) --window-us $(INJECT_WINDOW_US) \
+		--allow-missing '$(INJECT_ALLOW_MISSING)' $(if $(INJECT_CLASSES),--classes $(INJECT_CLASSES)) \
+		$(if $(INJECT_MATCH),--match '$(INJECT_MATCH)') --netlist-out $(INJECT)/hooked.json \
+		> $(INJECT)/classes.txt || { cat $(INJECT)/classes.txt; exit 1; }
+	yosys -q -p "read_json $(INJECT)/hooked.json; write_verilog -noattr $@.partial"
+	cmp -s $@.partial $@ && rm $@.partial || mv $@.partial $@
+
+# The DP16KD model is read as SystemVerilog here for its DPI hook.
+$(INJECT)/tb_inject: $(INJECT)/rqm_top_netlist.v $(INJECT_SOURCES)
+	mkdir -p $(INJECT)
+	cp models/ecp5_dp16kd.v $(INJECT)/ecp5_dp16kd.sv
+	verilator $(INJECT_FLAGS) $< $(abspath inject/inject_main.cpp) -Mdir $(INJECT) -o tb_inject \
+		> $(INJECT)/build.log 2>&1 || { grep -A4 '%Error' $(INJECT)/build.log | head -40; exit 1; }
+
+inject: model $(INJECT)/tb_inject
+	cat $(INJECT)/classes.txt
+	rm -rf $(INJECT)/case $(INJECT)/runs
+	mkdir -p $(INJECT)/case
+	$(BUILD)/rqm_model gen $(CASES)/inject.scn $(INJECT)/case > $(INJECT)/case/gen.txt
+	awk '/^Q / { print; n = split("$(INJECT_READS)", reads, " "); for (i = 1; i <= n; i++) print "R 0 " reads[i]; \
+		print "E"; done = 1; exit } { print } END { if (!done) exit 1 }' $(INJECT)/case/ctl.stim > $(INJECT)/case/ctl.cut
+	mv $(INJECT)/case/ctl.cut $(INJECT)/case/ctl.stim
+	cd $(INJECT) && ./tb_inject +case_dir=case +limit_us=$$(cat case/limit_us) \
+		+inject_plan=plan.txt +inject_out=runs +inject_jobs=$(INJECT_JOBS) +inject_fork_us=$(INJECT_FORK_US) \
+		> harness.txt 2>&1 || { tail -5 harness.txt; exit 1; }
+	tail -1 $(INJECT)/harness.txt
+	python3 inject/compare.py $(INJECT)/targets.txt $(INJECT)/plan.txt $(INJECT)/runs --seed $(INJECT_SEED) \
+		| tee $(INJECT)/summary.txt; exit $${PIPESTATUS[0]}
+
+# PLANTED FAULT
+# A copy of the netlist without the voter of the throttle level register.
+# The runs flip its copy_a, and the campaign must report them as misses.
+PLANTED := $(BUILD)/inject_planted
+PLANTED_REGISTER := core.throttle_driver.level_register
+
+inject-planted: model
+	mkdir -p $(PLANTED)
+	python3 inject/plant_voter.py $(NETLIST_JSON) $(PLANTED_REGISTER) $(PLANTED)/rqm_top.json
+	! $(MAKE) --no-print-directory inject INJECT=$(PLANTED) NETLIST_JSON=$(abspath $(PLANTED)/rqm_top.json) \
+		INJECT_RUNS=4 INJECT_CLASSES=throttle INJECT_MATCH='level_register\.copy_a'
+	grep -q '^MISS run .* throttle FF $(PLANTED_REGISTER).copy_a.*output' $(PLANTED)/summary.txt
+	@echo "PASS inject-planted: the campaign reports the missing voter"
 
 # LINE COVERAGE
 # Short and directed cases on a coverage build; lines of rtl/ only count.

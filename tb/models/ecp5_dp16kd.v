@@ -319,6 +319,28 @@ module DP16KD (
         end
     end
 
+`ifdef TB_INJECT
+    // UPSET INJECTION
+    // In the injection build a block with an INJECT_TARGET number can flip one
+    // bit of its array. The flip waits for a port A edge that writes neither
+    // port into that row.
+    parameter integer INJECT_TARGET = -1;
+
+    import "DPI-C" function void inject_fired(input int index, input int row);
+
+    wire [9:0] inject_row = tb_inject.row[9:0];
+    wire [4:0] inject_bit = tb_inject.bit_index[4:0];
+    wire       inject_busy = (write_a && (row_a == inject_row || (DATA_WIDTH_A == 36 && (row_a | 10'd1) == inject_row)))
+                           || (write_b && row_b == inject_row);
+    wire       inject_flip = INJECT_TARGET >= 0 && INJECT_TARGET == tb_inject.ram && !inject_busy;
+
+    always @(posedge clock_a)
+        if (inject_flip) begin
+            memory[inject_row][inject_bit] <= ~memory[inject_row][inject_bit];
+            inject_fired(INJECT_TARGET, tb_inject.row);
+        end
+`endif
+
     // OUTPUTS
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];

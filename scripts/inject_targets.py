@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Draw the fault-injection targets from a synthesized netlist (yosys JSON).
+
+Every flip-flop and RAM block of protected state is given a class by the
+rules below, which read cell paths and the names of the nets a flop
+drives. The SRAM chips of the testbench are added as one class. The
+script fails when a required class has no target, so a netlist whose
+names no longer follow the rules cannot pass unseen. With a plan it also
+writes the netlist for the injection build, in which only the planned
+cells carry the upset hook.
+"""
+
+import argparse
+import copy
+import json
+import random
+import re
+import sys
+from collections import Counter, defaultdict
+
+# CLASS RULES
+# First match wins. A flop counts as protected when one of its net names
+# carries a copy suffix (copy_a, copy_b, copy_c of rqm_tmr_reg, copy[n] of
+# the triplicated crossings, bus_x and held_x of the configuration
+# crossing), when it sits in one of the queue manager's control copies, or
+# when it is a stage of a reset synchronizer. Every other flop is frame
+# data or a plain register that the specification leaves unprotected.
+FLOP_RULES = [
+    ("qm_control", r"^core\.queue_manager\.copy_[abc]\."),
+    ("reset_sync", r"(^|\.)(\w+_)?sync\.(?!copy\[)"),
+    ("clock_monitor", r"^clocks\."),
+    ("fifo_pointer", r"(_fifo\.copy\[\d\]|\.(buffer|hold)\.(write_pointer|read_pointer|head|flags)_reg)"),
+    ("sync_chain", r"(crossing|_sync)\.copy\[\d\]"),
+    ("counter", r"(_counter\.counter|^core\.summed\[|^core\.port_counter\[|^core\.(corrected|uncorrectable|wheel_expired)_reg|done_count_reg)"),
+    ("config_routing", r"(^core\.config_crossing\.|^core\.registers\.(route|control|class[01]_(min|max)|throttle_o(n|ff)|scratch)_register)"),
+    ("writer_state", r"^core\.lane\[\d\]\.cell_writer\."),
+    ("reader_state", r"^core\.lane\[\d\]\.egress\.reader\."),
+    ("egress_control", r"^core\.lane\[\d\]\.(egress|done_returned_reg)"),
+    ("parser", r"^core\.lane\[\d\]\.parser\."),
+    ("mac", r"^core\.lane\[\d\]\.mac\."),
+    ("time_base", r"^core\.time_base\."),
+    ("timing_receiver", r"^core\.timing_receiver\."),
+    ("history_control", r"^core\.trigger_history\."),
+    ("sram_controller", r"^core\.sram_controller\."),
+    ("register_bus", r"^core\.registers\."),
+    ("throttle", r"^core\.throttle_driver\."),
+    ("core_control", r"^core\.ready_timer_reg"),
+]
+
+PROTECTED_NAME = re.compile(r"(copy_[abc]|copy\[\d\]|bus_[abc]|held_[abc])")
+
+# RAM blocks: class, path rule, rows and bits that hold words, upset-log
+# source (None where the design reports none), and whether the log address
+# is the table address of the flipped bit.
+RAM_RULES = [
+    ("qm_tables", r"^core\.queue_manager\.cell_link\.", 1024, 16, 0, True),
+    ("qm_tables", r"^core\.queue_manager\.packet_links\.", 1024, 16, 1, True),
+    ("qm_tables", r"^core\.queue_manager\.packet_info\.", 1024, 16, 2, True),
+    ("qm_tables", r"^core\.queue_manager\.timer_links\.", 1024, 16, 3, True),
+    ("qm_slot_voq", r"^core\.queue_manager\.voqs\.", 16, 4, 4, False),
+    ("qm_slot_voq", r"^core\.queue_manager\.slots\.", 1024, 18, 5, False),
+    ("fifo_entries", r"^core\.lane\[(\d)\]\.prefetch_fifo\.memory", 16, 4, 16, False),
+    ("fifo_entries", r"^core\.lane\[(\d)\]\.enqueue_fifo\.memory", 16, 4, 20, False),
+    ("fifo_entries", r"^core\.lane\[(\d)\]\.free_fifo\.memory", 16, 4, 24, False),
+    ("fifo_entries", r"^core\.lane\[(\d)\]\.list_fifo\.memory", 128, 18, 28, False),
+    ("ingress_marks", r"^core\.lane\[\d\]\.(?:cell_writer\.buffer|parser\.hold)\.mark_ram", 16, 4, 40, False),
+    ("trigger_history", r"^core\.trigger_history\.parser\[(\d)\]\.bank_ram\[\d\]\.ram\.", 1024, 18, 33, False),
+    ("counter_bank", r"^core\.counter_bank\.", 1024, 18, None, False),
+]
+
+SRAM_CHIPS = 3
+SRAM_WORDS = 1 << 19
+SRAM_SOURCE = 32
+VOTER_SOURCE = 40
+
+REQUIRED = [name for name, _ in FLOP_RULES] + sorted({rule[0] for rule in RAM_RULES}) + ["sram"]
+
+
+def net_names(module):
+    names = defaultdict(list)
+    for name, net in module["netnames"].items():
+        if net.get("hide_name", 0):
+            continue
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                names[bit].append(name)
+    return names
+
+
+def cells(modules, module_name, prefix, found):
+    module = modules[module_name]
+    names = net_names(module)
+    for name, cell in module["cells"].items():
+        kind = cell["type"]
+        path = prefix + name
+        if kind == "TRELLIS_FF":
+            found.append(("FF", path, names.get(cell["connections"]["Q"][0], []), cell))
+        elif kind in ("TRELLIS_DPR16X4", "DP16KD"):
+            found.append((kind, path, [], cell))
+        elif kind in modules:
+            cells(modules, kind, path + ".", found)
+
+
+def flop_class(path, names):
+    for name, rule in FLOP_RULES:
+        if name == "qm_control":
+            if re.search(rule, path):
+                return name
+            continue
+        if name == "reset_sync":
+            if re.search(rule, path) and not any(PROTECTED_NAME.search(n) for n in names):
+                return name
+            continue
+        if not any(PROTECTED_NAME.search(n) for n in names):
+            return None
+        for n in [path] + names:
+            if re.search(rule, n):
+                return name
+    return "other_protected" if any(PROTECTED_NAME.search(n) for n in names) else None
+
+
+def ram_rule(path):
+    for rule in RAM_RULES:
+        match = re.search(rule[1], path)
+        if match:
+            return rule, match
+    return None, None
+
+
+# INJECTION NETLIST
+# A planned flop or distributed RAM becomes TRELLIS_FF_INJECT or
+# TRELLIS_DPR16X4_INJECT with its target number, and a planned DP16KD gets
+# INJECT_TARGET. A submodule on the way to a planned cell is cloned for
+# that one instance, because the three queue-manager control copies share
+# one module and a hook there would flip all three at once.
+HOOKED = {"TRELLIS_FF": ("TRELLIS_FF_INJECT", "TARGET"), "TRELLIS_DPR16X4": ("TRELLIS_DPR16X4_INJECT", "TARGET"),
+          "DP16KD": ("DP16KD", "INJECT_TARGET")}
+
+
+def hook_cells(design, planned):
+    modules = design["modules"]
+    clones = {}
+    for number, path in planned:
+        module = modules["rqm_top"]
+        parts = []
+        rest = path
+        while True:
+            instance = next((name for name in module["cells"]
+                             if rest.startswith(name + ".") and module["cells"][name]["type"] in modules), None)
+            if instance is None:
+                break
+            parts.append(instance)
+            cell = module["cells"][instance]
+            key = ".".join(parts)
+            if key not in clones:
+                clone = "%s$inject%d" % (cell["type"], len(clones))
+                modules[clone] = copy.deepcopy(modules[cell["type"]])
+                clones[key] = clone
+                cell["type"] = clone
+            module = modules[clones[key]]
+            rest = rest[len(instance) + 1:]
+        cell = module["cells"].get(rest)
+        if cell is None or cell["type"] not in HOOKED:
+            sys.exit("inject_targets: planned cell %s not found in the netlist" % path)
+        kind, parameter = HOOKED[cell["type"]]
+        cell["type"] = kind
+        cell["parameters"][parameter] = format(number, "032b")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist", help="yosys JSON of rqm_top")
+    parser.add_argument("--targets", required=True, help="target list to write")
+    parser.add_argument("--plan", help="run plan to write")
+    parser.add_argument("--runs", type=int, default=0, help="injected runs in the plan, beside the fault-free run")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--window-us", type=float, default=20.0, help="injection window after the fork point")
+    parser.add_argument("--classes", help="comma-separated classes to draw from (default: all)")
+    parser.add_argument("--match", help="draw only targets whose register name matches this expression")
+    parser.add_argument("--allow-missing", default="", help="comma-separated classes that may have no target")
+    parser.add_argument("--netlist-out", help="netlist for the injection build, with the planned cells hooked")
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        design = json.load(handle)
+    modules = design["modules"]
+    if "rqm_top" not in modules:
+        sys.exit("inject_targets: no rqm_top in %s" % args.netlist)
+    found = []
+    cells(modules, "rqm_top", "", found)
+
+    # TARGETS
+    targets = []
+    unnamed = Counter()
+    for kind, path, names, cell in found:
+        if path.startswith("$") or "$" in path.split(".")[-1]:
+            unnamed[kind] += 1
+            continue
+        instance = "tb_rqm.dut." + path
+        if kind == "FF":
+            name = flop_class(path, names)
+            if name:
+                register = next((n for n in names if PROTECTED_NAME.search(n)), names[0] if names else path)
+                targets.append((name, "FF", instance, 1, 1, None, False, register))
+        else:
+            rule, match = ram_rule(path)
+            if rule is None:
+                continue
+            name, _, rows, bits, source, addressed = rule
+            if source is not None and match.groups() and match.group(1) is not None and name != "qm_tables":
+                source += int(match.group(1))
+            if kind == "TRELLIS_DPR16X4":
+                rows, bits = 16, 4
+            kind_name = "EBR" if kind == "DP16KD" else "DPR"
+            targets.append((name, kind_name, instance, rows, bits, source, addressed, path))
+    for chip in range(SRAM_CHIPS):
+        targets.append(("sram", "SRAM", "tb_rqm.sram[%d].device" % chip, SRAM_WORDS, 36, SRAM_SOURCE, True,
+                        "chip %d" % chip))
+
+    by_class = defaultdict(list)
+    for number, target in enumerate(targets):
+        by_class[target[0]].append(number)
+
+    allowed = {name for name in args.allow_missing.split(",") if name}
+    missing = [name for name in REQUIRED if not by_class.get(name) and name not in allowed]
+    with open(args.targets, "w") as out:
+        out.write("# number class kind instance rows bits source addressed name\n")
+        for number, (name, kind, instance, rows, bits, source, addressed, register) in enumerate(targets):
+            out.write("%d %s %s %s %d %d %s %d %s\n" % (number, name, kind, instance, rows, bits,
+                                                          "-" if source is None else source, int(addressed),
+                                                          register.replace(" ", "_")))
+
+    print("%-18s %8s" % ("class", "targets"))
+    for name in REQUIRED + (["other_protected"] if by_class.get("other_protected") else []):
+        print("%-18s %8d%s" % (name, len(by_class.get(name, [])), "  allowed to be missing" if name in allowed
+                               and not by_class.get(name) else ""))
+    for kind, count in unnamed.items():
+        print("skipped %d %s cells with generated names" % (count, kind))
+    if by_class.get("other_protected"):
+        print("FAIL inject_targets: %d protected flops match no class rule, first %s" % (
+            len(by_class["other_protected"]), targets[by_class["other_protected"][0]][7]))
+        return 1
+    if missing:
+        print("FAIL inject_targets: no target in class %s" % ", ".join(missing))
+        return 1
+
+    # PLAN
+    # Run 0 is the fault-free reference. Classes take turns so that each
+    # gets a share of the runs; the target, bit and time are drawn at random.
+    if args.plan:
+        generator = random.Random(args.seed)
+        names = [name for name in REQUIRED if by_class.get(name)]
+        if args.classes:
+            names = [name for name in args.classes.split(",") if name]
+            for name in names:
+                if not by_class.get(name):
+                    print("FAIL inject_targets: class %s has no target" % name)
+                    return 1
+        pools = {name: [number for number in by_class[name]
+                        if not args.match or re.search(args.match, targets[number][7])] for name in names}
+        names = [name for name in names if pools[name]]
+        if not names:
+            print("FAIL inject_targets: no target matches %s" % args.match)
+            return 1
+        window_ps = int(args.window_us * 1e6)
+        planned = set()
+        with open(args.plan, "w") as out:
+            out.write("# run class kind target row bit offset_ps, seed %d\n" % args.seed)
+            out.write("0 none none -1 0 0 0\n")
+            for run in range(1, args.runs + 1):
+                name = names[(run - 1) % len(names)]
+                number = generator.choice(pools[name])
+                _, kind, instance, rows, bits, _, _, _ = targets[number]
+                if kind == "SRAM":
+                    target = int(instance.split("[")[-1].split("]")[0])
+                else:
+                    target = number
+                    planned.add((number, instance[len("tb_rqm.dut."):]))
+                out.write("%d %s %s %d %d %d %d\n" % (run, name, kind, target, generator.randrange(rows),
+                                                      generator.randrange(bits), generator.randrange(window_ps)))
+        if args.netlist_out:
+            hook_cells(design, sorted(planned))
+            with open(args.netlist_out, "w") as out:
+                json.dump(design, out)
+            print("%d planned cells hooked in %s" % (len(planned), args.netlist_out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

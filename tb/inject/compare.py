@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Judge every injected run against the fault-free run 0 and print the per-class table."""
+
+import argparse
+import os
+import sys
+from collections import OrderedDict, defaultdict
+
+CORRECTED = "0041"
+LOG_ENTRY = "0051"
+USED_CELLS = "0012"
+FREE_CELLS = "0014"
+CELLS = 16384
+OUTPUT_LOGS = ["tx0.log", "tx1.log", "tx2.log", "tx3.log", "rx0.log", "rx1.log", "rx2.log", "rx3.log"]
+
+
+def read_targets(path):
+    targets = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            number, name, kind, instance, rows, bits, source, addressed, register = fields[:9]
+            targets[int(number)] = {
+                "class": name, "kind": kind, "instance": instance,
+                "source": None if source == "-" else int(source), "addressed": addressed == "1",
+                "register": register}
+    return targets
+
+
+def read_plan(path):
+    runs = OrderedDict()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            run, name, kind, target, row, bit, offset = line.split()
+            runs[int(run)] = {"class": name, "kind": kind, "target": int(target), "row": int(row),
+                              "bit": int(bit), "offset": int(offset)}
+    return runs
+
+
+def read_control(path):
+    """Register reads, throttle changes, errors and the end line of ctl.log."""
+    reads, throttle, errors, end = [], [], [], None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "R" and len(fields) == 4:
+                reads.append((fields[1], fields[2], int(fields[3], 16)))
+            elif fields[0] == "T":
+                throttle.append(line.strip())
+            elif fields[0] == "E":
+                errors.append(line.strip())
+            elif fields[0] == "END":
+                end = line.strip()
+            elif fields[0] in ("W", "M", "B", "G", "Q", "N", "P"):
+                continue
+            else:
+                errors.append("unparsed: " + line.strip())
+    return reads, throttle, errors, end
+
+
+def first_difference(path_a, path_b):
+    with open(path_a) as a, open(path_b) as b:
+        for number, (line_a, line_b) in enumerate(zip(a, b), 1):
+            if line_a != line_b:
+                return "line %d: %s / %s" % (number, line_b.strip()[:60], line_a.strip()[:60])
+        rest_a, rest_b = a.read(), b.read()
+        if rest_a or rest_b:
+            return "length: %s" % ("extra lines" if rest_a else "missing lines")
+    return None
+
+
+def judge(run, plan, targets, golden_dir, run_dir):
+    """Return (verdict, detail, counted) for one run; verdict is pass or a miss kind."""
+    if os.path.exists(os.path.join(run_dir, "crashed.txt")):
+        with open(os.path.join(run_dir, "crashed.txt")) as handle:
+            return "crash", handle.read().strip(), None
+    info_path = os.path.join(run_dir, "inject.txt")
+    if not os.path.exists(info_path):
+        return "crash", "no inject.txt", None
+    with open(info_path) as handle:
+        info = handle.read().split()
+    fired = int(info[info.index("fired") + 1])
+    fired_at = int(info[info.index("at") + 1])
+    address = int(info[info.index("address") + 1]) if "address" in info else None
+    if plan["kind"] != "none" and fired != 1:
+        return "not_injected", "the target never flipped", None
+
+    for name in OUTPUT_LOGS:
+        path = os.path.join(run_dir, name)
+        if not os.path.exists(path):
+            return "output", "%s missing" % name, None
+        difference = first_difference(path, os.path.join(golden_dir, name))
+        if difference:
+            return "output", "%s %s" % (name, difference), None
+
+    reads, throttle, errors, end = read_control(os.path.join(run_dir, "ctl.log"))
+    golden_reads, golden_throttle, golden_errors, _ = read_control(os.path.join(golden_dir, "ctl.log"))
+    if end is None or not end.endswith("done"):
+        return "output", "run did not finish: %s" % end, None
+    if errors != golden_errors:
+        return "output", "model complaint %s" % (sorted(set(errors) - set(golden_errors)) or errors)[:1], None
+    if throttle != golden_throttle:
+        return "output", "throttle %s" % next((t for t, g in zip(throttle + [""], golden_throttle + [""])
+                                                if t != g), ""), None
+    if len(reads) != len(golden_reads):
+        return "output", "%d register reads against %d" % (len(reads), len(golden_reads)), None
+
+    values = {}
+    for (time, register, value), (golden_time, golden_register, golden_value) in zip(reads, golden_reads):
+        if register != golden_register or time != golden_time:
+            return "output", "read of %s at %s against %s at %s" % (register, time, golden_register,
+                                                                    golden_time), None
+        values[register] = (value, golden_value)
+        if register in (CORRECTED, LOG_ENTRY):
+            continue
+        if value != golden_value:
+            return "output", "register %s reads %08x against %08x" % (register, value, golden_value), None
+    used, free = values[USED_CELLS][0], values[FREE_CELLS][0]
+    if used + free != CELLS:
+        return "output", "FREE_CELLS %d + USED_CELLS %d is not %d" % (free, used, CELLS), None
+
+    # CORRECTED COUNT AND UPSET LOG
+    corrected, golden_corrected = values[CORRECTED]
+    entry, golden_entry = values[LOG_ENTRY]
+    if golden_entry >> 31:
+        return "reference", "the fault-free run has an upset-log entry", None
+    delta = corrected - golden_corrected
+    if delta not in (0, 1):
+        return "count", "CORRECTED rose by %d" % delta, None
+    if delta == 0:
+        if entry >> 31:
+            return "log", "log entry %08x without a count" % entry, 0
+        return "pass", "", 0
+    if not entry >> 31:
+        return "log", "CORRECTED rose but the log is empty", 1
+    source = (entry >> 24) & 0x3F
+    logged_address = entry & 0xFFFFFF
+    expected = None
+    if plan["kind"] == "FF":
+        expected = 40
+    elif plan["kind"] == "SRAM":
+        expected = 32
+    elif plan["target"] in targets:
+        expected = targets[plan["target"]]["source"]
+    if expected is not None and source != expected:
+        return "log", "log source %d, expected %d" % (source, expected), 1
+    if plan["kind"] == "SRAM" and logged_address != address:
+        return "log", "log address %x, flipped word %x" % (logged_address, address), 1
+    if plan["kind"] == "EBR" and targets[plan["target"]]["addressed"]:
+        table_address = address * 16 + plan["bit"]
+        if logged_address != table_address:
+            return "log", "log address %x, flipped entry %x" % (logged_address, table_address), 1
+    return "pass", "", 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("targets")
+    parser.add_argument("plan")
+    parser.add_argument("runs", help="folder with run0, run1, ...")
+    parser.add_argument("--seed", default="?")
+    args = parser.parse_args()
+
+    targets = read_targets(args.targets)
+    plan = read_plan(args.plan)
+    golden_dir = os.path.join(args.runs, "run0")
+    if 0 not in plan or not os.path.isdir(golden_dir):
+        print("FAIL inject: no fault-free run 0")
+        return 1
+    verdict, detail, _ = judge(0, plan[0], targets, golden_dir, golden_dir)
+    if verdict != "pass":
+        print("FAIL inject: fault-free run %s: %s" % (verdict, detail))
+        return 1
+
+    table = defaultdict(lambda: defaultdict(int))
+    misses = []
+    for run, entry in plan.items():
+        if run == 0:
+            continue
+        run_dir = os.path.join(args.runs, "run%d" % run)
+        verdict, detail, counted = judge(run, entry, targets, golden_dir, run_dir)
+        row = table[entry["class"]]
+        row["runs"] += 1
+        if counted == 1:
+            row["counted"] += 1
+        elif counted == 0:
+            row["uncounted"] += 1
+        if verdict != "pass":
+            row["misses"] += 1
+            name = "chip %d" % entry["target"] if entry["kind"] == "SRAM" else targets[entry["target"]]["register"]
+            time = "?"
+            info_path = os.path.join(run_dir, "inject.txt")
+            if os.path.exists(info_path):
+                fields = open(info_path).read().split()
+                time = "%.3f us" % (int(fields[fields.index("at") + 1]) / 1e6)
+            misses.append("MISS run %d class %s %s %s bit %d row %d flip at %s: %s" % (
+                run, entry["class"], entry["kind"], name, entry["bit"], entry["row"], time,
+                "%s, %s" % (verdict, detail)))
+
+    for line in misses:
+        print(line)
+    print("%-18s %6s %7s %9s %7s" % ("class", "runs", "counted", "uncounted", "misses"))
+    total = defaultdict(int)
+    for name in sorted(table):
+        row = table[name]
+        print("%-18s %6d %7d %9d %7d" % (name, row["runs"], row["counted"], row["uncounted"], row["misses"]))
+        for key in ("runs", "counted", "uncounted", "misses"):
+            total[key] += row[key]
+    print("%-18s %6d %7d %9d %7d" % ("all", total["runs"], total["counted"], total["uncounted"], total["misses"]))
+    status = "PASS" if total["misses"] == 0 and total["runs"] > 0 else "FAIL"
+    print("%s inject: %d runs, %d misses, seed %s" % (status, total["runs"], total["misses"], args.seed))
+    return 0 if status == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
