@@ -4,29 +4,29 @@
 
 ## Out of context
 
-The register bus and the delta counter were run on commit 94e827c, the bank on commit cb879bf.
+The register bus and the delta counter were run on commit 94e827c, the bank on commit 7281a5d.
 
 | Unit | Target | LUT4 + CCU2C | DPR16X4 | FFs | DP16KD | Fmax (seed 1) |
 |---|---|---|---|---|---|---|
 | `rqm_registers` with the upset log | 3,000 LUTs, 120 MHz | 2,621 + 104 | 10 | 1,671 | 0 | 126.20 MHz |
-| `rqm_counter_bank` | 2 EBRs, 120 MHz | 1,131 + 54 | 0 | 747 | 2 | 149.50 MHz |
+| `rqm_counter_bank` | 2 EBRs, 120 MHz | 1,158 + 54 | 0 | 743 | 2 | 145.07 MHz |
 | `rqm_delta_counter`, one source | 167 MHz | 51 + 0 | 0 | 72 | 0 | 252.97 MHz (source), 1,230 MHz (qm_clk side) |
 
-Seed 2 on the same commits gave 125.77 MHz for the register bus and 153.54 MHz for the bank.
+Seed 2 gave 125.77 MHz for the register bus (commit 94e827c) and 153.54 MHz for the bank (commit cb879bf).
 
 nextpnr packs the register bus into 2,959 logic cells, under the 3,000 of its line. Before this work `rqm_registers` alone synthesized to 4,474 LUT4 + 118 CCU2C and 1,731 FFs (same script settings, three upset sources, commit 5a74c09, not placed).
 
 ```
 rqm_registers:    Info: Max frequency for clock 'qm_clk': 126.20 MHz (PASS at 120.00 MHz)
-rqm_counter_bank: Info: Max frequency for clock 'clk': 149.50 MHz (PASS at 120.00 MHz)
+rqm_counter_bank: Info: Max frequency for clock 'clk': 145.07 MHz (PASS at 120.00 MHz)
 rqm_delta_counter: Info: Max frequency for clock 'source_clk': 252.97 MHz (PASS at 167.00 MHz)
 ```
 
-The register bus's worst path runs from the upset-log head pointer through the log's distributed RAM and decoder into the head copy (7.92 ns). The bank's worst path runs from the sample index through the 52-way delta multiplexer into the triplicated stage-2 register (6.69 ns).
+The register bus's worst path runs from the upset-log head pointer through the log's distributed RAM and decoder into the head copy (7.92 ns). The bank's worst path runs from the sampled delta in the triplicated stage-2 register through its gray decode and the subtraction of the last-seen value into stage 3 (6.89 ns).
 
 ## Counter bank
 
-At commit 94e827c the bank took 1,267 LUT4 + 51 CCU2C and reached 136.56 MHz. Of its LUTs, 521 were the multiplexer that picks a word's delta, measured by tying that multiplexer to one input. It was indexed by the sparse word number, 128 entries of which 52 are used. The rotation now keeps the word's dense position beside its number (six more triplicated bits in the rotation and six in stage 1), and the multiplexer has 52 entries. That gave 1,131 LUT4 + 54 CCU2C and 149.50 MHz. The sums of the multi-source words take about 200 LUTs, mostly gray decoders and the voters of their triplicated registers.
+At commit 94e827c the bank took 1,267 LUT4 + 51 CCU2C and reached 136.56 MHz. Of its LUTs, 521 were the multiplexer that picks a word's delta, measured by tying that multiplexer to one input. It was indexed by the sparse word number, 128 entries of which 52 are used. The rotation now keeps the word's dense position beside its number (six more triplicated bits in the rotation and six in stage 1), and the multiplexer has 52 entries. That gave 1,131 LUT4 + 54 CCU2C and 149.50 MHz at commit cb879bf. Taking the bank's error counts straight from the triplicated stage 3 (commit 56da3fa) brought it to 1,158 LUT4 and 145.07 MHz. The sums of the multi-source words take about 200 LUTs, mostly gray decoders and the voters of their triplicated registers.
 
 ## What changed in the register bus
 
@@ -77,4 +77,4 @@ The same run on commit e5d6939, before the bank's dense sample index, gave 64,74
 - The delta counters' gray chains have no routed skew check against the 8 ns bound of the specification. Routed bounds exist only for the SRAM crossings.
 - The status values are registered on entry to the register bus. Their source ends were not all checked to be registers.
 - Seeds 1 and 2 were run for the register bus and the bank, seed 1 only for the delta counter.
-- `make -C tb fourstate` passed on commit bde21ad before the dense sample index (2 passed, 794 s), and `make -C tb short` passed on cb879bf (18 passed). The four-state run was not repeated on cb879bf.
+- `make -C tb fourstate` passed on commits bde21ad (794 s) and cb879bf (801 s), and `make -C tb short` passed on 7281a5d (18 passed).
