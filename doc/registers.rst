@@ -127,7 +127,9 @@ Parameters: ``UPSET_SOURCES`` (4), ``VOQS`` (32), ``THROTTLE_ON_RESET`` (14,560)
 Unit test
 ---------
 
-``rtl/regs/sim/run.sh`` lints both modules and runs two Icarus tests.
+``rtl/regs/sim/run.sh`` lints both modules and runs three Icarus tests.
+
+``tb_delta_counter`` steps one ``rqm_delta_counter`` 600 times, two wraps and more, with a hold of ten cycles in the middle, and compares its gray value with a binary count after every step. It must fail, and does, when the parity rule of the gray step is inverted.
 
 ``tb_registers`` drives the SPI pins with 100 ns clock phases and uses the project's MDIO PHY model and a stand-in for the bank that answers with the bank's longest read latency and returns garbage before it. It checks the identity, status, reset values, writes and read-back with their outputs, clamping, the routing table, the word of every counter and port counter, every VOQ count, reserved addresses, an early-ended write and read, the peak, the upset log order, count and losses, and MDIO writes and reads. A planted fault that takes writes one edge early must make it fail, and does.
 

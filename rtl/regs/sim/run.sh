@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lints the register bus and the counter bank and runs their unit tests. Exits non-zero on any miss.
+# Lints the register bus and the counter bank and runs their unit tests and the delta counter's. Exits non-zero on any miss.
 set -u
 
 sim_dir=$(cd "$(dirname "$0")" && pwd)
@@ -57,6 +57,34 @@ if grep -q FAIL "$work_dir/registers_early.log" && ! grep -q '^PASS' "$work_dir/
     echo "pass: early write is caught"
 else
     fail "early write was not caught"
+fi
+
+# DELTA COUNTER
+delta="$root/rtl/common/rqm_delta_counter.v"
+
+run_delta() {
+    rm -f "$work_dir/$1" "$work_dir/$1.log"
+    iverilog -g2005 -o "$work_dir/$1" "$sim_dir/tb_delta_counter.v" "$2" "$root/rtl/common/rqm_vote.v" \
+        || { fail "compile $1"; return; }
+    vvp -n "$work_dir/$1" > "$work_dir/$1.log" 2>&1
+}
+
+run_delta delta "$delta"
+if grep -q FAIL "$work_dir/delta.log" || [ "$(grep -c '^PASS' "$work_dir/delta.log")" -ne 1 ]; then
+    grep FAIL "$work_dir/delta.log" | head -5
+    fail tb_delta_counter
+else
+    echo "pass: tb_delta_counter"
+fi
+
+# a gray step with the parity rule inverted must be caught
+sed "s/flip\[0\]    = ~^voted;/flip[0]    = ^voted;/" "$delta" > "$work_dir/delta_parity.v"
+cmp -s "$delta" "$work_dir/delta_parity.v" && fail "planted delta fault did not apply"
+run_delta delta_parity "$work_dir/delta_parity.v"
+if grep -q FAIL "$work_dir/delta_parity.log" && ! grep -q '^PASS' "$work_dir/delta_parity.log"; then
+    echo "pass: inverted parity rule is caught"
+else
+    fail "inverted parity rule was not caught"
 fi
 
 # COUNTER BANK

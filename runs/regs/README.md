@@ -44,7 +44,7 @@ The first version stepped the voted gray value through decode, add and encode. I
 ERROR: Max frequency for clock 'source_clk': 159.54 MHz (FAIL at 167.00 MHz)
 ```
 
-The step is now found on the gray value itself. With even parity bit 0 flips, otherwise the bit above the lowest one that is set. That removed the carry chain (4 CCU2C) and gave 252.97 MHz at 51 LUT4. A 600-step simulation against a binary counter matched at every step.
+The step is now found on the gray value itself. With even parity bit 0 flips, otherwise the bit above the lowest one that is set. That removed the carry chain (4 CCU2C) and gave 252.97 MHz at 51 LUT4. `rtl/regs/sim/tb_delta_counter.v` compares it with a binary count over 600 steps and a hold, and fails when the parity rule is inverted.
 
 ## Whole design
 
