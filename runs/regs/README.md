@@ -77,4 +77,4 @@ The same run on commit e5d6939, before the bank's dense sample index, gave 64,74
 - The delta counters' gray chains have no routed skew check against the 8 ns bound of the specification. Routed bounds exist only for the SRAM crossings.
 - The status values are registered on entry to the register bus. Their source ends were not all checked to be registers.
 - Seeds 1 and 2 were run for the register bus and the bank, seed 1 only for the delta counter.
-- `make -C tb fourstate` passed on commits bde21ad (794 s) and cb879bf (801 s), and `make -C tb short` passed on 7281a5d (18 passed).
+- `make -C tb fourstate` passed on commits bde21ad (794 s), cb879bf (801 s) and 7281a5d (795 s), and `make -C tb short` passed on 7281a5d (18 passed). The whole-design synthesis, triplication check and packing were run on cb879bf and not repeated on 7281a5d, which changed the bank by 27 LUT4 out of context.
