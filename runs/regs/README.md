@@ -48,28 +48,28 @@ The step is now found on the gray value itself. With even parity bit 0 flips, ot
 
 ## Whole design
 
-`make synth units` on main (commit 5a74c09, before) and on this branch (commit cb879bf, after). LUTs count a CCU2C as two and a DPR16X4 as four, as `scripts/unit_utilization.py` does. The bank sits in the register-bus line, the delta counters in the lines of the units that hold them, and the qm_clk counter sources in the MAC and counters line.
+`make synth units` on main (commit 5a74c09, before) and on this branch (commit 6f77fa9, after, the RTL of 7281a5d). LUTs count a CCU2C as two and a DPR16X4 as four, as `scripts/unit_utilization.py` does. The bank sits in the register-bus line, the delta counters in the lines of the units that hold them, and the qm_clk counter sources in the MAC and counters line.
 
 | Unit | LUTs before | FFs before | LUTs after | FFs after | EBRs after | Budget LUTs |
 |---|---|---|---|---|---|---|
-| Gigabit MAC, FIFOs, counters | 13,613 | 27,262 | 8,943 | 9,997 | 12 | 9,200 |
-| Scrubbers, register bus, upset log | 7,466 | 1,987 | 4,464 | 2,609 | 2 | 3,000 |
-| Timing receiver and throttle | 916 | 1,320 | 754 | 1,011 | 0 | 1,400 |
-| Crossings in `rqm_core` | 6,197 | 7,234 | 4,386 | 6,955 | 4 | |
-| Other lines | 46,231 | 20,859 | 46,213 | 20,859 | 148 | |
-| Total | 74,423 | 58,662 | 64,760 | 41,431 | 166 | 51,200 |
+| Gigabit MAC, FIFOs, counters | 13,613 | 27,262 | 9,054 | 9,997 | 12 | 9,200 |
+| Scrubbers, register bus, upset log | 7,466 | 1,987 | 4,450 | 2,605 | 2 | 3,000 |
+| Timing receiver and throttle | 916 | 1,320 | 751 | 1,011 | 0 | 1,400 |
+| Crossings in `rqm_core` | 6,197 | 7,234 | 4,496 | 6,955 | 4 | |
+| Other lines | 46,231 | 20,859 | 46,219 | 20,860 | 148 | |
+| Total | 74,423 | 58,662 | 64,970 | 41,428 | 166 | 51,200 |
 
-The design lost 9,663 LUTs (13 %) and 17,231 flip-flops (29 %). The MAC line fell below its budget, and its flip-flops fell from 27,262 to 9,997. The triplication check (`scripts/check_tmr.py` on the after netlist) passes with 7,032 triplicated bits in 21,096 of 41,431 flip-flops.
+The design lost 9,453 LUTs (13 %) and 17,234 flip-flops (29 %). The MAC line fell below its budget, and its flip-flops fell from 27,262 to 9,997. The triplication check (`scripts/check_tmr.py` on the after netlist) passes with 7,032 triplicated bits in 21,096 of 41,428 flip-flops.
 
-`make pack` on the after netlist places 67,690 of the 83,640 logic cells (81 %) and 41,085 flip-flops, against the 70 % that the whole design must reach.
+`make pack` on the after netlist places 67,904 of the 83,640 logic cells (81 %) and 41,082 flip-flops, against the 70 % that the whole design must reach.
 
 ```
-Info: 	          TRELLIS_FF:   41085/  83640    49%
-Info: 	        TRELLIS_COMB:   67690/  83640    80%
 Info: 	              DP16KD:     166/    208    79%
+Info: 	          TRELLIS_FF:   41082/  83640    49%
+Info: 	        TRELLIS_COMB:   67904/  83640    81%
 ```
 
-The same run on commit e5d6939, before the bank's dense sample index, gave 64,744 LUTs and 4,382 for the register-bus line. The index saved 136 LUT4 in the bank alone but not in the flattened design, where the line came out 82 LUTs larger. We take that as the spread of the whole-design mapping and quote the later commit.
+The whole-design mapping moves by a hundred or two LUTs between runs of RTL that differs little. Commits e5d6939 and cb879bf gave totals of 64,744 and 64,760 LUTs, and the MAC line, whose RTL did not change after e5d6939, came out between 8,943 and 9,060.
 
 ## Not met or not checked
 
@@ -77,4 +77,4 @@ The same run on commit e5d6939, before the bank's dense sample index, gave 64,74
 - The delta counters' gray chains have no routed skew check against the 8 ns bound of the specification. Routed bounds exist only for the SRAM crossings.
 - The status values are registered on entry to the register bus. Their source ends were not all checked to be registers.
 - Seeds 1 and 2 were run for the register bus and the bank, seed 1 only for the delta counter.
-- `make -C tb fourstate` passed on commits bde21ad (794 s), cb879bf (801 s) and 7281a5d (795 s), and `make -C tb short` passed on 7281a5d (18 passed). The whole-design synthesis, triplication check and packing were run on cb879bf and not repeated on 7281a5d, which changed the bank by 27 LUT4 out of context.
+- `make -C tb fourstate` passed on commits bde21ad (794 s), cb879bf (801 s) and 7281a5d (795 s), and `make -C tb short` passed on 7281a5d (18 passed).
