@@ -60,10 +60,12 @@ C1   A sys_clk delta steps 2, 3, 4 at 0 and 8 ns. serious  Every gray bus, delta
      and then 255. FIFO pointers can point past            on the routed delays
      an unwritten entry the same way
 C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim and
-     before the drain's next visit, which then             reset and only hold during it. At the end    the top-level reset cases, each with counts
-     adds (0 - 40) mod 256 = 216. Skipping the             of the sys_clk and qm_clk reset the bank     pending and an event in the first cycle
-     visit loses 2, and a resync at release loses          clears the totals and loads every last-seen  after release, compared with the reference
-     an event of the first cycle after it                  value from the synchronized delta            model
+     before the drain's next visit, which then             reset, so a link drop neither clears them    the top-level reset cases, each with counts
+     adds (0 - 40) mod 256 = 216. Skipping the             nor loses the link-down event of its first   pending and an event in the first cycle
+     visit loses 2, and a resync at release loses          cycle. The bank leaves the sys_clk and       after release, compared with the reference
+     an event of the first cycle after it                  qm_clk reset 137 cycles ahead of the rest,   model
+                                                           clears the totals and loads every last-seen
+                                                           value from the synchronized delta
 C3   Run 6 packed 76,909 cells. The counter bank, serious  The parser line is brought toward its line   the per-unit table of each whole-design
      the voting rule and the shared decoder                too, every unit is held to its line, the     synthesis (scripts/unit_utilization.py),
      remove about 21,000, but none reaches the             total is tracked after each synthesis, and   runs/pnr/README.md
