@@ -74,7 +74,7 @@ The frame may start in a cycle only if ``latest_start - time_now``, taken as a s
 The rule is safe for these reasons:
 
 - A frame of L bytes takes (L + 12) x 8 ns on the wire with preamble, SFD and FCS, which is 0.32 L + 3.84 crossings. 41/128 is just above 0.32, so floor(41 L / 128) + 1 is never shorter than 0.32 L, and 4 more crossings cover the 12 bytes. The sixth crossing of the margin is the one already under way when T is read. The rule is at most 4 crossings too cautious for a 9,018-byte frame. L is at least 60, so the MAC never pads.
-- ``TX_LATENCY`` is the number of sys_clk cycles from the start word's transfer to its first preamble byte at the pin. ``rqm_mac_tx`` has 3 (state register, output register and ODDRX1F).
+- ``TX_LATENCY`` is the number of sys_clk cycles from the start word's transfer to its first preamble byte at the pin. ``rqm_mac_tx`` has 3 (its input register, its output register and the ODDRX1F).
 - ``TIME_LAG`` bounds how far ``time_now`` trails T in qm_clk. The gray-coded copy has one source register and two destination flops, under 5 sys_clk cycles. The check itself is one cycle older, and T may be up to one crossing into its next step.
 
 Damaged frames

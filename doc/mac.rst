@@ -203,7 +203,7 @@ counters, counter reset synchronizer              ``rqm_event_counter``, ``rqm_r
 
 The data path is not protected. This covers the packer, the delay line, the CRC registers, the byte and lane counts, the transmit buffer with its byte count and error mark, the shift register, the registered pause quanta, the registered free counts and the FIFO write register with its valid flag. An upset there spoils at most the frame in flight. The entry register on the read side also holds its valid flag unprotected, to keep a voter off the FIFO's read-address path. A flip of that flag repeats or loses one word. The read side's frame rules above turn this into at most one spoiled frame and one extra error frame.
 
-A synthesis of ``rqm_mac`` keeps 1,078 triplicated bits in 3,234 of its 4,144 flops (``scripts/check_tmr.py``, run 3 of ``runs/mac/README.md``).
+A synthesis of ``rqm_mac`` keeps 1,078 triplicated bits in 3,234 of its 4,144 flops (``scripts/check_tmr.py``, run 4 of ``runs/mac/README.md``).
 
 Verification
 ------------
@@ -233,6 +233,6 @@ upsets            basic traffic run twice, the second time with 24 flips in copi
 
 Every scenario also checks that every frame leaves exactly two cycles after its start word's transfer, that ``tx_start_ready`` is never shown without ``tx_ready`` or while paused, that no control output is unknown after reset, and that no correction is reported without an upset. Ten faults planted in copies of the sources were each caught by one scenario. That run predates the registered transmit input and FIFO write and was not repeated. Two faults were planted since: a frame start one cycle late fails basic and transmit_errors, and FIFO write thresholds one entry lower pass overflow and runt_flood (see Receive FIFO).
 
-The out-of-context run is ``rtl/mac/ooc.sh``, and ``COUNTERS=stub`` runs it without the event counters. Its figures, and the LUTs of each part, are in ``runs/mac/README.md``. One port without counters takes about 944 LUTs there (run 3), of which the transmitter takes 409 and the receive FIFO 259.
+The out-of-context run is ``rtl/mac/ooc.sh``, and ``COUNTERS=stub`` runs it without the event counters. Its figures, and the LUTs of each part, are in ``runs/mac/README.md``. One port without counters takes about 938 LUTs there (run 4), of which the transmitter takes 409 and the receive FIFO 259.
 
 ``rtl/mac/sim/rgmii_cells.sh`` checks that the RGMII I/O cells of one port pack on their pins (``doc/pins_clocks_resets.rst``).

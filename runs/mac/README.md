@@ -22,10 +22,14 @@ Figures after routing. LUTs are LUT4 plus two per CCU2C of the flat netlist.
 | 3 | f87a724 | stub | 2 | 951 | 1,463 | 172.83 MHz | 181.49 MHz | sys: FIFO handshake into the RAM address |
 | 3 | f87a724 | full | 1 | 2,409 | 4,144 | 150.92 MHz | 133.55 MHz | FIFO crossed pointer, vote and gray decode |
 | 3 | f87a724 | full | 2 | 2,409 | 4,144 | 149.61 MHz | 138.95 MHz | FIFO crossed pointer, vote and gray decode |
+| 4 | a1bd64e | stub | 1 | 945 | 1,463 | 179.47 MHz | 186.53 MHz | sys: FIFO read status into the read gray register |
+| 4 | a1bd64e | stub | 2 | 945 | 1,463 | 175.93 MHz | 170.39 MHz | rx: FIFO room flag |
+| 4 | a1bd64e | full | 1 | 2,396 | 4,144 | 146.09 MHz | 146.37 MHz | FIFO crossed pointer, vote and gray decode |
+| 4 | a1bd64e | full | 2 | 2,396 | 4,144 | 141.40 MHz | 148.43 MHz | FIFO crossed pointer, vote and gray decode |
 
 qm_clk passes in every run with counters (884 MHz or more). The stub runs have no qm_clk logic.
 
-Without the counters the MAC meets 167 MHz on rx_clk in both seeds since run 3, and on sys_clk in one seed of two. With the present counters neither clock is met. Every worst path of runs 2 and 3 lies in `rqm_async_fifo` or ends at its push, with 3.6 to 5.3 ns of the 5.5 to 7.5 ns in routing.
+Run 4 is the final state. Without the counters the MAC meets 167 MHz on both clocks and both seeds, with 3.4 MHz to spare at the worst (rx_clk, seed 2). With the present counters neither clock is met, and the best figures are 146.09 MHz on sys_clk and 148.43 MHz on rx_clk. Every worst path of runs 2 to 4 lies in `rqm_async_fifo` or ends at its push, except the rx_clk path of run 4, seed 1, which is the receiver's packer enable at 186.53 MHz. Routing takes 3.6 to 5.3 ns of the 5.4 to 7.5 ns. Run 4 only adds the FIFO's held flag to the receiver's write register, a correction described in `doc/mac.rst`, and its sys_clk figures without counters still differ from run 3 by up to 19 MHz, which shows how much of the spread is placement.
 
 ## Attempts
 
@@ -69,27 +73,28 @@ With counters the worst paths of both clocks are now the crossed pointer's vote 
 
 ## Size
 
-Each part synthesized alone at f87a724:
+Each part synthesized alone at a1bd64e:
 
 | Part | LUTs |
 |---|---|
-| receiver, `rqm_mac_rx` | 184 |
+| receiver, `rqm_mac_rx` | 183 |
 | read side, `rqm_mac_rx_read` | 91 |
 | transmitter, `rqm_mac_tx` | 409 |
 | receive FIFO, `rqm_async_fifo`, 108 x 512, `READ_COUNT` 0 | 259 |
 | one 32-bit event counter, `rqm_event_counter` (seven per port) | 212 |
 
-One port without counters takes 951 LUTs in the flat netlist, 7 of them in the stub counters, so about 944 LUTs, and four ports about 3,780. That is 41 % of the 9,200 LUTs of the MAC, FIFO and counter line, which leaves about 5,400 for the counters. The transmitter is the largest part. Its voters with their mismatch outputs take 91 LUTs and its 96-bit shift register 96. We found nothing in it that could go without losing a function or a protected bit.
+One port without counters takes 945 LUTs in the flat netlist, 7 of them in the stub counters, so about 938 LUTs, and four ports about 3,750. That is 41 % of the 9,200 LUTs of the MAC, FIFO and counter line, which leaves about 5,450 for the counters. The transmitter is the largest part. Its voters with their mismatch outputs take 91 LUTs and its 96-bit shift register 96. We found nothing in it that could go without losing a function or a protected bit.
 
-A synthesis at f87a724 with the present counters keeps 1,078 triplicated bits in 3,234 of 4,144 flops.
+A synthesis at a1bd64e with the present counters keeps 1,078 triplicated bits in 3,234 of 4,144 flops.
 
 ## Checks
 
-- `python3 rtl/mac/sim/mac_test.py` passes all ten scenarios at f87a724. It now also fails any frame that does not leave exactly two cycles after its start word's transfer. A copy that sends one cycle late fails basic and transmit_errors with `frame at cycle 25 left 3 cycles after its start word, not 2`.
+- `python3 rtl/mac/sim/mac_test.py` passes all ten scenarios at f87a724 and a1bd64e. It now also fails any frame that does not leave exactly two cycles after its start word's transfer. A copy that sends one cycle late fails basic and transmit_errors with `frame at cycle 25 left 3 cycles after its start word, not 2`.
 - A copy with both FIFO write thresholds one entry lower passes overflow and runt_flood, because two words are never written in consecutive cycles. The margin is untested.
-- `make -C tb short` passes 18 of 18 at f87a724.
+- `make -C tb short` passes 18 of 18 at f87a724 and at a1bd64e merged with main.
 - Planted-bug rows 5 and 6 (`scripts/mutate.py run --only 5 6`) are caught by `sim:short_mixed` at 426259e, with their anchored lines unchanged.
 - `rtl/common/sim/run.sh` and `rtl/common/sim/fifo_mutants.sh` pass at fc0bfce, with all eleven FIFO faults caught.
+- `make pack` of the whole design at 19717a7 packs all 20 DELAYG cells into the I/O logic of their pins, at 77,449 of 83,640 logic cells.
 - `rtl/mac/sim/rgmii_cells.sh` passes (39 taps on the five inputs of port 0, none on the six outputs) and fails on a copy of its top level with `DEL_VALUE(0)` written out, which nextpnr packs with 0 taps.
 
 ## Not run
