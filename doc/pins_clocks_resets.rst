@@ -87,7 +87,7 @@ TXD[3:0], TX_CTL     ODDRX1F                      sys_clk      D0 (low nibble, T
 TXC                  ODDRX1F, D0 = 1, D1 = 0      sys_clk      edge-aligned with the data
 ==================== ============================ ============ ======================================================
 
-SCLK_CENTERED selects a factory delay that offsets the insertion delay of a primary clock driven from a PCLK pin, so the window seen at the pins is the window seen by the IDDRX1F. nextpnr 0.11 packs the DELAYG into the input's I/O logic with 39 taps, about 1 ns at an assumed 25 ps per tap. A numeric ``DEL_VALUE`` on the instance would replace the 39 taps, which is why the RTL leaves it unset. ``rtl/mac/sim/rgmii_cells.sh`` synthesizes the cells of port 0, places them on the pins of ``constraints/rqm.lpf`` and fails unless all five delays are packed with 39 taps. ``make pack`` of the whole design packs all 20 delays into the I/O logic of their pins.
+SCLK_CENTERED selects a factory delay that offsets the insertion delay of a primary clock driven from a PCLK pin, so that the capture's setup and hold can be taken at the pins. nextpnr 0.11 packs the DELAYG into the input's I/O logic with 39 taps, about 1 ns at an assumed 25 ps per tap. A numeric ``DEL_VALUE`` on the instance would replace the 39 taps, which is why the RTL leaves it unset. ``rtl/mac/sim/rgmii_cells.sh`` synthesizes the cells of port 0, places them on the pins of ``constraints/rqm.lpf`` and fails unless all five delays are packed with 39 taps. ``make pack`` of the whole design packs all 20 delays into the I/O logic of their pins.
 
 The RGMII v2.0 figures below are those of the standard. The PHY, board and FPGA figures are assumed. The tools give no I/O timing for the ECP5, so the FPGA figures are estimates that the data sheet's external switching characteristics (GDDRX1_RX.SCLK.Centered, GDDRX1_TX.SCLK.Aligned) must replace, and the PHY figures must be checked against the chosen part.
 
@@ -98,7 +98,7 @@ clock period, 1000 Mb/s (Tcyc)                                   7.2 ns    8.8 n
 clock duty cycle, 1000 Mb/s                                      45 %      55 %      RGMII v2.0
 data to clock skew at a transmitter without delay (TskewT)       -0.5 ns   0.5 ns    RGMII v2.0
 setup and hold at a transmitter with delay (TsetupT, TholdT)     1.2 ns              RGMII v2.0
-setup and hold at a receiver, delayed clock (TsetupR, TholdR)    1.0 ns              RGMII v2.0
+setup and hold at a receiver, clock delayed (TsetupR, TholdR)    1.0 ns              RGMII v2.0
 PHY receive output meets TsetupT and TholdT in RGMII-ID mode     1.2 ns              assumed
 PHY transmit input delay, accepts TskewT at its pins             1.5 ns    2.5 ns    assumed
 board skew between a clock and its data lines                    -0.1 ns   0.1 ns    assumed

@@ -12,7 +12,7 @@ Figures after routing. LUTs are LUT4 plus two per CCU2C of the flat netlist.
 |---|---|---|---|---|---|---|---|---|
 | 0 | 5a74c09 | full | 1 | 2,422 | 4,033 | 136.11 MHz | 132.28 MHz | FIFO status words, both sides |
 | 0 | 5a74c09 | stub | 1 | 959 | 1,352 | 173.34 MHz | 162.15 MHz | rx: FIFO room flag |
-| 1 | fc0bfce, MAC of 5a74c09 | stub | 1 | 1,003 | 1,352 | 181.26 MHz | 176.27 MHz | |
+| 1 | fc0bfce, MAC of 5a74c09 | stub | 1 | 1,003 | 1,352 | 181.26 MHz | 176.27 MHz | rx: FIFO room flag |
 | 1 | fc0bfce, MAC of 5a74c09 | full | 1 | 2,466 | 4,062 | 125.90 MHz | 146.20 MHz | sys: FIFO read status to RAM address |
 | 2 | 90572b8 | stub | 1 | 952 | 1,354 | 166.42 MHz | 168.35 MHz | sys: FIFO handshake into the read gray register |
 | 2 | 90572b8 | stub | 2 | 952 | 1,354 | 177.09 MHz | 173.61 MHz | rx: receiver lane count into the FIFO push |
@@ -29,7 +29,7 @@ Figures after routing. LUTs are LUT4 plus two per CCU2C of the flat netlist.
 
 qm_clk passes in every run with counters (884 MHz or more). The stub runs have no qm_clk logic.
 
-Run 4 is the final state. Without the counters the MAC meets 167 MHz on both clocks and both seeds, with 3.4 MHz to spare at the worst (rx_clk, seed 2). With the present counters neither clock is met, and the best figures are 146.09 MHz on sys_clk and 148.43 MHz on rx_clk. Every worst path of runs 2 to 4 lies in `rqm_async_fifo` or ends at its push, except the rx_clk path of run 4, seed 1, which is the receiver's packer enable at 186.53 MHz. Routing takes 3.6 to 5.3 ns of the 5.4 to 7.5 ns. Run 4 only adds the FIFO's held flag to the receiver's write register, a correction described in `doc/mac.rst`, and its sys_clk figures without counters still differ from run 3 by up to 19 MHz, which shows how much of the spread is placement.
+Run 4 is the final state. Without the counters the MAC meets 167 MHz on both clocks and both seeds, with 3.4 MHz to spare at the worst (rx_clk, seed 2). With the present counters neither clock is met, and the best figures are 146.09 MHz on sys_clk and 148.43 MHz on rx_clk. With the counter bank's delta counters in their place both clocks are met on both seeds (see Further figures). Every worst path of runs 2 to 4 lies in `rqm_async_fifo` or ends at its push, except the rx_clk path of run 4, seed 1, which is the receiver's packer enable at 186.53 MHz. Routing takes 3.6 to 5.3 ns of the 5.4 to 7.5 ns. Run 4 only adds the FIFO's held flag to the receiver's write register, a correction described in `doc/mac.rst`, and its sys_clk figures without counters still differ from run 3 by up to 19 MHz, which shows how much of the spread is placement.
 
 ## Attempts
 
@@ -44,7 +44,7 @@ sys_clk: receive_fifo.copy[2].pointers.read_status -> receive_fifo.copy[0].point
 
 Room now compares the write pointer, or its increment, with the crossed read pointer with its top bit inverted, and the read side compares the pointers for equality. The flags are exactly those of the zero tests. The three planted faults of `rtl/common/sim/fifo_mutants.sh` on these lines were rewritten to plant the same faults on the new lines, and all eleven faults were still caught. `rtl/common/sim/run.sh` passed. The same commit adds `READ_COUNT`, which the MAC sets to 0: its read side never looks at `read_count`, and the count kept 48 LUTs and 30 flops alive through the keep attributes of the status copies.
 
-Without counters rx_clk went from 162.15 to 176.27 MHz. With the counters the worst sys_clk path moved to the RAM address and got worse (125.90 MHz), which we take as placement noise, because the path did not change.
+Without counters rx_clk went from 162.15 to 176.27 MHz. With the counters the worst sys_clk path moved to the RAM address and got worse (125.90 MHz). We take this as placement noise, because attempt 1 did not change the logic of that path.
 
 ### 2. Registered transmit input (9beeaf2)
 
@@ -69,7 +69,7 @@ With counters the worst paths of both clocks are now the crossed pointer's vote 
 ## Further figures
 
 - A throwaway run with the FIFO decoding each synchronizer copy into its own register before the vote (one more cycle on each crossing) reached 164.50 and 162.42 MHz on seed 1 and 159.13 and 153.21 MHz on seed 2 with the present counters (sys_clk and rx_clk). It is not committed, because it changes every FIFO of the design and its crossing latencies.
-- Throwaway runs with the delta counters of the counter bank (its `rqm_mac.v` COUNTERS block and `rqm_delta_counter.v` at 4e50771, with `READ_COUNT` set to 0) and run 3's MAC come closest to what will be merged. They gave 182.42 MHz on sys_clk and 176.55 MHz on rx_clk on seed 1, and 177.65 and 165.95 MHz on seed 2, which misses by 1 MHz in the FIFO's room flag (`write_status -> write_status`, 6.02 ns, 4.09 ns routing). The MAC then takes 1,290 LUTs and 1,960 flops. The same runs with run 2's MAC gave 168.83 and 148.77 MHz on seed 1, with the worst rx_clk path inside a delta counter.
+- Throwaway runs with the delta counters of the counter bank come closest to what will be merged. They take its `rqm_mac.v` COUNTERS block and `rqm_delta_counter.v`, with `READ_COUNT` set to 0, around the MAC of run 4. With the bank at c72c884 they meet 167 MHz on both clocks: 173.22 MHz on sys_clk and 170.94 MHz on rx_clk on seed 1, 178.83 and 178.92 MHz on seed 2, at 1,288 LUTs and 1,960 flops. With the bank's earlier delta counter of 4e50771 the same MAC gave 161.68 and 152.51 MHz on seed 1 and 149.57 and 154.34 MHz on seed 2, with every worst path inside a delta counter.
 
 ## Size
 
@@ -91,7 +91,7 @@ A synthesis at a1bd64e with the present counters keeps 1,078 triplicated bits in
 
 - `python3 rtl/mac/sim/mac_test.py` passes all ten scenarios at f87a724 and a1bd64e. It now also fails any frame that does not leave exactly two cycles after its start word's transfer. A copy that sends one cycle late fails basic and transmit_errors with `frame at cycle 25 left 3 cycles after its start word, not 2`.
 - A copy with both FIFO write thresholds one entry lower passes overflow and runt_flood, because two words are never written in consecutive cycles. The margin is untested.
-- `make -C tb short` passes 18 of 18 at f87a724 and at a1bd64e merged with main.
+- `make -C tb short` passes 18 of 18 at f87a724 and at a1bd64e, which contains main's d13eae8.
 - Planted-bug rows 5 and 6 (`scripts/mutate.py run --only 5 6`) are caught by `sim:short_mixed` at 426259e, with their anchored lines unchanged.
 - `rtl/common/sim/run.sh` and `rtl/common/sim/fifo_mutants.sh` pass at fc0bfce, with all eleven FIFO faults caught.
 - `make pack` of the whole design at 19717a7 packs all 20 DELAYG cells into the I/O logic of their pins, at 77,449 of 83,640 logic cells.
