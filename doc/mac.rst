@@ -1,7 +1,7 @@
 Gigabit MAC
 ===========
 
-``rqm_mac`` is the MAC of one RGMII port. The top level places four of them. Each one receives in its port's own ``rx_clk``, crosses the frame words to ``sys_clk`` in a 512-word receive FIFO, transmits in ``sys_clk`` and counts its events into ``qm_clk``. The DDR input and output cells stay in the top level, so the MAC sees single-rate bits only.
+``rqm_mac`` is the MAC of one RGMII port. The top level places four of them. Each one receives in its port's own ``rx_clk``, crosses the frame words to ``sys_clk`` in a 512-word receive FIFO, transmits in ``sys_clk`` and counts its events into ``qm_clk``. The input delays and the DDR input and output cells stay in the top level, so the MAC sees single-rate bits only. Their timing at the pins is budgeted in ``doc/pins_clocks_resets.rst``.
 
 The unit is split into four files:
 
