@@ -1,5 +1,4 @@
 #!/bin/sh
-# Synthesizes, packs and places the RGMII cells of port 0 on the pins of constraints/rqm.lpf.
 set -eu
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
