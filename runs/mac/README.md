@@ -92,6 +92,7 @@ A synthesis at a1bd64e with the present counters keeps 1,078 triplicated bits in
 - `python3 rtl/mac/sim/mac_test.py` passes all ten scenarios at f87a724 and a1bd64e. It now also fails any frame that does not leave exactly two cycles after its start word's transfer. A copy that sends one cycle late fails basic and transmit_errors with `frame at cycle 25 left 3 cycles after its start word, not 2`.
 - A copy with both FIFO write thresholds one entry lower passes overflow and runt_flood, because two words are never written in consecutive cycles. The margin is untested.
 - `make -C tb short` passes 18 of 18 at f87a724 and at a1bd64e, which contains main's d13eae8.
+- `make -C tb fourstate` (Icarus, with the DELAYG model) passes at 7f9516b.
 - Planted-bug rows 5 and 6 (`scripts/mutate.py run --only 5 6`) are caught by `sim:short_mixed` at 426259e, with their anchored lines unchanged.
 - `rtl/common/sim/run.sh` and `rtl/common/sim/fifo_mutants.sh` pass at fc0bfce, with all eleven FIFO faults caught.
 - `make pack` of the whole design at 19717a7 packs all 20 DELAYG cells into the I/O logic of their pins, at 77,449 of 83,640 logic cells.
