@@ -8,11 +8,11 @@ counters=${COUNTERS:-full}
 export TMPDIR=/tmp
 mkdir -p "$out"
 
-common="rqm_vote rqm_tmr_reg rqm_reset_sync rqm_gray_sync rqm_delta_counter rqm_async_fifo rqm_secded_encode rqm_secded_decode rqm_secded_correct"
+common="rqm_vote rqm_tmr_reg rqm_reset_sync rqm_gray_sync rqm_async_fifo rqm_secded_encode rqm_secded_decode rqm_secded_correct"
 sources=""
 for name in $common; do sources="$sources $repo/rtl/common/$name.v"; done
 case $counters in
-    full) ;;
+    full) sources="$sources $repo/rtl/common/rqm_delta_counter.v" ;;
     stub) sources="$sources $repo/rtl/mac/sim/ooc_counter_stub.v" ;;
     *) echo "FAIL: COUNTERS must be full or stub"; exit 1 ;;
 esac
@@ -40,7 +40,7 @@ tail -1 "$out/rqm_mac.tmr"
 grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" "$out/rqm_mac.pnr.log"
 
 # LUTs of each part synthesized alone, LUT4 plus two per CCU2C
-for part in rqm_mac_rx rqm_mac_rx_read rqm_mac_tx rqm_async_fifo rqm_event_counter; do
+for part in rqm_mac_rx rqm_mac_rx_read rqm_mac_tx rqm_async_fifo rqm_delta_counter; do
     yosys -q -p "
     read_verilog -I$repo/rtl/include $sources
     chparam -set WIDTH 108 -set DEPTH_LOG2 9 -set TRIPLE 1 -set READ_COUNT 0 rqm_async_fifo
