@@ -91,6 +91,7 @@ struct Spec {
     uint8_t spare = 0;
     bool udp_sum = true;
     uint16_t force_sum = 0;
+    uint16_t dest_low = 0;        // low half of the IPv4 destination, 0 for the default
     Fault fault = kGood;
 };
 
@@ -108,6 +109,7 @@ static std::vector<uint8_t> make_fragment(const Spec& s) {
     put16(b, ip + 2, total); put16(b, ip + 4, rnd() & 0xFFFF); put16(b, ip + 6, 0x4000);
     b[ip + 8] = 64; b[ip + 9] = 17;
     put32(b, ip + 12, 0x0A000001); put32(b, ip + 16, 0x0A000100 | (s.route & 0xF) | ((rnd() & 0xF) << 4));
+    if (s.dest_low) put16(b, ip + 18, s.dest_low);
     size_t udp = ip + 20;
     put16(b, udp, 5000); put16(b, udp + 2, 6000); put16(b, udp + 4, udp_length);
     size_t frag = udp + 8;
@@ -278,11 +280,13 @@ struct Bench {
     size_t word_index = 0;
     bool in_frame = false;
     uint32_t frame_arrival = 0;
+    uint32_t time_before = 0;     // time T shown in the previous cycle
     std::vector<Sent> sent;
     int abort_cycles = 0;
 
     struct Check { uint64_t at; uint32_t event, bunch; };
     std::deque<Check> checks;
+    uint64_t last_check = 0;
 
     std::deque<uint32_t> free_cells;
     struct Handed { uint32_t cell; bool bad; };
@@ -318,9 +322,13 @@ struct Bench {
         for (int i = 0; i < 3; i++) top->rx_data[i] = rnd();
         if (queue.empty() || abort_cycles > 0) return;
         Input& in = queue.front();
+        // The parser registers these on arrival and samples them with the
+        // start word, so they are shown from the cycle before.
+        top->holdover = in.holdover;
+        top->port_enable = in.enable;
         if ((in.abort_after >= 0 || in.check_idle) && word_index == 0 && quiet < 200) return;
         if (in.check_idle && word_index == 0) {
-            CHECK(owned.size() <= 1, "%zu cells held while the port is idle", owned.size());
+            CHECK(owned.size() <= 2, "%zu cells held while the port is idle", owned.size());
             in.check_idle = false;
         }
         if (line_rate && cycle < in.ready_at + 12 * (word_index + 1)) return;
@@ -340,13 +348,11 @@ struct Bench {
         top->rx_end = last && !in.no_end;
         top->rx_bytes = last ? n - at : 12;
         top->rx_error = last && in.error;
-        top->holdover = in.holdover;
-        top->port_enable = in.enable;
     }
 
     void after_word_accepted() {
         Input& in = queue.front();
-        if (word_index == 0 && !in.orphan) frame_arrival = time_t;
+        if (word_index == 0 && !in.orphan) frame_arrival = time_before;
         size_t words = (in.bytes.size() + 11) / 12;
         word_index++;
         bool aborting = in.abort_after >= 0 && (int)word_index == in.abort_after;
@@ -381,17 +387,25 @@ struct Bench {
 
     void step() {
         // inputs
+        time_before = top->time_t;
         top->time_t = time_t;
         top->port_abort = abort_cycles > 0;
         set_word();
         prefetch_drive();
-        bool respond = !checks.empty() && checks.front().at + 3 == cycle;
+        // The shared history answers 6 to 9 cycles after the check. While a
+        // check waits, only the result lines move; with none in flight a stray
+        // result_valid must be ignored.
+        bool respond = !checks.empty() && checks.front().at + 6 + (checks.front().event & 3) == cycle;
         if (respond) {
             Check c = checks.front();
             checks.pop_front();
             top->result_valid = history_valid(c.event);
             top->result_mismatch = history_mismatch(c.event, c.bunch);
             top->result_not_done = history_not_done(c.event);
+        } else if (!checks.empty() || cycle < last_check + 24) {
+            top->result_valid = 0;
+            top->result_mismatch = rnd() & 1;
+            top->result_not_done = rnd() & 1;
         } else {
             top->result_valid = rnd() & 1;
             top->result_mismatch = rnd() & 1;
@@ -410,7 +424,10 @@ struct Bench {
 
         // handshakes seen before the edge
         bool word_taken = top->rx_valid && top->rx_ready;
-        if (top->check_valid) checks.push_back({cycle, top->check_event, top->check_bunch});
+        if (top->check_valid) {
+            checks.push_back({cycle, top->check_event, top->check_bunch});
+            last_check = cycle;
+        }
         if (top->prefetch_valid && top->prefetch_ready) {
             uint32_t cell = free_cells.front();
             free_cells.pop_front();
@@ -618,6 +635,15 @@ int main(int argc, char** argv) {
         s.force_sum = 0x0100;
         bench.queue.push_back(fragment_input(s));
     }
+    // A destination ending in 255.255 is the last IPv4 halfword of a tagged
+    // frame. Added to the other nine, which sum to 0xFFFF, it leaves the
+    // adder at 0x1FFFE with the carry pending when the sum is judged.
+    for (int vlan = 0; vlan < 2; vlan++) {
+        Spec s;
+        s.vlan = vlan;
+        s.dest_low = 0xFFFF;
+        bench.queue.push_back(fragment_input(s));
+    }
     bench.run_until_idle();
     bench.report();
 
@@ -767,7 +793,8 @@ int main(int argc, char** argv) {
     CHECK(c[6] > 0, "no-cell phase produced no drop");
     CHECK(c[8] > 0 && c[9] > 0, "prefetch upsets not seen");
     CHECK(c[10] == 0 && c[11] == 0, "voter mismatch without an injected upset");
-    CHECK(bench.owned.size() <= 1, "%zu cells held after the run", bench.owned.size());
+    // The spare register and the prefetch input register may each hold a cell.
+    CHECK(bench.owned.size() <= 2, "%zu cells held after the run", bench.owned.size());
     CHECK(c[3] == expect_mismatch, "sync mismatch count");
     CHECK(c[4] == expect_not_done, "sync not done count");
     CHECK(c[5] == expect_holdover, "holdover count");
