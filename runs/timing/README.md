@@ -24,7 +24,15 @@ rqm_time_base:       Max frequency for clock 'qm_clk': 147.25 MHz (PASS at 120.0
 
 The receiver, time base and throttle come to 1,168 LUT4 and 84 CCU2C against the 1,400 LUTs of their budget. The register bus alone uses 4,636 LUT4, well above its share of the 3,000 LUTs for the scrubbers, register bus and upset log.
 
-We ran `UNITS="rqm_timing_receiver rqm_time_base rqm_throttle" rtl/timing/ooc.sh` again on commit 09855dd, whose timing sources are those of the branch point 5a74c09. The three units gave the figures of the table: 864, 436 and 74 TRELLIS_COMB (1,374 in all against the 1,400 line), qm_clk at 248.14, 147.25 and 399.36 MHz against 120 MHz, and bx_clk at 129.25 and 315.76 MHz. The script's bx_clk target is 55 MHz, above the 53 MHz that a third over 40.079 MHz asks for. `rtl/timing/sim/run.sh` passes on the same sources, and its three planted faults are caught.
+We ran `UNITS="rqm_timing_receiver rqm_time_base rqm_throttle" rtl/timing/ooc.sh` again on commit 09855dd, whose timing sources are those of the branch point 5a74c09, and got the figures of the table. The script's bx_clk target is 55 MHz, above the 53 MHz that a third over 40.079 MHz asks for. `rtl/timing/sim/run.sh` passes on the same sources, and its three planted faults are caught.
+
+After merging main (commit cf04e02), which brings a new event counter into the receiver, the same run gave the figures below. The three units come to 1,220 TRELLIS_COMB against the 1,400 line, and every clock is met. The unit tests were not run again on the merged sources.
+
+| Unit | TRELLIS_COMB | FF | Triplicated bits | qm_clk | bx_clk |
+|---|---|---|---|---|---|
+| rqm_timing_receiver | 710 | 711 | 234 | 251.19 MHz | 167.03 MHz |
+| rqm_time_base | 436 | 297 | 96 | 147.25 MHz | 315.76 MHz |
+| rqm_throttle | 74 | 3 | 1 | 399.36 MHz | |
 
 ## Runs that failed
 
