@@ -147,5 +147,5 @@ With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the
 
 - The whole output misses 167 MHz: 166.78 MHz on seed 1 of commit 09855dd, 159.24 MHz on seed 2 and 161.58 MHz on seed 3. The reader, FIFO and framer meet it alone. The worst paths have six or seven LUT levels, of which the vote and the reset multiplexer of `rqm_tmr_reg` are two, and about 4.4 ns of routing. The branch point reached 170.50 MHz partly because its cell-list decode and free request encode sat on the unit's ports, which out-of-context timing does not see. The path that remains runs from the reader through the framer's start back into the reader, and a next step would be to register the framer's take of the frame information (`info_ready`) at the cost of a cycle between frames, which scenario 1 shows there is no room for at a read latency of 15 cycles.
 - One output takes 1,598 LUT-equivalent cells against about 1,400 for scheduler and framer together, 14 % over with the scheduler still to add, and 32 more than at the branch point. The registered boundaries added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65 and the reader's take without a state decode 63. A one-hot reader state cost 71 cells and 6 MHz (run 12) and was not kept. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
-- The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commit ac69dee with the egress in place, which covers the MAC handshake without `tx_start_ready`.
+- The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commits ac69dee and 09855dd and on the merge with main (cf04e02, with the MAC's registered input), which covers the MAC handshake without `tx_start_ready`.
 - The cell-list room register in `rqm_core` was checked only by the short top-level run. No case fills an output's cell-list FIFO to its last 25 entries.
