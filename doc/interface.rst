@@ -258,7 +258,7 @@ length        14     bytes without FCS
 Sync check
 ~~~~~~~~~~
 
-A parser presents ``check_valid``, ``check_event[23:0]`` and ``check_bunch[11:0]`` for one sys_clk cycle. Exactly three sys_clk cycles later ``rqm_trigger_history`` returns ``result_valid`` with ``result_mismatch`` and ``result_not_done``. At most one check per parser is in flight per cycle, and the four parsers have their own ports.
+A parser presents ``check_valid``, ``check_event[23:0]`` and ``check_bunch[11:0]`` for one sys_clk cycle. ``rqm_trigger_history`` returns ``result_valid`` with ``result_mismatch`` and ``result_not_done`` for one cycle, 6 to 9 sys_clk cycles later, and raises ``result_valid`` for no other reason. At most one check per parser is in flight, and the four parsers have their own ports in front of one shared copy of the history.
 
 SRAM requester ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +379,7 @@ n       Port counter
 10      link down events
 ======= ======================================================
 
-Upset log sources are numbered as follows: 0 to 9 the queue manager tables (cell link, packet links, packet info, timer links, VOQ table, slot table, and reserved), 16 to 19 the prefetch FIFOs, 20 to 23 the enqueue FIFOs, 24 to 27 the free FIFOs, 28 to 31 the cell-list FIFOs, 32 the SRAM buffer, 33 to 36 the trigger histories, 40 voters. The address is the table address or, for the SRAM, the word address.
+Upset log sources are numbered as follows: 0 to 9 the queue manager tables (cell link, packet links, packet info, timer links, VOQ table, slot table, and reserved), 16 to 19 the prefetch FIFOs, 20 to 23 the enqueue FIFOs, 24 to 27 the free FIFOs, 28 to 31 the cell-list FIFOs, 32 the SRAM buffer, 33 the trigger history (34 to 36 unused), 40 voters. The address is the table address or, for the SRAM, the word address.
 
 Collisions
 ----------

@@ -95,7 +95,7 @@ Parameters: ``HOLDOVER_STEP`` (1,912,835,665), ``LOSS_GAP`` (4) and ``RELOCK_CRO
 Trigger history
 ---------------
 
-The history keeps, for every accept, the event bits that its index does not give and its bunch number. Each parser has its own copy with its own read port, and all four copies are written together from bx_clk.
+The history keeps, for every accept, the event bits that its index does not give and its bunch number. The four parsers share one copy, written from bx_clk and read in sys_clk through a check engine that serves them in turn.
 
 Entries and banks
 ~~~~~~~~~~~~~~~~~
@@ -111,9 +111,9 @@ Bits     Content
 35-29    check bits
 ======== ===============================================================
 
-The trusted flag is set when the accept was taken while the history was synchronized, as defined below. We keep three copies so that the check port can vote the flag without a decoder, because the check has little time in its last cycle. The entry therefore differs from the 26 + 6 bits that ``doc/interface.rst`` lists.
+The trusted flag is set when the accept was taken while the history was synchronized, as defined below. We keep three copies so that the check engine can vote the flag without a decoder. The entry therefore differs from the 26 + 6 bits that ``doc/interface.rst`` lists.
 
-There are two banks, so each parser's copy uses four blocks and the four copies use 16. Each event counter reset switches the bank that accepts are written to. A check looks at the current bank and, until 1,024 accepts have followed the last event counter reset, at the previous bank as well. An event counter reset therefore never overwrites an entry that a late fragment still needs. For example, event 2,048 is written at index 0 of bank A. After the reset, event 0 is written at index 0 of bank B, and a late fragment of event 2,048 still matches in bank A.
+There are two banks, so the history uses four blocks. Each event counter reset switches the bank that accepts are written to. A check looks at the current bank and, until 1,024 accepts have followed the last event counter reset, at the previous bank as well. An event counter reset therefore never overwrites an entry that a late fragment still needs. For example, event 2,048 is written at index 0 of bank A. After the reset, event 0 is written at index 0 of bank B, and a late fragment of event 2,048 still matches in bank A.
 
 Synchronization
 ~~~~~~~~~~~~~~~
@@ -125,12 +125,19 @@ The bx_clk side sends its state (synchronized, current bank, window open) to sys
 Check
 ~~~~~
 
-A parser presents ``check_valid``, ``check_event`` and ``check_bunch`` in cycle 0. The result is on ``result_valid``, ``result_mismatch`` and ``result_not_done`` in cycle 3, exactly three sys_clk cycles later.
+A parser presents ``check_valid`` for one cycle with ``check_event`` and ``check_bunch``, and the history copies them into the parser's own request register. A two-bit slot counter steps through the parsers every cycle, and a waiting request is issued when the slot reaches its parser. The result comes on ``result_valid``, ``result_mismatch`` and ``result_not_done`` for one cycle, 6 to 9 cycles after ``check_valid`` (5 cycles of pipeline plus up to 3 of waiting for the slot, plus the request register).
 
-- Cycle 0: the RAM blocks take the index, and the expected codeword of a trusted entry is encoded.
-- Cycle 1: the RAM data arrives 4.1 ns into the cycle, so only one LUT level follows it. It compares each pair of stored bits with the expected codeword and votes the trusted flags.
-- Cycle 2: a tree of the pair results finds whether the stored word lies within one bit of the expected codeword, and the verdict is registered.
-- Cycle 3: the verdict is on the outputs. ``result_not_done`` is decoded from the registered verdict by one LUT.
+===== ===========================================================================================
+Stage Work
+===== ===========================================================================================
+A     both banks take the index of the issued request, and its event and bunch bits are copied
+B     the RAM data is registered, the expected codeword of a trusted entry is encoded
+C     each pair of stored bits is compared with the expected codeword, the trusted flags are voted
+D     groups of four pairs are reduced
+E     the five groups are reduced and the verdict is registered for the issuing parser
+===== ===========================================================================================
+
+The RAM data is registered before any logic, because the block's clock-to-output of 4.1 ns leaves only one LUT level in a 167 MHz cycle. The pair results are reduced by trees of ``rqm_history_close_node`` kept as hierarchy, since the mapper otherwise folds a tree into a chain twice as deep.
 
 A stored word within one bit of the expected codeword is the expected trusted entry with at most one upset, because the code distance is four. The check therefore needs no correction, and a single upset in a stored word changes no verdict. A bank is used if it is the current bank, or the previous bank while fewer than 1,024 accepts have followed the last event counter reset.
 
@@ -148,7 +155,7 @@ Fragments of events accepted before the history was synchronized therefore repor
 Scrubbing
 ~~~~~~~~~
 
-Between accepts and outside a clear, the bx_clk side walks the 8,192 entries of the four copies. It reads an entry through the write port, decodes it, and if it finds an error writes back the corrected entry, or an untrusted entry when the error is uncorrectable. A walk step that meets an accept starts again, so a write-back never carries stale data. A clean step takes two cycles, and a full pass about 16,400 bx_clk cycles, 0.41 ms. Each error found goes to the upset log as source 33 + copy with address {bank, index}, through a four-entry ``rqm_async_fifo`` to qm_clk, three copies per entry. The walker waits while that FIFO is full. The check ports do not report errors, because the scrubber finds the same ones.
+Between accepts and outside a clear, the bx_clk side walks the 2,048 entries of both banks. It reads an entry through the write port, decodes it, and if it finds an error writes back the corrected entry, or an untrusted entry when the error is uncorrectable. A walk step that meets an accept starts again, so a write-back never carries stale data. A clean step takes two cycles, and a full pass about 4,100 bx_clk cycles, 0.1 ms. Each error found goes to the upset log as source 33 with address {bank, index}, through a four-entry ``rqm_async_fifo`` to qm_clk. Only the uncorrectable flag, bank and index cross, in three copies per entry, and the source number is added after the vote. The walker waits while that FIFO is full. The check engine does not report errors, because the scrubber finds the same ones.
 
 =================== ===== ========= ======== ============================================================
 Port                Dir   Width     Clock    Function
@@ -164,10 +171,10 @@ voter_mismatch_bx   out   1         bx_clk   a triplicated register was repaired
 sys_clk             in    1                  parser clock
 sys_reset           in    1         sys_clk  reset of the sys_clk logic
 holdover            in    1         sys_clk  from the time base through ``rqm_gray_sync``
-check_valid         in    4         sys_clk  per parser
-check_event         in    4 x 24    sys_clk  parser p in bits 24p+23 to 24p
-check_bunch         in    4 x 12    sys_clk  parser p in bits 12p+11 to 12p
-result_valid        out   4         sys_clk  three cycles after ``check_valid``
+check_valid         in    4         sys_clk  per parser, at most one check in flight per parser
+check_event         in    4 x 24    sys_clk  parser p in bits 24p+23 to 24p, taken with ``check_valid``
+check_bunch         in    4 x 12    sys_clk  parser p in bits 12p+11 to 12p, taken with ``check_valid``
+result_valid        out   4         sys_clk  6 to 9 cycles after ``check_valid``
 result_mismatch     out   4         sys_clk  with ``result_valid``
 result_not_done     out   4         sys_clk  with ``result_valid``
 sync_valid          out   1         sys_clk  synchronized, not in holdover, for ``STATUS`` bit 4
@@ -179,7 +186,7 @@ upset_entry         out   31        qm_clk   {uncorrectable, source, address} fo
 voter_mismatch_qm   out   1         qm_clk   an upset report was repaired by its vote
 =================== ===== ========= ======== ============================================================
 
-Parameter: ``PARSERS`` (4). The check pipeline registers are not triplicated. Like frame data, an upset there spoils the verdict of one fragment.
+Parameter: ``PARSERS`` (4 at most, for the two-bit slot). The request registers, the slot counter and the check pipeline are not triplicated. Like frame data, an upset there spoils the verdict of one fragment, and a parser that gets no result takes its check as not done.
 
 Throttle
 --------
@@ -234,13 +241,13 @@ history write side state, sys_clk copy           triplicated registers
 history entries                                  SEC-DED, scrubbed, trusted flag in three copies
 history messages and upset reports               three copies per FIFO entry, voted
 throttle level                                   triplicated register
-check pipeline                                   none, spoils one verdict at most
+check requests, slot and pipeline                none, spoils one verdict at most
 ================================================ ==============================================
 
 Unit tests
 ----------
 
-``rtl/timing/sim/run.sh`` lints the four units and runs three tests with Icarus. Each test must print one PASS line and no FAIL line. The script also plants one fault per test and fails unless the test catches it.
+``rtl/timing/sim/run.sh`` lints the four units and runs three tests with Icarus. Each test must print one PASS line and no FAIL line. The script also plants faults and fails unless the test catches each. Every check of ``tb_history`` must see its result within 9 cycles.
 
 =============== ================================================================== ============================
 Test            What it checks                                                     Planted fault, caught
@@ -248,10 +255,11 @@ Test            What it checks                                                  
 tb_time_base    lock, loss, holdover rate at the slow limit, T never behind a      holdover step of 40.000 MHz
                 40.079 MHz count after the catch-up, single steps, ticks, relock,
                 bx_clk reset alone
-tb_history      receiver against a model, not done before both resets, match,      previous bank ignored
-                mismatch, bank switch with events 2,048 and 0, window close,
-                single upset corrected and scrubbed, upset trusted flag, double
-                upset, holdover and resynchronization, bx_clk reset alone
+tb_history      receiver against a model, not done before both resets, match,      previous bank ignored,
+                mismatch, four parsers checking in the same cycle, bank switch     every parser served from
+                with events 2,048 and 0, window close, single upset corrected      parser 0's request
+                and scrubbed, upset trusted flag, double upset, holdover and
+                resynchronization, bx_clk reset alone
 tb_throttle     level against a cycle model, both thresholds exactly               throttle at the threshold
 =============== ================================================================== ============================
 

@@ -9,15 +9,16 @@
 | rqm_timing_receiver | 782 | 34 | 1,023 | 0 | 0 | 248.14 MHz | 129.25 MHz | |
 | rqm_time_base | 350 | 36 | 297 | 0 | 0 | 147.25 MHz | 315.76 MHz | |
 | rqm_throttle | 36 | 14 | 3 | 0 | 0 | 399.36 MHz | | |
-| rqm_trigger_history | 1,800 | 13 | 892 | 16 | 27 | 158.88 MHz | 60.76 MHz | **150.60 MHz, target 167** |
+| rqm_trigger_history (05c31e5) | 901 | 12 | 860 | 4 | 12 | 184.54 MHz | 68.97 MHz | 185.80 MHz |
 | rqm_registers | 4,636 | 118 | 1,827 | 0 | 10 | 123.73 MHz | | |
 
-Every triplicated register survives synthesis. The check counts 338 triplicated bits in the receiver (1,014 of 1,023 flops), 96 in the time base, 1 in the throttle, 114 in the history and 549 in the register bus (1,647 of 1,827 flops), with three flops each. The other flops are the check pipeline and RAM output pairs of the history, the read path of the register bus and the synchronizer stages of the common crossings.
+Every triplicated register survives synthesis. The check counts 338 triplicated bits in the receiver (1,014 of 1,023 flops), 96 in the time base, 1 in the throttle, 114 in the history (140 in 420 of 860 flops at 05c31e5) and 549 in the register bus (1,647 of 1,827 flops), with three flops each. The other flops are the check requests, pipeline and RAM output registers of the history, the read path of the register bus and the synchronizer stages of the common crossings.
 
 From the logs:
 
 ```
 rqm_trigger_history: Max frequency for clock 'sys_clk': 150.60 MHz (FAIL at 167.00 MHz)
+rqm_trigger_history at 05c31e5: Max frequency for clock 'sys_clk': 185.80 MHz (PASS at 167.00 MHz)
 rqm_registers:       Max frequency for clock 'qm_clk': 123.73 MHz (PASS at 120.00 MHz)
 rqm_time_base:       Max frequency for clock 'qm_clk': 147.25 MHz (PASS at 120.00 MHz)
 ```
@@ -37,8 +38,9 @@ The receiver, time base and throttle come to 1,168 LUT4 and 84 CCU2C against the
 | pair compare behind the RAM | 146.31 MHz |
 | kept tree of nodes | 142.19 MHz |
 | one-level verdict from kept terms | 150.60 MHz |
+| one copy for four parsers, RAM output registered, tree over two stages (05c31e5) | 185.80 MHz |
 
-The remaining path is the RAM-to-pair register in the first cycle and five tree levels with 0.6 to 1.4 ns of routing each in the second. The 125 MHz of sys_clk is met with 20% to spare, but the out-of-context target of 167 MHz is not.
+At 150.60 MHz the path was the RAM-to-pair register in the first cycle and five tree levels with 0.6 to 1.4 ns of routing each in the second. The fixed three-cycle latency left no room for more stages. The four parsers now share one copy: each check waits in a request register for a rotating slot, and the result comes 6 to 9 cycles after it. That leaves room to register the RAM output, compare pairs in the next stage and reduce them in groups of four and then five groups. The sys_clk path is now the RAM's 4.26 ns clock-to-output and 1.12 ns of routing into its register. The unit went from 1,800 to 901 LUT4, 27 to 12 TRELLIS_DPR16X4 (the upset reports cross as 12 bits instead of 31) and 16 to 4 DP16KD. The parser record `runs/ingress/README.md` has the breakdown.
 
 **Register bus, 72.16 MHz.** The port counter read used `port_counters[32*(11*p + n) +: 32]`, which yosys built from a DSP multiplier and a 1,408-bit shifter. The read value was also selected in the cycle the SPI header completed, from the voted address. We select the port counters with constant indices, copy the address to a plain register first and select in the next cycle, decode the RC addresses with the header, copy the decoded log head every cycle, and store the class bounds as written, clamping them on the way out rather than behind the SPI shift register.
 
@@ -57,7 +59,7 @@ The seed 2 run of the second-to-last version reached only 118.91 MHz, which is w
 
 ## Not met or not checked
 
-- The history's sys_clk misses 167 MHz (150.60 MHz).
+- The history's sys_clk missed 167 MHz (150.60 MHz) until commit 05c31e5, which reaches 185.80 MHz on seed 1. Seed 2 at 05c31e5 gives 177.27 MHz (sys_clk), 69.18 MHz (bx_clk) and 161.29 MHz (qm_clk).
 - The register bus is over its LUT share. In a test synthesis the 44 port counters' read multiplexer took about 1,570 LUT4 and the mismatch outputs of its triplicated registers about 950.
 - The register bus meets 120 MHz by 3 to 6%, so a denser neighbourhood in the full design may still miss it.
 - Only seed 1 was run for all five units. Seed 2 was run for three of them:
@@ -65,7 +67,7 @@ The seed 2 run of the second-to-last version reached only 118.91 MHz, which is w
 | Unit | qm_clk | bx_clk | sys_clk |
 |---|---|---|---|
 | rqm_time_base | 153.40 MHz | 309.89 MHz | |
-| rqm_trigger_history | 166.11 MHz | 63.24 MHz | 155.45 MHz, target 167 |
+| rqm_trigger_history, before 05c31e5 | 166.11 MHz | 63.24 MHz | 155.45 MHz, target 167 |
 | rqm_registers | 127.34 MHz | | |
 
 - No hold check is reported out of context, and the crossings' routed delays are left to the full design.
