@@ -112,6 +112,13 @@ The four parsers' configuration copies are equal, so the synthesis merges them, 
 
 `rtl/timing/sim/run.sh` passes on 3d7d5ab. `tb_history` checks that every result comes within 9 cycles, and a new case has all four parsers check in the same cycle, once with four matches and once with two mismatches. A history that serves parser 0's request to every parser fails it with 8 errors, among them `FAIL four at once, two bad: parser 1 gave 1 after 8 cycles`.
 
+## Top-level checks
+
+- `make -C tb short JOBS=2` passes on 05c31e5, 024d804 and c2fa6e7, and with `JOBS=1` on 3d7d5ab: `18 passed, 0 failed`.
+- `make -C tb fourstate` passes on 3d7d5ab in 833 s. An Icarus compile of the units alone had stopped on `sum` and `describe`, which were used before their declarations, and 3d7d5ab moved them.
+- `make tmr` passes on the ffed9e6 netlist, with 168 triplicated bits in the four parsers and 356 in the four cell writers.
+- `make lint` passes on 3d7d5ab.
+
 ## Not met and not checked
 
 - The line is 1,993 LUTs over its 6,000 (7,993 at ffed9e6). The structures that hold the most are below. The parser's were measured by removal on its run-3 netlist (1,088 LUT cells, before the patch moved behind the output register), the others from `-noflatten` syntheses of the cell writer at c2fa6e7 and the history at 05c31e5. Every one of them is a function the specification asks for at full size.
