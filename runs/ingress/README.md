@@ -6,14 +6,14 @@ The specification's line "Header parser, deadline and sync check" is 6,000 LUTs 
 
 | Figure | Before (5a74c09) | Now | Target |
 |---|---|---|---|
-| line in `make synth units` | 10,751 (at 00cdf6c) | 8,477 at 024d804, 7,993 at ffed9e6 | 6,000 |
-| line EBRs | 16 | 16 at 024d804, 28 at ffed9e6 | 16 (plan) |
+| line in `make synth units` | 10,751 (at 00cdf6c) | 8,477 at 024d804, 7,987 at 3d7d5ab | 6,000 |
+| line EBRs | 16 | 16 at 024d804, 28 at 3d7d5ab | 16 (plan) |
 | parser alone, seed 1 | 175.93 MHz | 177.53 MHz (ffed9e6) | 167 MHz |
 | cell writer alone, seed 1 | 169.55 MHz | 171.50 MHz (c2fa6e7) | 167 MHz |
 | history sys_clk, seed 1 | 150.60 MHz | 185.80 MHz (05c31e5) | 167 MHz |
 | history bx_clk, seed 1 | 60.76 MHz | 68.97 MHz (05c31e5) | 53 MHz |
 
-The line is still missed by 1,993 LUTs. Every function is kept at full size, and the structures that cost the rest are listed at the end.
+The line is still missed by 1,987 LUTs. Every function is kept at full size, and the structures that cost the rest are listed at the end.
 
 ## Where the LUTs went
 
@@ -75,16 +75,20 @@ Info: Max frequency for clock 'clk': 177.02 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'clk': 171.50 MHz (PASS at 167.00 MHz)
 ```
 
-Seed 2 of the same netlists (parser and cell writer at 3d7d5ab, history at 05c31e5) gives 178.92 MHz for the parser, 179.82 MHz for the cell writer, and 177.27 MHz (sys_clk), 69.18 MHz (bx_clk) and 161.29 MHz (qm_clk) for the history. Seeds 3 and 4 were not run.
+Seed 2 of the same netlists (parser and cell writer at 3d7d5ab, history at 05c31e5) gives 178.92 MHz for the parser, 179.82 MHz for the cell writer, and 177.27 MHz (sys_clk), 69.18 MHz (bx_clk) and 161.29 MHz (qm_clk) for the history. Seed 3 at 3d7d5ab gives 175.69 MHz for the parser and 175.53 MHz for the cell writer. Seed 4, and seed 3 of the history, were not run.
 
 `check_tmr.py` finds every triplicated bit in three separate flops: 42 bits in 126 flops in the parser, 89 in 267 in the cell writer and 140 in 420 in the history.
 
-The whole design was synthesized with `make synth units` at 024d804 and at ffed9e6. From the second:
+The whole design was synthesized with `make synth units` at 024d804, ffed9e6 (7,993) and 3d7d5ab, and packed with `make pack` at 3d7d5ab. From the last:
 
 ```
-Header parser, deadline, sync check          7993     6516     28
-Total                                       71700    57710    176
+Header parser, deadline, sync check          7987     6516     28
+Total                                       71682    57710    176
+Info: 	              DP16KD:     176/    208    84%
+Info: 	        TRELLIS_COMB:   74230/  83640    88%
 ```
+
+The whole design packs into 74,230 logic cells (88 %), against 76,909 (92 %) in Run 6 of `runs/pnr/README.md`. It was not placed and routed.
 
 The four parsers' configuration copies are equal, so the synthesis merges them, and the line has fewer flip-flops (6,516) than at 024d804 (6,582).
 
@@ -121,7 +125,7 @@ The four parsers' configuration copies are equal, so the synthesis merges them, 
 
 ## Not met and not checked
 
-- The line is 1,993 LUTs over its 6,000 (7,993 at ffed9e6). The structures that hold the most are below. The parser's were measured by removal on its run-3 netlist (1,088 LUT cells, before the patch moved behind the output register), the others from `-noflatten` syntheses of the cell writer at c2fa6e7 and the history at 05c31e5. Every one of them is a function the specification asks for at full size.
+- The line is 1,987 LUTs over its 6,000 (7,987 at 3d7d5ab). The structures that hold the most are below. The parser's were measured by removal on its run-3 netlist (1,088 LUT cells, before the patch moved behind the output register), the others from `-noflatten` syntheses of the cell writer at c2fa6e7 and the history at 05c31e5. Every one of them is a function the specification asks for at full size.
 
 | Structure | LUT cells, one unit | In the line |
 |---|---|---|
@@ -137,7 +141,7 @@ The four parsers' configuration copies are equal, so the synthesis merges them, 
 | history: two crossing FIFOs and their votes | about 260 | about 260 |
 
 - The header state, stage flags and PAUSE flags of the parser live for one frame but stay triplicated (about 45 LUTs a port), because an upset there could release a frame unchecked with a valid checksum.
-- The line uses 28 EBRs against the 16 of the plan. The SRAM controller's 12 planned blocks are unused, and the whole design uses 176 at ffed9e6, within the plan's 178.
+- The line uses 28 EBRs against the 16 of the plan. The SRAM controller's 12 planned blocks are unused, and the whole design uses 176 at 3d7d5ab, within the plan's 178.
 - Out of context the ports are not timed. The parser's patched output now feeds the cell writer's buffer multiplexer and block RAM input combinationally, three LUT levels and one more in the writer.
 - `rx_ready`, `sram_grant` and `enqueue_ready` are still taken into logic at the ingress end (`doc/ingress.rst`, interfaces). The far ends of every interface belong to the neighbouring units and were not changed.
 - The cell writer can now hold two prefetched cells per port instead of one. The throttle threshold of `doc/timing.rst` counts one, so its prefetched-cell item grows from 136 to 140 cells and its total from 1,798 to 1,802. `THROTTLE_ON` (14,560) stays below the 14,582 that this allows.
