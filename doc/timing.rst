@@ -215,7 +215,7 @@ We set the threshold as "Contribution to the development of the acquisition elec
 - The throttle reaches its pin within 0.4 us. The timing system then needs its response time and the transmission time to the front ends. We take 3.6 us and 0.9 us, the four events and one event of 900 ns of the reference (assumed). For these 4.9 us all four ports can run at line rate in minimum frames, 4 x 1.488 M/s = 5.95 cells per us, which is 30 cells.
 - Each front end's derandomizer can hold 16 accepted events (assumed, as in the reference), each sent as one fragment per port (assumed). We count them as jumbo fragments of 24 cells, 16 x 4 x 24 = 1,536 cells.
 - One jumbo frame per port can already be on its way through the MAC and parser, 4 x 24 = 96 cells.
-- Prefetched cells count as used, but the cells prefetched for one port cannot serve another port's frames. Each port holds up to 34 (32 in the crossing FIFO, one in the queue manager's output register and one in the cell writer), 4 x 34 = 136 cells.
+- Prefetched cells count as used, but the cells prefetched for one port cannot serve another port's frames. Each port holds up to 35 (32 in the crossing FIFO, one in the queue manager's output register and two in the cell writer, its input register and its current cell), 4 x 35 = 140 cells.
 
 ======================================================= ==========
 Item                                                    Cells
@@ -223,11 +223,11 @@ Item                                                    Cells
 response and transmission, minimum frames                       30
 derandomizers, 16 events x 4 ports x 24 cells                1,536
 one jumbo frame per port in flight                              96
-prefetched cells                                               136
-total                                                        1,798
+prefetched cells                                               140
+total                                                        1,802
 ======================================================= ==========
 
-The buffer has 16,384 cells, so the throttle must be asserted at 14,586 used cells or fewer. We set ``THROTTLE_ON`` to 14,560, a multiple of 32, and ``THROTTLE_OFF`` to 13,024, one derandomizer load (1,536 cells) below it, so that the throttle is not released until the buffer has room for a full load of accepted events again.
+The buffer has 16,384 cells, so the throttle must be asserted at 14,582 used cells or fewer. We set ``THROTTLE_ON`` to 14,560, a multiple of 32, and ``THROTTLE_OFF`` to 13,024, one derandomizer load (1,536 cells) below it, so that the throttle is not released until the buffer has room for a full load of accepted events again.
 
 Protection
 ----------
