@@ -215,7 +215,7 @@ Timing receiver and throttle          1     1,400        0
 Total                                       51,200       178
 ===================================== ===== ============ ========
 
-The device has 83,640 LUTs and 208 EBRs. The trigger history's second bank adds 8 EBRs to the parsers' line. The customer's estimate of 130 EBRs is exceeded because the one-bit-per-block tables need 128 EBRs where the estimate gives 88. The table keeps them.
+The device has 83,640 LUTs and 208 EBRs. The parsers' line is planned at 16 EBRs for the two-bank trigger history of each parser. As built, the four parsers share one two-bank history (4 EBRs), and the parser and cell writer buffers moved from distributed RAM into 12 EBRs each to save LUTs, so the line uses 28 (per-unit table of commit 3d7d5ab in ``runs/ingress/README.md``). The SRAM controller needs none of its 12, and the design stays within the 178 of the table. The customer's estimate of 130 EBRs is exceeded because the one-bit-per-block tables need 128 EBRs where the estimate gives 88. The table keeps them.
 
 A later release adds a third class. The VOQ field is 6 bits wide everywhere, and the VOQ table lives in RAM, so the 48 VOQs cost RAM words rather than logic. The class grows the queue manager and the schedulers by a tenth at most, about 2,600 LUTs.
 
