@@ -30,7 +30,6 @@ NETLIST := $(SYNTH_DIR)/rqm_top.json
 DEVICE := --85k --package CABGA554 --speed 8
 PACK_KEY := $(shell (echo $(SYNTH_KEY) '$(DEVICE)'; cat $(LPF)) | sha256sum | cut -c1-16)
 PACK_DIR := $(BUILD)/pack/$(PACK_KEY)
-PNR_KEY = $(shell (echo $(PACK_KEY) $(1); cat scripts/pnr_summary.py scripts/check_crossings.py) | sha256sum | cut -c1-16)
 
 # PIN CHECK
 PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_osc \
@@ -41,7 +40,7 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds bit model release lpf
+.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds pnr-cases bit model release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
@@ -112,20 +111,36 @@ check:
 	bash scripts/check.sh
 
 # FULL-SIZE RUNS
+# The routed result is kept by a key over the packed netlist, the seed, the place and route
+# options and the floorplan script. The checks after it are cheap and run on every call.
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)
+PNR_OPTIONS = --placer static --pre-place scripts/preplace.py --threads $(THREADS)
+PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)'; nextpnr-ecp5 --version 2>&1; \
+	cat scripts/preplace.py) | sha256sum | cut -c1-16)
 
 pnr: $(NETLIST)
 	@set -o pipefail; key=$(call PNR_KEY,$(SEED)); \
-	if [ -f $(PNR_DIR)/done.$$key ]; then echo "seed $(SEED) is up to date in $(PNR_DIR)"; exit 0; fi; \
-	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --placer static --seed $(SEED) \
-		--threads $(THREADS) --report $(PNR_DIR)/report.json --detailed-timing-report \
-		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
-		--log $(PNR_DIR)/pnr.log > /dev/null 2>&1 && \
-	python3 scripts/pnr_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt && \
-	python3 scripts/check_crossings.py $(PNR_DIR)/report.json | tee $(PNR_DIR)/crossings.txt && \
-	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png && \
-	touch $(PNR_DIR)/done.$$key
+	if [ -f $(PNR_DIR)/routed.$$key ]; then \
+		echo "seed $(SEED): routed netlist in $(PNR_DIR) is current"; \
+	else \
+		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
+		{ RQM_FLOORPLAN=$(PNR_DIR)/floorplan.json nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
+			$(PNR_OPTIONS) --seed $(SEED) --report $(PNR_DIR)/report.json --detailed-timing-report \
+			--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
+			--log $(PNR_DIR)/pnr.log > $(PNR_DIR)/nextpnr.out 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status; } && \
+		grep -h "^preplace:" $(PNR_DIR)/nextpnr.out && \
+		grep -q "Program finished normally" $(PNR_DIR)/pnr.log && test -s $(PNR_DIR)/routed.json || \
+			{ grep -v "^Info" $(PNR_DIR)/nextpnr.out | grep -E -A5 "ERROR|Error|Traceback" | head -20; exit 1; }; \
+		touch $(PNR_DIR)/routed.$$key; \
+	fi; \
+	status=0; \
+	python3 scripts/pnr_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/pnr.log | tee $(PNR_DIR)/summary.txt || status=1; \
+	python3 scripts/check_regions.py $(PNR_DIR)/routed.json $(PNR_DIR)/floorplan.json \
+		| tee $(PNR_DIR)/regions.txt || status=1; \
+	python3 scripts/check_crossings.py $(PNR_DIR)/report.json | tee $(PNR_DIR)/crossings.txt || status=1; \
+	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png \
+		--floorplan $(PNR_DIR)/floorplan.json || status=1; \
+	exit $$status
 
 pnr-seeds:
 	status=0; for seed in $(COMMITTED_SEED) $(OTHER_SEEDS); do \
@@ -136,6 +151,24 @@ pnr-seeds:
 		echo "== seed $$seed"; tail -n 40 $(BUILD)/pnr-seed-$$seed.out; \
 	done; \
 	exit $$status
+
+# PLANTED INPUTS OF THE ROUTED CHECKS
+# Each bad case must fail, and for its own reason.
+CASES := tests/cases
+CHECK_REGIONS := python3 scripts/check_regions.py
+CHECK_CROSSINGS := python3 scripts/check_crossings.py
+expect_failure = out=$$($(1)); status=$$?; echo "$$out" | tail -n 2; \
+	test $$status -eq 1 && echo "$$out" | grep -q "$(2)" || { echo "pnr-cases: no '$(2)' from $(1)"; exit 1; }
+
+pnr-cases:
+	@set -o pipefail; $(CHECK_REGIONS) $(CASES)/regions_routed.json $(CASES)/regions_plan.json | tail -n 1
+	@$(call expect_failure,$(CHECK_REGIONS) $(CASES)/regions_outside.json $(CASES)/regions_plan.json,lie outside its region)
+	@$(call expect_failure,$(CHECK_REGIONS) $(CASES)/regions_missing.json $(CASES)/regions_plan.json,control copies in)
+	@$(call expect_failure,$(CHECK_REGIONS) $(CASES)/regions_touching.json $(CASES)/regions_plan_overlapping.json,free tile between)
+	@$(call expect_failure,$(CHECK_REGIONS) $(CASES)/regions_shared.json $(CASES)/regions_plan_overlapping.json,hold cells of two copies)
+	@set -o pipefail; $(CHECK_CROSSINGS) $(CASES)/crossings_routed.json | tail -n 1
+	@$(call expect_failure,$(CHECK_CROSSINGS) $(CASES)/crossings_over_bound.json,time_crossing.copy.1..gray (qm_clk -> sys_clk) reaches)
+	@$(call expect_failure,$(CHECK_CROSSINGS) $(CASES)/crossings_missing.json,no routed gray bus for bunch time)
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/rqm.config $(PNR_DIR)/rqm.bit

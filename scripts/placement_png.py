@@ -11,6 +11,8 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 13
            (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
            (0, 128, 128), (170, 110, 40), (128, 0, 0), (170, 255, 195), (128, 128, 0)]
 BACKGROUND = (24, 24, 24)
+OUTLINE_COPY = (255, 255, 255)
+OUTLINE_UNIT = (128, 128, 128)
 
 
 def write_png(path, width, height, pixels):
@@ -50,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="netlist written by nextpnr --write")
     parser.add_argument("png")
+    parser.add_argument("--floorplan", help="plan written by scripts/preplace.py, drawn as outlines")
     args = parser.parse_args()
     with open(args.routed) as handle:
         design = json.load(handle)
@@ -78,14 +81,31 @@ def main():
         return 1
 
     # IMAGE
-    columns = max(x for x, _ in tiles) + 1
-    rows = max(y for _, y in tiles) + 1
+    outlines = []
+    if args.floorplan:
+        with open(args.floorplan) as handle:
+            plan = json.load(handle)
+        outlines = [region for region in plan["regions"] if region["kind"] != "pin"]
+    columns = max([x for x, _ in tiles] + [region["box"][2] for region in outlines]) + 1
+    rows = max([y for _, y in tiles] + [region["box"][3] for region in outlines]) + 1
     pixels = [[BACKGROUND] * (columns * SCALE) for _ in range(rows * SCALE)]
     for (x, y), unit in tiles.items():
         colour = PALETTE[unit % len(PALETTE)]
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
+
+    # REGION OUTLINES
+    # Copy regions are drawn in white and the other units' regions in grey.
+    for region in outlines:
+        colour = OUTLINE_COPY if region["kind"] == "copy" else OUTLINE_UNIT
+        x0, y0, x1, y1 = region["box"]
+        for x in range(x0 * SCALE, (x1 + 1) * SCALE):
+            pixels[y0 * SCALE][x] = colour
+            pixels[(y1 + 1) * SCALE - 1][x] = colour
+        for y in range(y0 * SCALE, (y1 + 1) * SCALE):
+            pixels[y][x0 * SCALE] = colour
+            pixels[y][(x1 + 1) * SCALE - 1] = colour
     write_png(args.png, columns * SCALE, rows * SCALE, pixels)
     for unit, index in sorted(units.items(), key=lambda item: item[1]):
         print(f"placement_png: {unit} drawn in RGB {PALETTE[index % len(PALETTE)]}")

@@ -1,0 +1,299 @@
+import json
+import math
+import os
+import re
+from collections import Counter, defaultdict
+
+# Run by nextpnr-ecp5 --pre-place, with ctx bound to the packed design.
+# RQM_FLOORPLAN names the plan written for scripts/check_regions.py, and
+# RQM_FLOORPLAN_DROP lists regions to leave unconstrained (planted cases only).
+
+FILL = 0.65        # share of a region's tiles that its unit is sized to take
+GAP = 1            # free tiles between two control copies
+MIN_STRIP = 8      # narrowest side strip, in columns
+LANE_OVERLAP = 6   # columns a lane window reaches into its neighbours
+PIN_DEPTH = 4      # columns beside an SRAM data pad that hold its registers
+PIN_SPAN = 3       # rows above and below the pad
+
+COPY_PARENT = "core.queue_manager."
+LANE_UNITS = ("mac", "parser", "cell_writer", "egress")
+LEFT_UNITS = ("timing_receiver", "registers", "time_base", "throttle_driver")
+CHAIN_OUTPUTS = {"FCO", "WCKO", "WREO", "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3"}
+
+
+def log(text):
+    print("preplace: " + text, flush=True)
+
+
+# DEVICE GRID
+tiles = set()
+ebr_sites = []
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind == "TRELLIS_COMB":
+        location = ctx.getBelLocation(bel)
+        tiles.add((location.x, location.y))
+    elif kind == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ebr_sites.append((location.x, location.y))
+left = min(x for x, _ in tiles)
+right = max(x for x, _ in tiles)
+top = min(y for _, y in tiles)
+bottom = max(y for _, y in tiles)
+logic_rows = sorted({y for _, y in tiles})
+columns = right - left + 1
+
+
+def tiles_in(box):
+    x0, y0, x1, y1 = box
+    return sum(1 for x, y in tiles if x0 <= x <= x1 and y0 <= y <= y1)
+
+
+def rows_in(y0, y1):
+    return sum(1 for y in logic_rows if y0 <= y <= y1)
+
+
+# UNIT OF EVERY CELL
+# Carry cells lose their instance path when packed, so a cell is named by its
+# own name first and then by the nets on its outputs and inputs.
+def unit_of_name(name):
+    match = re.match(r"core\.queue_manager\.(copy\w*)\.", name)
+    if match:
+        return "copy", match.group(1)
+    if name.startswith(COPY_PARENT):
+        return "queue_manager", None
+    match = re.match(r"core\.lane\[(\d+)\]\.(\w+)\.", name)
+    if match and match.group(2) in LANE_UNITS:
+        return "lane", int(match.group(1))
+    match = re.match(r"core\.(\w+)\.", name)
+    if match and match.group(1) == "sram_controller":
+        return "sram_controller", None
+    if match and match.group(1) in LEFT_UNITS:
+        return "left", None
+    match = re.match(r"(?:data_pin\[(\d+)\]\.|sram_read_word\[(\d+)\]$)", name)
+    if match:
+        return "pin", int(match.group(1) or match.group(2))
+    return None
+
+
+def unit_of_cell(name, cell):
+    if not name.startswith("$"):
+        unit = unit_of_name(name)
+        if unit and unit[0] != "pin":
+            return unit
+    for direction in ("PortType.PORT_OUT", "PortType.PORT_IN"):
+        for _, port in cell.ports:
+            if str(port.type) == direction and port.net is not None and not port.net.name.startswith("$"):
+                unit = unit_of_name(port.net.name)
+                if unit:
+                    return unit
+    return None
+
+
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+
+
+# Pads carry their site as a BEL attribute until the placer binds them.
+def pad_location(cell):
+    if cell.bel is not None:
+        location = ctx.getBelLocation(cell.bel)
+        return location.x, location.y
+    for key, value in cell.attrs:
+        match = re.match(r"X(\d+)/Y(\d+)/", str(value)) if key == "BEL" else None
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    return None
+
+
+# Cells joined by carry or distributed-RAM nets are placed as one cluster, so
+# they take the unit that most of them belong to.
+parent = {name: name for name in cells}
+
+
+def find(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+for name, cell in cells.items():
+    for port_name, port in cell.ports:
+        if port_name in CHAIN_OUTPUTS and port.net is not None:
+            for user in port.net.users:
+                parent[find(user.cell.name)] = find(name)
+
+members = defaultdict(list)
+for name in cells:
+    members[find(name)].append(name)
+
+# A carry chain runs along one row, so a region must be wider than the longest
+# chain of its unit or the legaliser never finishes.
+unit = {}
+chain_tiles = Counter()
+for group in members.values():
+    if len(group) == 1:
+        unit[group[0]] = unit_of_cell(group[0], cells[group[0]])
+        continue
+    votes = Counter(unit_of_cell(name, cells[name]) for name in group)
+    votes.pop(None, None)
+    chosen = votes.most_common(1)[0][0] if votes else None
+    for name in group:
+        unit[name] = chosen
+    length = math.ceil(sum(1 for name in group if cells[name].type == "TRELLIS_COMB") / 8)
+    chain_tiles[chosen] = max(chain_tiles[chosen], length)
+
+# DEMAND
+luts = Counter()
+flops = Counter()
+blocks = Counter()
+for name, cell in cells.items():
+    key = unit[name]
+    if key is None:
+        continue
+    if cell.type == "TRELLIS_COMB":
+        luts[key] += 1
+    elif cell.type == "TRELLIS_RAMW":
+        luts[key] += 2       # the RAM write slice also takes the LUTs of its own slice
+    elif cell.type == "TRELLIS_FF":
+        flops[key] += 1
+    elif cell.type == "DP16KD":
+        blocks[key] += 1
+
+
+def tiles_needed(key):
+    return math.ceil(max(luts[key], flops[key]) / 8)
+
+
+total_luts = sum(1 for cell in cells.values() if cell.type == "TRELLIS_COMB")
+log(f"{total_luts} LUT and carry cells on {len(tiles)} tiles of {len(tiles) * 8} "
+    f"({100.0 * total_luts / (len(tiles) * 8):.1f} %)")
+
+copies = sorted(key[1] for key in luts if key[0] == "copy")
+if len(copies) != 3:
+    raise SystemExit(f"preplace: expected three control copies under {COPY_PARENT}, found {copies}")
+
+regions = []
+
+
+def add_region(name, kind, box, key, cell_names):
+    regions.append({"name": name, "kind": kind, "box": list(box), "key": key, "cells": cell_names})
+
+
+# QUEUE MANAGER BAND
+# The tables take the lowest EBR rows that hold them, and the copies stand side
+# by side below the highest of those rows.
+qm_blocks = blocks[("queue_manager", None)]
+ebr_rows = sorted({y for _, y in ebr_sites}, reverse=True)
+chosen_rows = []
+for row in ebr_rows:
+    chosen_rows.append(row)
+    if sum(1 for _, y in ebr_sites if y in chosen_rows) >= qm_blocks:
+        break
+band_top = min(chosen_rows)
+
+copy_top = band_top + 1
+while True:
+    rows = rows_in(copy_top, bottom)
+    widths = [max(chain_tiles[("copy", copy)] + 1, math.ceil(tiles_needed(("copy", copy)) / FILL / rows))
+              for copy in copies]
+    if sum(widths) + GAP * (len(copies) - 1) <= columns or copy_top <= top:
+        break
+    copy_top -= 1
+span = sum(widths) + GAP * (len(copies) - 1)
+if span > columns:
+    raise SystemExit(f"preplace: the control copies need {span} columns of {columns}")
+
+x = left + (columns - span) // 2
+for copy, width in zip(copies, widths):
+    add_region(copy, "copy", (x, copy_top, x + width - 1, bottom), ("copy", copy), None)
+    x += width + GAP
+
+add_region("queue_manager", "unit", (left, band_top - 1, right, bottom), ("queue_manager", None), None)
+
+# LANES UNDER THEIR PINS
+pin_columns = defaultdict(list)
+for name, cell in cells.items():
+    match = re.match(r"rgmii_(rxd|txd|rxc|txc|rx_ctl|tx_ctl)\[(\d+)\]", name)
+    if cell.type != "TRELLIS_IO" or not match or pad_location(cell) is None:
+        continue
+    index = int(match.group(2))
+    lane = index // 4 if match.group(1) in ("rxd", "txd") else index
+    pin_columns[lane].append(pad_location(cell)[0])
+
+if len(pin_columns) != 4:
+    raise SystemExit(f"preplace: RGMII pins found for lanes {sorted(pin_columns)}, expected four")
+lanes = sorted(pin_columns, key=lambda lane: sorted(pin_columns[lane])[len(pin_columns[lane]) // 2])
+medians = [sorted(pin_columns[lane])[len(pin_columns[lane]) // 2] for lane in lanes]
+for position, lane in enumerate(lanes):
+    x0 = left if position == 0 else (medians[position - 1] + medians[position]) // 2 + 1
+    x1 = right if position == len(lanes) - 1 else (medians[position] + medians[position + 1]) // 2
+    x0 = max(left, x0 - LANE_OVERLAP)
+    x1 = min(right, x1 + LANE_OVERLAP)
+    y1 = top
+    while y1 < bottom and tiles_in((x0, top, x1, y1)) * FILL < tiles_needed(("lane", lane)):
+        y1 += 1
+    add_region(f"lane[{lane}]", "unit", (x0, top, x1, max(y1, band_top - 1)), ("lane", lane), None)
+
+# SIDE STRIPS
+rows = rows_in(top, bottom)
+width = max(MIN_STRIP, chain_tiles[("sram_controller", None)] + 1,
+            math.ceil(tiles_needed(("sram_controller", None)) / FILL / rows))
+add_region("sram_controller", "unit", (right - width + 1, top, right, bottom), ("sram_controller", None), None)
+width = max(MIN_STRIP, chain_tiles[("left", None)] + 1, math.ceil(tiles_needed(("left", None)) / FILL / rows))
+add_region("timing_and_registers", "unit", (left, top, left + width - 1, bottom), ("left", None), None)
+
+# SRAM DATA PIN REGISTERS
+# Each data pin keeps its drive copies and its retiming flop beside its own pad,
+# so the half-cycle step to the I/O register stays short.
+for name, cell in cells.items():
+    match = re.match(r"data_pin\[(\d+)\]\.pad$", name)
+    if not match or pad_location(cell) is None:
+        continue
+    pin = int(match.group(1))
+    pad_x, pad_y = pad_location(cell)
+    x0, x1 = (left, left + PIN_DEPTH - 1) if pad_x < left else (right - PIN_DEPTH + 1, right)
+    y0 = max(top, pad_y - PIN_SPAN)
+    y1 = min(bottom, pad_y + PIN_SPAN)
+    add_region(f"data_pin[{pin}]", "pin", (x0, y0, x1, y1), ("pin", pin), None)
+
+# CONSTRAIN
+dropped = {name for name in os.environ.get("RQM_FLOORPLAN_DROP", "").split(",") if name}
+unknown = dropped - {region["name"] for region in regions}
+if unknown:
+    raise SystemExit(f"preplace: no region named {sorted(unknown)}")
+
+by_key = defaultdict(list)
+for name, key in unit.items():
+    if key is not None and cells[name].type not in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+        by_key[key].append(name)
+
+for region in regions:
+    box = region["box"]
+    ctx.createRectangularRegion(region["name"], *box)
+    names = by_key.get(region["key"], [])
+    applied = region["name"] not in dropped
+    if applied:
+        for name in names:
+            ctx.constrainCellToRegion(name, region["name"])
+    need = tiles_needed(region["key"])
+    room = tiles_in(box)
+    region.update(cells=len(names), luts=luts[region["key"]], flops=flops[region["key"]],
+                  blocks=blocks[region["key"]], tiles=room, fill=round(need / room, 3) if room else None,
+                  applied=applied)
+    if region["kind"] != "pin":
+        log(f"{region['name']:22s} x {box[0]:3d} to {box[2]:3d}, y {box[1]:2d} to {box[3]:2d}: "
+            f"{len(names):6d} cells, {luts[region['key']]:6d} LUTs, {flops[region['key']]:6d} FFs, "
+            f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles"
+            + ("" if applied else ", NOT CONSTRAINED"))
+
+pins = [region for region in regions if region["kind"] == "pin"]
+log(f"{len(pins)} SRAM data pins, {sum(region['cells'] for region in pins)} register cells beside their pads")
+for region in regions:
+    region["key"] = list(region["key"]) if region["key"] else None
+
+plan = {"fill": FILL, "gap": GAP, "grid": [left, top, right, bottom], "regions": regions}
+with open(os.environ.get("RQM_FLOORPLAN", "floorplan.json"), "w") as handle:
+    json.dump(plan, handle, indent=1)
