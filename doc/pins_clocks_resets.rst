@@ -148,6 +148,88 @@ sys_clk falling edge to sram_rd_clk       T/2        T + phi      3.6 ns        
 
 The delays are clock to output plus routing. The maximum is the window less 0.2 ns of phase error, 0.3 ns of skew between the two global networks and 0.3 ns of register setup (0.1 ns for an I/O register). The check adds 0.6 ns of clock to output to the routed delay. The minimum for the read data is the skew and phase error less phi (0.3 + 0.2 - 0.2 = 0.3 ns), since the previous sys_clk edge lies 0.2 ns before the launch. For the write data the previous sram_rd_clk edge lies 4.2 ns before the launch, so no minimum applies.
 
+Floorplan
+---------
+
+Place and route uses nextpnr's static placer with a pre-place script, ``scripts/preplace.py``, which gives every unit a rectangular region near its pins. The script reads the packed netlist on each run and derives every region from the cell counts it finds, so the floorplan follows the design as units grow or shrink. It writes the regions it made to ``floorplan.json`` in the run folder, where the routed checks and ``scripts/placement_png.py`` read them.
+
+The logic fabric of the LFE5U-85F is a grid of tiles from X2 to X124 and Y2 to Y93, each with eight LUTs and eight flip-flops. Note that the block RAMs lie in four rows (Y22, Y46, Y70 and Y82, 52 blocks each) and the multipliers in three (Y10, Y34, Y58), and that these rows hold no logic. The pads are at X0 (banks 6 and 7), X126 (banks 2 and 3), Y0 (banks 0 and 1) and Y95 (banks 4 and 8).
+
+A unit needs one tile for every eight LUTs or eight flip-flops, whichever count is larger, and a distributed RAM counts as two LUTs because it blocks the LUTs of its write slice. A region is sized so that its unit fills 65 % of it. A region binds only the cells of its own unit, so other units may use its free slots.
+
+======================= ================================================== ===============================================
+Region                  Place                                              Cells
+======================= ================================================== ===============================================
+copy_a, copy_b, copy_c  side by side from the row below the highest         one control copy of the queue manager each
+                        table EBR row down to Y93, one free column
+                        between neighbours
+queue_manager           full width, from the row above the highest table    port and state voters, request decoders,
+                        EBR row down to Y93                                 VOQ RAM, pointer-table blocks
+lane[p]                 Y2 down to the queue-manager band, columns around   MAC, parser, cell writer and egress of port p
+                        the median column of port p's RGMII pads, six
+                        columns into each neighbour
+sram_controller         right side, full height, at least 8 columns         SRAM controller
+timing_and_registers    left side, full height, at least 8 columns          timing receiver, time base, throttle, register
+                                                                            bus
+data_pin[k]             4 columns beside pad k, from 3 rows above it to 3    drive copies and retiming flop of data pin k
+                        rows below
+======================= ================================================== ===============================================
+
+The crossing FIFOs of each lane, the counters and crossings of ``rqm_core``, the trigger history and the clock and reset logic get no region, so the placer puts them between the units they join.
+
+The queue manager takes the lowest EBR rows that hold its table blocks, which for 128 blocks are Y82, Y70 and Y46. Its voters are held to the same band, beside the blocks they drive. The copies stand below Y46. In the netlist of commit 5a74c09 each copy packs into 8,319 LUTs and 2,392 flip-flops, so it needs 1,040 tiles and a region of 1,600. The band from Y47 to Y93 holds 44 rows of logic, so each copy gets 37 columns, and the three copies with their two free columns take 113 of the 123 columns.
+
+The free column between two copies keeps every tile of one copy at least one tile away from every tile of another, so one cluster upset cannot reach two copies. The column is left to the rest of the design, since other logic there does not join two copies.
+
+A carry chain runs along a row of tiles, so a region must be wider than the longest chain of its unit. With a narrower region nextpnr's static legaliser searches without end, which we saw on a small test design, so the script widens such a region to one tile more than the chain.
+
+The static placer honours the regions. Its analytic phase ignores them, but its legaliser binds a cell only to a site inside the cell's region, and the annealing that follows keeps it there. On a small test design the static, HeAP and annealing placers all kept every constrained cell inside its region, and the region check below confirms it on every whole-design run.
+
+Two environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose.
+
+Routed checks
+~~~~~~~~~~~~~
+
+``make pnr`` runs two checks on every routed result, besides ``scripts/pnr_summary.py``.
+
+``scripts/check_regions.py`` reads the routed netlist and the plan. It finds the copies by their instance names under ``core.queue_manager``, and a packed carry cell, which loses its instance name, by the nets on its ports or by the chain it sits in. It fails if the netlist does not hold exactly three copies, if a copy has no region, if any cell of a copy lies outside its region, if a tile holds cells of two copies, or if a tile of one copy is next to a tile of another (including diagonal neighbours).
+
+``scripts/check_crossings.py`` bounds every gray-coded bus and FIFO pointer that crosses between clocks, as well as the two SRAM crossings above. Two successive steps of a gray bus must never be in flight at one sampling edge, so every bit must arrive within the shorter period of its two clocks. We subtract 0.3 ns of skew between the two global networks and 0.3 ns of register setup, and the check adds 0.6 ns of clock to output to the routed delay. A bound on the arrival of every bit also bounds the skew between bits.
+
+====================================== ============== ===========
+Ends of the crossing                   Shorter period Limit
+====================================== ============== ===========
+rx_clk[p] and sys_clk or qm_clk        7.999 ns       7.399 ns
+sys_clk and qm_clk or bx_clk           8.000 ns       7.400 ns
+qm_clk and bx_clk                      11.111 ns      10.511 ns
+====================================== ============== ===========
+
+A gray bus is recognised by the name of its launch register, which ends in ``gray`` in ``rqm_gray_sync`` and ``rqm_async_fifo``, and the net of that name must be driven by a flop and reach the other clock with no logic in between. The routed delays come from the ``detailed_net_timings`` section that ``--detailed-timing-report`` adds to ``report.json``. It lists every net with the clock edge that launches it and, for each clocked endpoint, the capture clock edge and the routed delay.
+
+The check also fails when a crossing it expects is missing from the report. It expects the following, for each port where the crossing belongs to a lane:
+
+- receive FIFO write and read pointers between rx_clk[p] and sys_clk,
+- enqueue, free, prefetch and cell-list FIFO pointers in both directions between sys_clk and qm_clk,
+- the done count of each lane from sys_clk to qm_clk,
+- event counts from every rx_clk[p], from sys_clk and from bx_clk into qm_clk (a bus whose name contains ``counter`` or ``delta``),
+- time T from qm_clk to sys_clk and bunch time from bx_clk to qm_clk,
+- the upset FIFO pointers between sys_clk and qm_clk and both trigger history FIFOs in both directions.
+
+``make pnr-cases`` runs both checks on small inputs in ``tests/cases/`` and requires each bad input to fail for its own reason. It is not part of ``make check``.
+
+===================================== =================================================================================
+Input                                 Expected result
+===================================== =================================================================================
+regions_routed.json                   passes
+regions_outside.json                  the end cell of a copy_b carry chain moved into the free column
+regions_missing.json                  copy_c removed, two copies found
+regions_touching.json                 a copy_a and a copy_b cell in neighbouring tiles (plan with overlapping regions)
+regions_shared.json                   a copy_a and a copy_b cell in one tile (plan with overlapping regions)
+crossings_routed.json                 passes (excerpt of a routed report, one net for each expected crossing)
+crossings_over_bound.json             one bit of time T at 6.9 ns of routing, 7.5 ns against 7.4 ns
+crossings_missing.json                the bunch time crossing removed
+===================================== =================================================================================
+
 Resets
 ------
 
