@@ -40,7 +40,7 @@ PINCHECK := python3 scripts/pincheck.py --top rtl/top/rqm_top.v --pll-input clk_
 BAD_PINS := bank8:bank8 twice:twice lvds:lvds clock:clock vccio:vccio missing:locate \
 	complement:twice pll:clock
 
-.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds pnr-cases bit model release lpf
+.PHONY: lint sim synth tmr units pack pincheck docs mutation mutation-rtl mutation-flow check pnr pnr-seeds pnr-cases pnr-drop-region bit model release lpf
 
 lint:
 	verilator $(LINT_FLAGS) $(RTL) $(MODELS)
@@ -158,7 +158,7 @@ CASES := tests/cases
 CHECK_REGIONS := python3 scripts/check_regions.py
 CHECK_CROSSINGS := python3 scripts/check_crossings.py
 expect_failure = out=$$($(1)); status=$$?; echo "$$out" | tail -n 2; \
-	test $$status -eq 1 && echo "$$out" | grep -q "$(2)" || { echo "pnr-cases: no '$(2)' from $(1)"; exit 1; }
+	test $$status -eq 1 && echo "$$out" | grep -q "$(2)" || { echo "expected '$(2)' from $(1)"; exit 1; }
 
 pnr-cases:
 	@set -o pipefail; $(CHECK_REGIONS) $(CASES)/regions_routed.json $(CASES)/regions_plan.json | tail -n 1
@@ -169,6 +169,18 @@ pnr-cases:
 	@set -o pipefail; $(CHECK_CROSSINGS) $(CASES)/crossings_routed.json | tail -n 1
 	@$(call expect_failure,$(CHECK_CROSSINGS) $(CASES)/crossings_over_bound.json,time_crossing.copy.1..gray (qm_clk -> sys_clk) reaches)
 	@$(call expect_failure,$(CHECK_CROSSINGS) $(CASES)/crossings_missing.json,no routed gray bus for bunch time)
+
+# A placement with one copy's region left out, on which the region check must fail.
+DROP ?= copy_b
+DROP_DIR = $(BUILD)/pnr/drop_$(DROP)_seed_$(SEED)
+
+pnr-drop-region: $(NETLIST)
+	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
+	RQM_FLOORPLAN=$(DROP_DIR)/floorplan.json RQM_FLOORPLAN_DROP=$(DROP) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
+		--json $(NETLIST) $(PNR_OPTIONS) --seed $(SEED) --no-route --timing-allow-fail --write $(DROP_DIR)/placed.json \
+		--log $(DROP_DIR)/pnr.log > $(DROP_DIR)/nextpnr.out 2>&1 || { tail -n 20 $(DROP_DIR)/nextpnr.out; exit 1; }
+	grep "NOT CONSTRAINED" $(DROP_DIR)/nextpnr.out
+	@$(call expect_failure,$(CHECK_REGIONS) $(DROP_DIR)/placed.json $(DROP_DIR)/floorplan.json,cells of $(DROP) lie outside)
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/rqm.config $(PNR_DIR)/rqm.bit
