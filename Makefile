@@ -113,8 +113,9 @@ check:
 # FULL-SIZE RUNS
 # The routed result is kept by a key over the packed netlist, the seed, the place and route
 # options and the floorplan script. The checks after it are cheap and run on every call.
-PNR_DIR = $(BUILD)/pnr/seed_$(SEED)
-PNR_OPTIONS = --placer static --pre-place scripts/preplace.py --threads $(THREADS)
+PLACER ?= static
+PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))
+PNR_OPTIONS = --placer $(PLACER) --pre-place scripts/preplace.py --threads $(THREADS)
 PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)'; nextpnr-ecp5 --version 2>&1; \
 	cat scripts/preplace.py) | sha256sum | cut -c1-16)
 

@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 # RQM_FLOORPLAN_DROP lists regions to leave unconstrained (planted cases only).
 
 FILL = 0.65        # share of a region's tiles that its unit is sized to take
+MAX_FILL = 0.85    # densest copy region before the band grows upward
 GAP = 1            # free tiles between two control copies
 MIN_STRIP = 8      # narrowest side strip, in columns
 LANE_OVERLAP = 6   # columns a lane window reaches into its neighbours
@@ -182,9 +183,20 @@ def add_region(name, kind, box, key, cell_names):
     regions.append({"name": name, "kind": kind, "box": list(box), "key": key, "cells": cell_names})
 
 
+# SIDE STRIPS
+rows = rows_in(top, bottom)
+right_width = max(MIN_STRIP, chain_tiles[("sram_controller", None)] + 1,
+                  math.ceil(tiles_needed(("sram_controller", None)) / FILL / rows))
+add_region("sram_controller", "unit", (right - right_width + 1, top, right, bottom), ("sram_controller", None), None)
+left_width = max(MIN_STRIP, chain_tiles[("left", None)] + 1,
+                 math.ceil(tiles_needed(("left", None)) / FILL / rows))
+add_region("timing_and_registers", "unit", (left, top, left + left_width - 1, bottom), ("left", None), None)
+
 # QUEUE MANAGER BAND
-# The tables take the lowest EBR rows that hold them, and the copies stand side
-# by side below the highest of those rows.
+# The tables take the lowest EBR rows that hold them, and the copies stand side by
+# side below the highest of those rows, between the side strips. When the design is
+# dense the copies are packed above FILL rather than pushed into the strips, since
+# two regions over one tile would ask for more than the tile holds.
 qm_blocks = blocks[("queue_manager", None)]
 ebr_rows = sorted({y for _, y in ebr_sites}, reverse=True)
 chosen_rows = []
@@ -194,19 +206,22 @@ for row in ebr_rows:
         break
 band_top = min(chosen_rows)
 
+room = columns - left_width - right_width - GAP * (len(copies) - 1)
 copy_top = band_top + 1
 while True:
     rows = rows_in(copy_top, bottom)
-    widths = [max(chain_tiles[("copy", copy)] + 1, math.ceil(tiles_needed(("copy", copy)) / FILL / rows))
-              for copy in copies]
-    if sum(widths) + GAP * (len(copies) - 1) <= columns or copy_top <= top:
+    shortest = max(chain_tiles[("copy", copy)] + 1 for copy in copies)
+    widths = [max(shortest, math.ceil(tiles_needed(("copy", copy)) / FILL / rows)) for copy in copies]
+    if sum(widths) > room:
+        widths = [room // len(copies)] * len(copies)
+    fill = max(tiles_needed(("copy", copy)) / (width * rows) for copy, width in zip(copies, widths))
+    if (fill <= MAX_FILL and min(widths) >= shortest) or copy_top <= top:
         break
     copy_top -= 1
-span = sum(widths) + GAP * (len(copies) - 1)
-if span > columns:
-    raise SystemExit(f"preplace: the control copies need {span} columns of {columns}")
+if fill > MAX_FILL or min(widths) < shortest:
+    raise SystemExit(f"preplace: the control copies do not fit between the side strips ({fill:.2f} fill)")
 
-x = left + (columns - span) // 2
+x = left + left_width + (room - sum(widths)) // 2
 for copy, width in zip(copies, widths):
     add_region(copy, "copy", (x, copy_top, x + width - 1, bottom), ("copy", copy), None)
     x += width + GAP
@@ -214,6 +229,8 @@ for copy, width in zip(copies, widths):
 add_region("queue_manager", "unit", (left, band_top - 1, right, bottom), ("queue_manager", None), None)
 
 # LANES UNDER THEIR PINS
+# A lane is held to the columns below its pads and left free in height, so that
+# it can take the free slots of the copy regions.
 pin_columns = defaultdict(list)
 for name, cell in cells.items():
     match = re.match(r"rgmii_(rxd|txd|rxc|txc|rx_ctl|tx_ctl)\[(\d+)\]", name)
@@ -232,18 +249,7 @@ for position, lane in enumerate(lanes):
     x1 = right if position == len(lanes) - 1 else (medians[position] + medians[position + 1]) // 2
     x0 = max(left, x0 - LANE_OVERLAP)
     x1 = min(right, x1 + LANE_OVERLAP)
-    y1 = top
-    while y1 < bottom and tiles_in((x0, top, x1, y1)) * FILL < tiles_needed(("lane", lane)):
-        y1 += 1
-    add_region(f"lane[{lane}]", "unit", (x0, top, x1, max(y1, band_top - 1)), ("lane", lane), None)
-
-# SIDE STRIPS
-rows = rows_in(top, bottom)
-width = max(MIN_STRIP, chain_tiles[("sram_controller", None)] + 1,
-            math.ceil(tiles_needed(("sram_controller", None)) / FILL / rows))
-add_region("sram_controller", "unit", (right - width + 1, top, right, bottom), ("sram_controller", None), None)
-width = max(MIN_STRIP, chain_tiles[("left", None)] + 1, math.ceil(tiles_needed(("left", None)) / FILL / rows))
-add_region("timing_and_registers", "unit", (left, top, left + width - 1, bottom), ("left", None), None)
+    add_region(f"lane[{lane}]", "unit", (x0, top, x1, bottom), ("lane", lane), None)
 
 # SRAM DATA PIN REGISTERS
 # Each data pin keeps its drive copies and its retiming flop beside its own pad,
@@ -286,7 +292,7 @@ for region in regions:
     if region["kind"] != "pin":
         log(f"{region['name']:22s} x {box[0]:3d} to {box[2]:3d}, y {box[1]:2d} to {box[3]:2d}: "
             f"{len(names):6d} cells, {luts[region['key']]:6d} LUTs, {flops[region['key']]:6d} FFs, "
-            f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles"
+            f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles ({100.0 * need / room:3.0f} %)"
             + ("" if applied else ", NOT CONSTRAINED"))
 
 pins = [region for region in regions if region["kind"] == "pin"]
