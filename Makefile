@@ -114,9 +114,10 @@ check:
 # The routed result is kept by a key over the packed netlist, the seed, the place and route
 # options and the floorplan script. The checks after it are cheap and run on every call.
 PLACER ?= static
-PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))
+PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))$(if $(RQM_FLOORPLAN_DROP),_without_$(subst $(comma),_,$(RQM_FLOORPLAN_DROP)))
+comma := ,
 PNR_OPTIONS = --placer $(PLACER) --pre-place scripts/preplace.py --threads $(THREADS)
-PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)'; nextpnr-ecp5 --version 2>&1; \
+PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)' $(RQM_FLOORPLAN_DROP); nextpnr-ecp5 --version 2>&1; \
 	cat scripts/preplace.py) | sha256sum | cut -c1-16)
 
 pnr: $(NETLIST)
