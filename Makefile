@@ -178,10 +178,11 @@ DROP_DIR = $(BUILD)/pnr/drop_$(DROP)_seed_$(SEED)
 
 pnr-drop-region: $(NETLIST)
 	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
-	RQM_FLOORPLAN=$(DROP_DIR)/floorplan.json RQM_FLOORPLAN_DROP=$(DROP) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
+	RQM_FLOORPLAN=$(DROP_DIR)/floorplan.json RQM_FLOORPLAN_DROP=$(DROP)$(if $(RQM_FLOORPLAN_DROP),$(comma)$(RQM_FLOORPLAN_DROP)) \
+		nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
 		--json $(NETLIST) $(PNR_OPTIONS) --seed $(SEED) --no-route --timing-allow-fail --write $(DROP_DIR)/placed.json \
 		--log $(DROP_DIR)/pnr.log > $(DROP_DIR)/nextpnr.out 2>&1 || { tail -n 20 $(DROP_DIR)/nextpnr.out; exit 1; }
-	grep "NOT CONSTRAINED" $(DROP_DIR)/nextpnr.out
+	grep "$(DROP) .*NOT CONSTRAINED" $(DROP_DIR)/nextpnr.out
 	@$(call expect_failure,$(CHECK_REGIONS) $(DROP_DIR)/placed.json $(DROP_DIR)/floorplan.json,cells of $(DROP) lie outside)
 
 bit: pnr

@@ -10,6 +10,7 @@ from collections import Counter, defaultdict
 
 FILL = 0.65        # share of a region's tiles that its unit is sized to take
 MAX_FILL = 0.85    # densest copy region before the band grows upward
+DENSE = 0.80       # share of the logic cells above which lanes and side strips only guide
 GAP = 1            # free tiles between two control copies
 MIN_STRIP = 8      # narrowest side strip, in columns
 LANE_OVERLAP = 6   # columns a lane window reaches into its neighbours
@@ -276,11 +277,18 @@ for name, key in unit.items():
     if key is not None and cells[name].type not in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
         by_key[key].append(name)
 
+# At 92.7 % of the logic cells the static placer's spreading stalled near 20 %
+# overlap on two seeds with the lanes and side strips held, and converged without
+# them, so a dense design keeps those regions in the plan only.
+dense = total_luts > DENSE * len(tiles) * 8
+guides = {"lane", "sram_controller", "left"} if dense else set()
+
 for region in regions:
     box = region["box"]
     ctx.createRectangularRegion(region["name"], *box)
     names = by_key.get(region["key"], [])
-    applied = region["name"] not in dropped
+    guide = region["key"][0] in guides
+    applied = region["name"] not in dropped and not guide
     if applied:
         for name in names:
             ctx.constrainCellToRegion(name, region["name"])
@@ -288,12 +296,12 @@ for region in regions:
     room = tiles_in(box)
     region.update(cells=len(names), luts=luts[region["key"]], flops=flops[region["key"]],
                   blocks=blocks[region["key"]], tiles=room, fill=round(need / room, 3) if room else None,
-                  applied=applied)
+                  applied=applied, guide=guide)
     if region["kind"] != "pin":
         log(f"{region['name']:22s} x {box[0]:3d} to {box[2]:3d}, y {box[1]:2d} to {box[3]:2d}: "
             f"{len(names):6d} cells, {luts[region['key']]:6d} LUTs, {flops[region['key']]:6d} FFs, "
             f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles ({100.0 * need / room:3.0f} %)"
-            + ("" if applied else ", NOT CONSTRAINED"))
+            + ("" if applied else ", in the plan only" if guide else ", NOT CONSTRAINED"))
 
 pins = [region for region in regions if region["kind"] == "pin"]
 log(f"{len(pins)} SRAM data pins, {sum(region['cells'] for region in pins)} register cells beside their pads")
