@@ -155,35 +155,39 @@ Place and route uses nextpnr's static placer with a pre-place script, ``scripts/
 
 The logic fabric of the LFE5U-85F is a grid of tiles from X2 to X124 and Y2 to Y93, each with eight LUTs and eight flip-flops. Note that the block RAMs lie in four rows (Y22, Y46, Y70 and Y82, 52 blocks each) and the multipliers in three (Y10, Y34, Y58), and that these rows hold no logic. The pads are at X0 (banks 6 and 7), X126 (banks 2 and 3), Y0 (banks 0 and 1) and Y95 (banks 4 and 8).
 
-A unit needs one tile for every eight LUTs or eight flip-flops, whichever count is larger, and a distributed RAM counts as two LUTs because it blocks the LUTs of its write slice. A region is sized so that its unit fills 65 % of it. A region binds only the cells of its own unit, so other units may use its free slots.
+A unit needs one tile for every eight LUTs or eight flip-flops, whichever count is larger, and a distributed RAM counts as two LUTs because it blocks the LUTs of its write slice. A region is sized so that its unit fills 65 % of it, except the copy regions (see below). A region binds only the cells of its own unit, so other units may use its free slots.
 
 ======================= ================================================== ===============================================
 Region                  Place                                              Cells
 ======================= ================================================== ===============================================
-copy_a, copy_b, copy_c  side by side from the row below the highest         one control copy of the queue manager each
-                        table EBR row down to Y93, one free column
-                        between neighbours
+timing_and_registers    left side, full height, at least 8 columns         timing receiver, time base, throttle, register
+                                                                           bus
+sram_controller         right side, full height, at least 8 columns        SRAM controller
+copy_a, copy_b, copy_c  between the side strips, from the row below the     one control copy of the queue manager each
+                        highest table EBR row down to Y93, one free
+                        column between neighbours
 queue_manager           full width, from the row above the highest table    port and state voters, request decoders,
                         EBR row down to Y93                                 VOQ RAM, pointer-table blocks
-lane[p]                 Y2 down to the queue-manager band, columns around   MAC, parser, cell writer and egress of port p
-                        the median column of port p's RGMII pads, six
-                        columns into each neighbour
-sram_controller         right side, full height, at least 8 columns         SRAM controller
-timing_and_registers    left side, full height, at least 8 columns          timing receiver, time base, throttle, register
-                                                                            bus
+lane[p]                 full height, columns around the median column of    MAC, parser, cell writer and egress of port p
+                        port p's RGMII pads, six columns into each
+                        neighbour
 data_pin[k]             4 columns beside pad k, from 3 rows above it to 3    drive copies and retiming flop of data pin k
                         rows below
 ======================= ================================================== ===============================================
 
 The crossing FIFOs of each lane, the counters and crossings of ``rqm_core``, the trigger history and the clock and reset logic get no region, so the placer puts them between the units they join.
 
-The queue manager takes the lowest EBR rows that hold its table blocks, which for 128 blocks are Y82, Y70 and Y46. Its voters are held to the same band, beside the blocks they drive. The copies stand below Y46. In the netlist of commit 5a74c09 each copy packs into 8,319 LUTs and 2,392 flip-flops, so it needs 1,040 tiles and a region of 1,600. The band from Y47 to Y93 holds 44 rows of logic, so each copy gets 37 columns, and the three copies with their two free columns take 113 of the 123 columns.
+The queue manager takes the lowest EBR rows that hold its table blocks, which for 128 blocks are Y82, Y70 and Y46. Its voters are held to the same band, beside the blocks they drive. The copies stand below Y46, between the two side strips, and must not overlap them, because two regions over one tile can ask for more than the tile holds. In the netlist of commit 5a74c09 the side strips take 20 and 8 columns, which leaves 95 columns and two free ones, so each copy gets 31 columns. The band from Y47 to Y93 holds 44 rows of logic, so a copy region has 1,364 tiles. Each copy packs into 8,319 LUTs and 2,392 flip-flops and needs 1,040 tiles, which fills its region to 76 %. The script allows up to 85 % and moves the top of the band up a row at a time beyond that.
+
+The lanes are held only to the columns below their pads and not to the top of the die. A first plan held them above Y46, and at 92.7 % of the logic cells HeAP could not place every lane cell there. When the netlist packs above 80 % of the logic cells, the lane and side-strip regions are written to the plan but not constrained, because with them held the static placer's spreading did not reach legalisation on two seeds, while without them it did (runs/pnr/README.md, Run 7). Below 80 % they are constrained, which no run has tried yet.
+
+Note that separate copy regions lengthen the voted feedback. Every voted bit takes its inputs from all three regions and returns its result to all three, so a state bit travels up to two region widths in each cycle. At 92.7 % of the logic cells this raised the placed wire length by about two thirds against Run 6 and lowered the estimated frequency of every clock but one (Run 7).
 
 The free column between two copies keeps every tile of one copy at least one tile away from every tile of another, so one cluster upset cannot reach two copies. The column is left to the rest of the design, since other logic there does not join two copies.
 
 A carry chain runs along a row of tiles, so a region must be wider than the longest chain of its unit. With a narrower region nextpnr's static legaliser searches without end, which we saw on a small test design, so the script widens such a region to one tile more than the chain.
 
-The static placer honours the regions. Its analytic phase ignores them, but its legaliser binds a cell only to a site inside the cell's region, and the annealing that follows keeps it there. On a small test design the static, HeAP and annealing placers all kept every constrained cell inside its region, and the region check below confirms it on every whole-design run.
+The static placer does not honour the regions in full. Its analytic phase ignores them, except that the block RAMs are legalised into their regions part way through, and its legaliser binds every cell inside its region. The annealing that follows, however, swaps two cells without testing the region of the cell that is pushed out (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``), so an unconstrained cell that moves into a copy region can push a copy cell out. On the whole design about 5 % of the cells of each constrained copy ended outside its region, most of them one or two tiles out (runs/pnr/README.md, Run 7), and the region check fails on it. On a small test design with no other logic near the regions, the static, HeAP and annealing placers all kept every cell inside. HeAP honours the regions while it spreads, but at 92.7 % of the logic cells its first strict legalisation did not finish in 9 minutes, so the flow keeps the static placer (``PLACER=heap`` selects HeAP).
 
 Two environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose.
 

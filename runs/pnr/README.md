@@ -1,6 +1,6 @@
 # Place and route of the top level
 
-Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Runs 4 and 5 are the whole design less the queue manager, before and after fixes in the async FIFO and the register bus. Run 5 meets rgmii_rxc[0] and bx_clk and misses the rest. Run 6 is the whole design, routed.
+Every run used nextpnr-ecp5 0.11.1 on the LFE5U-85F-8 in CABGA554 with the real LPF, `--placer static`, seed 1, two threads, `--report` and `--detailed-timing-report`, and no allow-fail or allow-unconstrained option (`make pnr SEED=1`). Run 7 adds the floorplan and tried a second placer and seed, as its table lists. Runs 1 and 2 placed only the I/O cells, PLLs, clock-stop detectors and reset synchronizers, before any unit had landed. Run 3 is the whole design, which does not fit the device. Runs 4 and 5 are the whole design less the queue manager, before and after fixes in the async FIFO and the register bus. Run 5 meets rgmii_rxc[0] and bx_clk and misses the rest. Run 6 is the whole design, routed.
 
 ## Run 1: I/O cells and clocks only
 
@@ -195,6 +195,84 @@ check_crossings: 0 problems
 
 Routing makes up 85 to 90 % of both worst paths. At 92 % of the logic cells the placer spreads every unit over the whole die (`run6_seed1_placement.png`, one colour per unit), so handshakes between neighbouring units cross it. The units alone reach 167 MHz (SRAM controller, ingress, egress) or miss for reasons of their own (queue manager 72.8 MHz at this commit, MAC 132 to 136 MHz). The causes are therefore the design's size against the device and the missing floorplan, ahead of any single path. The fixes that follow from this run are a smaller design (the counters and the queue manager's copies, see the README), a floorplan that keeps each unit and each control copy in its own region, and registered handshakes between units.
 
+## Run 7: whole design with the floorplan
+
+The netlist is that of commit 5a74c09 (synthesis key 7a0f5d8079c66983). It packs into 77,545 of 83,640 LUT and carry cells (92.7 %), 58,316 flip-flops and 164 block RAMs, 636 cells more than Run 6. Every attempt ran `make pnr` with `scripts/preplace.py` at two threads, and two attempts ran side by side.
+
+| Attempt | Plan | Placer, seed | Result |
+|---|---|---|---|
+| 1 | every region, lanes above Y46, side strips over the copy band (commit abd08b1) | static, 1 | 2,242 spreading iterations in 34 minutes, overlap stuck at 19 to 22 % from iteration 550, stopped before legalisation |
+| 2 | the same | HeAP, 2 | nextpnr error after 14 minutes (below) |
+| 3 | side strips first, copies between them, lanes in their columns at full height (commit a7e9b1c) | HeAP, 1 | first strict legalisation unfinished after 9 minutes, stopped |
+| 4 | the same | static, 2 | 1,289 iterations in 22 minutes, overlap 21 to 23 %, stopped |
+| 5 | attempt 3 with the lanes and side strips left out (`RQM_FLOORPLAN_DROP`), which commit 6939337 makes the default above 80 % of the logic cells | static, 1 | legalised at iteration 663, annealing 1,426 s, router stopped after 1,414 s (see below) |
+| 6 | attempt 5 with copy_b left out as well, placement only (`make pnr-drop-region`) | static, 1 | the planted case of the region check |
+| 7 | attempt 5 with the voter band left out as well | static, 2 | stopped at iteration 311 to free its cores for attempt 6 |
+
+```
+ERROR: Unable to find legal placement for cell 'core.lane[0].parser.holdover_LUT4_Z' of type 'TRELLIS_COMB' after 197237313 attempts, check constraints and utilisation.
+```
+
+HeAP failed in attempt 2 because the first plan asked too much of some tiles. The lanes were held above Y46, where they needed 3,352 of the 5,043 tiles by flip-flops alone, and the side strips lay over the copy regions, so that tiles at 64 % for the register bus were also at 64 % for copy_a. The second plan keeps the copies clear of the strips, and HeAP still spent more than 9 minutes in its first legalisation at 92.7 %, so we kept the static placer.
+
+With the lanes and side strips held, the static placer's spreading did not converge on either seed, while without them (attempt 5) it legalised at iteration 663, close to the 582 of Run 6. The only regions its spreading sees are those of the block RAMs, so the 16 lane blocks held to their columns are the likely cause. Attempts 1 and 5 share seed 1, but three runs do not prove it.
+
+### Cost of the copy regions
+
+The copy regions cost wire length and timing at this density. Each voted bit takes its three inputs from three regions 31 columns apart and feeds its result back into all three, and the voters carry 1,942 state bits and 819 port bits.
+
+| Figure | Run 6, no floorplan | Run 7, attempt 5 |
+|---|---|---|
+| logic cells | 76,909 (92.0 %) | 77,545 (92.7 %) |
+| spreading iterations to legalisation | 582 | 663 |
+| wire length after legalisation | 954,683 | 1,516,168 |
+| wire length after annealing | 597,579 | 991,963 |
+| annealing time | 1,303 s | 1,426 s |
+| router, arcs left of all arcs | 270,780 of 321,434 after 111 s | 301,863 of 324,375 after 435 s, 295,971 after 1,414 s |
+| sys_clk estimate after placement | 40.15 MHz | 33.01 MHz |
+| qm_clk estimate after placement | 33.53 MHz | 25.38 MHz |
+| rgmii_rxc[0..3] estimates after placement | 64.57, 81.14, 83.06, 118.44 MHz | 66.93, 69.23, 65.57, 58.89 MHz |
+| bx_clk estimate after placement | 52.16 MHz | 44.59 MHz |
+
+The estimates are nextpnr's figures after placement, before routing, and the two netlists differ, so the comparison is rough. Every clock but rgmii_rxc[0] is estimated lower than in Run 6.
+
+The router of attempt 5 still had 295,971 of 324,375 arcs to route after 1,414 s, when Run 6 had 166,948 left after 437 s and finished in 2,596 s. We stopped it, so attempt 5 has no routed figures, no `scripts/pnr_summary.py` output, no routed region check and no routed crossing check. The floorplan has been placed on the whole design, but not routed.
+
+### Region check
+
+Attempt 6 leaves copy_b unconstrained on purpose and writes the placement without routing (`make pnr-drop-region SEED=1 RQM_FLOORPLAN_DROP=lane[0],lane[1],lane[2],lane[3],sram_controller,timing_and_registers` of commit 6939337, whose floorplan script gives the same regions as the one that ran). The check fails, as planted, on copy_b, and it fails on copy_a and copy_c as well, which were constrained.
+
+```
+copy_a: 10711 cells on 1470 tiles, X17..79 Y42..93, region X22..52 Y47..93, 452 outside
+copy_b: 10711 cells on 2229 tiles, X11..122 Y30..93, region X54..84 Y47..93, 4776 outside
+copy_c: 10711 cells on 1464 tiles, X46..117 Y41..93, region X86..116 Y47..93, 569 outside
+check_regions: 706 shared tiles, some copies within 1 tile of another
+check_regions: 5 problems
+```
+
+So the static placer does not honour the regions in full. Its legaliser places every constrained cell inside its region, but the annealing that refines the placement swaps two cells without testing the region of the one that is pushed out. We read this in `try_swap_position` of nextpnr's `common/place/placer1.cc`, where only chain moves test the region. An unconstrained cell that moves into a copy region pushes the copy cell to where it came from. Of the 1,021 copy_a and copy_c cells outside their regions, 656 lie one or two tiles outside and 46 more than ten. On the small test design no unconstrained cell stood near the regions, which is why every cell stayed inside there. HeAP could not place this design at all, so we could not see whether it keeps the regions, and no placer that we tried keeps the copies apart at 92.7 %. Attempt 5 ran the same placer on the same plan with copy_b held, so it would most likely fail the same check once routed.
+
+`run7_attempt6_placement.png` is drawn from the placement of attempt 6 (`scripts/placement_png.py --floorplan`), with the copy regions outlined in white and the regions that only guide in grey. copy_a is pink, copy_b dark red and copy_c light green.
+
+### Crossing check
+
+The crossing check has run only on routed reports without the floorplan. On the Run 6 report it finds every expected crossing and passes.
+
+```
+receive event counts, port 0: 21 buses, 672 bits, routing to 2.889 ns, skew 2.191 ns, limit 7.399 ns with 0.6 ns clock to output
+time T: 3 buses, 96 bits, routing to 1.353 ns, skew 0.655 ns, limit 7.400 ns with 0.6 ns clock to output
+bunch time: 3 buses, 12 bits, routing to 1.329 ns, skew 0.607 ns, limit 10.511 ns with 0.6 ns clock to output
+gray buses: 366 routed, closest to its limit core.lane[0].mac.oversize_counter.crossing.copy[1].gray (rgmii_rxc[0] -> qm_clk) at 3.489 of 7.399 ns
+check_crossings: 0 problems
+```
+
+The report comes from `--detailed-timing-report`, whose `detailed_net_timings` section gives the routed delay of every clocked endpoint of every net with the launch and capture clock edges, so no script inside nextpnr is needed. The planted inputs fail as they should (`make pnr-cases`).
+
+```
+check_crossings: core.time_crossing.copy[1].gray (qm_clk -> sys_clk) reaches core.time_crossing.copy[1].meta_TRELLIS_FF_Q_30 in 7.500 ns > 7.400 ns
+check_crossings: no routed gray bus for bunch time (bx_clk -> qm_clk) in the report
+```
+
 ## Triplication after synthesis
 
 `make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
@@ -211,7 +289,9 @@ The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attrib
 - Run 6 routed the whole design on seeds 1 and 2 and misses sys_clk, qm_clk and three or four receive clocks on each. Seeds 3 and 4 were not run.
 - Seeds 2 to 4 were not run. `make pnr-seeds` runs four nextpnr processes with two threads each, more cores than this machine gives one run, and with misses of up to 57 % a seed cannot decide anything.
 - Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is one. The SRAM read crossing's minimum delay is checked from the routed net delays.
-- Only the two SRAM crossings are bounded from the routed delays. The gray-coded buses and FIFO pointers between rx_clk, sys_clk, qm_clk and bx_clk are reported by `scripts/pnr_summary.py` but not checked against one destination period.
-- The three queue manager copies are not placed in separate regions, since there is no pre-place script yet.
+- The gray-coded buses and FIFO pointers are now bounded by the shorter period of their two clocks (`scripts/check_crossings.py`), but that check has run on the Run 6 report only, which has no floorplan.
+- The floorplan (Run 7) places the copies in separate regions, but nextpnr's annealing moves some cells of constrained copies out of their regions (452 of copy_a and 569 of copy_c in attempt 6), and the region check fails on it. No placer we tried keeps the copies apart at 92.7 % of the logic cells. A fix would keep every other cell out of the copy regions, which the design cannot afford at this density, or move the stray cells back after placement.
+- Run 7 was not routed. Its router was stopped with 295,971 of 324,375 arcs left after 1,414 s, so the floorplan has no routed Fmax, no routed region check and no routed crossing check.
+- The lane and side-strip regions are not constrained above 80 % of the logic cells and have not been tried below it.
 - The SRAM pin timing rests on assumed figures, because nextpnr does not time paths to and from pins.
 - Run 2 used a temporary load and is not reproducible from the repository. Runs 4 and 5 pair the `rqm_core` of one commit with the units of another, which `git checkout 0e324bf -- rtl/top/rqm_core.v` on the named commit reproduces.
