@@ -187,9 +187,9 @@ The free column between two copies keeps every tile of one copy at least one til
 
 A carry chain runs along a row of tiles, so a region must be wider than the longest chain of its unit. With a narrower region nextpnr's static legaliser searches without end, which we saw on a small test design, so the script widens such a region to one tile more than the chain.
 
-The static placer does not honour the regions in full. Its analytic phase ignores them, except that the block RAMs are legalised into their regions part way through, and its legaliser binds every cell inside its region. The annealing that follows, however, swaps two cells without testing the region of the cell that is pushed out (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``), so an unconstrained cell that moves into a copy region can push a copy cell out. On the whole design about 5 % of the cells of each constrained copy ended outside its region, most of them one or two tiles out (runs/pnr/README.md, Run 7), and the region check fails on it. On a small test design with no other logic near the regions, the static, HeAP and annealing placers all kept every cell inside. HeAP honours the regions while it spreads, but at 92.7 % of the logic cells its first strict legalisation did not finish in 9 minutes, so the flow keeps the static placer (``PLACER=heap`` selects HeAP).
+The static placer does not honour the regions in full. Its analytic phase ignores them, except that the block RAMs are legalised into their regions part way through, and its legaliser binds every cell inside its region. The annealing that follows, however, swaps two cells without testing the region of the cell that is pushed out (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``), so an unconstrained cell that moves into a copy region can push a copy cell out. On the whole design about 5 % of the cells of each constrained copy ended outside its region, most of them one or two tiles out (runs/pnr/README.md, Run 7), and the region check fails on it. On a small test design with no other logic near the regions, the static, HeAP and annealing placers all kept every cell inside. At 92.7 % of the logic cells HeAP's first strict legalisation did not finish in 9 minutes, so the flow keeps the static placer (``PLACER=heap`` selects HeAP).
 
-Two environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose.
+Two environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose. ``make pnr-drop-region`` places the design with copy_b left out in this way (``DROP`` names another copy) and requires the region check to fail on the placement.
 
 Routed checks
 ~~~~~~~~~~~~~
