@@ -293,6 +293,6 @@ The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attrib
 - The floorplan (Run 7) places the copies in separate regions, but nextpnr's annealing moves some cells of constrained copies out of their regions (452 of copy_a and 569 of copy_c in attempt 6), and the region check fails on it. No placer we tried keeps the copies apart at 92.7 % of the logic cells. A fix would keep every other cell out of the copy regions, which the design cannot afford at this density, or move the stray cells back after placement.
 - Run 7 was not routed. Its router was stopped with 295,971 of 324,375 arcs left after 1,414 s, so the floorplan has no routed Fmax, no routed region check and no routed crossing check.
 - The lane and side-strip regions are not constrained above 80 % of the logic cells and have not been tried below it.
-- The planted inputs of both routed checks run in `make pnr-cases` (about 2 s) and `make pnr-drop-region` (about 50 minutes), outside `make check`. No row was added to `tests/mutation/table.csv`, because `scripts/mutate.py` accepts only lint, pincheck, pack and sim as checks.
+- The planted inputs of both routed checks run in `make pnr-cases` (about 2 s) and `make pnr-drop-region` (43 minutes at two threads), outside `make check`. No row was added to `tests/mutation/table.csv`, because `scripts/mutate.py` accepts only lint, pincheck, pack and sim as checks.
 - The SRAM pin timing rests on assumed figures, because nextpnr does not time paths to and from pins.
 - Run 2 used a temporary load and is not reproducible from the repository. Runs 4 and 5 pair the `rqm_core` of one commit with the units of another, which `git checkout 0e324bf -- rtl/top/rqm_core.v` on the named commit reproduces.
