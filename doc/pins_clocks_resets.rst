@@ -195,6 +195,92 @@ sys_clk falling edge to sram_rd_clk       T/2        T + phi      3.6 ns        
 
 The delays are clock to output plus routing. The maximum is the window less 0.2 ns of phase error, 0.3 ns of skew between the two global networks and 0.3 ns of register setup (0.1 ns for an I/O register). The check adds 0.6 ns of clock to output to the routed delay. The minimum for the read data is the skew and phase error less phi (0.3 + 0.2 - 0.2 = 0.3 ns), since the previous sys_clk edge lies 0.2 ns before the launch. For the write data the previous sram_rd_clk edge lies 4.2 ns before the launch, so no minimum applies.
 
+Floorplan
+---------
+
+Place and route uses nextpnr's static placer with a pre-place script, ``scripts/preplace.py``, which gives every unit a rectangular region near its pins. The script reads the packed netlist on each run and derives every region from the cell counts it finds, so the floorplan follows the design as units grow or shrink. It writes the regions it made to ``floorplan.json`` in the run folder, where the routed checks and ``scripts/placement_png.py`` read them.
+
+The logic fabric of the LFE5U-85F is a grid of tiles from X2 to X124 and Y2 to Y93, each with eight LUTs and eight flip-flops. Note that the block RAMs lie in four rows (Y22, Y46, Y70 and Y82, 52 blocks each) and the multipliers in three (Y10, Y34, Y58), and that these rows hold no logic. The pads are at X0 (banks 6 and 7), X126 (banks 2 and 3), Y0 (banks 0 and 1) and Y95 (banks 4 and 8).
+
+A unit needs one tile for every eight LUTs or eight flip-flops, whichever count is larger, and a distributed RAM counts as two LUTs because it blocks the LUTs of its write slice. A region is sized so that its unit fills 65 % of it, except the copy regions (see below). A region binds only the cells of its own unit, so other units may use its free slots.
+
+======================= ================================================== ===============================================
+Region                  Place                                              Cells
+======================= ================================================== ===============================================
+timing_and_registers    left side, full height, at least 8 columns         timing receiver, time base, throttle, register
+                                                                           bus
+sram_controller         right side, full height, at least 8 columns        SRAM controller
+copy_a, copy_b, copy_c  between the side strips, from the row below the     one control copy of the queue manager each
+                        highest table EBR row down to Y93, one free
+                        column between neighbours
+queue_manager           full width, from the row above the highest table    port and state voters, request decoders,
+                        EBR row down to Y93                                 VOQ RAM, pointer-table blocks
+lane[p]                 full height, columns around the median column of    MAC, parser, cell writer and egress of port p
+                        port p's RGMII pads, six columns into each
+                        neighbour
+data_pin[k]             4 columns beside pad k, from 3 rows above it to 3    drive copies and retiming flop of data pin k
+                        rows below
+======================= ================================================== ===============================================
+
+The crossing FIFOs of each lane, the counters and crossings of ``rqm_core``, the trigger history and the clock and reset logic get no region, so the placer puts them between the units they join.
+
+The queue manager takes the lowest EBR rows that hold its table blocks, which for 128 blocks are Y82, Y70 and Y46. Its voters are held to the same band, beside the blocks they drive. The copies stand below Y46, between the two side strips, and must not overlap them, because two regions over one tile can ask for more than the tile holds. In the netlist of commit 5a74c09 the side strips take 20 and 8 columns, which leaves 95 columns and two free ones, so each copy gets 31 columns. The band from Y47 to Y93 holds 44 rows of logic, so a copy region has 1,364 tiles. Each copy packs into 8,319 LUTs and 2,392 flip-flops and needs 1,040 tiles, which fills its region to 76 %. The script allows up to 85 % and moves the top of the band up a row at a time beyond that.
+
+The lanes are held only to the columns below their pads and not to the top of the die. A first plan held them above Y46, and at 92.7 % of the logic cells HeAP could not place every lane cell there. When the netlist packs above 80 % of the logic cells, the lane and side-strip regions are written to the plan but not constrained, because with them held the static placer's spreading did not reach legalisation on two seeds, while without them it did (runs/pnr/README.md, Run 7). Below 80 % they are constrained, which no run has tried yet.
+
+Note that separate copy regions lengthen the voted feedback. Every voted bit takes its inputs from all three regions and returns its result to all three, so a state bit travels up to two region widths in each cycle. At 92.7 % of the logic cells this raised the placed wire length by about two thirds against Run 6 and lowered the estimated frequency of every clock but one (Run 7).
+
+The free column between two copies keeps every tile of one copy at least one tile away from every tile of another, so one cluster upset cannot reach two copies. The column is left to the rest of the design, since other logic there does not join two copies.
+
+A carry chain runs along a row of tiles, so a region must be wider than the longest chain of its unit. With a narrower region nextpnr's static legaliser searches without end, which we saw on a small test design, so the script widens such a region to one tile more than the chain.
+
+The static placer does not honour the regions in full. Its analytic phase ignores them, except that the block RAMs are legalised into their regions part way through, and its legaliser binds every cell inside its region. The annealing that follows, however, swaps two cells without testing the region of the cell that is pushed out (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``), so an unconstrained cell that moves into a copy region can push a copy cell out. On the whole design about 5 % of the cells of each constrained copy ended outside its region, most of them one or two tiles out (runs/pnr/README.md, Run 7), and the region check fails on it. On a small test design with no other logic near the regions, the static, HeAP and annealing placers all kept every cell inside. At 92.7 % of the logic cells HeAP's first strict legalisation did not finish in 9 minutes, so the flow keeps the static placer (``PLACER=heap`` selects HeAP).
+
+Two environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose. ``make pnr-drop-region`` places the design with copy_b left out in this way (``DROP`` names another copy) and requires the region check to fail on the placement.
+
+Routed checks
+~~~~~~~~~~~~~
+
+``make pnr`` runs two checks on every routed result, besides ``scripts/pnr_summary.py``.
+
+``scripts/check_regions.py`` reads the routed netlist and the plan. It finds the copies by their instance names under ``core.queue_manager``, and a packed carry cell, which loses its instance name, by the nets on its ports or by the chain it sits in. It fails if the netlist does not hold exactly three copies, if a copy has no region, if any cell of a copy lies outside its region, if a tile holds cells of two copies, or if a tile of one copy is next to a tile of another (including diagonal neighbours).
+
+``scripts/check_crossings.py`` bounds every gray-coded bus and FIFO pointer that crosses between clocks, as well as the two SRAM crossings above. Two successive steps of a gray bus must never be in flight at one sampling edge, so every bit must arrive within the shorter period of its two clocks. We subtract 0.3 ns of skew between the two global networks and 0.3 ns of register setup, and the check adds 0.6 ns of clock to output to the routed delay. A bound on the arrival of every bit also bounds the skew between bits.
+
+====================================== ============== ===========
+Ends of the crossing                   Shorter period Limit
+====================================== ============== ===========
+rx_clk[p] and sys_clk or qm_clk        7.999 ns       7.399 ns
+sys_clk and qm_clk or bx_clk           8.000 ns       7.400 ns
+qm_clk and bx_clk                      11.111 ns      10.511 ns
+====================================== ============== ===========
+
+A gray bus is recognised by the name of its launch register, which ends in ``gray`` in ``rqm_gray_sync`` and ``rqm_async_fifo``, and the net of that name must be driven by a flop and reach the other clock with no logic in between. The routed delays come from the ``detailed_net_timings`` section that ``--detailed-timing-report`` adds to ``report.json``. It lists every net with the clock edge that launches it and, for each clocked endpoint, the capture clock edge and the routed delay.
+
+The check also fails when a crossing it expects is missing from the report. It expects the following, for each port where the crossing belongs to a lane:
+
+- receive FIFO write and read pointers between rx_clk[p] and sys_clk,
+- enqueue, free, prefetch and cell-list FIFO pointers in both directions between sys_clk and qm_clk,
+- the done count of each lane from sys_clk to qm_clk,
+- event counts from every rx_clk[p], from sys_clk and from bx_clk into qm_clk (a bus whose name contains ``counter`` or ``delta``),
+- time T from qm_clk to sys_clk and bunch time from bx_clk to qm_clk,
+- the upset FIFO pointers between sys_clk and qm_clk and both trigger history FIFOs in both directions.
+
+``make pnr-cases`` runs both checks on small inputs in ``tests/cases/`` and requires each bad input to fail for its own reason. It is not part of ``make check``.
+
+===================================== =================================================================================
+Input                                 Expected result
+===================================== =================================================================================
+regions_routed.json                   passes
+regions_outside.json                  the end cell of a copy_b carry chain moved into the free column
+regions_missing.json                  copy_c removed, two copies found
+regions_touching.json                 a copy_a and a copy_b cell in neighbouring tiles (plan with overlapping regions)
+regions_shared.json                   a copy_a and a copy_b cell in one tile (plan with overlapping regions)
+crossings_routed.json                 passes (excerpt of a routed report, one net for each expected crossing)
+crossings_over_bound.json             one bit of time T at 6.9 ns of routing, 7.5 ns against 7.4 ns
+crossings_missing.json                the bunch time crossing removed
+===================================== =================================================================================
+
 Resets
 ------
 
