@@ -283,15 +283,49 @@ for name, key in unit.items():
 dense = total_luts > DENSE * len(tiles) * 8
 guides = {"lane", "sram_controller", "left"} if dense else set()
 
+# The annealer checks the region of the cell it moves but not of the cell it
+# displaces, so a copy cell can be pushed out by any neighbour that may enter its
+# tiles. Every other logic cell is therefore held to bels outside the copy boxes,
+# and the other regions leave the copies' logic bels out.
+LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+copy_boxes = [region["box"] for region in regions if region["kind"] == "copy"]
+
+
+def in_copy_box(x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in copy_boxes)
+
+
+bels_by_tile = defaultdict(list)
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    bels_by_tile[(location.x, location.y)].append((bel, ctx.getBelType(bel)))
+
+
+def create_region(name, box, leave_out_copies):
+    x0, y0, x1, y1 = box
+    if not leave_out_copies:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        return
+    # An empty corner tile starts the region, and the bels are added one by one.
+    ctx.createRectangularRegion(name, 0, 0, 0, 0)
+    for (x, y), bels in bels_by_tile.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            for bel, kind in bels:
+                if not (kind in LOGIC_BELS and in_copy_box(x, y)):
+                    ctx.addBelToRegion(name, bel)
+
+
+constrained = set()
 for region in regions:
     box = region["box"]
-    ctx.createRectangularRegion(region["name"], *box)
+    create_region(region["name"], box, region["kind"] != "copy")
     names = by_key.get(region["key"], [])
     guide = region["key"][0] in guides
     applied = region["name"] not in dropped and not guide
     if applied:
         for name in names:
             ctx.constrainCellToRegion(name, region["name"])
+            constrained.add(name)
     need = tiles_needed(region["key"])
     room = tiles_in(box)
     region.update(cells=len(names), luts=luts[region["key"]], flops=flops[region["key"]],
@@ -302,6 +336,13 @@ for region in regions:
             f"{len(names):6d} cells, {luts[region['key']]:6d} LUTs, {flops[region['key']]:6d} FFs, "
             f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles ({100.0 * need / room:3.0f} %)"
             + ("" if applied else ", in the plan only" if guide else ", NOT CONSTRAINED"))
+
+free = [name for name, cell in cells.items() if cell.type in LOGIC_BELS and name not in constrained
+        and cell.bel is None]
+create_region("outside_copies", (left, top, right, bottom), True)
+for name in free:
+    ctx.constrainCellToRegion(name, "outside_copies")
+log(f"outside_copies: {len(free)} logic cells held off the copy boxes")
 
 pins = [region for region in regions if region["kind"] == "pin"]
 log(f"{len(pins)} SRAM data pins, {sum(region['cells'] for region in pins)} register cells beside their pads")
