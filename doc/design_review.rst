@@ -6,22 +6,25 @@ The plan was reviewed against the requirements before design work started, and a
 ==== ============================================ ======== ============================================ ============================================
 Item Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ============================================
-R1   The only packet of a VOQ expires while its   serious  Packet info table indexed by head cell with  r1_unlink, qm_chains, qm_walk (all end with
-     egress is paused. Nothing records its VOQ,            VOQ, deadline tick, level and cell count     every cell back)
+R1   The only packet of a VOQ expires while its   serious  Packet info table indexed by head cell with  r1_unlink, qm_chains, qm_walk, qm_bubble
+     egress is paused. Nothing records its VOQ,            VOQ, deadline tick, level and cell count     (all end with every cell back)
      so the VOQ head still names the freed cell,           under SEC-DED, 35 EBRs
      which is reused by another queue and sent
      twice
-R2   With 256 level-0 slots a cascaded deadline   serious  512 level-0 slots, cascade one revolution    r2_wheel, qm_full_slot, full_rate; the
-     lands a revolution early, and a lagging walk          ahead, stored deadline compared before an    checker fails any expiry before the deadline
-     expires an entry filed in the current lap             entry is unlinked
+R2   With 256 level-0 slots a cascaded deadline   serious  512 level-0 slots, cascade one revolution    r2_wheel, qm_bubble, qm_full_slot,
+     lands a revolution early, and a lagging walk          ahead, stored deadline compared before an    full_rate; the checker fails any expiry
+     expires an entry filed in the current lap             entry is unlinked                            before the deadline
 R3   A flip in a prefetch FIFO entry turns free   serious  SEC-DED on every FIFO entry holding a cell   unit upset tests of the MAC, egress, queue
-     cell 291 into queued cell 259, which is then          number, TMR on cell registers and crossing-  manager and FIFO; the fault-injection
-     overwritten and belongs to two packets                FIFO pointers                                campaign is not built
-R4   A link drop resets the write pointer of an   serious  Every crossing FIFO resets as one unit       reset_rx, reset_bx, reset_board,
+     cell 291 into queued cell 259, which is then          number, TMR on cell registers and crossing-  manager and FIFO; upset_fifos,
+     overwritten and belongs to two packets                FIFO pointers                                upset_requests (fails on the count),
+                                                                                                        upset_log, scrub_after_pop (fails on the
+                                                                                                        count); the fault-injection campaign is
+                                                                                                        not built
+R4   A link drop resets the write pointer of an   serious  Every crossing FIFO resets as one unit       reset_rx, reset_bx, reset_board, osc_loss,
      idle FIFO to 0 while the read pointer stays           through a two-way handshake. Configuration   rtl/common/sim FIFO reset runs
      at 300, and 724 stale words are sent again            reloaded after each destination's reset
 R5   Stepping T by 4 every 9 qm_clk cycles gives  serious  T steps by one from a phase accumulator set  time-base holdover-rate test in
-     40.000 MHz, so a 50 ms fragment leaves 98.6           to 40.079 MHz plus the oscillator's          rtl/timing/sim, r5_holdover
+     40.000 MHz, so a 50 ms fragment leaves 98.6           to 40.079 MHz plus the oscillator's          rtl/timing/sim, r5_holdover, holdover_slow
      us late, and a step of 4 changes two gray             tolerance
      bits
 R6   The threshold leaves out the 16 events in    serious  The threshold adds derandomizer contents,    r6_throttle (no drop for lack of a cell; its

@@ -11,7 +11,8 @@ The testbench runs in Verilator (``--timing``) and in Icarus. Clocks are made fr
 =================== ============================================================================================
 Model               Behaviour
 =================== ============================================================================================
-oscillator          25 MHz, optional error through ``+osc_ppm``
+oscillator          25 MHz, optional error through ``+osc_ppm``. Can stop, holding its output low, and restart
+                    in phase
 PHY receive, x4     RGMII-ID: data changes 2 ns ahead of each RXC edge. Each RXC runs at 125 MHz with an error
                     that swings sinusoidally between +100 and -100 ppm (port 3 in opposite phase), periods of
                     180 to 300 us. In-band status 0xD (link up, 1000, full duplex) between frames. Can stop RXC
@@ -29,7 +30,8 @@ SRAM, x3            pipelined x36, no bus turnaround, 512K words. The chip sees 
                     write data, and a read word that differs from what the chip drives just before the
                     FPGA's next write cycle (a drive conflict)
 timing system       40.079 MHz bunch clock that can stop and restart. Accept on the rising-edge sample,
-                    broadcast commands (start, 8 bits MSB first, odd parity, stop) on the falling-edge samples
+                    broadcast commands (start, 8 bits MSB first, odd parity, stop) on the falling-edge samples,
+                    optionally with a wrong parity or stop bit
 SPI master          mode 0 with 100 ns high and low times, 48-bit transfers
 MDIO PHYs           clause-22 frames after 32 preamble ones. PHY addresses 0 to 3 answer, register r of
                     PHY p reads 0x1000 p + r until written
@@ -47,10 +49,19 @@ Two simulator details are worth knowing:
 
 The control stream polls STATUS every 2 us after reset and fails the run if both PLLs are not locked and the buffer is not ready within 1.5 ms, which allows eight qm_clk cycles per cell to build the free list. The unknown-value checks are armed at that point, and they are disarmed while ``reset_n`` is low. They watch ``rgmii_tx*``, ``throttle``, the SRAM address, clocks and controls, ``phy_mdc``, ``phy_reset_n``, ``phy_mdio`` and ``spi_miso`` while ``spi_cs_n`` is low. They only find anything in four-state runs.
 
+Test hooks
+----------
+
+Three things that the checks need are not visible at any pin, so the testbench reaches into the RTL hierarchy for them. Netlist runs define ``TB_NETLIST`` and leave the hooks out, and a case that plants an upset then fails.
+
+- Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run.
+- The used-cell count against THROTTLE_ON, described under the throttle check below.
+- Rate and pipeline probes. With ``+rate_probe`` the testbench logs, for every microsecond, the sys_clk cycles in which the SRAM controller granted a word and the qm_clk slots in which control copy A issued an operation, against the cycles and slots offered. In every run it logs each dequeue that becomes a bubble at t3 behind the expiry of its head, and each change of the tick while an enqueue is the young operation (t0 to t3), with the enqueue's lead after the tick.
+
 Flow of a run
 -------------
 
-A scenario file in ``tests/cases`` is turned by ``rqm_model gen`` into five stimulus files: one frame stream per receive port, the bunch-clock stream and the control stream (SPI accesses, board resets, waits). Every stream waits for a go level that the control stream raises after the configuration is written, so stimulus times count from the end of configuration. Bunch-clock operations count crossings from the first crossing after go, which is where the generator puts the first bunch and event counter reset.
+A scenario file in ``tests/cases`` is turned by ``rqm_model gen`` into five stimulus files: one frame stream per receive port, the bunch-clock stream and the control stream (SPI accesses, board resets, oscillator stops, upsets, waits). A sixth file carries the case's own plusargs (``+osc_ppm``, ``+rate_probe``), which ``tb/run_case.sh`` appends to the simulator's command line. Every stream waits for a go level that the control stream raises after the configuration is written, so stimulus times count from the end of configuration. Bunch-clock operations count crossings from the first crossing after go, which is where the generator puts the first bunch and event counter reset.
 
 The simulation writes one log per stream: what each receive port really sent and when, every frame on every output with the time of its last byte, every crossing with an accept or a command, every stop and restart of the bunch clock, every register access, every throttle change and every model complaint. ``rqm_model check`` then judges the logs against the scenario. Where the outcome depends on exact timing, the expected result is computed from the logged times, not from the generator's estimates.
 
@@ -83,22 +94,36 @@ The verdict is taken at the start of the frame and 5 us after its end, with and 
 
 Delivery is bounded per output by a work-conserving server: a frame must be delivered if the busy period that holds its arrival, counted with every PAUSE window, every egress-disabled window and a 1 % rate margin, ends 5 us before its deadline. A frame must expire if, sent alone the moment its window opens, it would still end after its deadline.
 
-At the end the control stream waits until every stream is done and no output has moved for the scenario's quiet time, then reads the registers. These must hold:
+At the end the control stream waits until every stream is done and no output has moved for the scenario's quiet time, then reads every counter of the register map: the eleven port counters of each port, EXPIRED to FRAMER_EXPIRED, UPSET_LOG_COUNT and UPSET_LOG_LOST, USED_CELLS, FREE_CELLS and STATUS. The reference model predicts each count from the frames that were sent and the rules of ``doc/interface.rst``, ``doc/mac.rst`` and ``doc/ingress.rst``, and compares it exactly wherever those rules fix it. These must hold:
 
-- per port, in the cases that read every port counter (``short_mixed``, the reset cases, ``r8_checksum`` and ``registers``): FCS errors, runts, oversize, parse errors, unrouted and PAUSE counts equal the frames of each kind that were sent. Frames with RX_ER and frames cut by a clock stop must each be counted once among the error counters. No overflow. The good-FCS count equals the good, parse-error, unrouted and PAUSE frames, with runts and oversize frames also accepted in it. Frames transmitted equal the frames seen on the output. One link-down event per clock stop;
-- the other directed cases read only frames queued and frames transmitted per port, because each SPI read takes 10 us of simulated time;
+- per port, each finished frame raises exactly one receive counter, the first that applies of overflow, oversize, runt, FCS error and good, and RX_ER counts as an FCS error. So the good-FCS count equals the good, parse-error, unrouted and good PAUSE frames, a PAUSE frame with a bad FCS is an FCS error, and overflow is zero;
+- per port, parse errors, unrouted and PAUSE equal the frames of each kind, frames queued equal the good routed frames that found their ingress enabled, frames transmitted equal the frames seen on the output, and there is one link-down event per clock stop;
 - frames queued plus NO_CELL equal the good routed frames, and frames queued less frames transmitted equal EXPIRED;
 - EXPIRED equals WHEEL_EXPIRED plus FRAMER_EXPIRED and is at least the number of frames that must expire;
-- NO_CELL, CORRECTED and UNCORRECTABLE are zero;
-- SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER are at least the flagged frames seen, and at most that plus the expired, no-cell and open-verdict frames and the frames dropped after their header was checked (bad FCS, RX_ER, oversize, cut by a clock stop);
+- NO_CELL and UNCORRECTABLE are zero, CORRECTED equals the number of planted upsets, and COMMAND_ERRORS equals the broadcast commands sent with a parity or stop fault;
+- SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER count the frames passed on to the cell writer (``doc/ingress.rst``). Each equals the flagged frames seen plus the frames passed on but never seen whose verdict the model predicts as flagged;
+- UPSET_LOG_COUNT equals the upsets not yet read, up to 16, UPSET_LOG_LOST the upsets beyond 16 that met a full log, and each read of UPSET_LOG_ENTRY returns the oldest entry with its source and address (16 + p prefetch, 20 + p enqueue, 24 + p free and 28 + p cell-list entries with address zero, 0 and the cell for the cell link table), or zero once the log is empty;
 - FREE_CELLS plus USED_CELLS equals 16,384, and both equal their values read after configuration, before traffic. Prefetched cells count as used, so FREE_CELLS is not 16,384 while the prefetch FIFOs hold cells;
 - every VOQ_COUNT is zero where a case reads them, STATUS shows the buffer ready, and ID reads 0x52514D31;
 - the class bounds read back as written, and SCRATCH reads either zero or a value that was written to it;
 - a case may name a register address with the value that its last read must return.
 
+Some counts cannot be predicted exactly from the specification, and the model bounds them instead:
+
+- a frame cut by a clock stop may count once as an error (FCS, runt, oversize or overflow) or not at all, because ``doc/mac.rst`` counts finished frames and does not say whether a cut frame finishes. A frame that starts within 1 us of link up may meet the port in reset and be lost without a count, or be counted as an overflow;
+- a frame dropped because its ingress is disabled may or may not count as a parse error, because ``doc/ingress.rst`` drops it without naming a counter. A frame whose start word may have met either setting (its first byte within 2.2 us before a CONTROL write takes effect) may be queued or dropped;
+- the split of EXPIRED into WHEEL_EXPIRED and FRAMER_EXPIRED depends on whether the framer or the expiry walk reaches a frame first, so only their sum is exact;
+- a status counter is bounded where a frame that was passed on but never seen has an open verdict (near the end of a history clear, within the holdover window, or across a CONTROL change), and the check notes how many frames widened the bound;
+- NO_CELL and the port counts of frames from an earlier segment that still arrive after a board reset are bounded as before, because those frames meet a card without routes;
+- the checks of the upset log order entries by the time at which the upset was planted. A prefetch entry is read only when its cell is taken, so the cases keep such upsets apart in time.
+
 The throttle is specified against the used-cell count, prefetched cells included, and that count is not seen at any pin. The testbench therefore reads it through the hierarchy as a test hook (``dut.core.used_cells_qm`` and ``dut.core.throttle_on_qm``) and logs the time at which the count first exceeds THROTTLE_ON. The throttle pin must rise no earlier than that and no later than 16 crossings (399 ns) after it. Netlist runs define ``TB_NETLIST`` and leave the hook out, so the throttle check cannot pass on a netlist.
 
 The check also reports the pin-to-pin figure. It counts the cells that the frames take (cell k of a frame is taken when its first data word reaches the pin) from USED_CELLS before traffic and gives the time from the threshold cell at its pin to the count and to the throttle. This is how long a cell waits in the receive path and for its prefetch refill before it counts. It fails the run only when the throttle rises before that cell has reached its pin.
+
+A case with ``checks throttle_follow=1`` judges every rise of the count above THROTTLE_ON, also one made by a write of THROTTLE_ON below the count: the pin must follow within 16 crossings and must never rise while the count is at or below the threshold.
+
+With ``+rate_probe`` the check reports the SRAM word rate and the share of sys_clk cycles granted, and the queue manager's operations a second and share of slots, over a steady window that starts two of the longest frames after the first frame begins (so that the outputs read as well) and ends with the last frame in, together with the busiest microsecond. A case may bound these figures with ``expect SRAM_WORDS_PER_US``, ``QM_STEADY_PERCENT``, ``QM_MEAN_PERCENT`` or ``QM_WORST_PERCENT``, and the pipeline probes with ``expect QM_BUBBLES`` and ``QM_TICK_ENQUEUES`` (ticks met by an enqueue at a lead of 510 to 513 ticks).
 
 With ``+probe_trace`` the testbench also writes ``probe.log`` with every change of the count, every refill of a prefetch FIFO and every cell that a cell writer takes from its FIFO.
 
@@ -146,12 +171,47 @@ Case                      Covers                                                
                           six lifetimes, then a zero-quanta PAUSE releases it      frames delivered
 ``s6_ecr``                event counter reset with fragments of event 2,048        SYNC_MISMATCH zero
                           arriving just before and after it
-``full_rate`` (full)      64-byte frames at line rate on all ports for 2 ms,       rates recorded in ``runs/tb/README.md``
-                          output 3 stalled for 1.2 ms so whole slots expire
+``full_rate`` (full)      64-byte frames at line rate on all ports for 2 ms,       queue-manager slot occupancy at most 80 % in
+                          output 3 stalled for 1.2 ms so whole slots expire, with  the steady window, rates recorded in
+                          ``+rate_probe``                                          ``runs/tb/README.md``
 ``registers``             SCRATCH write and read, an MDIO write to PHY 1 and its    SCRATCH and MDIO_STATUS read back as written
                           read-back through MDIO_COMMAND and MDIO_STATUS
 ``fourstate`` (four-state short traffic with bad FCS in Icarus, with the SRAM      no unknown control output after reset
 and netlist)              output window modelled
+``qm_bubble``             three VOQs into stalled output 3, each one run of        at least one dequeue bubble behind an expiry
+                          minimum frames with one deadline tick, so the walk       and one tick met by an enqueue at a lead of 510
+                          expires their heads while framer discards return         to 513 ticks, every held frame delivered
+                          credits; 180 fragments 512 ticks ahead held until
+                          shortly before their deadlines
+``upset_fifos``           one upset in a cell bit or check bit of prefetch and     no output difference, CORRECTED 4, the four log
+                          cell-list entries of four ports in mid-traffic           entries in order
+``upset_requests``        one upset in a head bit of enqueue and free entries and  no output difference, CORRECTED 3, the three
+                          in a check bit of an enqueue entry                       log entries in order
+``upset_log``             17 corrected upsets in cell-list entries of output 1     16 entries in order, UPSET_LOG_LOST 1,
+                          with no read of the log in between                       UPSET_LOG_COUNT 16 and then 0
+``ingress_pause``         ingress enable bits switched three times in mid-traffic, frames at a disabled ingress dropped, no stall
+                          four PAUSE frames with a bad FCS and 65,535 quanta, one  from a bad PAUSE, FCS error counts
+                          good PAUSE
+``collisions``            SPI writes to five counters while they count,            counters unchanged by the writes, throttle
+                          THROTTLE_ON written below the used-cell count and back,  within 399 ns of the count, entries read in
+                          a new upset-log entry between the sample and the removal order and none replaced
+                          of a read of UPSET_LOG_ENTRY
+``holdover_slow``         ``r5_holdover`` with ``+osc_ppm=-100`` (the oscillator's none late, NO_CELL zero, cells back after
+                          slow limit) and eight fragments whose deadlines fall in  relock
+                          the 60 us of holdover
+``osc_loss``              oscillator stopped for 20 us in mid-traffic, so both     no stale frame, counters restart, cells back, a
+                          PLLs unlock and the card resets, a SCRATCH write right   cut frame leaves only broken
+                          after the restart, traffic again
+``full_jumbo`` (full)     9,000-byte frames at line rate on all ports for 1.5 ms,  no frame dropped or expired, 82 to 84 M SRAM
+                          each port rotating over the four outputs, with           words/s
+                          ``+rate_probe``
+``scrub_after_pop``       the link of the last popped cell of ports 0 and 2 upset  frames intact, CORRECTED 2, log entries with
+(full)                    just before the scrub read, under 1.5 ms of minimum and  the cell
+                          short frames
+``scrub_race`` (full)     as ``scrub_after_pop``, planted in a slot in which the   frames intact, CORRECTED 1
+                          same port pops, so that the pop's link write falls
+                          between scrub read and write-back, 12 ms of minimum
+                          frames
 ``netlist_smoke``         eight 128-byte frames from port 0 to output 1, the        every frame delivered
 (netlist)                 shortest run for the synthesized netlist in Verilator
 ========================= ======================================================== ===============================================
@@ -164,11 +224,13 @@ Review findings
 ======== ============================================================== ==========================================
 Finding  Test                                                           Note
 ======== ============================================================== ==========================================
-R1       ``r1_unlink``
-R2       ``r2_wheel``, ``full_rate``; the checker's must-deliver bound  early expiry shows as a missing frame
-R3       not at top level                                               fault-injection campaign
-R4       ``reset_rx``, ``reset_bx``, ``reset_board``
-R5       ``r5_holdover``, ``s4_dropouts``                               the holdover rate is a unit test
+R1       ``r1_unlink``, ``qm_bubble``
+R2       ``r2_wheel``, ``qm_bubble``, ``full_rate``; the checker's      early expiry shows as a missing frame
+         must-deliver bound
+R3       ``upset_fifos``, ``upset_requests``, ``upset_log``             one upset per FIFO kind by test hook; the
+                                                                        fault-injection campaign is not built
+R4       ``reset_rx``, ``reset_bx``, ``reset_board``, ``osc_loss``
+R5       ``r5_holdover``, ``holdover_slow``, ``s4_dropouts``            the holdover rate is a unit test
 R6       ``r6_throttle``
 R7       ``r7_wrapped``                                                 history bits are in the injection list
 R8       every case; ``r8_checksum`` has the most flagged frames
@@ -186,8 +248,10 @@ Queue-manager case             Test                           Note
 discard_last_cell              ``qm_chains``                  two-cell frames with a bad FCS and a parse error,
                                                               each followed by a good two-cell frame
 free_last_cell                 ``qm_chains``                  one-cell frames 15 us apart on one port
-scrub_after_pop                not at top level               needs an upset in a free cell's link, which only
-                                                              the fault-injection campaign can plant
+scrub_after_pop                ``scrub_after_pop``,           upset planted by test hook in the link of a port's
+                               ``scrub_race``                 last popped cell before the scrub read; in
+                                                              ``scrub_race`` a pop of that port meets the
+                                                              write-back
 dequeue_under_walk             ``qm_walk``                    30 packets come due as their output is enabled
 enqueue_dequeue_back_to_back   ``qm_chains``, every case      one-frame VOQs on idle outputs
 enqueue_enqueue_same_voq       ``qm_chains``                  40 minimum frames at line rate into one VOQ
@@ -197,6 +261,10 @@ dequeue_head_and_tail_of_slot  ``r1_unlink``
 deadline_511_and_512_ticks     ``r2_wheel``
 full_slot_with_stalled_egress  ``qm_full_slot``               100 us of line rate from four inputs into one
                                                               stalled output, and 1.2 ms in ``full_rate``
+dequeue behind an expiry       ``qm_bubble``                  the pipeline probe counts each dequeue that
+(``CANCEL_DEQUEUE``)                                          becomes a bubble at t3
+enqueue meeting a tick         ``qm_bubble``                  the probe counts ticks met by an enqueue at a
+                                                              lead of 510 to 513 ticks
 ============================== ============================== =================================================
 
 Targets
@@ -206,8 +274,8 @@ Targets
 Target                             Run
 ================================== ==================================================================================
 ``make -C tb selftest``            checker self-test
-``make -C tb short``               self-test and the seventeen short cases in Verilator
-``make -C tb full``                ``full_rate`` and ``r6_throttle``
+``make -C tb short``               self-test and the 25 short cases in Verilator
+``make -C tb full``                ``full_rate``, ``r6_throttle``, ``full_jumbo``, ``scrub_after_pop`` and ``scrub_race``
 ``make -C tb fourstate``           ``fourstate`` in Icarus
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
 ``make -C tb netlist-verilator``   ``netlist_smoke`` in Verilator on a synthesized netlist (``NETLIST_JSON``, the flow's current one by default)
@@ -251,7 +319,9 @@ Assumptions and open points
 - Frames of an earlier segment that still arrive after a board reset meet a card without routes, so they may be counted as unrouted, as no-cell drops or as received.
 - A SCRATCH write on the first SPI cycle after a board reset may take effect or not. Either value passes.
 - The SRAM and board delays of the testbench (3.75 ns out, 2.6 ns back) are assumed figures inside the pin plan's budget. The drive-conflict check looks at the FPGA side of the bus, 0.05 ns before the FPGA's next write cycle, so a conflict that only lasts part of a cycle at the chip is not seen.
-- The upper bounds of the sync counters include frames dropped after their header was checked, because the register map does not say whether those count.
+- The status counters count the frames passed on with ``end_drop`` = 0, as ``doc/ingress.rst`` states, so frames dropped after their header was checked are not counted.
+- ``doc/interface.rst`` does not say what a frame at a disabled ingress does to the port counters, nor whether a PAUSE frame at a disabled ingress still pauses its output. The cases send no PAUSE to a disabled port, and the parse-error count is bounded.
+- The order of the upset log is the order in which the decoders report, which for prefetch entries is when the cell writer takes the cell, long after the upset. The cases keep such upsets apart.
 
 Results
 -------

@@ -19,8 +19,9 @@ MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
 	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr registers \
-	qm_chains qm_walk qm_full_slot
-FULL_CASES := full_rate r6_throttle
+	qm_chains qm_walk qm_full_slot qm_bubble upset_fifos upset_requests upset_log \
+	ingress_pause collisions holdover_slow osc_loss
+FULL_CASES := full_rate r6_throttle full_jumbo scrub_after_pop scrub_race
 
 # RTL modules are found by file name, so a unit that has not landed only
 # fails the build when rqm_top instantiates it.

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: run_case.sh SIMULATOR CASE OUTPUT_DIR [TIMEOUT_S]
-# SIMULATOR is the command that runs the testbench; +case_dir and +limit_us are appended.
+# SIMULATOR is the command that runs the testbench; +case_dir, +limit_us and the
+# case's own plusargs are appended.
 set -u
 
 simulator=$1
@@ -20,7 +21,8 @@ if ! "$model" gen "$case_file" "$out" > "$out/gen.txt"; then
 fi
 
 start=$(date +%s)
-timeout "$time_limit" $simulator +case_dir="$out" +limit_us="$(cat "$out/limit_us")" > "$out/sim.txt" 2>&1
+timeout "$time_limit" $simulator +case_dir="$out" +limit_us="$(cat "$out/limit_us")" $(cat "$out/plusargs") \
+    > "$out/sim.txt" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 if [ $status -eq 124 ]; then

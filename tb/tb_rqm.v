@@ -81,14 +81,17 @@ module tb_rqm;
     end
 
     // OSCILLATOR
+    // A stopped oscillator holds its output low and keeps its edge times, so
+    // it restarts in phase.
     real osc_edge;
+    reg  osc_running = 1'b1;
 
     initial begin
         clk_osc = 1'b0;
         osc_edge = 0.0;
         forever begin
             osc_edge = osc_edge + 20.0 / (1.0 + osc_ppm * 1.0e-6);
-            #(osc_edge - $realtime) clk_osc = ~clk_osc;
+            #(osc_edge - $realtime) clk_osc = osc_running ? ~clk_osc : 1'b0;
         end
     end
 
@@ -207,6 +210,197 @@ module tb_rqm;
                     $fwrite(probe_trace, "K %0.0f %0d\n", $realtime * 1000.0, lane);
         end
     endgenerate
+
+    // UPSET INJECTION
+    // Test hook into the RTL hierarchy. A FIFO flip waits for the first push
+    // after its time and inverts one bit of the entry just written, before the
+    // reader can see it. A cell-link flip waits until the scrubber steps onto
+    // the last popped cell of its port and inverts one bit of that cell's link
+    // just before the scrub read. Kind 5 does the same on any port that pops
+    // in the slot of that scrub read, and always uses slot 20. Slot 4k + p
+    // holds kind k of port p.
+    reg        flip_armed [0:23];
+    real       flip_at [0:23];
+    integer    flip_bit [0:23];
+    integer    flip_slot;
+    reg [13:0] cell_flip_address;
+    integer    cell_flip_bit;
+    reg        cell_flip_event = 1'b0;
+
+    initial
+        for (flip_slot = 0; flip_slot < 24; flip_slot = flip_slot + 1) begin
+            flip_armed[flip_slot] = 1'b0;
+            flip_at[flip_slot] = 0.0;
+            flip_bit[flip_slot] = 0;
+        end
+
+    task log_flip(input integer kind, input integer lane, input integer bit_index, input integer entry);
+        $fwrite(control_log, "U %0.0f %0d %0d %0d %0d\n", $realtime * 1000.0, kind, lane, bit_index, entry);
+    endtask
+
+    genvar fifo_lane, link_bit;
+    generate
+        for (fifo_lane = 0; fifo_lane < 4; fifo_lane = fifo_lane + 1) begin : upset
+            integer prefetch_entry, enqueue_entry, free_entry, list_entry;
+
+            always @(posedge dut.core.qm_clk)
+                if (flip_armed[fifo_lane] && $realtime >= flip_at[fifo_lane]
+                        && dut.core.lane[fifo_lane].prefetch_fifo.push) begin
+                    flip_armed[fifo_lane] = 1'b0;
+                    prefetch_entry = dut.core.lane[fifo_lane].prefetch_fifo.write_pointer[4:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].prefetch_fifo.memory[prefetch_entry][flip_bit[fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].prefetch_fifo.memory[prefetch_entry][flip_bit[fifo_lane]];
+                    log_flip(0, fifo_lane, flip_bit[fifo_lane], prefetch_entry);
+                end
+
+            always @(posedge dut.core.sys_clk)
+                if (flip_armed[4 + fifo_lane] && $realtime >= flip_at[4 + fifo_lane]
+                        && dut.core.lane[fifo_lane].enqueue_fifo.push) begin
+                    flip_armed[4 + fifo_lane] = 1'b0;
+                    enqueue_entry = dut.core.lane[fifo_lane].enqueue_fifo.write_pointer[3:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].enqueue_fifo.memory[enqueue_entry][flip_bit[4 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].enqueue_fifo.memory[enqueue_entry][flip_bit[4 + fifo_lane]];
+                    log_flip(1, fifo_lane, flip_bit[4 + fifo_lane], enqueue_entry);
+                end
+
+            always @(posedge dut.core.sys_clk)
+                if (flip_armed[8 + fifo_lane] && $realtime >= flip_at[8 + fifo_lane]
+                        && dut.core.lane[fifo_lane].free_fifo.push) begin
+                    flip_armed[8 + fifo_lane] = 1'b0;
+                    free_entry = dut.core.lane[fifo_lane].free_fifo.write_pointer[3:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].free_fifo.memory[free_entry][flip_bit[8 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].free_fifo.memory[free_entry][flip_bit[8 + fifo_lane]];
+                    log_flip(2, fifo_lane, flip_bit[8 + fifo_lane], free_entry);
+                end
+
+            always @(posedge dut.core.qm_clk)
+                if (flip_armed[12 + fifo_lane] && $realtime >= flip_at[12 + fifo_lane]
+                        && dut.core.lane[fifo_lane].list_fifo.push) begin
+                    flip_armed[12 + fifo_lane] = 1'b0;
+                    list_entry = dut.core.lane[fifo_lane].list_fifo.write_pointer[5:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].list_fifo.memory[list_entry][flip_bit[12 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].list_fifo.memory[list_entry][flip_bit[12 + fifo_lane]];
+                    log_flip(3, fifo_lane, flip_bit[12 + fifo_lane], list_entry);
+                end
+
+            // The scrub address has just moved when it differs from the last
+            // edge, and the read follows at the end of this cycle.
+            reg [13:0] scrub_before;
+            reg [13:0] port_last;
+
+            reg        scrub_onto_last;
+            reg        pop_in_slot;
+
+            always @(posedge dut.core.qm_clk) begin
+                #0.1;
+                port_last = dut.core.queue_manager.copy_a.last_cell[14*fifo_lane +: 14];
+                scrub_onto_last = dut.core.queue_manager.copy_a.last_valid[fifo_lane]
+                                  && dut.core.queue_manager.copy_a.scrub_address != scrub_before
+                                  && dut.core.queue_manager.copy_a.scrub_address == port_last;
+                pop_in_slot = dut.core.queue_manager.copy_a.pop_valid
+                              && dut.core.queue_manager.copy_a.pop_port == fifo_lane;
+                if (flip_armed[16 + fifo_lane] && $realtime >= flip_at[16 + fifo_lane] && scrub_onto_last) begin
+                    flip_armed[16 + fifo_lane] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[16 + fifo_lane];
+                    cell_flip_event = ~cell_flip_event;
+                    log_flip(4, fifo_lane, cell_flip_bit, port_last);
+                end
+                if (flip_armed[20] && $realtime >= flip_at[20] && scrub_onto_last && pop_in_slot) begin
+                    flip_armed[20] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[20];
+                    cell_flip_event = ~cell_flip_event;
+                    log_flip(5, fifo_lane, cell_flip_bit, port_last);
+                end
+                scrub_before = dut.core.queue_manager.copy_a.scrub_address;
+            end
+        end
+
+        for (link_bit = 0; link_bit < 20; link_bit = link_bit + 1) begin : link_upset
+            always @(cell_flip_event)
+                if (cell_flip_bit == link_bit)
+                    dut.core.queue_manager.cell_link.bit_block[link_bit].block.memory[cell_flip_address] =
+                        ~dut.core.queue_manager.cell_link.bit_block[link_bit].block.memory[cell_flip_address];
+        end
+    endgenerate
+
+    // A pop of the same port in the slot of the scrub read collides with the
+    // scrub write-back, which is then dropped. The log notes each such slot.
+    reg step_before = 1'b0;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        if (dut.core.queue_manager.copy_a.scrub_step && !step_before && dut.core.queue_manager.copy_a.scrub_block[0])
+            $fwrite(control_log, "V %0.0f %0d\n", $realtime * 1000.0, dut.core.queue_manager.copy_a.scrub_address);
+        step_before = dut.core.queue_manager.copy_a.scrub_step;
+    end
+
+    // PIPELINE PROBES
+    // Each dequeue that becomes a bubble at t3 behind the expiry of its head,
+    // and each tick that changes while an enqueue is the young op (t0 to t3),
+    // is logged with the enqueue's lead after the tick.
+    reg        cancel_before = 1'b0;
+    reg [15:0] tick_before = 16'd0;
+    wire [15:0] probe_lead = dut.core.queue_manager.copy_a.v_y_dl - dut.core.queue_manager.copy_a.tick_count;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        if (dut.core.queue_manager.copy_a.y_cancel && !cancel_before)
+            $fwrite(control_log, "H %0.0f 1 0\n", $realtime * 1000.0);
+        if (dut.core.queue_manager.copy_a.v_y_kind == 3'd1 && dut.core.queue_manager.copy_a.tick_count != tick_before)
+            $fwrite(control_log, "H %0.0f 2 %0d\n", $realtime * 1000.0, probe_lead);
+        cancel_before = dut.core.queue_manager.copy_a.y_cancel;
+        tick_before = dut.core.queue_manager.copy_a.tick_count;
+    end
+
+    // RATE PROBES
+    // With +rate_probe, every microsecond gets one line with the SRAM words
+    // granted and the sys_clk cycles, and the queue-manager operations issued
+    // and the slots offered. Grants and issues are read in the controller and
+    // in one control copy, so the figures do not depend on any pin.
+    integer rate_probe;
+    integer sram_words, sys_cycles, qm_operations, qm_slots;
+
+    initial begin
+        rate_probe = $test$plusargs("rate_probe");
+        sram_words = 0;
+        sys_cycles = 0;
+        qm_operations = 0;
+        qm_slots = 0;
+    end
+
+    always @(posedge dut.core.sys_clk)
+        if (rate_probe != 0) begin
+            sys_cycles = sys_cycles + 1;
+            if (dut.core.sram_grant != 8'd0)
+                sram_words = sram_words + 1;
+        end
+
+    always @(posedge dut.core.qm_clk)
+        if (rate_probe != 0 && dut.core.queue_manager.copy_a.v_phase[3]) begin
+            qm_slots = qm_slots + 1;
+            if (dut.core.queue_manager.copy_a.issued != 3'd0)
+                qm_operations = qm_operations + 1;
+        end
+
+    initial begin
+        #1;
+        if (rate_probe != 0)
+            forever begin
+                #1000.0;
+                $fwrite(control_log, "Y %0.0f %0d %0d %0d %0d\n", $realtime * 1000.0, sram_words, sys_cycles,
+                        qm_operations, qm_slots);
+                sram_words = 0;
+                sys_cycles = 0;
+                qm_operations = 0;
+                qm_slots = 0;
+            end
+    end
 `endif
 
     // UNKNOWN OUTPUTS
@@ -286,9 +480,15 @@ module tb_rqm;
     endtask
 
     task finish_run(input [8*24-1:0] reason);
+        integer slot;
         begin
             if (!finished) begin
                 finished = 1'b1;
+`ifndef TB_NETLIST
+                for (slot = 0; slot < 24; slot = slot + 1)
+                    if (flip_armed[slot])
+                        $fwrite(control_log, "E %0.0f upset %0d never planted\n", $realtime * 1000.0, slot);
+`endif
                 $fwrite(control_log, "M %0d %0d\n", sram[0].device.writes, sram[0].device.reads);
                 $fwrite(control_log, "END %0.0f %0s\n", $realtime * 1000.0, reason);
                 $fflush(control_log);
@@ -359,6 +559,34 @@ module tb_rqm;
                 reset_n = 1'b1;
                 $fwrite(control_log, "N %0.0f 0\n", $realtime * 1000.0);
                 barrier = $realtime;
+            end else if (op == "O") begin
+                // Oscillator stopped, which unlocks both PLLs and resets the card
+                status = $fscanf(stim, "%d %d", offset_ns, length_ns);
+                wait_until(barrier + offset_ns);
+                check_armed = 1'b0;
+                osc_running = 1'b0;
+                $fwrite(control_log, "O %0.0f %0d\n", $realtime * 1000.0, length_ns);
+                $fwrite(control_log, "N %0.0f 1\n", $realtime * 1000.0);
+                #(length_ns);
+                osc_running = 1'b1;
+                $fwrite(control_log, "N %0.0f 0\n", $realtime * 1000.0);
+                barrier = $realtime;
+            end else if (op == "U") begin
+                // Upset, armed here and planted by the injection blocks
+                status = $fscanf(stim, "%d %d %d %d %d", offset_ns, length_ns, level, address, value);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f upsets need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                flip_slot = level == 5 ? 20 : 4 * level + address;
+                if (flip_armed[flip_slot])
+                    $fwrite(control_log, "E %0.0f upset %0d armed again before it was planted\n",
+                            $realtime * 1000.0, flip_slot);
+                flip_at[flip_slot] = $realtime + length_ns;
+                flip_bit[flip_slot] = value;
+                flip_armed[flip_slot] = 1'b1;
+`endif
             end else if (op == "P") begin
                 // Wait until the throttle is asserted, then the given delay
                 status = $fscanf(stim, "%d %d", offset_ns, timeout_ns);

@@ -37,6 +37,15 @@ struct Logs {
     std::vector<Read> reads;
     std::vector<std::pair<double, int>> control_writes;  // CONTROL values
     std::vector<std::pair<double, bool>> resets;       // time, asserted
+    std::vector<double> oscillator_stops;
+    struct Upset { double time_ns; int kind, port, bit, entry; };
+    std::vector<Upset> upsets;
+    std::vector<std::pair<double, int>> scrub_collisions;  // time, cell
+    struct RateWindow { double end_ns; long long words, cycles, operations, slots; };
+    std::vector<RateWindow> rates;
+    std::vector<std::pair<double, int>> bubbles;       // time of each dequeue bubble behind an expiry
+    std::vector<std::pair<double, int>> tick_enqueues; // time and lead of each tick met by an enqueue
+    std::vector<std::pair<double, std::pair<int, uint32_t>>> writes;  // every register write
     std::vector<std::pair<double, int>> throttle;
     std::vector<std::pair<double, int>> probe;         // time, used cells above THROTTLE_ON
     std::vector<std::pair<int, double>> rx_stops[4];   // 'D' or 'U' events
@@ -200,6 +209,40 @@ void parse_logs(const std::string &dir, Logs &logs) {
             int asserted;
             in >> t >> asserted;
             logs.resets.push_back({t / 1000.0, asserted != 0});
+        } else if (kind == "O") {
+            in >> t;
+            logs.oscillator_stops.push_back(t / 1000.0);
+        } else if (kind == "U") {
+            Logs::Upset upset{0.0, -1, -1, -1, -1};
+            in >> t >> upset.kind >> upset.port >> upset.bit >> upset.entry;
+            if (upset.entry < 0 || upset.kind < 0 || upset.kind > kFlipCellLinkPop) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            upset.time_ns = t / 1000.0;
+            logs.upsets.push_back(upset);
+        } else if (kind == "H") {
+            int what = -1, lead = -1;
+            in >> t >> what >> lead;
+            if (what == 1)
+                logs.bubbles.push_back({t / 1000.0, 0});
+            else if (what == 2 && lead >= 0)
+                logs.tick_enqueues.push_back({t / 1000.0, lead});
+            else
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+        } else if (kind == "V") {
+            int cell = -1;
+            in >> t >> cell;
+            logs.scrub_collisions.push_back({t / 1000.0, cell});
+        } else if (kind == "Y") {
+            Logs::RateWindow window{0.0, -1, -1, -1, -1};
+            in >> t >> window.words >> window.cycles >> window.operations >> window.slots;
+            if (window.slots < 0) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            window.end_ns = t / 1000.0;
+            logs.rates.push_back(window);
         } else if (kind == "R" || kind == "W") {
             std::string address, value;
             in >> t >> address >> value;
@@ -212,7 +255,9 @@ void parse_logs(const std::string &dir, Logs &logs) {
             uint32_t v = static_cast<uint32_t>(std::stoul(value, nullptr, 16));
             if (kind == "R")
                 logs.reads.push_back({t / 1000.0, a, v});
-            else if (a == kControl)
+            else
+                logs.writes.push_back({t / 1000.0, {a, v}});
+            if (kind == "W" && a == kControl)
                 logs.control_writes.push_back({t / 1000.0, static_cast<int>(v)});
         } else if (kind == "G") {
             int level;
@@ -315,6 +360,11 @@ struct SyncModel {
             catch_up_losses(e.time_ns);
             while (next < pending.size() && pending[next].crossing <= e.crossing) {
                 catch_up_losses(pending[next].time_ns);
+                // A command with a parity or stop fault is counted and ignored
+                if (pending[next].code & 0x300) {
+                    next++;
+                    continue;
+                }
                 if (pending[next].code & 1) {
                     bunch_zero = pending[next].crossing;
                     bunch_seen = true;
@@ -443,6 +493,7 @@ struct Expected {
     bool must_expire = false;
     bool delivered = false;
     bool counted = false;          // sent whole in the last segment
+    int disabled = 0;              // ingress off at the start word: 0 no, 1 yes, 2 either
 };
 
 struct BlockWindow {
@@ -462,7 +513,7 @@ std::vector<BlockWindow> block_windows(const Scenario &s, const Logs &logs, int 
         if (it == by_id.end() || entry.second.state != 1)
             continue;
         const Frame *frame = it->second;
-        if (frame->kind == kPause && frame->port == output)
+        if (frame->kind == kPause && !frame->bad_fcs && frame->port == output)
             pauses.push_back({entry.second.end_ns, frame->pause_quanta * 512.0});
     }
     std::sort(pauses.begin(), pauses.end());
@@ -572,10 +623,17 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         }
     }
     int last_segment = s.segments;
+    // A stopped oscillator stops the transmit clocks too, so a frame that it
+    // cuts is closed only when the clock returns.
     auto in_reset_edge = [&](double t) {
-        for (auto &w : reset_windows)
-            if (t >= w.start_ns - 100.0 && t <= w.start_ns + 2000.0)
+        for (auto &w : reset_windows) {
+            bool oscillator = false;
+            for (double stop : logs.oscillator_stops)
+                oscillator |= std::fabs(stop - w.start_ns) < 1.0;
+            double end = oscillator ? w.end_ns + 2000.0 : w.start_ns + 2000.0;
+            if (t >= w.start_ns - 100.0 && t <= end)
                 return true;
+        }
         return false;
     };
 
@@ -623,6 +681,25 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         e.holdover_known = absent_first == absent_last && absent_strict_first == absent_first &&
                            absent_strict_last == absent_last;
         e.holdover = absent_first;
+
+        // The enable is sampled with the start word, which leaves the receive
+        // FIFO within the arrival allowance of the first byte. A destination
+        // loads a new CONTROL within 16 of its cycles after the write.
+        auto enabled_at = [&](double t) {
+            int control = static_cast<int>(s.config.control);
+            for (auto &write : logs.control_writes)
+                if (write.first + 200.0 <= t)
+                    control = write.second;
+            return (control >> frame.port) & 1;
+        };
+        double sample_end = at.start_ns + s.arrival_allowance_ns + 200.0;
+        int first_state = enabled_at(at.start_ns), last_state = enabled_at(sample_end);
+        bool changed = first_state != last_state;
+        for (auto &write : logs.control_writes)
+            if (write.first + 200.0 > at.start_ns && write.first + 200.0 <= sample_end &&
+                ((write.second >> frame.port) & 1) != first_state)
+                changed = true;
+        e.disabled = changed ? 2 : first_state ? 0 : 1;
     }
 
     if (!unsent.empty()) {
@@ -644,7 +721,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         std::vector<Expected *> queue;
         for (auto &entry : expected) {
             Expected &e = entry.second;
-            if (!e.frame || e.frame->kind != kGood || e.frame->output != output)
+            if (!e.frame || e.frame->kind != kGood || e.frame->output != output || e.disabled == 1)
                 continue;
             auto sent = logs.sent.find(e.frame->id);
             if (sent == logs.sent.end() || sent->second.state != 1)
@@ -680,7 +757,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             for (auto &p : sync.absent)
                 if (p.start_ns < e.deadline_ns)
                     hold += 0.0005 * (p.end_ns - p.start_ns) + 200.0;
-            bool in_last = e.frame->segment == last_segment;
+            bool in_last = e.frame->segment == last_segment && e.disabled == 0;
             e.must_deliver = in_last && s.exact_delivery && busy_end[i] + 5000.0 < e.deadline_ns - hold;
             double duration = (e.frame->bytes.size() + 20) * 8.0;
             double alone = push_past(at.end_ns + 500.0, duration, early_windows) + duration;
@@ -735,6 +812,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             fail(where + ": " + describe(frame) + " was cut at the input and must not leave");
         if (frame.kind != kGood)
             fail(where + ": " + describe(frame) + " must be dropped");
+        if (e.disabled == 1)
+            fail(where + ": " + describe(frame) + " arrived while its ingress was disabled");
         if (frame.output != out.port)
             fail(where + ": " + describe(frame) + " belongs on output " + std::to_string(frame.output));
         for (auto &w : reset_windows)
@@ -893,56 +972,116 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             fail(name + " is " + std::to_string(got) + ", expected " + std::to_string(want));
     };
 
+    // Frames of the last segment that reach the counters
+    int good_enabled[4] = {0, 0, 0, 0}, disabled_sure[4] = {0, 0, 0, 0}, disabled_open[4] = {0, 0, 0, 0};
+    int64_t sync_low[3] = {0, 0, 0}, sync_high[3] = {0, 0, 0};
+    for (auto &entry : expected) {
+        Expected &e = entry.second;
+        if (!e.frame || !e.counted || e.frame->kind != kGood)
+            continue;
+        int port = e.frame->port;
+        if (e.disabled == 1) {
+            disabled_sure[port]++;
+            continue;
+        }
+        if (e.disabled == 2)
+            disabled_open[port]++;
+        else
+            good_enabled[port]++;
+        if (e.delivered)
+            continue;
+        // Passed on but never seen: expired or without a cell. Its flags are
+        // the predicted ones, and an open verdict widens the bound.
+        bool surely_passed = e.disabled == 0;
+        int allowed = e.allowed_sync;
+        if (surely_passed) {
+            sync_low[0] += allowed == kMismatch;
+            sync_low[1] += allowed == kNotDone;
+            sync_low[2] += e.holdover_known && e.holdover;
+        }
+        sync_high[0] += (allowed & kMismatch) != 0;
+        sync_high[1] += (allowed & kNotDone) != 0;
+        sync_high[2] += !e.holdover_known || e.holdover;
+    }
+    int bad_pause[4] = {0, 0, 0, 0};
+    for (auto &entry : expected) {
+        Expected &e = entry.second;
+        if (e.frame && e.counted && e.frame->kind == kPause && e.frame->bad_fcs)
+            bad_pause[e.frame->port]++;
+    }
+
+    // Planted upsets of the last segment, and broadcast commands with a fault
+    double last_release_time = 0.0;
+    for (auto &reset : logs.resets)
+        if (!reset.second)
+            last_release_time = reset.first;
+    std::vector<Logs::Upset> upsets;
+    for (auto &upset : logs.upsets)
+        if (upset.time_ns >= last_release_time)
+            upsets.push_back(upset);
+    size_t planned_flips = 0;
+    for (auto &flip : s.flips)
+        planned_flips += flip.segment == last_segment;
+    if (upsets.size() != planned_flips)
+        fail(std::to_string(upsets.size()) + " upsets planted, " + std::to_string(planned_flips) + " in the scenario");
+    int64_t command_faults = 0;
+    for (auto &e : logs.bx)
+        if (e.kind == 'C' && (e.value & 0x300) && e.time_ns >= last_release_time)
+            command_faults++;
+
     bool ok = true;
     if (logs.quiet_ns >= 0.0) {
-        int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0, edge_total = 0;
+        int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0, edge_total = 0, open_total = 0;
         for (int port = 0; port < 4 && s.read_port_counters; port++) {
             auto reg = [&](int n) { return value(kPortBase + 16 * port + n, ok); };
             std::string p = "port " + std::to_string(port) + " ";
-            if (s.read_port_counters == 2) {
-                queued_sum += reg(kQueued);
-                good_routed += expected_kind[port][kGood];
-                int64_t transmitted = reg(kTransmitted);
-                transmitted_sum += transmitted;
-                compare(p + "transmitted count", transmitted, delivered[port]);
-                continue;
-            }
-            int64_t errors_seen = 0, errors_expected = 0;
-            int slack = expected_kind[port][kReceiveError] + rx_cut[port] + late_old[port];
-            for (int n : {kRxFcs, kRxRunt, kRxOversize, kRxParse}) {
-                int kind = n == kRxFcs ? kBadFcs : n == kRxRunt ? kRunt : n == kRxOversize ? kOversize : kParseError;
-                int64_t got = reg(n);
-                errors_seen += got;
-                errors_expected += expected_kind[port][kind];
-                if (got < expected_kind[port][kind] || got > expected_kind[port][kind] + slack)
-                    fail(p + "counter " + std::to_string(n) + " is " + std::to_string(got) + ", expected " +
-                         std::to_string(expected_kind[port][kind]) + (slack ? " plus at most " + std::to_string(slack) : ""));
-            }
-            errors_seen += reg(kRxOverflow);
-            if (errors_seen > errors_expected + slack)
-                fail(p + "error counters add up to more frames than were bad");
-            if (slack && errors_seen < errors_expected + expected_kind[port][kReceiveError])
-                fail(p + "receive-error frames were not counted as bad frames");
-            compare(p + "overflow count", reg(kRxOverflow), 0);
-            int64_t unrouted = reg(kRxUnrouted);
-            if (unrouted < expected_kind[port][kUnrouted] || unrouted > expected_kind[port][kUnrouted] + late_old[port])
-                compare(p + "unrouted count", unrouted, expected_kind[port][kUnrouted]);
-            compare(p + "PAUSE count", reg(kRxPause), expected_kind[port][kPause]);
-            int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
-                            expected_kind[port][kUnrouted] + expected_kind[port][kPause];
-            int64_t good = reg(kRxGood);
-            int64_t with_runts = legal + expected_kind[port][kRunt] + expected_kind[port][kOversize];
+            auto bounded = [&](const std::string &name, int64_t got, int64_t low, int64_t high) {
+                if (got < low || got > high)
+                    fail(p + name + " is " + std::to_string(got) + ", expected " + std::to_string(low) +
+                         (high > low ? " to " + std::to_string(high) : ""));
+            };
             int loose = link_up_edge[port] + late_old[port];
-            bool good_ok = (good >= legal && good <= legal + loose) ||
-                           (good >= with_runts && good <= with_runts + loose);
-            if (!good_ok)
-                fail(p + "good-FCS count is " + std::to_string(good) + ", expected " + std::to_string(legal));
-            queued_sum += reg(kQueued);
-            good_routed += expected_kind[port][kGood];
-            edge_total += link_up_edge[port] + late_old[port];
             int64_t transmitted = reg(kTransmitted);
             transmitted_sum += transmitted;
             compare(p + "transmitted count", transmitted, delivered[port]);
+            int64_t queued = reg(kQueued);
+            queued_sum += queued;
+            good_routed += good_enabled[port];
+            edge_total += loose + disabled_open[port];
+            open_total += disabled_open[port];
+            if (s.read_port_counters == 2)
+                continue;
+
+            // One receive counter per finished frame, the first that applies
+            // of overflow, oversize, runt, FCS error (RX_ER included) and good.
+            // A frame cut by a clock stop may count once as an error or not.
+            int cut = rx_cut[port] + late_old[port];
+            int64_t fcs = expected_kind[port][kBadFcs] + expected_kind[port][kReceiveError] + bad_pause[port];
+            int64_t got_fcs = reg(kRxFcs), got_runt = reg(kRxRunt), got_oversize = reg(kRxOversize),
+                    got_overflow = reg(kRxOverflow);
+            bounded("FCS error count", got_fcs, fcs, fcs + cut);
+            bounded("runt count", got_runt, expected_kind[port][kRunt], expected_kind[port][kRunt] + cut);
+            bounded("oversize count", got_oversize, expected_kind[port][kOversize],
+                    expected_kind[port][kOversize] + cut);
+            bounded("overflow count", got_overflow, 0, cut + link_up_edge[port]);
+            int64_t errors = got_fcs + got_runt + got_oversize + got_overflow;
+            int64_t errors_expected = fcs + expected_kind[port][kRunt] + expected_kind[port][kOversize];
+            if (errors > errors_expected + cut + link_up_edge[port])
+                fail(p + "error counters add up to more frames than were bad");
+            int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
+                            expected_kind[port][kUnrouted] + expected_kind[port][kPause] - bad_pause[port];
+            bounded("good-FCS count", reg(kRxGood), legal, legal + loose);
+            // Whether a frame dropped at a disabled ingress counts as a parse
+            // error is not specified, so such frames widen the bound.
+            int64_t parse = expected_kind[port][kParseError];
+            bounded("parse error count", reg(kRxParse), parse,
+                    parse + disabled_sure[port] + disabled_open[port] + late_old[port]);
+            bounded("unrouted count", reg(kRxUnrouted), expected_kind[port][kUnrouted],
+                    expected_kind[port][kUnrouted] + late_old[port]);
+            compare(p + "PAUSE count", reg(kRxPause), expected_kind[port][kPause] - bad_pause[port]);
+            int64_t no_cell_room = s.no_cell_allowed + late_old[0] + late_old[1] + late_old[2] + late_old[3];
+            bounded("queued count", queued, std::max<int64_t>(0, good_enabled[port] - no_cell_room),
+                    good_enabled[port] + disabled_open[port] + loose);
             int stops = 0;
             for (auto &f : s.frames)
                 if (f.port == port && f.segment == last_segment && (f.item == 1 || f.cut_at >= 0))
@@ -954,7 +1093,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         compare("EXPIRED", expired, value(kWheelExpired, ok) + value(kFramerExpired, ok));
         if (s.read_port_counters) {
             if (queued_sum + no_cell < good_routed || queued_sum + no_cell > good_routed + edge_total)
-                compare("queued frames", queued_sum + no_cell, good_routed);
+                compare("queued frames plus NO_CELL", queued_sum + no_cell, good_routed);
             compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
         }
         if (expired < must_expire_count)
@@ -964,21 +1103,81 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         if (no_cell > s.no_cell_allowed + late_total)
             fail("NO_CELL is " + std::to_string(no_cell));
         compare("UNCORRECTABLE", value(kUncorrectable, ok), 0);
-        compare("CORRECTED", value(kCorrected, ok), 0);
-        // A fragment dropped after its header was checked (bad FCS, RX_ER,
-        // oversize) may or may not be counted by the sync counters.
-        int64_t dropped_late = 0;
-        for (int port = 0; port < 4; port++)
-            dropped_late += expected_kind[port][kBadFcs] + expected_kind[port][kReceiveError] +
-                            expected_kind[port][kOversize] + rx_cut[port];
-        int64_t extra = expired + no_cell + sync_unchecked + dropped_late;
-        int64_t mismatch = value(kSyncMismatch, ok), not_done = value(kSyncNotDone, ok), held = value(kHoldover, ok);
-        if (mismatch < flagged[0] || mismatch > flagged[0] + extra)
-            fail("SYNC_MISMATCH is " + std::to_string(mismatch) + ", " + std::to_string(flagged[0]) + " frames left flagged");
-        if (not_done < flagged[1] || not_done > flagged[1] + extra)
-            fail("SYNC_NOT_DONE is " + std::to_string(not_done) + ", " + std::to_string(flagged[1]) + " frames left flagged");
-        if (held < flagged[2] || held > flagged[2] + extra)
-            fail("HOLDOVER is " + std::to_string(held) + ", " + std::to_string(flagged[2]) + " frames left flagged");
+        compare("CORRECTED", value(kCorrected, ok), static_cast<int64_t>(upsets.size()));
+        compare("COMMAND_ERRORS", value(kCommandErrors, ok), command_faults);
+
+        // Status counters count the frames passed on, delivered or not
+        const char *sync_names[3] = {"SYNC_MISMATCH", "SYNC_NOT_DONE", "HOLDOVER"};
+        const int sync_registers[3] = {kSyncMismatch, kSyncNotDone, kHoldover};
+        for (int k = 0; k < 3; k++) {
+            int64_t got = value(sync_registers[k], ok);
+            int64_t low = flagged[k] + sync_low[k], high = flagged[k] + sync_high[k];
+            if (got < low || got > high)
+                fail(std::string(sync_names[k]) + " is " + std::to_string(got) + ", expected " + std::to_string(low) +
+                     (high > low ? " to " + std::to_string(high) : "") + " (" + std::to_string(flagged[k]) +
+                     " flagged frames seen)");
+            if (high > low)
+                result.notes.push_back(std::string(sync_names[k]) + " bounded, not exact: " + std::to_string(high - low) +
+                                       " frames passed on but not seen had an open flag");
+        }
+        if (open_total)
+            result.notes.push_back(std::to_string(open_total) + " frames met an ingress enable change at their start word");
+
+        // Upset log: every planted upset is logged once, in order, with its
+        // source and address, and an entry that finds the log full is lost.
+        {
+            std::vector<uint32_t> entries;
+            for (auto &upset : upsets) {
+                static const int sources[] = {16, 20, 24, 28, 0, 0};
+                bool link = upset.kind >= kFlipCellLink;
+                uint32_t source = static_cast<uint32_t>(sources[upset.kind] + (link ? 0 : upset.port));
+                uint32_t address = link ? static_cast<uint32_t>(upset.entry) : 0u;
+                entries.push_back(0x80000000u | (source << 24) | address);
+            }
+            std::vector<Read> entry_reads;
+            for (auto &read : logs.reads)
+                if (read.address == kUpsetLogEntry && read.time_ns >= last_release_time)
+                    entry_reads.push_back(read);
+            size_t lost = 0;
+            if (entry_reads.empty() || entry_reads.front().time_ns >= logs.quiet_ns) {
+                lost = entries.size() > 16 ? entries.size() - 16 : 0;
+                entries.resize(entries.size() - lost);
+            }
+            compare("UPSET_LOG_LOST", value(kUpsetLogLost, ok), static_cast<int64_t>(lost));
+            size_t next = 0;
+            for (auto &read : entry_reads) {
+                bool after_quiet = read.time_ns >= logs.quiet_ns;
+                // An upset planted shortly before a read may not be logged yet
+                bool may_be_absent = next < entries.size() && upsets[next].time_ns + 20000.0 > read.time_ns - 10000.0;
+                if (next < entries.size() && read.value == entries[next]) {
+                    next++;
+                } else if (read.value != 0 || (next < entries.size() && (after_quiet || !may_be_absent))) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, "UPSET_LOG_ENTRY read %08x at %.1f us, expected %08x", read.value,
+                                  read.time_ns / 1000.0, next < entries.size() ? entries[next] : 0u);
+                    fail(text);
+                    if (next < entries.size())
+                        next++;
+                }
+            }
+            int64_t waiting = static_cast<int64_t>(entries.size() - next);
+            // Each count read after the quiet point sees the entries not yet read
+            size_t read_so_far = 0;
+            for (auto &read : entry_reads)
+                if (read.time_ns < logs.quiet_ns && read.value)
+                    read_so_far++;
+            for (auto &read : logs.reads) {
+                if (read.time_ns < logs.quiet_ns)
+                    continue;
+                if (read.address == kUpsetLogEntry && read.value)
+                    read_so_far++;
+                if (read.address == kUpsetLogCount)
+                    compare("UPSET_LOG_COUNT at " + std::to_string(static_cast<int>(read.time_ns / 1000.0)) + " us",
+                            read.value, static_cast<int64_t>(entries.size()) - static_cast<int64_t>(read_so_far));
+            }
+            if (s.read_upset_log && waiting != 0 && !entry_reads.empty())
+                fail(std::to_string(waiting) + " upset log entries were never read back");
+        }
 
         // Cells
         int64_t free_cells = value(kFreeCells, ok), used_cells = value(kUsedCells, ok);
@@ -1017,6 +1216,17 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                 }
             } else if (want.what == "DELIVERED") {
                 got = static_cast<int64_t>(seen.size());
+            } else if (want.what == "QM_BUBBLES") {
+                got = static_cast<int64_t>(logs.bubbles.size());
+            } else if (want.what == "QM_TICK_ENQUEUES") {
+                got = 0;
+                for (auto &event : logs.tick_enqueues)
+                    got += event.second >= 510 && event.second <= 513;
+            } else if (want.what == "SRAM_WORDS_PER_US" || want.what == "QM_WORST_PERCENT" ||
+                       want.what == "QM_MEAN_PERCENT" || want.what == "QM_STEADY_PERCENT") {
+                if (logs.rates.empty())
+                    fail(want.what + " needs the rate probe (plusarg rate_probe=1)");
+                continue;
             } else {
                 auto it = names.find(want.what);
                 if (it == names.end()) {
@@ -1098,6 +1308,134 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         }
     }
 
+    // THROTTLE AGAINST THE COUNT
+    // Every rise of the used-cell count above THROTTLE_ON, from traffic or
+    // from a threshold write, must reach the pin within 16 crossings, and the
+    // pin must never rise while the count is at or below the threshold.
+    if (s.throttle_follow) {
+        int rises = 0;
+        for (auto &change : logs.probe) {
+            if (change.second != 1 || change.first <= last_go)
+                continue;
+            int level = 0;
+            double rise = -1.0;
+            for (auto &pin : logs.throttle) {
+                if (pin.first <= change.first)
+                    level = pin.second;
+                else if (pin.second == 1 && rise < 0.0)
+                    rise = pin.first;
+            }
+            if (level == 1)
+                continue;
+            rises++;
+            char text[160];
+            if (rise < 0.0 || rise - change.first > 16 * kCrossingNs) {
+                std::snprintf(text, sizeof text, "count passed THROTTLE_ON at %.3f us and the throttle did not follow within 399 ns",
+                              change.first / 1000.0);
+                fail(text);
+            } else {
+                std::snprintf(text, sizeof text, "throttle followed the count %.0f ns after it passed THROTTLE_ON at %.1f us",
+                              rise - change.first, change.first / 1000.0);
+                result.notes.push_back(text);
+            }
+        }
+        for (auto &pin : logs.throttle) {
+            if (pin.second != 1 || pin.first <= last_go)
+                continue;
+            int above = 0;
+            for (auto &change : logs.probe)
+                if (change.first <= pin.first)
+                    above = change.second;
+            if (!above) {
+                char text[128];
+                std::snprintf(text, sizeof text, "throttle rose at %.3f us with the count at or below THROTTLE_ON",
+                              pin.first / 1000.0);
+                fail(text);
+            }
+        }
+        if (rises == 0)
+            fail("throttle check: the count never passed THROTTLE_ON");
+    }
+
+    // MEASURED RATES
+    // SRAM words granted and queue-manager operations issued, per microsecond,
+    // from the testbench probes. The steady window is the longest run of
+    // windows at or above nine tenths of the peak word rate.
+    if (!logs.rates.empty()) {
+        long long words = 0, cycles = 0, operations = 0, slots = 0;
+        double worst_operations = 0.0, worst_words = 0.0;
+        for (auto &window : logs.rates) {
+            if (window.end_ns <= last_go)
+                continue;
+            words += window.words;
+            cycles += window.cycles;
+            operations += window.operations;
+            slots += window.slots;
+            if (window.slots > 0)
+                worst_operations = std::max(worst_operations, 1.0 * window.operations / window.slots);
+            worst_words = std::max(worst_words, 1.0 * window.words);
+        }
+        // The steady window starts 20 us and two of the longest frames after
+        // the first frame starts at a receive pin, so that the outputs read
+        // as well, and ends with the last frame in.
+        double traffic_start = 1e18, traffic_end = 0.0, longest = 0.0;
+        for (auto &entry : logs.sent)
+            if (entry.second.state == 1) {
+                traffic_start = std::min(traffic_start, entry.second.start_ns);
+                traffic_end = std::max(traffic_end, entry.second.end_ns);
+                longest = std::max(longest, entry.second.end_ns - entry.second.start_ns);
+            }
+        traffic_start += 2.0 * longest;
+        long long steady_words = 0, steady_cycles = 0, steady_operations = 0, steady_slots = 0;
+        double steady_worst = 0.0;
+        size_t best_length = 0;
+        for (auto &window : logs.rates)
+            if (window.end_ns - 1000.0 >= traffic_start + 20000.0 && window.end_ns <= traffic_end) {
+                steady_words += window.words;
+                steady_cycles += window.cycles;
+                steady_operations += window.operations;
+                steady_slots += window.slots;
+                best_length++;
+                if (window.slots > 0)
+                    steady_worst = std::max(steady_worst, 1.0 * window.operations / window.slots);
+            }
+        char text[240];
+        if (steady_cycles > 0) {
+            std::snprintf(text, sizeof text,
+                          "SRAM: %.2f M words/s over %zu us of steady load, %.1f %% of the sys_clk cycles granted, "
+                          "busiest 1 us %.0f words",
+                          steady_words * 125.0 / steady_cycles, best_length, 100.0 * steady_words / steady_cycles,
+                          worst_words);
+            result.notes.push_back(text);
+        }
+        if (steady_slots > 0 && slots > 0) {
+            std::snprintf(text, sizeof text,
+                          "queue manager: %.2f M operations/s in the same window, %.1f %% of the slots, worst 1 us "
+                          "%.1f %%; over the whole run %.1f %%, worst 1 us %.1f %%",
+                          steady_operations * 22.5 / steady_slots, 100.0 * steady_operations / steady_slots,
+                          100.0 * steady_worst, 100.0 * operations / slots, 100.0 * worst_operations);
+            result.notes.push_back(text);
+        }
+        if (words == 0 || slots == 0)
+            fail("rate probe: no SRAM grant or no queue-manager slot was seen");
+        for (auto &want : s.expect) {
+            double got = -1.0;
+            if (want.what == "SRAM_WORDS_PER_US" && steady_cycles > 0)
+                got = steady_words * 125.0 / steady_cycles;
+            else if (want.what == "QM_WORST_PERCENT")
+                got = 100.0 * worst_operations;
+            else if (want.what == "QM_MEAN_PERCENT" && slots > 0)
+                got = 100.0 * operations / slots;
+            else if (want.what == "QM_STEADY_PERCENT" && steady_slots > 0)
+                got = 100.0 * steady_operations / steady_slots;
+            else
+                continue;
+            bool met = want.op == ">=" ? got >= want.value : want.op == "<=" ? got <= want.value : false;
+            if (!met)
+                fail(want.what + " is " + std::to_string(got) + ", expected " + want.op + " " + std::to_string(want.value));
+        }
+    }
+
     // RATES
     // Pointer operations: an enqueue per queued frame, a dequeue per frame
     // sent or discarded by a framer, an expiry per wheel unlink, and a cascade
@@ -1140,6 +1478,25 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             result.notes.push_back(rates);
         }
     }
+
+    {
+        int near_level = 0;
+        for (auto &event : logs.tick_enqueues)
+            near_level += event.second >= 510 && event.second <= 513;
+        result.notes.push_back("pipeline probes: " + std::to_string(logs.bubbles.size()) +
+                               " dequeue bubbles behind an expiry, " + std::to_string(logs.tick_enqueues.size()) +
+                               " ticks during an enqueue, " + std::to_string(near_level) + " of them at a lead of 510 to 513");
+    }
+    for (auto &upset : logs.upsets)
+        if (upset.kind >= kFlipCellLink) {
+            bool collided = false;
+            for (auto &hit : logs.scrub_collisions)
+                if (hit.second == upset.entry && hit.first >= upset.time_ns && hit.first < upset.time_ns + 200.0)
+                    collided = true;
+            result.notes.push_back("cell-link upset at cell " + std::to_string(upset.entry) +
+                                   (collided ? ": the scrub write-back met a pop or splice and was dropped"
+                                             : ": no pop or splice met the scrub write-back"));
+        }
 
     char text[200];
     std::snprintf(text, sizeof text, "%zu frames out, %d must deliver, %d must expire, %d with an open sync verdict",

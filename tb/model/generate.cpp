@@ -182,6 +182,10 @@ struct Generator {
                 next_stop++;
             }
             while (next_command < planned.size() && planned[next_command].crossing + 11 <= n) {
+                if (planned[next_command].code & 0x300) {
+                    next_command++;
+                    continue;
+                }
                 if (planned[next_command].code & 1)
                     bunch_zero = planned[next_command].crossing + 11;
                 if (planned[next_command].code & 2)
@@ -250,6 +254,8 @@ struct Generator {
     void finish_frame(Frame &frame, int length, int destination, int parse_fault) {
         if (frame.kind == kPause) {
             frame.bytes = build_pause(frame.port, frame.pause_quanta, frame.id);
+            if (frame.bad_fcs)
+                frame.bytes.back() ^= 0x5A;
             return;
         }
         frame.bytes = build_fragment(frame, length, destination, parse_fault);
@@ -351,6 +357,8 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
     } else if (keyword == "checks") {
         s.throttle_check = o.integer("throttle", 0) != 0;
         s.read_voq_counts = o.integer("voq", 0) != 0;
+        s.read_upset_log = o.integer("upset_log", 0) != 0;
+        s.throttle_follow = static_cast<int>(o.integer("throttle_follow", 0));
         s.read_port_counters = static_cast<int>(o.integer("port_counters", 1));
         s.no_cell_allowed = static_cast<int>(o.integer("no_cell", 0));
         s.arrival_allowance_ns = o.number("arrival_ns", 2000.0);
@@ -363,7 +371,10 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         gen.stops.push_back({o.number("at", 0) * 1000.0, o.number("for", 1) * 1000.0,
                              o.number("resync", -1) * 1000.0});
     } else if (keyword == "bxcmd") {
-        gen.commands.push_back({o.number("at", 0) * 1000.0, static_cast<int>(o.integer("code", 3))});
+        int code = static_cast<int>(o.integer("code", 3)) & 0xFF;
+        code |= o.integer("parity", 0) ? 0x100 : 0;
+        code |= o.integer("stop", 0) ? 0x200 : 0;
+        gen.commands.push_back({o.number("at", 0) * 1000.0, code});
     } else if (keyword == "write" || keyword == "read" || keyword == "egress") {
         ControlOp op;
         op.at_ns = o.number("at", 0) * 1000.0;
@@ -371,7 +382,8 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         op.after_throttle = static_cast<int>(o.integer("after_throttle", 0));
         char line[96];
         if (keyword == "egress")
-            std::snprintf(line, sizeof line, "W %%d 0002 %08x", static_cast<unsigned>(0x0F | (o.integer("mask", 0xF) << 4)));
+            std::snprintf(line, sizeof line, "W %%d 0002 %08x",
+                          static_cast<unsigned>((o.integer("ingress", 0xF) & 0xF) | (o.integer("mask", 0xF) << 4)));
         else if (keyword == "write")
             std::snprintf(line, sizeof line, "W %%d %04x %08x", static_cast<unsigned>(o.integer("addr", 3)),
                           static_cast<unsigned>(o.integer("data", 0)));
@@ -388,6 +400,55 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         op.line = line;
         s.control.push_back(op);
         s.segments = std::max(s.segments, op.segment + 1);
+    } else if (keyword == "oscstop") {
+        ControlOp op;
+        op.at_ns = o.number("at", 0) * 1000.0;
+        op.segment = static_cast<int>(o.integer("segment", 1));
+        char line[64];
+        std::snprintf(line, sizeof line, "O %%d %d", static_cast<int>(o.number("for", 5) * 1000.0));
+        op.line = line;
+        s.control.push_back(op);
+        s.segments = std::max(s.segments, op.segment + 1);
+    } else if (keyword == "flip") {
+        static const std::map<std::string, int> kinds = {
+            {"prefetch", kFlipPrefetch}, {"enqueue", kFlipEnqueue}, {"free", kFlipFree},
+            {"list", kFlipList}, {"cell_link", kFlipCellLink}};
+        auto kind = kinds.find(o.text("entry", "prefetch"));
+        if (kind == kinds.end()) {
+            error = "unknown flip entry " + o.text("entry", "");
+            return false;
+        }
+        Flip flip;
+        flip.kind = kind->second;
+        if (flip.kind == kFlipCellLink && o.integer("pop", 0))
+            flip.kind = kFlipCellLinkPop;
+        flip.port = static_cast<int>(o.integer("port", 0));
+        flip.bit = static_cast<int>(o.integer("bit", 0));
+        flip.segment = static_cast<int>(o.integer("segment", 1));
+        flip.at_ns = o.number("at", 0) * 1000.0;
+        static const int widths[] = {20, 64, 40, 22, 20, 20};
+        if (flip.port < 0 || flip.port > 3 || flip.bit < 0 || flip.bit >= widths[flip.kind]) {
+            error = "flip port or bit out of range";
+            return false;
+        }
+        int repeat = static_cast<int>(o.integer("repeat", 1));
+        double every = o.number("every", 10.0) * 1000.0;
+        double delay = o.number("delay", 0) * 1000.0;
+        for (int r = 0; r < repeat; r++) {
+            ControlOp op;
+            op.at_ns = flip.at_ns + r * every;
+            op.segment = flip.segment;
+            char line[64];
+            std::snprintf(line, sizeof line, "U %%d %d %d %d %d", static_cast<int>(delay), flip.kind, flip.port, flip.bit);
+            op.line = line;
+            s.control.push_back(op);
+            s.flips.push_back(flip);
+        }
+    } else if (keyword == "plusarg") {
+        for (auto &entry : o.values) {
+            o.used.insert(entry.first);
+            s.plusargs.push_back("+" + entry.first + "=" + entry.second);
+        }
     } else if (keyword == "rxstop") {
         Frame stop;
         stop.item = 1;
@@ -433,6 +494,7 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         keyword == "accepts" || keyword == "delivery" || keyword == "checks" || keyword == "drain" ||
         keyword == "bxstop" || keyword == "bxcmd" || keyword == "write" || keyword == "read" ||
         keyword == "egress" || keyword == "reset" || keyword == "rxstop" || keyword == "wait_throttle" ||
+        keyword == "oscstop" || keyword == "flip" || keyword == "plusarg" ||
         keyword == "traffic" || keyword == "frame" || keyword == "pause" || keyword == "fill") {
         if (keyword != "traffic" && keyword != "frame" && keyword != "pause" && keyword != "fill") {
             std::string bad = o.unused();
@@ -476,6 +538,7 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
             frame.after_throttle = after_throttle;
             frame.kind = kPause;
             frame.pause_quanta = static_cast<uint16_t>(o.integer("quanta", 100));
+            frame.bad_fcs = o.integer("fcs", 0) != 0;
             frame.offset_ns = o.number("at", 0) * 1000.0 + r * every;
             gen.finish_frame(frame, 64, 0, 0);
             s.frames.push_back(frame);
@@ -499,6 +562,8 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
         }
         int repeat = static_cast<int>(o.integer("repeat", 1));
         double every = o.number("every", 1.0) * 1000.0;
+        // A negative step can give a run of frames one deadline tick
+        int64_t life_step = o.integer("life_step", 0);
         int length = static_cast<int>(o.integer("len", 64));
         int destination = static_cast<int>(o.integer("dest", -1));
         std::string sync = o.text("sync", "ok");
@@ -509,6 +574,7 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
             if (r > 0)
                 copy.id = gen.next_id++;
             copy.offset_ns = frame.offset_ns + r * every;
+            copy.life = static_cast<uint32_t>(std::max<int64_t>(0, static_cast<int64_t>(frame.life) + r * life_step));
             copy.error_at = error_at;
             int chosen = destination >= 0 ? destination : gen.pick_destination({}, frame.kind == kUnrouted);
             if (chosen < 0) {
@@ -542,6 +608,7 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
         std::vector<int> outputs = parse_list(o.text("outputs", ""));
         int count_limit = static_cast<int>(o.integer("count", 1 << 30));
         int cutoff = static_cast<int>(o.integer("cutoff_ns", -1));
+        bool rotate = o.integer("rotate", 0) != 0;
         double probability[8] = {0};
         probability[kBadFcs] = o.number("fcs", 0.0);
         probability[kRunt] = o.number("runt", 0.0);
@@ -579,7 +646,9 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
                 int length = gen.length_for_kind(frame.kind, low, high, jumbo);
                 if (frame.vlan && length < 68)
                     length = 68;
-                int destination = gen.pick_destination(outputs, frame.kind == kUnrouted);
+                // Rotation sends frame k of port p to output p + k, so that the
+                // outputs share the inputs evenly.
+                int destination = rotate ? (port + count) % 4 : gen.pick_destination(outputs, frame.kind == kUnrouted);
                 if (destination < 0) {
                     error = "no route fits the traffic";
                     return false;
@@ -683,6 +752,14 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
                     scenario.final_reads.push_back(kPortBase + 16 * port + n);
         for (int r = kExpired; r <= kFramerExpired; r++)
             scenario.final_reads.push_back(r);
+        scenario.final_reads.push_back(kUpsetLogCount);
+        scenario.final_reads.push_back(kUpsetLogLost);
+        if (scenario.read_upset_log) {
+            int waiting = std::min<int>(16, static_cast<int>(scenario.flips.size()));
+            for (int i = 0; i <= waiting; i++)
+                scenario.final_reads.push_back(kUpsetLogEntry);
+            scenario.final_reads.push_back(kUpsetLogCount);
+        }
         scenario.final_reads.push_back(kUsedCells);
         scenario.final_reads.push_back(kFreeCells);
         scenario.final_reads.push_back(kStatus);
@@ -802,6 +879,15 @@ bool write_stimulus(const Scenario &s, const std::string &dir, std::string &erro
         std::fprintf(control, "R 0 %04x\n", r);
     std::fprintf(control, "E\n");
     std::fclose(control);
+
+    FILE *extra = std::fopen((dir + "/plusargs").c_str(), "w");
+    if (!extra) {
+        error = "cannot write " + dir + "/plusargs";
+        return false;
+    }
+    for (auto &arg : s.plusargs)
+        std::fprintf(extra, "%s\n", arg.c_str());
+    std::fclose(extra);
 
     FILE *limit = std::fopen((dir + "/limit_us").c_str(), "w");
     if (limit) {

@@ -43,6 +43,8 @@ enum Register : int {
     kWheelExpired = 0x0048,
     kFramerExpired = 0x0049,
     kUpsetLogCount = 0x0050,
+    kUpsetLogEntry = 0x0051,
+    kUpsetLogLost = 0x0052,
     kBunchCount = 0x0070,
     kEventCount = 0x0071,
     kTimeT = 0x0072,
@@ -106,6 +108,7 @@ struct Frame {
     uint32_t bunch = 0;
     bool vlan = false;
     bool zero_checksum = false;
+    bool bad_fcs = false;      // PAUSE frame with a spoiled FCS
     uint16_t pause_quanta = 0;
     std::vector<uint8_t> bytes;  // FCS included
 };
@@ -134,6 +137,26 @@ struct ControlOp {
     int after_throttle = 0;
 };
 
+// Upset planted by the testbench. The FIFO kinds flip the entry written by
+// the first push after the given time, the cell-link kind the link of a
+// port's last popped cell just before the scrubber reads it.
+enum FlipKind : int {
+    kFlipPrefetch = 0,
+    kFlipEnqueue = 1,
+    kFlipFree = 2,
+    kFlipList = 3,
+    kFlipCellLink = 4,
+    kFlipCellLinkPop = 5,      // as above, in a slot that pops the same port
+};
+
+struct Flip {
+    int kind = kFlipPrefetch;
+    int port = 0;
+    int bit = 0;
+    int segment = 1;
+    double at_ns = 0.0;
+};
+
 struct Expectation {
     std::string what;          // register name or check name
     std::string op;
@@ -159,6 +182,10 @@ struct Scenario {
     bool exact_delivery = true;
     bool throttle_check = false;
     bool read_voq_counts = false;
+    bool read_upset_log = false;
+    int throttle_follow = 0;   // every rise of the count above THROTTLE_ON is followed by the pin
+    std::vector<Flip> flips;
+    std::vector<std::string> plusargs;
     int read_port_counters = 1;  // 0 none, 1 all, 2 queued and transmitted only
     int no_cell_allowed = 0;
     std::vector<Expectation> expect;

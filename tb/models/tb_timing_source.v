@@ -87,7 +87,7 @@ module tb_timing_source #(
                     accept = 1'b1;
                     $fwrite(log, "A %0d %0.0f\n", crossing, rise_time * 1000.0);
                 end else if (op == "C") begin
-                    command_bits = {1'b0, op_value[7:0], ~^op_value[7:0], 1'b1};
+                    command_bits = {1'b0, op_value[7:0], ~^op_value[7:0] ^ op_value[8], ~op_value[9]};
                     command_left = 11;
                     $fwrite(log, "C %0d %0d %0.0f\n", crossing, op_value, rise_time * 1000.0);
                 end else if (op == "S") begin
