@@ -17,11 +17,15 @@ TB := tb_rqm.v $(MODELS)
 TB_DEPENDS := $(TB) models/ecp5_cells.sv models/trellis_io_2state.v
 MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 
-SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r5_holdover \
-	r7_wrapped r8_checksum s3_bx_lost s4_dropouts s5_long_pause s6_ecr registers \
-	qm_chains qm_walk qm_full_slot qm_bubble upset_fifos upset_requests upset_log \
-	ingress_pause collisions holdover_slow osc_loss
-FULL_CASES := full_rate r6_throttle full_jumbo scrub_after_pop scrub_race
+# Every case reads every counter at its end, about 0.6 ms of SPI, so the short
+# set keeps CI near three minutes on two cores and the other directed cases
+# run with the full-length ones.
+SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r8_checksum \
+	s6_ecr registers qm_chains qm_walk upset_fifos upset_requests upset_log \
+	ingress_pause collisions
+LONG_CASES := r5_holdover r7_wrapped s3_bx_lost s4_dropouts s5_long_pause qm_full_slot \
+	qm_bubble holdover_slow osc_loss
+FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race
 
 # RTL modules are found by file name, so a unit that has not landed only
 # fails the build when rqm_top instantiates it.
@@ -130,7 +134,7 @@ netlist-verilator: model $(BUILD)/netlist_verilator/tb_rqm
 	@$(call run_cases,netlist_verilator,netlist_smoke,$(BUILD)/netlist_verilator/tb_rqm,1800)
 
 # LINE COVERAGE
-# Short and directed cases on a coverage build; lines of rtl/ only count.
+# Short and long directed cases on a coverage build; lines of rtl/ only count.
 $(BUILD)/coverage/tb_rqm: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 	mkdir -p $(BUILD)/coverage
 	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/coverage -o tb_rqm > $(BUILD)/coverage/build.log 2>&1 \
@@ -138,7 +142,7 @@ $(BUILD)/coverage/tb_rqm: $(TB_DEPENDS) $(RTL) $(ROOT)/rtl/include/rqm_defs.vh
 
 coverage: model $(BUILD)/coverage/tb_rqm
 	rm -f $(BUILD)/coverage/*.dat
-	-@$(call run_cases,coverage,$(SHORT_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/@CASE@.dat,2400)
+	-@$(call run_cases,coverage,$(SHORT_CASES) $(LONG_CASES),$(BUILD)/coverage/tb_rqm +verilator+coverage+file+$(BUILD)/coverage/@CASE@.dat,2400)
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat
 	@$(MAKE) --no-print-directory coverage-rule
 	python3 coverage_summary.py $(BUILD)/coverage/merged.dat $(ROOT)/rtl 90 $(BUILD)/coverage/Vtb_rqm__ver.d
