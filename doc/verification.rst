@@ -156,18 +156,18 @@ Case                      Covers                                                
 ``r2_wheel``              deadlines 511 and 512 ticks ahead held until 50 us       every held frame delivered (an early expiry
                           before they fall due, with class-1 traffic filed in      shows as a missing frame)
                           level 1 so that enqueues meet cascades
-``r5_holdover``           bunch clock dropped for 60 us while fragments wait near  frames that can make it are delivered, none
+``r5_holdover`` (full)    bunch clock dropped for 60 us while fragments wait near  frames that can make it are delivered, none
                           their deadlines, relock                                  late, cells back
 ``r6_throttle`` (full)    buffer filled with all egress off until the throttle,    NO_CELL zero, throttle timing, every frame
                           then 1 us of line rate and 17 jumbo frames per port      delivered after egress is enabled
-``r7_wrapped``            accepts every 100 ns so the history wraps, fragments of  verdicts as computed
+``r7_wrapped`` (full)     accepts every 100 ns so the history wraps, fragments of  verdicts as computed
                           events above 1,024, stale and wrong-bunch fragments
 ``r8_checksum``           flagged fragments with and without checksum, VLAN        checksums of every frame
-``s3_bx_lost``            bunch clock lost for 100 us with accepts missed, both    SYNC_MISMATCH zero
+``s3_bx_lost`` (full)     bunch clock lost for 100 us with accepts missed, both    SYNC_MISMATCH zero
                           resets 40 us after relock
-``s4_dropouts``           seven dropouts of 0.3 to 1 us while frames wait under    none late
+``s4_dropouts`` (full)    seven dropouts of 0.3 to 1 us while frames wait under    none late
                           PAUSE close to their deadlines
-``s5_long_pause``         a PAUSE of 65,535 quanta holds eight class-0 frames for  EXPIRED at least 8, none sent late, later
+``s5_long_pause`` (full)  a PAUSE of 65,535 quanta holds eight class-0 frames for  EXPIRED at least 8, none sent late, later
                           six lifetimes, then a zero-quanta PAUSE releases it      frames delivered
 ``s6_ecr``                event counter reset with fragments of event 2,048        SYNC_MISMATCH zero
                           arriving just before and after it
@@ -178,7 +178,7 @@ Case                      Covers                                                
                           read-back through MDIO_COMMAND and MDIO_STATUS
 ``fourstate`` (four-state short traffic with bad FCS in Icarus, with the SRAM      no unknown control output after reset
 and netlist)              output window modelled
-``qm_bubble``             three VOQs into stalled output 3, each one run of        at least one dequeue bubble behind an expiry
+``qm_bubble`` (full)      three VOQs into stalled output 3, each one run of        at least one dequeue bubble behind an expiry
                           minimum frames with one deadline tick, so the walk       and one tick met by an enqueue at a lead of 510
                           expires their heads while framer discards return         to 513 ticks, every held frame delivered
                           credits; 180 fragments 512 ticks ahead held until
@@ -196,10 +196,10 @@ and netlist)              output window modelled
                           THROTTLE_ON written below the used-cell count and back,  within 399 ns of the count, entries read in
                           a new upset-log entry between the sample and the removal order and none replaced
                           of a read of UPSET_LOG_ENTRY
-``holdover_slow``         ``r5_holdover`` with ``+osc_ppm=-100`` (the oscillator's none late, NO_CELL zero, cells back after
+``holdover_slow`` (full)  ``r5_holdover`` with ``+osc_ppm=-100`` (the oscillator's none late, NO_CELL zero, cells back after
                           slow limit) and eight fragments whose deadlines fall in  relock
                           the 60 us of holdover
-``osc_loss``              oscillator stopped for 20 us in mid-traffic, so both     no stale frame, counters restart, cells back, a
+``osc_loss`` (full)       oscillator stopped for 20 us in mid-traffic, so both     no stale frame, counters restart, cells back, a
                           PLLs unlock and the card resets, a SCRATCH write right   cut frame leaves only broken
                           after the restart, traffic again
 ``full_jumbo`` (full)     9,000-byte frames at line rate on all ports for 1.5 ms,  no frame dropped or expired, 82 to 84 M SRAM
@@ -274,12 +274,14 @@ Targets
 Target                             Run
 ================================== ==================================================================================
 ``make -C tb selftest``            checker self-test
-``make -C tb short``               self-test and the 25 short cases in Verilator
-``make -C tb full``                ``full_rate``, ``r6_throttle``, ``full_jumbo``, ``scrub_after_pop`` and ``scrub_race``
+``make -C tb short``               self-test and the fifteen short cases in Verilator
+``make -C tb full``                the nine other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
+                                   ``scrub_after_pop`` and ``scrub_race``
 ``make -C tb fourstate``           ``fourstate`` in Icarus
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
 ``make -C tb netlist-verilator``   ``netlist_smoke`` in Verilator on a synthesized netlist (``NETLIST_JSON``, the flow's current one by default)
-``make -C tb coverage``            short cases on a line-coverage build, percentage of RTL lines, target 90 %
+``make -C tb coverage``            short and directed cases on a line-coverage build, percentage of RTL lines,
+                                   target 90 %
 ================================== ==================================================================================
 
 Every runner runs its cases in up to ``PARALLEL`` processes (4 unless given) and closes with ``N passed, N failed`` over the tests that are not known failures, then ``K known failures``.
@@ -326,7 +328,7 @@ Assumptions and open points
 Results
 -------
 
-Runs against the integrated design (queue manager, egress and MACs wired into ``rqm_core``) in Verilator 5.046. The table comes from ``make -C tb short`` on the committed testbench, which ends with ``18 passed, 0 failed``. Each short case simulates 0.9 to 2 ms and takes 13 to 31 s of wall time at 43 to 77 us of simulated time a second, depending on the load of the machine. The C++ of the build is compiled at -O1, which takes 128 to 209 s on one job and simulates as fast as -Os, and the cases run in up to four processes, so the whole run takes about 6 minutes on two cores.
+Runs against the integrated design in Verilator 5.046, on commit 44a5a56. ``make -C tb short`` ends with ``16 passed, 0 failed`` and one known failure. Each short case simulates 1 to 2 ms, of which about 0.9 ms is SPI, and takes 16 to 35 s of wall time at 45 to 80 us of simulated time a second, depending on the load of the machine. The cases take about 3 minutes on two processes (3.9 minutes at a machine load of 12), and the -O1 build about 2 minutes on two jobs. ``runs/tb/README.md`` keeps the record.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
@@ -338,31 +340,49 @@ checker self-test            pass                  12 of 12 planted cases judged
 ``reset_board``              pass                  79 out, 50 had to be delivered, stale frames none
 ``r1_unlink``                pass                  10 out, 8 expired as predicted, VOQ counts zero, cells back
 ``r2_wheel``                 pass                  68 out, all held frames delivered before their deadline
-``r5_holdover``              pass                  56 out, 1 had to expire
-``r7_wrapped``               pass                  67 out
 ``r8_checksum``              pass                  43 out, IPv4 and UDP checksums correct on all
-``s3_bx_lost``               pass                  96 out, no mismatch
-``s4_dropouts``              pass                  55 out, 1 expired, no frame late across seven dropouts
-``s5_long_pause``            pass                  8 expired under the long PAUSE, 3 delivered after it
-``s6_ecr``                   pass                  no mismatch across the event counter reset
+``s6_ecr``                   pass                  42 out, no mismatch across the event counter reset
 ``registers``                pass                  SCRATCH and the MDIO read-back as written
 ``qm_chains``                pass                  88 out of 88
 ``qm_walk``                  pass                  30 out and 10 discarded by the framers as they came due
-``qm_full_slot``             pass                  81 out, 591 expired, 38 % of the pointer-operation schedule
+``upset_fifos``              pass                  4 upsets, CORRECTED 4, four log entries in order, 116 out
+``upset_requests``           known failure         CORRECTED 12 for 3 upsets, log and outputs correct
+``upset_log``                pass                  16 entries in order, UPSET_LOG_LOST 1, 177 out
+``ingress_pause``            pass                  59 out, 3 frames at an enable change, bad PAUSE frames ignored
+``collisions``               pass                  throttle 11 ns after the count, COMMAND_ERRORS 2, entry B read after A
 ============================ ===================== ===================================================================
+
+Every counter matched its prediction exactly in these runs. No status counter needed its bound.
+
+The upset cases found a fault in ``rqm_core``: the queue manager's corrected flag enters CORRECTED at bit 2 of a 4-bit term, so each corrected scrub read or request counts four. ``upset_requests``, ``scrub_after_pop`` and ``scrub_race`` are listed as known failures for it and pass every other check.
 
 The first run against the integrated design failed on every frame's read: the SRAM model clocked at the forwarded clock with no board delay, so its read word was gone before the capture edge. The model now carries the budget's delays. The next run flagged three fragments with a wrong bunch number as "not done" instead of "mismatch", and every fragment after a bunch-clock loss as "not done" for 51 us. Both are what ``doc/timing.rst`` specifies (an untrusted previous bank, and the clear after a loss), and the checker now follows it.
 
-``make -C tb full`` gives the following. ``runs/tb/README.md`` keeps the figures.
+``make -C tb full`` on the same commit ends with ``13 passed, 0 failed`` and two known failures, in 6.7 minutes on three processes.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
 ============================ ===================== ===================================================================
-``full_rate``                pass (judged again)   11,876 in at 5.95 M/s, 11,034 out, 842 expired, about 50 % of the
-                                                   pointer-operation schedule
-``r6_throttle``              pass                  NO_CELL 0 and every frame delivered, throttle 12 ns after the
-                                                   used-cell count passed THROTTLE_ON, 3.6 us after the threshold
-                                                   cell reached its input pin
+``r5_holdover``              pass                  56 out, 1 had to expire
+``r7_wrapped``               pass                  67 out
+``s3_bx_lost``               pass                  96 out, no mismatch
+``s4_dropouts``              pass                  55 out, 1 expired, no frame late across seven dropouts
+``s5_long_pause``            pass                  8 expired under the long PAUSE, 3 delivered after it
+``qm_full_slot``             pass                  81 out, 576 had to expire
+``qm_bubble``                pass                  69 dequeue bubbles behind an expiry, 4 ticks met by an enqueue at
+                                                   a lead of 510 to 513 ticks, 180 out
+``holdover_slow``            pass                  50 out, 48 had to be delivered, none late
+``osc_loss``                 pass                  69 out, no stale frame
+``full_rate``                pass                  11,876 in at 5.95 M/s, 11,034 out, 842 expired, queue manager
+                                                   12.85 M operations/s (57.1 % of slots) in the steady window and
+                                                   82.6 % in its worst microsecond
+``full_jumbo``               pass                  84 frames of 9,000 bytes, none dropped, 83.07 M SRAM words/s
+                                                   (66.5 % of cycles) against 83.26 M needed
+``r6_throttle``              pass                  NO_CELL 0 and all 14,520 frames delivered, throttle 12 ns after
+                                                   the used-cell count passed THROTTLE_ON
+``scrub_after_pop``          known failure         CORRECTED 8 for 2 upsets, frames intact
+``scrub_race``               known failure         CORRECTED 4 for 1 upset; the pop met the scrub write-back of
+                                                   cell 136 after 5.9 ms and the write-back was dropped, frames intact
 ============================ ===================== ===================================================================
 
 ``make -C tb fourstate`` runs ``fourstate`` in Icarus, about 0.6 ms of simulated time in 13 to 15 minutes. It passes (26 of 26 frames out, no unknown control output). It first failed on three causes, which ``runs/tb/README.md`` traces:

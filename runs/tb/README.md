@@ -1,5 +1,98 @@
 # Top-level testbench runs
 
+## Exact counters, planted upsets and the cases from the specification
+
+Commit 44a5a56 (testbench and model of commit a573f2e, with the short set cut to sixteen cases). Every case now reads every counter of the register map at its end, and the model compares each one exactly or within a stated bound (`doc/verification.rst`, Checks). Upsets are planted through the RTL hierarchy (`flip` in a scenario), and the testbench logs SRAM grants, queue-manager issues, dequeue bubbles and ticks met by an enqueue.
+
+`make -C tb short JOBS=2 PARALLEL=2` on 44a5a56, with the Verilator build cached and a machine load of about 12:
+
+```
+KNOWN FAILURE upset_requests: CORRECTED counts each corrected enqueue or free request 4 times (3 upsets read as 12): ...
+16 passed, 0 failed
+1 known failures
+
+real	3m52.675s
+```
+
+The cases took 23 to 34 s each (446 s in all on two processes). The same sixteen cases took 16 to 35 s each (366 s in all) in the run of a573f2e at a lower load, so the short set runs in about 3 minutes on two cores on a quiet machine and in 3.9 minutes at load 12. The build adds about 2 minutes on two jobs. Each case spends about 0.9 ms of its simulated time on SPI (ready poll, configuration, 60 to 92 final reads), 12 to 16 s of wall time, which is why nine directed cases moved to `make -C tb full`.
+
+### A design fault in CORRECTED
+
+The first runs of the upset cases read CORRECTED as 10 for 6 planted upsets, and as 8 for 2 upsets in cell links. A temporary probe on `dut.core.corrected_events_qm` and the sys_clk flags showed one event per upset, as the upset log did:
+
+```
+U 406292000 1 1 5 2
+DBGQ 406408000 1 0 0 0 000 0      queue_corrected, one cycle
+R 2399900000 0041 00000008         two cell-link upsets
+```
+
+In `rqm_core` the queue manager's flag sits at bit 2 of a 4-bit term, `{1'b0, queue_corrected, history_upset_valid & ~history_upset_entry[30], 1'b0}`, so each corrected scrub read or request counts 4, and by the same term a corrected trigger-history entry counts 2 (read in the source, not run). Corrections in the sys_clk units count 1. The RTL is not changed here. `upset_requests` (3 upsets read as 12), `scrub_after_pop` (2 as 8) and `scrub_race` (1 as 4) are listed in `tests/known_failures.txt`. Each of them passes every other check: no output difference, every cell back, and the upset log holds exactly one entry per upset with its source and address.
+
+The branch `bank` replaces these counters. Its `rqm_core` (commit 94e827c, read, not run) sums `{4'd0, qm_events[12:11]}` for CORRECTED, which still counts a queue-manager correction twice, and counts `bank_corrected` among the uncorrectable events.
+
+### Cases and figures
+
+| Case | Set | Result | Figures |
+|---|---|---|---|
+| `qm_bubble` | full | pass | 69 dequeue bubbles behind an expiry of their head, 7 ticks met by an enqueue, 4 of them at a lead of 510 to 513 ticks; 180 out, 120 expired as predicted |
+| `upset_fifos` | short | pass | 4 upsets (prefetch and cell-list entries), CORRECTED 4, entries 0x90, 0x9f, 0x91, 0x9c in order; 116 out |
+| `upset_requests` | short | listed miss | 3 upsets in enqueue and free entries, CORRECTED 12 against 3; log and outputs correct |
+| `upset_log` | short | pass | 17 upsets, 16 entries in order, UPSET_LOG_LOST 1, count 16 then 0 |
+| `scrub_after_pop` | full | listed miss | 2 cell-link upsets (cells 2 and 108), CORRECTED 8 against 2; frames intact |
+| `scrub_race` | full | listed miss | the upset waited 5.9 ms for a pop of port 1 in the slot of the scrub read of cell 136; the write-back was dropped (`V 5931142000 136`), frames intact, CORRECTED 4 against 1 |
+| `ingress_pause` | short | pass | 59 out, 3 frames met an enable change at their start word, bad-FCS PAUSE frames counted as FCS errors and stalled nothing |
+| `collisions` | short | pass | throttle 11 ns after a THROTTLE_ON write of 0, COMMAND_ERRORS 2, counter writes without effect; entry B planted at 509.7 us, between the sample (about 508.6 us) and the end (515.4 us) of the read that returned A, and read next |
+| `holdover_slow` | full | pass | `+osc_ppm=-100`, 50 out, 48 had to be delivered, none late, NO_CELL 0 |
+| `osc_loss` | full | pass | 69 out, no stale frame, the cut frames left broken when the clock returned |
+| `full_jumbo` | full | pass | see below |
+| `full_rate` | full | pass | see below |
+
+In `collisions` the second entry was planted at 521.8 us in the first run, after the read had ended, so that run did not test the collision. A stream of minimum frames to output 1 was added around the read.
+
+### Full-length rates
+
+`make -C tb full JOBS=3 PARALLEL=3` on 44a5a56 ended with `13 passed, 0 failed` and the two known failures `scrub_after_pop` and `scrub_race`, in 6 min 44 s. `r6_throttle` passed again (14,520 frames out, throttle 12 ns after the count). The probe counts SRAM grants at the controller and issued operations in control copy A. The steady window starts two of the longest frames after the first frame and ends with the last frame in.
+
+| Figure | `full_jumbo` (9,000 bytes) | `full_rate` (64 bytes, output 3 stalled 1.2 ms) |
+|---|---|---|
+| frames in, out | 84, 84, none dropped or expired | 11,876, 11,034, 842 expired (834 wheel, 8 framer) |
+| SRAM words written, read | 63,084, 63,084 | 71,256, 66,252 |
+| SRAM word rate, steady window | 83.07 M words/s over 1,350 us | 65.63 M words/s over 1,973 us |
+| share of sys_clk cycles granted | 66.5 % | 52.5 % |
+| busiest microsecond | 125 words | 89 words |
+| queue-manager operations, steady window | 1.98 M/s, 8.8 % of slots | 12.85 M/s, 57.1 % of slots |
+| queue-manager worst 1 us window | 43.5 % | 82.6 % |
+
+Eight streams of 9,000-byte frames need 8 x 125e6 x 751 / 9,020 = 83.26 M words/s, and the controller granted 83.07 M words/s, 66.5 % of the bus, against the specification's 83.3 M words/s for the longest frames and the 87.5 M words/s that 70 % allows. In the busiest microsecond every cycle was granted, when the four readers and writers queued at once. In `full_rate` the queue manager issued 57.1 % of its slots on average in the steady window and 82.6 % in its worst microsecond, below the 79 % that the specification derives for minimum frames on four ports, because output 3 made no dequeues for 1.2 ms and half the frames are class 0 and need no cascade. Walk and cascade loads are included in the count.
+
+### Checks seen to fail
+
+Each new check was run on the logs of a passing run with one fault planted by hand:
+
+| Check | Planted fault | Report |
+|---|---|---|
+| throttle follows the count | throttle rise removed from `collisions` | `count passed THROTTLE_ON at 455.031 us and the throttle did not follow within 399 ns` |
+| COMMAND_ERRORS | read value 2 changed to 1 | `COMMAND_ERRORS is 1, expected 2` |
+| log order | two entries of `upset_fifos` swapped | `UPSET_LOG_ENTRY read 9f000000 at 1178.8 us, expected 90000000` |
+| UPSET_LOG_LOST | 1 changed to 0 in `upset_log` | `UPSET_LOG_LOST is 0, expected 1` |
+| UPSET_LOG_COUNT | 16 changed to 15 | `UPSET_LOG_COUNT at 1109 us is 15, expected 16` |
+| planted upsets | one `U` line removed | `3 upsets planted, 4 in the scenario`, `CORRECTED is 4, expected 3` |
+| ingress enable | first CONTROL write moved to the start | `frame 36 ... arrived while its ingress was disabled` |
+| PAUSE with a bad FCS | PAUSE count 0 changed to 1 | `port 2 PAUSE count is 1, expected 0` |
+| FCS error count | count raised by one | `port 2 FCS error count is 2, expected 1` |
+| dequeue bubbles, tick probe | probe lines removed from `qm_bubble` | `QM_BUBBLES is 0, expected >= 1`, `QM_TICK_ENQUEUES is 0, expected >= 1` |
+| SRAM word rate | the first window rule, which took only the bursts | `SRAM_WORDS_PER_US is 123.375000, expected <= 87` |
+
+The CORRECTED check failed on the RTL itself (above), and the count of planted upsets failed on the first `upset_log` run, where arming an upset again before the last was planted overwrote it (the testbench now fails such a run).
+
+### Not done
+
+- The counter-bank cases (a reset of each source domain alone with counts pending and an event in the first cycle after release, and an SPI read on the cycle of a visit's write) were not written: the bank is on branch `bank` and has not landed on main.
+- The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework on branch `qm` has not landed on main.
+- `fourstate` still reads no counter at its end (`port_counters=0`), because a read costs about 10 us of simulated time and the Icarus run already takes 13 to 15 minutes.
+- The write-back collision of the scrubber with a pipeline write to a pointer table (packet links, packet info, timer links, slot table) is not covered at top level; only the cell-link collision with a pop is.
+
+
 ## Full-length rate run
 
 `make -C tb full` ran `full_rate` against the integrated design in Verilator 5.046: 64-byte frames at line rate on all four ports for 2 ms, spread over the four outputs and both classes, with output 3 disabled from the start until 1.2 ms so that whole wheel slots of its class-0 fragments (lifetime 4,000 crossings, 100 us) come due together. Simulated time was 3.6 ms in 61 s of wall time (60 us a second).
