@@ -52,9 +52,10 @@ The control stream polls STATUS every 2 us after reset and fails the run if both
 Test hooks
 ----------
 
-Three things that the checks need are not visible at any pin, so the testbench reaches into the RTL hierarchy for them. Netlist runs define ``TB_NETLIST`` and leave the hooks out, and a case that plants an upset then fails.
+Three things that the checks need are not visible at any pin, so the testbench reaches into the RTL hierarchy for them. Netlist runs define ``TB_NETLIST`` and leave the hooks out, and a case that uses one then fails.
 
 - Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run.
+- Counter events. An ``event`` line forces one event onto the increment of a counter's delta counter for exactly one source cycle, either at a given time or in the first cycle after its domain and its count hold are both released: a good frame of port p (rx_clk), a parse error of port p (sys_clk), a command error (bx_clk) or a wheel expiry (qm_clk). Each forced event is logged, and the model adds it to its counter when it falls after the last board reset. A ``collide`` line reads a counter with its 16th SPI edge placed against the bank's rotation, one qm_clk cycle later on each try, until the read meets the visit that writes the same word. Such a read is logged with the total that the visit wrote.
 - The used-cell count against THROTTLE_ON, described under the throttle check below.
 - Rate and pipeline probes. With ``+rate_probe`` the testbench logs, for every microsecond, the sys_clk cycles in which the SRAM controller granted a word and the qm_clk slots in which control copy A issued an operation, against the cycles and slots offered. In every run it logs each dequeue that becomes a bubble at t3 behind the expiry of its head, and each change of the tick while an enqueue is the young operation (t0 to t3), with the enqueue's lead after the tick.
 
@@ -100,7 +101,7 @@ At the end the control stream waits until every stream is done and no output has
 - per port, parse errors, unrouted and PAUSE equal the frames of each kind, frames queued equal the good routed frames that found their ingress enabled, frames transmitted equal the frames seen on the output, and there is one link-down event per clock stop;
 - frames queued plus NO_CELL equal the good routed frames, and frames queued less frames transmitted equal EXPIRED;
 - EXPIRED equals WHEEL_EXPIRED plus FRAMER_EXPIRED and is at least the number of frames that must expire;
-- NO_CELL and UNCORRECTABLE are zero, CORRECTED equals the number of planted upsets, and COMMAND_ERRORS equals the broadcast commands sent with a parity or stop fault;
+- NO_CELL and UNCORRECTABLE are zero, CORRECTED equals the number of planted upsets, and COMMAND_ERRORS equals the broadcast commands sent with a parity or stop fault. Forced counter events add to their counters;
 - SYNC_MISMATCH, SYNC_NOT_DONE and HOLDOVER count the frames passed on to the cell writer (``doc/ingress.rst``). Each equals the flagged frames seen plus the frames passed on but never seen whose verdict the model predicts as flagged;
 - UPSET_LOG_COUNT equals the upsets not yet read, up to 16, UPSET_LOG_LOST the upsets beyond 16 that met a full log, and each read of UPSET_LOG_ENTRY returns the oldest entry with its source and address (16 + p prefetch, 20 + p enqueue, 24 + p free and 28 + p cell-list entries with address zero, 0 and the cell for the cell link table), or zero once the log is empty;
 - FREE_CELLS plus USED_CELLS equals 16,384, and both equal their values read after configuration, before traffic. Prefetched cells count as used, so FREE_CELLS is not 16,384 while the prefetch FIFOs hold cells;
@@ -212,6 +213,18 @@ and netlist)              output window modelled
                           same port pops, so that the pop's link write falls
                           between scrub read and write-back, 12 ms of minimum
                           frames
+``bank_reset_rx``         RXC of port 1 stopped with a good-frame event forced     both counted once, every count exact
+(full)                    just before, so that it is pending, and one forced in
+                          the first rx_clk cycle after the domain leaves reset
+``bank_reset_bx``         bunch clock stopped with a command error forced just     COMMAND_ERRORS 3, every count exact
+(full)                    before and one in the first bx_clk cycle after release,
+                          and one command with a parity fault
+``bank_reset_board``      events of the rx_clk, sys_clk and qm_clk domains forced  the first three lost with the totals, the other
+(full)                    just before reset_n falls, and of all four domains in    four counted, every count exact
+                          the first cycle after each leaves reset
+``bank_read_collision``   reads of four counters (two port counters, CORRECTED and each read held a cycle and returns the total
+(full)                    the last port counter) placed on the cycle of a visit's  that visit wrote
+                          write of the same word
 ``netlist_smoke``         eight 128-byte frames from port 0 to output 1, the        every frame delivered
 (netlist)                 shortest run for the synthesized netlist in Verilator
 ========================= ======================================================== ===============================================
@@ -275,7 +288,7 @@ Target                             Run
 ================================== ==================================================================================
 ``make -C tb selftest``            checker self-test
 ``make -C tb short``               self-test and the fifteen short cases in Verilator
-``make -C tb full``                the nine other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
+``make -C tb full``                the thirteen other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
                                    ``scrub_after_pop`` and ``scrub_race``
 ``make -C tb fourstate``           ``fourstate`` in Icarus
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys

@@ -24,7 +24,7 @@ SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r8_c
 	s6_ecr registers qm_chains qm_walk upset_fifos upset_requests upset_log \
 	ingress_pause collisions
 LONG_CASES := r5_holdover r7_wrapped s3_bx_lost s4_dropouts s5_long_pause qm_full_slot \
-	qm_bubble holdover_slow osc_loss
+	qm_bubble holdover_slow osc_loss bank_reset_rx bank_reset_bx bank_reset_board bank_read_collision
 FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race
 
 # RTL modules are found by file name, so a unit that has not landed only

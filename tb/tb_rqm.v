@@ -340,6 +340,144 @@ module tb_rqm;
         step_before = dut.core.queue_manager.copy_a.scrub_step;
     end
 
+    // COUNTER EVENTS
+    // Test hook for the counter bank. One event is forced onto the increment
+    // of a delta counter for exactly one source cycle, at a given time or in
+    // the first cycle after its domain and count hold are both released.
+    // Kinds: 0 good frame of port p (rx_clk), 1 parse error of port p
+    // (sys_clk), 2 command error (bx_clk), 3 wheel expiry (qm_clk). Slot
+    // 4k + p holds kind k of port p. The force ends with a forced zero before
+    // the release, because Verilator does not re-evaluate the counter's next
+    // state on a release alone and counted every event twice.
+    reg     event_timed [0:15];
+    reg     event_armed [0:15];
+    real    event_at [0:15];
+    integer event_slot;
+
+    initial
+        for (event_slot = 0; event_slot < 16; event_slot = event_slot + 1) begin
+            event_timed[event_slot] = 1'b0;
+            event_armed[event_slot] = 1'b0;
+            event_at[event_slot] = 0.0;
+        end
+
+    task log_event(input integer kind, input integer lane, input integer after_release);
+        $fwrite(control_log, "F %0.0f %0d %0d %0d\n", $realtime * 1000.0, kind, lane, after_release);
+    endtask
+
+    genvar event_lane;
+    generate
+        for (event_lane = 0; event_lane < 4; event_lane = event_lane + 1) begin : counter_event
+            reg rx_busy_before = 1'b1;
+            reg rx_busy;
+            reg sys_busy_before = 1'b1;
+            reg sys_busy;
+            reg rx_fire, sys_fire;
+
+            always @(posedge dut.core.rx_clk[event_lane]) begin
+                #0.1;
+                rx_busy = dut.core.rx_reset[event_lane] | dut.core.lane[event_lane].mac.rx_count_reset;
+                rx_fire = (event_timed[event_lane] && $realtime >= event_at[event_lane])
+                          || (event_armed[event_lane] && $realtime >= event_at[event_lane] && rx_busy_before && !rx_busy);
+                rx_busy_before = rx_busy;
+                if (rx_fire) begin
+                    log_event(0, event_lane, event_armed[event_lane]);
+                    event_timed[event_lane] = 1'b0;
+                    event_armed[event_lane] = 1'b0;
+                    force dut.core.lane[event_lane].mac.receive_counter[0].counter.increment = 1'b1;
+                    @(posedge dut.core.rx_clk[event_lane]);
+                    #0.1;
+                    force dut.core.lane[event_lane].mac.receive_counter[0].counter.increment = 1'b0;
+                    #0.1;
+                    release dut.core.lane[event_lane].mac.receive_counter[0].counter.increment;
+                    rx_busy_before = 1'b0;
+                end
+            end
+
+            always @(posedge dut.core.sys_clk) begin
+                #0.1;
+                sys_busy = dut.core.sys_reset;
+                sys_fire = (event_timed[4 + event_lane] && $realtime >= event_at[4 + event_lane])
+                           || (event_armed[4 + event_lane] && $realtime >= event_at[4 + event_lane] && sys_busy_before
+                               && !sys_busy);
+                sys_busy_before = sys_busy;
+                if (sys_fire) begin
+                    log_event(1, event_lane, event_armed[4 + event_lane]);
+                    event_timed[4 + event_lane] = 1'b0;
+                    event_armed[4 + event_lane] = 1'b0;
+                    force dut.core.port_counter[event_lane].sys_event[0].counter.increment = 1'b1;
+                    @(posedge dut.core.sys_clk);
+                    #0.1;
+                    force dut.core.port_counter[event_lane].sys_event[0].counter.increment = 1'b0;
+                    #0.1;
+                    release dut.core.port_counter[event_lane].sys_event[0].counter.increment;
+                    sys_busy_before = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    reg bx_busy_before = 1'b1;
+    reg bx_busy;
+    reg bx_fire;
+
+    always @(posedge dut.core.bx_clk) begin
+        #0.1;
+        bx_busy = dut.core.bx_reset | dut.core.timing_receiver.counter_hold;
+        bx_fire = (event_timed[8] && $realtime >= event_at[8])
+                  || (event_armed[8] && $realtime >= event_at[8] && bx_busy_before && !bx_busy);
+        bx_busy_before = bx_busy;
+        if (bx_fire) begin
+            log_event(2, 0, event_armed[8]);
+            event_timed[8] = 1'b0;
+            event_armed[8] = 1'b0;
+            force dut.core.timing_receiver.command_error_counter.increment = 1'b1;
+            @(posedge dut.core.bx_clk);
+            #0.1;
+            force dut.core.timing_receiver.command_error_counter.increment = 1'b0;
+            #0.1;
+            release dut.core.timing_receiver.command_error_counter.increment;
+            bx_busy_before = 1'b0;
+        end
+    end
+
+    reg qm_busy_before = 1'b1;
+    reg qm_busy;
+    reg qm_fire;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        qm_busy = dut.core.qm_reset;
+        qm_fire = (event_timed[12] && $realtime >= event_at[12])
+                  || (event_armed[12] && $realtime >= event_at[12] && qm_busy_before && !qm_busy);
+        qm_busy_before = qm_busy;
+        if (qm_fire) begin
+            log_event(3, 0, event_armed[12]);
+            event_timed[12] = 1'b0;
+            event_armed[12] = 1'b0;
+            force dut.core.wheel_expired_counter.increment = 1'b1;
+            @(posedge dut.core.qm_clk);
+            #0.1;
+            force dut.core.wheel_expired_counter.increment = 1'b0;
+            #0.1;
+            release dut.core.wheel_expired_counter.increment;
+            qm_busy_before = 1'b0;
+        end
+    end
+
+    // A register-bus read held for one cycle because the visit in its write
+    // stage writes the same word is logged with the total that visit writes.
+    integer bank_hits = 0;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        if (dut.core.counter_bank.read_pending && dut.core.counter_bank.read_blocked) begin
+            bank_hits = bank_hits + 1;
+            $fwrite(control_log, "J %0.0f %0d %h\n", $realtime * 1000.0, dut.core.counter_bank.write_word,
+                    dut.core.counter_bank.write_data[31:0]);
+        end
+    end
+
     // PIPELINE PROBES
     // Each dequeue that becomes a bubble at t3 behind the expiry of its head,
     // and each tick that changes while an enqueue is the young op (t0 to t3),
@@ -437,6 +575,14 @@ module tb_rqm;
     // Mode 0 with 100 ns high and low times, the slowest the card must follow.
     reg [31:0] spi_read_data;
 
+    // With spi_align set, the 16th rising edge waits until the counter bank's
+    // rotation reads spi_align_word and then spi_align_delay more qm_clk
+    // cycles, which lets a read meet a visit of its own word.
+    reg     spi_align = 1'b0;
+    integer spi_align_word = 0;
+    integer spi_align_delay = 0;
+    integer spi_align_found = 63;       // the delay that met a visit last time
+
     task spi_transfer(input read, input [14:0] address, input [31:0] write_data);
         reg [47:0] word;
         integer bit_index;
@@ -447,6 +593,15 @@ module tb_rqm;
             for (bit_index = 47; bit_index >= 0; bit_index = bit_index - 1) begin
                 spi_mosi = word[bit_index];
                 #100.0;
+`ifndef TB_NETLIST
+                if (spi_align && bit_index == 32) begin
+                    @(posedge dut.core.qm_clk);
+                    while (dut.core.counter_bank.slot_word != spi_align_word[6:0])
+                        @(posedge dut.core.qm_clk);
+                    repeat (spi_align_delay) @(posedge dut.core.qm_clk);
+                    #0.1;
+                end
+`endif
                 spi_sclk = 1'b1;
                 if (bit_index < 32) begin
                     spi_read_data = {spi_read_data[30:0], spi_miso};
@@ -488,6 +643,9 @@ module tb_rqm;
                 for (slot = 0; slot < 24; slot = slot + 1)
                     if (flip_armed[slot])
                         $fwrite(control_log, "E %0.0f upset %0d never planted\n", $realtime * 1000.0, slot);
+                for (slot = 0; slot < 16; slot = slot + 1)
+                    if (event_timed[slot] || event_armed[slot])
+                        $fwrite(control_log, "E %0.0f counter event %0d never forced\n", $realtime * 1000.0, slot);
 `endif
                 $fwrite(control_log, "M %0d %0d\n", sram[0].device.writes, sram[0].device.reads);
                 $fwrite(control_log, "END %0.0f %0s\n", $realtime * 1000.0, reason);
@@ -586,6 +744,44 @@ module tb_rqm;
                 flip_at[flip_slot] = $realtime + length_ns;
                 flip_bit[flip_slot] = value;
                 flip_armed[flip_slot] = 1'b1;
+`endif
+            end else if (op == "F" || op == "A") begin
+                // Counter event forced at a time (F) or after the next release (A)
+                status = $fscanf(stim, "%d %d %d", offset_ns, level, address);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f counter events need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                event_slot = 4 * level + address;
+                event_at[event_slot] = $realtime;
+                if (op == "F")
+                    event_timed[event_slot] = 1'b1;
+                else
+                    event_armed[event_slot] = 1'b1;
+`endif
+            end else if (op == "C") begin
+                // Reads of one counter, each shifted by one more qm_clk cycle
+                // against the visits of its word, until one meets a visit's
+                // write. The search starts from the delay that met one before.
+                status = $fscanf(stim, "%d %h", offset_ns, address);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f aligned reads need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                spi_align_word = address >= 15'h0100 ? 64 + (address & 15'h003F)
+                                 : address == 15'h0052 ? 10 : (address & 15'h000F);
+                value = bank_hits;
+                for (level = 0; level < 64 && bank_hits == value; level = level + 1) begin
+                    spi_align = 1'b1;
+                    spi_align_delay = (spi_align_found + level) % 64;
+                    spi_transfer(1'b1, address[14:0], 32'd0);
+                    spi_align = 1'b0;
+                    $fwrite(control_log, "R %0.0f %h %h\n", $realtime * 1000.0, address[14:0], spi_read_data);
+                end
+                if (bank_hits != value)
+                    spi_align_found = spi_align_delay;
 `endif
             end else if (op == "P") begin
                 // Wait until the throttle is asserted, then the given delay

@@ -41,6 +41,10 @@ struct Logs {
     struct Upset { double time_ns; int kind, port, bit, entry; };
     std::vector<Upset> upsets;
     std::vector<std::pair<double, int>> scrub_collisions;  // time, cell
+    struct Forced { double time_ns; int kind, port, after_release; };
+    std::vector<Forced> forced;                        // counter events forced by the testbench
+    struct BankHit { double time_ns; int word; uint32_t total; };
+    std::vector<BankHit> bank_hits;                    // reads held behind a visit of their word
     struct RateWindow { double end_ns; long long words, cycles, operations, slots; };
     std::vector<RateWindow> rates;
     std::vector<std::pair<double, int>> bubbles;       // time of each dequeue bubble behind an expiry
@@ -230,6 +234,24 @@ void parse_logs(const std::string &dir, Logs &logs) {
                 logs.tick_enqueues.push_back({t / 1000.0, lead});
             else
                 logs.problems.push_back("ctl: unparsed line '" + line + "'");
+        } else if (kind == "F") {
+            Logs::Forced event{0.0, -1, -1, -1};
+            in >> t >> event.kind >> event.port >> event.after_release;
+            if (event.after_release < 0 || event.kind < 0 || event.kind > 3) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            event.time_ns = t / 1000.0;
+            logs.forced.push_back(event);
+        } else if (kind == "J") {
+            int word = -1;
+            std::string total;
+            in >> t >> word >> total;
+            if (word < 0 || total.empty() || total.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            logs.bank_hits.push_back({t / 1000.0, word, static_cast<uint32_t>(std::stoul(total, nullptr, 16))});
         } else if (kind == "V") {
             int cell = -1;
             in >> t >> cell;
@@ -1029,6 +1051,26 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         if (e.kind == 'C' && (e.value & 0x300) && e.time_ns >= last_release_time)
             command_faults++;
 
+    int forced_good[4] = {0, 0, 0, 0}, forced_parse[4] = {0, 0, 0, 0};
+    int64_t forced_command = 0, forced_wheel = 0;
+    for (auto &event : logs.forced) {
+        if (event.time_ns < last_release_time)
+            continue;
+        if (event.kind == 0)
+            forced_good[event.port]++;
+        else if (event.kind == 1)
+            forced_parse[event.port]++;
+        else if (event.kind == 2)
+            forced_command++;
+        else
+            forced_wheel++;
+    }
+    if (!logs.forced.empty())
+        result.notes.push_back(std::to_string(logs.forced.size()) + " counter events forced, " +
+                               std::to_string(forced_good[0] + forced_good[1] + forced_good[2] + forced_good[3] +
+                                              forced_parse[0] + forced_parse[1] + forced_parse[2] + forced_parse[3] +
+                                              forced_command + forced_wheel) + " of them after the last board reset");
+
     bool ok = true;
     if (logs.quiet_ns >= 0.0) {
         int64_t queued_sum = 0, transmitted_sum = 0, good_routed = 0, edge_total = 0, open_total = 0;
@@ -1070,10 +1112,11 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                 fail(p + "error counters add up to more frames than were bad");
             int64_t legal = expected_kind[port][kGood] + expected_kind[port][kParseError] +
                             expected_kind[port][kUnrouted] + expected_kind[port][kPause] - bad_pause[port];
+            legal += forced_good[port];
             bounded("good-FCS count", reg(kRxGood), legal, legal + loose);
             // Whether a frame dropped at a disabled ingress counts as a parse
             // error is not specified, so such frames widen the bound.
-            int64_t parse = expected_kind[port][kParseError];
+            int64_t parse = expected_kind[port][kParseError] + forced_parse[port];
             bounded("parse error count", reg(kRxParse), parse,
                     parse + disabled_sure[port] + disabled_open[port] + late_old[port]);
             bounded("unrouted count", reg(kRxUnrouted), expected_kind[port][kUnrouted],
@@ -1094,9 +1137,10 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
         if (s.read_port_counters) {
             if (queued_sum + no_cell < good_routed || queued_sum + no_cell > good_routed + edge_total)
                 compare("queued frames plus NO_CELL", queued_sum + no_cell, good_routed);
-            compare("queued frames less those sent", queued_sum - transmitted_sum, expired);
+            compare("queued frames less those sent, plus forced wheel expiries", queued_sum - transmitted_sum + forced_wheel,
+                    expired);
         }
-        if (expired < must_expire_count)
+        if (expired - forced_wheel < must_expire_count)
             fail("EXPIRED is " + std::to_string(expired) + " but " + std::to_string(must_expire_count) +
                  " frames could not meet their deadline");
         int late_total = late_old[0] + late_old[1] + late_old[2] + late_old[3];
@@ -1104,7 +1148,7 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
             fail("NO_CELL is " + std::to_string(no_cell));
         compare("UNCORRECTABLE", value(kUncorrectable, ok), 0);
         compare("CORRECTED", value(kCorrected, ok), static_cast<int64_t>(upsets.size()));
-        compare("COMMAND_ERRORS", value(kCommandErrors, ok), command_faults);
+        compare("COMMAND_ERRORS", value(kCommandErrors, ok), command_faults + forced_command);
 
         // Status counters count the frames passed on, delivered or not
         const char *sync_names[3] = {"SYNC_MISMATCH", "SYNC_NOT_DONE", "HOLDOVER"};
@@ -1216,6 +1260,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                 }
             } else if (want.what == "DELIVERED") {
                 got = static_cast<int64_t>(seen.size());
+            } else if (want.what == "BANK_READ_COLLISIONS") {
+                got = static_cast<int64_t>(logs.bank_hits.size());
             } else if (want.what == "QM_BUBBLES") {
                 got = static_cast<int64_t>(logs.bubbles.size());
             } else if (want.what == "QM_TICK_ENQUEUES") {
@@ -1487,6 +1533,33 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                                " dequeue bubbles behind an expiry, " + std::to_string(logs.tick_enqueues.size()) +
                                " ticks during an enqueue, " + std::to_string(near_level) + " of them at a lead of 510 to 513");
     }
+    auto bank_word = [](int address) {
+        return address >= kPortBase ? 64 + (address & 0x3F) : address == kUpsetLogLost ? 10 : address & 0xF;
+    };
+    for (auto &hit : logs.bank_hits) {
+        const Read *next = nullptr;
+        for (auto &read : logs.reads)
+            if (read.time_ns > hit.time_ns && bank_word(read.address) == hit.word &&
+                ((read.address >= kExpired && read.address <= kFramerExpired) || read.address == kUpsetLogLost ||
+                 (read.address >= kPortBase && read.address < kVoqCount))) {
+                next = &read;
+                break;
+            }
+        char text[160];
+        if (!next) {
+            std::snprintf(text, sizeof text, "bank read held at %.3f us for word %d has no read", hit.time_ns / 1000.0, hit.word);
+            fail(text);
+        } else if (next->value != hit.total) {
+            std::snprintf(text, sizeof text, "read of %04x held behind a visit at %.3f us returned %08x, the visit wrote %08x",
+                          next->address, hit.time_ns / 1000.0, next->value, hit.total);
+            fail(text);
+        } else {
+            std::snprintf(text, sizeof text, "read of %04x met the visit of its word at %.3f us and returned the visit's %u",
+                          next->address, hit.time_ns / 1000.0, hit.total);
+            result.notes.push_back(text);
+        }
+    }
+
     for (auto &upset : logs.upsets)
         if (upset.kind >= kFlipCellLink) {
             bool collided = false;

@@ -444,6 +444,29 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
             s.control.push_back(op);
             s.flips.push_back(flip);
         }
+    } else if (keyword == "event") {
+        static const std::map<std::string, int> kinds = {{"good", 0}, {"parse", 1}, {"command", 2}, {"wheel", 3}};
+        auto kind = kinds.find(o.text("kind", "good"));
+        int port = static_cast<int>(o.integer("port", 0));
+        if (kind == kinds.end() || port < 0 || port > 3 || (kind->second >= 2 && port != 0)) {
+            error = "unknown counter event or port";
+            return false;
+        }
+        ControlOp op;
+        op.at_ns = o.number("at", 0) * 1000.0;
+        op.segment = static_cast<int>(o.integer("segment", 1));
+        char line[64];
+        std::snprintf(line, sizeof line, "%c %%d %d %d", o.integer("release", 0) ? 'A' : 'F', kind->second, port);
+        op.line = line;
+        s.control.push_back(op);
+    } else if (keyword == "collide") {
+        ControlOp op;
+        op.at_ns = o.number("at", 0) * 1000.0;
+        op.segment = static_cast<int>(o.integer("segment", 1));
+        char line[64];
+        std::snprintf(line, sizeof line, "C %%d %04x", static_cast<unsigned>(o.integer("addr", 0x100)));
+        op.line = line;
+        s.control.push_back(op);
     } else if (keyword == "plusarg") {
         for (auto &entry : o.values) {
             o.used.insert(entry.first);
@@ -494,7 +517,7 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         keyword == "accepts" || keyword == "delivery" || keyword == "checks" || keyword == "drain" ||
         keyword == "bxstop" || keyword == "bxcmd" || keyword == "write" || keyword == "read" ||
         keyword == "egress" || keyword == "reset" || keyword == "rxstop" || keyword == "wait_throttle" ||
-        keyword == "oscstop" || keyword == "flip" || keyword == "plusarg" ||
+        keyword == "oscstop" || keyword == "flip" || keyword == "plusarg" || keyword == "event" || keyword == "collide" ||
         keyword == "traffic" || keyword == "frame" || keyword == "pause" || keyword == "fill") {
         if (keyword != "traffic" && keyword != "frame" && keyword != "pause" && keyword != "fill") {
             std::string bad = o.unused();

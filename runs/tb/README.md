@@ -28,7 +28,7 @@ R 2399900000 0041 00000008         two cell-link upsets
 
 In `rqm_core` the queue manager's flag sits at bit 2 of a 4-bit term, `{1'b0, queue_corrected, history_upset_valid & ~history_upset_entry[30], 1'b0}`, so each corrected scrub read or request counts 4, and by the same term a corrected trigger-history entry counts 2 (read in the source, not run). Corrections in the sys_clk units count 1. The RTL is not changed here. `upset_requests` (3 upsets read as 12), `scrub_after_pop` (2 as 8) and `scrub_race` (1 as 4) are listed in `tests/known_failures.txt`. Each of them passes every other check: no output difference, every cell back, and the upset log holds exactly one entry per upset with its source and address.
 
-The branch `bank` replaces these counters. Its `rqm_core` (commit 94e827c, read, not run) sums `{4'd0, qm_events[12:11]}` for CORRECTED, which still counts a queue-manager correction twice, and counts `bank_corrected` among the uncorrectable events.
+The counter bank of branch `bank` replaces these counters. With it merged (below), the three cases count one per upset and pass.
 
 ### Cases and figures
 
