@@ -16,10 +16,9 @@ R2   With 256 level-0 slots a cascaded deadline   serious  512 level-0 slots, ca
      expires an entry filed in the current lap             entry is unlinked                            before the deadline
 R3   A flip in a prefetch FIFO entry turns free   serious  SEC-DED on every FIFO entry holding a cell   unit upset tests of the MAC, egress, queue
      cell 291 into queued cell 259, which is then          number, TMR on cell registers and crossing-  manager and FIFO; upset_fifos,
-     overwritten and belongs to two packets                FIFO pointers                                upset_requests (fails on the count),
-                                                                                                        upset_log, scrub_after_pop (fails on the
-                                                                                                        count); the fault-injection campaign is
-                                                                                                        not built
+     overwritten and belongs to two packets                FIFO pointers                                upset_requests, upset_log,
+                                                                                                        scrub_after_pop, scrub_race; the
+                                                                                                        fault-injection campaign is not built
 R4   A link drop resets the write pointer of an   serious  Every crossing FIFO resets as one unit       reset_rx, reset_bx, reset_board, osc_loss,
      idle FIFO to 0 while the read pointer stays           through a two-way handshake. Configuration   rtl/common/sim FIFO reset runs
      at 300, and 724 stale words are sent again            reloaded after each destination's reset
@@ -62,11 +61,11 @@ C1   A sys_clk delta steps 2, 3, 4 at 0 and 8 ns. serious  Every gray bus, delta
      a qm_clk edge reads 5, so the drain adds 3            periods (8 ns at any rx_clk or sys_clk end)
      and then 255. FIFO pointers can point past            on the routed delays
      an unwritten entry the same way
-C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim and
-     before the drain's next visit, which then             reset and only hold during it. At the end    the top-level reset cases, each with counts
-     adds (0 - 40) mod 256 = 216. Skipping the             of the sys_clk and qm_clk reset the bank     pending and an event in the first cycle
-     visit loses 2, and a resync at release loses          clears the totals and loads every last-seen  after release, compared with the reference
-     an event of the first cycle after it                  value from the synchronized delta            model
+C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim;
+     before the drain's next visit, which then             reset and only hold during it. At the end    bank_reset_rx, bank_reset_bx and
+     adds (0 - 40) mod 256 = 216. Skipping the             of the sys_clk and qm_clk reset the bank     bank_reset_board, each with a count pending
+     visit loses 2, and a resync at release loses          clears the totals and loads every last-seen  and an event in the first cycle after
+     an event of the first cycle after it                  value from the synchronized delta            release, every count compared exactly
 C3   Run 6 packed 76,909 cells. The counter bank, serious  The parser line is brought toward its line   the per-unit table of each whole-design
      the voting rule and the shared decoder                too, every unit is held to its line, the     synthesis (scripts/unit_utilization.py),
      remove about 21,000, but none reaches the             total is tracked after each synthesis, and   runs/pnr/README.md
@@ -76,6 +75,7 @@ C4   The pipeline writes packet links 259 in the  serious  A pipeline write in t
      cycle in which the scrubber reads 259, which          scrub read drops the write-back. A bank read scrub pointer on a write address holding one
      holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, and the counter bank case
      word back over the enqueue. An SPI read               is held or served from the write data        with an SPI read on a visit's write cycle
+                                                                                                        (bank_read_collision)
      meeting a counter visit can see a mixed word
 ==== ============================================ ======== ============================================ ============================================
 

@@ -251,6 +251,9 @@ S3       ``s3_bx_lost``
 S4       ``s4_dropouts``
 S5       ``s5_long_pause``
 S6       ``s6_ecr``
+C2       ``bank_reset_rx``, ``bank_reset_bx``, ``bank_reset_board``
+C4       ``bank_read_collision``                                        the pointer-table write-back collision is
+                                                                        a queue-manager self-test case
 ======== ============================================================== ==========================================
 
 The testbench cases that ``doc/queue_manager.rst`` lists are covered as follows.
@@ -341,7 +344,7 @@ Assumptions and open points
 Results
 -------
 
-Runs against the integrated design in Verilator 5.046, on commit 44a5a56. ``make -C tb short`` ends with ``16 passed, 0 failed`` and one known failure. Each short case simulates 1 to 2 ms, of which about 0.9 ms is SPI, and takes 16 to 35 s of wall time at 45 to 80 us of simulated time a second, depending on the load of the machine. The cases take about 3 minutes on two processes (3.9 minutes at a machine load of 12), and the -O1 build about 2 minutes on two jobs. ``runs/tb/README.md`` keeps the record.
+Runs against the integrated design with the counter bank in Verilator 5.046, on commit af20a10. ``make -C tb short`` ends with ``17 passed, 0 failed``. Each short case simulates 1 to 2 ms, of which about 0.9 ms is SPI, and takes 16 to 40 s of wall time at 40 to 80 us of simulated time a second, depending on the load of the machine. The cases take about 3 minutes on two processes on a quiet machine and 4.8 minutes at a machine load of 15, and the -O1 build about 2 minutes on two jobs. ``runs/tb/README.md`` keeps the record.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
@@ -359,19 +362,19 @@ checker self-test            pass                  12 of 12 planted cases judged
 ``qm_chains``                pass                  88 out of 88
 ``qm_walk``                  pass                  30 out and 10 discarded by the framers as they came due
 ``upset_fifos``              pass                  4 upsets, CORRECTED 4, four log entries in order, 116 out
-``upset_requests``           known failure         CORRECTED 12 for 3 upsets, log and outputs correct
+``upset_requests``           pass                  3 upsets, CORRECTED 3, three log entries in order, 31 out
 ``upset_log``                pass                  16 entries in order, UPSET_LOG_LOST 1, 177 out
 ``ingress_pause``            pass                  59 out, 3 frames at an enable change, bad PAUSE frames ignored
 ``collisions``               pass                  throttle 11 ns after the count, COMMAND_ERRORS 2, entry B read after A
 ============================ ===================== ===================================================================
 
-Every counter matched its prediction exactly in these runs. No status counter needed its bound.
+Every counter matched its prediction exactly in these runs, and no status counter needed its bound. Final counter reads that met a bank visit of their word by chance returned the total of that visit.
 
-The upset cases found a fault in ``rqm_core``: the queue manager's corrected flag enters CORRECTED at bit 2 of a 4-bit term, so each corrected scrub read or request counts four. ``upset_requests``, ``scrub_after_pop`` and ``scrub_race`` are listed as known failures for it and pass every other check.
+Before the counter bank, the upset cases found a fault in ``rqm_core``: the queue manager's corrected flag entered CORRECTED at bit 2 of a 4-bit term, so each corrected scrub read or request counted four (commit 44a5a56, ``upset_requests`` read 12 for 3 upsets). The counter bank replaces that logic, and the cases count one per upset.
 
 The first run against the integrated design failed on every frame's read: the SRAM model clocked at the forwarded clock with no board delay, so its read word was gone before the capture edge. The model now carries the budget's delays. The next run flagged three fragments with a wrong bunch number as "not done" instead of "mismatch", and every fragment after a bunch-clock loss as "not done" for 51 us. Both are what ``doc/timing.rst`` specifies (an untrusted previous bank, and the clear after a loss), and the checker now follows it.
 
-``make -C tb full`` on the same commit ends with ``13 passed, 0 failed`` and two known failures, in 6.7 minutes on three processes.
+``make -C tb full`` on the same commit ends with ``19 passed, 0 failed``, in 10.2 minutes on three processes at a machine load of 15.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
@@ -379,23 +382,28 @@ Case                         Result                Figures from the run
 ``r5_holdover``              pass                  56 out, 1 had to expire
 ``r7_wrapped``               pass                  67 out
 ``s3_bx_lost``               pass                  96 out, no mismatch
-``s4_dropouts``              pass                  55 out, 1 expired, no frame late across seven dropouts
+``s4_dropouts``              pass                  55 out, no frame late across seven dropouts
 ``s5_long_pause``            pass                  8 expired under the long PAUSE, 3 delivered after it
 ``qm_full_slot``             pass                  81 out, 576 had to expire
-``qm_bubble``                pass                  69 dequeue bubbles behind an expiry, 4 ticks met by an enqueue at
+``qm_bubble``                pass                  62 dequeue bubbles behind an expiry, 3 ticks met by an enqueue at
                                                    a lead of 510 to 513 ticks, 180 out
 ``holdover_slow``            pass                  50 out, 48 had to be delivered, none late
 ``osc_loss``                 pass                  69 out, no stale frame
+``bank_reset_rx``            pass                  both forced good frames counted, 63 out
+``bank_reset_bx``            pass                  COMMAND_ERRORS 3, 63 out
+``bank_reset_board``         pass                  3 events before the reset lost, 4 after it counted, 80 out
+``bank_read_collision``      pass                  4 of 4 reads held behind a visit of their word, each returned the
+                                                   visit's total
 ``full_rate``                pass                  11,876 in at 5.95 M/s, 11,034 out, 842 expired, queue manager
-                                                   12.85 M operations/s (57.1 % of slots) in the steady window and
-                                                   82.6 % in its worst microsecond
+                                                   12.90 M operations/s (57.3 % of slots) in the steady window and
+                                                   86.4 % in its worst microsecond
 ``full_jumbo``               pass                  84 frames of 9,000 bytes, none dropped, 83.07 M SRAM words/s
                                                    (66.5 % of cycles) against 83.26 M needed
-``r6_throttle``              pass                  NO_CELL 0 and all 14,520 frames delivered, throttle 12 ns after
+``r6_throttle``              pass                  NO_CELL 0 and all 14,520 frames delivered, throttle 11 ns after
                                                    the used-cell count passed THROTTLE_ON
-``scrub_after_pop``          known failure         CORRECTED 8 for 2 upsets, frames intact
-``scrub_race``               known failure         CORRECTED 4 for 1 upset; the pop met the scrub write-back of
-                                                   cell 136 after 5.9 ms and the write-back was dropped, frames intact
+``scrub_after_pop``          pass                  2 cell-link upsets, CORRECTED 2, frames intact
+``scrub_race``               pass                  the pop of port 1 met the scrub write-back of cell 77 after 8.8 ms
+                                                   and the write-back was dropped, CORRECTED 1, frames intact
 ============================ ===================== ===================================================================
 
 ``make -C tb fourstate`` runs ``fourstate`` in Icarus, about 0.6 ms of simulated time in 13 to 15 minutes. It passes (26 of 26 frames out, no unknown control output). It first failed on three causes, which ``runs/tb/README.md`` traces:

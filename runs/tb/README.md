@@ -1,5 +1,34 @@
 # Top-level testbench runs
 
+## Counter bank merged
+
+Commit af20a10 carries this branch with the counter bank of branch `bank` (up to cb879bf) and main (d13eae8) merged. `make -C tb short JOBS=2 PARALLEL=2` at a machine load of 15:
+
+```
+17 passed, 0 failed
+0 known failures
+
+real	4m46.177s
+```
+
+The sixteen cases took 529 s on two processes at that load, against 366 s at the lower load of the run of a573f2e. With the bank the upset cases count one per upset (`upset_requests` reads CORRECTED 3 for 3 upsets, `upset_fifos` 4 for 4), so `upset_requests`, `scrub_after_pop` and `scrub_race` left the known-failure list. The fault above is therefore in main's `rqm_core` until the bank lands there.
+
+Four cases test the bank with counter events forced by test hook (`doc/verification.rst`, Test hooks). Each forced event is held on the delta counter's increment for one source cycle. The first version released the force after one cycle and every event counted twice, because Verilator does not re-evaluate the counter's next state on a release alone. A forced zero now precedes the release, and a case with one forced wheel expiry and one parse error read exactly 1 and 1.
+
+| Case | Forced events | Result |
+|---|---|---|
+| `bank_reset_rx` | good frame of port 1 at 79.9 us, the clock stopped at 80 us (`D 445505000`), and one in the first rx_clk cycle after release (453.56 us) | pass, port 1 good count exact with both |
+| `bank_reset_bx` | command error 0.2 us before the bunch clock stopped and one in the first bx_clk cycle after release, beside a command with a parity fault | pass, COMMAND_ERRORS 3 |
+| `bank_reset_board` | good frame of port 2, parse error of port 0 and wheel expiry 0.1 us before reset_n fell, and all four kinds in the first cycle after each domain left reset | pass, the first three lost with the totals, the other four counted |
+| `bank_read_collision` | none, four reads placed on the cycle of a visit's write of their word (ports 0 and 1, CORRECTED, port 3 counter 9) | pass, each read held a cycle and returned the total that visit wrote |
+
+The reads of `bank_read_collision` met the visit of their word on the first try with a delay of 63 qm_clk cycles from the read stage of the word's visit to the 16th SPI edge. Without that start the first read took 64 tries. In the other cases the final counter reads met a visit by chance 16 times, and each returned the total that the visit wrote.
+
+`make -C tb full JOBS=3 PARALLEL=3` on af20a10 ended with `19 passed, 0 failed` in 10 min 12 s. `scrub_after_pop` read CORRECTED 2, and in `scrub_race` the upset waited 8.8 ms for a pop of port 1 in the slot of the scrub read of cell 77, the write-back was dropped (`V 8840131000 77`) and CORRECTED read 1. `full_jumbo` gave the same figures as on 44a5a56. `full_rate` gave 12.90 M operations/s, 57.3 % of the slots in the steady window and 86.4 % in its worst microsecond (57.1 % and 82.6 % on 44a5a56), with the same frames in, out and expired. `r6_throttle` passed with the throttle 11 ns after the count.
+
+Whether a pending count was still unvisited when the reset began was not checked by a probe. The events were forced 0.1 to 0.2 us before the reset, against a visit every 0.71 us.
+
+
 ## Exact counters, planted upsets and the cases from the specification
 
 Commit 44a5a56 (testbench and model of commit a573f2e, with the short set cut to sixteen cases). Every case now reads every counter of the register map at its end, and the model compares each one exactly or within a stated bound (`doc/verification.rst`, Checks). Upsets are planted through the RTL hierarchy (`flip` in a scenario), and the testbench logs SRAM grants, queue-manager issues, dequeue bubbles and ticks met by an enqueue.
