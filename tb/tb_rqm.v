@@ -226,6 +226,7 @@ module tb_rqm;
     reg [13:0] cell_flip_address;
     integer    cell_flip_bit;
     reg        cell_flip_event = 1'b0;
+    integer    link_watch = 0;           // cycles left to watch the upset link
 
     initial
         for (flip_slot = 0; flip_slot < 24; flip_slot = flip_slot + 1) begin
@@ -308,6 +309,7 @@ module tb_rqm;
                     cell_flip_address = port_last;
                     cell_flip_bit = flip_bit[16 + fifo_lane];
                     cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
                     log_flip(4, fifo_lane, cell_flip_bit, port_last);
                 end
                 if (flip_armed[20] && $realtime >= flip_at[20] && scrub_onto_last && pop_in_slot) begin
@@ -315,6 +317,7 @@ module tb_rqm;
                     cell_flip_address = port_last;
                     cell_flip_bit = flip_bit[20];
                     cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
                     log_flip(5, fifo_lane, cell_flip_bit, port_last);
                 end
                 scrub_before = dut.core.queue_manager.copy_a.scrub_address;
@@ -329,16 +332,19 @@ module tb_rqm;
         end
     endgenerate
 
-    // A pop of the same port in the slot of the scrub read collides with the
-    // scrub write-back, which is then dropped. The log notes each such slot.
-    reg step_before = 1'b0;
-
-    always @(posedge dut.core.qm_clk) begin
-        #0.1;
-        if (dut.core.queue_manager.copy_a.scrub_step && !step_before && dut.core.queue_manager.copy_a.scrub_block[0])
-            $fwrite(control_log, "V %0.0f %0d\n", $realtime * 1000.0, dut.core.queue_manager.copy_a.scrub_address);
-        step_before = dut.core.queue_manager.copy_a.scrub_step;
-    end
+    // A write to the upset link in the five cycles after the scrub read falls
+    // before the write-back, which comes in the sixth and must then be
+    // dropped. The log notes each such write, seen at the table's own ports.
+    always @(posedge dut.core.qm_clk)
+        if (link_watch > 0) begin
+            link_watch = link_watch - 1;
+            if ((dut.core.queue_manager.cell_link.write_a && dut.core.queue_manager.cell_link.address_a == cell_flip_address)
+                    || (dut.core.queue_manager.cell_link.write_b
+                        && dut.core.queue_manager.cell_link.address_b == cell_flip_address)) begin
+                $fwrite(control_log, "V %0.0f %0d\n", $realtime * 1000.0, cell_flip_address);
+                link_watch = 0;
+            end
+        end
 
     // COUNTER EVENTS
     // Test hook for the counter bank. One event is forced onto the increment
@@ -484,13 +490,13 @@ module tb_rqm;
     // is logged with the enqueue's lead after the tick.
     reg        cancel_before = 1'b0;
     reg [15:0] tick_before = 16'd0;
-    wire [15:0] probe_lead = dut.core.queue_manager.copy_a.v_y_dl - dut.core.queue_manager.copy_a.tick_count;
+    wire [15:0] probe_lead = dut.core.queue_manager.copy_a.y_dl - dut.core.queue_manager.copy_a.tick_count;
 
     always @(posedge dut.core.qm_clk) begin
         #0.1;
         if (dut.core.queue_manager.copy_a.y_cancel && !cancel_before)
             $fwrite(control_log, "H %0.0f 1 0\n", $realtime * 1000.0);
-        if (dut.core.queue_manager.copy_a.v_y_kind == 3'd1 && dut.core.queue_manager.copy_a.tick_count != tick_before)
+        if (dut.core.queue_manager.copy_a.y_kind == 3'd1 && dut.core.queue_manager.copy_a.tick_count != tick_before)
             $fwrite(control_log, "H %0.0f 2 %0d\n", $realtime * 1000.0, probe_lead);
         cancel_before = dut.core.queue_manager.copy_a.y_cancel;
         tick_before = dut.core.queue_manager.copy_a.tick_count;

@@ -1567,8 +1567,8 @@ CheckResult check_run(const Scenario &s, const std::string &dir) {
                 if (hit.second == upset.entry && hit.first >= upset.time_ns && hit.first < upset.time_ns + 200.0)
                     collided = true;
             result.notes.push_back("cell-link upset at cell " + std::to_string(upset.entry) +
-                                   (collided ? ": the scrub write-back met a pop or splice and was dropped"
-                                             : ": no pop or splice met the scrub write-back"));
+                                   (collided ? ": a link write fell between the scrub read and its write-back"
+                                             : ": no link write met the scrub write-back"));
         }
 
     char text[200];

@@ -26,6 +26,8 @@ The reads of `bank_read_collision` met the visit of their word on the first try 
 
 `make -C tb full JOBS=3 PARALLEL=3` on af20a10 ended with `19 passed, 0 failed` in 10 min 12 s. `scrub_after_pop` read CORRECTED 2, and in `scrub_race` the upset waited 8.8 ms for a pop of port 1 in the slot of the scrub read of cell 77, the write-back was dropped (`V 8840131000 77`) and CORRECTED read 1. `full_jumbo` gave the same figures as on 44a5a56. `full_rate` gave 12.90 M operations/s, 57.3 % of the slots in the steady window and 86.4 % in its worst microsecond (57.1 % and 82.6 % on 44a5a56), with the same frames in, out and expired. `r6_throttle` passed with the throttle 11 ns after the count.
 
+The testbench's own probes into the queue manager were then moved to names that the queue-manager rework keeps (`y_kind` and `y_dl` in place of their voted copies, and the cell-link table's ports in place of the scrubber's drop flags). The first version of the new link probe watched eight cycles and counted the scrubber's own write-back in the sixth, so it reported a collision after every upset. It now watches the five cycles between the scrub read and the write-back. Rerun on the new probe: `qm_bubble` 62 bubbles and 3 ticks at a lead of 510 to 513 as before, `scrub_after_pop` no link write between read and write-back for cells 2 and 108, `scrub_race` one for cell 77 (`V 8840131000 77`, 34 ns after the upset), all three pass.
+
 Whether a pending count was still unvisited when the reset began was not checked by a probe. The events were forced 0.1 to 0.2 us before the reset, against a visit every 0.71 us.
 
 
