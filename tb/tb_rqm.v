@@ -217,8 +217,9 @@ module tb_rqm;
     // reader can see it. A cell-link flip waits until the scrubber steps onto
     // the last popped cell of its port and inverts one bit of that cell's link
     // just before the scrub read. Kind 5 does the same on any port that pops
-    // in the slot of that scrub read, and always uses slot 20. Slot 4k + p
-    // holds kind k of port p.
+    // in the slot of that scrub read, and always uses slot 20. Kind 6 takes
+    // the first port whose last cell the scrubber steps onto, in slot 21, or in
+    // slot 22 once slot 21 has been planted. Slot 4k + p holds kind k of port p.
     reg        flip_armed [0:23];
     real       flip_at [0:23];
     integer    flip_bit [0:23];
@@ -312,7 +313,16 @@ module tb_rqm;
                     link_watch = 5;
                     log_flip(4, fifo_lane, cell_flip_bit, port_last);
                 end
-                if (flip_armed[20] && $realtime >= flip_at[20] && scrub_onto_last && pop_in_slot) begin
+                if (scrub_onto_last && ((flip_armed[21] && $realtime >= flip_at[21])
+                        || (flip_armed[22] && !flip_armed[21] && $realtime >= flip_at[22]))) begin
+                    flip_slot = flip_armed[21] ? 21 : 22;
+                    flip_armed[flip_slot] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[flip_slot];
+                    cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
+                    log_flip(4, fifo_lane, cell_flip_bit, port_last);
+                end else if (flip_armed[20] && $realtime >= flip_at[20] && scrub_onto_last && pop_in_slot) begin
                     flip_armed[20] = 1'b0;
                     cell_flip_address = port_last;
                     cell_flip_bit = flip_bit[20];
@@ -743,7 +753,7 @@ module tb_rqm;
                 $fwrite(control_log, "E %0.0f upsets need the RTL hierarchy\n", $realtime * 1000.0);
                 finish_run("error");
 `else
-                flip_slot = level == 5 ? 20 : 4 * level + address;
+                flip_slot = level == 5 ? 20 : level == 6 ? 21 + (address & 1) : 4 * level + address;
                 if (flip_armed[flip_slot])
                     $fwrite(control_log, "E %0.0f upset %0d armed again before it was planted\n",
                             $realtime * 1000.0, flip_slot);

@@ -422,11 +422,16 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         flip.kind = kind->second;
         if (flip.kind == kFlipCellLink && o.integer("pop", 0))
             flip.kind = kFlipCellLinkPop;
+        // The first port whose last cell the scrubber reaches, in one of two slots
+        if (flip.kind == kFlipCellLink && o.text("port", "0") == "any") {
+            flip.kind = kFlipCellLinkAny;
+            o.values["port"] = "0";
+        }
         flip.port = static_cast<int>(o.integer("port", 0));
         flip.bit = static_cast<int>(o.integer("bit", 0));
         flip.segment = static_cast<int>(o.integer("segment", 1));
         flip.at_ns = o.number("at", 0) * 1000.0;
-        static const int widths[] = {20, 64, 40, 22, 20, 20};
+        static const int widths[] = {20, 64, 40, 22, 20, 20, 20};
         if (flip.port < 0 || flip.port > 3 || flip.bit < 0 || flip.bit >= widths[flip.kind]) {
             error = "flip port or bit out of range";
             return false;
@@ -434,12 +439,17 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         int repeat = static_cast<int>(o.integer("repeat", 1));
         double every = o.number("every", 10.0) * 1000.0;
         double delay = o.number("delay", 0) * 1000.0;
+        if (flip.kind == kFlipCellLinkAny && repeat > 2) {
+            error = "at most two cell-link upsets on any port";
+            return false;
+        }
         for (int r = 0; r < repeat; r++) {
             ControlOp op;
             op.at_ns = flip.at_ns + r * every;
             op.segment = flip.segment;
             char line[64];
-            std::snprintf(line, sizeof line, "U %%d %d %d %d %d", static_cast<int>(delay), flip.kind, flip.port, flip.bit);
+            int port = flip.kind == kFlipCellLinkAny ? r : flip.port;
+            std::snprintf(line, sizeof line, "U %%d %d %d %d %d", static_cast<int>(delay), flip.kind, port, flip.bit);
             op.line = line;
             s.control.push_back(op);
             s.flips.push_back(flip);

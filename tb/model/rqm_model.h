@@ -147,6 +147,7 @@ enum FlipKind : int {
     kFlipList = 3,
     kFlipCellLink = 4,
     kFlipCellLinkPop = 5,      // as above, in a slot that pops the same port
+    kFlipCellLinkAny = 6,      // as kFlipCellLink, on the first port the scrubber reaches
 };
 
 struct Flip {
