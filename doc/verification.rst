@@ -58,7 +58,7 @@ Test hooks
 
 Three things that the checks need are not visible at any pin, so the testbench reaches into the RTL hierarchy for them. Netlist runs define ``TB_NETLIST`` and leave the hooks out, and a case that uses one then fails.
 
-- Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. A write to the upset link in the five cycles between the scrub read and its write-back, seen at the table's own ports, is logged. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run.
+- Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port, or of any port with ``port=any``, and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. A write to the upset link in the five cycles between the scrub read and its write-back, seen at the table's own ports, is logged. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run.
 - Counter events. An ``event`` line forces one event onto the increment of a counter's delta counter for exactly one source cycle, either at a given time or in the first cycle after its domain and its count hold are both released: a good frame of port p (rx_clk), a parse error of port p (sys_clk), a command error (bx_clk) or a wheel expiry (qm_clk). Each forced event is logged, and the model adds it to its counter when it falls after the last board reset. A ``collide`` line reads a counter with its 16th SPI edge placed against the bank's rotation, one qm_clk cycle later on each try, until the read meets the visit that writes the same word. Such a read is logged with the total that the visit wrote.
 - The used-cell count against THROTTLE_ON, described under the throttle check below.
 - Rate and pipeline probes. With ``+rate_probe`` the testbench logs, for every microsecond, the sys_clk cycles in which the SRAM controller granted a word and the qm_clk slots in which control copy A issued an operation, against the cycles and slots offered. In every run it logs each dequeue that becomes a bubble at t3 behind the expiry of its head, and each change of the tick while an enqueue is the young operation (t0 to t3), with the enqueue's lead after the tick.
@@ -210,9 +210,9 @@ and netlist)              output window modelled
 ``full_jumbo`` (full)     9,000-byte frames at line rate on all ports for 1.5 ms,  no frame dropped or expired, 82 to 84 M SRAM
                           each port rotating over the four outputs, with           words/s
                           ``+rate_probe``
-``scrub_after_pop``       the link of the last popped cell of ports 0 and 2 upset  frames intact, CORRECTED 2, log entries with
-(full)                    just before the scrub read, under 1.5 ms of minimum and  the cell
-                          short frames
+``scrub_after_pop``       the link of the last popped cell of the first two ports  frames intact, CORRECTED 2, log entries with
+(full)                    that the scrubber reaches upset just before the scrub    the cell
+                          read, under 1.5 ms of minimum and short frames
 ``scrub_race`` (full)     as ``scrub_after_pop``, planted in a slot in which the   frames intact, CORRECTED 1
                           same port pops, so that the pop's link write falls
                           between scrub read and write-back, 12 ms of minimum
@@ -455,7 +455,7 @@ Before the counter bank, the upset cases found a fault in ``rqm_core``: the queu
 
 The first run against the integrated design failed on every frame's read: the SRAM model clocked at the forwarded clock with no board delay, so its read word was gone before the capture edge. The model now carries the budget's delays. The next run flagged three fragments with a wrong bunch number as "not done" instead of "mismatch", and every fragment after a bunch-clock loss as "not done" for 51 us. Both are what ``doc/timing.rst`` specifies (an untrusted previous bank, and the clear after a loss), and the checker now follows it.
 
-``make -C tb full`` on the same commit ends with ``19 passed, 0 failed``, in 10.2 minutes on three processes at a machine load of 15.
+``make -C tb full`` on the same commit ends with ``19 passed, 0 failed``, in 10.2 minutes on three processes at a machine load of 15. After main was merged (commit 0adbf52) the short set passed again and the full set passed except ``scrub_after_pop``, whose upset on port 2 was never planted because the scrubber did not meet that port's last cell in 1.5 ms. The case now takes the first two ports that the scrubber reaches and passes (commit 41c1653, on which ``make -C tb short`` again ends with ``17 passed, 0 failed``). On 0adbf52 ``full_rate`` gave 57.2 % of slots in the steady window and 87.0 % in its worst microsecond, and ``qm_bubble`` 36 bubbles and 3 ticks at a lead of 510 to 513.
 
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run

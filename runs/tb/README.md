@@ -1,5 +1,26 @@
 # Top-level testbench runs
 
+## Main merged
+
+Commit 0adbf52 merges main (the MAC, ingress, units and fault-injection branches and the bank) into this branch. `make -C tb short JOBS=3 PARALLEL=3` ended with `17 passed, 0 failed` in 3 min 16 s at a machine load of 15. `make -C tb full JOBS=3 PARALLEL=3` passed every case except `scrub_after_pop`:
+
+```
+  FAIL: ctl: E 2568200000 upset 18 never planted
+  FAIL: 1 upsets planted, 2 in the scenario
+```
+
+The upset on port 2 waits for the scrubber to step onto that port's last popped cell, and with the merged units that never happened within the 1.5 ms of traffic. The case now plants its two upsets on the first two ports whose last cell the scrubber reaches (`port=any`), and on 41c1653 it passed with cells 62 (port 0) and 103 (port 3) and CORRECTED 2. The coincidence still depends on timing, so a later change of the units can move it out of the run again, and the testbench then fails the case rather than passing it unplanted.
+
+`make -C tb short JOBS=2 PARALLEL=2` on 41c1653 ended with `17 passed, 0 failed` in 4 min 14 s at a machine load of about 15.
+
+| Figure on 0adbf52 | Value | On af20a10 |
+|---|---|---|
+| `full_jumbo` SRAM word rate, share of cycles | 83.07 M words/s, 66.5 % | the same |
+| `full_rate` queue-manager slots, steady window | 57.2 % (12.86 M/s) | 57.3 % |
+| `full_rate` worst microsecond | 87.0 % | 86.4 % |
+| `qm_bubble` dequeue bubbles, ticks at a lead of 510 to 513 | 36, 3 | 62, 3 |
+
+
 ## Counter bank merged
 
 Commit af20a10 carries this branch with the counter bank of branch `bank` (up to cb879bf) and main (d13eae8) merged. `make -C tb short JOBS=2 PARALLEL=2` at a machine load of 15:
@@ -118,8 +139,9 @@ The CORRECTED check failed on the RTL itself (above), and the count of planted u
 
 ### Not done
 
-- The counter-bank cases (a reset of each source domain alone with counts pending and an event in the first cycle after release, and an SPI read on the cycle of a visit's write) were not written: the bank is on branch `bank` and has not landed on main.
-- The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework on branch `qm` has not landed on main.
+- The counter-bank cases were written after the bank was merged (section above).
+- The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework has not landed on main, and rows anchored on the present `rtl/qm` would lose their lines when it does.
+- `make -C tb coverage` was not run on the new case sets. Its first run was stopped to free the cores for the merged tree.
 - `fourstate` still reads no counter at its end (`port_counters=0`), because a read costs about 10 us of simulated time and the Icarus run already takes 13 to 15 minutes.
 - The write-back collision of the scrubber with a pipeline write to a pointer table (packet links, packet info, timer links, slot table) is not covered at top level; only the cell-link collision with a pop is.
 
