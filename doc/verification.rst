@@ -457,6 +457,8 @@ The first run against the integrated design failed on every frame's read: the SR
 
 ``make -C tb full`` on the same commit ends with ``19 passed, 0 failed``, in 10.2 minutes on three processes at a machine load of 15. After main was merged (commit 0adbf52) the short set passed again and the full set passed except ``scrub_after_pop``, whose upset on port 2 was never planted because the scrubber did not meet that port's last cell in 1.5 ms. The case now takes the first two ports that the scrubber reaches and passes (commit 41c1653, on which ``make -C tb short`` again ends with ``17 passed, 0 failed``). On 0adbf52 ``full_rate`` gave 57.2 % of slots in the steady window and 87.0 % in its worst microsecond, and ``qm_bubble`` 36 bubbles and 3 ticks at a lead of 510 to 513.
 
+``make -C tb coverage`` on commit 47f6a12 ran the 29 short and long cases (all pass) and reached 96.3 % of 885 lines in 43 RTL files, against the 90 % target. The summary still fails, because ``rtl/common/rqm_event_counter.v`` is no longer part of the build since the counter bank replaced it.
+
 ============================ ===================== ===================================================================
 Case                         Result                Figures from the run
 ============================ ===================== ===================================================================

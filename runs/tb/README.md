@@ -141,7 +141,13 @@ The CORRECTED check failed on the RTL itself (above), and the count of planted u
 
 - The counter-bank cases were written after the bank was merged (section above).
 - The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework has not landed on main, and rows anchored on the present `rtl/qm` would lose their lines when it does.
-- `make -C tb coverage` was not run on the new case sets. Its first run was stopped to free the cores for the merged tree.
+- `make -C tb coverage` on 47f6a12 ran the 29 short and long cases on a coverage build (30 passed with the self-test, 20 minutes on three processes) and fails its own rule, although the share is above the target:
+
+```
+FAIL coverage: 96.3 % of 885 lines in 43 RTL files, target 90 %, rtl/common/rqm_event_counter.v not in the build
+```
+
+  The counter bank replaced every use of `rqm_event_counter` in the design, so the file is only read by its unit test in `rtl/common/sim`. The file or the rule has to change, which is outside the testbench.
 - `fourstate` still reads no counter at its end (`port_counters=0`), because a read costs about 10 us of simulated time and the Icarus run already takes 13 to 15 minutes.
 - The write-back collision of the scrubber with a pipeline write to a pointer table (packet links, packet info, timer links, slot table) is not covered at top level; only the cell-link collision with a pop is.
 
