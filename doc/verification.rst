@@ -495,7 +495,7 @@ Case                         Result                Figures from the run
 - CORRECTED read as all unknown bits and ``spi_miso`` shifted out unknown values, because the SRAM controller kept the syndrome of the floating bus between reads;
 - the parser's and cell writer's voter flags went unknown from the first frame, because the ingress FIFO loaded its head marks from an unwritten entry.
 
-``make -C tb coverage`` ran the short cases on a line-coverage build (18 passed, 0 failed) and reached 95.3 % of 769 lines in 41 RTL files, against the 90 % target. Six files (``rqm_secded_decode``, ``rqm_vote``, ``rqm_egress``, ``rqm_mac``, ``rqm_qm_table``, ``rqm_history_close_node``) are in the build without counted code. The lowest files are ``rqm_secded_correct`` (0 of 8) and ``rqm_secded_encode`` (2 of 7), and all 13 lines they miss are in constant functions.
+Before the counter bank, ``make -C tb coverage`` ran the seventeen cases of the earlier short set on a line-coverage build (18 passed, 0 failed) and reached 95.3 % of 769 lines in 41 RTL files, against the 90 % target. Six files (``rqm_secded_decode``, ``rqm_vote``, ``rqm_egress``, ``rqm_mac``, ``rqm_qm_table``, ``rqm_history_close_node``) are in the build without counted code. The lowest files are ``rqm_secded_correct`` (0 of 8) and ``rqm_secded_encode`` (2 of 7), and all 13 lines they miss are in constant functions.
 
 The pin-to-pin time of ``r6_throttle`` is made up of 0.78 us from the pin to the cell writer, under 0.1 us for the prefetch refill and the count, and 2.8 us for 19 cells that are freed before the SPI write that disables the outputs completes. ``runs/tb/README.md`` gives the trace.
 
