@@ -6,22 +6,24 @@ The plan was reviewed against the requirements before design work started, again
 ==== ============================================ ======== ============================================ ============================================
 Item Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ============================================
-R1   The only packet of a VOQ expires while its   serious  Packet info table indexed by head cell with  r1_unlink, qm_chains, qm_walk (all end with
-     egress is paused. Nothing records its VOQ,            VOQ, deadline tick, level and cell count     every cell back)
+R1   The only packet of a VOQ expires while its   serious  Packet info table indexed by head cell with  r1_unlink, qm_chains, qm_walk, qm_bubble
+     egress is paused. Nothing records its VOQ,            VOQ, deadline tick, level and cell count     (all end with every cell back)
      so the VOQ head still names the freed cell,           under SEC-DED, 35 EBRs
      which is reused by another queue and sent
      twice
-R2   With 256 level-0 slots a cascaded deadline   serious  512 level-0 slots, cascade one revolution    r2_wheel, qm_full_slot, full_rate; the
-     lands a revolution early, and a lagging walk          ahead, stored deadline compared before an    checker fails any expiry before the deadline
-     expires an entry filed in the current lap             entry is unlinked
+R2   With 256 level-0 slots a cascaded deadline   serious  512 level-0 slots, cascade one revolution    r2_wheel, qm_bubble, qm_full_slot,
+     lands a revolution early, and a lagging walk          ahead, stored deadline compared before an    full_rate; the checker fails any expiry
+     expires an entry filed in the current lap             entry is unlinked                            before the deadline
 R3   A flip in a prefetch FIFO entry turns free   serious  SEC-DED on every FIFO entry holding a cell   unit upset tests of the MAC, egress, queue
-     cell 291 into queued cell 259, which is then          number, TMR on cell registers and crossing-  manager and FIFO; the fault-injection
-     overwritten and belongs to two packets                FIFO pointers                                campaign is not built
-R4   A link drop resets the write pointer of an   serious  Every crossing FIFO resets as one unit       reset_rx, reset_bx, reset_board,
+     cell 291 into queued cell 259, which is then          number, TMR on cell registers and crossing-  manager and FIFO; upset_fifos,
+     overwritten and belongs to two packets                FIFO pointers                                upset_requests, upset_log,
+                                                                                                        scrub_after_pop, scrub_race; the
+                                                                                                        fault-injection campaign is not built
+R4   A link drop resets the write pointer of an   serious  Every crossing FIFO resets as one unit       reset_rx, reset_bx, reset_board, osc_loss,
      idle FIFO to 0 while the read pointer stays           through a two-way handshake. Configuration   rtl/common/sim FIFO reset runs
      at 300, and 724 stale words are sent again            reloaded after each destination's reset
 R5   Stepping T by 4 every 9 qm_clk cycles gives  serious  T steps by one from a phase accumulator set  time-base holdover-rate test in
-     40.000 MHz, so a 50 ms fragment leaves 98.6           to 40.079 MHz plus the oscillator's          rtl/timing/sim, r5_holdover
+     40.000 MHz, so a 50 ms fragment leaves 98.6           to 40.079 MHz plus the oscillator's          rtl/timing/sim, r5_holdover, holdover_slow
      us late, and a step of 4 changes two gray             tolerance
      bits
 R6   The threshold leaves out the 16 events in    serious  The threshold adds derandomizer contents,    r6_throttle (no drop for lack of a cell; its
@@ -59,11 +61,11 @@ C1   A sys_clk delta steps 2, 3, 4 at 0 and 8 ns. serious  Every gray bus, delta
      a qm_clk edge reads 5, so the drain adds 3            periods (8 ns at any rx_clk or sys_clk end)
      and then 255. FIFO pointers can point past            on the routed delays
      an unwritten entry the same way
-C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim and
-     before the drain's next visit, which then             reset, so a link drop neither clears them    the top-level reset cases, each with counts
-     adds (0 - 40) mod 256 = 216. Skipping the             nor loses the link-down event of its first   pending and an event in the first cycle
-     visit loses 2, and a resync at release loses          cycle. The bank leaves the sys_clk and       after release, compared with the reference
-     an event of the first cycle after it                  qm_clk reset 137 cycles ahead of the rest,   model
+C2   A link drop clears an rx_clk delta of 42     serious  Delta counters stay out of their domain's    counter bank self-test in rtl/regs/sim;
+     before the drain's next visit, which then             reset, so a link drop neither clears them    bank_reset_rx, bank_reset_bx and
+     adds (0 - 40) mod 256 = 216. Skipping the             nor loses the link-down event of its first   bank_reset_board, each with a count pending
+     visit loses 2, and a resync at release loses          cycle. The bank leaves the sys_clk and       and an event in the first cycle after
+     an event of the first cycle after it                  qm_clk reset 137 cycles ahead of the rest,   release, every count compared exactly
                                                            clears the totals and loads every last-seen
                                                            value from the synchronized delta
 C3   Run 6 packed 76,909 cells. The counter bank, serious  The parser line is brought toward its line   the per-unit table of each whole-design
@@ -75,6 +77,7 @@ C4   The pipeline writes packet links 259 in the  serious  A pipeline write in t
      cycle in which the scrubber reads 259, which          scrub read drops the write-back. A bank read scrub pointer on a write address holding one
      holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, and the counter bank case
      word back over the enqueue. An SPI read               is held or served from the write data        with an SPI read on a visit's write cycle
+                                                                                                        (bank_read_collision)
      meeting a counter visit can see a mixed word
 ==== ============================================ ======== ============================================ ============================================
 

@@ -81,14 +81,17 @@ module tb_rqm;
     end
 
     // OSCILLATOR
+    // A stopped oscillator holds its output low and keeps its edge times, so
+    // it restarts in phase.
     real osc_edge;
+    reg  osc_running = 1'b1;
 
     initial begin
         clk_osc = 1'b0;
         osc_edge = 0.0;
         forever begin
             osc_edge = osc_edge + 20.0 / (1.0 + osc_ppm * 1.0e-6);
-            #(osc_edge - $realtime) clk_osc = ~clk_osc;
+            #(osc_edge - $realtime) clk_osc = osc_running ? ~clk_osc : 1'b0;
         end
     end
 
@@ -207,6 +210,351 @@ module tb_rqm;
                     $fwrite(probe_trace, "K %0.0f %0d\n", $realtime * 1000.0, lane);
         end
     endgenerate
+
+    // UPSET INJECTION
+    // Test hook into the RTL hierarchy. A FIFO flip waits for the first push
+    // after its time and inverts one bit of the entry just written, before the
+    // reader can see it. A cell-link flip waits until the scrubber steps onto
+    // the last popped cell of its port and inverts one bit of that cell's link
+    // just before the scrub read. Kind 5 does the same on any port that pops
+    // in the slot of that scrub read, and always uses slot 20. Kind 6 takes
+    // the first port whose last cell the scrubber steps onto, in slot 21, or in
+    // slot 22 once slot 21 has been planted. Slot 4k + p holds kind k of port p.
+    reg        flip_armed [0:23];
+    real       flip_at [0:23];
+    integer    flip_bit [0:23];
+    integer    flip_slot;
+    reg [13:0] cell_flip_address;
+    integer    cell_flip_bit;
+    reg        cell_flip_event = 1'b0;
+    integer    link_watch = 0;           // cycles left to watch the upset link
+
+    initial
+        for (flip_slot = 0; flip_slot < 24; flip_slot = flip_slot + 1) begin
+            flip_armed[flip_slot] = 1'b0;
+            flip_at[flip_slot] = 0.0;
+            flip_bit[flip_slot] = 0;
+        end
+
+    task log_flip(input integer kind, input integer lane, input integer bit_index, input integer entry);
+        $fwrite(control_log, "U %0.0f %0d %0d %0d %0d\n", $realtime * 1000.0, kind, lane, bit_index, entry);
+    endtask
+
+    genvar fifo_lane, link_bit;
+    generate
+        for (fifo_lane = 0; fifo_lane < 4; fifo_lane = fifo_lane + 1) begin : upset
+            integer prefetch_entry, enqueue_entry, free_entry, list_entry;
+
+            always @(posedge dut.core.qm_clk)
+                if (flip_armed[fifo_lane] && $realtime >= flip_at[fifo_lane]
+                        && dut.core.lane[fifo_lane].prefetch_fifo.push) begin
+                    flip_armed[fifo_lane] = 1'b0;
+                    prefetch_entry = dut.core.lane[fifo_lane].prefetch_fifo.write_pointer[4:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].prefetch_fifo.memory[prefetch_entry][flip_bit[fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].prefetch_fifo.memory[prefetch_entry][flip_bit[fifo_lane]];
+                    log_flip(0, fifo_lane, flip_bit[fifo_lane], prefetch_entry);
+                end
+
+            always @(posedge dut.core.sys_clk)
+                if (flip_armed[4 + fifo_lane] && $realtime >= flip_at[4 + fifo_lane]
+                        && dut.core.lane[fifo_lane].enqueue_fifo.push) begin
+                    flip_armed[4 + fifo_lane] = 1'b0;
+                    enqueue_entry = dut.core.lane[fifo_lane].enqueue_fifo.write_pointer[3:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].enqueue_fifo.memory[enqueue_entry][flip_bit[4 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].enqueue_fifo.memory[enqueue_entry][flip_bit[4 + fifo_lane]];
+                    log_flip(1, fifo_lane, flip_bit[4 + fifo_lane], enqueue_entry);
+                end
+
+            always @(posedge dut.core.sys_clk)
+                if (flip_armed[8 + fifo_lane] && $realtime >= flip_at[8 + fifo_lane]
+                        && dut.core.lane[fifo_lane].free_fifo.push) begin
+                    flip_armed[8 + fifo_lane] = 1'b0;
+                    free_entry = dut.core.lane[fifo_lane].free_fifo.write_pointer[3:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].free_fifo.memory[free_entry][flip_bit[8 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].free_fifo.memory[free_entry][flip_bit[8 + fifo_lane]];
+                    log_flip(2, fifo_lane, flip_bit[8 + fifo_lane], free_entry);
+                end
+
+            always @(posedge dut.core.qm_clk)
+                if (flip_armed[12 + fifo_lane] && $realtime >= flip_at[12 + fifo_lane]
+                        && dut.core.lane[fifo_lane].list_fifo.push) begin
+                    flip_armed[12 + fifo_lane] = 1'b0;
+                    list_entry = dut.core.lane[fifo_lane].list_fifo.write_pointer[5:0];
+                    #0.1;
+                    dut.core.lane[fifo_lane].list_fifo.memory[list_entry][flip_bit[12 + fifo_lane]] =
+                        ~dut.core.lane[fifo_lane].list_fifo.memory[list_entry][flip_bit[12 + fifo_lane]];
+                    log_flip(3, fifo_lane, flip_bit[12 + fifo_lane], list_entry);
+                end
+
+            // The scrub address has just moved when it differs from the last
+            // edge, and the read follows at the end of this cycle.
+            reg [13:0] scrub_before;
+            reg [13:0] port_last;
+
+            reg        scrub_onto_last;
+            reg        pop_in_slot;
+
+            always @(posedge dut.core.qm_clk) begin
+                #0.1;
+                port_last = dut.core.queue_manager.copy_a.last_cell[14*fifo_lane +: 14];
+                scrub_onto_last = dut.core.queue_manager.copy_a.last_valid[fifo_lane]
+                                  && dut.core.queue_manager.copy_a.scrub_address != scrub_before
+                                  && dut.core.queue_manager.copy_a.scrub_address == port_last;
+                pop_in_slot = dut.core.queue_manager.copy_a.pop_valid
+                              && dut.core.queue_manager.copy_a.pop_port == fifo_lane;
+                if (flip_armed[16 + fifo_lane] && $realtime >= flip_at[16 + fifo_lane] && scrub_onto_last) begin
+                    flip_armed[16 + fifo_lane] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[16 + fifo_lane];
+                    cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
+                    log_flip(4, fifo_lane, cell_flip_bit, port_last);
+                end
+                if (scrub_onto_last && ((flip_armed[21] && $realtime >= flip_at[21])
+                        || (flip_armed[22] && !flip_armed[21] && $realtime >= flip_at[22]))) begin
+                    flip_slot = flip_armed[21] ? 21 : 22;
+                    flip_armed[flip_slot] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[flip_slot];
+                    cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
+                    log_flip(4, fifo_lane, cell_flip_bit, port_last);
+                end else if (flip_armed[20] && $realtime >= flip_at[20] && scrub_onto_last && pop_in_slot) begin
+                    flip_armed[20] = 1'b0;
+                    cell_flip_address = port_last;
+                    cell_flip_bit = flip_bit[20];
+                    cell_flip_event = ~cell_flip_event;
+                    link_watch = 5;
+                    log_flip(5, fifo_lane, cell_flip_bit, port_last);
+                end
+                scrub_before = dut.core.queue_manager.copy_a.scrub_address;
+            end
+        end
+
+        for (link_bit = 0; link_bit < 20; link_bit = link_bit + 1) begin : link_upset
+            always @(cell_flip_event)
+                if (cell_flip_bit == link_bit)
+                    dut.core.queue_manager.cell_link.bit_block[link_bit].block.memory[cell_flip_address] =
+                        ~dut.core.queue_manager.cell_link.bit_block[link_bit].block.memory[cell_flip_address];
+        end
+    endgenerate
+
+    // A write to the upset link in the five cycles after the scrub read falls
+    // before the write-back, which comes in the sixth and must then be
+    // dropped. The log notes each such write, seen at the table's own ports.
+    always @(posedge dut.core.qm_clk)
+        if (link_watch > 0) begin
+            link_watch = link_watch - 1;
+            if ((dut.core.queue_manager.cell_link.write_a && dut.core.queue_manager.cell_link.address_a == cell_flip_address)
+                    || (dut.core.queue_manager.cell_link.write_b
+                        && dut.core.queue_manager.cell_link.address_b == cell_flip_address)) begin
+                $fwrite(control_log, "V %0.0f %0d\n", $realtime * 1000.0, cell_flip_address);
+                link_watch = 0;
+            end
+        end
+
+    // COUNTER EVENTS
+    // Test hook for the counter bank. One event is forced onto the increment
+    // of a delta counter for exactly one source cycle, at a given time or in
+    // the first cycle after its domain and count hold are both released.
+    // Kinds: 0 good frame of port p (rx_clk), 1 parse error of port p
+    // (sys_clk), 2 command error (bx_clk), 3 wheel expiry (qm_clk). Slot
+    // 4k + p holds kind k of port p. The force ends with a forced zero before
+    // the release, because Verilator does not re-evaluate the counter's next
+    // state on a release alone and counted every event twice.
+    reg     event_timed [0:15];
+    reg     event_armed [0:15];
+    real    event_at [0:15];
+    integer event_slot;
+
+    initial
+        for (event_slot = 0; event_slot < 16; event_slot = event_slot + 1) begin
+            event_timed[event_slot] = 1'b0;
+            event_armed[event_slot] = 1'b0;
+            event_at[event_slot] = 0.0;
+        end
+
+    task log_event(input integer kind, input integer lane, input integer after_release);
+        $fwrite(control_log, "F %0.0f %0d %0d %0d\n", $realtime * 1000.0, kind, lane, after_release);
+    endtask
+
+    genvar event_lane;
+    generate
+        for (event_lane = 0; event_lane < 4; event_lane = event_lane + 1) begin : counter_event
+            reg rx_busy_before = 1'b1;
+            reg rx_busy;
+            reg sys_busy_before = 1'b1;
+            reg sys_busy;
+            reg rx_fire, sys_fire;
+
+            always @(posedge dut.core.rx_clk[event_lane]) begin
+                #0.1;
+                rx_busy = dut.core.rx_reset[event_lane] | dut.core.lane[event_lane].mac.rx_count_reset;
+                rx_fire = (event_timed[event_lane] && $realtime >= event_at[event_lane])
+                          || (event_armed[event_lane] && $realtime >= event_at[event_lane] && rx_busy_before && !rx_busy);
+                rx_busy_before = rx_busy;
+                if (rx_fire) begin
+                    log_event(0, event_lane, event_armed[event_lane]);
+                    event_timed[event_lane] = 1'b0;
+                    event_armed[event_lane] = 1'b0;
+                    force dut.core.lane[event_lane].mac.receive_counter[0].counter.increment = 1'b1;
+                    @(posedge dut.core.rx_clk[event_lane]);
+                    #0.1;
+                    force dut.core.lane[event_lane].mac.receive_counter[0].counter.increment = 1'b0;
+                    #0.1;
+                    release dut.core.lane[event_lane].mac.receive_counter[0].counter.increment;
+                    rx_busy_before = 1'b0;
+                end
+            end
+
+            always @(posedge dut.core.sys_clk) begin
+                #0.1;
+                sys_busy = dut.core.sys_reset;
+                sys_fire = (event_timed[4 + event_lane] && $realtime >= event_at[4 + event_lane])
+                           || (event_armed[4 + event_lane] && $realtime >= event_at[4 + event_lane] && sys_busy_before
+                               && !sys_busy);
+                sys_busy_before = sys_busy;
+                if (sys_fire) begin
+                    log_event(1, event_lane, event_armed[4 + event_lane]);
+                    event_timed[4 + event_lane] = 1'b0;
+                    event_armed[4 + event_lane] = 1'b0;
+                    force dut.core.port_counter[event_lane].sys_event[0].counter.increment = 1'b1;
+                    @(posedge dut.core.sys_clk);
+                    #0.1;
+                    force dut.core.port_counter[event_lane].sys_event[0].counter.increment = 1'b0;
+                    #0.1;
+                    release dut.core.port_counter[event_lane].sys_event[0].counter.increment;
+                    sys_busy_before = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    reg bx_busy_before = 1'b1;
+    reg bx_busy;
+    reg bx_fire;
+
+    always @(posedge dut.core.bx_clk) begin
+        #0.1;
+        bx_busy = dut.core.bx_reset | dut.core.timing_receiver.counter_hold;
+        bx_fire = (event_timed[8] && $realtime >= event_at[8])
+                  || (event_armed[8] && $realtime >= event_at[8] && bx_busy_before && !bx_busy);
+        bx_busy_before = bx_busy;
+        if (bx_fire) begin
+            log_event(2, 0, event_armed[8]);
+            event_timed[8] = 1'b0;
+            event_armed[8] = 1'b0;
+            force dut.core.timing_receiver.command_error_counter.increment = 1'b1;
+            @(posedge dut.core.bx_clk);
+            #0.1;
+            force dut.core.timing_receiver.command_error_counter.increment = 1'b0;
+            #0.1;
+            release dut.core.timing_receiver.command_error_counter.increment;
+            bx_busy_before = 1'b0;
+        end
+    end
+
+    reg qm_busy_before = 1'b1;
+    reg qm_busy;
+    reg qm_fire;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        qm_busy = dut.core.qm_reset;
+        qm_fire = (event_timed[12] && $realtime >= event_at[12])
+                  || (event_armed[12] && $realtime >= event_at[12] && qm_busy_before && !qm_busy);
+        qm_busy_before = qm_busy;
+        if (qm_fire) begin
+            log_event(3, 0, event_armed[12]);
+            event_timed[12] = 1'b0;
+            event_armed[12] = 1'b0;
+            force dut.core.wheel_expired_counter.increment = 1'b1;
+            @(posedge dut.core.qm_clk);
+            #0.1;
+            force dut.core.wheel_expired_counter.increment = 1'b0;
+            #0.1;
+            release dut.core.wheel_expired_counter.increment;
+            qm_busy_before = 1'b0;
+        end
+    end
+
+    // A register-bus read held for one cycle because the visit in its write
+    // stage writes the same word is logged with the total that visit writes.
+    integer bank_hits = 0;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        if (dut.core.counter_bank.read_pending && dut.core.counter_bank.read_blocked) begin
+            bank_hits = bank_hits + 1;
+            $fwrite(control_log, "J %0.0f %0d %h\n", $realtime * 1000.0, dut.core.counter_bank.write_word,
+                    dut.core.counter_bank.write_data[31:0]);
+        end
+    end
+
+    // PIPELINE PROBES
+    // Each dequeue that becomes a bubble at t3 behind the expiry of its head,
+    // and each tick that changes while an enqueue is the young op (t0 to t3),
+    // is logged with the enqueue's lead after the tick.
+    reg        cancel_before = 1'b0;
+    reg [15:0] tick_before = 16'd0;
+    wire [15:0] probe_lead = dut.core.queue_manager.copy_a.y_dl - dut.core.queue_manager.copy_a.tick_count;
+
+    always @(posedge dut.core.qm_clk) begin
+        #0.1;
+        if (dut.core.queue_manager.copy_a.y_cancel && !cancel_before)
+            $fwrite(control_log, "H %0.0f 1 0\n", $realtime * 1000.0);
+        if (dut.core.queue_manager.copy_a.y_kind == 3'd1 && dut.core.queue_manager.copy_a.tick_count != tick_before)
+            $fwrite(control_log, "H %0.0f 2 %0d\n", $realtime * 1000.0, probe_lead);
+        cancel_before = dut.core.queue_manager.copy_a.y_cancel;
+        tick_before = dut.core.queue_manager.copy_a.tick_count;
+    end
+
+    // RATE PROBES
+    // With +rate_probe, every microsecond gets one line with the SRAM words
+    // granted and the sys_clk cycles, and the queue-manager operations issued
+    // and the slots offered. Grants and issues are read in the controller and
+    // in one control copy, so the figures do not depend on any pin.
+    integer rate_probe;
+    integer sram_words, sys_cycles, qm_operations, qm_slots;
+
+    initial begin
+        rate_probe = $test$plusargs("rate_probe");
+        sram_words = 0;
+        sys_cycles = 0;
+        qm_operations = 0;
+        qm_slots = 0;
+    end
+
+    always @(posedge dut.core.sys_clk)
+        if (rate_probe != 0) begin
+            sys_cycles = sys_cycles + 1;
+            if (dut.core.sram_grant != 8'd0)
+                sram_words = sram_words + 1;
+        end
+
+    always @(posedge dut.core.qm_clk)
+        if (rate_probe != 0 && dut.core.queue_manager.copy_a.v_phase[3]) begin
+            qm_slots = qm_slots + 1;
+            if (dut.core.queue_manager.copy_a.issued != 3'd0)
+                qm_operations = qm_operations + 1;
+        end
+
+    initial begin
+        #1;
+        if (rate_probe != 0)
+            forever begin
+                #1000.0;
+                $fwrite(control_log, "Y %0.0f %0d %0d %0d %0d\n", $realtime * 1000.0, sram_words, sys_cycles,
+                        qm_operations, qm_slots);
+                sram_words = 0;
+                sys_cycles = 0;
+                qm_operations = 0;
+                qm_slots = 0;
+            end
+    end
 `endif
 
     // UNKNOWN OUTPUTS
@@ -243,6 +591,14 @@ module tb_rqm;
     // Mode 0 with 100 ns high and low times, the slowest the card must follow.
     reg [31:0] spi_read_data;
 
+    // With spi_align set, the 16th rising edge waits until the counter bank's
+    // rotation reads spi_align_word and then spi_align_delay more qm_clk
+    // cycles, which lets a read meet a visit of its own word.
+    reg     spi_align = 1'b0;
+    integer spi_align_word = 0;
+    integer spi_align_delay = 0;
+    integer spi_align_found = 63;       // the delay that met a visit last time
+
     task spi_transfer(input read, input [14:0] address, input [31:0] write_data);
         reg [47:0] word;
         integer bit_index;
@@ -253,6 +609,15 @@ module tb_rqm;
             for (bit_index = 47; bit_index >= 0; bit_index = bit_index - 1) begin
                 spi_mosi = word[bit_index];
                 #100.0;
+`ifndef TB_NETLIST
+                if (spi_align && bit_index == 32) begin
+                    @(posedge dut.core.qm_clk);
+                    while (dut.core.counter_bank.slot_word != spi_align_word[6:0])
+                        @(posedge dut.core.qm_clk);
+                    repeat (spi_align_delay) @(posedge dut.core.qm_clk);
+                    #0.1;
+                end
+`endif
                 spi_sclk = 1'b1;
                 if (bit_index < 32) begin
                     spi_read_data = {spi_read_data[30:0], spi_miso};
@@ -286,9 +651,18 @@ module tb_rqm;
     endtask
 
     task finish_run(input [8*24-1:0] reason);
+        integer slot;
         begin
             if (!finished) begin
                 finished = 1'b1;
+`ifndef TB_NETLIST
+                for (slot = 0; slot < 24; slot = slot + 1)
+                    if (flip_armed[slot])
+                        $fwrite(control_log, "E %0.0f upset %0d never planted\n", $realtime * 1000.0, slot);
+                for (slot = 0; slot < 16; slot = slot + 1)
+                    if (event_timed[slot] || event_armed[slot])
+                        $fwrite(control_log, "E %0.0f counter event %0d never forced\n", $realtime * 1000.0, slot);
+`endif
                 $fwrite(control_log, "M %0d %0d\n", sram[0].device.writes, sram[0].device.reads);
                 $fwrite(control_log, "END %0.0f %0s\n", $realtime * 1000.0, reason);
                 $fflush(control_log);
@@ -359,6 +733,72 @@ module tb_rqm;
                 reset_n = 1'b1;
                 $fwrite(control_log, "N %0.0f 0\n", $realtime * 1000.0);
                 barrier = $realtime;
+            end else if (op == "O") begin
+                // Oscillator stopped, which unlocks both PLLs and resets the card
+                status = $fscanf(stim, "%d %d", offset_ns, length_ns);
+                wait_until(barrier + offset_ns);
+                check_armed = 1'b0;
+                osc_running = 1'b0;
+                $fwrite(control_log, "O %0.0f %0d\n", $realtime * 1000.0, length_ns);
+                $fwrite(control_log, "N %0.0f 1\n", $realtime * 1000.0);
+                #(length_ns);
+                osc_running = 1'b1;
+                $fwrite(control_log, "N %0.0f 0\n", $realtime * 1000.0);
+                barrier = $realtime;
+            end else if (op == "U") begin
+                // Upset, armed here and planted by the injection blocks
+                status = $fscanf(stim, "%d %d %d %d %d", offset_ns, length_ns, level, address, value);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f upsets need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                flip_slot = level == 5 ? 20 : level == 6 ? 21 + (address & 1) : 4 * level + address;
+                if (flip_armed[flip_slot])
+                    $fwrite(control_log, "E %0.0f upset %0d armed again before it was planted\n",
+                            $realtime * 1000.0, flip_slot);
+                flip_at[flip_slot] = $realtime + length_ns;
+                flip_bit[flip_slot] = value;
+                flip_armed[flip_slot] = 1'b1;
+`endif
+            end else if (op == "F" || op == "A") begin
+                // Counter event forced at a time (F) or after the next release (A)
+                status = $fscanf(stim, "%d %d %d", offset_ns, level, address);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f counter events need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                event_slot = 4 * level + address;
+                event_at[event_slot] = $realtime;
+                if (op == "F")
+                    event_timed[event_slot] = 1'b1;
+                else
+                    event_armed[event_slot] = 1'b1;
+`endif
+            end else if (op == "C") begin
+                // Reads of one counter, each shifted by one more qm_clk cycle
+                // against the visits of its word, until one meets a visit's
+                // write. The search starts from the delay that met one before.
+                status = $fscanf(stim, "%d %h", offset_ns, address);
+                wait_until(barrier + offset_ns);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f aligned reads need the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                spi_align_word = address >= 15'h0100 ? 64 + (address & 15'h003F)
+                                 : address == 15'h0052 ? 10 : (address & 15'h000F);
+                value = bank_hits;
+                for (level = 0; level < 64 && bank_hits == value; level = level + 1) begin
+                    spi_align = 1'b1;
+                    spi_align_delay = (spi_align_found + level) % 64;
+                    spi_transfer(1'b1, address[14:0], 32'd0);
+                    spi_align = 1'b0;
+                    $fwrite(control_log, "R %0.0f %h %h\n", $realtime * 1000.0, address[14:0], spi_read_data);
+                end
+                if (bank_hits != value)
+                    spi_align_found = spi_align_delay;
+`endif
             end else if (op == "P") begin
                 // Wait until the throttle is asserted, then the given delay
                 status = $fscanf(stim, "%d %d", offset_ns, timeout_ns);

@@ -1,5 +1,157 @@
 # Top-level testbench runs
 
+## Main merged
+
+Commit 0adbf52 merges main (the MAC, ingress, units and fault-injection branches and the bank) into this branch. `make -C tb short JOBS=3 PARALLEL=3` ended with `17 passed, 0 failed` in 3 min 16 s at a machine load of 15. `make -C tb full JOBS=3 PARALLEL=3` passed every case except `scrub_after_pop`:
+
+```
+  FAIL: ctl: E 2568200000 upset 18 never planted
+  FAIL: 1 upsets planted, 2 in the scenario
+```
+
+The upset on port 2 waits for the scrubber to step onto that port's last popped cell, and with the merged units that never happened within the 1.5 ms of traffic. The case now plants its two upsets on the first two ports whose last cell the scrubber reaches (`port=any`), and on 41c1653 it passed with cells 62 (port 0) and 103 (port 3) and CORRECTED 2. The coincidence still depends on timing, so a later change of the units can move it out of the run again, and the testbench then fails the case rather than passing it unplanted.
+
+`make -C tb short JOBS=2 PARALLEL=2` on 41c1653 ended with `17 passed, 0 failed` in 4 min 14 s at a machine load of about 15.
+
+| Figure on 0adbf52 | Value | On af20a10 |
+|---|---|---|
+| `full_jumbo` SRAM word rate, share of cycles | 83.07 M words/s, 66.5 % | the same |
+| `full_rate` queue-manager slots, steady window | 57.2 % (12.86 M/s) | 57.3 % |
+| `full_rate` worst microsecond | 87.0 % | 86.4 % |
+| `qm_bubble` dequeue bubbles, ticks at a lead of 510 to 513 | 36, 3 | 62, 3 |
+
+
+## Counter bank merged
+
+Commit af20a10 carries this branch with the counter bank of branch `bank` (up to cb879bf) and main (d13eae8) merged. `make -C tb short JOBS=2 PARALLEL=2` at a machine load of 15:
+
+```
+17 passed, 0 failed
+0 known failures
+
+real	4m46.177s
+```
+
+The sixteen cases took 529 s on two processes at that load, against 366 s at the lower load of the run of a573f2e. With the bank the upset cases count one per upset (`upset_requests` reads CORRECTED 3 for 3 upsets, `upset_fifos` 4 for 4), so `upset_requests`, `scrub_after_pop` and `scrub_race` left the known-failure list. The fault above is therefore in main's `rqm_core` until the bank lands there.
+
+Four cases test the bank with counter events forced by test hook (`doc/verification.rst`, Test hooks). Each forced event is held on the delta counter's increment for one source cycle. The first version released the force after one cycle and every event counted twice, because Verilator does not re-evaluate the counter's next state on a release alone. A forced zero now precedes the release, and a case with one forced wheel expiry and one parse error read exactly 1 and 1.
+
+| Case | Forced events | Result |
+|---|---|---|
+| `bank_reset_rx` | good frame of port 1 at 79.9 us, the clock stopped at 80 us (`D 445505000`), and one in the first rx_clk cycle after release (453.56 us) | pass, port 1 good count exact with both |
+| `bank_reset_bx` | command error 0.2 us before the bunch clock stopped and one in the first bx_clk cycle after release, beside a command with a parity fault | pass, COMMAND_ERRORS 3 |
+| `bank_reset_board` | good frame of port 2, parse error of port 0 and wheel expiry 0.1 us before reset_n fell, and all four kinds in the first cycle after each domain left reset | pass, the first three lost with the totals, the other four counted |
+| `bank_read_collision` | none, four reads placed on the cycle of a visit's write of their word (ports 0 and 1, CORRECTED, port 3 counter 9) | pass, each read held a cycle and returned the total that visit wrote |
+
+The reads of `bank_read_collision` met the visit of their word on the first try with a delay of 63 qm_clk cycles from the read stage of the word's visit to the 16th SPI edge. Without that start the first read took 64 tries. In the other cases the final counter reads met a visit by chance 16 times, and each returned the total that the visit wrote.
+
+`make -C tb full JOBS=3 PARALLEL=3` on af20a10 ended with `19 passed, 0 failed` in 10 min 12 s. `scrub_after_pop` read CORRECTED 2, and in `scrub_race` the upset waited 8.8 ms for a pop of port 1 in the slot of the scrub read of cell 77, the write-back was dropped (`V 8840131000 77`) and CORRECTED read 1. `full_jumbo` gave the same figures as on 44a5a56. `full_rate` gave 12.90 M operations/s, 57.3 % of the slots in the steady window and 86.4 % in its worst microsecond (57.1 % and 82.6 % on 44a5a56), with the same frames in, out and expired. `r6_throttle` passed with the throttle 11 ns after the count.
+
+The testbench's own probes into the queue manager were then moved to names that the queue-manager rework keeps (`y_kind` and `y_dl` in place of their voted copies, and the cell-link table's ports in place of the scrubber's drop flags). The first version of the new link probe watched eight cycles and counted the scrubber's own write-back in the sixth, so it reported a collision after every upset. It now watches the five cycles between the scrub read and the write-back. Rerun on the new probe: `qm_bubble` 62 bubbles and 3 ticks at a lead of 510 to 513 as before, `scrub_after_pop` no link write between read and write-back for cells 2 and 108, `scrub_race` one for cell 77 (`V 8840131000 77`, 34 ns after the upset), all three pass.
+
+Whether a pending count was still unvisited when the reset began was not checked by a probe. The events were forced 0.1 to 0.2 us before the reset, against a visit every 0.71 us.
+
+
+## Exact counters, planted upsets and the cases from the specification
+
+Commit 44a5a56 (testbench and model of commit a573f2e, with the short set cut to sixteen cases). Every case now reads every counter of the register map at its end, and the model compares each one exactly or within a stated bound (`doc/verification.rst`, Checks). Upsets are planted through the RTL hierarchy (`flip` in a scenario), and the testbench logs SRAM grants, queue-manager issues, dequeue bubbles and ticks met by an enqueue.
+
+`make -C tb short JOBS=2 PARALLEL=2` on 44a5a56, with the Verilator build cached and a machine load of about 12:
+
+```
+KNOWN FAILURE upset_requests: CORRECTED counts each corrected enqueue or free request 4 times (3 upsets read as 12): ...
+16 passed, 0 failed
+1 known failures
+
+real	3m52.675s
+```
+
+The cases took 23 to 34 s each (446 s in all on two processes). The same sixteen cases took 16 to 35 s each (366 s in all) in the run of a573f2e at a lower load, so the short set runs in about 3 minutes on two cores on a quiet machine and in 3.9 minutes at load 12. The build adds about 2 minutes on two jobs. Each case spends about 0.9 ms of its simulated time on SPI (ready poll, configuration, 60 to 92 final reads), 12 to 16 s of wall time, which is why nine directed cases moved to `make -C tb full`.
+
+### A design fault in CORRECTED
+
+The first runs of the upset cases read CORRECTED as 10 for 6 planted upsets, and as 8 for 2 upsets in cell links. A temporary probe on `dut.core.corrected_events_qm` and the sys_clk flags showed one event per upset, as the upset log did:
+
+```
+U 406292000 1 1 5 2
+DBGQ 406408000 1 0 0 0 000 0      queue_corrected, one cycle
+R 2399900000 0041 00000008         two cell-link upsets
+```
+
+In `rqm_core` the queue manager's flag sits at bit 2 of a 4-bit term, `{1'b0, queue_corrected, history_upset_valid & ~history_upset_entry[30], 1'b0}`, so each corrected scrub read or request counts 4, and by the same term a corrected trigger-history entry counts 2 (read in the source, not run). Corrections in the sys_clk units count 1. The RTL is not changed here. `upset_requests` (3 upsets read as 12), `scrub_after_pop` (2 as 8) and `scrub_race` (1 as 4) are listed in `tests/known_failures.txt`. Each of them passes every other check: no output difference, every cell back, and the upset log holds exactly one entry per upset with its source and address.
+
+The counter bank of branch `bank` replaces these counters. With it merged (below), the three cases count one per upset and pass.
+
+### Cases and figures
+
+| Case | Set | Result | Figures |
+|---|---|---|---|
+| `qm_bubble` | full | pass | 69 dequeue bubbles behind an expiry of their head, 7 ticks met by an enqueue, 4 of them at a lead of 510 to 513 ticks; 180 out, 120 expired as predicted |
+| `upset_fifos` | short | pass | 4 upsets (prefetch and cell-list entries), CORRECTED 4, entries 0x90, 0x9f, 0x91, 0x9c in order; 116 out |
+| `upset_requests` | short | listed miss | 3 upsets in enqueue and free entries, CORRECTED 12 against 3; log and outputs correct |
+| `upset_log` | short | pass | 17 upsets, 16 entries in order, UPSET_LOG_LOST 1, count 16 then 0 |
+| `scrub_after_pop` | full | listed miss | 2 cell-link upsets (cells 2 and 108), CORRECTED 8 against 2; frames intact |
+| `scrub_race` | full | listed miss | the upset waited 5.9 ms for a pop of port 1 in the slot of the scrub read of cell 136; the write-back was dropped (`V 5931142000 136`), frames intact, CORRECTED 4 against 1 |
+| `ingress_pause` | short | pass | 59 out, 3 frames met an enable change at their start word, bad-FCS PAUSE frames counted as FCS errors and stalled nothing |
+| `collisions` | short | pass | throttle 11 ns after a THROTTLE_ON write of 0, COMMAND_ERRORS 2, counter writes without effect; entry B planted at 509.7 us, between the sample (about 508.6 us) and the end (515.4 us) of the read that returned A, and read next |
+| `holdover_slow` | full | pass | `+osc_ppm=-100`, 50 out, 48 had to be delivered, none late, NO_CELL 0 |
+| `osc_loss` | full | pass | 69 out, no stale frame, the cut frames left broken when the clock returned |
+| `full_jumbo` | full | pass | see below |
+| `full_rate` | full | pass | see below |
+
+In `collisions` the second entry was planted at 521.8 us in the first run, after the read had ended, so that run did not test the collision. A stream of minimum frames to output 1 was added around the read.
+
+### Full-length rates
+
+`make -C tb full JOBS=3 PARALLEL=3` on 44a5a56 ended with `13 passed, 0 failed` and the two known failures `scrub_after_pop` and `scrub_race`, in 6 min 44 s. `r6_throttle` passed again (14,520 frames out, throttle 12 ns after the count). The probe counts SRAM grants at the controller and issued operations in control copy A. The steady window starts two of the longest frames after the first frame and ends with the last frame in.
+
+| Figure | `full_jumbo` (9,000 bytes) | `full_rate` (64 bytes, output 3 stalled 1.2 ms) |
+|---|---|---|
+| frames in, out | 84, 84, none dropped or expired | 11,876, 11,034, 842 expired (834 wheel, 8 framer) |
+| SRAM words written, read | 63,084, 63,084 | 71,256, 66,252 |
+| SRAM word rate, steady window | 83.07 M words/s over 1,350 us | 65.63 M words/s over 1,973 us |
+| share of sys_clk cycles granted | 66.5 % | 52.5 % |
+| busiest microsecond | 125 words | 89 words |
+| queue-manager operations, steady window | 1.98 M/s, 8.8 % of slots | 12.85 M/s, 57.1 % of slots |
+| queue-manager worst 1 us window | 43.5 % | 82.6 % |
+
+Eight streams of 9,000-byte frames need 8 x 125e6 x 751 / 9,020 = 83.26 M words/s, and the controller granted 83.07 M words/s, 66.5 % of the bus, against the specification's 83.3 M words/s for the longest frames and the 87.5 M words/s that 70 % allows. In the busiest microsecond every cycle was granted, when the four readers and writers queued at once. In `full_rate` the queue manager issued 57.1 % of its slots on average in the steady window and 82.6 % in its worst microsecond, below the 79 % that the specification derives for minimum frames on four ports, because output 3 made no dequeues for 1.2 ms and half the frames are class 0 and need no cascade. Walk and cascade loads are included in the count.
+
+### Checks seen to fail
+
+Each new check was run on the logs of a passing run with one fault planted by hand:
+
+| Check | Planted fault | Report |
+|---|---|---|
+| throttle follows the count | throttle rise removed from `collisions` | `count passed THROTTLE_ON at 455.031 us and the throttle did not follow within 399 ns` |
+| COMMAND_ERRORS | read value 2 changed to 1 | `COMMAND_ERRORS is 1, expected 2` |
+| log order | two entries of `upset_fifos` swapped | `UPSET_LOG_ENTRY read 9f000000 at 1178.8 us, expected 90000000` |
+| UPSET_LOG_LOST | 1 changed to 0 in `upset_log` | `UPSET_LOG_LOST is 0, expected 1` |
+| UPSET_LOG_COUNT | 16 changed to 15 | `UPSET_LOG_COUNT at 1109 us is 15, expected 16` |
+| planted upsets | one `U` line removed | `3 upsets planted, 4 in the scenario`, `CORRECTED is 4, expected 3` |
+| ingress enable | first CONTROL write moved to the start | `frame 36 ... arrived while its ingress was disabled` |
+| PAUSE with a bad FCS | PAUSE count 0 changed to 1 | `port 2 PAUSE count is 1, expected 0` |
+| FCS error count | count raised by one | `port 2 FCS error count is 2, expected 1` |
+| dequeue bubbles, tick probe | probe lines removed from `qm_bubble` | `QM_BUBBLES is 0, expected >= 1`, `QM_TICK_ENQUEUES is 0, expected >= 1` |
+| SRAM word rate | the first window rule, which took only the bursts | `SRAM_WORDS_PER_US is 123.375000, expected <= 87` |
+
+The CORRECTED check failed on the RTL itself (above), and the count of planted upsets failed on the first `upset_log` run, where arming an upset again before the last was planted overwrote it (the testbench now fails such a run).
+
+### Not done
+
+- The counter-bank cases were written after the bank was merged (section above).
+- The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework has not landed on main, and rows anchored on the present `rtl/qm` would lose their lines when it does.
+- `make -C tb coverage` on 47f6a12 ran the 29 short and long cases on a coverage build (30 passed with the self-test, 20 minutes on three processes) and fails its own rule, although the share is above the target:
+
+```
+FAIL coverage: 96.3 % of 885 lines in 43 RTL files, target 90 %, rtl/common/rqm_event_counter.v not in the build
+```
+
+  The counter bank replaced every use of `rqm_event_counter` in the design, so the file is only read by its unit test in `rtl/common/sim`. The file or the rule has to change, which is outside the testbench.
+- `fourstate` still reads no counter at its end (`port_counters=0`), because a read costs about 10 us of simulated time and the Icarus run already takes 13 to 15 minutes.
+- The write-back collision of the scrubber with a pipeline write to a pointer table (packet links, packet info, timer links, slot table) is not covered at top level; only the cell-link collision with a pop is.
+
+
 ## Full-length rate run
 
 `make -C tb full` ran `full_rate` against the integrated design in Verilator 5.046: 64-byte frames at line rate on all four ports for 2 ms, spread over the four outputs and both classes, with output 3 disabled from the start until 1.2 ms so that whole wheel slots of its class-0 fragments (lifetime 4,000 crossings, 100 us) come due together. Simulated time was 3.6 ms in 61 s of wall time (60 us a second).
