@@ -75,9 +75,8 @@ C3   Run 6 packed 76,909 cells. The counter bank, serious  The parser line is br
      design packs about 67 %
 C4   The pipeline writes packet links 259 in the  serious  A pipeline write in the same cycle as the    the queue manager self-test case with the
      cycle in which the scrubber reads 259, which          scrub read drops the write-back. A bank read scrub pointer on a write address holding one
-     holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, and the counter bank case
-     word back over the enqueue. An SPI read               is held or served from the write data        with an SPI read on a visit's write cycle
-                                                                                                        (bank_read_collision)
-     meeting a counter visit can see a mixed word
+     holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, scrub_race at top level, and
+     word back over the enqueue. An SPI read               is held or served from the write data        the counter bank case with an SPI read on a
+     meeting a counter visit can see a mixed word                                                       visit's write cycle (bank_read_collision)
 ==== ============================================ ======== ============================================ ============================================
 
