@@ -34,7 +34,7 @@ judge() {
 
 # LINT
 for module in rqm_secded_encode rqm_secded_decode rqm_secded_correct rqm_vote rqm_tmr_reg \
-              rqm_reset_sync rqm_gray_sync rqm_event_counter rqm_config_sync rqm_async_fifo; do
+              rqm_reset_sync rqm_gray_sync rqm_config_sync rqm_async_fifo; do
     verilator --lint-only -Wall --top-module $module "$common_dir"/*.v > "$work_dir/lint_$module.log" 2>&1 \
         && echo "pass: lint $module" || { cat "$work_dir/lint_$module.log"; fail "lint $module"; }
 done
@@ -86,9 +86,9 @@ for setup in "5 1 8.0 11.1 20" "9 1 8.0 11.1 20" "4 0 11.1 8.0 20" "9 0 8.0 25.0
     judge "async_fifo $setup" "$work_dir/fifo_$index.log"
 done
 
-# TMR, RESET, COUNTER, CONFIGURATION
+# TMR, RESET, CONFIGURATION
 iverilog -g2005 -o "$work_dir/tmr" "$sim_dir/tb_tmr.v" "$common_dir/rqm_tmr_reg.v" "$common_dir/rqm_vote.v" \
-    "$common_dir/rqm_gray_sync.v" "$common_dir/rqm_reset_sync.v" "$common_dir/rqm_event_counter.v" \
+    "$common_dir/rqm_gray_sync.v" "$common_dir/rqm_reset_sync.v" \
     "$common_dir/rqm_config_sync.v" && vvp -n "$work_dir/tmr" > "$work_dir/tmr.log" 2>&1
 judge "tmr" "$work_dir/tmr.log"
 

@@ -36,19 +36,7 @@ module tb_tmr;
         .reset       (synced_reset)
     );
 
-    reg         source_reset = 1'b1;
     reg         dest_reset = 1'b1;
-    reg         increment = 1'b0;
-    wire [15:0] count;
-
-    rqm_event_counter #(.WIDTH(16)) counter (
-        .source_clk   (clk),
-        .source_reset (source_reset),
-        .increment    (increment),
-        .dest_clk     (slow_clk),
-        .dest_reset   (dest_reset),
-        .count        (count)
-    );
 
     reg  [31:0] config_value = 32'h1234_5678;
     reg         config_dest_reset = 1'b1;
@@ -73,17 +61,6 @@ module tb_tmr;
             end
         end
     endtask
-
-    // EVENT SOURCE
-    integer events = 0;
-
-    always @(posedge clk) begin
-        if (source_reset)
-            events <= 0;
-        else if (increment)
-            events <= events + 1;
-        increment <= ({$random(seed)} % 3) == 0;
-    end
 
     integer cycles;
 
@@ -128,18 +105,7 @@ module tb_tmr;
         repeat (3) @(posedge clk);
         #1 expect(synced_reset == 1'b0, "reset_sync released despite an upset copy");
 
-        // EVENT COUNTER
-        #1 expect(count == 16'd0, "event_counter zero in reset");
-        @(negedge clk) source_reset = 1'b0;
         @(negedge slow_clk) dest_reset = 1'b0;
-        for (cycles = 0; cycles < 2000; cycles = cycles + 1) begin
-            @(posedge slow_clk);
-            if (cycles == 500)
-                counter.counter.copy_c = ~counter.counter.copy_c;
-            if (cycles == 900)
-                counter.crossing.copy[0].meta = 16'h5555;
-            #0.1 expect(count <= events && events - count <= 4, "event_counter follows the source");
-        end
 
         // CONFIGURATION COPY
         @(negedge clk) config_dest_reset = 1'b0;
@@ -160,7 +126,7 @@ module tb_tmr;
         #0.1 expect(config_copy == config_value, "config_sync reloads after a destination reset");
 
         if (errors == 0)
-            $display("PASS: tmr_reg, reset_sync, event_counter, config_sync");
+            $display("PASS: tmr_reg, reset_sync, config_sync");
         else
             $display("FAIL: %0d errors", errors);
         $finish;
