@@ -299,7 +299,7 @@ Class               Rule on the cell path or net name                       Cont
 ``qm_slot_voq``     ``queue_manager.voqs``, ``queue_manager.slots``         VOQ table (source 4), slot table (source 5)
 ``fifo_entries``    memories of ``prefetch_fifo``, ``enqueue_fifo``,        FIFO entries with their code bits,
                     ``free_fifo``, ``list_fifo``                            sources 16, 20, 24 and 28 plus the port
-``ingress_marks``   ``mark_ram`` of the ingress FIFOs                       triplicated frame marks
+``ingress_marks``   ``mark_ram`` of the ingress FIFOs                       triplicated frame marks, not logged
 ``trigger_history`` DP16KD of ``trigger_history.parser[n].bank_ram``        history entries, sources 33 to 36
 ``counter_bank``    DP16KD under ``core.counter_bank``                      counter bank, once the design has one
 ``sram``            the three chips of the testbench                        buffer words, source 32
@@ -315,7 +315,7 @@ A run passes when all of the following hold, compared with run 0:
 - every frame on the four outputs has the same bytes and ends at the same time, and each receive PHY sent the same frames at the same times;
 - the throttle pin changes at the same times;
 - every register read returns the same value, apart from CORRECTED and UPSET_LOG_ENTRY, and FREE_CELLS plus USED_CELLS is 16,384, so the buffer has drained and every cell is back;
-- CORRECTED has risen by 0 or 1. After a rise of 1 the upset log holds an entry with the class's source (40 for a flop), and for the SRAM and the four 16K tables its address is the flipped word or table entry. After no rise the log is empty;
+- CORRECTED has risen by 0 or 1. After a rise of 1 in a class that the design logs, the upset log holds an entry with the class's source, and for the SRAM and the four 16K tables its address is the flipped word or table entry. The design counts voter repairs and the triplicated frame marks but logs no entry for them (no register drives source 40), so for flops and ``ingress_marks`` the log must stay empty. After no rise the log is empty;
 - the target flipped once. A run whose target never flipped, that crashed, that ran past its time limit or that did not reach the end of its stimulus is a miss.
 
 A rise of 0 is allowed, because many upsets are repaired without a count: a RAM bit written over before any read or scrub reaches it, a pipeline register of the queue manager, or a synchronizer whose mismatch feeds no counter. The summary gives these per class as uncounted, beside the counted runs and the misses. Every miss is printed with its run, class, register, bit, row, the time of the flip and the first difference.

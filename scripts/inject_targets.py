@@ -50,7 +50,7 @@ FLOP_RULES = [
 PROTECTED_NAME = re.compile(r"(copy_[abc]|copy\[\d\]|bus_[abc]|held_[abc])")
 
 # RAM blocks: class, path rule, rows and bits that hold words, upset-log
-# source (None where the design reports none), and whether the log address
+# source (None where the design logs no entry), and whether the log address
 # is the table address of the flipped bit.
 RAM_RULES = [
     ("qm_tables", r"^core\.queue_manager\.cell_link\.", 1024, 16, 0, True),
@@ -63,7 +63,7 @@ RAM_RULES = [
     ("fifo_entries", r"^core\.lane\[(\d)\]\.enqueue_fifo\.memory", 16, 4, 20, False),
     ("fifo_entries", r"^core\.lane\[(\d)\]\.free_fifo\.memory", 16, 4, 24, False),
     ("fifo_entries", r"^core\.lane\[(\d)\]\.list_fifo\.memory", 128, 18, 28, False),
-    ("ingress_marks", r"^core\.lane\[\d\]\.(?:cell_writer\.buffer|parser\.hold)\.mark_ram", 16, 4, 40, False),
+    ("ingress_marks", r"^core\.lane\[\d\]\.(?:cell_writer\.buffer|parser\.hold)\.mark_ram", 16, 4, None, False),
     ("trigger_history", r"^core\.trigger_history\.parser\[(\d)\]\.bank_ram\[\d\]\.ram\.", 1024, 18, 33, False),
     ("counter_bank", r"^core\.counter_bank\.", 1024, 18, None, False),
 ]
@@ -71,7 +71,6 @@ RAM_RULES = [
 SRAM_CHIPS = 3
 SRAM_WORDS = 1 << 19
 SRAM_SOURCE = 32
-VOTER_SOURCE = 40
 
 REQUIRED = [name for name, _ in FLOP_RULES] + sorted({rule[0] for rule in RAM_RULES}) + ["sram"]
 
@@ -102,21 +101,21 @@ def cells(modules, module_name, prefix, found):
 
 
 def flop_class(path, names):
-    for name, rule in FLOP_RULES:
-        if name == "qm_control":
-            if re.search(rule, path):
+    protected = any(PROTECTED_NAME.search(n) for n in names)
+    if re.search(FLOP_RULES[0][1], path):
+        return FLOP_RULES[0][0]
+    if re.search(FLOP_RULES[1][1], path) and not protected:
+        return FLOP_RULES[1][0]
+    if not protected:
+        return None
+
+    # The cell path decides before the net names, because a net keeps the
+    # names of every port it passes through.
+    for candidates in ([path], names):
+        for name, rule in FLOP_RULES[2:]:
+            if any(re.search(rule, n) for n in candidates):
                 return name
-            continue
-        if name == "reset_sync":
-            if re.search(rule, path) and not any(PROTECTED_NAME.search(n) for n in names):
-                return name
-            continue
-        if not any(PROTECTED_NAME.search(n) for n in names):
-            return None
-        for n in [path] + names:
-            if re.search(rule, n):
-                return name
-    return "other_protected" if any(PROTECTED_NAME.search(n) for n in names) else None
+    return "other_protected"
 
 
 def ram_rule(path):

@@ -137,18 +137,22 @@ def judge(run, plan, targets, golden_dir, run_dir):
         if entry >> 31:
             return "log", "log entry %08x without a count" % entry, 0
         return "pass", "", 0
+    # Voter repairs and the triplicated frame marks are counted but not
+    # logged, so for them the log must stay empty.
+    expected = None
+    if plan["kind"] == "SRAM":
+        expected = 32
+    elif plan["kind"] != "FF":
+        expected = targets[plan["target"]]["source"]
+    if expected is None:
+        if entry >> 31:
+            return "log", "log entry %08x for a repair that the design does not log" % entry, 1
+        return "pass", "", 1
     if not entry >> 31:
         return "log", "CORRECTED rose but the log is empty", 1
     source = (entry >> 24) & 0x3F
     logged_address = entry & 0xFFFFFF
-    expected = None
-    if plan["kind"] == "FF":
-        expected = 40
-    elif plan["kind"] == "SRAM":
-        expected = 32
-    elif plan["target"] in targets:
-        expected = targets[plan["target"]]["source"]
-    if expected is not None and source != expected:
+    if source != expected:
         return "log", "log source %d, expected %d" % (source, expected), 1
     if plan["kind"] == "SRAM" and logged_address != address:
         return "log", "log address %x, flipped word %x" % (logged_address, address), 1
@@ -183,6 +187,10 @@ def main():
     for run, entry in plan.items():
         if run == 0:
             continue
+        # The class comes from the target list, so a plan drawn under older
+        # rules is tallied under the current ones.
+        if entry["kind"] in ("FF", "DPR", "EBR"):
+            entry["class"] = targets[entry["target"]]["class"]
         run_dir = os.path.join(args.runs, "run%d" % run)
         verdict, detail, counted = judge(run, entry, targets, golden_dir, run_dir)
         row = table[entry["class"]]
