@@ -932,10 +932,12 @@ module rqm_core (
     wire [31:0] wheel_expired_count;
     wire [2:0]  counter_mismatch;
     wire        registers_mismatch;
-    wire [3:0]  corrected_events_qm = {1'b0, queue_corrected,
-                                       history_upset_valid & ~history_upset_entry[30], 1'b0} +
-                                      {1'b0, queue_mismatch, history_mismatch_qm, time_base_mismatch_qm} +
-                                      {1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm | ready_mismatch} +
+    // Each flag counts one event, so each is widened on its own before the sum.
+    wire [3:0]  corrected_events_qm = {3'd0, queue_corrected} +
+                                      {3'd0, history_upset_valid & ~history_upset_entry[30]} +
+                                      {3'd0, queue_mismatch} + {3'd0, history_mismatch_qm} +
+                                      {3'd0, time_base_mismatch_qm} + {3'd0, throttle_mismatch} +
+                                      {3'd0, registers_mismatch} + {3'd0, |done_mismatch_qm | ready_mismatch} +
                                       {3'd0, |counter_mismatch};
     wire [1:0]  uncorrectable_events_qm = {1'b0, queue_uncorrectable} +
                                           {1'b0, history_upset_valid & history_upset_entry[30]};
