@@ -1,0 +1,155 @@
+# Fault-injection runs
+
+`make inject` flips one bit of protected state per run of the synthesized netlist and compares every run with a fault-free run from the same warm state. `doc/verification.rst` ("Fault injection") gives the classes, the flip and the verdict.
+
+## Campaign 1: seed 1, 500 runs, netlist 7a0f5d8079c66983
+
+The netlist is the flow's synthesis of the RTL of commit 5a74c09. The campaign ran on commit 0483f42 as `make inject INJECT_RUNS=500 INJECT_SEED=1 INJECT_JOBS=4`, and its logs were judged again with the verdict of commit e6ad336, which expects no log entry for a voter repair. The target list had 46,616 targets in 25 classes. The counter bank is not in the design yet, so its class was allowed to be empty. The plan hooked 429 cells.
+
+| Step | Figure |
+|---|---|
+| injection build (Verilator 5.046, C++ at -O1, 2 jobs, load about 18 on 15 cores) | 1,196 s: Verilator 481 s, C++ 674 s, 5.4 GB |
+| warm start to 10 us after the go level (375.5 us simulated) | about 60 s |
+| one run, 173 us simulated from the fork to the last register read | 18.4 s of one core (9.4 us/s) |
+| 500 runs in 4 processes | 38 min |
+
+The stimulus (`tests/cases/inject.scn`) queued 180 minimum frames. After the fork, the fault-free run sent 111 frames on outputs 0 to 2, output 3 sent none and all 55 of its frames expired, and FREE_CELLS and USED_CELLS read 16,248 and 136. The throttle stayed low.
+
+| Class | Runs | Counted | Uncounted | Misses |
+|---|---|---|---|---|
+| clock_monitor | 20 | 0 | 20 | 0 |
+| config_routing | 20 | 0 | 17 | 3 |
+| core_control | 20 | 20 | 0 | 0 |
+| counter | 18 | 2 | 16 | 0 |
+| egress_control | 20 | 20 | 0 | 0 |
+| fifo_entries | 20 | 3 | 17 | 0 |
+| fifo_pointer | 20 | 0 | 20 | 0 |
+| history_control | 18 | 18 | 0 | 0 |
+| ingress_marks | 20 | 1 | 19 | 0 |
+| mac | 21 | 21 | 0 | 0 |
+| parser | 20 | 17 | 3 | 0 |
+| qm_control | 20 | 0 | 20 | 0 |
+| qm_slot_voq | 20 | 0 | 14 | 6 |
+| qm_tables | 20 | 0 | 20 | 1 |
+| reader_state | 20 | 20 | 0 | 0 |
+| register_bus | 22 | 0 | 0 | 22 |
+| reset_sync | 20 | 0 | 20 | 0 |
+| sram | 20 | 17 | 3 | 0 |
+| sram_controller | 21 | 21 | 0 | 0 |
+| sync_chain | 20 | 0 | 20 | 0 |
+| throttle | 20 | 0 | 0 | 20 |
+| time_base | 20 | 20 | 0 | 0 |
+| timing_receiver | 20 | 6 | 14 | 0 |
+| trigger_history | 20 | 0 | 16 | 4 |
+| writer_state | 20 | 20 | 0 | 0 |
+| all | 500 | 206 | 239 | 56 |
+
+The plan was drawn with an earlier version of the flop rules, which looked at net names before the cell path, so each class had 20 runs. The table is tallied under the committed rules (`compare.py` takes the class from the target list), which move 2 runs of `counter` and 2 of `history_control` to `register_bus`, `mac` and `sram_controller`.
+
+No run changed a frame, a frame time, the throttle, EXPIRED, UNCORRECTABLE, NO_CELL or the cell counts. Every miss is in the count or the log:
+
+```
+FAIL inject: 500 runs, 56 misses, seed 1
+     29 count, CORRECTED rose by 2
+     26 count, CORRECTED rose by 4
+      1 log, log entry 820012f4 without a count
+```
+
+### Cause: flags summed as a binary number
+
+`rtl/top/rqm_core.v` (lines 935 to 939 of commit 5a74c09) built `corrected_events_qm` from concatenations such as `{1'b0, throttle_mismatch, registers_mismatch, |done_mismatch_qm | ready_mismatch}`. Each concatenation is a binary number, so a flag in its bit 2 counted 4 and a flag in bit 1 counted 2. One upset therefore raised CORRECTED by 4 for the throttle level register and the queue manager's voters and table corrections, and by 2 for the register bus, the trigger-history scrubber and the history voters in qm_clk. The misses fit these weights exactly:
+
+```
+MISS run 18 class throttle FF core.throttle_driver.level_register.copy_c bit 0 row 0 flip at 392.987 us: count, CORRECTED rose by 4
+MISS run 17 class register_bus FF core.registers.peak_register.copy_b bit 0 row 0 flip at 390.231 us: count, CORRECTED rose by 2
+MISS run 32 class config_routing FF core.registers.throttle_on_register.copy_b bit 0 row 0 flip at 377.864 us: count, CORRECTED rose by 2
+MISS run 172 class qm_slot_voq DPR core.queue_manager.voqs.memory.1.50 bit 3 row 10 flip at 378.864 us: count, CORRECTED rose by 4
+MISS run 149 class trigger_history EBR core.trigger_history.parser[3].bank_ram[0].ram.memory.0.0 bit 5 row 553 flip at 377.979 us: count, CORRECTED rose by 2
+```
+
+The 55 count misses are all 20 throttle runs, all 22 register-bus runs, the 3 configuration runs that flipped a register of `core.registers`, the 6 VOQ-table runs whose entry the scrubber corrected, and the 4 trigger-history runs whose entry the scrubber corrected. The fix (commit 38bb8cf) widens each flag on its own before the sum. Campaign 2 reruns these classes on the fixed netlist.
+
+### Run 273: scrub between two reads
+
+```
+MISS run 273 class qm_tables EBR core.queue_manager.packet_info.bit_block[7].block.memory.0.0 bit 4 row 303 flip at 384.109 us: log, log entry 820012f4 without a count
+```
+
+The entry names source 2 (packet info) and address 0x12F4, which is row 303 x 16 + bit 4, the flipped entry. CORRECTED was read at 499.2 us and UPSET_LOG_ENTRY at 548.7 us. The scrubber passes the 16K tables in about 1.46 ms, 11 addresses a microsecond, so it meets a given address in that 49.5 us window in about one flip in thirty. We take this run to be a scrub that fell between the two reads, not a design fault. It is still counted as a miss, because the harness cannot tell it apart from a correction that is logged and not counted.
+
+### Uncounted repairs
+
+A rise of 0 is allowed by the verdict, and 239 runs ended that way. They fall into four groups:
+
+- RAM flips that no read or scrub reached within the run (`qm_tables`, `qm_slot_voq`, `trigger_history`, `fifo_entries`, `ingress_marks`). The scrub passes take 1.46 ms and 0.41 ms, and a run lasts 173 us;
+- the queue-manager control copies. Only 106 long-lived registers raise `voter_mismatch`, and none of the 20 flips raised a count;
+- voters whose mismatch output is left open: every `rqm_event_counter` (`counter`), the gray-code synchronizer chains (`sync_chain`), the crossing FIFO pointers (`fifo_pointer`), the reset synchronizers and the clock monitors;
+- 14 of 20 timing-receiver flips and 3 of 20 parser flips, which we have not traced.
+
+The interface counts "voter repairs of long-lived registers" in CORRECTED. The event counters, synchronizers and FIFO pointers are long-lived, so their repairs are not counted as the register map says. We list this as a weakness and did not change it.
+
+The design logs no entry for a voter repair. No source drives source 40 of the upset log, and the triplicated frame marks are not logged either. For these classes the harness checks that the log stays empty.
+
+## Campaign 2: seed 2, 120 runs in the classes of the count misses, netlist 47317104ace4a5f0
+
+The netlist is the flow's synthesis of commit 38bb8cf, which holds the fix (14.5 minutes of synthesis). The campaign drew 15 runs in each of eight classes:
+
+```
+make -C tb inject INJECT=../build/tb/inject_fix NETLIST_JSON=.../47317104ace4a5f0/rqm_top.json INJECT_RUNS=120 INJECT_SEED=2 \
+    INJECT_JOBS=4 JOBS=4 INJECT_CLASSES=throttle,register_bus,config_routing,qm_slot_voq,trigger_history,qm_control,counter,history_control
+```
+
+The build took 913 s on 4 jobs (Verilator 470 s, C++ 413 s), and the 120 runs took about 8 minutes in 4 processes. The fault-free run read the same counts and cells as in campaign 1.
+
+| Class | Runs | Counted | Uncounted | Misses |
+|---|---|---|---|---|
+| config_routing | 15 | 3 | 12 | 0 |
+| counter | 15 | 1 | 14 | 0 |
+| history_control | 15 | 11 | 4 | 0 |
+| qm_control | 15 | 1 | 14 | 0 |
+| qm_slot_voq | 15 | 4 | 11 | 0 |
+| register_bus | 15 | 15 | 0 | 0 |
+| throttle | 15 | 15 | 0 | 0 |
+| trigger_history | 15 | 3 | 12 | 3 |
+| all | 120 | 53 | 67 | 3 |
+
+Every throttle and register-bus flip now counts exactly one, and so do the VOQ-table and trigger-history corrections that the scrubbers found before CORRECTED was read. The three misses are of the kind seen in run 273:
+
+```
+MISS run 21 class trigger_history EBR core.trigger_history.parser[0].bank_ram[0].ram.memory.0.1 bit 7 row 559 flip at 379.077 us: log, log entry a100022f without a count
+MISS run 29 class trigger_history EBR core.trigger_history.parser[0].bank_ram[0].ram.memory.0.1 bit 4 row 507 flip at 376.731 us: log, log entry a10001fb without a count
+MISS run 45 class trigger_history EBR core.trigger_history.parser[0].bank_ram[0].ram.memory.0.1 bit 13 row 787 flip at 380.898 us: log, log entry a1000313 without a count
+```
+
+Each entry names source 33 (history of parser 0) and the flipped row (0x22F = 559, 0x1FB = 507, 0x313 = 787). The history scrubber walks 8,192 entries in 0.41 ms, about 20 a microsecond, so in the 49.5 us between the CORRECTED and UPSET_LOG_ENTRY reads it covers about 1,000 entries, nearly a whole bank. All three flips lie in the same bank, which the scrubber reached in that window. We take them to be counted after the read, as in run 273. The harness should read CORRECTED a second time after the log entry and judge the later value, so that such a run passes or fails on its own evidence. That change was not made or run.
+
+## Planted fault
+
+`make -C tb inject-planted` removed the voter of `core.throttle_driver.level_register` from a copy of the same netlist and flipped its `copy_a` four times. The campaign reported all four as misses, and the target passed:
+
+```
+MISS run 1 class throttle FF core.throttle_driver.level_register.copy_a bit 0 row 0 flip at 379.464 us: output, throttle T 379464000 1
+...
+FAIL inject: 4 runs, 4 misses, seed 1
+PASS inject-planted: the campaign reports the missing voter
+```
+
+Its build took 1,568 s (Verilator 573 s, C++ 959 s) with the yosys LUT4. The campaign build reads `tb/inject/lut4_2state.v` ahead of the library, which indexes INIT instead of selecting it through three intermediate vectors. On the ingress netlist alone (`tb_ingress`, 8,146 LUT4) this cut the Verilator build from 71.7 to 55.5 s and the unit test from 17.6 to 9.0 s, and the test still passed. The smoke target `netlist-verilator` still uses the library LUT4, because it has not been run again with the two-state one.
+
+## Build time
+
+Three things made the first injection builds slow, and two of them are fixed:
+
+- a hook in all 58,000 flops (hierarchical name looked up through DPI in every instance) kept the Verilator conversion running for over 24 minutes before we stopped it. Only the planned cells carry the hook now, and the conversion takes 8 minutes, against 7 for the plain netlist;
+- the library LUT4 gave each of the 44,000 LUTs three intermediate variables. The two-state LUT4 removes them;
+- half of the 250 MB of generated C++ is the settle and initial code, compiled at -O0. It was not changed.
+
+We did not try other optimization levels, `--x-assign` or `--output-split` settings. For the release campaign of 5,000 runs, the figures above give 26 core-hours of runs (18.4 s each) plus a build of about 20 minutes, for example about 2.5 hours on 12 cores.
+
+## Not checked
+
+- The counter bank does not exist yet, so neither it nor its delta counters were targets.
+- Entries of the upset-log FIFO and the history message and report FIFOs, and cells with generated names, are not targets.
+- RAM rows are drawn at random, so most RAM flips hit words that the run never reads. SRAM flips hit the first word written after the planned time, and 17 of 20 were read and corrected within the run.
+- The stimulus sends no frame that fills the buffer to the throttle threshold, so the throttle only shows that it does not move.
+- Flips that land in a clock domain while it is in reset are held until the reset ends. No reset happens in the injection window.
