@@ -1,7 +1,7 @@
-// One of three copies of the queue manager control, with its own ECC decoders.
+// One of three copies of the queue manager control, with its own pipeline and read decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 1942,
-    parameter PORT_BITS  = 819
+    parameter STATE_BITS = 513,
+    parameter PORT_BITS  = 820
 ) (
     input                   clk,
     input                   reset,
@@ -9,15 +9,15 @@ module rqm_qm_control #(
     input  [STATE_BITS-1:0] voted,
     output [STATE_BITS-1:0] state,
     output [PORT_BITS-1:0]  ports,
-    output [105:0]          watch,                    // long-lived state for the mismatch flag
+    output [103:0]          watch,                    // long-lived state for the mismatch flag
 
     input                   enable,
     input  [3:0]            enqueue_valid,
-    input  [227:0]          enqueue,                  // 4 x 57, corrected
+    input  [227:0]          enqueue,                  // 4 x 57, registered at the boundary and corrected
     input  [3:0]            enqueue_corrected,
     input  [3:0]            enqueue_uncorrectable,
     input  [3:0]            free_valid,
-    input  [131:0]          freed,                    // 4 x 33, corrected
+    input  [131:0]          freed,                    // 4 x 33, registered at the boundary and corrected
     input  [3:0]            free_corrected,
     input  [3:0]            free_uncorrectable,
     input  [3:0]            prefetch_ready,
@@ -25,21 +25,27 @@ module rqm_qm_control #(
     input  [3:0]            list_room,
     input  [3:0]            egress_frame_done,
     input  [15:0]           tick_count,
-    input  [5:0]            voq_count_address,
 
     input  [19:0]           link_q_a,
     input  [19:0]           link_q_b,
     input  [34:0]           packet_links_q_a,
     input  [34:0]           packet_links_q_b,
     input  [34:0]           packet_info_q_a,
-    input  [34:0]           packet_info_q_b,
     input  [34:0]           timer_links_q_a,
     input  [34:0]           timer_links_q_b,
     input  [49:0]           slot_q_a,
     input  [49:0]           slot_q_b,
     input  [49:0]           voq_q_0,                  // asynchronous
-    input  [49:0]           voq_q_1,                  // asynchronous, register bus
-    input  [49:0]           voq_q_2                   // asynchronous
+
+    input  [13:0]           scrub_link,               // shared scrub decoder
+    input  [27:0]           scrub_plinks,
+    input  [27:0]           scrub_info,
+    input  [27:0]           scrub_tlinks,
+    input  [42:0]           scrub_slot,
+    input  [42:0]           scrub_voq,
+    input  [5:0]            scrub_corrected,          // by source number
+    input  [5:0]            scrub_uncorrectable,
+    input  [14:0]           voq_count_read
 );
 
     // OPERATION KINDS
@@ -57,7 +63,7 @@ module rqm_qm_control #(
     localparam SRC_ENQUEUE = 6'd20;
     localparam SRC_FREE    = 6'd24;
 
-    // OWN REGISTERS
+    // LONG-LIVED REGISTERS, VOTED
     (* keep *) reg [3:0]    phase;
     (* keep *) reg          init_busy;
     (* keep *) reg [12:0]   init_address;
@@ -67,17 +73,8 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]    last_valid;
     (* keep *) reg [3:0]    prefetch_full;
     (* keep *) reg [55:0]   prefetch_cell;
-    (* keep *) reg          pop_valid;
-    (* keep *) reg [1:0]    pop_port;
-    (* keep *) reg [13:0]   pop_cell;
-    (* keep *) reg [13:0]   pop_next;
     (* keep *) reg [1:0]    rr_pop;
-    (* keep *) reg          splice_valid;
-    (* keep *) reg [13:0]   splice_head;
-    (* keep *) reg [13:0]   splice_tail;
-    (* keep *) reg [4:0]    splice_cells;
     (* keep *) reg [8:0]    rr_splice;
-    (* keep *) reg [8:0]    splice_choice_q;
     (* keep *) reg          expire_valid;
     (* keep *) reg [13:0]   expire_head;
     (* keep *) reg [13:0]   expire_tail;
@@ -101,95 +98,8 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]    dequeue_busy;
     (* keep *) reg [31:0]   voq_nonempty;
     (* keep *) reg [1:0]    rr_kind;
-    (* keep *) reg [2:0]    issue_kind_q;
-    (* keep *) reg [1:0]    issue_turn_q;
-    (* keep *) reg [1:0]    enq_port_q;
-    (* keep *) reg [1:0]    deq_port_q;
-    (* keep *) reg [5:0]    deq_voq_q;
-    (* keep *) reg [1:0]    deq_input_q;
     (* keep *) reg [1:0]    rr_enqueue;
     (* keep *) reg [1:0]    rr_dequeue;
-    (* keep *) reg [3:0]    sched_ready_q;
-    (* keep *) reg [23:0]   sched_voq_q;
-    (* keep *) reg [7:0]    sched_input_q;
-    (* keep *) reg          walk_due_q;
-    (* keep *) reg          cascade_due_q;
-    (* keep *) reg [2:0]    y_kind;
-    (* keep *) reg          y_live;
-    (* keep *) reg [5:0]    y_v;
-    (* keep *) reg [13:0]   y_p;
-    (* keep *) reg [15:0]   y_dl;
-    (* keep *) reg          y_level;
-    (* keep *) reg [4:0]    y_cells;
-    (* keep *) reg [1:0]    y_output;
-    (* keep *) reg [42:0]   y_vq;
-    (* keep *) reg          y_vq_hit;
-    (* keep *) reg          y_head_hit;
-    (* keep *) reg [2:0]    m_kind;
-    (* keep *) reg          m_live;
-    (* keep *) reg [5:0]    m_v;
-    (* keep *) reg [13:0]   m_p;
-    (* keep *) reg [15:0]   m_dl;
-    (* keep *) reg          m_level;
-    (* keep *) reg [4:0]    m_cells;
-    (* keep *) reg [1:0]    m_output;
-    (* keep *) reg [42:0]   m_vq;
-    (* keep *) reg [27:0]   m_pl;
-    (* keep *) reg [27:0]   m_pi;
-    (* keep *) reg [27:0]   m_tl;
-    (* keep *) reg          m_due;
-    (* keep *) reg          m_fix_walk;
-    (* keep *) reg          m_fix_cascade;
-    (* keep *) reg          m_hit_vq;
-    (* keep *) reg [1:0]    m_hit_pl;
-    (* keep *) reg          m_hit_pi;
-    (* keep *) reg [1:0]    m_hit_tl;
-    (* keep *) reg [27:0]   m_read_pl;
-    (* keep *) reg [27:0]   m_read_tl;
-    (* keep *) reg [19:0]   m_read_st;
-    (* keep *) reg [1:0]    m_hit_pa;
-    (* keep *) reg [1:0]    m_hit_pb;
-    (* keep *) reg [1:0]    m_hit_ta;
-    (* keep *) reg [1:0]    m_hit_tb;
-    (* keep *) reg [1:0]    m_hit_sa;
-    (* keep *) reg [1:0]    m_hit_sb;
-    (* keep *) reg [2:0]    o_kind;
-    (* keep *) reg          o_live;
-    (* keep *) reg [5:0]    o_v;
-    (* keep *) reg [13:0]   o_p;
-    (* keep *) reg [15:0]   o_dl;
-    (* keep *) reg          o_level;
-    (* keep *) reg [4:0]    o_cells;
-    (* keep *) reg [1:0]    o_output;
-    (* keep *) reg [6:0]    o_l1;
-    (* keep *) reg [42:0]   o_vq;
-    (* keep *) reg [27:0]   o_pl;
-    (* keep *) reg [27:0]   o_tl;
-    (* keep *) reg          o_due;
-    (* keep *) reg [42:0]   o_sa;
-    (* keep *) reg [42:0]   o_sb;
-    (* keep *) reg [13:0]   o_ta;
-    (* keep *) reg [13:0]   o_tb;
-    (* keep *) reg [13:0]   o_pa;
-    (* keep *) reg [13:0]   o_pb;
-    (* keep *) reg          o_fix_walk;
-    (* keep *) reg          o_fix_cascade;
-    (* keep *) reg          o_middle;
-    (* keep *) reg          w_vt_en;
-    (* keep *) reg [5:0]    w_vt_address;
-    (* keep *) reg [42:0]   w_vt_data;
-    (* keep *) reg [1:0]    w_pl_en;
-    (* keep *) reg [27:0]   w_pl_address;
-    (* keep *) reg [55:0]   w_pl_data;
-    (* keep *) reg [1:0]    w_tl_en;
-    (* keep *) reg [27:0]   w_tl_address;
-    (* keep *) reg [55:0]   w_tl_data;
-    (* keep *) reg          w_pi_en;
-    (* keep *) reg [13:0]   w_pi_address;
-    (* keep *) reg [27:0]   w_pi_data;
-    (* keep *) reg [1:0]    w_st_en;
-    (* keep *) reg [19:0]   w_st_address;
-    (* keep *) reg [85:0]   w_st_data;
     (* keep *) reg          walk_loaded;
     (* keep *) reg [13:0]   walk_entry;
     (* keep *) reg [15:0]   walk_tick;
@@ -199,24 +109,150 @@ module rqm_qm_control #(
     (* keep *) reg          wheel_started;
     (* keep *) reg [13:0]   scrub_address;
     (* keep *) reg          scrub_step;
-    (* keep *) reg [5:0]    scrub_fix;
-    (* keep *) reg [5:0]    scrub_block;
-    (* keep *) reg [13:0]   scrub_l;
-    (* keep *) reg [27:0]   scrub_pl;
-    (* keep *) reg [27:0]   scrub_pi;
-    (* keep *) reg [27:0]   scrub_tl;
-    (* keep *) reg [42:0]   scrub_st;
-    (* keep *) reg [42:0]   scrub_vt;
-    (* keep *) reg          upset_corrected_q;
-    (* keep *) reg          upset_uncorrectable_q;
-    (* keep *) reg [5:0]    upset_source_q;
-    (* keep *) reg [13:0]   upset_address_q;
-    (* keep *) reg [5:0]    report_scrub_c;
-    (* keep *) reg [5:0]    report_scrub_u;
-    (* keep *) reg [7:0]    report_request_c;
-    (* keep *) reg [7:0]    report_request_u;
-    (* keep *) reg          expired_q;
-    (* keep *) reg [14:0]   voq_count_q;
+
+    // OPERATION REGISTERS, ONE PER COPY
+    // Loaded for one operation and read only within the slot that loaded them. An upset
+    // here spoils this copy's operation, which the port voters outvote.
+    reg          pop_valid;
+    reg [1:0]    pop_port;
+    reg [13:0]   pop_cell;
+    reg [13:0]   pop_next;
+    reg          splice_valid;
+    reg [13:0]   splice_head;
+    reg [13:0]   splice_tail;
+    reg [4:0]    splice_cells;
+    reg [8:0]    splice_choice_q;
+    reg [2:0]    issue_kind_q;
+    reg [1:0]    issue_turn_q;
+    reg [1:0]    enq_port_q;
+    reg [1:0]    deq_port_q;
+    reg [5:0]    deq_voq_q;
+    reg [1:0]    deq_input_q;
+    reg [3:0]    sched_ready_q;
+    reg [23:0]   sched_voq_q;
+    reg [7:0]    sched_input_q;
+    reg          walk_due_q;
+    reg          cascade_due_q;
+    reg [2:0]    y_kind;
+    reg          y_live;
+    reg [5:0]    y_v;
+    reg [13:0]   y_p;
+    reg [15:0]   y_dl;
+    reg          y_level;
+    reg [4:0]    y_cells;
+    reg [1:0]    y_output;
+    reg [42:0]   y_vq;
+    reg          y_vq_hit;
+    reg          y_head_hit;
+    reg [2:0]    m_kind;
+    reg          m_live;
+    reg [5:0]    m_v;
+    reg [13:0]   m_p;
+    reg [15:0]   m_dl;
+    reg          m_level;
+    reg [4:0]    m_cells;
+    reg [1:0]    m_output;
+    reg [42:0]   m_vq;
+    reg [27:0]   m_pl;
+    reg [27:0]   m_pi;
+    reg [27:0]   m_tl;
+    reg [15:0]   m_tick;                  // tick of the t4 compares
+    reg          m_due;
+    reg          m_fix_walk;
+    reg          m_fix_cascade;
+    reg          m_hit_vq;
+    reg [1:0]    m_hit_pl;
+    reg          m_hit_pi;
+    reg [1:0]    m_hit_tl;
+    reg [27:0]   m_read_pl;
+    reg [27:0]   m_read_tl;
+    reg [19:0]   m_read_st;
+    reg [1:0]    m_hit_pa;
+    reg [1:0]    m_hit_pb;
+    reg [1:0]    m_hit_ta;
+    reg [1:0]    m_hit_tb;
+    reg [1:0]    m_hit_sa;
+    reg [1:0]    m_hit_sb;
+    reg [2:0]    o_kind;
+    reg          o_live;
+    reg [5:0]    o_v;
+    reg [13:0]   o_p;
+    reg [15:0]   o_dl;
+    reg          o_level;
+    reg [4:0]    o_cells;
+    reg [1:0]    o_output;
+    reg [6:0]    o_l1;
+    reg [42:0]   o_vq;
+    reg [27:0]   o_pl;
+    reg [27:0]   o_tl;
+    reg          o_due;
+    reg [42:0]   o_sa;
+    reg [42:0]   o_sb;
+    reg [13:0]   o_ta;
+    reg [13:0]   o_tb;
+    reg [13:0]   o_pa;
+    reg [13:0]   o_pb;
+    reg          o_fix_walk;
+    reg          o_fix_cascade;
+    reg          o_middle;
+
+    // WRITE REGISTERS, ONE PER COPY
+    reg          w_vt_en;
+    reg [5:0]    w_vt_address;
+    reg [42:0]   w_vt_data;
+    reg [1:0]    w_pl_en;
+    reg [27:0]   w_pl_address;
+    reg [55:0]   w_pl_data;
+    reg [1:0]    w_tl_en;
+    reg [27:0]   w_tl_address;
+    reg [55:0]   w_tl_data;
+    reg          w_pi_en;
+    reg [13:0]   w_pi_address;
+    reg [27:0]   w_pi_data;
+    reg [1:0]    w_st_en;
+    reg [19:0]   w_st_address;
+    reg [85:0]   w_st_data;
+    reg [5:0]    scrub_fix;               // corrected word waiting for its write-back
+    reg [5:0]    scrub_dirty;             // table written since the scrub read
+    reg [13:0]   scrub_l;
+    reg [27:0]   scrub_pl;
+    reg [27:0]   scrub_pi;
+    reg [27:0]   scrub_tl;
+    reg [42:0]   scrub_st;
+    reg [42:0]   scrub_vt;
+    reg          upset_corrected_q;
+    reg          upset_uncorrectable_q;
+    reg [5:0]    upset_source_q;
+    reg [13:0]   upset_address_q;
+    reg [5:0]    report_scrub_c;
+    reg [5:0]    report_scrub_u;
+    reg [7:0]    report_request_c;
+    reg [7:0]    report_request_u;
+    reg          expired_q;
+    reg [14:0]   voq_count_q;
+
+    // PORT REGISTERS, ONE PER COPY
+    // Loaded a cycle ahead of the access. An address that depends on a read in flight has
+    // its decoded candidate in _q and its forwarded one in _alt, chosen by _sel.
+    reg [13:0]   link_address_a_q, link_address_b_q;
+    reg          link_write_a_q, link_write_b_q;
+    reg [13:0]   pl_address_a_q, pl_address_a_alt, pl_address_b_q, pl_address_b_alt;
+    reg          pl_address_a_sel, pl_address_b_sel, pl_write_a_q, pl_write_b_q;
+    reg [13:0]   tl_address_a_q, tl_address_a_alt, tl_address_b_q, tl_address_b_alt;
+    reg          tl_address_a_sel, tl_address_b_sel, tl_write_a_q, tl_write_b_q;
+    reg [13:0]   pi_address_a_q, pi_address_a_alt, pi_address_b_q;
+    reg          pi_address_a_sel, pi_write_a_q, pi_write_b_q;
+    reg [9:0]    slot_address_a_q, slot_address_a_alt, slot_address_b_q, slot_address_b_alt;
+    reg          slot_address_a_sel, slot_address_b_sel, slot_write_a_q, slot_write_b_q;
+    reg [5:0]    voq_read_address_q, voq_read_address_alt, voq_write_address_q, voq_scrub_address_q;
+    reg          voq_read_address_sel, voq_write_q;
+
+    // BOUNDARY REGISTERS, ONE PER COPY
+    // A request taken in one cycle is still shown by the registered valid in the next,
+    // so that cycle is masked.
+    reg [3:0]    enqueue_valid_q, free_valid_q, enqueue_taken_q, free_taken_q;
+    reg [3:0]    list_room_q, frame_done_q, last_taken_q;
+    reg [15:0]   tick_q;
 
     // VOTED VIEW
     wire [3:0]    v_phase;
@@ -228,17 +264,8 @@ module rqm_qm_control #(
     wire [3:0]    v_last_valid;
     wire [3:0]    v_prefetch_full;
     wire [55:0]   v_prefetch_cell;
-    wire          v_pop_valid;
-    wire [1:0]    v_pop_port;
-    wire [13:0]   v_pop_cell;
-    wire [13:0]   v_pop_next;
     wire [1:0]    v_rr_pop;
-    wire          v_splice_valid;
-    wire [13:0]   v_splice_head;
-    wire [13:0]   v_splice_tail;
-    wire [4:0]    v_splice_cells;
     wire [8:0]    v_rr_splice;
-    wire [8:0]    v_splice_choice_q;
     wire          v_expire_valid;
     wire [13:0]   v_expire_head;
     wire [13:0]   v_expire_tail;
@@ -262,95 +289,8 @@ module rqm_qm_control #(
     wire [3:0]    v_dequeue_busy;
     wire [31:0]   v_voq_nonempty;
     wire [1:0]    v_rr_kind;
-    wire [2:0]    v_issue_kind_q;
-    wire [1:0]    v_issue_turn_q;
-    wire [1:0]    v_enq_port_q;
-    wire [1:0]    v_deq_port_q;
-    wire [5:0]    v_deq_voq_q;
-    wire [1:0]    v_deq_input_q;
     wire [1:0]    v_rr_enqueue;
     wire [1:0]    v_rr_dequeue;
-    wire [3:0]    v_sched_ready_q;
-    wire [23:0]   v_sched_voq_q;
-    wire [7:0]    v_sched_input_q;
-    wire          v_walk_due_q;
-    wire          v_cascade_due_q;
-    wire [2:0]    v_y_kind;
-    wire          v_y_live;
-    wire [5:0]    v_y_v;
-    wire [13:0]   v_y_p;
-    wire [15:0]   v_y_dl;
-    wire          v_y_level;
-    wire [4:0]    v_y_cells;
-    wire [1:0]    v_y_output;
-    wire [42:0]   v_y_vq;
-    wire          v_y_vq_hit;
-    wire          v_y_head_hit;
-    wire [2:0]    v_m_kind;
-    wire          v_m_live;
-    wire [5:0]    v_m_v;
-    wire [13:0]   v_m_p;
-    wire [15:0]   v_m_dl;
-    wire          v_m_level;
-    wire [4:0]    v_m_cells;
-    wire [1:0]    v_m_output;
-    wire [42:0]   v_m_vq;
-    wire [27:0]   v_m_pl;
-    wire [27:0]   v_m_pi;
-    wire [27:0]   v_m_tl;
-    wire          v_m_due;
-    wire          v_m_fix_walk;
-    wire          v_m_fix_cascade;
-    wire          v_m_hit_vq;
-    wire [1:0]    v_m_hit_pl;
-    wire          v_m_hit_pi;
-    wire [1:0]    v_m_hit_tl;
-    wire [27:0]   v_m_read_pl;
-    wire [27:0]   v_m_read_tl;
-    wire [19:0]   v_m_read_st;
-    wire [1:0]    v_m_hit_pa;
-    wire [1:0]    v_m_hit_pb;
-    wire [1:0]    v_m_hit_ta;
-    wire [1:0]    v_m_hit_tb;
-    wire [1:0]    v_m_hit_sa;
-    wire [1:0]    v_m_hit_sb;
-    wire [2:0]    v_o_kind;
-    wire          v_o_live;
-    wire [5:0]    v_o_v;
-    wire [13:0]   v_o_p;
-    wire [15:0]   v_o_dl;
-    wire          v_o_level;
-    wire [4:0]    v_o_cells;
-    wire [1:0]    v_o_output;
-    wire [6:0]    v_o_l1;
-    wire [42:0]   v_o_vq;
-    wire [27:0]   v_o_pl;
-    wire [27:0]   v_o_tl;
-    wire          v_o_due;
-    wire [42:0]   v_o_sa;
-    wire [42:0]   v_o_sb;
-    wire [13:0]   v_o_ta;
-    wire [13:0]   v_o_tb;
-    wire [13:0]   v_o_pa;
-    wire [13:0]   v_o_pb;
-    wire          v_o_fix_walk;
-    wire          v_o_fix_cascade;
-    wire          v_o_middle;
-    wire          v_w_vt_en;
-    wire [5:0]    v_w_vt_address;
-    wire [42:0]   v_w_vt_data;
-    wire [1:0]    v_w_pl_en;
-    wire [27:0]   v_w_pl_address;
-    wire [55:0]   v_w_pl_data;
-    wire [1:0]    v_w_tl_en;
-    wire [27:0]   v_w_tl_address;
-    wire [55:0]   v_w_tl_data;
-    wire          v_w_pi_en;
-    wire [13:0]   v_w_pi_address;
-    wire [27:0]   v_w_pi_data;
-    wire [1:0]    v_w_st_en;
-    wire [19:0]   v_w_st_address;
-    wire [85:0]   v_w_st_data;
     wire          v_walk_loaded;
     wire [13:0]   v_walk_entry;
     wire [15:0]   v_walk_tick;
@@ -360,79 +300,30 @@ module rqm_qm_control #(
     wire          v_wheel_started;
     wire [13:0]   v_scrub_address;
     wire          v_scrub_step;
-    wire [5:0]    v_scrub_fix;
-    wire [5:0]    v_scrub_block;
-    wire [13:0]   v_scrub_l;
-    wire [27:0]   v_scrub_pl;
-    wire [27:0]   v_scrub_pi;
-    wire [27:0]   v_scrub_tl;
-    wire [42:0]   v_scrub_st;
-    wire [42:0]   v_scrub_vt;
-    wire          v_upset_corrected_q;
-    wire          v_upset_uncorrectable_q;
-    wire [5:0]    v_upset_source_q;
-    wire [13:0]   v_upset_address_q;
-    wire [5:0]    v_report_scrub_c;
-    wire [5:0]    v_report_scrub_u;
-    wire [7:0]    v_report_request_c;
-    wire [7:0]    v_report_request_u;
-    wire          v_expired_q;
-    wire [14:0]   v_voq_count_q;
     assign {
         v_phase, v_init_busy, v_init_address, v_free_head, v_free_count, v_last_cell, v_last_valid,
-        v_prefetch_full, v_prefetch_cell, v_pop_valid, v_pop_port, v_pop_cell, v_pop_next,
-        v_rr_pop, v_splice_valid, v_splice_head, v_splice_tail, v_splice_cells, v_rr_splice,
-        v_splice_choice_q, v_expire_valid, v_expire_head, v_expire_tail, v_expire_cells,
-        v_job_count, v_job_data, v_reserved, v_walker_busy, v_walker_wait, v_walker_cell,
-        v_walker_left, v_walker_first, v_walker_output, v_walker_expire, v_walker_head,
-        v_walker_cells, v_list_full, v_list_data, v_credit, v_rr_input, v_dequeue_busy,
-        v_voq_nonempty, v_rr_kind, v_issue_kind_q, v_issue_turn_q, v_enq_port_q, v_deq_port_q,
-        v_deq_voq_q, v_deq_input_q, v_rr_enqueue, v_rr_dequeue, v_sched_ready_q, v_sched_voq_q,
-        v_sched_input_q, v_walk_due_q, v_cascade_due_q, v_y_kind, v_y_live, v_y_v, v_y_p, v_y_dl,
-        v_y_level, v_y_cells, v_y_output, v_y_vq, v_y_vq_hit, v_y_head_hit, v_m_kind, v_m_live,
-        v_m_v, v_m_p, v_m_dl, v_m_level, v_m_cells, v_m_output, v_m_vq, v_m_pl, v_m_pi, v_m_tl,
-        v_m_due, v_m_fix_walk, v_m_fix_cascade, v_m_hit_vq, v_m_hit_pl, v_m_hit_pi, v_m_hit_tl,
-        v_m_read_pl, v_m_read_tl, v_m_read_st, v_m_hit_pa, v_m_hit_pb, v_m_hit_ta, v_m_hit_tb,
-        v_m_hit_sa, v_m_hit_sb, v_o_kind, v_o_live, v_o_v, v_o_p, v_o_dl, v_o_level, v_o_cells,
-        v_o_output, v_o_l1, v_o_vq, v_o_pl, v_o_tl, v_o_due, v_o_sa, v_o_sb, v_o_ta, v_o_tb,
-        v_o_pa, v_o_pb, v_o_fix_walk, v_o_fix_cascade, v_o_middle, v_w_vt_en, v_w_vt_address,
-        v_w_vt_data, v_w_pl_en, v_w_pl_address, v_w_pl_data, v_w_tl_en, v_w_tl_address,
-        v_w_tl_data, v_w_pi_en, v_w_pi_address, v_w_pi_data, v_w_st_en, v_w_st_address,
-        v_w_st_data, v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
-        v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step, v_scrub_fix, v_scrub_block,
-        v_scrub_l, v_scrub_pl, v_scrub_pi, v_scrub_tl, v_scrub_st, v_scrub_vt, v_upset_corrected_q,
-        v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q, v_report_scrub_c,
-        v_report_scrub_u, v_report_request_c, v_report_request_u, v_expired_q, v_voq_count_q
+        v_prefetch_full, v_prefetch_cell, v_rr_pop, v_rr_splice, v_expire_valid, v_expire_head,
+        v_expire_tail, v_expire_cells, v_job_count, v_job_data, v_reserved, v_walker_busy,
+        v_walker_wait, v_walker_cell, v_walker_left, v_walker_first, v_walker_output,
+        v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data, v_credit,
+        v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_enqueue, v_rr_dequeue,
+        v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
+        v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step
     } = voted;
 
     assign state = {
         phase, init_busy, init_address, free_head, free_count, last_cell, last_valid,
-        prefetch_full, prefetch_cell, pop_valid, pop_port, pop_cell, pop_next, rr_pop,
-        splice_valid, splice_head, splice_tail, splice_cells, rr_splice, splice_choice_q,
-        expire_valid, expire_head, expire_tail, expire_cells, job_count, job_data, reserved,
-        walker_busy, walker_wait, walker_cell, walker_left, walker_first, walker_output,
-        walker_expire, walker_head, walker_cells, list_full, list_data, credit, rr_input,
-        dequeue_busy, voq_nonempty, rr_kind, issue_kind_q, issue_turn_q, enq_port_q, deq_port_q,
-        deq_voq_q, deq_input_q, rr_enqueue, rr_dequeue, sched_ready_q, sched_voq_q, sched_input_q,
-        walk_due_q, cascade_due_q, y_kind, y_live, y_v, y_p, y_dl, y_level, y_cells, y_output,
-        y_vq, y_vq_hit, y_head_hit, m_kind, m_live, m_v, m_p, m_dl, m_level, m_cells, m_output,
-        m_vq, m_pl, m_pi, m_tl, m_due, m_fix_walk, m_fix_cascade, m_hit_vq, m_hit_pl, m_hit_pi,
-        m_hit_tl, m_read_pl, m_read_tl, m_read_st, m_hit_pa, m_hit_pb, m_hit_ta, m_hit_tb,
-        m_hit_sa, m_hit_sb, o_kind, o_live, o_v, o_p, o_dl, o_level, o_cells, o_output, o_l1, o_vq,
-        o_pl, o_tl, o_due, o_sa, o_sb, o_ta, o_tb, o_pa, o_pb, o_fix_walk, o_fix_cascade, o_middle,
-        w_vt_en, w_vt_address, w_vt_data, w_pl_en, w_pl_address, w_pl_data, w_tl_en, w_tl_address,
-        w_tl_data, w_pi_en, w_pi_address, w_pi_data, w_st_en, w_st_address, w_st_data, walk_loaded,
-        walk_entry, walk_tick, cascade_loaded, cascade_entry, cascade_base, wheel_started,
-        scrub_address, scrub_step, scrub_fix, scrub_block, scrub_l, scrub_pl, scrub_pi, scrub_tl,
-        scrub_st, scrub_vt, upset_corrected_q, upset_uncorrectable_q, upset_source_q,
-        upset_address_q, report_scrub_c, report_scrub_u, report_request_c, report_request_u,
-        expired_q, voq_count_q
+        prefetch_full, prefetch_cell, rr_pop, rr_splice, expire_valid, expire_head, expire_tail,
+        expire_cells, job_count, job_data, reserved, walker_busy, walker_wait, walker_cell,
+        walker_left, walker_first, walker_output, walker_expire, walker_head, walker_cells,
+        list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_enqueue,
+        rr_dequeue, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry,
+        cascade_base, wheel_started, scrub_address, scrub_step
     };
 
     assign watch = {
         phase, init_busy, free_head, free_count, last_valid, walk_loaded, walk_tick, cascade_loaded,
-        cascade_base, scrub_address, credit, job_count, reserved, walker_busy, splice_valid,
-        pop_valid, expire_valid
+        cascade_base, scrub_address, credit, job_count, reserved, walker_busy, expire_valid
     };
 
     // FIELD ACCESS
@@ -459,47 +350,50 @@ module rqm_qm_control #(
         slot_address = level ? {3'b100, deadline[14:8]} : {1'b0, deadline[8:0]};
     endfunction
 
+    // A cascade raises a passed deadline to the tick of its compare.
+    function [15:0] raised;
+        input [15:0] deadline;
+        input [15:0] tick;
+        raised = $signed(tick - deadline) < 16'sd0 ? deadline : tick;
+    endfunction
+
     // RAM OUTPUT REGISTERS
     // Each copy registers the read data beside its own decoders, so the route from a
-    // block RAM has a cycle to itself. These registers are rewritten every cycle and
-    // need no voting.
+    // block RAM has a cycle to itself.
     reg [19:0] link_r_a, link_r_b;
-    reg [34:0] plinks_r_a, plinks_r_b, info_r_a, info_r_b, tlinks_r_a, tlinks_r_b;
-    reg [49:0] slot_r_a, slot_r_b, voq_r_0, voq_r_2;
+    reg [34:0] plinks_r_a, plinks_r_b, info_r_a, tlinks_r_a, tlinks_r_b;
+    reg [49:0] slot_r_a, slot_r_b, voq_r_0;
     always @(posedge clk) begin
         link_r_a   <= link_q_a;
         link_r_b   <= link_q_b;
         plinks_r_a <= packet_links_q_a;
         plinks_r_b <= packet_links_q_b;
         info_r_a   <= packet_info_q_a;
-        info_r_b   <= packet_info_q_b;
         tlinks_r_a <= timer_links_q_a;
         tlinks_r_b <= timer_links_q_b;
         slot_r_a   <= slot_q_a;
         slot_r_b   <= slot_q_b;
         voq_r_0    <= voq_q_0;
-        voq_r_2    <= voq_q_2;
     end
 
     // READ DECODERS
+    // Pipeline, free-list and walker reads correct silently. Only the shared scrub
+    // decoder reports.
     wire [13:0] link_a, link_b;
-    wire [27:0] plinks_a, plinks_b, info_a, info_b, tlinks_a, tlinks_b;
-    wire [42:0] slot_a, slot_b, voq_0, voq_1, voq_2;
-    wire [12:0] corrected, uncorrectable;
+    wire [27:0] plinks_a, plinks_b, info_a, tlinks_a, tlinks_b;
+    wire [42:0] slot_a, slot_b, voq_0;
+    wire [9:0]  silent_corrected, silent_uncorrectable;
 
-    rqm_secded_decode #(.K(14), .R(6)) decode_link_a (link_r_a[13:0], link_r_a[19:14], link_a, corrected[0], uncorrectable[0]);
-    rqm_secded_decode #(.K(14), .R(6)) decode_link_b (link_r_b[13:0], link_r_b[19:14], link_b, corrected[1], uncorrectable[1]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_a (plinks_r_a[27:0], plinks_r_a[34:28], plinks_a, corrected[2], uncorrectable[2]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_b (plinks_r_b[27:0], plinks_r_b[34:28], plinks_b, corrected[3], uncorrectable[3]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_info_a (info_r_a[27:0], info_r_a[34:28], info_a, corrected[4], uncorrectable[4]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_info_b (info_r_b[27:0], info_r_b[34:28], info_b, corrected[5], uncorrectable[5]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_a (tlinks_r_a[27:0], tlinks_r_a[34:28], tlinks_a, corrected[6], uncorrectable[6]);
-    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_b (tlinks_r_b[27:0], tlinks_r_b[34:28], tlinks_b, corrected[7], uncorrectable[7]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_slot_a (slot_r_a[42:0], slot_r_a[49:43], slot_a, corrected[8], uncorrectable[8]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_slot_b (slot_r_b[42:0], slot_r_b[49:43], slot_b, corrected[9], uncorrectable[9]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_voq_0 (voq_r_0[42:0], voq_r_0[49:43], voq_0, corrected[10], uncorrectable[10]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_voq_1 (voq_q_1[42:0], voq_q_1[49:43], voq_1, corrected[11], uncorrectable[11]);
-    rqm_secded_decode #(.K(43), .R(7)) decode_voq_2 (voq_r_2[42:0], voq_r_2[49:43], voq_2, corrected[12], uncorrectable[12]);
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_a (link_r_a[13:0], link_r_a[19:14], link_a, silent_corrected[0], silent_uncorrectable[0]);
+    rqm_secded_decode #(.K(14), .R(6)) decode_link_b (link_r_b[13:0], link_r_b[19:14], link_b, silent_corrected[1], silent_uncorrectable[1]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_a (plinks_r_a[27:0], plinks_r_a[34:28], plinks_a, silent_corrected[2], silent_uncorrectable[2]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_plinks_b (plinks_r_b[27:0], plinks_r_b[34:28], plinks_b, silent_corrected[3], silent_uncorrectable[3]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_info_a (info_r_a[27:0], info_r_a[34:28], info_a, silent_corrected[4], silent_uncorrectable[4]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_a (tlinks_r_a[27:0], tlinks_r_a[34:28], tlinks_a, silent_corrected[5], silent_uncorrectable[5]);
+    rqm_secded_decode #(.K(28), .R(7)) decode_tlinks_b (tlinks_r_b[27:0], tlinks_r_b[34:28], tlinks_b, silent_corrected[6], silent_uncorrectable[6]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_a (slot_r_a[42:0], slot_r_a[49:43], slot_a, silent_corrected[7], silent_uncorrectable[7]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_slot_b (slot_r_b[42:0], slot_r_b[49:43], slot_b, silent_corrected[8], silent_uncorrectable[8]);
+    rqm_secded_decode #(.K(43), .R(7)) decode_voq_0 (voq_r_0[42:0], voq_r_0[49:43], voq_0, silent_corrected[9], silent_uncorrectable[9]);
 
     genvar g;
 
@@ -510,6 +404,9 @@ module rqm_qm_control #(
         end
     endgenerate
 
+    wire [3:0] enqueue_seen = enqueue_valid_q & ~enqueue_taken_q;
+    wire [3:0] free_seen    = free_valid_q & ~free_taken_q;
+
     // PHASES
     // One-hot, so each phase is a voted bit. The young op is at t0 to t3, the middle
     // op at t4 to t7 and the old op at t8 to t11, all at t(4k + phase).
@@ -517,12 +414,20 @@ module rqm_qm_control #(
     wire ph1 = v_phase[1];
     wire ph2 = v_phase[2];
     wire ph3 = v_phase[3];
-    wire running = !v_init_busy;
+    wire running   = !v_init_busy;
+    wire last_init = !running && v_init_address == 13'd8191;
+
+    // Phase of the next cycle, for the port registers
+    wire next_init = !running && !last_init;
+    wire next_ph0  = (running && ph3) || last_init;
+    wire next_ph1  = running && ph0;
+    wire next_ph2  = running && ph1;
+    wire next_ph3  = running && ph2;
 
     // WHEEL ELIGIBILITY
     // Registered for the issue choice only. Loads check again at t5 with the live values.
-    wire [15:0] walk_lead    = tick_count - v_walk_tick;
-    wire [15:0] cascade_lead = tick_count - v_cascade_base + 16'd256;
+    wire [15:0] walk_lead    = tick_q - v_walk_tick;
+    wire [15:0] cascade_lead = tick_q - v_cascade_base + 16'd256;
     wire walk_due    = !walk_lead[15] && walk_lead != 16'd0;
     wire cascade_due = !cascade_lead[15];
     wire walker_room = ({1'b0, v_job_count} + {1'b0, v_reserved}) < 3'd2;
@@ -551,7 +456,7 @@ module rqm_qm_control #(
                         sched_input[2*o +: 2] = in;
                     end
                 end
-            sched_ready[o] = found && enable && v_credit[3*o +: 3] != 3'd0 && list_room[o]
+            sched_ready[o] = found && enable && v_credit[3*o +: 3] != 3'd0 && list_room_q[o]
                              && !v_dequeue_busy[o];
         end
     end
@@ -567,12 +472,12 @@ module rqm_qm_control #(
         deq_port  = 2'd0;
         for (a = 0; a < 4; a = a + 1) begin
             enq_try = v_rr_enqueue + a[1:0];
-            if (!enq_found && enqueue_valid[enq_try] && !is_discard[enq_try]) begin
+            if (!enq_found && enqueue_seen[enq_try] && !is_discard[enq_try]) begin
                 enq_found = 1'b1;
                 enq_port  = enq_try;
             end
             deq_try = v_rr_dequeue + a[1:0];
-            if (!deq_found && v_sched_ready_q[deq_try]) begin
+            if (!deq_found && sched_ready_q[deq_try]) begin
                 deq_found = 1'b1;
                 deq_port  = deq_try;
             end
@@ -581,8 +486,8 @@ module rqm_qm_control #(
 
     wire want_enq = enq_found;
     wire want_deq = deq_found && walker_room;
-    wire want_cas = v_wheel_started && (v_cascade_loaded || v_cascade_due_q);
-    wire want_exp = v_wheel_started && (v_walk_loaded ? walker_room : v_walk_due_q);
+    wire want_cas = v_wheel_started && (v_cascade_loaded || cascade_due_q);
+    wire want_exp = v_wheel_started && (v_walk_loaded ? walker_room : walk_due_q);
 
     reg [2:0] issue_kind;
     reg [1:0] issue_turn;
@@ -606,31 +511,32 @@ module rqm_qm_control #(
 
     // The choice is made at phase 2 and registered, and the op issues at phase 3. Every
     // input to it only changes in the op's favour or holds in between.
-    wire [2:0] issued = ph3 ? v_issue_kind_q : K_IDLE;
+    wire [2:0] issued = ph3 ? issue_kind_q : K_IDLE;
 
-    // YOUNG OP
-    // t0: an enqueue raises or cuts its deadline and chooses its level from one lead.
-    wire [15:0] lead_raw  = v_y_dl - tick_count;
-    wire        lead_cut  = !lead_raw[15] && lead_raw > 16'd32511;
-    wire [15:0] enq_dl    = lead_raw[15] ? tick_count : lead_cut ? tick_count + 16'd32511 : v_y_dl;
-    wire        enq_level = !lead_raw[15] && lead_raw >= 16'd512;
-
-    // t1: the VOQ entry read at t0 with the write of the op two ahead (F1a)
-    wire [42:0] vq_fwd = v_y_vq_hit ? v_w_vt_data : voq_0;
-
-    // t2: the packet whose entries are read
-    reg [13:0] y_packet;
+    reg [56:0] enq_issued;
     always @(*) begin
-        case (v_y_kind)
-            K_DEQ:   y_packet = `QM_HEAD(v_y_vq);
-            K_EXP:   y_packet = v_walk_entry;
-            K_CAS:   y_packet = v_cascade_entry;
-            default: y_packet = v_y_p;
+        case (enq_port_q)
+            2'd0:    enq_issued = enqueue[56:0];
+            2'd1:    enq_issued = enqueue[113:57];
+            2'd2:    enq_issued = enqueue[170:114];
+            default: enq_issued = enqueue[227:171];
         endcase
     end
 
+    wire [5:0] y_v_issued = issued == K_DEQ ? deq_voq_q : enq_issued[38:33];
+
+    // YOUNG OP
+    // t0: an enqueue raises or cuts its deadline and chooses its level from one lead.
+    wire [15:0] lead_raw  = y_dl - tick_q;
+    wire        lead_cut  = !lead_raw[15] && lead_raw > 16'd32511;
+    wire [15:0] enq_dl    = lead_raw[15] ? tick_q : lead_cut ? tick_q + 16'd32511 : y_dl;
+    wire        enq_level = !lead_raw[15] && lead_raw >= 16'd512;
+
+    // t1: the VOQ entry read at t0 with the write of the op two ahead (F1a)
+    wire [42:0] vq_fwd = y_vq_hit ? w_vt_data : voq_0;
+
     // t3: a dequeue whose head the expiry ahead has just taken becomes a bubble
-    wire y_cancel = v_y_kind == K_DEQ && v_y_head_hit && v_m_kind == K_EXP && v_m_live && v_m_due;
+    wire y_cancel = y_kind == K_DEQ && y_head_hit && m_kind == K_EXP && m_live && m_due;
 
     // MIDDLE OP
     // t4: entries read at t2 with the writes of the op two ahead (F2a)
@@ -639,47 +545,55 @@ module rqm_qm_control #(
         plinks_f2a = plinks_a;
         info_f2a   = info_a;
         tlinks_f2a = tlinks_a;
-        if (v_m_hit_pl[0]) plinks_f2a = v_w_pl_data[27:0];
-        if (v_m_hit_pl[1]) plinks_f2a = v_w_pl_data[55:28];
-        if (v_m_hit_tl[0]) tlinks_f2a = v_w_tl_data[27:0];
-        if (v_m_hit_tl[1]) tlinks_f2a = v_w_tl_data[55:28];
-        if (v_m_hit_pi)    info_f2a   = v_w_pi_data;
+        if (m_hit_pl[0]) plinks_f2a = w_pl_data[27:0];
+        if (m_hit_pl[1]) plinks_f2a = w_pl_data[55:28];
+        if (m_hit_tl[0]) tlinks_f2a = w_tl_data[27:0];
+        if (m_hit_tl[1]) tlinks_f2a = w_tl_data[55:28];
+        if (m_hit_pi)    info_f2a   = w_pi_data;
     end
 
     // t5: the same entries with the writes of the op ahead (F2b), and its VOQ write (F1b)
     reg [27:0] e_pl, e_pi, e_tl;
     always @(*) begin
-        e_pl = v_m_pl;
-        e_pi = v_m_pi;
-        e_tl = v_m_tl;
-        if (v_m_hit_pl[0]) e_pl = v_w_pl_data[27:0];
-        if (v_m_hit_pl[1]) e_pl = v_w_pl_data[55:28];
-        if (v_m_hit_tl[0]) e_tl = v_w_tl_data[27:0];
-        if (v_m_hit_tl[1]) e_tl = v_w_tl_data[55:28];
-        if (v_m_hit_pi)    e_pi = v_w_pi_data;
+        e_pl = m_pl;
+        e_pi = m_pi;
+        e_tl = m_tl;
+        if (m_hit_pl[0]) e_pl = w_pl_data[27:0];
+        if (m_hit_pl[1]) e_pl = w_pl_data[55:28];
+        if (m_hit_tl[0]) e_tl = w_tl_data[27:0];
+        if (m_hit_tl[1]) e_tl = w_tl_data[55:28];
+        if (m_hit_pi)    e_pi = w_pi_data;
     end
-    wire [42:0] e_vq = v_m_hit_vq ? v_w_vt_data : v_m_vq;
+    wire [42:0] e_vq = m_hit_vq ? w_vt_data : m_vq;
 
-    wire        m_reads_entries = v_m_kind == K_DEQ || v_m_kind == K_EXP || v_m_kind == K_CAS;
-    wire [15:0] exp_age   = tick_count - `QM_DL(e_pi);
-    wire        exp_due   = !exp_age[15] && exp_age != 16'd0;
-    wire [15:0] cas_dl    = exp_age[15] ? `QM_DL(e_pi) : tick_count;
+    wire        m_reads_entries = m_kind == K_DEQ || m_kind == K_EXP || m_kind == K_CAS;
+    wire [15:0] exp_age = m_tick - `QM_DL(e_pi);
+    wire        exp_due = !exp_age[15] && exp_age != 16'd0;
+    wire [15:0] cas_dl  = raised(`QM_DL(e_pi), m_tick);
 
-    reg [9:0] second_slot_a;
+    // t5: cursors move to the timer next link of the packet
+    wire walk_moves    = m_live && v_walk_loaded &&
+                         (m_kind == K_EXP || (m_kind == K_DEQ && !`QM_LEVEL(e_pi) && v_walk_entry == m_p));
+    wire cascade_moves = m_live && v_cascade_loaded &&
+                         (m_kind == K_CAS || (m_kind == K_DEQ && `QM_LEVEL(e_pi) && v_cascade_entry == m_p));
+
+    // t7: VOQ write of the middle op, done at its t8
+    reg        vt_en;
+    reg [42:0] vt_data;
     always @(*) begin
-        case (v_m_kind)
-            K_ENQ:   second_slot_a = slot_address(v_m_dl[14:0], v_m_level);
-            K_CAS:   second_slot_a = {3'b100, e_pi[20:14]};
-            K_WLOAD: second_slot_a = {1'b0, v_walk_tick[8:0]};
-            K_CLOAD: second_slot_a = {3'b100, v_cascade_base[14:8]};
-            default: second_slot_a = slot_address(e_pi[20:6], `QM_LEVEL(e_pi));
+        vt_en   = 1'b0;
+        vt_data = {`QM_COUNT(m_vq) + 15'd1, m_p, `QM_COUNT(m_vq) == 15'd0 ? m_p : `QM_HEAD(m_vq)};
+        if (m_live) case (m_kind)
+            K_ENQ: vt_en = 1'b1;
+            K_DEQ, K_EXP: begin
+                vt_en   = m_kind == K_DEQ || m_due;
+                vt_data = {`QM_COUNT(m_vq) - 15'd1,
+                           `QM_TAIL(m_vq) == m_p ? `QM_PREV(m_pl) : `QM_TAIL(m_vq),
+                           `QM_HEAD(m_vq) == m_p ? `QM_NEXT(m_pl) : `QM_HEAD(m_vq)};
+            end
+            default: ;
         endcase
     end
-    wire [13:0] second_pl_a   = v_m_kind == K_ENQ ? `QM_TAIL(e_vq) : `QM_PREV(e_pl);
-    wire [13:0] second_pl_b   = `QM_NEXT(e_pl);
-    wire [13:0] second_tl_a   = `QM_PREV(e_tl);
-    wire [13:0] second_tl_b   = `QM_NEXT(e_tl);
-    wire [9:0]  second_slot_b = {1'b0, cas_dl[8:0]};
 
     // t7: second reads with the writes of the op ahead (F3)
     reg [13:0] pa_f3, pb_f3, ta_f3, tb_f3;
@@ -691,36 +605,18 @@ module rqm_qm_control #(
         tb_f3 = `QM_NEXT(tlinks_b);
         sa_f3 = slot_a;
         sb_f3 = slot_b;
-        if (v_m_hit_pa[0]) pa_f3 = v_w_pl_data[13:0];
-        if (v_m_hit_pa[1]) pa_f3 = v_w_pl_data[41:28];
-        if (v_m_hit_pb[0]) pb_f3 = v_w_pl_data[27:14];
-        if (v_m_hit_pb[1]) pb_f3 = v_w_pl_data[55:42];
-        if (v_m_hit_ta[0]) ta_f3 = v_w_tl_data[13:0];
-        if (v_m_hit_ta[1]) ta_f3 = v_w_tl_data[41:28];
-        if (v_m_hit_tb[0]) tb_f3 = v_w_tl_data[27:14];
-        if (v_m_hit_tb[1]) tb_f3 = v_w_tl_data[55:42];
-        if (v_m_hit_sa[0]) sa_f3 = v_w_st_data[42:0];
-        if (v_m_hit_sa[1]) sa_f3 = v_w_st_data[85:43];
-        if (v_m_hit_sb[0]) sb_f3 = v_w_st_data[42:0];
-        if (v_m_hit_sb[1]) sb_f3 = v_w_st_data[85:43];
-    end
-
-    // t7: VOQ write of the middle op, done at its t8
-    reg        vt_en;
-    reg [42:0] vt_data;
-    always @(*) begin
-        vt_en   = 1'b0;
-        vt_data = {`QM_COUNT(v_m_vq) + 15'd1, v_m_p, `QM_COUNT(v_m_vq) == 15'd0 ? v_m_p : `QM_HEAD(v_m_vq)};
-        if (v_m_live) case (v_m_kind)
-            K_ENQ: vt_en = 1'b1;
-            K_DEQ, K_EXP: begin
-                vt_en   = v_m_kind == K_DEQ || v_m_due;
-                vt_data = {`QM_COUNT(v_m_vq) - 15'd1,
-                           `QM_TAIL(v_m_vq) == v_m_p ? `QM_PREV(v_m_pl) : `QM_TAIL(v_m_vq),
-                           `QM_HEAD(v_m_vq) == v_m_p ? `QM_NEXT(v_m_pl) : `QM_HEAD(v_m_vq)};
-            end
-            default: ;
-        endcase
+        if (m_hit_pa[0]) pa_f3 = w_pl_data[13:0];
+        if (m_hit_pa[1]) pa_f3 = w_pl_data[41:28];
+        if (m_hit_pb[0]) pb_f3 = w_pl_data[27:14];
+        if (m_hit_pb[1]) pb_f3 = w_pl_data[55:42];
+        if (m_hit_ta[0]) ta_f3 = w_tl_data[13:0];
+        if (m_hit_ta[1]) ta_f3 = w_tl_data[41:28];
+        if (m_hit_tb[0]) tb_f3 = w_tl_data[27:14];
+        if (m_hit_tb[1]) tb_f3 = w_tl_data[55:42];
+        if (m_hit_sa[0]) sa_f3 = w_st_data[42:0];
+        if (m_hit_sa[1]) sa_f3 = w_st_data[85:43];
+        if (m_hit_sb[0]) sb_f3 = w_st_data[42:0];
+        if (m_hit_sb[1]) sb_f3 = w_st_data[85:43];
     end
 
     // OLD OP
@@ -728,35 +624,35 @@ module rqm_qm_control #(
     reg [42:0] slot_removed;
     reg [1:0]  remove_tl_en;
     always @(*) begin
-        slot_removed = v_o_sa;
+        slot_removed = o_sa;
         remove_tl_en = 2'd0;
-        if (`QM_SHEAD(v_o_sa) == v_o_p && `QM_STAIL(v_o_sa) == v_o_p)
+        if (`QM_SHEAD(o_sa) == o_p && `QM_STAIL(o_sa) == o_p)
             slot_removed = 43'd0;
-        else if (`QM_SHEAD(v_o_sa) == v_o_p)
-            slot_removed[14:1] = `QM_NEXT(v_o_tl);
-        else if (`QM_STAIL(v_o_sa) == v_o_p) begin
-            slot_removed[28:15] = `QM_PREV(v_o_tl);
-            slot_removed[42:29] = v_o_ta;
+        else if (`QM_SHEAD(o_sa) == o_p)
+            slot_removed[14:1] = `QM_NEXT(o_tl);
+        else if (`QM_STAIL(o_sa) == o_p) begin
+            slot_removed[28:15] = `QM_PREV(o_tl);
+            slot_removed[42:29] = o_ta;
         end else begin
             remove_tl_en = 2'b11;
-            if (`QM_SPREV(v_o_sa) == v_o_p)
-                slot_removed[42:29] = `QM_PREV(v_o_tl);
+            if (`QM_SPREV(o_sa) == o_p)
+                slot_removed[42:29] = `QM_PREV(o_tl);
         end
     end
 
     reg [42:0] cascade_source;
     always @(*) begin
-        cascade_source = v_o_sa;
-        if (`QM_STAIL(v_o_sa) == v_o_p)
+        cascade_source = o_sa;
+        if (`QM_STAIL(o_sa) == o_p)
             cascade_source = 43'd0;
         else
-            cascade_source[14:1] = `QM_NEXT(v_o_tl);
+            cascade_source[14:1] = `QM_NEXT(o_tl);
     end
 
-    wire [42:0] append_target = (v_o_kind == K_CAS) ? v_o_sb : v_o_sa;
+    wire [42:0] append_target = (o_kind == K_CAS) ? o_sb : o_sa;
     wire [42:0] slot_appended = `QM_VALID(append_target) ?
-                                {`QM_STAIL(append_target), v_o_p, `QM_SHEAD(append_target), 1'b1} :
-                                {14'd0, v_o_p, v_o_p, 1'b1};
+                                {`QM_STAIL(append_target), o_p, `QM_SHEAD(append_target), 1'b1} :
+                                {14'd0, o_p, o_p, 1'b1};
 
     // t8: table writes of the old op, done at its t11
     reg [1:0]  wp_pl_en, wp_tl_en, wp_st_en;
@@ -769,48 +665,64 @@ module rqm_qm_control #(
     reg [85:0] wp_st_data;
     always @(*) begin
         wp_pl_en      = 2'd0;
-        wp_pl_address = {`QM_NEXT(v_o_pl), `QM_PREV(v_o_pl)};
-        wp_pl_data    = {v_o_pb, `QM_PREV(v_o_pl), `QM_NEXT(v_o_pl), v_o_pa};
+        wp_pl_address = {`QM_NEXT(o_pl), `QM_PREV(o_pl)};
+        wp_pl_data    = {o_pb, `QM_PREV(o_pl), `QM_NEXT(o_pl), o_pa};
         wp_tl_en      = 2'd0;
-        wp_tl_address = {`QM_NEXT(v_o_tl), `QM_PREV(v_o_tl)};
-        wp_tl_data    = {v_o_tb, `QM_PREV(v_o_tl), `QM_NEXT(v_o_tl), v_o_ta};
+        wp_tl_address = {`QM_NEXT(o_tl), `QM_PREV(o_tl)};
+        wp_tl_data    = {o_tb, `QM_PREV(o_tl), `QM_NEXT(o_tl), o_ta};
         wp_pi_en      = 1'b0;
-        wp_pi_address = v_o_p;
-        wp_pi_data    = {v_o_cells, 1'b0, v_o_dl, v_o_v};
+        wp_pi_address = o_p;
+        wp_pi_data    = {o_cells, 1'b0, o_dl, o_v};
         wp_st_en      = 2'd0;
-        wp_st_address = {10'd0, slot_address(v_o_dl[14:0], v_o_level)};
+        wp_st_address = {10'd0, slot_address(o_dl[14:0], o_level)};
         wp_st_data    = {43'd0, slot_removed};
-        if (v_o_live) case (v_o_kind)
+        if (o_live) case (o_kind)
             K_ENQ: begin
-                wp_pl_en      = {1'b1, `QM_COUNT(v_o_vq) != 15'd0};
-                wp_pl_address = {v_o_p, `QM_TAIL(v_o_vq)};
-                wp_pl_data    = {14'd0, `QM_TAIL(v_o_vq), v_o_p, v_o_pa};
+                wp_pl_en      = {1'b1, `QM_COUNT(o_vq) != 15'd0};
+                wp_pl_address = {o_p, `QM_TAIL(o_vq)};
+                wp_pl_data    = {14'd0, `QM_TAIL(o_vq), o_p, o_pa};
                 wp_pi_en      = 1'b1;
-                wp_pi_data    = {v_o_cells, v_o_level, v_o_dl, v_o_v};
-                wp_tl_en      = {1'b1, `QM_VALID(v_o_sa)};
-                wp_tl_address = {v_o_p, `QM_STAIL(v_o_sa)};
-                wp_tl_data    = {14'd0, `QM_STAIL(v_o_sa), v_o_p, `QM_SPREV(v_o_sa)};
+                wp_pi_data    = {o_cells, o_level, o_dl, o_v};
+                wp_tl_en      = {1'b1, `QM_VALID(o_sa)};
+                wp_tl_address = {o_p, `QM_STAIL(o_sa)};
+                wp_tl_data    = {14'd0, `QM_STAIL(o_sa), o_p, `QM_SPREV(o_sa)};
                 wp_st_en      = 2'b01;
                 wp_st_data    = {43'd0, slot_appended};
             end
-            K_DEQ, K_EXP: if (v_o_kind == K_DEQ || v_o_due) begin
-                if (v_o_kind == K_EXP && v_o_middle)
+            K_DEQ, K_EXP: if (o_kind == K_DEQ || o_due) begin
+                if (o_kind == K_EXP && o_middle)
                     wp_pl_en = 2'b11;
                 wp_tl_en = remove_tl_en;
                 wp_st_en = 2'b01;
             end
             K_CAS: begin
-                wp_tl_en      = {1'b1, `QM_VALID(v_o_sb)};
-                wp_tl_address = {v_o_p, `QM_STAIL(v_o_sb)};
-                wp_tl_data    = {14'd0, `QM_STAIL(v_o_sb), v_o_p, `QM_SPREV(v_o_sb)};
+                wp_tl_en      = {1'b1, `QM_VALID(o_sb)};
+                wp_tl_address = {o_p, `QM_STAIL(o_sb)};
+                wp_tl_data    = {14'd0, `QM_STAIL(o_sb), o_p, `QM_SPREV(o_sb)};
                 wp_pi_en      = 1'b1;
                 wp_st_en      = 2'b11;
-                wp_st_address = {1'b0, v_o_dl[8:0], 3'b100, v_o_l1};
+                wp_st_address = {1'b0, o_dl[8:0], 3'b100, o_l1};
                 wp_st_data    = {slot_appended, cascade_source};
             end
             default: ;
         endcase
     end
+
+    // t4: the writes above against the middle op's packet, for F2b
+    wire [1:0]  f2b_pl_hit = {wp_pl_en[1] && wp_pl_address[27:14] == m_p, wp_pl_en[0] && wp_pl_address[13:0] == m_p};
+    wire [1:0]  f2b_tl_hit = {wp_tl_en[1] && wp_tl_address[27:14] == m_p, wp_tl_en[0] && wp_tl_address[13:0] == m_p};
+    wire        f2b_pi_hit = wp_pi_en && wp_pi_address == m_p;
+    wire        f1b_hit    = w_vt_en && w_vt_address == m_v;
+    wire [27:0] f2b_pl     = f2b_pl_hit[1] ? wp_pl_data[55:28] : wp_pl_data[27:0];
+    wire [27:0] f2b_tl     = f2b_tl_hit[1] ? wp_tl_data[55:28] : wp_tl_data[27:0];
+
+    // WHEEL CURSORS AT T8
+    wire walk_advance    = o_live && ((o_kind == K_WLOAD && !`QM_VALID(o_sa)) ||
+                                      ((o_kind == K_EXP || o_fix_walk) && `QM_STAIL(o_sa) == o_p));
+    wire cascade_advance = o_live && ((o_kind == K_CLOAD && !`QM_VALID(o_sa)) ||
+                                      ((o_kind == K_CAS || o_fix_cascade) && `QM_STAIL(o_sa) == o_p));
+    wire [15:0] walk_tick_next    = running && ph0 && walk_advance ? v_walk_tick + 16'd1 : v_walk_tick;
+    wire [15:0] cascade_base_next = running && ph0 && cascade_advance ? v_cascade_base + 16'd256 : v_cascade_base;
 
     // CELL LINK ENGINE, COMBINATIONAL PART
     reg        pop_found;
@@ -827,31 +739,32 @@ module rqm_qm_control #(
             end
         end
     end
+    wire pop_start = running && ph0 && pop_found && v_free_count != 15'd0;
 
     // Splice sources in rotation: the lowest request at or above the pointer, else the lowest.
     // The choice is registered one-hot a cycle ahead of the load. A request is held until it
     // is taken, and the choice is made again in every cycle without a load.
-    wire [8:0] splice_requests = {v_expire_valid, free_valid, enqueue_valid & is_discard};
+    wire [8:0] splice_requests = {v_expire_valid, free_seen, enqueue_seen & is_discard};
     wire [8:0] splice_masked   = splice_requests & v_rr_splice;
     wire [8:0] splice_pick     = (splice_masked != 9'd0) ? splice_masked : splice_requests;
     wire [8:0] splice_first    = splice_pick & (~splice_pick + 9'd1);
-    wire [8:0] splice_chosen   = v_splice_choice_q & splice_requests;
+    wire [8:0] splice_chosen   = splice_choice_q & splice_requests;
 
-    wire splice_load = running && !v_splice_valid && !ph3 && splice_chosen != 9'd0;
+    wire splice_load = running && !splice_valid && !ph3 && splice_chosen != 9'd0;
 
     // Pops and splices both commit at phase 3, the pop first.
-    wire        pop_commit     = ph3 && v_pop_valid;
-    wire        splice_commit  = ph3 && v_splice_valid;
-    wire [13:0] head_after_pop = v_pop_valid ? v_pop_next : v_free_head;
+    wire        pop_commit     = ph3 && pop_valid;
+    wire        splice_commit  = ph3 && splice_valid;
+    wire [13:0] head_after_pop = pop_valid ? pop_next : v_free_head;
 
     // The walker reads a link on port A in phases 0 to 2, and not while a scrub write-back
     // of the cell link table is due on port B, so no address is read and written at once.
-    wire link_write_back = v_scrub_step && v_scrub_fix[0];
-    wire walker_read_ok  = !ph3 && !(ph2 && link_write_back);
+    wire walker_read_ok  = !ph3 && !(ph2 && link_write_b_q);
     wire walker_step     = v_walker_busy && v_walker_wait == 2'd0 &&
                            (v_walker_expire || !v_list_full[v_walker_output]) &&
                            (v_walker_left == 5'd1 || walker_read_ok);
     wire walker_emit     = walker_step && !v_walker_expire;
+    wire job_take        = !v_walker_busy && v_job_count != 2'd0;
 
     // Selections by port number, written as multiplexers
     integer    e;
@@ -860,7 +773,6 @@ module rqm_qm_control #(
     reg [13:0] pop_last;
     reg [5:0]  deq_voq;
     reg [1:0]  deq_input;
-    reg [56:0] enq_issued;
     always @(*) begin
         discard_request = 57'd0;
         free_selected   = 33'd0;
@@ -868,135 +780,237 @@ module rqm_qm_control #(
             if (splice_chosen[e])     discard_request = discard_request | enqueue[57*e +: 57];
             if (splice_chosen[4 + e]) free_selected   = free_selected | freed[33*e +: 33];
         end
-        case (v_pop_port)
+        case (pop_port)
             2'd0:    pop_last = v_last_cell[13:0];
             2'd1:    pop_last = v_last_cell[27:14];
             2'd2:    pop_last = v_last_cell[41:28];
             default: pop_last = v_last_cell[55:42];
         endcase
         case (deq_port)
-            2'd0:    begin deq_voq = v_sched_voq_q[5:0];   deq_input = v_sched_input_q[1:0]; end
-            2'd1:    begin deq_voq = v_sched_voq_q[11:6];  deq_input = v_sched_input_q[3:2]; end
-            2'd2:    begin deq_voq = v_sched_voq_q[17:12]; deq_input = v_sched_input_q[5:4]; end
-            default: begin deq_voq = v_sched_voq_q[23:18]; deq_input = v_sched_input_q[7:6]; end
-        endcase
-        case (v_enq_port_q)
-            2'd0:    enq_issued = enqueue[56:0];
-            2'd1:    enq_issued = enqueue[113:57];
-            2'd2:    enq_issued = enqueue[170:114];
-            default: enq_issued = enqueue[227:171];
+            2'd0:    begin deq_voq = sched_voq_q[5:0];   deq_input = sched_input_q[1:0]; end
+            2'd1:    begin deq_voq = sched_voq_q[11:6];  deq_input = sched_input_q[3:2]; end
+            2'd2:    begin deq_voq = sched_voq_q[17:12]; deq_input = sched_input_q[5:4]; end
+            default: begin deq_voq = sched_voq_q[23:18]; deq_input = sched_input_q[7:6]; end
         endcase
     end
 
-    // RAM CONTROLS
+    wire [13:0] splice_head_chosen  = discard_request[13:0] | free_selected[13:0] | (splice_chosen[8] ? v_expire_head : 14'd0);
+    wire [13:0] splice_tail_chosen  = discard_request[27:14] | free_selected[27:14] | (splice_chosen[8] ? v_expire_tail : 14'd0);
+    wire [4:0]  splice_cells_chosen = discard_request[32:28] | free_selected[32:28] | (splice_chosen[8] ? v_expire_cells : 5'd0);
+
+    // Next values that the port registers need a cycle ahead
+    wire [13:0] splice_tail_next   = splice_load ? splice_tail_chosen : splice_tail;
+    wire        splice_valid_next  = splice_valid || splice_load;
+    wire [13:0] free_head_next     = splice_commit ? splice_head : pop_commit ? pop_next : v_free_head;
+    wire [13:0] scrub_address_next = running && ph0 && !v_scrub_step ? v_scrub_address + 14'd1 : v_scrub_address;
+    wire [13:0] walker_cell_next   = job_take ? v_job_data[13:0] :
+                                     (v_walker_busy && v_walker_wait == 2'd1) ? link_a : v_walker_cell;
+    wire [12:0] init_address_next  = v_init_address + 13'd1;
+
+    // PORT ADDRESSES
+    // Every block address is a two-way choice among this copy's registers, then the port voter.
+    wire [13:0] pl_address_a   = pl_address_a_sel ? pl_address_a_alt : pl_address_a_q;
+    wire [13:0] pl_address_b   = pl_address_b_sel ? pl_address_b_alt : pl_address_b_q;
+    wire [13:0] tl_address_a   = tl_address_a_sel ? tl_address_a_alt : tl_address_a_q;
+    wire [13:0] tl_address_b   = tl_address_b_sel ? tl_address_b_alt : tl_address_b_q;
+    wire [13:0] pi_address_a   = pi_address_a_sel ? pi_address_a_alt : pi_address_a_q;
+    wire [9:0]  slot_address_a = slot_address_a_sel ? slot_address_a_alt : slot_address_a_q;
+    wire [9:0]  slot_address_b = slot_address_b_sel ? slot_address_b_alt : slot_address_b_q;
+    wire [5:0]  voq_read_address = voq_read_address_sel ? voq_read_address_alt : voq_read_address_q;
+
+    // Writes in this cycle to the scrub address, per table
+    wire [5:0] scrub_hit;
+    assign scrub_hit[0] = (link_write_a_q && link_address_a_q == v_scrub_address) ||
+                          (link_write_b_q && link_address_b_q == v_scrub_address);
+    assign scrub_hit[1] = (pl_write_a_q && pl_address_a == v_scrub_address) ||
+                          (pl_write_b_q && pl_address_b == v_scrub_address);
+    assign scrub_hit[2] = pi_write_a_q && pi_address_a == v_scrub_address;
+    assign scrub_hit[3] = (tl_write_a_q && tl_address_a == v_scrub_address) ||
+                          (tl_write_b_q && tl_address_b == v_scrub_address);
+    assign scrub_hit[4] = voq_write_q && voq_write_address_q == v_scrub_address[5:0];
+    assign scrub_hit[5] = (slot_write_a_q && slot_address_a == v_scrub_address[9:0]) ||
+                          (slot_write_b_q && slot_address_b == v_scrub_address[9:0]);
+    wire [5:0] scrub_clean = ~(scrub_dirty | scrub_hit);
+
+    // Candidates a cycle ahead. At t4 the second reads take the decoded entries after F2a,
+    // or the writes of the op ahead (F2b). At t1 the first read takes the decoded VOQ head
+    // or the write two ahead (F1a), and a cursor the move of the middle op or its F2b word.
+    wire        m_enq = m_kind == K_ENQ;
+    wire [13:0] second_pl_a     = m_enq ? `QM_TAIL(m_vq) : `QM_PREV(plinks_f2a);
+    wire [13:0] second_pl_a_alt = m_enq ? `QM_TAIL(w_vt_data) : `QM_PREV(f2b_pl);
+    wire        second_pl_a_sel = m_enq ? f1b_hit : f2b_pl_hit != 2'd0;
+
+    reg [9:0] second_slot_a;
+    always @(*) begin
+        case (m_kind)
+            K_ENQ:   second_slot_a = slot_address(m_dl[14:0], m_level);
+            K_CAS:   second_slot_a = {3'b100, info_f2a[20:14]};
+            K_WLOAD: second_slot_a = {1'b0, walk_tick_next[8:0]};
+            K_CLOAD: second_slot_a = {3'b100, cascade_base_next[14:8]};
+            default: second_slot_a = slot_address(info_f2a[20:6], `QM_LEVEL(info_f2a));
+        endcase
+    end
+    wire [9:0]  second_slot_a_alt = m_kind == K_CAS ? {3'b100, wp_pi_data[20:14]} :
+                                    slot_address(wp_pi_data[20:6], `QM_LEVEL(wp_pi_data));
+    wire        second_slot_a_sel = m_reads_entries && f2b_pi_hit;
+    wire [15:0] cas_dl_read       = raised(`QM_DL(info_f2a), tick_q);
+    wire [15:0] cas_dl_forward    = raised(`QM_DL(wp_pi_data), tick_q);
+
+    wire [27:0] f2b_tl_mid = m_hit_tl[1] ? w_tl_data[55:28] : w_tl_data[27:0];
+    reg  [13:0] first_read;
+    reg  [13:0] first_read_alt;
+    reg         first_read_sel;
+    always @(*) begin
+        first_read     = y_p;
+        first_read_alt = `QM_NEXT(f2b_tl_mid);
+        first_read_sel = 1'b0;
+        case (y_kind)
+            K_DEQ: begin
+                first_read     = `QM_HEAD(voq_0);
+                first_read_alt = `QM_HEAD(w_vt_data);
+                first_read_sel = y_vq_hit;
+            end
+            K_EXP: begin
+                first_read     = walk_moves ? `QM_NEXT(m_tl) : v_walk_entry;
+                first_read_sel = walk_moves && m_hit_tl != 2'd0;
+            end
+            K_CAS: begin
+                first_read     = cascade_moves ? `QM_NEXT(m_tl) : v_cascade_entry;
+                first_read_sel = cascade_moves && m_hit_tl != 2'd0;
+            end
+            default: ;
+        endcase
+    end
+
+    // PORT REGISTERS, NEXT VALUES
     // Pointer tables: phase 0 scrub write-back on B, phase 1 second reads of the middle op,
     // phase 2 first read of the young op on A and scrub read on B, phase 3 writes of the
     // old op. Cell link table: phase 0 pop read on B, phase 1 scrub read on B, phase 2
     // scrub write-back on B, phase 3 splice write on A and pop link write on B, walker
-    // reads on A otherwise.
-    reg [13:0] link_address_a, link_address_b, link_data_a, link_data_b;
-    reg        link_write_a, link_write_b;
-    reg [13:0] pl_address_a, pl_address_b, tl_address_a, tl_address_b, pi_address_a, pi_address_b;
-    reg [27:0] pl_data_a, pl_data_b, pi_data_a, pi_data_b, tl_data_a, tl_data_b;
-    reg        pl_write_a, pl_write_b, pi_write_a, pi_write_b, tl_write_a, tl_write_b;
-    reg [9:0]  slot_address_a, slot_address_b;
-    reg [42:0] slot_data_a, slot_data_b;
-    reg        slot_write_a, slot_write_b;
-    reg [5:0]  voq_read_address, voq_write_address;
-    reg [42:0] voq_data;
-    reg        voq_write;
+    // reads on A otherwise. VOQ table: phase 0 read of the young op and write of the old
+    // op, phase 1 read of the middle op and scrub read, phase 3 scrub write-back.
+    reg [13:0] n_link_address_a, n_link_address_b;
+    reg        n_link_write_a, n_link_write_b;
+    reg [13:0] n_pl_address_a, n_pl_address_a_alt, n_pl_address_b, n_pl_address_b_alt;
+    reg        n_pl_address_a_sel, n_pl_address_b_sel, n_pl_write_a, n_pl_write_b;
+    reg [13:0] n_tl_address_a, n_tl_address_a_alt, n_tl_address_b, n_tl_address_b_alt;
+    reg        n_tl_address_a_sel, n_tl_address_b_sel, n_tl_write_a, n_tl_write_b;
+    reg [13:0] n_pi_address_a, n_pi_address_a_alt;
+    reg        n_pi_address_a_sel, n_pi_write_a, n_pi_write_b;
+    reg [9:0]  n_slot_address_a, n_slot_address_a_alt, n_slot_address_b, n_slot_address_b_alt;
+    reg        n_slot_address_a_sel, n_slot_address_b_sel, n_slot_write_a, n_slot_write_b;
+    reg [5:0]  n_voq_read_address, n_voq_read_address_alt, n_voq_write_address;
+    reg        n_voq_read_address_sel, n_voq_write;
 
     always @(*) begin
-        link_address_a = v_walker_cell;
-        link_address_b = v_scrub_address;
-        link_data_a    = head_after_pop;
-        link_data_b    = v_scrub_l;
-        link_write_a   = 1'b0;
-        link_write_b   = 1'b0;
-        pl_address_a   = y_packet;
-        pl_address_b   = v_scrub_address;
-        tl_address_a   = y_packet;
-        tl_address_b   = v_scrub_address;
-        pi_address_a   = y_packet;
-        pi_address_b   = v_scrub_address;
-        pl_data_a      = v_w_pl_data[27:0];
-        pl_data_b      = ph3 ? v_w_pl_data[55:28] : v_scrub_pl;
-        tl_data_a      = v_w_tl_data[27:0];
-        tl_data_b      = ph3 ? v_w_tl_data[55:28] : v_scrub_tl;
-        pi_data_a      = v_w_pi_data;
-        pi_data_b      = v_scrub_pi;
-        pl_write_a     = 1'b0;
-        pl_write_b     = 1'b0;
-        tl_write_a     = 1'b0;
-        tl_write_b     = 1'b0;
-        pi_write_a     = 1'b0;
-        pi_write_b     = 1'b0;
-        slot_address_a = y_packet[9:0];
-        slot_address_b = v_scrub_address[9:0];
-        slot_data_a    = v_w_st_data[42:0];
-        slot_data_b    = ph3 ? v_w_st_data[85:43] : v_scrub_st;
-        slot_write_a   = 1'b0;
-        slot_write_b   = 1'b0;
-        voq_read_address  = ph1 ? `QM_VOQ(e_pi) : v_y_v;
-        voq_write_address = ph0 ? v_w_vt_address : v_scrub_address[5:0];
-        voq_data          = ph0 ? v_w_vt_data : v_scrub_vt;
-        voq_write         = (ph0 && v_w_vt_en) || (ph3 && !v_scrub_step && v_scrub_fix[4]);
+        n_link_address_a = walker_cell_next;
+        n_link_write_a   = 1'b0;
+        n_link_address_b = scrub_address_next;
+        n_link_write_b   = 1'b0;
 
-        if (!running) begin
-            link_address_a = {v_init_address, 1'b0};
-            link_data_a    = {v_init_address, 1'b1};
-            link_write_a   = 1'b1;
-            link_address_b = {v_init_address, 1'b1};
-            link_data_b    = {v_init_address + 13'd1, 1'b0};
-            link_write_b   = 1'b1;
-            slot_address_a = v_init_address[9:0];
-            slot_data_a    = 43'd0;
-            slot_write_a   = v_init_address < 13'd1024;
-            voq_write_address = v_init_address[5:0];
-            voq_data          = 43'd0;
-            voq_write         = v_init_address < 13'd64;
-        end else begin
-            if (ph0) begin
-                link_address_b = v_free_head;
-                pl_write_b     = !v_scrub_step && v_scrub_fix[1];
-                pi_write_b     = !v_scrub_step && v_scrub_fix[2];
-                tl_write_b     = !v_scrub_step && v_scrub_fix[3];
-                slot_write_b   = !v_scrub_step && v_scrub_fix[5];
-            end
-            if (ph1) begin
-                pl_address_a   = second_pl_a;
-                pl_address_b   = second_pl_b;
-                tl_address_a   = second_tl_a;
-                tl_address_b   = second_tl_b;
-                slot_address_a = second_slot_a;
-                slot_address_b = second_slot_b;
-            end
-            if (ph2)
-                link_write_b = link_write_back;
-            if (ph3) begin
-                link_address_a = v_splice_tail;
-                link_write_a   = v_splice_valid;
-                link_address_b = pop_last;
-                link_data_b    = v_pop_cell;
-                link_write_b   = v_pop_valid && v_last_valid[v_pop_port] &&
-                                 !(v_splice_valid && v_splice_tail == pop_last);
-                pl_address_a   = v_w_pl_address[13:0];
-                pl_address_b   = v_w_pl_address[27:14];
-                pl_write_a     = v_w_pl_en[0];
-                pl_write_b     = v_w_pl_en[1];
-                tl_address_a   = v_w_tl_address[13:0];
-                tl_address_b   = v_w_tl_address[27:14];
-                tl_write_a     = v_w_tl_en[0];
-                tl_write_b     = v_w_tl_en[1];
-                pi_address_a   = v_w_pi_address;
-                pi_write_a     = v_w_pi_en;
-                slot_address_a = v_w_st_address[9:0];
-                slot_address_b = v_w_st_address[19:10];
-                slot_write_a   = v_w_st_en[0];
-                slot_write_b   = v_w_st_en[1];
-            end
+        n_pl_address_a = w_pl_address[13:0];  n_pl_address_a_alt = second_pl_a_alt;  n_pl_address_a_sel = 1'b0;
+        n_pl_address_b = scrub_address_next;  n_pl_address_b_alt = `QM_NEXT(f2b_pl); n_pl_address_b_sel = 1'b0;
+        n_tl_address_a = w_tl_address[13:0];  n_tl_address_a_alt = `QM_PREV(f2b_tl); n_tl_address_a_sel = 1'b0;
+        n_tl_address_b = scrub_address_next;  n_tl_address_b_alt = `QM_NEXT(f2b_tl); n_tl_address_b_sel = 1'b0;
+        n_pi_address_a = w_pi_address;        n_pi_address_a_alt = first_read_alt;   n_pi_address_a_sel = 1'b0;
+        n_pl_write_a = 1'b0;  n_pl_write_b = 1'b0;
+        n_tl_write_a = 1'b0;  n_tl_write_b = 1'b0;
+        n_pi_write_a = 1'b0;  n_pi_write_b = 1'b0;
+
+        n_slot_address_a = w_st_address[9:0];         n_slot_address_a_alt = second_slot_a_alt;  n_slot_address_a_sel = 1'b0;
+        n_slot_address_b = scrub_address_next[9:0];   n_slot_address_b_alt = {1'b0, cas_dl_forward[8:0]}; n_slot_address_b_sel = 1'b0;
+        n_slot_write_a = 1'b0;  n_slot_write_b = 1'b0;
+
+        n_voq_read_address     = y_v_issued;
+        n_voq_read_address_alt = `QM_VOQ(wp_pi_data);
+        n_voq_read_address_sel = 1'b0;
+        n_voq_write_address    = scrub_address_next[5:0];
+        n_voq_write            = 1'b0;
+
+        if (next_init) begin
+            n_link_address_a    = {init_address_next, 1'b0};
+            n_link_write_a      = 1'b1;
+            n_link_address_b    = {init_address_next, 1'b1};
+            n_link_write_b      = 1'b1;
+            n_slot_address_a    = init_address_next[9:0];
+            n_slot_write_a      = init_address_next < 13'd1024;
+            n_voq_write_address = init_address_next[5:0];
+            n_voq_write         = init_address_next < 13'd64;
+        end
+
+        if (next_ph0) begin
+            n_link_address_b    = free_head_next;
+            n_pl_write_b        = v_scrub_step && scrub_fix[1] && scrub_clean[1];
+            n_pi_write_b        = v_scrub_step && scrub_fix[2] && scrub_clean[2];
+            n_tl_write_b        = v_scrub_step && scrub_fix[3] && scrub_clean[3];
+            n_slot_write_b      = v_scrub_step && scrub_fix[5] && scrub_clean[5];
+            n_voq_write_address = m_v;
+            n_voq_write         = running && vt_en;
+        end
+
+        if (next_ph1) begin
+            n_pl_address_a       = second_pl_a;
+            n_pl_address_a_sel   = second_pl_a_sel;
+            n_pl_address_b       = `QM_NEXT(plinks_f2a);
+            n_pl_address_b_sel   = f2b_pl_hit != 2'd0;
+            n_tl_address_a       = `QM_PREV(tlinks_f2a);
+            n_tl_address_a_sel   = f2b_tl_hit != 2'd0;
+            n_tl_address_b       = `QM_NEXT(tlinks_f2a);
+            n_tl_address_b_sel   = f2b_tl_hit != 2'd0;
+            n_slot_address_a     = second_slot_a;
+            n_slot_address_a_sel = second_slot_a_sel;
+            n_slot_address_b     = {1'b0, cas_dl_read[8:0]};
+            n_slot_address_b_sel = f2b_pi_hit;
+            n_voq_read_address     = `QM_VOQ(info_f2a);
+            n_voq_read_address_sel = f2b_pi_hit;
+        end
+
+        if (next_ph2) begin
+            n_link_address_b   = v_scrub_address;
+            n_link_write_b     = v_scrub_step && scrub_fix[0] && scrub_clean[0];
+            n_pl_address_a     = first_read;
+            n_pl_address_a_alt = first_read_alt;
+            n_pl_address_a_sel = first_read_sel;
+            n_tl_address_a     = first_read;
+            n_tl_address_a_alt = first_read_alt;
+            n_tl_address_a_sel = first_read_sel;
+            n_pi_address_a     = first_read;
+            n_pi_address_a_sel = first_read_sel;
+        end
+
+        if (next_ph3) begin
+            n_link_address_a    = splice_tail_next;
+            n_link_write_a      = splice_valid_next;
+            n_link_address_b    = pop_last;
+            n_link_write_b      = pop_valid && v_last_valid[pop_port] &&
+                                  !(splice_valid_next && splice_tail_next == pop_last);
+            n_pl_address_b      = w_pl_address[27:14];
+            n_tl_address_b      = w_tl_address[27:14];
+            n_slot_address_b    = w_st_address[19:10];
+            n_pl_write_a        = w_pl_en[0];
+            n_pl_write_b        = w_pl_en[1];
+            n_tl_write_a        = w_tl_en[0];
+            n_tl_write_b        = w_tl_en[1];
+            n_pi_write_a        = w_pi_en;
+            n_slot_write_a      = w_st_en[0];
+            n_slot_write_b      = w_st_en[1];
+            n_voq_write_address = v_scrub_address[5:0];
+            n_voq_write         = !v_scrub_step && scrub_corrected[4] && scrub_clean[4];
         end
     end
+
+    // WRITE DATA
+    wire [13:0] link_data_a = running ? head_after_pop : {v_init_address, 1'b1};
+    wire [13:0] link_data_b = !running ? {init_address_next, 1'b0} : ph3 ? pop_cell : scrub_l;
+    wire [27:0] pl_data_a   = w_pl_data[27:0];
+    wire [27:0] pl_data_b   = ph3 ? w_pl_data[55:28] : scrub_pl;
+    wire [27:0] pi_data_a   = w_pi_data;
+    wire [27:0] pi_data_b   = scrub_pi;
+    wire [27:0] tl_data_a   = w_tl_data[27:0];
+    wire [27:0] tl_data_b   = ph3 ? w_tl_data[55:28] : scrub_tl;
+    wire [42:0] slot_data_a = running ? w_st_data[42:0] : 43'd0;
+    wire [42:0] slot_data_b = ph3 ? w_st_data[85:43] : scrub_st;
+    wire [42:0] voq_data    = !running ? 43'd0 : ph0 ? w_vt_data : scrub_vt;
 
     // CODEWORDS TO THE RAMS AND STREAMS
     wire [5:0]  link_check_a, link_check_b;
@@ -1027,38 +1041,44 @@ module rqm_qm_control #(
     endgenerate
 
     // Request acceptance
-    wire [3:0] enqueue_take = (issued == K_ENQ ? (4'd1 << v_enq_port_q) : 4'd0) |
-                              (splice_load ? splice_chosen[3:0] : 4'd0);
-    wire [3:0] free_take    = splice_load ? splice_chosen[7:4] : 4'd0;
+    wire [3:0] enqueue_take  = (issued == K_ENQ ? (4'd1 << enq_port_q) : 4'd0) |
+                               (splice_load ? splice_chosen[3:0] : 4'd0);
+    wire [3:0] free_take     = splice_load ? splice_chosen[7:4] : 4'd0;
     wire [3:0] prefetch_take = v_prefetch_full & prefetch_ready;
     wire [3:0] list_take     = v_list_full & list_ready;
+    wire [3:0] list_last;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : last_mark
+            assign list_last[g] = v_list_data[16*g + 15];
+        end
+    endgenerate
 
     assign ports = {
         // streams
         enqueue_take, free_take, v_prefetch_full, prefetch_data, v_list_full, list_entry,
         // counts and events
-        15'd16384 - v_free_count, v_free_count, v_expired_q,
-        v_upset_corrected_q, v_upset_uncorrectable_q, v_upset_source_q, v_upset_address_q,
-        v_voq_count_q,
+        15'd16384 - v_free_count, v_free_count, expired_q,
+        upset_corrected_q, upset_uncorrectable_q, upset_source_q, upset_address_q,
+        voq_count_q, running,
         // RAM ports
-        link_address_a, link_write_a, link_check_a, link_data_a,
-        link_address_b, link_write_b, link_check_b, link_data_b,
-        pl_address_a, pl_write_a, pl_check_a, pl_data_a,
-        pl_address_b, pl_write_b, pl_check_b, pl_data_b,
-        pi_address_a, pi_write_a, pi_check_a, pi_data_a,
-        pi_address_b, pi_write_b, pi_check_b, pi_data_b,
-        tl_address_a, tl_write_a, tl_check_a, tl_data_a,
-        tl_address_b, tl_write_b, tl_check_b, tl_data_b,
-        slot_address_a, slot_write_a, slot_check_a, slot_data_a,
-        slot_address_b, slot_write_b, slot_check_b, slot_data_b,
-        voq_read_address, voq_write_address, voq_write, voq_check, voq_data,
-        voq_count_address, v_scrub_address[5:0]
+        link_address_a_q, link_write_a_q, link_check_a, link_data_a,
+        link_address_b_q, link_write_b_q, link_check_b, link_data_b,
+        pl_address_a, pl_write_a_q, pl_check_a, pl_data_a,
+        pl_address_b, pl_write_b_q, pl_check_b, pl_data_b,
+        pi_address_a, pi_write_a_q, pi_check_a, pi_data_a,
+        pi_address_b_q, pi_write_b_q, pi_check_b, pi_data_b,
+        tl_address_a, tl_write_a_q, tl_check_a, tl_data_a,
+        tl_address_b, tl_write_b_q, tl_check_b, tl_data_b,
+        slot_address_a, slot_write_a_q, slot_check_a, slot_data_a,
+        slot_address_b, slot_write_b_q, slot_check_b, slot_data_b,
+        voq_read_address, voq_write_address_q, voq_write_q, voq_check, voq_data,
+        voq_scrub_address_q
     };
 
     // NEXT STATE
-    // Counts, credits and scrub flags of the next cycle
+    // Counts and credits of the next cycle
     wire [14:0] count_next = v_free_count - {14'd0, pop_commit} +
-                             (splice_commit ? {10'd0, v_splice_cells} : 15'd0);
+                             (splice_commit ? {10'd0, splice_cells} : 15'd0);
 
     reg [11:0] credit_next;
     reg [2:0]  credit_one;
@@ -1066,58 +1086,16 @@ module rqm_qm_control #(
     always @(*) begin
         for (f = 0; f < 4; f = f + 1) begin
             credit_one = v_credit[3*f +: 3];
-            if (issued == K_DEQ && v_deq_port_q == f[1:0])                        credit_one = credit_one - 3'd1;
-            if (ph0 && v_o_kind == K_DEQ && !v_o_live && v_o_output == f[1:0])    credit_one = credit_one + 3'd1;
-            if (egress_frame_done[f])                                              credit_one = credit_one + 3'd1;
+            if (issued == K_DEQ && deq_port_q == f[1:0])                        credit_one = credit_one - 3'd1;
+            if (ph0 && o_kind == K_DEQ && !o_live && o_output == f[1:0])         credit_one = credit_one + 3'd1;
+            if (frame_done_q[f])                                                 credit_one = credit_one + 3'd1;
             credit_next[3*f +: 3] = credit_one;
         end
     end
 
-    // Writes of the old op at phase 3 that hit the scrub address
-    wire [5:0] scrub_hit;
-    assign scrub_hit[0] = (v_splice_valid && v_splice_tail == v_scrub_address) ||
-                          (v_pop_valid && v_last_valid[v_pop_port] && pop_last == v_scrub_address);
-    assign scrub_hit[1] = (v_w_pl_en[0] && v_w_pl_address[13:0] == v_scrub_address) ||
-                          (v_w_pl_en[1] && v_w_pl_address[27:14] == v_scrub_address);
-    assign scrub_hit[2] = v_w_pi_en && v_w_pi_address == v_scrub_address;
-    assign scrub_hit[3] = (v_w_tl_en[0] && v_w_tl_address[13:0] == v_scrub_address) ||
-                          (v_w_tl_en[1] && v_w_tl_address[27:14] == v_scrub_address);
-    assign scrub_hit[4] = 1'b0;
-    assign scrub_hit[5] = (v_w_st_en[0] && v_w_st_address[9:0] == v_scrub_address[9:0]) ||
-                          (v_w_st_en[1] && v_w_st_address[19:10] == v_scrub_address[9:0]);
-
-    // Each table is read in the first slot of a scrub step. The VOQ entry is written back in
-    // the same slot, the cell link in the second and the pointer tables in the next step's
-    // first, unless the address was written after the read.
-    reg [5:0] fix_next;
-    always @(*) begin
-        fix_next = v_scrub_fix;
-        if (!v_scrub_step) begin
-            if (ph0) begin
-                fix_next[3:1] = 3'd0;
-                fix_next[5]   = 1'b0;
-            end
-            if (ph2) fix_next[4] = corrected[12];
-            if (ph3) begin
-                fix_next[4] = 1'b0;
-                fix_next[0] = corrected[1] && !scrub_hit[0];
-            end
-        end else begin
-            if (ph0) begin
-                fix_next[1] = corrected[3] && !v_scrub_block[1];
-                fix_next[2] = corrected[5] && !v_scrub_block[2];
-                fix_next[3] = corrected[7] && !v_scrub_block[3];
-                fix_next[5] = corrected[9] && !v_scrub_block[5];
-            end
-            if (ph2) fix_next[0] = 1'b0;
-            if (ph3) fix_next = v_scrub_fix & ~scrub_hit;
-        end
-    end
-
     // Walker queue
-    wire        job_push = ph0 && v_o_live && (v_o_kind == K_DEQ || (v_o_kind == K_EXP && v_o_due));
-    wire [21:0] job_new  = {v_o_kind == K_EXP, v_o_output, v_o_cells, v_o_p};
-    wire        job_take = !v_walker_busy && v_job_count != 2'd0;
+    wire        job_push = ph0 && o_live && (o_kind == K_DEQ || (o_kind == K_EXP && o_due));
+    wire [21:0] job_new  = {o_kind == K_EXP, o_output, o_cells, o_p};
 
     integer i;
     always @(posedge clk) begin
@@ -1130,17 +1108,8 @@ module rqm_qm_control #(
         last_valid <= v_last_valid;
         prefetch_full <= v_prefetch_full;
         prefetch_cell <= v_prefetch_cell;
-        pop_valid <= v_pop_valid;
-        pop_port <= v_pop_port;
-        pop_cell <= v_pop_cell;
-        pop_next <= v_pop_next;
         rr_pop <= v_rr_pop;
-        splice_valid <= v_splice_valid;
-        splice_head <= v_splice_head;
-        splice_tail <= v_splice_tail;
-        splice_cells <= v_splice_cells;
         rr_splice <= v_rr_splice;
-        splice_choice_q <= v_splice_choice_q;
         expire_valid <= v_expire_valid;
         expire_head <= v_expire_head;
         expire_tail <= v_expire_tail;
@@ -1164,95 +1133,8 @@ module rqm_qm_control #(
         dequeue_busy <= v_dequeue_busy;
         voq_nonempty <= v_voq_nonempty;
         rr_kind <= v_rr_kind;
-        issue_kind_q <= v_issue_kind_q;
-        issue_turn_q <= v_issue_turn_q;
-        enq_port_q <= v_enq_port_q;
-        deq_port_q <= v_deq_port_q;
-        deq_voq_q <= v_deq_voq_q;
-        deq_input_q <= v_deq_input_q;
         rr_enqueue <= v_rr_enqueue;
         rr_dequeue <= v_rr_dequeue;
-        sched_ready_q <= v_sched_ready_q;
-        sched_voq_q <= v_sched_voq_q;
-        sched_input_q <= v_sched_input_q;
-        walk_due_q <= v_walk_due_q;
-        cascade_due_q <= v_cascade_due_q;
-        y_kind <= v_y_kind;
-        y_live <= v_y_live;
-        y_v <= v_y_v;
-        y_p <= v_y_p;
-        y_dl <= v_y_dl;
-        y_level <= v_y_level;
-        y_cells <= v_y_cells;
-        y_output <= v_y_output;
-        y_vq <= v_y_vq;
-        y_vq_hit <= v_y_vq_hit;
-        y_head_hit <= v_y_head_hit;
-        m_kind <= v_m_kind;
-        m_live <= v_m_live;
-        m_v <= v_m_v;
-        m_p <= v_m_p;
-        m_dl <= v_m_dl;
-        m_level <= v_m_level;
-        m_cells <= v_m_cells;
-        m_output <= v_m_output;
-        m_vq <= v_m_vq;
-        m_pl <= v_m_pl;
-        m_pi <= v_m_pi;
-        m_tl <= v_m_tl;
-        m_due <= v_m_due;
-        m_fix_walk <= v_m_fix_walk;
-        m_fix_cascade <= v_m_fix_cascade;
-        m_hit_vq <= v_m_hit_vq;
-        m_hit_pl <= v_m_hit_pl;
-        m_hit_pi <= v_m_hit_pi;
-        m_hit_tl <= v_m_hit_tl;
-        m_read_pl <= v_m_read_pl;
-        m_read_tl <= v_m_read_tl;
-        m_read_st <= v_m_read_st;
-        m_hit_pa <= v_m_hit_pa;
-        m_hit_pb <= v_m_hit_pb;
-        m_hit_ta <= v_m_hit_ta;
-        m_hit_tb <= v_m_hit_tb;
-        m_hit_sa <= v_m_hit_sa;
-        m_hit_sb <= v_m_hit_sb;
-        o_kind <= v_o_kind;
-        o_live <= v_o_live;
-        o_v <= v_o_v;
-        o_p <= v_o_p;
-        o_dl <= v_o_dl;
-        o_level <= v_o_level;
-        o_cells <= v_o_cells;
-        o_output <= v_o_output;
-        o_l1 <= v_o_l1;
-        o_vq <= v_o_vq;
-        o_pl <= v_o_pl;
-        o_tl <= v_o_tl;
-        o_due <= v_o_due;
-        o_sa <= v_o_sa;
-        o_sb <= v_o_sb;
-        o_ta <= v_o_ta;
-        o_tb <= v_o_tb;
-        o_pa <= v_o_pa;
-        o_pb <= v_o_pb;
-        o_fix_walk <= v_o_fix_walk;
-        o_fix_cascade <= v_o_fix_cascade;
-        o_middle <= v_o_middle;
-        w_vt_en <= v_w_vt_en;
-        w_vt_address <= v_w_vt_address;
-        w_vt_data <= v_w_vt_data;
-        w_pl_en <= v_w_pl_en;
-        w_pl_address <= v_w_pl_address;
-        w_pl_data <= v_w_pl_data;
-        w_tl_en <= v_w_tl_en;
-        w_tl_address <= v_w_tl_address;
-        w_tl_data <= v_w_tl_data;
-        w_pi_en <= v_w_pi_en;
-        w_pi_address <= v_w_pi_address;
-        w_pi_data <= v_w_pi_data;
-        w_st_en <= v_w_st_en;
-        w_st_address <= v_w_st_address;
-        w_st_data <= v_w_st_data;
         walk_loaded <= v_walk_loaded;
         walk_entry <= v_walk_entry;
         walk_tick <= v_walk_tick;
@@ -1262,24 +1144,58 @@ module rqm_qm_control #(
         wheel_started <= v_wheel_started;
         scrub_address <= v_scrub_address;
         scrub_step <= v_scrub_step;
-        scrub_fix <= v_scrub_fix;
-        scrub_block <= v_scrub_block;
-        scrub_l <= v_scrub_l;
-        scrub_pl <= v_scrub_pl;
-        scrub_pi <= v_scrub_pi;
-        scrub_tl <= v_scrub_tl;
-        scrub_st <= v_scrub_st;
-        scrub_vt <= v_scrub_vt;
-        upset_corrected_q <= v_upset_corrected_q;
-        upset_uncorrectable_q <= v_upset_uncorrectable_q;
-        upset_source_q <= v_upset_source_q;
-        upset_address_q <= v_upset_address_q;
-        report_scrub_c <= v_report_scrub_c;
-        report_scrub_u <= v_report_scrub_u;
-        report_request_c <= v_report_request_c;
-        report_request_u <= v_report_request_u;
-        expired_q <= v_expired_q;
-        voq_count_q <= v_voq_count_q;
+
+        // BOUNDARY
+        enqueue_valid_q <= enqueue_valid;
+        free_valid_q    <= free_valid;
+        enqueue_taken_q <= enqueue_take;
+        free_taken_q    <= free_take;
+        list_room_q     <= list_room;
+        frame_done_q    <= egress_frame_done;
+        tick_q          <= tick_count;
+        last_taken_q    <= list_take & list_last;
+
+        // PORTS
+        link_address_a_q     <= n_link_address_a;
+        link_write_a_q       <= n_link_write_a;
+        link_address_b_q     <= n_link_address_b;
+        link_write_b_q       <= n_link_write_b;
+        pl_address_a_q       <= n_pl_address_a;
+        pl_address_a_alt     <= n_pl_address_a_alt;
+        pl_address_a_sel     <= n_pl_address_a_sel;
+        pl_address_b_q       <= n_pl_address_b;
+        pl_address_b_alt     <= n_pl_address_b_alt;
+        pl_address_b_sel     <= n_pl_address_b_sel;
+        pl_write_a_q         <= n_pl_write_a;
+        pl_write_b_q         <= n_pl_write_b;
+        tl_address_a_q       <= n_tl_address_a;
+        tl_address_a_alt     <= n_tl_address_a_alt;
+        tl_address_a_sel     <= n_tl_address_a_sel;
+        tl_address_b_q       <= n_tl_address_b;
+        tl_address_b_alt     <= n_tl_address_b_alt;
+        tl_address_b_sel     <= n_tl_address_b_sel;
+        tl_write_a_q         <= n_tl_write_a;
+        tl_write_b_q         <= n_tl_write_b;
+        pi_address_a_q       <= n_pi_address_a;
+        pi_address_a_alt     <= n_pi_address_a_alt;
+        pi_address_a_sel     <= n_pi_address_a_sel;
+        pi_address_b_q       <= scrub_address_next;
+        pi_write_a_q         <= n_pi_write_a;
+        pi_write_b_q         <= n_pi_write_b;
+        slot_address_a_q     <= n_slot_address_a;
+        slot_address_a_alt   <= n_slot_address_a_alt;
+        slot_address_a_sel   <= n_slot_address_a_sel;
+        slot_address_b_q     <= n_slot_address_b;
+        slot_address_b_alt   <= n_slot_address_b_alt;
+        slot_address_b_sel   <= n_slot_address_b_sel;
+        slot_write_a_q       <= n_slot_write_a;
+        slot_write_b_q       <= n_slot_write_b;
+        voq_read_address_q   <= n_voq_read_address;
+        voq_read_address_alt <= n_voq_read_address_alt;
+        voq_read_address_sel <= n_voq_read_address_sel;
+        voq_write_address_q  <= n_voq_write_address;
+        voq_write_q          <= n_voq_write;
+        voq_scrub_address_q  <= scrub_address_next[5:0];
 
         // Pulses
         expired_q             <= 1'b0;
@@ -1292,13 +1208,13 @@ module rqm_qm_control #(
 
         // RESET FILL
         if (!running) begin
-            init_address <= v_init_address + 13'd1;
-            if (v_init_address == 13'd8191) begin
+            init_address <= init_address_next;
+            if (last_init) begin
                 init_busy      <= 1'b0;
                 phase          <= 4'b0001;
                 wheel_started  <= 1'b1;
-                walk_tick      <= tick_count;
-                cascade_base   <= {tick_count[15:8] + 8'd1, 8'd0};
+                walk_tick      <= tick_q;
+                cascade_base   <= {tick_q[15:8] + 8'd1, 8'd0};
             end
         end else begin
 
@@ -1315,164 +1231,146 @@ module rqm_qm_control #(
                 deq_input_q  <= deq_input;
             end
             if (issued != K_IDLE)
-                rr_kind <= v_issue_turn_q + 2'd1;
+                rr_kind <= issue_turn_q + 2'd1;
             if (issued == K_DEQ || issued == K_EXP)
                 reserved <= v_reserved + 2'd1;
             if (issued == K_ENQ)
-                rr_enqueue <= v_enq_port_q + 2'd1;
+                rr_enqueue <= enq_port_q + 2'd1;
             if (issued == K_DEQ) begin
-                rr_dequeue <= v_deq_port_q + 2'd1;
-                case (v_deq_port_q)
-                    2'd0:    rr_input[1:0] <= v_deq_input_q + 2'd1;
-                    2'd1:    rr_input[3:2] <= v_deq_input_q + 2'd1;
-                    2'd2:    rr_input[5:4] <= v_deq_input_q + 2'd1;
-                    default: rr_input[7:6] <= v_deq_input_q + 2'd1;
+                rr_dequeue <= deq_port_q + 2'd1;
+                case (deq_port_q)
+                    2'd0:    rr_input[1:0] <= deq_input_q + 2'd1;
+                    2'd1:    rr_input[3:2] <= deq_input_q + 2'd1;
+                    2'd2:    rr_input[5:4] <= deq_input_q + 2'd1;
+                    default: rr_input[7:6] <= deq_input_q + 2'd1;
                 endcase
-                dequeue_busy[v_deq_port_q] <= 1'b1;
+                dequeue_busy[deq_port_q] <= 1'b1;
             end
 
             // YOUNG OP
             if (ph0) begin
-                y_vq_hit <= v_w_vt_en && v_w_vt_address == v_y_v;
-                if (v_y_kind == K_ENQ) begin
-                    y_dl    <= enq_dl;
-                    y_level <= enq_level;
-                end
+                y_vq_hit <= w_vt_en && w_vt_address == y_v;
+                y_dl     <= enq_dl;
+                y_level  <= enq_level;
             end
             if (ph1)
                 y_vq <= vq_fwd;
             if (ph2) begin
-                if (v_y_kind == K_DEQ) y_live <= v_y_live && `QM_COUNT(v_y_vq) != 15'd0;
-                y_p        <= y_packet;
-                y_head_hit <= `QM_HEAD(v_y_vq) == v_m_p;
+                if (y_kind == K_DEQ) y_live <= y_live && `QM_COUNT(y_vq) != 15'd0;
+                y_p        <= pi_address_a;
+                y_head_hit <= `QM_HEAD(y_vq) == m_p;
             end
 
             // MIDDLE OP
             if (ph0) begin
-                m_pl <= plinks_f2a;
-                m_pi <= info_f2a;
-                m_tl <= tlinks_f2a;
-                m_hit_vq    <= v_w_vt_en && v_w_vt_address == v_m_v;
-                m_hit_pl[0] <= wp_pl_en[0] && wp_pl_address[13:0] == v_m_p;
-                m_hit_pl[1] <= wp_pl_en[1] && wp_pl_address[27:14] == v_m_p;
-                m_hit_tl[0] <= wp_tl_en[0] && wp_tl_address[13:0] == v_m_p;
-                m_hit_tl[1] <= wp_tl_en[1] && wp_tl_address[27:14] == v_m_p;
-                m_hit_pi    <= wp_pi_en && wp_pi_address == v_m_p;
+                m_pl        <= plinks_f2a;
+                m_pi        <= info_f2a;
+                m_tl        <= tlinks_f2a;
+                m_tick      <= tick_q;
+                m_hit_vq    <= f1b_hit;
+                m_hit_pl    <= f2b_pl_hit;
+                m_hit_tl    <= f2b_tl_hit;
+                m_hit_pi    <= f2b_pi_hit;
             end
             if (ph1) begin
                 m_pl <= e_pl;
                 m_pi <= e_pi;
                 m_tl <= e_tl;
-                if (v_m_kind == K_ENQ || v_m_kind == K_DEQ) m_vq <= e_vq;
-                m_read_pl <= {second_pl_b, second_pl_a};
-                m_read_tl <= {second_tl_b, second_tl_a};
-                m_read_st <= {second_slot_b, second_slot_a};
+                if (m_kind == K_ENQ || m_kind == K_DEQ) m_vq <= e_vq;
+                m_read_pl <= {pl_address_b, pl_address_a};
+                m_read_tl <= {tl_address_b, tl_address_a};
+                m_read_st <= {slot_address_b, slot_address_a};
                 if (m_reads_entries) begin
                     m_v     <= `QM_VOQ(e_pi);
                     m_cells <= `QM_CELLS(e_pi);
                     m_level <= `QM_LEVEL(e_pi);
-                    m_dl    <= v_m_kind == K_CAS ? cas_dl : `QM_DL(e_pi);
+                    m_dl    <= m_kind == K_CAS ? cas_dl : `QM_DL(e_pi);
                 end
                 m_due <= exp_due;
-                case (v_m_kind)
-                    K_EXP: begin
-                        m_live <= v_m_live && v_walk_loaded;
-                        if (v_m_live && v_walk_loaded) walk_entry <= `QM_NEXT(e_tl);
-                    end
-                    K_CAS: begin
-                        m_live <= v_m_live && v_cascade_loaded;
-                        if (v_m_live && v_cascade_loaded) cascade_entry <= `QM_NEXT(e_tl);
-                    end
-                    K_WLOAD: m_live <= v_m_live && !v_walk_loaded && walk_due;
-                    K_CLOAD: m_live <= v_m_live && !v_cascade_loaded && cascade_due;
-                    K_DEQ: if (v_m_live) begin
-                        if (!`QM_LEVEL(e_pi) && v_walk_loaded && v_walk_entry == v_m_p) begin
-                            walk_entry <= `QM_NEXT(e_tl);
-                            m_fix_walk <= 1'b1;
-                        end
-                        if (`QM_LEVEL(e_pi) && v_cascade_loaded && v_cascade_entry == v_m_p) begin
-                            cascade_entry <= `QM_NEXT(e_tl);
-                            m_fix_cascade <= 1'b1;
-                        end
+                if (walk_moves)    walk_entry    <= `QM_NEXT(e_tl);
+                if (cascade_moves) cascade_entry <= `QM_NEXT(e_tl);
+                case (m_kind)
+                    K_EXP:   m_live <= m_live && v_walk_loaded;
+                    K_CAS:   m_live <= m_live && v_cascade_loaded;
+                    K_WLOAD: m_live <= m_live && !v_walk_loaded && walk_due;
+                    K_CLOAD: m_live <= m_live && !v_cascade_loaded && cascade_due;
+                    K_DEQ: begin
+                        m_fix_walk    <= walk_moves;
+                        m_fix_cascade <= cascade_moves;
                     end
                     default: ;
                 endcase
             end
             if (ph2) begin
-                if (v_m_kind == K_EXP) m_vq <= voq_0;
-                m_hit_pa[0] <= v_w_pl_en[0] && v_w_pl_address[13:0]  == v_m_read_pl[13:0];
-                m_hit_pa[1] <= v_w_pl_en[1] && v_w_pl_address[27:14] == v_m_read_pl[13:0];
-                m_hit_pb[0] <= v_w_pl_en[0] && v_w_pl_address[13:0]  == v_m_read_pl[27:14];
-                m_hit_pb[1] <= v_w_pl_en[1] && v_w_pl_address[27:14] == v_m_read_pl[27:14];
-                m_hit_ta[0] <= v_w_tl_en[0] && v_w_tl_address[13:0]  == v_m_read_tl[13:0];
-                m_hit_ta[1] <= v_w_tl_en[1] && v_w_tl_address[27:14] == v_m_read_tl[13:0];
-                m_hit_tb[0] <= v_w_tl_en[0] && v_w_tl_address[13:0]  == v_m_read_tl[27:14];
-                m_hit_tb[1] <= v_w_tl_en[1] && v_w_tl_address[27:14] == v_m_read_tl[27:14];
-                m_hit_sa[0] <= v_w_st_en[0] && v_w_st_address[9:0]   == v_m_read_st[9:0];
-                m_hit_sa[1] <= v_w_st_en[1] && v_w_st_address[19:10] == v_m_read_st[9:0];
-                m_hit_sb[0] <= v_w_st_en[0] && v_w_st_address[9:0]   == v_m_read_st[19:10];
-                m_hit_sb[1] <= v_w_st_en[1] && v_w_st_address[19:10] == v_m_read_st[19:10];
+                if (m_kind == K_EXP) m_vq <= voq_0;
+                m_hit_pa[0] <= w_pl_en[0] && w_pl_address[13:0]  == m_read_pl[13:0];
+                m_hit_pa[1] <= w_pl_en[1] && w_pl_address[27:14] == m_read_pl[13:0];
+                m_hit_pb[0] <= w_pl_en[0] && w_pl_address[13:0]  == m_read_pl[27:14];
+                m_hit_pb[1] <= w_pl_en[1] && w_pl_address[27:14] == m_read_pl[27:14];
+                m_hit_ta[0] <= w_tl_en[0] && w_tl_address[13:0]  == m_read_tl[13:0];
+                m_hit_ta[1] <= w_tl_en[1] && w_tl_address[27:14] == m_read_tl[13:0];
+                m_hit_tb[0] <= w_tl_en[0] && w_tl_address[13:0]  == m_read_tl[27:14];
+                m_hit_tb[1] <= w_tl_en[1] && w_tl_address[27:14] == m_read_tl[27:14];
+                m_hit_sa[0] <= w_st_en[0] && w_st_address[9:0]   == m_read_st[9:0];
+                m_hit_sa[1] <= w_st_en[1] && w_st_address[19:10] == m_read_st[9:0];
+                m_hit_sb[0] <= w_st_en[0] && w_st_address[9:0]   == m_read_st[19:10];
+                m_hit_sb[1] <= w_st_en[1] && w_st_address[19:10] == m_read_st[19:10];
             end
 
             // STAGES MOVE ON
             if (ph3) begin
                 w_vt_en      <= vt_en;
-                w_vt_address <= v_m_v;
+                w_vt_address <= m_v;
                 w_vt_data    <= vt_data;
 
-                o_kind   <= v_m_kind;
-                o_live   <= v_m_live;
-                o_v      <= v_m_v;
-                o_p      <= v_m_p;
-                o_dl     <= v_m_dl;
-                o_level  <= v_m_level;
-                o_cells  <= v_m_cells;
-                o_output <= v_m_output;
-                o_l1     <= v_m_pi[20:14];
-                o_vq     <= v_m_vq;
-                o_pl     <= v_m_pl;
-                o_tl     <= v_m_tl;
-                o_due    <= v_m_due;
+                o_kind   <= m_kind;
+                o_live   <= m_live;
+                o_v      <= m_v;
+                o_p      <= m_p;
+                o_dl     <= m_dl;
+                o_level  <= m_level;
+                o_cells  <= m_cells;
+                o_output <= m_output;
+                o_l1     <= m_pi[20:14];
+                o_vq     <= m_vq;
+                o_pl     <= m_pl;
+                o_tl     <= m_tl;
+                o_due    <= m_due;
                 o_sa     <= sa_f3;
                 o_sb     <= sb_f3;
                 o_ta     <= ta_f3;
                 o_tb     <= tb_f3;
                 o_pa     <= pa_f3;
                 o_pb     <= pb_f3;
-                o_fix_walk    <= v_m_fix_walk;
-                o_fix_cascade <= v_m_fix_cascade;
-                o_middle      <= `QM_COUNT(v_m_vq) != 15'd1 && `QM_HEAD(v_m_vq) != v_m_p &&
-                                 `QM_TAIL(v_m_vq) != v_m_p;
+                o_fix_walk    <= m_fix_walk;
+                o_fix_cascade <= m_fix_cascade;
+                o_middle      <= `QM_COUNT(m_vq) != 15'd1 && `QM_HEAD(m_vq) != m_p &&
+                                 `QM_TAIL(m_vq) != m_p;
 
-                m_kind   <= v_y_kind;
-                m_live   <= v_y_live && !y_cancel;
-                m_v      <= v_y_v;
-                m_p      <= v_y_p;
-                m_dl     <= v_y_dl;
-                m_level  <= v_y_level;
-                m_cells  <= v_y_cells;
-                m_output <= v_y_output;
-                m_vq     <= v_y_vq;
+                m_kind   <= y_kind;
+                m_live   <= y_live && !y_cancel;
+                m_v      <= y_v;
+                m_p      <= y_p;
+                m_dl     <= y_dl;
+                m_level  <= y_level;
+                m_cells  <= y_cells;
+                m_output <= y_output;
+                m_vq     <= y_vq;
                 m_fix_walk    <= 1'b0;
                 m_fix_cascade <= 1'b0;
-                m_hit_pl[0] <= v_w_pl_en[0] && v_w_pl_address[13:0] == v_y_p;
-                m_hit_pl[1] <= v_w_pl_en[1] && v_w_pl_address[27:14] == v_y_p;
-                m_hit_tl[0] <= v_w_tl_en[0] && v_w_tl_address[13:0] == v_y_p;
-                m_hit_tl[1] <= v_w_tl_en[1] && v_w_tl_address[27:14] == v_y_p;
-                m_hit_pi    <= v_w_pi_en && v_w_pi_address == v_y_p;
+                m_hit_pl[0] <= w_pl_en[0] && w_pl_address[13:0] == y_p;
+                m_hit_pl[1] <= w_pl_en[1] && w_pl_address[27:14] == y_p;
+                m_hit_tl[0] <= w_tl_en[0] && w_tl_address[13:0] == y_p;
+                m_hit_tl[1] <= w_tl_en[1] && w_tl_address[27:14] == y_p;
+                m_hit_pi    <= w_pi_en && w_pi_address == y_p;
 
-                y_kind <= issued;
-                y_live <= issued != K_IDLE;
-                if (issued == K_ENQ) begin
-                    y_p     <= enq_issued[13:0];
-                    y_cells <= enq_issued[32:28];
-                    y_v     <= enq_issued[38:33];
-                    y_dl    <= enq_issued[54:39];
-                end
-                if (issued == K_DEQ) begin
-                    y_v      <= v_deq_voq_q;
-                    y_output <= v_deq_port_q;
-                end
+                y_kind   <= issued;
+                y_live   <= issued != K_IDLE;
+                y_p      <= enq_issued[13:0];
+                y_cells  <= enq_issued[32:28];
+                y_v      <= y_v_issued;
+                y_dl     <= enq_issued[54:39];
+                y_output <= deq_port_q;
             end
 
             // OLD OP
@@ -1490,37 +1388,33 @@ module rqm_qm_control #(
                 w_st_address  <= wp_st_address;
                 w_st_data     <= wp_st_data;
 
-                if (v_o_kind == K_DEQ || v_o_kind == K_EXP)
+                if (o_kind == K_DEQ || o_kind == K_EXP)
                     reserved <= v_reserved - 2'd1;
-                if (v_o_kind == K_DEQ && !v_o_live)
-                    dequeue_busy[v_o_output] <= 1'b0;
-                if (v_w_vt_en)
-                    voq_nonempty[v_w_vt_address[4:0]] <= `QM_COUNT(v_w_vt_data) != 15'd0;
+                if (o_kind == K_DEQ && !o_live)
+                    dequeue_busy[o_output] <= 1'b0;
+                if (w_vt_en)
+                    voq_nonempty[w_vt_address[4:0]] <= `QM_COUNT(w_vt_data) != 15'd0;
 
-                if (v_o_live) case (v_o_kind)
-                    K_EXP: expired_q <= v_o_due;
+                if (o_live) case (o_kind)
+                    K_EXP: expired_q <= o_due;
                     K_WLOAD: begin
-                        walk_loaded <= `QM_VALID(v_o_sa);
-                        walk_entry  <= `QM_SHEAD(v_o_sa);
-                        if (!`QM_VALID(v_o_sa)) walk_tick <= v_walk_tick + 16'd1;
+                        walk_loaded <= `QM_VALID(o_sa);
+                        walk_entry  <= `QM_SHEAD(o_sa);
                     end
                     K_CLOAD: begin
-                        cascade_loaded <= `QM_VALID(v_o_sa);
-                        cascade_entry  <= `QM_SHEAD(v_o_sa);
-                        if (!`QM_VALID(v_o_sa)) cascade_base <= v_cascade_base + 16'd256;
+                        cascade_loaded <= `QM_VALID(o_sa);
+                        cascade_entry  <= `QM_SHEAD(o_sa);
                     end
                     default: ;
                 endcase
 
                 // a cursor whose packet was its slot's tail ends
-                if (v_o_live && (v_o_kind == K_EXP || v_o_fix_walk) && `QM_STAIL(v_o_sa) == v_o_p) begin
+                if (o_live && (o_kind == K_EXP || o_fix_walk) && `QM_STAIL(o_sa) == o_p)
                     walk_loaded <= 1'b0;
-                    walk_tick   <= v_walk_tick + 16'd1;
-                end
-                if (v_o_live && (v_o_kind == K_CAS || v_o_fix_cascade) && `QM_STAIL(v_o_sa) == v_o_p) begin
+                if (o_live && (o_kind == K_CAS || o_fix_cascade) && `QM_STAIL(o_sa) == o_p)
                     cascade_loaded <= 1'b0;
-                    cascade_base   <= v_cascade_base + 16'd256;
-                end
+                walk_tick    <= walk_tick_next;
+                cascade_base <= cascade_base_next;
             end
 
             // WALKER JOBS
@@ -1572,10 +1466,9 @@ module rqm_qm_control #(
                         list_data[16*v_walker_output +: 16] <= {v_walker_left == 5'd1, v_walker_first, v_walker_cell};
                     if (v_walker_left != 5'd1)
                         walker_wait <= 2'd2;
-                    else if (!v_walker_expire) begin
+                    else if (!v_walker_expire)
                         walker_busy <= 1'b0;
-                        dequeue_busy[v_walker_output] <= 1'b0;
-                    end else if (!v_expire_valid) begin
+                    else if (!v_expire_valid) begin
                         walker_busy  <= 1'b0;
                         expire_valid <= 1'b1;
                         expire_head  <= v_walker_head;
@@ -1585,12 +1478,18 @@ module rqm_qm_control #(
                 end
             end
 
+            // A dequeue stays busy until the cycle after its last entry was taken, so the
+            // registered room that the scheduler reads next already counts that entry.
+            for (i = 0; i < 4; i = i + 1)
+                if (last_taken_q[i])
+                    dequeue_busy[i] <= 1'b0;
+
             // STREAM HANDSHAKES
             prefetch_full <= v_prefetch_full & ~prefetch_take;
             list_full <= (v_list_full & ~list_take) | (walker_emit ? 4'd1 << v_walker_output : 4'd0);
 
             // FREE LIST
-            if (ph0 && pop_found && v_free_count != 15'd0) begin
+            if (pop_start) begin
                 pop_valid <= 1'b1;
                 pop_port  <= pop_choice;
                 pop_cell  <= v_free_head;
@@ -1602,37 +1501,37 @@ module rqm_qm_control #(
             if (splice_load) begin
                 splice_valid <= 1'b1;
                 rr_splice    <= ~(splice_chosen | (splice_chosen - 9'd1));
-                splice_head  <= discard_request[13:0] | free_selected[13:0] | (splice_chosen[8] ? v_expire_head : 14'd0);
-                splice_tail  <= discard_request[27:14] | free_selected[27:14] | (splice_chosen[8] ? v_expire_tail : 14'd0);
-                splice_cells <= discard_request[32:28] | free_selected[32:28] | (splice_chosen[8] ? v_expire_cells : 5'd0);
+                splice_head  <= splice_head_chosen;
+                splice_tail  <= splice_tail_chosen;
+                splice_cells <= splice_cells_chosen;
                 if (splice_chosen[8])
                     expire_valid <= 1'b0;
             end
             if (pop_commit) begin
-                free_head  <= v_pop_next;
+                free_head  <= pop_next;
                 pop_valid  <= 1'b0;
-                case (v_pop_port)
-                    2'd0:    last_cell[13:0]  <= v_pop_cell;
-                    2'd1:    last_cell[27:14] <= v_pop_cell;
-                    2'd2:    last_cell[41:28] <= v_pop_cell;
-                    default: last_cell[55:42] <= v_pop_cell;
+                case (pop_port)
+                    2'd0:    last_cell[13:0]  <= pop_cell;
+                    2'd1:    last_cell[27:14] <= pop_cell;
+                    2'd2:    last_cell[41:28] <= pop_cell;
+                    default: last_cell[55:42] <= pop_cell;
                 endcase
-                last_valid[v_pop_port]         <= 1'b1;
-                prefetch_full[v_pop_port]      <= 1'b1;
-                case (v_pop_port)
-                    2'd0:    prefetch_cell[13:0]  <= v_pop_cell;
-                    2'd1:    prefetch_cell[27:14] <= v_pop_cell;
-                    2'd2:    prefetch_cell[41:28] <= v_pop_cell;
-                    default: prefetch_cell[55:42] <= v_pop_cell;
+                last_valid[pop_port]    <= 1'b1;
+                prefetch_full[pop_port] <= 1'b1;
+                case (pop_port)
+                    2'd0:    prefetch_cell[13:0]  <= pop_cell;
+                    2'd1:    prefetch_cell[27:14] <= pop_cell;
+                    2'd2:    prefetch_cell[41:28] <= pop_cell;
+                    default: prefetch_cell[55:42] <= pop_cell;
                 endcase
             end
             if (splice_commit) begin
-                free_head    <= v_splice_head;
+                free_head    <= splice_head;
                 splice_valid <= 1'b0;
                 // A port popped in this slot has a new last cell, which the splice leaves alone.
                 for (i = 0; i < 4; i = i + 1)
-                    if (v_last_valid[i] && v_last_cell[14*i +: 14] == v_splice_tail &&
-                        !(pop_commit && v_pop_port == i[1:0]))
+                    if (v_last_valid[i] && v_last_cell[14*i +: 14] == splice_tail &&
+                        !(pop_commit && pop_port == i[1:0]))
                         last_valid[i] <= 1'b0;
             end
             free_count <= count_next;
@@ -1640,21 +1539,48 @@ module rqm_qm_control #(
             credit <= credit_next;
 
             // SCRUBBER
-            if (ph2 && !v_scrub_step)
-                scrub_vt <= voq_2;
-            if (ph3 && !v_scrub_step) begin
-                scrub_l     <= link_b;
-                scrub_block <= scrub_hit;
+            // The step's first slot reads the VOQ entry and the cell link in phase 1 and the
+            // pointer tables in phase 2. The shared decoder's corrected words are written back
+            // in phase 3 (VOQ), in phase 2 of the second slot (cell link) and in phase 0 of
+            // the next step (pointer tables), each only if no write reached the address from
+            // the cycle of the read on.
+            if (!v_scrub_step) begin
+                if (ph1) begin
+                    scrub_dirty[0] <= scrub_hit[0];
+                    scrub_dirty[4] <= scrub_hit[4];
+                end
+                if (ph2) begin
+                    scrub_vt       <= scrub_voq;
+                    scrub_dirty[1] <= scrub_hit[1];
+                    scrub_dirty[2] <= scrub_hit[2];
+                    scrub_dirty[3] <= scrub_hit[3];
+                    scrub_dirty[5] <= scrub_hit[5];
+                    scrub_dirty[0] <= scrub_dirty[0] | scrub_hit[0];
+                end
+                if (ph3) begin
+                    scrub_l        <= scrub_link;
+                    scrub_fix[0]   <= scrub_corrected[0];
+                    scrub_dirty[0] <= scrub_dirty[0] | scrub_hit[0];
+                    scrub_dirty[1] <= scrub_dirty[1] | scrub_hit[1];
+                    scrub_dirty[2] <= scrub_dirty[2] | scrub_hit[2];
+                    scrub_dirty[3] <= scrub_dirty[3] | scrub_hit[3];
+                    scrub_dirty[5] <= scrub_dirty[5] | scrub_hit[5];
+                end
+            end else begin
+                if (ph0) begin
+                    scrub_pl     <= scrub_plinks;
+                    scrub_pi     <= scrub_info;
+                    scrub_tl     <= scrub_tlinks;
+                    scrub_st     <= scrub_slot;
+                    scrub_fix[1] <= scrub_corrected[1];
+                    scrub_fix[2] <= scrub_corrected[2];
+                    scrub_fix[3] <= scrub_corrected[3];
+                    scrub_fix[5] <= scrub_corrected[5];
+                end
+                scrub_dirty <= scrub_dirty | scrub_hit;
             end
-            if (ph0 && v_scrub_step) begin
-                scrub_pl <= plinks_b;
-                scrub_pi <= info_b;
-                scrub_tl <= tlinks_b;
-                scrub_st <= slot_b;
-            end
-            scrub_fix <= fix_next;
             if (ph0 && !v_scrub_step)
-                scrub_address <= v_scrub_address + 14'd1;
+                scrub_address <= scrub_address_next;
             if (ph3)
                 scrub_step <= !v_scrub_step;
 
@@ -1664,54 +1590,54 @@ module rqm_qm_control #(
             report_scrub_c <= 6'd0;
             report_scrub_u <= 6'd0;
             if (ph2 && !v_scrub_step) begin
-                report_scrub_c[4] <= corrected[12];
-                report_scrub_u[4] <= uncorrectable[12];
+                report_scrub_c[4] <= scrub_corrected[4];
+                report_scrub_u[4] <= scrub_uncorrectable[4];
             end
             if (ph3 && !v_scrub_step) begin
-                report_scrub_c[0] <= corrected[1];
-                report_scrub_u[0] <= uncorrectable[1];
+                report_scrub_c[0] <= scrub_corrected[0];
+                report_scrub_u[0] <= scrub_uncorrectable[0];
             end
             if (ph0 && v_scrub_step) begin
-                report_scrub_c[1] <= corrected[3];
-                report_scrub_u[1] <= uncorrectable[3];
-                report_scrub_c[2]   <= corrected[5];
-                report_scrub_u[2]   <= uncorrectable[5];
-                report_scrub_c[3] <= corrected[7];
-                report_scrub_u[3] <= uncorrectable[7];
-                report_scrub_c[5]   <= corrected[9];
-                report_scrub_u[5]   <= uncorrectable[9];
+                report_scrub_c[1] <= scrub_corrected[1];
+                report_scrub_u[1] <= scrub_uncorrectable[1];
+                report_scrub_c[2] <= scrub_corrected[2];
+                report_scrub_u[2] <= scrub_uncorrectable[2];
+                report_scrub_c[3] <= scrub_corrected[3];
+                report_scrub_u[3] <= scrub_uncorrectable[3];
+                report_scrub_c[5] <= scrub_corrected[5];
+                report_scrub_u[5] <= scrub_uncorrectable[5];
             end
             report_request_c <= {free_take & free_corrected, enqueue_take & enqueue_corrected};
             report_request_u <= {free_take & free_uncorrectable, enqueue_take & enqueue_uncorrectable};
 
-            if ((v_report_scrub_c | v_report_scrub_u) != 6'd0) begin
+            if ((report_scrub_c | report_scrub_u) != 6'd0) begin
                 for (i = 5; i >= 0; i = i - 1)
-                    if (v_report_scrub_c[i] || v_report_scrub_u[i]) begin
-                        upset_corrected_q     <= v_report_scrub_c[i];
-                        upset_uncorrectable_q <= v_report_scrub_u[i];
+                    if (report_scrub_c[i] || report_scrub_u[i]) begin
+                        upset_corrected_q     <= report_scrub_c[i];
+                        upset_uncorrectable_q <= report_scrub_u[i];
                         upset_source_q        <= i[5:0];
                     end
-                if (v_report_scrub_c[4] || v_report_scrub_u[4])
+                if (report_scrub_c[4] || report_scrub_u[4])
                     upset_address_q <= {8'd0, v_scrub_address[5:0]};
-                else if (v_report_scrub_c[5] || v_report_scrub_u[5])
+                else if (report_scrub_c[5] || report_scrub_u[5])
                     upset_address_q <= {4'd0, v_scrub_address[9:0]};
                 else
                     upset_address_q <= v_scrub_address;
             end else begin
                 for (i = 3; i >= 0; i = i - 1) begin
-                    if (v_report_request_c[i] || v_report_request_u[i]) begin
-                        upset_corrected_q <= v_report_request_c[i]; upset_uncorrectable_q <= v_report_request_u[i];
+                    if (report_request_c[i] || report_request_u[i]) begin
+                        upset_corrected_q <= report_request_c[i]; upset_uncorrectable_q <= report_request_u[i];
                         upset_source_q <= SRC_ENQUEUE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
                     end
-                    if (v_report_request_c[4 + i] || v_report_request_u[4 + i]) begin
-                        upset_corrected_q <= v_report_request_c[4 + i]; upset_uncorrectable_q <= v_report_request_u[4 + i];
+                    if (report_request_c[4 + i] || report_request_u[4 + i]) begin
+                        upset_corrected_q <= report_request_c[4 + i]; upset_uncorrectable_q <= report_request_u[4 + i];
                         upset_source_q <= SRC_FREE | {4'd0, i[1:0]}; upset_address_q <= 14'd0;
                     end
                 end
             end
 
             // REGISTER BUS
-            voq_count_q <= `QM_COUNT(voq_1);
+            voq_count_q <= voq_count_read;
         end
 
         if (reset) begin
@@ -1724,17 +1650,8 @@ module rqm_qm_control #(
             last_valid <= 4'd0;
             prefetch_full <= 4'd0;
             prefetch_cell <= 56'd0;
-            pop_valid <= 1'd0;
-            pop_port <= 2'd0;
-            pop_cell <= 14'd0;
-            pop_next <= 14'd0;
             rr_pop <= 2'd0;
-            splice_valid <= 1'd0;
-            splice_head <= 14'd0;
-            splice_tail <= 14'd0;
-            splice_cells <= 5'd0;
             rr_splice <= {9{1'b1}};
-            splice_choice_q <= 9'd0;
             expire_valid <= 1'd0;
             expire_head <= 14'd0;
             expire_tail <= 14'd0;
@@ -1758,95 +1675,8 @@ module rqm_qm_control #(
             dequeue_busy <= 4'd0;
             voq_nonempty <= 32'd0;
             rr_kind <= 2'd0;
-            issue_kind_q <= 3'd0;
-            issue_turn_q <= 2'd0;
-            enq_port_q <= 2'd0;
-            deq_port_q <= 2'd0;
-            deq_voq_q <= 6'd0;
-            deq_input_q <= 2'd0;
             rr_enqueue <= 2'd0;
             rr_dequeue <= 2'd0;
-            sched_ready_q <= 4'd0;
-            sched_voq_q <= 24'd0;
-            sched_input_q <= 8'd0;
-            walk_due_q <= 1'd0;
-            cascade_due_q <= 1'd0;
-            y_kind <= 3'd0;
-            y_live <= 1'd0;
-            y_v <= 6'd0;
-            y_p <= 14'd0;
-            y_dl <= 16'd0;
-            y_level <= 1'd0;
-            y_cells <= 5'd0;
-            y_output <= 2'd0;
-            y_vq <= 43'd0;
-            y_vq_hit <= 1'd0;
-            y_head_hit <= 1'd0;
-            m_kind <= 3'd0;
-            m_live <= 1'd0;
-            m_v <= 6'd0;
-            m_p <= 14'd0;
-            m_dl <= 16'd0;
-            m_level <= 1'd0;
-            m_cells <= 5'd0;
-            m_output <= 2'd0;
-            m_vq <= 43'd0;
-            m_pl <= 28'd0;
-            m_pi <= 28'd0;
-            m_tl <= 28'd0;
-            m_due <= 1'd0;
-            m_fix_walk <= 1'd0;
-            m_fix_cascade <= 1'd0;
-            m_hit_vq <= 1'd0;
-            m_hit_pl <= 2'd0;
-            m_hit_pi <= 1'd0;
-            m_hit_tl <= 2'd0;
-            m_read_pl <= 28'd0;
-            m_read_tl <= 28'd0;
-            m_read_st <= 20'd0;
-            m_hit_pa <= 2'd0;
-            m_hit_pb <= 2'd0;
-            m_hit_ta <= 2'd0;
-            m_hit_tb <= 2'd0;
-            m_hit_sa <= 2'd0;
-            m_hit_sb <= 2'd0;
-            o_kind <= 3'd0;
-            o_live <= 1'd0;
-            o_v <= 6'd0;
-            o_p <= 14'd0;
-            o_dl <= 16'd0;
-            o_level <= 1'd0;
-            o_cells <= 5'd0;
-            o_output <= 2'd0;
-            o_l1 <= 7'd0;
-            o_vq <= 43'd0;
-            o_pl <= 28'd0;
-            o_tl <= 28'd0;
-            o_due <= 1'd0;
-            o_sa <= 43'd0;
-            o_sb <= 43'd0;
-            o_ta <= 14'd0;
-            o_tb <= 14'd0;
-            o_pa <= 14'd0;
-            o_pb <= 14'd0;
-            o_fix_walk <= 1'd0;
-            o_fix_cascade <= 1'd0;
-            o_middle <= 1'd0;
-            w_vt_en <= 1'd0;
-            w_vt_address <= 6'd0;
-            w_vt_data <= 43'd0;
-            w_pl_en <= 2'd0;
-            w_pl_address <= 28'd0;
-            w_pl_data <= 56'd0;
-            w_tl_en <= 2'd0;
-            w_tl_address <= 28'd0;
-            w_tl_data <= 56'd0;
-            w_pi_en <= 1'd0;
-            w_pi_address <= 14'd0;
-            w_pi_data <= 28'd0;
-            w_st_en <= 2'd0;
-            w_st_address <= 20'd0;
-            w_st_data <= 86'd0;
             walk_loaded <= 1'd0;
             walk_entry <= 14'd0;
             walk_tick <= 16'd0;
@@ -1856,35 +1686,162 @@ module rqm_qm_control #(
             wheel_started <= 1'd0;
             scrub_address <= 14'd0;
             scrub_step <= 1'd0;
+            pop_valid <= 1'b0;
+            splice_valid <= 1'b0;
+            splice_choice_q <= 9'd0;
+            issue_kind_q <= K_IDLE;
+            sched_ready_q <= 4'd0;
+            walk_due_q <= 1'b0;
+            cascade_due_q <= 1'b0;
+            y_kind <= K_IDLE;
+            y_live <= 1'b0;
+            m_kind <= K_IDLE;
+            m_live <= 1'b0;
+            m_fix_walk <= 1'b0;
+            m_fix_cascade <= 1'b0;
+            o_kind <= K_IDLE;
+            o_live <= 1'b0;
+            o_fix_walk <= 1'b0;
+            o_fix_cascade <= 1'b0;
+            w_vt_en <= 1'b0;
+            w_pl_en <= 2'd0;
+            w_tl_en <= 2'd0;
+            w_pi_en <= 1'b0;
+            w_st_en <= 2'd0;
             scrub_fix <= 6'd0;
-            scrub_block <= 6'd0;
-            scrub_l <= 14'd0;
-            scrub_pl <= 28'd0;
-            scrub_pi <= 28'd0;
-            scrub_tl <= 28'd0;
-            scrub_st <= 43'd0;
-            scrub_vt <= 43'd0;
-            upset_corrected_q <= 1'd0;
-            upset_uncorrectable_q <= 1'd0;
-            upset_source_q <= 6'd0;
-            upset_address_q <= 14'd0;
+            scrub_dirty <= 6'd0;
+            upset_corrected_q <= 1'b0;
+            upset_uncorrectable_q <= 1'b0;
             report_scrub_c <= 6'd0;
             report_scrub_u <= 6'd0;
             report_request_c <= 8'd0;
             report_request_u <= 8'd0;
-            expired_q <= 1'd0;
-            voq_count_q <= 15'd0;
+            expired_q <= 1'b0;
+            enqueue_valid_q <= 4'd0;
+            free_valid_q <= 4'd0;
+            enqueue_taken_q <= 4'd0;
+            free_taken_q <= 4'd0;
+            list_room_q <= 4'd0;
+            frame_done_q <= 4'd0;
+            last_taken_q <= 4'd0;
+
+            // the first fill cycle writes address 0
+            link_address_a_q <= 14'd0;
+            link_write_a_q <= 1'b1;
+            link_address_b_q <= 14'd1;
+            link_write_b_q <= 1'b1;
+            slot_address_a_q <= 10'd0;
+            slot_address_a_sel <= 1'b0;
+            slot_write_a_q <= 1'b1;
+            slot_write_b_q <= 1'b0;
+            voq_write_address_q <= 6'd0;
+            voq_write_q <= 1'b1;
+            pl_write_a_q <= 1'b0;
+            pl_write_b_q <= 1'b0;
+            pi_write_a_q <= 1'b0;
+            pi_write_b_q <= 1'b0;
+            tl_write_a_q <= 1'b0;
+            tl_write_b_q <= 1'b0;
         end
     end
 
-    // Bits that only the scrubber or nothing reads
+`ifdef QM_SELF_TEST
+    // SLOT CHECK
+    // Age of each operation register in cycles since its last load. A read at age 0 to 3
+    // lies in the slot that the load began, and anything older is an error.
+    integer check_errors = 0;
+    integer age_pop = 99, age_pop_next = 99, age_splice = 99, age_issue = 99;
+    integer age_scrub_l = 99, age_scrub_tables = 99, age_scrub_vt = 99;
+    integer age_fix_link = 99, age_fix_tables = 99;
+    integer age_y = 99, age_m = 99, age_o = 99, age_w = 99, age_vt = 99;
+
+    task slot_read;
+        input integer age;
+        input [8*16-1:0] name;
+        if (age > 3) begin
+            check_errors = check_errors + 1;
+            $display("%t ERROR slot check: %m %0s read %0d cycles after its load", $time, name, age);
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (!reset && running) begin
+            if (ph2 && pop_valid) slot_read(age_pop, "pop_port");
+            if (pop_commit) begin
+                slot_read(age_pop, "pop_cell");
+                slot_read(age_pop_next, "pop_next");
+            end
+            if (ph2 && splice_valid) slot_read(age_splice, "splice_tail");
+            if (splice_commit) slot_read(age_splice, "splice_head");
+            if (ph3) slot_read(age_issue, "issue_kind_q");
+            if (ph1 && v_scrub_step) slot_read(age_fix_link, "scrub_fix");
+            if (ph3 && v_scrub_step) slot_read(age_fix_tables, "scrub_fix");
+            if (link_write_b_q && !ph3) slot_read(age_scrub_l, "scrub_l");
+            if (pl_write_b_q && !ph3) slot_read(age_scrub_tables, "scrub_pl");
+            if (pi_write_b_q) slot_read(age_scrub_tables, "scrub_pi");
+            if (tl_write_b_q && !ph3) slot_read(age_scrub_tables, "scrub_tl");
+            if (slot_write_b_q && !ph3) slot_read(age_scrub_tables, "scrub_st");
+            if (voq_write_q && !ph0) slot_read(age_scrub_vt, "scrub_vt");
+            if (voq_write_q && ph0) slot_read(age_vt, "w_vt_data");
+            slot_read(age_y, "y_kind");
+            slot_read(age_m, "m_kind");
+            if (ph0) slot_read(age_o, "o_kind");
+            if (ph0 || ph3) slot_read(age_w, "w_pl_data");
+        end
+
+        age_pop          <= pop_start ? 0 : age_pop + 1;
+        age_pop_next     <= running && ph2 ? 0 : age_pop_next + 1;
+        age_splice       <= splice_load ? 0 : age_splice + 1;
+        age_issue        <= running && ph2 ? 0 : age_issue + 1;
+        age_scrub_l      <= running && ph3 && !v_scrub_step ? 0 : age_scrub_l + 1;
+        age_scrub_tables <= running && ph0 && v_scrub_step ? 0 : age_scrub_tables + 1;
+        age_scrub_vt     <= running && ph2 && !v_scrub_step ? 0 : age_scrub_vt + 1;
+        age_fix_link     <= running && ph3 && !v_scrub_step ? 0 : age_fix_link + 1;
+        age_fix_tables   <= running && ph0 && v_scrub_step ? 0 : age_fix_tables + 1;
+        age_y            <= running && ph3 ? 0 : age_y + 1;
+        age_m            <= running && ph3 ? 0 : age_m + 1;
+        age_o            <= running && ph3 ? 0 : age_o + 1;
+        age_w            <= running && ph0 ? 0 : age_w + 1;
+        age_vt           <= running && ph3 ? 0 : age_vt + 1;
+    end
+
+    // ROOM RULE
+    // The room sample behind a dequeue reaches its issue three cycles later, through
+    // list_room_q, sched_ready_q and issue_kind_q. It must be newer than the cycle in
+    // which the output's previous dequeue handed over its last entry, and that dequeue
+    // must be finished.
+    integer cycle = 0, q;
+    integer last_entry [0:3];
+    reg [3:0] in_flight = 4'd0;
+    initial for (q = 0; q < 4; q = q + 1) last_entry[q] = -100;
+    always @(posedge clk) begin
+        if (!reset && running && issued == K_DEQ) begin
+            if (in_flight[deq_port_q] || cycle - 3 <= last_entry[deq_port_q]) begin
+                check_errors = check_errors + 1;
+                $display("%t ERROR room rule: %m dequeue for output %0d on a room sample of cycle %0d, last entry taken in cycle %0d%0s",
+                         $time, deq_port_q, cycle - 3, last_entry[deq_port_q], in_flight[deq_port_q] ? ", previous dequeue in flight" : "");
+            end
+            in_flight[deq_port_q] <= 1'b1;
+        end
+        for (q = 0; q < 4; q = q + 1)
+            if (list_take[q] && list_last[q]) begin
+                last_entry[q] = cycle;
+                in_flight[q] <= 1'b0;
+            end
+        if (running && ph0 && o_kind == K_DEQ && !o_live)
+            in_flight[o_output] <= 1'b0;
+        if (reset) in_flight <= 4'd0;
+        cycle = cycle + 1;
+    end
+`endif
+
+    // Bits that nothing reads
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, corrected[11:10], corrected[8], corrected[6], corrected[4], corrected[2],
-                    corrected[0], uncorrectable[11:10], uncorrectable[8], uncorrectable[6],
-                    uncorrectable[4], uncorrectable[2], uncorrectable[0], cascade_lead[14:0],
-                    voq_1[27:0], append_target[42:29], enq_issued[56:55], enq_issued[27:14],
-                    discard_request[56:33], v_m_pi[27:21], v_m_pi[13:0], v_o_dl[15], v_m_dl[15],
-                    plinks_b[13:0], plinks_a[27:14], tlinks_b[13:0], tlinks_a[27:14]};
+    wire unused = &{1'b0, silent_corrected, silent_uncorrectable, cascade_lead[14:0],
+                    append_target[42:29], enq_issued[56:55], enq_issued[27:14],
+                    discard_request[56:33], m_pi[27:21], m_pi[13:0], o_dl[15], m_dl[15],
+                    plinks_b[13:0], tlinks_b[13:0],
+                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], f2b_tl_mid[13:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 `undef QM_PREV

@@ -835,6 +835,7 @@ module rqm_core (
     wire [5:0]  voq_address;
     wire [14:0] voq_count;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     rqm_queue_manager queue_manager (
         .clk                 (qm_clk),
         .reset               (qm_reset),
@@ -863,8 +864,10 @@ module rqm_core (
         .upset_address       (queue_upset_address),
         .voter_mismatch      (queue_mismatch),
         .voq_count_address   (voq_address),
-        .voq_count           (voq_count)
+        .voq_count           (voq_count),
+        .ready               ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     wire        queue_upset_valid = queue_corrected | queue_uncorrectable;
     wire [30:0] queue_upset_entry = {queue_uncorrectable, queue_upset_source, 10'd0, queue_upset_address};

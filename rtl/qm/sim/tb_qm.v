@@ -25,7 +25,7 @@ module tb_qm;
     reg  [3:0]  egress_frame_done = 4'd0;
     reg  [15:0] tick_count = 16'd100;
     wire [14:0] used_cells, free_cells, voq_count;
-    wire        expired, upset_corrected, upset_uncorrectable, voter_mismatch;
+    wire        expired, upset_corrected, upset_uncorrectable, voter_mismatch, ready;
     wire [5:0]  upset_source;
     wire [13:0] upset_address;
     reg  [5:0]  voq_count_address = 6'd0;
@@ -51,11 +51,14 @@ module tb_qm;
         .tick_count (tick_count),
         .used_cells (used_cells), .free_cells (free_cells), .expired (expired),
         .upset_corrected (upset_corrected), .upset_uncorrectable (upset_uncorrectable),
-        .upset_source (upset_source), .upset_address (upset_address), .voter_mismatch (voter_mismatch),
+        .upset_source (upset_source), .upset_address (upset_address), .voter_mismatch (voter_mismatch), .ready (ready),
         .voq_count_address (voq_count_address), .voq_count (voq_count)
     );
 
     integer i;
+
+    // Slot and room checks of the three copies
+    wire [31:0] check_errors = dut.copy_a.check_errors + dut.copy_b.check_errors + dut.copy_c.check_errors;
 
     // REFERENCE
     // Frames by head frame_head: VOQ, cells in chain order, state (0 none, 1 queued, 2 sent).
@@ -205,13 +208,134 @@ module tb_qm;
     initial for (i = 0; i < 8; i = i + 1) ops[i] = 0;
     always @(posedge clk)
         if (dut.copy_a.v_phase[0]) begin
-            if (dut.copy_a.v_o_live) ops[dut.copy_a.v_o_kind] = ops[dut.copy_a.v_o_kind] + 1;
-            if (dut.copy_a.v_o_kind == 3'd2 && !dut.copy_a.v_o_live) deq_empty = deq_empty + 1;
-            if (dut.copy_a.v_o_kind == 3'd3 && dut.copy_a.v_o_live && !dut.copy_a.v_o_due) exp_kept = exp_kept + 1;
+            if (dut.copy_a.o_live) ops[dut.copy_a.o_kind] = ops[dut.copy_a.o_kind] + 1;
+            if (dut.copy_a.o_kind == 3'd2 && !dut.copy_a.o_live) deq_empty = deq_empty + 1;
+            if (dut.copy_a.o_kind == 3'd3 && dut.copy_a.o_live && !dut.copy_a.o_due) exp_kept = exp_kept + 1;
         end
+
+    // DIRECTED FRAMES
+    // A frame of input port from the cells that its writer holds, queued for output_port.
+    task send_frame;
+        input  integer port;
+        input  integer output_port;
+        input  integer cells;
+        output [13:0]  head;
+        begin
+            wait (held[port] >= cells && !enqueue_valid[port]);
+            @(negedge clk);
+            voq      = {1'b0, port[1:0], output_port[1:0], 1'b0};
+            deadline = tick_count + 16'd300;
+            head     = cells_held[port][0];
+            frame_state[head] = 2'd1;
+            frame_voq[head]   = voq;
+            frame_cells[head] = cells[4:0];
+            frame_order[head] = order_next;
+            order_next = order_next + 1;
+            for (k = 0; k < 3; k = k + 1)
+                if (k < cells) frame_cell[head][k] = cells_held[port][k];
+            enqueued = enqueued + 1;
+            enqueue_plain[57*port +: 57] = {1'b0, 1'b0, deadline, voq, cells[4:0],
+                                            cells_held[port][cells-1], head};
+            enqueue_valid[port] = 1'b1;
+            for (k = 0; k < 60; k = k + 1)
+                cells_held[port][k] = cells_held[port][k + cells];
+            held[port] = held[port] - cells;
+            wait (!enqueue_valid[port]);
+        end
+    endtask
+
+    // TABLE PROBES
+    // The stored words at probe_address, decoded to tell whether an upset is still there.
+    reg  [13:0] probe_address = 14'd0;
+    wire [19:0] link_word;
+    wire [34:0] plinks_word, info_word, tlinks_word;
+    generate
+        for (g = 0; g < 35; g = g + 1) begin : probe
+            if (g < 20) begin : link_bit
+                assign link_word[g] = dut.cell_link.bit_block[g].block.memory[probe_address];
+            end
+            assign plinks_word[g] = dut.packet_links.bit_block[g].block.memory[probe_address];
+            assign info_word[g]   = dut.packet_info.bit_block[g].block.memory[probe_address];
+            assign tlinks_word[g] = dut.timer_links.bit_block[g].block.memory[probe_address];
+        end
+    endgenerate
+    wire [49:0] voq_word  = dut.voqs.memory[probe_address[5:0]];
+    wire [49:0] slot_word = dut.slots.memory[probe_address[9:0]];
+    wire [5:0]  probe_error;
+    wire [13:0] probe_link;
+    wire [27:0] probe_plinks, probe_info, probe_tlinks;
+    wire [42:0] probe_voq, probe_slot;
+    wire [5:0]  probe_double;
+    rqm_secded_decode #(.K(14), .R(6)) probe_decode_link (link_word[13:0], link_word[19:14], probe_link, probe_error[0], probe_double[0]);
+    rqm_secded_decode #(.K(28), .R(7)) probe_decode_plinks (plinks_word[27:0], plinks_word[34:28], probe_plinks, probe_error[1], probe_double[1]);
+    rqm_secded_decode #(.K(28), .R(7)) probe_decode_info (info_word[27:0], info_word[34:28], probe_info, probe_error[2], probe_double[2]);
+    rqm_secded_decode #(.K(28), .R(7)) probe_decode_tlinks (tlinks_word[27:0], tlinks_word[34:28], probe_tlinks, probe_error[3], probe_double[3]);
+    rqm_secded_decode #(.K(43), .R(7)) probe_decode_voq (voq_word[42:0], voq_word[49:43], probe_voq, probe_error[4], probe_double[4]);
+    rqm_secded_decode #(.K(43), .R(7)) probe_decode_slot (slot_word[42:0], slot_word[49:43], probe_slot, probe_error[5], probe_double[5]);
+
+    task check_clean;
+        input integer table_number;
+        input [13:0]  address;
+        begin
+            @(negedge clk) probe_address = address;
+            #1;
+            if (probe_error[table_number] || probe_double[table_number]) begin
+                errors = errors + 1;
+                $display("%t ERROR upset in table %0d at %0d still stored", $time, table_number, address);
+            end
+        end
+    endtask
+
+    // COPY WATCH
+    // After an upset in copy bad, the other two copies must agree on every state and port
+    // bit throughout, and the upset copy must agree with them again by the end.
+    integer differ;
+    task watch_copies;
+        input integer bad;
+        input integer cycles;
+        input [8*24-1:0] what;
+        integer t;
+        reg good_differ, bad_differs;
+        begin
+            differ = 0;
+            bad_differs = 1'b0;
+            for (t = 0; t < cycles; t = t + 1) begin
+                @(negedge clk);
+                case (bad)
+                    0:       begin good_differ = dut.state_b !== dut.state_c || dut.ports_b !== dut.ports_c;
+                                   bad_differs = dut.state_a !== dut.state_b || dut.ports_a !== dut.ports_b; end
+                    1:       begin good_differ = dut.state_a !== dut.state_c || dut.ports_a !== dut.ports_c;
+                                   bad_differs = dut.state_b !== dut.state_a || dut.ports_b !== dut.ports_a; end
+                    default: begin good_differ = dut.state_a !== dut.state_b || dut.ports_a !== dut.ports_b;
+                                   bad_differs = dut.state_c !== dut.state_a || dut.ports_c !== dut.ports_a; end
+                endcase
+                if (good_differ) fail("two copies disagree after an upset in the third");
+                if (bad_differs) differ = differ + 1;
+            end
+            if (bad_differs) fail("upset copy not back in step");
+            $display("%t upset of %0s in copy %0d: %0d cycles with a difference at its state or ports",
+                     $time, what, bad, differ);
+        end
+    endtask
+
+    // Waits for the negedge of the cycle in which copy c shows the given phase and kind in a stage.
+    task wait_stage;
+        input integer stage;                // 0 young, 1 middle, 2 old
+        input [3:0]   phase_bits;
+        input [2:0]   kind;
+        begin
+            @(negedge clk);
+            while (!(dut.copy_a.v_phase == phase_bits &&
+                     ((stage == 0 && dut.copy_a.y_kind == kind && dut.copy_a.y_live) ||
+                      (stage == 1 && dut.copy_a.m_kind == kind && dut.copy_a.m_live) ||
+                      (stage == 2 && dut.copy_a.o_kind == kind && dut.copy_a.o_live))))
+                @(negedge clk);
+        end
+    endtask
 
     // RUN
     integer v, total, step;
+    reg [13:0] frame_a, frame_b, frame_c, table_at [0:5];
     initial begin
         order_next = 0;
         for (i = 0; i < 16384; i = i + 1) frame_state[i] = 2'd0;
@@ -242,8 +366,74 @@ module tb_qm;
                 dut.timer_links.bit_block[33].block.memory[upset_at + 14'd8] !== 1'b0 ||
                 dut.cell_link.bit_block[1].block.memory[upset_at + 14'd300] !== upset_bit)
                 fail("a corrected word was not written back");
-            if (errors == 0) $display("PASS");
-            else $display("FAIL %0d errors", errors);
+            if (errors == 0 && check_errors == 0) $display("PASS");
+            else $display("FAIL %0d errors", errors + check_errors);
+            $finish;
+        end
+
+        // scrub read and pipeline write of one word in one slot
+        if ($test$plusargs("collision")) begin
+            traffic = 0;
+            enable  = 1'b0;
+            send_frame(0, 0, 1, frame_a);
+            send_frame(0, 0, 2, frame_b);
+            repeat (40) @(posedge clk);
+
+            // The enqueue of frame c writes the next link of b in its last cycle, one cycle
+            // after the scrub reads b with one flipped bit.
+            dut.packet_links.bit_block[3].block.memory[frame_b] = !dut.packet_links.bit_block[3].block.memory[frame_b];
+            fork
+                send_frame(0, 0, 1, frame_c);
+                begin
+                    wait_stage(2, 4'b0001, 3'd1);
+                    dut.copy_a.scrub_address = frame_b - 14'd1;
+                    dut.copy_b.scrub_address = frame_b - 14'd1;
+                    dut.copy_c.scrub_address = frame_b - 14'd1;
+                    dut.copy_a.scrub_step = 1'b0;
+                    dut.copy_b.scrub_step = 1'b0;
+                    dut.copy_c.scrub_step = 1'b0;
+                end
+            join
+            repeat (40) @(posedge clk);
+            $display("%t scrub read of %0d in the slot of its write: corrected %0d", $time, frame_b, corrected_count);
+
+            // The same with the scrub read a slot before the write.
+            dut.packet_links.bit_block[3].block.memory[frame_c] = !dut.packet_links.bit_block[3].block.memory[frame_c];
+            fork
+                send_frame(0, 0, 2, frame_a);
+                begin
+                    wait_stage(1, 4'b0001, 3'd1);
+                    dut.copy_a.scrub_address = frame_c - 14'd1;
+                    dut.copy_b.scrub_address = frame_c - 14'd1;
+                    dut.copy_c.scrub_address = frame_c - 14'd1;
+                    dut.copy_a.scrub_step = 1'b0;
+                    dut.copy_b.scrub_step = 1'b0;
+                    dut.copy_c.scrub_step = 1'b0;
+                end
+            join
+            repeat (40) @(posedge clk);
+            $display("%t scrub read of %0d a slot before its write: corrected %0d", $time, frame_c, corrected_count);
+            if (corrected_count != 2) fail("the scrubber did not see both flipped words");
+            check_clean(1, frame_b);
+            check_clean(1, frame_c);
+
+            enable = 1'b1;
+            repeat (2000) @(posedge clk);
+            total = 0;
+            for (v = 0; v < 32; v = v + 1) begin
+                @(negedge clk) voq_count_address = v[5:0];
+                @(posedge clk); @(negedge clk);
+                total = total + voq_count;
+            end
+            step = held[0] + held[1] + held[2] + held[3];
+            $display("%t drained: enqueued %0d sent %0d queued %0d free %0d held %0d",
+                     $time, enqueued, sent, total, free_cells, step);
+            if (sent != 4 || enqueued != 4) fail("a frame was lost");
+            if (total != 0) fail("VOQs not empty after the drain");
+            if (free_cells + step + prefetch_valid[0] + prefetch_valid[1] + prefetch_valid[2] + prefetch_valid[3] != 16384)
+                fail("cells lost");
+            if (errors == 0 && check_errors == 0) $display("PASS");
+            else $display("FAIL %0d errors", errors + check_errors);
             $finish;
         end
 
@@ -252,24 +442,49 @@ module tb_qm;
         $display("%t enqueued %0d sent %0d discarded %0d expired %0d used %0d",
                  $time, enqueued, sent, discarded, expired_count, used_cells);
 
-        // one upset in each of three control copies and in two tables
+        // one upset in each class of copy register and in each table
         if (inject) begin
             @(negedge clk) dut.copy_b.free_head[5] = !dut.copy_b.free_head[5];
-            repeat (2) @(negedge clk);
-            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy b not repaired");
-            repeat (999) @(negedge clk);
-            dut.copy_c.y_vq[30] = !dut.copy_c.y_vq[30];
-            repeat (2) @(negedge clk);
-            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy c not repaired");
-            repeat (1000) @(negedge clk);
-            dut.copy_a.walk_tick[2] = !dut.copy_a.walk_tick[2];
-            repeat (2) @(negedge clk);
-            if (dut.state_a !== dut.state_b || dut.state_b !== dut.state_c) fail("copy a not repaired");
-            repeat (1001) @(negedge clk);
+            watch_copies(1, 64, "free_head");
+            @(negedge clk) dut.copy_a.walk_tick[2] = !dut.copy_a.walk_tick[2];
+            watch_copies(0, 64, "walk_tick");
+
+            wait_stage(1, 4'b0010, 3'd1);
+            dut.copy_c.m_vq[30] = !dut.copy_c.m_vq[30];
+            watch_copies(2, 64, "m_vq");
+            wait_stage(1, 4'b0010, 3'd2);
+            dut.copy_c.m_pl[20] = !dut.copy_c.m_pl[20];
+            watch_copies(2, 64, "m_pl");
+
+            wait_stage(2, 4'b0010, 3'd1);
+            dut.copy_a.w_pl_data[20] = !dut.copy_a.w_pl_data[20];
+            watch_copies(0, 64, "w_pl_data");
+            @(negedge clk) dut.copy_b.scrub_pl[7] = !dut.copy_b.scrub_pl[7];
+            watch_copies(1, 64, "scrub_pl");
+
+            wait_stage(1, 4'b0001, 3'd2);
+            dut.copy_b.plinks_r_a[9] = !dut.copy_b.plinks_r_a[9];
+            watch_copies(1, 64, "plinks_r_a");
+
+            @(negedge clk) dut.copy_c.pl_address_a_q[4] = !dut.copy_c.pl_address_a_q[4];
+            watch_copies(2, 64, "pl_address_a_q");
+
+            repeat (200) @(negedge clk);
             upset_at = dut.copy_a.v_scrub_address + 14'd64;
-            dut.packet_links.bit_block[10].block.memory[upset_at] = !dut.packet_links.bit_block[10].block.memory[upset_at];
-            dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16] = !dut.cell_link.bit_block[1].block.memory[upset_at + 14'd16];
-            $display("%t upsets in copies b, c, a and at table addresses %0d and %0d", $time, upset_at, upset_at + 14'd16);
+            table_at[0] = upset_at + 14'd16;
+            table_at[1] = upset_at;
+            table_at[2] = upset_at + 14'd4;
+            table_at[3] = upset_at + 14'd8;
+            table_at[4] = {8'd0, dut.copy_a.v_scrub_address[5:0] + 6'd5};
+            table_at[5] = {4'd0, dut.copy_a.v_walk_tick[8:0] + 9'd20};
+            dut.cell_link.bit_block[1].block.memory[table_at[0]] = !dut.cell_link.bit_block[1].block.memory[table_at[0]];
+            dut.packet_links.bit_block[10].block.memory[table_at[1]] = !dut.packet_links.bit_block[10].block.memory[table_at[1]];
+            dut.packet_info.bit_block[3].block.memory[table_at[2]] = !dut.packet_info.bit_block[3].block.memory[table_at[2]];
+            dut.timer_links.bit_block[33].block.memory[table_at[3]] = !dut.timer_links.bit_block[33].block.memory[table_at[3]];
+            dut.voqs.memory[table_at[4][5:0]][2] = !dut.voqs.memory[table_at[4][5:0]][2];
+            dut.slots.memory[table_at[5][9:0]][3] = !dut.slots.memory[table_at[5][9:0]][3];
+            $display("%t table upsets at %0d, %0d, %0d, %0d, VOQ %0d and slot %0d", $time,
+                     table_at[0], table_at[1], table_at[2], table_at[3], table_at[4], table_at[5]);
         end
 
         // output 3 stalls so its packets expire
@@ -304,11 +519,13 @@ module tb_qm;
         if (expired_count == 0) fail("nothing expired");
         $display("operations: enqueue %0d dequeue %0d (empty %0d) expiry visits %0d (kept %0d) cascade %0d walk loads %0d cascade loads %0d",
                  ops[1], ops[2], deq_empty, ops[3], exp_kept, ops[4], ops[5], ops[6]);
-        // The mismatch flag watches free_head and walk_tick but not the pipeline registers.
-        if (inject && mismatch_count < 2) fail("an upset copy was not flagged");
-        if (inject && corrected_count < 2) fail("a table upset was not corrected by the scrubber");
-        if (errors == 0) $display("PASS");
-        else $display("FAIL %0d errors", errors);
+        // The mismatch flag watches free_head and walk_tick but not the operation registers.
+        if (inject) begin
+            if (mismatch_count < 2) fail("an upset copy was not flagged");
+            for (v = 0; v < 6; v = v + 1) check_clean(v, table_at[v]);
+        end
+        if (errors == 0 && check_errors == 0) $display("PASS");
+        else $display("FAIL %0d errors", errors + check_errors);
         $finish;
     end
 
