@@ -234,7 +234,8 @@ module rqm_qm_control #(
     // PORT REGISTERS, ONE PER COPY
     // Loaded a cycle ahead of the access. An address that depends on a read in flight has
     // its decoded candidate in _q and its forwarded one in _alt, chosen by _sel.
-    reg [13:0]   link_address_a_q, link_address_b_q;
+    reg [13:0]   link_address_a_q, link_address_a_alt, link_address_b_q;
+    reg          link_address_a_sel;
     reg          link_write_a_q, link_write_b_q;
     reg [13:0]   pl_address_a_q, pl_address_a_alt, pl_address_b_q, pl_address_b_alt;
     reg          pl_address_a_sel, pl_address_b_sel, pl_write_a_q, pl_write_b_q;
@@ -246,11 +247,20 @@ module rqm_qm_control #(
     reg          slot_address_a_sel, slot_address_b_sel, slot_write_a_q, slot_write_b_q;
     reg [5:0]    voq_read_address_q, voq_read_address_alt, voq_write_address_q, voq_scrub_address_q;
     reg          voq_read_address_sel, voq_write_q;
+    reg [13:0]   link_data_a_q;             // encoded behind the register, for the read-to-write path
+    reg [19:0]   link_word_b_q;
+    reg [34:0]   pl_word_a_q, pl_word_b_q, pi_word_a_q, pi_word_b_q, tl_word_a_q, tl_word_b_q;
+    reg [49:0]   slot_word_a_q, slot_word_b_q;
 
     // BOUNDARY REGISTERS, ONE PER COPY
-    // A request taken in one cycle is still shown by the registered valid in the next,
-    // so that cycle is masked.
+    // A request entry reaches the copy two cycles after the FIFO shows it, through the
+    // shared register with check bits and this copy's register behind the shared decoder.
+    // A request taken in one cycle is therefore still shown in the next two, which are masked.
     reg [3:0]    enqueue_valid_q, free_valid_q, enqueue_taken_q, free_taken_q;
+    reg [3:0]    enqueue_valid_r, free_valid_r, enqueue_taken_r, free_taken_r;
+    reg [227:0]  enqueue_r;                 // decoded requests, a cycle after the shared decoder
+    reg [131:0]  freed_r;
+    reg [3:0]    enqueue_corrected_r, enqueue_uncorrectable_r, free_corrected_r, free_uncorrectable_r;
     reg [3:0]    list_room_q, frame_done_q, last_taken_q;
     reg [15:0]   tick_q;
 
@@ -400,29 +410,32 @@ module rqm_qm_control #(
     wire [3:0] is_discard;
     generate
         for (g = 0; g < 4; g = g + 1) begin : discard
-            assign is_discard[g] = enqueue[57*g + 55];
+            assign is_discard[g] = enqueue_r[57*g + 55];
         end
     endgenerate
 
-    wire [3:0] enqueue_seen = enqueue_valid_q & ~enqueue_taken_q;
-    wire [3:0] free_seen    = free_valid_q & ~free_taken_q;
+    wire [3:0] enqueue_seen = enqueue_valid_r & ~enqueue_taken_q & ~enqueue_taken_r;
+    wire [3:0] free_seen    = free_valid_r & ~free_taken_q & ~free_taken_r;
 
     // PHASES
-    // One-hot, so each phase is a voted bit. The young op is at t0 to t3, the middle
-    // op at t4 to t7 and the old op at t8 to t11, all at t(4k + phase).
-    wire ph0 = v_phase[0];
-    wire ph1 = v_phase[1];
-    wire ph2 = v_phase[2];
-    wire ph3 = v_phase[3];
-    wire running   = !v_init_busy;
+    // One-hot. The young op is at t0 to t3, the middle op at t4 to t7 and the old op at
+    // t8 to t11, all at t(4k + phase). Decoded from this copy's own registers, whose next
+    // value comes from the voted one, so an upset phase is wrong for one cycle in one copy.
+    wire ph0 = phase[0];
+    wire ph1 = phase[1];
+    wire ph2 = phase[2];
+    wire ph3 = phase[3];
+    wire running   = !init_busy;
     wire last_init = !running && v_init_address == 13'd8191;
+    wire last_fill = !running && init_address == 13'd8191;
 
-    // Phase of the next cycle, for the port registers
-    wire next_init = !running && !last_init;
-    wire next_ph0  = (running && ph3) || last_init;
-    wire next_ph1  = running && ph0;
-    wire next_ph2  = running && ph1;
-    wire next_ph3  = running && ph2;
+    // Phase of the next cycle, for the port registers. In reset they are loaded for the
+    // first fill cycle.
+    wire next_init = reset || (!running && !last_fill);
+    wire next_ph0  = !reset && ((running && ph3) || last_fill);
+    wire next_ph1  = !reset && running && ph0;
+    wire next_ph2  = !reset && running && ph1;
+    wire next_ph3  = !reset && running && ph2;
 
     // WHEEL ELIGIBILITY
     // Registered for the issue choice only. Loads check again at t5 with the live values.
@@ -516,10 +529,10 @@ module rqm_qm_control #(
     reg [56:0] enq_issued;
     always @(*) begin
         case (enq_port_q)
-            2'd0:    enq_issued = enqueue[56:0];
-            2'd1:    enq_issued = enqueue[113:57];
-            2'd2:    enq_issued = enqueue[170:114];
-            default: enq_issued = enqueue[227:171];
+            2'd0:    enq_issued = enqueue_r[56:0];
+            2'd1:    enq_issued = enqueue_r[113:57];
+            2'd2:    enq_issued = enqueue_r[170:114];
+            default: enq_issued = enqueue_r[227:171];
         endcase
     end
 
@@ -576,6 +589,10 @@ module rqm_qm_control #(
                          (m_kind == K_EXP || (m_kind == K_DEQ && !`QM_LEVEL(e_pi) && v_walk_entry == m_p));
     wire cascade_moves = m_live && v_cascade_loaded &&
                          (m_kind == K_CAS || (m_kind == K_DEQ && `QM_LEVEL(e_pi) && v_cascade_entry == m_p));
+    wire walk_moves_port    = m_live && walk_loaded &&
+                              (m_kind == K_EXP || (m_kind == K_DEQ && !`QM_LEVEL(e_pi) && walk_entry == m_p));
+    wire cascade_moves_port = m_live && cascade_loaded &&
+                              (m_kind == K_CAS || (m_kind == K_DEQ && `QM_LEVEL(e_pi) && cascade_entry == m_p));
 
     // t7: VOQ write of the middle op, done at its t8
     reg        vt_en;
@@ -750,12 +767,13 @@ module rqm_qm_control #(
     wire [8:0] splice_first    = splice_pick & (~splice_pick + 9'd1);
     wire [8:0] splice_chosen   = splice_choice_q & splice_requests;
 
-    wire splice_load = running && !splice_valid && !ph3 && splice_chosen != 9'd0;
+    // A splice is loaded in phase 0 or 1, so the port registers for its phase 3 write are
+    // loaded from settled registers in phase 2.
+    wire splice_load = running && !splice_valid && (ph0 || ph1) && splice_chosen != 9'd0;
 
     // Pops and splices both commit at phase 3, the pop first.
     wire        pop_commit     = ph3 && pop_valid;
     wire        splice_commit  = ph3 && splice_valid;
-    wire [13:0] head_after_pop = pop_valid ? pop_next : v_free_head;
 
     // The walker reads a link on port A in phases 0 to 2, and not while a scrub write-back
     // of the cell link table is due on port B, so no address is read and written at once.
@@ -770,22 +788,15 @@ module rqm_qm_control #(
     integer    e;
     reg [56:0] discard_request;
     reg [32:0] free_selected;
-    reg [13:0] pop_last;
     reg [5:0]  deq_voq;
     reg [1:0]  deq_input;
     always @(*) begin
         discard_request = 57'd0;
         free_selected   = 33'd0;
         for (e = 0; e < 4; e = e + 1) begin
-            if (splice_chosen[e])     discard_request = discard_request | enqueue[57*e +: 57];
-            if (splice_chosen[4 + e]) free_selected   = free_selected | freed[33*e +: 33];
+            if (splice_chosen[e])     discard_request = discard_request | enqueue_r[57*e +: 57];
+            if (splice_chosen[4 + e]) free_selected   = free_selected | freed_r[33*e +: 33];
         end
-        case (pop_port)
-            2'd0:    pop_last = v_last_cell[13:0];
-            2'd1:    pop_last = v_last_cell[27:14];
-            2'd2:    pop_last = v_last_cell[41:28];
-            default: pop_last = v_last_cell[55:42];
-        endcase
         case (deq_port)
             2'd0:    begin deq_voq = sched_voq_q[5:0];   deq_input = sched_input_q[1:0]; end
             2'd1:    begin deq_voq = sched_voq_q[11:6];  deq_input = sched_input_q[3:2]; end
@@ -799,16 +810,31 @@ module rqm_qm_control #(
     wire [4:0]  splice_cells_chosen = discard_request[32:28] | free_selected[32:28] | (splice_chosen[8] ? v_expire_cells : 5'd0);
 
     // Next values that the port registers need a cycle ahead
-    wire [13:0] splice_tail_next   = splice_load ? splice_tail_chosen : splice_tail;
-    wire        splice_valid_next  = splice_valid || splice_load;
-    wire [13:0] free_head_next     = splice_commit ? splice_head : pop_commit ? pop_next : v_free_head;
     wire [13:0] scrub_address_next = running && ph0 && !v_scrub_step ? v_scrub_address + 14'd1 : v_scrub_address;
-    wire [13:0] walker_cell_next   = job_take ? v_job_data[13:0] :
-                                     (v_walker_busy && v_walker_wait == 2'd1) ? link_a : v_walker_cell;
     wire [12:0] init_address_next  = v_init_address + 13'd1;
+
+    // The port registers take this copy's own long-lived registers rather than the voted
+    // ones, which saves the route through the state voter. An upset there is wrong at this
+    // copy's ports for a cycle and is outvoted.
+    wire [13:0] free_head_port     = splice_commit ? splice_head : pop_commit ? pop_next : free_head;
+    wire [13:0] scrub_address_port = running && ph0 && !scrub_step ? scrub_address + 14'd1 : scrub_address;
+    wire [12:0] fill_port          = reset ? 13'd0 : init_address + 13'd1;
+    wire [15:0] walk_tick_port     = running && ph0 && walk_advance ? walk_tick + 16'd1 : walk_tick;
+    wire [15:0] cascade_base_port  = running && ph0 && cascade_advance ? cascade_base + 16'd256 : cascade_base;
+    wire        job_take_port      = !walker_busy && job_count != 2'd0;
+    reg  [13:0] pop_last_port;
+    always @(*) begin
+        case (pop_port)
+            2'd0:    pop_last_port = last_cell[13:0];
+            2'd1:    pop_last_port = last_cell[27:14];
+            2'd2:    pop_last_port = last_cell[41:28];
+            default: pop_last_port = last_cell[55:42];
+        endcase
+    end
 
     // PORT ADDRESSES
     // Every block address is a two-way choice among this copy's registers, then the port voter.
+    wire [13:0] link_address_a = link_address_a_sel ? link_address_a_alt : link_address_a_q;
     wire [13:0] pl_address_a   = pl_address_a_sel ? pl_address_a_alt : pl_address_a_q;
     wire [13:0] pl_address_b   = pl_address_b_sel ? pl_address_b_alt : pl_address_b_q;
     wire [13:0] tl_address_a   = tl_address_a_sel ? tl_address_a_alt : tl_address_a_q;
@@ -819,68 +845,60 @@ module rqm_qm_control #(
     wire [5:0]  voq_read_address = voq_read_address_sel ? voq_read_address_alt : voq_read_address_q;
 
     // Writes in this cycle to the scrub address, per table
-    wire [5:0] scrub_hit;
-    assign scrub_hit[0] = (link_write_a_q && link_address_a_q == v_scrub_address) ||
-                          (link_write_b_q && link_address_b_q == v_scrub_address);
-    assign scrub_hit[1] = (pl_write_a_q && pl_address_a == v_scrub_address) ||
-                          (pl_write_b_q && pl_address_b == v_scrub_address);
-    assign scrub_hit[2] = pi_write_a_q && pi_address_a == v_scrub_address;
-    assign scrub_hit[3] = (tl_write_a_q && tl_address_a == v_scrub_address) ||
-                          (tl_write_b_q && tl_address_b == v_scrub_address);
-    assign scrub_hit[4] = voq_write_q && voq_write_address_q == v_scrub_address[5:0];
-    assign scrub_hit[5] = (slot_write_a_q && slot_address_a == v_scrub_address[9:0]) ||
-                          (slot_write_b_q && slot_address_b == v_scrub_address[9:0]);
+    wire [5:0] scrub_hit;                  // own scrub address, as for the ports
+    assign scrub_hit[0] = (link_write_a_q && link_address_a == scrub_address) ||
+                          (link_write_b_q && link_address_b_q == scrub_address);
+    assign scrub_hit[1] = (pl_write_a_q && pl_address_a == scrub_address) ||
+                          (pl_write_b_q && pl_address_b == scrub_address);
+    assign scrub_hit[2] = pi_write_a_q && pi_address_a == scrub_address;
+    assign scrub_hit[3] = (tl_write_a_q && tl_address_a == scrub_address) ||
+                          (tl_write_b_q && tl_address_b == scrub_address);
+    assign scrub_hit[4] = voq_write_q && voq_write_address_q == scrub_address[5:0];
+    assign scrub_hit[5] = (slot_write_a_q && slot_address_a == scrub_address[9:0]) ||
+                          (slot_write_b_q && slot_address_b == scrub_address[9:0]);
     wire [5:0] scrub_clean = ~(scrub_dirty | scrub_hit);
 
-    // Candidates a cycle ahead. At t4 the second reads take the decoded entries after F2a,
-    // or the writes of the op ahead (F2b). At t1 the first read takes the decoded VOQ head
-    // or the write two ahead (F1a), and a cursor the move of the middle op or its F2b word.
-    wire        m_enq = m_kind == K_ENQ;
-    wire [13:0] second_pl_a     = m_enq ? `QM_TAIL(m_vq) : `QM_PREV(plinks_f2a);
-    wire [13:0] second_pl_a_alt = m_enq ? `QM_TAIL(w_vt_data) : `QM_PREV(f2b_pl);
-    wire        second_pl_a_sel = m_enq ? f1b_hit : f2b_pl_hit != 2'd0;
+    // Candidates a cycle ahead. The decoded word goes to _q with only a field select and
+    // a two-way choice behind its decoder. Everything else goes to _alt: the forwarded
+    // writes (F2a from the write registers, F2b from the old op's writes, F1a and F1b from
+    // the VOQ write) and the addresses that need no read.
+    wire        m_enq       = m_kind == K_ENQ;
+    wire [27:0] hit_pl_word = m_hit_pl[1] ? w_pl_data[55:28] : w_pl_data[27:0];
+    wire [27:0] hit_tl_word = m_hit_tl[1] ? w_tl_data[55:28] : w_tl_data[27:0];
+    wire [27:0] fwd_pl      = f2b_pl_hit != 2'd0 ? f2b_pl : hit_pl_word;
+    wire [27:0] fwd_tl      = f2b_tl_hit != 2'd0 ? f2b_tl : hit_tl_word;
+    wire [27:0] fwd_pi      = f2b_pi_hit ? wp_pi_data : w_pi_data;
+    wire        fwd_pl_any  = f2b_pl_hit != 2'd0 || m_hit_pl != 2'd0;
+    wire        fwd_tl_any  = f2b_tl_hit != 2'd0 || m_hit_tl != 2'd0;
+    wire        fwd_pi_any  = f2b_pi_hit || m_hit_pi;
 
-    reg [9:0] second_slot_a;
+    // t4, for the second reads
+    wire [13:0] second_pl_a_alt = m_enq ? (f1b_hit ? `QM_TAIL(w_vt_data) : `QM_TAIL(m_vq)) : `QM_PREV(fwd_pl);
+    wire [9:0]  second_slot_a   = m_kind == K_CAS ? {3'b100, info_a[20:14]} : slot_address(info_a[20:6], `QM_LEVEL(info_a));
+    reg  [9:0]  second_slot_a_alt;
     always @(*) begin
         case (m_kind)
-            K_ENQ:   second_slot_a = slot_address(m_dl[14:0], m_level);
-            K_CAS:   second_slot_a = {3'b100, info_f2a[20:14]};
-            K_WLOAD: second_slot_a = {1'b0, walk_tick_next[8:0]};
-            K_CLOAD: second_slot_a = {3'b100, cascade_base_next[14:8]};
-            default: second_slot_a = slot_address(info_f2a[20:6], `QM_LEVEL(info_f2a));
+            K_ENQ:   second_slot_a_alt = slot_address(m_dl[14:0], m_level);
+            K_CAS:   second_slot_a_alt = {3'b100, fwd_pi[20:14]};
+            K_WLOAD: second_slot_a_alt = {1'b0, walk_tick_port[8:0]};
+            K_CLOAD: second_slot_a_alt = {3'b100, cascade_base_port[14:8]};
+            default: second_slot_a_alt = slot_address(fwd_pi[20:6], `QM_LEVEL(fwd_pi));
         endcase
     end
-    wire [9:0]  second_slot_a_alt = m_kind == K_CAS ? {3'b100, wp_pi_data[20:14]} :
-                                    slot_address(wp_pi_data[20:6], `QM_LEVEL(wp_pi_data));
-    wire        second_slot_a_sel = m_reads_entries && f2b_pi_hit;
-    wire [15:0] cas_dl_read       = raised(`QM_DL(info_f2a), tick_q);
-    wire [15:0] cas_dl_forward    = raised(`QM_DL(wp_pi_data), tick_q);
+    wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), tick_q);
+    wire [15:0] cas_dl_forward = raised(`QM_DL(fwd_pi), tick_q);
 
-    wire [27:0] f2b_tl_mid = m_hit_tl[1] ? w_tl_data[55:28] : w_tl_data[27:0];
-    reg  [13:0] first_read;
+    // t1, for the first read
     reg  [13:0] first_read_alt;
-    reg         first_read_sel;
     always @(*) begin
-        first_read     = y_p;
-        first_read_alt = `QM_NEXT(f2b_tl_mid);
-        first_read_sel = 1'b0;
         case (y_kind)
-            K_DEQ: begin
-                first_read     = `QM_HEAD(voq_0);
-                first_read_alt = `QM_HEAD(w_vt_data);
-                first_read_sel = y_vq_hit;
-            end
-            K_EXP: begin
-                first_read     = walk_moves ? `QM_NEXT(m_tl) : v_walk_entry;
-                first_read_sel = walk_moves && m_hit_tl != 2'd0;
-            end
-            K_CAS: begin
-                first_read     = cascade_moves ? `QM_NEXT(m_tl) : v_cascade_entry;
-                first_read_sel = cascade_moves && m_hit_tl != 2'd0;
-            end
-            default: ;
+            K_DEQ:   first_read_alt = `QM_HEAD(w_vt_data);
+            K_EXP:   first_read_alt = walk_moves_port ? `QM_NEXT(e_tl) : walk_entry;
+            K_CAS:   first_read_alt = cascade_moves_port ? `QM_NEXT(e_tl) : cascade_entry;
+            default: first_read_alt = y_p;
         endcase
     end
+    wire first_read_sel = !(y_kind == K_DEQ && !y_vq_hit);
 
     // PORT REGISTERS, NEXT VALUES
     // Pointer tables: phase 0 scrub write-back on B, phase 1 second reads of the middle op,
@@ -889,7 +907,8 @@ module rqm_qm_control #(
     // scrub write-back on B, phase 3 splice write on A and pop link write on B, walker
     // reads on A otherwise. VOQ table: phase 0 read of the young op and write of the old
     // op, phase 1 read of the middle op and scrub read, phase 3 scrub write-back.
-    reg [13:0] n_link_address_a, n_link_address_b;
+    reg [13:0] n_link_address_a, n_link_address_a_alt, n_link_address_b;
+    reg        n_link_address_a_sel;
     reg        n_link_write_a, n_link_write_b;
     reg [13:0] n_pl_address_a, n_pl_address_a_alt, n_pl_address_b, n_pl_address_b_alt;
     reg        n_pl_address_a_sel, n_pl_address_b_sel, n_pl_write_a, n_pl_write_b;
@@ -903,129 +922,134 @@ module rqm_qm_control #(
     reg        n_voq_read_address_sel, n_voq_write;
 
     always @(*) begin
-        n_link_address_a = walker_cell_next;
-        n_link_write_a   = 1'b0;
-        n_link_address_b = scrub_address_next;
-        n_link_write_b   = 1'b0;
+        n_link_address_a     = link_a;
+        n_link_address_a_alt = job_take_port ? job_data[13:0] : walker_cell;
+        n_link_address_a_sel = !(walker_busy && walker_wait == 2'd1);
+        n_link_write_a       = 1'b0;
+        n_link_address_b     = scrub_address_port;
+        n_link_write_b       = 1'b0;
 
-        n_pl_address_a = w_pl_address[13:0];  n_pl_address_a_alt = second_pl_a_alt;  n_pl_address_a_sel = 1'b0;
-        n_pl_address_b = scrub_address_next;  n_pl_address_b_alt = `QM_NEXT(f2b_pl); n_pl_address_b_sel = 1'b0;
-        n_tl_address_a = w_tl_address[13:0];  n_tl_address_a_alt = `QM_PREV(f2b_tl); n_tl_address_a_sel = 1'b0;
-        n_tl_address_b = scrub_address_next;  n_tl_address_b_alt = `QM_NEXT(f2b_tl); n_tl_address_b_sel = 1'b0;
-        n_pi_address_a = w_pi_address;        n_pi_address_a_alt = first_read_alt;   n_pi_address_a_sel = 1'b0;
+        n_pl_address_a = next_ph2 ? `QM_HEAD(voq_0) : `QM_PREV(plinks_a);
+        n_tl_address_a = next_ph2 ? `QM_HEAD(voq_0) : `QM_PREV(tlinks_a);
+        n_pi_address_a = `QM_HEAD(voq_0);
+        n_pl_address_b = `QM_NEXT(plinks_a);
+        n_tl_address_b = `QM_NEXT(tlinks_a);
+        n_pl_address_a_alt = w_pl_address[13:0];  n_pl_address_a_sel = 1'b1;
+        n_tl_address_a_alt = w_tl_address[13:0];  n_tl_address_a_sel = 1'b1;
+        n_pi_address_a_alt = w_pi_address;        n_pi_address_a_sel = 1'b1;
+        n_pl_address_b_alt = scrub_address_port;  n_pl_address_b_sel = 1'b1;
+        n_tl_address_b_alt = scrub_address_port;  n_tl_address_b_sel = 1'b1;
         n_pl_write_a = 1'b0;  n_pl_write_b = 1'b0;
         n_tl_write_a = 1'b0;  n_tl_write_b = 1'b0;
         n_pi_write_a = 1'b0;  n_pi_write_b = 1'b0;
 
-        n_slot_address_a = w_st_address[9:0];         n_slot_address_a_alt = second_slot_a_alt;  n_slot_address_a_sel = 1'b0;
-        n_slot_address_b = scrub_address_next[9:0];   n_slot_address_b_alt = {1'b0, cas_dl_forward[8:0]}; n_slot_address_b_sel = 1'b0;
+        n_slot_address_a = second_slot_a;              n_slot_address_a_alt = w_st_address[9:0];       n_slot_address_a_sel = 1'b1;
+        n_slot_address_b = {1'b0, cas_dl_read[8:0]};   n_slot_address_b_alt = scrub_address_port[9:0]; n_slot_address_b_sel = 1'b1;
         n_slot_write_a = 1'b0;  n_slot_write_b = 1'b0;
 
-        n_voq_read_address     = y_v_issued;
-        n_voq_read_address_alt = `QM_VOQ(wp_pi_data);
-        n_voq_read_address_sel = 1'b0;
-        n_voq_write_address    = scrub_address_next[5:0];
+        n_voq_read_address     = `QM_VOQ(info_a);
+        n_voq_read_address_alt = y_v_issued;
+        n_voq_read_address_sel = 1'b1;
+        n_voq_write_address    = scrub_address_port[5:0];
         n_voq_write            = 1'b0;
 
         if (next_init) begin
-            n_link_address_a    = {init_address_next, 1'b0};
-            n_link_write_a      = 1'b1;
-            n_link_address_b    = {init_address_next, 1'b1};
-            n_link_write_b      = 1'b1;
-            n_slot_address_a    = init_address_next[9:0];
-            n_slot_write_a      = init_address_next < 13'd1024;
-            n_voq_write_address = init_address_next[5:0];
-            n_voq_write         = init_address_next < 13'd64;
+            n_link_address_a_alt = {fill_port, 1'b0};
+            n_link_address_a_sel = 1'b1;
+            n_link_write_a       = 1'b1;
+            n_link_address_b     = {fill_port, 1'b1};
+            n_link_write_b       = 1'b1;
+            n_slot_address_a_alt = fill_port[9:0];
+            n_slot_write_a       = fill_port < 13'd1024;
+            n_voq_write_address  = fill_port[5:0];
+            n_voq_write          = fill_port < 13'd64;
         end
 
         if (next_ph0) begin
-            n_link_address_b    = free_head_next;
-            n_pl_write_b        = v_scrub_step && scrub_fix[1] && scrub_clean[1];
-            n_pi_write_b        = v_scrub_step && scrub_fix[2] && scrub_clean[2];
-            n_tl_write_b        = v_scrub_step && scrub_fix[3] && scrub_clean[3];
-            n_slot_write_b      = v_scrub_step && scrub_fix[5] && scrub_clean[5];
+            n_link_address_b    = free_head_port;
+            n_pl_write_b        = scrub_step && scrub_fix[1] && scrub_clean[1];
+            n_pi_write_b        = scrub_step && scrub_fix[2] && scrub_clean[2];
+            n_tl_write_b        = scrub_step && scrub_fix[3] && scrub_clean[3];
+            n_slot_write_b      = scrub_step && scrub_fix[5] && scrub_clean[5];
             n_voq_write_address = m_v;
             n_voq_write         = running && vt_en;
         end
 
         if (next_ph1) begin
-            n_pl_address_a       = second_pl_a;
-            n_pl_address_a_sel   = second_pl_a_sel;
-            n_pl_address_b       = `QM_NEXT(plinks_f2a);
-            n_pl_address_b_sel   = f2b_pl_hit != 2'd0;
-            n_tl_address_a       = `QM_PREV(tlinks_f2a);
-            n_tl_address_a_sel   = f2b_tl_hit != 2'd0;
-            n_tl_address_b       = `QM_NEXT(tlinks_f2a);
-            n_tl_address_b_sel   = f2b_tl_hit != 2'd0;
-            n_slot_address_a     = second_slot_a;
-            n_slot_address_a_sel = second_slot_a_sel;
-            n_slot_address_b     = {1'b0, cas_dl_read[8:0]};
-            n_slot_address_b_sel = f2b_pi_hit;
-            n_voq_read_address     = `QM_VOQ(info_f2a);
-            n_voq_read_address_sel = f2b_pi_hit;
+            n_pl_address_a_alt     = second_pl_a_alt;
+            n_pl_address_a_sel     = m_enq || fwd_pl_any;
+            n_pl_address_b_alt     = `QM_NEXT(fwd_pl);
+            n_pl_address_b_sel     = fwd_pl_any;
+            n_tl_address_a_alt     = `QM_PREV(fwd_tl);
+            n_tl_address_a_sel     = fwd_tl_any;
+            n_tl_address_b_alt     = `QM_NEXT(fwd_tl);
+            n_tl_address_b_sel     = fwd_tl_any;
+            n_slot_address_a_alt   = second_slot_a_alt;
+            n_slot_address_a_sel   = !m_reads_entries || fwd_pi_any;
+            n_slot_address_b_alt   = {1'b0, cas_dl_forward[8:0]};
+            n_slot_address_b_sel   = fwd_pi_any;
+            n_voq_read_address_alt = `QM_VOQ(fwd_pi);
+            n_voq_read_address_sel = fwd_pi_any;
         end
 
         if (next_ph2) begin
-            n_link_address_b   = v_scrub_address;
-            n_link_write_b     = v_scrub_step && scrub_fix[0] && scrub_clean[0];
-            n_pl_address_a     = first_read;
+            n_link_address_b   = scrub_address;
+            n_link_write_b     = scrub_step && scrub_fix[0] && scrub_clean[0];
             n_pl_address_a_alt = first_read_alt;
             n_pl_address_a_sel = first_read_sel;
-            n_tl_address_a     = first_read;
             n_tl_address_a_alt = first_read_alt;
             n_tl_address_a_sel = first_read_sel;
-            n_pi_address_a     = first_read;
+            n_pi_address_a_alt = first_read_alt;
             n_pi_address_a_sel = first_read_sel;
         end
 
         if (next_ph3) begin
-            n_link_address_a    = splice_tail_next;
-            n_link_write_a      = splice_valid_next;
-            n_link_address_b    = pop_last;
-            n_link_write_b      = pop_valid && v_last_valid[pop_port] &&
-                                  !(splice_valid_next && splice_tail_next == pop_last);
-            n_pl_address_b      = w_pl_address[27:14];
-            n_tl_address_b      = w_tl_address[27:14];
-            n_slot_address_b    = w_st_address[19:10];
-            n_pl_write_a        = w_pl_en[0];
-            n_pl_write_b        = w_pl_en[1];
-            n_tl_write_a        = w_tl_en[0];
-            n_tl_write_b        = w_tl_en[1];
-            n_pi_write_a        = w_pi_en;
-            n_slot_write_a      = w_st_en[0];
-            n_slot_write_b      = w_st_en[1];
-            n_voq_write_address = v_scrub_address[5:0];
-            n_voq_write         = !v_scrub_step && scrub_corrected[4] && scrub_clean[4];
+            n_link_address_a_alt = splice_tail;
+            n_link_address_a_sel = 1'b1;
+            n_link_write_a       = splice_valid;
+            n_link_address_b     = pop_last_port;
+            n_link_write_b       = pop_valid && last_valid[pop_port] &&
+                                   !(splice_valid && splice_tail == pop_last_port);
+            n_pl_address_b_alt   = w_pl_address[27:14];
+            n_tl_address_b_alt   = w_tl_address[27:14];
+            n_slot_address_b_alt = w_st_address[19:10];
+            n_pl_write_a         = w_pl_en[0];
+            n_pl_write_b         = w_pl_en[1];
+            n_tl_write_a         = w_tl_en[0];
+            n_tl_write_b         = w_tl_en[1];
+            n_pi_write_a         = w_pi_en;
+            n_slot_write_a       = w_st_en[0];
+            n_slot_write_b       = w_st_en[1];
+            n_voq_write_address  = scrub_address[5:0];
+            n_voq_write          = !scrub_step && scrub_corrected[4] && scrub_clean[4];
         end
     end
 
     // WRITE DATA
-    wire [13:0] link_data_a = running ? head_after_pop : {v_init_address, 1'b1};
-    wire [13:0] link_data_b = !running ? {init_address_next, 1'b0} : ph3 ? pop_cell : scrub_l;
-    wire [27:0] pl_data_a   = w_pl_data[27:0];
-    wire [27:0] pl_data_b   = ph3 ? w_pl_data[55:28] : scrub_pl;
-    wire [27:0] pi_data_a   = w_pi_data;
-    wire [27:0] pi_data_b   = scrub_pi;
-    wire [27:0] tl_data_a   = w_tl_data[27:0];
-    wire [27:0] tl_data_b   = ph3 ? w_tl_data[55:28] : scrub_tl;
-    wire [42:0] slot_data_a = running ? w_st_data[42:0] : 43'd0;
-    wire [42:0] slot_data_b = ph3 ? w_st_data[85:43] : scrub_st;
-    wire [42:0] voq_data    = !running ? 43'd0 : ph0 ? w_vt_data : scrub_vt;
+    // Loaded a cycle ahead with their check bits, except the splice write, whose data
+    // comes from the pop read decoded in the cycle before.
+    wire [13:0] n_link_data_a = next_init ? {fill_port, 1'b1} : pop_valid ? link_b : free_head;
+    wire [13:0] n_link_data_b = next_init ? {fill_port + 13'd1, 1'b0} : next_ph3 ? pop_cell : scrub_l;
+    wire [27:0] n_pl_data_b   = next_ph3 ? w_pl_data[55:28] : scrub_pl;
+    wire [27:0] n_tl_data_b   = next_ph3 ? w_tl_data[55:28] : scrub_tl;
+    wire [42:0] n_slot_data_a = next_init ? 43'd0 : w_st_data[42:0];
+    wire [42:0] n_slot_data_b = next_ph3 ? w_st_data[85:43] : scrub_st;
+    wire [42:0] voq_data      = !running ? 43'd0 : ph0 ? w_vt_data : scrub_vt;
 
     // CODEWORDS TO THE RAMS AND STREAMS
-    wire [5:0]  link_check_a, link_check_b;
-    wire [6:0]  pl_check_a, pl_check_b, pi_check_a, pi_check_b, tl_check_a, tl_check_b;
-    wire [6:0]  slot_check_a, slot_check_b, voq_check;
-    rqm_secded_encode #(.K(14), .R(6)) encode_link_a (link_data_a, link_check_a);
-    rqm_secded_encode #(.K(14), .R(6)) encode_link_b (link_data_b, link_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pl_a (pl_data_a, pl_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pl_b (pl_data_b, pl_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pi_a (pi_data_a, pi_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pi_b (pi_data_b, pi_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_tl_a (tl_data_a, tl_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_tl_b (tl_data_b, tl_check_b);
-    rqm_secded_encode #(.K(43), .R(7)) encode_slot_a (slot_data_a, slot_check_a);
-    rqm_secded_encode #(.K(43), .R(7)) encode_slot_b (slot_data_b, slot_check_b);
+    wire [5:0]  link_check_a, n_link_check_b;
+    wire [6:0]  n_pl_check_a, n_pl_check_b, n_pi_check_a, n_pi_check_b, n_tl_check_a, n_tl_check_b;
+    wire [6:0]  n_slot_check_a, n_slot_check_b, voq_check;
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_a (link_data_a_q, link_check_a);
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_b (n_link_data_b, n_link_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_a (w_pl_data[27:0], n_pl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_b (n_pl_data_b, n_pl_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_a (w_pi_data, n_pi_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_b (scrub_pi, n_pi_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_a (w_tl_data[27:0], n_tl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_b (n_tl_data_b, n_tl_check_b);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_a (n_slot_data_a, n_slot_check_a);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_b (n_slot_data_b, n_slot_check_b);
     rqm_secded_encode #(.K(43), .R(7)) encode_voq (voq_data, voq_check);
 
     wire [23:0] prefetch_check, list_check;
@@ -1061,16 +1085,16 @@ module rqm_qm_control #(
         upset_corrected_q, upset_uncorrectable_q, upset_source_q, upset_address_q,
         voq_count_q, running,
         // RAM ports
-        link_address_a_q, link_write_a_q, link_check_a, link_data_a,
-        link_address_b_q, link_write_b_q, link_check_b, link_data_b,
-        pl_address_a, pl_write_a_q, pl_check_a, pl_data_a,
-        pl_address_b, pl_write_b_q, pl_check_b, pl_data_b,
-        pi_address_a, pi_write_a_q, pi_check_a, pi_data_a,
-        pi_address_b_q, pi_write_b_q, pi_check_b, pi_data_b,
-        tl_address_a, tl_write_a_q, tl_check_a, tl_data_a,
-        tl_address_b, tl_write_b_q, tl_check_b, tl_data_b,
-        slot_address_a, slot_write_a_q, slot_check_a, slot_data_a,
-        slot_address_b, slot_write_b_q, slot_check_b, slot_data_b,
+        link_address_a, link_write_a_q, link_check_a, link_data_a_q,
+        link_address_b_q, link_write_b_q, link_word_b_q,
+        pl_address_a, pl_write_a_q, pl_word_a_q,
+        pl_address_b, pl_write_b_q, pl_word_b_q,
+        pi_address_a, pi_write_a_q, pi_word_a_q,
+        pi_address_b_q, pi_write_b_q, pi_word_b_q,
+        tl_address_a, tl_write_a_q, tl_word_a_q,
+        tl_address_b, tl_write_b_q, tl_word_b_q,
+        slot_address_a, slot_write_a_q, slot_word_a_q,
+        slot_address_b, slot_write_b_q, slot_word_b_q,
         voq_read_address, voq_write_address_q, voq_write_q, voq_check, voq_data,
         voq_scrub_address_q
     };
@@ -1150,6 +1174,16 @@ module rqm_qm_control #(
         free_valid_q    <= free_valid;
         enqueue_taken_q <= enqueue_take;
         free_taken_q    <= free_take;
+        enqueue_valid_r <= enqueue_valid_q;
+        free_valid_r    <= free_valid_q;
+        enqueue_taken_r <= enqueue_taken_q;
+        free_taken_r    <= free_taken_q;
+        enqueue_r       <= enqueue;
+        freed_r         <= freed;
+        enqueue_corrected_r     <= enqueue_corrected;
+        enqueue_uncorrectable_r <= enqueue_uncorrectable;
+        free_corrected_r        <= free_corrected;
+        free_uncorrectable_r    <= free_uncorrectable;
         list_room_q     <= list_room;
         frame_done_q    <= egress_frame_done;
         tick_q          <= tick_count;
@@ -1157,6 +1191,8 @@ module rqm_qm_control #(
 
         // PORTS
         link_address_a_q     <= n_link_address_a;
+        link_address_a_alt   <= n_link_address_a_alt;
+        link_address_a_sel   <= n_link_address_a_sel;
         link_write_a_q       <= n_link_write_a;
         link_address_b_q     <= n_link_address_b;
         link_write_b_q       <= n_link_write_b;
@@ -1179,7 +1215,7 @@ module rqm_qm_control #(
         pi_address_a_q       <= n_pi_address_a;
         pi_address_a_alt     <= n_pi_address_a_alt;
         pi_address_a_sel     <= n_pi_address_a_sel;
-        pi_address_b_q       <= scrub_address_next;
+        pi_address_b_q       <= scrub_address_port;
         pi_write_a_q         <= n_pi_write_a;
         pi_write_b_q         <= n_pi_write_b;
         slot_address_a_q     <= n_slot_address_a;
@@ -1195,7 +1231,17 @@ module rqm_qm_control #(
         voq_read_address_sel <= n_voq_read_address_sel;
         voq_write_address_q  <= n_voq_write_address;
         voq_write_q          <= n_voq_write;
-        voq_scrub_address_q  <= scrub_address_next[5:0];
+        voq_scrub_address_q  <= scrub_address_port[5:0];
+        link_data_a_q        <= n_link_data_a;
+        link_word_b_q        <= {n_link_check_b, n_link_data_b};
+        pl_word_a_q          <= {n_pl_check_a, w_pl_data[27:0]};
+        pl_word_b_q          <= {n_pl_check_b, n_pl_data_b};
+        pi_word_a_q          <= {n_pi_check_a, w_pi_data};
+        pi_word_b_q          <= {n_pi_check_b, scrub_pi};
+        tl_word_a_q          <= {n_tl_check_a, w_tl_data[27:0]};
+        tl_word_b_q          <= {n_tl_check_b, n_tl_data_b};
+        slot_word_a_q        <= {n_slot_check_a, n_slot_data_a};
+        slot_word_b_q        <= {n_slot_check_b, n_slot_data_b};
 
         // Pulses
         expired_q             <= 1'b0;
@@ -1607,8 +1653,8 @@ module rqm_qm_control #(
                 report_scrub_c[5] <= scrub_corrected[5];
                 report_scrub_u[5] <= scrub_uncorrectable[5];
             end
-            report_request_c <= {free_take & free_corrected, enqueue_take & enqueue_corrected};
-            report_request_u <= {free_take & free_uncorrectable, enqueue_take & enqueue_uncorrectable};
+            report_request_c <= {free_take & free_corrected_r, enqueue_take & enqueue_corrected_r};
+            report_request_u <= {free_take & free_uncorrectable_r, enqueue_take & enqueue_uncorrectable_r};
 
             if ((report_scrub_c | report_scrub_u) != 6'd0) begin
                 for (i = 5; i >= 0; i = i - 1)
@@ -1721,27 +1767,14 @@ module rqm_qm_control #(
             free_valid_q <= 4'd0;
             enqueue_taken_q <= 4'd0;
             free_taken_q <= 4'd0;
+            enqueue_valid_r <= 4'd0;
+            free_valid_r <= 4'd0;
+            enqueue_taken_r <= 4'd0;
+            free_taken_r <= 4'd0;
             list_room_q <= 4'd0;
             frame_done_q <= 4'd0;
             last_taken_q <= 4'd0;
 
-            // the first fill cycle writes address 0
-            link_address_a_q <= 14'd0;
-            link_write_a_q <= 1'b1;
-            link_address_b_q <= 14'd1;
-            link_write_b_q <= 1'b1;
-            slot_address_a_q <= 10'd0;
-            slot_address_a_sel <= 1'b0;
-            slot_write_a_q <= 1'b1;
-            slot_write_b_q <= 1'b0;
-            voq_write_address_q <= 6'd0;
-            voq_write_q <= 1'b1;
-            pl_write_a_q <= 1'b0;
-            pl_write_b_q <= 1'b0;
-            pi_write_a_q <= 1'b0;
-            pi_write_b_q <= 1'b0;
-            tl_write_a_q <= 1'b0;
-            tl_write_b_q <= 1'b0;
         end
     end
 
@@ -1841,7 +1874,8 @@ module rqm_qm_control #(
                     append_target[42:29], enq_issued[56:55], enq_issued[27:14],
                     discard_request[56:33], m_pi[27:21], m_pi[13:0], o_dl[15], m_dl[15],
                     plinks_b[13:0], tlinks_b[13:0],
-                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], f2b_tl_mid[13:0]};
+                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], fwd_pi[27:23],
+                    walk_tick_port[15:9], cascade_base_port[15], cascade_base_port[7:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 `undef QM_PREV
