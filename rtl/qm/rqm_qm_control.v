@@ -156,7 +156,9 @@ module rqm_qm_control #(
     reg [27:0]   m_pl;
     reg [27:0]   m_pi;
     reg [27:0]   m_tl;
-    reg [15:0]   m_tick;                  // tick of the t4 compares
+    reg [15:0]   m_tick;                  // tick of the deadline compares, taken at t3
+    reg [15:0]   m_raised_old;            // F2b and F2a deadlines raised to that tick
+    reg [15:0]   m_raised_held;
     reg          m_due;
     reg          m_fix_walk;
     reg          m_fix_cascade;
@@ -173,6 +175,9 @@ module rqm_qm_control #(
     reg [1:0]    m_hit_tb;
     reg [1:0]    m_hit_sa;
     reg [1:0]    m_hit_sb;
+    reg [1:0]    m_match_pl;              // F2b address compares, made a cycle ahead
+    reg [1:0]    m_match_tl;
+    reg          m_match_pi;
     reg [2:0]    o_kind;
     reg          o_live;
     reg [5:0]    o_v;
@@ -725,10 +730,14 @@ module rqm_qm_control #(
         endcase
     end
 
-    // t4: the writes above against the middle op's packet, for F2b
-    wire [1:0]  f2b_pl_hit = {wp_pl_en[1] && wp_pl_address[27:14] == m_p, wp_pl_en[0] && wp_pl_address[13:0] == m_p};
-    wire [1:0]  f2b_tl_hit = {wp_tl_en[1] && wp_tl_address[27:14] == m_p, wp_tl_en[0] && wp_tl_address[13:0] == m_p};
-    wire        f2b_pi_hit = wp_pi_en && wp_pi_address == m_p;
+    // t4: the writes above against the middle op's packet, for F2b. The write addresses
+    // that come from the old op's own registers were compared at t3 with the packet of the
+    // op that was young then. The slot-tail addresses of an append are compared here.
+    wire        tl_a_match = o_kind == K_ENQ ? `QM_STAIL(o_sa) == m_p :
+                             o_kind == K_CAS ? `QM_STAIL(o_sb) == m_p : m_match_tl[0];
+    wire [1:0]  f2b_pl_hit = wp_pl_en & m_match_pl;
+    wire [1:0]  f2b_tl_hit = wp_tl_en & {m_match_tl[1], tl_a_match};
+    wire        f2b_pi_hit = wp_pi_en && m_match_pi;
     wire        f1b_hit    = w_vt_en && w_vt_address == m_v;
     wire [27:0] f2b_pl     = f2b_pl_hit[1] ? wp_pl_data[55:28] : wp_pl_data[27:0];
     wire [27:0] f2b_tl     = f2b_tl_hit[1] ? wp_tl_data[55:28] : wp_tl_data[27:0];
@@ -885,8 +894,8 @@ module rqm_qm_control #(
             default: second_slot_a_alt = slot_address(fwd_pi[20:6], `QM_LEVEL(fwd_pi));
         endcase
     end
-    wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), tick_q);
-    wire [15:0] cas_dl_forward = raised(`QM_DL(fwd_pi), tick_q);
+    wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), m_tick);
+    wire [15:0] cas_dl_forward = f2b_pi_hit ? m_raised_old : m_raised_held;
 
     // t1, for the first read
     reg  [13:0] first_read_alt;
@@ -1312,7 +1321,6 @@ module rqm_qm_control #(
                 m_pl        <= plinks_f2a;
                 m_pi        <= info_f2a;
                 m_tl        <= tlinks_f2a;
-                m_tick      <= tick_q;
                 m_hit_vq    <= f1b_hit;
                 m_hit_pl    <= f2b_pl_hit;
                 m_hit_tl    <= f2b_tl_hit;
@@ -1409,6 +1417,14 @@ module rqm_qm_control #(
                 m_hit_tl[0] <= w_tl_en[0] && w_tl_address[13:0] == y_p;
                 m_hit_tl[1] <= w_tl_en[1] && w_tl_address[27:14] == y_p;
                 m_hit_pi    <= w_pi_en && w_pi_address == y_p;
+                m_match_pl  <= m_kind == K_ENQ ? {m_p == y_p, `QM_TAIL(m_vq) == y_p} :
+                                                 {`QM_NEXT(m_pl) == y_p, `QM_PREV(m_pl) == y_p};
+                m_match_tl  <= {(m_kind == K_ENQ || m_kind == K_CAS) ? m_p == y_p : `QM_NEXT(m_tl) == y_p,
+                                `QM_PREV(m_tl) == y_p};
+                m_match_pi  <= m_p == y_p;
+                m_tick        <= tick_q;
+                m_raised_old  <= raised(m_dl, tick_q);
+                m_raised_held <= raised(`QM_DL(w_pi_data), tick_q);
 
                 y_kind   <= issued;
                 y_live   <= issued != K_IDLE;
@@ -1874,7 +1890,7 @@ module rqm_qm_control #(
                     append_target[42:29], enq_issued[56:55], enq_issued[27:14],
                     discard_request[56:33], m_pi[27:21], m_pi[13:0], o_dl[15], m_dl[15],
                     plinks_b[13:0], tlinks_b[13:0],
-                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], fwd_pi[27:23],
+                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], fwd_pi[27:23], fwd_pi[21],
                     walk_tick_port[15:9], cascade_base_port[15], cascade_base_port[7:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
