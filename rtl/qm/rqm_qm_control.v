@@ -1,7 +1,7 @@
 // One of three copies of the queue manager control, with its own pipeline and read decoders.
 module rqm_qm_control #(
     parameter STATE_BITS = 513,
-    parameter PORT_BITS  = 820
+    parameter PORT_BITS  = 533
 ) (
     input                   clk,
     input                   reset,
@@ -9,17 +9,13 @@ module rqm_qm_control #(
     input  [STATE_BITS-1:0] voted,
     output [STATE_BITS-1:0] state,
     output [PORT_BITS-1:0]  ports,
+    output [142:0]          shown,                    // voted stream and count registers
     output [103:0]          watch,                    // long-lived state for the mismatch flag
 
     input                   enable,
     input  [3:0]            enqueue_valid,
-    input  [227:0]          enqueue,                  // 4 x 57, registered at the boundary and corrected
-    input  [3:0]            enqueue_corrected,
-    input  [3:0]            enqueue_uncorrectable,
     input  [3:0]            free_valid,
-    input  [131:0]          freed,                    // 4 x 33, registered at the boundary and corrected
-    input  [3:0]            free_corrected,
-    input  [3:0]            free_uncorrectable,
+    input  [95:0]           request_result,           // shared request decoders, registered for this copy
     input  [3:0]            prefetch_ready,
     input  [3:0]            list_ready,
     input  [3:0]            list_room,
@@ -37,14 +33,7 @@ module rqm_qm_control #(
     input  [49:0]           slot_q_b,
     input  [49:0]           voq_q_0,                  // asynchronous
 
-    input  [13:0]           scrub_link,               // shared scrub decoder
-    input  [27:0]           scrub_plinks,
-    input  [27:0]           scrub_info,
-    input  [27:0]           scrub_tlinks,
-    input  [42:0]           scrub_slot,
-    input  [42:0]           scrub_voq,
-    input  [5:0]            scrub_corrected,          // by source number
-    input  [5:0]            scrub_uncorrectable,
+    input  [195:0]          scrub_result,             // shared scrub decoder, registered for this copy
     input  [14:0]           voq_count_read
 );
 
@@ -156,9 +145,9 @@ module rqm_qm_control #(
     reg [27:0]   m_pl;
     reg [27:0]   m_pi;
     reg [27:0]   m_tl;
-    reg [15:0]   m_tick;                  // tick of the deadline compares, taken at t3
-    reg [15:0]   m_raised_old;            // F2b and F2a deadlines raised to that tick
-    reg [15:0]   m_raised_held;
+    reg [15:0]   m_tick;                  // tick of the deadline compares, taken at t4
+    reg          m_raise_old;             // F2b and F2a deadlines passed at t3
+    reg          m_raise_held;
     reg          m_due;
     reg          m_fix_walk;
     reg          m_fix_cascade;
@@ -237,6 +226,8 @@ module rqm_qm_control #(
     reg [14:0]   voq_count_q;
 
     // PORT REGISTERS, ONE PER COPY
+    (* keep *) reg [3:0] phase_ports;     // copies of phase and init_busy for the port logic alone
+    (* keep *) reg       init_ports;
     // Loaded a cycle ahead of the access. An address that depends on a read in flight has
     // its decoded candidate in _q and its forwarded one in _alt, chosen by _sel.
     reg [13:0]   link_address_a_q, link_address_a_alt, link_address_b_q;
@@ -252,18 +243,19 @@ module rqm_qm_control #(
     reg          slot_address_a_sel, slot_address_b_sel, slot_write_a_q, slot_write_b_q;
     reg [5:0]    voq_read_address_q, voq_read_address_alt, voq_write_address_q, voq_scrub_address_q;
     reg          voq_read_address_sel, voq_write_q;
-    reg [13:0]   link_data_a_q;             // encoded behind the register, for the read-to-write path
-    reg [19:0]   link_word_b_q;
-    reg [34:0]   pl_word_a_q, pl_word_b_q, pi_word_a_q, pi_word_b_q, tl_word_a_q, tl_word_b_q;
-    reg [49:0]   slot_word_a_q, slot_word_b_q;
+    reg [13:0]   link_data_a_q, link_data_b_q;
+    reg [27:0]   pl_data_b_q, tl_data_b_q;
+    reg [42:0]   slot_data_a_q, slot_data_b_q;
 
     // BOUNDARY REGISTERS, ONE PER COPY
-    // A request entry reaches the copy two cycles after the FIFO shows it, through the
-    // shared register with check bits and this copy's register behind the shared decoder.
-    // A request taken in one cycle is therefore still shown in the next two, which are masked.
+    // The shared decoders serve one port a cycle in turn. An entry stays in its FIFO until
+    // it is taken, so each copy holds the decoded entry of every port from its turn to the
+    // take. A decoded entry arrives two cycles after the FIFO showed it, so an entry taken
+    // in either of those cycles or in the cycle of its arrival is not held.
     reg [3:0]    enqueue_valid_q, free_valid_q, enqueue_taken_q, free_taken_q;
-    reg [3:0]    enqueue_valid_r, free_valid_r, enqueue_taken_r, free_taken_r;
-    reg [227:0]  enqueue_r;                 // decoded requests, a cycle after the shared decoder
+    reg [3:0]    enqueue_valid_q2, free_valid_q2, enqueue_taken_q2, free_taken_q2;
+    reg [3:0]    enqueue_held, free_held;   // decoded entry waiting to be taken
+    reg [227:0]  enqueue_r;                 // decoded entries, 4 x 57 and 4 x 33
     reg [131:0]  freed_r;
     reg [3:0]    enqueue_corrected_r, enqueue_uncorrectable_r, free_corrected_r, free_uncorrectable_r;
     reg [3:0]    list_room_q, frame_done_q, last_taken_q;
@@ -366,11 +358,35 @@ module rqm_qm_control #(
     endfunction
 
     // A cascade raises a passed deadline to the tick of its compare.
+    function passed;
+        input [15:0] deadline;
+        input [15:0] tick;
+        passed = $signed(tick - deadline) >= 16'sd0;
+    endfunction
+
     function [15:0] raised;
         input [15:0] deadline;
         input [15:0] tick;
-        raised = $signed(tick - deadline) < 16'sd0 ? deadline : tick;
+        raised = passed(deadline, tick) ? tick : deadline;
     endfunction
+
+    // REQUEST RESULT
+    // Port of the turn, corrected and uncorrectable flags, then the corrected entries.
+    wire [1:0]  request_turn;
+    wire        enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
+    wire [56:0] enqueue_word;
+    wire [32:0] free_word;
+    assign {request_turn, enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable,
+            enqueue_word, free_word} = request_result;
+
+    // SCRUB RESULT
+    // Corrected and uncorrectable flags by source number, then the corrected words.
+    wire [5:0]  scrub_corrected, scrub_uncorrectable;
+    wire [42:0] scrub_voq, scrub_slot;
+    wire [27:0] scrub_tlinks, scrub_info, scrub_plinks;
+    wire [13:0] scrub_link;
+    assign {scrub_corrected, scrub_uncorrectable, scrub_voq, scrub_slot, scrub_tlinks, scrub_info,
+            scrub_plinks, scrub_link} = scrub_result;
 
     // RAM OUTPUT REGISTERS
     // Each copy registers the read data beside its own decoders, so the route from a
@@ -419,8 +435,8 @@ module rqm_qm_control #(
         end
     endgenerate
 
-    wire [3:0] enqueue_seen = enqueue_valid_r & ~enqueue_taken_q & ~enqueue_taken_r;
-    wire [3:0] free_seen    = free_valid_r & ~free_taken_q & ~free_taken_r;
+    wire [3:0] enqueue_seen = enqueue_held;
+    wire [3:0] free_seen    = free_held;
 
     // PHASES
     // One-hot. The young op is at t0 to t3, the middle op at t4 to t7 and the old op at
@@ -432,15 +448,15 @@ module rqm_qm_control #(
     wire ph3 = phase[3];
     wire running   = !init_busy;
     wire last_init = !running && v_init_address == 13'd8191;
-    wire last_fill = !running && init_address == 13'd8191;
+    wire last_fill = init_ports && init_address == 13'd8191;
 
-    // Phase of the next cycle, for the port registers. In reset they are loaded for the
-    // first fill cycle.
-    wire next_init = reset || (!running && !last_fill);
-    wire next_ph0  = !reset && ((running && ph3) || last_fill);
-    wire next_ph1  = !reset && running && ph0;
-    wire next_ph2  = !reset && running && ph1;
-    wire next_ph3  = !reset && running && ph2;
+    // Phase of the next cycle, for the port registers. They decode a copy of the phase of
+    // their own, which keeps this wide fan-out off the phase register of the pipeline.
+    wire next_init = init_ports && !last_fill;
+    wire next_ph0  = (!init_ports && phase_ports[3]) || last_fill;
+    wire next_ph1  = !init_ports && phase_ports[0];
+    wire next_ph2  = !init_ports && phase_ports[1];
+    wire next_ph3  = !init_ports && phase_ports[2];
 
     // WHEEL ELIGIBILITY
     // Registered for the issue choice only. Loads check again at t5 with the live values.
@@ -825,11 +841,11 @@ module rqm_qm_control #(
     // The port registers take this copy's own long-lived registers rather than the voted
     // ones, which saves the route through the state voter. An upset there is wrong at this
     // copy's ports for a cycle and is outvoted.
-    wire [13:0] free_head_port     = splice_commit ? splice_head : pop_commit ? pop_next : free_head;
-    wire [13:0] scrub_address_port = running && ph0 && !scrub_step ? scrub_address + 14'd1 : scrub_address;
-    wire [12:0] fill_port          = reset ? 13'd0 : init_address + 13'd1;
-    wire [15:0] walk_tick_port     = running && ph0 && walk_advance ? walk_tick + 16'd1 : walk_tick;
-    wire [15:0] cascade_base_port  = running && ph0 && cascade_advance ? cascade_base + 16'd256 : cascade_base;
+    wire [13:0] free_head_port     = next_ph0 && splice_valid ? splice_head : next_ph0 && pop_valid ? pop_next : free_head;
+    wire [13:0] scrub_address_port = next_ph1 && !scrub_step ? scrub_address + 14'd1 : scrub_address;
+    wire [12:0] fill_port          = init_address + 13'd1;
+    wire [15:0] walk_tick_port     = next_ph1 && walk_advance ? walk_tick + 16'd1 : walk_tick;
+    wire [15:0] cascade_base_port  = next_ph1 && cascade_advance ? cascade_base + 16'd256 : cascade_base;
     wire        job_take_port      = !walker_busy && job_count != 2'd0;
     reg  [13:0] pop_last_port;
     always @(*) begin
@@ -894,8 +910,12 @@ module rqm_qm_control #(
             default: second_slot_a_alt = slot_address(fwd_pi[20:6], `QM_LEVEL(fwd_pi));
         endcase
     end
-    wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), m_tick);
-    wire [15:0] cas_dl_forward = f2b_pi_hit ? m_raised_old : m_raised_held;
+    // The forwarded deadlines were compared with the tick at t3. The tick moves by one at
+    // most between t3 and t4, so a deadline passed at t3 is raised to the tick of t4, and
+    // one not passed at t3 is at most that tick and stays as it is.
+    wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), tick_q);
+    wire [15:0] cas_dl_forward = f2b_pi_hit ? (m_raise_old ? tick_q : o_dl) :
+                                              (m_raise_held ? tick_q : `QM_DL(w_pi_data));
 
     // t1, for the first read
     reg  [13:0] first_read_alt;
@@ -1030,13 +1050,13 @@ module rqm_qm_control #(
             n_slot_write_a       = w_st_en[0];
             n_slot_write_b       = w_st_en[1];
             n_voq_write_address  = scrub_address[5:0];
-            n_voq_write          = !scrub_step && scrub_corrected[4] && scrub_clean[4];
+            n_voq_write          = scrub_step && scrub_fix[4] && scrub_clean[4];
         end
     end
 
     // WRITE DATA
-    // Loaded a cycle ahead with their check bits, except the splice write, whose data
-    // comes from the pop read decoded in the cycle before.
+    // Loaded a cycle ahead where a choice is needed. The check bits are added behind the
+    // port voter, once for the three copies.
     wire [13:0] n_link_data_a = next_init ? {fill_port, 1'b1} : pop_valid ? link_b : free_head;
     wire [13:0] n_link_data_b = next_init ? {fill_port + 13'd1, 1'b0} : next_ph3 ? pop_cell : scrub_l;
     wire [27:0] n_pl_data_b   = next_ph3 ? w_pl_data[55:28] : scrub_pl;
@@ -1045,33 +1065,9 @@ module rqm_qm_control #(
     wire [42:0] n_slot_data_b = next_ph3 ? w_st_data[85:43] : scrub_st;
     wire [42:0] voq_data      = !running ? 43'd0 : ph0 ? w_vt_data : scrub_vt;
 
-    // CODEWORDS TO THE RAMS AND STREAMS
-    wire [5:0]  link_check_a, n_link_check_b;
-    wire [6:0]  n_pl_check_a, n_pl_check_b, n_pi_check_a, n_pi_check_b, n_tl_check_a, n_tl_check_b;
-    wire [6:0]  n_slot_check_a, n_slot_check_b, voq_check;
-    rqm_secded_encode #(.K(14), .R(6)) encode_link_a (link_data_a_q, link_check_a);
-    rqm_secded_encode #(.K(14), .R(6)) encode_link_b (n_link_data_b, n_link_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pl_a (w_pl_data[27:0], n_pl_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pl_b (n_pl_data_b, n_pl_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pi_a (w_pi_data, n_pi_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_pi_b (scrub_pi, n_pi_check_b);
-    rqm_secded_encode #(.K(28), .R(7)) encode_tl_a (w_tl_data[27:0], n_tl_check_a);
-    rqm_secded_encode #(.K(28), .R(7)) encode_tl_b (n_tl_data_b, n_tl_check_b);
-    rqm_secded_encode #(.K(43), .R(7)) encode_slot_a (n_slot_data_a, n_slot_check_a);
-    rqm_secded_encode #(.K(43), .R(7)) encode_slot_b (n_slot_data_b, n_slot_check_b);
-    rqm_secded_encode #(.K(43), .R(7)) encode_voq (voq_data, voq_check);
-
-    wire [23:0] prefetch_check, list_check;
-    wire [87:0] list_entry;
-    wire [79:0] prefetch_data;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : stream
-            rqm_secded_encode #(.K(14), .R(6)) encode_prefetch (v_prefetch_cell[14*g +: 14], prefetch_check[6*g +: 6]);
-            rqm_secded_encode #(.K(16), .R(6)) encode_list (v_list_data[16*g +: 16], list_check[6*g +: 6]);
-            assign prefetch_data[20*g +: 20] = {prefetch_check[6*g +: 6], v_prefetch_cell[14*g +: 14]};
-            assign list_entry[22*g +: 22]    = {list_check[6*g +: 6], v_list_data[16*g +: 16]};
-        end
-    endgenerate
+    // The stream entries and counts are voted state already, so they leave as they are and
+    // are encoded once, outside the copies.
+    assign shown = {v_prefetch_full, v_prefetch_cell, v_list_full, v_list_data, v_free_count};
 
     // Request acceptance
     wire [3:0] enqueue_take  = (issued == K_ENQ ? (4'd1 << enq_port_q) : 4'd0) |
@@ -1087,24 +1083,22 @@ module rqm_qm_control #(
     endgenerate
 
     assign ports = {
-        // streams
-        enqueue_take, free_take, v_prefetch_full, prefetch_data, v_list_full, list_entry,
-        // counts and events
-        15'd16384 - v_free_count, v_free_count, expired_q,
+        // request takes and events
+        enqueue_take, free_take, expired_q,
         upset_corrected_q, upset_uncorrectable_q, upset_source_q, upset_address_q,
         voq_count_q, running,
         // RAM ports
-        link_address_a, link_write_a_q, link_check_a, link_data_a_q,
-        link_address_b_q, link_write_b_q, link_word_b_q,
-        pl_address_a, pl_write_a_q, pl_word_a_q,
-        pl_address_b, pl_write_b_q, pl_word_b_q,
-        pi_address_a, pi_write_a_q, pi_word_a_q,
-        pi_address_b_q, pi_write_b_q, pi_word_b_q,
-        tl_address_a, tl_write_a_q, tl_word_a_q,
-        tl_address_b, tl_write_b_q, tl_word_b_q,
-        slot_address_a, slot_write_a_q, slot_word_a_q,
-        slot_address_b, slot_write_b_q, slot_word_b_q,
-        voq_read_address, voq_write_address_q, voq_write_q, voq_check, voq_data,
+        link_address_a, link_write_a_q, link_data_a_q,
+        link_address_b_q, link_write_b_q, link_data_b_q,
+        pl_address_a, pl_write_a_q, w_pl_data[27:0],
+        pl_address_b, pl_write_b_q, pl_data_b_q,
+        pi_address_a, pi_write_a_q, w_pi_data,
+        pi_address_b_q, pi_write_b_q, scrub_pi,
+        tl_address_a, tl_write_a_q, w_tl_data[27:0],
+        tl_address_b, tl_write_b_q, tl_data_b_q,
+        slot_address_a, slot_write_a_q, slot_data_a_q,
+        slot_address_b, slot_write_b_q, slot_data_b_q,
+        voq_read_address, voq_write_address_q, voq_write_q, voq_data,
         voq_scrub_address_q
     };
 
@@ -1183,16 +1177,28 @@ module rqm_qm_control #(
         free_valid_q    <= free_valid;
         enqueue_taken_q <= enqueue_take;
         free_taken_q    <= free_take;
-        enqueue_valid_r <= enqueue_valid_q;
-        free_valid_r    <= free_valid_q;
-        enqueue_taken_r <= enqueue_taken_q;
-        free_taken_r    <= free_taken_q;
-        enqueue_r       <= enqueue;
-        freed_r         <= freed;
-        enqueue_corrected_r     <= enqueue_corrected;
-        enqueue_uncorrectable_r <= enqueue_uncorrectable;
-        free_corrected_r        <= free_corrected;
-        free_uncorrectable_r    <= free_uncorrectable;
+        enqueue_valid_q2 <= enqueue_valid_q;
+        free_valid_q2    <= free_valid_q;
+        enqueue_taken_q2 <= enqueue_taken_q;
+        free_taken_q2    <= free_taken_q;
+        enqueue_held <= enqueue_held & ~enqueue_take;
+        free_held    <= free_held & ~free_take;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (request_turn == i[1:0] && enqueue_valid_q2[i] && !enqueue_taken_q2[i] && !enqueue_taken_q[i] &&
+                !enqueue_take[i]) begin
+                enqueue_held[i]            <= 1'b1;
+                enqueue_r[57*i +: 57]      <= enqueue_word;
+                enqueue_corrected_r[i]     <= enqueue_corrected;
+                enqueue_uncorrectable_r[i] <= enqueue_uncorrectable;
+            end
+            if (request_turn == i[1:0] && free_valid_q2[i] && !free_taken_q2[i] && !free_taken_q[i] &&
+                !free_take[i]) begin
+                free_held[i]            <= 1'b1;
+                freed_r[33*i +: 33]     <= free_word;
+                free_corrected_r[i]     <= free_corrected;
+                free_uncorrectable_r[i] <= free_uncorrectable;
+            end
+        end
         list_room_q     <= list_room;
         frame_done_q    <= egress_frame_done;
         tick_q          <= tick_count;
@@ -1242,15 +1248,11 @@ module rqm_qm_control #(
         voq_write_q          <= n_voq_write;
         voq_scrub_address_q  <= scrub_address_port[5:0];
         link_data_a_q        <= n_link_data_a;
-        link_word_b_q        <= {n_link_check_b, n_link_data_b};
-        pl_word_a_q          <= {n_pl_check_a, w_pl_data[27:0]};
-        pl_word_b_q          <= {n_pl_check_b, n_pl_data_b};
-        pi_word_a_q          <= {n_pi_check_a, w_pi_data};
-        pi_word_b_q          <= {n_pi_check_b, scrub_pi};
-        tl_word_a_q          <= {n_tl_check_a, w_tl_data[27:0]};
-        tl_word_b_q          <= {n_tl_check_b, n_tl_data_b};
-        slot_word_a_q        <= {n_slot_check_a, n_slot_data_a};
-        slot_word_b_q        <= {n_slot_check_b, n_slot_data_b};
+        link_data_b_q        <= n_link_data_b;
+        pl_data_b_q          <= n_pl_data_b;
+        tl_data_b_q          <= n_tl_data_b;
+        slot_data_a_q        <= n_slot_data_a;
+        slot_data_b_q        <= n_slot_data_b;
 
         // Pulses
         expired_q             <= 1'b0;
@@ -1258,6 +1260,8 @@ module rqm_qm_control #(
         upset_uncorrectable_q <= 1'b0;
 
         phase         <= {v_phase[2:0], v_phase[3]};
+        phase_ports   <= {v_phase[2:0], v_phase[3]};
+        init_ports    <= v_init_busy;
         walk_due_q    <= walk_due;
         cascade_due_q <= cascade_due;
 
@@ -1267,6 +1271,8 @@ module rqm_qm_control #(
             if (last_init) begin
                 init_busy      <= 1'b0;
                 phase          <= 4'b0001;
+                init_ports     <= 1'b0;
+                phase_ports    <= 4'b0001;
                 wheel_started  <= 1'b1;
                 walk_tick      <= tick_q;
                 cascade_base   <= {tick_q[15:8] + 8'd1, 8'd0};
@@ -1325,6 +1331,7 @@ module rqm_qm_control #(
                 m_hit_pl    <= f2b_pl_hit;
                 m_hit_tl    <= f2b_tl_hit;
                 m_hit_pi    <= f2b_pi_hit;
+                m_tick      <= tick_q;
             end
             if (ph1) begin
                 m_pl <= e_pl;
@@ -1422,9 +1429,8 @@ module rqm_qm_control #(
                 m_match_tl  <= {(m_kind == K_ENQ || m_kind == K_CAS) ? m_p == y_p : `QM_NEXT(m_tl) == y_p,
                                 `QM_PREV(m_tl) == y_p};
                 m_match_pi  <= m_p == y_p;
-                m_tick        <= tick_q;
-                m_raised_old  <= raised(m_dl, tick_q);
-                m_raised_held <= raised(`QM_DL(w_pi_data), tick_q);
+                m_raise_old   <= passed(m_dl, tick_q);
+                m_raise_held  <= passed(`QM_DL(w_pi_data), tick_q);
 
                 y_kind   <= issued;
                 y_live   <= issued != K_IDLE;
@@ -1602,34 +1608,35 @@ module rqm_qm_control #(
 
             // SCRUBBER
             // The step's first slot reads the VOQ entry and the cell link in phase 1 and the
-            // pointer tables in phase 2. The shared decoder's corrected words are written back
-            // in phase 3 (VOQ), in phase 2 of the second slot (cell link) and in phase 0 of
-            // the next step (pointer tables), each only if no write reached the address from
-            // the cycle of the read on.
+            // pointer tables in phase 2. The shared decoder's results reach the copy two cycles
+            // after the read data, and the corrected words are written back in phase 3 of the
+            // second slot (VOQ), in its phase 2 (cell link) and in phase 0 of the next step
+            // (pointer tables), each only if no write reached the address from the cycle of
+            // the read on.
             if (!v_scrub_step) begin
                 if (ph1) begin
                     scrub_dirty[0] <= scrub_hit[0];
                     scrub_dirty[4] <= scrub_hit[4];
                 end
                 if (ph2) begin
-                    scrub_vt       <= scrub_voq;
                     scrub_dirty[1] <= scrub_hit[1];
                     scrub_dirty[2] <= scrub_hit[2];
                     scrub_dirty[3] <= scrub_hit[3];
                     scrub_dirty[5] <= scrub_hit[5];
                     scrub_dirty[0] <= scrub_dirty[0] | scrub_hit[0];
+                    scrub_dirty[4] <= scrub_dirty[4] | scrub_hit[4];
                 end
                 if (ph3) begin
-                    scrub_l        <= scrub_link;
-                    scrub_fix[0]   <= scrub_corrected[0];
-                    scrub_dirty[0] <= scrub_dirty[0] | scrub_hit[0];
-                    scrub_dirty[1] <= scrub_dirty[1] | scrub_hit[1];
-                    scrub_dirty[2] <= scrub_dirty[2] | scrub_hit[2];
-                    scrub_dirty[3] <= scrub_dirty[3] | scrub_hit[3];
-                    scrub_dirty[5] <= scrub_dirty[5] | scrub_hit[5];
+                    scrub_vt     <= scrub_voq;
+                    scrub_fix[4] <= scrub_corrected[4];
+                    scrub_dirty  <= scrub_dirty | scrub_hit;
                 end
             end else begin
                 if (ph0) begin
+                    scrub_l      <= scrub_link;
+                    scrub_fix[0] <= scrub_corrected[0];
+                end
+                if (ph1) begin
                     scrub_pl     <= scrub_plinks;
                     scrub_pi     <= scrub_info;
                     scrub_tl     <= scrub_tlinks;
@@ -1651,15 +1658,15 @@ module rqm_qm_control #(
             // first and among them the lowest source.
             report_scrub_c <= 6'd0;
             report_scrub_u <= 6'd0;
-            if (ph2 && !v_scrub_step) begin
+            if (ph3 && !v_scrub_step) begin
                 report_scrub_c[4] <= scrub_corrected[4];
                 report_scrub_u[4] <= scrub_uncorrectable[4];
             end
-            if (ph3 && !v_scrub_step) begin
+            if (ph0 && v_scrub_step) begin
                 report_scrub_c[0] <= scrub_corrected[0];
                 report_scrub_u[0] <= scrub_uncorrectable[0];
             end
-            if (ph0 && v_scrub_step) begin
+            if (ph1 && v_scrub_step) begin
                 report_scrub_c[1] <= scrub_corrected[1];
                 report_scrub_u[1] <= scrub_uncorrectable[1];
                 report_scrub_c[2] <= scrub_corrected[2];
@@ -1783,10 +1790,36 @@ module rqm_qm_control #(
             free_valid_q <= 4'd0;
             enqueue_taken_q <= 4'd0;
             free_taken_q <= 4'd0;
-            enqueue_valid_r <= 4'd0;
-            free_valid_r <= 4'd0;
-            enqueue_taken_r <= 4'd0;
-            free_taken_r <= 4'd0;
+            enqueue_held <= 4'd0;
+            free_held <= 4'd0;
+            enqueue_valid_q2 <= 4'd0;
+            free_valid_q2 <= 4'd0;
+            enqueue_taken_q2 <= 4'd0;
+            free_taken_q2 <= 4'd0;
+            phase_ports <= 4'b0001;
+            init_ports <= 1'b1;
+
+            // ports of the first fill cycle, which writes address 0
+            link_address_a_alt <= 14'd0;
+            link_address_a_sel <= 1'b1;
+            link_write_a_q <= 1'b1;
+            link_data_a_q <= 14'd1;
+            link_address_b_q <= 14'd1;
+            link_write_b_q <= 1'b1;
+            link_data_b_q <= 14'd2;
+            slot_address_a_alt <= 10'd0;
+            slot_address_a_sel <= 1'b1;
+            slot_write_a_q <= 1'b1;
+            slot_data_a_q <= 43'd0;
+            slot_write_b_q <= 1'b0;
+            voq_write_address_q <= 6'd0;
+            voq_write_q <= 1'b1;
+            pl_write_a_q <= 1'b0;
+            pl_write_b_q <= 1'b0;
+            pi_write_a_q <= 1'b0;
+            pi_write_b_q <= 1'b0;
+            tl_write_a_q <= 1'b0;
+            tl_write_b_q <= 1'b0;
             list_room_q <= 4'd0;
             frame_done_q <= 4'd0;
             last_taken_q <= 4'd0;
@@ -1824,6 +1857,7 @@ module rqm_qm_control #(
             if (splice_commit) slot_read(age_splice, "splice_head");
             if (ph3) slot_read(age_issue, "issue_kind_q");
             if (ph1 && v_scrub_step) slot_read(age_fix_link, "scrub_fix");
+            if (ph2 && v_scrub_step) slot_read(age_scrub_vt, "scrub_fix");
             if (ph3 && v_scrub_step) slot_read(age_fix_tables, "scrub_fix");
             if (link_write_b_q && !ph3) slot_read(age_scrub_l, "scrub_l");
             if (pl_write_b_q && !ph3) slot_read(age_scrub_tables, "scrub_pl");
@@ -1842,11 +1876,11 @@ module rqm_qm_control #(
         age_pop_next     <= running && ph2 ? 0 : age_pop_next + 1;
         age_splice       <= splice_load ? 0 : age_splice + 1;
         age_issue        <= running && ph2 ? 0 : age_issue + 1;
-        age_scrub_l      <= running && ph3 && !v_scrub_step ? 0 : age_scrub_l + 1;
-        age_scrub_tables <= running && ph0 && v_scrub_step ? 0 : age_scrub_tables + 1;
-        age_scrub_vt     <= running && ph2 && !v_scrub_step ? 0 : age_scrub_vt + 1;
-        age_fix_link     <= running && ph3 && !v_scrub_step ? 0 : age_fix_link + 1;
-        age_fix_tables   <= running && ph0 && v_scrub_step ? 0 : age_fix_tables + 1;
+        age_scrub_l      <= running && ph0 && v_scrub_step ? 0 : age_scrub_l + 1;
+        age_scrub_tables <= running && ph1 && v_scrub_step ? 0 : age_scrub_tables + 1;
+        age_scrub_vt     <= running && ph3 && !v_scrub_step ? 0 : age_scrub_vt + 1;
+        age_fix_link     <= running && ph0 && v_scrub_step ? 0 : age_fix_link + 1;
+        age_fix_tables   <= running && ph1 && v_scrub_step ? 0 : age_fix_tables + 1;
         age_y            <= running && ph3 ? 0 : age_y + 1;
         age_m            <= running && ph3 ? 0 : age_m + 1;
         age_o            <= running && ph3 ? 0 : age_o + 1;
@@ -1890,7 +1924,7 @@ module rqm_qm_control #(
                     append_target[42:29], enq_issued[56:55], enq_issued[27:14],
                     discard_request[56:33], m_pi[27:21], m_pi[13:0], o_dl[15], m_dl[15],
                     plinks_b[13:0], tlinks_b[13:0],
-                    o_vq[13:0], scrub_fix[4], cas_dl_read[15:9], cas_dl_forward[15:9], fwd_pi[27:23], fwd_pi[21],
+                    o_vq[13:0], cas_dl_read[15:9], cas_dl_forward[15:9], fwd_pi[27:23], fwd_pi[21],
                     walk_tick_port[15:9], cascade_base_port[15], cascade_base_port[7:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 

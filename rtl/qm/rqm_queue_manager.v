@@ -40,7 +40,7 @@ module rqm_queue_manager (
 
 
     localparam STATE_BITS = 513;
-    localparam PORT_BITS  = 814;
+    localparam PORT_BITS  = 533;
 
     // BOUNDARY
     // Request entries are registered once with their check bits, so an upset in these
@@ -53,22 +53,41 @@ module rqm_queue_manager (
     end
 
     // REQUEST DECODERS
-    // Requests are decoded once, ahead of the copies, since they hold no state.
-    wire [227:0] enqueue;
-    wire [131:0] freed;
-    wire [3:0]   enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
+    // One decoder for each kind of request serves the four ports in turn. The turn counter
+    // is not protected, because each copy takes the port number along with the word it
+    // selected, so an upset only reorders the turns. Each copy takes the results through a
+    // register of its own beside the decoders.
+    reg [1:0] request_turn;
+    always @(posedge clk)
+        request_turn <= reset ? 2'd0 : request_turn + 2'd1;
 
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : request
-            rqm_secded_decode #(.K(57), .R(7)) decode_enqueue (
-                enqueue_data_q[64*g +: 57], enqueue_data_q[64*g+57 +: 7], enqueue[57*g +: 57],
-                enqueue_corrected[g], enqueue_uncorrectable[g]);
-            rqm_secded_decode #(.K(33), .R(7)) decode_free (
-                free_request_q[40*g +: 33], free_request_q[40*g+33 +: 7], freed[33*g +: 33],
-                free_corrected[g], free_uncorrectable[g]);
-        end
-    endgenerate
+    reg [63:0] enqueue_selected;
+    reg [39:0] free_selected;
+    always @(*) begin
+        case (request_turn)
+            2'd0:    begin enqueue_selected = enqueue_data_q[63:0];    free_selected = free_request_q[39:0];    end
+            2'd1:    begin enqueue_selected = enqueue_data_q[127:64];  free_selected = free_request_q[79:40];   end
+            2'd2:    begin enqueue_selected = enqueue_data_q[191:128]; free_selected = free_request_q[119:80];  end
+            default: begin enqueue_selected = enqueue_data_q[255:192]; free_selected = free_request_q[159:120]; end
+        endcase
+    end
+
+    wire [56:0] enqueue_word;
+    wire [32:0] free_word;
+    wire        enqueue_corrected, enqueue_uncorrectable, free_corrected, free_uncorrectable;
+    rqm_secded_decode #(.K(57), .R(7)) decode_enqueue (enqueue_selected[56:0], enqueue_selected[63:57],
+                                                        enqueue_word, enqueue_corrected, enqueue_uncorrectable);
+    rqm_secded_decode #(.K(33), .R(7)) decode_free (free_selected[32:0], free_selected[39:33],
+                                                     free_word, free_corrected, free_uncorrectable);
+
+    wire [95:0] request_result = {request_turn, enqueue_corrected, enqueue_uncorrectable, free_corrected,
+                                  free_uncorrectable, enqueue_word, free_word};
+    (* keep *) reg [95:0] request_result_a, request_result_b, request_result_c;
+    always @(posedge clk) begin
+        request_result_a <= request_result;
+        request_result_b <= request_result;
+        request_result_c <= request_result;
+    end
 
     // SCRUB DECODER
     // One decoder per table serves the three copies. Each copy loads the corrected word into
@@ -103,6 +122,17 @@ module rqm_queue_manager (
     rqm_secded_decode #(.K(43), .R(7)) decode_scrub_voq (scrub_voq_r[42:0], scrub_voq_r[49:43], scrub_voq, scrub_corrected[4], scrub_uncorrectable[4]);
     rqm_secded_decode #(.K(43), .R(7)) decode_scrub_slot (scrub_slot_r[42:0], scrub_slot_r[49:43], scrub_slot, scrub_corrected[5], scrub_uncorrectable[5]);
 
+    // Each copy takes the results through a register of its own beside the decoders, so the
+    // long route to a copy has a cycle to itself and an upset here reaches one copy only.
+    wire [195:0] scrub_result = {scrub_corrected, scrub_uncorrectable, scrub_voq, scrub_slot, scrub_tlinks,
+                                 scrub_info, scrub_plinks, scrub_link};
+    (* keep *) reg [195:0] scrub_result_a, scrub_result_b, scrub_result_c;
+    always @(posedge clk) begin
+        scrub_result_a <= scrub_result;
+        scrub_result_b <= scrub_result;
+        scrub_result_c <= scrub_result;
+    end
+
     // The register bus reads a VOQ count through the same kind of shared decoder.
     rqm_secded_decode #(.K(43), .R(7)) decode_count (voq_q_1[42:0], voq_q_1[49:43], voq_count_word, count_corrected, count_uncorrectable);
 
@@ -110,15 +140,14 @@ module rqm_queue_manager (
     wire [STATE_BITS-1:0] state_a, state_b, state_c, state_voted;
     wire [PORT_BITS-1:0]  ports_a, ports_b, ports_c, ports_voted;
     wire [103:0]          watch_a, watch_b, watch_c;
+    wire [142:0]          shown;
     wire                  watch_mismatch;
 
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_a (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_a), .ports (ports_a), .watch (watch_a),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
-        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
-        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
-        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_a), .ports (ports_a), .shown (shown), .watch (watch_a),
+        .enable (enable), .enqueue_valid (enqueue_valid), .free_valid (free_valid),
+        .request_result (request_result_a), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -126,19 +155,16 @@ module rqm_queue_manager (
         .packet_info_q_a (packet_info_q_a),
         .timer_links_q_a (timer_links_q_a), .timer_links_q_b (timer_links_q_b),
         .slot_q_a (slot_q_a), .slot_q_b (slot_q_b), .voq_q_0 (voq_q_0),
-        .scrub_link (scrub_link), .scrub_plinks (scrub_plinks), .scrub_info (scrub_info),
-        .scrub_tlinks (scrub_tlinks), .scrub_slot (scrub_slot), .scrub_voq (scrub_voq),
-        .scrub_corrected (scrub_corrected), .scrub_uncorrectable (scrub_uncorrectable),
-        .voq_count_read (voq_count_word[42:28])
+        .scrub_result (scrub_result_a), .voq_count_read (voq_count_word[42:28])
     );
 
+    // Copies b and c show the same voted registers as copy a.
+    /* verilator lint_off PINCONNECTEMPTY */
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_b (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_b), .ports (ports_b), .watch (watch_b),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
-        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
-        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
-        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_b), .ports (ports_b), .shown (), .watch (watch_b),
+        .enable (enable), .enqueue_valid (enqueue_valid), .free_valid (free_valid),
+        .request_result (request_result_b), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -146,19 +172,14 @@ module rqm_queue_manager (
         .packet_info_q_a (packet_info_q_a),
         .timer_links_q_a (timer_links_q_a), .timer_links_q_b (timer_links_q_b),
         .slot_q_a (slot_q_a), .slot_q_b (slot_q_b), .voq_q_0 (voq_q_0),
-        .scrub_link (scrub_link), .scrub_plinks (scrub_plinks), .scrub_info (scrub_info),
-        .scrub_tlinks (scrub_tlinks), .scrub_slot (scrub_slot), .scrub_voq (scrub_voq),
-        .scrub_corrected (scrub_corrected), .scrub_uncorrectable (scrub_uncorrectable),
-        .voq_count_read (voq_count_word[42:28])
+        .scrub_result (scrub_result_b), .voq_count_read (voq_count_word[42:28])
     );
 
     (* keep_hierarchy *)
     rqm_qm_control #(.STATE_BITS(STATE_BITS), .PORT_BITS(PORT_BITS)) copy_c (
-        .clk (clk), .reset (reset), .voted (state_voted), .state (state_c), .ports (ports_c), .watch (watch_c),
-        .enable (enable), .enqueue_valid (enqueue_valid), .enqueue (enqueue),
-        .enqueue_corrected (enqueue_corrected), .enqueue_uncorrectable (enqueue_uncorrectable),
-        .free_valid (free_valid), .freed (freed), .free_corrected (free_corrected),
-        .free_uncorrectable (free_uncorrectable), .prefetch_ready (prefetch_ready),
+        .clk (clk), .reset (reset), .voted (state_voted), .state (state_c), .ports (ports_c), .shown (), .watch (watch_c),
+        .enable (enable), .enqueue_valid (enqueue_valid), .free_valid (free_valid),
+        .request_result (request_result_c), .prefetch_ready (prefetch_ready),
         .list_ready (list_ready), .list_room (list_room), .egress_frame_done (egress_frame_done),
         .tick_count (tick_count),
         .link_q_a (link_q_a), .link_q_b (link_q_b),
@@ -166,11 +187,28 @@ module rqm_queue_manager (
         .packet_info_q_a (packet_info_q_a),
         .timer_links_q_a (timer_links_q_a), .timer_links_q_b (timer_links_q_b),
         .slot_q_a (slot_q_a), .slot_q_b (slot_q_b), .voq_q_0 (voq_q_0),
-        .scrub_link (scrub_link), .scrub_plinks (scrub_plinks), .scrub_info (scrub_info),
-        .scrub_tlinks (scrub_tlinks), .scrub_slot (scrub_slot), .scrub_voq (scrub_voq),
-        .scrub_corrected (scrub_corrected), .scrub_uncorrectable (scrub_uncorrectable),
-        .voq_count_read (voq_count_word[42:28])
+        .scrub_result (scrub_result_c), .voq_count_read (voq_count_word[42:28])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // STREAM ENTRIES AND COUNTS
+    wire [55:0] prefetch_cell;
+    wire [63:0] list_data;
+    wire [14:0] free_count;
+    assign {prefetch_valid, prefetch_cell, list_valid, list_data, free_count} = shown;
+    assign free_cells = free_count;
+    assign used_cells = 15'd16384 - free_count;
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : stream
+            wire [5:0] prefetch_check, list_check;
+            rqm_secded_encode #(.K(14), .R(6)) encode_prefetch (prefetch_cell[14*s +: 14], prefetch_check);
+            rqm_secded_encode #(.K(16), .R(6)) encode_list (list_data[16*s +: 16], list_check);
+            assign prefetch_data[20*s +: 20] = {prefetch_check, prefetch_cell[14*s +: 14]};
+            assign list_entry[22*s +: 22]    = {list_check, list_data[16*s +: 16]};
+        end
+    endgenerate
 
     // VOTERS
     /* verilator lint_off PINCONNECTEMPTY */
@@ -193,36 +231,50 @@ module rqm_queue_manager (
     // VOTED PORTS
     wire [13:0] link_address_a, link_address_b, link_data_a, link_data_b;
     wire        link_write_a, link_write_b;
-    wire [5:0]  link_check_a, link_check_b;
     wire [13:0] pl_address_a, pl_address_b, pi_address_a, pi_address_b, tl_address_a, tl_address_b;
     wire        pl_write_a, pl_write_b, pi_write_a, pi_write_b, tl_write_a, tl_write_b;
-    wire [6:0]  pl_check_a, pl_check_b, pi_check_a, pi_check_b, tl_check_a, tl_check_b;
     wire [27:0] pl_data_a, pl_data_b, pi_data_a, pi_data_b, tl_data_a, tl_data_b;
     wire [9:0]  slot_address_a, slot_address_b;
     wire        slot_write_a, slot_write_b;
-    wire [6:0]  slot_check_a, slot_check_b, voq_check;
     wire [42:0] slot_data_a, slot_data_b, voq_data;
     wire [5:0]  voq_read_address, voq_write_address, voq_scrub_address;
     wire        voq_write;
 
     assign {
-        enqueue_ready, free_ready, prefetch_valid, prefetch_data, list_valid, list_entry,
-        used_cells, free_cells, expired,
+        enqueue_ready, free_ready, expired,
         upset_corrected, upset_uncorrectable, upset_source, upset_address,
         voq_count, ready,
-        link_address_a, link_write_a, link_check_a, link_data_a,
-        link_address_b, link_write_b, link_check_b, link_data_b,
-        pl_address_a, pl_write_a, pl_check_a, pl_data_a,
-        pl_address_b, pl_write_b, pl_check_b, pl_data_b,
-        pi_address_a, pi_write_a, pi_check_a, pi_data_a,
-        pi_address_b, pi_write_b, pi_check_b, pi_data_b,
-        tl_address_a, tl_write_a, tl_check_a, tl_data_a,
-        tl_address_b, tl_write_b, tl_check_b, tl_data_b,
-        slot_address_a, slot_write_a, slot_check_a, slot_data_a,
-        slot_address_b, slot_write_b, slot_check_b, slot_data_b,
-        voq_read_address, voq_write_address, voq_write, voq_check, voq_data,
+        link_address_a, link_write_a, link_data_a,
+        link_address_b, link_write_b, link_data_b,
+        pl_address_a, pl_write_a, pl_data_a,
+        pl_address_b, pl_write_b, pl_data_b,
+        pi_address_a, pi_write_a, pi_data_a,
+        pi_address_b, pi_write_b, pi_data_b,
+        tl_address_a, tl_write_a, tl_data_a,
+        tl_address_b, tl_write_b, tl_data_b,
+        slot_address_a, slot_write_a, slot_data_a,
+        slot_address_b, slot_write_b, slot_data_b,
+        voq_read_address, voq_write_address, voq_write, voq_data,
         voq_scrub_address
     } = ports_voted;
+
+    // CHECK BITS
+    // Added once, behind the port voters. A transient here leaves one wrong check bit in
+    // the word written, which every read corrects.
+    wire [5:0]  link_check_a, link_check_b;
+    wire [6:0]  pl_check_a, pl_check_b, pi_check_a, pi_check_b, tl_check_a, tl_check_b;
+    wire [6:0]  slot_check_a, slot_check_b, voq_check;
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_a (link_data_a, link_check_a);
+    rqm_secded_encode #(.K(14), .R(6)) encode_link_b (link_data_b, link_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_a (pl_data_a, pl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pl_b (pl_data_b, pl_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_a (pi_data_a, pi_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_pi_b (pi_data_b, pi_check_b);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_a (tl_data_a, tl_check_a);
+    rqm_secded_encode #(.K(28), .R(7)) encode_tl_b (tl_data_b, tl_check_b);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_a (slot_data_a, slot_check_a);
+    rqm_secded_encode #(.K(43), .R(7)) encode_slot_b (slot_data_b, slot_check_b);
+    rqm_secded_encode #(.K(43), .R(7)) encode_voq (voq_data, voq_check);
 
     // TABLES
     rqm_qm_table #(.WIDTH(20)) cell_link (
