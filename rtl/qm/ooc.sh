@@ -14,7 +14,7 @@ yosys -q -l "$out/synth.log" -p "
 read_verilog -I$repo/rtl/include $repo/rtl/common/rqm_vote.v
 read_verilog $repo/rtl/common/rqm_secded_encode.v $repo/rtl/common/rqm_secded_decode.v $repo/rtl/common/rqm_secded_correct.v
 read_verilog $repo/rtl/qm/rqm_queue_manager.v $repo/rtl/qm/rqm_qm_control.v $repo/rtl/qm/rqm_qm_table.v
-read_verilog $repo/rtl/qm/rqm_qm_bit_ram.v $repo/rtl/qm/rqm_qm_slot_ram.v $repo/rtl/qm/rqm_qm_voq_ram.v
+read_verilog $repo/rtl/qm/rqm_qm_bit_ram.v $repo/rtl/qm/rqm_qm_slot_ram.v $repo/rtl/qm/rqm_qm_voq_ram.v $repo/rtl/qm/rqm_qm_hold.v
 synth_ecp5 -nowidelut -top rqm_queue_manager
 tee -o $out/synth.stat stat
 write_json $out/rqm_queue_manager.json"

@@ -912,7 +912,7 @@ module rqm_qm_control #(
     end
     // The forwarded deadlines were compared with the tick at t3. The tick moves by one at
     // most between t3 and t4, so a deadline passed at t3 is raised to the tick of t4, and
-    // one not passed at t3 is at most that tick and stays as it is.
+    // one not passed at t3 is at least that tick and stays as it is.
     wire [15:0] cas_dl_read    = raised(`QM_DL(info_a), tick_q);
     wire [15:0] cas_dl_forward = f2b_pi_hit ? (m_raise_old ? tick_q : o_dl) :
                                               (m_raise_held ? tick_q : `QM_DL(w_pi_data));

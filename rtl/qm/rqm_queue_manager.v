@@ -82,12 +82,10 @@ module rqm_queue_manager (
 
     wire [95:0] request_result = {request_turn, enqueue_corrected, enqueue_uncorrectable, free_corrected,
                                   free_uncorrectable, enqueue_word, free_word};
-    (* keep *) reg [95:0] request_result_a, request_result_b, request_result_c;
-    always @(posedge clk) begin
-        request_result_a <= request_result;
-        request_result_b <= request_result;
-        request_result_c <= request_result;
-    end
+    wire [95:0] request_result_a, request_result_b, request_result_c;
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(96)) request_hold_a (.clk (clk), .d (request_result), .q (request_result_a));
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(96)) request_hold_b (.clk (clk), .d (request_result), .q (request_result_b));
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(96)) request_hold_c (.clk (clk), .d (request_result), .q (request_result_c));
 
     // SCRUB DECODER
     // One decoder per table serves the three copies. Each copy loads the corrected word into
@@ -126,12 +124,10 @@ module rqm_queue_manager (
     // long route to a copy has a cycle to itself and an upset here reaches one copy only.
     wire [195:0] scrub_result = {scrub_corrected, scrub_uncorrectable, scrub_voq, scrub_slot, scrub_tlinks,
                                  scrub_info, scrub_plinks, scrub_link};
-    (* keep *) reg [195:0] scrub_result_a, scrub_result_b, scrub_result_c;
-    always @(posedge clk) begin
-        scrub_result_a <= scrub_result;
-        scrub_result_b <= scrub_result;
-        scrub_result_c <= scrub_result;
-    end
+    wire [195:0] scrub_result_a, scrub_result_b, scrub_result_c;
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(196)) scrub_hold_a (.clk (clk), .d (scrub_result), .q (scrub_result_a));
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(196)) scrub_hold_b (.clk (clk), .d (scrub_result), .q (scrub_result_b));
+    (* keep_hierarchy *) rqm_qm_hold #(.WIDTH(196)) scrub_hold_c (.clk (clk), .d (scrub_result), .q (scrub_result_c));
 
     // The register bus reads a VOQ count through the same kind of shared decoder.
     rqm_secded_decode #(.K(43), .R(7)) decode_count (voq_q_1[42:0], voq_q_1[49:43], voq_count_word, count_corrected, count_uncorrectable);
