@@ -1,7 +1,7 @@
 Queue manager
 =============
 
-The queue manager keeps the 16,384 buffer cells, the 32 virtual output queues and the timing wheel. A packet is named by its head cell, and every per-packet table is indexed by that cell. All pointer state lives in block RAM with SEC-DED, and all control state is triplicated with voted feedback. One pointer operation starts every four qm_clk cycles (a slot), so the pipeline carries 22.5 million operations a second against the 17.85 million that minimum frames on four ports need.
+The queue manager keeps the 16,384 buffer cells, the 32 virtual output queues and the timing wheel. A packet is named by its head cell, and every per-packet table is indexed by that cell. All pointer state lives in block RAM with SEC-DED, and the control is triplicated. Long-lived control state is voted back into the three copies, while the registers of an operation in flight are kept once in each copy and outvoted at the RAM ports. One pointer operation starts every four qm_clk cycles (a slot), so the pipeline carries 22.5 million operations a second against the 17.85 million that minimum frames on four ports need.
 
 The unit is ``rqm_queue_manager`` in ``rtl/qm``. It contains the pointer pipeline, the timing wheel with its expiry walk and cascade, the free-list engine, the cell-chain walker, the scrubber and the four egress schedulers.
 
@@ -35,7 +35,7 @@ The free list is linked through the cell link table, with its head cell and free
 
 The last rule comes from the message model. Without it, a frame that is discarded, or sent and freed, before the port's next pop gets its tail link overwritten by that pop while the tail is already on the free list, and the free list loses its remainder.
 
-The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve nine sources in rotation, the discard requests of inputs 0 to 3, the free requests of outputs 0 to 3 and the expired chains, taking the first request at or after the source that follows the last one served. The choice is registered one-hot a cycle before the splice is loaded, and is made again in every cycle without a load.
+The free-list engine runs one pop and one splice per slot at most, the pop first. Pops serve the ports whose prefetch output register is empty, in rotation. Splices serve nine sources in rotation, the discard requests of inputs 0 to 3, the free requests of outputs 0 to 3 and the expired chains, taking the first request at or after the source that follows the last one served. The choice is registered one-hot a cycle before the splice is loaded, and is made again in every cycle without a load. A splice is loaded in phase 0 or 1 only, so the port registers for its phase 3 write are loaded from settled registers.
 
 The chain walker takes one job at a time from a two-entry queue. A dequeue job sends the packet's cells to the output's cell-list stream, following ``count - 1`` links from the head, with the first mark on the head and the last mark on the tail. An expiry job follows the same links to find the tail and then hands the chain to the splice queue. The walker reads one link every three cycles, because the link reaches it through the register behind the RAM. It reads on port A in phases 0 to 2 only.
 
@@ -71,23 +71,27 @@ Pipeline
 
 An operation takes twelve cycles, t0 to t11, and a new one starts every four cycles, so three operations are in flight: the young one at t0 to t3, the middle one at t4 to t7 and the old one at t8 to t11. The phase of a slot is one-hot, and every stage runs at t(4k + phase).
 
-Each RAM read takes two cycles to reach its decoder. The block RAM registers the address, and each control copy registers the read word again beside its own decoders, so the long route from a block takes a cycle of its own. The decoded word, after forwarding, is registered before it is used, and a RAM address is a choice among registers in front of the port voter. A dependent read therefore comes three cycles after the read it depends on.
+Each RAM read takes two cycles to reach its decoder. The block RAM registers the address, and each control copy registers the read word again beside its own decoders, so the long route from a block takes a cycle of its own. The decoded word, after forwarding, is registered before it is used. A dependent read therefore comes three cycles after the read it depends on.
+
+Every block address comes from registers of the copy through a two-way choice and the port voter, with no other logic on the way. Each copy loads its port registers a cycle ahead of the access. An address that depends on a read in flight is worked out in that cycle from both candidates, the decoded word and the forwarded write, into ``_q`` and ``_alt`` registers, and the forwarding hit is registered as ``_sel``. The second reads at t5 take their candidates at t4, and the first read at t2 takes them at t1. Write addresses, data and enables reach the blocks from the voter with no register in between.
 
 ===== ===================================================================================================
 Cycle Action
 ===== ===================================================================================================
 t0    enqueue and dequeue read the VOQ table. An enqueue raises or cuts its deadline and chooses its
       level from the same lead
-t1    the VOQ entry is decoded and forwarded (F1a)
+t1    the VOQ entry is decoded and forwarded (F1a). The first-read address is worked out from both
+      candidates
 t2    a dequeue takes the VOQ head as its packet, an expiry or cascade its cursor. The packet's packet
       links, packet info and timer links are read on port A. A dequeue of an empty VOQ becomes a bubble
 t3    a dequeue whose head the expiry ahead has just taken becomes a bubble
-t4    the entries are decoded and forwarded (F2a)
+t4    the entries are decoded and forwarded (F2a). The second-read addresses are worked out from the
+      result and from the writes of the op ahead, and a cascade compares its deadline with the tick
 t5    the entries are forwarded again (F2b) and the VOQ entry of an enqueue or dequeue too (F1b). Second
       reads on both ports: packet links of the VOQ tail or neighbours, timer links of the slot
       neighbours, slot table, and the VOQ table for an expiry. An expiry decides whether its packet is
-      due, a cascade raises a passed deadline to the current tick, an expiry or cascade whose cursor has
-      ended becomes a bubble, and a cursor moves to the packet's timer next link
+      due against the tick of t4, a cascade raises a passed deadline to that tick, an expiry or cascade
+      whose cursor has ended becomes a bubble, and a cursor moves to the packet's timer next link
 t6    the expiry's VOQ entry is decoded
 t7    the second reads are decoded and forwarded (F3). The new VOQ entry is computed
 t8    the VOQ entry is written. A cursor whose packet was its slot's tail ends, a load fills its cursor,
@@ -116,12 +120,14 @@ The write registers of an operation are loaded at its t8 and held until the next
 - F1a: the VOQ write of the operation two ahead takes place in the cycle of the t0 read. At t1 the registered VOQ write replaces the entry when the VOQ numbers match.
 - F1b: the VOQ write of the operation ahead is loaded at its t7, which is t3 of this one. At t5 it replaces the entry of an enqueue or dequeue. A dequeue has already chosen its packet at t2 from the older entry, which is safe because the operation ahead cannot move the head: a dequeue ahead drains another output, an enqueue ahead changes the head of an empty VOQ only, and this dequeue then became a bubble at t2, and an expiry ahead that takes the head leads to the bubble at t3.
 - F2a: the table writes of the operation two ahead take place at t3, after the t2 read. At t4 the write data replaces each entry whose write address equals the packet.
-- F2b: the table writes of the operation ahead are computed at t4 of this operation. At t5 they replace the entries again, and the second read addresses are taken from the result.
+- F2b: the table writes of the operation ahead are computed at t4 of this operation. At t5 they replace the entries again. The second read addresses are worked out at t4 from the F2a result and from these writes, and the F2b hit chooses between the two at t5.
 - F3: the table writes of the operation ahead take place at t7, after the t5 second reads. At t7 they replace the words read at their addresses, for each of the two write ports.
 - A cursor moves at t5 and is used at t2 of the next operation. Its end is decided at t8 and checked at t5 of the next operation, so the next operation may read the entries of a stale cursor and then becomes a bubble. A load fills its cursor at t8, before the next operation's t5. Neither needs forwarding.
 - The expiry's VOQ read at t5 follows the VOQ write of the operation ahead at its t8.
 
 There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, a dequeue whose head the expiry ahead takes, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
+
+The first read at t2 is worked out at t1 in the same way. A dequeue's packet is the head of the decoded VOQ entry or of the VOQ write two ahead (F1a). An expiry's or cascade's packet is its cursor, or the timer next link to which the middle op moves the cursor at its t5, taken from the middle op's entry or from its F2b word.
 
 Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next. The choice is made and registered in phase 2 of a slot, and the operation issues in phase 3, so t0 follows in the next cycle. A request stream holds its entry until it is taken, and a credit, a walker entry or a busy flag can only change in the operation's favour in between, so the registered choice stays valid.
 
@@ -146,25 +152,43 @@ A packet appended to a slot after the walk has passed its tail is left for the n
 Egress schedulers
 -----------------
 
-Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The schedulers' results are registered every cycle, and the issue choice at phase 2 uses the registered ones, so ``list_room[p]`` is sampled up to three cycles before the dequeue issues. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
+Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
+
+``list_room[p]`` is registered in each copy, the scheduler's result is registered every cycle, and the issue choice at phase 2 uses the registered result. A room sample therefore reaches the issue three cycles after the cycle in which the port showed it. The FIFO counts an entry in its room from the cycle after it took the entry, so the sample is only good if it was taken after the cycle in which the previous dequeue's last entry was taken. A dequeue stays in flight until that cycle has passed: its busy flag is cleared in the cycle after the last entry was taken, and the scheduler sees the cleared flag a cycle later, with a room sample that counts the entry.
+
+The rule is checked in the self-test build. For every dequeue issued for output p, the check requires that p has no dequeue in flight and that the room sample, three cycles before the issue, is newer than the cycle in which p's previous last entry was taken. With the busy flag cleared in the cycle of the take itself, the check fails in the plain traffic run on a sample of the very cycle of the take (``runs/qm/README.md``).
 
 The walker serves one job at a time, so ``list_room[p]`` must mean that output p takes the next 24 entries without holding ``list_ready[p]`` low for long. A cell-list stream that stops while its room was shown stops the walker, and with it the dequeues of every output and the expiry walk.
 
 Scrubbing and upsets
 --------------------
 
-Each control copy decodes every RAM read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber. Enqueue, discard and free requests are decoded once, ahead of the copies, because the decoders hold no state.
+Each control copy decodes every pipeline, free-list and walker read on its own. The pipeline works on the corrected value, and the stored word is repaired by the next write or by the scrubber. Enqueue, discard and free requests are decoded ahead of the copies, because the decoders hold no state. One decoder for each kind of request serves the four ports in turn, one port a cycle, and each copy holds the decoded entry of every port until it is taken. Each copy takes the results through a register of its own beside the decoders (``request_hold_a`` to ``request_hold_c``). The turn counter is not protected, because the copies take the port number along with the word, so an upset only reorders the turns.
 
-The scrubber works in steps of two slots. In the first slot of a step it reads the VOQ entry in phase 1 and writes it back in phase 3, and reads the cell link in phase 1 and the pointer tables in phase 2. The cell link is written back in phase 2 of the second slot, and the pointer tables in phase 0 of the next step. A write-back is made only if the read found a single-bit error, and it is dropped when the pipeline or the free-list engine has written the same address after the read, since the new word is newer than the corrected one. The walker does not read while the cell link write-back is due. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
+The scrubber's reads on port B are registered once with their check bits and decoded by one shared decoder per table. The result goes to each copy through a register of its own beside the decoders (``scrub_hold_a``, ``scrub_hold_b``, ``scrub_hold_c``, instances of ``rqm_qm_hold`` kept apart through synthesis), so an upset there reaches one copy, and the long route to a copy has a cycle to itself. Each copy loads the corrected word into its own write register, so the write-back still passes the port voter. The register bus reads a VOQ count through a shared decoder in the same way.
+
+The check bits of every table write are added once, behind the port voters. A transient in these encoders leaves one wrong check bit in the word written, which every read corrects. The prefetch and cell-list entries and the cell counts are voted state already, so they are encoded once behind the state voter.
+
+The scrubber works in steps of two slots. In the first slot of a step it reads the VOQ entry and the cell link in phase 1 and the pointer tables in phase 2. The results of the shared decoders reach the copies two cycles after the read data. The VOQ entry is written back in phase 3 of the second slot, the cell link in phase 2 of the second slot, and the pointer tables in phase 0 of the next step. A write-back is made only if the read found a single-bit error. It is dropped when the pipeline or the free-list engine has written the same address in any cycle from the scrub read up to the write-back, the cycle of the read included, since a block does not return a word written on one port to a read on the other in the same cycle. Each copy compares its own port write registers with the scrub address in every cycle of that window. The walker does not read while the cell link write-back is due. The scrubber steps through the 16,384 addresses of the 16K tables together and covers the slot and VOQ tables at the low addresses, in about 1.46 ms per pass.
 
 A corrected or uncorrectable scrub read raises ``upset_corrected`` or ``upset_uncorrectable`` for one cycle, two cycles after the decode, with the table's source number and the address on ``upset_source`` and ``upset_address``. When several tables report in one cycle, the lowest source number is shown and the pulse still counts one event. A request whose check bits show an error is reported the same way, with source 20 + p for an enqueue or discard request of input p and 24 + p for a free request of output p, and address zero. A request event that falls in the same cycle as a scrub event is not reported. Reads by the pipeline, the free-list engine and the walker correct silently, so an upset that a pipeline write overwrites before the scrubber reaches it is not counted.
 
 Triplication
 ~~~~~~~~~~~~
 
-The control state sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy, and each register is marked keep. Each copy registers the RAM read data beside its own decoders and computes its next state from the voted state and its own decode. These read registers are rewritten every cycle and are not voted. The voted state drives the RAM address, data and write enable through the port voter with no register in between, and feeds back into the three copies, so an upset copy is repaired on the next cycle.
+The control sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy. Their registers fall into three classes.
 
-A disagreement in 106 long-lived registers (phase, free head and count, port chain flags, cursor flags, walk tick, cascade boundary, scrub address, credits, walker queue and busy flags) raises ``voter_mismatch`` for one cycle. The pipeline and write registers are left out, because a compare of every state bit took about 2,500 LUTs. An upset there is repaired by the voter within a cycle and is not counted. Table upsets are counted through the decoders of the scrubber.
+- Long-lived state is voted, and each copy computes its next value from the voted value, so an upset copy is repaired on the next cycle. These 513 bits per copy are the phase, the reset fill, the free head and count, the port chains and prefetch entries, the expired chain, the walker and its job queue, the cell-list entries, credits, busy and non-empty flags, every round-robin pointer, the two cursors with the walk tick and cascade boundary, and the scrub address and step. Each of these registers is marked keep.
+- Operation registers are loaded for one operation and read only within that operation's twelve cycles: the issue choice, the young, middle and old stages, the write registers, the pop and splice in flight and the scrub words. Each copy keeps its own without voted feedback. An upset there spoils that copy's operation, and the port voters outvote it.
+- Port, read and boundary registers are loaded every cycle, and the held requests at each turn.
+
+The pipeline and the port registers use the copy's own long-lived registers, and the phase is decoded from the copy's own phase register. Only the next value of a long-lived register is computed from the voted values. An upset long-lived register is then wrong at its copy's ports for one cycle, where it is outvoted, and it is repaired in the next cycle. The port registers decode a second copy of the phase and of the fill flag (``phase_ports``, ``init_ports``). The keep attribute does not stop Yosys from merging these with ``phase`` and ``init_busy``, so in the present netlist they do not split the fan-out.
+
+Every operation register must be loaded in the slot in which it is read. The self-test build checks this with an age counter per register group that a load clears. A read at an age of four cycles or more is an error. A scrub write-back of the pointer tables moved later in the step reads ``scrub_pl`` four cycles after its load, and the check reports it in the scrubber run (``runs/qm/README.md``).
+
+An upset operation register can also reach the next operations of its copy through the forwarding paths, because a copy forwards its own write registers. Its ports then differ until an operation reads the stored words without a forwarding hit.
+
+A disagreement in 104 long-lived registers (phase, reset fill, free head and count, port chain flags, cursor flags, walk tick, cascade boundary, scrub address, credits, walker queue and busy flags, expired chain) raises ``voter_mismatch`` for one cycle. The other voted bits are left out of the compare to save LUTs. Upsets of operation registers are outvoted but not counted. Table upsets are counted through the shared scrub decoders.
 
 Collisions
 ----------
@@ -180,26 +204,29 @@ dequeue of the packet under a cursor                the cursor moves to the pack
 enqueue then dequeue of one VOQ, back to back       the dequeue takes the head it read at t0. If the VOQ was empty it becomes
                                                     a bubble and returns the credit
 two operations on neighbouring packets              the later one sees the earlier one's links through F2a, F2b and F3
-scrub write-back and a write to the same address    the write wins and the write-back is dropped
+scrub write-back and a write to the same address    the write wins and the write-back is dropped, also for
+since the scrub read                                a write in the cycle of the scrub read
 pop and splice in one slot                          the pop takes the old free head, then the splice is linked in front
 splice of a chain ending in a port's last cell      that port's chain ends, and its next pop writes no link. In the slot of the
                                                     splice itself the pop's link write to that tail is dropped, and the cell
                                                     that this pop hands out becomes the port's new last cell
 scrub write-back of a link the walker reads         the write-back is dropped, so no address is read and written in one cycle
 tick during an operation                            an enqueue files by the tick at its t0, an expiry and a cascade compare
-                                                    at their t5
+                                                    with the tick of their t4
 request sources in one slot                         rotation over enqueue, dequeue, cascade and expiry walk
 =================================================== ===========================================================================
 
 Reset
 -----
 
-After reset the unit writes the cell link table with the chain 0, 1, ..., 16,383, clears the slot and VOQ table entries, and sets the free head to 0 and the free-cell count to 16,384. This takes 8,192 cycles, during which no request is accepted and no prefetch entry is sent. The other tables are written before they are read, so they are not cleared.
+After reset the unit writes the cell link table with the chain 0, 1, ..., 16,383, clears the slot and VOQ table entries, and sets the free head to 0 and the free-cell count to 16,384. This takes 8,192 cycles, during which no request is accepted and no prefetch entry is sent. ``ready`` is asserted from the first cycle after the fill and stays high until the next reset. The other tables are written before they are read, so they are not cleared.
 
 Ports
 -----
 
 All ports are in qm_clk. A stream is a valid and ready pair, and an entry moves in the cycle in which both are high. Port p occupies the p-th slice of each vector. Entries carry their check bits above their data, as in ``rqm_defs.vh``.
+
+Inputs from other units are registered at the boundary. An enqueue, discard or free request reaches the copies three to six cycles after its FIFO shows it: the entry is registered once with its check bits, decoded in its port's turn, registered for each copy beside the decoder and held in the copy, and each copy registers the valid flags. The FIFO holds an entry until ``enqueue_ready`` or ``free_ready`` takes it, so the delay needs no skid buffer. A decoded entry that was taken in the two cycles before it arrives, or in the cycle of its arrival, is not held. ``list_room``, ``egress_frame_done`` and ``tick_count`` are registered once in each copy. ``prefetch_ready`` and ``list_ready`` only clear a full flag and are used as they come. Every output is a register or a short function of registers, through the port voter.
 
 ======================== ===== ====== ================================================================
 Port                     Dir   Width  Meaning
@@ -230,6 +257,7 @@ upset_uncorrectable      out   1      pulse, an uncorrectable word was found
 upset_source             out   6      source number of the reported event
 upset_address            out   14     address of the reported event
 voter_mismatch           out   1      pulse, the copies disagreed in a long-lived register
+ready                    out   1      the free list is built after reset
 voq_count_address        in    6      VOQ whose packet count is read
 voq_count                out   15     packet count of that VOQ, one cycle after the address
 ======================== ===== ====== ================================================================
@@ -291,3 +319,26 @@ full_slot_with_stalled_egress fill one slot with minimum frames while one output
 pop_and_splice_same_slot      discard a frame whose tail is its port's last cell while that port's next pop is due              the port's next frame is linked correctly and no cell is lost
 list_stream_stops             stop one output's cell-list stream after it has taken 24 entries and its room is low              the other outputs keep sending and expiries go on
 ============================= ================================================================================================= ========================================================================================
+
+Unit self-test
+~~~~~~~~~~~~~~
+
+``rtl/qm/sim/run.sh`` builds the unit with its testbench in Icarus, with ``QM_SELF_TEST`` defined so that the slot and room checks above are compiled in, and runs it four times. Every run must end with no check error, and the traffic runs with every cell back on the free list or in a writer.
+
+============= ===================================================================================================
+Run           Stimulus and checks
+============= ===================================================================================================
+scrub         no traffic, one flipped bit in each 16K table. All four are reported with source and address and
+              written back
+collision     two frames queued to one VOQ, then a third, whose enqueue writes the next link of the tail in
+              the cycle after the scrub reads the tail with one flipped bit. A fourth repeats this with the scrub
+              read a slot before the write. Both flips are reported, the write-backs are dropped and all four
+              frames leave in order
+plain         random traffic on four inputs with short and long deadlines, one output stalled so that its
+              packets expire, then another so that they pass the cascade, then a drain
+inject        the plain run with one upset in each class of copy register (long-lived ``free_head`` and
+              ``walk_tick``, operation registers ``m_vq`` and ``m_pl``, write registers ``w_pl_data`` and
+              ``scrub_pl``, read register ``plinks_r_a``, port register ``pl_address_a_q``) and one in each
+              table. After each copy upset the other two copies must agree on every state and port bit for 64
+              cycles and the upset copy must be back in step. Each table word must be clean at the end
+============= ===================================================================================================

@@ -112,7 +112,9 @@ State                                                  Protection
 ====================================================== ==========================================
 queue manager tables (cell link, packet links, packet  SEC-DED per word, one bit per EBR, scrubbed
 info, timer links, VOQ and slot tables)
-queue manager, wheel and scheduler control             TMR with voted feedback, three placed regions
+queue manager, wheel and scheduler control, long-lived TMR with voted feedback, three placed regions
+queue manager operation and write registers            one per copy, outvoted at the RAM ports and
+                                                       reloaded within a slot
 free-list registers, per-port chain registers          TMR
 time base, timing receiver counters                    TMR
 trigger history                                        SEC-DED, scrubbed

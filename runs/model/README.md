@@ -31,3 +31,7 @@ The mutant runs above are those of the cut pipeline model, with two verifier thr
 
 
 With `LIMIT=1` the pass target fails on the time limit (exit 124), which is how a model that runs too long shows up.
+
+## Queue manager rework
+
+The rework of the control copies (`runs/qm/README.md`, runs 8 to 18) left the models as they were, and `make model` was not run again. The forwarding paths F1a, F1b, F2a, F2b and F3 and the dequeue bubble choose the same words as before. Only the cycle in which their candidates and compares are worked out moved ahead, which the model already abstracts ("the compares are made at the cycle of use"). The deadline compares of an expiry and a cascade still use the tick of t4, and model ticks fall between slots. The splices now load in phases 0 and 1 only, the scrub results reach the copies a cycle later, and a scrub write-back is also dropped for a write in the cycle of the scrub read. None of these is in the pipeline model, which leaves out the free-list engine and the scrubber, and the message model checks the scrub rule (`SCRUB_DROP`) one table operation at a time, where no write can fall in the cycle of a read. The figures above therefore still stand for the models in the repository.
