@@ -859,6 +859,7 @@ module rqm_core (
     wire        queue_mismatch;
     wire [5:0]  voq_address;
     reg  [5:0]  voq_address_qm;             // registered at the queue manager's end
+    wire        buffer_ready_qm;
     wire [14:0] voq_count;
 
     rqm_queue_manager queue_manager (
@@ -889,27 +890,12 @@ module rqm_core (
         .upset_address       (queue_upset_address),
         .voter_mismatch      (queue_mismatch),
         .voq_count_address   (voq_address_qm),
-        .voq_count           (voq_count)
+        .voq_count           (voq_count),
+        .ready               (buffer_ready_qm)
     );
 
     wire        queue_upset_valid = queue_corrected | queue_uncorrectable;
     wire [30:0] queue_upset_entry = {queue_uncorrectable, queue_upset_source, 10'd0, queue_upset_address};
-
-    // The queue manager builds its free list in the first 8,192 cycles after
-    // reset and shows no flag for it, so the buffer counts as ready once a
-    // timer has passed that time.
-    wire [13:0] ready_timer;
-    wire        buffer_ready_qm = ready_timer[13];
-    wire        ready_mismatch;
-
-    rqm_tmr_reg #(.WIDTH(14)) ready_timer_reg (
-        .clk      (qm_clk),
-        .reset    (qm_reset),
-        .enable   (~buffer_ready_qm),
-        .d        (ready_timer + 14'd1),
-        .q        (ready_timer),
-        .mismatch (ready_mismatch)
-    );
 
     // THROTTLE
     wire throttle_mismatch;
@@ -980,7 +966,7 @@ module rqm_core (
         time_base_mismatch_qm,
         throttle_mismatch,
         registers_mismatch,
-        |done_mismatch_qm | ready_mismatch,
+        |done_mismatch_qm,
         bank_mismatch,
         |{qm_pending_mismatch, qm_delta_mismatch, qm_events_mismatch},
         1'b0
