@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 # RQM_FLOORPLAN_DROP lists regions to leave unconstrained (planted cases only).
 
 FILL = 0.65        # share of a region's tiles that its unit is sized to take
+COPY_FILL = 0.80   # the same for a control copy, whose box no other logic may use
 MAX_FILL = 0.85    # densest copy region before the band grows upward
 DENSE = 0.80       # share of the logic cells above which lanes and side strips only guide
 GAP = 1            # free tiles between two control copies
@@ -212,7 +213,7 @@ copy_top = band_top + 1
 while True:
     rows = rows_in(copy_top, bottom)
     shortest = max(chain_tiles[("copy", copy)] + 1 for copy in copies)
-    widths = [max(shortest, math.ceil(tiles_needed(("copy", copy)) / FILL / rows)) for copy in copies]
+    widths = [max(shortest, math.ceil(tiles_needed(("copy", copy)) / COPY_FILL / rows)) for copy in copies]
     if sum(widths) > room:
         widths = [room // len(copies)] * len(copies)
     fill = max(tiles_needed(("copy", copy)) / (width * rows) for copy, width in zip(copies, widths))
@@ -280,8 +281,12 @@ for name, key in unit.items():
 # At 92.7 % of the logic cells the static placer's spreading stalled near 20 %
 # overlap on two seeds with the lanes and side strips held, and converged without
 # them, so a dense design keeps those regions in the plan only.
+# RQM_FLOORPLAN_UNITS=guide keeps them in the plan only at any density.
 dense = total_luts > DENSE * len(tiles) * 8
-guides = {"lane", "sram_controller", "left"} if dense else set()
+held = os.environ.get("RQM_FLOORPLAN_UNITS", "hold")
+if held not in ("hold", "guide"):
+    raise SystemExit(f"preplace: RQM_FLOORPLAN_UNITS must be hold or guide, not {held}")
+guides = {"lane", "sram_controller", "left"} if dense or held == "guide" else set()
 
 # The annealer checks the region of the cell it moves but not of the cell it
 # displaces, so a copy cell can be pushed out by any neighbour that may enter its
