@@ -145,7 +145,7 @@ pnr: $(NETLIST)
 		| tee $(PNR_DIR)/regions.txt || status=1; \
 	python3 scripts/check_crossings.py $(PNR_DIR)/report.json | tee $(PNR_DIR)/crossings.txt || status=1; \
 	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png \
-		--floorplan $(PNR_DIR)/floorplan.json || status=1; \
+		$(if $(filter 0,$(FLOORPLAN)),,--floorplan $(PNR_DIR)/floorplan.json) || status=1; \
 	exit $$status
 
 pnr-seeds:

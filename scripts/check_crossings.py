@@ -48,6 +48,9 @@ EXPECTED = [
     ("trigger message FIFO read pointer", r"core\.trigger_history\.message_fifo\..*read_gray", "sys_clk", "bx_clk"),
 ]
 GRAY_BUS = re.compile(r"^(?P<bus>.*gray)(\[\d+\])?$")
+# Yosys names the nets of a delta counter's copies after the logic they feed, so
+# those buses are found by their first synchronizer flop instead.
+DELTA_SYNC = re.compile(r"^(?P<bus>.*counter\.crossing\.copy\[\d\])\.meta")
 
 
 def event_name(event):
@@ -125,13 +128,15 @@ def check_gray(report, excerpt):
     failures = 0
     for net in report["detailed_net_timings"]:
         match = GRAY_BUS.match(net["net"])
-        if not match:
-            continue
         source = clock_of(net["event"])
         for endpoint in net["endpoints"]:
             sink = clock_of(endpoint["event"])
             if sink == source:
                 continue
+            delta = None if match else DELTA_SYNC.match(endpoint["cell"])
+            if not match and not delta:
+                continue
+            name = match.group("bus") if match else delta.group("bus") + ".delta"
             if source not in PERIODS or sink not in PERIODS:
                 print(f"check_crossings: {net['net']} crosses {source} -> {sink}, a clock without a period")
                 failures += 1
@@ -139,7 +144,7 @@ def check_gray(report, excerpt):
             if net.get("port") != "Q":
                 print(f"check_crossings: {net['net']} is driven by port {net.get('port')}, not by a flop")
                 failures += 1
-            bus = buses.setdefault((match.group("bus"), source, sink), [])
+            bus = buses.setdefault((name, source, sink), [])
             bus.append((endpoint["delay"][1], endpoint["delay"][0], net, endpoint))
 
     # BOUND EVERY BUS
