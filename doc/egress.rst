@@ -73,16 +73,23 @@ Deadline rule
 
 The reader computes, for a frame of L bytes without FCS and with deadline D::
 
-    latest_start = D - MARGIN - floor(41 * L / 128)
-    MARGIN       = ceil((TX_LATENCY + TIME_LAG + 1) * 8 / 25) + 6
+    latest_start = D - MARGIN - floor(657 * L / 2048)
+    MARGIN       = ceil((TX_LATENCY + TIME_LAG + 1 + 12) * 8.0008 / 24.95) + 2
 
 The frame may start in a cycle only if ``latest_start - time_now``, taken as a signed 32-bit number, was zero or more in the cycle before. Otherwise it is discarded as expired. With ``TX_LATENCY`` = 3 and ``TIME_LAG`` = 5, MARGIN is 9 crossings.
 
-The rule is safe for these reasons:
+The rule is derived for a crossing of 24.95 ns and a sys_clk 100 ppm slow (8.0008 ns a cycle and a byte):
 
-- A frame of L bytes takes (L + 12) x 8 ns on the wire with preamble, SFD and FCS, which is 0.32 L + 3.84 crossings. 41/128 is just above 0.32, so floor(41 L / 128) + 1 is never shorter than 0.32 L, and 4 more crossings cover the 12 bytes. The sixth crossing of the margin is the one already under way when T is read. The rule is at most 4 crossings too cautious for a 9,018-byte frame. L is at least 60, so the MAC never pads.
-- ``TX_LATENCY`` is the number of sys_clk cycles from the start word's transfer to its first preamble byte at the pin. ``rqm_mac_tx`` has 3 (its input register, its output register and the ODDRX1F).
-- ``TIME_LAG`` bounds how far ``time_now`` trails T in qm_clk. The gray-coded copy has one source register and two destination flops, under 5 sys_clk cycles. The check itself is one cycle older, and T may be up to one crossing into its next step.
+- In the cycle before the start, ``time_now`` reads at most ``latest_start``. T can then be up to one crossing further on, and ``time_now`` trails T by up to ``TIME_LAG`` cycles. The start follows one cycle after the check, and the first preamble byte reaches the pin ``TX_LATENCY`` cycles later. ``rqm_mac_tx`` has 3 (its input register, its output register and the ODDRX1F).
+- The frame then takes L + 12 bytes with preamble, SFD and FCS. L is at least 60, so the MAC never pads.
+- The last byte therefore ends no later than (latest_start + 1) x 24.95 ns + (TIME_LAG + 1 + TX_LATENCY + 12 + L) x 8.0008 ns. This must not pass D x 24.95 ns.
+- A byte takes 8.0008 / 24.95 = 0.320673 crossings, and 657/2048 = 0.320801 is just above. The floor loses less than one crossing, which the second crossing of the margin covers. The first covers the crossing under way.
+
+``TIME_LAG`` bounds how far ``time_now`` trails T in qm_clk. The gray-coded copy has one source register and two destination flops, under 5 sys_clk cycles. In holdover T runs fast (``doc/timing.rst``), so T reaches D no later than the true bunch count does and the rule only becomes safer.
+
+The reader forms floor(657 L / 2048) as (41 L + floor(L / 16)) >> 7 in five steps of one adder each (5 L, 41 L, the shift, the margin, the subtraction), so the deadline is taken from the read word with no arithmetic. An earlier form, floor(41 L / 128) with a margin counted in 25 ns crossings, let every frame from 821 bytes up end after D in the worst alignment, by up to 73.9 ns at 9,013 bytes.
+
+``rtl/egress/sim/deadline_sweep.py`` evaluates the bound above for every L from 60 to 9,022 with the reader's constants, which it reads from the RTL. On the reader at the commit that adds it, the worst slack is 7.27 ns (0.291 crossings) at L = 81 and no length is late. With ``--fraction 41/128`` it fails with 6,889 late lengths from L = 821, and with ``--margin 8`` it fails from L = 61. The largest slack over these lengths is 2.4 crossings, and 1.4 crossings at 9,018 bytes.
 
 Damaged frames
 ~~~~~~~~~~~~~~
@@ -100,7 +107,7 @@ Protected state
 ==================================================================== ====== ===================================
 State                                                                Bits   Protection
 ==================================================================== ====== ===================================
-reader control (state, cells, counts, requests, frame information)   154    ``rqm_tmr_reg``, voted feedback
+reader control (state, cells, counts, requests, frame information)   157    ``rqm_tmr_reg``, voted feedback
 FIFO pointers, lane count and flags                                  31     ``rqm_tmr_reg``
 framer control (state, bytes, lane, word and output flags, offer)    43     ``rqm_tmr_reg``
 cell-list stage flags, decoded entry and its error flags              20     ``rqm_tmr_reg``
@@ -109,7 +116,7 @@ free requests, also in the free request register                     33+7   Hsia
 held word, FIFO lanes, assembled and output words, error mark        none   frame data
 ==================================================================== ====== ===================================
 
-The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 248 triplicated flops, checked by ``rtl/egress/ooc.sh``.
+The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 251 triplicated flops, checked by ``rtl/egress/ooc.sh``.
 
 A double error in a cell-list entry is counted and makes the frame bad, but the cell number that it carries is not known. The free request then carries the decoded number, as every other SEC-DED-protected cell number in the design would.
 
@@ -227,7 +234,7 @@ Assumptions on the neighbours
 Verification
 ------------
 
-``rtl/egress/sim/run.sh`` runs the unit testbench ``rqm_egress_tb`` in Icarus over eight scenarios, two seeds and read latencies from 7 to 15 cycles. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame starts unless it is in time by the rule, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
+``rtl/egress/sim/run.sh`` runs the deadline sweep and then the unit testbench ``rqm_egress_tb`` in Icarus over nine scenarios, two seeds and read latencies from 7 to 15 cycles. T advances 8.0008 / 24.95 crossings per cycle, as it does at 40.079 MHz against a sys_clk 100 ppm slow, and a sent frame fails if its last byte ends in crossing D or later. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame starts unless it is in time by the rule, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
 
 ========= ==========================================================================================
 Scenario  Traffic
@@ -244,6 +251,8 @@ Scenario  Traffic
           so every frame must expire
 7         a reset in mid-traffic with nothing offered during it, a cell-list entry taken in the
           first cycle after it, and every later frame checked as in scenario 0
+8         frames of 871 to 9,018 bytes, one at a time, which the MAC starts only in the last cycle
+          allowed by the rule, so every frame is sent at its latest start
 ========= ==========================================================================================
 
 ``rtl/egress/ooc.sh`` synthesizes each unit with ``synth_ecp5 -nowidelut``, checks the count of triplicated flops and places and routes it out of context at 167 MHz. Its figures are kept in ``runs/egress/README.md``.

@@ -53,10 +53,10 @@ unit() {
     fi
 }
 
-unit rqm_egress_reader 154
+unit rqm_egress_reader 157
 unit rqm_transmit_fifo 31
 unit rqm_framer 43
-unit rqm_egress 248
+unit rqm_egress 251
 
 if [ "$failures" -ne 0 ]; then
     echo "FAIL: $failures checks"

@@ -62,10 +62,10 @@ module rqm_egress_reader #(
     localparam [7:0]  START_MARK = START_WORDS;
     localparam [7:0]  START_LAST = START_WORDS - 1;
 
-    // Crossings from the time check to the first preamble byte, with the check's own
-    // cycle, plus one for the crossing under way and five for the 12 bytes of preamble
-    // and FCS and the rounding of 41 L / 128.
-    localparam [15:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
+    // Crossings of 24.95 ns taken by the check cycle, the time lag, the transmit latency
+    // and the 12 bytes of preamble and FCS, in cycles of the slow sys_clk (8.0008 ns),
+    // plus one for the crossing under way and one for the rounding of 657 L / 2048.
+    localparam [18:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
 
     // CONTROL STATE
     wire [2:0]  state;
@@ -87,7 +87,7 @@ module rqm_egress_reader #(
     wire        head_bad;
     wire [1:0]  info_state;
     wire [31:0] latest_start;
-    wire [15:0] duration;
+    wire [18:0] duration;
     wire [2:0]  calculation;             // step of the latest start, 0 when done
     wire [13:0] length;
     wire        length_zero;
@@ -116,7 +116,7 @@ module rqm_egress_reader #(
     reg         head_bad_next;
     reg  [1:0]  info_state_next;
     reg  [31:0] latest_start_next;
-    reg  [15:0] duration_next;
+    reg  [18:0] duration_next;
     reg  [2:0]  calculation_next;
     reg  [13:0] length_next;
     reg         length_zero_next;
@@ -130,7 +130,7 @@ module rqm_egress_reader #(
 
     wire control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(153)) control_register (
+    rqm_tmr_reg #(.WIDTH(156)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
         .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next,
             issue_bytes_next, last_issue_next, request_next, holdoff_next, outstanding_next, descriptor_pending_next,
@@ -287,12 +287,14 @@ module rqm_egress_reader #(
     end
 
     // RETURN SIDE
-    // The latest start is the deadline less the margin and 41 L / 128 crossings, which is
-    // just above the 8 L / 25 that L bytes take on the wire. It takes four steps of one
-    // adder each, so that the deadline is taken from the read word with no arithmetic.
-    wire [15:0] five_length = {length, 2'd0} + {2'd0, length};
+    // The latest start is the deadline less the margin and floor(657 L / 2048) crossings,
+    // which is just above the 0.320673 crossings that a byte takes at the slow sys_clk.
+    // 657 L / 2048 is (41 L + floor(L / 16)) / 128 with one floor. It takes five steps of
+    // one adder each, so that the deadline is taken from the read word with no arithmetic.
+    wire [18:0] five_length = {3'd0, length, 2'd0} + {5'd0, length};
+    wire [18:0] product     = {duration[15:0], 3'd0} + {5'd0, length};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [18:0] product     = {duration, 3'd0} + {5'd0, length};
+    wire [18:0] fine_sum    = duration + {9'd0, length[13:4]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire word_error = sram_read_uncorrectable || frame_bad || chain_error || cell_error;
@@ -333,15 +335,19 @@ module rqm_egress_reader #(
                 calculation_next = 3'd2;
             end
             3'd2: begin
-                duration_next    = {4'd0, product[18:7]};
+                duration_next    = product;
                 calculation_next = 3'd3;
             end
             3'd3: begin
-                duration_next    = duration + MARGIN;
+                duration_next    = {7'd0, fine_sum[18:7]};
                 calculation_next = 3'd4;
             end
             3'd4: begin
-                latest_start_next = latest_start - {16'd0, duration};
+                duration_next    = duration + MARGIN;
+                calculation_next = 3'd5;
+            end
+            3'd5: begin
+                latest_start_next = latest_start - {13'd0, duration};
                 calculation_next  = 3'd0;
             end
             default: ;

@@ -15,7 +15,7 @@ module rqm_egress_tb;
     localparam TX_LATENCY  = 3;
     localparam TIME_LAG    = 5;
     localparam START_WORDS = 128;
-    localparam MARGIN      = ((TX_LATENCY + TIME_LAG + 1) * 8 + 24) / 25 + 6;
+    localparam MARGIN      = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
 
     localparam SENT      = 1;
     localparam EXPIRED   = 2;
@@ -38,11 +38,23 @@ module rqm_egress_tb;
     always #4 clk = ~clk;
 
     // TIME
-    // T advances one crossing every 25 ns, exactly 8 in 25 cycles of 8 ns.
+    // T runs at 40.079 MHz against a sys_clk 100 ppm slow, 8.0008 / 24.95 crossings a
+    // cycle, so the deadline checks see the real crossing and the slowest byte.
     function [31:0] time_at;
         input integer at_cycle;
+        reg signed [63:0] scaled;
         begin
-            time_at = T0 + (at_cycle * 8) / 25;
+            scaled  = at_cycle;
+            scaled  = scaled * 64'sd20002;
+            time_at = T0 + (scaled >= 0 ? scaled / 64'sd62375 : -((-scaled + 64'sd62374) / 64'sd62375));
+        end
+    endfunction
+
+    // the reader's floor(657 L / 2048)
+    function integer rule_crossings;
+        input integer length;
+        begin
+            rule_crossings = (41 * length + length / 16) / 128;
         end
     endfunction
 
@@ -304,8 +316,11 @@ module rqm_egress_tb;
     reg        error_end_pending;
 
     // Scenario 6 lets the MAC take a start only in cycles in which the waiting frame has
-    // just gone out of time, the one moment at which starting it would be wrong.
-    assign tx_paused      = SCENARIO == 6 ? !dut.framer.in_wait || dut.framer.in_time : pause_level;
+    // just gone out of time, the one moment at which starting it would be wrong. Scenario 8
+    // takes it only in the last cycle in which the frame may still start.
+    assign tx_paused      = SCENARIO == 6 ? !dut.framer.in_wait || dut.framer.in_time :
+                            SCENARIO == 8 ? !dut.framer.in_wait || !dut.framer.in_time || !dut.framer.late :
+                            pause_level;
     assign tx_start_ready = !reset && !in_frame && !tx_paused;
     assign tx_ready       = tx_start_ready || (in_frame && !buffer_full && !end_seen);
 
@@ -338,7 +353,7 @@ module rqm_egress_tb;
                     if (!enable_before)
                         report_error("frame started while the output is disabled");
                     time_left = packet_deadline[mac_frame] - time_at(cycle - 1 - TIME_LAG) - MARGIN -
-                            (41 * packet_length[mac_frame]) / 128;
+                            rule_crossings(packet_length[mac_frame]);
                     if (time_left[31])
                         report_error("frame started although late by the rule");
                     in_frame          = 1'b1;
@@ -406,7 +421,8 @@ module rqm_egress_tb;
         begin
             mac_frames = mac_frames + 1;
             finish   = frame_start_cycle + TX_LATENCY + 8 + (received < 60 ? 60 : received) + 4;
-            time_left = packet_deadline[mac_frame] - time_at(finish);
+            // the last byte ends in cycle finish, which must lie before crossing D begins
+            time_left = packet_deadline[mac_frame] - time_at(finish) - 1;
             if (end_error) begin
                 packet_outcome[mac_frame] = ERROR_END;
                 error_end_pending = 1'b1;
@@ -461,7 +477,7 @@ module rqm_egress_tb;
         if (frame_expired) begin
             expired_count = expired_count + 1;
             // late when checked, and in time one check earlier unless it had only just arrived
-            duration = MARGIN + (41 * packet_length[discard_frame]) / 128;
+            duration = MARGIN + rule_crossings(packet_length[discard_frame]);
             time_left = packet_deadline[discard_frame] - time_at(cycle - 2 - TIME_LAG) - duration;
             if (!time_left[31])
                 report_error("frame expired while still in time");
@@ -672,6 +688,14 @@ module rqm_egress_tb;
                 make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
                 push_packet(packets - 1);
             end
+            // long frames start in the last cycle allowed by the rule
+            8: for (p = 0; p < 40; p = p + 1) begin
+                wait (resolved == p);
+                length = p == 0 ? 871 : p == 1 ? 9018 : 871 + random_below(8148);
+                make_packet(length, MARGIN + rule_crossings(length) + 700 + random_below(300),
+                            cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
             // frames wait at the head until they go out of time
             6: for (p = 0; p < 60; p = p + 1) begin
                 length = 60 + random_below(1460);
@@ -777,8 +801,8 @@ module rqm_egress_tb;
                 injected = injected + 1;
                 case (target)
                     0: begin
-                        bit_index = random_below(154);
-                        if (bit_index < 153)
+                        bit_index = random_below(157);
+                        if (bit_index < 156)
                             dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
                         else
                             dut.reader.wanted_register.copy_b[0] = !dut.reader.wanted_register.copy_b[0];

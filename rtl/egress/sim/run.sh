@@ -6,7 +6,9 @@ root=$(cd "$sim_dir/../../.." && pwd)
 work=${WORK_DIR:-$root/build/egress/sim}
 mkdir -p "$work"
 
-command -v iverilog > /dev/null || { echo "FAIL: iverilog not found"; exit 1; }
+for tool in iverilog python3; do
+    command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
 
 sources="$sim_dir/rqm_egress_tb.v $root/rtl/egress/rqm_egress.v $root/rtl/egress/rqm_egress_reader.v
 $root/rtl/egress/rqm_transmit_fifo.v $root/rtl/egress/rqm_framer.v $root/rtl/common/rqm_tmr_reg.v
@@ -14,7 +16,6 @@ $root/rtl/common/rqm_vote.v $root/rtl/common/rqm_secded_encode.v $root/rtl/commo
 $root/rtl/common/rqm_secded_correct.v"
 
 failures=0
-runs=0
 
 # scenario, seed, latency, pass chance, T0
 run() {
@@ -38,7 +39,16 @@ run() {
     fi
 }
 
-for scenario in 0 1 2 3 4 5 6 7; do
+runs=1
+if python3 "$sim_dir/deadline_sweep.py" > "$work/deadline_sweep.log" 2>&1; then
+    echo "pass: deadline sweep, $(grep '^worst' "$work/deadline_sweep.log")"
+else
+    echo "FAIL: deadline sweep, see $work/deadline_sweep.log"
+    grep "FAIL" "$work/deadline_sweep.log"
+    failures=$((failures + 1))
+fi
+
+for scenario in 0 1 2 3 4 5 6 7 8; do
     run $scenario 1 7 50 4096
     run $scenario 2 12 0 4096
 done

@@ -149,3 +149,19 @@ With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the
 - One output takes 1,598 LUT-equivalent cells against about 1,400 for scheduler and framer together, 14 % over with the scheduler still to add, and 32 more than at the branch point. The registered boundaries added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65 and the reader's take without a state decode 63. A one-hot reader state cost 71 cells and 6 MHz (run 12) and was not kept. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
 - The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commits ac69dee and 09855dd and on the merge with main (cf04e02, with the MAC's registered input), which covers the MAC handshake without `tx_start_ready`.
 - The cell-list room register in `rqm_core` was checked only by the short top-level run. No case fills an output's cell-list FIFO to its last 25 entries.
+
+## Deadline rule with 657/2048
+
+The reader's latest start now uses floor(657 L / 2048) in five steps, and its duration register is 19 bits wide, so the voted control bundle has 157 bits. `rtl/egress/ooc.sh` on that reader, seed 1:
+
+| Unit | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | Fmax |
+|---|---|---|---|---|---|---|---|
+| rqm_egress_reader | 863 | 80 | 1,069 | 608 | 471 (3 x 157) | 0 | 165.34 MHz |
+| rqm_egress, one output | 1,345 | 127 | 1,673 | 1,105 | 753 (3 x 251) | 1 | 165.95 MHz |
+
+```
+rqm_egress_reader: LUT4 863, CCU2C 80, TRELLIS_COMB 1069, TRELLIS_FF 608 (471 triplicated), DP16KD 0, Fmax 165.34 MHz
+FAIL: rqm_egress_reader below 167 MHz
+```
+
+The run is on the tree of the commit that adds this section. The reader now misses 167 MHz alone by 1 %, against 184.91 MHz before. The whole output gives 165.95 MHz, against 166.78 MHz. The worst path runs from the voted length through the short carry chain of the new step, then three LUT levels of the duration select into the control register (1.82 ns logic, 4.23 ns routing). The unit still runs far above the 125 MHz of sys_clk. The five-way select of `duration` is the likely place to cut a level, which was not tried.
