@@ -236,9 +236,10 @@ receive FIFO read side   words written straight into the stage register and the 
                          start word inside an open frame can be held back (not a register output)
 time T, holdover,        registered on arrival and reloaded every cycle, so an upset in a copy lasts one
 configuration            cycle. The arrival stamp is the T presented one cycle before the start word
-sync check               ``check_valid``, event and bunch registered in the parser and copied into the
-                         history's request register. The result is registered in the history and taken
-                         into the parser's status registers
+sync check               ``check_valid`` registered in the parser. The event and bunch numbers (and the high
+                         event byte of an untagged header) are triplicated registers, copied into the
+                         history's triplicated request register. The result is registered in the history
+                         and taken into the parser's status registers
 prefetch FIFO            the entry is taken with its check bits into an input register and decoded from
                          there. ``prefetch_ready`` comes from a triplicated register
 SRAM requester port      request and write data registered. The address selects between two triplicated
@@ -260,7 +261,8 @@ Each of the following is held in ``rqm_tmr_reg`` or, for the buffer marks, writt
 Unit                Triplicated
 =================== ====================================================================================
 parser              frame busy and open, stage valid, start and end, word index, header state and count,
-                    PAUSE flags, output valid, start and end, the event pulses and ``pause_valid``
+                    PAUSE flags, output valid, start and end, the event pulses and ``pause_valid``,
+                    the event and bunch numbers sent to the history
 cell writer         sequencer state and command, head cell, current cell, cell count, word counter, their
                     decoded last-word and full-chain flags, prefetched cell and its valid bit, chain-broken
                     flag, request, descriptor flag, pending and open info entry, the event pulses
@@ -269,7 +271,7 @@ both buffers        write and read pointers, full and ready flags, head valid an
 
 The enqueue request register holds the request with its check bits, which the queue manager decodes, so it needs no triplication. Words, fields, the end information, the checksum adder with its items and the plain copies of the word index that drive the field decode are frame data. An upset there spoils at most the frame in flight. An upset in the adder's items adds a wrong halfword or drops one, which fails the IPv4 check or spoils the patched checksum, and the items drain by one a cycle, so the input hold cannot stick.
 
-The header state and count, the stage flags and the PAUSE flags live for one frame, but stay triplicated. An upset there could release a frame before its checks, with a valid checksum, which the farm would not detect. The TMR copies of every register were found apart in the synthesized netlists (``scripts/check_tmr.py``), and so were the three mark copies in the buffer RAM (two TRELLIS_DPR16X4 cells per buffer).
+The header state and count, the stage flags and the PAUSE flags live for one frame, but stay triplicated. An upset there could release a frame before its checks, with a valid checksum, which the farm would not detect. The event and bunch numbers are triplicated for the same reason. An upset between the header and the check would change the sync verdict while the frame's own numbers and checksum stay good. Synthesis of one parser alone (``synth_ecp5 -nowidelut``) gives 1,038 LUT4 and 1,118 flops with them triplicated, against 854 LUT4 and 1,028 flops before, so the four parsers pay 736 LUT4 and 360 flops. The TMR copies of every register were found apart in the synthesized netlists (``scripts/check_tmr.py``), and so were the three mark copies in the buffer RAM (two TRELLIS_DPR16X4 cells per buffer).
 
 Verification
 ------------

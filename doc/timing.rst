@@ -186,7 +186,9 @@ upset_entry         out   31        qm_clk   {uncorrectable, source, address} fo
 voter_mismatch_qm   out   1         qm_clk   an upset report was repaired by its vote
 =================== ===== ========= ======== ============================================================
 
-Parameter: ``PARSERS`` (4 at most, for the two-bit slot). The request registers, the slot counter and the check pipeline are not triplicated. Like frame data, an upset there spoils the verdict of one fragment, and a parser that gets no result takes its check as not done.
+Parameter: ``PARSERS`` (4 at most, for the two-bit slot).
+
+The request registers, the slot counter, stage A, the valid and port bits of every stage, the pair results and trusted vote of stage C, the group results of stage D and the verdicts of stage E are triplicated. An upset in any of them could turn a mismatch into a match (a bunch bit of stage A or of a request, for example), and the fragment would then leave unflagged with a valid checksum, which the farm cannot detect. The RAM word of stage B and the expected codeword stay single. The distance check accepts a word within one bit of the expected one, and a wrong expected word is at least four bits from any other trusted entry, so one upset in either changes no verdict. Because one engine serves all four parsers, the cost is paid once. Synthesis of the history alone (``synth_ecp5 -nowidelut``) gives 1,859 LUT4 and 1,458 flops, against 891 LUT4 and 860 flops before the engine was triplicated, so the triplication costs 968 LUT4 and 598 flops.
 
 Throttle
 --------
@@ -241,7 +243,8 @@ history write side state, sys_clk copy           triplicated registers
 history entries                                  SEC-DED, scrubbed, trusted flag in three copies
 history messages and upset reports               three copies per FIFO entry, voted
 throttle level                                   triplicated register
-check requests, slot and pipeline                none, spoils one verdict at most
+check requests, slot, stages A, C, D and E      triplicated registers
+stage B RAM word and expected codeword           none, the distance check tolerates one bit
 ================================================ ==============================================
 
 Unit tests
@@ -258,7 +261,8 @@ tb_time_base    lock, loss, holdover rate at the slow limit, T never behind a   
 tb_history      receiver against a model, not done before both resets, match,      previous bank ignored,
                 mismatch, four parsers checking in the same cycle, bank switch     every parser served from
                 with events 2,048 and 0, window close, single upset corrected      parser 0's request
-                and scrubbed, upset trusted flag, double upset, holdover and
+                and scrubbed, upset trusted flag, double upset, single upsets in
+                the engine's stage A and requests, holdover and
                 resynchronization, bx_clk reset alone
 tb_throttle     level against a cycle model, both thresholds exactly               throttle at the threshold
 =============== ================================================================== ============================

@@ -133,7 +133,7 @@ module rqm_parser #(
     reg        pause_frame_d;
     reg        out_valid_d;
 
-    wire [6:0] control_mismatch;
+    wire [8:0] control_mismatch;
     wire       hold_mismatch;
 
     // INPUT
@@ -194,9 +194,9 @@ module rqm_parser #(
     reg [15:0] udp_sum;
     reg [7:0]  status_in;
     reg        class_bit;
-    reg [7:0]  event_high;
-    reg [23:0] event_number;
-    reg [11:0] bunch;
+    wire [7:0]  event_high;
+    wire [23:0] event_number;
+    wire [11:0] bunch;
     reg [15:0] life_high;
     reg [31:0] life;
     reg [15:0] quanta;
@@ -290,20 +290,14 @@ module rqm_parser #(
                         udp_sum    <= pair(r_data, 4);
                         status_in  <= octet(r_data, 8);
                         class_bit  <= r_data[8*7];
-                        event_high <= octet(r_data, 11);
                     end
                 end
                 3'd4: begin
                     if (tag) begin
                         status_in    <= octet(r_data, 0);
-                        event_number <= {octet(r_data, 3), pair(r_data, 4)};
-                        bunch        <= {r_data[8*6 +: 4], octet(r_data, 7)};
                         life_high    <= pair(r_data, 10);
-                    end else begin
-                        event_number <= {event_high, pair(r_data, 0)};
-                        bunch        <= {r_data[8*2 +: 4], octet(r_data, 3)};
+                    end else
                         life         <= {pair(r_data, 6), pair(r_data, 8)};
-                    end
                 end
                 3'd5: begin
                     if (tag)
@@ -373,6 +367,20 @@ module rqm_parser #(
 
     wire [3:0]  card_status = {clamped, got_not_done, holdover_bit, got_mismatch};
     wire [7:0]  status_out = armed ? (status_in | {4'd0, card_status}) : status_in;
+
+    // CHECK FIELDS
+    // The numbers sent to the history are triplicated. A single upset there would change
+    // the sync verdict while the frame and its checksum stay good.
+    wire [23:0] event_number_d = tag ? {octet(r_data, 3), pair(r_data, 4)} : {event_high, pair(r_data, 0)};
+    wire [11:0] bunch_d        = tag ? {r_data[8*6 +: 4], octet(r_data, 7)} : {r_data[8*2 +: 4], octet(r_data, 3)};
+
+    rqm_tmr_reg #(.WIDTH(8)) event_high_reg (
+        .clk(clk), .reset(1'b0), .enable(field_valid && field_index == 3'd3 && !tag), .d(octet(r_data, 11)),
+        .q(event_high), .mismatch(control_mismatch[7]));
+
+    rqm_tmr_reg #(.WIDTH(36)) check_fields_reg (
+        .clk(clk), .reset(1'b0), .enable(field_valid && field_index == 3'd4), .d({bunch_d, event_number_d}),
+        .q({bunch, event_number}), .mismatch(control_mismatch[8]));
 
     assign check_event = event_number;
     assign check_bunch = bunch;
@@ -620,7 +628,7 @@ module rqm_parser #(
     assign events_d[5] = finished && !end_drop && armed && holdover_bit;
 
     // The disagreement flags are registered once before they are combined.
-    reg [7:0] mismatch_seen;
+    reg [9:0] mismatch_seen;
 
     always @(posedge clk) begin
         mismatch_seen  <= {control_mismatch, hold_mismatch};

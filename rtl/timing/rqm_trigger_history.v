@@ -274,8 +274,7 @@ module rqm_trigger_history #(
 
     wire blocked = holdover || waiting || !copy_trusted;
 
-    assign sync_valid         = !blocked;
-    assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch);
+    assign sync_valid = !blocked;
 
     // ------------------------------------------------------------------
     // CHECK ENGINE
@@ -284,41 +283,63 @@ module rqm_trigger_history #(
     // The four parsers share one copy of the history. Each check waits in its
     // own request register until the rotating slot reaches its parser, so the
     // result comes 6 to 9 cycles after check_valid.
-    reg  [PARSERS-1:0] pending;
-    reg  [35:0]        request [0:PARSERS-1];     // {bunch, event}
-    reg  [1:0]         slot;
+    // Every register from the request to the verdict is triplicated. An upset
+    // there can turn a mismatch into a match, and the fragment would then leave
+    // with a valid checksum. The RAM word and the expected codeword stay single
+    // because the distance check already tolerates one bit in either.
+    wire [PARSERS-1:0]    pending;
+    wire [36*PARSERS-1:0] request_word;       // {bunch, event} per parser
+    wire [1:0]            slot;
+    wire [35:0]           request [0:PARSERS-1];
     localparam integer LAST = PARSERS - 1;
     localparam [1:0]   LAST_SLOT = LAST[1:0];
 
     wire               issue = pending[slot];
 
+    reg  [PARSERS-1:0]    pending_next;
+    reg  [36*PARSERS-1:0] request_next;
+
     integer q;
-    always @(posedge sys_clk) begin
+    always @* begin
         for (q = 0; q < PARSERS; q = q + 1) begin
+            request_next[36*q +: 36] = check_valid[q] ? {check_bunch[12*q +: 12], check_event[24*q +: 24]} :
+                                                        request_word[36*q +: 36];
             if (check_valid[q])
-                request[q] <= {check_bunch[12*q +: 12], check_event[24*q +: 24]};
-            if (sys_reset)
-                pending[q] <= 1'b0;
-            else if (check_valid[q])
-                pending[q] <= 1'b1;
+                pending_next[q] = 1'b1;
             else if (issue && slot == q[1:0])
-                pending[q] <= 1'b0;
+                pending_next[q] = 1'b0;
+            else
+                pending_next[q] = pending[q];
         end
-        slot <= (sys_reset || slot == LAST_SLOT) ? 2'd0 : slot + 2'd1;
     end
+
+    wire [1:0] slot_next = slot == LAST_SLOT ? 2'd0 : slot + 2'd1;
+    wire       request_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(2 + 37 * PARSERS)) request_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({slot_next, pending_next, request_next}), .q({slot, pending, request_word}),
+        .mismatch(request_mismatch));
+
+    genvar r;
+    generate
+        for (r = 0; r < PARSERS; r = r + 1) begin : request_field
+            assign request[r] = request_word[36*r +: 36];
+        end
+    endgenerate
 
     wire [35:0] issued = request[slot];
 
     // STAGE A: RAM address, request copied
-    reg         a_valid;
-    reg  [1:0]  a_port;
-    reg  [25:0] a_entry;
+    wire        a_valid;
+    wire [1:0]  a_port;
+    wire [25:0] a_entry;
+    wire        a_mismatch;
 
-    always @(posedge sys_clk) begin
-        a_valid <= !sys_reset && issue;
-        a_port  <= slot;
-        a_entry <= {issued[35:24], issued[23:10]};
-    end
+    rqm_tmr_reg #(.WIDTH(29)) a_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({issue, slot, issued[35:24], issued[23:10]}), .q({a_valid, a_port, a_entry}),
+        .mismatch(a_mismatch));
 
     // STAGE B: RAM data registered, expected codeword of a trusted entry
     wire [K-1:0] expected_data = {3'b111, a_entry};
@@ -326,15 +347,12 @@ module rqm_trigger_history #(
 
     rqm_secded_encode #(.K(K), .R(R)) expected_encode (.data(expected_data), .check(expected_check));
 
-    reg         b_valid;
-    reg  [1:0]  b_port;
+    wire        b_valid;
+    wire [1:0]  b_port;
     reg [W-1:0] b_expected;
 
-    always @(posedge sys_clk) begin
-        b_valid    <= !sys_reset && a_valid;
-        b_port     <= a_port;
+    always @(posedge sys_clk)
         b_expected <= {expected_check, expected_data};
-    end
 
     // STAGE C: bit pairs compared, trusted flags voted
     // STAGE D: groups of four pairs reduced
@@ -342,20 +360,21 @@ module rqm_trigger_history #(
     localparam PAIRS  = W / 2;
     localparam GROUPS = (PAIRS + 3) / 4;
 
-    reg         c_valid;
-    reg  [1:0]  c_port;
-    reg         d_valid;
-    reg  [1:0]  d_port;
+    wire        c_valid;
+    wire [1:0]  c_port;
+    wire        d_valid;
+    wire [1:0]  d_port;
+    wire        flow_mismatch;
 
-    always @(posedge sys_clk) begin
-        c_valid <= !sys_reset && b_valid;
-        c_port  <= b_port;
-        d_valid <= !sys_reset && c_valid;
-        d_port  <= c_port;
-    end
+    rqm_tmr_reg #(.WIDTH(9)) flow_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({a_valid, a_port, b_valid, b_port, c_valid, c_port}),
+        .q({b_valid, b_port, c_valid, c_port, d_valid, d_port}),
+        .mismatch(flow_mismatch));
 
     wire [1:0] close_match;
     wire [1:0] doubt;
+    wire [1:0] bank_mismatch;
 
     genvar b, g;
     generate
@@ -373,39 +392,50 @@ module rqm_trigger_history #(
             always @(posedge sys_clk)
                 b_word <= read_word;
 
-            reg  [PAIRS-1:0] pair_zero;
-            reg  [PAIRS-1:0] pair_close;
-            reg              c_untrusted;
-            reg              d_untrusted;
+            reg  [PAIRS-1:0] pair_zero_next;
+            reg  [PAIRS-1:0] pair_close_next;
+            wire [PAIRS-1:0] pair_zero;
+            wire [PAIRS-1:0] pair_close;
+            wire             c_untrusted;
+            wire             d_untrusted;
             integer j;
-            always @(posedge sys_clk) begin
+            always @* begin
                 for (j = 0; j < PAIRS; j = j + 1) begin
-                    pair_zero[j]  <= (b_word[2*j] == b_expected[2*j]) && (b_word[2*j+1] == b_expected[2*j+1]);
-                    pair_close[j] <= (b_word[2*j] == b_expected[2*j]) || (b_word[2*j+1] == b_expected[2*j+1]);
+                    pair_zero_next[j]  = (b_word[2*j] == b_expected[2*j]) && (b_word[2*j+1] == b_expected[2*j+1]);
+                    pair_close_next[j] = (b_word[2*j] == b_expected[2*j]) || (b_word[2*j+1] == b_expected[2*j+1]);
                 end
-                c_untrusted <= !((b_word[26] & b_word[27]) | (b_word[26] & b_word[28]) | (b_word[27] & b_word[28]));
-                d_untrusted <= c_untrusted;
             end
+
+            wire untrusted_next = !((b_word[26] & b_word[27]) | (b_word[26] & b_word[28]) | (b_word[27] & b_word[28]));
 
             // Within one bit of the expected codeword: the stored entry is the
             // expected trusted one, with at most a single upset.
-            reg  [GROUPS-1:0] group_zero;
-            reg  [GROUPS-1:0] group_close;
+            wire [GROUPS-1:0] group_zero;
+            wire [GROUPS-1:0] group_close;
+            wire [GROUPS-1:0] group_zero_next;
+            wire [GROUPS-1:0] group_close_next;
 
             for (g = 0; g < GROUPS; g = g + 1) begin : group
                 localparam SIZE = (PAIRS - 4 * g < 4) ? PAIRS - 4 * g : 4;
-                wire zero;
-                wire close;
 
                 rqm_history_close #(.PAIRS(SIZE)) distance (
                     .pair_zero(pair_zero[4*g +: SIZE]), .pair_close(pair_close[4*g +: SIZE]),
-                    .zero(zero), .close(close));
-
-                always @(posedge sys_clk) begin
-                    group_zero[g]  <= zero;
-                    group_close[g] <= close;
-                end
+                    .zero(group_zero_next[g]), .close(group_close_next[g]));
             end
+
+            wire [1:0] stage_mismatch;
+
+            rqm_tmr_reg #(.WIDTH(2 * PAIRS + 1)) c_register (
+                .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+                .d({untrusted_next, pair_close_next, pair_zero_next}), .q({c_untrusted, pair_close, pair_zero}),
+                .mismatch(stage_mismatch[0]));
+
+            rqm_tmr_reg #(.WIDTH(2 * GROUPS + 1)) d_register (
+                .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+                .d({c_untrusted, group_close_next, group_zero_next}), .q({d_untrusted, group_close, group_zero}),
+                .mismatch(stage_mismatch[1]));
+
+            assign bank_mismatch[b] = |stage_mismatch;
 
             wire unused_zero;
 
@@ -434,18 +464,25 @@ module rqm_trigger_history #(
     wire mismatch_next = (mismatch_bank0 || mismatch_bank1) && !(mismatch_bank0 && close_match[0]) &&
                          !(mismatch_bank1 && close_match[1]);
 
-    reg [PARSERS-1:0] e_valid;
-    reg [PARSERS-1:0] e_match;
-    reg [PARSERS-1:0] e_mismatch;
+    wire [PARSERS-1:0] e_valid;
+    wire [PARSERS-1:0] e_match;
+    wire [PARSERS-1:0] e_mismatch;
+    reg  [PARSERS-1:0] e_valid_next;
+    wire               e_mismatch_voter;
 
     integer n;
-    always @(posedge sys_clk) begin
-        for (n = 0; n < PARSERS; n = n + 1) begin
-            e_valid[n]    <= !sys_reset && d_valid && d_port == n[1:0];
-            e_match[n]    <= match_next;
-            e_mismatch[n] <= mismatch_next;
-        end
-    end
+    always @*
+        for (n = 0; n < PARSERS; n = n + 1)
+            e_valid_next[n] = d_valid && d_port == n[1:0];
+
+    rqm_tmr_reg #(.WIDTH(3 * PARSERS)) e_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({e_valid_next, {PARSERS{mismatch_next}}, {PARSERS{match_next}}}), .q({e_valid, e_mismatch, e_match}),
+        .mismatch(e_mismatch_voter));
+
+    assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch) ||
+                                request_mismatch || a_mismatch || flow_mismatch || |bank_mismatch ||
+                                e_mismatch_voter;
 
     assign result_valid    = e_valid;
     assign result_mismatch = e_valid & e_mismatch;

@@ -197,6 +197,45 @@ module tb_history;
         end
     endtask
 
+    // UPSETS IN THE CHECK ENGINE
+    // One copy of a triplicated engine register is flipped while the check passes
+    // through it: target 0 flips bunch bit 0 in stage A, target 1 the same bit in
+    // the parser's request. The verdict must not change.
+    integer engine_reports = 0;
+    always @(posedge sys_clk) if (mismatch_sys) engine_reports = engine_reports + 1;
+
+    task check_with_upset(input integer parser, input [23:0] event_number, input [11:0] bunch_number,
+                          input integer expected, input integer target, input [8*24-1:0] label);
+        integer reports_before;
+        begin
+            reports_before = engine_reports;
+            fork
+                check(parser, event_number, bunch_number, expected, label);
+                begin
+                    @(posedge sys_clk);
+                    #1;
+                    if (target == 0) begin
+                        while (!(history.a_valid && history.a_port == parser)) begin
+                            @(posedge sys_clk);
+                            #1;
+                        end
+                        history.a_register.copy_b[14] = !history.a_register.copy_b[14];
+                    end else begin
+                        while (!history.pending[parser]) begin
+                            @(posedge sys_clk);
+                            #1;
+                        end
+                        history.request_register.copy_c[36*parser + 24] = !history.request_register.copy_c[36*parser + 24];
+                    end
+                end
+            join
+            if (engine_reports == reports_before) begin
+                errors = errors + 1;
+                $display("FAIL %0s: no voter mismatch reported", label);
+            end
+        end
+    endtask
+
     task wait_bx(input integer cycles);
         begin
             repeat (cycles) @(posedge bx_clk);
@@ -292,6 +331,10 @@ module tb_history;
         entry = accepted[(accept_total - 1) % 8192];
         check(2, entry[35:12], entry[11:0] ^ 12'h001, 1, "wrong bunch");
         check(3, entry[35:12] ^ 24'h000400, entry[11:0], 1, "wrong event high");
+        check_with_upset(1, entry[35:12], entry[11:0] ^ 12'h001, 1, 0, "stage A upset, bad bunch");
+        check_with_upset(2, entry[35:12], entry[11:0] ^ 12'h001, 1, 1, "request upset, bad bunch");
+        check_with_upset(3, entry[35:12], entry[11:0], 0, 0, "stage A upset, good");
+        check_with_upset(0, entry[35:12], entry[11:0], 0, 1, "request upset, good");
 
         // single upset in a stored word is corrected, reported and scrubbed
         if (history.bx_state[0] !== 1'b0) begin errors = errors + 1; $display("FAIL bank"); end
@@ -358,6 +401,10 @@ module tb_history;
         for (k = 0; k < 10; k = k + 1) check_recent(k, 0, "after bx reset and resync");
 
         if (mismatch_sys || mismatch_qm) begin errors = errors + 1; $display("FAIL voter mismatch"); end
+        if (engine_reports != 4) begin
+            errors = errors + 1;
+            $display("FAIL %0d sys_clk voter mismatch cycles, expected one for each of the 4 engine upsets", engine_reports);
+        end
         if (errors == 0) $display("PASS tb_history");
         else $display("FAIL tb_history: %0d errors", errors);
         $finish;
