@@ -180,6 +180,8 @@ Status  Name                  Set when
 3       lifetime clamped      the lifetime lay outside the class bounds and was clamped
 ======= ===================== ==========================================================================
 
+The sync check compares the fragment's event and bunch numbers with the trigger history. A fragment matches until 1,024 accepts have followed the event counter reset after its own event. This holds when event counter resets are at least 1,024 accepts apart. When a second reset comes sooner, a fragment that matches nothing reports sync not done instead of sync mismatch until 1,024 accepts have followed the second reset.
+
 The card ORs its status bits into byte 2. When any bit changes and the UDP checksum is not zero, the checksum is patched incrementally as in RFC 1624, ``HC' = ~(~HC + ~m + m')``, over the 16-bit word that holds byte 2. A zero checksum is left alone. The deadline is ``arrival + clamp(life, class minimum, class maximum)`` modulo 2^32.
 
 A frame is accepted for queueing when all of the following hold. Any other frame is dropped and counted as a parse error, except a PAUSE frame.

@@ -113,14 +113,18 @@ Bits     Content
 
 The trusted flag is set when the accept was taken while the history was synchronized, as defined below. We keep three copies so that the check engine can vote the flag without a decoder. The entry therefore differs from the 26 + 6 bits that ``doc/interface.rst`` lists.
 
-There are two banks, so the history uses four blocks. Each event counter reset switches the bank that accepts are written to. A check looks at the current bank and, until 1,024 accepts have followed the last event counter reset, at the previous bank as well. An event counter reset therefore never overwrites an entry that a late fragment still needs. For example, event 2,048 is written at index 0 of bank A. After the reset, event 0 is written at index 0 of bank B, and a late fragment of event 2,048 still matches in bank A.
+There are two banks, so the history uses four blocks. Each event counter reset switches the bank that accepts are written to. A check looks at the current bank and, until 1,024 accepts have followed the last event counter reset, at the previous bank as well. For example, event 2,048 is written at index 0 of bank A. After the reset, event 0 is written at index 0 of bank B, and a late fragment of event 2,048 still matches in bank A.
+
+An event counter reset never overwrites an entry that a late fragment still needs, provided that event counter resets are at least 1,024 accepts apart. A second reset inside the window switches back to the bank of two epochs ago, and the next accepts overwrite entries that late fragments of that epoch may still need. For example, event 4,099 sits at index 3 of bank A. Two resets follow within a few accepts, so bank A is current again, and event 3 of the new epoch overwrites index 3. The fragment of event 4,099 then matches neither bank.
+
+We therefore mark such an epoch as short. An event counter reset that arrives with the window open sets the short flag, which is carried in the state message and cleared when the window closes. While it is set, a check that matches no used bank reports "not done" instead of "mismatch". A correct fragment is then never flagged as mismatched, but during that window a wrong fragment also reports "not done" rather than "mismatch".
 
 Synchronization
 ~~~~~~~~~~~~~~~
 
 The history is synchronized once it has received both a bunch counter reset and an event counter reset since the last bunch clock loss or bx_clk reset, and has finished clearing. The bx_clk side learns of a loss from the holdover flag, which it takes from sys_clk through ``rqm_gray_sync``. While that flag is set, and from a bx_clk reset, the bx_clk side forgets both resets and clears every entry of both banks to zero, which is a valid codeword of an untrusted entry. The clear takes one write per free bx_clk cycle, 2,048 cycles or 51 us. Resets received during the clear count, but accepts written before it ends are untrusted.
 
-The bx_clk side sends its state (synchronized, current bank, window open) to sys_clk as a message through a four-entry ``rqm_async_fifo``, three copies per entry, voted on arrival. A new message is sent whenever the state changes, and again after the FIFO has been reset. While the FIFO's read side is held, the sys_clk copy reads as not synchronized. After a holdover, the sys_clk side also waits until its copy has shown the state as not synchronized before it believes a synchronized state again, so a message still in flight from before the loss is never taken for a new synchronization.
+The bx_clk side sends its state (synchronized, current bank, window open, short epoch) to sys_clk as a message through a four-entry ``rqm_async_fifo``, three copies per entry, voted on arrival. A new message is sent whenever the state changes, and again after the FIFO has been reset. While the FIFO's read side is held, the sys_clk copy reads as not synchronized. After a holdover, the sys_clk side also waits until its copy has shown the state as not synchronized before it believes a synchronized state again, so a message still in flight from before the loss is never taken for a new synchronization.
 
 Check
 ~~~~~
@@ -147,6 +151,7 @@ Condition, first that applies                                        Result
 holdover, or the history is not synchronized                         not done
 a used bank holds the expected trusted entry                         match
 a used bank holds an untrusted entry at the index                    not done
+short epoch (window open)                                            not done
 otherwise                                                            mismatch
 ==================================================================== ===============
 
@@ -262,8 +267,9 @@ tb_history      receiver against a model, not done before both resets, match,   
                 mismatch, four parsers checking in the same cycle, bank switch     every parser served from
                 with events 2,048 and 0, window close, single upset corrected      parser 0's request
                 and scrubbed, upset trusted flag, double upset, single upsets in
-                the engine's stage A and requests, holdover and
-                resynchronization, bx_clk reset alone
+                the engine's stage A and requests, two event counter resets 0
+                and 10 accepts apart, holdover and resynchronization, bx_clk
+                reset alone
 tb_throttle     level against a cycle model, both thresholds exactly               throttle at the threshold
 =============== ================================================================== ============================
 

@@ -49,8 +49,8 @@ module rqm_trigger_history #(
         .dest_clk(bx_clk), .dest_reset(bx_reset), .dest_value(holdover_bx));
 
     // write side state
-    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 11 + 1 + 3 + 1;
-    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 3'd0, 1'b0, 11'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
+    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 11 + 1 + 4 + 1 + 1;
+    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 1'b0, 4'd0, 1'b0, 11'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
 
     wire [BX_BITS-1:0] bx_state;
     wire        bank        = bx_state[0];
@@ -60,8 +60,9 @@ module rqm_trigger_history #(
     wire        clearing    = bx_state[14];
     wire [10:0] walk        = bx_state[25:15];   // {bank, index}
     wire        walk_read   = bx_state[26];      // scrub data is on the read port
-    wire [2:0]  last_sent   = bx_state[29:27];
-    wire        sent_valid  = bx_state[30];
+    wire [3:0]  last_sent   = bx_state[30:27];
+    wire        sent_valid  = bx_state[31];
+    wire        short_epoch = bx_state[32];      // the last event counter reset came with the window open
 
     wire        walk_bank   = walk[10];
     wire [9:0]  walk_index  = walk[9:0];
@@ -152,16 +153,19 @@ module rqm_trigger_history #(
     reg  [10:0] accepts_next;
     reg         seen_bunch_next;
     reg         seen_event_next;
+    reg         short_next;
 
     always @* begin
         bank_next       = bank;
         accepts_next    = accepts;
         seen_bunch_next = seen_bunch_reset;
         seen_event_next = seen_event_reset;
+        short_next      = short_epoch && window_open;
 
         if (event_counter_reset) begin
             bank_next    = !bank;
             accepts_next = 11'd0;
+            short_next   = window_open;
         end else if (write_valid && window_open) begin
             accepts_next = accepts + 11'd1;
         end
@@ -176,41 +180,41 @@ module rqm_trigger_history #(
     end
 
     // state messages to sys_clk
-    wire [2:0] message = {window_open, bank, trusted_now};
+    wire [3:0] message = {short_epoch, window_open, bank, trusted_now};
     wire       message_ready;
     wire       message_held;
     wire       send = (!sent_valid || message != last_sent) && message_ready;
 
-    wire [2:0] last_sent_next  = send ? message : last_sent;
+    wire [3:0] last_sent_next  = send ? message : last_sent;
     wire       sent_valid_next = message_held ? 1'b0 : (sent_valid || send);
 
     wire bx_state_mismatch;
 
     rqm_tmr_reg #(.WIDTH(BX_BITS), .INIT(BX_INIT)) bx_state_register (
         .clk(bx_clk), .reset(bx_reset), .enable(1'b1),
-        .d({sent_valid_next, last_sent_next, walk_read_next, walk_next, clearing_next,
+        .d({short_next, sent_valid_next, last_sent_next, walk_read_next, walk_next, clearing_next,
             seen_event_next, seen_bunch_next, accepts_next, bank_next}),
         .q(bx_state), .mismatch(bx_state_mismatch));
 
     assign voter_mismatch_bx = bx_state_mismatch;
 
     // the message carries three copies, voted on arrival
-    wire       message_valid;
-    wire       message_read_held;
-    wire [8:0] message_copies;
-    wire [2:0] message_voted;
+    wire        message_valid;
+    wire        message_read_held;
+    wire [11:0] message_copies;
+    wire [3:0]  message_voted;
     wire       message_vote_mismatch;
     wire [2:0] message_free;
     wire [2:0] message_count;
 
-    rqm_async_fifo #(.WIDTH(9), .DEPTH_LOG2(2), .TRIPLE(1)) message_fifo (
+    rqm_async_fifo #(.WIDTH(12), .DEPTH_LOG2(2), .TRIPLE(1)) message_fifo (
         .write_clk(bx_clk), .write_reset(bx_reset), .write_valid(send), .write_ready(message_ready),
         .write_data({message, message, message}), .write_free(message_free), .write_held(message_held),
         .read_clk(sys_clk), .read_reset(sys_reset), .read_valid(message_valid), .read_ready(1'b1),
         .read_data(message_copies), .read_count(message_count), .read_held(message_read_held));
 
-    rqm_vote #(.WIDTH(3)) message_vote (
-        .a(message_copies[2:0]), .b(message_copies[5:3]), .c(message_copies[8:6]),
+    rqm_vote #(.WIDTH(4)) message_vote (
+        .a(message_copies[3:0]), .b(message_copies[7:4]), .c(message_copies[11:8]),
         .y(message_voted), .mismatch(message_vote_mismatch));
 
     // upset reports to qm_clk, three copies. Only the fields that vary cross,
@@ -250,17 +254,18 @@ module rqm_trigger_history #(
 
     // copy of the write side state. After a holdover the copy must first show
     // the loss before a new synchronized state is believed.
-    wire [3:0] sys_state;
+    wire [4:0] sys_state;
     wire       copy_trusted = sys_state[0];
     wire       copy_bank    = sys_state[1];
     wire       copy_window  = sys_state[2];
-    wire       waiting      = sys_state[3];
+    wire       copy_short   = sys_state[3];
+    wire       waiting      = sys_state[4];
 
-    reg  [2:0] copy_next;
+    reg  [3:0] copy_next;
     always @* begin
-        copy_next = sys_state[2:0];
+        copy_next = sys_state[3:0];
         if (message_read_held)
-            copy_next = 3'd0;
+            copy_next = 4'd0;
         else if (message_valid)
             copy_next = message_voted;
     end
@@ -268,7 +273,7 @@ module rqm_trigger_history #(
     wire waiting_next = holdover ? 1'b1 : (waiting && copy_trusted);
     wire sys_state_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(4)) sys_state_register (
+    rqm_tmr_reg #(.WIDTH(5)) sys_state_register (
         .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
         .d({waiting_next, copy_next}), .q(sys_state), .mismatch(sys_state_mismatch));
 
@@ -451,7 +456,10 @@ module rqm_trigger_history #(
     // left of a valid result.
     wire use_bank0 = !copy_bank || copy_window;
     wire use_bank1 = copy_bank || copy_window;
-    wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]);
+    // After a short epoch the previous bank can hold entries of two epochs back, and
+    // the current bank can have overwritten entries of the epoch before, so a check
+    // that finds no match gives not done until the window closes.
+    wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]) || copy_short;
     wire judged    = d_valid && !blocked;
     wire sure      = judged && !unsure;
 

@@ -120,7 +120,8 @@ module tb_history;
     endtask
 
     // CHECKS
-    // outcome codes: 0 match, 1 mismatch, 2 not done
+    // outcome codes: 0 match, 1 mismatch, 2 not done. An expected 3 takes match or
+    // not done and fails only on a mismatch.
     localparam RESULT_LIMIT = 9;    // cycles from check_valid to the latest result
 
     task check(input integer parser, input [23:0] event_number, input [11:0] bunch_number,
@@ -144,7 +145,7 @@ module tb_history;
                 $display("FAIL %0s: no result within %0d cycles of the check", label, RESULT_LIMIT);
             end else begin
                 outcome = result_not_done[parser] ? 2 : result_mismatch[parser];
-                if (outcome != expected) begin
+                if (expected == 3 ? outcome == 1 : outcome != expected) begin
                     errors = errors + 1;
                     $display("FAIL %0s: event %0d bunch %0d parser %0d gave %0d, expected %0d",
                              label, event_number, bunch_number, parser, outcome, expected);
@@ -371,6 +372,26 @@ module tb_history;
             errors = errors + 1; $display("FAIL no uncorrectable report");
         end
         check(1, entry[35:12], entry[11:0], 2, "double upset after scrub");
+
+        // Two event counter resets within one window. Event 4,099 is accepted into the
+        // current bank with the window closed, then index 3 is overwritten by event 3 of
+        // the second epoch after the resets. Its late fragment must not mismatch.
+        for (k = 0; k < 2; k = k + 1) begin
+            while (model_event < 1100) accept_burst(1, 0);
+            accept_burst(4099 - model_event, 0);
+            accept_burst(1, 0);
+            old_entry = accepted[(accept_total - 1) % 8192];
+            if (old_entry[35:12] != 4099) begin
+                errors = errors + 1; $display("FAIL short epoch setup, event %0d", old_entry[35:12]);
+            end
+            send_command(8'h02, 0);
+            accept_burst(k == 0 ? 0 : 10, 0);
+            send_command(8'h02, 0);
+            accept_burst(16, 0);
+            check(1, old_entry[35:12], old_entry[11:0], 3, k == 0 ? "4099, ECRs back to back" : "4099, ECRs 10 apart");
+            check(2, old_entry[35:12], old_entry[11:0] ^ 12'h001, 3, "4099 bad bunch, short");
+            check_recent(0, 0, "new epoch after short");
+        end
 
         // holdover, then a new BCR and ECR
         @(posedge sys_clk) holdover <= 1;
