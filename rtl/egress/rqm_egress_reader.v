@@ -65,7 +65,12 @@ module rqm_egress_reader #(
     // Crossings of 24.95 ns taken by the check cycle, the time lag, the transmit latency
     // and the 12 bytes of preamble and FCS, in cycles of the slow sys_clk (8.0008 ns),
     // plus one for the crossing under way and one for the rounding of 657 L / 2048.
-    localparam [18:0] MARGIN = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
+    localparam integer MARGIN = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
+
+    // The margin is applied as 8 crossings per unit of MARGIN_EIGHTS before the shift by
+    // 7 and one more in the subtraction, which keeps every step a two-input add. A margin
+    // that is not 8 k + 1 is rounded up.
+    localparam integer MARGIN_EIGHTS = (MARGIN + 6) / 8;
 
     // CONTROL STATE
     wire [2:0]  state;
@@ -289,12 +294,12 @@ module rqm_egress_reader #(
     // RETURN SIDE
     // The latest start is the deadline less the margin and floor(657 L / 2048) crossings,
     // which is just above the 0.320673 crossings that a byte takes at the slow sys_clk.
-    // 657 L / 2048 is (41 L + floor(L / 16)) / 128 with one floor. It takes five steps of
+    // 657 L / 2048 is (41 L + floor(L / 16)) / 128 with one floor. It takes four steps of
     // one adder each, so that the deadline is taken from the read word with no arithmetic.
     wire [18:0] five_length = {3'd0, length, 2'd0} + {5'd0, length};
     wire [18:0] product     = {duration[15:0], 3'd0} + {5'd0, length};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [18:0] fine_sum    = duration + {9'd0, length[13:4]};
+    wire [18:0] fine_sum    = duration + {MARGIN_EIGHTS[8:0], length[13:4]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire word_error = sram_read_uncorrectable || frame_bad || chain_error || cell_error;
@@ -343,11 +348,8 @@ module rqm_egress_reader #(
                 calculation_next = 3'd4;
             end
             3'd4: begin
-                duration_next    = duration + MARGIN;
-                calculation_next = 3'd5;
-            end
-            3'd5: begin
-                latest_start_next = latest_start - {13'd0, duration};
+                // latest_start - duration - 1
+                latest_start_next = latest_start + ~{13'd0, duration};
                 calculation_next  = 3'd0;
             end
             default: ;

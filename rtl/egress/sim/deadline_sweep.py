@@ -18,13 +18,15 @@ def rtl_constants(path):
         if not match:
             sys.exit("FAIL: no parameter %s in %s" % (name, path))
         values[name] = int(match.group(1))
-    match = re.search(r"localparam\s*\[[^]]*\]\s*MARGIN\s*=\s*([^;]+);", text)
+    match = re.search(r"localparam\s+integer\s+MARGIN\s*=\s*([^;]+);", text)
     if not match:
         sys.exit("FAIL: no MARGIN in %s" % path)
     expression = match.group(1).replace("/", "//")
     if not re.fullmatch(r"[\sA-Z_0-9()+*/-]+", expression):
         sys.exit("FAIL: cannot read the MARGIN expression %r" % match.group(1))
-    values["MARGIN"] = eval(expression, {}, dict(values))
+    derived = eval(expression, {}, dict(values))
+    # applied as 8 k crossings before the shift and one in the subtraction
+    values["MARGIN"] = 8 * ((derived + 6) // 8) + 1
     return values
 
 
@@ -38,7 +40,7 @@ def main():
     here = pathlib.Path(__file__).resolve().parent
     parser.add_argument("--rtl", type=pathlib.Path, default=here.parent / "rqm_egress_reader.v")
     parser.add_argument("--fraction", help="use floor(N * L / D) instead of the reader's steps, as N/D")
-    parser.add_argument("--margin", type=int, help="use this MARGIN instead of the reader's")
+    parser.add_argument("--margin", type=int, help="subtract this margin instead of the reader's")
     parser.add_argument("--first", type=int, default=60)
     parser.add_argument("--last", type=int, default=9022)
     arguments = parser.parse_args()

@@ -15,7 +15,8 @@ module rqm_egress_tb;
     localparam TX_LATENCY  = 3;
     localparam TIME_LAG    = 5;
     localparam START_WORDS = 128;
-    localparam MARGIN      = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
+    localparam DERIVED     = ((TX_LATENCY + TIME_LAG + 1 + 12) * 80008 + 249499) / 249500 + 2;
+    localparam MARGIN      = 8 * ((DERIVED + 6) / 8) + 1;   // as the reader applies it
 
     localparam SENT      = 1;
     localparam EXPIRED   = 2;
