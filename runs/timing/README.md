@@ -81,3 +81,20 @@ The seed 2 run of the second-to-last version reached only 118.91 MHz, which is w
 | rqm_registers | 127.34 MHz | | |
 
 - No hold check is reported out of context, and the crossings' routed delays are left to the full design.
+
+## History with the triplicated check engine
+
+`UNITS=rqm_trigger_history rtl/timing/ooc.sh`, seed 1, on commit 0fb4e92, after the check engine, the short-epoch flag and the parser check fields were added. The sys_clk side now misses its 167 MHz target.
+
+| Unit | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | qm_clk | bx_clk | sys_clk |
+|---|---|---|---|---|---|---|---|---|
+| rqm_trigger_history (0fb4e92) | 1,900 | 12 | 1,470 | 4 | 12 | 165.43 MHz | 69.78 MHz | 163.77 MHz |
+
+```
+total 439 triplicated bits in 1317 of 1470 flops
+Max frequency for clock 'sys_clk': 163.77 MHz (FAIL at 167.00 MHz)
+FAIL: rqm_trigger_history misses a clock target
+```
+
+The worst path starts at a voted flop of stage D, runs through the three levels of the word distance tree and ends in the next-state LUT of the triplicated stage E register (1.48 ns logic, 4.63 ns routing, 6.11 ns). Against 05c31e5 the path gained the voter at the stage D output and the reset select in front of the stage E copies. The verdict, pair and group bits need no reset, so tying the reset of those registers low should remove one LUT level. That change was not made or run. The unit still runs 31 % above the 125 MHz of sys_clk. Only seed 1 was run.
+
