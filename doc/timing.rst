@@ -193,7 +193,7 @@ voter_mismatch_qm   out   1         qm_clk   an upset report was repaired by its
 
 Parameter: ``PARSERS`` (4 at most, for the two-bit slot).
 
-The request registers, the slot counter, stage A, the valid and port bits of every stage, the pair results and trusted vote of stage C, the group results of stage D and the verdicts of stage E are triplicated. An upset in any of them could turn a mismatch into a match (a bunch bit of stage A or of a request, for example), and the fragment would then leave unflagged with a valid checksum, which the farm cannot detect. The RAM word of stage B and the expected codeword stay single. The distance check accepts a word within one bit of the expected one, and a wrong expected word is at least four bits from any other trusted entry, so one upset in either changes no verdict. Because one engine serves all four parsers, the cost is paid once. Synthesis of the history alone (``synth_ecp5 -nowidelut``) gives 1,859 LUT4 and 1,458 flops, against 891 LUT4 and 860 flops before the engine was triplicated, so the triplication costs 968 LUT4 and 598 flops. Out of context the sys_clk side now reaches 163.77 MHz on seed 1, below the 167 MHz target (``runs/timing/README.md``).
+The request registers, the slot counter, stage A, the valid and port bits of every stage, the pair results and trusted vote of stage C, the group results of stage D and the verdicts of stage E are triplicated. An upset in any of them could turn a mismatch into a match (a bunch bit of stage A or of a request, for example), and the fragment would then leave unflagged with a valid checksum, which the farm cannot detect. The RAM word of stage B and the expected codeword stay single. The distance check accepts a word within one bit of the expected one, and a wrong expected word is at least four bits from any other trusted entry, so one upset in either changes no verdict. Because one engine serves all four parsers, the cost is paid once. Synthesis of the history alone (``synth_ecp5 -nowidelut``) at commit 7b10c9b gave 1,859 LUT4 and 1,458 flops, against 891 LUT4 and 860 flops before the engine was triplicated, so the triplication costs about 968 LUT4 and 598 flops. The comparison registers of stages C to E have no reset, which keeps a select out of the path through the distance trees. With that, ``rtl/timing/ooc.sh`` gives 1,815 LUT4, 1,461 flops and 175.81 MHz on sys_clk (``runs/timing/README.md``).
 
 Throttle
 --------

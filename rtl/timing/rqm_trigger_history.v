@@ -430,13 +430,15 @@ module rqm_trigger_history #(
 
             wire [1:0] stage_mismatch;
 
+            // The comparison registers have no reset, which keeps a select out of the
+            // path through the distance trees. Their valid bits are in flow_register.
             rqm_tmr_reg #(.WIDTH(2 * PAIRS + 1)) c_register (
-                .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+                .clk(sys_clk), .reset(1'b0), .enable(1'b1),
                 .d({untrusted_next, pair_close_next, pair_zero_next}), .q({c_untrusted, pair_close, pair_zero}),
                 .mismatch(stage_mismatch[0]));
 
             rqm_tmr_reg #(.WIDTH(2 * GROUPS + 1)) d_register (
-                .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+                .clk(sys_clk), .reset(1'b0), .enable(1'b1),
                 .d({c_untrusted, group_close_next, group_zero_next}), .q({d_untrusted, group_close, group_zero}),
                 .mismatch(stage_mismatch[1]));
 
@@ -476,21 +478,25 @@ module rqm_trigger_history #(
     wire [PARSERS-1:0] e_match;
     wire [PARSERS-1:0] e_mismatch;
     reg  [PARSERS-1:0] e_valid_next;
-    wire               e_mismatch_voter;
+    wire [1:0]         e_mismatch_voter;
 
     integer n;
     always @*
         for (n = 0; n < PARSERS; n = n + 1)
             e_valid_next[n] = d_valid && d_port == n[1:0];
 
-    rqm_tmr_reg #(.WIDTH(3 * PARSERS)) e_register (
+    rqm_tmr_reg #(.WIDTH(PARSERS)) e_valid_register (
         .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
-        .d({e_valid_next, {PARSERS{mismatch_next}}, {PARSERS{match_next}}}), .q({e_valid, e_mismatch, e_match}),
-        .mismatch(e_mismatch_voter));
+        .d(e_valid_next), .q(e_valid), .mismatch(e_mismatch_voter[0]));
+
+    rqm_tmr_reg #(.WIDTH(2 * PARSERS)) e_verdict_register (
+        .clk(sys_clk), .reset(1'b0), .enable(1'b1),
+        .d({{PARSERS{mismatch_next}}, {PARSERS{match_next}}}), .q({e_mismatch, e_match}),
+        .mismatch(e_mismatch_voter[1]));
 
     assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch) ||
                                 request_mismatch || a_mismatch || flow_mismatch || |bank_mismatch ||
-                                e_mismatch_voter;
+                                |e_mismatch_voter;
 
     assign result_valid    = e_valid;
     assign result_mismatch = e_valid & e_mismatch;

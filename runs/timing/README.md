@@ -96,5 +96,18 @@ Max frequency for clock 'sys_clk': 163.77 MHz (FAIL at 167.00 MHz)
 FAIL: rqm_trigger_history misses a clock target
 ```
 
-The worst path starts at a voted flop of stage D, runs through the three levels of the word distance tree and ends in the next-state LUT of the triplicated stage E register (1.48 ns logic, 4.63 ns routing, 6.11 ns). Against 05c31e5 the path gained the voter at the stage D output and the reset select in front of the stage E copies. The verdict, pair and group bits need no reset, so tying the reset of those registers low should remove one LUT level. That change was not made or run. The unit still runs 31 % above the 125 MHz of sys_clk. Only seed 1 was run.
+The worst path starts at a voted flop of stage D, runs through the three levels of the word distance tree and ends in the next-state LUT of the triplicated stage E register (1.48 ns logic, 4.63 ns routing, 6.11 ns). Against 05c31e5 the path gained the voter at the stage D output and the reset select in front of the stage E copies. The verdict, pair and group bits need no reset. The unit still runs 31 % above the 125 MHz of sys_clk.
+
+We then tied the reset of the stage C, D and E comparison registers low and kept the reset only on the valid bits of stage E. The same run on the commit that adds this paragraph gave:
+
+| Unit | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | qm_clk | bx_clk | sys_clk |
+|---|---|---|---|---|---|---|---|---|
+| rqm_trigger_history, no reset on the comparison registers | 1,815 | 12 | 1,461 | 4 | 12 | 194.55 MHz | 70.30 MHz | 175.81 MHz |
+
+```
+total 439 triplicated bits in 1317 of 1461 flops
+Max frequency for clock 'sys_clk': 175.81 MHz (PASS at 167.00 MHz)
+```
+
+Only seed 1 was run for either version.
 
