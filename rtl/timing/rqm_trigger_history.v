@@ -49,8 +49,8 @@ module rqm_trigger_history #(
         .dest_clk(bx_clk), .dest_reset(bx_reset), .dest_value(holdover_bx));
 
     // write side state
-    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 11 + 1 + 3 + 1;
-    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 3'd0, 1'b0, 11'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
+    localparam BX_BITS = 1 + 11 + 1 + 1 + 1 + 11 + 1 + 4 + 1 + 1;
+    localparam [BX_BITS-1:0] BX_INIT = {1'b0, 1'b0, 4'd0, 1'b0, 11'd0, 1'b1, 1'b0, 1'b0, 11'd0, 1'b0};
 
     wire [BX_BITS-1:0] bx_state;
     wire        bank        = bx_state[0];
@@ -60,8 +60,9 @@ module rqm_trigger_history #(
     wire        clearing    = bx_state[14];
     wire [10:0] walk        = bx_state[25:15];   // {bank, index}
     wire        walk_read   = bx_state[26];      // scrub data is on the read port
-    wire [2:0]  last_sent   = bx_state[29:27];
-    wire        sent_valid  = bx_state[30];
+    wire [3:0]  last_sent   = bx_state[30:27];
+    wire        sent_valid  = bx_state[31];
+    wire        short_epoch = bx_state[32];      // the last event counter reset came with the window open
 
     wire        walk_bank   = walk[10];
     wire [9:0]  walk_index  = walk[9:0];
@@ -152,16 +153,19 @@ module rqm_trigger_history #(
     reg  [10:0] accepts_next;
     reg         seen_bunch_next;
     reg         seen_event_next;
+    reg         short_next;
 
     always @* begin
         bank_next       = bank;
         accepts_next    = accepts;
         seen_bunch_next = seen_bunch_reset;
         seen_event_next = seen_event_reset;
+        short_next      = short_epoch && window_open;
 
         if (event_counter_reset) begin
             bank_next    = !bank;
             accepts_next = 11'd0;
+            short_next   = window_open;
         end else if (write_valid && window_open) begin
             accepts_next = accepts + 11'd1;
         end
@@ -176,41 +180,41 @@ module rqm_trigger_history #(
     end
 
     // state messages to sys_clk
-    wire [2:0] message = {window_open, bank, trusted_now};
+    wire [3:0] message = {short_epoch, window_open, bank, trusted_now};
     wire       message_ready;
     wire       message_held;
     wire       send = (!sent_valid || message != last_sent) && message_ready;
 
-    wire [2:0] last_sent_next  = send ? message : last_sent;
+    wire [3:0] last_sent_next  = send ? message : last_sent;
     wire       sent_valid_next = message_held ? 1'b0 : (sent_valid || send);
 
     wire bx_state_mismatch;
 
     rqm_tmr_reg #(.WIDTH(BX_BITS), .INIT(BX_INIT)) bx_state_register (
         .clk(bx_clk), .reset(bx_reset), .enable(1'b1),
-        .d({sent_valid_next, last_sent_next, walk_read_next, walk_next, clearing_next,
+        .d({short_next, sent_valid_next, last_sent_next, walk_read_next, walk_next, clearing_next,
             seen_event_next, seen_bunch_next, accepts_next, bank_next}),
         .q(bx_state), .mismatch(bx_state_mismatch));
 
     assign voter_mismatch_bx = bx_state_mismatch;
 
     // the message carries three copies, voted on arrival
-    wire       message_valid;
-    wire       message_read_held;
-    wire [8:0] message_copies;
-    wire [2:0] message_voted;
+    wire        message_valid;
+    wire        message_read_held;
+    wire [11:0] message_copies;
+    wire [3:0]  message_voted;
     wire       message_vote_mismatch;
     wire [2:0] message_free;
     wire [2:0] message_count;
 
-    rqm_async_fifo #(.WIDTH(9), .DEPTH_LOG2(2), .TRIPLE(1)) message_fifo (
+    rqm_async_fifo #(.WIDTH(12), .DEPTH_LOG2(2), .TRIPLE(1)) message_fifo (
         .write_clk(bx_clk), .write_reset(bx_reset), .write_valid(send), .write_ready(message_ready),
         .write_data({message, message, message}), .write_free(message_free), .write_held(message_held),
         .read_clk(sys_clk), .read_reset(sys_reset), .read_valid(message_valid), .read_ready(1'b1),
         .read_data(message_copies), .read_count(message_count), .read_held(message_read_held));
 
-    rqm_vote #(.WIDTH(3)) message_vote (
-        .a(message_copies[2:0]), .b(message_copies[5:3]), .c(message_copies[8:6]),
+    rqm_vote #(.WIDTH(4)) message_vote (
+        .a(message_copies[3:0]), .b(message_copies[7:4]), .c(message_copies[11:8]),
         .y(message_voted), .mismatch(message_vote_mismatch));
 
     // upset reports to qm_clk, three copies. Only the fields that vary cross,
@@ -250,17 +254,18 @@ module rqm_trigger_history #(
 
     // copy of the write side state. After a holdover the copy must first show
     // the loss before a new synchronized state is believed.
-    wire [3:0] sys_state;
+    wire [4:0] sys_state;
     wire       copy_trusted = sys_state[0];
     wire       copy_bank    = sys_state[1];
     wire       copy_window  = sys_state[2];
-    wire       waiting      = sys_state[3];
+    wire       copy_short   = sys_state[3];
+    wire       waiting      = sys_state[4];
 
-    reg  [2:0] copy_next;
+    reg  [3:0] copy_next;
     always @* begin
-        copy_next = sys_state[2:0];
+        copy_next = sys_state[3:0];
         if (message_read_held)
-            copy_next = 3'd0;
+            copy_next = 4'd0;
         else if (message_valid)
             copy_next = message_voted;
     end
@@ -268,14 +273,13 @@ module rqm_trigger_history #(
     wire waiting_next = holdover ? 1'b1 : (waiting && copy_trusted);
     wire sys_state_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(4)) sys_state_register (
+    rqm_tmr_reg #(.WIDTH(5)) sys_state_register (
         .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
         .d({waiting_next, copy_next}), .q(sys_state), .mismatch(sys_state_mismatch));
 
     wire blocked = holdover || waiting || !copy_trusted;
 
-    assign sync_valid         = !blocked;
-    assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch);
+    assign sync_valid = !blocked;
 
     // ------------------------------------------------------------------
     // CHECK ENGINE
@@ -284,41 +288,63 @@ module rqm_trigger_history #(
     // The four parsers share one copy of the history. Each check waits in its
     // own request register until the rotating slot reaches its parser, so the
     // result comes 6 to 9 cycles after check_valid.
-    reg  [PARSERS-1:0] pending;
-    reg  [35:0]        request [0:PARSERS-1];     // {bunch, event}
-    reg  [1:0]         slot;
+    // Every register from the request to the verdict is triplicated. An upset
+    // there can turn a mismatch into a match, and the fragment would then leave
+    // with a valid checksum. The RAM word and the expected codeword stay single
+    // because the distance check already tolerates one bit in either.
+    wire [PARSERS-1:0]    pending;
+    wire [36*PARSERS-1:0] request_word;       // {bunch, event} per parser
+    wire [1:0]            slot;
+    wire [35:0]           request [0:PARSERS-1];
     localparam integer LAST = PARSERS - 1;
     localparam [1:0]   LAST_SLOT = LAST[1:0];
 
     wire               issue = pending[slot];
 
+    reg  [PARSERS-1:0]    pending_next;
+    reg  [36*PARSERS-1:0] request_next;
+
     integer q;
-    always @(posedge sys_clk) begin
+    always @* begin
         for (q = 0; q < PARSERS; q = q + 1) begin
+            request_next[36*q +: 36] = check_valid[q] ? {check_bunch[12*q +: 12], check_event[24*q +: 24]} :
+                                                        request_word[36*q +: 36];
             if (check_valid[q])
-                request[q] <= {check_bunch[12*q +: 12], check_event[24*q +: 24]};
-            if (sys_reset)
-                pending[q] <= 1'b0;
-            else if (check_valid[q])
-                pending[q] <= 1'b1;
+                pending_next[q] = 1'b1;
             else if (issue && slot == q[1:0])
-                pending[q] <= 1'b0;
+                pending_next[q] = 1'b0;
+            else
+                pending_next[q] = pending[q];
         end
-        slot <= (sys_reset || slot == LAST_SLOT) ? 2'd0 : slot + 2'd1;
     end
+
+    wire [1:0] slot_next = slot == LAST_SLOT ? 2'd0 : slot + 2'd1;
+    wire       request_mismatch;
+
+    rqm_tmr_reg #(.WIDTH(2 + 37 * PARSERS)) request_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({slot_next, pending_next, request_next}), .q({slot, pending, request_word}),
+        .mismatch(request_mismatch));
+
+    genvar r;
+    generate
+        for (r = 0; r < PARSERS; r = r + 1) begin : request_field
+            assign request[r] = request_word[36*r +: 36];
+        end
+    endgenerate
 
     wire [35:0] issued = request[slot];
 
     // STAGE A: RAM address, request copied
-    reg         a_valid;
-    reg  [1:0]  a_port;
-    reg  [25:0] a_entry;
+    wire        a_valid;
+    wire [1:0]  a_port;
+    wire [25:0] a_entry;
+    wire        a_mismatch;
 
-    always @(posedge sys_clk) begin
-        a_valid <= !sys_reset && issue;
-        a_port  <= slot;
-        a_entry <= {issued[35:24], issued[23:10]};
-    end
+    rqm_tmr_reg #(.WIDTH(29)) a_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({issue, slot, issued[35:24], issued[23:10]}), .q({a_valid, a_port, a_entry}),
+        .mismatch(a_mismatch));
 
     // STAGE B: RAM data registered, expected codeword of a trusted entry
     wire [K-1:0] expected_data = {3'b111, a_entry};
@@ -326,15 +352,12 @@ module rqm_trigger_history #(
 
     rqm_secded_encode #(.K(K), .R(R)) expected_encode (.data(expected_data), .check(expected_check));
 
-    reg         b_valid;
-    reg  [1:0]  b_port;
+    wire        b_valid;
+    wire [1:0]  b_port;
     reg [W-1:0] b_expected;
 
-    always @(posedge sys_clk) begin
-        b_valid    <= !sys_reset && a_valid;
-        b_port     <= a_port;
+    always @(posedge sys_clk)
         b_expected <= {expected_check, expected_data};
-    end
 
     // STAGE C: bit pairs compared, trusted flags voted
     // STAGE D: groups of four pairs reduced
@@ -342,20 +365,21 @@ module rqm_trigger_history #(
     localparam PAIRS  = W / 2;
     localparam GROUPS = (PAIRS + 3) / 4;
 
-    reg         c_valid;
-    reg  [1:0]  c_port;
-    reg         d_valid;
-    reg  [1:0]  d_port;
+    wire        c_valid;
+    wire [1:0]  c_port;
+    wire        d_valid;
+    wire [1:0]  d_port;
+    wire        flow_mismatch;
 
-    always @(posedge sys_clk) begin
-        c_valid <= !sys_reset && b_valid;
-        c_port  <= b_port;
-        d_valid <= !sys_reset && c_valid;
-        d_port  <= c_port;
-    end
+    rqm_tmr_reg #(.WIDTH(9)) flow_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d({a_valid, a_port, b_valid, b_port, c_valid, c_port}),
+        .q({b_valid, b_port, c_valid, c_port, d_valid, d_port}),
+        .mismatch(flow_mismatch));
 
     wire [1:0] close_match;
     wire [1:0] doubt;
+    wire [1:0] bank_mismatch;
 
     genvar b, g;
     generate
@@ -373,39 +397,52 @@ module rqm_trigger_history #(
             always @(posedge sys_clk)
                 b_word <= read_word;
 
-            reg  [PAIRS-1:0] pair_zero;
-            reg  [PAIRS-1:0] pair_close;
-            reg              c_untrusted;
-            reg              d_untrusted;
+            reg  [PAIRS-1:0] pair_zero_next;
+            reg  [PAIRS-1:0] pair_close_next;
+            wire [PAIRS-1:0] pair_zero;
+            wire [PAIRS-1:0] pair_close;
+            wire             c_untrusted;
+            wire             d_untrusted;
             integer j;
-            always @(posedge sys_clk) begin
+            always @* begin
                 for (j = 0; j < PAIRS; j = j + 1) begin
-                    pair_zero[j]  <= (b_word[2*j] == b_expected[2*j]) && (b_word[2*j+1] == b_expected[2*j+1]);
-                    pair_close[j] <= (b_word[2*j] == b_expected[2*j]) || (b_word[2*j+1] == b_expected[2*j+1]);
+                    pair_zero_next[j]  = (b_word[2*j] == b_expected[2*j]) && (b_word[2*j+1] == b_expected[2*j+1]);
+                    pair_close_next[j] = (b_word[2*j] == b_expected[2*j]) || (b_word[2*j+1] == b_expected[2*j+1]);
                 end
-                c_untrusted <= !((b_word[26] & b_word[27]) | (b_word[26] & b_word[28]) | (b_word[27] & b_word[28]));
-                d_untrusted <= c_untrusted;
             end
+
+            wire untrusted_next = !((b_word[26] & b_word[27]) | (b_word[26] & b_word[28]) | (b_word[27] & b_word[28]));
 
             // Within one bit of the expected codeword: the stored entry is the
             // expected trusted one, with at most a single upset.
-            reg  [GROUPS-1:0] group_zero;
-            reg  [GROUPS-1:0] group_close;
+            wire [GROUPS-1:0] group_zero;
+            wire [GROUPS-1:0] group_close;
+            wire [GROUPS-1:0] group_zero_next;
+            wire [GROUPS-1:0] group_close_next;
 
             for (g = 0; g < GROUPS; g = g + 1) begin : group
                 localparam SIZE = (PAIRS - 4 * g < 4) ? PAIRS - 4 * g : 4;
-                wire zero;
-                wire close;
 
                 rqm_history_close #(.PAIRS(SIZE)) distance (
                     .pair_zero(pair_zero[4*g +: SIZE]), .pair_close(pair_close[4*g +: SIZE]),
-                    .zero(zero), .close(close));
-
-                always @(posedge sys_clk) begin
-                    group_zero[g]  <= zero;
-                    group_close[g] <= close;
-                end
+                    .zero(group_zero_next[g]), .close(group_close_next[g]));
             end
+
+            wire [1:0] stage_mismatch;
+
+            // The comparison registers have no reset, which keeps a select out of the
+            // path through the distance trees. Their valid bits are in flow_register.
+            rqm_tmr_reg #(.WIDTH(2 * PAIRS + 1)) c_register (
+                .clk(sys_clk), .reset(1'b0), .enable(1'b1),
+                .d({untrusted_next, pair_close_next, pair_zero_next}), .q({c_untrusted, pair_close, pair_zero}),
+                .mismatch(stage_mismatch[0]));
+
+            rqm_tmr_reg #(.WIDTH(2 * GROUPS + 1)) d_register (
+                .clk(sys_clk), .reset(1'b0), .enable(1'b1),
+                .d({c_untrusted, group_close_next, group_zero_next}), .q({d_untrusted, group_close, group_zero}),
+                .mismatch(stage_mismatch[1]));
+
+            assign bank_mismatch[b] = |stage_mismatch;
 
             wire unused_zero;
 
@@ -421,7 +458,10 @@ module rqm_trigger_history #(
     // left of a valid result.
     wire use_bank0 = !copy_bank || copy_window;
     wire use_bank1 = copy_bank || copy_window;
-    wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]);
+    // After a short epoch the previous bank can hold entries of two epochs back, and
+    // the current bank can have overwritten entries of the epoch before, so a check
+    // that finds no match gives not done until the window closes.
+    wire unsure    = (use_bank0 && doubt[0]) || (use_bank1 && doubt[1]) || copy_short;
     wire judged    = d_valid && !blocked;
     wire sure      = judged && !unsure;
 
@@ -434,18 +474,29 @@ module rqm_trigger_history #(
     wire mismatch_next = (mismatch_bank0 || mismatch_bank1) && !(mismatch_bank0 && close_match[0]) &&
                          !(mismatch_bank1 && close_match[1]);
 
-    reg [PARSERS-1:0] e_valid;
-    reg [PARSERS-1:0] e_match;
-    reg [PARSERS-1:0] e_mismatch;
+    wire [PARSERS-1:0] e_valid;
+    wire [PARSERS-1:0] e_match;
+    wire [PARSERS-1:0] e_mismatch;
+    reg  [PARSERS-1:0] e_valid_next;
+    wire [1:0]         e_mismatch_voter;
 
     integer n;
-    always @(posedge sys_clk) begin
-        for (n = 0; n < PARSERS; n = n + 1) begin
-            e_valid[n]    <= !sys_reset && d_valid && d_port == n[1:0];
-            e_match[n]    <= match_next;
-            e_mismatch[n] <= mismatch_next;
-        end
-    end
+    always @*
+        for (n = 0; n < PARSERS; n = n + 1)
+            e_valid_next[n] = d_valid && d_port == n[1:0];
+
+    rqm_tmr_reg #(.WIDTH(PARSERS)) e_valid_register (
+        .clk(sys_clk), .reset(sys_reset), .enable(1'b1),
+        .d(e_valid_next), .q(e_valid), .mismatch(e_mismatch_voter[0]));
+
+    rqm_tmr_reg #(.WIDTH(2 * PARSERS)) e_verdict_register (
+        .clk(sys_clk), .reset(1'b0), .enable(1'b1),
+        .d({{PARSERS{mismatch_next}}, {PARSERS{match_next}}}), .q({e_mismatch, e_match}),
+        .mismatch(e_mismatch_voter[1]));
+
+    assign voter_mismatch_sys = sys_state_mismatch || (message_valid && message_vote_mismatch) ||
+                                request_mismatch || a_mismatch || flow_mismatch || |bank_mismatch ||
+                                |e_mismatch_voter;
 
     assign result_valid    = e_valid;
     assign result_mismatch = e_valid & e_mismatch;

@@ -120,7 +120,8 @@ module tb_history;
     endtask
 
     // CHECKS
-    // outcome codes: 0 match, 1 mismatch, 2 not done
+    // outcome codes: 0 match, 1 mismatch, 2 not done. An expected 3 takes match or
+    // not done and fails only on a mismatch.
     localparam RESULT_LIMIT = 9;    // cycles from check_valid to the latest result
 
     task check(input integer parser, input [23:0] event_number, input [11:0] bunch_number,
@@ -144,7 +145,7 @@ module tb_history;
                 $display("FAIL %0s: no result within %0d cycles of the check", label, RESULT_LIMIT);
             end else begin
                 outcome = result_not_done[parser] ? 2 : result_mismatch[parser];
-                if (outcome != expected) begin
+                if (expected == 3 ? outcome == 1 : outcome != expected) begin
                     errors = errors + 1;
                     $display("FAIL %0s: event %0d bunch %0d parser %0d gave %0d, expected %0d",
                              label, event_number, bunch_number, parser, outcome, expected);
@@ -194,6 +195,45 @@ module tb_history;
         begin
             entry = accepted[(accept_total - 1 - back) % 8192];
             check(back % 4, entry[35:12], entry[11:0], expected, label);
+        end
+    endtask
+
+    // UPSETS IN THE CHECK ENGINE
+    // One copy of a triplicated engine register is flipped while the check passes
+    // through it: target 0 flips bunch bit 0 in stage A, target 1 the same bit in
+    // the parser's request. The verdict must not change.
+    integer engine_reports = 0;
+    always @(posedge sys_clk) if (mismatch_sys) engine_reports = engine_reports + 1;
+
+    task check_with_upset(input integer parser, input [23:0] event_number, input [11:0] bunch_number,
+                          input integer expected, input integer target, input [8*24-1:0] label);
+        integer reports_before;
+        begin
+            reports_before = engine_reports;
+            fork
+                check(parser, event_number, bunch_number, expected, label);
+                begin
+                    @(posedge sys_clk);
+                    #1;
+                    if (target == 0) begin
+                        while (!(history.a_valid && history.a_port == parser)) begin
+                            @(posedge sys_clk);
+                            #1;
+                        end
+                        history.a_register.copy_b[14] = !history.a_register.copy_b[14];
+                    end else begin
+                        while (!history.pending[parser]) begin
+                            @(posedge sys_clk);
+                            #1;
+                        end
+                        history.request_register.copy_c[36*parser + 24] = !history.request_register.copy_c[36*parser + 24];
+                    end
+                end
+            join
+            if (engine_reports == reports_before) begin
+                errors = errors + 1;
+                $display("FAIL %0s: no voter mismatch reported", label);
+            end
         end
     endtask
 
@@ -292,6 +332,10 @@ module tb_history;
         entry = accepted[(accept_total - 1) % 8192];
         check(2, entry[35:12], entry[11:0] ^ 12'h001, 1, "wrong bunch");
         check(3, entry[35:12] ^ 24'h000400, entry[11:0], 1, "wrong event high");
+        check_with_upset(1, entry[35:12], entry[11:0] ^ 12'h001, 1, 0, "stage A upset, bad bunch");
+        check_with_upset(2, entry[35:12], entry[11:0] ^ 12'h001, 1, 1, "request upset, bad bunch");
+        check_with_upset(3, entry[35:12], entry[11:0], 0, 0, "stage A upset, good");
+        check_with_upset(0, entry[35:12], entry[11:0], 0, 1, "request upset, good");
 
         // single upset in a stored word is corrected, reported and scrubbed
         if (history.bx_state[0] !== 1'b0) begin errors = errors + 1; $display("FAIL bank"); end
@@ -329,6 +373,26 @@ module tb_history;
         end
         check(1, entry[35:12], entry[11:0], 2, "double upset after scrub");
 
+        // Two event counter resets within one window. Event 4,099 is accepted into the
+        // current bank with the window closed, then index 3 is overwritten by event 3 of
+        // the second epoch after the resets. Its late fragment must not mismatch.
+        for (k = 0; k < 2; k = k + 1) begin
+            while (model_event < 1100) accept_burst(1, 0);
+            accept_burst(4099 - model_event, 0);
+            accept_burst(1, 0);
+            old_entry = accepted[(accept_total - 1) % 8192];
+            if (old_entry[35:12] != 4099) begin
+                errors = errors + 1; $display("FAIL short epoch setup, event %0d", old_entry[35:12]);
+            end
+            send_command(8'h02, 0);
+            accept_burst(k == 0 ? 0 : 10, 0);
+            send_command(8'h02, 0);
+            accept_burst(16, 0);
+            check(1, old_entry[35:12], old_entry[11:0], 3, k == 0 ? "4099, ECRs back to back" : "4099, ECRs 10 apart");
+            check(2, old_entry[35:12], old_entry[11:0] ^ 12'h001, 3, "4099 bad bunch, short");
+            check_recent(0, 0, "new epoch after short");
+        end
+
         // holdover, then a new BCR and ECR
         @(posedge sys_clk) holdover <= 1;
         check_recent(0, 2, "in holdover");
@@ -358,6 +422,10 @@ module tb_history;
         for (k = 0; k < 10; k = k + 1) check_recent(k, 0, "after bx reset and resync");
 
         if (mismatch_sys || mismatch_qm) begin errors = errors + 1; $display("FAIL voter mismatch"); end
+        if (engine_reports != 4) begin
+            errors = errors + 1;
+            $display("FAIL %0d sys_clk voter mismatch cycles, expected one for each of the 4 engine upsets", engine_reports);
+        end
         if (errors == 0) $display("PASS tb_history");
         else $display("FAIL tb_history: %0d errors", errors);
         $finish;

@@ -149,3 +149,24 @@ With `(* keep *)` taken out of a scratch copy of `rqm_tmr_reg`, Yosys merged the
 - One output takes 1,598 LUT-equivalent cells against about 1,400 for scheduler and framer together, 14 % over with the scheduler still to add, and 32 more than at the branch point. The registered boundaries added about 160 cells, of which the decoded cell-list stage is about 60, and the FIFO's bypass removal saved 65 and the reader's take without a state decode 63. A one-hot reader state cost 71 cells and 6 MHz (run 12) and was not kept. The 248 voted bits cost about two and a half LUTs each for vote, reset multiplexer and mismatch report, some 600 cells in all. In `rqm_tmr_reg` the reset multiplexer cannot go into the flops' own synchronous reset, because `keep` also stops Yosys from merging it there. A 16-bit test register fed from ports takes 53 LUT4, one reset multiplexer per bit included, with every LSR input tied low. The same register without `keep` uses the LSR inputs, but its copies are then merged. That would help every unit and is outside the egress.
 - The testbench models the SRAM controller and the MAC. It has not run against `rqm_sram_controller` or `rqm_mac`. The short top-level run (`make -C tb short`) passes 18 of 18 on commits ac69dee and 09855dd and on the merge with main (cf04e02, with the MAC's registered input), which covers the MAC handshake without `tx_start_ready`.
 - The cell-list room register in `rqm_core` was checked only by the short top-level run. No case fills an output's cell-list FIFO to its last 25 entries.
+
+## Deadline rule with 657/2048
+
+The reader's latest start now uses floor(657 L / 2048) in four steps, with the margin folded into the shift and the subtraction, and its duration register is 19 bits wide, so the voted control bundle has 157 bits. `rtl/egress/ooc.sh`, seed 1, on the tree of the commit that adds this version of the section:
+
+| Unit | LUT4 | CCU2C | TRELLIS_COMB | Flops | Triplicated flops | DP16KD | Fmax |
+|---|---|---|---|---|---|---|---|
+| rqm_egress_reader | 872 | 70 | 1,054 | 608 | 471 (3 x 157) | 0 | 174.52 MHz |
+| rqm_transmit_fifo | 123 | 25 | 195 | 93 | 93 (3 x 31) | 1 | 189.25 MHz |
+| rqm_framer | 241 | 22 | 295 | 322 | 129 (3 x 43) | 0 | 202.02 MHz |
+| rqm_egress, one output | 1,346 | 117 | 1,650 | 1,105 | 753 (3 x 251) | 1 | 161.03 MHz |
+
+```
+rqm_egress_reader: LUT4 872, CCU2C 70, TRELLIS_COMB 1054, TRELLIS_FF 608 (471 triplicated), DP16KD 0, Fmax 174.52 MHz
+rqm_egress: LUT4 1346, CCU2C 117, TRELLIS_COMB 1650, TRELLIS_FF 1105 (753 triplicated), DP16KD 1, Fmax 161.03 MHz
+FAIL: rqm_egress below 167 MHz
+```
+
+A first version with five steps (a separate step adding the margin) gave 165.34 MHz for the reader alone. Its worst path ran from the voted length through the new short carry chain and three LUT levels of the five-way `duration` select (1.82 ns logic, 4.23 ns routing). Folding the margin away brought the select back to four inputs.
+
+The whole output still misses 167 MHz, as it did before (166.78 MHz on seed 1, 159.24 and 161.58 MHz on seeds 2 and 3). Its worst path in this run is the cell-list entry decode from `raw_entry` into `entry_register` (1.65 ns logic, 4.55 ns routing), not the reader. Only seed 1 was run.
