@@ -447,16 +447,26 @@ struct SyncModel {
             return kNotDone;
 
         int current_bank = 0;
-        double bank_start = -1.0;
+        double bank_start = -1.0, previous_start = -1.0;
         for (auto &reset : event_resets)
             if (reset.time_ns <= t) {
                 current_bank = reset.bank;
+                previous_start = bank_start;
                 bank_start = reset.time_ns;
             }
         int accepts_since_reset = 0;
         for (auto &entry : entries)
             if (entry.time_ns <= t - lag && entry.time_ns >= bank_start)
                 accepts_since_reset++;
+
+        // An event counter reset within 1,024 accepts of the one before, or of
+        // the last loss, starts a short epoch, in which no match reads "not done".
+        double epoch_start = std::max(previous_start, last_loss);
+        int accepts_in_previous = 0;
+        for (auto &entry : entries)
+            if (entry.time_ns >= epoch_start && entry.time_ns < bank_start)
+                accepts_in_previous++;
+        bool short_epoch = bank_start >= 0.0 && epoch_start >= 0.0 && accepts_in_previous < kHistoryDepth;
 
         // Latest entry at the index in each used bank, since the last clear
         const HistoryEntry *found[2] = {nullptr, nullptr};
@@ -482,6 +492,8 @@ struct SyncModel {
             if (!trusted)
                 untrusted = true;
         }
+        if (short_epoch && accepts_since_reset < kHistoryDepth)
+            return kNotDone;
         return untrusted ? kNotDone : kMismatch;
     }
 
