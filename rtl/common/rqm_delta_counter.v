@@ -15,9 +15,11 @@ module rqm_delta_counter #(
     // The copies take no reset. They only hold while the count hold is asserted,
     // so every change is a single gray step and a source reset neither clears
     // nor moves the count. The initial value matches the flops after configuration.
+    /* verilator lint_off PROCASSINIT */
     reg [WIDTH-1:0] copy_a = {WIDTH{1'b0}};
     reg [WIDTH-1:0] copy_b = {WIDTH{1'b0}};
     reg [WIDTH-1:0] copy_c = {WIDTH{1'b0}};
+    /* verilator lint_on PROCASSINIT */
 
     wire [WIDTH-1:0] voted;
 
@@ -67,8 +69,10 @@ module rqm_delta_counter #(
             assign source_copy[2] = copy_c;
 
             for (k = 0; k < 3; k = k + 1) begin : copy
+                /* verilator lint_off PROCASSINIT */
                 reg [WIDTH-1:0] meta   = {WIDTH{1'b0}};
                 reg [WIDTH-1:0] stable = {WIDTH{1'b0}};
+                /* verilator lint_on PROCASSINIT */
 
                 (* keep, async_reg *) always @(posedge dest_clk) begin
                     meta   <= source_copy[k];
