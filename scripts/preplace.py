@@ -308,7 +308,7 @@ for bel in ctx.getBels():
 
 def create_region(name, box, leave_out_copies):
     x0, y0, x1, y1 = box
-    if not leave_out_copies:
+    if not leave_out_copies or os.environ.get("RQM_FLOORPLAN_FENCE", "1") == "0":
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
         return
     # An empty corner tile starts the region, and the bels are added one by one.
@@ -342,12 +342,16 @@ for region in regions:
             f"{blocks[region['key']]:3d} EBRs, {need:5d} of {room:5d} tiles ({100.0 * need / room:3.0f} %)"
             + ("" if applied else ", in the plan only" if guide else ", NOT CONSTRAINED"))
 
-free = [name for name, cell in cells.items() if cell.type in LOGIC_BELS and name not in constrained
-        and cell.bel is None]
-create_region("outside_copies", (left, top, right, bottom), True)
-for name in free:
-    ctx.constrainCellToRegion(name, "outside_copies")
-log(f"outside_copies: {len(free)} logic cells held off the copy boxes")
+# RQM_FLOORPLAN_FENCE=0 leaves the other cells free to enter the copy boxes.
+if os.environ.get("RQM_FLOORPLAN_FENCE", "1") != "0":
+    free = [name for name, cell in cells.items() if cell.type in LOGIC_BELS and name not in constrained
+            and cell.bel is None]
+    create_region("outside_copies", (left, top, right, bottom), True)
+    for name in free:
+        ctx.constrainCellToRegion(name, "outside_copies")
+    log(f"outside_copies: {len(free)} logic cells held off the copy boxes")
+else:
+    log("outside_copies: not constrained")
 
 pins = [region for region in regions if region["kind"] == "pin"]
 log(f"{len(pins)} SRAM data pins, {sum(region['cells'] for region in pins)} register cells beside their pads")
