@@ -107,6 +107,10 @@ mutation-rtl:
 mutation-flow:
 	$(MUTATE) --kind flow
 
+# Forwarding rows run the queue manager's self-test, which CI leaves out for its run time.
+mutation-qm:
+	$(MUTATE) --kind qm
+
 check:
 	bash scripts/check.sh
 

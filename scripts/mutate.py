@@ -12,7 +12,8 @@ import sys
 
 FIELDS = ["id", "file", "anchor", "operator", "fault", "checks", "status"]
 DELETED = "(line deleted)"
-CHECKS = ["lint", "pincheck", "pack", "sim"]
+CHECKS = ["lint", "pincheck", "pack", "sim", "qm-selftest"]
+SELF_TEST = "rtl/qm/sim/run.sh"
 STAGE_TIMEOUT = 3600
 
 
@@ -54,6 +55,17 @@ def flip_bit(line):
     return None
 
 
+# A forwarding hit or a hazard flag tied low removes its path, as a designer who left
+# the path out would have it.
+def tie_low(line):
+    match = re.match(r"(?:wire\s+(?:\[[^\]]+\]\s+)?)?\w+(?:\[\d+\])?\s*(?:<=|=)\s*", line)
+    if not match or line.startswith(("if", "assign", "for")) or not line.endswith(";"):
+        return None
+    if re.fullmatch(r"\d*'[bdh]0+;", line[match.end():]):
+        return None
+    return line[:match.end()] + "1'b0;"
+
+
 def drop_locate(line):
     return DELETED if line.startswith("LOCATE COMP") else None
 
@@ -86,6 +98,7 @@ OPERATORS = {
     "swap_logic": swap_logic,
     "constant_by_one": constant_by_one,
     "flip_bit": flip_bit,
+    "tie_low": tie_low,
     "drop_locate": drop_locate,
     "change_iotype": change_iotype,
     "change_frequency": change_frequency,
@@ -137,16 +150,22 @@ def draw(args):
     generator = random.Random(args.seed)
     files = args.files or source_files(".")
     operators = args.operators.split(",") if args.operators else list(OPERATORS)
+    anchors = args.anchors or []
     candidates = []
     for name in files:
         lines = [line.strip() for line in stripped_lines(name)]
         for text in lines:
             if not text or text.startswith(("//", "#")) or lines.count(text) != 1 or (name, text) in known:
                 continue
+            if anchors and text not in anchors:
+                continue
             for operator in operators:
                 fault = OPERATORS[operator](text)
                 if fault is not None and fault != text:
                     candidates.append((name, text, operator, fault))
+    for anchor in anchors:
+        if not any(text == anchor for _, text, _, _ in candidates):
+            raise SystemExit(f"mutate: no operator applies to the anchor '{anchor}' in {files}, or it is not unique")
     checks = parse_checks(args.checks)
     if len(candidates) < args.count:
         raise SystemExit(f"mutate: only {len(candidates)} candidate lines for {args.count} rows")
@@ -164,7 +183,8 @@ def draw(args):
 
 
 # CHECKS
-# A check is a make target of the flow, or sim:CASE,CASE for named short cases.
+# A check is a make target of the flow, sim:CASE,CASE for named short cases, or
+# qm-selftest for the queue manager's own testbench in Icarus.
 def parse_checks(text):
     checks = (text or "").split()
     if not checks:
@@ -177,6 +197,8 @@ def parse_checks(text):
 
 
 def row_kind(row):
+    if "qm-selftest" in row["checks"].split():
+        return "qm"
     return "rtl" if row["file"].startswith("rtl/") else "flow"
 
 
@@ -239,14 +261,23 @@ def plant(copy, row):
 def run_check(copy, check, log, cached_netlist=False):
     stage, _, cases = check.partition(":")
     command = ["make", "--no-print-directory", "-C", copy, stage]
+    environment = None
     if cases:
         command.append("SHORT_CASES=" + cases.replace(",", " "))
     if cached_netlist:
         command.append("CACHED_NETLIST=1")
+    if stage == "qm-selftest":
+        missing = [tool for tool in ("iverilog", "vvp") if shutil.which(tool) is None]
+        if missing:
+            log.write(f"=== qm-selftest cannot run: {' '.join(missing)} not found\n")
+            return "missing"
+        command = ["sh", os.path.join(copy, SELF_TEST)]
+        environment = dict(os.environ, OUT=os.path.join(copy, "build", "qm", "sim"))
     log.write(f"=== {' '.join(command)}\n")
     log.flush()
     try:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=STAGE_TIMEOUT)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=STAGE_TIMEOUT,
+                                env=environment)
     except subprocess.TimeoutExpired:
         return "timeout"
     return "pass" if result.returncode == 0 else "fail"
@@ -265,11 +296,16 @@ def run_row(root, row, args, flow_cache):
             result = run_check(copy, check, log, cached_netlist=row_kind(row) == "flow")
             if result == "timeout":
                 return "error", f"{label}: ERROR {check} timed out"
+            if result == "missing":
+                return "error", f"{label}: ERROR {check} cannot run, see its log"
             if result == "fail":
                 # A fault that stops the testbench build is no catch: such a row leaves the table.
                 if check.startswith("sim:") and not os.path.exists(
                         os.path.join(copy, "build", "tb", "verilator", "tb_rqm")):
                     return "error", f"{label}: ERROR the testbench does not build with this fault"
+                if check == "qm-selftest" and not os.path.exists(
+                        os.path.join(copy, "build", "qm", "sim", "tb_qm")):
+                    return "error", f"{label}: ERROR the self-test does not build with this fault"
                 shutil.rmtree(copy)
                 return "caught", f"{label}: caught by {check}"
     return "escaped", f"{label}: ESCAPED {row['checks']}, planted in {planted}"
@@ -345,10 +381,11 @@ def main():
     draw_parser.add_argument("--checks", required=True, help="checks that must catch the rows, cheapest first")
     draw_parser.add_argument("--files", nargs="*")
     draw_parser.add_argument("--operators")
+    draw_parser.add_argument("--anchors", nargs="*", help="draw only from these lines")
     run_parser = commands.add_parser("run", help="plant every row and run its checks")
     run_parser.add_argument("--table", required=True)
     run_parser.add_argument("--work", required=True)
-    run_parser.add_argument("--kind", choices=["rtl", "flow", "all"], default="all")
+    run_parser.add_argument("--kind", choices=["rtl", "flow", "qm", "all"], default="all")
     run_parser.add_argument("--status", help="stage records of the main run")
     run_parser.add_argument("--jobs", type=int, default=2)
     run_parser.add_argument("--only", nargs="*")
