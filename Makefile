@@ -108,6 +108,7 @@ mutation-flow:
 	$(MUTATE) --kind flow
 
 # Forwarding rows run the queue manager's self-test, which CI leaves out for its run time.
+.PHONY: mutation-qm
 mutation-qm:
 	$(MUTATE) --kind qm
 

@@ -40,6 +40,8 @@ Lint passed both RTL faults, so each needed its case.
 
 The first clean-clone run reported rows 5 and 6 as caught, but both had failed on `cannot open short_mixed/short_mixed.scn`. The case list was passed as `CASES`, which the testbench makefile also uses for its case folder, and the command-line value reached it through the recursive make. The rows now pass `SHORT_CASES`, and the unchanged copy runs the same call, which would have failed at once on that fault.
 
+Rows 7 to 12 remove the forwarding paths of the queue manager and are caught by its self-test (`qm-selftest`, `doc/verification.rst`, Planted bugs). CI does not run them. `make mutation` still means rows 1 to 6, and `make mutation-qm` runs rows 7 to 12. Each self-test run takes about 11 minutes, because the four Icarus runs go to their end whether a check has failed or not. In the first `make mutation-qm` run the unchanged copy took 657 s (18:39:42 to 18:50:39 UTC, at a machine load of 7 to 8) before any row could start. On 15 cores with 6 jobs, the baseline and one round of six rows would add about 22 minutes after sim, so CI would end near 31 minutes instead of about 22. This is an estimate from the two-job run and was not measured on 15 cores.
+
 ## Measured in a clean clone
 
 Both runs were `git clone /work/main /tmp/ciclone && cd /tmp/ciclone && HOME=$(mktemp -d) CI=true bash .ci/run`, pinned to two cores with `taskset` because the machine is shared. Times are in seconds from the start of `make check`.
