@@ -408,6 +408,55 @@ A rise of 0 is allowed, because many upsets are repaired without a count: a RAM 
 
 ``make -C tb inject-planted`` removes the voter of the throttle level register from a copy of the netlist (``tb/inject/plant_voter.py`` moves every reader of ``copy_b`` and ``copy_c`` to ``copy_a``) and runs four flips of ``copy_a``. The target passes only when the campaign reports them as output misses. Because it builds a second netlist simulation, it is not a row of ``tests/mutation/table.csv`` and stays outside CI.
 
+Planted bugs
+------------
+
+``scripts/mutate.py`` plants the faults of ``tests/mutation/table.csv`` one at a time, each in its own copy of the tracked files. A row names the line it changes (its anchor), the operator that rewrites the line and the checks that must catch the fault, cheapest first. A row is caught when one of its checks fails in its copy while the same checks pass in an unchanged copy. A fault that stops the testbench or the self-test from building is reported as an error, not as a catch. Rows are drawn by the script and committed before they are run, and later draws only add rows. The rows of the constraints, the flow settings and the MAC are described in ``runs/ci/README.md``.
+
+Forwarding paths of the queue manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows 7 to 12 each remove one hazard path from ``rtl/qm/rqm_qm_control.v``. They cover the forwarding paths F1a, F1b, F2a, F2b and F3 and the dequeue bubble at t3, which are the paths that the pipeline model needs (``doc/queue_manager.rst``, Counterexamples). Each row uses the ``tie_low`` operator, which replaces the right side of a one-line assignment with ``1'b0``. Tying a hit flag low gives the design as it would be without the path. A path that has several compares (one per table and write port) is represented by the compare that the model's counterexample exercises.
+
+===== ========== ============================= =================================================== =====================
+Row   Path       Line tied low                 What is lost                                        Model mutant
+===== ========== ============================= =================================================== =====================
+9     F1a        ``y_vq_hit``                  VOQ write two ahead into the t1 entry and into the  ``FORWARD_VOQ_T1``
+                                               dequeue's first-read address
+7     F1b        ``f1b_hit``                   VOQ write of the op ahead into the t5 entry and     ``FORWARD_VOQ_T5``
+                                               into the enqueue's second-read address (VOQ tail)
+10    F2a        ``m_hit_pi``                  packet info written by the op two ahead, in the t4  ``FORWARD_ENTRY_T4``
+                                               entry and in the second-read addresses
+8     F2b        ``f2b_pl_hit``                packet links written by the op ahead                ``FORWARD_ENTRY_T5``
+12    F3         ``m_hit_sa[0]``               slot word on port A, written on write port 0 by the ``FORWARD_SECOND``
+                                               op ahead
+11    t3 bubble  ``y_cancel``                  dequeue of a head that the expiry ahead has taken   ``CANCEL_DEQUEUE``
+===== ========== ============================= =================================================== =====================
+
+The check of these rows is ``qm-selftest``. It runs ``rtl/qm/sim/run.sh`` in the mutated copy, that is the four self-test runs of ``doc/queue_manager.rst`` (Unit self-test) in Icarus, and it fails when any run does not end with ``PASS``. A missing ``iverilog`` or ``vvp`` is an error of the row, and it also fails the unchanged copy, so the target stops before any row is judged. ``make mutation-qm`` runs the rows. CI does not run them, because of their run time (``runs/ci/README.md``).
+
+Rows 7 to 12 were drawn with the command below and committed (commit b290001) before they were run::
+
+   python3 scripts/mutate.py draw --table tests/mutation/table.csv --seed 7 --count 6 \
+       --checks qm-selftest --files rtl/qm/rqm_qm_control.v --operators tie_low --anchors ...
+
+``make mutation-qm`` on commit b290001 gave the results below. A row whose first self-test run fails still runs the other three.
+
+===== ========== ========== ===================================================================================
+Row   Path       Outcome    Failing runs and first error
+===== ========== ========== ===================================================================================
+7     F1b        caught     plain and inject, ``dequeued frame is not queued`` at 96.1 us of plain
+8     F2b        caught     plain and inject, ``dequeued frame is not queued`` at 92.8 us of plain
+9     F1a        caught     plain and inject, ``dequeued frame is not queued`` at 110.7 us of plain
+10    F2a        ESCAPED    none, every run passes with the operation counts of the unchanged copy
+11    t3 bubble  ESCAPED    none, every run passes with the operation counts of the unchanged copy
+12    F3         caught     plain and inject, ``frame_head list differs from the frame`` at 95.2 us of plain
+===== ========== ========== ===================================================================================
+
+The scrub and collision runs passed with every fault, although the collision case queues its four frames to one VOQ.
+
+Rows 10 and 11 are misses of the self-test, and neither path has been shown to be equivalent. Because the operation counts do not change, the packet-info compare of F2a and the bubble condition most likely never became true in these runs. Their matches were not counted. The model's trace for F2a (enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a new packet only after the VOQ write at t8 and then registers its choice. The path is still reachable through an expiry or a cascade of a packet two slots after its enqueue or cascade. The bubble needs a dequeue in the slot right after an expiry of the head of the same VOQ, while the self-test expires packets mostly on a stalled output. Each row needs a directed case in the self-test. Until then ``make mutation-qm`` fails on them, and the rows stay in the table. The table has no row yet for the other compares of F2a, F2b and F3 (one per table and write port), nor for the cursor bypass of the first read at t1, which the RTL adds because the address is worked out a cycle ahead.
+
 Assumptions and open points
 ---------------------------
 

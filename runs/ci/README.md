@@ -42,6 +42,8 @@ The first clean-clone run reported rows 5 and 6 as caught, but both had failed o
 
 Rows 7 to 12 remove the forwarding paths of the queue manager and are caught by its self-test (`qm-selftest`, `doc/verification.rst`, Planted bugs). CI does not run them. `make mutation` still means rows 1 to 6, and `make mutation-qm` runs rows 7 to 12. Each self-test run takes about 11 minutes, because the four Icarus runs go to their end whether a check has failed or not. In the first `make mutation-qm` run the unchanged copy took 657 s (18:39:42 to 18:50:39 UTC, at a machine load of 7 to 8) before any row could start. On 15 cores with 6 jobs, the baseline and one round of six rows would add about 22 minutes after sim, so CI would end near 31 minutes instead of about 22. This is an estimate from the two-job run and was not measured on 15 cores.
 
+The whole `make mutation-qm` run on commit b290001 took 43 minutes on two jobs and ended with `4 caught, 2 escaped, 0 errors`, so the target fails until rows 10 and 11 are caught (`doc/verification.rst`, Planted bugs). The `qm-selftest` check was seen to fail on two bad inputs. With `iverilog` and `vvp` left off `PATH`, the unchanged copy failed with `qm-selftest cannot run: iverilog vvp not found` and no row was judged. A copy of row 9 with the fault `y_vq_hit <= ;` gave `ERROR the self-test does not build with this fault` and was not counted as caught.
+
 ## Measured in a clean clone
 
 Both runs were `git clone /work/main /tmp/ciclone && cd /tmp/ciclone && HOME=$(mktemp -d) CI=true bash .ci/run`, pinned to two cores with `taskset` because the machine is shared. Times are in seconds from the start of `make check`.

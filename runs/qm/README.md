@@ -188,3 +188,28 @@ Cycles in which the upset copy differed from the other two at its state or ports
 | `pl_address_a_q` | port | c | 0 |
 
 A long-lived register is repaired before the next sample. The read register upset is corrected by the copy's own decoder and never shows. Upsets in operation and write registers show for a few cycles, partly through the copy's own forwarding of its write registers into the next operations, and are outvoted throughout.
+
+## Planted forwarding faults
+
+Rows 7 to 12 of `tests/mutation/table.csv` tie one hazard path of `rqm_qm_control.v` low each, and `make mutation-qm` runs the self-test on every copy (`doc/verification.rst`, Planted bugs). The run was on commit b290001 with two jobs and took 43 minutes (`4 caught, 2 escaped, 0 errors`). The unchanged copy passed in 657 s, and each row took about 11 minutes.
+
+| Row | Path | Tied low | Outcome |
+|---|---|---|---|
+| 9 | F1a | `y_vq_hit` | caught, plain and inject fail |
+| 7 | F1b | `f1b_hit` | caught, plain and inject fail |
+| 10 | F2a | `m_hit_pi` | ESCAPED, all four runs pass |
+| 8 | F2b | `f2b_pl_hit` | caught, plain and inject fail |
+| 12 | F3 | `m_hit_sa[0]` | caught, plain and inject fail |
+| 11 | t3 bubble | `y_cancel` | ESCAPED, all four runs pass |
+
+```
+row 8 plain:   92802000 ERROR dequeued frame is not queued
+               750915000 drained: enqueued 2327 sent 1665 expired 222 queued 982821 free 14858 held 160
+               FAIL 3078 errors
+row 10 plain:  operations: enqueue 2268 dequeue 1946 (empty 1) expiry visits 322 (kept 0) cascade 96 walk loads 1651 cascade loads 7
+               PASS
+```
+
+Row 10 is a miss of the self-test, not a path shown to be equivalent. Its plain and inject runs give the same operation counts as the unchanged copy, so the packet-info compare of F2a most likely never matched. We did not count its matches. The model's trace for F2a (an enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a VOQ as non-empty only after the enqueue's VOQ write at t8 and registers its choice, so the dequeue issues three slots after the enqueue at the earliest. The compare can still match when the expiry walk or the cascade reaches a packet two slots after its enqueue or cascade wrote its info, for example an enqueue with a passed deadline appended to the slot that the walk is visiting. The self-test needs a directed case of that kind before row 10 can be caught.
+
+Row 11 is a miss for the same reason. Its runs also give the counts of the unchanged copy. The bubble needs a dequeue in the slot right after an expiry that takes the head of the same VOQ, and the self-test expires packets mostly while their output is stalled, so no dequeue of that VOQ follows. A directed case would let a packet of an active output pass its deadline while the output still has credit and room.
