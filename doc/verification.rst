@@ -455,7 +455,7 @@ Row   Path       Outcome    Failing runs and first error
 
 The scrub and collision runs passed with every fault, although the collision case queues its four frames to one VOQ.
 
-Rows 10 and 11 are misses of the self-test, and neither path has been shown to be equivalent. Because the operation counts do not change, the packet-info compare of F2a and the bubble condition most likely never became true in these runs. Their matches were not counted. The model's trace for F2a (enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a new packet only after the VOQ write at t8 and then registers its choice. The path is still reachable through an expiry or a cascade of a packet two slots after its enqueue or cascade. The bubble needs a dequeue in the slot right after an expiry of the head of the same VOQ, while the self-test expires packets mostly on a stalled output. Each row needs a directed case in the self-test. Until then ``make mutation-qm`` fails on them, and the rows stay in the table. The table has no row yet for the other compares of F2a, F2b and F3 (one per table and write port), nor for the cursor bypass of the first read at t1, which the RTL adds because the address is worked out a cycle ahead.
+Rows 10 and 11 are misses of the self-test, and neither path has been shown to be equivalent. A probe on the unchanged RTL of commit b290001 (a copy of the self-test testbench outside the repository, counting ``m_hit_pi`` of ``copy_a`` at phase 0 and ``y_cancel`` at phase 3) counted no F2a packet-info hit and no bubble in the plain run, and one hit and no bubble in the inject run. That one hit left no difference in the results of row 10. The model's trace for F2a (enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a new packet only after the VOQ write at t8 and then registers its choice. The path is still reachable through an expiry or a cascade of a packet two slots after its enqueue or cascade. The bubble needs a dequeue in the slot right after an expiry of the head of the same VOQ, while the self-test expires packets mostly on a stalled output. Each row needs a directed case in the self-test. Until then ``make mutation-qm`` fails on them, and the rows stay in the table. The table has no row yet for the other compares of F2a, F2b and F3 (one per table and write port), nor for the cursor bypass of the first read at t1, which the RTL adds because the address is worked out a cycle ahead.
 
 Assumptions and open points
 ---------------------------

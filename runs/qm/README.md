@@ -210,6 +210,6 @@ row 10 plain:  operations: enqueue 2268 dequeue 1946 (empty 1) expiry visits 322
                PASS
 ```
 
-Row 10 is a miss of the self-test, not a path shown to be equivalent. Its plain and inject runs give the same operation counts as the unchanged copy, so the packet-info compare of F2a most likely never matched. We did not count its matches. The model's trace for F2a (an enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a VOQ as non-empty only after the enqueue's VOQ write at t8 and registers its choice, so the dequeue issues three slots after the enqueue at the earliest. The compare can still match when the expiry walk or the cascade reaches a packet two slots after its enqueue or cascade wrote its info, for example an enqueue with a passed deadline appended to the slot that the walk is visiting. The self-test needs a directed case of that kind before row 10 can be caught.
+Row 10 is a miss of the self-test, not a path shown to be equivalent. Its plain and inject runs give the same operation counts as the unchanged copy. A probe on the unchanged RTL (a testbench copy outside the repository) counted the packet-info hits of F2a in `copy_a` and the t3 bubbles: 0 and 0 in the plain run, 1 and 0 in the inject run. The model's trace for F2a (an enqueue of P, then a dequeue of P two slots later) cannot occur in the RTL, because the scheduler sees a VOQ as non-empty only after the enqueue's VOQ write at t8 and registers its choice, so the dequeue issues three slots after the enqueue at the earliest. The compare can still match when the expiry walk or the cascade reaches a packet two slots after its enqueue or cascade wrote its info, for example an enqueue with a passed deadline appended to the slot that the walk is visiting. The self-test needs a directed case of that kind before row 10 can be caught.
 
 Row 11 is a miss for the same reason. Its runs also give the counts of the unchanged copy. The bubble needs a dequeue in the slot right after an expiry that takes the head of the same VOQ, and the self-test expires packets mostly while their output is stalled, so no dequeue of that VOQ follows. A directed case would let a packet of an active output pass its deadline while the output still has credit and room.
