@@ -140,7 +140,7 @@ The CORRECTED check failed on the RTL itself (above), and the count of planted u
 ### Not done
 
 - The counter-bank cases were written after the bank was merged (section above).
-- The planted missing forwarding paths in `rtl/qm` were not added to `tests/mutation/table.csv`: the queue-manager rework has not landed on main, and rows anchored on the present `rtl/qm` would lose their lines when it does.
+- The planted missing forwarding paths in `rtl/qm` were added after the queue-manager rework landed, as rows 7 to 12 of `tests/mutation/table.csv`, run by `make mutation-qm` against the queue manager's self-test (runs/qm/README.md, "Planted forwarding faults"). Four of six are caught. F2a and the t3 bubble are not, because the self-test never hits them.
 - `make -C tb coverage` on 47f6a12 ran the 29 short and long cases on a coverage build (30 passed with the self-test, 20 minutes on three processes) and fails its own rule, although the share is above the target:
 
 ```
