@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, again on a second reading of the plan (rows S1 to S6), and once more after the first whole-design routed run, when the counter bank, the voting rule for short-lived copy registers, the shared scrub decoder, the address rule, the density limit and the floorplan were added (rows C1 to C4). Every finding below was shown with a concrete failing case. The test column names the test or run that covers the finding. Tests are specified in ``doc/verification.rst``. Scenario names refer to ``tests/cases``. A test that fails, and a part that is not built, is listed among the known issues in the README.
+The plan was reviewed against the requirements before design work started, again on a second reading of the plan (rows S1 to S6), and once more after the first whole-design routed run, when the counter bank, the voting rule for short-lived copy registers, the shared scrub decoder, the address rule, the density limit and the floorplan were added (rows C1 to C4). The parts built differently from the plan (the counter bank as built, the shared trigger history, the parser and cell writer buffers, the SRAM relay stage, the registered egress boundaries and the RGMII pin timing) were reviewed in the same way (rows D1 to D3). Every finding below was shown with a concrete failing case. The test column names the test or run that covers the finding. Tests are specified in ``doc/verification.rst``. Scenario names refer to ``tests/cases``. A test that fails, and a part that is not built, is listed among the known issues in the README.
 
 ==== ============================================ ======== ============================================ ============================================
 Item Failing case                                 Severity Fix                                          Covered by
@@ -78,5 +78,19 @@ C4   The pipeline writes packet links 259 in the  serious  A pipeline write in t
      holds one upset. The scrub writes the old             that meets a visit's write of the same word  injected flip, scrub_race at top level, and
      word back over the enqueue. An SPI read               is held or served from the write data        the counter bank case with an SPI read on a
      meeting a counter visit can see a mixed word                                                       visit's write cycle (bank_read_collision)
+D1   The framer's rule counts 41/128 crossing per serious  Use 657/2048 crossing per byte, and derive   rtl/egress/sim/deadline_sweep.py over every
+     byte, but a byte takes 8 ns of a 24.95 ns             the margin with 24.95 ns crossings and the   length from 60 to 9,022 bytes (fails with
+     crossing. A 9,013-byte frame started at the           slow sys_clk                                 41/128), egress self-test scenario 8 with T
+     last allowed cycle ends 2.6 crossings after                                                        at 40.079 MHz against sys_clk at -100 ppm
+     its deadline
+D2   Two event counter resets within 1,024        moderate A reset inside the window starts a short     history self-test case with a second reset
+     accepts: event 3 overwrites entry 3 of the            epoch, in which a check that matches no      after 0 and after 10 accepts, and the
+     bank that event 4,099 still needs, and the            bank reads "not done". The guarantee holds   reference model's short-epoch rule
+     fragment of event 4,099 is flagged as a               for resets at least 1,024 accepts apart
+     mismatch
+D3   One upset in the shared check engine turns   serious  Request registers, slot counter, stage A     history self-test flips of a_entry[14] and
+     an expected bunch of 201 into 200, so the             and the verdicts of stages C to E            of a request bit during matching and
+     stored word matches and a wrong fragment              triplicated, and the parser's check fields   mismatching checks; the engine's registers
+     leaves unflagged with a good checksum                                                              are injection targets
 ==== ============================================ ======== ============================================ ============================================
 
