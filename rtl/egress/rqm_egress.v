@@ -56,7 +56,7 @@ module rqm_egress #(
     wire        list_mismatch;
     wire        entry_mismatch;
     wire        reader_take;
-    reg  [21:0] raw_entry = 22'd0;
+    reg  [21:0] raw_entry;
     wire [15:0] raw_data;
     wire        raw_corrected;
     wire        raw_uncorrectable;
@@ -85,6 +85,9 @@ module rqm_egress #(
         .q({entry_uncorrectable, entry_corrected, entry_data}),
         .mismatch(entry_mismatch)
     );
+
+    // Zero as the flops come up. Icarus wakes the decoder for an initial block but not for a declaration value.
+    initial raw_entry = 22'd0;
 
     always @(posedge clk)
         if (push)
