@@ -248,7 +248,7 @@ history write side state, sys_clk copy           triplicated registers
 history entries                                  SEC-DED, scrubbed, trusted flag in three copies
 history messages and upset reports               three copies per FIFO entry, voted
 throttle level                                   triplicated register
-check requests, slot, stages A, C, D and E      triplicated registers
+check requests, slot, stages A, C, D and E       triplicated registers
 stage B RAM word and expected codeword           none, the distance check tolerates one bit
 ================================================ ==============================================
 
