@@ -13,6 +13,7 @@ cells carry the upset hook.
 import argparse
 import copy
 import json
+import os
 import random
 import re
 import sys
@@ -20,19 +21,26 @@ from collections import Counter, defaultdict
 
 # CLASS RULES
 # First match wins. A flop counts as protected when one of its net names
-# carries a copy suffix (copy_a, copy_b, copy_c of rqm_tmr_reg, copy[n] of
-# the triplicated crossings, bus_x and held_x of the configuration
-# crossing), when it sits in one of the queue manager's control copies, or
-# when it is a stage of a reset synchronizer. Every other flop is frame
-# data or a plain register that the specification leaves unprotected.
+# carries a copy suffix (copy_a, copy_b, copy_c of rqm_tmr_reg and
+# rqm_delta_counter, copy[n] of the triplicated crossings, bus_x and held_x
+# of the configuration crossing), when it sits in one of the queue
+# manager's control copies or decoder holds, or when it is a stage of a
+# reset synchronizer. Every other flop is frame data or a plain register
+# that the specification leaves unprotected. The queue manager's copies
+# are split further by the register sections of rqm_qm_control.v.
 FLOP_RULES = [
     ("qm_control", r"^core\.queue_manager\.copy_[abc]\."),
+    ("qm_decoder_hold", r"^core\.queue_manager\.(request|scrub)_hold_[abc]\."),
     ("reset_sync", r"(^|\.)(\w+_)?sync\.(?!copy\[)"),
     ("clock_monitor", r"^clocks\."),
-    ("fifo_pointer", r"(_fifo\.copy\[\d\]|\.(buffer|hold)\.(write_pointer|read_pointer|head|flags)_reg)"),
+    ("delta_sync", r"(^|\.)(\w+_)?counter\.crossing\.copy\[\d\]"),
+    ("delta_counter", r"(^|\.)(\w+_)?counter\.copy_[abc]"),
+    ("counter_bank_control", r"^core\.counter_bank\.(rotation|busy)_register\."),
+    ("counter_bank_pipeline", r"^core\.counter_bank\."),
+    ("fifo_pointer", r"(_fifo\.copy\[\d\]|\.(buffer|hold)\.(write_pointer|read_pointer|head|flags)_reg|^core\.lane\[\d\]\.list_room_reg)"),
     ("sync_chain", r"(crossing|_sync)\.copy\[\d\]"),
-    ("counter", r"(_counter\.counter|^core\.summed\[|^core\.port_counter\[|^core\.(corrected|uncorrectable|wheel_expired)_reg|done_count_reg)"),
-    ("config_routing", r"(^core\.config_crossing\.|^core\.registers\.(route|control|class[01]_(min|max)|throttle_o(n|ff)|scratch)_register)"),
+    ("counter", r"(^core\.summed\[|^core\.qm_summed\[|^core\.qm_events_reg|done_count_reg)"),
+    ("config_routing", r"(^core\.config_crossing\.|^core\.throttle_config\.|^core\.registers\.(route|control|class[01]_(min|max)|throttle_o(n|ff)|scratch)_register)"),
     ("writer_state", r"^core\.lane\[\d\]\.cell_writer\."),
     ("reader_state", r"^core\.lane\[\d\]\.egress\.reader\."),
     ("egress_control", r"^core\.lane\[\d\]\.(egress|done_returned_reg)"),
@@ -44,7 +52,15 @@ FLOP_RULES = [
     ("sram_controller", r"^core\.sram_controller\."),
     ("register_bus", r"^core\.registers\."),
     ("throttle", r"^core\.throttle_driver\."),
-    ("core_control", r"^core\.ready_timer_reg"),
+]
+
+# Register sections of the control copies and their classes. Flops of the
+# other sections (port, boundary and RAM output registers) stay qm_control.
+QM_CONTROL_RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "qm", "rqm_qm_control.v")
+QM_SECTIONS = [
+    ("qm_long_lived", "LONG-LIVED REGISTERS"),
+    ("qm_operation", "OPERATION REGISTERS"),
+    ("qm_write", "WRITE REGISTERS"),
 ]
 
 PROTECTED_NAME = re.compile(r"(copy_[abc]|copy\[\d\]|bus_[abc]|held_[abc])")
@@ -64,15 +80,16 @@ RAM_RULES = [
     ("fifo_entries", r"^core\.lane\[(\d)\]\.free_fifo\.memory", 16, 4, 24, False),
     ("fifo_entries", r"^core\.lane\[(\d)\]\.list_fifo\.memory", 128, 18, 28, False),
     ("ingress_marks", r"^core\.lane\[\d\]\.(?:cell_writer\.buffer|parser\.hold)\.mark_ram", 16, 4, None, False),
-    ("trigger_history", r"^core\.trigger_history\.parser\[(\d)\]\.bank_ram\[\d\]\.ram\.", 1024, 18, 33, False),
-    ("counter_bank", r"^core\.counter_bank\.", 1024, 18, None, False),
+    ("trigger_history", r"^core\.trigger_history\.bank_ram\[\d\]\.ram\.", 1024, 18, 33, False),
+    ("counter_bank", r"^core\.counter_bank\.memory\.", 256, 18, 37, False),
 ]
 
 SRAM_CHIPS = 3
 SRAM_WORDS = 1 << 19
 SRAM_SOURCE = 32
 
-REQUIRED = [name for name, _ in FLOP_RULES] + sorted({rule[0] for rule in RAM_RULES}) + ["sram"]
+REQUIRED = ([name for name, _ in FLOP_RULES] + [name for name, _ in QM_SECTIONS]
+            + sorted({rule[0] for rule in RAM_RULES}) + ["sram"])
 
 
 def net_names(module):
@@ -100,19 +117,54 @@ def cells(modules, module_name, prefix, found):
             cells(modules, kind, path + ".", found)
 
 
-def flop_class(path, names):
+def qm_sections(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = re.compile(r"^\s*// [A-Z][A-Z ,0-9-]+$")
+    declaration = re.compile(r"^\s*(\(\*[^*]*\*\)\s*)?reg\b\s*(\[[^\]]+\])?\s*([^;]+);")
+    classes = {}
+    for name, title in QM_SECTIONS:
+        start = next((number for number, line in enumerate(lines) if line.strip().startswith("// " + title)), None)
+        if start is None:
+            sys.exit("inject_targets: no section %s in %s" % (title, path))
+        found = 0
+        for line in lines[start + 1:]:
+            if header.match(line):
+                break
+            match = declaration.match(line)
+            if match:
+                for register in match.group(3).split(","):
+                    classes[register.strip()] = name
+                    found += 1
+        if not found:
+            sys.exit("inject_targets: section %s of %s declares no register" % (title, path))
+    return classes
+
+
+def qm_register(path, names):
+    for name in names:
+        match = re.match(r"^core\.queue_manager\.copy_[abc]\.(\w+?)(\[\d+\])?$", name)
+        if match:
+            return match.group(1)
+    match = re.match(r"^core\.queue_manager\.copy_[abc]\.(\w+?)_TRELLIS_FF", path)
+    return match.group(1) if match else None
+
+
+def flop_class(path, names, sections):
     protected = any(PROTECTED_NAME.search(n) for n in names)
     if re.search(FLOP_RULES[0][1], path):
-        return FLOP_RULES[0][0]
-    if re.search(FLOP_RULES[1][1], path) and not protected:
+        return sections.get(qm_register(path, names), FLOP_RULES[0][0])
+    if re.search(FLOP_RULES[1][1], path):
         return FLOP_RULES[1][0]
+    if re.search(FLOP_RULES[2][1], path) and not protected:
+        return FLOP_RULES[2][0]
     if not protected:
         return None
 
     # The cell path decides before the net names, because a net keeps the
     # names of every port it passes through.
     for candidates in ([path], names):
-        for name, rule in FLOP_RULES[2:]:
+        for name, rule in FLOP_RULES[3:]:
             if any(re.search(rule, n) for n in candidates):
                 return name
     return "other_protected"
@@ -176,7 +228,7 @@ def main():
     parser.add_argument("--window-us", type=float, default=20.0, help="injection window after the fork point")
     parser.add_argument("--classes", help="comma-separated classes to draw from (default: all)")
     parser.add_argument("--match", help="draw only targets whose register name matches this expression")
-    parser.add_argument("--allow-missing", default="", help="comma-separated classes that may have no target")
+    parser.add_argument("--qm-control", default=QM_CONTROL_RTL, help="RTL of the queue manager's control copy")
     parser.add_argument("--netlist-out", help="netlist for the injection build, with the planned cells hooked")
     args = parser.parse_args()
 
@@ -185,6 +237,7 @@ def main():
     modules = design["modules"]
     if "rqm_top" not in modules:
         sys.exit("inject_targets: no rqm_top in %s" % args.netlist)
+    sections = qm_sections(args.qm_control)
     found = []
     cells(modules, "rqm_top", "", found)
 
@@ -197,9 +250,10 @@ def main():
             continue
         instance = "tb_rqm.dut." + path
         if kind == "FF":
-            name = flop_class(path, names)
+            name = flop_class(path, names, sections)
             if name:
-                register = next((n for n in names if PROTECTED_NAME.search(n)), names[0] if names else path)
+                register = next((n for n in names if PROTECTED_NAME.search(n) and path.startswith(n)),
+                                next((n for n in names if PROTECTED_NAME.search(n)), names[0] if names else path))
                 targets.append((name, "FF", instance, 1, 1, None, False, register))
         else:
             rule, match = ram_rule(path)
@@ -220,8 +274,7 @@ def main():
     for number, target in enumerate(targets):
         by_class[target[0]].append(number)
 
-    allowed = {name for name in args.allow_missing.split(",") if name}
-    missing = [name for name in REQUIRED if not by_class.get(name) and name not in allowed]
+    missing = [name for name in REQUIRED if not by_class.get(name)]
     with open(args.targets, "w") as out:
         out.write("# number class kind instance rows bits source addressed name\n")
         for number, (name, kind, instance, rows, bits, source, addressed, register) in enumerate(targets):
@@ -229,18 +282,17 @@ def main():
                                                           "-" if source is None else source, int(addressed),
                                                           register.replace(" ", "_")))
 
-    print("%-18s %8s" % ("class", "targets"))
+    print("%-22s %8s" % ("class", "targets"))
     for name in REQUIRED + (["other_protected"] if by_class.get("other_protected") else []):
-        print("%-18s %8d%s" % (name, len(by_class.get(name, [])), "  allowed to be missing" if name in allowed
-                               and not by_class.get(name) else ""))
+        print("%-22s %8d" % (name, len(by_class.get(name, []))))
     for kind, count in unnamed.items():
         print("skipped %d %s cells with generated names" % (count, kind))
     if by_class.get("other_protected"):
         print("FAIL inject_targets: %d protected flops match no class rule, first %s" % (
             len(by_class["other_protected"]), targets[by_class["other_protected"][0]][7]))
-        return 1
     if missing:
         print("FAIL inject_targets: no target in class %s" % ", ".join(missing))
+    if missing or by_class.get("other_protected"):
         return 1
 
     # PLAN

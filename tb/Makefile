@@ -176,8 +176,7 @@ INJECT_FORK_US ?= 10
 INJECT_WINDOW_US ?= 20
 INJECT_CLASSES ?=
 INJECT_MATCH ?=
-INJECT_ALLOW_MISSING ?= counter_bank
-INJECT_READS := 0040 0041 0042 0046 0012 0014 0051
+INJECT_READS := 0040 0042 0046 0012 0014 0051 0041 0051
 INJECT_FLAGS := --cc --exe --build --timing --vpi -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
 	-DTB_NETLIST -DTB_INJECT -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
@@ -196,7 +195,7 @@ $(INJECT)/rqm_top_netlist.v: FORCE
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/inject_targets.py $(NETLIST_JSON) --targets $(INJECT)/targets.txt \
 		--plan $(INJECT)/plan.txt --runs $(INJECT_RUNS) --seed $(INJECT_SEED) --window-us $(INJECT_WINDOW_US) \
-		--allow-missing '$(INJECT_ALLOW_MISSING)' $(if $(INJECT_CLASSES),--classes $(INJECT_CLASSES)) \
+		$(if $(INJECT_CLASSES),--classes $(INJECT_CLASSES)) \
 		$(if $(INJECT_MATCH),--match '$(INJECT_MATCH)') --netlist-out $(INJECT)/hooked.json \
 		> $(INJECT)/classes.txt || { cat $(INJECT)/classes.txt; exit 1; }
 	yosys -q -p "read_json $(INJECT)/hooked.json; write_verilog -noattr $@.partial"

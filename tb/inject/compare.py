@@ -111,31 +111,41 @@ def judge(run, plan, targets, golden_dir, run_dir):
     if len(reads) != len(golden_reads):
         return "output", "%d register reads against %d" % (len(reads), len(golden_reads)), None
 
-    values = {}
+    values = defaultdict(list)
     for (time, register, value), (golden_time, golden_register, golden_value) in zip(reads, golden_reads):
         if register != golden_register or time != golden_time:
             return "output", "read of %s at %s against %s at %s" % (register, time, golden_register,
                                                                     golden_time), None
-        values[register] = (value, golden_value)
+        values[register].append((value, golden_value))
         if register in (CORRECTED, LOG_ENTRY):
             continue
         if value != golden_value:
             return "output", "register %s reads %08x against %08x" % (register, value, golden_value), None
-    used, free = values[USED_CELLS][0], values[FREE_CELLS][0]
+    if len(values[CORRECTED]) != 1 or len(values[LOG_ENTRY]) != 2:
+        return "output", "expected one CORRECTED read between two UPSET_LOG_ENTRY reads", None
+    used, free = values[USED_CELLS][0][0], values[FREE_CELLS][0][0]
     if used + free != CELLS:
         return "output", "FREE_CELLS %d + USED_CELLS %d is not %d" % (free, used, CELLS), None
 
     # CORRECTED COUNT AND UPSET LOG
-    corrected, golden_corrected = values[CORRECTED]
-    entry, golden_entry = values[LOG_ENTRY]
-    if golden_entry >> 31:
+    # The log is read before and after CORRECTED. A correction that falls
+    # between the first log read and the count shows in the second log read,
+    # so only an entry that first appears after the count is left undecided.
+    corrected, golden_corrected = values[CORRECTED][0]
+    (first, golden_first), (second, golden_second) = values[LOG_ENTRY]
+    if (golden_first | golden_second) >> 31:
         return "reference", "the fault-free run has an upset-log entry", None
     delta = corrected - golden_corrected
     if delta not in (0, 1):
         return "count", "CORRECTED rose by %d" % delta, None
+    if first >> 31 and second >> 31:
+        return "log", "two log entries %08x and %08x" % (first, second), delta
+    entry = first if first >> 31 else second
     if delta == 0:
-        if entry >> 31:
-            return "log", "log entry %08x without a count" % entry, 0
+        if first >> 31:
+            return "log", "log entry %08x without a count" % first, 0
+        if second >> 31:
+            return "late", "log entry %08x first read after CORRECTED, count not judged" % second, 0
         return "pass", "", 0
     # Voter repairs and the triplicated frame marks are counted but not
     # logged, so for them the log must stay empty.
@@ -161,6 +171,19 @@ def judge(run, plan, targets, golden_dir, run_dir):
         if logged_address != table_address:
             return "log", "log address %x, flipped entry %x" % (logged_address, table_address), 1
     return "pass", "", 1
+    if not entry >> 31:
+        return "log", "CORRECTED rose but the log is empty", 1
+    source = (entry >> 24) & 0x3F
+    logged_address = entry & 0xFFFFFF
+    if source != expected:
+        return "log", "log source %d, expected %d" % (source, expected), 1
+    if plan["kind"] == "SRAM" and logged_address != address:
+        return "log", "log address %x, flipped word %x" % (logged_address, address), 1
+    if plan["kind"] == "EBR" and targets[plan["target"]]["addressed"]:
+        table_address = address * 16 + plan["bit"]
+        if logged_address != table_address:
+            return "log", "log address %x, flipped entry %x" % (logged_address, table_address), 1
+    return "pass", "", 1
 
 
 def main():
@@ -169,6 +192,8 @@ def main():
     parser.add_argument("plan")
     parser.add_argument("runs", help="folder with run0, run1, ...")
     parser.add_argument("--seed", default="?")
+    parser.add_argument("--finished", action="store_true",
+                        help="tally only the runs that finished, for a campaign that was stopped")
     args = parser.parse_args()
 
     targets = read_targets(args.targets)
@@ -184,6 +209,7 @@ def main():
 
     table = defaultdict(lambda: defaultdict(int))
     misses = []
+    unfinished = 0
     for run, entry in plan.items():
         if run == 0:
             continue
@@ -192,6 +218,10 @@ def main():
         if entry["kind"] in ("FF", "DPR", "EBR"):
             entry["class"] = targets[entry["target"]]["class"]
         run_dir = os.path.join(args.runs, "run%d" % run)
+        if args.finished and not any(os.path.exists(os.path.join(run_dir, name))
+                                     for name in ("inject.txt", "crashed.txt")):
+            unfinished += 1
+            continue
         verdict, detail, counted = judge(run, entry, targets, golden_dir, run_dir)
         row = table[entry["class"]]
         row["runs"] += 1
@@ -221,8 +251,10 @@ def main():
         for key in ("runs", "counted", "uncounted", "misses"):
             total[key] += row[key]
     print("%-18s %6d %7d %9d %7d" % ("all", total["runs"], total["counted"], total["uncounted"], total["misses"]))
-    status = "PASS" if total["misses"] == 0 and total["runs"] > 0 else "FAIL"
-    print("%s inject: %d runs, %d misses, seed %s" % (status, total["runs"], total["misses"], args.seed))
+    status = "PASS" if total["misses"] == 0 and total["runs"] > 0 and not unfinished else "FAIL"
+    print("%s inject: %d runs, %d misses, seed %s%s" % (status, total["runs"], total["misses"], args.seed,
+                                                        ", %d planned runs not finished" % unfinished
+                                                        if unfinished else ""))
     return 0 if status == "PASS" else 1
 
 
