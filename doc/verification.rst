@@ -347,51 +347,61 @@ The harness (``tb/inject/inject_main.cpp``) replaces Verilator's main. It simula
 - a RAM bit is inverted at the first write-clock edge after the planned time that writes neither port into its row;
 - an SRAM word is inverted by the harness through VPI. It is the first word written after the planned time, 40 ns after its write was issued, so the flip falls between the write and the first read of the cell.
 
-``tests/cases/inject.scn`` sends minimum frames at line rate on all four inputs for 30 us to all four outputs. Output 3 stays disabled until 60 us, so its class-0 frames (lifetime 1,002 crossings) expire in whole wheel slots. The final reads of the control stream are cut to EXPIRED, CORRECTED, UNCORRECTABLE, NO_CELL, USED_CELLS, FREE_CELLS and UPSET_LOG_ENTRY, because each SPI read takes 10 us.
+``tests/cases/inject.scn`` sends minimum frames at line rate on all four inputs for 30 us to all four outputs. Output 3 stays disabled until 60 us, so its class-0 frames (lifetime 1,002 crossings) expire in whole wheel slots. The final reads of the control stream are cut to EXPIRED, UNCORRECTABLE, NO_CELL, USED_CELLS, FREE_CELLS, UPSET_LOG_ENTRY, CORRECTED and UPSET_LOG_ENTRY again, in that order, because each SPI read takes 10 us. The log is read on both sides of CORRECTED because a scrubber can correct a word between two reads. A correction that falls between the first log read and the count then shows in the second log read.
 
 Targets
 ~~~~~~~
 
-A flop counts as protected when a net it drives carries a copy suffix (``copy_a``, ``copy_b``, ``copy_c`` of ``rqm_tmr_reg``, ``copy[n]`` of the triplicated crossings, ``bus_x`` and ``held_x`` of the configuration crossing), when it sits in a queue-manager control copy (``core.queue_manager.copy_x``), or when it is a stage of a reset synchronizer (an instance named ``sync`` or ``*_sync`` without copy suffixes). The first matching rule gives the class.
+A flop counts as protected when a net it drives carries a copy suffix (``copy_a``, ``copy_b``, ``copy_c`` of ``rqm_tmr_reg`` and ``rqm_delta_counter``, ``copy[n]`` of the triplicated crossings, ``bus_x`` and ``held_x`` of the configuration crossing), when it sits in a queue-manager control copy (``core.queue_manager.copy_x``) or decoder hold, or when it is a stage of a reset synchronizer (an instance named ``sync`` or ``*_sync`` without copy suffixes). The first matching rule gives the class. The flops of a control copy are sorted further by the register sections of ``rtl/qm/rqm_qm_control.v``, which the script reads, and the script fails when a section declares no register.
 
-=================== ======================================================= ===========================================
-Class               Rule on the cell path or net name                       Content
-=================== ======================================================= ===========================================
-``qm_control``      ``core.queue_manager.copy_x.``                          control copies: long-lived and pipeline
-                                                                            registers of the queue manager and wheel
-``reset_sync``      ``sync.`` or ``*_sync.`` without copy suffix            reset synchronizers
-``clock_monitor``   ``clocks.``                                             clock monitor timers
-``fifo_pointer``    ``*_fifo.copy[n]``, pointer, head and flag registers    crossing and ingress FIFO pointers
-                    of ``buffer`` and ``hold``
-``sync_chain``      ``*crossing.copy[n]``, ``*_sync.copy[n]``               synchronizer chains, counter crossings
-``counter``         ``*_counter.counter``, ``summed[]``,                    event counters and count registers
-                    ``port_counter[]``, the CORRECTED, UNCORRECTABLE and
-                    WHEEL_EXPIRED registers
-``config_routing``  ``config_crossing``, configuration registers            configuration and routing table
-``writer_state``    ``lane[p].cell_writer.``                                cell writer state, cell numbers, counts
-``reader_state``    ``lane[p].egress.reader.``                              egress reader state, cell numbers, counts
-``egress_control``  ``lane[p].egress.``                                     framer and transmit FIFO control
-``parser``          ``lane[p].parser.``                                     parser control
-``mac``             ``lane[p].mac.``                                        MAC control
-``time_base``       ``core.time_base.``                                     time base
-``timing_receiver`` ``core.timing_receiver.``                               timing receiver counters and control
-``history_control`` ``core.trigger_history.``                               trigger history control
-``sram_controller`` ``core.sram_controller.``                               SRAM controller control
-``register_bus``    ``core.registers.``                                     SPI, MDIO and upset-log registers
-``throttle``        ``core.throttle_driver.``                               throttle level
-``core_control``    ``core.ready_timer_reg``                                buffer-ready timer
-``qm_tables``       DP16KD of ``cell_link``, ``packet_links``,              16K pointer tables, sources 0 to 3
-                    ``packet_info``, ``timer_links``
-``qm_slot_voq``     ``queue_manager.voqs``, ``queue_manager.slots``         VOQ table (source 4), slot table (source 5)
-``fifo_entries``    memories of ``prefetch_fifo``, ``enqueue_fifo``,        FIFO entries with their code bits,
-                    ``free_fifo``, ``list_fifo``                            sources 16, 20, 24 and 28 plus the port
-``ingress_marks``   ``mark_ram`` of the ingress FIFOs                       triplicated frame marks, not logged
-``trigger_history`` DP16KD of ``trigger_history.parser[n].bank_ram``        history entries, sources 33 to 36
-``counter_bank``    DP16KD under ``core.counter_bank``                      counter bank, once the design has one
-``sram``            the three chips of the testbench                        buffer words, source 32
-=================== ======================================================= ===========================================
+========================= ======================================================= ===========================================
+Class                     Rule on the cell path or net name                       Content
+========================= ======================================================= ===========================================
+``qm_long_lived``         ``copy_x.`` register of the section LONG-LIVED          state compared by the mismatch flag
+                          REGISTERS
+``qm_operation``          ``copy_x.`` register of the section OPERATION           pipeline registers loaded once per copy
+                          REGISTERS
+``qm_write``              ``copy_x.`` register of the section WRITE REGISTERS     table write registers, one set per copy
+``qm_control``            other ``core.queue_manager.copy_x.`` registers          port, boundary and RAM output registers
+``qm_decoder_hold``       ``queue_manager.request_hold_x``, ``scrub_hold_x``      per-copy holds of the shared decoders
+``reset_sync``            ``sync.`` or ``*_sync.`` without copy suffix            reset synchronizers
+``clock_monitor``         ``clocks.``                                             clock monitor timers
+``delta_sync``            ``*counter.crossing.copy[n]``                           crossing chains of the delta counters
+``delta_counter``         ``*counter.copy_x``                                     source copies of the delta counters
+``counter_bank_control``  ``counter_bank.rotation_register``, ``busy_register``   bank rotation and busy flag (counted)
+``counter_bank_pipeline`` other ``core.counter_bank.`` registers                  visit stages, sums and write address
+``fifo_pointer``          ``*_fifo.copy[n]``, pointer, head and flag registers    crossing and ingress FIFO pointers, list
+                          of ``buffer`` and ``hold``, ``lane[p].list_room_reg``   FIFO room flag
+``sync_chain``            ``*crossing.copy[n]``, ``*_sync.copy[n]``               other synchronizer chains
+``counter``               ``summed[]``, ``qm_summed[]``, ``qm_events_reg``,       event flags and pending counts ahead of
+                          ``done_count_reg``                                      the delta counters
+``config_routing``        ``config_crossing``, ``throttle_config``,               configuration and routing table
+                          configuration registers
+``writer_state``          ``lane[p].cell_writer.``                                cell writer state, cell numbers, counts
+``reader_state``          ``lane[p].egress.reader.``                              egress reader state, cell numbers, counts
+``egress_control``        ``lane[p].egress.``                                     framer and transmit FIFO control
+``parser``                ``lane[p].parser.``                                     parser control
+``mac``                   ``lane[p].mac.``                                        MAC control
+``time_base``             ``core.time_base.``                                     time base
+``timing_receiver``       ``core.timing_receiver.``                               timing receiver state and count copy
+``history_control``       ``core.trigger_history.``                               trigger history control
+``sram_controller``       ``core.sram_controller.``                               SRAM controller control
+``register_bus``          ``core.registers.``                                     SPI, MDIO and upset-log registers
+``throttle``              ``core.throttle_driver.``                               throttle level
+``qm_tables``             DP16KD of ``cell_link``, ``packet_links``,              16K pointer tables, sources 0 to 3
+                          ``packet_info``, ``timer_links``
+``qm_slot_voq``           ``queue_manager.voqs``, ``queue_manager.slots``         VOQ table (source 4), slot table (source 5)
+``fifo_entries``          memories of ``prefetch_fifo``, ``enqueue_fifo``,        FIFO entries with their code bits,
+                          ``free_fifo``, ``list_fifo``                            sources 16, 20, 24 and 28 plus the port
+``ingress_marks``         ``mark_ram`` of the ingress FIFOs                       triplicated frame marks, not logged
+``trigger_history``       DP16KD of ``trigger_history.bank_ram[n]``               history entries, source 33
+``counter_bank``          DP16KD of ``counter_bank.memory``, rows 0 to 255        bank words, source 37
+``sram``                  the three chips of the testbench                        buffer words, source 32
+========================= ======================================================= ===========================================
 
-The script fails when a class has no target or when a protected flop matches no rule. ``INJECT_ALLOW_MISSING`` names the classes that may be empty. It holds ``counter_bank``, because the design does not have its counter bank yet. The following state is not a target: frame data registers and data FIFOs (receive FIFO data, parser and cell writer word buffers, transmit FIFOs), which the specification leaves unprotected, the registered counter totals, the entries of the upset-log and history message FIFOs, and cells with generated names.
+The bank holds 128 words of 52 bits in two blocks in x36 mode. Each word takes two rows of the 18-bit array, so only rows 0 to 255 are drawn, and a flip in an unused bit of the second block changes no stored word.
+
+The script fails when a class has no target or when a protected flop matches no rule. The following state is not a target: frame data registers and data FIFOs (receive FIFO data, parser and cell writer word buffers, transmit FIFOs), which the specification leaves unprotected, the registered counter totals, the bank's write data register (covered by the word code), the entries of the upset-log and history message FIFOs, and cells with generated names.
 
 Verdict
 ~~~~~~~
@@ -401,7 +411,7 @@ A run passes when all of the following hold, compared with run 0:
 - every frame on the four outputs has the same bytes and ends at the same time, and each receive PHY sent the same frames at the same times;
 - the throttle pin changes at the same times;
 - every register read returns the same value, apart from CORRECTED and UPSET_LOG_ENTRY, and FREE_CELLS plus USED_CELLS is 16,384, so the buffer has drained and every cell is back;
-- CORRECTED has risen by 0 or 1. After a rise of 1 in a class that the design logs, the upset log holds an entry with the class's source, and for the SRAM and the four 16K tables its address is the flipped word or table entry. The design counts voter repairs and the triplicated frame marks but logs no entry for them (no register drives source 40), so for flops and ``ingress_marks`` the log must stay empty. After no rise the log is empty;
+- CORRECTED has risen by 0 or 1, and the two log reads hold at most one entry. After a rise of 1 in a class that the design logs, one of the two log reads holds an entry with the class's source, and for the SRAM and the four 16K tables its address is the flipped word or table entry. The design counts voter repairs and the triplicated frame marks but logs no entry for them (no register drives source 40), so for flops and ``ingress_marks`` the log must stay empty. After no rise the first log read is empty. An entry that appears only in the second read after no rise is reported as a ``late`` miss, because the correction may have fallen after the count was read;
 - the target flipped once. A run whose target never flipped, that crashed, that ran past its time limit or that did not reach the end of its stimulus is a miss.
 
 A rise of 0 is allowed, because many upsets are repaired without a count: a RAM bit written over before any read or scrub reaches it, a pipeline register of the queue manager, or a synchronizer whose mismatch feeds no counter. The summary gives these per class as uncounted, beside the counted runs and the misses. Every miss is printed with its run, class, register, bit, row, the time of the flip and the first difference.

@@ -167,7 +167,9 @@ dp16kd: $(DP16KD_RTL) models/tb_dp16kd.v models/ecp5_dp16kd.v models/ecp5_cells.
 # The netlist testbench with an upset hook in the flip-flop, distributed RAM
 # and DP16KD models, under a harness that forks every run from one warm
 # state. The control stream's final reads are cut to the registers that
-# the comparison needs, because each SPI read takes 10 us.
+# the comparison needs, because each SPI read takes 10 us. The upset log is
+# read before and after CORRECTED, so that a scrub correction between the
+# reads shows in one of the two log reads.
 INJECT := $(BUILD)/inject
 INJECT_RUNS ?= 500
 INJECT_SEED ?= 1
