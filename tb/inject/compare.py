@@ -243,14 +243,14 @@ def main():
 
     for line in misses:
         print(line)
-    print("%-18s %6s %7s %9s %7s" % ("class", "runs", "counted", "uncounted", "misses"))
+    print("%-22s %6s %7s %9s %7s" % ("class", "runs", "counted", "uncounted", "misses"))
     total = defaultdict(int)
     for name in sorted(table):
         row = table[name]
-        print("%-18s %6d %7d %9d %7d" % (name, row["runs"], row["counted"], row["uncounted"], row["misses"]))
+        print("%-22s %6d %7d %9d %7d" % (name, row["runs"], row["counted"], row["uncounted"], row["misses"]))
         for key in ("runs", "counted", "uncounted", "misses"):
             total[key] += row[key]
-    print("%-18s %6d %7d %9d %7d" % ("all", total["runs"], total["counted"], total["uncounted"], total["misses"]))
+    print("%-22s %6d %7d %9d %7d" % ("all", total["runs"], total["counted"], total["uncounted"], total["misses"]))
     status = "PASS" if total["misses"] == 0 and total["runs"] > 0 and not unfinished else "FAIL"
     print("%s inject: %d runs, %d misses, seed %s%s" % (status, total["runs"], total["misses"], args.seed,
                                                         ", %d planned runs not finished" % unfinished
