@@ -253,7 +253,9 @@ def main():
             name = flop_class(path, names, sections)
             if name:
                 register = next((n for n in names if PROTECTED_NAME.search(n) and path.startswith(n)),
-                                next((n for n in names if PROTECTED_NAME.search(n)), names[0] if names else path))
+                                next((n for n in names if PROTECTED_NAME.search(n)), None))
+                if register is None or name.startswith("qm_"):
+                    register = path
                 targets.append((name, "FF", instance, 1, 1, None, False, register))
         else:
             rule, match = ram_rule(path)
