@@ -123,6 +123,101 @@ MISS run 45 class trigger_history EBR core.trigger_history.parser[0].bank_ram[0]
 
 Each entry names source 33 (history of parser 0) and the flipped row (0x22F = 559, 0x1FB = 507, 0x313 = 787). The history scrubber walks 8,192 entries in 0.41 ms, about 20 a microsecond, so in the 49.5 us between the CORRECTED and UPSET_LOG_ENTRY reads it covers about 1,000 entries, nearly a whole bank. All three flips lie in the same bank, which the scrubber reached in that window. We take them to be counted after the read, as in run 273. The harness should read CORRECTED a second time after the log entry and judge the later value, so that such a run passes or fails on its own evidence. That change was not made or run.
 
+## Campaign 3: seed 3, 500 runs, netlist 6d454c9a3f0580cf
+
+The netlist is the flow's synthesis of the RTL of commit efa1c57, with the counter bank and the reworked queue manager. The RTL is unchanged on this branch, and `make -pn synth` in the worktree gives `SYNTH_KEY := 6d454c9a3f0580cf`. The campaign ran with the harness of commit 3451d73 as
+
+```
+make inject INJECT_RUNS=500 INJECT_SEED=3 INJECT_JOBS=4 JOBS=4
+```
+
+Commit cbd1550 only relabels the queue-manager flops in the target list, and it draws the same plan and prints the same summary from the same runs.
+
+Three things changed in the harness before this campaign:
+
+- the target rules find the counter bank (words, rotation and busy registers, visit pipeline), the delta counters and their crossing chains, the queue manager's decoder holds and its long-lived, operation and write registers. The last three are read from the register sections of `rtl/qm/rqm_qm_control.v`;
+- no class may be empty. `INJECT_ALLOW_MISSING` is gone, and `core_control` is dropped, because its only register (`ready_timer_reg`) left the design with commit efa1c57;
+- UPSET_LOG_ENTRY is read before and after CORRECTED. Campaigns 1 and 2 read CORRECTED 49.5 us ahead of the log, so a scrub in between showed as a log entry without a count.
+
+The target list has 32,399 targets in 33 classes, and the plan hooked 435 cells.
+
+| Step | Figure |
+|---|---|
+| target list, plan and hooked netlist | 66 s |
+| injection build (Verilator 5.046, 4 jobs, load 7 to 11 on 15 cores) | 641 s: conversion 334 s, C++ 276 s, 4.6 GB |
+| warm start to 10 us after the go level (375.5 us simulated) | about 30 s |
+| one run, 183 us simulated from the fork to the last register read | 11.8 s of one core (15.5 us/s) |
+| 500 runs in 4 processes | 24.7 min |
+
+After the fork, the fault-free run sent 111 frames on outputs 0 to 2 (35, 46 and 30). Output 3 sent none, EXPIRED read 55, and FREE_CELLS and USED_CELLS read 16,244 and 140. CORRECTED read 0 and both log reads were empty.
+
+| Class | Runs | Counted | Uncounted | Misses |
+|---|---|---|---|---|
+| clock_monitor | 16 | 0 | 16 | 0 |
+| config_routing | 15 | 5 | 10 | 0 |
+| counter | 15 | 15 | 0 | 0 |
+| counter_bank | 15 | 5 | 10 | 0 |
+| counter_bank_control | 15 | 15 | 0 | 0 |
+| counter_bank_pipeline | 15 | 0 | 15 | 0 |
+| delta_counter | 15 | 15 | 0 | 0 |
+| delta_sync | 16 | 0 | 16 | 0 |
+| egress_control | 15 | 15 | 0 | 0 |
+| fifo_entries | 15 | 2 | 13 | 0 |
+| fifo_pointer | 15 | 3 | 12 | 0 |
+| history_control | 15 | 15 | 0 | 0 |
+| ingress_marks | 15 | 1 | 14 | 0 |
+| mac | 15 | 15 | 0 | 0 |
+| parser | 15 | 15 | 0 | 0 |
+| qm_control | 16 | 0 | 16 | 0 |
+| qm_decoder_hold | 16 | 0 | 16 | 0 |
+| qm_long_lived | 15 | 4 | 11 | 0 |
+| qm_operation | 15 | 0 | 15 | 0 |
+| qm_slot_voq | 15 | 4 | 11 | 0 |
+| qm_tables | 15 | 4 | 11 | 0 |
+| qm_write | 15 | 0 | 15 | 0 |
+| reader_state | 15 | 15 | 0 | 0 |
+| register_bus | 15 | 15 | 0 | 0 |
+| reset_sync | 16 | 0 | 16 | 0 |
+| sram | 15 | 13 | 2 | 0 |
+| sram_controller | 15 | 15 | 0 | 0 |
+| sync_chain | 15 | 0 | 15 | 0 |
+| throttle | 15 | 15 | 0 | 0 |
+| time_base | 15 | 15 | 0 | 0 |
+| timing_receiver | 15 | 7 | 8 | 0 |
+| trigger_history | 15 | 15 | 0 | 0 |
+| writer_state | 15 | 15 | 0 | 0 |
+| all | 500 | 258 | 242 | 0 |
+
+```
+PASS inject: 500 runs, 0 misses, seed 3
+```
+
+No run changed a frame, a frame time, the throttle or a register other than CORRECTED and the log, and every count rose by exactly 0 or 1. Every one of the 43 log entries was in the first log read, so no correction fell between the log read and the count in this campaign, and the second log read was not put to the test. The window that remains is the 10 us between CORRECTED and the second log read. An entry that first shows there after no count is reported as a `late` miss. None occurred.
+
+### Counter bank
+
+All 15 flips of the rotation register were counted once and logged nothing, as a voter repair should be. Five bank-word flips were counted and logged with source 37 and the flipped word (row 174 bit 4 gave entry a5000057, word 87). The other ten hit no stored bit. Six fell in rows of words that the bank does not use (words 15, 16, 26, 29 and 77), and four in odd rows of the second block, which only connects DIA0 to DIA15 and so holds 16 bits of each word in the even row. The 15 pipeline flips were repaired without a count, as `rtl/regs/rqm_counter_bank.v` states for registers rewritten every cycle.
+
+All 15 delta-counter source flips were counted, including those of the MAC receive counters, the summed counters and the port counters. None of the 16 chain flips was counted, because the destination vote of `rqm_delta_counter` leaves `dest_mismatch` open.
+
+### Uncounted repairs
+
+The 242 uncounted runs fall into these groups:
+
+- RAM flips that no read or scrub reached within the run (`qm_tables`, `qm_slot_voq`, `fifo_entries`, `ingress_marks`, 2 SRAM words), and the ten bank flips above. We traced only the bank flips run by run;
+- registers whose voter mismatch feeds no counter: the bank pipeline, the delta-counter chains, the other synchronizer chains, the FIFO pointer crossings, the reset synchronizers and the clock monitors. `rqm_config_sync` also leaves every mismatch open, so its `bus_x`, `held_x` and `copy_reg` flops go uncounted both in the configuration crossing (10 runs of `config_routing`) and in the timing receiver's count copy (all 8 uncounted runs of `timing_receiver`);
+- the queue manager's operation, write, port, boundary and RAM output registers and the decoder holds, which are outvoted at the ports and never compared by the mismatch flag;
+- 11 of 15 `qm_long_lived` flips.
+
+The last group is a weakness. The long-lived section of `rqm_qm_control.v` gives 508 flops per copy in this netlist, but the mismatch flag compares only the 104 bits of `watch`. The four counted runs flipped `free_count`, `free_head`, `scrub_address` and `walk_loaded`, which are in `watch`. The eleven uncounted ones flipped `prefetch_cell` (3), `list_data` (3), `job_data` (2), `last_cell` (2) and `init_address` (1), which are not. Each repair was correct and the outputs did not change. The interface counts voter repairs of long-lived registers in CORRECTED and exempts only pipeline registers rewritten within a slot, so these eleven repairs should have been counted. The configuration copy `copy_reg` of `rqm_config_sync` also holds its value until the next load and is repaired uncounted. The RTL was left unchanged.
+
+### Not checked in campaign 3
+
+- The 12 flops of `phase` are named `ph0` to `ph3` after a wire alias in the netlist, so the rules put them in `qm_control` rather than `qm_long_lived`.
+- The upset-log, history message and history report FIFO entries, the bank's write data register and the cells with generated names are not targets.
+- The stimulus does not reach the throttle threshold, and no reset falls in the injection window.
+- The planted-voter target was run again on this netlist with the new verdict (see below).
+
 ## Planted fault
 
 `make -C tb inject-planted` removed the voter of `core.throttle_driver.level_register` from a copy of the same netlist and flipped its `copy_a` four times. The campaign reported all four as misses, and the target passed:
@@ -148,7 +243,7 @@ We did not try other optimization levels, `--x-assign` or `--output-split` setti
 
 ## Not checked
 
-- The counter bank does not exist yet, so neither it nor its delta counters were targets.
+- In campaigns 1 and 2 the counter bank did not exist, so neither it nor its delta counters were targets.
 - Entries of the upset-log FIFO and the history message and report FIFOs, and cells with generated names, are not targets.
 - RAM rows are drawn at random, so most RAM flips hit words that the run never reads. SRAM flips hit the first word written after the planned time, and 17 of 20 were read and corrected within the run.
 - The stimulus sends no frame that fills the buffer to the throttle threshold, so the throttle only shows that it does not move.
