@@ -241,6 +241,8 @@ Three things made the first injection builds slow, and two of them are fixed:
 
 We did not try other optimization levels, `--x-assign` or `--output-split` settings. For the release campaign of 5,000 runs, the figures above give 26 core-hours of runs (18.4 s each) plus a build of about 20 minutes, for example about 2.5 hours on 12 cores.
 
+On the netlist of campaign 3 a run took 11.8 s of one core, against 18.4 s in campaign 1. The target list fell from 46,616 to 32,399 entries and the machine load differed, but we did not look further into the cause. At that rate the 5,000 runs take 16.4 core-hours, or about 1.6 hours on 12 cores with the 11-minute build.
+
 ## Not checked
 
 - In campaigns 1 and 2 the counter bank did not exist, so neither it nor its delta counters were targets.
