@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ex
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd inject inject-planted coverage coverage-rule clean
+.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd inject inject-verdict inject-planted coverage coverage-rule clean
 
 all: short
 
@@ -224,6 +224,10 @@ inject: model $(INJECT)/tb_inject
 	tail -1 $(INJECT)/harness.txt
 	python3 inject/compare.py $(INJECT)/targets.txt $(INJECT)/plan.txt $(INJECT)/runs --seed $(INJECT_SEED) \
 		| tee $(INJECT)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The verdict on hand-made run folders, one per kind of miss.
+inject-verdict:
+	python3 inject/verdict_test.py
 
 # PLANTED FAULT
 # A copy of the netlist without the voter of the throttle level register.
