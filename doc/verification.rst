@@ -417,7 +417,7 @@ A run passes when all of the following hold, compared with run 0:
 
 A rise of 0 is allowed, because many upsets are repaired without a count: a RAM bit written over before any read or scrub reaches it, a pipeline register of the queue manager, or a synchronizer whose mismatch feeds no counter. The summary gives these per class as uncounted, beside the counted runs and the misses. Every miss is printed with its run, class, register, bit, row, the time of the flip and the first difference.
 
-``make -C tb inject-verdict`` (``tb/inject/verdict_test.py``) judges eleven hand-made run folders, among them an entry in either log read, a count without an entry, two entries and a count of two, and checks each verdict. The verdict of campaigns 1 and 2, which read a single log entry after CORRECTED, misjudges four of them.
+``make -C tb inject-verdict`` (``tb/inject/verdict_test.py``) judges eleven hand-made run folders, among them an entry in either log read, a count without an entry, two entries and a count of two, and checks each verdict. The verdict of campaigns 1 and 2 (``compare.py`` of commit 1e9fa1e), given the same folders, misjudges four of them.
 
 ``make -C tb inject-planted`` removes the voter of the throttle level register from a copy of the netlist (``tb/inject/plant_voter.py`` moves every reader of ``copy_b`` and ``copy_c`` to ``copy_a``) and runs four flips of ``copy_a``. The target passes only when the campaign reports them as output misses. Because it builds a second netlist simulation, it is not a row of ``tests/mutation/table.csv`` and stays outside CI.
 

@@ -216,7 +216,7 @@ The last group is a weakness. The long-lived section of `rqm_qm_control.v` gives
 - The 12 flops of `phase` are named `ph0` to `ph3` after a wire alias in the netlist, so the rules put them in `qm_control` rather than `qm_long_lived`.
 - The upset-log, history message and history report FIFO entries, the bank's write data register and the cells with generated names are not targets.
 - The stimulus does not reach the throttle threshold, and no reset falls in the injection window.
-- The planted-voter target was run again on this netlist with the new verdict (see below).
+- No run of the campaign had an entry in the second log read, so that path of the verdict and the `late` verdict were only checked on the hand-made folders of `make -C tb inject-verdict` (11 of 11 judged as expected, and 4 of 11 misjudged by the verdict of commit 1e9fa1e).
 
 ## Planted fault
 
@@ -230,6 +230,14 @@ PASS inject-planted: the campaign reports the missing voter
 ```
 
 Its build took 1,568 s (Verilator 573 s, C++ 959 s) with the yosys LUT4. The campaign build reads `tb/inject/lut4_2state.v` ahead of the library, which indexes INIT instead of selecting it through three intermediate vectors. On the ingress netlist alone (`tb_ingress`, 8,146 LUT4) this cut the Verilator build from 71.7 to 55.5 s and the unit test from 17.6 to 9.0 s, and the test still passed. The smoke target `netlist-verilator` still uses the library LUT4, because it has not been run again with the two-state one.
+
+We ran the target again on the netlist of campaign 3, with the harness of commit cbd1550 and the two log reads:
+
+```
+make -C tb inject-planted NETLIST_JSON=.../6d454c9a3f0580cf/rqm_top.json JOBS=2
+```
+
+All four flips of `copy_a` were again reported as throttle misses at the flip time (first `output, throttle T 379464000 1`), and the target passed. Its build took 746 s on 2 jobs (Verilator 281 s, C++ 442 s).
 
 ## Build time
 
