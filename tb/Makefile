@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ex
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd inject inject-planted coverage coverage-rule clean
+.PHONY: all model sim selftest short full fourstate netlist netlist-verilator dp16kd inject inject-verdict inject-planted coverage coverage-rule clean
 
 all: short
 
@@ -167,7 +167,9 @@ dp16kd: $(DP16KD_RTL) models/tb_dp16kd.v models/ecp5_dp16kd.v models/ecp5_cells.
 # The netlist testbench with an upset hook in the flip-flop, distributed RAM
 # and DP16KD models, under a harness that forks every run from one warm
 # state. The control stream's final reads are cut to the registers that
-# the comparison needs, because each SPI read takes 10 us.
+# the comparison needs, because each SPI read takes 10 us. The upset log is
+# read before and after CORRECTED, so that a scrub correction between the
+# reads shows in one of the two log reads.
 INJECT := $(BUILD)/inject
 INJECT_RUNS ?= 500
 INJECT_SEED ?= 1
@@ -176,8 +178,7 @@ INJECT_FORK_US ?= 10
 INJECT_WINDOW_US ?= 20
 INJECT_CLASSES ?=
 INJECT_MATCH ?=
-INJECT_ALLOW_MISSING ?= counter_bank
-INJECT_READS := 0040 0041 0042 0046 0012 0014 0051
+INJECT_READS := 0040 0042 0046 0012 0014 0051 0041 0051
 INJECT_FLAGS := --cc --exe --build --timing --vpi -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
 	-DTB_NETLIST -DTB_INJECT -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
@@ -196,7 +197,7 @@ $(INJECT)/rqm_top_netlist.v: FORCE
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/inject_targets.py $(NETLIST_JSON) --targets $(INJECT)/targets.txt \
 		--plan $(INJECT)/plan.txt --runs $(INJECT_RUNS) --seed $(INJECT_SEED) --window-us $(INJECT_WINDOW_US) \
-		--allow-missing '$(INJECT_ALLOW_MISSING)' $(if $(INJECT_CLASSES),--classes $(INJECT_CLASSES)) \
+		$(if $(INJECT_CLASSES),--classes $(INJECT_CLASSES)) \
 		$(if $(INJECT_MATCH),--match '$(INJECT_MATCH)') --netlist-out $(INJECT)/hooked.json \
 		> $(INJECT)/classes.txt || { cat $(INJECT)/classes.txt; exit 1; }
 	yosys -q -p "read_json $(INJECT)/hooked.json; write_verilog -noattr $@.partial"
@@ -223,6 +224,10 @@ inject: model $(INJECT)/tb_inject
 	tail -1 $(INJECT)/harness.txt
 	python3 inject/compare.py $(INJECT)/targets.txt $(INJECT)/plan.txt $(INJECT)/runs --seed $(INJECT_SEED) \
 		| tee $(INJECT)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The verdict on hand-made run folders, one per kind of miss.
+inject-verdict:
+	python3 inject/verdict_test.py
 
 # PLANTED FAULT
 # A copy of the netlist without the voter of the throttle level register.
