@@ -125,10 +125,11 @@ PLACER ?= static
 UNITS ?= hold
 FLOORPLAN ?= 1
 FENCE ?= 1
-PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))$(if $(RQM_FLOORPLAN_DROP),_without_$(subst $(comma),_,$(RQM_FLOORPLAN_DROP)))$(if $(filter-out hold,$(UNITS)),_units_$(UNITS))$(if $(filter 0,$(FLOORPLAN)),_no_floorplan)$(if $(filter 0,$(FENCE)),_no_fence)
+COPY_FILL ?= 0.80
+PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))$(if $(RQM_FLOORPLAN_DROP),_without_$(subst $(comma),_,$(RQM_FLOORPLAN_DROP)))$(if $(filter-out hold,$(UNITS)),_units_$(UNITS))$(if $(filter 0,$(FLOORPLAN)),_no_floorplan)$(if $(filter 0,$(FENCE)),_no_fence)$(if $(filter-out 0.80,$(COPY_FILL)),_fill_$(COPY_FILL))
 comma := ,
 PNR_OPTIONS = --placer $(PLACER) $(if $(filter 0,$(FLOORPLAN)),,--pre-place scripts/preplace.py) --threads $(THREADS)
-PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)' $(RQM_FLOORPLAN_DROP) $(UNITS) $(FENCE); nextpnr-ecp5 --version 2>&1; \
+PNR_KEY = $(shell (echo $(PACK_KEY) $(1) '$(PNR_OPTIONS)' $(RQM_FLOORPLAN_DROP) $(UNITS) $(FENCE) $(COPY_FILL); nextpnr-ecp5 --version 2>&1; \
 	cat scripts/preplace.py) | sha256sum | cut -c1-16)
 
 pnr: $(NETLIST)
@@ -137,7 +138,7 @@ pnr: $(NETLIST)
 		echo "seed $(SEED): routed netlist in $(PNR_DIR) is current"; \
 	else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
-		{ RQM_FLOORPLAN=$(PNR_DIR)/floorplan.json RQM_FLOORPLAN_UNITS=$(UNITS) RQM_FLOORPLAN_FENCE=$(FENCE) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
+		{ RQM_FLOORPLAN=$(PNR_DIR)/floorplan.json RQM_FLOORPLAN_UNITS=$(UNITS) RQM_FLOORPLAN_FENCE=$(FENCE) RQM_FLOORPLAN_COPY_FILL=$(COPY_FILL) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
 			$(PNR_OPTIONS) --seed $(SEED) --report $(PNR_DIR)/report.json --detailed-timing-report \
 			--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
 			--log $(PNR_DIR)/pnr.log > $(PNR_DIR)/nextpnr.out 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status; } && \

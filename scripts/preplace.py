@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 # RQM_FLOORPLAN_DROP lists regions to leave unconstrained (planted cases only).
 
 FILL = 0.65        # share of a region's tiles that its unit is sized to take
-COPY_FILL = 0.80   # the same for a control copy, whose box no other logic may use
+COPY_FILL = float(os.environ.get("RQM_FLOORPLAN_COPY_FILL", "0.80"))   # the same for a control copy
 MAX_FILL = 0.85    # densest copy region before the band grows upward
 DENSE = 0.80       # share of the logic cells above which lanes and side strips only guide
 GAP = 1            # free tiles between two control copies

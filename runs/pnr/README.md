@@ -273,6 +273,69 @@ check_crossings: core.time_crossing.copy[1].gray (qm_clk -> sys_clk) reaches cor
 check_crossings: no routed gray bus for bunch time (bx_clk -> qm_clk) in the report
 ```
 
+## Run 8: smaller design, registered boundaries, and the fenced floorplan
+
+Between Run 7 and Run 8 the design lost 18,158 packed cells. The counter bank replaced the triplicated 32-bit counters, the queue manager kept its operation and write registers once per copy, the parsers moved their buffers into block RAM and shared one trigger history, and the units registered their outputs toward their neighbours. The whole-design netlist of commit 7926b88 (synthesis key 04c6ab059b4be745, 11 minutes) packs into 59,387 logic cells, 71.0 % of the device.
+
+| Figure | Run 6 (e7c7208) | Run 8, seed 1 | Run 8, seed 2 |
+|---|---|---|---|
+| LUT4 and carry cells | 76,909 (92.0 %) | 59,387 (71.0 %) | the same |
+| flip-flops | 58,163 | 45,779 | the same |
+| block RAMs | 164 | 178 | the same |
+| sys_clk, 125 MHz | 56.06 MHz | 65.64 MHz | 65.67 MHz |
+| qm_clk, 90 MHz | 44.94 MHz | 63.67 MHz | 80.45 MHz |
+| rgmii_rxc[0..3], 125.0125 MHz | 97.30, 111.12, 116.06, 135.98 MHz | 114.05, 122.80, 116.29, 113.03 MHz | 110.88, 113.33, 108.13, 119.37 MHz |
+| bx_clk, 40.079 MHz | 55.38 MHz | 66.43 MHz | 67.02 MHz |
+| hold | no violation reported | no violation reported | no violation reported |
+| annealing, routing | 1,303 s, 2,596 s | 675 s, 773 s | 704 s, 806 s |
+
+Both seeds ran side by side as `make pnr SEED=1 FLOORPLAN=0` and `make pnr SEED=2 FLOORPLAN=0` at two threads, without the floorplan, for the reason below. Every clock but bx_clk still misses. The region check fails on both, because there is no plan to check against.
+
+The crossing check passes on both seeds. It now finds the delta counters' buses by their first synchronizer flop, because Yosys names the nets of a delta counter's copies after the logic they feed, and the first run of the check on this netlist missed all six event-count crossings for that reason.
+
+```
+posedge sram_rd_clk -> posedge sys_clk: 108 routed endpoints, routing 0.857 to 1.516 ns, limits 0.3 to 7.0 ns
+negedge sys_clk -> posedge sram_rd_clk: 212 routed endpoints, routing 0.463 to 1.716 ns, limits 0.0 to 3.6 ns
+gray buses: 366 routed, closest to its limit core.lane[0].mac.receive_counter[5].counter.crossing.copy[2].delta (rgmii_rxc[0] -> qm_clk) at 2.701 of 7.399 ns
+check_crossings: 0 problems
+```
+
+### Critical paths
+
+| Clock, seed | From | To | Logic, routing |
+|---|---|---|---|
+| sys_clk, 1 | `core.sys_bank_hold_sync.voted` | `core.lane[2].cell_writer.state_reg` | 2.02 ns, 13.22 ns |
+| sys_clk, 2 | `clocks.receive[0].monitor.reference_reset` through the `sys_reset` LUT | `core.trigger_history.message_fifo` read pointer | 1.65 ns, 13.57 ns |
+| qm_clk, 1 | `core.registers.route_register` | `core.config_crossing.held_b` | 2.38 ns, 13.33 ns |
+| qm_clk, 2 | `core.registers.class0_max_register` | `core.config_crossing.held_b` | 3.38 ns, 9.05 ns |
+| rgmii_rxc[0], 1 | a receive delta counter copy | the port's corrected-count delta counter | 2.56 ns, 6.21 ns |
+
+```
+Info: Max frequency for clock                    '$glbnet$sys_clk': 65.64 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                     '$glbnet$qm_clk': 63.67 MHz (FAIL at 90.00 MHz)
+Info: 2.02 ns logic, 13.22 ns routing
+Info: 2.38 ns logic, 13.33 ns routing
+```
+
+The worst paths are no longer inside the units. In sys_clk they are the resets, which leave the clock monitor as a LUT output (`sys_reset`) or from one voted synchronizer (the counter bank's hold) and reach every unit across the die in one cycle, where they join each unit's next-state logic. In qm_clk it is the configuration bus, which leaves the register bus's registers and reaches the configuration crossing, 13 ns away, without a register at either end. Both want registered copies near their loads (a reset tree of one flop per unit, and a register stage on the configuration bus at each end). In the receive clocks the delta counter of the port's corrected count is fed from several flags of the receiver, which are spread over the lane.
+
+### Fenced floorplan
+
+Run 7 showed that the annealer pushes copy cells out of their regions. The pre-place script now holds every other logic cell to the bels outside the copy boxes (`doc/pins_clocks_resets.rst`, Floorplan). On the netlist of commit efa1c57 (57,619 cells, 68.9 %) no placer legalised that plan.
+
+| Attempt | Plan | Placer, seed | Result |
+|---|---|---|---|
+| 1 | fenced, lanes and side strips held | static, 1 | spreading converged at iteration 583, the strict legaliser ran for 33 minutes without a result, stopped |
+| 2 | fenced, lanes and side strips in the plan only (`UNITS=guide`) | static, 1 | the same at iteration 614, stopped |
+| 3 | as 2 | static, 2 | the same at iteration 633, stopped |
+| 4 | as 1 | HeAP, 1 | `ERROR: Unable to find legal placement for cell 'core.time_base.state_LUT4_Z_9'` |
+| 5 | as 2 | HeAP, 1 | the same error |
+| 6 | no fence (`FENCE=0`), lanes in the plan only, netlist of 7926b88 | static, 1 | FENCE6 |
+
+The fence leaves the rest of the design 7,551 tiles for 39,043 LUT cells (65 %, with the copies at 80 % of their 968 tiles each), which is not dense. The time-base cell that HeAP could not place, and the static legaliser that never returns, suggest that the legalisers search a region by its bounding box, which for the fence is the whole die less three holes, but we have not read their code to confirm it. So Run 8 was routed without the floorplan, and the copies are not in separate regions.
+
+`run8_seed1_placement.png` is drawn from the routed netlist of seed 1 (`scripts/placement_png.py`, no plan).
+
 ## Triplication after synthesis
 
 `make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
