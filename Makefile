@@ -118,6 +118,8 @@ check:
 # FULL-SIZE RUNS
 # The routed result is kept by a key over the packed netlist, the seed, the place and route
 # options and the floorplan script. The checks after it are cheap and run on every call.
+# A run that has not finished in PNR_TIMEOUT seconds fails, since the fenced plan
+# has been seen to stall in the static legaliser (runs/pnr/README.md, Run 8).
 # UNITS=guide leaves the lanes and side strips in the plan only, FENCE=0 lets other
 # cells into the copy boxes, and FLOORPLAN=0 places without the pre-place script,
 # so the region check then fails.
@@ -126,6 +128,7 @@ UNITS ?= hold
 FLOORPLAN ?= 1
 FENCE ?= 1
 COPY_FILL ?= 0.80
+PNR_TIMEOUT ?= 7200
 PNR_DIR = $(BUILD)/pnr/seed_$(SEED)$(if $(filter-out static,$(PLACER)),_$(PLACER))$(if $(RQM_FLOORPLAN_DROP),_without_$(subst $(comma),_,$(RQM_FLOORPLAN_DROP)))$(if $(filter-out hold,$(UNITS)),_units_$(UNITS))$(if $(filter 0,$(FLOORPLAN)),_no_floorplan)$(if $(filter 0,$(FENCE)),_no_fence)$(if $(filter-out 0.80,$(COPY_FILL)),_fill_$(COPY_FILL))
 comma := ,
 PNR_OPTIONS = --placer $(PLACER) $(if $(filter 0,$(FLOORPLAN)),,--pre-place scripts/preplace.py) --threads $(THREADS)
@@ -138,7 +141,7 @@ pnr: $(NETLIST)
 		echo "seed $(SEED): routed netlist in $(PNR_DIR) is current"; \
 	else \
 		rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR) && \
-		{ RQM_FLOORPLAN=$(PNR_DIR)/floorplan.json RQM_FLOORPLAN_UNITS=$(UNITS) RQM_FLOORPLAN_FENCE=$(FENCE) RQM_FLOORPLAN_COPY_FILL=$(COPY_FILL) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
+		{ RQM_FLOORPLAN=$(PNR_DIR)/floorplan.json RQM_FLOORPLAN_UNITS=$(UNITS) RQM_FLOORPLAN_FENCE=$(FENCE) RQM_FLOORPLAN_COPY_FILL=$(COPY_FILL) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) \
 			$(PNR_OPTIONS) --seed $(SEED) --report $(PNR_DIR)/report.json --detailed-timing-report \
 			--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/rqm.config \
 			--log $(PNR_DIR)/pnr.log > $(PNR_DIR)/nextpnr.out 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status; } && \

@@ -160,3 +160,26 @@ wall time 987 s on 15 cores
 ```
 
 Synthesis is the critical path. The short testbench ran its 17 cases and the checker self-test in 152 s, with cases in parallel.
+
+## Clean clone after the counter bank and the queue-manager rework
+
+Commit eb0c369, cloned to a fresh folder and run as `CI=true HOME=$(mktemp -d) bash .ci/run`, while two place-and-route runs used four of the 15 cores. Every stage passed in 679 s (11 min 19 s with the install check). Synthesis of the smaller design takes 654 s against 945 s at 29af31d.
+
+| Stage | Start | End | Time |
+|---|---|---|---|
+| synth | 0 | 654 | 654 |
+| sim | 0 | 177 | 177 |
+| lint | 0 | 10 | 10 |
+| docs | 0 | 3 | 3 |
+| pincheck | 0 | 3 | 3 |
+| tmr | 655 | 659 | 4 |
+| pack | 655 | 668 | 13 |
+| mutation-rtl | 179 | 358 | 179 |
+| mutation-flow | 669 | 679 | 10 |
+
+```
+wall time 679 s on 15 cores
+9 passed, 0 failed
+```
+
+The run before it, on commit f438e5a, failed at the document check on a misaligned table in doc/timing.rst, which commit 776c29a fixed. CI runs planted-bug rows 1 to 6. Rows 7 to 12 (the queue manager's forwarding paths) run only in `make mutation-qm`.
