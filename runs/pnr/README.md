@@ -330,9 +330,11 @@ Run 7 showed that the annealer pushes copy cells out of their regions. The pre-p
 | 3 | as 2 | static, 2 | the same at iteration 633, stopped |
 | 4 | as 1 | HeAP, 1 | `ERROR: Unable to find legal placement for cell 'core.time_base.state_LUT4_Z_9'` |
 | 5 | as 2 | HeAP, 1 | the same error |
-| 6 | no fence (`FENCE=0`), lanes in the plan only, netlist of 7926b88 | static, 1 | FENCE6 |
+| 6 | no fence (`FENCE=0`), lanes in the plan only, netlist of 7926b88 | static, 1 | spreading converged at iteration 614, the strict legaliser ran for 23 minutes without a result, stopped |
+| 7 | fenced, lanes in the plan only, copy boxes sized for 65 % fill (`COPY_FILL=0.65`), netlist of 7926b88 | static, 1 | the same at iteration 544, 12 minutes, stopped |
+| 8 | as 7 without the fence | static, 1 | the same at iteration 530, 12 minutes, stopped |
 
-The fence leaves the rest of the design 7,551 tiles for 39,043 LUT cells (65 %, with the copies at 80 % of their 968 tiles each), which is not dense. The time-base cell that HeAP could not place, and the static legaliser that never returns, suggest that the legalisers search a region by its bounding box, which for the fence is the whole die less three holes, but we have not read their code to confirm it. So Run 8 was routed without the floorplan, and the copies are not in separate regions.
+The fence leaves the rest of the design 7,551 tiles for 39,043 LUT cells (65 %, with the copies at 80 % of their 968 tiles each), which is not dense. Attempts 6 to 8 show that the fence is not the whole cause: on this netlist the static legaliser stalls with the copy regions alone, at 80 % and at 65 % fill, where Run 7's attempt 5 legalised the same kind of plan at 92.7 %. We have not found why. The cell that HeAP could not place belongs to no copy. So Run 8 was routed without the floorplan, the copies are not in separate regions, and the region check has not passed on any routed design. `make pnr` now stops a run after `PNR_TIMEOUT` seconds (7,200 by default) and fails it, so that a stalled legaliser ends the release run instead of holding it.
 
 `run8_seed1_placement.png` is drawn from the routed netlist of seed 1 (`scripts/placement_png.py`, no plan).
 
