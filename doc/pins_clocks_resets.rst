@@ -198,7 +198,7 @@ The delays are clock to output plus routing. The maximum is the window less 0.2 
 Floorplan
 ---------
 
-Place and route uses nextpnr's static placer with a pre-place script, ``scripts/preplace.py``, which gives every unit a rectangular region near its pins. The script reads the packed netlist on each run and derives every region from the cell counts it finds, so the floorplan follows the design as units grow or shrink. It writes the regions it made to ``floorplan.json`` in the run folder, where the routed checks and ``scripts/placement_png.py`` read them.
+Place and route uses nextpnr's static placer with a pre-place script, ``scripts/preplace.py``, which gives every unit a rectangular region near its pins. The script reads the packed netlist on each run and derives every region from the cell counts it finds, so the floorplan follows the design as units grow or shrink. ``COPY_FILL`` (``RQM_FLOORPLAN_COPY_FILL``) sets the fill of the copy boxes. It writes the regions it made to ``floorplan.json`` in the run folder, where the routed checks and ``scripts/placement_png.py`` read them.
 
 The logic fabric of the LFE5U-85F is a grid of tiles from X2 to X124 and Y2 to Y93, each with eight LUTs and eight flip-flops. Note that the block RAMs lie in four rows (Y22, Y46, Y70 and Y82, 52 blocks each) and the multipliers in three (Y10, Y34, Y58), and that these rows hold no logic. The pads are at X0 (banks 6 and 7), X126 (banks 2 and 3), Y0 (banks 0 and 1) and Y95 (banks 4 and 8).
 
@@ -236,7 +236,7 @@ A carry chain runs along a row of tiles, so a region must be wider than the long
 
 The static placer does not honour the regions in full. Its analytic phase ignores them, except that the block RAMs are legalised into their regions part way through, and its legaliser binds every cell inside its region. The annealing that follows, however, swaps two cells without testing the region of the cell that is pushed out (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``), so an unconstrained cell that moves into a copy region can push a copy cell out. On the whole design about 5 % of the cells of each constrained copy ended outside its region, most of them one or two tiles out (runs/pnr/README.md, Run 7), and the region check fails on it. On a small test design with no other logic near the regions, the static, HeAP and annealing placers all kept every cell inside. At 92.7 % of the logic cells HeAP's first strict legalisation did not finish in 9 minutes, so the flow keeps the static placer (``PLACER=heap`` selects HeAP).
 
-To stop the leak, the script holds every other logic cell to the bels outside the copy boxes (region ``outside_copies``), and every other region leaves out the logic bels of the copy boxes, so that a displaced cell always lands in its own region. The copy boxes are then sized for 80 % fill, because no other logic may use their free slots. On the netlist of commit efa1c57 (68.9 % of the logic cells) neither placer legalised this fenced plan. The static placer's strict legaliser ran for 33 minutes on seed 1 without a result, and HeAP stopped with ``Unable to find legal placement for cell 'core.time_base.state_LUT4_Z_9'``, with the lanes held and with them in the plan only (``runs/pnr/README.md``, Run 8). ``FENCE=0`` leaves the fence out, ``UNITS=guide`` keeps the lanes and side strips in the plan only at any density, and ``FLOORPLAN=0`` places without the script, in which case the region check fails for want of a plan.
+To stop the leak, the script holds every other logic cell to the bels outside the copy boxes (region ``outside_copies``), and every other region leaves out the logic bels of the copy boxes, so that a displaced cell always lands in its own region. The copy boxes are then sized for 80 % fill, because no other logic may use their free slots. On the netlist of commit efa1c57 (68.9 % of the logic cells) neither placer legalised this fenced plan. The static placer's strict legaliser ran for 33 minutes on seed 1 without a result, and HeAP stopped with ``Unable to find legal placement for cell 'core.time_base.state_LUT4_Z_9'``, with the lanes held and with them in the plan only (``runs/pnr/README.md``, Run 8). On the netlist of commit 7926b88 the static legaliser stalled as well without the fence and with copy boxes sized for 65 % fill, so the fence is not the whole cause, and the floorplan has not yet given a routed design. ``FENCE=0`` leaves the fence out, ``UNITS=guide`` keeps the lanes and side strips in the plan only at any density, and ``FLOORPLAN=0`` places without the script, in which case the region check fails for want of a plan.
 
 Four environment variables are read by the script. ``RQM_FLOORPLAN`` names the plan file, ``RQM_FLOORPLAN_UNITS`` and ``RQM_FLOORPLAN_FENCE`` carry ``UNITS`` and ``FENCE``, and ``RQM_FLOORPLAN_DROP`` takes a comma-separated list of regions that are recorded in the plan but not constrained, which is how a placement that ignores a region is made on purpose. ``make pnr-drop-region`` places the design with copy_b left out in this way (``DROP`` names another copy) and requires the region check to fail on the placement.
 
