@@ -21,33 +21,41 @@ The tools are Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11 with ecppack, Veri
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lint, documents, short top-level testbench, pin check, synthesis, packing, triplication check, planted bugs |
+| `make check` | the test command: lint, documents, short top-level testbench, pin check, synthesis, packing, triplication check, planted bugs 1 to 6 |
 | `make -C tb short` | the short top-level testbench alone |
-| `make -C tb full` | full-length rate and throttle runs |
-| `make -C tb fourstate`, `make -C tb coverage`, `make -C tb netlist` | four-state run, line coverage, netlist smoke test |
+| `make -C tb full` | the long directed cases and the full-length rate and throttle runs |
+| `make -C tb fourstate`, `make -C tb coverage`, `make -C tb netlist-verilator` | four-state run, line coverage, netlist smoke test |
+| `make inject` | fault-injection campaign on the synthesized netlist (`INJECT_RUNS`, `INJECT_SEED`, `INJECT_JOBS`) |
+| `make mutation-qm` | planted forwarding faults of the queue manager against its self-test |
 | `make model` | the Murphi models of the queue manager |
-| `make pnr SEED=n`, `make pnr-seeds` | place and route on one seed, or on the committed seed and three others |
+| `make pnr SEED=n`, `make pnr-seeds` | place and route with the floorplan on one seed, or on the committed seed and three others, with the summary, region and crossing checks; `FLOORPLAN=0`, `FENCE=0`, `UNITS=guide`, `COPY_FILL=f` and `PLACER=heap` select the variants of `runs/pnr/README.md` |
+| `make pnr-cases`, `make pnr-drop-region` | the routed checks on planted inputs, and a placement with one copy's region left out |
 | `make release` | every full-size result from a clean checkout |
 
 Build outputs go to `build/`, keyed by the content of their inputs, so a stage is redone when its inputs change. `build/` may be a link to a cache folder.
 
 ## Status
 
-Figures come from commit e7c7208 for place and route (runs/pnr/README.md, Run 6) and from the commits named in each run record for the rest. The queue manager has changed once since e7c7208 (commit 8630487, 82.0 MHz out of context against 72.8 MHz); that version has not been placed and routed in the whole design.
+Place-and-route figures come from Run 8 (runs/pnr/README.md), on the netlist of commit 7926b88, and the other figures from the commits named in each run record. Later commits change documents, run records, the fault-injection harness, the planted-bug table and one initial value in the egress unit for the four-state run.
 
 ### Met
 
-- Every unit exists at full size: four MACs, parsers, cell writers and egress paths, the SRAM controller with the (108,100) code, the queue manager with all 16,384-entry tables in one-bit-wide EBRs and three voted control copies, the timing wheel with cascade and expiry unlink, the timing receiver, time base, two-bank trigger history, throttle and register bus.
-- The short top-level testbench passes against the reference model in Verilator: 18 passed, 0 failed (`make -C tb short`, runs/tb/README.md), with drifting receive clocks, PAUSE, bad FCS, runts, oversize, resets of each domain alone in mid-traffic, the review cases R1, R2, R4, R5, R7, R8 and S3 to S6, and the queue-manager model cases. Every run ends with every cell back.
-- Full-length rate run (`full_rate`): 64-byte frames at line rate on all four ports, 11,876 frames in at 5.95 M/s, 11,034 out, 842 expired while output 3 was stalled for 1.2 ms, every frame checked, the pointer load about 50 % of the 22.5 M operations a second.
-- Throttle (`r6_throttle`): no frame dropped for lack of a cell with the assumed worst-case arrivals, and the pin follows the used-cell count 12 ns after it passes THROTTLE_ON, against 399 ns.
-- Four-state run in Icarus (`fourstate`): no unknown control output after reset.
-- Line coverage of the short cases: 95.3 % of 769 counted RTL lines, against 90 %.
-- Murphi models: message protocol 1,293,409 states in 98 s, pointer pipeline 4,433,131 states in 158 s, and each of the ten mutants fails (runs/model/README.md).
-- Pin plan: all 196 pins placed and checked against the device database; eight planted bad LPFs rejected. The SRAM read-data crossing stays within its routed limits on both seeds (0.906 to 1.846 ns against 0.3 to 7.0 ns).
+- Every unit exists at full size: four MACs, parsers, cell writers and egress paths, the SRAM controller with the (108,100) code, the queue manager with all 16,384-entry tables in one-bit-wide EBRs and three control copies, the timing wheel with cascade and expiry unlink, the timing receiver, time base, shared two-bank trigger history, throttle, register bus, and the counter bank that holds every register-map count.
+- Counter bank: 8-bit gray delta counters in each source domain, three synchronizer chains voted in qm_clk, 55 totals under SEC-DED in two DP16KD, 64-slot rotation of 711 ns against 2,048 ns for 256 steps of the fastest source (doc/specification.rst, "Counter bank"). The self-test at one event per source cycle over several wraps passes and fails on 6-bit deltas and on a read without the hold (runs/regs/README.md). The counters went from 58,662 to 41,428 flip-flops in the whole design.
+- The short top-level testbench passes against the reference model in Verilator: 17 passed, 0 failed at commit 9d1317e (`make -C tb short`), and the full set 19 passed, 0 failed (`make -C tb full`). Every case reads every counter of the register map at its end and compares it exactly with the model, or within a stated bound. The cases cover drifting receive clocks, PAUSE, bad FCS, runts, oversize, resets of each domain alone in mid-traffic with counts pending and an event in the first cycle after release, an SPI read on the cycle of a counter-bank visit's write, planted upsets in every FIFO that carries a cell number and in the cell links with a scrub collision, ingress disable, a PAUSE with a bad FCS, oscillator loss and relock, holdover at the oscillator's slow limit, the upset log and its lost flag, the collisions of doc/interface.rst, the review cases and the queue-manager model cases. Every run ends with every cell back.
+- Full-length runs at commit 9d1317e: `full_jumbo` (9,000-byte frames at line rate on four ports into four outputs) moves 83.07 M SRAM words/s, 66.5 % of the cycles, against the specification's 83.3 M, with no frame dropped; `full_rate` (minimum frames, output 3 stalled, a full wheel slot expiring) uses 56.9 % of the queue manager's operation slots (12.80 M/s) in steady load and 90.9 % in its worst microsecond, against the 22.5 M/s schedule.
+- Netlist smoke test passes on the synthesized netlist of commit 7926b88 (key 04c6ab059b4be745, the netlist of Run 8): `make -C tb netlist-verilator`, 2 passed, 0 failed, 18 minutes with the build. It had failed because the yosys library declares DP16KD as a black box, so every block RAM read zero; the testbench now has a DP16KD model, checked against the RTL memories (`make -C tb dp16kd`, 0 of 43,160 comparisons differ).
+- Four-state run in Icarus (`make -C tb fourstate`) passes at commit 3af892f: no unknown control output after reset, and CORRECTED and UNCORRECTABLE read zero at the end.
+- Line coverage of the short and long cases: 96.6 % of 921 counted RTL lines against 90 % (`make -C tb coverage`, 30 passed, at commit 776c29a).
+- Fault injection on the synthesized netlist (`make inject`, runs/inject/README.md): campaign 3, 500 runs from seed 3 on the netlist of commit efa1c57 with the counter bank and the reworked queue manager, 32,399 targets in 33 classes, gave no miss (no output, throttle, EXPIRED, UNCORRECTABLE or cell-count difference, CORRECTED raised by exactly the repair where it counts). Campaign 1 (500 runs, commit 5a74c09) found CORRECTED counting 2 or 4 for one upset, fixed since; campaign 2 (120 runs) confirmed it. The harness reports every flip as a miss on a copy of the netlist without the throttle voter (`make -C tb inject-planted`).
+- Review findings C1 to C4 and D1 to D3 are in doc/design_review.rst with their fixes and covering tests. D1 (the framer's deadline rule counted a crossing as 25 ns, so frames from 821 bytes up could leave up to 74 ns late at the slow sys_clk) is fixed and swept over every length.
+- Out of context, a third above the clock: MAC receive and transmit sides 170.94 and 173.22 MHz with the delta counters (seed 1), parser 177.53 MHz, cell writer 171.50 MHz, trigger history 175.81 MHz (sys_clk) and 68.97 MHz (bx_clk), egress reader 174.52 MHz, transmit FIFO 189.25 MHz, framer 202.02 MHz, SRAM controller 194.25 MHz, register bus 126.20 MHz, counter bank 145.07 MHz, delta counter 252.97 MHz, timing receiver, time base and throttle met (runs/<unit>/README.md).
+- RGMII pin timing: receive data through DELAYG in the I/O cell against the PHY-delayed RXC, transmit clock edge-aligned for the PHY's delay, with a budget for each direction in doc/pins_clocks_resets.rst (assumed PHY, board and FPGA figures marked).
+- Routed crossing check (Run 8): every gray bus and FIFO pointer, 366 buses, within the shorter period of its two clocks, the worst at 2.29 of 7.40 ns; SRAM crossings within their limits. Its planted over-long bound and missing crossing fail as they must (`make pnr-cases`).
+- Pin plan: all 196 pins placed and checked against the device database; eight planted bad LPFs rejected.
 - Triplicated registers and the three control copies survive synthesis (`make tmr`).
-- CI (`make check`) passed in a clean clone of commit 29af31d in 987 s on 15 cores, under the twenty-minute aim (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
-- The whole design synthesizes, packs at 92 % of the logic cells and routes on the device (seeds 1 and 2).
+- Murphi models: message protocol 1,293,409 states in 98 s, pointer pipeline 4,433,131 states in 158 s, each of the ten mutants fails (runs/model/README.md). The queue-manager rework kept the forwarding paths and schedule, so the model was not rerun (runs/model/README.md says why).
+- CI (`make check`) passed in a clean clone of commit eb0c369 in 679 s on 15 cores (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
 
 ### Known issues
 
@@ -55,73 +63,46 @@ Targets missed, tests that fail and parts not built come first, then the weaknes
 
 | Target | Best figure | Cause |
 |---|---|---|
-| sys_clk 125 MHz in the whole design | 56.06 MHz (Run 6, seed 1) | 85 to 90 % of the worst path is routing: at 92 % of the logic cells every unit spreads over the die, and there is no floorplan |
-| qm_clk 90 MHz in the whole design | 44.94 MHz (Run 6, seed 1) | the same, on the cell-list room signal into the egress scheduler |
-| rgmii_rxc 125 MHz | 97.30 to 135.98 MHz (Run 6, seed 1), three of four ports missing | MAC receive side and FIFO write at 92 % utilization |
-| Queue manager alone at 120 MHz | 82.3 MHz (runs/qm/README.md, three attempts) | the second-read address at t5 through the forwarding multiplexer and port voter, then about 3 ns of routing to the block |
-| Queue manager and wheel at 20,000 LUTs | 28,830 LUTs | each control copy is 7,989 LUT4, of which about 1,700 are its decoders and 2,000 the hold multiplexers of its voted registers |
-| Whole design at about 51,200 LUTs | 76,909 LUT and carry cells (Run 6) | the queue manager, the 56 triplicated 32-bit counters with triplicated crossings (about 22,000 flip-flops), the parser line (10.8k against 6k) and the register bus (7.5k against 3k) |
-| Netlist smoke test | fails | on the synthesized netlist the frames are lost between the MAC and the cell writer, while the RTL passes (listed in tests/known_failures.txt) |
-| Fault injection, 5,000 runs | not built | |
-| Four seeds with every clock met | not met | seeds 1 and 2 run, seeds 3 and 4 not run |
+| sys_clk 125 MHz in the whole design | 65.67 MHz (Run 8, seed 2; 65.64 MHz on seed 1) | the resets leave the clock monitor as a LUT output or one voted synchronizer and reach every unit across the die in one cycle, 13 ns of routing; no reset tree yet |
+| qm_clk 90 MHz in the whole design | 80.45 MHz (Run 8, seed 2; 63.67 MHz on seed 1) | the configuration bus from the register bus to the configuration crossing has no register at either end, 9 to 13 ns of routing |
+| rgmii_rxc[0..3] 125.0125 MHz | 108.13 to 122.80 MHz (Run 8), every port missing on both seeds | the delta counter of each port's corrected count gathers flags spread over the lane, about 6 ns of routing |
+| Every clock met on the committed seed and one of three others | seeds 1 and 2 run (Run 8), seeds 3 and 4 not run | the misses above |
+| Three control copies in separate regions, checked on the routed netlist | not met: no floorplanned run has been routed (Run 8) | with every other logic cell held off the copy boxes (the fence against the annealer pushing copy cells out, Run 7), the static placer's strict legaliser stalled and HeAP could not place a time-base cell; on the netlist of 7926b88 the static legaliser stalled without the fence too, at 80 % and 65 % copy fill, for a reason not yet found |
+| Design at no more than 58,548 logic cells (70 %) with room for the third class | 59,387 cells, 71.0 % (Run 8, commit 7926b88), about 62,000 with the third class | the triplicated history check engine and parser check fields (D3) added about 1,800 cells; the parser line, register bus and MAC line stay over their lines |
+| Queue manager alone at 120 MHz | 99.5 MHz (runs/qm/README.md, commit 23d7333, seed 3; 94.1, 96.9 and 88.8 MHz on seeds 1, 2 and 4) | 80 to 87 % of every worst path is routing: the copies' feedback through the state voters, the phase and fill flags reaching hundreds of registers, and the shared decoders far from some copy |
+| Queue manager and wheel at 20,000 LUTs | 20,503 LUT4 + 551 CCU2C out of context, 22,148 in the whole-design table | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies |
+| Parser line at 6,000 LUTs | 9,115 (whole-design table at 7926b88) | lifetime compares, clamp and deadline about 1,000, the cell writers' triplicated registers about 960, checksum adder 720, header checks 700, request encoder and prefetch decoder 530, and the D3 triplication about 1,100 |
+| Register bus line at 3,000 LUTs | 4,495 with the counter bank (register bus alone 2,959 cells) | the counter bank (1,212 cells) sits in this line |
+| MAC line at 9,200 LUTs | 9,354 (whole-design table at 7926b88) | the 28 receive-side delta counters with their chains and the per-port FIFOs |
+| Egress, one output alone at 167 MHz | 161.03 MHz (commit 0fb4e92, seed 1; 166.78 MHz before the D1 fix) | the cell-list entry decode and the voted registers' reset multiplexers, with about 4.4 ns of routing |
+| Fault injection, 5,000 runs at release | 1,120 runs in three campaigns, the last 500 with no miss | the release campaign (about 16 core-hours) has not been run |
+| Planted forwarding faults of the queue manager | 4 of 6 caught (`make mutation-qm`, rows 7 to 12) | the self-test never hits F2a or the t3 dequeue bubble, so rows 10 and 11 escape |
 
-- Place and route of the whole design misses sys_clk, qm_clk and three receive clocks (see the table); no floorplan or region constraints exist yet, so the three queue-manager control copies are not placed in separate regions.
-- The netlist smoke test fails (frames lost between the MAC and the cell writer on the synthesized netlist, 8 good frames received, none queued); the cause is not yet found and a fault in the simulation models is not ruled out.
-- The fault-injection campaign on the synthesized netlist (5,000 runs, one flipped protected bit each) is not built; the masking is shown only by the units' own upset tests.
 - The third traffic class is a later release and is not built.
-- CI's margin to the twenty-minute aim is small (987 s), because whole-design synthesis alone takes about 16 minutes; on two cores CI took 1,313 s.
-- The synthesis cache key does not include the Yosys version, nor the pack key the nextpnr version, so a cache kept across a tool update can serve an old netlist (CI builds in its own clone and is not affected).
-- The Verilator build of the netlist takes 15 to 37 minutes, so the netlist smoke test is not in CI.
-- SRAM arbiter: grant registered, so a lone requester gets at most every other cycle; one slot in eight holds on average, with up to 9 cycles between grants of a continuously requesting requester (doc/sram.rst).
-- SRAM bus overlap at a read-to-write boundary depends on the chips' high-impedance times and is not analysed.
-- rqm_tmr_reg: the three copies share one next-state multiplexer, so a transient in that logic is not masked; copies are not yet placed in separate regions.
-- rqm_event_counter: a source reset alone makes the destination count jump.
+- CI runs the planted-bug rows 1 to 6; rows 7 to 12 (queue-manager forwarding) take about 11 minutes each and run only in `make mutation-qm`.
+- The synthesis cache key does not include the Yosys version, so a cache kept across a tool update can serve an old netlist (CI builds in its own clone and is not affected).
+- The netlist smoke test and the injection build take 15 to 20 minutes of Verilator, so neither is in CI.
+- Floorplan: with every other logic cell held off the copy boxes (the fence that stops the annealer pushing copy cells out), the static placer's strict legaliser did not finish in 33 minutes and HeAP stopped on `core.time_base.state_LUT4_Z_9`; without the fence the annealer pushes copy cells out of their regions (Run 7, Run 8).
+- Whole design: the worst sys_clk path is the reset net, a LUT output of the clock monitor that reaches every unit across the die (14 ns of routing); the worst qm_clk path is the counter bank's source selection reaching the synchronizers of every unit. Both want local registered copies.
+- Counter bank: the rx_clk and bx_clk delta counters keep counting through their own domain's reset (a link-down pulse arrives in the reset's first cycle); the upset log's input and waiting registers are not triplicated, so an upset there can fake or lose one log entry; the bank's stage registers are triplicated but share their next-state logic.
+- Counters: voter repairs are counted in CORRECTED but never logged (upset-log source 40 is not driven); voter mismatches of the gray synchronizers, FIFO pointers, reset synchronizers and clock monitors are not wired to CORRECTED, although the register map says repairs of long-lived registers are counted.
+- Queue manager: a transient in the shared scrub or request decoder is not masked; an upset operation or write register spreads through its own copy's forwarding for up to 5 cycles (still outvoted, but a second upset in that window is not); the request turn counter is not triplicated (an upset only reorders turns); Yosys merged the per-copy phase and fill copies meant to cut fan-out; only the scrubber and the request decoders report upsets.
+- Queue manager: one walker serves every output and the expiry walk; a cell-list stream that holds list_ready low after showing room stalls all dequeues and the walk. The cell-list room flag near full (last 25 entries) is not tested.
+- Parser: header state, stage and PAUSE flags live for one frame but stay triplicated (about 45 LUTs a port); `got_mismatch` and `got_not_done` are single registers and may be exposed as D3 was; holdover is sampled only when the first word arrives; no maximum frame length check (the cell writer drops anything over 24 cells); UDP checksum and event bits 31 to 24 are not checked.
+- Ingress: `rx_ready`, `sram_grant` and `enqueue_ready` are used straight from the neighbouring unit, not registered at both ends; port_abort also loses complete frames still buffered in the parser or cell writer.
+- Cell writer: an uncorrectable prefetch entry (two wrong bits) is skipped and its cell stays used until reset; each cell writer holds two prefetched cells (the throttle threshold counts them, doc/timing.rst).
+- Trigger history: the four parsers share one check engine, so a sync result comes 6 to 9 cycles after the request; with two event counter resets less than 1,024 accepts apart, a wrong fragment reads "not done" during that window (D2); after any loss and resync a non-matching fragment reads "not done" until 1,024 accepts have followed the event counter reset; a double upset in a history entry reads as a mismatch until the scrubber rewrites it; any bunch-clock glitch clears the history until the next event counter reset.
+- MAC: a numeric DEL_VALUE on the DELAYG silently replaces the 39 taps (the RTL leaves it unset; only port 0 is checked for taps); the extra entry of FIFO margin is never exercised; the receive read side has an unprotected entry-valid flag (one frame at risk); an SFD with no preamble right after a frame drops that frame; frames received while the FIFO is held by its reset handshake count as overflows; RX_ER counts as an FCS error.
+- Egress: a double error in a cell-list entry leaves the cell number unknown; a lost last mark would make the reader take the next packet's entries; voter_mismatch ORs several units together; upsets in the transmit FIFO's lane error mark can end one frame with a bad FCS.
+- SRAM: the arbiter's grant is registered, so a lone requester gets at most every other cycle; bus overlap at a read-to-write boundary depends on the chips' high-impedance times and is not analysed; an all-zero word is a valid codeword, so an undriven bus returns "good" data; pin timing rests on assumed SRAM and board figures.
+- rqm_tmr_reg: the three copies share one next-state multiplexer, so a transient in that logic is not masked.
+- rqm_async_fifo: removing the "crossed read pointer is zero" guard or the "acknowledge waits for the cleared pointer" rule is not caught by the unit test; write_free and read_count may under-report by design.
 - Hold: nextpnr prints a hold section only when something violates; a clean log is not proof that hold was analysed.
-- SRAM pin timing rests on assumed SRAM and board figures; the shared address bus spans three sides of the board, against the budget's 1 ns per trace.
 - Clock monitors: an upset of more than one copy at once is not covered (outside the single-upset model).
-- Async FIFO: the "acknowledge waits for the cleared pointer" rule guards against synchronizer skew that zero-delay simulation cannot show; a mutant removing it was not caught.
-- MAC: receive read side has an unprotected entry-valid flag (kept off the FIFO read-address path); a flip repeats or loses one word, spoiling one frame.
-- MAC: an SFD with no preamble in the idle cycle right after a frame drops that frame (receiver needs one idle cycle between frames).
-- MAC: frames received while the FIFO is held by its reset handshake count as overflows.
-- MAC: if rx_clk stops, the FIFO handshake cannot finish; the top level closes the partial frame through port_abort instead.
-- MAC: RX_ER counts as an FCS error (no separate counter in the register map).
-- rqm_reset_sync: in simulation a reset high from time zero is missed (asynchronous input asserts on an edge).
-- Egress: LUT budget 1,566 cells per output against about 1,400 (221 voted bits at about 2.5 LUTs each).
-- Egress: a double error in a cell-list entry leaves the cell number unknown; the free request carries the decoded value.
-- Egress: a lost last mark would make the reader take the next packet's entries.
-- Egress: voter_mismatch ORs three units together, so two corrections in one cycle count once; the upset log gets no address for cell-list entries.
-- Egress: upsets in the transmit FIFO's lane error mark (frame data, unprotected) can end one frame with a bad FCS.
-- rqm_async_fifo: removing the "crossed read pointer is zero" guard from the write side's release exit is not caught by the unit test (the acknowledge always drops later, so the condition is only a guard).
-- rqm_async_fifo: write_free and read_count may under-report by design (never over-report).
-- rqm_tmr_reg and rqm_gray_sync have no initial values, so four-state simulation depends on reset length in the units that use them.
-- Queue manager: only the scrubber and the request decoders report upsets; reads by the pipeline, free-list engine and walker correct silently.
-- Queue manager: one walker serves every output and the expiry walk; a cell-list stream that holds list_ready low after showing room stalls all dequeues and the walk.
-- Queue manager: reset in mid-traffic, Verilator run and requests with uncorrectable check bits not tested at unit level.
-- Parser: 1,589 LUT cells, about 6 % over its 1,500 budget.
-- Ingress: port_abort also loses complete frames still buffered in the parser or cell writer, as the receive FIFO's reset does.
-- Parser: holdover is sampled only when the first word arrives; no maximum frame length check (relies on the MAC; the cell writer drops anything over 24 cells); UDP checksum and event bits 31 to 24 are not checked.
-- Parser: counter pulses are triplicated, but the frame flags that feed them are not; a flip there can miscount the frame in flight.
-- Cell writer: an uncorrectable prefetch entry (two wrong bits) is skipped and its cell stays used until reset.
-- Trigger history: sys_clk 150.6 / 155.5 MHz out of context (seeds 1 and 2) against 167 MHz; RAM clock-to-output and the compare tree.
-- Register bus: 4,636 LUT4 against its 3,000 share (port-counter read multiplexer about 1,570, repair detection about 950); 120 MHz out of context met by 3 to 6 % only.
-- Timing: after any loss and resync a non-matching fragment reports "not done" rather than "mismatch" until 1,024 accepts have followed the event counter reset; a check within about 0.2 us of an event counter reset can see the old bank state.
-- Timing: a double upset in a history entry reads as a mismatch until the scrubber rewrites it (up to 0.41 ms); any single bunch-clock glitch clears the history until the next event counter reset; a bunch clock faster than about 45 MHz would look present.
-- Timing: the history's check pipeline and the register read path are not triplicated (treated like frame data in flight: one verdict or one SPI read at risk).
-- Upset log: entries from a source pulsing faster than one per cycle are lost and counted; the log itself is not scrubbed.
-- scrub_after_pop needs an injected upset and is left to the fault-injection campaign, which is not built.
-- Testbench limits: Verilator is two-state, so the unknown-value and drive-conflict checks are fully effective only in Icarus; the SRAM output window collapses to one switch point in two-state runs; PLL lock time is short; ingress-disable bits, PAUSE frames with a bad FCS and loss of the PLL input are not tested.
-- Timing rule: a genuinely wrong-bunch fragment reports "not done" during the first 1,024 accepts after synchronization; a board reset needs fresh counter resets from the timing system before fragments match again.
-- Counters: each register-map counter is a triplicated 32-bit register with a triplicated gray crossing (about 400 flip-flops); 56 of them make up about 22,000 flip-flops. Counting small deltas per domain into one SEC-DED counter RAM in qm_clk would save most of that.
-- SRAM: an all-zero word is a valid codeword, so an undriven bus or a mistimed read returns "good" data; storing the check bits inverted would catch it.
-- Upset log: sys_clk entries that collide in one cycle, or find the crossing full, are dropped without raising UPSET_LOG_LOST; prefetch and cell-list sources carry address 0.
-- rqm_core: the registered counter totals are plain registers rebuilt every cycle, not triplicated.
-- rqm_core: STATUS bit 6 (buffer ready) comes from an 8,192-cycle timer, not from the queue manager; the queue manager has no ready output yet.
-- rqm_core: port_abort comes from the clock monitor's stopped verdict; link-down resets rely on the receive FIFO's handshake.
-- Framer "frame dropped as bad" pulses have no counter in the register map.
+- rqm_reset_sync: in simulation a reset high from time zero is missed (the asynchronous input asserts on an edge).
+- Upset log: entries from a source pulsing faster than one per cycle are lost and counted; the log itself is not scrubbed; sys_clk entries that collide in one cycle are dropped without raising UPSET_LOG_LOST; prefetch and cell-list sources carry address 0.
+- Testbench: Verilator is two-state, so the unknown-value and drive-conflict checks are fully effective only in Icarus; the four-state run reads no counters; `scrub_after_pop` and `scrub_race` rely on timing coincidences (the testbench fails them if the coincidence moves out of the run); the scrub write-back collision on the pointer tables other than the cell links is covered only by the queue manager's self-test.
+- Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: which counter a frame at a disabled ingress raises, how a frame cut by a clock stop is counted, how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
+- Pipeline model: cut to enqueue leads of 0 and 2 ticks and single-cell packets; it leaves out the scrubber, walker and free list at cycle level and has no liveness property. It was not rerun after the queue-manager rework.
 - Lint: the SYNCASYNCNET waiver in scripts/lint.vlt matches any net whose name contains qm_reset.
-- Queue manager copies are kept apart through synthesis, but not placed in separate regions: there is no pre-place script yet.
-- Routed bounds exist only for the two SRAM crossings; the other crossings are listed and synchronized but not bounded from routed delays.
 - Place-and-route run 2 (SRAM crossings with a temporary load) is not reproducible from the repository.
-- Queue manager: upsets in pipeline registers are repaired but not flagged; a request upset in the same cycle as a scrub report is not reported; list_room is sampled up to three cycles before a dequeue issues.
-- Queue manager: no directed top-level case covers the dequeue bubble behind an expiry of its head, nor an enqueue whose level choice meets a tick (a bug of that kind was fixed without a test); no planted missing forwarding path in the RTL was run against the self-test (only the model mutants show each path is needed).
-- Pipeline model: cut to enqueue leads of 0 and 2 ticks and single-cell packets; it leaves out the scrubber, walker and free list at cycle level and has no liveness property.

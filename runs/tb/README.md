@@ -1,5 +1,21 @@
 # Top-level testbench runs
 
+## Queue-manager rework, review fixes and counter bank together
+
+With every unit branch merged, `make -C tb short JOBS=3 PARALLEL=3` on commit 9d1317e ended with `17 passed, 0 failed`, and `make -C tb full JOBS=3 PARALLEL=3` with `19 passed, 0 failed`. The reference model of that commit has the short-epoch rule of finding D2 (an event counter reset within 1,024 accepts of the one before, or of a loss, makes a check that matches no bank read "not done").
+
+| Figure | Value | Commit |
+|---|---|---|
+| `full_jumbo` SRAM word rate, share of cycles | 83.07 M words/s, 66.5 % | 9d1317e |
+| `full_rate` queue-manager slots, steady window | 56.9 % (12.80 M/s) | 9d1317e |
+| `full_rate` worst microsecond | 90.9 % | 9d1317e |
+| `qm_bubble` dequeue bubbles, ticks at a lead of 510 to 513 | 10, 6 | 1e9fa1e |
+| `make -C tb fourstate` | pass, 686 s | 3af892f |
+| `make -C tb coverage` | 96.6 % of 921 lines in 43 RTL files, 30 cases passed | 776c29a |
+| `make -C tb netlist-verilator` on netlist 04c6ab059b4be745 (RTL of 7926b88) | `netlist_smoke` passes, 288 s of simulation, 17 min 43 s with the build | 7926b88 |
+
+The four-state run had failed on commit 1e9fa1e with CORRECTED and UNCORRECTABLE reading x. The egress unit's raw cell-list register got its zero from a declaration value, which gives Icarus no event at time zero, so the encoder behind it never ran and its flags stayed unknown until the first push. An `initial` assignment gives the same init attribute in synthesis and fixes the run. Other registers take their zero the same way (for example `free_word` in the egress reader and `sram_read_word` in `rqm_top`), and none of them fails a run today.
+
 ## Main merged
 
 Commit 0adbf52 merges main (the MAC, ingress, units and fault-injection branches and the bank) into this branch. `make -C tb short JOBS=3 PARALLEL=3` ended with `17 passed, 0 failed` in 3 min 16 s at a machine load of 15. `make -C tb full JOBS=3 PARALLEL=3` passed every case except `scrub_after_pop`:
