@@ -41,7 +41,7 @@ Place-and-route figures come from Run 8 (runs/pnr/README.md), on the netlist of 
 ### Met
 
 - Every unit exists at full size: four MACs, parsers, cell writers and egress paths, the SRAM controller with the (108,100) code, the queue manager with all 16,384-entry tables in one-bit-wide EBRs and three control copies, the timing wheel with cascade and expiry unlink, the timing receiver, time base, shared two-bank trigger history, throttle, register bus, and the counter bank that holds every register-map count.
-- Counter bank: 8-bit gray delta counters in each source domain, three synchronizer chains voted in qm_clk, 55 totals under SEC-DED in two DP16KD, 64-slot rotation of 711 ns against 2,048 ns for 256 steps of the fastest source (doc/specification.rst, "Counter bank"). The self-test at one event per source cycle over several wraps passes and fails on 6-bit deltas and on a read without the hold (runs/regs/README.md). With the bank the whole design went from 58,662 to 41,428 flip-flops (runs/regs/README.md, commit 1e44dac).
+- Counter bank: 8-bit gray delta counters in each source domain, three synchronizer chains voted in qm_clk, 55 totals under SEC-DED in two DP16KD, 64-slot rotation of 711 ns against 2,048 ns for 256 steps of the fastest source (doc/specification.rst, "Counter bank"). The self-test at one event per source cycle over several wraps passes and fails on 6-bit deltas and on a read without the hold (runs/regs/README.md). With the bank the whole design went from 58,662 to 41,428 flip-flops (runs/regs/README.md, RTL of commit 7281a5d against 5a74c09).
 - The short top-level testbench passes against the reference model in Verilator: 17 passed, 0 failed at commit 9d1317e (`make -C tb short`), and the full set 19 passed, 0 failed (`make -C tb full`). Every case reads every counter of the register map at its end and compares it exactly with the model, or within a stated bound. The cases cover drifting receive clocks, PAUSE, bad FCS, runts, oversize, resets of each domain alone in mid-traffic with counts pending and an event in the first cycle after release, an SPI read on the cycle of a counter-bank visit's write, planted upsets in every FIFO that carries a cell number and in the cell links with a scrub collision, ingress disable, a PAUSE with a bad FCS, oscillator loss and relock, holdover at the oscillator's slow limit, the upset log and its lost flag, the collisions of doc/interface.rst, the review cases and the queue-manager model cases. Every run ends with every cell back.
 - Full-length runs at commit 9d1317e: `full_jumbo` (9,000-byte frames at line rate on four ports into four outputs) moves 83.07 M SRAM words/s, 66.5 % of the cycles, against the specification's 83.3 M, with no frame dropped; `full_rate` (minimum frames, output 3 stalled, a full wheel slot expiring) uses 56.9 % of the queue manager's operation slots (12.80 M/s) in steady load and 90.9 % in its worst microsecond, against the 22.5 M/s schedule.
 - Netlist smoke test passes on the synthesized netlist of commit 7926b88 (key 04c6ab059b4be745, the netlist of Run 8): `make -C tb netlist-verilator`, 2 passed, 0 failed, 18 minutes with the build. It had failed because the yosys library declares DP16KD as a black box, so every block RAM read zero; the testbench now has a DP16KD model, checked against the RTL memories (`make -C tb dp16kd`, 0 of 43,160 comparisons differ).
