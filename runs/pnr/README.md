@@ -289,6 +289,21 @@ Between Run 7 and Run 8 the design lost 18,158 packed cells. The counter bank re
 | hold | no violation reported | no violation reported | no violation reported |
 | annealing, routing | 1,303 s, 2,596 s | 675 s, 773 s | 704 s, 806 s |
 
+The per-unit table of this netlist (`make units`) against the lines of the specification:
+
+| Unit | LUTs | FFs | EBRs | Line LUTs |
+|---|---|---|---|---|
+| Gigabit MAC, FIFOs, counters | 9,354 | 10,441 | 12 | 9,200 |
+| Header parser, deadline, sync check | 9,115 | 7,477 | 28 | 6,000 |
+| SRAM controller, ECC, cell arbiter | 1,195 | 1,345 | 0 | 6,000 |
+| Queue manager and timing wheel | 22,148 | 10,864 | 128 | 20,000 |
+| Egress scheduler and framer | 4,909 | 4,420 | 4 | 5,600 |
+| Scrubbers, register bus, upset log, counter bank | 4,495 | 2,572 | 2 | 3,000 |
+| Timing receiver and throttle | 750 | 1,011 | 0 | 1,400 |
+| Crossings in `rqm_core` | 4,842 | 6,919 | 4 | |
+| I/O cells, clocks and resets | 143 | 1,076 | 0 | |
+| Total | 56,951 | 46,125 | 178 | 51,200 |
+
 Both seeds ran side by side as `make pnr SEED=1 FLOORPLAN=0` and `make pnr SEED=2 FLOORPLAN=0` at two threads, without the floorplan, for the reason below. Every clock but bx_clk still misses. The region check fails on both, because there is no plan to check against.
 
 The crossing check passes on both seeds. It now finds the delta counters' buses by their first synchronizer flop, because Yosys names the nets of a delta counter's copies after the logic they feed, and the first run of the check on this netlist missed all six event-count crossings for that reason.
