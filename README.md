@@ -85,7 +85,7 @@ Targets missed, tests that fail and parts not built come first, then the weaknes
 - Floorplan: with every other logic cell held off the copy boxes (the fence that stops the annealer pushing copy cells out), the static placer's strict legaliser did not finish in 33 minutes and HeAP stopped on `core.time_base.state_LUT4_Z_9`; without the fence the annealer pushes copy cells out of their regions (Run 7, Run 8).
 - Whole design: the worst sys_clk path is the reset net, a LUT output of the clock monitor that reaches every unit across the die (14 ns of routing); the worst qm_clk path is the counter bank's source selection reaching the synchronizers of every unit. Both want local registered copies.
 - Counter bank: the rx_clk and bx_clk delta counters keep counting through their own domain's reset (a link-down pulse arrives in the reset's first cycle); the upset log's input and waiting registers are not triplicated, so an upset there can fake or lose one log entry; the bank's stage registers are triplicated but share their next-state logic.
-- Counters: voter repairs are counted in CORRECTED but never logged (upset-log source 40 is not driven); voter mismatches of the gray synchronizers, FIFO pointers, reset synchronizers and clock monitors are not wired to CORRECTED, although the register map says repairs of long-lived registers are counted.
+- Counters: voter repairs are counted in CORRECTED but never logged (upset-log source 40 is not driven). Several repairs are not counted at all, although the register map says repairs of long-lived registers are: the queue manager's mismatch flag watches 104 of the 508 long-lived flops of a copy (11 of 15 such flips went uncounted in injection campaign 3), `rqm_config_sync` leaves its mismatch outputs open, the delta counters' chain votes are not wired, and neither are those of the gray synchronizers, FIFO pointers, reset synchronizers and clock monitors.
 - Queue manager: a transient in the shared scrub or request decoder is not masked; an upset operation or write register spreads through its own copy's forwarding for up to 5 cycles (still outvoted, but a second upset in that window is not); the request turn counter is not triplicated (an upset only reorders turns); Yosys merged the per-copy phase and fill copies meant to cut fan-out; only the scrubber and the request decoders report upsets.
 - Queue manager: one walker serves every output and the expiry walk; a cell-list stream that holds list_ready low after showing room stalls all dequeues and the walk. The cell-list room flag near full (last 25 entries) is not tested.
 - Parser: header state, stage and PAUSE flags live for one frame but stay triplicated (about 45 LUTs a port); `got_mismatch` and `got_not_done` are single registers and may be exposed as D3 was; holdover is sampled only when the first word arrives; no maximum frame length check (the cell writer drops anything over 24 cells); UDP checksum and event bits 31 to 24 are not checked.
