@@ -369,10 +369,12 @@ The check was seen to fail twice. `rqm_tmr_reg` synthesized with its keep attrib
 - Run 6 routed the whole design on seeds 1 and 2 and misses sys_clk, qm_clk and three or four receive clocks on each. Seeds 3 and 4 were not run.
 - Seeds 2 to 4 were not run. `make pnr-seeds` runs four nextpnr processes with two threads each, more cores than this machine gives one run, and with misses of up to 57 % a seed cannot decide anything.
 - Hold is not confirmed. nextpnr printed no hold or minimum-delay violation, but it prints that section only when there is one. The SRAM read crossing's minimum delay is checked from the routed net delays.
-- The gray-coded buses and FIFO pointers are now bounded by the shorter period of their two clocks (`scripts/check_crossings.py`), but that check has run on the Run 6 report only, which has no floorplan.
+- The gray-coded buses and FIFO pointers are bounded by the shorter period of their two clocks (`scripts/check_crossings.py`). The check has run on the Run 6 and Run 8 reports, neither of which has a floorplan.
 - The floorplan (Run 7) places the copies in separate regions, but nextpnr's annealing moves some cells of constrained copies out of their regions (452 of copy_a and 569 of copy_c in attempt 6), and the region check fails on it. No placer we tried keeps the copies apart at 92.7 % of the logic cells. A fix would keep every other cell out of the copy regions, which the design cannot afford at this density, or move the stray cells back after placement.
 - Run 7 was not routed. Its router was stopped with 295,971 of 324,375 arcs left after 1,414 s, so the floorplan has no routed Fmax, no routed region check and no routed crossing check.
-- The lane and side-strip regions are not constrained above 80 % of the logic cells and have not been tried below it.
+- The lane and side-strip regions are not constrained above 80 % of the logic cells. Below it, held with the fence (Run 8, attempt 1), the static legaliser stalled as it did in every floorplanned attempt of Run 8.
+- Run 8 is routed without the floorplan, so the copies are not in separate regions and the region check fails for want of a plan. No floorplanned attempt of Run 8 legalised, with the fence (static and HeAP) or without it (static, 80 % and 65 % copy fill), and the cause is not found.
+- Run 8 did not run seeds 3 and 4. The worst paths (reset fan-out, the configuration bus) are structural, so more seeds would not decide anything until they are registered near their loads.
 - The planted inputs of both routed checks run in `make pnr-cases` (about 2 s) and `make pnr-drop-region` (43 minutes at two threads), outside `make check`. No row was added to `tests/mutation/table.csv`, because `scripts/mutate.py` accepts only lint, pincheck, pack and sim as checks.
 - The SRAM pin timing rests on assumed figures, because nextpnr does not time paths to and from pins.
 - Run 2 used a temporary load and is not reproducible from the repository. Runs 4 and 5 pair the `rqm_core` of one commit with the units of another, which `git checkout 0e324bf -- rtl/top/rqm_core.v` on the named commit reproduces.
