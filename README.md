@@ -55,7 +55,7 @@ Place-and-route figures come from Run 8 (runs/pnr/README.md), on the netlist of 
 - Pin plan: all 196 pins placed and checked against the device database; eight planted bad LPFs rejected.
 - Triplicated registers and the three control copies survive synthesis (`make tmr`).
 - Murphi models: message protocol 1,293,409 states in 98 s, pointer pipeline 4,433,131 states in 158 s, each of the ten mutants fails (runs/model/README.md). The queue-manager rework kept the forwarding paths and schedule, so the model was not rerun (runs/model/README.md says why).
-- CI (`make check`) passed in a clean clone of commit eb0c369 in 679 s on 15 cores (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
+- CI (`make check`) passed in a clean clone of commit 6be20b9 in 723 s on 15 cores, and of eb0c369 in 679 s (runs/ci/README.md), and each of its six planted bugs (three in the constraints, one in the flow settings, two in the RTL) is caught.
 
 ### Known issues
 

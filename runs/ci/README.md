@@ -183,3 +183,5 @@ wall time 679 s on 15 cores
 ```
 
 The run before it, on commit f438e5a, failed at the document check on a misaligned table in doc/timing.rst, which commit 776c29a fixed. CI runs planted-bug rows 1 to 6. Rows 7 to 12 (the queue manager's forwarding paths) run only in `make mutation-qm`.
+
+Commit 6be20b9, with the place-and-route time limit and the records of Run 8, passed the same way in 723 s (synthesis 692 s, the short testbench 186 s, mutation-rtl 182 s), with no other run on the machine.
