@@ -218,23 +218,29 @@ Every visit corrects both fields and writes them back, so a word is scrubbed onc
 Resources
 ---------
 
-The LUT figures are the customer's estimates. The EBR figures are ours. The queue manager and wheel keep every 16K-entry table one bit per block with its code bits, so that a cluster upset inside one block hits at most one bit of a codeword and no read multiplexer is needed.
+The LUT and EBR targets are the customer's estimates. The last column gives the block RAMs of the release netlist, from ``make units`` on the netlist that ``make release`` built at commit 77a5068 (key 82eecaa4e16af22e, ``runs/release/README.md``), where the queue manager and the wheel share one line. The queue manager and wheel keep every 16K-entry table one bit per block with its code bits, so that a cluster upset inside one block hits at most one bit of a codeword and no read multiplexer is needed.
 
-===================================== ===== ============ ========
-Unit                                  Count LUTs (est.)  EBRs
-===================================== ===== ============ ========
-Gigabit MAC, FIFOs, counters          4     9,200        16
-Header parser, deadline, sync check   4     6,000        16
-SRAM controller, ECC, cell arbiter    1     6,000        12
-Queue manager, triplicated control    1     13,000       92
-Timing wheel and expiry unlink        1     7,000        36
-Egress scheduler and framer           4     5,600        4
-Scrubbers, register bus, upset log    1     3,000        2
-Timing receiver and throttle          1     1,400        0
-Total                                       51,200       178
-===================================== ===== ============ ========
+===================================== ===== ============ ============ ===============
+Unit                                  Count LUTs, target EBRs, target EBRs, release
+===================================== ===== ============ ============ ===============
+Gigabit MAC, FIFOs, counters          4     9,200        16           12
+Header parser, deadline, sync check   4     6,000        8            28
+SRAM controller, ECC, cell arbiter    1     6,000        12           0
+Queue manager, triplicated control    1     13,000       64           128, both lines
+Timing wheel and expiry unlink        1     7,000        24
+Egress scheduler and framer           4     5,600        4            4
+Scrubbers, register bus, upset log    1     3,000        2            2
+Timing receiver and throttle          1     1,400        0            0
+Cell-list crossing FIFOs                                              4
+Total                                       51,200       130          178
+===================================== ===== ============ ============ ===============
 
-The device has 83,640 LUTs and 208 EBRs. The parsers' line is planned at 16 EBRs for the two-bank trigger history of each parser. As built, the four parsers share one two-bank history (4 EBRs), and the parser and cell writer buffers moved from distributed RAM into 12 EBRs each to save LUTs, so the line uses 28 (per-unit table of commit 3d7d5ab in ``runs/ingress/README.md``). The SRAM controller needs none of its 12, and the design stays within the 178 of the table. The customer's estimate of 130 EBRs is exceeded because the one-bit-per-block tables need 128 EBRs where the estimate gives 88. The table keeps them.
+The device has 83,640 LUTs and 208 EBRs. The release netlist uses 178 EBRs, so it misses the target of 130 by 48 (``README.md``, Known issues). Three lines are over and two are under:
+
+- The queue manager and wheel use 128 against 88 for the one-bit-per-block tables (``doc/queue_manager.rst``, Tables).
+- The parsers' line uses 28 against 8. The four parsers share one two-bank trigger history (4 EBRs), and the parser's hold buffer and the cell writer's buffer moved from distributed RAM into three EBRs each per port to save LUTs (``runs/ingress/README.md``).
+- The four cell-list crossing FIFOs in ``rqm_core`` (64 entries of 22 bits) take one EBR each, which no line of the target holds.
+- The MAC line uses 12 of its 16 and the SRAM controller none of its 12.
 
 A later release adds a third class. The VOQ field is 6 bits wide everywhere, and the VOQ table lives in RAM, so the 48 VOQs cost RAM words rather than logic. The class grows the queue manager and the schedulers by a tenth at most, about 2,600 LUTs.
 
@@ -263,4 +269,3 @@ Where the customer's figures disagree
 - The board note puts the SRAMs on the bottom and right sides. Those sides have fewer general-purpose pins than the 133 that the SRAMs need (``doc/pins_clocks_resets.rst`` counts them from the device database). The package's figure wins, so the SRAMs also take left bank 6.
 - The customer expects about 215 pins. The port list needs 196.
 - A bunch crossing lasts 24.95 ns, not 25 ns. Every time in crossings is computed with 40.079 MHz.
-- The customer's 130 EBRs against the 178 above, as explained under Resources.

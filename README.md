@@ -75,6 +75,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | Queue manager and wheel at 20,000 LUTs | 22,819 in the release's per-unit table (21,059 LUT4 + 554 CCU2C out of context, run 21) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 518-bit mismatch compare (about 700) |
 | Parser line at 6,000 LUTs | 10,640 (release per-unit table) | lifetime compares, clamp and deadline, the cell writers' triplicated registers, checksum adder, header checks, the D3 triplication and the input buffer for the registered rx_ready |
 | Register bus line at 3,000 LUTs | 5,507 with the counter bank (release per-unit table) | the counter bank, the voter log and the triplicated log input registers sit in this line |
+| Block RAMs at 130 EBRs | 178 of 208 (release per-unit table) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
 | Egress, one output alone at 167 MHz | 161.03 MHz (commit 0fb4e92, seed 1) | the cell-list entry decode and the voted registers' reset multiplexers, with about 4.4 ns of routing |
 
 #### Weaknesses by unit
