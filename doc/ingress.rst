@@ -163,7 +163,7 @@ The cell writer takes the parser's words into a 16-word buffer, like the parser'
 
 One word request is outstanding at a time. The request, address and data are registered and held until the writer has registered ``grant``, one cycle after the controller's grant. The sequencer registers each step (new head, next cell, next word) as a command, which the chain registers and the request take a cycle later, and it acts again only after the grant. A new request therefore rises four cycles after a grant, and a word takes at least five cycles, against one in eight that the rotation guarantees. The writer never reads and never writes cell links, because the prefetched cells of a port already form a chain in the queue manager's cell link table.
 
-The SRAM rotation grants a waiting requester within eight cycles. A writer that misses its own slot in the three cycles after a grant waits for the next, so under full load it writes a word at least every 11 cycles. A minimum frame needs six words (five of data and the descriptor) in 84 cycles, and a stream of the worst frame length needs 10.42 M words/s, one word in 12 cycles. While the writer finishes a frame, the next one gathers in the parser's hold buffer. At line rate the parser resolves a header about 16 cycles after its last header word, by which time the previous frame (at most six writes, 48 cycles at the worst) has long been written, so the parser's input is held only when the queue manager or the SRAM fall behind for longer.
+The SRAM rotation grants a waiting requester within eight cycles. A writer that misses its own slot in the three cycles after a grant waits for the next, so it writes a word at least every 12 cycles, and a gap above 8 cycles comes only after a grant of a passed slot, which keeps the average at one word in 8 cycles or better. A minimum frame needs six words (five of data and the descriptor) in 84 cycles, and a stream of the worst frame length needs 10.42 M words/s, one word in 12 cycles. While the writer finishes a frame, the next one gathers in the parser's hold buffer. At line rate the parser resolves a header about 16 cycles after its last header word, by which time the previous frame (at most six writes, 48 cycles at the worst) has long been written, so the parser's input is held only when the queue manager or the SRAM fall behind for longer.
 
 Prefetched cells
 ~~~~~~~~~~~~~~~~

@@ -293,7 +293,7 @@ next grant to the same requester               G+5 at the earliest (cell writer 
 ``read_valid`` with the data                   G+11, ten cycles after the requester's register
 ============================================== ===================================================
 
-The cell writer and the egress reader raise their next request in G+4 and cannot catch their own slot between G+1 and G+3. Under full load each therefore gets a word at least every 11 cycles (11.4 M words/s) against the 10.42 M words/s that a stream needs, one cycle longer than with the grant used straight from the controller.
+The cell writer and the egress reader raise their next request in G+4 and cannot catch their own slot between G+1 and G+3. Each is granted within 8 cycles of raising its request, so it gets a word at least every 12 cycles, and a gap above 8 cycles only after a grant of a passed slot in the four cycles before its own. A stream therefore still averages at least one word in 8 cycles, more than the 10.42 M words/s that it needs.
 
 SRAM pins
 ~~~~~~~~~

@@ -88,7 +88,7 @@ The class lifetime bounds are registers (``doc/interface.rst``). Their ranges fo
 
 A burst of class-1 packets fills one level-1 slot at most with 256 ticks of arrivals, 409 us, which is 2,433 minimum frames. Its cascade has the whole 409 us revolution to run in, and each cascade operation is already counted in the 17.86 M operations a second above.
 
-While the bunch clock is present T follows it. When it stops, T is stepped from a phase accumulator set to 40.079 MHz plus the oscillator's tolerance, so local time can only run fast and a fragment can only expire early. Loss is declared at the first missing edge and the crossings missed during detection are made up one per qm_clk cycle. T never jumps and never steps back. ``doc/timing.rst`` derives the detection time and the accumulator setting.
+While the bunch clock is present T follows it. ``bx_clk`` is at most 40.079 MHz. When it stops, T is stepped from a phase accumulator set to 40.079 MHz plus the oscillator's tolerance, so local time can only run fast and a fragment can only expire early. Loss is declared at the first missing edge and the crossings missed during detection are made up one per qm_clk cycle. T never jumps and never steps back. ``doc/timing.rst`` derives the detection time and the accumulator setting.
 
 Trigger history and sync check
 ------------------------------

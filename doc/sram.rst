@@ -46,7 +46,7 @@ Arbiter
 Slots rotate in the fixed order 0 to 7, one per sys_clk cycle, starting with requester 0 in the first cycle after reset. In each cycle the arbiter picks the slot owner if it is eligible, otherwise the next eligible requester in rotation order. A requester is eligible when its request is high and it had no grant in that cycle or the cycle before. The grant is registered, so it appears in the cycle after the pick. Each requester registers the grant again on entry (the cell writer in its own logic, the egress reader through ``egress_grant_reg`` in ``rqm_core``), so it holds its request through the grant cycle and the cycle after, and the request is stale in both. ``granted_before_reg`` keeps the grant of the cycle before for this test.
 
 - Every requester that keeps its request up is granted within 8 cycles of raising it, so it gets at least one word in eight cycles (15.6 M words/s). Each stream needs at most 10.42 M words/s.
-- A requester alone on the bus is granted at most every third cycle. The cell writer and the egress reader raise their next request four cycles after the grant, so alone they are granted every fifth cycle. Under full load they miss their own slot when it falls in the three cycles after a grant, which gives a word at least every 11 cycles (11.4 M words/s).
+- A requester alone on the bus is granted at most every third cycle. The cell writer and the egress reader raise their next request four cycles after the grant, so alone they are granted every fifth cycle. They miss their own slot when it falls in the three cycles after a grant. A word then comes at least every 12 cycles, and a gap above 8 cycles only after a grant of a passed slot in the four cycles before their own, so every own slot is either granted or preceded by such a grant. A stream therefore still averages at least one word in 8 cycles, more than the 10.42 M words/s that it needs.
 - Before the grant was registered at the requester, a lone requester was granted every other cycle and the two units every fourth. The bus needs 66.7 % of its cycles at line rate (``doc/specification.rst``), which eight requesters reach with either rule.
 - No cycle with an eligible request passes without a grant. The bus therefore carries up to 125 M words/s while requests last.
 - Nothing is granted while ``reset`` is high, and a request raised in the first cycle after reset can be granted in the second.

@@ -114,7 +114,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 
 *SRAM controller*
 
-- The grant is registered in the controller and again at each requester, so a lone requester is granted at most every third cycle, and a cell writer or egress reader alone every fifth (a word at least every 11 cycles under full load, against 12 needed).
+- The grant is registered in the controller and again at each requester, so a lone requester is granted at most every third cycle, and a cell writer or egress reader alone every fifth (a word at least every 12 cycles, and a gap above 8 cycles only after a grant of a passed slot, so a stream still averages one word in 8 cycles or better against one in 12 needed).
 
 *Queue manager*
 
