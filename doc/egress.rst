@@ -62,7 +62,7 @@ Framer
 
 The framer loads the length of the frame on offer and assembles its first word from the FIFO. The word waits in the output register, and the framer decides each cycle:
 
-- A frame whose bad flag is set is discarded and counted as uncorrectable.
+- A frame whose bad flag is set is discarded (Damaged frames).
 - A frame that is no longer in time is discarded and counted as expired. The check runs every cycle, also while the MAC is paused or busy or the output is disabled, so a held frame is dropped as soon as it is late and never waits long enough for the time comparison to wrap.
 - Otherwise the start word is offered. ``tx_valid`` comes from the framer's registers alone: a voted offer flag, set in the cycle after the start word reached the output register in WAIT with ``egress_enable`` set, and the in-time and bad flags. The word waits for ``tx_ready``, and ``rqm_mac`` holds ``tx_ready`` low while paused. The offer is withdrawn in the cycle in which the frame is found late or bad, so every start follows an in-time check of the cycle before, as the deadline rule requires. ``egress_enable`` acts one cycle late.
 
@@ -96,10 +96,12 @@ Damaged frames
 
 A frame is bad when its descriptor is read as uncorrectable, its length lies outside 60 to 9,018 bytes, its head entry is uncorrectable or lacks the first mark, a later cell-list entry is uncorrectable, a data word is read as uncorrectable, or the chain ends before the length says. A bad descriptor gives the frame no words at all. Past the end of a short chain the reader reads the tail cell again, which is still the frame's own, so the FIFO gets every word that it expects. The cells are freed in every case.
 
-- If the damage is known before the start, the frame is discarded and counted as uncorrectable.
-- If a damaged word comes after the start (only frames longer than 128 words can start before they are complete), that word is sent as the last one with ``tx_error`` set. ``rqm_mac_tx`` then sends the FCS inverted and asserts TX_ER, so the receiver drops the frame. The rest of the frame is drained, and the frame counts as uncorrectable, not as sent.
+- If the damage is known before the start, the frame is discarded.
+- If a damaged word comes after the start (only frames longer than 128 words can start before they are complete), that word is sent as the last one with ``tx_error`` set. ``rqm_mac_tx`` then sends the FCS inverted and asserts TX_ER, so the receiver drops the frame. The rest of the frame is drained, and the frame does not count as sent.
 
-Every frame gives exactly one of ``frame_sent``, ``frame_expired`` and ``frame_uncorrectable``. A discard waits while an error end is still in the output register, so that two uncorrectable counts never fall into one cycle.
+UNCORRECTABLE counts the frame's uncorrectable reads (descriptor, cell-list entries, data words), not the frame. A frame whose only fault is an impossible length is discarded uncounted. A head entry without the first mark or a chain shorter than the length raises no count either.
+
+Every frame gives exactly one of ``frame_sent``, ``frame_expired`` and ``frame_uncorrectable``. ``frame_uncorrectable`` feeds no counter. A discard waits while an error end is still in the output register, so that two ``frame_uncorrectable`` pulses never fall into one cycle.
 
 Protected state
 ---------------

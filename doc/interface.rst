@@ -192,14 +192,16 @@ Status  Name                  Set when
 
 The sync check compares the fragment's event and bunch numbers with the trigger history. A fragment matches until 1,024 accepts have followed the event counter reset after its own event. This holds when event counter resets are at least 1,024 accepts apart. When a second reset comes sooner, a fragment that matches nothing reports sync not done instead of sync mismatch until 1,024 accepts have followed the second reset.
 
-The card ORs its status bits into byte 2. When any bit changes and the UDP checksum is not zero, the checksum is patched incrementally as in RFC 1624, ``HC' = ~(~HC + ~m + m')``, over the 16-bit word that holds byte 2. A zero checksum is left alone. The deadline is ``arrival + clamp(life, class minimum, class maximum)`` modulo 2^32.
+The card ORs its status bits into byte 2. When any bit changes and the UDP checksum is not zero, the checksum is patched incrementally as in RFC 1624, ``HC' = ~(~HC + ~m + m')``, over the 16-bit word that holds byte 2. A zero checksum is left alone. The deadline is ``arrival + clamp(life, class minimum, class maximum)`` modulo 2^32. A lifetime below the minimum takes the minimum, any other above the maximum takes the maximum.
 
-A frame is accepted for queueing when all of the following hold. Any other frame is dropped and counted as a parse error, except a PAUSE frame.
+A frame is accepted for queueing when all of the following hold. Any other frame is dropped and, unless it is a PAUSE frame or the list says otherwise, counted as a parse error.
 
 - EtherType 0x0800, or 0x8100 followed by 0x0800.
 - IPv4 version 4, header length 5, total length consistent with the frame, header checksum correct, no fragmentation (MF clear, offset zero), protocol 17.
 - UDP length consistent with the IPv4 total length and at least 24.
-- A valid fragment header and a valid routing entry.
+- A valid fragment header.
+- A valid routing entry. A frame that meets every rule above but not this one is counted as unrouted (Routing).
+- Ingress enabled for the port. A frame that meets every rule above but not this one is dropped and the parser does not count it. A PAUSE frame acts whatever the setting.
 
 A PAUSE frame (destination 01-80-C2-00-00-01, EtherType 0x8808, opcode 1) with a good FCS sets the pause time of the transmit side of the same port to its quanta value and is not queued. A quantum is 512 bit times, which is 64 sys_clk cycles.
 
@@ -219,7 +221,7 @@ Command   Action
 0x01      bunch counter reset. The next crossing is bunch 0
 0x02      event counter reset. The next accept is event 0
 0x03      both resets
-others    counted, no action
+others    no action, not counted
 ========= ===================================================================================
 
 The bunch counter counts 0 to 3,563 and wraps. The event counter holds the number of the next accept, 24 bits. Each accept writes its event and bunch numbers into the trigger history.
@@ -365,7 +367,10 @@ Address  Name                      Type Reset             Content
 0x0001   STATUS                    R                      bit 0 sys PLL lock, 1 qm PLL lock, 2 bunch clock present,
                                                           3 holdover, 4 sync valid, 5 throttle, 6 buffer ready
                                                           (free list built after reset), 11-8 link up per port
-0x0002   CONTROL                   RW   0x000000FF        bits 3-0 ingress enable per port, bits 7-4 egress enable per output
+0x0002   CONTROL                   RW   0x000000FF        bits 3-0 ingress enable per port, bits 7-4 egress enable per output.
+                                                          A disabled output's scheduler still dequeues up to its credits.
+                                                          Its framer holds the frame, sends nothing and discards the
+                                                          frame once late
 0x0003   SCRATCH                   RW   0                 no function
 0x0010   THROTTLE_ON               RW   14,560            throttle asserted while used cells > value
 0x0011   THROTTLE_OFF              RW   13,024            throttle released when used cells <= value
@@ -460,7 +465,10 @@ reset_n, PLLs   sys_clk and qm_clk logic reset together. All cells return to the
                 139 qm_clk cycles before the rest of that logic (Configuration and counters)
 rx_clk[p]       when the receive clock stops or the link drops. The port's receive FIFO resets as one unit and
                 closes a partial frame with an error, so the parser drops it and the cell writer returns its cells.
-                Queued frames of port p and every other port are unaffected, and so are the counts
+                Queued frames of port p and every other port are unaffected, and so are the counts. The cut
+                frame raises at most one receive counter: an overflow (an oversize at its 9,023rd byte) when the
+                reset starts in a cycle in which the receiver writes one of its words, its own verdict (good, FCS
+                error or runt) when its last word is still on its way into the FIFO, and none otherwise
 bx_clk          the timing receiver clears its counters and the history is invalid. The time base enters holdover.
                 Sync checks report "not done" until both a bunch counter reset and an event counter reset have been
                 received and for events accepted before them. COMMAND_ERRORS and the other counts are unaffected

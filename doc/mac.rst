@@ -76,7 +76,7 @@ Bytes are packed into words with byte k of a word in bits 8k+7 to 8k. A full wor
 
 An oversize frame is closed as soon as its 9,023rd byte arrives. The word in the packer is written with ``end`` and ``error``, and the rest of the frame is ignored. At most 752 words of one frame therefore enter the FIFO.
 
-The receiver needs one idle cycle between frames, in which it writes the last word. A 0x55 in that cycle starts the next preamble, while an SFD with no preamble in that cycle drops the next frame.
+The receiver needs one idle cycle between frames, in which it writes the last word. A 0x55 in that cycle starts the next preamble, while an SFD with no preamble in that cycle drops the next frame uncounted.
 
 Each finished frame raises exactly one receive counter, in the order below.
 
@@ -162,7 +162,7 @@ Link status
 
 The PHY sends its in-band status on RXD while RX_DV and RX_ER are both low. The status is sampled only in such cycles, and only when both nibbles agree. ``link_up`` is set when the status shows link up (RXD bit 0), 1000 Mb/s (bits 2 and 1 equal to 10) and full duplex (bit 3), and is cleared by any other status. A fall of ``link_up`` raises ``count_link_down``.
 
-``link_up`` is cleared by ``qm_reset`` and not by ``rx_reset``, because the top level derives ``rx_reset`` from it. It keeps its last value while ``rx_clk`` is stopped.
+``link_up`` is cleared by ``qm_reset`` and not by ``rx_reset``, because the top level derives ``rx_reset`` from it. It keeps its last value while ``rx_clk`` is stopped, and falls at the first ``rx_clk`` edge of ``qm_reset``, so a port whose ``rx_clk`` is stopped keeps it across the reset. The ``rx_clk`` copy of ``qm_reset`` is released only on the third ``rx_clk`` edge after ``qm_reset`` ends, so such a port clears ``link_up`` at the first edge once its clock returns, without a link-down count.
 
 Resets
 ------
@@ -178,7 +178,8 @@ rx_reset     The receiver drops the frame in flight and waits for RX_DV to fall 
 sys_reset    The read side and the transmitter clear. ``rx_valid``, ``tx_ready`` and ``tx_start_ready`` are low, and
              TX_EN falls at once, which cuts a frame in flight. The FIFO is held, so the receiver counts arriving
              frames as overflows until the handshake ends. The pause timer clears and ``count_transmitted`` holds
-qm_reset     All seven counters hold and ``link_up`` falls. The top level asserts it together with ``sys_reset``
+qm_reset     All seven counters hold and ``link_up`` falls at the first ``rx_clk`` edge. The top level asserts it together
+             with ``sys_reset``
 ============ ======================================================================================================
 
 No port takes a transfer while the logic behind it is in reset. A start word can be taken in the first cycle after ``sys_reset`` falls.

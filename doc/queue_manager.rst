@@ -152,7 +152,7 @@ A packet appended to a slot after the walk has passed its tail is left for the n
 Egress schedulers
 -----------------
 
-Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
+Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high (``rqm_core`` ties it high, and the CONTROL egress enable bits act at the framer), its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
 
 ``list_room[p]`` is registered in each copy, the scheduler's result is registered every cycle, and the issue choice at phase 2 uses the registered result. A room sample therefore reaches the issue three cycles after the cycle in which the port showed it. The FIFO counts an entry in its room from the cycle after it took the entry, so the sample is only good if it was taken after the cycle in which the previous dequeue's last entry was taken. A dequeue stays in flight until that cycle has passed: its busy flag is cleared in the cycle after the last entry was taken, and the scheduler sees the cleared flag a cycle later, with a room sample that counts the entry.
 

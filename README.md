@@ -107,7 +107,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 
 *MAC and ingress*
 
-- MAC: a numeric DEL_VALUE on the DELAYG silently replaces the 39 taps (the RTL leaves it unset and only port 0 is checked for taps); the extra entry of FIFO margin is never exercised; the receive read side has an unprotected entry-valid flag (one frame at risk); an SFD with no preamble right after a frame drops that frame; frames received while the FIFO is held by its reset handshake count as overflows; RX_ER counts as an FCS error.
+- MAC: a numeric DEL_VALUE on the DELAYG silently replaces the 39 taps (the RTL leaves it unset and only port 0 is checked for taps); the extra entry of FIFO margin is never exercised; the receive read side has an unprotected entry-valid flag (one frame at risk); an SFD with no preamble right after a frame drops that frame; frames received while the FIFO is held by its reset handshake count as overflows; a frame whose last word is still on its way into the receive FIFO when the receive reset starts is counted by its verdict, good included, and lost; RX_ER counts as an FCS error.
 - Parser: header state, stage and PAUSE flags live for one frame but stay triplicated (about 45 LUTs a port); `got_mismatch` and `got_not_done` are single registers; holdover is sampled only when the first word arrives; no maximum frame length check (the cell writer drops anything over 24 cells); the UDP checksum and event bits 31 to 24 are not checked.
 - A port abort also loses complete frames still buffered in the parser's input buffer, the parser or the cell writer.
 - Cell writer: an uncorrectable prefetch entry (two wrong bits) is skipped and its cell stays used until reset; each cell writer holds two prefetched cells (the throttle threshold counts them, doc/timing.rst).
@@ -149,6 +149,6 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - Verilator is two-state, so the unknown-value and drive-conflict checks are fully effective only in Icarus, and the four-state run reads no counters.
 - `scrub_after_pop` and `scrub_race` rely on timing coincidences (the testbench fails them if the coincidence moves out of the run), and the scrub write-back collision on the pointer tables other than the cell links is covered only by the queue manager's self-test.
 - RTL simulation cannot show a runt reset pulse that sets some synchronizer chains and not others.
-- Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: which counter a frame at a disabled ingress raises, how a frame cut by a clock stop is counted, how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
+- Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
 - The pipeline model is cut to enqueue leads of 0 and 2 ticks and single-cell packets, leaves out the scrubber, walker and free list at cycle level and has no liveness property; the message model stops at three cells.
 - Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and RAM flips in `rx_marks` were never read within a run, so that class's rule is untested.
