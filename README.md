@@ -75,6 +75,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | Queue manager and wheel at 20,000 LUTs | 22,819 in the release's per-unit table (21,059 LUT4 + 554 CCU2C out of context, run 21) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 518-bit mismatch compare (about 700) |
 | Parser line at 6,000 LUTs | 10,640 (release per-unit table) | lifetime compares, clamp and deadline, the cell writers' triplicated registers, checksum adder, header checks, the D3 triplication and the input buffer for the registered rx_ready |
 | Register bus line at 3,000 LUTs | 5,507 with the counter bank (release per-unit table) | the counter bank, the voter log and the triplicated log input registers sit in this line |
+| Block RAMs at 130 EBRs | 178 of 208 (release per-unit table) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
 | Egress, one output alone at 167 MHz | 161.03 MHz (commit 0fb4e92, seed 1) | the cell-list entry decode and the voted registers' reset multiplexers, with about 4.4 ns of routing |
 
 #### Weaknesses by unit
@@ -106,14 +107,14 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 
 *MAC and ingress*
 
-- MAC: a numeric DEL_VALUE on the DELAYG silently replaces the 39 taps (the RTL leaves it unset and only port 0 is checked for taps); the extra entry of FIFO margin is never exercised; the receive read side has an unprotected entry-valid flag (one frame at risk); an SFD with no preamble right after a frame drops that frame; frames received while the FIFO is held by its reset handshake count as overflows; RX_ER counts as an FCS error.
+- MAC: a numeric DEL_VALUE on the DELAYG silently replaces the 39 taps (the RTL leaves it unset and only port 0 is checked for taps); the extra entry of FIFO margin is never exercised; the receive read side has an unprotected entry-valid flag (one frame at risk); an SFD with no preamble right after a frame drops that frame; frames received while the FIFO is held by its reset handshake count as overflows; a frame whose last word is still on its way into the receive FIFO when the receive reset starts is counted by its verdict, good included, and lost; RX_ER counts as an FCS error.
 - Parser: header state, stage and PAUSE flags live for one frame but stay triplicated (about 45 LUTs a port); `got_mismatch` and `got_not_done` are single registers; holdover is sampled only when the first word arrives; no maximum frame length check (the cell writer drops anything over 24 cells); the UDP checksum and event bits 31 to 24 are not checked.
 - A port abort also loses complete frames still buffered in the parser's input buffer, the parser or the cell writer.
 - Cell writer: an uncorrectable prefetch entry (two wrong bits) is skipped and its cell stays used until reset; each cell writer holds two prefetched cells (the throttle threshold counts them, doc/timing.rst).
 
 *SRAM controller*
 
-- The grant is registered in the controller and again at each requester, so a lone requester is granted at most every third cycle, and a cell writer or egress reader alone every fifth (a word at least every 11 cycles under full load, against 12 needed).
+- The grant is registered in the controller and again at each requester, so a lone requester is granted at most every third cycle, and a cell writer or egress reader alone every fifth (a word at least every 12 cycles, and a gap above 8 cycles only after a grant of a passed slot, so a stream still averages one word in 8 cycles or better against one in 12 needed).
 
 *Queue manager*
 
@@ -148,6 +149,6 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - Verilator is two-state, so the unknown-value and drive-conflict checks are fully effective only in Icarus, and the four-state run reads no counters.
 - `scrub_after_pop` and `scrub_race` rely on timing coincidences (the testbench fails them if the coincidence moves out of the run), and the scrub write-back collision on the pointer tables other than the cell links is covered only by the queue manager's self-test.
 - RTL simulation cannot show a runt reset pulse that sets some synchronizer chains and not others.
-- Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: which counter a frame at a disabled ingress raises, how a frame cut by a clock stop is counted, how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
+- Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
 - The pipeline model is cut to enqueue leads of 0 and 2 ticks and single-cell packets, leaves out the scrubber, walker and free list at cycle level and has no liveness property; the message model stops at three cells.
 - Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and RAM flips in `rx_marks` were never read within a run, so that class's rule is untested.
