@@ -258,15 +258,19 @@ module tb_rqm;
     endgenerate
 
     // PLANTED FAULTS
-    // With +plant=n the design is spoiled on purpose, so that the reset-pulse
-    // and room checks can be seen to fail: 1 the qm_clk domain ignores reset
-    // pulses, 2 the card never sees them, 3 every cell-list FIFO shows room.
+    // With +plant=n the design is spoiled on purpose, so that the reset-pulse,
+    // room and throttle checks can be seen to fail: 1 the qm_clk domain ignores
+    // reset pulses, 2 the card never sees them, 3 every cell-list FIFO shows
+    // room, 4 the throttle and its probe see THROTTLE_ON 64 cells above the
+    // reset value of 14,560.
     integer plant;
 
     initial begin
         if (!$value$plusargs("plant=%d", plant)) plant = 0;
         if (plant == 3)
             force dut.core.list_room_qm = 4'hF;
+        if (plant == 4)
+            force dut.core.throttle_on_qm = 15'd14624;
     end
 
     // UPSET INJECTION
@@ -696,6 +700,7 @@ module tb_rqm;
 
     // CONTROL STREAM
     integer stim, status, offset_ns, length_ns, address, value, level, quiet_ns, timeout_ns;
+    integer modulus, residue;
     reg [8*4-1:0] op;
     real quiet_since, start_wait;
     reg [31:0] frames_before;
@@ -779,6 +784,26 @@ module tb_rqm;
                 wait_until(barrier + offset_ns);
                 spi_transfer(1'b0, address[14:0], value);
                 $fwrite(control_log, "W %0.0f %h %h\n", $realtime * 1000.0, address[14:0], value);
+            end else if (op == "I") begin
+                // Go waits until T modulo the first number equals the second
+                status = $fscanf(stim, "%d %d", modulus, residue);
+`ifdef TB_NETLIST
+                $fwrite(control_log, "E %0.0f the alignment to T needs the RTL hierarchy\n", $realtime * 1000.0);
+                finish_run("error");
+`else
+                start_wait = $realtime;
+                @(posedge dut.core.qm_clk);
+                #0.1;
+                while (dut.core.time_qm % modulus != residue && $realtime < start_wait + modulus * 25.0 + 10000.0) begin
+                    @(posedge dut.core.qm_clk);
+                    #0.1;
+                end
+                if (dut.core.time_qm % modulus != residue) begin
+                    $fwrite(control_log, "E %0.0f T never reached %0d modulo %0d\n", $realtime * 1000.0, residue, modulus);
+                    finish_run("timeout");
+                end
+                $fwrite(control_log, "I %0.0f %0d\n", $realtime * 1000.0, dut.core.time_qm);
+`endif
             end else if (op == "G") begin
                 status = $fscanf(stim, "%d", level);
                 go_level = level;

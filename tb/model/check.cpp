@@ -62,6 +62,8 @@ struct Logs {
     std::map<int, Room> room;                          // cell-list FIFO of each output
     std::vector<std::pair<int, double>> rx_stops[4];   // 'D' or 'U' events
     std::vector<double> go_times;
+    double align_ns = -1.0;                            // go held until T met the scenario's alignment
+    int64_t align_t = -1;
     double quiet_ns = -1.0;
     std::string end_reason;
     std::vector<std::string> problems;
@@ -334,6 +336,15 @@ void parse_logs(const std::string &dir, Logs &logs) {
             int level;
             in >> level >> t;
             logs.go_times.push_back(t / 1000.0);
+        } else if (kind == "I") {
+            long long value = -1;
+            in >> t >> value;
+            if (value < 0) {
+                logs.problems.push_back("ctl: unparsed line '" + line + "'");
+                continue;
+            }
+            logs.align_ns = t / 1000.0;
+            logs.align_t = value;
         } else if (kind == "B") {
             continue;
         } else if (kind == "Q") {
@@ -654,6 +665,39 @@ double push_past(double t, double duration, const std::vector<BlockWindow> &wind
     }
     return t;
 }
+
+// LINE RATE
+// A frame is ready at its output kForwardNs after its last byte at the input
+// pin, through the receive path, the enqueue, the dequeue and the cell list
+// to the descriptor read, and then one SRAM read per word at the guaranteed
+// one word in eight sys_clk cycles, for the descriptor and the words up to the
+// 128 that a long frame needs before it starts (doc/egress.rst). Each gap
+// may exceed the 12-byte inter-frame gap by one 12-byte word of the transmit
+// path.
+constexpr double kForwardNs = 2000.0;
+constexpr double kReadNs = 64.0;
+constexpr int kStartWords = 128;
+constexpr double kWordNs = 96.0;
+
+double ready_after_ns(const Frame &frame) {
+    int words = static_cast<int>((frame.bytes.size() - 4 + 11) / 12);
+    return kForwardNs + (1 + std::min(words, kStartWords)) * kReadNs;
+}
+
+// Transmit byte time with the oscillator error of the case
+double byte_ns(const Scenario &s) {
+    for (auto &arg : s.plusargs)
+        if (arg.rfind("+osc_ppm=", 0) == 0)
+            return 8.0 / (1.0 + std::stod(arg.substr(9)) * 1.0e-6);
+    return 8.0;
+}
+
+// THROTTLE MARGIN
+// doc/timing.rst (Threshold): after the throttle, 30 cells of minimum frames
+// in the response and transmission, 1,536 in the derandomizers and 96 in
+// flight may still arrive, and 140 prefetched cells may sit with other ports.
+constexpr int64_t kThrottleArrivalCells = 30 + 1536 + 96;
+constexpr int64_t kPrefetchedCells = 140;
 
 std::string describe(const Frame &frame) {
     char text[128];
@@ -990,6 +1034,7 @@ CheckResult check_run(const Scenario &original, const std::string &dir) {
 
     // FRAMES OUT
     std::set<int> seen;
+    std::map<int, const OutFrame *> out_of;
     int delivered[4] = {0, 0, 0, 0};
     int flagged[3] = {0, 0, 0};   // mismatch, not done, holdover
     int sync_unchecked = 0;
@@ -1026,6 +1071,7 @@ CheckResult check_run(const Scenario &original, const std::string &dir) {
             continue;
         }
         seen.insert(frame.id);
+        out_of[frame.id] = &out;
         e.delivered = true;
         if (frame.segment == last_segment)
             delivered[out.port]++;
@@ -1521,6 +1567,8 @@ CheckResult check_run(const Scenario &original, const std::string &dir) {
                     fail("register " + want.what + " was never read");
                     continue;
                 }
+            } else if (want.what == "FREE_CELLS_AT_PEAK") {
+                got = kCells - value(kUsedCellsPeak, ok);
             } else if (want.what == "DELIVERED") {
                 got = static_cast<int64_t>(seen.size());
             } else if (want.what == "BANK_READ_COLLISIONS") {
@@ -1617,6 +1665,21 @@ CheckResult check_run(const Scenario &original, const std::string &dir) {
         }
     }
 
+    // FREE CELLS AT THE PEAK
+    // USED_CELLS_PEAK is read once, after the drain, so it holds the highest
+    // count since reset.
+    if (s.throttle_check && logs.quiet_ns >= 0.0 && final_value.count(kUsedCellsPeak) && baseline.count(kThrottleOn)) {
+        int64_t peak = final_value[kUsedCellsPeak];
+        int64_t margin = kCells - static_cast<int64_t>(baseline[kThrottleOn]) - kThrottleArrivalCells;
+        char text[240];
+        std::snprintf(text, sizeof text,
+                      "USED_CELLS_PEAK %lld, %lld free cells at the peak; the threshold derivation leaves %lld "
+                      "(%lld prefetched cells and a margin of %lld)",
+                      static_cast<long long>(peak), static_cast<long long>(kCells - peak), static_cast<long long>(margin),
+                      static_cast<long long>(kPrefetchedCells), static_cast<long long>(margin - kPrefetchedCells));
+        result.notes.push_back(text);
+    }
+
     // THROTTLE AGAINST THE COUNT
     // Every rise of the used-cell count above THROTTLE_ON, from traffic or
     // from a threshold write, must reach the pin within 16 crossings, and the
@@ -1664,6 +1727,254 @@ CheckResult check_run(const Scenario &original, const std::string &dir) {
         }
         if (rises == 0)
             fail("throttle check: the count never passed THROTTLE_ON");
+    }
+
+    // Delivered good frames of the last segment on one output, by start
+    struct Departure {
+        const Frame *frame;
+        const OutFrame *out;
+        double in_end_ns, ready_ns;
+    };
+    auto departures = [&](int output) {
+        std::vector<Departure> list;
+        for (auto &entry : out_of) {
+            const Frame *frame = expected[entry.first].frame;
+            if (entry.second->port != output || frame->segment != last_segment)
+                continue;
+            double in_end = logs.sent[frame->id].end_ns;
+            list.push_back({frame, entry.second, in_end, in_end + ready_after_ns(*frame)});
+        }
+        std::sort(list.begin(), list.end(),
+                  [](const Departure &a, const Departure &b) { return a.out->start_ns < b.out->start_ns; });
+        return list;
+    };
+
+    // LEVEL-1 DEADLINE
+    // T at go is logged by the alignment, and the bunch clock runs on, so T
+    // at a first byte follows from its time. The arrival stamp follows within
+    // 40 crossings (1 us), so a deadline 0 to 23 crossings into the slot stays
+    // in its first tick.
+    if (s.slot_deadline >= 0) {
+        if (logs.align_ns < 0.0) {
+            fail("level-1 deadline: no alignment of T in the control log");
+        } else {
+            const double slot = 256 * 64;
+            double low = 1e300, high = -1e300, last_end = 0.0, last_t = 0.0;
+            int count = 0, level0 = 0;
+            for (auto &frame : s.frames) {
+                if (!frame.slot_deadline || frame.segment != last_segment || logs.sent[frame.id].state != 1)
+                    continue;
+                const SentFrame &at = logs.sent[frame.id];
+                double t_first = logs.align_t + (at.start_ns - logs.align_ns) / kCrossingNs;
+                bool clamped;
+                double deadline = t_first + clamp_life(s, frame, clamped);
+                low = std::min(low, deadline);
+                high = std::max(high, deadline);
+                if (std::floor(deadline / 64.0) - std::floor((t_first + 40.0) / 64.0) < 512.0)
+                    level0++;
+                if (at.end_ns > last_end) {
+                    last_end = at.end_ns;
+                    last_t = logs.align_t + (at.end_ns - logs.align_ns) / kCrossingNs;
+                }
+                count++;
+            }
+            double start = std::floor(low / slot) * slot;
+            char text[240];
+            if (count == 0) {
+                fail("level-1 deadline: no frame with deadline=slot was sent");
+            } else {
+                std::snprintf(text, sizeof text,
+                              "%d frames with the level-1 deadline, %.1f to %.1f crossings into the slot that starts at "
+                              "T = %.0f (tick %.0f, level-1 slot %.0f), the last %.1f us after its last byte",
+                              count, low - start, high - start, start, start / 64.0,
+                              std::fmod(start / slot, 128.0), (low - last_t) * kCrossingNs / 1000.0);
+                result.notes.push_back(text);
+                if (high - start >= 24.0)
+                    fail(std::string("level-1 deadline: the deadlines do not all fall in the first tick of one slot: ") + text);
+                if (level0 > 0)
+                    fail("level-1 deadline: " + std::to_string(level0) + " frames arrive less than 512 ticks ahead of it");
+            }
+        }
+    }
+
+    // IDLE OUTPUT AND LATENCY
+    // An output must start a frame as soon as it is free, once some frame for
+    // it is ready. Each frame must end by the time an ideal server would end
+    // it, taking the frames in the order in which they left.
+    if (s.line_rate) {
+        double byte = byte_ns(s);
+        int outputs_seen = 0;
+        for (int output = 0; output < 4; output++) {
+            std::vector<Departure> list = departures(output);
+            if (list.empty())
+                continue;
+            outputs_seen++;
+            // Only the head of a VOQ can leave, so the frame that waits is
+            // the next one of each VOQ
+            std::vector<double> waiting(list.size(), 1e300);
+            std::map<int, double> next_of_voq;
+            for (size_t i = list.size(); i-- > 0;) {
+                const Frame &frame = *list[i].frame;
+                next_of_voq[(frame.port << 3) | (frame.output << 1) | (frame.klass & 1)] = list[i].ready_ns;
+                for (auto &entry : next_of_voq)
+                    waiting[i] = std::min(waiting[i], entry.second);
+            }
+            int idle_gaps = 0, late = 0;
+            double idle_total = 0.0, idle_worst = 0.0, ideal_end = 0.0, busy = 0.0;
+            double latency_low = 1e300, latency_high = 0.0;
+            std::string first_idle, first_late;
+            for (size_t i = 0; i < list.size(); i++) {
+                const Departure &d = list[i];
+                double wire = d.out->bytes.size() * byte;
+                double free_at = i ? list[i - 1].out->end_ns + 12.0 * byte : -1e300;
+                double idle = d.out->start_ns - std::max(waiting[i], free_at);
+                if (idle > kWordNs) {
+                    idle_gaps++;
+                    idle_total += idle;
+                    idle_worst = std::max(idle_worst, idle);
+                    if (first_idle.empty()) {
+                        char text[240];
+                        std::snprintf(text, sizeof text,
+                                      "output %d idled %.3f us before starting %s at %.3f us, with a frame ready since "
+                                      "%.3f us and the output free since %.3f us",
+                                      output, idle / 1000.0, describe(*d.frame).c_str(), d.out->start_ns / 1000.0,
+                                      waiting[i] / 1000.0, free_at / 1000.0);
+                        first_idle = text;
+                    }
+                }
+                double ideal_start = std::max(d.ready_ns, i ? ideal_end + 12.0 * byte : d.ready_ns);
+                ideal_end = ideal_start + wire;
+                if (d.out->end_ns > ideal_end + kWordNs) {
+                    late++;
+                    if (first_late.empty()) {
+                        char text[240];
+                        std::snprintf(text, sizeof text,
+                                      "output %d: %s ended at %.3f us, %.3f us after the frames ahead of it allow, "
+                                      "%.3f us after its last byte came in",
+                                      output, describe(*d.frame).c_str(), d.out->end_ns / 1000.0,
+                                      (d.out->end_ns - ideal_end) / 1000.0, (d.out->end_ns - d.in_end_ns) / 1000.0);
+                        first_late = text;
+                    }
+                }
+                double latency = d.out->end_ns - d.in_end_ns;
+                latency_low = std::min(latency_low, latency);
+                latency_high = std::max(latency_high, latency);
+                busy += wire + 12.0 * byte;
+            }
+            double span = list.back().out->end_ns + 12.0 * byte - list.front().out->start_ns;
+            char text[320];
+            std::snprintf(text, sizeof text,
+                          "output %d: %zu frames, busy %.1f %% of the time from %.3f to %.3f us, latency %.3f to %.3f us "
+                          "(last %.3f us), %d idle gaps with a frame ready (%.3f us in all, worst %.3f us), %d frames "
+                          "later than the frames ahead allow",
+                          output, list.size(), 100.0 * busy / span, list.front().out->start_ns / 1000.0,
+                          list.back().out->end_ns / 1000.0, latency_low / 1000.0, latency_high / 1000.0,
+                          (list.back().out->end_ns - list.back().in_end_ns) / 1000.0, idle_gaps, idle_total / 1000.0,
+                          idle_worst / 1000.0, late);
+            result.notes.push_back(text);
+            if (idle_gaps)
+                fail(first_idle + " (" + std::to_string(idle_gaps) + " such gaps)");
+            if (late)
+                fail(first_late + " (" + std::to_string(late) + " such frames)");
+        }
+        if (outputs_seen == 0)
+            fail("line rate: no frame left any output");
+    }
+
+    // SHARES WITHIN A CLASS
+    // Round robin over inputs that all have a frame of the class waiting
+    // serves them in turn, so their counts in any window differ by at most one.
+    for (auto &share : s.shares) {
+        std::vector<Departure> list = departures(share.output);
+        std::map<int, int> count;
+        for (int input : share.inputs)
+            count[input] = 0;
+        std::string gap;
+        for (size_t i = 0; i < list.size(); i++) {
+            const Departure &d = list[i];
+            double t = d.out->start_ns - last_go;
+            if (d.frame->klass != share.klass || !count.count(d.frame->port) || t < share.from_ns || t > share.to_ns)
+                continue;
+            count[d.frame->port]++;
+            for (int input : share.inputs) {
+                bool backlog = false;
+                for (size_t j = i; j < list.size() && !backlog; j++)
+                    backlog = list[j].frame->port == input && list[j].frame->klass == share.klass &&
+                              list[j].ready_ns <= d.out->start_ns;
+                if (!backlog && gap.empty()) {
+                    char text[200];
+                    std::snprintf(text, sizeof text,
+                                  "share on output %d: input %d had no class-%d frame waiting at %.3f us, so the window "
+                                  "is not backlogged", share.output, input, share.klass, d.out->start_ns / 1000.0);
+                    gap = text;
+                }
+            }
+        }
+        int low = 1 << 30, high = 0;
+        std::string counts;
+        for (auto &entry : count) {
+            low = std::min(low, entry.second);
+            high = std::max(high, entry.second);
+            counts += (counts.empty() ? " input " : ", input ") + std::to_string(entry.first) + " " +
+                      std::to_string(entry.second);
+        }
+        char text[240];
+        std::snprintf(text, sizeof text, "class-%d services on output %d from %.0f to %.0f us:%s", share.klass,
+                      share.output, share.from_ns / 1000.0, share.to_ns / 1000.0, counts.c_str());
+        result.notes.push_back(text);
+        if (!gap.empty())
+            fail(gap);
+        if (high - low > share.spread)
+            fail(std::string(text) + ", spread " + std::to_string(high - low) + " against at most " +
+                 std::to_string(share.spread));
+    }
+
+    // LATENCY BOUNDS
+    // A frame of the class that never leaves one of the outputs breaks the
+    // bound too.
+    for (auto &bound : s.latency) {
+        int checked = 0, over = 0, lost = 0;
+        double worst = 0.0;
+        std::string first, first_lost;
+        for (auto &entry : expected) {
+            const Expected &e = entry.second;
+            if (!e.frame || !e.counted || e.delivered || e.frame->kind != kGood || e.frame->klass != bound.klass ||
+                std::find(bound.outputs.begin(), bound.outputs.end(), e.frame->output) == bound.outputs.end())
+                continue;
+            lost++;
+            if (first_lost.empty())
+                first_lost = describe(*e.frame);
+        }
+        for (int output : bound.outputs)
+            for (auto &d : departures(output)) {
+                if (d.frame->klass != bound.klass)
+                    continue;
+                checked++;
+                double latency = d.out->end_ns - d.in_end_ns;
+                worst = std::max(worst, latency);
+                if (latency > bound.max_ns) {
+                    over++;
+                    if (first.empty()) {
+                        char text[200];
+                        std::snprintf(text, sizeof text, "%s left output %d %.3f us after its last byte came in, at %.3f us",
+                                      describe(*d.frame).c_str(), output, latency / 1000.0, d.out->end_ns / 1000.0);
+                        first = text;
+                    }
+                }
+            }
+        char text[200];
+        std::snprintf(text, sizeof text, "class-%d latency, last byte in to last byte out: %d frames, worst %.3f us, "
+                      "bound %.3f us, %d over it, %d never left", bound.klass, checked, worst / 1000.0,
+                      bound.max_ns / 1000.0, over, lost);
+        result.notes.push_back(text);
+        if (checked == 0)
+            fail(std::string("latency bound: no frame to judge. ") + text);
+        if (lost)
+            fail(std::to_string(lost) + " class-" + std::to_string(bound.klass) + " frames received whole never left "
+                 "their output, the first " + first_lost);
+        if (over)
+            fail(first + " (" + std::to_string(over) + " frames over the bound of " + std::to_string(bound.max_ns / 1000.0) +
+                 " us)");
     }
 
     // MEASURED RATES

@@ -365,6 +365,35 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         s.holdover_window_ns = o.number("holdover_ns", 5000.0);
         s.ready_us = o.number("ready_us", 300.0);
         s.list_room_check = o.integer("list_room", 0) != 0;
+        s.line_rate = o.integer("line_rate", 0) != 0;
+    } else if (keyword == "share") {
+        Share share;
+        share.output = static_cast<int>(o.integer("output", 0));
+        share.klass = static_cast<int>(o.integer("class", 1));
+        share.inputs = parse_list(o.text("inputs", ""));
+        share.from_ns = o.number("from", 0) * 1000.0;
+        share.to_ns = o.number("to", 0) * 1000.0;
+        share.spread = static_cast<int>(o.integer("spread", 1));
+        if (share.inputs.size() < 2 || share.to_ns <= share.from_ns) {
+            error = "share needs two inputs or more and a window";
+            return false;
+        }
+        s.shares.push_back(share);
+    } else if (keyword == "latency") {
+        LatencyBound bound;
+        bound.klass = static_cast<int>(o.integer("class", 0));
+        bound.outputs = parse_list(o.text("outputs", "0,1,2,3"));
+        bound.max_ns = o.number("max_us", 0) * 1000.0;
+        if (bound.max_ns <= 0.0) {
+            error = "latency needs max_us";
+            return false;
+        }
+        s.latency.push_back(bound);
+    } else if (keyword == "level1_deadline") {
+        // Frames with deadline=slot share this deadline crossing, and the
+        // control stream holds go until T puts it 8 crossings into a
+        // level-1 slot of 256 ticks.
+        s.slot_deadline = static_cast<int64_t>(std::ceil(o.number("at", 0) * 1000.0 / kCrossingNs));
     } else if (keyword == "drain") {
         s.drain_quiet_ns = o.number("quiet", 20.0) * 1000.0;
         s.drain_limit_ns = o.number("limit", 3000.0) * 1000.0;
@@ -564,6 +593,7 @@ bool parse_line(Generator &gen, const std::string &keyword, std::istringstream &
         keyword == "accepts" || keyword == "delivery" || keyword == "checks" || keyword == "drain" ||
         keyword == "bxstop" || keyword == "bxcmd" || keyword == "write" || keyword == "read" ||
         keyword == "egress" || keyword == "reset" || keyword == "rxstop" || keyword == "wait_throttle" ||
+        keyword == "share" || keyword == "latency" || keyword == "level1_deadline" ||
         keyword == "oscstop" || keyword == "pulse" || keyword == "undriven" || keyword == "flip" || keyword == "plusarg" || keyword == "event" || keyword == "collide" ||
         keyword == "traffic" || keyword == "frame" || keyword == "pause" || keyword == "fill") {
         if (keyword != "traffic" && keyword != "frame" && keyword != "pause" && keyword != "fill") {
@@ -588,6 +618,19 @@ struct Deferred {
     std::string rest;
     int line;
 };
+
+// The frame's first byte is taken to reach the pin at its offset, which holds
+// for back-to-back traffic at load 1.0.
+bool set_slot_life(const Scenario &s, Frame &frame, std::string &error) {
+    int64_t life = s.slot_deadline - static_cast<int64_t>(std::llround(frame.offset_ns / kCrossingNs));
+    if (life <= 0) {
+        error = "a frame with deadline=slot arrives after the deadline";
+        return false;
+    }
+    frame.life = static_cast<uint32_t>(life);
+    frame.slot_deadline = true;
+    return true;
+}
 
 bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
     Scenario &s = gen.scenario;
@@ -639,12 +682,19 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
         std::string sync = o.text("sync", "ok");
         int parse_fault = static_cast<int>(o.integer("fault", frame.kind == kParseError ? 4 : 0));
         int error_at = static_cast<int>(o.integer("error_at", frame.kind == kReceiveError ? 30 : -1));
+        bool slot = o.text("deadline", "") == "slot";
+        if (slot && s.slot_deadline < 0) {
+            error = "deadline=slot needs a level1_deadline line";
+            return false;
+        }
         for (int r = 0; r < repeat; r++) {
             Frame copy = frame;
             if (r > 0)
                 copy.id = gen.next_id++;
             copy.offset_ns = frame.offset_ns + r * every;
             copy.life = static_cast<uint32_t>(std::max<int64_t>(0, static_cast<int64_t>(frame.life) + r * life_step));
+            if (slot && !set_slot_life(s, copy, error))
+                return false;
             copy.error_at = error_at;
             int chosen = destination >= 0 ? destination : gen.pick_destination({}, frame.kind == kUnrouted);
             if (chosen < 0) {
@@ -679,6 +729,12 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
         int count_limit = static_cast<int>(o.integer("count", 1 << 30));
         int cutoff = static_cast<int>(o.integer("cutoff_ns", -1));
         bool rotate = o.integer("rotate", 0) != 0;
+        bool slot = o.text("deadline", "") == "slot";
+        if (slot && s.slot_deadline < 0) {
+            error = "deadline=slot needs a level1_deadline line";
+            return false;
+        }
+        std::vector<int> sizes = parse_list(o.text("sizes", ""));
         double probability[8] = {0};
         probability[kBadFcs] = o.number("fcs", 0.0);
         probability[kRunt] = o.number("runt", 0.0);
@@ -711,9 +767,13 @@ bool expand_deferred(Generator &gen, const Deferred &item, std::string &error) {
                 if (gen.uniform() < clamp)
                     frame.life = gen.uniform() < 0.5 ? s.config.life_min[frame.klass] / 2
                                                      : s.config.life_max[frame.klass] + 1000;
+                if (slot && !set_slot_life(s, frame, error))
+                    return false;
                 frame.vlan = gen.uniform() < vlan;
                 frame.zero_checksum = gen.uniform() < zero;
                 int length = gen.length_for_kind(frame.kind, low, high, jumbo);
+                if (!sizes.empty() && frame.kind == kGood)
+                    length = sizes[count % sizes.size()];
                 if (frame.vlan && length < 68)
                     length = 68;
                 // Rotation sends frame k of port p to output p + k, so that the
@@ -831,6 +891,8 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
             scenario.final_reads.push_back(kUpsetLogCount);
         }
         scenario.final_reads.push_back(kUsedCells);
+        if (scenario.throttle_check)
+            scenario.final_reads.push_back(kUsedCellsPeak);
         scenario.final_reads.push_back(kFreeCells);
         scenario.final_reads.push_back(kStatus);
         if (scenario.read_voq_counts)
@@ -925,6 +987,11 @@ bool write_stimulus(const Scenario &s, const std::string &dir, std::string &erro
     }
     for (int segment = 1; segment <= s.segments; segment++) {
         write_config(control, s);
+        if (segment == 1 && s.slot_deadline >= 0) {
+            const int64_t slot = 256 * 64;
+            std::fprintf(control, "I %lld %lld\n", static_cast<long long>(slot),
+                         static_cast<long long>(((8 - s.slot_deadline) % slot + slot) % slot));
+        }
         std::fprintf(control, "G %d\n", segment);
         std::vector<ControlOp> ops;
         for (auto &op : s.control)

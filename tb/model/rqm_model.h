@@ -109,6 +109,7 @@ struct Frame {
     bool vlan = false;
     bool zero_checksum = false;
     bool bad_fcs = false;      // PAUSE frame with a spoiled FCS
+    bool slot_deadline = false;  // life runs to the scenario's level-1 deadline
     uint16_t pause_quanta = 0;
     std::vector<uint8_t> bytes;  // FCS included
 };
@@ -173,6 +174,23 @@ struct Pulse {
     int segment = 1;
 };
 
+// Class services of some inputs on one output, counted by departure in a window
+struct Share {
+    int output = 0;
+    int klass = 1;
+    std::vector<int> inputs;
+    double from_ns = 0.0;
+    double to_ns = 0.0;
+    int spread = 1;
+};
+
+// Pin-to-pin latency of one class on some outputs, last byte in to last byte out
+struct LatencyBound {
+    int klass = 0;
+    std::vector<int> outputs;
+    double max_ns = 0.0;
+};
+
 struct Expectation {
     std::string what;          // register name or check name
     std::string op;
@@ -200,6 +218,10 @@ struct Scenario {
     bool read_voq_counts = false;
     bool read_upset_log = false;
     int throttle_follow = 0;   // every rise of the count above THROTTLE_ON is followed by the pin
+    bool line_rate = false;    // no output idles while a frame for it waits
+    std::vector<Share> shares;
+    std::vector<LatencyBound> latency;
+    int64_t slot_deadline = -1;  // crossings after go, 8 past the first crossing of a level-1 slot
     std::vector<Flip> flips;
     std::vector<Pulse> pulses;
     bool list_room_check = false;  // some output must run out of cell-list room

@@ -27,6 +27,8 @@ module tb_phy_rx #(
     real barrier, cycle_start, next_edge, throttle_since, frame_start;
     reg link_up;
     reg skip;
+    reg locked;                                  // +rx_locked: RXC at the transmit rate, no swing
+    real osc_ppm;
 
     localparam real PI = 3.14159265358979;
 
@@ -34,7 +36,10 @@ module tb_phy_rx #(
     // Data changes at the start of the cycle and the clock edge follows 2 ns
     // later, as a PHY in RGMII-ID mode delivers it.
     function real period_now(input real t);
-        period_now = 8.0 / (1.0 + DRIFT_PPM * 1.0e-6 * $sin(2.0 * PI * t / DRIFT_PERIOD_NS + DRIFT_PHASE));
+        if (locked)
+            period_now = 8.0 / (1.0 + osc_ppm * 1.0e-6);
+        else
+            period_now = 8.0 / (1.0 + DRIFT_PPM * 1.0e-6 * $sin(2.0 * PI * t / DRIFT_PERIOD_NS + DRIFT_PHASE));
     endfunction
 
     task wait_until(input real t);
@@ -107,6 +112,8 @@ module tb_phy_rx #(
         barrier = 0.0;
         cycle_start = 0.5 + PORT * 1.3;
         throttle_since = -1.0;
+        locked = $test$plusargs("rx_locked");
+        if (!$value$plusargs("osc_ppm=%f", osc_ppm)) osc_ppm = 0.0;
         if (!$value$plusargs("case_dir=%s", dir)) dir = ".";
         $sformat(path, "%0s/rx%0d.stim", dir, PORT);
         stim = $fopen(path, "r");
@@ -146,9 +153,15 @@ module tb_phy_rx #(
                         op = "E";
                     end
 
-                    idle_until(barrier + offset_ns);
+                    // A frame cut off by the throttle is dropped at once, so
+                    // the frames after it do not wait for its time.
                     skip = cutoff_ns >= 0 && throttle === 1'b1 && throttle_since >= barrier
                            && $realtime >= throttle_since + cutoff_ns;
+                    if (!skip) begin
+                        idle_until(barrier + offset_ns);
+                        skip = cutoff_ns >= 0 && throttle === 1'b1 && throttle_since >= barrier
+                               && $realtime >= throttle_since + cutoff_ns;
+                    end
                     if (skip) begin
                         $fwrite(log, "K %0d\n", id);
                     end else begin
