@@ -22,11 +22,12 @@ MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 # run with the full-length ones.
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r8_checksum \
 	s6_ecr registers qm_chains qm_walk upset_fifos upset_requests upset_log \
-	ingress_pause collisions sram_undriven
+	ingress_pause collisions sram_undriven rate_uniform rate_alternate rate_mixed_fast rate_mixed_slow \
+	class_round_robin
 LONG_CASES := r5_holdover r7_wrapped s3_bx_lost s4_dropouts s5_long_pause qm_full_slot \
 	qm_bubble holdover_slow osc_loss bank_reset_rx bank_reset_bx bank_reset_board bank_read_collision \
 	reset_pulse_pin reset_pulse_lock list_room_full
-FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race
+FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race wheel_enqueue
 
 # RTL modules are found by file name, so a unit that has not landed only
 # fails the build when rqm_top instantiates it.
@@ -37,7 +38,7 @@ VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) +1364-2005ext+v +1800-2017ex
 	--top-module tb_rqm -I$(ROOT)/rtl/include -I$(ECP5) $(addprefix -y ,$(RTL_DIRS)) \
 	models/trellis_io_2state.v models/ecp5_cells.sv $(TB) $(ROOT)/rtl/top/rqm_top.v
 
-.PHONY: all model sim selftest planted-checks short full fourstate netlist netlist-verilator dp16kd inject inject-verdict inject-planted coverage coverage-rule clean
+.PHONY: all model sim selftest planted-checks short full run fourstate netlist netlist-verilator dp16kd inject inject-verdict inject-planted coverage coverage-rule clean
 
 all: short
 
@@ -100,6 +101,11 @@ short: model sim
 
 full: model sim
 	@$(call run_cases,full,$(FULL_CASES),$(BUILD)/verilator/tb_rqm,14400)
+
+# Cases named in NAMES, for example the listed misses
+run: model sim
+	@test -n "$(NAMES)" || { echo "FAIL run: no case named in NAMES"; exit 1; }
+	@$(call run_cases,named,$(NAMES),$(BUILD)/verilator/tb_rqm,14400)
 
 # FOUR-STATE RUN
 # Icarus with the SRAM output window modelled; any unknown control output
