@@ -66,12 +66,13 @@ SELFTEST := mkdir -p $(BUILD)/selftest && \
 selftest: model
 	@$(SELFTEST); grep -q '^PASS selftest' $(BUILD)/selftest.txt
 
-# PLANTED FAULTS OF THE PULSE AND ROOM CHECKS
+# PLANTED FAULTS OF THE PULSE, ROOM AND THROTTLE CHECKS
 # Each case runs on a design spoiled through +plant (tb_rqm.v) and must fail
 # with the named report: 1 a pulse resets the sys_clk domain alone, 2 the
-# card never sees it, 3 every cell-list FIFO shows room.
+# card never sees it, 3 every cell-list FIFO shows room, 4 the throttle
+# rises 64 cells late.
 PLANTED_CHECKS := reset_pulse_pin:1:partial.reset reset_pulse_lock:2:reset.neither.domain \
-	list_room_full:3:the.walker.was.held
+	list_room_full:3:the.walker.was.held r6_throttle:4:FREE_CELLS_AT_PEAK
 
 planted-checks: model sim
 	@mkdir -p $(BUILD)/planted
