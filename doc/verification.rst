@@ -15,8 +15,10 @@ oscillator          25 MHz, optional error through ``+osc_ppm``. Can stop, holdi
                     in phase
 PHY receive, x4     RGMII-ID: data changes 2 ns ahead of each RXC edge. Each RXC runs at 125 MHz with an error
                     that swings sinusoidally between +100 and -100 ppm (port 3 in opposite phase), periods of
-                    180 to 300 us. In-band status 0xD (link up, 1000, full duplex) between frames. Can stop RXC
-                    mid-frame, then send link down with the clock running, then link up
+                    180 to 300 us, or with ``+rx_locked`` at the transmit rate of the oscillator setting
+                    without the swing. In-band status 0xD (link up, 1000, full duplex) between frames. Can
+                    stop RXC mid-frame, then send link down with the clock running, then link up. A frame
+                    that the throttle cuts off is dropped at once, without waiting for its time
 PHY transmit, x4    samples TXD and TX_CTL 2 ns after each TXC edge, logs every frame with the time of the
                     end of its last byte
 SRAM, x3            pipelined x36, no bus turnaround, 512K words. The chip sees clock, address, controls
@@ -62,9 +64,10 @@ Three things that the checks need are not visible at any pin, so the testbench r
 - Counter events. An ``event`` line forces one event onto the increment of a counter's delta counter for exactly one source cycle, either at a given time or in the first cycle after its domain and its count hold are both released: a good frame of port p (rx_clk), a parse error of port p (sys_clk), a command error (bx_clk) or a wheel expiry (qm_clk). Each forced event is logged, and the model adds it to its counter when it falls after the last board reset. A ``collide`` line reads a counter with its 16th SPI edge placed against the bank's rotation, one qm_clk cycle later on each try, until the read meets the visit that writes the same word. Such a read is logged with the total that the visit wrote.
 - Reset pulses. A ``pulse`` line drives ``reset_n`` low, or holds the LOCK output of PLL A or PLL B low through ``lock_drop`` in the testbench's PLL model (``tb/models/EHXPLLL.v``), for a width given in picoseconds. The testbench logs every edge of the sys_clk and qm_clk domain resets (``core.sys_reset_in`` and ``core.qm_reset_in``, named once at the top of the hook in ``tb/tb_rqm.v``). The stream goes on as soon as either rises, or after 2 us without one. An event forced "after release" behind a pulse that reset nothing is forced at once.
 - The used-cell count against THROTTLE_ON, described under the throttle check below.
+- Alignment to T. A scenario with a ``level1_deadline`` line holds go until T (``dut.core.time_qm``) stands at a given value modulo 16,384 crossings, one level-1 slot, and logs T at that moment. The generator computes the lifetimes of its ``deadline=slot`` frames from that value, and the checker confirms the deadlines from the log.
 - Cell-list room. For every output the testbench keeps the fewest free entries of the cell-list FIFO, the qm_clk cycles without room and the cycles in which the walker offered an entry that the FIFO did not take, and logs them at the end.
 - Undriven SRAM reads. An ``undriven`` line makes the next read of all three SRAM models return every bit as zero or as one, as a bus that no chip drives would read. This hook is in the SRAM model, so it also works on a netlist.
-- Planted faults. ``+plant=1`` holds the qm_clk domain reset low across every reset pulse, ``+plant=2`` leaves the pulse undriven, and ``+plant=3`` shows room in every cell-list FIFO. ``make -C tb planted-checks`` runs one case with each and requires the checker to fail it with the matching report.
+- Planted faults. ``+plant=1`` holds the qm_clk domain reset low across every reset pulse, ``+plant=2`` leaves the pulse undriven, ``+plant=3`` shows room in every cell-list FIFO, and ``+plant=4`` makes the throttle and its probe see THROTTLE_ON at 14,624, 64 cells above its reset value. ``make -C tb planted-checks`` runs one case with each and requires the checker to fail it with the matching report.
 - Rate and pipeline probes. With ``+rate_probe`` the testbench logs, for every microsecond, the sys_clk cycles in which the SRAM controller granted a word and the qm_clk slots in which control copy A issued an operation, against the cycles and slots offered. In every run it logs each dequeue that becomes a bubble at t3 behind the expiry of its head, and each change of the tick while an enqueue is the young operation (t0 to t3), with the enqueue's lead after the tick.
 
 Flow of a run
@@ -134,9 +137,27 @@ The check also reports the pin-to-pin figure. It counts the cells that the frame
 
 A reset pulse must reset the sys_clk and qm_clk domains together or neither of them. One domain alone fails the run, whatever the width. The model predicts the outcome from the width by the reset filter's rule, as a reject width below which no pulse is taken and an accept width from which every pulse is taken, with either outcome allowed in between. The specification asserts every reset asynchronously and gives no filter, so both widths are zero for the pin and both locks (``kPulseRejectNs`` and ``kPulseAcceptNs`` in ``tb/model/check.cpp``) and every pulse must reset the card. A pulse that is taken counts as a board reset from the pulse to the release of the later domain. A pulse that is not taken joins the segments on its two sides, so the frames and counts of both must come out as if there had been no reset.
 
+A throttle case also reads USED_CELLS_PEAK once, after the drain, and reports the free cells at the peak against what the threshold derivation of ``doc/timing.rst`` (Threshold) leaves: 16,384 less THROTTLE_ON and the 1,662 cells that may still arrive (30 in the response and transmission, 1,536 in the derandomizers, 96 in flight), which is 162 cells at the reset value, the 140 prefetched cells and a margin of 22. ``expect FREE_CELLS_AT_PEAK`` bounds it. In the symmetric load of ``r6_throttle`` every port keeps its prefetched cells, so arrivals within the derivation leave at least 140 free cells at the peak.
+
 A case with ``checks throttle_follow=1`` judges every rise of the count above THROTTLE_ON, also one made by a write of THROTTLE_ON below the count: the pin must follow within 16 crossings and must never rise while the count is at or below the threshold.
 
 With ``+rate_probe`` the check reports the SRAM word rate and the share of sys_clk cycles granted, and the queue manager's operations a second and share of slots, over a steady window that starts two of the longest frames after the first frame begins (so that the outputs read as well) and ends with the last frame in, together with the busiest microsecond. A case may bound these figures with ``expect SRAM_WORDS_PER_US``, ``QM_STEADY_PERCENT``, ``QM_MEAN_PERCENT`` or ``QM_WORST_PERCENT``, and the pipeline probes with ``expect QM_BUBBLES`` and ``QM_TICK_ENQUEUES`` (ticks met by an enqueue at a lead of 510 to 513 ticks).
+
+Line rate
+~~~~~~~~~
+
+A case with ``checks line_rate=1`` requires that no output idles while a frame for it is ready. A frame is ready 2 us after its last byte at the input pin, plus 64 ns (one word in eight sys_clk cycles, the rate that ``doc/egress.rst`` guarantees to a reader) for the descriptor and for each word up to the 128 that a long frame needs before it starts. A 64-byte frame is therefore ready after 2.384 us and a 1,518-byte frame after 10.192 us. The 2 us cover the receive path, the enqueue, the dequeue and the cell list up to the descriptor read. Only the next frame of each VOQ can leave, so the frame that waits is the earliest ready one among those. For every frame the check takes the later of that time and the end of the previous frame plus the 12-byte gap, and fails a start that comes more than one 12-byte word (96 ns) after it. Byte times follow ``+osc_ppm``.
+
+The same check bounds the latency by the frames ahead. Taken in the order in which they left, each frame must end no more than 96 ns after an ideal server would end it, one that starts every frame at the later of its ready time and the end of the previous frame plus the gap. The report gives per output the share of time busy from the first start to the last end, the latency from the last byte in to the last byte out, and the idle gaps.
+
+Shares and latency bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``share`` line names an output, a class, two or more inputs and a window after go. Round robin over inputs that all have a frame of the class waiting serves them in turn, so the frames of the class that each input sends out in the window, counted by their start on the output, may differ by at most one (``spread``). Every departure in the window must find each named input with a ready frame of the class, and a run in which one does not fails, because the rule then fixes no count.
+
+A ``latency`` line bounds the time from the last byte in to the last byte out for every frame of a class to the named outputs, and a frame of the class received whole that never leaves breaks the bound as well.
+
+A ``level1_deadline`` line gives the deadline of the ``deadline=slot`` frames in microseconds after go. The generator rounds it up to a whole crossing N, holds go until T + N is 8 crossings into a level-1 slot, and sets each frame's lifetime to N less its start in crossings. The check computes each deadline from the start logged at the input pin and the logged T at go, and fails unless all of them lie 0 to 23 crossings into one slot, which keeps them in its first tick with 40 crossings (1 us) for the arrival stamp, and unless each frame arrives at least 512 ticks ahead, so that it is filed in level 1.
 
 With ``+probe_trace`` the testbench also writes ``probe.log`` with every change of the count, every refill of a prefetch FIFO and every cell that a cell writer takes from its FIFO.
 
@@ -185,8 +206,10 @@ Case                      Covers                                                
                           level 1 so that enqueues meet cascades
 ``r5_holdover`` (full)    bunch clock dropped for 60 us while fragments wait near  frames that can make it are delivered, none
                           their deadlines, relock                                  late, cells back
-``r6_throttle`` (full)    buffer filled with all egress off until the throttle,    NO_CELL zero, throttle timing, every frame
-                          then 1 us of line rate and 17 jumbo frames per port      delivered after egress is enabled
+``r6_throttle`` (full)    buffer filled with all egress off until the throttle,    NO_CELL zero, throttle timing, at least 140
+                          then 4.5 us of line rate after the throttle reaches its  free cells at the peak, every frame delivered
+                          pin (the assumed 3.6 us response and 0.9 us              after egress is enabled
+                          transmission) and 17 jumbo frames per port
 ``r7_wrapped`` (full)     accepts every 100 ns so the history wraps, fragments of  verdicts as computed
                           events above 1,024, stale and wrong-bunch fragments
 ``r8_checksum``           flagged fragments with and without checksum, VLAN        checksums of every frame
@@ -251,9 +274,27 @@ and netlist)              output window modelled
 ``bank_read_collision``   reads of four counters (two port counters, CORRECTED and each read held a cycle and returns the total
 (full)                    the last port counter) placed on the cycle of a visit's  that visit wrote
                           write of the same word
+``rate_uniform``          one input to one output at 1:1 line rate, receive clock  no idle gap with a frame ready, no frame later
+                          at the transmit rate: 64-byte frames back to back for    than the frames ahead allow
+                          100 us, then 1,518-byte frames for 200 us
+``rate_alternate``        as ``rate_uniform`` with 64 and 1,518 bytes in turn for  as ``rate_uniform``
+                          400 us, every frame class 1 with a 10 ms lifetime
+``rate_mixed_fast``,      as ``rate_alternate`` with random sizes from 64 to 1,518 as ``rate_uniform``
+``rate_mixed_slow``       bytes, with ``+osc_ppm=100`` and ``-100``
+``class_round_robin``     inputs 1 and 2 send 64-byte class-1 frames back to back  class-1 services of inputs 1 and 2 from 10 to
+                          to output 0 for 150 us, input 3 64-byte class-0 frames   155 us at most one apart, both inputs
+                          at half line rate                                        backlogged
+``wheel_enqueue``         output 3 disabled. 13,100 64-byte class-1 frames to it   receive overflow counts zero, NO_CELL zero,
+(full)                    from all four inputs in 2.2 ms with one deadline, the    every class-0 frame to outputs 0 to 2 out
+                          first tick of a level-1 slot 1.24 ms after the last      within 3.1 us of its last byte in
+                          arrives, then 64-byte class-0 frames from input p to
+                          output p at line rate until 1.8 ms after the deadline,
+                          with ``+rate_probe``
 ``netlist_smoke``         eight 128-byte frames from port 0 to output 1, the        every frame delivered
 (netlist)                 shortest run for the synthesized netlist in Verilator
 ========================= ======================================================== ===============================================
+
+In ``wheel_enqueue`` each of outputs 0 to 2 has one input at its own rate, so no class-0 frame queues behind another. Its latency bound is the readiness of a 64-byte frame in the line-rate check (2.384 us), its 72 bytes on the wire (0.576 us) and one 12-byte word (0.096 us), 3.056 us, taken as 3.1 us.
 
 The 60 s PAUSE of the review case is scaled to six lifetimes of a 50 us fragment. What it checks, a frame that waits far beyond its deadline being discarded and counted, does not depend on the length. The wrap of T after 53.7 s is not reached.
 
@@ -316,11 +357,12 @@ Targets
 Target                             Run
 ================================== ==================================================================================
 ``make -C tb selftest``            checker self-test
-``make -C tb planted-checks``      ``reset_pulse_pin``, ``reset_pulse_lock`` and ``list_room_full`` on a design spoiled
-                                   through ``+plant``, each of which must fail with its report
-``make -C tb short``               self-test and the seventeen short cases in Verilator
+``make -C tb planted-checks``      ``reset_pulse_pin``, ``reset_pulse_lock``, ``list_room_full`` and ``r6_throttle`` on a
+                                   design spoiled through ``+plant``, each of which must fail with its report
+``make -C tb short``               self-test and the 22 short cases in Verilator
 ``make -C tb full``                the sixteen other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
-                                   ``scrub_after_pop`` and ``scrub_race``
+                                   ``scrub_after_pop``, ``scrub_race`` and ``wheel_enqueue``
+``make -C tb run NAMES="..."``     the named cases, with the known-failure list
 ``make -C tb fourstate``           ``fourstate`` in Icarus
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
 ``make -C tb netlist-verilator``   ``netlist_smoke`` in Verilator on a synthesized netlist (``NETLIST_JSON``, the flow's current one by default)
@@ -343,6 +385,27 @@ A test that fails stays in its run and is listed in ``tests/known_failures.txt``
 - a failure that is not listed fails the run;
 - a listed test that passes is printed as a failure and fails the run until its line is removed, so the list cannot go stale;
 - a list that is missing, or holds a line without a reason or with a name that is no test, fails the run.
+
+The cases below fail on the RTL of commit a3402eb and are listed until the RTL is mended. ``make -C tb run NAMES="rate_alternate rate_mixed_fast rate_mixed_slow class_round_robin wheel_enqueue"`` runs them alone.
+
+===================== ===============================================================================================
+Case                  Miss and its cause
+===================== ===============================================================================================
+``rate_alternate``    output 2 idles about 4.8 us after every 64-byte frame, busy 72.0 % of the time, latency 158.7 us
+                      after 400 us of traffic. The egress reader starts a frame only when the framer takes the one
+                      before it, so a 1,518-byte frame behind a 64-byte one is read while the output idles
+``rate_mixed_fast``   the same cause with random sizes, 9 idle gaps with a frame ready, latency 36.0 us at the end
+``rate_mixed_slow``   the same cause, 12 idle gaps, latency 38.2 us at the end
+``class_round_robin`` input 1 gets 108 class-1 services in the window and input 2 none. Each output has one
+                      round-robin turn for both classes, so every class-0 service of input 3 moves it to input 0
+                      and the next class-1 service goes to input 1
+``wheel_enqueue``     from the level-1 deadline on, while the walk expires the 13,100 packets, enqueues fall behind
+                      the four inputs: receive FIFO overflows 16, 20, 18 and 20, 54 class-0 frames lost, class-0
+                      latency up to 86.4 us. Expiries are also counted twice, WHEEL_EXPIRED 14,366 and
+                      FRAMER_EXPIRED 5,318 against 17,604 frames queued and not sent, the used-cell count passes
+                      zero 5,646 us after go, and FREE_CELLS reads 18,424 at the end, 2,176 above its value
+                      before traffic. The cause of this second miss is not traced
+===================== ===============================================================================================
 
 Line coverage
 -------------
@@ -657,3 +720,35 @@ Before the counter bank, ``make -C tb coverage`` ran the seventeen cases of the 
 The pin-to-pin time of ``r6_throttle`` is made up of 0.78 us from the pin to the cell writer, under 0.1 us for the prefetch refill and the count, and 2.8 us for 19 cells that are freed before the SPI write that disables the outputs completes. ``runs/tb/README.md`` gives the trace.
 
 ``make -C tb netlist-verilator`` ran ``netlist_smoke`` on two synthesized netlists, neither from a commit. ``runs/tb/README.md`` gives the figures. The gate-level Icarus run (``make -C tb netlist``) was not run because it would take hours.
+
+Line rate, class shares, wheel load and throttle response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the testbench of commit d5f5ac5 with the RTL of a3402eb, ``make -C tb short JOBS=3 PARALLEL=3`` ends with ``19 passed, 0 failed`` and 4 known failures in 2 min 55 s with the build cached, and ``make -C tb full JOBS=3 PARALLEL=3`` with ``22 passed, 0 failed`` and 1 known failure in 7 min 1 s. ``make -C tb planted-checks`` catches all four planted faults in 4 min 4 s. Each new short case takes 21 to 24 s, ``wheel_enqueue`` 123 s and ``r6_throttle`` 145 s.
+
+===================== ========== ==================================================================================
+Case (seed)           Result     Figures from the run
+===================== ========== ==================================================================================
+``rate_uniform``      pass       166 frames, no idle gap with a frame ready, latency 2.018 us for 64 bytes and
+(304)                            18.346 us for 1,518 bytes. The first frame of each size, alone on the output,
+                                 started 1.442 us and 6.138 us after its last byte came in
+``rate_alternate``    miss       busy 72.0 % of the time, 30 idle gaps with a frame ready (worst 4.704 us),
+(301)                            latency 158.730 us at the end
+``rate_mixed_fast``   miss       busy 94.1 %, 9 idle gaps (worst 3.960 us), latency 36.015 us at the end
+(302)
+``rate_mixed_slow``   miss       busy 92.4 %, 12 idle gaps (worst 3.216 us), latency 38.166 us at the end
+(303)
+``class_round_robin`` miss       class-1 services from 10 to 155 us: input 1 108, input 2 0
+(311)
+``wheel_enqueue``     miss       13,100 deadlines 7.6 to 9.3 crossings into level-1 slot 10, 1,240.0 us after the
+(321)                            last arrival; queue manager 65.4 % of its slots, worst microsecond 100 %; the
+                                 misses of the table under Known failures
+``r6_throttle``       pass       throttle 11 ns after the count, USED_CELLS_PEAK 16,227, so 157 free cells at the
+(161)                            peak against the 162 that the derivation leaves; with ``+plant=4``, 93
+===================== ========== ==================================================================================
+
+The 157 free cells of ``r6_throttle`` are 5 below the derivation, although the case sends minimum frames for 4.5 us after the pin rather than the 4.9 us that the derivation allows. We take it that the difference is the frames already in the receive path when the count passed THROTTLE_ON, about 0.9 us of line rate, which count only when their cells are taken and which the derivation does not list. The run does not show this directly. The margin of 22 cells covers them.
+
+Before the receive model dropped a cut-off frame at once, each port stepped through the times of its skipped fill frames up to 4 ms, so in ``r6_throttle`` the jumbo frames only arrived after egress was enabled, 1.5 ms after the throttle. The case then never had the derandomizer load in the buffer at once (USED_CELLS_PEAK 14,595).
+
+Each new check was seen to fail on a bad input. The line-rate, share and latency checks fail on the current RTL above. The share check's backlog rule fails when the second input is one without class-1 frames, and the level-1 deadline check fails on the logs of ``wheel_enqueue`` with the logged T at go raised by 57 crossings (deadlines 64.6 to 66.3 crossings into the slot) and with the deadline put at 2,400 us (3,708 frames less than 512 ticks ahead). The free-cell bound fails under ``+plant=4``.

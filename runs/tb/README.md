@@ -1,5 +1,63 @@
 # Top-level testbench runs
 
+## Line rate, class shares, wheel load and the throttle response
+
+Six cases were added and `r6_throttle` changed, all run on the testbench of commit d5f5ac5 with the RTL of a3402eb in Verilator 5.046. `make -C tb short JOBS=3 PARALLEL=3` ended with `19 passed, 0 failed` and `4 known failures` in 2 min 55 s with the build cached, `make -C tb full JOBS=3 PARALLEL=3` with `22 passed, 0 failed` and `1 known failures` in 7 min 1 s, and `make -C tb planted-checks` passed in 4 min 4 s. The five misses are in `tests/known_failures.txt` and run alone with `make -C tb run NAMES="rate_alternate rate_mixed_fast rate_mixed_slow class_round_robin wheel_enqueue"`.
+
+| Case | Seed | Set | Wall time | Result | Figures |
+|---|---|---|---|---|---|
+| `rate_uniform` | 304 | short | 21 s | pass | 166 frames, no idle gap with a frame ready, latency 2.018 us (64 bytes) and 18.346 us (1,518 bytes) |
+| `rate_alternate` | 301 | short | 24 s | miss | busy 72.0 %, 30 idle gaps with a frame ready, worst 4.704 us, latency 158.730 us at the end of 400 us |
+| `rate_mixed_fast` | 302 | short | 22 s | miss | `+osc_ppm=100`, busy 94.1 %, 9 idle gaps, latency 36.015 us at the end |
+| `rate_mixed_slow` | 303 | short | 23 s | miss | `+osc_ppm=-100`, busy 92.4 %, 12 idle gaps, latency 38.166 us at the end |
+| `class_round_robin` | 311 | short | 23 s | miss | class-1 services from 10 to 155 us: input 1 108, input 2 0 |
+| `wheel_enqueue` | 321 | full | 123 s | miss | overflows 16, 20, 18, 20; 54 class-0 frames lost; class-0 latency up to 86.444 us (7,920 frames over 3.1 us); expiries counted twice and cells freed twice |
+| `r6_throttle` | 161 | full | 145 s | pass | throttle 11 ns after the count, USED_CELLS_PEAK 16,227, 157 free cells at the peak against 162 |
+
+```
+  note: output 2: 62 frames, busy 72.0 % of the time from 372.580 to 931.436 us, latency 2.034 to 158.730 us (last 158.730 us), 30 idle gaps with a frame ready (136.330 us in all, worst 4.704 us), 59 frames later than the frames ahead allow
+  FAIL: output 2 idled 0.618 us before starting frame 4 (port 1, good, 1518 bytes, class 1) at 407.212 us, with a frame ready since 406.594 us and the output free since 402.508 us (30 such gaps)
+FAIL rate_alternate
+  FAIL: class-1 services on output 0 from 10 to 155 us: input 1 108, input 2 0, spread 108 against at most 1
+FAIL class_round_robin
+  note: 13100 frames with the level-1 deadline, 7.6 to 9.3 crossings into the slot that starts at T = 163840 (tick 2560, level-1 slot 10), the last 1240.0 us after its last byte
+  note: class-0 latency, last byte in to last byte out: 13518 frames, worst 86.444 us, bound 3.100 us, 7920 over it, 54 never left
+  FAIL: port 0 overflow count is 16, expected 0
+  FAIL: FREE_CELLS + USED_CELLS is 49176, expected 16384
+FAIL wheel_enqueue
+  note: USED_CELLS_PEAK 16227, 157 free cells at the peak; the threshold derivation leaves 162 (140 prefetched cells and a margin of 22)
+PASS r6_throttle
+```
+
+In `rate_alternate` the output idles about 4.8 us after every 64-byte frame. The egress reader starts a frame only when the framer takes the one before it (`doc/egress.rst`, Reader), so the 1,518-byte frame behind a 64-byte frame is read, at about 37 ns a word, while the output waits, and the output falls behind the input for good. `rate_uniform` passes with the same rule, because a frame of one size is always read while the one before it is on the wire. In `class_round_robin` each output has one round-robin turn for both classes (`rr_input` in `rtl/qm/rqm_qm_control.v`), and every class-0 service of input 3 sets it to input 0, so the next class-1 service goes to input 1.
+
+`wheel_enqueue` keeps the class-0 latency at 2.2 to 2.6 us until the level-1 deadline. From there, while the walk expires the 13,100 packets, the latency grows by about 5.5 us every 100 us, the receive FIFOs overflow and the queue manager uses 100 % of its slots in its worst microsecond. A second fault shows in the same run. WHEEL_EXPIRED (14,366) and FRAMER_EXPIRED (5,318) add up to 19,684 expiries against 17,604 frames queued and not sent, and with `+probe_trace` the used-cell count falls through its 136 prefetched cells and wraps past zero at 6,293.4 us, 5,646 us after go, and keeps falling to 30,688, that is 2,080 below zero. FREE_CELLS reads 18,424 at the end, 2,176 above its value before traffic. An earlier form of the case disabled output 3 through an SPI write after go, so 4 frames left before it took effect. That run had the same overflow, loss and latency misses, but EXPIRED (17,600) equalled WHEEL_EXPIRED plus FRAMER_EXPIRED (14,361 and 3,239) and every cell came back. The double count so far appears only with output 3 disabled from the configuration on. We have not traced it further.
+
+`r6_throttle` now sends minimum frames until 4.5 us after the throttle reaches its pin, as `doc/timing.rst` (Threshold) assumes: 0.4 us from the count to the pin at most, then 3.6 us of response and 0.9 us of transmission, 4.9 us of line rate in minimum frames, followed by the 16 derandomizer fragments and one in flight per port. The first run of the new form showed a fault of the testbench. The receive model waited for the time of every fill frame that the throttle had cut off, up to 4 ms, so the jumbo frames arrived only after egress was enabled, 1.5 ms after the throttle, and the buffer never held them at once. The earlier form with a 1 us response had the same fault. A cut-off frame is now dropped at once.
+
+| `r6_throttle` | Response | USED_CELLS_PEAK | Free at the peak | NO_CELL |
+|---|---|---|---|---|
+| receive model waiting for cut-off frames | 4.5 us | 14,595 | 1,789 | 0 |
+| cut-off frames dropped at once | 4.5 us | 16,227 | 157 | 0 |
+| the same with `+plant=4` (THROTTLE_ON 14,624 at the throttle) | 4.5 us | 16,291 | 93, caught | 0 |
+
+The derivation leaves 16,384 - 14,560 - 1,662 = 162 free cells, of which 140 are the prefetched cells of other ports. The run leaves 157 although it sends minimum frames for only 4.5 us after the pin. We take it that the difference is the frames in the receive path when the count passes the threshold, about 0.9 us of line rate that counts only when its cells are taken. This was not traced.
+
+The line-rate rule takes a frame as ready 2 us after its last byte plus 64 ns per read for the descriptor and up to 128 words. Lone frames in `rate_uniform` started 1.442 us (64 bytes) and 6.138 us (1,518 bytes) after their last byte came in, against 2.384 and 10.192 us. The bound of 3.1 us in `wheel_enqueue` is that readiness for 64 bytes, the frame on the wire and one 12-byte word, derived in `doc/verification.rst` (Tests).
+
+Checks seen to fail on bad inputs, besides the misses above:
+
+- the share check with inputs 1 and 3 named on the logs of `class_round_robin`: `input 3 had no class-1 frame waiting at 375.924 us, so the window is not backlogged`;
+- the level-1 deadline check on the logs of the earlier `wheel_enqueue` run with T at go raised by 57 in `ctl.log`: `the deadlines do not all fall in the first tick of one slot` (64.6 to 66.3 crossings in), and with the deadline moved to 2,400 us: `3708 frames arrive less than 512 ticks ahead of it`;
+- the free-cell bound under `+plant=4`: `FREE_CELLS_AT_PEAK is 93, expected >= 140`.
+
+Not checked:
+
+- the line-rate rule's 2 us and the tolerance of one 12-byte word are chosen above the lone-frame figures and have not been tried on a mended reader;
+- the idle and latency checks judge delivered frames only, and a frame that never leaves is caught by the other checks;
+- `wheel_enqueue` and the alignment to T need the RTL hierarchy and cannot run on a netlist;
+- the share bound assumes both inputs backlogged throughout, which the check confirms, and says nothing about a window in which one input runs dry.
+
 ## Integrated RTL: four-state run, coverage and full-length rates
 
 The runs below are on the RTL of commit df3e696, which is main at ff6220b (reset tree, registered boundaries, counted voter repairs, inverted SRAM check bits, the wider queue-manager mismatch) with the parser fix described here. They used Verilator 5.046 and Icarus 13.0 on up to four cores, at a machine load of 9 to 20.
