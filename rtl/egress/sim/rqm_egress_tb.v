@@ -316,6 +316,14 @@ module rqm_egress_tb;
     integer    mac_frames;
     reg        error_end_pending;
 
+    localparam STEADY_FROM = 4;
+    integer    starved;
+    integer    starved_steady;
+    integer    starts;
+    integer    steady_start;
+    integer    steady_end;
+    integer    steady_wire;                      // wire cycles of the frames after the first STEADY_FROM
+
     // Scenario 6 lets the MAC take a start only in cycles in which the waiting frame has
     // just gone out of time, the one moment at which starting it would be wrong. Scenario 8
     // takes it only in the last cycle in which the frame may still start.
@@ -363,6 +371,9 @@ module rqm_egress_tb;
                     shift_left        = 0;
                     shift_end         = 1'b0;
                     frame_start_cycle = cycle;
+                    starts            = starts + 1;
+                    if (starts == STEADY_FROM + 1)
+                        steady_start = cycle;
                     received          = 0;
                     data_mismatch     = 1'b0;
                     end_seen          = 1'b0;
@@ -422,6 +433,10 @@ module rqm_egress_tb;
         begin
             mac_frames = mac_frames + 1;
             finish   = frame_start_cycle + TX_LATENCY + 8 + (received < 60 ? 60 : received) + 4;
+            if (starts > STEADY_FROM) begin
+                steady_wire = steady_wire + (received < 60 ? 60 : received) + 24;
+                steady_end  = frame_start_cycle + (received < 60 ? 60 : received) + 24;
+            end
             // the last byte ends in cycle finish, which must lie before crossing D begins
             time_left = packet_deadline[mac_frame] - time_at(finish) - 1;
             if (end_error) begin
@@ -503,11 +518,66 @@ module rqm_egress_tb;
     end
 
     // LINE RATE
-    // Cycles in which the MAC could start a frame, frames are queued and none is offered.
-    integer starved;
+    // Cycles in which the MAC could start a frame, frames are queued and none is offered,
+    // in all and once the first STEADY_FROM frames have been sent. The first frames are
+    // dequeued together, so a long one among them may still be read while the MAC waits.
     always @(posedge clk)
-        if (!reset && mac_frames > 0 && taken < packets && tx_start_ready && !tx_valid)
+        if (!reset && mac_frames > 0 && taken < packets && tx_start_ready && !tx_valid) begin
             starved = starved + 1;
+            if (mac_frames >= STEADY_FROM)
+                starved_steady = starved_steady + 1;
+        end
+
+    // COMPLETE FRAME WAITING
+    // Lanes are written in packet order, so the testbench knows when the next frame to
+    // start has all its words in the FIFO, or the first START_WORDS of a longer one. The MAC
+    // must not wait for it more than WAIT_LIMIT cycles after that, after the framer has
+    // finished the frame before, and after the output was enabled.
+    localparam WAIT_LIMIT = 10;
+    integer complete_cycle [0:PACKETS-1];        // -1 until the frame may start
+    integer fill_packet;
+    integer fill_lanes;
+    integer framer_busy_cycle;
+    integer enable_cycle;
+    integer waiting_idle;
+
+    function integer start_lanes;
+        input integer packet;
+        integer words;
+        begin
+            words = packet_bad_head[packet] || packet_flip[packet] == 2 ? 0 : data_words(packet_length[packet]);
+            start_lanes = 3 * (words < START_WORDS ? words : START_WORDS);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fill_packet = packets;
+            fill_lanes  = 0;
+        end else begin
+            if (dut.fifo_write)
+                fill_lanes = fill_lanes + 1;
+            while (fill_packet < packets && complete_cycle[fill_packet] < 0 &&
+                   fill_lanes >= start_lanes(fill_packet)) begin
+                complete_cycle[fill_packet] = cycle;
+                fill_lanes = fill_lanes - start_lanes(fill_packet);
+                if (start_lanes(fill_packet) == 3 * START_WORDS)
+                    fill_lanes = fill_lanes - 3 * (data_words(packet_length[fill_packet]) - START_WORDS);
+                fill_packet = fill_packet + 1;
+            end
+        end
+        if (dut.framer.in_send || dut.framer.in_drop)
+            framer_busy_cycle = cycle;
+        if (!egress_enable || reset)
+            enable_cycle = cycle;
+        if (!reset && tx_start_ready && !tx_valid && taken < packets && complete_cycle[taken] >= 0 &&
+            cycle - complete_cycle[taken] > WAIT_LIMIT && cycle - framer_busy_cycle > WAIT_LIMIT &&
+            cycle - enable_cycle > WAIT_LIMIT) begin
+            waiting_idle = waiting_idle + 1;
+            if (waiting_idle == 1)
+                report_error("output idle while a complete frame waits");
+        end
+    end
 
     // The transmit FIFO's RAM has no read-during-write bypass.
     always @(posedge clk)
@@ -539,6 +609,7 @@ module rqm_egress_tb;
     // STIMULUS
     integer p, length, slack, bad_word, chain, expect, i, injected;
     integer reset_at;
+    real    steady_rate;
 
     task make_packet;
         input integer length_in;
@@ -600,6 +671,18 @@ module rqm_egress_tb;
         base = 0;
         resets = 0;
         starved = 0;
+        starved_steady = 0;
+        starts = 0;
+        steady_start = 0;
+        steady_end = 0;
+        steady_wire = 0;
+        fill_packet = 0;
+        fill_lanes = 0;
+        framer_busy_cycle = 0;
+        enable_cycle = 0;
+        waiting_idle = 0;
+        for (i = 0; i < PACKETS; i = i + 1)
+            complete_cycle[i] = -1;
         settle_cycle = 0;
         error_end_pending = 1'b0;
         end_error = 1'b0;
@@ -697,6 +780,20 @@ module rqm_egress_tb;
                             cells_for(length), -1, 1'b0, SENT);
                 push_packet(p);
             end
+            // sizes of 64 and 1,518 bytes in turn, the source never holding back
+            9: for (p = 0; p < 150; p = p + 1) begin
+                list_gap = 0;
+                length = p % 2 == 0 ? 60 : 1514;
+                make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
+            // sizes from 64 to 1,518 bytes at random, the source never holding back
+            10: for (p = 0; p < 150; p = p + 1) begin
+                list_gap = 0;
+                length = 60 + random_below(1455);
+                make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
+                push_packet(p);
+            end
             // frames wait at the head until they go out of time
             6: for (p = 0; p < 60; p = p + 1) begin
                 length = 60 + random_below(1460);
@@ -731,10 +828,17 @@ module rqm_egress_tb;
             report_error("the reset was not applied");
         if (SCENARIO == 1 && starved > 0)
             report_error("transmitter starved between minimum frames");
+        if ((SCENARIO == 9 || SCENARIO == 10) && starved_steady > 0)
+            report_error("transmitter starved between frames of mixed sizes");
+        if (steady_end > steady_start)
+            steady_rate = 100.0 * steady_wire / (steady_end - steady_start);
+        else
+            steady_rate = 0.0;
 
-        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d mismatches, %0d starved, %0d cycles",
+        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d mismatches, %0d starved, %0d after frame %0d, line rate %0.2f %%, %0d idle with a frame complete, %0d cycles",
                  SCENARIO, SEED, LATENCY, packets, sent_count, expired_count, uncorrectable_count,
-                 corrected_list, uncorrectable_list, injected, mismatches, starved, cycle);
+                 corrected_list, uncorrectable_list, injected, mismatches, starved, starved_steady, STEADY_FROM,
+                 steady_rate, waiting_idle, cycle);
         if (errors == 0)
             $display("PASS");
         else

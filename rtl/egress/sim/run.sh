@@ -48,7 +48,7 @@ else
     failures=$((failures + 1))
 fi
 
-for scenario in 0 1 2 3 4 5 6 7 8; do
+for scenario in 0 1 2 3 4 5 6 7 8 9 10; do
     run $scenario 1 7 50 4096
     run $scenario 2 12 0 4096
 done
@@ -56,6 +56,8 @@ run 2 3 7 50 4294963200
 run 4 4 9 20 4294950000
 run 1 5 15 0 4096
 run 6 3 9 50 4294966000
+run 9 5 15 0 4096
+run 10 5 15 0 4096
 
 if [ "$failures" -ne 0 ]; then
     echo "FAIL: $failures of $runs runs"
