@@ -53,10 +53,6 @@ module rqm_egress_reader #(
     localparam [2:0] FLUSH           = 3'd5;
     localparam [2:0] FREE            = 3'd6;
 
-    localparam [1:0] FILLING = 2'd1;     // frame information, 0 after reset
-    localparam [1:0] OFFERED = 2'd2;
-    localparam [1:0] TAKEN   = 2'd3;
-
     localparam [13:0] MIN_LENGTH = `RQM_MIN_FRAME - 4;
     localparam [13:0] MAX_LENGTH = `RQM_MAX_FRAME - 4;
     localparam [7:0]  START_MARK = START_WORDS;
@@ -79,6 +75,7 @@ module rqm_egress_reader #(
     wire [4:0]  cells;
     wire        chain_end;
     wire [4:0]  word;
+    wire        word_end;                // word is 31
     wire [13:0] issue_bytes;             // frame bytes not yet requested, wraps after the last
     wire        last_issue;              // issue_bytes is 12 or less
     wire        request;
@@ -88,9 +85,8 @@ module rqm_egress_reader #(
     wire        expect_return;           // outstanding is not zero
     wire        expect_descriptor;       // the next return is the descriptor
     wire        expect_last;             // one data read of the frame outstanding
-    wire        frame_open;              // started, information not yet taken by the framer
     wire        head_bad;
-    wire [1:0]  info_state;
+    wire        filling;                 // frame information not yet written to the store
     wire [31:0] latest_start;
     wire [18:0] duration;
     wire [2:0]  calculation;             // step of the latest start, 0 when done
@@ -100,6 +96,14 @@ module rqm_egress_reader #(
     wire [7:0]  words_in;
     wire [1:0]  lanes;                   // lanes of the held word still to write
     wire        free_offer;              // free_request holds this frame's request
+    wire        store_ready;             // the frame information is final
+    wire        store_write;
+    wire [4:0]  write_pointer;
+    wire [4:0]  read_pointer;
+    wire        stored_some;             // an entry written at least a cycle ago and not yet taken
+    wire [4:0]  frames;                  // head entry taken, information not yet taken by the framer
+    wire        frames_full;             // frames is 16
+    wire        info_taken;              // info_take of the cycle before
     wire        done_pulse;
     wire        corrected_pulse;
     wire        uncorrectable_pulse;
@@ -110,6 +114,7 @@ module rqm_egress_reader #(
     reg  [4:0]  cells_next;
     reg         chain_end_next;
     reg  [4:0]  word_next;
+    reg         word_end_next;
     reg  [13:0] issue_bytes_next;
     reg         last_issue_next;
     reg         request_next;
@@ -117,9 +122,8 @@ module rqm_egress_reader #(
     reg  [3:0]  outstanding_next;
     reg         descriptor_pending_next;
     wire [3:0]  data_outstanding_next = outstanding_next - {3'd0, descriptor_pending_next};
-    reg         frame_open_next;
     reg         head_bad_next;
-    reg  [1:0]  info_state_next;
+    reg         filling_next;
     reg  [31:0] latest_start_next;
     reg  [18:0] duration_next;
     reg  [2:0]  calculation_next;
@@ -129,28 +133,39 @@ module rqm_egress_reader #(
     reg  [7:0]  words_in_next;
     reg  [1:0]  lanes_next;
     reg         free_offer_next;
+    reg         store_ready_next;
+    reg  [4:0]  write_pointer_next;
+    reg  [4:0]  read_pointer_next;
+    reg         stored_some_next;
+    reg  [4:0]  frames_next;
+    reg         frames_full_next;
+    reg         info_taken_next;
     reg         done_next;
     reg         corrected_next;
     reg         uncorrectable_next;
 
     wire control_mismatch;
 
-    rqm_tmr_reg #(.WIDTH(156)) control_register (
+    rqm_tmr_reg #(.WIDTH(175)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
-        .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next,
+        .d({state_next, head_next, current_cell_next, cells_next, chain_end_next, word_next, word_end_next,
             issue_bytes_next, last_issue_next, request_next, holdoff_next, outstanding_next, descriptor_pending_next,
             outstanding_next != 4'd0, descriptor_pending_next && outstanding_next == 4'd1,
-            data_outstanding_next == 4'd1, frame_open_next,
-            head_bad_next, info_state_next, latest_start_next, duration_next, calculation_next,
-            length_next, length_zero_next, frame_bad_next, words_in_next, lanes_next, free_offer_next, done_next, corrected_next,
-            uncorrectable_next}),
-        .q({state, head, current_cell, cells, chain_end, word,
+            data_outstanding_next == 4'd1,
+            head_bad_next, filling_next, latest_start_next, duration_next, calculation_next,
+            length_next, length_zero_next, frame_bad_next, words_in_next, lanes_next, free_offer_next,
+            store_ready_next, store_ready, write_pointer_next, read_pointer_next, stored_some_next, frames_next, frames_full_next,
+            info_taken_next,
+            done_next, corrected_next, uncorrectable_next}),
+        .q({state, head, current_cell, cells, chain_end, word, word_end,
             issue_bytes, last_issue, request, holdoff, outstanding, descriptor_pending,
             expect_return, expect_descriptor,
-            expect_last, frame_open,
-            head_bad, info_state, latest_start, duration, calculation,
-            length, length_zero, frame_bad, words_in, lanes, free_offer, done_pulse, corrected_pulse,
-            uncorrectable_pulse}),
+            expect_last,
+            head_bad, filling, latest_start, duration, calculation,
+            length, length_zero, frame_bad, words_in, lanes, free_offer,
+            store_ready, store_write, write_pointer, read_pointer, stored_some, frames, frames_full,
+            info_taken,
+            done_pulse, corrected_pulse, uncorrectable_pulse}),
         .mismatch(control_mismatch)
     );
 
@@ -193,8 +208,8 @@ module rqm_egress_reader #(
     // The last word is known a request ahead, from a bit test that stays out of a carry chain.
     wire issue_within_24 = issue_bytes[13:5] == 9'd0 && (issue_bytes[4:3] != 2'b11 || issue_bytes[2:0] == 3'b000);
 
-    // The reader wants an entry in IDLE with no frame open, in NEXT_CELL before the chain
-    // has ended and in FLUSH. That is kept in its own register, worked out from the next
+    // The reader wants an entry in IDLE while fewer than 16 frames are held, in NEXT_CELL
+    // before the chain has ended and in FLUSH. That is kept in its own register, worked out from the next
     // state, so that a take is one gate behind the voters.
     wire list_wanted;
     wire wanted_mismatch;
@@ -232,7 +247,7 @@ module rqm_egress_reader #(
                 if (grant) begin
                     if (last_issue)
                         state_next = chain_end ? FREE : FLUSH;
-                    else if (word == 5'd31)
+                    else if (word_end)
                         state_next = NEXT_CELL;
                 end
             NEXT_CELL:
@@ -270,14 +285,19 @@ module rqm_egress_reader #(
     // the state decode out of their paths. The descriptor's own grant steps them as well,
     // which is harmless because its return loads them again.
     always @(*) begin
-        if (state == IDLE || state == NEXT_CELL)
-            word_next = 5'd0;
-        else if (descriptor_return)
-            word_next = 5'd1;
-        else if (grant)
-            word_next = word + 5'd1;
-        else
-            word_next = word;
+        if (state == IDLE || state == NEXT_CELL) begin
+            word_next     = 5'd0;
+            word_end_next = 1'b0;
+        end else if (descriptor_return) begin
+            word_next     = 5'd1;
+            word_end_next = 1'b0;
+        end else if (grant) begin
+            word_next     = word + 5'd1;
+            word_end_next = word == 5'd30;
+        end else begin
+            word_next     = word;
+            word_end_next = word_end;
+        end
 
         if (descriptor_return) begin
             issue_bytes_next = frame_length;
@@ -306,7 +326,8 @@ module rqm_egress_reader #(
     wire info_take  = info_valid && info_ready;
 
     always @(*) begin
-        info_state_next   = info_state;
+        filling_next      = filling;
+        store_ready_next  = 1'b0;
         latest_start_next = latest_start;
         duration_next     = duration;
         calculation_next  = calculation;
@@ -316,7 +337,8 @@ module rqm_egress_reader #(
         words_in_next     = words_in;
 
         if (descriptor_return) begin
-            info_state_next   = frame_length == 14'd0 ? OFFERED : FILLING;
+            filling_next      = !descriptor_bad;
+            store_ready_next  = descriptor_bad;
             latest_start_next = sram_read_data[`DESC_DEADLINE];
             calculation_next  = 3'd1;
             length_next       = frame_length;
@@ -327,12 +349,11 @@ module rqm_egress_reader #(
             frame_bad_next = word_error;
             if (words_in != START_MARK)
                 words_in_next = words_in + 8'd1;
-            if (info_state == FILLING && (last_return || words_in == START_LAST))
-                info_state_next = OFFERED;
+            if (filling && (last_return || words_in == START_LAST)) begin
+                filling_next     = 1'b0;
+                store_ready_next = 1'b1;
+            end
         end
-
-        if (info_take)
-            info_state_next = TAKEN;
 
         case (calculation)
             3'd1: begin
@@ -363,22 +384,59 @@ module rqm_egress_reader #(
                                   holdoff_next == 2'd0 && (state == DESCRIPTOR || (state == DATA && room));
         outstanding_next        = outstanding + {3'd0, grant} - {3'd0, read_return};
         descriptor_pending_next = (descriptor_pending && !descriptor_return) || (grant && state == DESCRIPTOR);
-        frame_open_next         = (frame_open && !info_take) || (list_take && state == IDLE);
         lanes_next              = data_return ? 2'd3 : lanes == 2'd0 ? 2'd0 : lanes - 2'd1;
         free_offer_next         = state == FREE && !free_taken;
         corrected_next          = list_take && list_error_corrected;
         uncorrectable_next      = list_take && list_error_uncorrectable;
     end
 
+    // FRAME STORE
+    // A frame is held from the take of its head entry until the cycle after the framer
+    // takes its information, and no head entry is taken while 16 are held, so the store
+    // never overflows. The count follows the framer's take a cycle late, which keeps the
+    // take's fan-out small and only errs on the safe side. The store registers the
+    // information of the store_ready cycle and writes it in the next cycle, with
+    // store_write. An entry is offered from the second cycle after that write, when the
+    // store's read registers hold it.
+    // Sums and compares are formed from the registered values and only selected by the
+    // takes, which keeps the takes out of the carry chains.
+    wire       frame_begin = list_take && state == IDLE;
+    wire [4:0] frames_up   = frames + 5'd1;
+    wire [4:0] frames_down = frames - 5'd1;
+    // The pointer's increment is written out in gates, because a carry chain placed away
+    // from the voters puts a long route ahead of the compare that follows it.
+    wire [4:0] read_step   = {read_pointer[4] ^ &read_pointer[3:0], read_pointer[3] ^ &read_pointer[2:0],
+                              read_pointer[2] ^ &read_pointer[1:0], read_pointer[1] ^ read_pointer[0], !read_pointer[0]};
+
+    always @(*) begin
+        write_pointer_next = store_write ? write_pointer + 5'd1 : write_pointer;
+        read_pointer_next  = info_take ? read_step : read_pointer;
+        stored_some_next   = info_take ? write_pointer != read_step : write_pointer != read_pointer;
+        info_taken_next    = info_take;
+        frames_next        = info_taken ? (frame_begin ? frames : frames_down) : (frame_begin ? frames_up : frames);
+        frames_full_next   = !info_taken && (frames_full || (frames == 5'd15 && frame_begin));
+    end
+
+    wire [47:0] store_data;
+    wire        store_mismatch;
+
+    rqm_frame_store #(.WIDTH(48)) store (
+        .clk(clk),
+        .write(store_write), .write_address(write_pointer[3:0]),
+        .write_data({latest_start, length, length_zero, frame_bad}),
+        .read_address(read_pointer[3:0]), .read_data(store_data),
+        .mismatch(store_mismatch)
+    );
+
     // The next state's want, written out per present state rather than through the next
-    // state, which is deeper.
-    wire open_stays  = frame_open && !info_take;
-    wire wanted_next = (state == IDLE && !list_take && !open_stays) ||
+    // state, which is deeper. A full store is judged on its registered flag, which keeps
+    // the framer's take out of this path and costs a cycle only after the store was full.
+    wire wanted_next = (state == IDLE && !list_take && !frames_full) ||
                        (state == DESCRIPTOR_WAIT && descriptor_return && frame_length == 14'd0 && !chain_end) ||
-                       (state == DATA && grant && !chain_end && (last_issue || word == 5'd31)) ||
+                       (state == DATA && grant && !chain_end && (last_issue || word_end)) ||
                        (state == NEXT_CELL && !chain_end && !list_take) ||
                        (state == FLUSH && !(list_take && list_last)) ||
-                       (state == FREE && free_taken && !open_stays);
+                       (state == FREE && free_taken && !frames_full);
 
     rqm_tmr_reg #(.WIDTH(1), .INIT(1'b1)) wanted_register (
         .clk(clk), .reset(reset), .enable(1'b1),
@@ -387,7 +445,18 @@ module rqm_egress_reader #(
         .mismatch(wanted_mismatch)
     );
 
-    assign voter_mismatch = control_mismatch || wanted_mismatch;
+    // A store entry whose copies differ is reported once, when the framer takes it. The
+    // reports are registered here, the wide compare of the control copies on its own, so
+    // that it meets no other logic in its cycle.
+    reg control_report = 1'b0;
+    reg other_report   = 1'b0;
+
+    always @(posedge clk) begin
+        control_report <= control_mismatch;
+        other_report   <= wanted_mismatch || (info_take && store_mismatch);
+    end
+
+    assign voter_mismatch = control_report || other_report;
 
     assign list_ready         = !reset && list_take;
     assign list_corrected     = corrected_pulse;
@@ -408,11 +477,8 @@ module rqm_egress_reader #(
                                            lanes == 2'd2 ? held_data[63:32] : held_data[95:64]};
 
     // FRAME INFORMATION
-    assign info_valid        = !reset && info_state == OFFERED;
-    assign info_latest_start = latest_start;
-    assign info_length       = length;
-    assign info_empty        = length_zero;
-    assign info_bad          = frame_bad;
+    assign info_valid = !reset && stored_some;
+    assign {info_latest_start, info_length, info_empty, info_bad} = store_data;
 
     // FREE REQUEST
     // The request is encoded and registered every cycle. It is offered from the second

@@ -44,6 +44,7 @@ module rqm_framer (
     wire        pending;                 // remaining is not zero
     wire        ready;                   // an entry can be taken from the FIFO
     wire        in_time;
+    wire        bad;                     // info_bad of the cycle before
     wire        offer;                   // start word waiting in WAIT, output enabled
     wire [1:0]  lane;
     wire        word_full;
@@ -79,7 +80,9 @@ module rqm_framer (
     wire        ready_next;
 
     // The carry of the subtraction is left out, which takes the last crossing of the
-    // reader's margin here at no cost: late while latest_start - 1 - time_now < 0.
+    // reader's margin here at no cost: late while latest_start - 1 - time_now < 0. The
+    // time check and the bad flag are registered, and SETTLE gives them the cycle in which
+    // they take up a newly loaded frame.
     wire late = $signed(info_latest_start + ~time_now) < 32'sd0;
 
     wire [1:0] mismatch;
@@ -94,13 +97,13 @@ module rqm_framer (
     wire in_send   = state[3];
     wire in_drop   = state[4];
 
-    rqm_tmr_reg #(.WIDTH(38)) control_register (
+    rqm_tmr_reg #(.WIDTH(39)) control_register (
         .clk(clk), .reset(reset), .enable(1'b1),
-        .d({remaining_next, pending_next, ready_next, !late, offer_next, lane_next, word_full_next, word_last_next,
+        .d({remaining_next, pending_next, ready_next, !late, info_bad, offer_next, lane_next, word_full_next, word_last_next,
             word_bytes_next, out_valid_next, out_start_next, out_end_next,
             out_bytes_next, out_error_next, start_pending_next, sent_next, expired_next,
             uncorrectable_next}),
-        .q({remaining, pending, ready, in_time, offer, lane, word_full, word_last,
+        .q({remaining, pending, ready, in_time, bad, offer, lane, word_full, word_last,
             word_bytes, out_valid, out_start, out_end,
             out_bytes, out_error, start_pending, sent_pulse, expired_pulse,
             uncorrectable_pulse}),
@@ -130,14 +133,14 @@ module rqm_framer (
     // The start word is offered from registers alone and may wait for the MAC's ready. It is
     // withdrawn in the cycle in which the frame is found late, so a start still follows an
     // in-time check of the cycle before. The MAC holds ready low while paused.
-    wire start_offer = offer && in_time && !info_bad;
+    wire start_offer = offer && in_time && !bad;
     wire start       = start_offer && tx_ready;
     wire transfer    = (out_valid || start_offer) && tx_ready;
     wire move_first  = (in_settle || in_wait) && word_full && !start_pending && !out_valid;
     wire move        = in_send && word_full && (!out_valid || tx_ready);
     // A discard waits while an error end is still in the output register, so that the
     // two uncorrectable counts never fall into one pulse.
-    wire discard     = in_wait && (info_bad || !in_time) && !(out_valid && out_error);
+    wire discard     = in_wait && (bad || !in_time) && !(out_valid && out_error);
 
     assign info_ready = !reset && (start || discard);
 
@@ -159,8 +162,8 @@ module rqm_framer (
         offer_next         = (in_settle || (in_wait && !start && !discard)) &&
                              (start_pending || move_first) && egress_enable;
         sent_next          = transfer && out_end && !out_error;
-        expired_next       = discard && !info_bad;
-        uncorrectable_next = (transfer && out_end && out_error) || (discard && info_bad);
+        expired_next       = discard && !bad;
+        uncorrectable_next = (transfer && out_end && out_error) || (discard && bad);
 
         // word assembly
         if (take)

@@ -532,7 +532,9 @@ module rqm_egress_tb;
     // Lanes are written in packet order, so the testbench knows when the next frame to
     // start has all its words in the FIFO, or the first START_WORDS of a longer one. The MAC
     // must not wait for it more than WAIT_LIMIT cycles after that, after the framer has
-    // finished the frame before, and after the output was enabled.
+    // finished the frame before, and after the output was enabled. A frame without words
+    // has a bad descriptor and is never started, and a late or bad frame is discarded in
+    // the cycle in which the framer finds it so.
     localparam WAIT_LIMIT = 10;
     integer complete_cycle [0:PACKETS-1];        // -1 until the frame may start
     integer fill_packet;
@@ -570,13 +572,38 @@ module rqm_egress_tb;
             framer_busy_cycle = cycle;
         if (!egress_enable || reset)
             enable_cycle = cycle;
-        if (!reset && tx_start_ready && !tx_valid && taken < packets && complete_cycle[taken] >= 0 &&
+        if (!reset && tx_start_ready && !tx_valid && taken < packets && complete_cycle[taken] >= 0 && start_lanes(taken) > 0 &&
+            !(dut.framer.in_wait && (!dut.framer.in_time || dut.info_bad)) &&
             cycle - complete_cycle[taken] > WAIT_LIMIT && cycle - framer_busy_cycle > WAIT_LIMIT &&
             cycle - enable_cycle > WAIT_LIMIT) begin
             waiting_idle = waiting_idle + 1;
             if (waiting_idle == 1)
                 report_error("output idle while a complete frame waits");
         end
+    end
+
+    // VOTER REPAIRS
+    // Repairs are counted at their voters as well, because two in one cycle give a single
+    // pulse of voter_mismatch. That happens when a store entry with an upset copy is taken
+    // in the cycle in which a later upset is repaired. The reader registers its report
+    // once more than the other units.
+    integer repairs;
+    reg     repair_before;
+    reg     reader_repair_before;
+    reg     reader_repair_two_before;
+    wire    store_report  = dut.reader.info_take && dut.reader.store_mismatch;
+    wire    reader_repair = dut.reader.control_mismatch || dut.reader.wanted_mismatch || store_report;
+    wire    other_repair  = dut.fifo_mismatch || dut.framer_mismatch || dut.list_mismatch || dut.entry_mismatch;
+
+    always @(posedge clk) begin
+        if (!reset)
+            repairs = repairs + dut.reader.control_mismatch + dut.reader.wanted_mismatch + store_report +
+                      dut.fifo_mismatch + dut.framer_mismatch + dut.list_mismatch + dut.entry_mismatch;
+        if ((repair_before || reader_repair_two_before) && !voter_mismatch)
+            report_error("voter repair without a pulse of voter_mismatch");
+        repair_before            <= other_repair;
+        reader_repair_two_before <= reader_repair_before;
+        reader_repair_before     <= reader_repair;
     end
 
     // The transmit FIFO's RAM has no read-during-write bypass.
@@ -608,6 +635,7 @@ module rqm_egress_tb;
 
     // STIMULUS
     integer p, length, slack, bad_word, chain, expect, i, injected;
+    integer reported;                            // upsets that voter_mismatch must report
     integer reset_at;
     real    steady_rate;
 
@@ -667,6 +695,11 @@ module rqm_egress_tb;
         uncorrectable_list = 0;
         mismatches = 0;
         injected = 0;
+        reported = 0;
+        repairs = 0;
+        repair_before = 1'b0;
+        reader_repair_before = 1'b0;
+        reader_repair_two_before = 1'b0;
         epoch = 0;
         base = 0;
         resets = 0;
@@ -822,7 +855,7 @@ module rqm_egress_tb;
             report_error("not every packet was freed");
         if (sent_count + expired_count + uncorrectable_count != packets - base)
             report_error("counter pulses do not add up to the packets");
-        if (SCENARIO == 5 && mismatches < injected)
+        if (SCENARIO == 5 && repairs < reported)
             report_error("voter mismatch not reported for every upset");
         if (SCENARIO == 7 && resets != 1)
             report_error("the reset was not applied");
@@ -835,9 +868,9 @@ module rqm_egress_tb;
         else
             steady_rate = 0.0;
 
-        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d mismatches, %0d starved, %0d after frame %0d, line rate %0.2f %%, %0d idle with a frame complete, %0d cycles",
+        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d repairs, %0d mismatches, %0d starved, %0d after frame %0d, line rate %0.2f %%, %0d idle with a frame complete, %0d cycles",
                  SCENARIO, SEED, LATENCY, packets, sent_count, expired_count, uncorrectable_count,
-                 corrected_list, uncorrectable_list, injected, mismatches, starved, starved_steady, STEADY_FROM,
+                 corrected_list, uncorrectable_list, injected, repairs, mismatches, starved, starved_steady, STEADY_FROM,
                  steady_rate, waiting_idle, cycle);
         if (errors == 0)
             $display("PASS");
@@ -895,19 +928,25 @@ module rqm_egress_tb;
 
     // UPSETS
     // One bit of one copy flipped at a time, never two within 40 cycles.
-    integer target, bit_index;
+    integer target, bit_index, entry_index;
+    reg [15:0] entry_flipped = 16'd0;
+
+    always @(posedge clk)
+        if (dut.reader.store_write)
+            entry_flipped[dut.reader.write_pointer[3:0]] <= 1'b0;
     initial begin
         if (SCENARIO == 5) begin
             repeat (200) @(posedge clk);
             while (resolved < 110) begin
                 repeat (40 + random_below(200)) @(posedge clk);
                 #2;
-                target = random_below(4);
+                target = random_below(5);
                 injected = injected + 1;
+                reported = reported + 1;
                 case (target)
                     0: begin
-                        bit_index = random_below(157);
-                        if (bit_index < 156)
+                        bit_index = random_below(176);
+                        if (bit_index < 175)
                             dut.reader.control_register.copy_a[bit_index] = !dut.reader.control_register.copy_a[bit_index];
                         else
                             dut.reader.wanted_register.copy_b[0] = !dut.reader.wanted_register.copy_b[0];
@@ -917,11 +956,33 @@ module rqm_egress_tb;
                         dut.fifo.control_register.copy_b[bit_index] = !dut.fifo.control_register.copy_b[bit_index];
                     end
                     2: begin
-                        bit_index = random_below(43);
-                        if (bit_index < 38)
+                        bit_index = random_below(44);
+                        if (bit_index < 39)
                             dut.framer.control_register.copy_c[bit_index] = !dut.framer.control_register.copy_c[bit_index];
                         else
-                            dut.framer.state_register.copy_b[bit_index - 38] = !dut.framer.state_register.copy_b[bit_index - 38];
+                            dut.framer.state_register.copy_b[bit_index - 39] = !dut.framer.state_register.copy_b[bit_index - 39];
+                    end
+                    // The head entry of the frame store is reported when the framer takes it
+                    // and the difference has been seen for two cycles, so it is flipped only
+                    // while the framer sends or drains a frame, at least three cycles before
+                    // the next take. A store entry is not repaired until it is written again,
+                    // so it takes one flip at most. A read register is rewritten in the next
+                    // cycle and reported by nobody.
+                    4: begin
+                        bit_index = random_below(48);
+                        entry_index = dut.reader.read_pointer[3:0];
+                        if (dut.reader.stored_some && (dut.framer.in_send || dut.framer.in_drop) &&
+                            !entry_flipped[entry_index]) begin
+                            entry_flipped[entry_index] = 1'b1;
+                            case (random_below(3))
+                                0: dut.reader.store.copy_a.memory[entry_index][bit_index] = !dut.reader.store.copy_a.memory[entry_index][bit_index];
+                                1: dut.reader.store.copy_b.memory[entry_index][bit_index] = !dut.reader.store.copy_b.memory[entry_index][bit_index];
+                                default: dut.reader.store.copy_c.memory[entry_index][bit_index] = !dut.reader.store.copy_c.memory[entry_index][bit_index];
+                            endcase
+                        end else begin
+                            reported = reported - 1;
+                            dut.reader.store.copy_c.read_word[bit_index] = !dut.reader.store.copy_c.read_word[bit_index];
+                        end
                     end
                     default: begin
                         bit_index = random_below(3);

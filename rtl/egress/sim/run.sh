@@ -11,7 +11,8 @@ for tool in iverilog python3; do
 done
 
 sources="$sim_dir/rqm_egress_tb.v $root/rtl/egress/rqm_egress.v $root/rtl/egress/rqm_egress_reader.v
-$root/rtl/egress/rqm_transmit_fifo.v $root/rtl/egress/rqm_framer.v $root/rtl/common/rqm_tmr_reg.v
+$root/rtl/egress/rqm_transmit_fifo.v $root/rtl/egress/rqm_framer.v $root/rtl/egress/rqm_frame_store.v $root/rtl/egress/rqm_frame_store_copy.v
+$root/rtl/common/rqm_tmr_reg.v
 $root/rtl/common/rqm_vote.v $root/rtl/common/rqm_secded_encode.v $root/rtl/common/rqm_secded_decode.v
 $root/rtl/common/rqm_secded_correct.v"
 
