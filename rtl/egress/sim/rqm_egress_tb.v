@@ -528,6 +528,21 @@ module rqm_egress_tb;
                 starved_steady = starved_steady + 1;
         end
 
+    // FULL FRAME STORE
+    integer store_full_cycles;
+    always @(posedge clk)
+        if (!reset && dut.reader.frames_full)
+            store_full_cycles = store_full_cycles + 1;
+
+    // PAUSE OF SCENARIO 11
+    initial
+        if (SCENARIO == 11) begin
+            repeat (2) @(posedge clk);
+            pause_level = 1'b1;
+            repeat (40000) @(posedge clk);
+            pause_level = 1'b0;
+        end
+
     // COMPLETE FRAME WAITING
     // Lanes are written in packet order, so the testbench knows when the next frame to
     // start has all its words in the FIFO, or the first START_WORDS of a longer one. The MAC
@@ -714,6 +729,7 @@ module rqm_egress_tb;
         framer_busy_cycle = 0;
         enable_cycle = 0;
         waiting_idle = 0;
+        store_full_cycles = 0;
         for (i = 0; i < PACKETS; i = i + 1)
             complete_cycle[i] = -1;
         settle_cycle = 0;
@@ -827,6 +843,16 @@ module rqm_egress_tb;
                 make_packet(length, 1000000, cells_for(length), -1, 1'b0, SENT);
                 push_packet(p);
             end
+            // minimum frames and frames with bad descriptors behind a paused MAC, enough to
+            // fill the frame store, half of the good ones with a deadline within the pause
+            11: for (p = 0; p < 90; p = p + 1) begin
+                list_gap = 0;
+                if (p % 3 == 1)
+                    make_packet(60, 1000000, 1, -1, 1'b1, DROPPED);
+                else
+                    make_packet(60, random_below(2) == 0 ? 1000000 : 2000 + random_below(8000), 1, -1, 1'b0, 0);
+                push_packet(p);
+            end
             // frames wait at the head until they go out of time
             6: for (p = 0; p < 60; p = p + 1) begin
                 length = 60 + random_below(1460);
@@ -863,15 +889,17 @@ module rqm_egress_tb;
             report_error("transmitter starved between minimum frames");
         if ((SCENARIO == 9 || SCENARIO == 10) && starved_steady > 0)
             report_error("transmitter starved between frames of mixed sizes");
+        if (SCENARIO == 11 && store_full_cycles == 0)
+            report_error("the frame store was never full");
         if (steady_end > steady_start)
             steady_rate = 100.0 * steady_wire / (steady_end - steady_start);
         else
             steady_rate = 0.0;
 
-        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d repairs, %0d mismatches, %0d starved, %0d after frame %0d, line rate %0.2f %%, %0d idle with a frame complete, %0d cycles",
+        $display("scenario %0d seed %0d latency %0d: %0d packets, %0d sent, %0d expired, %0d uncorrectable, %0d list corrected, %0d list uncorrectable, %0d upsets, %0d repairs, %0d mismatches, %0d starved, %0d after frame %0d, line rate %0.2f %%, %0d idle with a frame complete, %0d with the store full, %0d cycles",
                  SCENARIO, SEED, LATENCY, packets, sent_count, expired_count, uncorrectable_count,
                  corrected_list, uncorrectable_list, injected, repairs, mismatches, starved, starved_steady, STEADY_FROM,
-                 steady_rate, waiting_idle, cycle);
+                 steady_rate, waiting_idle, store_full_cycles, cycle);
         if (errors == 0)
             $display("PASS");
         else

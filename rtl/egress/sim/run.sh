@@ -49,7 +49,7 @@ else
     failures=$((failures + 1))
 fi
 
-for scenario in 0 1 2 3 4 5 6 7 8 9 10; do
+for scenario in 0 1 2 3 4 5 6 7 8 9 10 11; do
     run $scenario 1 7 50 4096
     run $scenario 2 12 0 4096
 done
