@@ -13,7 +13,7 @@ The FIFO's ready thus never waits for the reader, and the decode has a cycle of 
 Reader
 ------
 
-The reader works on one frame at a time and keeps its requests and the returning read data apart.
+The reader requests the words of one frame at a time and keeps its requests and the returning read data apart.
 
 - The head entry of a cell list starts a frame. The reader requests the descriptor (word 0 of the head cell) and waits for it.
 - The descriptor gives the length L (without FCS) and the deadline. The reader then requests the ceil(L / 12) data words in order, from word 1 of the head cell on and through all 32 words of each later cell, taking the next cell-list entry at each cell boundary.
@@ -23,9 +23,18 @@ The reader works on one frame at a time and keeps its requests and the returning
 
 A request is held until its grant and the next one waits two cycles after it, so read data never arrives faster than its lanes are written. At most eight reads are in flight, and a data read is requested only while the FIFO has at least 32 free lanes. These 32 cover eight words in flight and a held word, so the FIFO never overflows. A request rises the cycle after the reader enters the state that needs it, which keeps the next-state logic out of the request flop.
 
-The frame information (latest start time, length, bad flag) stays in the reader's registers and is offered to the framer when the frame's last word has returned, or once 128 of its words have returned (``START_WORDS``). The framer takes it when it starts or discards the frame. Only then does the reader start the next frame. One whole frame can therefore wait in the FIFO while the one before it is on the wire.
+The frame information (latest start time, length, bad flag) is final when the frame's last word has returned, or once 128 of its words have returned (``START_WORDS``). The reader then writes it into the frame store, and the framer takes the store's head entry when it starts or discards that frame. The reader takes the next head entry as soon as the previous frame's last word has been requested and the store has room, whatever the framer is doing, so frames are read into the FIFO while it has room.
 
 Four cycles after the descriptor arrives, the reader has turned the deadline into the latest start time given in the deadline rule below. The deadline is taken from the read word with no arithmetic. The product 41 L is formed in two steps of one adder each, MARGIN is added to the quotient in the third, and the sum is subtracted in the fourth.
+
+Frame store
+~~~~~~~~~~~
+
+``rqm_frame_store`` holds the information of up to 16 frames in 48-bit entries (latest start, length, a flag for length zero, bad flag). Each of its three copies (``rqm_frame_store_copy``) has 16 x 48 bits of distributed RAM in 12 TRELLIS_DPR16X4 blocks, a write register and a read register. The reader counts a frame from the take of its head entry until the cycle after the framer's take and takes no head entry while 16 are counted, so the store never overflows, also with frames that have no words in the FIFO.
+
+- Each copy registers an entry in the cycle after the information is final and writes it in the next cycle. The entry is offered to the framer from the second cycle after the write, when the read registers hold it, which is four cycles after the return of the word that made the information final.
+- The framer sees the vote of the three read registers. An entry is never rewritten in place, so an upset copy stays wrong until the entry is written again, and the vote masks it. The copies are compared after the read registers. A difference seen in two cycles in a row comes from the RAM and not from a read register, and it is reported once on ``voter_mismatch``, when the framer takes the entry.
+- 16 minimum frames take 1,344 cycles on the wire, more than the 1,024 cycles that 128 words take at one word in eight cycles plus the descriptor's round trip. A full store therefore never holds back a frame that could otherwise be complete in time.
 
 Transmit FIFO
 -------------
@@ -51,11 +60,31 @@ frames longer than this start cut through      128 words (1,536 bytes)
 words in the FIFO when a long frame starts     at least 128
 minimum frame on the wire, 64 bytes + 20       84 cycles
 read latency for line rate on 64-byte frames   15 cycles at most
+frames in the frame store                      16
+16 minimum frames on the wire                  1,344 cycles
+128 words read at the guaranteed rate          1,024 cycles
 ============================================== =============================
 
 A long frame starts with at least 128 words in the FIFO and is refilled at one word in eight cycles or faster while it drains at one in twelve, so it cannot run dry as long as the queue manager delivers the cell-list entries. The queue manager sends a packet's whole list at the dequeue, so this holds.
 
-For minimum frames the reader needs the descriptor's round trip and five data words within the 84 cycles that the frame before takes on the wire. The unit testbench starts minimum frames every 84 cycles with every foreign slot busy (one grant in eight cycles) up to a read latency of 15 cycles. At 16 cycles the frames start every 88 cycles.
+For minimum frames the reader needs the descriptor's round trip and five data words within the 84 cycles that a frame takes on the wire. The unit testbench starts minimum frames every 84 cycles with every foreign slot busy (one grant in eight cycles) up to a read latency of 15 cycles. At 16 cycles the frames start every 88 cycles.
+
+A frame of 128 words or fewer starts only when it is complete, so it must be read while the frames ahead of it are on the wire. At the guaranteed rate and a read latency of 15 cycles the reader keeps up with the wire on minimum frames and is faster on every longer frame, so it gets ahead of the framer until the store or the FIFO stops it. A full store holds 1,344 cycles of frames or more. While the FIFO stops it, the reader follows the wire. It requests the last word of a 127-word frame no later than when the frames ahead of it are down to 33 words (159 words stored, 126 of them its own), and those 33 words take 396 cycles on the wire, far longer than a read takes. Either way a frame is complete before the frames ahead have left.
+
+The unit testbench sends 150 frames from a source that never holds back and measures the line rate from the start of the fifth frame, because the first four are dequeued together. On commit 4278b86 every run reaches line rate, and no cycle after the fourth frame finds the MAC ready for a start and no frame offered.
+
+========================== ======== ===== ================================ =========
+Sizes                      Scenario Seed  Read latency, foreign slots      Line rate
+========================== ======== ===== ================================ =========
+64 and 1,518 bytes in turn 9        1     7 cycles, half passed            100.00 %
+64 and 1,518 bytes in turn 9        2     12 cycles, none                  100.00 %
+64 and 1,518 bytes in turn 9        5     15 cycles, none                  100.00 %
+64 to 1,518 bytes, random  10       1     7 cycles, half passed            100.00 %
+64 to 1,518 bytes, random  10       2     12 cycles, none                  100.00 %
+64 to 1,518 bytes, random  10       5     15 cycles, none                  100.00 %
+========================== ======== ===== ================================ =========
+
+"Half passed" means that half of the foreign slots whose owner is idle pass to the reader, and "none" that the reader gets only its own slot, one in eight cycles.
 
 Framer
 ------
@@ -67,6 +96,8 @@ The framer loads the length of the frame on offer and assembles its first word f
 - Otherwise the start word is offered. ``tx_valid`` comes from the framer's registers alone: a voted offer flag, set in the cycle after the start word reached the output register in WAIT with ``egress_enable`` set, and the in-time and bad flags. The word waits for ``tx_ready``, and ``rqm_mac`` holds ``tx_ready`` low while paused. The offer is withdrawn in the cycle in which the frame is found late or bad, so every start follows an in-time check of the cycle before, as the deadline rule requires. ``egress_enable`` acts one cycle late.
 
 A discarded frame is drained from the FIFO at one lane a cycle. After the start, the words follow as the MAC takes them.
+
+Frames behind a held frame (paused MAC or ``egress_enable`` low) are read into the FIFO while it has room and the frame store has an entry, and their cells are freed. Each is checked against its own latest start when it reaches the framer and is discarded if it is late by then. The packets behind those keep their cells in the cell-list FIFO and the reader, at most four per output by the scheduler's frame credit. The held frame is dropped at its own latest start, so the FIFO and the store always drain.
 
 Deadline rule
 ~~~~~~~~~~~~~
@@ -107,16 +138,21 @@ Protected state
 ==================================================================== ====== ===================================
 State                                                                Bits   Protection
 ==================================================================== ====== ===================================
-reader control (state, cells, counts, requests, frame information)   157    ``rqm_tmr_reg``, voted feedback
+reader control (state, cells, counts, requests, frame information)   176    ``rqm_tmr_reg``, voted feedback
+frame store entries                                                  16x48  three copies in distributed RAM, voted on read,
+                                                                            repaired when the entry is written again
+frame store write and read registers                                 96     one per copy, rewritten every cycle, voted
 FIFO pointers, lane count and flags                                  31     ``rqm_tmr_reg``
-framer control (state, bytes, lane, word and output flags, offer)    43     ``rqm_tmr_reg``
+framer control (state, bytes, lane, word and output flags, offer)    44     ``rqm_tmr_reg``
 cell-list stage flags, decoded entry and its error flags              20     ``rqm_tmr_reg``
 cell-list entries, also in the first cell-list stage                 16+6   Hsiao SEC-DED, decoded before the second stage
 free requests, also in the free request register                     33+7   Hsiao SEC-DED, encoded on exit
 held word, FIFO lanes, assembled and output words, error mark        none   frame data
 ==================================================================== ====== ===================================
 
-The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 251 triplicated flops, checked by ``rtl/egress/ooc.sh``.
+The frame marks are not kept in the FIFO. The framer counts a frame's lanes from its length, so an upset in the FIFO or in a data register can spoil only the frame in flight. An upset lane error mark can make that frame end with a bad FCS or hide a damaged word that the SRAM code has already flagged. The synthesized unit keeps 3 x 367 triplicated flops and 36 distributed RAM blocks, both checked by ``rtl/egress/ooc.sh``.
+
+A waiting store entry is not scrubbed, so two upsets of one bit in two copies of the same entry before it is taken are not masked. A difference between the copies is counted only if the framer takes the entry at least three cycles after the upset.
 
 A double error in a cell-list entry is counted and makes the frame bad, but the cell number that it carries is not known. The free request then carries the decoded number, as every other SEC-DED-protected cell number in the design would.
 
@@ -149,17 +185,33 @@ sram_read_uncorrectable    in    1      with sram_read_valid
 fifo_write                 out   1      one lane
 fifo_write_entry           out   33     {error, bytes 4k+3 to 4k of the word}
 fifo_space                 in    1      at least 32 lanes free
-info_valid                 out   1      frame information on offer
-info_ready                 in    1      the framer starts or discards the frame
+info_valid                 out   1      head entry of the frame store on offer
+info_ready                 in    1      the framer starts or discards that frame
 info_latest_start          out   32     time T, see the deadline rule
 info_length                out   14     bytes without FCS, 0 for a bad descriptor
-info_empty                 out   1      info_length is 0, from its own register
-info_bad                   out   1      frame damaged so far
+info_empty                 out   1      info_length is 0, from its own bit
+info_bad                   out   1      frame damaged when its information was stored
 free_valid                 out   1      free request to the crossing FIFO
 free_ready                 in    1
 free_request               out   40     {check[6:0], cells, tail, head}, Hsiao (40,33)
 frame_done                 out   1      pulse when the free request is taken
-voter_mismatch             out   1      pulse, a voter corrected a copy
+voter_mismatch             out   1      pulse from registers, a voter corrected a copy or a store entry
+                                        whose copies differ was taken
+========================== ===== ====== ===================================================================
+
+rqm_frame_store
+~~~~~~~~~~~~~~~
+
+========================== ===== ====== ===================================================================
+Port                       Dir   Width  Function
+========================== ===== ====== ===================================================================
+clk                        in    1      sys_clk
+write                      in    1      write the write_data of the cycle before
+write_address              in    4
+write_data                 in    48     {latest start, length, length is 0, bad}
+read_address               in    4
+read_data                  out   48     entry at the read address of the cycle before, voted
+mismatch                   out   1      the copies differed in the entry read two and three cycles before
 ========================== ===== ====== ===================================================================
 
 rqm_transmit_fifo
@@ -234,7 +286,7 @@ Assumptions on the neighbours
 Verification
 ------------
 
-``rtl/egress/sim/run.sh`` runs the deadline sweep and then the unit testbench ``rqm_egress_tb`` in Icarus over nine scenarios, two seeds and read latencies from 7 to 15 cycles. T advances 8.0008 / 24.95 crossings per cycle, as it does at 40.079 MHz against a sys_clk 100 ppm slow, and a sent frame fails if its last byte ends in crossing D or later. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame starts unless it is in time by the rule, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames.
+``rtl/egress/sim/run.sh`` runs the deadline sweep and then the unit testbench ``rqm_egress_tb`` in Icarus over twelve scenarios, two seeds and read latencies from 7 to 15 cycles. T advances 8.0008 / 24.95 crossings per cycle, as it does at 40.079 MHz against a sys_clk 100 ppm slow, and a sent frame fails if its last byte ends in crossing D or later. The testbench models the SRAM requester port with its slot rotation and fixed latency, the cell-list source with the scheduler's four-frame credit, and the MAC transmitter byte by byte. It checks every frame's bytes and length, that no frame starts unless it is in time by the rule, that no frame leaves after its deadline, that an expired frame was late by the rule and dropped as soon as it was, every free request against its chain, and that the three counter pulses add up to the frames. In every scenario the MAC must not wait for a frame more than 10 cycles after all its words, or the first 128 of a longer one, are in the FIFO, the framer has finished the frame before and the output is enabled. Voter repairs are counted at the voters as well as on ``voter_mismatch``, because a store report and a later upset's repair can fall into one cycle.
 
 ========= ==========================================================================================
 Scenario  Traffic
@@ -245,14 +297,19 @@ Scenario  Traffic
 3         uncorrectable descriptors and words, short and long chains, single and double errors
           in cell-list entries
 4         a long pause and a disabled output with frames waiting, T wrapping past 2^32
-5         a single upset in a copy of every triplicated register in turn, with no change in
-          any checked result
+5         a single upset in a copy of every triplicated register in turn, and in one copy of the
+          frame store's head entry or a read register, with no change in any checked result
 6         the MAC can start a frame only in the cycle in which the waiting frame goes out of time,
           so every frame must expire
 7         a reset in mid-traffic with nothing offered during it, a cell-list entry taken in the
           first cycle after it, and every later frame checked as in scenario 0
 8         frames of 871 to 9,018 bytes, one at a time, which the MAC starts only in the last cycle
           allowed by the rule, so every frame is sent at its latest start
+9         64 and 1,518 bytes in turn from a source that never holds back, no cycle after the fourth
+          frame in which the MAC waits for a frame
+10        64 to 1,518 bytes at random, checked as scenario 9
+11        minimum frames and frames with bad descriptors behind a MAC paused for 40,000 cycles,
+          which fill the frame store, half of the good ones with a deadline within the pause
 ========= ==========================================================================================
 
-``rtl/egress/ooc.sh`` synthesizes each unit with ``synth_ecp5 -nowidelut``, checks the count of triplicated flops and places and routes it out of context at 167 MHz. Its figures are kept in ``runs/egress/README.md``.
+``rtl/egress/ooc.sh`` synthesizes each unit with ``synth_ecp5 -nowidelut``, checks the count of triplicated flops and distributed RAM blocks and places and routes it out of context at 167 MHz, on every seed of ``SEEDS`` at once (1 unless given). Its figures are kept in ``runs/egress/README.md``.

@@ -170,3 +170,100 @@ FAIL: rqm_egress below 167 MHz
 A first version with five steps (a separate step adding the margin) gave 165.34 MHz for the reader alone. Its worst path ran from the voted length through the new short carry chain and three LUT levels of the five-way `duration` select (1.82 ns logic, 4.23 ns routing). Folding the margin away brought the select back to four inputs.
 
 The whole output still misses 167 MHz, as it did before (166.78 MHz on seed 1, 159.24 and 161.58 MHz on seeds 2 and 3). Its worst path in this run is the cell-list entry decode from `raw_entry` into `entry_register` (1.65 ns logic, 4.55 ns routing), not the reader. Only seed 1 was run.
+
+## Reading ahead of the framer
+
+### Cause
+
+With mixed sizes the output fell short of line rate. The reader took the next head entry only once the framer had taken the previous frame's information, which the framer does when the frame starts. A frame of up to 128 words starts only when it is complete, so a 1,518-byte frame behind a 64-byte one was read only while the short frame was on the wire, 84 cycles against about 1,000 for its 127 words. At most one frame could wait in the FIFO behind the one on the wire.
+
+### Fix
+
+The reader now writes each frame's information into `rqm_frame_store` when it is final and goes on to the next frame as soon as the last word of the previous one is requested. The store keeps 16 entries of 48 bits in three copies of distributed RAM (36 TRELLIS_DPR16X4), each copy with its own write and read register, voted on read. The reader counts frames from their head entry to the framer's take and stops at 16, so the store cannot overflow, and the FIFO's space flag still bounds the words. Sixteen minimum frames take 1,344 cycles on the wire, more than 128 words take to read at one word in eight cycles.
+
+A store entry is not rewritten in place, so its copies are compared after the read registers, and a difference seen in two cycles in a row is reported once, when the framer takes the entry. Three timing changes came with it. The framer registers the bad flag beside its time check, the count of held frames follows the framer's take a cycle late, and the reader registers its voter reports, the compare of the 175 control bits on its own.
+
+Frames behind a held frame are now read into the FIFO and their cells freed, up to the FIFO's space or 16 frames. Each is checked against its own latest start when it reaches the framer. Scenario 11 holds the MAC for 40,000 cycles behind minimum frames and bad descriptors and finds the store full for 41,733 to 43,321 cycles with every outcome as the rules require.
+
+### Line rate in the unit testbench
+
+`rtl/egress/sim/run.sh`, line rate from the start of the fifth frame. Before: the testbench of commit c6d0f56 on the reader of a3402eb. After: commit 4278b86.
+
+| Scenario | Sizes | Seed | Read latency, foreign slots | Before | After |
+|---|---|---|---|---|---|
+| 9 | 64 and 1,518 bytes in turn | 1 | 7, half passed | 79.48 % | 100.00 % |
+| 9 | 64 and 1,518 bytes in turn | 2 | 12, none | 62.77 % | 100.00 % |
+| 9 | 64 and 1,518 bytes in turn | 5 | 15, none | 62.38 % | 100.00 % |
+| 10 | 64 to 1,518 bytes at random | 1 | 7, half passed | 98.55 % | 100.00 % |
+| 10 | 64 to 1,518 bytes at random | 2 | 12, none | 88.48 % | 100.00 % |
+| 10 | 64 to 1,518 bytes at random | 5 | 15, none | 89.66 % | 100.00 % |
+
+```
+FAIL: s9_seed2_lat12_pass0 scenario 9 seed 2 latency 12: ... 72152 starved, 70226 after frame 4, line rate 62.77 %, 0 idle with a frame complete, 193900 cycles
+pass: scenario 9 seed 2 latency 12: 150 packets, 150 sent, ... 948 starved, 0 after frame 4, line rate 100.00 %, 0 idle with a frame complete, 122699 cycles
+pass: scenario 1 seed 5 latency 15: 150 packets, 150 sent, ... 0 starved, 0 after frame 4, line rate 100.00 %, 0 idle with a frame complete, 12702 cycles
+```
+
+Minimum frames still start every 84 cycles at a read latency of 15 with every foreign slot busy (scenario 1, seed 5). The whole set passes on commit d24daf8 (`PASS: 31 runs`, the deadline sweep and 30 testbench runs of twelve scenarios). Scenario 5 flipped 1,008 and 938 bits there, and the voters reported 820 and 768 repairs, one more than the pulses of `voter_mismatch` on seed 1, where a store report met a later repair in one cycle.
+
+### Out of context
+
+`rtl/egress/ooc.sh` with `SEEDS="1 2 3"`, seeds 4 to 6 placed by hand on the same netlist with the same options. Before: the tree of commit a3402eb, run on the same tools. After: commit 4278b86.
+
+| Unit | Commit | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | Flops (triplicated) | Fmax seeds 1, 2, 3 | Fmax seeds 4, 5, 6 |
+|---|---|---|---|---|---|---|---|---|
+| rqm_egress_reader | a3402eb | 872 | 70 | 0 | 1,054 | 608 (471) | 174.52, 178.89, 180.05 MHz | 179.21 MHz (seed 4) |
+| rqm_egress_reader | 4278b86 | 1,118 | 79 | 36 | 1,546 | 957 (816) | 169.00, 168.69, 169.55 MHz | 158.81, 164.50, 164.28 MHz |
+| rqm_framer | 4278b86 | 283 | 22 | 0 | 337 | 325 (132) | 205.51, 199.52, 211.64 MHz | |
+| rqm_egress, one output | a3402eb | 1,384 | 117 | 0 | 1,688 | 1,106 (753) | 159.69, 160.67, 159.82 MHz | 164.64, 166.72, 157.98 MHz |
+| rqm_egress, one output | 4278b86 | 1,669 | 126 | 36 | 2,219 | 1,458 (1,101) | 169.12, 168.38, 164.85 MHz | 168.41, 152.30, 169.69 MHz |
+
+The output's mean over six seeds rose from 161.59 to 165.46 MHz, and seeds 1 to 3 all improved, while seed 5 fell to 152.30 MHz. The reader alone fell by about 10 MHz, partly because its voter reports are now registered inside it, so the 175-bit compare of its control copies is timed out of context, where it used to end at a port. The worst path of the output on seed 1 stays inside the framer (out_free and the move logic, six LUT levels, 1.48 ns logic and 4.44 ns routing). The steps on the way, on seeds 1 to 3 of the output:
+
+| Step | Fmax seeds 1, 2, 3 | Worst path |
+|---|---|---|
+| store with the compare on the RAM outputs | 152.11 MHz (seed 1) | read pointer through the RAM into the compare |
+| compare after the read registers, in two cycles | 154.08, 154.01, 151.01 MHz | want flag or framer's take into the carry chain of the frame count |
+| frame count selected from sums of the registered count | 161.00, 165.59, 149.95 MHz | head entry through the framer's start into the want flag (seeds 2, 3) |
+| want judged on the registered full flag | 158.10, 161.97, 153.87 MHz | cell-list decode (seed 1), compare of the control copies (seed 2) |
+| reader's reports registered | 159.77, 160.26, 159.06 MHz | |
+| framer's take as the last select of the store pointers | 157.85, 171.97, 161.68 MHz | read pointer's increment into the flag of a stored entry (seeds 1, 3) |
+| read pointer step in gates | 160.15, 167.20, 154.66 MHz | word count's carry chain into the state (seeds 1, 3) |
+| registered flag for the last word of a cell | 155.26, 162.65, 171.82 MHz | head entry through the framer's start into the framer state (seed 1) |
+| framer's bad flag registered | 160.95, 158.83, 155.52 MHz | framer state through the take into the flag of a stored entry (seeds 2, 3) |
+| frame count follows the take a cycle late | 164.55, 163.16, 166.39 MHz | |
+| write register per copy, merged by Yosys | 169.15, 169.43, 166.39 MHz | |
+| write registers kept apart by `keep` | 166.25, 166.67, 165.48 MHz | compare of the control copies (reader alone) |
+| compare of the control copies registered on its own, commit 4278b86 | 169.12, 168.38, 164.85 MHz | inside the framer |
+
+Without `keep` on the write registers Yosys merged the three into one (720 instead of 816 triplicated flops in the reader), which the count check of `ooc.sh` catches. The whole design synthesized at commit 4278b86 (netlist key f01df2e235d47271) gives the egress line of the per-unit table 7,894 LUTs, 5,832 flops and 4 EBRs for four outputs, against 6,246 LUTs in the release table. The store alone synthesizes to 119 LUT4 for vote and compare and 36 DPR16X4 (144 LUTs in that table), about 263 a output.
+
+### Checks
+
+- `make lint` passes, and `make -C tb short` passes 18 of 18 on commit 4278b86.
+- `make tmr` passes on the netlist of commit 4278b86, and `scripts/inject_targets.py` on it finds 1,296 targets in the new class `egress_store` (144 RAM blocks and 1,152 flops) and none unclassified. `make -C tb inject-verdict` passes.
+- `make inject INJECT_CLASSES=egress_store INJECT_RUNS=60 INJECT_SEED=31 INJECT_JOBS=2` on that netlist: 60 runs, 0 misses, 0 counted. No run changed an output or raised a count. A flip of a read register is masked and not counted by design, and the 2 flips of RAM blocks and the flips of write registers fell on entries that were not written or not read afterwards, so this campaign shows no counted repair of a store entry. Live head entries are flipped in scenario 5 of the unit testbench, 42 of them on seed 1, each reported at its take.
+
+```
+class                  rule                 runs counted uncounted  misses
+egress_store           at_most_one/40         60       0        60       0
+PASS inject: 60 runs, 0 misses, seed 31
+```
+
+### Checks seen to fail
+
+Each was run on a scratch copy of the tree outside the repository.
+
+| Planted fault | Run | First error |
+|---|---|---|
+| reader of a3402eb (no store) | scenario 9, seed 2 | transmitter starved between frames of mixed sizes |
+| framer offers the start word 20 cycles after entering WAIT | scenario 0, seed 1 | output idle while a complete frame waits |
+| store compare tied to 0 | scenario 5, seed 1 | voter mismatch not reported for every upset |
+| store report left out of the reader's report register | scenario 5, seed 1 | voter repair without a pulse of voter_mismatch |
+| frame count full at 18 instead of 16 | scenario 11, seed 1 | undamaged frame dropped as uncorrectable |
+| copies b and c of the store read from copy a | `ooc.sh` | 12 distributed RAM blocks after synthesis, expected 36 |
+
+### Not run
+
+- The top-level cases for mixed sizes are written separately and were not run here, so the top-level figures of the fault (70.7 % in turn, 90.6 and 94.5 % at random) have no after-figure in this record.
+- Neither the full top-level set, the four-state run nor place and route of the whole design was run on these commits.
