@@ -209,8 +209,8 @@ module rqm_egress_reader #(
     wire issue_within_24 = issue_bytes[13:5] == 9'd0 && (issue_bytes[4:3] != 2'b11 || issue_bytes[2:0] == 3'b000);
 
     // The reader wants an entry in IDLE while fewer than 16 frames are held, in NEXT_CELL
-    // before the chain has ended and in FLUSH. That is kept in its own register, worked out from the next
-    // state, so that a take is one gate behind the voters.
+    // before the chain has ended and in FLUSH. That is kept in its own register, worked
+    // out from the next state, so that a take is one gate behind the voters.
     wire list_wanted;
     wire wanted_mismatch;
     wire list_take = list_valid && list_wanted;
@@ -398,13 +398,14 @@ module rqm_egress_reader #(
     // information of the store_ready cycle and writes it in the next cycle, with
     // store_write. An entry is offered from the second cycle after that write, when the
     // store's read registers hold it.
+    wire frame_begin = list_take && state == IDLE;
+
     // Sums and compares are formed from the registered values and only selected by the
-    // takes, which keeps the takes out of the carry chains.
-    wire       frame_begin = list_take && state == IDLE;
+    // takes, which keeps the takes out of the carry chains. The read pointer's increment
+    // is written out in gates, because a carry chain placed away from the voters put a
+    // long route ahead of the compare that follows it.
     wire [4:0] frames_up   = frames + 5'd1;
     wire [4:0] frames_down = frames - 5'd1;
-    // The pointer's increment is written out in gates, because a carry chain placed away
-    // from the voters puts a long route ahead of the compare that follows it.
     wire [4:0] read_step   = {read_pointer[4] ^ &read_pointer[3:0], read_pointer[3] ^ &read_pointer[2:0],
                               read_pointer[2] ^ &read_pointer[1:0], read_pointer[1] ^ read_pointer[0], !read_pointer[0]};
 
