@@ -181,7 +181,7 @@ With mixed sizes the output fell short of line rate. The reader took the next he
 
 The reader now writes each frame's information into `rqm_frame_store` when it is final and goes on to the next frame as soon as the last word of the previous one is requested. The store keeps 16 entries of 48 bits in three copies of distributed RAM (36 TRELLIS_DPR16X4), each copy with its own write and read register, voted on read. The reader counts frames from their head entry to the framer's take and stops at 16, so the store cannot overflow, and the FIFO's space flag still bounds the words. Sixteen minimum frames take 1,344 cycles on the wire, more than 128 words take to read at one word in eight cycles.
 
-A store entry is not rewritten in place, so its copies are compared after the read registers, and a difference seen in two cycles in a row is reported once, when the framer takes the entry. Three timing changes came with it. The framer registers the bad flag beside its time check, the count of held frames follows the framer's take a cycle late, and the reader registers its voter reports, the compare of the 175 control bits on its own.
+A store entry is not rewritten in place, so its copies are compared after the read registers, and a difference seen in two cycles in a row is reported once, when the framer takes the entry. Timing changes came with it, each in the table of steps below. Among them, the framer registers the bad flag beside its time check, the count of held frames follows the framer's take a cycle late, each store copy registers its write data, and the reader registers its voter reports, the compare of the 175 control bits on its own.
 
 Frames behind a held frame are now read into the FIFO and their cells freed, up to the FIFO's space or 16 frames. Each is checked against its own latest start when it reaches the framer. Scenario 11 holds the MAC for 40,000 cycles behind minimum frames and bad descriptors and finds the store full for 41,733 to 43,321 cycles with every outcome as the rules require.
 
@@ -218,7 +218,7 @@ Minimum frames still start every 84 cycles at a read latency of 15 with every fo
 | rqm_egress, one output | a3402eb | 1,384 | 117 | 0 | 1,688 | 1,106 (753) | 159.69, 160.67, 159.82 MHz | 164.64, 166.72, 157.98 MHz |
 | rqm_egress, one output | 4278b86 | 1,669 | 126 | 36 | 2,219 | 1,458 (1,101) | 169.12, 168.38, 164.85 MHz | 168.41, 152.30, 169.69 MHz |
 
-The output's mean over six seeds rose from 161.59 to 165.46 MHz, and seeds 1 to 3 all improved, while seed 5 fell to 152.30 MHz. The reader alone fell by about 10 MHz, partly because its voter reports are now registered inside it, so the 175-bit compare of its control copies is timed out of context, where it used to end at a port. The worst path of the output on seed 1 stays inside the framer (out_free and the move logic, six LUT levels, 1.48 ns logic and 4.44 ns routing). The steps on the way, on seeds 1 to 3 of the output:
+The output's mean over six seeds rose from 161.59 to 165.46 MHz, and seeds 1 to 3 all improved, while seed 5 fell to 152.30 MHz. The reader alone fell by about 9 MHz on seeds 1 to 3, partly because its voter reports are now registered inside it, so the 175-bit compare of its control copies is timed out of context, where it used to end at a port. The worst path of the output on seed 1 stays inside the framer (out_free and the move logic, six LUT levels, 1.48 ns logic and 4.44 ns routing). The steps on the way, on seeds 1 to 3 of the output:
 
 | Step | Fmax seeds 1, 2, 3 | Worst path |
 |---|---|---|
