@@ -11,7 +11,8 @@ for tool in iverilog python3; do
 done
 
 sources="$sim_dir/rqm_egress_tb.v $root/rtl/egress/rqm_egress.v $root/rtl/egress/rqm_egress_reader.v
-$root/rtl/egress/rqm_transmit_fifo.v $root/rtl/egress/rqm_framer.v $root/rtl/common/rqm_tmr_reg.v
+$root/rtl/egress/rqm_transmit_fifo.v $root/rtl/egress/rqm_framer.v $root/rtl/egress/rqm_frame_store.v $root/rtl/egress/rqm_frame_store_copy.v
+$root/rtl/common/rqm_tmr_reg.v
 $root/rtl/common/rqm_vote.v $root/rtl/common/rqm_secded_encode.v $root/rtl/common/rqm_secded_decode.v
 $root/rtl/common/rqm_secded_correct.v"
 
@@ -48,7 +49,7 @@ else
     failures=$((failures + 1))
 fi
 
-for scenario in 0 1 2 3 4 5 6 7 8; do
+for scenario in 0 1 2 3 4 5 6 7 8 9 10 11; do
     run $scenario 1 7 50 4096
     run $scenario 2 12 0 4096
 done
@@ -56,6 +57,8 @@ run 2 3 7 50 4294963200
 run 4 4 9 20 4294950000
 run 1 5 15 0 4096
 run 6 3 9 50 4294966000
+run 9 5 15 0 4096
+run 10 5 15 0 4096
 
 if [ "$failures" -ne 0 ]; then
     echo "FAIL: $failures of $runs runs"
