@@ -612,14 +612,20 @@ module rqm_qm_control #(
     wire        exp_due = !exp_age[15] && exp_age != 16'd0;
     wire [15:0] cas_dl  = raised(`QM_DL(e_pi), m_tick);
 
+    // t5: an expiry or cascade right behind a live load of its cursor becomes a bubble. It
+    // was issued before that cursor ended and took its packet from the ended cursor, so it
+    // must neither visit that packet nor move the cursor that the load has just filled.
+    wire m_reloaded = o_live && ((m_kind == K_EXP && o_kind == K_WLOAD) || (m_kind == K_CAS && o_kind == K_CLOAD));
+    wire m_going    = m_live && !m_reloaded;
+
     // t5: cursors move to the timer next link of the packet
-    wire walk_moves    = m_live && v_walk_loaded &&
+    wire walk_moves    = m_going && v_walk_loaded &&
                          (m_kind == K_EXP || (m_kind == K_DEQ && !`QM_LEVEL(e_pi) && v_walk_entry == m_p));
-    wire cascade_moves = m_live && v_cascade_loaded &&
+    wire cascade_moves = m_going && v_cascade_loaded &&
                          (m_kind == K_CAS || (m_kind == K_DEQ && `QM_LEVEL(e_pi) && v_cascade_entry == m_p));
-    wire walk_moves_port    = m_live && walk_loaded &&
+    wire walk_moves_port    = m_going && walk_loaded &&
                               (m_kind == K_EXP || (m_kind == K_DEQ && !`QM_LEVEL(e_pi) && walk_entry == m_p));
-    wire cascade_moves_port = m_live && cascade_loaded &&
+    wire cascade_moves_port = m_going && cascade_loaded &&
                               (m_kind == K_CAS || (m_kind == K_DEQ && `QM_LEVEL(e_pi) && cascade_entry == m_p));
 
     // t7: VOQ write of the middle op, done at its t8
@@ -1360,8 +1366,8 @@ module rqm_qm_control #(
                 if (walk_moves)    walk_entry    <= `QM_NEXT(e_tl);
                 if (cascade_moves) cascade_entry <= `QM_NEXT(e_tl);
                 case (m_kind)
-                    K_EXP:   m_live <= m_live && v_walk_loaded;
-                    K_CAS:   m_live <= m_live && v_cascade_loaded;
+                    K_EXP:   m_live <= m_going && v_walk_loaded;
+                    K_CAS:   m_live <= m_going && v_cascade_loaded;
                     K_WLOAD: m_live <= m_live && !v_walk_loaded && walk_due;
                     K_CLOAD: m_live <= m_live && !v_cascade_loaded && cascade_due;
                     K_DEQ: begin

@@ -232,6 +232,35 @@ module tb_qm;
                 head_bubbles = head_bubbles + 1;
         end
 
+    // WALK VISITS
+    // Queue membership by the operations of copy a at t8. A dequeue must take a queued
+    // packet, and an expiry must visit a queued packet of the slot under the walk.
+    // Expiries right behind a live walk load are counted for the reload trials.
+    reg     in_queue [0:16383];
+    integer reload_hits = 0;
+    initial for (i = 0; i < 16384; i = i + 1) in_queue[i] = 1'b0;
+    always @(posedge clk)
+        if (dut.copy_a.running) begin
+            if (dut.copy_a.ph0 && dut.copy_a.o_live)
+                case (dut.copy_a.o_kind)
+                    3'd1: in_queue[dut.copy_a.o_p] = 1'b1;
+                    3'd2: begin
+                        if (!in_queue[dut.copy_a.o_p]) fail("dequeue of a packet that is not queued");
+                        in_queue[dut.copy_a.o_p] = 1'b0;
+                    end
+                    3'd3: begin
+                        if (!in_queue[dut.copy_a.o_p]) fail("expiry visit of a packet that is not queued");
+                        if (dut.copy_a.o_level || dut.copy_a.o_dl[8:0] != dut.copy_a.v_walk_tick[8:0])
+                            fail("expiry visit outside the walked slot");
+                        if (dut.copy_a.o_due) in_queue[dut.copy_a.o_p] = 1'b0;
+                    end
+                    default: ;
+                endcase
+            if (dut.copy_a.ph1 && dut.copy_a.m_kind == 3'd3 && dut.copy_a.m_live &&
+                dut.copy_a.o_kind == 3'd5 && dut.copy_a.o_live)
+                reload_hits = reload_hits + 1;
+        end
+
     // DIRECTED FRAMES
     // A frame of input port from the cells that its writer holds, queued for output_port
     // with its deadline lead ticks after the current tick.
@@ -403,7 +432,7 @@ module tb_qm;
     endtask
 
     // RUN
-    integer v, total, step, trial;
+    integer v, total, step, trial, reload_sent;
     reg [13:0] frame_p;
     reg [13:0] frame_a, frame_b, frame_c, table_at [0:5];
     initial begin
@@ -556,6 +585,36 @@ module tb_qm;
             $display("%t bubble trials: expired %0d, dequeues behind an expiry of their head %0d", $time,
                      expired_count, head_bubbles);
 
+            // Reload: P is alone in slot t and Q, behind it in the same VOQ, alone in slot
+            // t + 1. The tick jumps to t + 3, so the walk lags. The dequeues are let on at one
+            // of four offsets from the walk load of slot t, and at some of them the dequeue of
+            // P ends that walk right behind the load, the next walk load fills the cursor with
+            // Q, and an expiry that was issued before the end follows that load. Every P must
+            // be sent and every Q expired.
+            enable = 1'b1;
+            repeat (3000) @(negedge clk);
+            enable = 1'b0;
+            reload_sent = 0;
+            for (trial = 22; trial < 30; trial = trial + 1) begin
+                wait_walk_done;
+                send_frame_lead(0, 1, 1, 0, frame_p);
+                send_frame_lead(0, 1, 1, 1, frame_a);
+                frame_mark[frame_a] = 2'd1;
+                repeat (40) @(negedge clk);
+                tick_count = tick_count + 16'd3;
+                wait_issue(3'd5);
+                repeat ((trial - 22) % 4) @(negedge clk);
+                enable = 1'b1;
+                wait_issue(3'd2);
+                enable = 1'b0;
+                wait_walk_done;
+                repeat (200) @(negedge clk);
+                if (frame_state[frame_p] == 2'd2) reload_sent = reload_sent + 1;
+                else fail("P of a reload trial was not sent");
+            end
+            $display("%t reload trials: expired %0d, expiries right behind a walk load %0d, P sent %0d of 8", $time,
+                     expired_count, reload_hits, reload_sent);
+
             enable = 1'b1;
             repeat (3000) @(negedge clk);
             total = 0;
@@ -570,11 +629,12 @@ module tb_qm;
             if (total != 0) fail("VOQs not empty after the drain");
             if (sent + expired_count != enqueued) fail("sent and expired do not add up");
             if (marked_sent != 22) fail("a frame before its deadline was not sent");
-            if (expired_count != 22) fail("a frame expired before its deadline, or a due one was kept");
+            if (expired_count != 38 - reload_sent) fail("a frame expired before its deadline, or a due one was kept");
             if (free_cells + step + prefetch_valid[0] + prefetch_valid[1] + prefetch_valid[2] + prefetch_valid[3] != 16384)
                 fail("cells lost");
             if (f2a_info_hits == 0) fail("no expiry read a packet's info two slots after its enqueue");
             if (head_bubbles == 0) fail("no dequeue followed an expiry of its head");
+            if (reload_hits == 0) fail("no expiry followed a walk load that refilled its cursor");
             if (errors == 0 && check_errors == 0) $display("PASS");
             else $display("FAIL %0d errors", errors + check_errors);
             $finish;
