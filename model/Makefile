@@ -14,7 +14,7 @@ MODELS = qm_protocol qm_pipeline
 MUTANTS = qm_protocol.LAST_INVALIDATE qm_protocol.SCRUB_DROP qm_protocol.CURSOR_FIXUP \
           qm_pipeline.FORWARD_VOQ_T1 qm_pipeline.FORWARD_VOQ_T5 qm_pipeline.FORWARD_ENTRY_T4 \
           qm_pipeline.FORWARD_ENTRY_T5 qm_pipeline.FORWARD_SECOND qm_pipeline.CANCEL_DEQUEUE \
-          qm_pipeline.CURSOR_FIXUP
+          qm_pipeline.CURSOR_FIXUP qm_pipeline.RELOAD_BUBBLE
 
 .PHONY: all mutants clean $(MODELS) $(MUTANTS)
 

@@ -7,7 +7,8 @@ const
   L0_SLOTS: 2;
   L1_SLOTS: 3;
   MAX_LEAD: 2;
-  MAX_LAG: 1;               -- ticks that the expiry walk may fall behind
+  MAX_LAG: 2;               -- ticks that the expiry walk may fall behind
+  CASCADE_LAG: 0;          -- ticks that the cascade may fall behind, 1 reaches its reload
 
 -- RULES SWITCHED OFF BY THE MUTANT RUNS
   FORWARD_VOQ_T1: true;    -- VOQ write of the op two ahead reaches t1 (F1a)
@@ -17,6 +18,7 @@ const
   FORWARD_SECOND: true;    -- table writes of the op ahead reach the second reads at t7 (F3)
   CANCEL_DEQUEUE: true;    -- a dequeue of the head that the expiry ahead takes is a bubble
   CURSOR_FIXUP: true;
+  RELOAD_BUBBLE: true;     -- an expiry or cascade right behind a live load of its cursor is a bubble
 
 type
   cell_t: scalarset(NCELL);
@@ -298,10 +300,10 @@ begin
   if (o.kind = K_ENQ | o.kind = K_DEQ) & FORWARD_VOQ_T5 & wvt.en & wvt.a = o.v then o.vq := wvt.d; endif;
   switch o.kind
   case K_EXP:
-    if o.live & !walk.loaded then o.live := false; endif;
+    if o.live & (!walk.loaded | RELOAD_BUBBLE & old.kind = K_WLOAD) then o.live := false; endif;
     assert !o.live | o.read "walk cursor loaded after the first read";
   case K_CAS:
-    if o.live & !cascade.loaded then o.live := false; endif;
+    if o.live & (!cascade.loaded | RELOAD_BUBBLE & old.kind = K_CLOAD) then o.live := false; endif;
     assert !o.live | o.read "cascade cursor loaded after the first read";
   case K_WLOAD:
     if walk.loaded | walk.mark > -1 then o.live := false; endif;
@@ -745,7 +747,7 @@ begin
 end;
 
 rule "tick"
-  walk.mark > -MAX_LAG & cascade.mark >= 2
+  walk.mark > -MAX_LAG & cascade.mark >= 2 - CASCADE_LAG
 ==>
 var s0: array[s0_t] of slot_t; s1: array[s1_t] of slot_t;
 begin
