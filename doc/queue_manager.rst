@@ -122,7 +122,7 @@ The write registers of an operation are loaded at its t8 and held until the next
 - F2a: the table writes of the operation two ahead take place at t3, after the t2 read. At t4 the write data replaces each entry whose write address equals the packet.
 - F2b: the table writes of the operation ahead are computed at t4 of this operation. At t5 they replace the entries again. The second read addresses are worked out at t4 from the F2a result and from these writes, and the F2b hit chooses between the two at t5.
 - F3: the table writes of the operation ahead take place at t7, after the t5 second reads. At t7 they replace the words read at their addresses, for each of the two write ports.
-- A cursor moves at t5 and is used at t2 of the next operation. Its end is decided at t8 and checked at t5 of the next operation, so the next operation may read the entries of a stale cursor and then becomes a bubble. A load fills its cursor at t8, before the next operation's t5. Neither needs forwarding.
+- A cursor moves at t5 and is used at t2 of the next operation. Its end is decided at t8 and checked at t5 of the next operation, so the next operation may read the entries of a stale cursor and then becomes a bubble. A load fills its cursor at t8, before the next operation's t5, so an expiry or cascade right behind a live load of its own cursor has read the ended cursor and also becomes a bubble at t5. Neither needs forwarding.
 - The expiry's VOQ read at t5 follows the VOQ write of the operation ahead at its t8.
 
 There is no stall inside the pipeline. An operation that finds nothing to do passes as a bubble: a dequeue of an empty VOQ, a dequeue whose head the expiry ahead takes, an expiry or cascade whose cursor has ended, an expiry of a packet that is not due, and a load whose cursor is already loaded. Issue waits in two cases: a dequeue or expiry needs a free entry in the walker queue, reserved at issue, and an egress scheduler has at most one dequeue in flight until its cell list is complete.
@@ -297,6 +297,7 @@ The twelve-cycle pipeline needed the paths below, each found again by its mutant
 - Table writes of the operation ahead (``FORWARD_ENTRY_T5``). The same sequence. The enqueue of Q writes P's next link at the dequeue's t7, so without F2b the dequeue leaves the VOQ head undefined.
 - Second reads (``FORWARD_SECOND``). Two enqueues to one slot in consecutive slots. The second reads the slot table at t5, two cycles before the first writes it, and its append drops the first packet from the wheel. F3 was added.
 - Dequeue behind an expiry (``CANCEL_DEQUEUE``). The walk expires the head P of a VOQ and a dequeue of that VOQ issues in the next slot. The dequeue takes the head that it read at t0, which is P again, and leaves the VOQ out of order. The dequeue becomes a bubble at t3.
+- Expiry behind a walk load (``RELOAD_BUBBLE``). The walk is two ticks behind. A walk load fills the cursor with P, the only packet of its slot, and a dequeue of P in the next slot ends the walk. A second walk load, issued before the first had filled the cursor, fills it with the head of the next slot, and the expiry behind it, issued while P's cursor was loaded, visits P's stale next link and moves the new cursor off its slot. The expiry becomes a bubble at t5, and so does a cascade behind a cascade load. The model reaches this only with the walk allowed two ticks behind (``MAX_LAG``), and the cascade form only with ``CASCADE_LAG`` set to 1, which is left at 0 because it more than doubles the run.
 
 Two more were found by the RTL self-test in ``rtl/qm/sim``, below the level of the models.
 
@@ -338,14 +339,18 @@ collision     two frames queued to one VOQ, then a third, whose enqueue writes t
               the cycle after the scrub reads the tail with one flipped bit. A fourth repeats this with the scrub
               read a slot before the write. Both flips are reported, the write-backs are dropped and all four
               frames leave in order
-hazard        no dequeues and the tick held by the testbench. In each of 16 trials a frame Q is due in the
-              slot that the walk loads at the next tick, and a frame P with a lead of 511 ticks is enqueued
-              to the same slot at one of 16 offsets from the walk load. Some offsets make the walk expire Q
-              right behind the enqueue of P and visit P two slots after it (F2a on packet info). Then in 6
-              trials the head of a VOQ of output 2 is due at the next tick, and the dequeues are let on in
-              the cycle in which the walk issues the expiry of that head, so a dequeue of the VOQ follows in
-              the next slot (t3 bubble). Every Q and every due head must expire, every other frame must be
-              sent, and both paths must have been reached, counted from copy a's registers
+hazard        no dequeues and the tick held by the testbench. In each of 16 trials a frame Q is due in the slot
+              that the walk loads at the next tick, and a frame P with a lead of 511 ticks is enqueued to the
+              same slot at one of 16 offsets from the walk load. Some offsets make the walk expire Q right behind
+              the enqueue of P and visit P two slots after it (F2a on packet info). Then in 6 trials the head of
+              a VOQ of output 2 is due at the next tick, and the dequeues are let on in the cycle in which the
+              walk issues the expiry of that head, so a dequeue of the VOQ follows in the next slot (t3 bubble).
+              Then in 8 trials the walk is three ticks behind, a frame P is alone in its slot and a frame Q,
+              behind P in its VOQ, alone in the next, and the dequeues are let on near the walk load of P's slot,
+              so that P's dequeue ends the walk between two walk loads (expiry behind a walk load). Every Q and
+              every due head must expire, every other frame must be sent, all three paths must have been reached,
+              counted from copy a's registers, and every dequeue and expiry visit must find its packet queued and
+              every visit in the walked slot
 plain         random traffic on four inputs with short and long deadlines, one output stalled so that its
               packets expire, then another so that they pass the cascade, then a drain
 inject        the plain run with one upset in each class of copy register (long-lived ``free_head`` and

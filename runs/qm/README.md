@@ -284,3 +284,38 @@ row 11 hazard: 149353000 ERROR a due frame was sent
 ```
 
 Row 10 reads stale packet info for P, whose deadline has passed, so the walk expires P early into the wrong VOQ (28 expired after the F2a trials against 16). Row 11 dequeues a head that the expiry ahead has taken, so the frame is sent as well as expired. The plain and inject runs still pass with either fault, so the hazard run alone catches both rows. It also catches row 9.
+
+## Expiry behind a walk load
+
+`wheel_enqueue` (seed 321) on commit bdc42ea counted more expiries than frames queued and not sent and freed 2,176 cells twice. A probe build of the top-level testbench, kept outside the repository, logged every operation of copy a at t8 and every timer-link and slot-table write. A replay of that log against reference slot lists found every list consistent up to 6,236.475 us, where the walk visited a packet that was in no slot. The four operations before it, at t8:
+
+```
+6236.253 us  walk load, W 3391 (slot 319), cursor 7227, the slot's only packet
+6236.297 us  dequeue 7227 for output 3, cursor moved to 7227's stale next link 7423, walk ends, W 3392
+6236.342 us  walk load, slot 320, valid
+6236.386 us  expiry 7423, live, not due (deadline 3903 at tick 3902), cursor moved to 7423's next link, 0
+6236.475 us  expiry 0, live, due (deadline 2857); cell 0 had left VOQ 0 at 4174.564 us
+```
+
+The walk was 511 ticks behind the tick after the 13,100 level-1 packets, so its slots held the packets of the next revolution, which the dequeues of output 3 were taking. The expiry at 6,236.386 us was issued while the first load's cursor was loaded and took its packet from that cursor at t1. The dequeue had ended the cursor at t8, but the second load filled it again before the expiry's t5, so the expiry stayed live, visited 7423 and overwrote the new cursor with 0. The expiry of cell 0 then decremented VOQ 0 below zero, and output 0 dequeued cell 0 about 2,000 times until the end of the run, each time freeing it and expiring the frame at the framer. This happened once in the run. It needs the walk at least two ticks behind and a dequeue of the only packet of the slot just loaded, with no enqueue or cascade between the two walk loads. An earlier form of the case, with output 3 disabled over SPI after go, missed that coincidence by timing alone. The cascade has the same hazard behind a cascade load when it is a level-1 slot behind.
+
+An expiry or cascade whose operation ahead is a live load of its own cursor now becomes a bubble at t5, and it moves no cursor (`m_reloaded` in `rqm_qm_control.v`, commit 77fad41). Such an operation always read the ended cursor, because the load took place after its t1.
+
+| Run | RTL | WHEEL_EXPIRED | FRAMER_EXPIRED | EXPIRED | queued less sent | FREE_CELLS | USED_CELLS |
+|---|---|---|---|---|---|---|---|
+| `make -C tb run NAMES=wheel_enqueue` | bdc42ea | 14,366 | 5,318 | 19,470 | 17,604 | 18,424 | 30,752 |
+| the same | 77fad41 | 14,365 | 3,239 | 17,604 | 17,604 | 16,248 | 136 |
+
+EXPIRED differs from the sum before the mend because it was read 80 us before the other two while the loop was still expiring frames. With the mend, the replay of the probe log finds no slot, link or free-list error in the whole run, and the count lines of the checker pass. The case still fails on the overflows (16, 20, 18, 20), the 54 lost class-0 frames and the class-0 latency (86.444 us), and now also on `EXPIRED is 17604 but 17624 frames could not meet their deadline`: 20 of the 74 frames lost in the overflows were for the disabled output 3, and the doubled count had hidden that line.
+
+The hazard run of the unit self-test has eight new trials in which the walk is three ticks behind and the dequeue of P, alone in its slot, is let on near the walk load (`doc/queue_manager.rst`, Unit self-test). A monitor of queue membership by the operations at t8 fails any dequeue of a packet that is not queued and any expiry visit of a packet that is not queued or outside the walked slot.
+
+| Run | RTL | Result |
+|---|---|---|
+| `+hazard` | bdc42ea | `FAIL 12 errors`, first "expiry visit of a packet that is not queued" and "expiry visit outside the walked slot" at 211.657 us, 12 expiries right behind a walk load |
+| `+hazard` | 77fad41 | PASS, 6 expiries right behind a walk load, 8 of 8 P sent, 30 expired, every cell back |
+| `rtl/qm/sim/run.sh` | 77fad41 | all five runs PASS in 4 min 18 s (plain 2,278 enqueued, 1,970 sent, 308 expired; inject 2,528, 2,225, 303) |
+
+The pipeline model could not reach the hazard with the walk at most one tick behind. With `MAX_LAG` 2 and the new rule `RELOAD_BUBBLE` switched off it fails in 8 s with `walk cursor loaded after the first read` after walk load, dequeue, walk load, tick and expiry. With the rule on, `make model` passes with 10,972,240 states in 239 s on two threads for `qm_pipeline` (4,433,131 in 144 s before) and 1,293,409 states in 56 s for `qm_protocol`, and `make -C model mutants` fails all eleven copies in 3 min 11 s. With `CASCADE_LAG` 1 the cascade form fails in 4 s with `cascade cursor loaded after the first read` when the rule is off for the cascade only, and the model passes with 24,156,685 states in 349 s on three threads. That is over the 300 s limit, so `CASCADE_LAG` stays 0 and the cascade form is covered by that run by hand only.
+
+`make lint` passes and `make -C tb short PARALLEL=3 JOBS=3` ends with `19 passed, 0 failed` and 4 known failures in 2 min 57 s. Not run: the out-of-context synthesis and place and route of the unit (the mend adds a compare of three operation registers to the t5 cursor logic and to the t1 first-read choice), `make mutation-qm`, `make -C tb full` and the netlist runs, and a self-test trial of the cascade form.
