@@ -297,7 +297,7 @@ Row 10 reads stale packet info for P, whose deadline has passed, so the walk exp
 6236.475 us  expiry 0, live, due (deadline 2857); cell 0 had left VOQ 0 at 4174.564 us
 ```
 
-The walk was 511 ticks behind the tick after the 13,100 level-1 packets, so its slots held the packets of the next revolution, which the dequeues of output 3 were taking. The expiry at 6,236.386 us was issued while the first load's cursor was loaded and took its packet from that cursor at t1. The dequeue had ended the cursor at t8, but the second load filled it again before the expiry's t5, so the expiry stayed live, visited 7423 and overwrote the new cursor with 0. The expiry of cell 0 then decremented VOQ 0 below zero, and output 0 dequeued cell 0 about 2,000 times until the end of the run, each time freeing it and expiring the frame at the framer. This happened once in the run. It needs the walk at least two ticks behind and a dequeue of the only packet of the slot just loaded, with no enqueue or cascade between the two walk loads. An earlier form of the case, with output 3 disabled over SPI after go, missed that coincidence by timing alone. The cascade has the same hazard behind a cascade load when it is a level-1 slot behind.
+The walk was 511 ticks behind the tick after the 13,100 level-1 packets, so its slots held the packets of the next revolution, which the dequeues of output 3 were taking. The expiry at 6,236.386 us was issued while the first load's cursor was loaded and took its packet from that cursor at t1. The dequeue had ended the cursor at t8, but the second load filled it again before the expiry's t5, so the expiry stayed live, visited 7423 and overwrote the new cursor with 0. The expiry of cell 0 then decremented VOQ 0 below zero, and output 0 dequeued cell 0 about 2,200 times until the end of the run, each time freeing it and expiring the frame at the framer. This happened once in the run. It needs the walk at least two ticks behind and a dequeue of the only packet of the slot just loaded, with no other operation wanting a slot between the two walk loads. An earlier form of the case, with output 3 disabled over SPI after go, missed that coincidence by timing alone. The cascade has the same hazard behind a cascade load when it is a level-1 slot behind.
 
 An expiry or cascade whose operation ahead is a live load of its own cursor now becomes a bubble at t5, and it moves no cursor (`m_reloaded` in `rqm_qm_control.v`, commit 77fad41). Such an operation always read the ended cursor, because the load took place after its t1.
 
@@ -306,7 +306,7 @@ An expiry or cascade whose operation ahead is a live load of its own cursor now 
 | `make -C tb run NAMES=wheel_enqueue` | bdc42ea | 14,366 | 5,318 | 19,470 | 17,604 | 18,424 | 30,752 |
 | the same | 77fad41 | 14,365 | 3,239 | 17,604 | 17,604 | 16,248 | 136 |
 
-EXPIRED differs from the sum before the mend because it was read 80 us before the other two while the loop was still expiring frames. With the mend, the replay of the probe log finds no slot, link or free-list error in the whole run, and the count lines of the checker pass. The case still fails on the overflows (16, 20, 18, 20), the 54 lost class-0 frames and the class-0 latency (86.444 us), and now also on `EXPIRED is 17604 but 17624 frames could not meet their deadline`: 20 of the 74 frames lost in the overflows were for the disabled output 3, and the doubled count had hidden that line.
+EXPIRED differs from the sum before the mend because it was read 79 and 89 us before the other two while the loop was still expiring frames. With the mend, the replay of the probe log finds no slot, link or free-list error in the whole run, and the count lines of the checker pass. The case still fails on the overflows (16, 20, 18, 20), the 54 lost class-0 frames and the class-0 latency (86.444 us), and now also on `EXPIRED is 17604 but 17624 frames could not meet their deadline`: 20 of the 74 frames lost in the overflows were for the disabled output 3, and the doubled count had hidden that line.
 
 The hazard run of the unit self-test has eight new trials in which the walk is three ticks behind and the dequeue of P, alone in its slot, is let on near the walk load (`doc/queue_manager.rst`, Unit self-test). A monitor of queue membership by the operations at t8 fails any dequeue of a packet that is not queued and any expiry visit of a packet that is not queued or outside the walked slot.
 
