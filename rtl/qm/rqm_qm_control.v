@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own pipeline and read decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 513,
+    parameter STATE_BITS = 521,
     parameter PORT_BITS  = 533
 ) (
     input                   clk,
@@ -83,7 +83,7 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]    list_full;
     (* keep *) reg [63:0]   list_data;
     (* keep *) reg [11:0]   credit;
-    (* keep *) reg [7:0]    rr_input;
+    (* keep *) reg [15:0]   rr_input;                  // per output and class
     (* keep *) reg [3:0]    dequeue_busy;
     (* keep *) reg [31:0]   voq_nonempty;
     (* keep *) reg [1:0]    rr_kind;
@@ -294,7 +294,7 @@ module rqm_qm_control #(
     wire [3:0]    v_list_full;
     wire [63:0]   v_list_data;
     wire [11:0]   v_credit;
-    wire [7:0]    v_rr_input;
+    wire [15:0]   v_rr_input;
     wire [3:0]    v_dequeue_busy;
     wire [31:0]   v_voq_nonempty;
     wire [1:0]    v_rr_kind;
@@ -474,8 +474,9 @@ module rqm_qm_control #(
     wire walker_room = ({1'b0, v_job_count} + {1'b0, v_reserved}) < 3'd2;
 
     // EGRESS SCHEDULERS
-    // Class 0 before class 1, inputs in rotation from rr_input within a class. The result
-    // is registered every cycle, so the issue choice sees it one cycle late.
+    // Class 0 before class 1. Each class of each output has its own input pointer, so
+    // serving one class leaves the other's rotation where it was. The result is registered
+    // every cycle, so the issue choice sees it one cycle late.
     reg  [3:0]  sched_ready;
     reg  [23:0] sched_voq;                 // 4 x 6
     reg  [7:0]  sched_input;               // 4 x 2
@@ -490,7 +491,7 @@ module rqm_qm_control #(
             found = 1'b0;
             for (c = 0; c < 2; c = c + 1)
                 for (k = 0; k < 4; k = k + 1) begin
-                    in = v_rr_input[2*o +: 2] + k[1:0];
+                    in = v_rr_input[4*o + 2*c +: 2] + k[1:0];
                     if (!found && v_voq_nonempty[{in, o[1:0], c[0]}]) begin
                         found = 1'b1;
                         sched_voq[6*o +: 6]   = {1'b0, in, o[1:0], c[0]};
@@ -1308,11 +1309,15 @@ module rqm_qm_control #(
                 rr_enqueue <= enq_port_q + 2'd1;
             if (issued == K_DEQ) begin
                 rr_dequeue <= deq_port_q + 2'd1;
-                case (deq_port_q)
-                    2'd0:    rr_input[1:0] <= deq_input_q + 2'd1;
-                    2'd1:    rr_input[3:2] <= deq_input_q + 2'd1;
-                    2'd2:    rr_input[5:4] <= deq_input_q + 2'd1;
-                    default: rr_input[7:6] <= deq_input_q + 2'd1;
+                case ({deq_port_q, deq_voq_q[0]})
+                    3'd0:    rr_input[1:0]   <= deq_input_q + 2'd1;
+                    3'd1:    rr_input[3:2]   <= deq_input_q + 2'd1;
+                    3'd2:    rr_input[5:4]   <= deq_input_q + 2'd1;
+                    3'd3:    rr_input[7:6]   <= deq_input_q + 2'd1;
+                    3'd4:    rr_input[9:8]   <= deq_input_q + 2'd1;
+                    3'd5:    rr_input[11:10] <= deq_input_q + 2'd1;
+                    3'd6:    rr_input[13:12] <= deq_input_q + 2'd1;
+                    default: rr_input[15:14] <= deq_input_q + 2'd1;
                 endcase
                 dequeue_busy[deq_port_q] <= 1'b1;
             end
@@ -1749,7 +1754,7 @@ module rqm_qm_control #(
             list_full <= 4'd0;
             list_data <= 64'd0;
             credit <= {4{3'd4}};
-            rr_input <= 8'd0;
+            rr_input <= 16'd0;
             dequeue_busy <= 4'd0;
             voq_nonempty <= 32'd0;
             rr_kind <= 2'd0;

@@ -40,7 +40,7 @@ module rqm_queue_manager (
 );
 
 
-    localparam STATE_BITS = 513;
+    localparam STATE_BITS = 521;
     localparam PORT_BITS  = 533;
 
     // BOUNDARY
