@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own pipeline and read decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 521,
+    parameter STATE_BITS = 522,
     parameter PORT_BITS  = 533
 ) (
     input                   clk,
@@ -87,6 +87,7 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]    dequeue_busy;
     (* keep *) reg [31:0]   voq_nonempty;
     (* keep *) reg [1:0]    rr_kind;
+    (* keep *) reg          rr_wheel;
     (* keep *) reg [1:0]    rr_enqueue;
     (* keep *) reg [1:0]    rr_dequeue;
     (* keep *) reg          walk_loaded;
@@ -298,6 +299,7 @@ module rqm_qm_control #(
     wire [3:0]    v_dequeue_busy;
     wire [31:0]   v_voq_nonempty;
     wire [1:0]    v_rr_kind;
+    wire          v_rr_wheel;
     wire [1:0]    v_rr_enqueue;
     wire [1:0]    v_rr_dequeue;
     wire          v_walk_loaded;
@@ -315,8 +317,8 @@ module rqm_qm_control #(
         v_expire_tail, v_expire_cells, v_job_count, v_job_data, v_reserved, v_walker_busy,
         v_walker_wait, v_walker_cell, v_walker_left, v_walker_first, v_walker_output,
         v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data, v_credit,
-        v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_enqueue, v_rr_dequeue,
-        v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
+        v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_wheel, v_rr_enqueue,
+        v_rr_dequeue, v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
         v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step
     } = voted;
 
@@ -325,8 +327,8 @@ module rqm_qm_control #(
         prefetch_full, prefetch_cell, rr_pop, rr_splice, expire_valid, expire_head, expire_tail,
         expire_cells, job_count, job_data, reserved, walker_busy, walker_wait, walker_cell,
         walker_left, walker_first, walker_output, walker_expire, walker_head, walker_cells,
-        list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_enqueue,
-        rr_dequeue, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry,
+        list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_wheel,
+        rr_enqueue, rr_dequeue, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry,
         cascade_base, wheel_started, scrub_address, scrub_step
     };
 
@@ -526,10 +528,19 @@ module rqm_qm_control #(
         end
     end
 
-    wire want_enq = enq_found;
-    wire want_deq = deq_found && walker_room;
-    wire want_cas = v_wheel_started && (v_cascade_loaded || cascade_due_q);
-    wire want_exp = v_wheel_started && (v_walk_loaded ? walker_room : walk_due_q);
+    wire want_enq   = enq_found;
+    wire want_deq   = deq_found && walker_room;
+    wire want_cas   = v_wheel_started && (v_cascade_loaded || cascade_due_q);
+    wire want_exp   = v_wheel_started && (v_walk_loaded ? walker_room : walk_due_q);
+    wire want_wheel = want_cas || want_exp;
+
+    // Slots rotate over three turns: enqueue, dequeue and the wheel. Each of the three gets
+    // at least one slot in three while it has work, whatever the others do, and a turn with
+    // nothing to issue passes to the next. The wheel turn alternates between the cascade and
+    // the walk, and goes to either one alone when the other has nothing to do.
+    wire       wheel_cascade = want_cas && (!want_exp || !v_rr_wheel);
+    wire [2:0] wheel_kind    = wheel_cascade ? (v_cascade_loaded ? K_CAS : K_CLOAD)
+                                             : (v_walk_loaded ? K_EXP : K_WLOAD);
 
     reg [2:0] issue_kind;
     reg [1:0] issue_turn;
@@ -538,13 +549,16 @@ module rqm_qm_control #(
     always @(*) begin
         issue_kind = K_IDLE;
         issue_turn = v_rr_kind;
-        for (b = 3; b >= 0; b = b - 1) begin
-            turn = v_rr_kind + b[1:0];
+        for (b = 2; b >= 0; b = b - 1) begin
+            case (v_rr_kind)
+                2'd1:    turn = b == 0 ? 2'd1 : b == 1 ? 2'd2 : 2'd0;
+                2'd2:    turn = b == 0 ? 2'd2 : b == 1 ? 2'd0 : 2'd1;
+                default: turn = b[1:0];
+            endcase
             case (turn)
-                2'd0: if (want_enq) begin issue_kind = K_ENQ; issue_turn = turn; end
-                2'd1: if (want_deq) begin issue_kind = K_DEQ; issue_turn = turn; end
-                2'd2: if (want_cas) begin issue_kind = v_cascade_loaded ? K_CAS : K_CLOAD; issue_turn = turn; end
-                default: if (want_exp) begin issue_kind = v_walk_loaded ? K_EXP : K_WLOAD; issue_turn = turn; end
+                2'd0:    if (want_enq)   begin issue_kind = K_ENQ;      issue_turn = turn; end
+                2'd1:    if (want_deq)   begin issue_kind = K_DEQ;      issue_turn = turn; end
+                default: if (want_wheel) begin issue_kind = wheel_kind; issue_turn = turn; end
             endcase
         end
         if (!running)
@@ -1168,6 +1182,7 @@ module rqm_qm_control #(
         dequeue_busy <= v_dequeue_busy;
         voq_nonempty <= v_voq_nonempty;
         rr_kind <= v_rr_kind;
+        rr_wheel <= v_rr_wheel;
         rr_enqueue <= v_rr_enqueue;
         rr_dequeue <= v_rr_dequeue;
         walk_loaded <= v_walk_loaded;
@@ -1302,7 +1317,11 @@ module rqm_qm_control #(
                 deq_input_q  <= deq_input;
             end
             if (issued != K_IDLE)
-                rr_kind <= issue_turn_q + 2'd1;
+                rr_kind <= issue_turn_q == 2'd2 ? 2'd0 : issue_turn_q + 2'd1;
+            if (issued == K_CAS || issued == K_CLOAD)
+                rr_wheel <= 1'b1;
+            if (issued == K_EXP || issued == K_WLOAD)
+                rr_wheel <= 1'b0;
             if (issued == K_DEQ || issued == K_EXP)
                 reserved <= v_reserved + 2'd1;
             if (issued == K_ENQ)
@@ -1758,6 +1777,7 @@ module rqm_qm_control #(
             dequeue_busy <= 4'd0;
             voq_nonempty <= 32'd0;
             rr_kind <= 2'd0;
+            rr_wheel <= 1'd0;
             rr_enqueue <= 2'd0;
             rr_dequeue <= 2'd0;
             walk_loaded <= 1'd0;

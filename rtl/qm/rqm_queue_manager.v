@@ -40,7 +40,7 @@ module rqm_queue_manager (
 );
 
 
-    localparam STATE_BITS = 521;
+    localparam STATE_BITS = 522;
     localparam PORT_BITS  = 533;
 
     // BOUNDARY
