@@ -1954,6 +1954,61 @@ module rqm_qm_control #(
         if (reset) in_flight <= 4'd0;
         cycle = cycle + 1;
     end
+
+    // SHARE RULE
+    // Counted at the choice in phase 2. While it has work, enqueue, dequeue and the wheel
+    // must each be chosen within three choices, and the cascade and the walk each within six.
+    integer passed_enq = 0, passed_deq = 0, passed_wheel = 0, passed_cas = 0, passed_exp = 0;
+    wire    chose_cas = issue_kind == K_CAS || issue_kind == K_CLOAD;
+    wire    chose_exp = issue_kind == K_EXP || issue_kind == K_WLOAD;
+
+    task share_rule;
+        input integer passed;
+        input integer limit;
+        input [8*8-1:0] name;
+        if (passed >= limit) begin
+            check_errors = check_errors + 1;
+            $display("%t ERROR share rule: %m %0s passed over at %0d choices in a row", $time, name, passed);
+        end
+    endtask
+
+    always @(posedge clk)
+        if (!reset && running && ph2) begin
+            passed_enq   = want_enq && issue_kind != K_ENQ ? passed_enq + 1 : 0;
+            passed_deq   = want_deq && issue_kind != K_DEQ ? passed_deq + 1 : 0;
+            passed_wheel = want_wheel && !chose_cas && !chose_exp ? passed_wheel + 1 : 0;
+            passed_cas   = want_cas && !chose_cas ? passed_cas + 1 : 0;
+            passed_exp   = want_exp && !chose_exp ? passed_exp + 1 : 0;
+            share_rule(passed_enq, 3, "enqueue");
+            share_rule(passed_deq, 3, "dequeue");
+            share_rule(passed_wheel, 3, "wheel");
+            share_rule(passed_cas, 6, "cascade");
+            share_rule(passed_exp, 6, "walk");
+        end
+
+    // CLASS ROTATION RULE
+    // At a dequeue of output o and class c, every other input whose VOQ of that output and
+    // class showed a packet to the scheduler is passed over once. Round robin within the
+    // class passes an input over three times at most before it is served.
+    reg [31:0] nonempty_seen = 32'd0;
+    integer    skipped [0:31];
+    integer    r;
+    initial for (r = 0; r < 32; r = r + 1) skipped[r] = 0;
+    always @(posedge clk) begin
+        nonempty_seen <= v_voq_nonempty;
+        if (!reset && running && ph2 && issue_kind == K_DEQ)
+            for (r = 0; r < 4; r = r + 1)
+                if (r[1:0] == deq_input || !nonempty_seen[{r[1:0], deq_voq[2:0]}])
+                    skipped[{r[1:0], deq_voq[2:0]}] = 0;
+                else begin
+                    skipped[{r[1:0], deq_voq[2:0]}] = skipped[{r[1:0], deq_voq[2:0]}] + 1;
+                    if (skipped[{r[1:0], deq_voq[2:0]}] > 3) begin
+                        check_errors = check_errors + 1;
+                        $display("%t ERROR class rotation: %m input %0d of output %0d class %0d passed over %0d times",
+                                 $time, r, deq_voq[2:1], deq_voq[0], skipped[{r[1:0], deq_voq[2:0]}]);
+                    end
+                end
+    end
 `endif
 
     // Bits that nothing reads

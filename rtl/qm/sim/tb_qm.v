@@ -67,6 +67,7 @@ module tb_qm;
     reg [13:0] frame_cell  [0:16383][0:3];
     reg [1:0]  frame_state [0:16383];
     reg [1:0]  frame_mark  [0:16383];       // directed frames: 1 must expire, 2 must be sent
+    reg [15:0] frame_deadline [0:16383];
     reg [31:0] frame_order [0:16383];
     reg [31:0] voq_sent    [0:63];          // order number of the last frame sent per VOQ
     reg [31:0] order_next;
@@ -89,8 +90,9 @@ module tb_qm;
     reg        upset_bit;
     integer short_share = 30;
     integer tick_running = 1;
+    integer tick_period = 400;
     always @(posedge clk) begin
-        if (tick_running && $time % 400 < 11) tick_count <= tick_count + 16'd1;
+        if (tick_running && $time % tick_period < 11) tick_count <= tick_count + 16'd1;
         if (expired) expired_count = expired_count + 1;
         if (upset_uncorrectable) fail("uncorrectable upset reported");
         if (upset_corrected) begin
@@ -137,6 +139,7 @@ module tb_qm;
                     frame_mark[frame_head]  = 2'd0;
                     frame_voq[frame_head]   = voq;
                     frame_cells[frame_head] = n[4:0];
+                    frame_deadline[frame_head] = deadline;
                     frame_order[frame_head] = order_next;
                     order_next = order_next + 1;
                     for (k = 0; k < 3; k = k + 1)
@@ -162,6 +165,7 @@ module tb_qm;
     reg [5:0]  fv;
     reg [15:0] entry;
     integer stall_output = -1;
+    integer closed_output = -1;             // never shows room
     always @(posedge clk) begin
         for (o = 0; o < 4; o = o + 1) begin
             egress_frame_done[o] <= 1'b0;
@@ -169,7 +173,7 @@ module tb_qm;
             if (list_valid[o] && list_ready[o]) fifo_level[o] = fifo_level[o] + 1;
             if (o != stall_output && fifo_level[o] > 0 && ($random(seed) & 1)) fifo_level[o] = fifo_level[o] - 1;
             list_ready[o] <= fifo_level[o] < 63 && (($random(seed) & 3) != 0) && !free_valid[o];
-            list_room[o]  <= fifo_level[o] <= 38;
+            list_room[o]  <= fifo_level[o] <= 38 && o != closed_output;
             if (free_valid[o] && free_ready[o]) free_valid[o] <= 1'b0;
             if (done_delay[o] > 0) begin
                 done_delay[o] = done_delay[o] - 1;
@@ -219,6 +223,20 @@ module tb_qm;
             if (dut.copy_a.o_kind == 3'd3 && dut.copy_a.o_live && !dut.copy_a.o_due) exp_kept = exp_kept + 1;
         end
 
+    // An expiry must fall after its frame's deadline tick, however far the walk lags.
+    always @(posedge clk)
+        if (dut.copy_a.running && dut.copy_a.v_phase[0] && dut.copy_a.o_kind == 3'd3 && dut.copy_a.o_live &&
+            dut.copy_a.o_due && $signed(tick_count - frame_deadline[dut.copy_a.o_p]) < 1)
+            fail("a frame expired at or before its deadline tick");
+
+    // Cascades that move a packet to level 0 512 ticks or more ahead of its deadline, which
+    // only a cascade that lags behind its slot can do.
+    integer early_cascades = 0;
+    always @(posedge clk)
+        if (dut.copy_a.running && dut.copy_a.v_phase[0] && dut.copy_a.o_kind == 3'd4 && dut.copy_a.o_live &&
+            $signed(dut.copy_a.o_dl - tick_count) >= 512)
+            early_cascades = early_cascades + 1;
+
     // Expiries that read a packet's info two slots after an enqueue wrote it (F2a), and
     // dequeues right behind an expiry that takes their head (t3 bubble). Both are worked
     // out here from the copy's registers, apart from the hit and cancel signals.
@@ -251,6 +269,7 @@ module tb_qm;
             frame_mark[head]  = 2'd0;
             frame_voq[head]   = voq;
             frame_cells[head] = cells[4:0];
+            frame_deadline[head] = deadline;
             frame_order[head] = order_next;
             order_next = order_next + 1;
             for (k = 0; k < 3; k = k + 1)
@@ -405,6 +424,7 @@ module tb_qm;
     // RUN
     integer v, total, step, trial;
     reg [13:0] frame_p;
+    reg [15:0] deadline_fill;
     reg [13:0] frame_a, frame_b, frame_c, table_at [0:5];
     initial begin
         order_next = 0;
@@ -575,6 +595,71 @@ module tb_qm;
                 fail("cells lost");
             if (f2a_info_hits == 0) fail("no expiry read a packet's info two slots after its enqueue");
             if (head_bubbles == 0) fail("no dequeue followed an expiry of its head");
+            if (errors == 0 && check_errors == 0) $display("PASS");
+            else $display("FAIL %0d errors", errors + check_errors);
+            $finish;
+        end
+
+        // Lagging wheel. One level-1 slot is filled for an output without room, and the tick
+        // then steps once a slot, so the cascade of that slot and the walk fall more than 256
+        // ticks behind. Frames with a lead of 32,511 ticks sent meanwhile reach the level-1
+        // slot in cascade and go to level 0 early. Every frame of the full slot must expire
+        // after its deadline tick, every long-lead frame must be sent, and some long-lead
+        // frame must have been cascaded early.
+        if ($test$plusargs("lag")) begin
+            traffic = 0;
+            enable = 1'b0;
+            closed_output = 3;
+            wait_walk_done;
+            deadline_fill = {tick_count[15:8] + 8'd5, 8'd0};
+            for (trial = 0; trial < 600; trial = trial + 1) begin
+                send_frame_lead(trial % 4, 3, 1, deadline_fill - tick_count, frame_p);
+                frame_mark[frame_p] = 2'd1;
+            end
+            $display("%t lag: 600 frames for tick %0d filed by tick %0d", $time, deadline_fill, tick_count);
+
+            tick_period = 44;
+            wait (tick_count == deadline_fill + 16'd300);
+            for (trial = 0; trial < 24; trial = trial + 1) begin
+                send_frame_lead(trial % 4, trial % 3, 1, 32511, frame_p);
+                frame_mark[frame_p] = 2'd2;
+            end
+            $display("%t lag: long-lead frames sent at tick %0d, cascade boundary %0d, walk tick %0d", $time,
+                     tick_count, dut.copy_a.v_cascade_base, dut.copy_a.v_walk_tick);
+            wait ($signed(dut.copy_a.v_cascade_base - deadline_fill) > 0);
+            tick_period = 400;
+            $display("%t lag: cascade of the full slot ended at tick %0d, walk tick %0d, early cascades %0d", $time,
+                     tick_count, dut.copy_a.v_walk_tick, early_cascades);
+
+            // Dequeues stay off until the walk has caught up, so that it passes every
+            // long-lead frame while the frame is queued.
+            step = 0;
+            while ((expired_count < 600 || dut.copy_a.v_walk_tick != tick_count) && step < 60000) begin
+                @(negedge clk);
+                step = step + 1;
+            end
+            $display("%t lag: expired %0d, walk tick %0d at tick %0d", $time, expired_count,
+                     dut.copy_a.v_walk_tick, tick_count);
+            enable = 1'b1;
+            repeat (2000) @(negedge clk);
+            closed_output = -1;
+            repeat (3000) @(negedge clk);
+            total = 0;
+            for (v = 0; v < 32; v = v + 1) begin
+                @(negedge clk) voq_count_address = v[5:0];
+                @(posedge clk); @(negedge clk);
+                total = total + voq_count;
+            end
+            step = held[0] + held[1] + held[2] + held[3];
+            $display("%t drained: enqueued %0d sent %0d expired %0d queued %0d free %0d held %0d",
+                     $time, enqueued, sent, expired_count, total, free_cells, step);
+            if (total != 0) fail("VOQs not empty after the drain");
+            if (sent + expired_count != enqueued) fail("sent and expired do not add up");
+            if (marked_sent != 24) fail("a long-lead frame was not sent");
+            if (expired_count != 600) fail("a frame of the full slot was not expired, or another was");
+            if (free_cells + step + prefetch_valid[0] + prefetch_valid[1] + prefetch_valid[2] + prefetch_valid[3] != 16384)
+                fail("cells lost");
+            if (early_cascades == 0) fail("no packet was cascaded early");
             if (errors == 0 && check_errors == 0) $display("PASS");
             else $display("FAIL %0d errors", errors + check_errors);
             $finish;
