@@ -252,7 +252,9 @@ module rqm_qm_control #(
     // take. The take leaves through a register, so the FIFO pops one cycle after it and still
     // shows the entry in that cycle. A decoded entry arrives three cycles after the FIFO showed
     // it, so an entry taken in any of the four cycles before its arrival or in the cycle of its
-    // arrival is not held.
+    // arrival is not held. Only the held flag waits for the take. The entry is loaded at every
+    // turn of its valid port, because it is read only while held, and this keeps the take off
+    // the load enables of the 360 entry bits.
     reg [3:0]    enqueue_valid_q, free_valid_q, enqueue_taken_q, free_taken_q;
     reg [3:0]    enqueue_valid_q2, free_valid_q2, enqueue_taken_q2, free_taken_q2;
     reg [3:0]    enqueue_valid_q3, free_valid_q3, enqueue_taken_q3, free_taken_q3;
@@ -1213,20 +1215,22 @@ module rqm_qm_control #(
         enqueue_held <= enqueue_held & ~enqueue_take;
         free_held    <= free_held & ~free_take;
         for (i = 0; i < 4; i = i + 1) begin
-            if (request_turn == i[1:0] && enqueue_valid_q3[i] && !enqueue_taken_q4[i] && !enqueue_taken_q3[i] &&
-                !enqueue_taken_q2[i] && !enqueue_taken_q[i] && !enqueue_take[i]) begin
-                enqueue_held[i]            <= 1'b1;
+            if (request_turn == i[1:0] && enqueue_valid_q3[i]) begin
                 enqueue_r[57*i +: 57]      <= enqueue_word;
                 enqueue_corrected_r[i]     <= enqueue_corrected;
                 enqueue_uncorrectable_r[i] <= enqueue_uncorrectable;
             end
-            if (request_turn == i[1:0] && free_valid_q3[i] && !free_taken_q4[i] && !free_taken_q3[i] &&
-                !free_taken_q2[i] && !free_taken_q[i] && !free_take[i]) begin
-                free_held[i]            <= 1'b1;
+            if (request_turn == i[1:0] && enqueue_valid_q3[i] && !enqueue_taken_q4[i] && !enqueue_taken_q3[i] &&
+                !enqueue_taken_q2[i] && !enqueue_taken_q[i] && !enqueue_take[i])
+                enqueue_held[i] <= 1'b1;
+            if (request_turn == i[1:0] && free_valid_q3[i]) begin
                 freed_r[33*i +: 33]     <= free_word;
                 free_corrected_r[i]     <= free_corrected;
                 free_uncorrectable_r[i] <= free_uncorrectable;
             end
+            if (request_turn == i[1:0] && free_valid_q3[i] && !free_taken_q4[i] && !free_taken_q3[i] &&
+                !free_taken_q2[i] && !free_taken_q[i] && !free_take[i])
+                free_held[i] <= 1'b1;
         end
         list_room_q     <= list_room;
         frame_done_q    <= egress_frame_done;
