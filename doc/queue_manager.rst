@@ -129,7 +129,26 @@ There is no stall inside the pipeline. An operation that finds nothing to do pas
 
 The first read at t2 is worked out at t1 in the same way. A dequeue's packet is the head of the decoded VOQ entry or of the VOQ write two ahead (F1a). An expiry's or cascade's packet is its cursor, or the timer next link to which the middle op moves the cursor at its t5, taken from the middle op's entry or from its F2b word.
 
-Slots are given in rotation to four sources: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs), the cascade and the expiry walk. A source that has nothing to issue passes its turn to the next. The choice is made and registered in phase 2 of a slot, and the operation issues in phase 3, so t0 follows in the next cycle. A request stream holds its entry until it is taken, and a credit, a walker entry or a busy flag can only change in the operation's favour in between, so the registered choice stays valid.
+Slots are given in rotation to three turns: enqueue requests (round robin over the inputs), dequeues (round robin over the outputs) and the wheel. The wheel turn goes to the cascade and the expiry walk alternately, and to either one alone when the other has nothing to issue. A turn whose source has nothing to issue passes to the next, and after an issue the rotation goes on from the turn that follows the one that issued. The choice is made and registered in phase 2 of a slot, and the operation issues in phase 3, so t0 follows in the next cycle. A request stream holds its entry until it is taken, and a credit, a walker entry or a busy flag can only change in the operation's favour in between, so the registered choice stays valid.
+
+Every slot that goes to another source moves the rotation at least one turn nearer to a waiting source, so a source with work waits two slots at most. Each of the three turns therefore gets at least one slot in three while it has work, whatever the other two do, and the cascade and the walk each at least one in six while both have work. Slots that a source leaves go to the others.
+
+=========== ================================= ============================== ==========================
+Source      Needed, minimum frames on four    Guaranteed while it has work   At qm_clk 90 MHz
+            ports
+=========== ================================= ============================== ==========================
+enqueue     5.95 M/s                          1 slot in 3                    7.50 M/s
+dequeue     5.95 M/s                          1 slot in 3                    7.50 M/s
+wheel       up to 5.95 M/s cascades, up to    1 slot in 3                    7.50 M/s
+            5.95 M/s expiries and 0.63 M/s
+            walk loads, on average
+cascade                                       1 slot in 6, 1 in 3 while the  3.75 M/s, 7.50 M/s
+                                              walk has nothing to issue
+expiry walk                                   1 slot in 6, 1 in 3 while the  3.75 M/s, 7.50 M/s
+                                              cascade has nothing to issue
+=========== ================================= ============================== ==========================
+
+Enqueue and dequeue thus keep 26 % above the line rate of minimum frames whatever the wheel has to do. A dequeue also needs a free walker entry, which the expiry walk uses too. The enqueue and dequeue rates cannot exceed the arrival and egress rates for long, so the wheel gets at least 22.5 - 2 x 5.95 = 10.6 M/s on average. Under a burst it can fall behind the tick, which delays the reclaim of cells and never a deadline (see the timing wheel).
 
 Timing wheel
 ------------
@@ -149,10 +168,19 @@ The expiry walk keeps a walk tick W. Level-0 slot W mod 512 is walked once tick 
 
 A packet appended to a slot after the walk has passed its tail is left for the next revolution. It cannot be due before then, because its deadline is at least the tick at which it was filed.
 
+The cascade and the walk may fall behind the tick when a burst gives them more work than their share of the slots. The rules above still hold in that case.
+
+- A packet is always kept in the slot given by its stored level and deadline, so a dequeue or an expiry finds it however far the wheel lags.
+- An expiry compares the packet's own deadline with the tick of its t4, so a lagging walk is late but never early. A lagging cascade raises a passed deadline to the tick of its compare, as it does on time.
+- A lead of 32,511 ticks cannot reach the level-1 slot in cascade while the cascade is at most 256 ticks past that slot's first tick, and a lead within the class-1 bound (31,312 ticks) while it is at most 1,455 ticks past. A cascade further behind can meet a packet of the slot's next revolution. It moves that packet to level 0 early, and the walk finds it not due and keeps it until its own deadline has passed. This costs walk visits, one per revolution, and never expires a packet early.
+- The compares of ``tick_count`` with the walk tick, the cascade boundary and a stored deadline are taken modulo 2^16. They are right while the walk, the cascade and every unlinked deadline stay less than 32,512 ticks (51.9 ms) behind the tick.
+
+The longest lag comes from one level-1 slot that holds every queued packet, which ``doc/specification.rst`` (Time base and timing wheel) derives.
+
 Egress schedulers
 -----------------
 
-Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
+Each output has a scheduler with a frame credit, four after reset. The credit drops by one when a dequeue is issued and rises by one for each pulse on ``egress_frame_done[p]`` and for each dequeue that became a bubble. A scheduler issues a dequeue when ``enable`` is high, its credit is above zero, ``list_room[p]`` is high, it has no dequeue in flight, and one of its VOQs is not empty. Class 0 goes before class 1. Within a class the four inputs are served round robin, from a pointer of that output and class that a dequeue of the class sets to the input after the one it served. The non-empty flags come from the VOQ counts as written at t8, so a flag can be two operations old and a dequeue can find its VOQ empty.
 
 ``list_room[p]`` is registered in each copy, the scheduler's result is registered every cycle, and the issue choice at phase 2 uses the registered result. A room sample therefore reaches the issue three cycles after the cycle in which the port showed it. The FIFO counts an entry in its room from the cycle after it took the entry, so the sample is only good if it was taken after the cycle in which the previous dequeue's last entry was taken. A dequeue stays in flight until that cycle has passed: its busy flag is cleared in the cycle after the last entry was taken, and the scheduler sees the cleared flag a cycle later, with a room sample that counts the entry.
 
@@ -178,7 +206,7 @@ Triplication
 
 The control sits in three instances of ``rqm_qm_control`` (``copy_a``, ``copy_b``, ``copy_c``) marked keep_hierarchy. Their registers fall into three classes.
 
-- Long-lived state is voted, and each copy computes its next value from the voted value, so an upset copy is repaired on the next cycle. These 513 bits per copy are the phase, the reset fill, the free head and count, the port chains and prefetch entries, the expired chain, the walker and its job queue, the cell-list entries, credits, busy and non-empty flags, every round-robin pointer, the two cursors with the walk tick and cascade boundary, and the scrub address and step. Each of these registers is marked keep.
+- Long-lived state is voted, and each copy computes its next value from the voted value, so an upset copy is repaired on the next cycle. These 522 bits per copy are the phase, the reset fill, the free head and count, the port chains and prefetch entries, the expired chain, the walker and its job queue, the cell-list entries, credits, busy and non-empty flags, every round-robin pointer, the two cursors with the walk tick and cascade boundary, and the scrub address and step. Each of these registers is marked keep.
 - Operation registers are loaded for one operation and read only within that operation's twelve cycles: the issue choice, the young, middle and old stages, the write registers, the pop and splice in flight and the scrub words. Each copy keeps its own without voted feedback. An upset there spoils that copy's operation, and the port voters outvote it.
 - Port, read and boundary registers are loaded every cycle, and the held requests at each turn.
 
@@ -188,7 +216,7 @@ Every operation register must be loaded in the slot in which it is read. The sel
 
 An upset operation register can also reach the next operations of its copy through the forwarding paths, because a copy forwards its own write registers. Its ports then differ until an operation reads the stored words without a forwarding hit.
 
-The mismatch flag compares every long-lived bit of the three copies: the 513 voted bits and the 5 bits of ``port_phase``, 518 in all. The compare sits beside the state voter, as one XOR pair per bit and an OR tree that is registered in groups of 32 bits, so it adds no logic to the paths through the voter. The request turn counter and the flag's own hold-off counter are triplicated registers, and their disagreements are added to the same flag.
+The mismatch flag compares every long-lived bit of the three copies: the 522 voted bits and the 5 bits of ``port_phase``, 527 in all. The compare sits beside the state voter, as one XOR pair per bit and an OR tree that is registered in groups of 32 bits, so it adds no logic to the paths through the voter. The request turn counter and the flag's own hold-off counter are triplicated registers, and their disagreements are added to the same flag.
 
 An upset long-lived register differs from the other copies for one cycle. An upset operation register can differ again in a later cycle, when its copy computes a long-lived next value from it. The flag therefore counts a repair only after 63 cycles without a disagreement. ``voter_mismatch`` is a one-cycle pulse two cycles after the first cycle of disagreement, a disagreement that lasts is counted once, and two upsets less than 64 cycles apart are counted as one.
 
@@ -217,7 +245,8 @@ splice of a chain ending in a port's last cell      that port's chain ends, and 
 scrub write-back of a link the walker reads         the write-back is dropped, so no address is read and written in one cycle
 tick during an operation                            an enqueue files by the tick at its t0, an expiry and a cascade compare
                                                     with the tick of their t4
-request sources in one slot                         rotation over enqueue, dequeue, cascade and expiry walk
+request sources in one slot                         rotation over enqueue, dequeue and the wheel, whose turn alternates
+                                                    between the cascade and the expiry walk
 =================================================== ===========================================================================
 
 Reset
@@ -279,6 +308,7 @@ Both models are cut down from the sizes first planned, because four cells ran pa
 - The message model has 3 cells, 2 ports with one VOQ each, frames of 1 or 2 cells, one prefetch entry per port, one credit per output, 2 level-0 slots and 3 level-1 slots of one tick. The egress reader handles a frame in one step.
 - The pipeline model has 3 single-cell packets and enqueue leads of 0 and 2 ticks only, one for each level. Being single-cell, it leaves out the cell link table, the free-list engine, the walker and the scrubber, which the message model covers at operation level. It has no liveness property. Instead a tick waits for the walk, and a packet left three ticks past its deadline makes the model fail. Ticks fall between slots. The forwarding compares are made at the cycle of use rather than a cycle ahead as in the RTL, which gives the same result because neither side of a compare changes in between. Fields that no later stage reads are dropped at the end of t3 and t7 to keep the state count down.
 - Neither model has upsets, resets or more than one VOQ per output.
+- Neither model has the issue rotation. Any operation may take any slot, so the models cover every order that the rotation can give, but not the share that each source gets, and with one VOQ per output they have no input pointer of a class. Both let a tick pass only while the cascade is ahead of it and the walk at most one tick behind, so neither has a lagging cascade or a walk more than a tick late. The shares, the class pointers and the lagging wheel are checked by the self-test below and by the reasoning under Pipeline and Timing wheel.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -327,7 +357,9 @@ list_stream_stops             stop one output's cell-list stream after it has ta
 Unit self-test
 ~~~~~~~~~~~~~~
 
-``rtl/qm/sim/run.sh`` builds the unit with its testbench in Icarus, with ``QM_SELF_TEST`` defined so that the slot and room checks above are compiled in, and runs it five times. Every run must end with no check error, and the traffic runs with every cell back on the free list or in a writer.
+``rtl/qm/sim/run.sh`` builds the unit with its testbench in Icarus, with ``QM_SELF_TEST`` defined so that the slot and room checks above are compiled in, and runs it six times. Every run must end with no check error, and the traffic runs with every cell back on the free list or in a writer.
+
+The self-test build also checks the rotation at every choice in phase 2 of every copy. Enqueue, dequeue and the wheel must each be chosen within three choices while they have work, and the cascade and the walk each within six (share rule). At a dequeue of an output and class, an input whose VOQ of that output and class showed a packet to the scheduler and was not served is passed over, and no input may be passed over four times in a row (class rotation rule). The testbench fails a run in which an expiry falls on or before its frame's deadline tick.
 
 ============= ===================================================================================================
 Run           Stimulus and checks
@@ -346,6 +378,12 @@ hazard        no dequeues and the tick held by the testbench. In each of 16 tria
               the cycle in which the walk issues the expiry of that head, so a dequeue of the VOQ follows in
               the next slot (t3 bubble). Every Q and every due head must expire, every other frame must be
               sent, and both paths must have been reached, counted from copy a's registers
+lag           600 frames of one deadline tick fill a level-1 slot for an output without room, and the tick
+              then steps once a slot, so the cascade of that slot falls about 1,000 ticks behind its first
+              tick and the walk as far. 24 frames with a lead of 32,511 ticks are enqueued 300 ticks past
+              that tick and reach the slot in cascade. Every frame of the full slot must expire after its
+              deadline tick, every long-lead frame must be sent, and some long-lead frame must have been
+              cascaded 512 ticks or more ahead of its deadline
 plain         random traffic on four inputs with short and long deadlines, one output stalled so that its
               packets expire, then another so that they pass the cascade, then a drain
 inject        the plain run with one upset in each class of copy register (long-lived ``free_head`` and

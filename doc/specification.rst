@@ -50,7 +50,9 @@ The worst case over every length from 64 to 9,022 bytes is 10.42 M words/s per s
 Queue manager operations
 ------------------------
 
-Minimum frames arrive at 125e6 / 84 = 1.488 M/s per port, 5.95 M/s on four ports. Each packet costs at most three pointer operations: the enqueue, a cascade from level 1 to level 0 when its deadline lies beyond the level-0 window, and one of dequeue or expiry. That makes 17.86 M operations a second. At 90 MHz this leaves 5.04 cycles per operation, so the pipeline starts one operation every four cycles, 22.5 M operations a second, a load of 79 %.
+Minimum frames arrive at 125e6 / 84 = 1.488 M/s per port, 5.95 M/s on four ports. Each packet costs at most three pointer operations: the enqueue, a cascade from level 1 to level 0 when its deadline lies beyond the level-0 window, and one of dequeue or expiry. That makes 17.86 M operations a second. At 90 MHz this leaves 5.04 cycles per operation, so the pipeline starts one operation every four cycles, 22.5 M operations a second, a load of 79 %. The expiry walk adds one slot load per tick, 0.63 M/s.
+
+These are averages, and the wheel's work comes in bursts. The slots therefore rotate over three turns (enqueue, dequeue and the wheel), and a turn whose source has nothing to issue passes to the next. Each slot given to another source moves the rotation at least one turn nearer to a waiting source, so a source with work waits two slots at most and gets at least one slot in three, 7.5 M/s. Enqueue and dequeue each keep 26 % above the 5.95 M/s of minimum frames whatever the wheel has to do. The wheel gets at least 7.5 M/s as well, shared between the cascade and the walk in turn (3.75 M/s each while both have work), and every slot that enqueue and dequeue leave, at least 22.5 - 2 x 5.95 = 10.6 M/s on average. ``doc/queue_manager.rst`` gives the rotation.
 
 The free list and the cell chains live in the cell link table alone. The work on that table rides in the same four-cycle slots as the operations above, on its own RAM ports.
 
@@ -86,7 +88,7 @@ The deadline tick of a packet is T bits 21 to 6, 16 bits.
 
 The class lifetime bounds are registers (``doc/interface.rst``). Their ranges follow from the customer's classes: class 0 from 25 us to 400 us (1,002 to 16,032 crossings) and class 1 from 400 us to 50 ms (16,032 to 2,003,950 crossings).
 
-A burst of class-1 packets fills one level-1 slot at most with 256 ticks of arrivals, 409 us, which is 2,433 minimum frames. Its cascade has the whole 409 us revolution to run in, and each cascade operation is already counted in the 17.86 M operations a second above.
+Packets of different lifetimes can share one deadline tick, so one level-1 slot can hold every queued packet, up to 16,384. Its cascade is then up to 16,384 operations. At the cascade's guaranteed share of one slot in six (3.75 M/s) that takes 16,384 / 3.75 M = 4.37 ms, and 2.18 ms while the walk has nothing else to issue. The cascade of the slot starts 409 us before its first tick, and the walk unlinks the cascaded packets at its own share as they reach level 0. The wheel therefore reclaims their cells up to about 4 ms after their deadline, while the framer keeps the deadline. In ``qm_sched_wheel`` (seed 11, commit 91c6711) 13,072 packets of one level-1 slot were all freed 2.2 ms after their deadline under line-rate class-0 traffic (``runs/qm/README.md``, Scheduler runs). A cascade that far behind its slot can also move packets of that slot's next revolution to level 0 early, where the walk keeps them until their deadline (``doc/queue_manager.rst``, Timing wheel).
 
 While the bunch clock is present T follows it. When it stops, T is stepped from a phase accumulator set to 40.079 MHz plus the oscillator's tolerance, so local time can only run fast and a fragment can only expire early. Loss is declared at the first missing edge and the crossings missed during detection are made up one per qm_clk cycle. T never jumps and never steps back. ``doc/timing.rst`` derives the detection time and the accumulator setting.
 
