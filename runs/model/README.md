@@ -48,3 +48,20 @@ We ran `make model` and `make -C model mutants` again on commit ae5952b, whose q
 All ten mutants failed again, with the same first failures as in the table above except `qm_protocol SCRUB_DROP`, which now stops at "frame cells not linked", a different assertion reached by another interleaving of the two threads. Generation, compilation and both runs took 4 min 55 s, and the ten mutants 6 min 6 s.
 
 What the pipeline model leaves out is unchanged: the free-list engine, the scrubber and the walker at cycle level, packets of more than one cell, enqueue leads other than 0 and 2 ticks, and any liveness property. The message model stops at three cells.
+
+## Rerun on the three-turn issue rotation
+
+The schedulers now keep one input pointer per output and class and give the slots in rotation to enqueue, dequeue and the wheel (`runs/qm/README.md`, Scheduler runs). Neither model encodes the rotation or a scheduler pointer. Every rule may take any slot, so the models already cover each order of operations that the new rotation can give, and each output has one VOQ, so there is no class pointer to model. The files are unchanged. We ran `make model` and `make -C model mutants` again on commit 91c6711 with rumur v2025.02.02-1 from Debian, two verifier threads, on a machine shared with other jobs.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| qm_protocol.m | 1,293,409 | 7,493,827 | 56 s | no error, liveness proved |
+| qm_pipeline.m, twelve-cycle schedule | 4,433,131 | 22,350,421 | 99 s | no error |
+
+Generation, compilation and both runs took 3 min 2 s. All ten mutants failed again in 2 min 37 s, with the first failures of the table above except `qm_pipeline FORWARD_SECOND`, which now stops at "wheel and VOQs hold different packets", another assertion reached by another interleaving of the two threads.
+
+What the models leave out, besides the list of the previous section:
+
+- the share of the slots that each source gets, since any rule may fire in any slot;
+- the input pointers of the two classes of an output, since each output has one VOQ;
+- a lagging wheel. Both models let a tick pass only while the cascade is ahead of it and the walk at most one tick behind (`MAX_LAG`), so a cascade behind its slot and the early cascade that it allows are not in the models. The self-test's lag run and the share and class rotation rules of the self-test build cover them (`doc/queue_manager.rst`, Unit self-test).

@@ -284,3 +284,116 @@ row 11 hazard: 149353000 ERROR a due frame was sent
 ```
 
 Row 10 reads stale packet info for P, whose deadline has passed, so the walk expires P early into the wrong VOQ (28 expired after the F2a trials against 16). Row 11 dequeues a head that the expiry ahead has taken, so the frame is sent as well as expired. The plain and inject runs still pass with either fault, so the hazard run alone catches both rows. It also catches row 9.
+
+## Scheduler runs
+
+Two faults of the schedulers were found with top-level inputs and are fixed in commits a841b7e and b670a51. Commit 91c6711 then takes the request take off the load enables of the held entries, which was the worst path of the unit out of context on main.
+
+### Cause and fix
+
+- One input pointer per output served both classes. `rr_input` was set to the served input plus one at every dequeue of either class, so after each class-0 dequeue of input 3 the class-1 scan of output 0 started again at input 0 and input 1 won every time. Each output and class now has its own pointer (`rr_input` 8 to 16 bits).
+- The issue choice rotated over four sources, and only an idle source passed its turn. With the cascade, the walk and the dequeues of other outputs all busy, enqueue had one slot in four, 5.625 M/s against the 5.95 M/s of minimum frames on four ports, and the receive FIFOs overflowed. The rotation now has three turns (enqueue, dequeue, wheel), and the wheel turn alternates between the cascade and the walk through `rr_wheel`. A source with work waits two slots at most, so enqueue and dequeue each get at least 7.5 M/s whatever the wheel does (`doc/queue_manager.rst`, Pipeline). The voted state grows from 513 to 522 bits a copy and the mismatch compare from 518 to 527.
+- The enqueue and free entries of a port were loaded only when they were also to be held, so the take of the same cycle drove the load enables of all 360 entry bits of a copy. On main (commit a3402eb) that net, from `init_busy` through the phase decode and the take, was the worst path on three seeds out of three. The entries are read only while held, so they are now loaded at every turn of a valid port, and only the held flags wait for the take.
+
+The other rotations (enqueue over the inputs, dequeue over the outputs, splices over nine sources and pops over the ports) each serve one kind of request and are set only by their own issue, so none of them shares a pointer in this way.
+
+### Before and after
+
+`tests/cases/qm_sched_rotation.scn` and `tests/cases/qm_sched_wheel.scn` were run by hand with `tb/run_case.sh`, and `full_rate` the same way. The a3402eb runs used the same lines under other case names. The split of output 0 between inputs is counted from `tx0.log` by the input port in each frame's source address, over the first 150 us of output. The class-0 wait is the time from the last byte of a frame at input p to its last byte at output p, for the frames after the fill, matched in order. On a3402eb a lost frame moves that match by one frame time (0.67 us), for up to 21 frames a port.
+
+| Case | Figure | a3402eb | 91c6711 |
+|---|---|---|---|
+| qm_sched_rotation, seed 7 | class-1 frames of input 1 and input 2 on output 0 in 150 us | 112 and 2 | 57 and 57 |
+| | class-0 frames of input 3 in the same time | 110 | 110 |
+| | checker | PASS | PASS |
+| qm_sched_wheel, seed 11 | receive FIFO overflows, ports 0 to 3 | 17, 21, 17, 17 | 0, 0, 0, 0 |
+| | frames queued of 7,600 a port | 7,583, 7,579, 7,583, 7,583 | 7,600 each |
+| | class-0 wait on outputs 0 to 2 | up to 91.3, 91.4, 91.5 us | up to 2.49, 2.27, 2.35 us |
+| | checker | FAIL (overflow and queued counts) | PASS |
+| full_rate, seed 151 | frames in | 11,876 at 5.952 M/s | 11,876 at 5.952 M/s |
+| | queue manager slots, steady window and worst microsecond | 56.8 % and 87.0 % (release) | 56.8 % and 87.0 % |
+| | checker | PASS (release) | PASS |
+
+```
+qm_sched_wheel on a3402eb:
+  FAIL: port 1 overflow count is 21, expected 0
+  FAIL: port 1 queued count is 7579, expected 7600
+  FAIL: queued frames plus NO_CELL is 30328, expected 30400
+qm_sched_wheel on 91c6711:
+  note: queue manager: about 73860 pointer operations, 14.44 M/s over the run, 64 % of the 22.5 M/s schedule
+  note: 13009 frames out, 0 must deliver, 17375 must expire, 0 with an open sync verdict
+PASS qm_sched_wheel
+full_rate on 91c6711:
+  note: queue manager: 12.78 M operations/s in the same window, 56.8 % of the slots, worst 1 us 87.0 %; over the whole run 39.2 %, worst 1 us 87.0 %
+PASS full_rate
+```
+
+In `qm_sched_wheel` on 91c6711 the 13,072 packets with deadline tick 2,304 (13,060 of the fill and 12 class-0 frames) sat in level-1 slot 9. A testbench build with a print of the used-cell count, the tick, the walk tick and the cascade boundary every 50 us (not committed) shows the cascade on that slot from tick 2,048 to about tick 3,440, 1,136 ticks past its first tick, and the walk held on level-0 slot 2,304 from tick 2,305 to about 2,800. The used cells fell from 13,790 at the deadline (3,685 us of simulation time) to the 136 prefetched cells between 5,850 and 5,900 us, 2.2 ms after the deadline. This figure was not taken on a3402eb.
+
+### Out of context
+
+Three seeds of each tree were placed side by side, one thread each, with `rtl/qm/ooc.sh` at 120 MHz. Main had not been timed alone since run 21 (commit e920c57). Its later registered take (commit 72ca970) put the take on the load enables described above.
+
+| Run | RTL | LUT4 + CCU2C | FFs | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| main | commit a3402eb | 21,221 + 554 | 11,094 | 90.21 MHz | 90.04 MHz | 89.73 MHz |
+| 22 | per-class pointers and three-turn rotation (commit b670a51) | 21,195 + 554 | 11,121 | 83.44 MHz | 100.95 MHz | 91.81 MHz |
+| 23 | run 22 with the entries loaded at every turn (commit 91c6711) | 21,108 + 554 | 11,121 | 104.77 MHz | 103.27 MHz | 103.18 MHz |
+
+| Run | Critical path | Logic + routing | Delay |
+|---|---|---|---|
+| main, seeds 1 to 3 | `init_busy` of one copy through the phase decode and the take into the load enable of `enqueue_r` | 1.48 + 9.61 to 9.67 ns | 11.09 to 11.15 ns |
+| 22, seed 1 | the same path, 6 LUTs | 1.48 + 10.51 ns | 11.98 ns |
+| 22, seed 2 | the same path | 1.48 + 8.43 ns | 9.91 ns |
+| 22, seed 3 | the same path into `freed_r` | 1.48 + 9.42 ns | 10.89 ns |
+| 23, seed 1 | `copy_a.init_address` through the state voter and the fill-end compare into `copy_c.port_phase` | 1.84 + 7.71 ns | 9.55 ns |
+| 23, seed 2 | `copy_a.rr_enqueue` through the state voter, the enqueue rotation and the issue choice into `copy_a.issue_kind_q`, 9 LUTs | 1.84 + 7.85 ns | 9.68 ns |
+| 23, seed 3 | `copy_a.init_busy` into the write data of the VOQ distributed RAM | 1.48 + 8.22 ns | 9.69 ns |
+
+Run 22 changes the issue choice and the schedulers, which lie on none of the worst paths, and moves the placement. Run 23 ends on the paths of run 21, at 103.2 to 104.8 MHz against 100.9 to 104.6 MHz there. A control copy has 5,655 LUT4, 181 CCU2C and 3,147 flops in run 23 (5,695, 181 and 3,138 on main), and `rtl/qm/check_phase.py` passes.
+
+```
+ERROR: Max frequency for clock 'clk': 104.77 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 103.27 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 103.18 MHz (FAIL at 120.00 MHz)
+```
+
+### Checks seen failing
+
+| Check | Planted fault | Run | Result |
+|---|---|---|---|
+| share and class rotation rules | the RTL of a3402eb with the two rules added | plain | FAIL, 159 class rotation errors (53 in each copy), first "input 2 of output 0 class 1 passed over 4 times" at 96.5 us, and 9 share rule errors, "enqueue passed over at 3 choices in a row" at 164.6 us |
+| early-expiry check | `exp_due` without its sign test, so a packet not yet due expires | hazard | FAIL, 8 errors, first "a frame expired at or before its deadline tick" at 91.8 us |
+| lag run | the cascade's raise also sets a deadline 512 ticks or more ahead to the tick | lag and plain | lag FAIL, 27 errors: the 24 long-lead frames expired at or before their deadline (first at 320.2 us), none sent and none cascaded early. Plain PASS, because no cascade there lags |
+
+### Self-test, planted faults and the other checks on 91c6711
+
+| Run | Enqueued | Sent | Expired | Result |
+|---|---|---|---|---|
+| scrub | | | | PASS |
+| collision | 4 | 4 | 0 | PASS |
+| hazard | 44 | 22 | 22 | 6 F2a hits, 3 bubbles, PASS |
+| lag | 624 | 24 | 600 | cascade of the full slot ended at tick 2,557 (1,021 past its first tick), walk tick then 1,613, 24 early cascades, PASS |
+| plain | 2,282 | 1,957 | 325 | PASS |
+| inject | 2,517 | 2,205 | 312 | every upset counted as before, PASS |
+
+`rtl/qm/sim/run.sh` took 5 min 36 s. `make mutation-qm` ended with `6 caught, 0 escaped, 0 errors` in 21 min 22 s on two jobs.
+
+| Row | Path | Runs that fail | First error |
+|---|---|---|---|
+| 7 | F1b | plain, inject | plain, 94.3 us, "dequeued frame is not queued" |
+| 8 | F2b | plain, inject | plain, 96.9 us, "dequeued frame is not queued" |
+| 9 | F1a | hazard, plain, inject | hazard, 149.5 us, "dequeued frame is not queued" |
+| 10 | F2a | hazard | hazard, 91.8 us, "a frame expired at or before its deadline tick" |
+| 11 | t3 bubble | hazard | hazard, 149.4 us, "a due frame was sent" |
+| 12 | F3 | lag, plain, inject | lag, 432.6 us, "a due frame was sent" |
+
+On the same commit `make lint` passes, `make -C tb short PARALLEL=2 JOBS=2` gives `18 passed, 0 failed` in 3 min 48 s, and `make tmr` passes on the whole-design netlist (key b77ab48229124095, 55,313 LUT4 and 2,338 CCU2C in all), with the three control copies at 3,147 flops each and 8,500 triplicated bits in 25,500 of 48,598 flops. `scripts/inject_targets.py` on that netlist puts the 51 new flops (`rr_input` bits 8 to 15 and `rr_wheel`, three copies) in `qm_long_lived`, which holds 1,605 targets. `make model` and the model mutants are in `runs/model/README.md`.
+
+### Not done
+
+- 120 MHz is not met out of context (104.77 MHz at best), and the whole design was not placed and routed.
+- No injection campaign was run on this RTL.
+- The two new cases are not in the short, long or full lists of `tb/Makefile`.
+- The lag of the walk and the cascade is bounded here for one full level-1 slot only (`doc/specification.rst`, Time base and timing wheel). No general bound is proved. A cascade more than 1,455 ticks behind its slot lets long-lived packets reach level 0 early, and the walk then visits each of them once a revolution until its deadline, which adds to its own lag.
+- A dequeue needs a free entry of the walker queue, which the expiry walk also takes, so the dequeue share holds in slots, not in walker entries.
