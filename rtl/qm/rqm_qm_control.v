@@ -1,6 +1,6 @@
 // One of three copies of the queue manager control, with its own pipeline and read decoders.
 module rqm_qm_control #(
-    parameter STATE_BITS = 513,
+    parameter STATE_BITS = 522,
     parameter PORT_BITS  = 533
 ) (
     input                   clk,
@@ -83,10 +83,11 @@ module rqm_qm_control #(
     (* keep *) reg [3:0]    list_full;
     (* keep *) reg [63:0]   list_data;
     (* keep *) reg [11:0]   credit;
-    (* keep *) reg [7:0]    rr_input;
+    (* keep *) reg [15:0]   rr_input;                  // per output and class
     (* keep *) reg [3:0]    dequeue_busy;
     (* keep *) reg [31:0]   voq_nonempty;
     (* keep *) reg [1:0]    rr_kind;
+    (* keep *) reg          rr_wheel;
     (* keep *) reg [1:0]    rr_enqueue;
     (* keep *) reg [1:0]    rr_dequeue;
     (* keep *) reg          walk_loaded;
@@ -251,7 +252,9 @@ module rqm_qm_control #(
     // take. The take leaves through a register, so the FIFO pops one cycle after it and still
     // shows the entry in that cycle. A decoded entry arrives three cycles after the FIFO showed
     // it, so an entry taken in any of the four cycles before its arrival or in the cycle of its
-    // arrival is not held.
+    // arrival is not held. Only the held flag waits for the take. The entry is loaded at every
+    // turn of its valid port, because it is read only while held, and this keeps the take off
+    // the load enables of the 360 entry bits.
     reg [3:0]    enqueue_valid_q, free_valid_q, enqueue_taken_q, free_taken_q;
     reg [3:0]    enqueue_valid_q2, free_valid_q2, enqueue_taken_q2, free_taken_q2;
     reg [3:0]    enqueue_valid_q3, free_valid_q3, enqueue_taken_q3, free_taken_q3;
@@ -294,10 +297,11 @@ module rqm_qm_control #(
     wire [3:0]    v_list_full;
     wire [63:0]   v_list_data;
     wire [11:0]   v_credit;
-    wire [7:0]    v_rr_input;
+    wire [15:0]   v_rr_input;
     wire [3:0]    v_dequeue_busy;
     wire [31:0]   v_voq_nonempty;
     wire [1:0]    v_rr_kind;
+    wire          v_rr_wheel;
     wire [1:0]    v_rr_enqueue;
     wire [1:0]    v_rr_dequeue;
     wire          v_walk_loaded;
@@ -315,8 +319,8 @@ module rqm_qm_control #(
         v_expire_tail, v_expire_cells, v_job_count, v_job_data, v_reserved, v_walker_busy,
         v_walker_wait, v_walker_cell, v_walker_left, v_walker_first, v_walker_output,
         v_walker_expire, v_walker_head, v_walker_cells, v_list_full, v_list_data, v_credit,
-        v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_enqueue, v_rr_dequeue,
-        v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
+        v_rr_input, v_dequeue_busy, v_voq_nonempty, v_rr_kind, v_rr_wheel, v_rr_enqueue,
+        v_rr_dequeue, v_walk_loaded, v_walk_entry, v_walk_tick, v_cascade_loaded, v_cascade_entry,
         v_cascade_base, v_wheel_started, v_scrub_address, v_scrub_step
     } = voted;
 
@@ -325,8 +329,8 @@ module rqm_qm_control #(
         prefetch_full, prefetch_cell, rr_pop, rr_splice, expire_valid, expire_head, expire_tail,
         expire_cells, job_count, job_data, reserved, walker_busy, walker_wait, walker_cell,
         walker_left, walker_first, walker_output, walker_expire, walker_head, walker_cells,
-        list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_enqueue,
-        rr_dequeue, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry,
+        list_full, list_data, credit, rr_input, dequeue_busy, voq_nonempty, rr_kind, rr_wheel,
+        rr_enqueue, rr_dequeue, walk_loaded, walk_entry, walk_tick, cascade_loaded, cascade_entry,
         cascade_base, wheel_started, scrub_address, scrub_step
     };
 
@@ -474,8 +478,9 @@ module rqm_qm_control #(
     wire walker_room = ({1'b0, v_job_count} + {1'b0, v_reserved}) < 3'd2;
 
     // EGRESS SCHEDULERS
-    // Class 0 before class 1, inputs in rotation from rr_input within a class. The result
-    // is registered every cycle, so the issue choice sees it one cycle late.
+    // Class 0 before class 1. Each class of each output has its own input pointer, so
+    // serving one class leaves the other's rotation where it was. The result is registered
+    // every cycle, so the issue choice sees it one cycle late.
     reg  [3:0]  sched_ready;
     reg  [23:0] sched_voq;                 // 4 x 6
     reg  [7:0]  sched_input;               // 4 x 2
@@ -490,7 +495,7 @@ module rqm_qm_control #(
             found = 1'b0;
             for (c = 0; c < 2; c = c + 1)
                 for (k = 0; k < 4; k = k + 1) begin
-                    in = v_rr_input[2*o +: 2] + k[1:0];
+                    in = v_rr_input[4*o + 2*c +: 2] + k[1:0];
                     if (!found && v_voq_nonempty[{in, o[1:0], c[0]}]) begin
                         found = 1'b1;
                         sched_voq[6*o +: 6]   = {1'b0, in, o[1:0], c[0]};
@@ -525,10 +530,19 @@ module rqm_qm_control #(
         end
     end
 
-    wire want_enq = enq_found;
-    wire want_deq = deq_found && walker_room;
-    wire want_cas = v_wheel_started && (v_cascade_loaded || cascade_due_q);
-    wire want_exp = v_wheel_started && (v_walk_loaded ? walker_room : walk_due_q);
+    wire want_enq   = enq_found;
+    wire want_deq   = deq_found && walker_room;
+    wire want_cas   = v_wheel_started && (v_cascade_loaded || cascade_due_q);
+    wire want_exp   = v_wheel_started && (v_walk_loaded ? walker_room : walk_due_q);
+    wire want_wheel = want_cas || want_exp;
+
+    // Slots rotate over three turns: enqueue, dequeue and the wheel. Each of the three gets
+    // at least one slot in three while it has work, whatever the others do, and a turn with
+    // nothing to issue passes to the next. The wheel turn alternates between the cascade and
+    // the walk, and goes to either one alone when the other has nothing to do.
+    wire       wheel_cascade = want_cas && (!want_exp || !v_rr_wheel);
+    wire [2:0] wheel_kind    = wheel_cascade ? (v_cascade_loaded ? K_CAS : K_CLOAD)
+                                             : (v_walk_loaded ? K_EXP : K_WLOAD);
 
     reg [2:0] issue_kind;
     reg [1:0] issue_turn;
@@ -537,13 +551,16 @@ module rqm_qm_control #(
     always @(*) begin
         issue_kind = K_IDLE;
         issue_turn = v_rr_kind;
-        for (b = 3; b >= 0; b = b - 1) begin
-            turn = v_rr_kind + b[1:0];
+        for (b = 2; b >= 0; b = b - 1) begin
+            case (v_rr_kind)
+                2'd1:    turn = b == 0 ? 2'd1 : b == 1 ? 2'd2 : 2'd0;
+                2'd2:    turn = b == 0 ? 2'd2 : b == 1 ? 2'd0 : 2'd1;
+                default: turn = b[1:0];
+            endcase
             case (turn)
-                2'd0: if (want_enq) begin issue_kind = K_ENQ; issue_turn = turn; end
-                2'd1: if (want_deq) begin issue_kind = K_DEQ; issue_turn = turn; end
-                2'd2: if (want_cas) begin issue_kind = v_cascade_loaded ? K_CAS : K_CLOAD; issue_turn = turn; end
-                default: if (want_exp) begin issue_kind = v_walk_loaded ? K_EXP : K_WLOAD; issue_turn = turn; end
+                2'd0:    if (want_enq)   begin issue_kind = K_ENQ;      issue_turn = turn; end
+                2'd1:    if (want_deq)   begin issue_kind = K_DEQ;      issue_turn = turn; end
+                default: if (want_wheel) begin issue_kind = wheel_kind; issue_turn = turn; end
             endcase
         end
         if (!running)
@@ -1173,6 +1190,7 @@ module rqm_qm_control #(
         dequeue_busy <= v_dequeue_busy;
         voq_nonempty <= v_voq_nonempty;
         rr_kind <= v_rr_kind;
+        rr_wheel <= v_rr_wheel;
         rr_enqueue <= v_rr_enqueue;
         rr_dequeue <= v_rr_dequeue;
         walk_loaded <= v_walk_loaded;
@@ -1203,20 +1221,22 @@ module rqm_qm_control #(
         enqueue_held <= enqueue_held & ~enqueue_take;
         free_held    <= free_held & ~free_take;
         for (i = 0; i < 4; i = i + 1) begin
-            if (request_turn == i[1:0] && enqueue_valid_q3[i] && !enqueue_taken_q4[i] && !enqueue_taken_q3[i] &&
-                !enqueue_taken_q2[i] && !enqueue_taken_q[i] && !enqueue_take[i]) begin
-                enqueue_held[i]            <= 1'b1;
+            if (request_turn == i[1:0] && enqueue_valid_q3[i]) begin
                 enqueue_r[57*i +: 57]      <= enqueue_word;
                 enqueue_corrected_r[i]     <= enqueue_corrected;
                 enqueue_uncorrectable_r[i] <= enqueue_uncorrectable;
             end
-            if (request_turn == i[1:0] && free_valid_q3[i] && !free_taken_q4[i] && !free_taken_q3[i] &&
-                !free_taken_q2[i] && !free_taken_q[i] && !free_take[i]) begin
-                free_held[i]            <= 1'b1;
+            if (request_turn == i[1:0] && enqueue_valid_q3[i] && !enqueue_taken_q4[i] && !enqueue_taken_q3[i] &&
+                !enqueue_taken_q2[i] && !enqueue_taken_q[i] && !enqueue_take[i])
+                enqueue_held[i] <= 1'b1;
+            if (request_turn == i[1:0] && free_valid_q3[i]) begin
                 freed_r[33*i +: 33]     <= free_word;
                 free_corrected_r[i]     <= free_corrected;
                 free_uncorrectable_r[i] <= free_uncorrectable;
             end
+            if (request_turn == i[1:0] && free_valid_q3[i] && !free_taken_q4[i] && !free_taken_q3[i] &&
+                !free_taken_q2[i] && !free_taken_q[i] && !free_take[i])
+                free_held[i] <= 1'b1;
         end
         list_room_q     <= list_room;
         frame_done_q    <= egress_frame_done;
@@ -1307,18 +1327,26 @@ module rqm_qm_control #(
                 deq_input_q  <= deq_input;
             end
             if (issued != K_IDLE)
-                rr_kind <= issue_turn_q + 2'd1;
+                rr_kind <= issue_turn_q == 2'd2 ? 2'd0 : issue_turn_q + 2'd1;
+            if (issued == K_CAS || issued == K_CLOAD)
+                rr_wheel <= 1'b1;
+            if (issued == K_EXP || issued == K_WLOAD)
+                rr_wheel <= 1'b0;
             if (issued == K_DEQ || issued == K_EXP)
                 reserved <= v_reserved + 2'd1;
             if (issued == K_ENQ)
                 rr_enqueue <= enq_port_q + 2'd1;
             if (issued == K_DEQ) begin
                 rr_dequeue <= deq_port_q + 2'd1;
-                case (deq_port_q)
-                    2'd0:    rr_input[1:0] <= deq_input_q + 2'd1;
-                    2'd1:    rr_input[3:2] <= deq_input_q + 2'd1;
-                    2'd2:    rr_input[5:4] <= deq_input_q + 2'd1;
-                    default: rr_input[7:6] <= deq_input_q + 2'd1;
+                case ({deq_port_q, deq_voq_q[0]})
+                    3'd0:    rr_input[1:0]   <= deq_input_q + 2'd1;
+                    3'd1:    rr_input[3:2]   <= deq_input_q + 2'd1;
+                    3'd2:    rr_input[5:4]   <= deq_input_q + 2'd1;
+                    3'd3:    rr_input[7:6]   <= deq_input_q + 2'd1;
+                    3'd4:    rr_input[9:8]   <= deq_input_q + 2'd1;
+                    3'd5:    rr_input[11:10] <= deq_input_q + 2'd1;
+                    3'd6:    rr_input[13:12] <= deq_input_q + 2'd1;
+                    default: rr_input[15:14] <= deq_input_q + 2'd1;
                 endcase
                 dequeue_busy[deq_port_q] <= 1'b1;
             end
@@ -1755,10 +1783,11 @@ module rqm_qm_control #(
             list_full <= 4'd0;
             list_data <= 64'd0;
             credit <= {4{3'd4}};
-            rr_input <= 8'd0;
+            rr_input <= 16'd0;
             dequeue_busy <= 4'd0;
             voq_nonempty <= 32'd0;
             rr_kind <= 2'd0;
+            rr_wheel <= 1'd0;
             rr_enqueue <= 2'd0;
             rr_dequeue <= 2'd0;
             walk_loaded <= 1'd0;
@@ -1934,6 +1963,61 @@ module rqm_qm_control #(
             in_flight[o_output] <= 1'b0;
         if (reset) in_flight <= 4'd0;
         cycle = cycle + 1;
+    end
+
+    // SHARE RULE
+    // Counted at the choice in phase 2. While it has work, enqueue, dequeue and the wheel
+    // must each be chosen within three choices, and the cascade and the walk each within six.
+    integer passed_enq = 0, passed_deq = 0, passed_wheel = 0, passed_cas = 0, passed_exp = 0;
+    wire    chose_cas = issue_kind == K_CAS || issue_kind == K_CLOAD;
+    wire    chose_exp = issue_kind == K_EXP || issue_kind == K_WLOAD;
+
+    task share_rule;
+        input integer passed;
+        input integer limit;
+        input [8*8-1:0] name;
+        if (passed >= limit) begin
+            check_errors = check_errors + 1;
+            $display("%t ERROR share rule: %m %0s passed over at %0d choices in a row", $time, name, passed);
+        end
+    endtask
+
+    always @(posedge clk)
+        if (!reset && running && ph2) begin
+            passed_enq   = want_enq && issue_kind != K_ENQ ? passed_enq + 1 : 0;
+            passed_deq   = want_deq && issue_kind != K_DEQ ? passed_deq + 1 : 0;
+            passed_wheel = want_wheel && !chose_cas && !chose_exp ? passed_wheel + 1 : 0;
+            passed_cas   = want_cas && !chose_cas ? passed_cas + 1 : 0;
+            passed_exp   = want_exp && !chose_exp ? passed_exp + 1 : 0;
+            share_rule(passed_enq, 3, "enqueue");
+            share_rule(passed_deq, 3, "dequeue");
+            share_rule(passed_wheel, 3, "wheel");
+            share_rule(passed_cas, 6, "cascade");
+            share_rule(passed_exp, 6, "walk");
+        end
+
+    // CLASS ROTATION RULE
+    // At a dequeue of output o and class c, every other input whose VOQ of that output and
+    // class showed a packet to the scheduler is passed over once. Round robin within the
+    // class passes an input over three times at most before it is served.
+    reg [31:0] nonempty_seen = 32'd0;
+    integer    skipped [0:31];
+    integer    r;
+    initial for (r = 0; r < 32; r = r + 1) skipped[r] = 0;
+    always @(posedge clk) begin
+        nonempty_seen <= v_voq_nonempty;
+        if (!reset && running && ph2 && issue_kind == K_DEQ)
+            for (r = 0; r < 4; r = r + 1)
+                if (r[1:0] == deq_input || !nonempty_seen[{r[1:0], deq_voq[2:0]}])
+                    skipped[{r[1:0], deq_voq[2:0]}] = 0;
+                else begin
+                    skipped[{r[1:0], deq_voq[2:0]}] = skipped[{r[1:0], deq_voq[2:0]}] + 1;
+                    if (skipped[{r[1:0], deq_voq[2:0]}] > 3) begin
+                        check_errors = check_errors + 1;
+                        $display("%t ERROR class rotation: %m input %0d of output %0d class %0d passed over %0d times",
+                                 $time, r, deq_voq[2:1], deq_voq[0], skipped[{r[1:0], deq_voq[2:0]}]);
+                    end
+                end
     end
 `endif
 
