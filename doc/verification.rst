@@ -290,6 +290,12 @@ and netlist)              output window modelled
                           arrives, then 64-byte class-0 frames from input p to
                           output p at line rate until 1.8 ms after the deadline,
                           with ``+rate_probe``
+``qm_sched_rotation``     as ``class_round_robin``, seed 7, split read from the     every frame delivered or expired as the model
+(full)                    output log                                               requires
+``qm_sched_wheel``        output 3 disabled. Class-1 frames to it from all four    every frame delivered or expired as the model
+(full)                    inputs for 2.2 ms with one deadline, the first tick of   requires, so no receive FIFO overflow
+                          level-1 slot 9, then class-0 frames from input p to
+                          output p at line rate until 1.8 ms after the deadline
 ``netlist_smoke``         eight 128-byte frames from port 0 to output 1, the        every frame delivered
 (netlist)                 shortest run for the synthesized netlist in Verilator
 ========================= ======================================================== ===============================================
@@ -361,7 +367,8 @@ Target                             Run
                                    design spoiled through ``+plant``, each of which must fail with its report
 ``make -C tb short``               self-test and the 22 short cases in Verilator
 ``make -C tb full``                the sixteen other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
-                                   ``scrub_after_pop``, ``scrub_race`` and ``wheel_enqueue``
+                                   ``scrub_after_pop``, ``scrub_race``, ``wheel_enqueue``,
+                                   ``qm_sched_rotation`` and ``qm_sched_wheel``
 ``make -C tb run NAMES="..."``     the named cases, with the known-failure list
 ``make -C tb fourstate``           ``fourstate`` in Icarus
 ``make -C tb netlist``             ``fourstate`` in Icarus on the synthesized netlist, written out by yosys
@@ -386,26 +393,7 @@ A test that fails stays in its run and is listed in ``tests/known_failures.txt``
 - a listed test that passes is printed as a failure and fails the run until its line is removed, so the list cannot go stale;
 - a list that is missing, or holds a line without a reason or with a name that is no test, fails the run.
 
-The cases below fail on the RTL of commit a3402eb and are listed until the RTL is mended. ``make -C tb run NAMES="rate_alternate rate_mixed_fast rate_mixed_slow class_round_robin wheel_enqueue"`` runs them alone.
-
-===================== ===============================================================================================
-Case                  Miss and its cause
-===================== ===============================================================================================
-``rate_alternate``    output 2 idles about 4.8 us after every 64-byte frame, busy 72.0 % of the time, latency 158.7 us
-                      after 400 us of traffic. The egress reader starts a frame only when the framer takes the one
-                      before it, so a 1,518-byte frame behind a 64-byte one is read while the output idles
-``rate_mixed_fast``   the same cause with random sizes, 9 idle gaps with a frame ready, latency 36.0 us at the end
-``rate_mixed_slow``   the same cause, 12 idle gaps, latency 38.2 us at the end
-``class_round_robin`` input 1 gets 108 class-1 services in the window and input 2 none. Each output has one
-                      round-robin turn for both classes, so every class-0 service of input 3 moves it to input 0
-                      and the next class-1 service goes to input 1
-``wheel_enqueue``     from the level-1 deadline on, while the walk expires the 13,100 packets, enqueues fall behind
-                      the four inputs: receive FIFO overflows 16, 20, 18 and 20, 54 class-0 frames lost, class-0
-                      latency up to 86.4 us. Expiries are also counted twice, WHEEL_EXPIRED 14,366 and
-                      FRAMER_EXPIRED 5,318 against 17,604 frames queued and not sent, the used-cell count passes
-                      zero 5,646 us after go, and FREE_CELLS reads 18,424 at the end, 2,176 above its value
-                      before traffic. The cause of this second miss is not traced
-===================== ===============================================================================================
+The list is empty. The misses of the line-rate, round-robin and wheel cases on the RTL before their mends are in ``runs/tb/README.md``.
 
 Line coverage
 -------------

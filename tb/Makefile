@@ -27,7 +27,8 @@ SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r8_c
 LONG_CASES := r5_holdover r7_wrapped s3_bx_lost s4_dropouts s5_long_pause qm_full_slot \
 	qm_bubble holdover_slow osc_loss bank_reset_rx bank_reset_bx bank_reset_board bank_read_collision \
 	reset_pulse_pin reset_pulse_lock list_room_full
-FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race wheel_enqueue
+FULL_CASES := $(LONG_CASES) full_rate r6_throttle full_jumbo scrub_after_pop scrub_race wheel_enqueue \
+	qm_sched_rotation qm_sched_wheel
 
 # RTL modules are found by file name, so a unit that has not landed only
 # fails the build when rqm_top instantiates it.
