@@ -2,7 +2,7 @@
 
 BUILD ?= ../build/qm/model
 RUMUR ?= rumur
-THREADS ?= 2
+THREADS ?= 4
 LIMIT ?= 300
 CC = gcc
 CFLAGS = -O2 -mcx16
