@@ -17,7 +17,7 @@ A radiation-tolerant receive queue manager for detector readout crates, in Veril
 
 ## Build and test
 
-The tools are Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11 with ecppack, Verilator 5.046, Icarus Verilog 13 and rumur (Debian's package). `.ci/run` installs what is missing on Debian 13, including the Python docutils module from PyPI when the interpreter lacks it.
+The tools are Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11 with ecppack, Verilator 5.046, Icarus Verilog 13 and rumur (Debian's package). `.ci/run` installs what `make check` uses and is missing on Debian 13, including the Python docutils module from PyPI when the interpreter lacks it. `make model` and `make release` also need rumur (`apt-get install rumur`), which CI does not use.
 
 | Command | What it does |
 |---|---|
@@ -72,7 +72,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | Bitstream of the closed design | packed from release seed 1 without the floorplan | the design is not closed |
 | Design at no more than 58,548 logic cells (70 %) with room for the third class | 64,544 LUT and carry cells, 77.2 % (release) | counting and logging every voter repair, the registered boundaries, the reset tree and the registered log paths added about 4,800 LUTs to Run 8's 56,951; density is an aid to closure, and nothing was cut to reach it |
 | Queue manager alone at 120 MHz | 104.6 MHz (runs/qm/README.md, run 21, commit e920c57, seed 2) | 76 to 85 % of every worst path is routing, from one copy through a voter to another copy or a RAM |
-| Queue manager and wheel at 20,000 LUTs | 22,819 in the release's per-unit table (21,059 LUT4 + 554 CCU2C out of context, run 21) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 518-bit mismatch compare (about 700) |
+| Queue manager and wheel at 20,000 LUTs | 22,819 in the release's per-unit table (21,059 LUT4 + 554 CCU2C out of context, run 21) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 527-bit mismatch compare (about 700) |
 | Parser line at 6,000 LUTs | 10,640 (release per-unit table) | lifetime compares, clamp and deadline, the cell writers' triplicated registers, checksum adder, header checks, the D3 triplication and the input buffer for the registered rx_ready |
 | Register bus line at 3,000 LUTs | 5,507 with the counter bank (release per-unit table) | the counter bank, the voter log and the triplicated log input registers sit in this line |
 | Block RAMs at 130 EBRs | 178 of 208 (release per-unit table) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
@@ -121,10 +121,14 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - A transient in the shared scrub or request decoder is not masked, and an upset operation or write register spreads through its own copy's forwarding for up to 6 cycles (still outvoted, but a second upset in that window is not).
 - The mismatch flag counts two upsets less than 64 cycles apart once, and its own 20 registers are kept once, so an upset there adds or hides one count. A request held in a copy until it is taken can outlive a slot, and an upset there is outvoted but not counted.
 - One walker serves every output and the expiry walk, so a cell-list stream that holds list_ready low after showing room stalls every dequeue and the walk.
+- The wheel gets the slots that enqueue and dequeue leave, at least one in three. A full level-1 slot's cells come back up to about 4 ms after their deadline (`qm_sched_wheel`: 2.2 ms), a cascade more than 1,455 ticks behind its slot moves long-lived packets to level 0 early, where they cost walk visits but never expire early, and no general bound on the wheel's lag is proved. The dequeue share holds in slots, but a dequeue also needs the walker entry that the expiry walk shares.
+- An expiry or cascade right behind a live load of its own cursor is a bubble. `make model` checks the walk form; the cascade form passes only with `CASCADE_LAG` 1, run by hand in 349 s on three threads, over the five-minute limit, and no self-test trial reaches it.
 
 *Egress*
 
 - A double error in a cell-list entry leaves the cell number unknown; a lost last mark would make the reader take the next packet's entries; voter_mismatch ORs several units together; an upset in the transmit FIFO's lane error mark can end one frame with a bad FCS.
+- The frame store of each output (16 entries in three copies of distributed RAM, voted on read) is not scrubbed, so two upsets of one bit in two copies of a waiting entry are not masked. A copy difference is counted only when the entry is taken at least three cycles after the upset, and a store report in the same cycle as another repair counts once.
+- Frames behind a paused or disabled output are read into the transmit FIFO and their cells freed, up to 16 frames or until the FIFO is full, so they no longer wait in their VOQs, and a frame reaching an idle output waits three cycles in the store before it is offered.
 
 *Timing receiver and trigger history*
 
@@ -151,4 +155,9 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - RTL simulation cannot show a runt reset pulse that sets some synchronizer chains and not others.
 - Specification gaps found while writing the reference model, where the model bounds a count instead of predicting it: how EXPIRED splits between WHEEL_EXPIRED and FRAMER_EXPIRED, and the order of upset-log entries for prefetch upsets.
 - The pipeline model is cut to enqueue leads of 0 and 2 ticks and single-cell packets, leaves out the scrubber, walker and free list at cycle level and has no liveness property; the message model stops at three cells.
+- Neither Murphi model has the issue rotation, the per-class pointers or a lagging cascade; the pipeline model lets the walk lag two ticks.
+- The line-rate check takes a frame as ready 2 us after its last byte plus 64 ns a word up to 128 words, an allowance set above the measured times of a lone frame, not derived from the design.
+- `r6_throttle` leaves 157 free cells at the peak, 5 fewer than the 162 that the threshold derivation of doc/timing.rst leaves. Frames already in the receive path when the count passes the threshold are the likely cause, which the derivation does not list; this was not traced. The case requires at least 140, the prefetched cells.
+- The reference model allows a frame cut by a receive reset to count once as an error or not at all, while doc/interface.rst (Resets) also allows its own verdict, good included; no case stops a receive clock at that point.
+- `wheel_enqueue` and the level-1 alignment of its deadlines read the RTL hierarchy, so they cannot run on a netlist.
 - Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and RAM flips in `rx_marks` were never read within a run, so that class's rule is untested.
