@@ -38,7 +38,7 @@ Build outputs go to `build/`, keyed by the content of their inputs, so a stage i
 
 ## Status
 
-This is release 1.0. Its figures come from `make release` run once from a clean clone of commit 77a5068 (runs/release/README.md, netlist key 82eecaa4e16af22e), unless a line names another commit and run. The injection step of that run was run again at commit 2f267db, which changes only the injection classes. Later commits change documents, run records and the injection classes, and commit 72ca970 registers the two worst paths of the release (Run 12 of runs/pnr/README.md, after the release): its figures are given where they appear, and the release run does not cover it.
+This is release 1.0 with the mends of commit 5dfda74: the egress reader reads ahead, so mixed frame sizes keep line rate, the queue manager has a round-robin pointer per output and class and gives enqueue and dequeue one issue slot in three each, and an expiry or cascade behind a live load of its own cursor is a bubble. Unless a line names another commit and run, the figures come from `make release` run once from a clean clone of commit 5dfda74 (runs/release/5dfda74.md, netlist key f89c64a22493ee4a), with seeds 3 and 4 without the floorplan routed afterwards in the same clone. The record of release 1.0 itself, `make release` of commit 77a5068, is runs/release/README.md.
 
 ### Met
 
@@ -46,14 +46,18 @@ This is release 1.0. Its figures come from `make release` run once from a clean 
 - Reset tree in every clock domain (doc/pins_clocks_resets.rst, runs/reset/README.md): the sys_clk and qm_clk request filtered and stretched once in the on-chip oscillator's clock, a three-copy synchronizer per domain set copy by copy, a registered branch per group of units in sys_clk and qm_clk, and a three-flop stage per unit voted beside it; the queue manager's control copy k takes stage copy k unvoted. Every copy survives synthesis and `make tmr` counts it (fails on a planted merged stage, `make tmr-cases`). The release latency of each domain is stated in doc/specification.rst.
 - Registered boundaries: the configuration bus at both ends with its settle rule asserted in the unit test, rx_ready, sram_grant and the enqueue, prefetch and cell-list handshakes with registered room or accept flags, the time bus to the framers, each lane's corrected-count flags, the upset-log gathering and the crossing FIFOs' write-side held flag.
 - Every voter repair of a long-lived register is counted once in CORRECTED and logged as upset-log source 40, except the classes that doc/registers.rst ("Voter repairs") leaves out with their reasons. The queue manager's mismatch flag covers all its long-lived state, its request turn counter is triplicated, and the upset log's input and waiting registers are triplicated with voted feedback. SRAM check bits are stored inverted, so an undriven bus reads as uncorrectable (`sram_undriven`).
-- Tests on the release commit: short testbench 18 passed, 0 failed (in `make check`); full set 22 passed, 0 failed; the four-state Icarus run passes with no unknown control output after reset; the netlist smoke test passes on the release netlist; line coverage 96.7 % of 979 counted lines in 47 RTL files against 90 %; tests/known_failures.txt is empty.
-- Full-length runs on the release commit: `full_jumbo` (9,000-byte frames at line rate on four ports) moves 83.08 M SRAM words/s, 66.5 % of the cycles, against the specification's 83.3 M, with no frame dropped; `full_rate` (minimum frames on four ports, output 3 stalled, a full wheel slot expiring) takes 11,876 frames at 5.952 M/s and uses 56.8 % of the queue manager's slots in steady load and 87.0 % in its worst microsecond.
-- Receive clocks and bx_clk close in the whole design without the floorplan on both routed seeds: rgmii_rxc[0..3] 132.96 to 155.84 MHz against 125.0125 MHz, bx_clk 56.74 and 69.42 MHz against 40.079 MHz (release, seeds 1 and 2). Hold is met in every clock (worst 0.107 ns with an assumed 0.3 ns skew). The crossing check finds all 150 documented crossings with their kind and no unexplained cross-clock path, every gray bus within the shorter period of its clocks (`scripts/check_crossings.py`, release seeds 1 and 2); its planted cases fail as they must (`make pnr-cases`).
+- Tests on 5dfda74: short testbench 23 passed, 0 failed (in `make check`); full set 25 passed, 0 failed; the four-state Icarus run passes; the netlist smoke test passes on the netlist of 5dfda74; line coverage 96.8 % of 1,006 counted lines in 49 RTL files against 90 %; tests/known_failures.txt is empty.
+- Full-length runs on 5dfda74: `full_jumbo` (9,000-byte frames at line rate on four ports) moves 83.08 M SRAM words/s, 66.5 % of the cycles, against the specification's 83.3 M, with no frame dropped; `full_rate` (minimum frames on four ports, output 3 stalled, a full wheel slot expiring) takes 11,876 frames at 5.952 M/s and uses 56.9 % of the queue manager's slots in steady load and 90.9 % in its worst microsecond.
+- Line rate with mixed sizes: `rate_alternate` (64 and 1,518 bytes in turn), `rate_mixed_fast` and `rate_mixed_slow` (random 64 to 1,518 bytes, oscillator 100 ppm fast and slow) and `rate_uniform` leave no output idle while a frame for it is ready, and every frame ends within 96 ns of an ideal server's end. On the reader of a3402eb the alternating case reached 72.0 % busy and 158.7 us of latency (runs/tb/README.md). The egress unit testbench reaches 100.00 % of line rate in turn and at random on three seeds (runs/egress/README.md).
+- Round robin within class 1 between class-0 frames: `class_round_robin` gives inputs 1 and 2 58 and 58 class-1 services (108 and 0 on a3402eb).
+- Enqueue while the wheel is busy: `wheel_enqueue` (13,100 class-1 packets in one level-1 slot for a disabled output, then class-0 line rate on every port) has no receive FIFO overflow, no class-0 loss and a class-0 worst latency of 2.441 us against 3.1 us, and EXPIRED equals the frames that must expire. On a3402eb it overflowed 16 to 20 times a port, lost 54 frames, waited 86.4 us and freed 2,176 cells twice.
+- Throttle response: `r6_throttle` stops the front ends 4.5 us after the throttle reaches its pin, the response of doc/timing.rst, then sends the derandomizer loads and one jumbo frame a port. NO_CELL stays 0 and 157 cells are free at the peak, against the 162 that the derivation leaves; with THROTTLE_ON planted 64 cells higher it fails (`make -C tb planted-checks`).
+- bx_clk closes on all four seeds without the floorplan (67.49 to 73.66 MHz against 40.079 MHz), and the receive clocks on seeds 1, 2 and 4 (133.28 to 158.55 MHz against 125.0125 MHz; run of 5dfda74). Hold is met in every clock on every seed (worst 0.107 ns with an assumed 0.3 ns skew). The crossing check finds all 150 documented crossings with their kind and no unexplained cross-clock path on all four seeds, every gray bus within the shorter period of its clocks (`scripts/check_crossings.py`); its planted cases fail as they must (`make pnr-cases`).
 - Floorplan legalisation (runs/pnr/README.md, Run 9): the cause of the stalls was LUT and flip-flop pairs planned into regions without a common tile and pad boxes filled by other units' flip-flops. Regions are now sized in tiles from their clock and set/reset groups, clusters stay in one region, and `scripts/region_groups.py` stops a plan that cannot legalise before placement. The floorplanned design legalises and anneals on every seed of the release run, and on seed 1 the region check passes on the placed netlist with no copy cell outside its region (runs/release/seed1_floorplan_placement.png).
-- The bitstream packs (`ecppack`, 1,739,383 bytes) from the routed design of release seed 1 without the floorplan; not committed.
-- Fault injection on the release netlist (runs/release/README.md): 5,000 runs from seed 11 over 37 classes of protected state, 135 or 136 each, the reset tree among them, changed no output, throttle, EXPIRED, UNCORRECTABLE or cell count, and every run ended with all cells free. Twenty runs counted one CORRECTED repair in a class that the rules then held uncounted (queue-manager operation, write and control registers, and tree copies that reset one control copy); the queue manager's mismatch flag rightly counts those repairs, so commit fba7b5a lets these classes count once, and the same runs then judge 0 misses; 400 new runs of those four classes from seed 12 have no miss. Earlier, campaign 4, 1,000 runs from seed 21 on the netlist of commit ff6220b, found one RTL fault (the register bus counted its pin synchronizers, fixed in c96f2ce) and eight faults of the class rules, all fixed, and one output difference in the parser's unprotected frame data, as the specification allows (runs/inject/README.md).
-- Planted bugs: CI's six rows (three in the constraints, one in the flow settings, two in the RTL) are caught in every `make check`; the six planted forwarding faults of the queue manager (rows 7 to 12) are caught by its self-test (`make mutation-qm` on commit 454cc55); the testbench's planted partial reset, missed reset and held walker are caught (`make -C tb planted-checks` at commit 4ddd1e1).
-- Murphi models on the release commit: message protocol 1,293,409 states in 80 s, pointer pipeline 4,433,131 states in 144 s, no error; every mutant fails (runs/model/README.md).
+- The bitstream packs (`ecppack`, 1,775,698 bytes) from the routed design of seed 1 without the floorplan (run of 5dfda74); not committed.
+- Fault injection on the netlist of 5dfda74 (runs/release/5dfda74.md): 5,000 runs from seed 11 over 38 classes, the new frame store among them, changed no output, throttle, EXPIRED, UNCORRECTABLE or cell count, and every run ended with all cells free; three runs broke a count or log rule (known issues). On the release 1.0 netlist (77a5068, runs/release/README.md) 5,000 runs from seed 11 over 37 classes had no output difference and, under the class rules of fba7b5a, no miss, with 400 more runs of four classes from seed 12. Campaign 4, 1,000 runs from seed 21 on the netlist of commit ff6220b, found one RTL fault (the register bus counted its pin synchronizers, fixed in c96f2ce) and eight faults of the class rules, all fixed (runs/inject/README.md).
+- Planted bugs: CI's six rows (three in the constraints, one in the flow settings, two in the RTL) are caught in every `make check`; the six planted forwarding faults of the queue manager (rows 7 to 12) are caught by its self-test (`make mutation-qm` on commit 91c6711); the testbench's planted partial reset, missed reset, held walker and raised throttle threshold are caught (`make -C tb planted-checks` on commit 5dfda74).
+- Murphi models on 5dfda74: message protocol 1,293,409 states in 44 s, pointer pipeline (the walk lagging up to two ticks, with the cursor bubble) 10,972,240 states in 144 s, no error; every one of the eleven mutants fails (runs/model/README.md, runs/release/5dfda74.md).
 - Review findings R1 to R8, S1 to S6, C1 to C4, D1 to D3 and E1 to E4 are in doc/design_review.rst with their fixes and covering tests.
 - Pin plan: all 196 pins placed and checked against the device database, eight planted bad LPFs rejected. Every external interface has a timing budget with its assumed figures marked: RGMII, SRAM, SPI, bunch clock and command, throttle, MDIO and the PHY reset (doc/pins_clocks_resets.rst).
 - Out of context, a third above the clock: every unit but the queue manager and one egress output (runs/<unit>/README.md).
@@ -65,18 +69,20 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 
 | Target or part | Best figure | Cause |
 |---|---|---|
-| sys_clk 125 MHz in the whole design | 87.70 MHz (release, seed 1, no floorplan; 85.76 MHz on seed 2) | the sum of the sys_clk event flags of the counts is formed in one cycle from flags spread over the die (`core.summed[0]`, 3.5 ns of logic and 7.9 ns of routing); attempts: reset tree (73.99 MHz), branch level, registered time bus and log paths (85.49 MHz, Run 10), release (87.70 MHz). Run 12 (commit 72ca970, after the release) registers that sum and reaches 76.38 and 86.94 MHz on seeds 1 and 2; its worst paths are a summed count's release flag reaching its delta counter (11.3 ns of routing) and the receive monitor's verdict reaching each parser unregistered (9.7 ns) |
-| qm_clk 90 MHz in the whole design | 85.77 MHz (release, seed 2, no floorplan; 80.66 MHz on seed 1) | a control copy's phase flag pops the lanes' free FIFOs across the die (1.8 ns of logic, 9.8 to 10.6 ns of routing); attempts: registered configuration bus (79.84 MHz, Run 10), registered log paths (71.47 MHz, Run 10), release (85.77 MHz). Run 12 registers the take and reaches 85.26 and 81.82 MHz; its worst paths are the counter bank's index register spread by placement (10.1 ns of routing) and the free count through the used-cell subtraction into the throttle compare (9.7 ns) |
-| Every clock met with hold on the committed seed and one of three others, all four reported | seeds 1 and 2 routed without the floorplan; seeds 3 and 4 placed with the floorplan and not routed | sys_clk and qm_clk miss; the floorplanned seeds do not route; Run 12 (commit 72ca970) also misses rgmii_rxc[0] on seed 2 at 120.26 MHz, the receive FIFO's room flag spread within lane 0 |
+| sys_clk 125 MHz in the whole design | 87.70 MHz (release 1.0, 77a5068, seed 1, no floorplan); 82.24, 85.33, 78.46 and 86.13 MHz on seeds 1 to 4 of 5dfda74 | routing across the die on every worst path. Attempts: reset tree (73.99 MHz), branch level, registered time bus and log paths (85.49 MHz, Run 10), release 1.0 (87.70 MHz, where the one-cycle sum of the event flags, `core.summed[0]`, had 7.9 ns of routing), Run 12 (commit 72ca970, that sum registered in two stages, 76.38 and 86.94 MHz). On 5dfda74 the worst path is the receive monitor's verdict reaching each parser unregistered (10.1 to 11.1 ns of routing), and on seed 4 a MAC's reset stage reaching its transmitter (10.1 ns) |
+| qm_clk 90 MHz in the whole design | 86.18 MHz (5dfda74, seed 3, no floorplan; 79.96, 83.14 and 84.88 MHz on seeds 1, 2 and 4); 85.77 MHz in release 1.0 | routing across the die. Attempts: registered configuration bus (79.84 MHz, Run 10), registered log paths (71.47 MHz, Run 10), release 1.0 (85.77 MHz, a control copy's phase flag popping the lanes' free FIFOs), Run 12 (the take registered, 85.26 and 81.82 MHz). On 5dfda74 the worst path runs from the SPI synchronizer's stable flag into the register bus's configuration and log registers (9.2 to 10.3 ns of routing) |
+| Every clock met with hold on the committed seed and one of three others, all four reported | all four seeds routed without the floorplan (5dfda74), hold met on all | sys_clk and qm_clk miss on every seed, and rgmii_rxc[1] misses on seed 3 at 112.70 MHz (the receiver's control register copy to its word register, 7.6 ns of routing); the floorplanned seeds do not route |
 | Three control copies in separate regions, with the region check passing on a routed design | the floorplan legalises and anneals, and the region check passes on the placed netlist of release seed 1 (runs/release/README.md); no floorplanned run has routed (Run 11, release) | the fence that keeps every other cell out of the copy regions doubles the wire length after legalisation (957,000 to 990,000 against 486,000 to 503,000) and halves the qm_clk estimate; router1 cleared about 7,000 of 267,000 arcs in 15 minutes on each release seed, and router2 did not converge on single or striped copy regions. Three different attempts (single regions with router2, four interleaved stripes with router2, the release's four seeds with router1) missed |
-| Bitstream of the closed design | packed from release seed 1 without the floorplan | the design is not closed |
-| Design at no more than 58,548 logic cells (70 %) with room for the third class | 64,544 LUT and carry cells, 77.2 % (release) | counting and logging every voter repair, the registered boundaries, the reset tree and the registered log paths added about 4,800 LUTs to Run 8's 56,951; density is an aid to closure, and nothing was cut to reach it |
-| Queue manager alone at 120 MHz | 104.6 MHz (runs/qm/README.md, run 21, commit e920c57, seed 2) | 76 to 85 % of every worst path is routing, from one copy through a voter to another copy or a RAM |
-| Queue manager and wheel at 20,000 LUTs | 22,819 in the release's per-unit table (21,059 LUT4 + 554 CCU2C out of context, run 21) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 527-bit mismatch compare (about 700) |
-| Parser line at 6,000 LUTs | 10,640 (release per-unit table) | lifetime compares, clamp and deadline, the cell writers' triplicated registers, checksum adder, header checks, the D3 triplication and the input buffer for the registered rx_ready |
-| Register bus line at 3,000 LUTs | 5,507 with the counter bank (release per-unit table) | the counter bank, the voter log and the triplicated log input registers sit in this line |
-| Block RAMs at 130 EBRs | 178 of 208 (release per-unit table) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
-| Egress, one output alone at 167 MHz | 161.03 MHz (commit 0fb4e92, seed 1) | the cell-list entry decode and the voted registers' reset multiplexers, with about 4.4 ns of routing |
+| Bitstream of the closed design | packed from seed 1 of 5dfda74 without the floorplan | the design is not closed |
+| Design at no more than 58,548 logic cells (70 %) with room for the third class | 66,687 LUT and carry cells, 79.7 % (5dfda74); 64,544, 77.2 % in release 1.0 | counting and logging every voter repair, the registered boundaries, the reset tree and the registered log paths added about 4,800 LUTs to Run 8's 56,951, and the egress frame stores about 1,700; density is an aid to closure, and nothing was cut to reach it |
+| Queue manager alone at 120 MHz | 104.77 MHz (runs/qm/README.md, commit 91c6711, seed 1; 103.27 and 103.18 on seeds 2 and 3) | 76 to 85 % of every worst path is routing, from one copy through a voter to another copy or a RAM |
+| Queue manager and wheel at 20,000 LUTs | 22,787 in the per-unit table of 5dfda74 (21,108 LUT4 + 554 CCU2C out of context, commit 91c6711) | ten read decoders, the forwarding multiplexers and the port-register inputs in each of three copies, and the 527-bit mismatch compare (about 700) |
+| Parser line at 6,000 LUTs | 10,608 (per-unit table of 5dfda74) | lifetime compares, clamp and deadline, the cell writers' triplicated registers, checksum adder, header checks, the D3 triplication and the input buffer for the registered rx_ready |
+| Register bus line at 3,000 LUTs | 5,395 with the counter bank (per-unit table of 5dfda74) | the counter bank, the voter log and the triplicated log input registers sit in this line |
+| Egress line at 5,600 LUTs | 7,955 (per-unit table of 5dfda74; 6,246 in release 1.0) | the triplicated reader, framer and cell-list stages, and since 5dfda74 the frame store of each output (about 263 LUTs, 144 of them distributed RAM) and its read-ahead control |
+| Block RAMs at 130 EBRs | 178 of 208 (release 1.0 and 5dfda74 per-unit tables) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
+| Egress, one output alone at 167 MHz | 169.12 and 168.38 MHz on seeds 1 and 2 (commit 4278b86), but 164.85 on seed 3 and 152.30 on seed 5, mean of six seeds 165.46 MHz (runs/egress/README.md) | the framer's internal and take paths, with about 4.4 ns of routing |
+| Injection on the netlist of 5dfda74 without a miss | 5,000 runs, no output difference, 3 count or log misses (runs/release/5dfda74.md) | a queue-manager table word's log entry read after CORRECTED late in run 263, a receive FIFO mark repair logged in a class held unlogged (run 1366), and a CORRECTED count from copy b's held request entry, which now stays loaded across turns, in a class held uncounted (run 3841); their judgement is in runs/inject/README.md where it has been made |
 
 #### Weaknesses by unit
 
