@@ -72,7 +72,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | sys_clk 125 MHz in the whole design | 87.70 MHz (release 1.0, 77a5068, seed 1, no floorplan); 82.24, 85.33, 78.46 and 86.13 MHz on seeds 1 to 4 of 5dfda74 | routing across the die on every worst path. Attempts: reset tree (73.99 MHz), branch level, registered time bus and log paths (85.49 MHz, Run 10), release 1.0 (87.70 MHz, where the one-cycle sum of the event flags, `core.summed[0]`, had 7.9 ns of routing), Run 12 (commit 72ca970, that sum registered in two stages, 76.38 and 86.94 MHz). On 5dfda74 the worst path is the receive monitor's verdict reaching each parser unregistered (10.1 to 11.1 ns of routing), and on seed 4 a MAC's reset stage reaching its transmitter (10.1 ns) |
 | qm_clk 90 MHz in the whole design | 86.18 MHz (5dfda74, seed 3, no floorplan; 79.96, 83.14 and 84.88 MHz on seeds 1, 2 and 4); 85.77 MHz in release 1.0 | routing across the die. Attempts: registered configuration bus (79.84 MHz, Run 10), registered log paths (71.47 MHz, Run 10), release 1.0 (85.77 MHz, a control copy's phase flag popping the lanes' free FIFOs), Run 12 (the take registered, 85.26 and 81.82 MHz). On 5dfda74 the worst path runs from the SPI synchronizer's stable flag into the register bus's configuration and log registers (9.2 to 10.3 ns of routing) |
 | Every clock met with hold on the committed seed and one of three others, all four reported | all four seeds routed without the floorplan (5dfda74), hold met on all | sys_clk and qm_clk miss on every seed, and rgmii_rxc[1] misses on seed 3 at 112.70 MHz (the receiver's control register copy to its word register, 7.6 ns of routing); the floorplanned seeds do not route |
-| Three control copies in separate regions, with the region check passing on a routed design | the floorplan legalises and anneals, and the region check passes on the placed netlist of release seed 1 (runs/release/README.md); no floorplanned run has routed (Run 11, release) | the fence that keeps every other cell out of the copy regions doubles the wire length after legalisation (957,000 to 990,000 against 486,000 to 503,000) and halves the qm_clk estimate; router1 cleared about 7,000 of 267,000 arcs in 15 minutes on each release seed, and router2 did not converge on single or striped copy regions. Three different attempts (single regions with router2, four interleaved stripes with router2, the release's four seeds with router1) missed |
+| Three control copies in separate regions, with the region check passing on a routed design | the floorplan legalises and anneals, and the region check passes on the placed netlist of release seed 1 (runs/release/README.md); no floorplanned run has routed (Run 11, release 1.0, and the run of 5dfda74, where router1 left 242,000 to 255,000 arcs after an hour on each seed) | the fence that keeps every other cell out of the copy regions doubles the wire length after legalisation (957,000 to 990,000 against 486,000 to 503,000) and halves the qm_clk estimate; router1 cleared about 7,000 of 267,000 arcs in 15 minutes on each release seed, and router2 did not converge on single or striped copy regions. Three different attempts (single regions with router2, four interleaved stripes with router2, the release's four seeds with router1) missed |
 | Bitstream of the closed design | packed from seed 1 of 5dfda74 without the floorplan | the design is not closed |
 | Design at no more than 58,548 logic cells (70 %) with room for the third class | 66,687 LUT and carry cells, 79.7 % (5dfda74); 64,544, 77.2 % in release 1.0 | counting and logging every voter repair, the registered boundaries, the reset tree and the registered log paths added about 4,800 LUTs to Run 8's 56,951, and the egress frame stores about 1,700; density is an aid to closure, and nothing was cut to reach it |
 | Queue manager alone at 120 MHz | 104.77 MHz (runs/qm/README.md, commit 91c6711, seed 1; 103.27 and 103.18 on seeds 2 and 3) | 76 to 85 % of every worst path is routing, from one copy through a voter to another copy or a RAM |

@@ -679,6 +679,19 @@ The RTL of commit 72ca970 passed `make lint`, `sh rtl/common/sim/run.sh`, the fi
 - The summed-count pipeline has no unit test of its own. It was checked only through the top-level short cases, and we did not look at whether they raise several flags of one count in the same cycle.
 - The skip-window mutant was run by hand and is not a row of `make mutation-qm`. `make -C tb full`, the netlist smoke test, fault injection, `make tmr` and `make check` as a whole were not run.
 
+## Run 13: the mended egress reader and schedulers
+
+Commit 5dfda74 adds the egress frame stores, the per-class round-robin pointers, the three-turn issue rotation and the cursor bubble, and changes no timing path on purpose. `make release` placed and routed its netlist (key f89c64a22493ee4a, 66,687 LUT and carry cells, 79.7 %) on seeds 1 and 2 without the floorplan and on seeds 1 to 4 with it, and seeds 3 and 4 without the floorplan were routed by hand in the same clone. The record is runs/release/5dfda74.md.
+
+| Seed, no floorplan | sys_clk | qm_clk | rgmii_rxc worst | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 82.24 | 79.96 | 133.28 | met | 0 problems |
+| 2 | 85.33 | 83.14 | 133.76 | met | 0 problems |
+| 3 | 78.46 | 86.18 | 112.70 (rxc[1]) | met | 0 problems |
+| 4 | 86.13 | 84.88 | 137.40 | met | 0 problems |
+
+The worst sys_clk path is still the receive monitor's verdict reaching the parsers unregistered, which Run 12 found, and the worst qm_clk path runs from the SPI synchronizer's stable flag into the register bus's configuration registers. The floorplanned seeds legalised to 967,000 to 996,000 of wire length and left 242,000 to 255,000 arcs unrouted when `PNR_TIMEOUT=3600` stopped them, as in Run 11.
+
 ## Triplication after synthesis
 
 `make tmr` (`scripts/check_tmr.py`, now part of `make check`) reads the synthesized netlist and groups the flip-flops whose nets carry the names of the copies (`copy_a` to `copy_c` of `rqm_tmr_reg`, the `held` and `bus` copies of `rqm_config_sync`, `copy[0]` to `copy[2]` of `rqm_gray_sync`). Every register bit must keep three distinct flops. Copies kept as hierarchy must be three instances of one module with the same non-zero flop count. In the Run 3 netlist it finds 12,155 triplicated bits in 36,465 flops, and the three queue manager control copies.
