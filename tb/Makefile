@@ -201,6 +201,8 @@ dp16kd: $(DP16KD_RTL) models/tb_dp16kd.v models/ecp5_dp16kd.v models/ecp5_cells.
 # cut to the registers that the comparison needs, because each SPI read
 # takes 10 us. The upset log is read before and after CORRECTED, so that a
 # scrub correction between the reads shows in one of the two log reads.
+# CORRECTED is read once more at the end, which decides the count of an
+# entry that first shows in the second log read.
 # The release campaign sets INJECT_RUNS=5000 and INJECT_MIN_PER_CLASS=50.
 INJECT := $(BUILD)/inject
 INJECT_RUNS ?= 500
@@ -215,7 +217,7 @@ INJECT_MIN_PER_CLASS ?= 0
 INJECT_LIMIT ?=
 INJECT_RULES ?= inject/class_rules.txt
 INJECT_CXX_OPT ?= -O1
-INJECT_READS := 0040 0042 0046 0012 0014 0051 0041 0051
+INJECT_READS := 0040 0042 0046 0012 0014 0051 0041 0051 0041
 INJECT_FLAGS := --cc --exe --build --timing --vpi -j $(JOBS) +1364-2005ext+v +1800-2017ext+sv \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-MODDUP \
 	-DTB_NETLIST -DTB_INJECT -MAKEFLAGS 'OPT_FAST=$(INJECT_CXX_OPT) OPT_SLOW=-O0 OPT_GLOBAL=$(INJECT_CXX_OPT)' \

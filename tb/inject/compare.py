@@ -164,16 +164,18 @@ def judge(run, plan, targets, golden_dir, run_dir, rule=("at_most_one", "target"
             continue
         if value != golden_value:
             return "output", "register %s reads %08x against %08x" % (register, value, golden_value), None
-    if len(values[CORRECTED]) != 1 or len(values[LOG_ENTRY]) != 2:
-        return "output", "expected one CORRECTED read between two UPSET_LOG_ENTRY reads", None
+    if len(values[CORRECTED]) not in (1, 2) or len(values[LOG_ENTRY]) != 2:
+        return "output", "expected CORRECTED between two UPSET_LOG_ENTRY reads, and at most one CORRECTED after", None
     used, free = values[USED_CELLS][0][0], values[FREE_CELLS][0][0]
     if used + free != CELLS:
         return "output", "FREE_CELLS %d + USED_CELLS %d is not %d" % (free, used, CELLS), None
 
     # CORRECTED COUNT AND UPSET LOG
     # The log is read before and after CORRECTED. A correction that falls
-    # between the first log read and the count shows in the second log read,
-    # so only an entry that first appears after the count is left undecided.
+    # between the first log read and the count shows in the second log read.
+    # An entry that first appears after the count is judged by the final
+    # CORRECTED read behind the second log read. A run without that read
+    # leaves such an entry undecided, which is a miss.
     # The class table says whether a repair must be counted (one), must not
     # be (none), or is counted only when a read or scrub reaches the flipped
     # word within the run (at_most_one), and which log entry goes with a
@@ -186,14 +188,26 @@ def judge(run, plan, targets, golden_dir, run_dir, rule=("at_most_one", "target"
     delta = corrected - golden_corrected
     if delta not in (0, 1):
         return "count", "CORRECTED rose by %d" % delta, None
+    final_delta = None
+    if len(values[CORRECTED]) == 2:
+        final, golden_final = values[CORRECTED][1]
+        final_delta = final - golden_final
+        if final_delta not in (delta, 1):
+            return "count", "CORRECTED rose by %d, then by %d at the final read" % (delta, final_delta), None
+        if final_delta > delta and count_rule == "none":
+            return "count", "CORRECTED rose by 1 at the final read in a class that the register map leaves uncounted", 1
     if first >> 31 and second >> 31:
         return "log", "two log entries %08x and %08x" % (first, second), delta
     entry = first if first >> 31 else second
+    if delta == 0 and second >> 31 and not first >> 31:
+        if final_delta is None:
+            return "late", "log entry %08x first read after CORRECTED, and no CORRECTED read follows" % second, 0
+        if final_delta == 0:
+            return "count", "log entry %08x read after CORRECTED, and the final CORRECTED read did not rise" % second, 0
+        delta = 1
     if delta == 0:
         if first >> 31:
             return "log", "log entry %08x without a count" % first, 0
-        if second >> 31:
-            return "late", "log entry %08x first read after CORRECTED, count not judged" % second, 0
         if count_rule == "one":
             return "count", "CORRECTED did not rise for a repair of a counted class", 0
         return "pass", "", 0

@@ -13,9 +13,10 @@ import inject_targets  # noqa: E402
 
 # CASES
 # Register reads follow INJECT_READS of tb/Makefile: the first log read,
-# CORRECTED, then the second log read. Entry 82000010 is source 2 (packet
-# info) at table address 0x10, row 1 bit 0 of the flipped block, and
-# a8000000 is source 40 (voters).
+# CORRECTED, the second log read and the final CORRECTED. A case without a
+# final value leaves out the last read, as the runs of older harness cases
+# do. Entry 82000010 is source 2 (packet info) at table address 0x10, row 1
+# bit 0 of the flipped block, and a8000000 is source 40 (voters).
 ENTRY = 0x82000010
 VOTER = 0xA8000000
 TABLE = ("at_most_one", "target")
@@ -26,7 +27,13 @@ CASES = [
     ("EBR", TABLE, ENTRY, 1, 0, "pass", "entry read ahead of the count"),
     ("EBR", TABLE, 0, 1, ENTRY, "pass", "correction between the first log read and the count"),
     ("EBR", TABLE, 0, 0, 0, "pass", "flip never read"),
-    ("EBR", TABLE, 0, 0, ENTRY, "late", "entry after the count"),
+    ("EBR", TABLE, 0, 0, ENTRY, "late", "entry after the count, no final read"),
+    ("EBR", TABLE, 0, 0, ENTRY, 1, "pass", "entry after the count, counted at the final read"),
+    ("EBR", TABLE, 0, 0, ENTRY, 0, "count", "entry after the count, never counted"),
+    ("EBR", TABLE, 0, 0, 0, 1, "pass", "correction after the second log read"),
+    ("EBR", TABLE, ENTRY, 1, 0, 1, "pass", "entry and count, final read unchanged"),
+    ("EBR", TABLE, ENTRY, 1, 0, 2, "count", "second count at the final read"),
+    ("EBR", TABLE, ENTRY, 1, 0, 0, "count", "count gone at the final read"),
     ("EBR", TABLE, ENTRY, 0, 0, "log", "entry without a count"),
     ("EBR", TABLE, 0, 1, 0, "log", "count without an entry"),
     ("EBR", TABLE, ENTRY, 1, ENTRY, "log", "two entries for one upset"),
@@ -42,19 +49,22 @@ CASES = [
     ("FF", UNCOUNTED, 0, 0, 0, "pass", "uncounted class, no count"),
     ("FF", UNCOUNTED, 0, 1, 0, "count", "uncounted class, count"),
     ("FF", UNCOUNTED, VOTER, 0, 0, "log", "uncounted class, entry"),
+    ("FF", UNCOUNTED, 0, 0, 0, 1, "count", "uncounted class, count at the final read"),
     ("DPR", UNLOGGED, 0, 1, 0, "pass", "unlogged class, count"),
     ("DPR", UNLOGGED, 0, 1, VOTER, "log", "unlogged class, count with an entry"),
 ]
 TARGETS = "0 throttle FF level 1 1 - 0 level_register.copy_a -\n1 qm_tables EBR info 1024 16 2 1 packet_info -\n"
 
 
-def write_run(folder, number, kind, first, corrected, second):
+def write_run(folder, number, kind, first, corrected, second, final=None):
     os.makedirs(folder)
     for name in compare.OUTPUT_LOGS:
         with open(os.path.join(folder, name), "w") as out:
             out.write("F 1000 900 72 0\n")
     reads = [("0040", 55), ("0042", 0), ("0046", 0), ("0012", 140), ("0014", 16244),
              ("0051", first), ("0041", corrected), ("0051", second)]
+    if final is not None:
+        reads.append(("0041", final))
     with open(os.path.join(folder, "ctl.log"), "w") as out:
         for index, (register, value) in enumerate(reads):
             out.write("R %d %s %08x\n" % (1000 + 10 * index, register, value))
@@ -75,13 +85,19 @@ def judge_all(work):
     targets = compare.read_targets(os.path.join(work, "targets.txt"))
     golden = os.path.join(work, "run0")
     write_run(golden, 0, "none", 0, 0, 0)
+    golden_final = os.path.join(work, "run0_final")
+    write_run(golden_final, 0, "none", 0, 0, 0, 0)
 
     failed = 0
-    for number, (kind, rule, first, corrected, second, expected, title) in enumerate(CASES, 1):
+    for number, case in enumerate(CASES, 1):
+        kind, rule, first, corrected, second = case[:5]
+        final = case[5] if len(case) == 8 else None
+        expected, title = case[-2:]
         folder = os.path.join(work, "run%d" % number)
-        write_run(folder, number, kind, first, corrected, second)
+        write_run(folder, number, kind, first, corrected, second, final)
         plan = {"kind": kind, "target": 1 if kind == "EBR" else 0, "bit": 0}
-        verdict, detail, _ = compare.judge(number, plan, targets, golden, folder, rule)
+        reference = golden if final is None else golden_final
+        verdict, detail, _ = compare.judge(number, plan, targets, reference, folder, rule)
         good = verdict == expected
         failed += not good
         print("%s %-52s %-6s %s" % ("ok  " if good else "BAD ", title, verdict, detail))
