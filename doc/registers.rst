@@ -45,7 +45,7 @@ Voter repairs
 Every repair of a voted register that outlives one pass of its data raises CORRECTED by one and adds one upset-log entry of source 40. The repairs are gathered per clock domain and follow one rule.
 
 - Each common module reports a registered pulse of one cycle on the rising edge of its mismatch (``rqm_repair_flag``). Every unit's ``voter_mismatch`` flag is counted on its rising edge in ``rqm_core``. One upset can keep a mismatch high for several cycles, for example in a queue-manager copy whose upset register feeds its own forwarding for a few cycles, and it is still counted once.
-- SEC-DED corrections count in every cycle in which they are flagged, because each flag is one corrected read.
+- SEC-DED corrections count in every cycle in which they are flagged, because each flag is one corrected read. The receive FIFO marks of a MAC have no log source of their own. A corrected entry raises the MAC's sys_clk flag (position 19 to 22 below), so it is counted once and logged with source 40.
 - Flags of one domain that rise in the same cycle are summed in sys_clk and qm_clk. In rx_clk[p] and bx_clk they are ORed, so two repairs in one cycle count once there. A flag that rises while it is already high from an earlier upset is not counted again.
 
 Each receive lane registers its flags where they are made. ``rqm_mac`` ORs the registered flags into one flag register, which steps the lane's CORRECTED delta counter beside it, so no rx_clk path crosses the lane. The sys_clk flags of the parsers, cell writers, egress paths, SRAM controller, trigger history and frames-done counts are registered in their units as well, and the summed count registers them once more in its event register. The count then adds groups of eight flags into registered partial sums and those into a registered total, so an event reaches the pending count two sys_clk cycles after its event register and no cycle holds more than one level of adders.
@@ -93,7 +93,7 @@ The following voters are left uncounted on purpose.
 - The reset tree: the request filter (``clocks.core_filter``), the root synchronizers of every domain (``clocks.*_root``) and the unit stages and branches (``*_reset_stage``, ``*_reset_branch``). Each copy is set from its own parent copy and takes the vote of the parents on its data input, so the copies differ for a cycle at every release that falls close to a clock edge, and an upset copy is outvoted beside its loads and rewritten in the next cycle. The queue manager's control copies take their stage copies unvoted, so an upset of a tree copy on the way to control copy k (the filter, the qm_clk root, the queue manager's branch and stage) resets that copy alone for a few cycles, and the queue manager's mismatch flag then counts one repair.
 - The SPI and MDIO pin synchronizers of the register bus, which differ for a cycle on any pin edge.
 
-The queue manager's mismatch flag covers every long-lived register of a copy, the port phase register (``port_phase``) among them (``doc/queue_manager.rst``). The operation, write, read and port registers of a copy are not watched themselves, but an upset there that reaches the copy's long-lived state through its forwarding is counted once by the same flag, so such an upset counts at most once.
+The queue manager's mismatch flag covers every long-lived register of a copy, the port phase register (``port_phase``) among them (``doc/queue_manager.rst``). The operation, write, read and port registers of a copy and its decoder holds (``request_hold_a`` to ``request_hold_c``, ``scrub_hold_a`` to ``scrub_hold_c``) are not watched themselves, but an upset there that reaches the copy's long-lived state through its forwarding is counted once by the same flag, so such an upset counts at most once. A copy reloads its held request entries from its request hold at every turn of a valid port, so an upset hold can spoil a held entry of that copy and reach its long-lived state when the entry is taken.
 
 MDIO master
 -----------

@@ -505,7 +505,7 @@ A run passes when all of the following hold, compared with run 0:
 - every frame on the four outputs has the same bytes and ends at the same time, and each receive PHY sent the same frames at the same times;
 - the throttle pin changes at the same times;
 - every register read returns the same value, apart from CORRECTED and UPSET_LOG_ENTRY, and FREE_CELLS plus USED_CELLS is 16,384, so the buffer has drained and every cell is back;
-- CORRECTED has risen by 0 or 1, the two log reads hold at most one entry, and the count and entry follow the rule of the run's class (below). After no rise the first log read is empty. An entry that appears only in the second read after no rise is reported as a ``late`` miss, because the correction may have fallen after the count was read;
+- CORRECTED has risen by 0 or 1, the two log reads hold at most one entry, and the count and entry follow the rule of the run's class (below). After no rise the first log read is empty. An entry that appears only in the second read after no rise may have been corrected after the count was read, so it needs a rise of 1 at the final CORRECTED read behind it. A run without that read reports such an entry as a ``late`` miss. Apart from that case, the final read may rise by 1 above the first only in an ``at_most_one`` class;
 - the target flipped once. A run whose target never flipped, that crashed, that ran past its time limit or that did not reach the end of its stimulus is a miss.
 
 ``tb/inject/class_rules.txt`` gives each class a count rule and a log rule, following the register map (``doc/interface.rst``, CORRECTED and UPSET_LOG_ENTRY) and its voter repairs (``doc/registers.rst``, Voter repairs). Every repair of a voted register that outlives one pass of its data is counted once and logged with source 40. Synchronizer chains, registers rewritten every cycle without voted feedback, the clock monitors and pipeline registers rewritten within a queue-manager slot are repaired uncounted.
@@ -526,20 +526,20 @@ log *n*         a count comes with one entry of source *n*, whatever its address
 Classes                                                                   Count           Log
 ========================================================================= =============== ==========
 every flop class not named below                                          ``one``         40
-``qm_decoder_hold``, ``counter_bank_pipeline``, ``clock_monitor``,        ``none``        ``none``
-``delta_sync``, ``sync_chain``, ``rewritten``
-``qm_operation``, ``qm_write``, ``qm_control``, ``reset_tree``            ``at_most_one`` 40
+``counter_bank_pipeline``, ``clock_monitor``, ``delta_sync``,            ``none``        ``none``
+``sync_chain``, ``rewritten``
+``qm_operation``, ``qm_write``, ``qm_control``, ``qm_decoder_hold``,      ``at_most_one`` 40
+``reset_tree``
 ``qm_tables``, ``qm_slot_voq``, ``fifo_entries``, ``trigger_history``,    ``at_most_one`` ``target``
 ``counter_bank``, ``sram``
-``ingress_marks``                                                         ``at_most_one`` 40
-``rx_marks``                                                              ``at_most_one`` ``none``
+``ingress_marks``, ``rx_marks``                                           ``at_most_one`` 40
 ========================================================================= =============== ==========
 
-The queue manager's port, boundary and RAM output registers, its decoder holds and the bank's stage registers are rewritten every cycle or within a slot, so we read them as pipeline registers. The register map gives the MAC receive FIFO no log source, so its mark corrections are counted alone. The register map exempts the reset synchronizers of ``rqm_clocks``, and the RTL gives no repair output to any part of the reset tree. The unit stages are rewritten every cycle from the root vote, the roots are synchronizers, and the filter runs in the oscillator clock, which has no count path. The release campaign (runs/release/README.md) showed that a flip there can still be counted once: a flip in a queue-manager operation, write or control register reaches the copy's long-lived state through its forwarding, and a flip in a tree copy that feeds a control copy (the queue manager's stage and branch copies, the qm_clk root and the filter) resets that copy alone for a few cycles, and in both cases the queue manager's mismatch flag sees the copy differ and counts one repair with its log entry. These classes therefore allow at most one count, with a source-40 entry when counted (doc/registers.rst, Voter repairs). Every class must have exactly one row, and ``compare.py`` stops on a class without a row or a line that does not parse.
+The queue manager's port, boundary and RAM output registers, its decoder holds and the bank's stage registers are rewritten every cycle or within a slot, so we read them as pipeline registers. A corrected receive FIFO mark raises the MAC's sys_clk repair flag, so it is counted and logged with source 40 (doc/registers.rst, Voter repairs). The register map exempts the reset synchronizers of ``rqm_clocks``, and the RTL gives no repair output to any part of the reset tree. The unit stages are rewritten every cycle from the root vote, the roots are synchronizers, and the filter runs in the oscillator clock, which has no count path. The release campaign (runs/release/README.md) showed that a flip there can still be counted once: a flip in a queue-manager operation, write or control register or in a decoder hold reaches the copy's long-lived state through its forwarding, and a flip in a tree copy that feeds a control copy (the queue manager's stage and branch copies, the qm_clk root and the filter) resets that copy alone for a few cycles, and in both cases the queue manager's mismatch flag sees the copy differ and counts one repair with its log entry. These classes therefore allow at most one count, with a source-40 entry when counted (doc/registers.rst, Voter repairs). Every class must have exactly one row, and ``compare.py`` stops on a class without a row or a line that does not parse.
 
 The summary gives per class the rule, the runs, the counted and uncounted runs and the misses. Every miss is printed with its run, class, register, bit, row, the cycle of the flip in the target's own clock (counted from time zero, or the SRAM clock for SRAM flips), the time of the flip and the first difference. For outputs that is the earliest differing line over all eight logs.
 
-``make -C tb inject-verdict`` (``tb/inject/verdict_test.py``) judges 22 hand-made run folders under the three count rules and the three kinds of log rule, among them an entry in either log read, a count without an entry, two entries, a count of two, a repair not counted in a counted class, a count in an uncounted one and two outputs that differ at different times, and checks each verdict. It also checks that ``class_rules.txt`` has a row for every class and for no other, that four broken tables stop the comparison, that flops of hand-named reset-tree modules and instances fall in ``reset_tree`` while those of ``rqm_reset_sync.v`` stay in ``reset_sync``, that fifteen hand-named flops of the FIFOs, the configuration crossing, the register bus, the voter log, a repair flag, the MAC reader, a parser data word and the queue manager's port phase and phase registers get their classes, among them status-word bits on either side of the pointer boundary, and that a row added to the specification's table is reported without a class. With the class rule ignored (every run judged as ``at_most_one`` with the target's source), 8 of the 22 folders are misjudged and the target fails.
+``make -C tb inject-verdict`` (``tb/inject/verdict_test.py``) judges 29 hand-made run folders under the three count rules and the three kinds of log rule, among them an entry in either log read, an entry first read after the count with and without the final CORRECTED read, a final CORRECTED that rises or falls again, a count without an entry, two entries, a count of two, a repair not counted in a counted class, a count in an uncounted one and two outputs that differ at different times, and checks each verdict. It also checks that ``class_rules.txt`` has a row for every class and for no other, that four broken tables stop the comparison, that flops of hand-named reset-tree modules and instances fall in ``reset_tree`` while those of ``rqm_reset_sync.v`` stay in ``reset_sync``, that fifteen hand-named flops of the FIFOs, the configuration crossing, the register bus, the voter log, a repair flag, the MAC reader, a parser data word and the queue manager's port phase and phase registers get their classes, among them status-word bits on either side of the pointer boundary, and that a row added to the specification's table is reported without a class. With the class rule ignored (every run judged as ``at_most_one`` with the target's source), 9 of the 29 folders are misjudged and the target fails.
 
 ``make -C tb inject-planted`` removes the voter of the throttle level register from a copy of the netlist (``tb/inject/plant_voter.py`` moves every reader of ``copy_b`` and ``copy_c`` to ``copy_a``) and runs four flips of ``copy_a``. The target passes only when the campaign reports them as output misses. Because it builds a second netlist simulation, it is not a row of ``tests/mutation/table.csv`` and stays outside CI.
 

@@ -87,7 +87,7 @@ PROTECTED_NAME = re.compile(r"(copy_[abc]|copy\[\d\]|bus_[abc]|held_[abc])")
 GENERATED_NAME = re.compile(r"_(LUT4|TRELLIS_FF|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21|DP16KD)(_|$)")
 
 # RAM blocks: class, path rule, rows and bits that hold words, upset-log
-# source (None where the design logs no entry), and whether the log address
+# source (None where the RAM has no source of its own), and whether the log address
 # is the table address of the flipped bit.
 RAM_RULES = [
     ("qm_tables", r"^core\.queue_manager\.cell_link\.", 1024, 16, 0, True),
