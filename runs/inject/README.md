@@ -572,3 +572,64 @@ The flop is bit 0 of the copy's `phase` register, in the long-lived section, but
 ## Release campaign: seed 11, 5,000 runs, netlist 82eecaa4e16af22e
 
 The release campaign ran on the release netlist (commit 77a5068) with the harness of commit 2f267db, 135 or 136 runs in each of 37 classes. It changed no output, and its 20 count misses came from class rules that held four classes uncounted although the queue manager's mismatch flag rightly counts a flip there once. Commit fba7b5a corrects the rules and the same runs then judge 0 misses. The per-class table, the misses and the times are in runs/release/README.md.
+
+## Release campaign on 5dfda74: three misses judged
+
+`make release` ran the campaign from a clean clone of commit 5dfda74 (netlist f89c64a22493ee4a, seed 11, 5,000 runs over 38 classes, harness and rules of that commit). No output changed. Three runs missed in the count or the log:
+
+```
+MISS run 263 class qm_tables EBR core.queue_manager.packet_links.bit_block[30].block.memory.0.0 bit 6 row 290 cycle 35334 flip at 392.820 us: late, log entry 81001226 first read after CORRECTED, count not judged
+MISS run 1366 class rx_marks EBR core.lane[0].mac.receive_fifo.memory.0.2 bit 6 row 169 cycle 47736 flip at 381.890 us: log, log entry a8000013 for a repair that the class does not log
+MISS run 3841 class qm_decoder_hold FF core.queue_manager.request_hold_b.q_TRELLIS_FF_Q_68 bit 0 row 0 cycle 35211 flip at 391.453 us: count, CORRECTED rose by 1 in a class that the register map leaves uncounted
+FAIL inject: 5000 runs, 3 misses, seed 11
+```
+
+### Causes
+
+Run 263 is a fault of the verdict. The first log read (499.8 us) was empty, CORRECTED read 0 at 509.7 us, and the second log read at 519.6 us returned 81001226, which is source 1 (packet links) at table address 0x1226, row 290 bit 6 of the flipped block. The scrubber reached the word during or after the CORRECTED read, so the stream had no read that could show the count. The control stream now reads CORRECTED once more after the second log read, and `compare.py` requires that read to rise by 1 for such an entry (commit d7e13cb). Run 263 was repeated with the clone's harness, the same plan line and the new final read, and passed:
+
+```
+R 499800000 0051 00000000
+R 509700000 0041 00000000
+R 519600000 0051 81001226
+R 529500000 0041 00000001
+PASS inject: 1 runs, 0 misses, seed 11
+```
+
+Run 1366 is a fault of the class rule. Entry a8000013 is source 40, domain 0, position 19, the sys_clk flag of the MAC of port 0. `rqm_mac_rx_read` registers a corrected mark of a taken entry into its `corrected` output, which feeds that flag. The register map already listed the reader's frame marks under that position, but the rule said `at_most_one`/`none`. No earlier campaign corrected an `rx_marks` flip within its run, so the rule had never been tested.
+
+Run 3841 is a fault of the class rule as well. Entry a8000028 is source 40, domain 1, position 8, the queue manager. Bit 0 of the request hold is bit 0 of the free-list word. Since commit 91c6711 a copy reloads its held request entries from its own hold at every turn of a valid port, and a spoiled held entry of copy B reaches its long-lived state when the entry is taken. The mismatch flag then counts one repair. `doc/queue_manager.rst` (Protected state) already counts upsets of the decoder holds when they reach a long-lived next value, so the design behaves as documented and the count is once at most. Commit 72ae36c makes both classes `at_most_one`/40 and adds the decoder holds and the receive FIFO marks to the register map's voter repairs.
+
+### Judged again
+
+The same 5,000 runs were judged with `compare.py` and `class_rules.txt` of commit 72ae36c. The old runs have no final CORRECTED read, so run 263 is still reported as `late`. It is undecided on those logs and is settled only by the repeated run above.
+
+| Class | Rule before | Rule after | Runs | Counted | Uncounted | Misses before | Misses after |
+|---|---|---|---|---|---|---|---|
+| qm_decoder_hold | none/none | at_most_one/40 | 132 | 1 | 131 | 1 | 0 |
+| qm_tables | at_most_one/target | at_most_one/target | 131 | 9 | 122 | 1 | 1 (late) |
+| rx_marks | at_most_one/none | at_most_one/40 | 131 | 1 | 130 | 1 | 0 |
+| all 38 classes | | | 5,000 | 2,884 | 2,116 | 3 | 1 |
+
+### Seed 12 in the three classes
+
+The plan was drawn with `inject_targets.py` of commit 72ae36c from the release netlist, 390 runs with `--classes qm_tables,rx_marks,qm_decoder_hold --seed 12 --window-us 20`. The clone's harness hooks only the cells of its own plan, so `--match` limited the draw to the 207 cells that the seed-11 plan hooked in these classes. Seed 12 therefore drew new rows, bits and times, but the flops are a subset of the 876 decoder-hold flops (74 of them, 39 request and 91 scrub holds by run). The case was the clone's with `0041` added at the end of the control stream. The harness ran with `+inject_jobs=4` and took about 10 minutes.
+
+| Class | Rule | Runs | Counted | Uncounted | Misses |
+|---|---|---|---|---|---|
+| qm_decoder_hold | at_most_one/40 | 130 | 1 | 129 | 0 |
+| qm_tables | at_most_one/target | 130 | 17 | 113 | 0 |
+| rx_marks | at_most_one/40 | 130 | 0 | 130 | 0 |
+| all | | 390 | 18 | 372 | 0 |
+
+```
+PASS inject: 390 runs, 0 misses, seed 12
+```
+
+The counted decoder-hold run is run 48 (`request_hold_b.q_TRELLIS_FF_Q_29`), again with entry a8000028.
+
+### Open
+
+- No seed-12 `rx_marks` flip was corrected within its run, so the count and log of a corrected mark rest on run 1366 alone. Rows are drawn over all 1,024 rows of a block, and the FIFO only passes a few entries in the window.
+- The log rule 40 checks the source only. The position of an `rx_marks` entry (19 plus the lane) is not compared with the flipped lane.
+- No full campaign has run with the final CORRECTED read. The seed-11 runs still hold run 263 as undecided.
