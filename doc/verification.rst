@@ -528,8 +528,8 @@ Classes                                                                   Count 
 every flop class not named below                                          ``one``         40
 ``counter_bank_pipeline``, ``clock_monitor``, ``delta_sync``,            ``none``        ``none``
 ``sync_chain``, ``rewritten``
-``qm_operation``, ``qm_write``, ``qm_control``, ``qm_decoder_hold``,      ``at_most_one`` 40
-``reset_tree``
+``qm_operation``, ``qm_write``, ``qm_control``,                           ``at_most_one`` 40
+``qm_decoder_hold``, ``reset_tree``
 ``qm_tables``, ``qm_slot_voq``, ``fifo_entries``, ``trigger_history``,    ``at_most_one`` ``target``
 ``counter_bank``, ``sram``
 ``ingress_marks``, ``rx_marks``                                           ``at_most_one`` 40
