@@ -526,7 +526,7 @@ log *n*         a count comes with one entry of source *n*, whatever its address
 Classes                                                                   Count           Log
 ========================================================================= =============== ==========
 every flop class not named below                                          ``one``         40
-``counter_bank_pipeline``, ``clock_monitor``, ``delta_sync``,            ``none``        ``none``
+``counter_bank_pipeline``, ``clock_monitor``, ``delta_sync``,             ``none``        ``none``
 ``sync_chain``, ``rewritten``
 ``qm_operation``, ``qm_write``, ``qm_control``,                           ``at_most_one`` 40
 ``qm_decoder_hold``, ``reset_tree``
