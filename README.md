@@ -82,7 +82,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | Egress line at 5,600 LUTs | 7,955 (per-unit table of 5dfda74; 6,246 in release 1.0) | the triplicated reader, framer and cell-list stages, and since 5dfda74 the frame store of each output (about 263 LUTs, 144 of them distributed RAM) and its read-ahead control |
 | Block RAMs at 130 EBRs | 178 of 208 (release 1.0 and 5dfda74 per-unit tables) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
 | Egress, one output alone at 167 MHz | 169.12 and 168.38 MHz on seeds 1 and 2 (commit 4278b86), but 164.85 on seed 3 and 152.30 on seed 5, mean of six seeds 165.46 MHz (runs/egress/README.md) | the framer's internal and take paths, with about 4.4 ns of routing |
-| Injection on the netlist of 5dfda74 without a miss | 5,000 runs, no output difference, 3 count or log misses (runs/release/5dfda74.md) | a queue-manager table word's log entry read after CORRECTED late in run 263, a receive FIFO mark repair logged in a class held unlogged (run 1366), and a CORRECTED count from copy b's held request entry, which now stays loaded across turns, in a class held uncounted (run 3841); their judgement is in runs/inject/README.md where it has been made |
+| Injection on the netlist of 5dfda74 without a miss | 5,000 runs from seed 11, no output difference; judged again under the rules and verdict of commit 72ae36c and d7e13cb, 1 miss undecided (run 263); 390 new runs of the three classes from seed 12, 0 misses (runs/inject/README.md) | runs 1366 and 3841 broke class rules that held receive-FIFO mark repairs unlogged and the queue manager's decoder holds uncounted, while the design counts and logs both once, as the register map now says. Run 263's log entry came after the only CORRECTED read of the run, so its count cannot be judged from that run; the harness now reads CORRECTED once more at the end, and run 263 repeated with that read passes. No full campaign has run with the final read |
 
 #### Weaknesses by unit
 
@@ -166,4 +166,5 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - `r6_throttle` leaves 157 free cells at the peak, 5 fewer than the 162 that the threshold derivation of doc/timing.rst leaves. Frames already in the receive path when the count passes the threshold are the likely cause, which the derivation does not list; this was not traced. The case requires at least 140, the prefetched cells.
 - The reference model allows a frame cut by a receive reset to count once as an error or not at all, while doc/interface.rst (Resets) also allows its own verdict, good included; no case stops a receive clock at that point.
 - `wheel_enqueue` and the level-1 alignment of its deadlines read the RTL hierarchy, so they cannot run on a netlist.
-- Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and RAM flips in `rx_marks` were never read within a run, so that class's rule is untested.
+- Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and the `rx_marks` rule rests on that one run.
+- The count and log of a corrected receive-FIFO mark were seen in one injection run only (run 1366, seed 11, on 5dfda74), and the log rule for source 40 checks the source, not the position of the repair.

@@ -88,10 +88,10 @@ MISS run 1366 class rx_marks ... lane[0].mac.receive_fifo.memory.0.2 bit 6 row 1
 MISS run 3841 class qm_decoder_hold FF core.queue_manager.request_hold_b.q bit 0: count, CORRECTED rose by 1 in a class that the register map leaves uncounted
 ```
 
-Their judgement is in runs/inject/README.md where it has been made; until then they stand as misses.
+Runs 1366 and 3841 broke class rules, not the design: the receive FIFO's mark repairs are counted and logged with source 40, and a flipped held request entry of the queue manager reaches copy b's long-lived state, which its mismatch flag counts once. Commit 72ae36c makes both classes `at_most_one`/40 and the register map says so. Run 263's log entry (source 1, the flipped word) appeared after the run's only CORRECTED read, so the count cannot be judged from this run. Commit d7e13cb adds a final CORRECTED read, and run 263 repeated with it passes. Judged again under those commits, the 5,000 runs have 1 miss, run 263, undecided on the old logs, and 390 new runs of the three classes from seed 12 have none (runs/inject/README.md).
 
 ## What failed or went unchecked
 
 - sys_clk and qm_clk miss on all four seeds, and rgmii_rxc[1] misses on seed 3.
 - No floorplanned seed routed, so the region check has not run on a routed netlist and there is no bitstream of the floorplanned design.
-- The injection step has three misses of its count and log rules.
+- The injection step had three misses of its count and log rules. Judged again, run 263 stays undecided, and no full campaign has run with the final CORRECTED read.
