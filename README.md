@@ -61,7 +61,7 @@ This is release 1.0 with the mends of commit 5dfda74: the egress reader reads ah
 - Review findings R1 to R8, S1 to S6, C1 to C4, D1 to D3 and E1 to E4 are in doc/design_review.rst with their fixes and covering tests.
 - Pin plan: all 196 pins placed and checked against the device database, eight planted bad LPFs rejected. Every external interface has a timing budget with its assumed figures marked: RGMII, SRAM, SPI, bunch clock and command, throttle, MDIO and the PHY reset (doc/pins_clocks_resets.rst).
 - Out of context, a third above the clock: every unit but the queue manager and one egress output (runs/<unit>/README.md).
-- CI: `.ci/run` passed in a clean clone of commit fd0bba8 with an empty HOME in 840 s on 15 cores, beside the release run, and of commit 318a7bd (with the RTL of Run 12) in 626 s; `make check` took 682 s inside the release run (runs/ci/README.md).
+- CI: `.ci/run` passed in a clean clone of commit 618a816 (the RTL of 5dfda74) with an empty HOME in 411 s on 15 cores, 10 passed, 0 failed, and `make check` took 385 s inside the release run of 5dfda74 (runs/ci/README.md).
 
 ### Known issues
 
@@ -166,5 +166,5 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - `r6_throttle` leaves 157 free cells at the peak, 5 fewer than the 162 that the threshold derivation of doc/timing.rst leaves. Frames already in the receive path when the count passes the threshold are the likely cause, which the derivation does not list; this was not traced. The case requires at least 140, the prefetched cells.
 - The reference model allows a frame cut by a receive reset to count once as an error or not at all, while doc/interface.rst (Resets) also allows its own verdict, good included; no case stops a receive clock at that point.
 - `wheel_enqueue` and the level-1 alignment of its deadlines read the RTL hierarchy, so they cannot run on a netlist.
-- Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried, and the `rx_marks` rule rests on that one run.
+- Injection: no reset fell inside an injection window, so a flip during a reset or its release has not been tried.
 - The count and log of a corrected receive-FIFO mark were seen in one injection run only (run 1366, seed 11, on 5dfda74), and the log rule for source 40 checks the source, not the position of the repair.

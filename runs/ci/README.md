@@ -211,3 +211,14 @@ wall time 839 s on 15 cores
 Inside `make release` the same stages on commit 77a5068 took 682 s with synthesis at 658 s (runs/release/README.md).
 
 Commit 318a7bd, which adds the RTL of Run 12 (commit 72ca970) after the release, passed `.ci/run` the same way in a fresh clone with an empty HOME: 10 passed, 0 failed, 626 s on 15 cores, synthesis 600 s.
+
+## Clean clone of 618a816
+
+Commit 618a816 carries the RTL of 5dfda74: the egress frame stores, the per-class round-robin pointers, the three-turn issue rotation and the cursor bubble, with five more short cases. `.ci/run` passed in a fresh clone with an empty HOME on 15 cores while nothing else ran:
+
+```
+wall time 411 s on 15 cores
+10 passed, 0 failed
+```
+
+Inside the release run of 5dfda74 the same stages took 385 s, with synthesis at 368 s and the short testbench (23 cases) at 154 s (runs/release/5dfda74.md).
