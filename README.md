@@ -82,7 +82,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 | Egress line at 5,600 LUTs | 7,955 (per-unit table of 5dfda74; 6,246 in release 1.0) | the triplicated reader, framer and cell-list stages, and since 5dfda74 the frame store of each output (about 263 LUTs, 144 of them distributed RAM) and its read-ahead control |
 | Block RAMs at 130 EBRs | 178 of 208 (release 1.0 and 5dfda74 per-unit tables) | the queue manager and wheel keep every 16K-entry table one bit per block with its code bits, 128 against 88. The parser line holds the shared trigger history and the parser and cell writer buffers, which moved from distributed RAM to save LUTs, 28 against 8. The four cell-list crossing FIFOs in `rqm_core` take 4 that no line holds. The MAC line (12 of 16) and the SRAM controller (0 of 12) are under |
 | Egress, one output alone at 167 MHz | 169.12 and 168.38 MHz on seeds 1 and 2 (commit 4278b86), but 164.85 on seed 3 and 152.30 on seed 5, mean of six seeds 165.46 MHz (runs/egress/README.md) | the framer's internal and take paths, with about 4.4 ns of routing |
-| Injection on the netlist of 5dfda74 without a miss | 5,000 runs from seed 11, no output difference; judged again under the rules and verdict of commit 72ae36c and d7e13cb, 1 miss undecided (run 263); 390 new runs of the three classes from seed 12, 0 misses (runs/inject/README.md) | runs 1366 and 3841 broke class rules that held receive-FIFO mark repairs unlogged and the queue manager's decoder holds uncounted, while the design counts and logs both once, as the register map now says. Run 263's log entry came after the only CORRECTED read of the run, so its count cannot be judged from that run; the harness now reads CORRECTED once more at the end, and run 263 repeated with that read passes. No full campaign has run with the final read |
+| Injection on the netlist of 5dfda74 without a miss | 5,000 runs from seed 11, no output difference; judged again under the rules and verdict of commit 72ae36c and d7e13cb, 1 miss undecided (run 263); 390 new runs of the three classes from seed 12, 0 misses (runs/inject/README.md) | runs 1366 and 3841 broke class rules that held receive-FIFO mark repairs unlogged and the queue manager's decoder holds uncounted, while the design counts and logs both once, as the register map now says. Run 263's log entry came after the only CORRECTED read of the run, so its count cannot be judged from that run; the harness now reads CORRECTED once more at the end, and run 263 repeated with that read passes. A 2,000-run campaign from seed 13 with the final read (commit 5581ac6, the netlist of 5dfda74) has no miss; no 5,000-run campaign has run with it |
 
 #### Weaknesses by unit
 

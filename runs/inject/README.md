@@ -633,3 +633,14 @@ The counted decoder-hold run is run 48 (`request_hold_b.q_TRELLIS_FF_Q_29`), aga
 - No seed-12 `rx_marks` flip was corrected within its run, so the count and log of a corrected mark rest on run 1366 alone. Rows are drawn over all 1,024 rows of a block, and the FIFO only passes a few entries in the window.
 - The log rule 40 checks the source only. The position of an `rx_marks` entry (19 plus the lane) is not compared with the flipped lane.
 - No full campaign has run with the final CORRECTED read. The seed-11 runs still hold run 263 as undecided.
+
+## Campaign of seed 13 on 5dfda74 with the final CORRECTED read
+
+`make inject INJECT_RUNS=2000 INJECT_SEED=13 INJECT_JOBS=14 JOBS=14 INJECT_MIN_PER_CLASS=50` ran in a fresh clone of commit 5581ac6 (the RTL and netlist of 5dfda74, key f89c64a22493ee4a, with the rules of 72ae36c and the final read of d7e13cb) in 1,663 s, synthesis and the Verilator build included. 2,001 runs, 0 crashed, and no output, throttle, EXPIRED, UNCORRECTABLE or cell-count difference:
+
+```
+all                                         2000    1154       846       0
+PASS inject: 2000 runs, 0 misses, seed 13
+```
+
+No `late` verdict remained. The campaign was cut to 2,000 runs to fit the time left; a 5,000-run campaign with the final read has not run.
