@@ -282,9 +282,11 @@ module tb_rqm;
     // in the slot of that scrub read, and always uses slot 20. Kind 6 takes
     // the first port whose last cell the scrubber steps onto, in slot 21, or in
     // slot 22 once slot 21 has been planted. Slot 4k + p holds kind k of port p.
-    reg        flip_armed [0:23];
-    real       flip_at [0:23];
-    integer    flip_bit [0:23];
+    // Kind 7 inverts one bit of copy_a of a voted register in bx_clk (domain 2)
+    // or rx_clk of port p (domain 4 + p) on a falling edge, in slot 24 + domain.
+    reg        flip_armed [0:31];
+    real       flip_at [0:31];
+    integer    flip_bit [0:31];
     integer    flip_slot;
     reg [13:0] cell_flip_address;
     integer    cell_flip_bit;
@@ -292,7 +294,7 @@ module tb_rqm;
     integer    link_watch = 0;           // cycles left to watch the upset link
 
     initial
-        for (flip_slot = 0; flip_slot < 24; flip_slot = flip_slot + 1) begin
+        for (flip_slot = 0; flip_slot < 32; flip_slot = flip_slot + 1) begin
             flip_armed[flip_slot] = 1'b0;
             flip_at[flip_slot] = 0.0;
             flip_bit[flip_slot] = 0;
@@ -394,6 +396,14 @@ module tb_rqm;
                 end
                 scrub_before = dut.core.queue_manager.copy_a.scrub_address;
             end
+
+            always @(negedge dut.core.rx_clk[fifo_lane])
+                if (flip_armed[28 + fifo_lane] && $realtime >= flip_at[28 + fifo_lane]) begin
+                    flip_armed[28 + fifo_lane] = 1'b0;
+                    dut.core.lane[fifo_lane].mac.receiver.control_register.copy_a[0] =
+                        ~dut.core.lane[fifo_lane].mac.receiver.control_register.copy_a[0];
+                    log_flip(7, 4 + fifo_lane, flip_bit[28 + fifo_lane], 0);
+                end
         end
 
         for (link_bit = 0; link_bit < 20; link_bit = link_bit + 1) begin : link_upset
@@ -403,6 +413,13 @@ module tb_rqm;
                         ~dut.core.queue_manager.cell_link.bit_block[link_bit].block.memory[cell_flip_address];
         end
     endgenerate
+
+    always @(negedge dut.core.bx_clk)
+        if (flip_armed[26] && $realtime >= flip_at[26]) begin
+            flip_armed[26] = 1'b0;
+            dut.core.timing_receiver.state_register.copy_a[0] = ~dut.core.timing_receiver.state_register.copy_a[0];
+            log_flip(7, 2, flip_bit[26], 0);
+        end
 
     // A write to the upset link in the five cycles after the scrub read falls
     // before the write-back, which comes in the sixth and must then be
@@ -720,7 +737,7 @@ module tb_rqm;
             if (!finished) begin
                 finished = 1'b1;
 `ifndef TB_NETLIST
-                for (slot = 0; slot < 24; slot = slot + 1)
+                for (slot = 0; slot < 32; slot = slot + 1)
                     if (flip_armed[slot])
                         $fwrite(control_log, "E %0.0f upset %0d never planted\n", $realtime * 1000.0, slot);
                 for (slot = 0; slot < 16; slot = slot + 1)
@@ -892,13 +909,20 @@ module tb_rqm;
                 $fwrite(control_log, "E %0.0f upsets need the RTL hierarchy\n", $realtime * 1000.0);
                 finish_run("error");
 `else
-                flip_slot = level == 5 ? 20 : level == 6 ? 21 + (address & 1) : 4 * level + address;
-                if (flip_armed[flip_slot])
-                    $fwrite(control_log, "E %0.0f upset %0d armed again before it was planted\n",
-                            $realtime * 1000.0, flip_slot);
-                flip_at[flip_slot] = $realtime + length_ns;
-                flip_bit[flip_slot] = value;
-                flip_armed[flip_slot] = 1'b1;
+                if (level == 7 && (value != 0 || (address != 2 && (address < 4 || address > 7)))) begin
+                    $fwrite(control_log, "E %0.0f no voter upset in domain %0d at position %0d\n",
+                            $realtime * 1000.0, address, value);
+                    finish_run("error");
+                end else begin
+                    flip_slot = level == 5 ? 20 : level == 6 ? 21 + (address & 1) : level == 7 ? 24 + address
+                                : 4 * level + address;
+                    if (flip_armed[flip_slot])
+                        $fwrite(control_log, "E %0.0f upset %0d armed again before it was planted\n",
+                                $realtime * 1000.0, flip_slot);
+                    flip_at[flip_slot] = $realtime + length_ns;
+                    flip_bit[flip_slot] = value;
+                    flip_armed[flip_slot] = 1'b1;
+                end
 `endif
             end else if (op == "F" || op == "A") begin
                 // Counter event forced at a time (F) or after the next release (A)
