@@ -60,7 +60,7 @@ Test hooks
 
 Three things that the checks need are not visible at any pin, so the testbench reaches into the RTL hierarchy for them. Netlist runs define ``TB_NETLIST`` and leave the hooks out, and a case that uses one then fails.
 
-- Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port, or of any port with ``port=any``, and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. A write to the upset link in the five cycles between the scrub read and its write-back, seen at the table's own ports, is logged. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run. The model also takes ``entry=voter``, with the clock domain as the port and the position of ``doc/registers.rst`` (Voter repairs) as the bit, and expects one CORRECTED count and one entry of source 40 for it. The testbench does not plant such an upset yet.
+- Upsets. A ``flip`` line of a scenario names an entry kind, a port, a bit and a time. For a prefetch, enqueue, free or cell-list FIFO, the testbench waits for the first push into that port's FIFO after the time and inverts the bit in the entry just written, 0.1 ns after the write edge, so the reader only ever sees the flipped entry. For the cell link table it waits until the scrubber's address steps onto the last popped cell of the port, or of any port with ``port=any``, and inverts the bit in that cell's link before the scrub read at the end of the cycle. With ``pop=1`` it waits in addition for a pop of the same port in that slot, on any port, which makes the pop's link write fall between the scrub read and its write-back. A write to the upset link in the five cycles between the scrub read and its write-back, seen at the table's own ports, is logged. Every planted upset is logged, and an upset that is never planted, or armed again before it was, fails the run. With ``entry=voter`` the port is the clock domain and the bit the position of ``doc/registers.rst`` (Voter repairs). The testbench then inverts bit 0 of ``copy_a`` of the timing receiver's state register (bx_clk, domain 2) or of the receiver's control register of port p (rx_clk, domain 4 + p) on the first falling edge of that clock after the time, and the model expects one CORRECTED count and one entry of source 40 for it. Any other domain or position ends the run with an error.
 - Counter events. An ``event`` line forces one event onto the increment of a counter's delta counter for exactly one source cycle, either at a given time or in the first cycle after its domain and its count hold are both released: a good frame of port p (rx_clk), a parse error of port p (sys_clk), a command error (bx_clk) or a wheel expiry (qm_clk). Each forced event is logged, and the model adds it to its counter when it falls after the last board reset. A ``collide`` line reads a counter with its 16th SPI edge placed against the bank's rotation, one qm_clk cycle later on each try, until the read meets the visit that writes the same word. Such a read is logged with the total that the visit wrote.
 - Reset pulses. A ``pulse`` line drives ``reset_n`` low, or holds the LOCK output of PLL A or PLL B low through ``lock_drop`` in the testbench's PLL model (``tb/models/EHXPLLL.v``), for a width given in picoseconds. The testbench logs every edge of the sys_clk and qm_clk domain resets (``core.sys_reset_in`` and ``core.qm_reset_in``, named once at the top of the hook in ``tb/tb_rqm.v``). The stream goes on as soon as either rises, or after 2 us without one. An event forced "after release" behind a pulse that reset nothing is forced at once.
 - The used-cell count against THROTTLE_ON, described under the throttle check below.
@@ -239,6 +239,8 @@ and netlist)              output window modelled
                           in a check bit of an enqueue entry                       log entries in order
 ``upset_log``             17 corrected upsets in cell-list entries of output 1     16 entries in order, UPSET_LOG_LOST 1,
                           with no read of the log in between                       UPSET_LOG_COUNT 16 and then 0
+``upset_voter_domains``   one voter upset in bx_clk and in the receive clock of    CORRECTED 7, seven source-40 entries with their
+                          each port in mid-traffic, and two more in that of port 0 domains, in the order planted
 ``ingress_pause``         ingress enable bits switched three times in mid-traffic, frames at a disabled ingress dropped, no stall
                           four PAUSE frames with a bad FCS and 65,535 quanta, one  from a bad PAUSE, FCS error counts
                           good PAUSE
@@ -284,6 +286,10 @@ and netlist)              output window modelled
 ``class_round_robin``     inputs 1 and 2 send 64-byte class-1 frames back to back  class-1 services of inputs 1 and 2 from 10 to
                           to output 0 for 150 us, input 3 64-byte class-0 frames   155 us at most one apart, both inputs
                           at half line rate                                        backlogged
+``wheel_turn``            output 2 disabled. 24 class-1 frames to it fill its      WHEEL_EXPIRED 8 and FRAMER_EXPIRED 0, so the
+                          frame store and spend its frame credits, then eight      walk took every class-0 frame with no dequeue
+                          class-0 frames of 2,000 crossings, output 2 enabled at   to follow
+                          150 us
 ``wheel_enqueue``         output 3 disabled. 13,100 64-byte class-1 frames to it   receive overflow counts zero, NO_CELL zero,
 (full)                    from all four inputs in 2.2 ms with one deadline, the    every class-0 frame to outputs 0 to 2 out
                           first tick of a level-1 slot 1.24 ms after the last      within 3.1 us of its last byte in
@@ -365,7 +371,7 @@ Target                             Run
 ``make -C tb selftest``            checker self-test
 ``make -C tb planted-checks``      ``reset_pulse_pin``, ``reset_pulse_lock``, ``list_room_full`` and ``r6_throttle`` on a
                                    design spoiled through ``+plant``, each of which must fail with its report
-``make -C tb short``               self-test and the 22 short cases in Verilator
+``make -C tb short``               self-test and the 24 short cases in Verilator
 ``make -C tb full``                the sixteen other directed cases, ``full_rate``, ``r6_throttle``, ``full_jumbo``,
                                    ``scrub_after_pop``, ``scrub_race``, ``wheel_enqueue``,
                                    ``qm_sched_rotation`` and ``qm_sched_wheel``
@@ -571,6 +577,21 @@ Row   Path       Line tied low                 What is lost                     
 ===== ========== ============================= =================================================== =====================
 
 The check of these rows is ``qm-selftest``. It runs ``rtl/qm/sim/run.sh`` in the mutated copy, that is the five self-test runs of ``doc/queue_manager.rst`` (Unit self-test) in Icarus, and it fails when any run does not end with ``PASS``. A missing ``iverilog`` or ``vvp`` is an error of the row, and it also fails the unchanged copy, so the target stops before any row is judged. ``make mutation-qm`` runs the rows. CI does not run them, because of their run time (``runs/ci/README.md``).
+
+Issue rotation and voter log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows 13 and 14 are faults that the other short cases let through, because each case either dequeues after its last enqueue or plants no voter upset outside sys_clk and qm_clk. Both run in CI.
+
+===== ================================= ============================================================ ===========================
+Row   Line changed                      What is lost                                                 Caught by
+===== ================================= ============================================================ ===========================
+13    the turn order at ``rr_kind`` 1   the wheel while the dequeue turn is current, so the walk     ``wheel_turn``
+      (``b == 0`` made ``b != 0``)      stops after an enqueue until the next dequeue issues
+14    the reset test of the voter log   every entry of a repair in rx_clk or bx_clk, since the       ``upset_voter_domains``
+      in ``rqm_core`` inverted          logged deltas follow the crossed counts in every cycle
+===== ================================= ============================================================ ===========================
+
 
 Rows 7 to 12 were drawn with the command below and committed (commit b290001) before they were run::
 

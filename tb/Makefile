@@ -21,9 +21,9 @@ MODEL_SOURCES := $(wildcard model/*.cpp model/*.h)
 # set keeps CI near three minutes on two cores and the other directed cases
 # run with the full-length ones.
 SHORT_CASES := short_mixed reset_rx reset_bx reset_board r1_unlink r2_wheel r8_checksum \
-	s6_ecr registers qm_chains qm_walk upset_fifos upset_requests upset_log \
+	s6_ecr registers qm_chains qm_walk upset_fifos upset_requests upset_log upset_voter_domains \
 	ingress_pause collisions sram_undriven rate_uniform rate_alternate rate_mixed_fast rate_mixed_slow \
-	class_round_robin
+	class_round_robin wheel_turn
 LONG_CASES := r5_holdover r7_wrapped s3_bx_lost s4_dropouts s5_long_pause qm_full_slot \
 	qm_bubble holdover_slow osc_loss bank_reset_rx bank_reset_bx bank_reset_board bank_read_collision \
 	reset_pulse_pin reset_pulse_lock list_room_full
