@@ -21,7 +21,7 @@ The tools are Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11 with ecppack, Veri
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lint, documents, short top-level testbench, pin check, synthesis, packing, triplication check and its planted reset-tree case, planted bugs 1 to 6 |
+| `make check` | the test command: lint, documents, short top-level testbench, pin check, synthesis, packing, triplication check and its planted reset-tree case, planted bugs 1 to 6, 13 and 14 |
 | `make -C tb short` | the short top-level testbench alone |
 | `make tmr-cases` | the triplication check on a two-unit reset tree as written (passes) and without its keep attributes (must fail) |
 | `make -C tb full` | the long directed cases and the full-length rate and throttle runs |
@@ -46,7 +46,7 @@ This is release 1.0 with the mends of commit 5dfda74: the egress reader reads ah
 - Reset tree in every clock domain (doc/pins_clocks_resets.rst, runs/reset/README.md): the sys_clk and qm_clk request filtered and stretched once in the on-chip oscillator's clock, a three-copy synchronizer per domain set copy by copy, a registered branch per group of units in sys_clk and qm_clk, and a three-flop stage per unit voted beside it; the queue manager's control copy k takes stage copy k unvoted. Every copy survives synthesis and `make tmr` counts it (fails on a planted merged stage, `make tmr-cases`). The release latency of each domain is stated in doc/specification.rst.
 - Registered boundaries: the configuration bus at both ends with its settle rule asserted in the unit test, rx_ready, sram_grant and the enqueue, prefetch and cell-list handshakes with registered room or accept flags, the time bus to the framers, each lane's corrected-count flags, the upset-log gathering and the crossing FIFOs' write-side held flag.
 - Every voter repair of a long-lived register is counted once in CORRECTED and logged as upset-log source 40, except the classes that doc/registers.rst ("Voter repairs") leaves out with their reasons. The queue manager's mismatch flag covers all its long-lived state, its request turn counter is triplicated, and the upset log's input and waiting registers are triplicated with voted feedback. SRAM check bits are stored inverted, so an undriven bus reads as uncorrectable (`sram_undriven`).
-- Tests on 5dfda74: short testbench 23 passed, 0 failed (in `make check`); full set 25 passed, 0 failed; the four-state Icarus run passes; the netlist smoke test passes on the netlist of 5dfda74; line coverage 96.8 % of 1,006 counted lines in 49 RTL files against 90 %; tests/known_failures.txt is empty.
+- Tests on 5dfda74: short testbench 23 passed, 0 failed (in `make check`; 25 passed, 0 failed with `wheel_turn` and `upset_voter_domains` in the CI run of commit 541075c, runs/ci/README.md); full set 25 passed, 0 failed; the four-state Icarus run passes; the netlist smoke test passes on the netlist of 5dfda74; line coverage 96.8 % of 1,006 counted lines in 49 RTL files against 90 %; tests/known_failures.txt is empty.
 - Full-length runs on 5dfda74: `full_jumbo` (9,000-byte frames at line rate on four ports) moves 83.08 M SRAM words/s, 66.5 % of the cycles, against the specification's 83.3 M, with no frame dropped; `full_rate` (minimum frames on four ports, output 3 stalled, a full wheel slot expiring) takes 11,876 frames at 5.952 M/s and uses 56.9 % of the queue manager's slots in steady load and 90.9 % in its worst microsecond.
 - Line rate with mixed sizes: `rate_alternate` (64 and 1,518 bytes in turn), `rate_mixed_fast` and `rate_mixed_slow` (random 64 to 1,518 bytes, oscillator 100 ppm fast and slow) and `rate_uniform` leave no output idle while a frame for it is ready, and every frame ends within 96 ns of an ideal server's end. On the reader of a3402eb the alternating case reached 72.0 % busy and 158.7 us of latency (runs/tb/README.md). The egress unit testbench reaches 100.00 % of line rate in turn and at random on three seeds (runs/egress/README.md).
 - Round robin within class 1 between class-0 frames: `class_round_robin` gives inputs 1 and 2 58 and 58 class-1 services (108 and 0 on a3402eb).
@@ -56,7 +56,7 @@ This is release 1.0 with the mends of commit 5dfda74: the egress reader reads ah
 - Floorplan legalisation (runs/pnr/README.md, Run 9): the cause of the stalls was LUT and flip-flop pairs planned into regions without a common tile and pad boxes filled by other units' flip-flops. Regions are now sized in tiles from their clock and set/reset groups, clusters stay in one region, and `scripts/region_groups.py` stops a plan that cannot legalise before placement. The floorplanned design legalises and anneals on every seed of the release run, and on seed 1 the region check passes on the placed netlist with no copy cell outside its region (runs/release/seed1_floorplan_placement.png).
 - The bitstream packs (`ecppack`, 1,775,698 bytes) from the routed design of seed 1 without the floorplan (run of 5dfda74); not committed.
 - Fault injection on the netlist of 5dfda74 (runs/release/5dfda74.md): 5,000 runs from seed 11 over 38 classes, the new frame store among them, changed no output, throttle, EXPIRED, UNCORRECTABLE or cell count, and every run ended with all cells free; three runs broke a count or log rule (known issues). On the release 1.0 netlist (77a5068, runs/release/README.md) 5,000 runs from seed 11 over 37 classes had no output difference and, under the class rules of fba7b5a, no miss, with 400 more runs of four classes from seed 12. Campaign 4, 1,000 runs from seed 21 on the netlist of commit ff6220b, found one RTL fault (the register bus counted its pin synchronizers, fixed in c96f2ce) and eight faults of the class rules, all fixed (runs/inject/README.md).
-- Planted bugs: CI's six rows (three in the constraints, one in the flow settings, two in the RTL) are caught in every `make check`; the six planted forwarding faults of the queue manager (rows 7 to 12) are caught by its self-test (`make mutation-qm` on commit 91c6711); the testbench's planted partial reset, missed reset, held walker and raised throttle threshold are caught (`make -C tb planted-checks` on commit 5dfda74).
+- Planted bugs: CI's eight rows (three in the constraints, one in the flow settings, four in the RTL) are caught in every `make check` (CI run of 541075c). Row 13 leaves the wheel out of the turn order while the dequeue turn is current and is caught by `wheel_turn`, and row 14 inverts the voter log's reset test so that no repair in rx_clk or bx_clk is logged and is caught by `upset_voter_domains` (runs/tb/README.md); the six planted forwarding faults of the queue manager (rows 7 to 12) are caught by its self-test (`make mutation-qm` on commit 91c6711); the testbench's planted partial reset, missed reset, held walker and raised throttle threshold are caught (`make -C tb planted-checks` on commit 5dfda74).
 - Murphi models on 5dfda74: message protocol 1,293,409 states in 44 s, pointer pipeline (the walk lagging up to two ticks, with the cursor bubble) 10,972,240 states in 144 s, no error; every one of the eleven mutants fails (runs/model/README.md, runs/release/5dfda74.md).
 - Review findings R1 to R8, S1 to S6, C1 to C4, D1 to D3 and E1 to E4 are in doc/design_review.rst with their fixes and covering tests.
 - Pin plan: all 196 pins placed and checked against the device database, eight planted bad LPFs rejected. Every external interface has a timing budget with its assumed figures marked: RGMII, SRAM, SPI, bunch clock and command, throttle, MDIO and the PHY reset (doc/pins_clocks_resets.rst).
@@ -92,7 +92,7 @@ Missed targets and failing or unbuilt parts come first, then the weaknesses by u
 - Hold slack is computed from the routed report with an assumed 0.3 ns of clock skew within a global network, because nextpnr models none, so the worst slack of 0.107 ns is set by that assumption.
 - nextpnr does not time the release of an asynchronous set (the reset tree's stages and the crossing FIFOs' held flags), only the data inputs that carry the same release.
 - The synthesis cache key does not include the Yosys version, so a cache kept across a tool update can serve an old netlist (CI and `make release` build in their own clone and are not affected).
-- CI runs planted-bug rows 1 to 6. Rows 7 to 12 (queue-manager forwarding) take 11 to 14 minutes each and run only in `make mutation-qm`, and the netlist smoke test and the injection build take 15 to 20 minutes of Verilator, so none of them is in CI.
+- CI runs planted-bug rows 1 to 6, 13 and 14. Rows 7 to 12 (queue-manager forwarding) take 11 to 14 minutes each and run only in `make mutation-qm`, and the netlist smoke test and the injection build take 15 to 20 minutes of Verilator, so none of them is in CI.
 - The routed checks' planted cases run in `make pnr-cases` (seconds) and `make pnr-drop-region` (about 45 minutes), outside `make check`.
 - Lint: the SYNCASYNCNET waivers in scripts/lint.vlt match any net whose name contains qm_reset, sys_reset or egress_reset.
 - Place-and-route run 2 (SRAM crossings with a temporary load) is not reproducible from the repository.

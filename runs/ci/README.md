@@ -40,7 +40,7 @@ Lint passed both RTL faults, so each needed its case.
 
 The first clean-clone run reported rows 5 and 6 as caught, but both had failed on `cannot open short_mixed/short_mixed.scn`. The case list was passed as `CASES`, which the testbench makefile also uses for its case folder, and the command-line value reached it through the recursive make. The rows now pass `SHORT_CASES`, and the unchanged copy runs the same call, which would have failed at once on that fault.
 
-Rows 7 to 12 remove the forwarding paths of the queue manager and are caught by its self-test (`qm-selftest`, `doc/verification.rst`, Planted bugs). CI does not run them. `make mutation` still means rows 1 to 6, and `make mutation-qm` runs rows 7 to 12. Each self-test run takes about 11 minutes, because the four Icarus runs go to their end whether a check has failed or not. In the first `make mutation-qm` run the unchanged copy took 657 s (18:39:42 to 18:50:39 UTC, at a machine load of 7 to 8) before any row could start. On 15 cores with 6 jobs, the baseline and one round of six rows would add about 22 minutes after sim, so CI would end near 31 minutes instead of about 22. This is an estimate from the two-job run and was not measured on 15 cores.
+Rows 7 to 12 remove the forwarding paths of the queue manager and are caught by its self-test (`qm-selftest`, `doc/verification.rst`, Planted bugs). CI does not run them. `make mutation` runs rows 1 to 6, 13 and 14, and `make mutation-qm` runs rows 7 to 12. Each self-test run takes about 11 minutes, because the four Icarus runs go to their end whether a check has failed or not. In the first `make mutation-qm` run the unchanged copy took 657 s (18:39:42 to 18:50:39 UTC, at a machine load of 7 to 8) before any row could start. On 15 cores with 6 jobs, the baseline and one round of six rows would add about 22 minutes after sim, so CI would end near 31 minutes instead of about 22. This is an estimate from the two-job run and was not measured on 15 cores.
 
 The whole `make mutation-qm` run on commit b290001 took 43 minutes on two jobs and ended with `4 caught, 2 escaped, 0 errors`, so the target fails until rows 10 and 11 are caught (`doc/verification.rst`, Planted bugs). The `qm-selftest` check was seen to fail on two bad inputs. With `iverilog` and `vvp` left off `PATH`, the unchanged copy failed with `qm-selftest cannot run: iverilog vvp not found` and no row was judged. A copy of row 9 with the fault `y_vq_hit <= ;` gave `ERROR the self-test does not build with this fault` and was not counted as caught.
 
@@ -222,3 +222,20 @@ wall time 411 s on 15 cores
 ```
 
 Inside the release run of 5dfda74 the same stages took 385 s, with synthesis at 368 s and the short testbench (23 cases) at 154 s (runs/release/5dfda74.md).
+
+## Clean clone of 541075c
+
+Commit 541075c adds `wheel_turn` and `upset_voter_domains` to the short set and rows 13 and 14 to the planted bugs, with the RTL of 5dfda74 unchanged. `.ci/run` passed in a fresh clone with an empty HOME on 15 cores while nothing else ran:
+
+```
+synth          pass          0     411     411
+sim            pass          0     148     148
+mutation-rtl   pass        148     377     229
+mutate: row 13 (flip_equality in rtl/qm/rqm_qm_control.v): caught by sim:wheel_turn
+mutate: row 14 (invert_condition in rtl/top/rqm_core.v): caught by sim:upset_voter_domains
+mutate: 4 caught, 0 escaped, 0 errors, 0 listed as equivalent
+wall time 425 s on 15 cores
+10 passed, 0 failed
+```
+
+The short testbench ended with `25 passed, 0 failed`. The two new rows each build a testbench of their own beside those of rows 5 and 6, and the RTL rows now end 43 s before synthesis.

@@ -1,5 +1,28 @@
 # Top-level testbench runs
 
+## Issue rotation and voter repairs outside sys_clk and qm_clk
+
+Two short cases were added for faults that passed every other case of the CI set. Each was run in Verilator 5.046 on the RTL of 2b2513a (unchanged since 5dfda74), then with its fault planted by hand in a scratch copy and through `scripts/mutate.py` (rows 13 and 14 of `tests/mutation/table.csv`).
+
+| Case | Seed | Testbench | Wall time | Unchanged RTL | Fault planted |
+|---|---|---|---|---|---|
+| `wheel_turn` | 331 | 863f80d | 17 s | pass, EXPIRED 8, WHEEL_EXPIRED 8, FRAMER_EXPIRED 0, 24 frames out on output 2, USED_CELLS 136 at the start and the end | fail, WHEEL_EXPIRED 3 and FRAMER_EXPIRED 5 |
+| `upset_voter_domains` | 251 | d16dc6b | 17 s | pass, CORRECTED 7, entries a8000040, a8000080, a80000a0, a80000c0, a80000e0, a8000080, a8000080 in order, UPSET_LOG_LOST 0 | fail, every entry reads 0 and UPSET_LOG_COUNT is 0 against 7 |
+
+In `wheel_turn` the fault (row 13) leaves the wheel out of the turn order while `rr_kind` is 1. An enqueue sets `rr_kind` to 1 and only an issued operation moves it, so after the last enqueue the walk stops until a dequeue issues. Output 2 is disabled and its frame store and frame credits are taken by 24 class-1 frames, so the eight class-0 frames behind them wait for the walk. With the fault, three of them were expired by the walk and five by the framer once output 2 was enabled at 150 us. `r2_wheel` still passed with the fault planted. The rest of the short set was not run with it.
+
+In `upset_voter_domains` the testbench inverts bit 0 of `copy_a` of the timing receiver's state register (bx_clk) and of each receiver's control register (rx_clk of ports 0 to 3), then twice more in rx_clk of port 0. The fault (row 14) inverts the reset test of the voter log in `rqm_core`, so outside reset the logged deltas follow the crossed counts in every cycle and no step makes an entry:
+
+```
+  FAIL: UPSET_LOG_ENTRY read 00000000 at 1068.8 us, expected a8000040
+  FAIL: UPSET_LOG_ENTRY read 00000000 at 1078.7 us, expected a8000080
+  ...
+  FAIL: UPSET_LOG_COUNT at 1049 us is 0, expected 7
+FAIL upset_voter_domains
+```
+
+The new testbench code was seen to fail on bad input. Scenarios with a voter upset in domain 0, in domain 3 and in domain 4 at position 3 each ended with `E 375500000 no voter upset in domain D at position P` and FAIL. On the netlist testbench (synthesis key f89c64a22493ee4a) the case fails with `upsets need the RTL hierarchy` and `0 upsets planted, 7 in the scenario`, as the other upset cases do there. `upset_log` and `upset_fifos` passed on the changed testbench. The four-state Icarus run was not run with it.
+
 ## Line rate, class shares, wheel load and the throttle response
 
 Six cases were added and `r6_throttle` changed, all run on the testbench of commit d5f5ac5 with the RTL of a3402eb in Verilator 5.046. `make -C tb short JOBS=3 PARALLEL=3` ended with `19 passed, 0 failed` and `4 known failures` in 2 min 55 s with the build cached, `make -C tb full JOBS=3 PARALLEL=3` with `22 passed, 0 failed` and `1 known failures` in 7 min 1 s, and `make -C tb planted-checks` passed in 4 min 4 s. The five misses are in `tests/known_failures.txt` and run alone with `make -C tb run NAMES="rate_alternate rate_mixed_fast rate_mixed_slow class_round_robin wheel_enqueue"`.
