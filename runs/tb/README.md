@@ -21,7 +21,7 @@ In `upset_voter_domains` the testbench inverts bit 0 of `copy_a` of the timing r
 FAIL upset_voter_domains
 ```
 
-The new testbench code was seen to fail on bad input. Scenarios with a voter upset in domain 0, in domain 3 and in domain 4 at position 3 each ended with `E 375500000 no voter upset in domain D at position P` and FAIL. On the netlist testbench (synthesis key f89c64a22493ee4a) the case fails with `upsets need the RTL hierarchy` and `0 upsets planted, 7 in the scenario`, as the other upset cases do there. `upset_log` and `upset_fifos` passed on the changed testbench. The four-state Icarus run was not run with it.
+The new testbench code was seen to fail on bad input. Scenarios with a voter upset in domain 0, in domain 3 and in domain 4 at position 3 each ended with `E 375500000 no voter upset in domain D at position P` and FAIL. On the netlist testbench (synthesis key f89c64a22493ee4a) the case fails with `upsets need the RTL hierarchy` and `0 upsets planted, 7 in the scenario`, as the other upset cases do there. `upset_log` and `upset_fifos` passed on the changed testbench, and `make -C tb fourstate` passed on commit 176da38 (`2 passed, 0 failed`, 344 s for the four-state case).
 
 ## Line rate, class shares, wheel load and the throttle response
 
